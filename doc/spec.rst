@@ -80,6 +80,15 @@ Each bank holds 32 sets of four ways of 128-byte lines, 16 KB in all.
 The data macros have no write mask, so a store that covers less than a whole
 sector is a read-modify-write.
 
+Each sector has its own data path in the channel between its two macros. A group
+multiplexer picks macro (0, *k*) or (1, *k*) for the sector's quarter of the
+line, and the sector's merge writes back to those two macros on a 256-bit bus of
+its own. The merge reads only its own sector, and each write bus reaches only
+the two macros of that sector. The group select is held once per sector, and
+each copy loads only when its sector is accessed. The copies therefore differ in
+function, and synthesis cannot merge them into one register that drives the
+whole line.
+
 Pipeline and latency
 --------------------
 
@@ -256,9 +265,12 @@ Store
 
 A store carries one sector's data and word mask. If the sector is valid in the
 hit way, the bank writes it: a full sector at DA, a partial one by reading at DA
-and writing the merged sector at edge 8. Every entry that has the sector pending
-marks it stale. A store allocates nothing and returns no beat. Every store is
-written through to the L2.
+and writing the merged sector at edge 8. The merge takes the old words from the
+sector's group multiplexer, and the store's address, data and mask from the TC
+register. That register still holds them until edge 8, because SEL issues
+nothing to the bank in the cycle after a store (rule 3). Every entry that has
+the sector pending marks it stale. A store allocates nothing and returns no
+beat. Every store is written through to the L2.
 
 Fill
 ~~~~

@@ -135,7 +135,6 @@ module l1d_bank
   logic [NUM_SECTORS-1:0]              tc_access;
   logic                                tc_write;
   logic                                tc_merge;
-  logic                                tc_hold;
   logic                                tc_fill;
   logic [ID_BITS-1:0]                  tc_id;
   logic                                tc_lane_group;
@@ -346,7 +345,6 @@ module l1d_bank
       tc_access <= '0;
       tc_write <= 1'b0;
       tc_merge <= 1'b0;
-      tc_hold <= 1'b0;
       tc_fill <= 1'b0;
     end else begin
       tc_valid <= tg_valid;
@@ -354,7 +352,6 @@ module l1d_bank
       tc_access <= (store_write || install) ? sector_select : hit_sectors;
       tc_write <= (store_write & full_sector) | install;
       tc_merge <= store_write & ~full_sector;
-      tc_hold <= fill_beat | (store_write & ~full_sector);
       tc_fill <= fill_beat;
     end
   end
@@ -426,7 +423,6 @@ module l1d_bank
     .tc_access(tc_access),
     .tc_write(tc_write),
     .tc_merge(tc_merge),
-    .tc_hold(tc_hold),
     .tc_fill(tc_fill),
     .tc_data_group(tc_data_group),
     .tc_address(tc_address),
