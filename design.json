@@ -33,6 +33,7 @@
   "bench": {
     "top": "ushuaia_l1d_tb",
     "files": [
+      "tb/l1d_tb_faults_pkg.sv",
       "tb/l1d_l2_model.sv",
       "tb/l1d_ring_driver.sv",
       "tb/l1d_core_driver.sv",
@@ -52,7 +53,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=parity"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,7 @@
       "rtl/l1d_link.sv",
       "rtl/l1d_ring.sv",
       "rtl/ushuaia_l1d.sv",
+      "tb/l1d_tb_faults_pkg.sv",
       "tb/l1d_l2_model.sv",
       "tb/l1d_ring_driver.sv",
       "tb/l1d_core_driver.sv",
@@ -56,7 +57,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=parity"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_bank[0].u_bank"

@@ -70,7 +70,8 @@ The copy then failed after 75 s with ``invariant "a line is resident in one way"
 failed``: a load of X.1 found X.1 pending and stale in E0, opened an entry on W,
 and its fill made X valid in W while X.0 was valid in W'. A lookup of X then hits
 two ways. The protocol models document (section Finding) gives the case step
-by step at the block's ports, for the testbench.
+by step at the block's ports, and the first case of the bench run ``test=stale``
+drives that sequence.
 
 The fix makes a line whose entries are all superseded take its new entry on
 their way, with reads for every needed sector that is not valid. The rows "line

@@ -15,6 +15,13 @@ module ushuaia_l1d_tb;
   localparam int REGISTER_STATUS = 8'h03;
   localparam logic [15:0] ID_VALUE = 16'h4C31;
 
+  // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
+  localparam int LOAD_HIT_LATENCY = 9;
+  localparam int LOAD_HIT_LATENCY_LIMIT = 12;
+
+  // Ring cycles that the parity error count takes to reach STATUS
+  localparam int PARITY_COUNT_RING_CYCLES = 8;
+
   // Clocks and resets
   real period_ns = 1.0;
   logic clk = 1'b0;
@@ -506,6 +513,40 @@ module ushuaia_l1d_tb;
       wait_not_busy(label);
     endtask
 
+    // Tag upsets and the parity error count
+
+    // Arm a flip of one bit of the tag word that holds a line, {16'b0, parity, tag}
+    function void upset_tag(logic [43:0] line_address, int bit_index);
+      for (int slot = 0; slot < l1d_tb_faults_pkg::TAG_UPSET_SLOTS; slot++) begin
+        if (!l1d_tb_faults_pkg::tag_upset_armed[slot]) begin
+          l1d_tb_faults_pkg::tag_upset_address[slot] = line_address[14:10];
+          l1d_tb_faults_pkg::tag_upset_word[slot] = {16'b0, ^line_address[43:15], line_address[43:15]};
+          l1d_tb_faults_pkg::tag_upset_bit[slot] = bit_index;
+          l1d_tb_faults_pkg::tag_upset_armed[slot] = 1'b1;
+          return;
+        end
+      end
+      fail("no free slot to arm a tag upset");
+    endfunction
+
+    function void check_upsets_taken(string label);
+      if (l1d_tb_faults_pkg::tag_upset_armed != 0) begin
+        fail($sformatf("%s: %0d tag upsets were never read", label, $countones(l1d_tb_faults_pkg::tag_upset_armed)));
+        l1d_tb_faults_pkg::tag_upset_armed = '0;
+      end
+    endfunction
+
+    task check_parity_count(input string label, input int wanted);
+      logic [15:0] status;
+      repeat (PARITY_COUNT_RING_CYCLES) @(posedge ring_clk);
+      ring_read(REGISTER_STATUS, status);
+      if (int'(status[15:8]) != wanted) begin
+        fail($sformatf("%s: STATUS %h, parity error count %0d expected", label, status, wanted));
+      end else begin
+        $display("  %s: parity error count %0d", label, status[15:8]);
+      end
+    endtask
+
     // Another core's write reaches the L2 only
     function void external_write(logic [43:0] byte_address, logic [31:0] value);
       u_l2.external_write(byte_address[43:2], value);
@@ -721,8 +762,9 @@ module ushuaia_l1d_tb;
       load_lanes("miss on sectors 0 and 1", lanes, 16'hFFFF, 2);
       wait_cycles(20);
       load_and_check("hit on sectors 0 and 1", lanes, 16'hFFFF, 0, sequence_number);
-      $display("  lone hit latency %0d cycles",
-               u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      check_count("lone hit latency in cycles",
+                  int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]),
+                  LOAD_HIT_LATENCY);
       lanes_from(line_address + 64, 4, lanes);
       load_lanes("resident line, sectors 2 and 3 absent", lanes, 16'hFFFF, 2);
       lanes_from(line_address, 8, lanes);
@@ -1016,6 +1058,15 @@ module ushuaia_l1d_tb;
       int writes_start;
       int numbers [4];
 
+      $display("stale: a line left with only superseded entries, in every bank");
+      for (int bank = 0; bank < 8; bank++) begin
+        only_superseded_entries(bank);
+      end
+      $display("stale: a superseded entry installs its sector that is not stale, in every bank");
+      for (int bank = 0; bank < 8; bank++) begin
+        superseded_entry_installs(bank);
+      end
+
       $display("stale: R1, sector 0 valid, sector 1 pending, later store to lane 0's word");
       for (int variant = 0; variant < 2; variant++) begin
         tag = fresh_tag();
@@ -1119,6 +1170,176 @@ module ushuaia_l1d_tb;
       u_l2.read_latency_max = 4;
 
       test_entry_limits();
+    endtask
+
+    // Wait until a load has only the given lanes left
+    task wait_remaining(input string label, input int sequence_number, input logic [15:0] wanted);
+      int waited;
+      waited = 0;
+      while (u_scoreboard.remaining_lanes[sequence_number] != wanted && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_scoreboard.remaining_lanes[sequence_number] != wanted) begin
+        fail($sformatf("%s: lanes %h waiting, expected %h", label, u_scoreboard.remaining_lanes[sequence_number], wanted));
+      end else begin
+        $display("  %s: lanes %h waiting", label, wanted);
+      end
+    endtask
+
+    // The model check's counterexample, load by load, from an empty set
+    task only_superseded_entries(int bank);
+      logic [43:0] line_address;
+      logic [43:0] lanes [16];
+      logic [43:0] others [3];
+      logic [43:5] sector_0;
+      logic [43:5] sector_1;
+      int numbers [4];
+      int reads_start;
+      int tag;
+
+      $display("  bank %0d", bank);
+      tag = fresh_tag(4);
+      line_address = address(tag, 21, bank, 0, 0);
+      sector_0 = line_address[43:5];
+      sector_1 = line_address[43:5] + 39'd1;
+      u_l2.hold_sector[sector_0] = 1'b1;
+      u_l2.hold_sector[sector_1] = 1'b1;
+
+      // Load A on X.0 and X.1 opens E0
+      reads_start = u_l2.reads_total;
+      lanes_from(line_address, 4, lanes);
+      numbers[0] = send(1'b0, lanes, 16'hFFFF);
+      wait_reads(reads_start, 2);
+      check_count("load A, reads of X.0 and X.1", u_l2.reads_total - reads_start, 2);
+
+      // Make both sectors of E0 stale
+      invalidate_all("first invalidate");
+
+      // Load B on X.0 opens E1 on the same way and supersedes E0
+      lanes_from(line_address + 4, 4, lanes);
+      numbers[1] = send(1'b0, lanes, 16'h0001);
+      wait_reads(reads_start, 3);
+      wait_cycles(20);
+      check_count("load B, reads of X.0 by E0 and E1", reads_of(line_address), 2);
+      check_count("reads of X.1", reads_of(line_address + 32), 1);
+
+      // Answer both reads of X.0 and keep A's read of X.1
+      u_l2.hold_sector.delete(sector_0);
+      wait_done(numbers[1]);
+      wait_remaining("load A after both fills of X.0", numbers[0], 16'hFF00);
+      wait_cycles(20);
+
+      // Invalidate the X.0 that E1 installed, and leave E0 with X.1 pending and stale
+      invalidate_all("second invalidate");
+
+      // Load C on X.0 must take E0's way, since E0 still holds it
+      lanes_from(line_address + 8, 4, lanes);
+      load_and_check("load C of X.0", lanes, 16'h0001, 1, numbers[2]);
+
+      // Load D on X.1 finds it pending and stale in E0
+      reads_start = u_l2.reads_total;
+      lanes_from(line_address + 44, 4, lanes);
+      numbers[3] = send(1'b0, lanes, 16'h0001);
+      wait_reads(reads_start, 1);
+      wait_cycles(20);
+      check_count("load D, reads of X.1 by E0 and a new entry", reads_of(line_address + 32), 2);
+
+      // Answer A's and then D's read of X.1
+      u_l2.hold_sector.delete(sector_1);
+      wait_done(numbers[0]);
+      wait_done(numbers[3]);
+      wait_quiet();
+
+      // Load, store and load both sectors, which must come from one way
+      lanes_from(line_address, 4, lanes);
+      load_lanes("X.0 and X.1 hit", lanes, 16'hFFFF, 0);
+      store_lanes("store to X.0 and X.1", lanes, 16'hFFFF, 2);
+      load_lanes("X.0 and X.1 hit with the stored data", lanes, 16'hFFFF, 0);
+
+      // Fill the other three ways; a line held in two ways would leave room for two only
+      for (int k = 0; k < 3; k++) begin
+        others[k] = address(tag + 1 + k, 21, bank, 0, 0);
+        lanes_from(others[k], 4, lanes);
+        load_lanes($sformatf("install line %0d of the set", k + 2), lanes, 16'hFFFF, 2);
+      end
+      lanes_from(line_address, 4, lanes);
+      load_lanes("X still hits with four lines in the set", lanes, 16'hFFFF, 0);
+      for (int k = 0; k < 3; k++) begin
+        lanes_from(others[k], 4, lanes);
+        load_lanes($sformatf("line %0d of the set still hits", k + 2), lanes, 16'hFFFF, 0);
+      end
+    endtask
+
+    // A superseded entry still installs a sector that it holds pending and not stale
+    task superseded_entry_installs(int bank);
+      logic [43:0] line_address;
+      logic [43:0] lanes [16];
+      logic [43:5] sector_1;
+      logic [43:5] sector_2;
+      int numbers [4];
+      int reads_start;
+      int latency;
+
+      $display("  bank %0d", bank);
+      line_address = address(fresh_tag(), 22, bank, 0, 0);
+      sector_1 = line_address[43:5] + 39'd1;
+      sector_2 = line_address[43:5] + 39'd2;
+      lanes_from(line_address, 4, lanes);
+      load_lanes("install Y.0", lanes, 16'h00FF, 1);
+
+      // Load A on Y.1 and Y.2 opens E0 on the resident way, and a store makes Y.1 stale
+      u_l2.hold_sector[sector_1] = 1'b1;
+      u_l2.hold_sector[sector_2] = 1'b1;
+      reads_start = u_l2.reads_total;
+      lanes_from(line_address + 32, 4, lanes);
+      numbers[0] = send(1'b0, lanes, 16'hFFFF);
+      wait_reads(reads_start, 2);
+      lanes[0] = line_address + 40;
+      void'(send(1'b1, lanes, 16'h0001));
+
+      // Load B on Y.0 and Y.1 hits Y.0 and supersedes E0 for Y.1
+      lanes_from(line_address, 4, lanes);
+      numbers[1] = send(1'b0, lanes, 16'hFFFF);
+      wait_reads(reads_start, 3);
+      wait_remaining("load B after its lookup", numbers[1], 16'hFF00);
+      check_count("reads of Y.1 by E0 and E1", reads_of(line_address + 32), 2);
+
+      // Answer both reads of Y.1 and keep E0's read of Y.2
+      u_l2.hold_sector.delete(sector_1);
+      wait_done(numbers[1]);
+      wait_remaining("load A after both fills of Y.1", numbers[0], 16'hFF00);
+      wait_cycles(20);
+
+      // Load C on Y.2 opens a new entry, whose read the L2 answers late
+      u_l2.read_latency_min = 60;
+      u_l2.read_latency_max = 60;
+      reads_start = u_l2.reads_total;
+      lanes_from(line_address + 64, 4, lanes);
+      numbers[2] = send(1'b0, lanes, 16'h0003);
+      wait_reads(reads_start, 1);
+      u_l2.read_latency_min = 4;
+      u_l2.read_latency_max = 4;
+      check_count("reads of Y.2 by E0 and the new entry", reads_of(line_address + 64), 2);
+
+      // Answer E0's read of Y.2, which installs the sector
+      u_l2.hold_sector.delete(sector_2);
+      wait_done(numbers[0]);
+
+      // Load D on Y.2 hits before the new entry's fill arrives
+      reads_start = u_l2.reads_total;
+      numbers[3] = send(1'b0, lanes, 16'h00F0);
+      wait_done(numbers[3]);
+      latency = int'(u_scoreboard.first_beat_cycle[numbers[3]] - u_scoreboard.accept_cycle[numbers[3]]);
+      check_count("load D of Y.2, reads", u_l2.reads_total - reads_start, 0);
+      check_count("load D of Y.2, cycles to its beat", latency, LOAD_HIT_LATENCY);
+      if (u_scoreboard.done(numbers[2])) begin
+        fail("load C completed before its late fill, so load D may not have been a hit");
+      end
+      wait_done(numbers[2]);
+      wait_quiet();
+      lanes_from(line_address, 8, lanes);
+      load_lanes("whole line Y", lanes, 16'hFFFF, 1);
     endtask
 
     // Fills, queues and credits of the link
@@ -1813,6 +2034,225 @@ module ushuaia_l1d_tb;
       end
     endtask
 
+    // Tag parity errors
+
+    // Upset the way of a line whose entry has written its tag, with lower entries held by other lines
+    task upset_under_entry(input int bank, input int entry, inout int count);
+      logic [43:0] lanes [16];
+      logic [43:0] line_address;
+      logic [43:0] held [3];
+      int held_numbers [3];
+      int numbers [2];
+      int reads_start;
+      int tag;
+
+      $display("  bank %0d, entry %0d", bank, entry);
+      tag = fresh_tag(4);
+      line_address = address(tag, 6, bank, 0, 0);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("install sector 0", lanes, 16'h00FF, 1);
+
+      // Take the lower entries with misses that wait
+      reads_start = u_l2.reads_total;
+      for (int k = 0; k < entry; k++) begin
+        held[k] = address(tag + 1 + k, 10 + k, bank, 0, 0);
+        hold_line(held[k]);
+        lanes_from(held[k], 4, lanes);
+        held_numbers[k] = send(1'b0, lanes, 16'h00FF);
+      end
+      wait_reads(reads_start, entry);
+
+      // Open an entry on sectors 1 and 2, and let only the fill of sector 1 through
+      u_l2.hold_sector[line_address[43:5] + 39'd2] = 1'b1;
+      reads_start = u_l2.reads_total;
+      lanes_from(line_address + 32, 4, lanes);
+      numbers[0] = send(1'b0, lanes, 16'hFFFF);
+      wait_reads(reads_start, 2);
+      wait_remaining("load of sectors 1 and 2", numbers[0], 16'hFF00);
+
+      // Free the lower entries again, since a lookup that joins an entry still needs an entry credit
+      for (int k = 0; k < entry; k++) begin
+        free_line(held[k]);
+        wait_done(held_numbers[k]);
+      end
+
+      upset_tag(line_address, 13 * (4 * bank + entry) % 46);
+      lanes_from(line_address, 4, lanes);
+      load_and_check("sector 0 misses on the upset and joins the entry", lanes, 16'h00FF, 1, numbers[1]);
+      check_upsets_taken("pending entry");
+      count++;
+      check_parity_count("upset under a pending entry", count);
+      u_l2.hold_sector.delete(line_address[43:5] + 39'd2);
+      wait_done(numbers[0]);
+      wait_quiet();
+
+      // Check that the first fill after the error wrote the tag again
+      lanes_from(line_address, 4, lanes);
+      load_lanes("sector 0 hits", lanes, 16'h00FF, 0);
+      lanes_from(line_address + 64, 4, lanes);
+      load_lanes("sector 2 hits", lanes, 16'h00FF, 0);
+      check_parity_count("no error after the tag was written again", count);
+      lanes_from(line_address + 32, 4, lanes);
+      load_lanes("sector 1 was cleared with the way", lanes, 16'h00FF, 1);
+    endtask
+
+    task test_parity();
+      logic [43:0] lanes [16];
+      logic [43:0] lines [8];
+      logic [43:0] line_address;
+      logic [43:0] other_line;
+      int bits [8];
+      int tag;
+      int count;
+      int reads_start;
+      int rounds;
+      int numbers [2];
+
+      bits = '{0, 28, 29, 45, 13, 30, 7, 21};
+      count = 0;
+      $display("parity: count after reset");
+      check_parity_count("after reset", 0);
+
+      $display("parity: upset in the way of the line looked up, in every bank");
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        line_address = address(tag, 3, bank, 0, 0);
+        install_line(line_address);
+        upset_tag(line_address, bits[bank]);
+        lanes_from(line_address, 4, lanes);
+        load_lanes($sformatf("bank %0d, sectors 0 and 1 with tag bit %0d flipped", bank, bits[bank]), lanes, 16'hFFFF,
+                   2);
+        check_upsets_taken("own way");
+        count++;
+        check_parity_count($sformatf("bank %0d", bank), count);
+        load_lanes($sformatf("bank %0d, sectors 0 and 1 hit after the refetch", bank), lanes, 16'hFFFF, 0);
+        lanes_from(line_address + 64, 4, lanes);
+        load_lanes($sformatf("bank %0d, sectors 2 and 3 were cleared with the way", bank), lanes, 16'hFFFF, 2);
+        check_parity_count($sformatf("bank %0d, no second error", bank), count);
+      end
+
+      $display("parity: upset in another way of the set");
+      tag = fresh_tag(2);
+      line_address = address(tag, 4, 5, 0, 0);
+      other_line = address(tag + 1, 4, 5, 0, 0);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("install the line looked up", lanes, 16'hFFFF, 2);
+      lanes_from(other_line, 4, lanes);
+      load_lanes("install the line with the upset", lanes, 16'hFFFF, 2);
+      upset_tag(other_line, 29);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("the line looked up still hits", lanes, 16'hFFFF, 0);
+      check_upsets_taken("other way");
+      count++;
+      check_parity_count("upset in another way", count);
+      lanes_from(other_line, 4, lanes);
+      load_lanes("the line with the upset misses", lanes, 16'hFFFF, 2);
+      load_lanes("and then hits", lanes, 16'hFFFF, 0);
+
+      $display("parity: upsets in two ways count once");
+      tag = fresh_tag(3);
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = address(tag + k, 5, 6, 1, 0);
+        lanes_from(lines[k], 4, lanes);
+        load_lanes($sformatf("install line %0d", k), lanes, 16'h00FF, 1);
+      end
+      upset_tag(lines[0], 3);
+      upset_tag(lines[1], 44);
+      lanes_from(lines[2], 4, lanes);
+      load_lanes("the third line hits", lanes, 16'h00FF, 0);
+      check_upsets_taken("two ways");
+      count++;
+      check_parity_count("two ways in one lookup", count);
+      for (int k = 0; k < 2; k++) begin
+        lanes_from(lines[k], 4, lanes);
+        load_lanes($sformatf("line %0d misses", k), lanes, 16'h00FF, 1);
+      end
+
+      $display("parity: upset under an entry that has written its tag, in every bank and entry");
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          upset_under_entry(bank, entry, count);
+        end
+      end
+
+      $display("parity: a store meets an upset");
+      tag = fresh_tag();
+      line_address = address(tag, 7, 2, 0, 0);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("install sector 0", lanes, 16'h00FF, 1);
+      upset_tag(line_address, 17);
+      lanes[0] = line_address + 12;
+      store_lanes("store to a word of sector 0", lanes, 16'h0001, 1);
+      check_upsets_taken("store");
+      count++;
+      check_parity_count("upset seen by a store", count);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("sector 0 misses and reads the stored word", lanes, 16'h00FF, 1);
+      load_lanes("and then hits", lanes, 16'h00FF, 0);
+
+      $display("parity: counting switched off in CTRL");
+      ring_write(REGISTER_CTRL, 16'h0000);
+      wait_cycles(20);
+      tag = fresh_tag();
+      line_address = address(tag, 8, 7, 3, 0);
+      lanes_from(line_address, 4, lanes);
+      load_lanes("install sector 3", lanes, 16'h00FF, 1);
+      upset_tag(line_address, 9);
+      load_lanes("sector 3 misses on the upset", lanes, 16'h00FF, 1);
+      check_upsets_taken("counting off");
+      check_parity_count("error while counting is off", count);
+      load_lanes("and then hits", lanes, 16'h00FF, 0);
+      ring_write(REGISTER_CTRL, 16'h0001);
+      wait_cycles(20);
+
+      $display("parity: upsets in all eight banks at once until the count saturates");
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        lines[bank] = address(tag, 9, bank, 0, 0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        lanes[i] = lines[i % 8] + 44'(4 * (i / 8));
+      end
+      load_lanes("install sector 0 in every bank", lanes, 16'hFFFF, 8);
+      rounds = (255 - count) / 8 + 2;
+      for (int round = 0; round < rounds; round++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          upset_tag(lines[bank], (8 * round + bank) % 46);
+        end
+        reads_start = u_l2.reads_total;
+        numbers[0] = send(1'b0, lanes, 16'hFFFF);
+        wait_done(numbers[0]);
+        if (u_l2.reads_total - reads_start != 8) begin
+          fail($sformatf("round %0d: %0d reads after upsets in eight banks, expected 8", round,
+                         u_l2.reads_total - reads_start));
+        end
+        check_upsets_taken("eight banks");
+        count = count + 8 > 255 ? 255 : count + 8;
+        if (round >= rounds - 3) begin
+          check_parity_count($sformatf("round %0d of %0d", round + 1, rounds), count);
+        end
+      end
+
+      $display("parity: the count across resets");
+      ring_reset(4);
+      check_register(REGISTER_CTRL, 16'h0001, "CTRL after the ring reset");
+      check_parity_count("kept across a ring reset", count);
+      main_reset(12);
+      wait_cycles(10);
+      check_parity_count("cleared by the main reset", 0);
+
+      // Flip a tag that the reset left behind with no valid sector, which is no error
+      upset_tag(lines[3], 11);
+      for (int i = 0; i < 16; i++) begin
+        lanes[i] = lines[3] + 44'(4 * (i % 8));
+      end
+      load_lanes("bank 3 misses after the reset", lanes, 16'h00FF, 1);
+      check_upsets_taken("after the reset");
+      load_lanes("and hits", lanes, 16'h00FF, 0);
+      check_parity_count("bad parity in a way with no valid sector", 0);
+      $display("  %0d tag upsets taken", l1d_tb_faults_pkg::tag_upsets_taken);
+    endtask
+
     // Constrained random traffic
 
     task free_later(logic [43:0] held [$], int cycles);
@@ -1933,10 +2373,10 @@ module ushuaia_l1d_tb;
       lanes_from(address(tag, 0, 0, 0, 0), 4, lanes);
       load_and_check("lone hit", lanes, 16'hFFFF, 0, sequence_number);
       latency = int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
-      if (latency > 12) begin
-        fail($sformatf("load hit latency %0d cycles, above the limit of 12", latency));
-      end else if (latency != 9) begin
-        $display("  note: load hit latency %0d cycles, the pipeline table gives 9", latency);
+      if (latency > LOAD_HIT_LATENCY_LIMIT) begin
+        fail($sformatf("load hit latency %0d cycles, above the limit of %0d", latency, LOAD_HIT_LATENCY_LIMIT));
+      end else if (latency != LOAD_HIT_LATENCY) begin
+        fail($sformatf("load hit latency %0d cycles, the pipeline table gives %0d", latency, LOAD_HIT_LATENCY));
       end
       $display("FIGURE load_hit_latency %0d", latency);
 
@@ -2495,7 +2935,7 @@ module ushuaia_l1d_tb;
       late = 0;
       for (int i = first; i <= last; i++) begin
         latency = u_scoreboard.first_beat_cycle[i] - u_scoreboard.accept_cycle[i];
-        if (latency != 9) begin
+        if (latency != LOAD_HIT_LATENCY) begin
           late++;
           if (late <= 3) begin
             $display("  hit %0d took %0d cycles", i - first, latency);
@@ -2513,7 +2953,7 @@ module ushuaia_l1d_tb;
       end else begin
         $display("  %0d of 64 fills arrived during the stream", overlapped);
       end
-      check_count("hits of the stream that took other than 9 cycles", late, 0);
+      check_count($sformatf("hits of the stream that took other than %0d cycles", LOAD_HIT_LATENCY), late, 0);
     endtask
 
     // Invalidate-all under a stream of lookups
@@ -2671,6 +3111,7 @@ module ushuaia_l1d_tb;
       "resets": steps.test_resets();
       "random": steps.test_random();
       "workload": steps.test_workload();
+      "parity": steps.test_parity();
       default: steps.abort($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_quiet();
