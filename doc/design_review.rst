@@ -96,10 +96,11 @@ runs the protocol models.
        every 64 bytes, because a fill cycle allowed no lookup. That is 21 bytes
        per cycle against the 32 that the clock was chosen for.
      - serious
-     - A fill may share its cycle with lookups to other banks. Its beat waits
-       in a four-entry hold buffer at the merge when it meets a lookup beat.
+     - A fill may share its cycle with lookups to the banks of other rows. Its
+       beat waits in a four-entry hold buffer at the merge when it meets a
+       lookup beat.
      - bench ``test=workload`` (32.0 bytes per cycle), ``test=fills`` (hit
-       stream of 9 cycles while fill beats wait)
+       stream of 10 cycles while fill beats wait)
    * - S2
      - Software cannot tell when invalidate-all has taken effect, so a load can
        hit the old line, and a second command during the handshake is lost.

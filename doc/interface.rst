@@ -140,10 +140,12 @@ Resets
 =======================  ===================================================================================
 Event                    Behaviour
 =======================  ===================================================================================
-``rst_n`` low            ``in_ready`` low, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` low; lines,
-                         entries, records, queues and credits are lost. The L2 link partner is reset with it.
-``rst_n`` released       two ``clk`` edges later the block leaves reset; ``in_ready`` rises at the next edge,
-                         and the first instruction is taken at the edge after that. Request credits are 16.
+``rst_n`` low            ``in_ready``, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` come from registers
+                         that clear at the first ``clk`` edge after the fall and stay low. An instruction
+                         taken at that edge is lost with the reset. Lines, entries, records, queues and
+                         credits are lost. The L2 link partner is reset with it.
+``rst_n`` released       ``in_ready`` rises at the third ``clk`` edge after the release, and the first
+                         instruction is taken at the fourth. Request credits are 16.
 ``ring_rst_n`` low       the ring node drops every word; ``CTRL`` returns to its default; no command starts
 ``ring_rst_n`` released  two ``ring_clk`` edges later the node takes ring words again
 main reset alone         the ring registers keep their values; a command already requested completes after

@@ -120,7 +120,7 @@ with the default L2 (read latency 8, turnaround 2, credit delay 1).
 =====================================  =======  ======================================================
 Figure                                 Model    Conditions
 =====================================  =======  ======================================================
-``load_hit_latency``                   9        lone hit, ``LANES`` 16 and 8
+``load_hit_latency``                   10       lone hit, ``LANES`` 16 and 8
 ``warp_load_cycles``                   2.00     sustained coalesced hit stream, ``LANES`` 16
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 12, against 32/12 = 2.67
@@ -128,7 +128,7 @@ Figure                                 Model    Conditions
 ``fill_bytes_per_cycle``               29.7     the same at turnaround 6
 ``fill_bytes_per_cycle``               28.6     eight fill slots, turnaround 2
 ``fill_bytes_per_cycle``               17.4     burst of 96 fills, two records per sector
-miss stream bytes per cycle            31.0     256 coalesced warp loads to new lines, L2 read latency 20
+miss stream bytes per cycle            30.9     256 coalesced warp loads to new lines, L2 read latency 20
 miss stream bytes per cycle            25.4     the same at read latency 100
 miss stream bytes per cycle            25.6     read latency 20 at ``LANES`` 8
 hit lookups per cycle into one bank    0.75     one of its entries pending, 2.67 cycles a warp

@@ -26,11 +26,11 @@ Level     Module              Function
 top       ``l1d_input``       input register, ``in_ready``, stall control of the front stages
 top       ``l1d_agen``        sixteen 44-bit lane adders
 top       ``l1d_match``       line-match and sector-match matrices, per-lane fields
-top       ``l1d_select``      skid register, select loop, credits, fill choice, issue registers
-top       ``l1d_merge``       lookup and fill beats into the output register, hold buffer
+top       ``l1d_select``      held and skid registers, select loop, credits, fill choice, issue registers
+top       ``l1d_merge``       row registers, lookup and fill beats into the output register, hold buffer
 top       ``l1d_link``        L2 request queue, store data buffer, fill queue, credit counters
 top       ``l1d_ring``        configuration ring node on ``ring_clk`` and its crossings
-top       ``ushuaia_l1d``     top level: reset synchronizers, ack capture, bank instances
+top       ``ushuaia_l1d``     top level: reset synchronizers and registers, ack capture, bank instances
 bank      ``bank_tag``        four tag macros, parity, hit compare, sector state, victim choice
 bank      ``bank_mshr``       four miss-status entries and eight miss records
 bank      ``bank_data``       eight data macros, read-modify-write, fill write
@@ -94,15 +94,17 @@ Edge   Stage  Where       Work
 6      TC     bank        tag read, parity, compare, sector state, MSHR action
 7      DA     bank        data macro access from the TC register
 8      XB     bank        crossbar into the result register ``rsp_*``
-9      MG     top         merge into the output register ``out_*``
+9      MR     top, spine  OR of each row's two banks into the row registers
+10     MG     top         merge into the output register ``out_*``
 =====  =====  ==========  ======================================================
 
 The load hit latency counts from the clock edge that accepts the instruction
 (``in_valid`` and ``in_ready`` both high) to the first edge at which the core
-can sample lane data on ``out_*``. The output register is loaded at edge 9, so
-the core samples it at edge 10 and the latency is 9 cycles, against the limit
-of 12 that the core's scheduler sets. The three spare cycles are kept for
-timing fixes, and each use is recorded in ``runs/``.
+can sample lane data on ``out_*``. The output register is loaded at edge 10, so
+the core samples it at edge 11 and the latency is 10 cycles, against the limit
+of 12 that the core's scheduler sets. The row registers at MR take one of the
+three spare cycles, so that the eight result buses meet in two steps. The other
+two are kept for timing fixes, and each use is recorded in ``runs/``.
 
 The trips between the levels get one cycle each. SEL's issue registers drive
 the partition ports directly, and the partition's ``rsp_*`` and ``ack_*``
@@ -112,14 +114,19 @@ registers at edge 7 and uses them in the select loop of the next cycle.
 Front stages
 ------------
 
-IN, AG and LM advance together. They hold when the registered signal ``stall``
-is high, and ``in_ready`` is the inverse of the same register. When SEL cannot
-take the instruction in LM, that instruction moves into SEL's skid register at
-the next edge, and ``stall`` rises at that edge. The skid register empties
-when SEL takes its instruction, and ``stall`` falls at the same edge. The only
-path from the select loop to the front stages therefore goes through the
-``stall`` register, and an instruction that needs several SEL cycles costs no
-extra cycle.
+IN and AG advance together, and LM forms the instruction for SEL's held
+register. They hold when the registered signal ``stall`` is high, and
+``in_ready`` comes from a register loaded with the inverse of the same value.
+The held register takes a new instruction at the edge at which its instruction
+finishes, or while it is empty. When the held instruction needs another SEL
+cycle, ``stall`` rises at the next edge, and the instruction that LM formed in
+that cycle waits in the skid register in front of the held register. The held
+register takes it from there when its instruction finishes, and ``stall`` falls
+at that edge. The only path from the select loop to the front stages therefore
+goes through the ``stall`` register, and an instruction that needs several SEL
+cycles costs no extra cycle. SEL reads only the held register, so the choice
+between the skid register and LM is made before the register and stays off
+every SEL path.
 
 An instruction with no active lane is accepted, issues nothing and returns no
 beat.
@@ -127,9 +134,8 @@ beat.
 Select loop
 -----------
 
-SEL holds one instruction, the one in the skid register if that is full and
-otherwise the one in LM, until all its active lanes are issued. A load and a
-store behave differently.
+SEL holds one instruction in its held register until all its active lanes are
+issued. A load and a store behave differently.
 
 Load
   Each cycle SEL picks, for every pair, the lowest remaining lane in that pair.
@@ -142,12 +148,18 @@ Load
 Store
   SEL picks the lowest remaining lane of all pairs and serves the remaining
   lanes of the same sector (the sector-match matrix from LM), one pair per
-  cycle. Lane groups do not apply, because a store returns no lane. It builds the sector-aligned 256-bit data and 8-bit word mask. Where
-  two lanes write one word, the higher lane wins.
+  cycle. Lane groups do not apply, because a store returns no lane. It builds
+  the sector-aligned 256-bit data and 8-bit word mask. Where two lanes write
+  one word, the higher lane wins. The served lanes of each sector are held in a
+  register, which LM loads for the first sector and SEL for the next one while
+  it issues the current one, so the data is built from registers.
 
-The mask update is the one-cycle loop. Everything else comes from LM or from
-registers, so the loop is a priority encoder, a 16:1 row multiplexer and an
-AND-OR, followed by the per-bank checks below.
+The lanes that SEL serves together leave the remaining mask together, so the
+loop keeps only the lowest lane of each line (its leader) for every pair. LM
+marks the leaders and each pair's first one, and in each cycle a pair that
+issues moves on to its next leader, which is prepared beside the checks. This
+update is the one-cycle loop. Everything else comes from registers, so the loop
+is the per-bank checks below and a choice between two prepared states.
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -181,8 +193,10 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    sector and returns one waiting record's lanes through the crossbar.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
-8. A fill may share its cycle with load lookups to other banks. Its beat then
-   may meet a lookup beat at MG, where it waits in a four-entry hold buffer. SEL
+8. A fill may share its cycle with load lookups to the banks of other rows.
+   Its partner bank in the same row takes no lookup in that cycle, so that each
+   row register at MR carries one kind of beat. The fill's beat then may meet a
+   lookup beat at MG, where it waits in a four-entry hold buffer. SEL
    reserves a hold slot for each fill that shares its cycle with a lookup, and
    issues no lookup with a fill while all four slots are reserved. A store
    never shares its cycle with a fill, because both use the write data bus.
@@ -199,9 +213,9 @@ SEL decides each cycle in this order.
 2. The oldest fill in the fill queue whose bank is free (not in a store gap,
    and with no fill pass of the same slot in flight).
 3. The held instruction's lookups or store, for the banks that pass their
-   checks (credits, store gap, queue room, not the fill's bank, hold slot if
-   shared). A pair whose bank fails a check issues nothing this cycle, and its
-   lanes stay in the remaining mask.
+   checks (credits, store gap, queue room, not the fill's bank or its partner,
+   hold slot if shared). A pair whose bank fails a check issues nothing this
+   cycle, and its lanes stay in the remaining mask.
 
 Bank operations
 ---------------
@@ -311,9 +325,10 @@ has.
 Merge
 -----
 
-In a cycle without a fill beat, MG loads the OR of the banks' lookup results
-into the output register. A fill beat goes to the output when no lookup beat
-and no held beat are present. Otherwise it waits in the hold buffer, whose
+At MR each row register takes the OR of its two banks' results. A row carries
+lookup beats or the fill beat, never both. In a cycle without a fill beat, MG
+loads the OR of the rows' lookup results into the output register. A fill beat
+goes to the output when no lookup beat and no held beat are present. Otherwise it waits in the hold buffer, whose
 oldest beat goes out in the next cycle without a lookup beat. Beats of
 different instructions may arrive in any order, and the beats of one
 instruction may arrive in any order.
@@ -321,7 +336,7 @@ instruction may arrive in any order.
 A held beat could wait as long as lookup beats keep coming. To bound the wait,
 MG asks SEL for a drain cycle when its oldest held beat has waited eight
 cycles, and again every eight cycles after that. SEL then issues no lookup in
-the next cycle, so the held beat leaves within about fourteen cycles.
+the next cycle, so the held beat leaves within about fifteen cycles.
 
 Configuration ring
 ------------------
@@ -352,7 +367,12 @@ Clock         Port          Period                                Domain
 
 The clocks are asynchronous to each other. Each domain has its own reset,
 asserted asynchronously and released through ``l1d_reset_sync``. Reset
-synchronizer flops are the only flops without scan. The functional flops use a
+synchronizer flops are the only flops without scan. The main reset reaches the
+top's regions (front stages, SEL, merge, link) and each partition through one
+register per region, so they enter and leave reset one edge after the
+synchronizer. The registers behind ``in_ready``, ``out_*``, ``l2_req_*`` and
+``l2_fill_credit`` take the synchronizer's output itself and clear at its first
+edge, so no port depends on a reset gate. The functional flops use a
 synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
 reset.
 

@@ -33,8 +33,8 @@ TC_EDGE = 2
 CAPTURE_EDGE = 3
 DA_EDGE = 3
 WRITE_EDGE = 4
-MERGE_EDGE = 5
-SAMPLE_EDGE = 6
+MERGE_EDGE = 6
+SAMPLE_EDGE = 7
 
 # Bank operation codes
 OP_LOAD = 0
@@ -604,7 +604,7 @@ class Select:
             # Check credits, gap and room
             if self.entry_credits[bank] == 0 or self.record_credits[bank] == 0:
                 continue
-            if bank == gap_bank or (fill is not None and bank == fill.bank):
+            if bank == gap_bank or (fill is not None and bank // 2 == fill.bank // 2):
                 continue
             if link.room() == 0:
                 continue
@@ -835,6 +835,7 @@ class Ring:
 
     def reset_main(self):
         self.request_sync = [False, False]
+        self.invalidate_pending = False
         self.acknowledge = False
         self.count_request_sync = [False, False]
         self.count_acknowledge = False
@@ -849,8 +850,9 @@ class Ring:
     def send(self, word):
         self.input.append(word)
 
+    # The command reaches SEL through one more register after the synchronizer
     def invalidate_waiting(self):
-        return self.request_sync[1] and not self.acknowledge
+        return self.invalidate_pending
 
     def count_parity_errors(self, errors):
         if self.parity_enable_sync[1]:
@@ -867,6 +869,7 @@ class Ring:
 
     # Step the clk side
     def main_edge(self):
+        self.invalidate_pending = self.request_sync[1] and not self.acknowledge
         self.request_sync = [self.request, self.request_sync[0]]
         self.parity_enable_sync = [bool(self.ctrl & 1), self.parity_enable_sync[0]]
         self.count_request_sync = [self.count_request, self.count_request_sync[0]]

@@ -39,13 +39,23 @@ module l1d_agen
   // Lane adders
   // Each 44-bit lane address is the 32-bit sum of base and offset, with the
   // carry selecting base[43:32] or base[43:32] + 1 further down the pipeline.
+  // The upper half is added both ways and chosen by the lower half's carry.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    logic [15:0] offset_low;
+    logic [15:0] offset_high;
     // verilator lint_off UNUSEDSIGNAL
-    logic [31:0] sum;
+    logic [16:0] low;
     // verilator lint_on UNUSEDSIGNAL
+    logic [16:0] high;
+    logic [16:0] high_carried;
 
-    assign {carry[lane], sum} = {1'b0, in_stage_base[31:0]} + {1'b0, in_stage_offset[32*lane +: 32]};
-    assign address[lane] = sum[31:WORD_LSB];
+    assign offset_low = in_stage_offset[32*lane +: 16];
+    assign offset_high = in_stage_offset[32*lane+16 +: 16];
+    assign low = {1'b0, in_stage_base[15:0]} + {1'b0, offset_low};
+    assign high = {1'b0, in_stage_base[31:16]} + {1'b0, offset_high};
+    assign high_carried = {1'b0, in_stage_base[31:16]} + {1'b0, offset_high} + 17'd1;
+    assign {carry[lane], address[lane][31:16]} = low[16] ? high_carried : high;
+    assign address[lane][15:WORD_LSB] = low[15:WORD_LSB];
   end
 
   // Stage valid

@@ -4,6 +4,7 @@ module l1d_input
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          port_rst,
   input  logic                          test_mode,
 
   // Instruction port
@@ -17,7 +18,7 @@ module l1d_input
   input  logic [NUM_LANES*32-1:0]       in_data,
 
   // Front stage control
-  input  logic                          skid_full_next,
+  input  logic                          stall_next,
   output logic                          stall,
 
   // IN register
@@ -36,13 +37,14 @@ module l1d_input
   logic address_clk;
   logic data_clk;
 
-  // Stall follows the skid register and holds the front stages in reset
+  // Stall follows the held instruction and holds the front stages in reset
+  // in_ready is a copy of its inverse, so that the port comes from a register
+  // of its own beside the west edge.
   always_ff @(posedge clk) begin
-    stall <= rst | skid_full_next;
+    stall <= port_rst | stall_next;
+    in_ready <= !(port_rst | stall_next);
   end
 
-  // Refuse the instruction as soon as reset is asserted
-  assign in_ready = !(stall | rst);
   assign accept = in_valid && !stall;
 
   // Stage valid

@@ -4,6 +4,7 @@ module l1d_link
 (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     port_rst,
   input  logic                                     test_mode,
 
   // Issue summary
@@ -35,7 +36,8 @@ module l1d_link
   output logic                                     store_slot_freed,
 
   // Fill queue
-  output logic [FILL_SLOTS-1:0]                    fill_waiting,
+  input  logic [NUM_BANKS-1:0]                     gap_next,
+  output logic [FILL_SLOTS-1:0]                    fill_ready,
   output logic [FILL_SLOTS-1:0][2:0]               fill_bank,
   output logic [SLOT_PAIRS-1:0]                    fill_older,
   input  logic [FILL_SLOTS-1:0]                    fill_pick,
@@ -82,8 +84,8 @@ module l1d_link
   logic [NUM_PAIRS-1:0][LINE_BITS-1:0]     enter_line;
   logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]   enter_sectors;
   logic [NUM_PAIRS-1:0][1:0]               enter_entry;
-  logic [NUM_PAIRS-1:0][QUEUE_BITS-1:0]    enter_slot;
-  logic [NUM_PAIRS-1:0][1:0]               enter_column;
+  logic [NUM_PAIRS-1:0][1:0]               enter_rank;
+  logic [NUM_PAIRS-1:0]                    entered_above;
 
   // Request queue
   logic [QUEUE_DEPTH-1:0]                  queue_write;
@@ -93,6 +95,7 @@ module l1d_link
   logic [QUEUE_BITS-1:0]                   queue_head;
   logic [QUEUE_BITS:0]                     queue_count;
   logic [QUEUE_BITS-1:0]                   queue_tail;
+  logic [NUM_PAIRS-1:0][1:0]               column_rank;
   logic [QUEUE_DEPTH-1:0]                  slot_load;
   logic [NUM_PAIRS-1:0]                    column_write;
   logic [NUM_PAIRS-1:0][LINE_BITS-1:0]     column_line;
@@ -103,6 +106,8 @@ module l1d_link
 
   // Request sending
   logic [4:0]                              credit_count;
+  (* keep *) logic [4:0]                   credit_kept;
+  (* keep *) logic [4:0]                   credit_added;
   logic [NUM_SECTORS-1:0]                  head_sectors;
   logic [NUM_SECTORS-1:0]                  send_sector;
   logic [1:0]                              send_sector_index;
@@ -123,10 +128,13 @@ module l1d_link
   // Fill queue
   logic [FILL_SLOTS-1:0]                   slot_valid;
   logic [FILL_SLOTS-1:0]                   slot_waiting;
+  logic [FILL_SLOTS-1:0]                   slot_gap;
   logic [FILL_SLOTS-1:0][1:0]              slot_entry;
   logic [FILL_SLOTS-1:0][1:0]              slot_sector;
   logic [FILL_SLOTS-1:0][SECTOR_BITS-1:0]  slot_data;
-  logic [FILL_SLOTS-1:0]                   free_pick;
+  (* keep *) logic [FILL_SLOTS-1:0]        free_pick;
+  logic [NUM_BANKS-1:0]                    arrival_bank;
+  logic                                    arrival_gap;
   logic [FILL_SLOTS-1:0]                   arrive;
   logic [FILL_SLOTS-1:0]                   answer;
   logic                                    answer_more;
@@ -169,7 +177,6 @@ module l1d_link
   always_comb begin
     logic [2:0]            store_bank;
     logic [2:0]            position;
-    logic [QUEUE_BITS-1:0] slot;
     store_bank = store_bank_stage[DEPTH-1];
     queue_unused = '0;
     position = '0;
@@ -189,19 +196,26 @@ module l1d_link
         enter_sectors[pair] = NUM_SECTORS'(1) << store_sector_stage[DEPTH-1];
         enter_entry[pair] = '0;
       end
-      slot = queue_tail + QUEUE_BITS'(position);
-      enter_slot[pair] = slot;
-      enter_column[pair] = slot[1:0];
+      enter_rank[pair] = position[1:0];
       position = position + {2'b00, enter[pair]};
       queue_unused = queue_unused + {2'b00, load_stage[DEPTH-1][pair] && !missed};
     end
     entered = position;
+    for (int rank = 0; rank < NUM_PAIRS; rank++) begin
+      entered_above[rank] = position > 3'(rank);
+    end
   end
 
   // Steer each descriptor to its queue slot, in bank order from the tail
   // Slots are written through four columns (slot modulo 4), so that each
-  // slot needs only a write enable and the steering is one 4:1 choice.
-  assign queue_tail = queue_head + queue_count[QUEUE_BITS-1:0];
+  // slot needs only a write enable and the steering is one 4:1 choice. The
+  // tail is a register of its own, and each column and slot knows its
+  // distance from it before the descriptors arrive.
+  always_comb begin
+    for (int column = 0; column < NUM_PAIRS; column++) begin
+      column_rank[column] = 2'(column) - queue_tail[1:0];
+    end
+  end
 
   always_comb begin
     column_write = '0;
@@ -210,7 +224,7 @@ module l1d_link
     column_entry = '0;
     for (int column = 0; column < NUM_PAIRS; column++) begin
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        if (enter[pair] && enter_column[pair] == 2'(column)) begin
+        if (enter[pair] && enter_rank[pair] == column_rank[column]) begin
           column_write[column] = enter_write[pair];
           column_line[column] = enter_line[pair];
           column_sectors[column] = enter_sectors[pair];
@@ -218,11 +232,10 @@ module l1d_link
         end
       end
     end
-    slot_load = '0;
-    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      if (enter[pair]) begin
-        slot_load[enter_slot[pair]] = 1'b1;
-      end
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      logic [QUEUE_BITS-1:0] distance;
+      distance = QUEUE_BITS'(slot) - queue_tail;
+      slot_load[slot] = distance < QUEUE_BITS'(NUM_PAIRS) && entered_above[distance[1:0]];
     end
   end
 
@@ -259,6 +272,12 @@ module l1d_link
   assign send_sector = head_sectors & ~(head_sectors << 1) & ~(head_sectors << 2) & ~(head_sectors << 3);
   assign sending = head_valid && head_sectors != '0 && credit_count != '0;
 
+  // Count request credits both ways, so that the credit returning from the
+  // east edge only selects. keep holds the two counts apart, since synthesis
+  // otherwise feeds the late credit through the adder.
+  assign credit_kept = credit_count - {4'b0000, sending};
+  assign credit_added = credit_kept + 5'd1;
+
   always_comb begin
     send_sector_index = '0;
     for (int sector = 0; sector < NUM_SECTORS; sector++) begin
@@ -275,11 +294,13 @@ module l1d_link
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
+      queue_tail <= '0;
       queue_count <= '0;
       queue_sectors <= '0;
       credit_count <= 5'(L2_REQ_CREDITS);
     end else begin
       queue_head <= queue_head + QUEUE_BITS'(queue_popped);
+      queue_tail <= queue_tail + QUEUE_BITS'(entered);
       queue_count <= queue_count + (QUEUE_BITS+1)'(entered) - (QUEUE_BITS+1)'(queue_popped);
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (slot_load[slot]) begin
@@ -288,20 +309,20 @@ module l1d_link
           queue_sectors[slot] <= head_sectors & ~send_sector;
         end
       end
-      credit_count <= credit_count + {4'b0000, l2_req_credit} - {4'b0000, sending};
+      credit_count <= l2_req_credit ? credit_added : credit_kept;
     end
   end
 
-  // Request register
+  // Request register, cleared from the first edge of a reset
   l1d_clock_gate u_request_gate (
     .clk(clk),
-    .enable(sending || l2_req_valid || rst),
+    .enable(sending || l2_req_valid || port_rst),
     .test_enable(test_mode),
     .gated_clk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (rst || !sending) begin
+    if (port_rst || !sending) begin
       l2_req_valid <= 1'b0;
       l2_req_write <= 1'b0;
       l2_req_addr <= '0;
@@ -350,15 +371,19 @@ module l1d_link
   end
 
   // Take an arriving fill into the lowest free slot
+  // The slot is found from registers alone, and keep holds that logic apart,
+  // so that the fill's valid bit, which arrives late from the east edge, is
+  // one gate. Synthesis otherwise folds it into a chain through every slot.
   always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      free_pick[slot] = !slot_valid[slot] && !below;
-      below = below || !slot_valid[slot];
+    logic [FILL_SLOTS-1:0] below;
+    below = ~slot_valid << 1;
+    for (int shift = 1; shift < FILL_SLOTS; shift = shift * 2) begin
+      below = below | (below << shift);
     end
-    arrive = l2_fill_valid ? free_pick : '0;
+    free_pick = ~slot_valid & ~below;
   end
+
+  assign arrive = free_pick & {FILL_SLOTS{l2_fill_valid}};
 
   // Match the captured fill answer to its slot
   assign answer_more = fill_more[fill_bank_stage[DEPTH-1]];
@@ -374,7 +399,6 @@ module l1d_link
     if (rst) begin
       slot_valid <= '0;
       slot_waiting <= '0;
-      l2_fill_credit <= 1'b0;
     end else begin
       for (int slot = 0; slot < FILL_SLOTS; slot++) begin
         if (arrive[slot]) begin
@@ -387,6 +411,14 @@ module l1d_link
           slot_waiting[slot] <= answer_more;
         end
       end
+    end
+  end
+
+  // Return a fill credit for each freed slot, never from the first edge of a reset
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      l2_fill_credit <= 1'b0;
+    end else begin
       l2_fill_credit <= fill_valid_stage[DEPTH-1] && !answer_more;
     end
   end
@@ -440,7 +472,22 @@ module l1d_link
     assign slot_data[slot] = data;
   end
 
-  assign fill_waiting = slot_valid & slot_waiting;
+  // Mark the slots whose bank is in a store gap in the next cycle
+  // SEL then finds the fills it may issue with one gate from registers.
+  assign arrival_bank = NUM_BANKS'(1) << l2_fill_source[SOURCE_BITS-1:2];
+  assign arrival_gap = (gap_next & arrival_bank) != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_gap <= '0;
+    end else begin
+      for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+        slot_gap[slot] <= arrive[slot] ? arrival_gap : gap_next[fill_bank[slot]];
+      end
+    end
+  end
+
+  assign fill_ready = slot_valid & slot_waiting & ~slot_gap;
 
   // Read the picked slot for the issue register
   always_comb begin

@@ -2,46 +2,28 @@
 module l1d_match
   import l1d_pkg::*;
 (
-  input  logic                                        clk,
-  input  logic                                        rst,
-  input  logic                                        test_mode,
-  input  logic                                        stall,
-
   // AG register
-  input  logic                                        ag_valid,
   input  logic                                        ag_store,
-  input  logic [ID_BITS-1:0]                          ag_id,
   input  logic [NUM_LANES-1:0]                        ag_mask,
-  input  logic [NUM_LANES*32-1:0]                     ag_data,
-  input  logic [HIGH_BITS-1:0]                        ag_high,
-  input  logic [HIGH_BITS-1:0]                        ag_high_next,
   input  logic [NUM_LANES-1:0]                        ag_carry,
   input  logic [NUM_LANES-1:0][31:WORD_LSB]           ag_address,
 
-  // LM register
-  output logic                                        lm_valid,
-  output logic                                        lm_store,
-  output logic [ID_BITS-1:0]                          lm_id,
-  output logic [NUM_LANES-1:0]                        lm_mask,
-  output logic [NUM_LANES*32-1:0]                     lm_data,
-  output logic [HIGH_BITS-1:0]                        lm_high,
-  output logic [HIGH_BITS-1:0]                        lm_high_next,
-  output logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         lm_pair_lanes,
-  output logic [NUM_LANES-1:0]                        lm_column,
-  output logic [NUM_LANES-1:0][SET_BITS-1:0]          lm_set,
-  output logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]      lm_tag_low,
-  output logic [NUM_LANES-1:0]                        lm_carry,
-  output logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0]    lm_word,
-  output logic [LANE_PAIRS-1:0]                       lm_load_match,
-  output logic [LANE_PAIRS-1:0]                       lm_sector_match,
-  output logic [NUM_LANES-1:0]                        lm_winner
+  // Lane fields and match matrices for the held register
+  output logic [NUM_LANES-1:0]                        match_column,
+  output logic [NUM_LANES-1:0][SET_BITS-1:0]          match_set,
+  output logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]      match_tag_low,
+  output logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0]    match_word,
+  output logic [LANE_PAIRS-1:0]                       match_load,
+  output logic [LANE_PAIRS-1:0]                       match_sector,
+  output logic [NUM_LANES-1:0]                        match_winner,
+  output logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         match_leaders,
+  output logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         match_first,
+  output logic [NUM_PAIRS-1:0]                        match_first_column,
+  output logic [NUM_PAIRS-1:0]                        match_pending,
+  output logic [NUM_LANES-1:0]                        match_store_pick,
+  output logic [NUM_LANES-1:0]                        match_store_served
 );
 
-  logic                                   advance;
-  logic                                   address_enable;
-  logic                                   data_enable;
-  logic                                   address_clk;
-  logic                                   data_clk;
   logic [NUM_LANES-1:0][LINE_BITS-HIGH_BITS:0] line_key;
   logic [LANE_PAIRS-1:0]                  line_equal;
   logic [LANE_PAIRS-1:0]                  both_active;
@@ -49,6 +31,14 @@ module l1d_match
   logic [LANE_PAIRS-1:0]                  sector_match;
   logic [LANE_PAIRS-1:0]                  word_match;
   logic [NUM_LANES-1:0]                   winner;
+  logic [NUM_LANES-1:0]                   load_leader;
+  logic [NUM_LANES-1:0]                   sector_leader;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]    leaders;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]    first;
+  logic [NUM_PAIRS-1:0]                   first_column;
+  logic [NUM_PAIRS-1:0]                   pending;
+  logic [NUM_LANES-1:0]                   store_pick;
+  logic [NUM_LANES-1:0]                   store_served;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]    pair_lanes;
   logic [NUM_LANES-1:0]                   column;
   logic [NUM_LANES-1:0][SET_BITS-1:0]     set;
@@ -58,6 +48,32 @@ module l1d_match
   // Bit of lanes low < high in the triangular matrices
   function automatic int pair_index(input int low, input int high);
     return low * (2 * NUM_LANES - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  // Lowest set bit, with a logarithmic prefix OR
+  function automatic logic [NUM_LANES-1:0] lowest_lane(input logic [NUM_LANES-1:0] lanes);
+    logic [NUM_LANES-1:0] below;
+    below = lanes << 1;
+    for (int shift = 1; shift < NUM_LANES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return lanes & ~below;
+  endfunction
+
+  // Row of a triangular matrix, lanes that match the picked one
+  function automatic logic [NUM_LANES-1:0] match_row(
+    input logic [NUM_LANES-1:0]  pick,
+    input logic [LANE_PAIRS-1:0] matrix
+  );
+    logic [NUM_LANES-1:0] row;
+    row = pick;
+    for (int low = 0; low < NUM_LANES; low++) begin
+      for (int high = low + 1; high < NUM_LANES; high++) begin
+        row[high] = row[high] | (pick[low] & matrix[pair_index(low, high)]);
+        row[low] = row[low] | (pick[high] & matrix[pair_index(low, high)]);
+      end
+    end
+    return row;
   endfunction
 
   // Split each lane address into its fields
@@ -103,56 +119,58 @@ module l1d_match
     assign winner[low] = overwritten == '0;
   end
 
-  // Stage valid
-  assign advance = !stall;
+  // Mark the lowest active lane of each line and of each sector
+  for (genvar high = 0; high < NUM_LANES; high++) begin : g_leader
+    logic [NUM_LANES-1:0] load_below;
+    logic [NUM_LANES-1:0] sector_below;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lm_valid <= 1'b0;
-    end else if (advance) begin
-      lm_valid <= ag_valid;
+    for (genvar low = 0; low < NUM_LANES; low++) begin : g_low
+      if (low < high) begin : g_lower
+        assign load_below[low] = load_match[pair_index(low, high)];
+        assign sector_below[low] = sector_match[pair_index(low, high)];
+      end else begin : g_upper
+        assign load_below[low] = 1'b0;
+        assign sector_below[low] = 1'b0;
+      end
     end
+
+    assign load_leader[high] = ag_mask[high] && load_below == '0;
+    assign sector_leader[high] = ag_mask[high] && sector_below == '0;
   end
 
-  // Gate the payload by the stage valid
-  assign address_enable = (advance && ag_valid) || rst;
-  assign data_enable = (advance && ag_valid && ag_store) || rst;
-
-  l1d_clock_gate u_address_gate (
-    .clk(clk),
-    .enable(address_enable),
-    .test_enable(test_mode),
-    .gated_clk(address_clk)
-  );
-
-  l1d_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(data_enable),
-    .test_enable(test_mode),
-    .gated_clk(data_clk)
-  );
-
-  // Lane fields and match matrices
-  always_ff @(posedge address_clk) begin
-    lm_store <= ag_store;
-    lm_id <= ag_id;
-    lm_mask <= ag_mask;
-    lm_high <= ag_high;
-    lm_high_next <= ag_high_next;
-    lm_pair_lanes <= pair_lanes;
-    lm_load_match <= load_match;
-    lm_sector_match <= sector_match;
-    lm_winner <= winner;
-    lm_column <= column;
-    lm_set <= set;
-    lm_tag_low <= tag_low;
-    lm_carry <= ag_carry;
-    lm_word <= word;
+  // Split the leaders of the instruction's kind by pair
+  // SEL keeps only these lanes in its loop. A store serves one sector at a
+  // time, so its classes are the sector-match ones.
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_leaders
+    assign leaders[pair] = (ag_store ? sector_leader : load_leader) & pair_lanes[pair];
   end
 
-  // Store data
-  always_ff @(posedge data_clk) begin
-    lm_data <= ag_data;
+  // Find the first leader of each pair, the pair's lowest active lane
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_first
+    assign first[pair] = lowest_lane(ag_mask & pair_lanes[pair]);
+    assign first_column[pair] = (first[pair] & column) != '0;
+    assign pending[pair] = (ag_mask & pair_lanes[pair]) != '0;
   end
+
+  // Pick a store's first sector, from its lowest active lane
+  // SEL then serves one sector per cycle from registers, and prepares the next
+  // one beside the issue.
+  assign store_pick = ag_store ? lowest_lane(ag_mask) : '0;
+  assign store_served = match_row(store_pick, sector_match);
+
+  // Drive the held register's inputs
+  assign match_column = column;
+  assign match_set = set;
+  assign match_tag_low = tag_low;
+  assign match_word = word;
+  assign match_load = load_match;
+  assign match_sector = sector_match;
+  assign match_winner = winner;
+  assign match_leaders = leaders;
+  assign match_first = first;
+  assign match_first_column = first_column;
+  assign match_pending = pending;
+  assign match_store_pick = store_pick;
+  assign match_store_served = store_served;
 
 endmodule

@@ -4,6 +4,7 @@ module l1d_merge
 (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     port_rst,
   input  logic                                     test_mode,
 
   // Issue summary
@@ -30,8 +31,12 @@ module l1d_merge
   output logic [NUM_LANES*32-1:0]                  out_data
 );
 
-  // Stages from the issue summary to the bank results
-  localparam int DEPTH = 4;
+  // Stages from the issue summary to the output register's input
+  localparam int DEPTH = 5;
+
+  // Lane groups, each with its own copies of the output selects
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = NUM_LANES / GROUPS;
 
   logic [DEPTH-1:0]                        fill_valid_stage;
   logic [DEPTH-1:0][NUM_BANKS-1:0]         fill_hit_stage;
@@ -41,7 +46,21 @@ module l1d_merge
   logic                                    pipe_enable;
   logic                                    pipe_clk;
 
-  logic [NUM_BANKS-1:0]                    fill_hit;
+  // Row registers, the OR of each pair's two banks
+  logic [NUM_PAIRS-1:0]                    row_valid_next;
+  logic [NUM_PAIRS-1:0]                    row_fill_next;
+  logic                                    look_next;
+  logic [NUM_PAIRS-1:0]                    row_enable;
+  logic [NUM_PAIRS-1:0]                    row_clk;
+  logic [NUM_PAIRS-1:0]                    row_valid;
+  logic [NUM_PAIRS-1:0][ID_BITS-1:0]       row_id;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     row_mask;
+  logic [NUM_PAIRS-1:0][NUM_LANES*32-1:0]  row_data;
+  logic [NUM_PAIRS-1:0]                    row_fill;
+  logic [GROUPS-1:0]                       look_copy;
+  logic [GROUPS-1:0][NUM_PAIRS-1:0]        row_fill_copy;
+  logic [GROUPS-1:0]                       held_copy;
+
   logic                                    look_valid;
   logic [NUM_LANES-1:0]                    look_mask;
   logic [NUM_LANES*32-1:0]                 look_data;
@@ -55,6 +74,7 @@ module l1d_merge
   logic [HOLD_SLOTS-1:0][NUM_LANES*32-1:0] hold_data;
   logic [1:0]                              hold_head;
   logic [2:0]                              hold_count;
+  logic [2:0]                              hold_count_next;
   logic [1:0]                              hold_tail;
   logic [HOLD_SLOTS-1:0][2:0]              hold_wait;
   logic                                    held;
@@ -64,6 +84,8 @@ module l1d_merge
 
   logic                                    next_valid;
   logic [ID_BITS-1:0]                      next_id;
+  logic [NUM_LANES-1:0]                    head_mask;
+  logic [NUM_LANES*32-1:0]                 head_data;
   logic [NUM_LANES-1:0]                    next_mask;
   logic [NUM_LANES*32-1:0]                 next_data;
   logic                                    out_clk;
@@ -94,7 +116,13 @@ module l1d_merge
     load_id_stage <= {load_id_stage[DEPTH-2:0], summary_load_id};
   end
 
-  assign fill_hit = fill_hit_stage[DEPTH-1];
+  // Reduce the fill's bank to its row, at the row registers and at the output
+  always_comb begin
+    for (int row = 0; row < NUM_PAIRS; row++) begin
+      row_fill_next[row] = fill_hit_stage[DEPTH-2][2*row] || fill_hit_stage[DEPTH-2][2*row+1];
+      row_fill[row] = fill_hit_stage[DEPTH-1][2*row] || fill_hit_stage[DEPTH-1][2*row+1];
+    end
+  end
 
   // Count hold slots in use and reserved by fills on their way
   always_comb begin
@@ -104,25 +132,132 @@ module l1d_merge
     end
   end
 
-  // OR the lookup beats, and take the fill beat from its own bank
+  // OR the two banks of each row into the row registers
+  // A row carries either lookup beats or the fill beat, never both, because
+  // SEL issues no lookup to the fill bank's partner. The banks' results are
+  // zero without a beat, so a row register clears itself in the cycle after.
+  always_comb begin
+    look_next = 1'b0;
+    for (int row = 0; row < NUM_PAIRS; row++) begin
+      row_valid_next[row] = rsp_valid[2*row] || rsp_valid[2*row+1];
+      row_enable[row] = row_valid_next[row] || row_valid[row] || rst;
+      look_next = look_next || (row_valid_next[row] && !row_fill_next[row]);
+    end
+  end
+
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
+    l1d_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(row_enable[row]),
+      .test_enable(test_mode),
+      .gated_clk(row_clk[row])
+    );
+
+    logic                    valid;
+    logic [ID_BITS-1:0]      id;
+    logic [NUM_LANES-1:0]    mask;
+    logic [NUM_LANES*32-1:0] data;
+
+    always_ff @(posedge row_clk[row]) begin
+      if (rst) begin
+        valid <= 1'b0;
+        id <= '0;
+        mask <= '0;
+        data <= '0;
+      end else begin
+        valid <= row_valid_next[row];
+        id <= (rsp_valid[2*row] ? rsp_id[2*row] : '0) | (rsp_valid[2*row+1] ? rsp_id[2*row+1] : '0);
+        mask <= (rsp_valid[2*row] ? rsp_mask[2*row] : '0) | (rsp_valid[2*row+1] ? rsp_mask[2*row+1] : '0);
+        data <= rsp_data[2*row] | rsp_data[2*row+1];
+      end
+    end
+
+    assign row_valid[row] = valid;
+    assign row_id[row] = id;
+    assign row_mask[row] = mask;
+    assign row_data[row] = data;
+  end
+
+  // Keep a copy of the output selects for each lane group
+  // Each copy drives about 130 bits, so the selects need no long buffer tree
+  // in the output cycle. keep holds the copies apart, since synthesis merges
+  // equal registers.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+    logic                 look;
+    logic [NUM_PAIRS-1:0] fill_rows;
+    logic                 held_beat;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        look <= 1'b0;
+        fill_rows <= '0;
+        held_beat <= 1'b0;
+      end else begin
+        look <= look_next;
+        fill_rows <= row_fill_next;
+        held_beat <= hold_count_next != '0;
+      end
+    end
+
+    assign look_copy[group] = look;
+    assign row_fill_copy[group] = fill_rows;
+    assign held_copy[group] = held_beat;
+  end
+
+  // Separate the lookup beat from the fill beat by row
   always_comb begin
     look_valid = 1'b0;
-    look_mask = '0;
-    look_data = '0;
     fill_beat = 1'b0;
     fill_id = '0;
-    fill_mask = '0;
-    fill_data = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (fill_hit[bank]) begin
-        fill_beat = fill_beat | rsp_valid[bank];
-        fill_id = fill_id | rsp_id[bank];
-        fill_mask = fill_mask | (rsp_valid[bank] ? rsp_mask[bank] : '0);
-        fill_data = fill_data | rsp_data[bank];
+    for (int row = 0; row < NUM_PAIRS; row++) begin
+      look_valid = look_valid || (row_valid[row] && !row_fill[row]);
+      fill_beat = fill_beat || (row_valid[row] && row_fill[row]);
+      fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
+    end
+  end
+
+  // Split each lane by row with its group's copies of the selects
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    localparam int GROUP = lane / GROUP_LANES;
+
+    logic [NUM_PAIRS-1:0]       fill_rows;
+    logic [NUM_PAIRS-1:0]       row_bits;
+    logic [NUM_PAIRS-1:0][31:0] row_words;
+
+    assign fill_rows = row_fill_copy[GROUP];
+
+    for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
+      assign row_bits[row] = row_mask[row][lane];
+      assign row_words[row] = row_data[row][32*lane +: 32];
+    end
+
+    always_comb begin
+      look_mask[lane] = 1'b0;
+      look_data[32*lane +: 32] = '0;
+      fill_mask[lane] = 1'b0;
+      fill_data[32*lane +: 32] = '0;
+      for (int row = 0; row < NUM_PAIRS; row++) begin
+        if (fill_rows[row]) begin
+          fill_mask[lane] = fill_mask[lane] | row_bits[row];
+          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | row_words[row];
+        end else begin
+          look_mask[lane] = look_mask[lane] | row_bits[row];
+          look_data[32*lane +: 32] = look_data[32*lane +: 32] | row_words[row];
+        end
+      end
+    end
+
+    always_comb begin
+      if (look_copy[GROUP]) begin
+        next_mask[lane] = look_mask[lane];
+        next_data[32*lane +: 32] = look_data[32*lane +: 32];
+      end else if (held_copy[GROUP]) begin
+        next_mask[lane] = head_mask[lane];
+        next_data[32*lane +: 32] = head_data[32*lane +: 32];
       end else begin
-        look_valid = look_valid | rsp_valid[bank];
-        look_mask = look_mask | (rsp_valid[bank] ? rsp_mask[bank] : '0);
-        look_data = look_data | rsp_data[bank];
+        next_mask[lane] = fill_mask[lane];
+        next_data[32*lane +: 32] = fill_data[32*lane +: 32];
       end
     end
   end
@@ -134,30 +269,29 @@ module l1d_merge
   assign hold_tail = hold_head + hold_count[1:0];
   assign next_valid = look_valid || held || fill_beat;
 
+  assign head_mask = hold_mask[hold_head];
+  assign head_data = hold_data[hold_head];
+
   always_comb begin
     if (look_valid) begin
       next_id = load_id_stage[DEPTH-1];
-      next_mask = look_mask;
-      next_data = look_data;
     end else if (held) begin
       next_id = hold_id[hold_head];
-      next_mask = hold_mask[hold_head];
-      next_data = hold_data[hold_head];
     end else begin
       next_id = fill_id;
-      next_mask = fill_mask;
-      next_data = fill_data;
     end
   end
 
   // Hold buffer pointers
+  assign hold_count_next = hold_count + {2'b00, push} - {2'b00, pop};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_head <= '0;
       hold_count <= '0;
     end else begin
       hold_head <= hold_head + {1'b0, pop};
-      hold_count <= hold_count + {2'b00, push} - {2'b00, pop};
+      hold_count <= hold_count_next;
     end
   end
 
@@ -203,15 +337,17 @@ module l1d_merge
   end
 
   // Output register, cleared in the cycle after the last beat
+  // It takes the reset straight from the synchronizer, so that out_valid is
+  // low from the first edge of a reset.
   l1d_clock_gate u_out_gate (
     .clk(clk),
-    .enable(next_valid || out_valid || rst),
+    .enable(next_valid || out_valid || port_rst),
     .test_enable(test_mode),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       out_valid <= 1'b0;
       out_id <= '0;
       out_mask <= '0;

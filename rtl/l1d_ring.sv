@@ -166,12 +166,14 @@ module l1d_ring
   );
 
   // Acknowledge the invalidate once it has been issued to the banks
-  assign invalidate_pending = invalidate_request_main && !invalidate_ack && !rst;
-
+  // The command reaches SEL from a register of its own, cleared in the cycle
+  // after the issue, so that the synchronizer's long wire stays off the loop.
   always_ff @(posedge clk) begin
     if (rst) begin
+      invalidate_pending <= 1'b0;
       invalidate_ack <= 1'b0;
     end else begin
+      invalidate_pending <= invalidate_request_main && !invalidate_ack && !invalidate_issued;
       invalidate_ack <= invalidate_request_main && (invalidate_ack || invalidate_issued);
     end
   end

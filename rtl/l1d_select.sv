@@ -6,24 +6,29 @@ module l1d_select
   input  logic                                                rst,
   input  logic                                                test_mode,
 
-  // LM register
-  input  logic                                                lm_valid,
-  input  logic                                                lm_store,
-  input  logic [ID_BITS-1:0]                                  lm_id,
-  input  logic [NUM_LANES-1:0]                                lm_mask,
-  input  logic [NUM_LANES*32-1:0]                             lm_data,
-  input  logic [HIGH_BITS-1:0]                                lm_high,
-  input  logic [HIGH_BITS-1:0]                                lm_high_next,
-  input  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]                 lm_pair_lanes,
-  input  logic [NUM_LANES-1:0]                                lm_column,
-  input  logic [NUM_LANES-1:0][SET_BITS-1:0]                  lm_set,
-  input  logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]              lm_tag_low,
-  input  logic [NUM_LANES-1:0]                                lm_carry,
-  input  logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0]            lm_word,
-  input  logic [LANE_PAIRS-1:0]                               lm_load_match,
-  input  logic [LANE_PAIRS-1:0]                               lm_sector_match,
-  input  logic [NUM_LANES-1:0]                                lm_winner,
-  output logic                                                skid_full_next,
+  // AG register and the line-match stage
+  input  logic                                                stall,
+  input  logic                                                ag_valid,
+  input  logic                                                ag_store,
+  input  logic [ID_BITS-1:0]                                  ag_id,
+  input  logic [NUM_LANES*32-1:0]                             ag_data,
+  input  logic [HIGH_BITS-1:0]                                ag_high,
+  input  logic [HIGH_BITS-1:0]                                ag_high_next,
+  input  logic [NUM_LANES-1:0]                                ag_carry,
+  input  logic [NUM_LANES-1:0]                                match_column,
+  input  logic [NUM_LANES-1:0][SET_BITS-1:0]                  match_set,
+  input  logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]              match_tag_low,
+  input  logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0]            match_word,
+  input  logic [LANE_PAIRS-1:0]                               match_load,
+  input  logic [LANE_PAIRS-1:0]                               match_sector,
+  input  logic [NUM_LANES-1:0]                                match_winner,
+  input  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]                 match_leaders,
+  input  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]                 match_first,
+  input  logic [NUM_PAIRS-1:0]                                match_first_column,
+  input  logic [NUM_PAIRS-1:0]                                match_pending,
+  input  logic [NUM_LANES-1:0]                                match_store_pick,
+  input  logic [NUM_LANES-1:0]                                match_store_served,
+  output logic                                                stall_next,
 
   // Credit returns captured from the banks
   input  logic [NUM_BANKS-1:0]                                entry_return,
@@ -39,7 +44,8 @@ module l1d_select
   input  logic                                                drain_request,
 
   // Fill queue
-  input  logic [FILL_SLOTS-1:0]                               fill_waiting,
+  output logic [NUM_BANKS-1:0]                                gap_next,
+  input  logic [FILL_SLOTS-1:0]                               fill_ready,
   input  logic [FILL_SLOTS-1:0][2:0]                          fill_bank,
   input  logic [SLOT_PAIRS-1:0]                               fill_older,
   output logic [FILL_SLOTS-1:0]                               fill_pick,
@@ -81,15 +87,16 @@ module l1d_select
 
   localparam int WORDS = SECTOR_BITS / 32;
 
-  // Skid register
+  // Skid register, in front of the held register
+  logic                                        arrive;
   logic                                        skid_valid;
-  logic                                        skid_started;
-  logic [NUM_LANES-1:0]                        skid_remaining;
+  logic                                        skid_load;
+  logic                                        skid_clk;
+  logic                                        skid_data_clk;
   logic                                        skid_store;
   logic [ID_BITS-1:0]                          skid_id;
   logic [HIGH_BITS-1:0]                        skid_high;
   logic [HIGH_BITS-1:0]                        skid_high_next;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         skid_pair_lanes;
   logic [NUM_LANES-1:0]                        skid_column;
   logic [NUM_LANES-1:0][SET_BITS-1:0]          skid_set;
   logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]      skid_tag_low;
@@ -99,14 +106,31 @@ module l1d_select
   logic [LANE_PAIRS-1:0]                       skid_sector_match;
   logic [NUM_LANES-1:0]                        skid_winner;
   logic [NUM_LANES*32-1:0]                     skid_data;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         skid_leaders;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         skid_first;
+  logic [NUM_PAIRS-1:0]                        skid_first_column;
+  logic [NUM_PAIRS-1:0]                        skid_pending;
+  logic [NUM_LANES-1:0]                        skid_store_pick;
+  logic [NUM_LANES-1:0]                        skid_store_served;
 
-  // Held instruction
+  // Held register, the instruction in SEL
+  logic                                        take;
+  logic                                        fresh_valid;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         fresh_leaders;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         fresh_first;
+  logic [NUM_PAIRS-1:0]                        fresh_first_column;
+  logic [NUM_PAIRS-1:0]                        fresh_pending;
+  logic [NUM_LANES-1:0]                        fresh_store_pick;
+  logic [NUM_LANES-1:0]                        fresh_store_served;
+  logic                                        held_load;
+  logic                                        held_clk;
+  logic                                        held_data_clk;
   logic                                        held_valid;
+  logic                                        held_started;
   logic                                        held_store;
   logic [ID_BITS-1:0]                          held_id;
   logic [HIGH_BITS-1:0]                        held_high;
   logic [HIGH_BITS-1:0]                        held_high_next;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         held_pair_lanes;
   logic [NUM_LANES-1:0]                        held_column;
   logic [NUM_LANES-1:0][SET_BITS-1:0]          held_set;
   logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]      held_tag_low;
@@ -118,15 +142,31 @@ module l1d_select
   logic [NUM_LANES*32-1:0]                     held_data;
   logic [NUM_LANES-1:0][1:0]                   held_sector;
   logic [NUM_LANES-1:0][2:0]                   held_word_index;
-  logic                                        started;
-  logic [NUM_LANES-1:0]                        remaining;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         held_leaders;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         held_first;
+  logic [NUM_PAIRS-1:0]                        held_first_column;
+  logic [NUM_PAIRS-1:0]                        held_pending;
+  logic [NUM_LANES-1:0]                        held_store_pick;
+  logic [NUM_LANES-1:0]                        held_store_served;
 
   // Bank state
   logic [NUM_BANKS-1:0][2:0]                   entry_count;
   logic [NUM_BANKS-1:0][3:0]                   record_count;
+  logic [NUM_BANKS-1:0]                        entry_left;
+  logic [NUM_BANKS-1:0]                        record_left;
+  logic [NUM_BANKS-1:0][2:0]                   entry_keep;
+  logic [NUM_BANKS-1:0][2:0]                   entry_take;
+  logic [NUM_BANKS-1:0][3:0]                   record_keep;
+  logic [NUM_BANKS-1:0][3:0]                   record_take;
   logic [NUM_BANKS-1:0]                        gap;
   logic [4:0]                                  queue_free;
+  logic [4:0]                                  queue_base;
+  logic [NUM_PAIRS:0]                          issued_count;
+  logic [4:0]                                  queue_next;
   logic [2:0]                                  store_free;
+  logic                                        store_left;
+  logic [2:0]                                  store_keep;
+  logic [2:0]                                  store_take;
   logic [NUM_BANKS-1:0]                        credit_ok;
   logic [5:0]                                  queue_room;
   logic [NUM_PAIRS:1]                          room_for;
@@ -135,32 +175,34 @@ module l1d_select
   // Invalidate and fill choice
   logic                                        invalidate_block;
   logic                                        invalidate_go;
-  logic [FILL_SLOTS-1:0]                       fill_eligible;
+  logic [FILL_SLOTS-1:0]                       fill_oldest;
+  logic                                        fill_any;
+  logic [NUM_BANKS-1:0]                        fill_bank_busy;
   logic                                        fill_go;
   logic [NUM_BANKS-1:0]                        fill_bank_hit;
   logic [2:0]                                  fill_bank_index;
   logic [SLOT_BITS-1:0]                        fill_slot_index;
 
   // Load loop
-  logic [NUM_PAIRS-1:0]                        pair_pending;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         rest;
+  logic [NUM_PAIRS-1:0]                        pair_several;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         second;
+  logic [NUM_PAIRS-1:0]                        second_column;
   logic                                        load_room;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         picked;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         served;
-  logic [NUM_PAIRS-1:0]                        picked_column;
-  logic [NUM_PAIRS-1:0]                        pair_cover;
   logic [NUM_BANKS-1:0]                        bank_ok;
   logic [NUM_PAIRS-1:0]                        pair_ok;
   logic                                        load_go;
   logic [NUM_PAIRS-1:0]                        load_issue;
   logic [NUM_BANKS-1:0]                        load_bank_hit;
-  logic [2:0]                                  loads_issued;
 
   // Store loop
-  logic [NUM_LANES-1:0]                        store_picked;
-  logic [NUM_LANES-1:0]                        store_served;
+  logic [NUM_PAIRS-1:0]                        store_gap_free;
+  logic [NUM_LANES-1:0]                        store_leaders;
+  logic [NUM_LANES-1:0]                        store_next_pick;
+  logic [NUM_LANES-1:0]                        store_next_served;
   logic [NUM_BANKS-1:0]                        store_bank_hit;
   logic [NUM_PAIRS-1:0]                        store_pair_hit;
-  logic                                        store_column;
   logic [2:0]                                  store_bank_index;
   logic                                        store_go;
   logic [SET_BITS-1:0]                         store_set;
@@ -170,10 +212,12 @@ module l1d_select
   logic [SECTOR_BITS-1:0]                      store_data;
 
   // Loop result
-  logic [NUM_LANES-1:0]                        cleared;
-  logic [NUM_LANES-1:0]                        next_remaining;
+  logic [NUM_PAIRS-1:0]                        pair_issue;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         next_remaining;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         next_first;
+  logic [NUM_PAIRS-1:0]                        next_column;
+  logic [NUM_PAIRS-1:0]                        next_pending;
   logic                                        done;
-  logic                                        skid_load;
 
   // Issue register inputs
   logic [NUM_BANKS-1:0]                        next_valid;
@@ -181,8 +225,6 @@ module l1d_select
   logic [NUM_LANES*LANE_WORD_BITS-1:0]         next_words;
   logic                                        shared_enable;
   logic                                        shared_clk;
-  logic                                        skid_clk;
-  logic                                        skid_data_clk;
   logic                                        summary_clk;
 
   // Bit of lanes low < high in the triangular match matrices
@@ -223,24 +265,11 @@ module l1d_select
     return row;
   endfunction
 
-  // Held instruction, from the skid register when it is full
-  assign held_valid = skid_valid || lm_valid;
-  assign held_store = skid_valid ? skid_store : lm_store;
-  assign held_id = skid_valid ? skid_id : lm_id;
-  assign held_high = skid_valid ? skid_high : lm_high;
-  assign held_high_next = skid_valid ? skid_high_next : lm_high_next;
-  assign held_pair_lanes = skid_valid ? skid_pair_lanes : lm_pair_lanes;
-  assign held_column = skid_valid ? skid_column : lm_column;
-  assign held_set = skid_valid ? skid_set : lm_set;
-  assign held_tag_low = skid_valid ? skid_tag_low : lm_tag_low;
-  assign held_carry = skid_valid ? skid_carry : lm_carry;
-  assign held_word = skid_valid ? skid_word : lm_word;
-  assign held_load_match = skid_valid ? skid_load_match : lm_load_match;
-  assign held_sector_match = skid_valid ? skid_sector_match : lm_sector_match;
-  assign held_winner = skid_valid ? skid_winner : lm_winner;
-  assign held_data = skid_valid ? skid_data : lm_data;
-  assign started = skid_valid && skid_started;
-  assign remaining = skid_valid ? skid_remaining : (lm_valid ? lm_mask : '0);
+  // Take a new instruction when the held one finishes
+  // The skid register is full only while AG is stalled, so an arriving
+  // instruction never meets a full skid register.
+  assign arrive = ag_valid && !stall;
+  assign take = done;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     assign held_sector[lane] = held_word[lane][LANE_WORD_BITS-1:3];
@@ -251,10 +280,10 @@ module l1d_select
   // Check credits, queue room and hold slots from registers
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      credit_ok[bank] = (entry_count[bank] != '0 || entry_return[bank])
-          && (record_count[bank] != '0 || record_return[bank]);
+      credit_ok[bank] = (entry_left[bank] || entry_return[bank]) && (record_left[bank] || record_return[bank]);
     end
     queue_room = {1'b0, queue_free} + {3'b000, queue_unused};
+    queue_base = queue_free + {2'b00, queue_unused} + {4'b0000, queue_popped};
     for (int count = 1; count <= NUM_PAIRS; count++) begin
       room_for[count] = queue_room >= 6'(count);
     end
@@ -262,36 +291,48 @@ module l1d_select
   end
 
   // Issue a waiting invalidate between instructions
-  assign invalidate_block = invalidate_pending && !started;
+  assign invalidate_block = invalidate_pending && !held_started;
   assign invalidate_go = invalidate_block && gap == '0;
   assign invalidate_issued = invalidate_go;
 
   // Choose the oldest waiting fill whose bank is free
+  // The choice is made without the invalidate, which only blocks it at the end.
+  // Lookups and stores take the unblocked choice, because an invalidate stops
+  // them as well, and so the invalidate stays off their path.
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_eligible[slot] = fill_waiting[slot] && !gap[fill_bank[slot]] && !invalidate_go;
-    end
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_pick[slot] = fill_eligible[slot];
+      fill_oldest[slot] = fill_ready[slot];
       for (int other = 0; other < FILL_SLOTS; other++) begin
         if (other < slot) begin
-          if (fill_eligible[other] && fill_older[slot_index(other, slot)]) begin
-            fill_pick[slot] = 1'b0;
+          if (fill_ready[other] && fill_older[slot_index(other, slot)]) begin
+            fill_oldest[slot] = 1'b0;
           end
         end else if (other > slot) begin
-          if (fill_eligible[other] && !fill_older[slot_index(slot, other)]) begin
-            fill_pick[slot] = 1'b0;
+          if (fill_ready[other] && !fill_older[slot_index(slot, other)]) begin
+            fill_oldest[slot] = 1'b0;
           end
         end
       end
     end
-    fill_go = fill_eligible != '0;
-    fill_bank_hit = '0;
+    fill_any = fill_ready != '0;
+    fill_bank_busy = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      if (fill_oldest[slot]) begin
+        fill_bank_busy[fill_bank[slot]] = 1'b1;
+      end
+    end
+  end
+
+  // Block the fill for an invalidate
+  assign fill_pick = invalidate_go ? '0 : fill_oldest;
+  assign fill_go = fill_any && !invalidate_go;
+  assign fill_bank_hit = invalidate_go ? '0 : fill_bank_busy;
+
+  always_comb begin
     fill_bank_index = '0;
     fill_slot_index = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
       if (fill_pick[slot]) begin
-        fill_bank_hit[fill_bank[slot]] = 1'b1;
         fill_bank_index = fill_bank_index | fill_bank[slot];
         fill_slot_index = fill_slot_index | SLOT_BITS'(slot);
       end
@@ -299,28 +340,49 @@ module l1d_select
   end
 
   // Find the banks that can take a lookup this cycle
-  assign bank_ok = credit_ok & ~gap & ~fill_bank_hit;
-
-  // Pick the lowest remaining lane of each pair and serve its line
-  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_loop
-    logic [NUM_LANES-1:0] candidates;
-
-    assign candidates = remaining & held_pair_lanes[pair];
-    assign pair_pending[pair] = candidates != '0;
-    assign picked[pair] = lowest_lane(candidates);
-    assign served[pair] = match_row(picked[pair], held_load_match);
-    assign picked_column[pair] = (picked[pair] & held_column) != '0;
-    assign pair_ok[pair] = picked_column[pair] ? bank_ok[2*pair+1] : bank_ok[2*pair];
-    assign load_issue[pair] = pair_pending[pair] && pair_ok[pair] && load_go;
-    assign load_bank_hit[2*pair] = load_issue[pair] && !picked_column[pair];
-    assign load_bank_hit[2*pair+1] = load_issue[pair] && picked_column[pair];
-    assign pair_cover[pair] = (candidates & ~served[pair]) == '0;
+  // A fill also keeps lookups from its partner bank, so that each row of the
+  // merge carries one kind of beat.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_ok
+    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_bank_busy[bank] && !fill_bank_busy[bank ^ 1];
   end
 
+  // Issue the lowest remaining leader of each pair
+  // The lowest remaining lane of a pair is always a leader, because a class
+  // leaves the loop whole. The next leader and its column are prepared beside
+  // the issue checks, so that an issue only selects between two ready states.
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_loop
+    assign rest[pair] = held_leaders[pair] & ~held_first[pair];
+    assign pair_several[pair] = rest[pair] != '0;
+    assign second[pair] = lowest_lane(rest[pair]);
+    assign second_column[pair] = (second[pair] & held_column) != '0;
+    assign pair_ok[pair] = held_first_column[pair] ? bank_ok[2*pair+1] : bank_ok[2*pair];
+    assign load_issue[pair] = held_pending[pair] && pair_ok[pair] && load_go;
+    assign load_bank_hit[2*pair] = load_issue[pair] && !held_first_column[pair];
+    assign load_bank_hit[2*pair+1] = load_issue[pair] && held_first_column[pair];
+  end
+
+  // Serve the lanes of each picked leader's line
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_served
+    assign served[pair] = match_row(held_first[pair], held_load_match);
+  end
+
+  // Count the descriptors that this cycle reserves, as a one-hot number
+  // The count selects one of the queue results prepared from registers, so
+  // that the adder stays out of the loop.
   always_comb begin
-    loads_issued = '0;
+    int total;
+    total = int'(store_go);
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      loads_issued = loads_issued + {2'b00, load_issue[pair]};
+      total = total + int'(load_issue[pair]);
+    end
+    for (int count = 0; count <= NUM_PAIRS; count++) begin
+      issued_count[count] = total == count;
+    end
+    queue_next = '0;
+    for (int count = 0; count <= NUM_PAIRS; count++) begin
+      if (issued_count[count]) begin
+        queue_next = queue_next | (queue_base - 5'(count));
+      end
     end
   end
 
@@ -328,36 +390,44 @@ module l1d_select
   always_comb begin
     logic more_than_one;
     logic more_than_two;
-    more_than_one = (pair_pending[0] && (pair_pending[1] || pair_pending[2] || pair_pending[3]))
-        || (pair_pending[1] && (pair_pending[2] || pair_pending[3]))
-        || (pair_pending[2] && pair_pending[3]);
-    more_than_two = (pair_pending[0] && pair_pending[1] && (pair_pending[2] || pair_pending[3]))
-        || ((pair_pending[0] || pair_pending[1]) && pair_pending[2] && pair_pending[3]);
+    more_than_one = (held_pending[0] && (held_pending[1] || held_pending[2] || held_pending[3]))
+        || (held_pending[1] && (held_pending[2] || held_pending[3]))
+        || (held_pending[2] && held_pending[3]);
+    more_than_two = (held_pending[0] && held_pending[1] && (held_pending[2] || held_pending[3]))
+        || ((held_pending[0] || held_pending[1]) && held_pending[2] && held_pending[3]);
     load_room = room_for[4]
-        || (room_for[3] && pair_pending != '1)
+        || (room_for[3] && held_pending != '1)
         || (room_for[2] && !more_than_two)
         || (room_for[1] && !more_than_one);
   end
 
   // Gate every lookup by the instruction checks
   assign load_go = held_valid && !held_store && !invalidate_block && !drain_request && load_room
-      && (!fill_go || hold_free);
+      && (!fill_any || hold_free);
 
-  // Pick the lowest remaining lane and serve its sector
-  assign store_picked = lowest_lane(remaining);
-  assign store_served = match_row(store_picked, held_sector_match);
-  assign store_column = (store_picked & held_column) != '0;
-
+  // Find the pair of the store's picked leader
+  // The pick is the lowest remaining leader, so it is its pair's first one.
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_store
-    assign store_pair_hit[pair] = (store_picked & held_pair_lanes[pair]) != '0;
-    assign store_bank_hit[2*pair] = store_pair_hit[pair] && !store_column;
-    assign store_bank_hit[2*pair+1] = store_pair_hit[pair] && store_column;
+    assign store_pair_hit[pair] = (held_store_pick & held_first[pair]) != '0;
+    assign store_bank_hit[2*pair] = store_pair_hit[pair] && !held_first_column[pair];
+    assign store_bank_hit[2*pair+1] = store_pair_hit[pair] && held_first_column[pair];
+    assign store_gap_free[pair] = store_pair_hit[pair] && !(held_first_column[pair] ? gap[2*pair+1] : gap[2*pair]);
   end
 
-  assign store_go = held_valid && held_store && remaining != '0 && !invalidate_block && !fill_go
-      && (store_bank_hit & gap) == '0
+  assign store_go = held_valid && held_store && store_gap_free != '0 && !invalidate_block && !fill_any
       && room_for[1]
-      && store_free != '0;
+      && store_left;
+
+  // Prepare the next leader and its sector, taken if the store issues
+  always_comb begin
+    store_leaders = '0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      store_leaders = store_leaders | held_leaders[pair];
+    end
+  end
+
+  assign store_next_pick = lowest_lane(store_leaders & ~held_store_pick);
+  assign store_next_served = match_row(store_next_pick, held_sector_match);
 
   // Address of the store's line
   always_comb begin
@@ -369,7 +439,7 @@ module l1d_select
     carry = 1'b0;
     store_bank_index = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (store_picked[lane]) begin
+      if (held_store_pick[lane]) begin
         store_set = store_set | held_set[lane];
         store_sector = store_sector | held_sector[lane];
         tag_low = tag_low | held_tag_low[lane];
@@ -390,7 +460,7 @@ module l1d_select
     store_data = '0;
     for (int word = 0; word < WORDS; word++) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (store_served[lane] && held_word_index[lane] == 3'(word)) begin
+        if (held_store_served[lane] && held_word_index[lane] == 3'(word)) begin
           store_mask[word] = 1'b1;
           if (held_winner[lane]) begin
             store_data[32*word +: 32] = store_data[32*word +: 32] | held_data[32*lane +: 32];
@@ -400,56 +470,76 @@ module l1d_select
     end
   end
 
-  // Clear the served lanes
-  always_comb begin
-    cleared = '0;
-    if (held_store) begin
-      if (store_go) begin
-        cleared = store_served;
-      end
-    end else begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        if (load_issue[pair]) begin
-          cleared = cleared | served[pair];
-        end
-      end
-    end
+  // Move every pair that issues on to its next leader
+  // A store issues in one pair, and its lane is that pair's lowest leader.
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_next
+    assign pair_issue[pair] = load_issue[pair] || (store_go && store_pair_hit[pair]);
+    assign next_remaining[pair] = pair_issue[pair] ? rest[pair] : held_leaders[pair];
+    assign next_first[pair] = pair_issue[pair] ? second[pair] : held_first[pair];
+    assign next_column[pair] = pair_issue[pair] ? second_column[pair] : held_first_column[pair];
+    assign next_pending[pair] = pair_issue[pair] ? pair_several[pair] : held_pending[pair];
   end
 
-  assign next_remaining = remaining & ~cleared;
-
-  // Finish when every pair with lanes left serves all of them
-  // This is formed beside the cleared mask, not from it, to keep the skid and
-  // stall controls a few gates shorter than the loop itself.
+  // Finish when no pair keeps a leader, formed beside the update
   always_comb begin
-    logic load_done;
-    logic store_done;
-    load_done = 1'b1;
+    done = 1'b1;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      if (pair_pending[pair] && !(load_issue[pair] && pair_cover[pair])) begin
-        load_done = 1'b0;
+      if (held_pending[pair] && !(pair_issue[pair] && !pair_several[pair])) begin
+        done = 1'b0;
       end
     end
-    store_done = remaining == '0 || (store_go && (remaining & ~store_served) == '0);
-    done = held_store ? store_done : load_done;
   end
-  assign skid_full_next = held_valid && !done;
-  assign skid_load = !skid_valid && lm_valid && !done;
 
-  // Skid register control
+  assign stall_next = held_valid && !done;
+  assign skid_load = arrive && !done;
+  assign held_load = take && (skid_valid || arrive);
+
+  // Choose the held register's next instruction, from the skid register first
+  assign fresh_valid = skid_valid || arrive;
+  assign fresh_leaders = skid_valid ? skid_leaders : (arrive ? match_leaders : '0);
+  assign fresh_first = skid_valid ? skid_first : (arrive ? match_first : '0);
+  assign fresh_first_column = skid_valid ? skid_first_column : (arrive ? match_first_column : '0);
+  assign fresh_pending = skid_valid ? skid_pending : (arrive ? match_pending : '0);
+  assign fresh_store_pick = skid_valid ? skid_store_pick : (arrive ? match_store_pick : '0);
+  assign fresh_store_served = skid_valid ? skid_store_served : (arrive ? match_store_served : '0);
+
+  // Loop state of the held instruction
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-      skid_started <= 1'b0;
-      skid_remaining <= '0;
+      held_valid <= 1'b0;
+      held_started <= 1'b0;
+      held_leaders <= '0;
+      held_first <= '0;
+      held_first_column <= '0;
+      held_pending <= '0;
+      held_store_pick <= '0;
+      held_store_served <= '0;
+    end else if (take) begin
+      skid_valid <= 1'b0;
+      held_valid <= fresh_valid;
+      held_started <= 1'b0;
+      held_leaders <= fresh_leaders;
+      held_first <= fresh_first;
+      held_first_column <= fresh_first_column;
+      held_pending <= fresh_pending;
+      held_store_pick <= fresh_store_pick;
+      held_store_served <= fresh_store_served;
     end else begin
-      skid_valid <= skid_full_next;
-      skid_started <= started || cleared != '0;
-      skid_remaining <= next_remaining;
+      skid_valid <= skid_valid || arrive;
+      held_started <= held_started || pair_issue != '0;
+      held_leaders <= next_remaining;
+      held_first <= next_first;
+      held_first_column <= next_column;
+      held_pending <= next_pending;
+      if (store_go) begin
+        held_store_pick <= store_next_pick;
+        held_store_served <= store_next_served;
+      end
     end
   end
 
-  // Skid payload, loaded when the instruction in LM is left unfinished
+  // Skid payload, loaded when an instruction arrives behind an unfinished one
   l1d_clock_gate u_skid_gate (
     .clk(clk),
     .enable(skid_load || rst),
@@ -459,29 +549,70 @@ module l1d_select
 
   l1d_clock_gate u_skid_data_gate (
     .clk(clk),
-    .enable((skid_load && lm_store) || rst),
+    .enable((skid_load && ag_store) || rst),
     .test_enable(test_mode),
     .gated_clk(skid_data_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_store <= lm_store;
-    skid_id <= lm_id;
-    skid_high <= lm_high;
-    skid_high_next <= lm_high_next;
-    skid_pair_lanes <= lm_pair_lanes;
-    skid_column <= lm_column;
-    skid_set <= lm_set;
-    skid_tag_low <= lm_tag_low;
-    skid_carry <= lm_carry;
-    skid_word <= lm_word;
-    skid_load_match <= lm_load_match;
-    skid_sector_match <= lm_sector_match;
-    skid_winner <= lm_winner;
+    skid_store <= ag_store;
+    skid_id <= ag_id;
+    skid_high <= ag_high;
+    skid_high_next <= ag_high_next;
+    skid_column <= match_column;
+    skid_set <= match_set;
+    skid_tag_low <= match_tag_low;
+    skid_carry <= ag_carry;
+    skid_word <= match_word;
+    skid_load_match <= match_load;
+    skid_sector_match <= match_sector;
+    skid_winner <= match_winner;
+    skid_leaders <= match_leaders;
+    skid_first <= match_first;
+    skid_first_column <= match_first_column;
+    skid_pending <= match_pending;
+    skid_store_pick <= match_store_pick;
+    skid_store_served <= match_store_served;
   end
 
   always_ff @(posedge skid_data_clk) begin
-    skid_data <= lm_data;
+    skid_data <= ag_data;
+  end
+
+  // Held payload, from the skid register or straight from the match stage
+  // The skid_valid select sits before the register, so its fan-out is off
+  // every SEL path.
+  l1d_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(held_load || rst),
+    .test_enable(test_mode),
+    .gated_clk(held_clk)
+  );
+
+  l1d_clock_gate u_held_data_gate (
+    .clk(clk),
+    .enable((held_load && (skid_valid ? skid_store : ag_store)) || rst),
+    .test_enable(test_mode),
+    .gated_clk(held_data_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_store <= skid_valid ? skid_store : ag_store;
+    held_id <= skid_valid ? skid_id : ag_id;
+    held_high <= skid_valid ? skid_high : ag_high;
+    held_high_next <= skid_valid ? skid_high_next : ag_high_next;
+    held_column <= skid_valid ? skid_column : match_column;
+    held_set <= skid_valid ? skid_set : match_set;
+    held_tag_low <= skid_valid ? skid_tag_low : match_tag_low;
+    held_carry <= skid_valid ? skid_carry : ag_carry;
+    held_word <= skid_valid ? skid_word : match_word;
+    held_load_match <= skid_valid ? skid_load_match : match_load;
+    held_sector_match <= skid_valid ? skid_sector_match : match_sector;
+    held_winner <= skid_valid ? skid_winner : match_winner;
+  end
+
+  always_ff @(posedge held_data_clk) begin
+    held_data <= skid_valid ? skid_data : ag_data;
   end
 
   // Operation of each bank
@@ -526,7 +657,7 @@ module l1d_select
       load_carry = 1'b0;
       load_sectors = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (picked[pair][lane]) begin
+        if (held_first[pair][lane]) begin
           load_set = load_set | held_set[lane];
           load_tag_low = load_tag_low | held_tag_low[lane];
           load_carry = load_carry | held_carry[lane];
@@ -599,6 +730,22 @@ module l1d_select
     end
   end
 
+  // Count credits both ways from registers, so that an issue only selects
+  // The left flags record a nonzero count, which keeps the zero test off the
+  // path from the counters to the loop.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      entry_keep[bank] = entry_count[bank] + {2'b00, entry_return[bank]};
+      entry_take[bank] = entry_keep[bank] - 3'd1;
+      record_keep[bank] = record_count[bank] + {3'b000, record_return[bank]};
+      record_take[bank] = record_keep[bank] - 4'd1;
+    end
+    store_keep = store_free + {2'b00, store_slot_freed};
+    store_take = store_keep - 3'd1;
+  end
+
+  assign gap_next = store_go ? store_bank_hit : '0;
+
   // Entry and record credits, queue room and store data slots
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -606,18 +753,35 @@ module l1d_select
         entry_count[bank] <= 3'(ENTRY_CREDITS);
         record_count[bank] <= 4'(RECORD_CREDITS);
       end
+      entry_left <= '1;
+      record_left <= '1;
       gap <= '0;
       queue_free <= 5'(QUEUE_DEPTH);
       store_free <= 3'(STORE_SLOTS);
+      store_left <= 1'b1;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        entry_count[bank] <= entry_count[bank] + {2'b00, entry_return[bank]} - {2'b00, load_bank_hit[bank]};
-        record_count[bank] <= record_count[bank] + {3'b000, record_return[bank]} - {3'b000, load_bank_hit[bank]};
+        if (load_bank_hit[bank]) begin
+          entry_count[bank] <= entry_take[bank];
+          entry_left[bank] <= entry_take[bank] != '0;
+          record_count[bank] <= record_take[bank];
+          record_left[bank] <= record_take[bank] != '0;
+        end else begin
+          entry_count[bank] <= entry_keep[bank];
+          entry_left[bank] <= entry_keep[bank] != '0;
+          record_count[bank] <= record_keep[bank];
+          record_left[bank] <= record_keep[bank] != '0;
+        end
       end
-      gap <= store_go ? store_bank_hit : '0;
-      queue_free <= queue_free + {2'b00, queue_unused} + {4'b0000, queue_popped}
-          - {2'b00, loads_issued} - {4'b0000, store_go};
-      store_free <= store_free + {2'b00, store_slot_freed} - {2'b00, store_go};
+      gap <= gap_next;
+      queue_free <= queue_next;
+      if (store_go) begin
+        store_free <= store_take;
+        store_left <= store_take != '0;
+      end else begin
+        store_free <= store_keep;
+        store_left <= store_keep != '0;
+      end
     end
   end
 

@@ -60,13 +60,17 @@ module ushuaia_l1d
   // Resets
   logic                                    rst;
   logic                                    ring_rst;
+  logic                                    front_reset;
+  logic                                    select_reset;
+  logic                                    link_reset;
+  logic                                    merge_reset;
+  logic                                    merge_reset_late;
   logic [NUM_BANKS-1:0]                    bank_reset;
-  logic                                    reset_late;
   logic                                    answer_reset;
 
   // Front stages
   logic                                    stall;
-  logic                                    skid_full_next;
+  logic                                    stall_next;
   logic                                    in_stage_valid;
   logic                                    in_stage_store;
   logic [ID_BITS-1:0]                      in_stage_id;
@@ -83,22 +87,19 @@ module ushuaia_l1d
   logic [HIGH_BITS-1:0]                    ag_high_next;
   logic [NUM_LANES-1:0]                    ag_carry;
   logic [NUM_LANES-1:0][31:WORD_LSB]       ag_address;
-  logic                                    lm_valid;
-  logic                                    lm_store;
-  logic [ID_BITS-1:0]                      lm_id;
-  logic [NUM_LANES-1:0]                    lm_mask;
-  logic [NUM_LANES*32-1:0]                 lm_data;
-  logic [HIGH_BITS-1:0]                    lm_high;
-  logic [HIGH_BITS-1:0]                    lm_high_next;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     lm_pair_lanes;
-  logic [NUM_LANES-1:0]                    lm_column;
-  logic [NUM_LANES-1:0][SET_BITS-1:0]      lm_set;
-  logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]  lm_tag_low;
-  logic [NUM_LANES-1:0]                    lm_carry;
-  logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0] lm_word;
-  logic [LANE_PAIRS-1:0]                   lm_load_match;
-  logic [LANE_PAIRS-1:0]                   lm_sector_match;
-  logic [NUM_LANES-1:0]                    lm_winner;
+  logic [NUM_LANES-1:0]                    match_column;
+  logic [NUM_LANES-1:0][SET_BITS-1:0]      match_set;
+  logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]  match_tag_low;
+  logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0] match_word;
+  logic [LANE_PAIRS-1:0]                   match_load;
+  logic [LANE_PAIRS-1:0]                   match_sector;
+  logic [NUM_LANES-1:0]                    match_winner;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     match_leaders;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     match_first;
+  logic [NUM_PAIRS-1:0]                    match_first_column;
+  logic [NUM_PAIRS-1:0]                    match_pending;
+  logic [NUM_LANES-1:0]                    match_store_pick;
+  logic [NUM_LANES-1:0]                    match_store_served;
 
   // Issue registers
   logic [NUM_BANKS-1:0]                    issue_valid;
@@ -133,7 +134,8 @@ module ushuaia_l1d
   logic                                    store_slot_freed;
   logic [3:0]                              hold_claimed;
   logic                                    drain_request;
-  logic [FILL_SLOTS-1:0]                   fill_waiting;
+  logic [NUM_BANKS-1:0]                    gap_next;
+  logic [FILL_SLOTS-1:0]                   fill_ready;
   logic [FILL_SLOTS-1:0][2:0]              fill_bank;
   logic [SLOT_PAIRS-1:0]                   fill_older;
   logic [FILL_SLOTS-1:0]                   fill_pick;
@@ -171,11 +173,6 @@ module ushuaia_l1d
   logic [NUM_BANKS-1:0]                    parity_error;
   logic [NUM_BANKS-1:0]                    miss_clk;
 
-  // Valid outputs before the reset mask
-  logic                                    result_valid;
-  logic                                    request_valid;
-  logic                                    fill_credit;
-
   // Parity error count
   logic [7:0]                              parity_count;
   logic [3:0]                              parity_errors;
@@ -196,24 +193,52 @@ module ushuaia_l1d
     .rst(ring_rst)
   );
 
-  // Give each bank its own reset copy
+  // Distribute the reset through one register per region
+  // The regions enter and leave reset one edge after the synchronizer. The
+  // port registers take the synchronizer's output itself, so that the ports
+  // stop at its first edge. keep holds the copies apart, since synthesis
+  // merges equal registers.
+  (* keep *)
   always_ff @(posedge clk) begin
-    bank_reset <= {NUM_BANKS{rst}};
+    front_reset <= rst;
   end
 
-  // Ignore the bank answers for one more cycle after reset.
-  // The banks see the reset two edges late, so after a short reset pulse
-  // they still answer once for an operation issued before it.
+  (* keep *)
   always_ff @(posedge clk) begin
-    reset_late <= rst;
+    select_reset <= rst;
   end
 
-  assign answer_reset = rst || reset_late;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    link_reset <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_reset <= rst;
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_reset[bank] <= rst;
+    end
+  end
+
+  // Ignore the bank answers until the banks have cleared their pipelines
+  // A bank retimes its reset once more, so after a short reset it can still
+  // answer for an operation issued before it.
+  always_ff @(posedge clk) begin
+    merge_reset_late <= merge_reset;
+  end
+
+  assign answer_reset = merge_reset || merge_reset_late;
 
   // Front stages
   l1d_input u_input (
     .clk(clk),
-    .rst(rst),
+    .rst(front_reset),
+    .port_rst(rst),
     .test_mode(test_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -223,7 +248,7 @@ module ushuaia_l1d
     .in_offset(in_offset),
     .in_mask(in_mask),
     .in_data(in_data),
-    .skid_full_next(skid_full_next),
+    .stall_next(stall_next),
     .stall(stall),
     .in_stage_valid(in_stage_valid),
     .in_stage_store(in_stage_store),
@@ -236,7 +261,7 @@ module ushuaia_l1d
 
   l1d_agen u_agen (
     .clk(clk),
-    .rst(rst),
+    .rst(front_reset),
     .test_mode(test_mode),
     .stall(stall),
     .in_stage_valid(in_stage_valid),
@@ -258,59 +283,52 @@ module ushuaia_l1d
   );
 
   l1d_match u_match (
-    .clk(clk),
-    .rst(rst),
-    .test_mode(test_mode),
-    .stall(stall),
-    .ag_valid(ag_valid),
     .ag_store(ag_store),
-    .ag_id(ag_id),
     .ag_mask(ag_mask),
-    .ag_data(ag_data),
-    .ag_high(ag_high),
-    .ag_high_next(ag_high_next),
     .ag_carry(ag_carry),
     .ag_address(ag_address),
-    .lm_valid(lm_valid),
-    .lm_store(lm_store),
-    .lm_id(lm_id),
-    .lm_mask(lm_mask),
-    .lm_data(lm_data),
-    .lm_high(lm_high),
-    .lm_high_next(lm_high_next),
-    .lm_pair_lanes(lm_pair_lanes),
-    .lm_column(lm_column),
-    .lm_set(lm_set),
-    .lm_tag_low(lm_tag_low),
-    .lm_carry(lm_carry),
-    .lm_word(lm_word),
-    .lm_load_match(lm_load_match),
-    .lm_sector_match(lm_sector_match),
-    .lm_winner(lm_winner)
+    .match_column(match_column),
+    .match_set(match_set),
+    .match_tag_low(match_tag_low),
+    .match_word(match_word),
+    .match_load(match_load),
+    .match_sector(match_sector),
+    .match_winner(match_winner),
+    .match_leaders(match_leaders),
+    .match_first(match_first),
+    .match_first_column(match_first_column),
+    .match_pending(match_pending),
+    .match_store_pick(match_store_pick),
+    .match_store_served(match_store_served)
   );
 
   // Select and issue
   l1d_select u_select (
     .clk(clk),
-    .rst(rst),
+    .rst(select_reset),
     .test_mode(test_mode),
-    .lm_valid(lm_valid),
-    .lm_store(lm_store),
-    .lm_id(lm_id),
-    .lm_mask(lm_mask),
-    .lm_data(lm_data),
-    .lm_high(lm_high),
-    .lm_high_next(lm_high_next),
-    .lm_pair_lanes(lm_pair_lanes),
-    .lm_column(lm_column),
-    .lm_set(lm_set),
-    .lm_tag_low(lm_tag_low),
-    .lm_carry(lm_carry),
-    .lm_word(lm_word),
-    .lm_load_match(lm_load_match),
-    .lm_sector_match(lm_sector_match),
-    .lm_winner(lm_winner),
-    .skid_full_next(skid_full_next),
+    .stall(stall),
+    .ag_valid(ag_valid),
+    .ag_store(ag_store),
+    .ag_id(ag_id),
+    .ag_data(ag_data),
+    .ag_high(ag_high),
+    .ag_high_next(ag_high_next),
+    .ag_carry(ag_carry),
+    .match_column(match_column),
+    .match_set(match_set),
+    .match_tag_low(match_tag_low),
+    .match_word(match_word),
+    .match_load(match_load),
+    .match_sector(match_sector),
+    .match_winner(match_winner),
+    .match_leaders(match_leaders),
+    .match_first(match_first),
+    .match_first_column(match_first_column),
+    .match_pending(match_pending),
+    .match_store_pick(match_store_pick),
+    .match_store_served(match_store_served),
+    .stall_next(stall_next),
     .entry_return(entry_return),
     .record_return(record_return),
     .queue_unused(queue_unused),
@@ -318,7 +336,8 @@ module ushuaia_l1d
     .store_slot_freed(store_slot_freed),
     .hold_claimed(hold_claimed),
     .drain_request(drain_request),
-    .fill_waiting(fill_waiting),
+    .gap_next(gap_next),
+    .fill_ready(fill_ready),
     .fill_bank(fill_bank),
     .fill_older(fill_older),
     .fill_pick(fill_pick),
@@ -412,7 +431,7 @@ module ushuaia_l1d
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_miss
     l1d_clock_gate u_miss_gate (
       .clk(clk),
-      .enable(ack_miss_valid[bank] || rst),
+      .enable(ack_miss_valid[bank] || answer_reset),
       .test_enable(test_mode),
       .gated_clk(miss_clk[bank])
     );
@@ -445,7 +464,7 @@ module ushuaia_l1d
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (merge_reset) begin
       parity_count <= '0;
     end else if (parity_enable) begin
       parity_count <= parity_sum[8] ? 8'hFF : parity_sum[7:0];
@@ -456,6 +475,7 @@ module ushuaia_l1d
   l1d_merge u_merge (
     .clk(clk),
     .rst(answer_reset),
+    .port_rst(rst),
     .test_mode(test_mode),
     .summary_fill_valid(summary_fill_valid),
     .summary_fill_bank(summary_fill_bank),
@@ -468,7 +488,7 @@ module ushuaia_l1d
     .rsp_data(rsp_data),
     .hold_claimed(hold_claimed),
     .drain_request(drain_request),
-    .out_valid(result_valid),
+    .out_valid(out_valid),
     .out_id(out_id),
     .out_mask(out_mask),
     .out_data(out_data)
@@ -477,7 +497,8 @@ module ushuaia_l1d
   // L2 link
   l1d_link u_link (
     .clk(clk),
-    .rst(rst),
+    .rst(link_reset),
+    .port_rst(rst),
     .test_mode(test_mode),
     .summary_load_pairs(summary_load_pairs),
     .summary_store_valid(summary_store_valid),
@@ -499,14 +520,15 @@ module ushuaia_l1d
     .queue_unused(queue_unused),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
-    .fill_waiting(fill_waiting),
+    .gap_next(gap_next),
+    .fill_ready(fill_ready),
     .fill_bank(fill_bank),
     .fill_older(fill_older),
     .fill_pick(fill_pick),
     .fill_pick_entry(fill_pick_entry),
     .fill_pick_sector(fill_pick_sector),
     .fill_pick_data(fill_pick_data),
-    .l2_req_valid(request_valid),
+    .l2_req_valid(l2_req_valid),
     .l2_req_write(l2_req_write),
     .l2_req_addr(l2_req_addr),
     .l2_req_source(l2_req_source),
@@ -517,15 +539,8 @@ module ushuaia_l1d
     .l2_fill_source(l2_fill_source),
     .l2_fill_sector(l2_fill_sector),
     .l2_fill_data(l2_fill_data),
-    .l2_fill_credit(fill_credit)
+    .l2_fill_credit(l2_fill_credit)
   );
-
-  // Hold the valid outputs low from the moment reset is asserted
-  // The reset synchronizer asserts asynchronously, but the output flops only
-  // clear at the next clock edge, so they are masked until then.
-  assign out_valid = result_valid && !rst;
-  assign l2_req_valid = request_valid && !rst;
-  assign l2_fill_credit = fill_credit && !rst;
 
   // Configuration ring
   l1d_ring u_ring (

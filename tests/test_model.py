@@ -169,7 +169,7 @@ def test_store_to_valid_sector():
     expected = {word: model.l2.word(target + 4 * word) for word in range(8)}
     assert expected[2] == 0x5555AAAA
     assert words_of(model, probe) == expected
-    assert beats_of(model, probe)[0].edge - probe.accept_edge == 9
+    assert beats_of(model, probe)[0].edge - probe.accept_edge == 10
     assert [request.write for request in model.requests[reads_before:]] == [True]
 
 
@@ -205,7 +205,7 @@ def test_load_of_line_with_sectors_valid_and_pending():
     model.run(40)
     beats = beats_of(model, probe)
     assert len(beats) == 1 and beats[0].mask == 0x00FF
-    assert beats[0].edge - probe.accept_edge == 9
+    assert beats[0].edge - probe.accept_edge == 10
     model.l2.release(base + 32)
     model.run()
     beats = beats_of(model, probe)
@@ -351,7 +351,7 @@ def test_request_credits_at_zero():
     hit = load(40, resident)
     model.submit(hit)
     model.run(20)
-    assert beats_of(model, hit)[0].edge - hit.accept_edge == 9
+    assert beats_of(model, hit)[0].edge - hit.accept_edge == 10
     model.l2.withhold_credits = False
     model.run()
     order = [request.address for request in model.requests[sent_before:]]
@@ -442,10 +442,10 @@ def test_fill_and_lookup_beats_in_one_cycle():
     assert len(edges) == len(set(edges))
     lookup_edges = {beat.edge for beat in model.beats if beat.kind == "lookup"}
     fill_beat = beats_of(model, waiting)[0]
-    expected = fill_edge + 6
+    expected = fill_edge + 7
     while expected in lookup_edges:
         expected += 1
-    assert fill_beat.edge == expected > fill_edge + 6
+    assert fill_beat.edge == expected > fill_edge + 7
 
 
 def test_first_cycle_after_either_reset():
@@ -471,7 +471,7 @@ def test_first_cycle_after_either_reset():
     second = single(2, target)
     model.submit(second)
     model.run()
-    assert beats_of(model, second)[0].edge - second.accept_edge == 9
+    assert beats_of(model, second)[0].edge - second.accept_edge == 10
     assert model.ring_request(ring_word(REG_ID)) == ring_word(REG_ID, data=0x4C31) | 1 << 24
 
 
@@ -507,7 +507,7 @@ def test_line_with_only_superseded_entries_keeps_their_way():
     assert words_of(model, second) == {0: 0xA0000001}
     assert words_of(model, third) == {0: initial_word(line + 32)}
     assert words_of(model, fourth) == {0: initial_word(line + 32), 1: initial_word(line + 36)}
-    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == 9
+    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == 10
     assert [any(model.banks[3].valid[10][way]) for way in range(4)].count(True) == 1
 
 
@@ -717,7 +717,7 @@ def test_r10_hits_slow_down_while_entries_are_pending():
 def test_figure_load_hit_latency(lanes):
     latency = load_hit_latency(lanes)
     print(f"FIGURE load_hit_latency {latency} at LANES {lanes}")
-    assert latency == 9
+    assert latency == 10
 
 
 @pytest.mark.parametrize("lanes", [16, 8])
