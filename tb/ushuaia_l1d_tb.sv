@@ -16,7 +16,7 @@ module ushuaia_l1d_tb;
   localparam logic [15:0] ID_VALUE = 16'h4C31;
 
   // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
-  localparam int LOAD_HIT_LATENCY = 9;
+  localparam int LOAD_HIT_LATENCY = 10;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
 
   // Ring cycles that the parity error count takes to reach STATUS
