@@ -140,6 +140,12 @@ proc release_port {term} {
     return
   }
   $term disconnect
+
+  # Rename a placeholder net that keeps other loads, since a netlist would write it under the port's name
+  if {[$net getName] eq [$term getName]} {
+    $net rename "[regsub -all {[][]} [$term getName] _]released"
+  }
+
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy [$iterm getInst]
