@@ -123,3 +123,10 @@ set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Hold both resets inactive while the chains shift
+# The tester keeps them high through shift, so the test-mode bypass from each reset port to its domain carries no
+# transition in that mode. Functional use leaves them free.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+}
