@@ -178,6 +178,12 @@ the bench. The data macros are arrays by set, way and sector, and their
 arrangement in groups serves only the access check. The L2 model has the two
 properties that the specification requires and no others.
 
+After a tag parity error the model differs from the RTL in two cases, so the
+bench's ``test=parity`` alone covers them. It takes the cleared way as the
+victim, where the RTL chooses from the valid bits read before the clear, and it
+does not write the tag again when an entry that had already written it holds
+the way with the error.
+
 When one of its own rules breaks, the model raises ``HazardError``. This covers
 two accesses to one data macro in one cycle, a line valid in two ways, a lookup
 without a free entry or record, a full fill queue, an overflowing hold buffer

@@ -242,6 +242,13 @@ way with a valid sector and bad parity is a parity error: the bank clears that
 way's valid bits in the set, reports ``ack_parity_error`` and treats the way as
 a miss.
 
+A store's lookup checks parity in the same way, and its error is counted too.
+The victim for a miss is chosen from the valid bits as read at TC, before the
+way with the error is cleared, so the cleared way is not preferred. When the
+way with the error is held by an entry that has already written its tag, the
+entry's next fill writes the tag again, and later lookups hit without another
+error.
+
 The lookup is decided sector by sector. Lanes in valid sectors of the hit way
 return at XB in the lookup's own beat. The lanes in the needed sectors that are
 not valid form one record, on one entry chosen by the first row that applies.
