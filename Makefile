@@ -15,5 +15,5 @@ help:
 	@echo "make test      reference model tests"
 	@echo "make bench     signoff lock, design and bench at both levels"
 	@echo "make model     protocol model checks (rumur, outside CI)"
-	@echo "make place     synthesis and placement of l1d_bank"
+	@echo "make flow-place partition synthesis through placement"
 	@echo "make signoff   every level to GDS, then signoff and the own checks"

@@ -19,10 +19,10 @@ ci: test xcheck
 	exit $$status
 	$(MAKE) --no-print-directory ci-early-bank ci-early-top
 
-# Run lock, design, bench and mutants at both levels
+# Run lock, design, bench, coverage and mutants at both levels
 ci-bench:
-	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bank -j $(CI_THREADS)
-	$(SIGNOFF) run signoff/ushuaia_l1d.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/ushuaia_l1d.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(CI_THREADS)
 
 # Take the partition through placement and hold it to the floorplan and scan targets
 ci-flow: flow-check

@@ -58,7 +58,7 @@ not replace or wrap.
 | `make top-place` | partition views, then the top's synthesis through placement |
 
 `make ci` runs the reference model's tests, the four-state reset run, `signoff run --only
-lock,design,bench,mutants` at both levels beside the partition's flow through
+lock,design,bench,coverage,mutants` at both levels beside the partition's flow through
 placement and its floorplan check, then `signoff run --early` on the placed
 partition and on the top's synthesized netlist. It takes about 40 minutes.
 Build output goes to `build/`, which you may make a link to a larger disk.
