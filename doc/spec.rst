@@ -118,7 +118,9 @@ two are kept for timing fixes, and each use is recorded in ``runs/``.
 The trips between the levels get one cycle each. SEL's issue registers drive
 the partition ports directly, and the partition's ``rsp_*`` and ``ack_*``
 outputs come straight from its registers. The top captures ``ack_*`` in its own
-registers at edge 7 and uses them in the select loop of the next cycle.
+registers at edge 7 and uses them in the next cycle. SEL keeps its own copy of
+the miss flags, and its credit flags take the credit answers straight from the
+ports, so the select loop reads only registers in the spine.
 
 Front stages
 ------------
@@ -159,9 +161,10 @@ Store
   lanes of the same sector (the sector-match matrix from LM), one pair per
   cycle. Lane groups do not apply, because a store returns no lane. It builds
   the sector-aligned 256-bit data and 8-bit word mask. Where two lanes write
-  one word, the higher lane wins. The served lanes of each sector are held in a
-  register, which LM loads for the first sector and SEL for the next one while
-  it issues the current one, so the data is built from registers.
+  one word, the higher lane wins. For each of the eight words of the sector,
+  the lane that writes it is held in a register as a one-hot choice. LM loads
+  it for the first sector, and SEL for the next one while it issues the
+  current one, so each data bit is one AND-OR of registers.
 
 The lanes that SEL serves together leave the remaining mask together, so the
 loop keeps only the lowest lane of each line (its leader) for every pair. LM
@@ -195,7 +198,9 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    7. The link therefore carries the requests of each sector in program
    order. SEL reserves queue room at issue,
    one descriptor for each pair that a load serves and one descriptor and one
-   store data slot for a store, and the link returns what TC does not use.
+   store data slot for a store. SEL takes back the room that TC does not use
+   when it captures the lookup's miss flags, in time for the next cycle's
+   checks.
 6. Fills have priority at SEL. A fill is an operation on the bank's write data
    bus. It lands the fill data, writes the tag from its entry when that is the
    entry's first fill (fills read no tag, so the tag macro is free), writes the

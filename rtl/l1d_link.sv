@@ -8,7 +8,6 @@ module l1d_link
   input  logic                                     test_mode,
 
   // Issue summary
-  input  logic [NUM_PAIRS-1:0]                     summary_load_pairs,
   input  logic                                     summary_store_valid,
   input  logic [2:0]                               summary_store_bank,
   input  logic [TAG_BITS-1:0]                      summary_store_tag,
@@ -31,7 +30,6 @@ module l1d_link
   input  logic [NUM_BANKS-1:0]                     fill_more,
 
   // Reservations returned to the select stage
-  output logic [2:0]                               queue_unused,
   output logic                                     queue_popped,
   output logic                                     store_slot_freed,
 
@@ -67,7 +65,6 @@ module l1d_link
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // Issue summary carried to the cycle of the captured answers
-  logic [DEPTH-1:0][NUM_PAIRS-1:0]         load_stage;
   logic [DEPTH-1:0]                        store_valid_stage;
   logic [DEPTH-1:0][2:0]                   store_bank_stage;
   logic [DEPTH-1:0][TAG_BITS-1:0]          store_tag_stage;
@@ -137,6 +134,7 @@ module l1d_link
   logic                                    arrival_gap;
   logic [FILL_SLOTS-1:0]                   arrive;
   logic [FILL_SLOTS-1:0]                   answer;
+  logic [FILL_SLOTS-1:0]                   fill_read;
   logic                                    answer_more;
   logic [FILL_SLOTS-1:0]                   fill_clk;
   logic                                    age_clk;
@@ -149,19 +147,16 @@ module l1d_link
   // Shift the issue summary along
   l1d_clock_gate u_pipe_gate (
     .clk(clk),
-    .enable(summary_load_pairs != '0 || summary_store_valid || summary_fill_valid
-        || load_stage != '0 || store_valid_stage != '0 || fill_valid_stage != '0 || rst),
+    .enable(summary_store_valid || summary_fill_valid || store_valid_stage != '0 || fill_valid_stage != '0 || rst),
     .test_enable(test_mode),
     .gated_clk(pipe_clk)
   );
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
-      load_stage <= '0;
       store_valid_stage <= '0;
       fill_valid_stage <= '0;
     end else begin
-      load_stage <= {load_stage[DEPTH-2:0], summary_load_pairs};
       store_valid_stage <= {store_valid_stage[DEPTH-2:0], summary_store_valid};
       fill_valid_stage <= {fill_valid_stage[DEPTH-2:0], summary_fill_valid};
     end
@@ -178,7 +173,6 @@ module l1d_link
     logic [2:0]            store_bank;
     logic [2:0]            position;
     store_bank = store_bank_stage[DEPTH-1];
-    queue_unused = '0;
     position = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       logic column;
@@ -198,7 +192,6 @@ module l1d_link
       end
       enter_rank[pair] = position[1:0];
       position = position + {2'b00, enter[pair]};
-      queue_unused = queue_unused + {2'b00, load_stage[DEPTH-1][pair] && !missed};
     end
     entered = position;
     for (int rank = 0; rank < NUM_PAIRS; rank++) begin
@@ -489,13 +482,34 @@ module l1d_link
 
   assign fill_ready = slot_valid & slot_waiting & ~slot_gap;
 
-  // Read the picked slot for the issue register
+  // Find the oldest ready slot again beside the slots
+  // SEL makes the same choice, and only its own copy is blocked by an
+  // invalidate, in which cycle the issue register does not load. The data
+  // then crosses to SEL once instead of twice.
+  always_comb begin
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      fill_read[slot] = fill_ready[slot];
+      for (int other = 0; other < FILL_SLOTS; other++) begin
+        if (other < slot) begin
+          if (fill_ready[other] && fill_older[slot_index(other, slot)]) begin
+            fill_read[slot] = 1'b0;
+          end
+        end else if (other > slot) begin
+          if (fill_ready[other] && !fill_older[slot_index(slot, other)]) begin
+            fill_read[slot] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Read the oldest slot for the issue register
   always_comb begin
     fill_pick_entry = '0;
     fill_pick_sector = '0;
     fill_pick_data = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (fill_pick[slot]) begin
+      if (fill_read[slot]) begin
         fill_pick_entry = fill_pick_entry | slot_entry[slot];
         fill_pick_sector = fill_pick_sector | slot_sector[slot];
         fill_pick_data = fill_pick_data | slot_data[slot];

@@ -21,8 +21,10 @@ module l1d_match
   output logic [NUM_PAIRS-1:0]                        match_first_column,
   output logic [NUM_PAIRS-1:0]                        match_pending,
   output logic [NUM_LANES-1:0]                        match_store_pick,
-  output logic [NUM_LANES-1:0]                        match_store_served
+  output logic [SECTOR_BITS/32-1:0][NUM_LANES-1:0]   match_store_words
 );
+
+  localparam int WORDS = SECTOR_BITS / 32;
 
   logic [NUM_LANES-1:0][LINE_BITS-HIGH_BITS:0] line_key;
   logic [LANE_PAIRS-1:0]                  line_equal;
@@ -39,6 +41,7 @@ module l1d_match
   logic [NUM_PAIRS-1:0]                   pending;
   logic [NUM_LANES-1:0]                   store_pick;
   logic [NUM_LANES-1:0]                   store_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]        store_words;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]    pair_lanes;
   logic [NUM_LANES-1:0]                   column;
   logic [NUM_LANES-1:0][SET_BITS-1:0]     set;
@@ -158,6 +161,14 @@ module l1d_match
   assign store_pick = ag_store ? lowest_lane(ag_mask) : '0;
   assign store_served = match_row(store_pick, sector_match);
 
+  // Choose the lane that writes each word of that sector
+  // SEL then builds the store data with one AND-OR per bit from registers.
+  for (genvar index = 0; index < WORDS; index++) begin : g_word
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign store_words[index][lane] = store_served[lane] && winner[lane] && word[lane][2:0] == 3'(index);
+    end
+  end
+
   // Drive the held register's inputs
   assign match_column = column;
   assign match_set = set;
@@ -171,6 +182,6 @@ module l1d_match
   assign match_first_column = first_column;
   assign match_pending = pending;
   assign match_store_pick = store_pick;
-  assign match_store_served = store_served;
+  assign match_store_words = store_words;
 
 endmodule

@@ -4,6 +4,7 @@ module l1d_merge
 (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic [NUM_PAIRS-1:0]                     row_rst,
   input  logic                                     port_rst,
   input  logic                                     test_mode,
 
@@ -140,7 +141,7 @@ module l1d_merge
     look_next = 1'b0;
     for (int row = 0; row < NUM_PAIRS; row++) begin
       row_valid_next[row] = rsp_valid[2*row] || rsp_valid[2*row+1];
-      row_enable[row] = row_valid_next[row] || row_valid[row] || rst;
+      row_enable[row] = row_valid_next[row] || row_valid[row] || row_rst[row];
       look_next = look_next || (row_valid_next[row] && !row_fill_next[row]);
     end
   end
@@ -159,7 +160,7 @@ module l1d_merge
     logic [NUM_LANES*32-1:0] data;
 
     always_ff @(posedge row_clk[row]) begin
-      if (rst) begin
+      if (row_rst[row]) begin
         valid <= 1'b0;
         id <= '0;
         mask <= '0;

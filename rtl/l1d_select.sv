@@ -27,15 +27,17 @@ module l1d_select
   input  logic [NUM_PAIRS-1:0]                                match_first_column,
   input  logic [NUM_PAIRS-1:0]                                match_pending,
   input  logic [NUM_LANES-1:0]                                match_store_pick,
-  input  logic [NUM_LANES-1:0]                                match_store_served,
+  input  logic [SECTOR_BITS/32-1:0][NUM_LANES-1:0]            match_store_words,
   output logic                                                stall_next,
 
-  // Credit returns captured from the banks
+  // Bank answers, straight from the partitions and captured at the top
+  input  logic [NUM_BANKS-1:0]                                entry_answer,
+  input  logic [NUM_BANKS-1:0]                                record_answer,
+  input  logic [NUM_BANKS-1:0]                                miss_answer,
   input  logic [NUM_BANKS-1:0]                                entry_return,
   input  logic [NUM_BANKS-1:0]                                record_return,
 
   // Request queue and store data buffer
-  input  logic [2:0]                                          queue_unused,
   input  logic                                                queue_popped,
   input  logic                                                store_slot_freed,
 
@@ -111,7 +113,7 @@ module l1d_select
   logic [NUM_PAIRS-1:0]                        skid_first_column;
   logic [NUM_PAIRS-1:0]                        skid_pending;
   logic [NUM_LANES-1:0]                        skid_store_pick;
-  logic [NUM_LANES-1:0]                        skid_store_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]             skid_store_words;
 
   // Held register, the instruction in SEL
   logic                                        take;
@@ -121,7 +123,7 @@ module l1d_select
   logic [NUM_PAIRS-1:0]                        fresh_first_column;
   logic [NUM_PAIRS-1:0]                        fresh_pending;
   logic [NUM_LANES-1:0]                        fresh_store_pick;
-  logic [NUM_LANES-1:0]                        fresh_store_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]             fresh_store_words;
   logic                                        held_load;
   logic                                        held_clk;
   logic                                        held_data_clk;
@@ -147,20 +149,24 @@ module l1d_select
   logic [NUM_PAIRS-1:0]                        held_first_column;
   logic [NUM_PAIRS-1:0]                        held_pending;
   logic [NUM_LANES-1:0]                        held_store_pick;
-  logic [NUM_LANES-1:0]                        held_store_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]             held_store_words;
 
   // Bank state
   logic [NUM_BANKS-1:0][2:0]                   entry_count;
   logic [NUM_BANKS-1:0][3:0]                   record_count;
-  logic [NUM_BANKS-1:0]                        entry_left;
-  logic [NUM_BANKS-1:0]                        record_left;
+  logic [NUM_BANKS-1:0]                        entry_ready;
+  logic [NUM_BANKS-1:0]                        record_ready;
   logic [NUM_BANKS-1:0][2:0]                   entry_keep;
   logic [NUM_BANKS-1:0][2:0]                   entry_take;
   logic [NUM_BANKS-1:0][3:0]                   record_keep;
   logic [NUM_BANKS-1:0][3:0]                   record_take;
   logic [NUM_BANKS-1:0]                        gap;
+  logic [2:0][NUM_PAIRS-1:0]                   lookup_stage;
+  logic [NUM_BANKS-1:0]                        miss_seen;
+  logic [NUM_PAIRS:0]                          unused_count;
   logic [4:0]                                  queue_free;
-  logic [4:0]                                  queue_base;
+  logic [2*NUM_PAIRS:0][4:0]                   queue_base;
+  logic [NUM_PAIRS:0][4:0]                     queue_after;
   logic [NUM_PAIRS:0]                          issued_count;
   logic [4:0]                                  queue_next;
   logic [2:0]                                  store_free;
@@ -168,7 +174,6 @@ module l1d_select
   logic [2:0]                                  store_keep;
   logic [2:0]                                  store_take;
   logic [NUM_BANKS-1:0]                        credit_ok;
-  logic [5:0]                                  queue_room;
   logic [NUM_PAIRS:1]                          room_for;
   logic                                        hold_free;
 
@@ -201,6 +206,7 @@ module l1d_select
   logic [NUM_LANES-1:0]                        store_leaders;
   logic [NUM_LANES-1:0]                        store_next_pick;
   logic [NUM_LANES-1:0]                        store_next_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]             store_next_words;
   logic [NUM_BANKS-1:0]                        store_bank_hit;
   logic [NUM_PAIRS-1:0]                        store_pair_hit;
   logic [2:0]                                  store_bank_index;
@@ -277,17 +283,65 @@ module l1d_select
     assign next_words[LANE_WORD_BITS*lane +: LANE_WORD_BITS] = held_word[lane];
   end
 
-  // Check credits, queue room and hold slots from registers
+  // Check credits and hold slots from registers
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      credit_ok[bank] = (entry_left[bank] || entry_return[bank]) && (record_left[bank] || record_return[bank]);
-    end
-    queue_room = {1'b0, queue_free} + {3'b000, queue_unused};
-    queue_base = queue_free + {2'b00, queue_unused} + {4'b0000, queue_popped};
-    for (int count = 1; count <= NUM_PAIRS; count++) begin
-      room_for[count] = queue_room >= 6'(count);
+      credit_ok[bank] = entry_ready[bank] && record_ready[bank];
     end
     hold_free = hold_claimed < 4'(HOLD_SLOTS);
+  end
+
+  // Capture the miss answers beside SEL
+  // The top captures them again for the link. This copy is loaded straight
+  // from the partition ports and feeds nothing outside SEL, so that it can be
+  // placed in the spine.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_seen <= '0;
+    end else begin
+      miss_seen <= miss_answer;
+    end
+  end
+
+  // Count the lookups that missed nowhere, whose queue room returns now
+  always_comb begin
+    int total;
+    total = 0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      total = total + int'(lookup_stage[2][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
+    end
+    for (int count = 0; count <= NUM_PAIRS; count++) begin
+      unused_count[count] = total == count;
+    end
+  end
+
+  // Check queue room for one to four descriptors
+  // The returned count only selects among compares of the free count.
+  always_comb begin
+    room_for = '0;
+    for (int unused = 0; unused <= NUM_PAIRS; unused++) begin
+      for (int need = 1; need <= NUM_PAIRS; need++) begin
+        room_for[need] = room_for[need]
+            | (unused_count[unused] && {1'b0, queue_free} + 6'(unused) >= 6'(need));
+      end
+    end
+  end
+
+  // Prepare the free count after every net change from -4 to +4
+  for (genvar change = 0; change <= 2 * NUM_PAIRS; change++) begin : g_base
+    assign queue_base[change] = queue_free + 5'(change) - 5'(NUM_PAIRS) + {4'b0000, queue_popped};
+  end
+
+  // Select by the returned count, for every count that this cycle may reserve
+  always_comb begin
+    queue_after = '0;
+    for (int count = 0; count <= NUM_PAIRS; count++) begin
+      for (int unused = 0; unused <= NUM_PAIRS; unused++) begin
+        if (unused_count[unused]) begin
+          queue_after[count] = queue_after[count] | queue_base[NUM_PAIRS + unused - count];
+        end
+      end
+    end
   end
 
   // Issue a waiting invalidate between instructions
@@ -367,8 +421,8 @@ module l1d_select
   end
 
   // Count the descriptors that this cycle reserves, as a one-hot number
-  // The count selects one of the queue results prepared from registers, so
-  // that the adder stays out of the loop.
+  // The count selects one of the free counts prepared beside the loop, so
+  // that the adder stays out of it.
   always_comb begin
     int total;
     total = int'(store_go);
@@ -381,7 +435,7 @@ module l1d_select
     queue_next = '0;
     for (int count = 0; count <= NUM_PAIRS; count++) begin
       if (issued_count[count]) begin
-        queue_next = queue_next | (queue_base - 5'(count));
+        queue_next = queue_next | queue_after[count];
       end
     end
   end
@@ -429,6 +483,14 @@ module l1d_select
   assign store_next_pick = lowest_lane(store_leaders & ~held_store_pick);
   assign store_next_served = match_row(store_next_pick, held_sector_match);
 
+  // Choose the writing lane of each word of the next sector
+  for (genvar index = 0; index < WORDS; index++) begin : g_next_word
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign store_next_words[index][lane] = store_next_served[lane] && held_winner[lane]
+          && held_word_index[lane] == 3'(index);
+    end
+  end
+
   // Address of the store's line
   always_comb begin
     logic [TAG_LOW_BITS-1:0] tag_low;
@@ -454,17 +516,18 @@ module l1d_select
     end
   end
 
-  // Build the sector data, one winning lane on each word
+  // Build the sector data from the registered lane of each word
+  // A word that any served lane writes has exactly one winning lane among
+  // them, so the word mask is the OR of its choice.
   always_comb begin
-    store_mask = '0;
+    logic [NUM_LANES-1:0] choice;
     store_data = '0;
     for (int word = 0; word < WORDS; word++) begin
+      choice = held_store_words[word];
+      store_mask[word] = choice != '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (held_store_served[lane] && held_word_index[lane] == 3'(word)) begin
-          store_mask[word] = 1'b1;
-          if (held_winner[lane]) begin
-            store_data[32*word +: 32] = store_data[32*word +: 32] | held_data[32*lane +: 32];
-          end
+        if (choice[lane]) begin
+          store_data[32*word +: 32] = store_data[32*word +: 32] | held_data[32*lane +: 32];
         end
       end
     end
@@ -501,7 +564,7 @@ module l1d_select
   assign fresh_first_column = skid_valid ? skid_first_column : (arrive ? match_first_column : '0);
   assign fresh_pending = skid_valid ? skid_pending : (arrive ? match_pending : '0);
   assign fresh_store_pick = skid_valid ? skid_store_pick : (arrive ? match_store_pick : '0);
-  assign fresh_store_served = skid_valid ? skid_store_served : (arrive ? match_store_served : '0);
+  assign fresh_store_words = skid_valid ? skid_store_words : (arrive ? match_store_words : '0);
 
   // Loop state of the held instruction
   always_ff @(posedge clk) begin
@@ -514,7 +577,7 @@ module l1d_select
       held_first_column <= '0;
       held_pending <= '0;
       held_store_pick <= '0;
-      held_store_served <= '0;
+      held_store_words <= '0;
     end else if (take) begin
       skid_valid <= 1'b0;
       held_valid <= fresh_valid;
@@ -524,7 +587,7 @@ module l1d_select
       held_first_column <= fresh_first_column;
       held_pending <= fresh_pending;
       held_store_pick <= fresh_store_pick;
-      held_store_served <= fresh_store_served;
+      held_store_words <= fresh_store_words;
     end else begin
       skid_valid <= skid_valid || arrive;
       held_started <= held_started || pair_issue != '0;
@@ -534,7 +597,7 @@ module l1d_select
       held_pending <= next_pending;
       if (store_go) begin
         held_store_pick <= store_next_pick;
-        held_store_served <= store_next_served;
+        held_store_words <= store_next_words;
       end
     end
   end
@@ -572,7 +635,7 @@ module l1d_select
     skid_first_column <= match_first_column;
     skid_pending <= match_pending;
     skid_store_pick <= match_store_pick;
-    skid_store_served <= match_store_served;
+    skid_store_words <= match_store_words;
   end
 
   always_ff @(posedge skid_data_clk) begin
@@ -716,8 +779,10 @@ module l1d_select
     .gated_clk(shared_clk)
   );
 
+  // Select the fill data by any ready fill, since the register loads no fill
+  // in an invalidate's cycle and no store while a fill is ready
   always_ff @(posedge shared_clk) begin
-    if (fill_go) begin
+    if (fill_any) begin
       issue_entry <= fill_pick_entry;
       issue_sector <= fill_pick_sector;
       issue_wdata <= fill_pick_data;
@@ -731,8 +796,10 @@ module l1d_select
   end
 
   // Count credits both ways from registers, so that an issue only selects
-  // The left flags record a nonzero count, which keeps the zero test off the
-  // path from the counters to the loop.
+  // The ready flags record a nonzero count or a credit that the bank returns
+  // in this cycle. They take the raw answer, which the count sees one cycle
+  // later through the top's capture, so that no capture register reaches the
+  // loop.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       entry_keep[bank] = entry_count[bank] + {2'b00, entry_return[bank]};
@@ -753,9 +820,10 @@ module l1d_select
         entry_count[bank] <= 3'(ENTRY_CREDITS);
         record_count[bank] <= 4'(RECORD_CREDITS);
       end
-      entry_left <= '1;
-      record_left <= '1;
+      entry_ready <= '1;
+      record_ready <= '1;
       gap <= '0;
+      lookup_stage <= '0;
       queue_free <= 5'(QUEUE_DEPTH);
       store_free <= 3'(STORE_SLOTS);
       store_left <= 1'b1;
@@ -763,17 +831,18 @@ module l1d_select
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (load_bank_hit[bank]) begin
           entry_count[bank] <= entry_take[bank];
-          entry_left[bank] <= entry_take[bank] != '0;
+          entry_ready[bank] <= entry_take[bank] != '0 || entry_answer[bank];
           record_count[bank] <= record_take[bank];
-          record_left[bank] <= record_take[bank] != '0;
+          record_ready[bank] <= record_take[bank] != '0 || record_answer[bank];
         end else begin
           entry_count[bank] <= entry_keep[bank];
-          entry_left[bank] <= entry_keep[bank] != '0;
+          entry_ready[bank] <= entry_keep[bank] != '0 || entry_answer[bank];
           record_count[bank] <= record_keep[bank];
-          record_left[bank] <= record_keep[bank] != '0;
+          record_ready[bank] <= record_keep[bank] != '0 || record_answer[bank];
         end
       end
       gap <= gap_next;
+      lookup_stage <= {lookup_stage[1:0], summary_load_pairs};
       queue_free <= queue_next;
       if (store_go) begin
         store_free <= store_take;

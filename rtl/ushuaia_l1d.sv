@@ -64,9 +64,9 @@ module ushuaia_l1d
   logic                                    select_reset;
   logic                                    link_reset;
   logic                                    merge_reset;
-  logic                                    merge_reset_late;
   logic [NUM_BANKS-1:0]                    bank_reset;
   logic                                    answer_reset;
+  logic [NUM_PAIRS-1:0]                    row_reset;
 
   // Front stages
   logic                                    stall;
@@ -99,7 +99,7 @@ module ushuaia_l1d
   logic [NUM_PAIRS-1:0]                    match_first_column;
   logic [NUM_PAIRS-1:0]                    match_pending;
   logic [NUM_LANES-1:0]                    match_store_pick;
-  logic [NUM_LANES-1:0]                    match_store_served;
+  logic [WORDS-1:0][NUM_LANES-1:0]         match_store_words;
 
   // Issue registers
   logic [NUM_BANKS-1:0]                    issue_valid;
@@ -129,7 +129,6 @@ module ushuaia_l1d
   logic [1:0]                              summary_store_sector;
 
   // Select and link handshakes
-  logic [2:0]                              queue_unused;
   logic                                    queue_popped;
   logic                                    store_slot_freed;
   logic [3:0]                              hold_claimed;
@@ -227,12 +226,20 @@ module ushuaia_l1d
 
   // Ignore the bank answers until the banks have cleared their pipelines
   // A bank retimes its reset once more, so after a short reset it can still
-  // answer for an operation issued before it.
+  // answer for an operation issued before it. The answer reset therefore
+  // stays high one edge longer than merge_reset. Each merge row gets a copy of
+  // its own, because the row registers hold 2,140 flops.
+  (* keep *)
   always_ff @(posedge clk) begin
-    merge_reset_late <= merge_reset;
+    answer_reset <= rst || merge_reset;
   end
 
-  assign answer_reset = merge_reset || merge_reset_late;
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_reset[row] <= rst || merge_reset;
+    end
+  end
 
   // Front stages
   l1d_input u_input (
@@ -299,7 +306,7 @@ module ushuaia_l1d
     .match_first_column(match_first_column),
     .match_pending(match_pending),
     .match_store_pick(match_store_pick),
-    .match_store_served(match_store_served)
+    .match_store_words(match_store_words)
   );
 
   // Select and issue
@@ -327,11 +334,13 @@ module ushuaia_l1d
     .match_first_column(match_first_column),
     .match_pending(match_pending),
     .match_store_pick(match_store_pick),
-    .match_store_served(match_store_served),
+    .match_store_words(match_store_words),
     .stall_next(stall_next),
+    .entry_answer(ack_entry_credit),
+    .record_answer(ack_record_credit),
+    .miss_answer(ack_miss_valid),
     .entry_return(entry_return),
     .record_return(record_return),
-    .queue_unused(queue_unused),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
     .hold_claimed(hold_claimed),
@@ -475,6 +484,7 @@ module ushuaia_l1d
   l1d_merge u_merge (
     .clk(clk),
     .rst(answer_reset),
+    .row_rst(row_reset),
     .port_rst(rst),
     .test_mode(test_mode),
     .summary_fill_valid(summary_fill_valid),
@@ -500,7 +510,6 @@ module ushuaia_l1d
     .rst(link_reset),
     .port_rst(rst),
     .test_mode(test_mode),
-    .summary_load_pairs(summary_load_pairs),
     .summary_store_valid(summary_store_valid),
     .summary_store_bank(summary_store_bank),
     .summary_store_tag(summary_store_tag),
@@ -517,7 +526,6 @@ module ushuaia_l1d
     .miss_set(miss_set),
     .miss_sectors(miss_sectors),
     .fill_more(fill_more),
-    .queue_unused(queue_unused),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
     .gap_next(gap_next),
