@@ -62,3 +62,45 @@ Still open after these changes: four groups of paths keep 580 to 620 ps of
 logic, which leaves little for the spine's wires, and the request queue and
 the output stage still carry their long wires within one cycle. Placement of
 the new RTL decides whether more is needed.
+
+Second round and placement of the new RTL
+-----------------------------------------
+
+A placement of the first round's RTL (run 6 in the top's table) still missed by
+617 ps. Its worst group started at the top's capture of the partitions'
+``ack_miss_valid``, which reached almost every SEL register through the request
+queue's room, and the store data build came next at -611 ps. The second round
+gave SEL its own capture of the miss flags, from which it counts the queue room
+that TC leaves unused, and replaced the registered served-lane mask with a
+one-hot choice of the writing lane for each word. Port timing and the bench
+figures did not change, and each step matched the previous RTL cycle for cycle
+in a random comparison.
+
+The RTL of commit 64256be was then placed with the same flow settings, in a
+build folder of its own (run 7). Timing is setup at SS with ideal clocks and
+wires estimated from the placement, over functional paths only:
+
+====================================================  ===========  ===========
+Group (startpoint to endpoint)                        Run 6 (ps)   Run 7 (ps)
+====================================================  ===========  ===========
+captured miss flags to SEL                            -617         none
+store data build                                      -611         -464 (from the fill slots)
+SEL's first column to its own next state              \-           -535
+AG to the skid and held registers                     -380         -504
+invalidate command to the fill choice                 \-           -441
+request queue input                                   -501         -358
+select loop, leaders to leaders                       -24          -5
+trip to the partitions (``req_*``)                    -89          -2
+violating endpoints                                   3,706        2,612
+TNS (ns)                                              \-           -451
+global route overflow after placement                 860,979      827,827
+====================================================  ===========  ===========
+
+The loop between the leaders now closes, but SEL's other state is spread along
+the 715 um spine. The top's logic fills 92% of the area that the strips,
+the spine and the row channels leave it, because the storage that the
+specification fixes makes the top about three times the plan's estimate. The
+next step is therefore the floorplan rather than the RTL: wider outer strips
+(they are die margins, not channels between partitions, so the 12 um limit does
+not bind them), a region that keeps SEL compact beside the middle rows, and the
+long buses on M6 and M7 over the partitions.
