@@ -66,7 +66,7 @@ the new RTL decides whether more is needed.
 Second round and placement of the new RTL
 -----------------------------------------
 
-A placement of the first round's RTL (run 6 in the top's table) still missed by
+A placement of the first round's RTL (run 7 in the top's table) still missed by
 617 ps. Its worst group started at the top's capture of the partitions'
 ``ack_miss_valid``, which reached almost every SEL register through the request
 queue's room, and the store data build came next at -611 ps. The second round
@@ -77,11 +77,11 @@ figures did not change, and each step matched the previous RTL cycle for cycle
 in a random comparison.
 
 The RTL of commit 64256be was then placed with the same flow settings, in a
-build folder of its own (run 7). Timing is setup at SS with ideal clocks and
+build folder of its own (run R2). Timing is setup at SS with ideal clocks and
 wires estimated from the placement, over functional paths only:
 
 ====================================================  ===========  ===========
-Group (startpoint to endpoint)                        Run 6 (ps)   Run 7 (ps)
+Group (startpoint to endpoint)                        Run 7 (ps)   Run R2 (ps)
 ====================================================  ===========  ===========
 captured miss flags to SEL                            -617         none
 store data build                                      -611         -464 (from the fill slots)
