@@ -23,11 +23,12 @@ module ushuaia_l1d_tb;
   localparam int PARITY_COUNT_RING_CYCLES = 8;
 
   // Clocks and resets
+  // Both resets start high, so that the start-up's assertion is a falling edge, as at a power-on reset.
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   // West edge
   logic         in_valid;
