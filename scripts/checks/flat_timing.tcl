@@ -102,7 +102,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(CHECKS_OUT)
 progress "setup [ps $setup] ps, hold [ps $hold] ps"
 
 # Clock arrivals at every register and macro clock pin
-# Each arrival is taken midway between its early and late latency, as the SDC's helper does. An ideal clock
+# Each arrival is taken midway between its early and late latency, as at_mean_arrival in the SDC does. An ideal clock
 # arrives everywhere at once, whatever delays its unbuffered nets would have.
 set arrivals [::clock_arrival::latencies]
 set macro_pins {}
