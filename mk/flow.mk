@@ -33,7 +33,13 @@ endef
 # Run one of the partition's own stage scripts in the flow's environment
 flow_script = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/l1d_bank/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-global flow-place flow-check flow-clean
+# Stages after placement read their own settings on top of the partition's
+FLOW_ROUTE_CONFIG := $(CURDIR)/flow/l1d_bank/route.mk
+FLOW_ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/l1d_bank/route.mk flow/l1d_bank/procs.tcl
+route_script = $(subst DESIGN_CONFIG=$(FLOW_CONFIG),DESIGN_CONFIG=$(FLOW_ROUTE_CONFIG),$(call flow_script,$(1)))
+
+.PHONY: flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-global flow-place flow-check flow-clean \
+  flow-cts flow-groute flow-droute flow-final
 
 flow-synth:
 	$(call flow_stage,synth,1_synth.odb,$(FLOW_RTL) $(FLOW_SETTINGS),$(FLOW_MAKE) clean_synth >/dev/null && $(FLOW_MAKE) synth)
@@ -55,6 +61,33 @@ flow-global: flow-pdn
 
 flow-place: flow-global
 	$(call flow_stage,place,place.odb,$(FLOW_RESULTS)/global.odb flow/l1d_bank/place.tcl $(FLOW_SETTINGS) $(FLOW_COMMON),$(call flow_script,place))
+
+flow-cts: flow-place
+	$(call flow_stage,cts,cts.odb,$(FLOW_RESULTS)/place.odb flow/l1d_bank/cts.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,cts))
+
+flow-groute: flow-cts
+	$(call flow_stage,groute,groute.odb,$(FLOW_RESULTS)/cts.odb flow/l1d_bank/groute.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,groute))
+
+flow-droute: flow-groute
+	$(call flow_stage,droute,droute.odb,$(FLOW_RESULTS)/groute.odb flow/l1d_bank/droute.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,droute))
+
+# Fill, extraction, reports, the stream and the views for the top
+FLOW_FINAL_FILES := final.odb final.def final.v final.spef
+FLOW_VIEWS := $(FLOW_RESULTS)/views
+FLOW_GDS_COMMAND = $(subst DESIGN_CONFIG=$(FLOW_CONFIG),DESIGN_CONFIG=$(FLOW_ROUTE_CONFIG),$(FLOW_MAKE)) do-klayout_tech do-klayout \
+  >/dev/null && $(call route_script,gds)
+
+# Write one corner's view in a session of its own: $(call final_view,CORNER,LEF)
+final_view = VIEW_DATABASE=$(FLOW_RESULTS)/final.odb VIEW_SPEF=$(FLOW_RESULTS)/final.spef VIEW_CORNER=$(1) \
+  VIEW_DIR=$(FLOW_VIEWS) VIEW_LEF=$(2) VIEW_CLOCK=propagated VIEW_SDC=$(CURDIR)/constraints/l1d_bank.sdc \
+  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/l1d_bank/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+FLOW_VIEW_COMMAND = $(call final_view,slow,$(FLOW_VIEWS)/l1d_bank.lef) && $(call final_view,fast,) && \
+  $(call final_view,typical,)
+
+flow-final: flow-droute
+	$(call flow_stage,final,final.spef,$(FLOW_RESULTS)/droute.odb flow/l1d_bank/final.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,final))
+	$(call flow_stage,gds,final.gds,$(addprefix $(FLOW_RESULTS)/,$(FLOW_FINAL_FILES)) flow/l1d_bank/gds.tcl $(FLOW_ROUTE_SETTINGS),$(FLOW_GDS_COMMAND))
+	$(call flow_stage,views,views/l1d_bank_typical.lib,$(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.spef flow/l1d_bank/views.tcl $(FLOW_SETTINGS),$(FLOW_VIEW_COMMAND))
 
 flow-check: flow-place
 	python3 scripts/check_floorplan.py --config flow/l1d_bank/config.mk --odb $(FLOW_RESULTS)/place.odb

@@ -76,10 +76,25 @@ proc place_at {inst left bottom orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Check that two macro pairs leave a strip along the pin edge and the tag column fits between the rows
+# Find the left edge of each data macro column, west to east
+# The macro width is no multiple of the site, so each edge is rounded up from the one before it, which keeps
+# the back-to-back macros of two pairs from overlapping.
+proc snap_up {value pitch origin} {
+  return [expr {$origin + $pitch * ceil(($value - $origin) / $pitch - 1e-6)}]
+}
 set channel $::env(MACRO_PIN_CHANNEL)
+set column_left {}
+set left $core_left
+foreach pair {0 1} {
+  lappend column_left $left
+  set left [snap_up [expr {$left + $data_width + $channel}] $site_width $core_left]
+  lappend column_left $left
+  set left [snap_up [expr {$left + $data_width}] $site_width $core_left]
+}
+
+# Check that two macro pairs leave a strip along the pin edge and the tag column fits between the rows
 set pair_width [expr {2 * $data_width + $channel}]
-set east_strip [expr {$core_width - 2 * $pair_width}]
+set east_strip [expr {$core_right - $left}]
 set band_height [expr {$core_height - 2 * $data_height}]
 puts [format "floorplan: macro pairs %.2f um wide, east strip %.2f um, middle band %.2f um" \
   $pair_width $east_strip $band_height]
@@ -98,8 +113,7 @@ foreach inst $data_macros {
     error "floorplan: cannot read group and sector from $name"
   }
   set pair [expr {$sector % 2}]
-  set left [expr {$core_left + $pair * $pair_width + $group * ($data_width + $channel)}]
-  set left [snap $left $site_width $core_left]
+  set left [lindex $column_left [expr {2 * $pair + $group}]]
   if {$sector < 2} {
     set bottom [expr {$core_top - $data_height}]
     set bottom [expr {$core_bottom + $row_height * floor(($bottom - $core_bottom) / $row_height)}]

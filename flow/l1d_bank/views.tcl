@@ -55,11 +55,22 @@ set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
 puts "views: dropped $dropped set_driving_cell commands"
-read_sdc $view_sdc
 
-# Estimate the wires from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Time a routed partition by its tree and its extracted wires, a placed one by estimates and ideal clocks
+# With the tree built, the constraints propagate the clock and count the port budgets from the mean register
+# arrival, so the view's arcs carry the tree's own latency.
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$routed} {
+  read_spef $::env(VIEW_SPEF)
+  puts "views: parasitics from $::env(VIEW_SPEF), clock propagated"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view
@@ -70,7 +81,7 @@ write_timing_model -library_name l1d_bank_$corner -cell_name l1d_bank $lib_file
 # write_timing_model times the clock pin through the unbuffered root gate and its thousands of loads, which
 # gives several nanoseconds of insertion. The top then times the trips with ideal clocks at both levels, as
 # its own placement does, until a view from after clock tree synthesis replaces this one.
-if {$::env(VIEW_CLOCK) eq "ideal"} {
+if {!$routed && $::env(VIEW_CLOCK) eq "ideal"} {
   set lib_in [open $lib_file]
   set lines [split [read $lib_in] "\n"]
   close $lib_in

@@ -1,0 +1,39 @@
+# l1d_bank fill, extraction and final reports
+
+source $::env(FLOW_SCRIPTS)/common/open.tcl
+source $::env(FLOW_SCRIPTS)/l1d_bank/procs.tcl
+set ::clock_tree_built 1
+open_stage droute.odb
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Fill the empty sites
+# The DRC deck wants every row filled, and fill after routing is clean because the fill cells carry no pins.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database, the DEF and the netlist
+# The DEF stays beside the KLayout technology file, whose LEF paths count from the DEF's folder.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v -remove_cells [physical_masters]
+puts "final: wrote final.odb, final.def and final.v"
+
+# Extract and read the parasitics at both corners
+# The platform has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/final.spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+
+# Report the tree and timing with the extracted wires
+report_tree "final"
+report_stage_timing final
+report_cell_usage -verbose > $reports/final_cells.rpt
+
+# Save a picture of the routed partition
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/final.png

@@ -1,0 +1,31 @@
+# l1d_bank settings after placement
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Clock tree
+# The first Vt is LVT, so the tree is built from LVT buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 35
+export CTS_GATE_CLUSTER_SIZE = 16
+export CTS_GATE_CLUSTER_DIAMETER = 50
+export CTS_MACRO_REACH = 30
+export CTS_MACRO_LEAD = 30e-12
+export CTS_ROOT_GATE = u_root_gate.u_icg
+export CTS_ROOT_GATE_CELL = ICGx4_ASAP7_75t_L
+export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
+
+# Timing repair
+# Flat timing reads hold inside a partition a few picoseconds worse than the partition alone.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# Global route
+# The placement's congestion map puts most demand on M2 and M3 and leaves M5 half used.
+export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.10
+export ROUTE_ITERATIONS = 10
+
+# Detailed route
+export ROUTE_THREADS = 8
+export ROUTE_END_ITERATION = 64
