@@ -1,28 +1,36 @@
-# Top-level flow through placement
+# Top-level flow
 
 TOP_CONFIG := $(CURDIR)/flow/ushuaia_l1d/config.mk
 TOP_WORK ?= $(CURDIR)/build/topflow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ushuaia_l1d/base
 TOP_THREADS ?= 4
 BANK_VIEWS := $(TOP_WORK)/views
-BANK_PLACED ?= $(FLOW_RESULTS)/place.odb
-BANK_VIEW_CLOCK ?= ideal
+BANK_GDS ?= $(FLOW_RESULTS)/final.gds
+
+# Take the partition's views from its routed database once it has one, else from its placement
+BANK_ROUTED := $(wildcard $(FLOW_RESULTS)/final.spef)
+BANK_DATABASE ?= $(if $(BANK_ROUTED),$(FLOW_RESULTS)/final.odb,$(FLOW_RESULTS)/place.odb)
+BANK_VIEW_CLOCK ?= $(if $(BANK_ROUTED),propagated,ideal)
 
 # The placement picture needs Qt's offscreen platform, since the flow runs without a display.
 TOP_MAKE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' BANK_VIEWS=$(BANK_VIEWS)
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' BANK_VIEWS=$(BANK_VIEWS) \
+  BANK_GDS=$(BANK_GDS)
 
 TOP_RTL := rtl/l1d_pkg.sv rtl/l1d_clock_gate.sv rtl/l1d_sync.sv rtl/l1d_reset_sync.sv rtl/l1d_input.sv \
   rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_merge.sv rtl/l1d_link.sv rtl/l1d_ring.sv \
   rtl/ushuaia_l1d.sv
-TOP_SETTINGS := mk/flow_top.mk flow/ushuaia_l1d/config.mk constraints/ushuaia_l1d.sdc
+TOP_SETTINGS := flow/ushuaia_l1d/config.mk constraints/ushuaia_l1d.sdc
 TOP_VIEWS := $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank_slow.lib $(BANK_VIEWS)/l1d_bank_fast.lib \
   $(BANK_VIEWS)/l1d_bank_typical.lib
 
 # Run a stage only when the content of its inputs changed: $(call top_stage,FOLDER,NAME,OUTPUT,INPUTS,COMMAND)
+# The command's own text counts as an input, without the thread count, so that an edit elsewhere in this file
+# reruns nothing.
 define top_stage
 	@mkdir -p $(1)
-	@hash=$$(sha256sum $(4) | cut -c1-64 | sha256sum | cut -c1-64); \
+	@hash=$$({ sha256sum $(4) | cut -c1-64; echo '$(subst ','\'',$(subst NUM_CORES=$(TOP_THREADS),,$(5)))'; } | \
+	  sha256sum | cut -c1-64); \
 	if [ -f $(1)/$(3) ] && [ "$$hash" = "$$(cat $(1)/$(2).hash 2>/dev/null)" ]; then \
 	  echo "top: $(2) inputs unchanged, keeping $(3)"; \
 	else \
@@ -33,24 +41,27 @@ define top_stage
 endef
 
 # Write one corner's partition view in a session of its own: $(call bank_view,CORNER,LEF)
-bank_view = VIEW_DATABASE=$(BANK_PLACED) VIEW_CORNER=$(1) VIEW_DIR=$(BANK_VIEWS) VIEW_LEF=$(2) VIEW_CLOCK=$(BANK_VIEW_CLOCK) \
+bank_view = VIEW_DATABASE=$(BANK_DATABASE) VIEW_SPEF=$(BANK_ROUTED) VIEW_CORNER=$(1) VIEW_DIR=$(BANK_VIEWS) VIEW_LEF=$(2) \
+  VIEW_CLOCK=$(BANK_VIEW_CLOCK) \
   VIEW_SDC=$(CURDIR)/constraints/l1d_bank.sdc \
   TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(BANK_VIEWS)/work NUM_CORES=$(TOP_THREADS) \
   run RUN_SCRIPT=$(CURDIR)/flow/l1d_bank/views.tcl RUN_LOG_NAME_STEM=views_$(1)
 
-VIEW_INPUTS := $(BANK_PLACED) flow/l1d_bank/views.tcl constraints/l1d_bank.sdc mk/flow_top.mk
+VIEW_INPUTS := $(BANK_DATABASE) $(BANK_ROUTED) flow/l1d_bank/views.tcl constraints/l1d_bank.sdc
 VIEW_COMMAND = $(call bank_view,slow,$(BANK_VIEWS)/l1d_bank.lef) && $(call bank_view,fast,) && $(call bank_view,typical,)
 
 # Run one of the top's own stage scripts in the flow's environment
 top_script = $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ushuaia_l1d/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-clean
+.PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-groute top-droute \
+  top-gds top-final top-clean
 
 top: top-place
 
 top-views:
-	@test -f $(BANK_PLACED) || { echo "top: no placed partition at $(BANK_PLACED)"; exit 1; }
+	@test -f $(BANK_DATABASE) || { echo "top: no partition database at $(BANK_DATABASE)"; exit 1; }
+	@echo "top: partition views from $(BANK_DATABASE), clock $(BANK_VIEW_CLOCK)"
 	$(call top_stage,$(BANK_VIEWS),views,l1d_bank_typical.lib,$(VIEW_INPUTS),$(VIEW_COMMAND))
 
 top-synth: top-views
@@ -70,6 +81,42 @@ top-scan: top-pdn
 
 top-place: top-scan
 	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
+
+# Stages after placement read their own settings on top of the top's, and the partition's views for the clock
+# target and timing
+TOP_ROUTE_CONFIG := $(CURDIR)/flow/ushuaia_l1d/route.mk
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/clock.tcl \
+  flow/ushuaia_l1d/report.tcl
+top_route_script = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_CONFIG),$(call top_script,$(1)))
+TOP_FINAL_FILES := final.odb final.def final.v final.spef
+TOP_GDS_COMMAND = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_CONFIG),$(TOP_MAKE)) do-klayout_tech do-klayout \
+  >/dev/null && $(call top_route_script,gds)
+
+top-cts: top-place
+	$(call top_stage,$(TOP_RESULTS),cts,cts.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/cts.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,cts))
+
+top-groute: top-cts
+	$(call top_stage,$(TOP_RESULTS),groute,groute.odb,$(TOP_RESULTS)/cts.odb flow/ushuaia_l1d/groute.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,groute))
+
+top-droute: top-groute
+	$(call top_stage,$(TOP_RESULTS),droute,droute.odb,$(TOP_RESULTS)/groute.odb flow/ushuaia_l1d/droute.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,droute))
+
+# Fill, extraction, reports and the stream with the partition's layout merged in
+top-gds: top-droute
+	@test -n "$(BANK_ROUTED)" || { echo "top: the partition has no routed database, so its views and layout are missing"; exit 1; }
+	$(call top_stage,$(TOP_RESULTS),final,final.spef,$(TOP_RESULTS)/droute.odb flow/ushuaia_l1d/final.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,final))
+	$(call top_stage,$(TOP_RESULTS),gds,final.gds,$(addprefix $(TOP_RESULTS)/,$(TOP_FINAL_FILES)) $(BANK_GDS) flow/ushuaia_l1d/gds.tcl $(TOP_SETTINGS),$(TOP_GDS_COMMAND))
+
+# Route the partition first, then build the top in a new make, which then finds the routed partition's views
+top-final:
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory top-gds
+
+# Write the layout picture of the routed top for the documents
+.PHONY: top-picture
+top-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py \
+	  -rd source=$(TOP_WORK)/reports/asap7/ushuaia_l1d/base/final.png -rd target=doc/images/ushuaia_l1d_route.png
 
 top-clean:
 	rm -rf $(BANK_VIEWS) $(TOP_WORK)/results/asap7/ushuaia_l1d $(TOP_WORK)/logs/asap7/ushuaia_l1d \

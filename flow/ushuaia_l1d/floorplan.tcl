@@ -83,13 +83,13 @@ proc snap {value pitch} {
 
 # Size the die around four rows of two partitions
 # Columns from west: strip, west partition (R0), spine, east partition (MY), strip. Rows from north: strip, then
-# pair 0 to 3 with a channel between rows. The core stops one origin step short of the south and north edges,
+# pair 0 to 3 with a channel between rows, as wide as the origin grid allows up to ROW_CHANNEL. The core stops one origin step short of the south and north edges,
 # so that the outer rails stand inside the die, and the south row stands on the core edge.
 set core_bottom $grid_y
 set west_x [snap [to_dbu $::env(WEST_STRIP)] $grid_x]
 set east_x [snap [expr {$west_x + $bank_width + [to_dbu $::env(SPINE_WIDTH)]}] $grid_x]
 set die_width [snap [expr {$east_x + $bank_width + [to_dbu $::env(EAST_STRIP)]}] $site_width]
-set row_pitch [snap [expr {$bank_height + [to_dbu $::env(ROW_CHANNEL)]}] $grid_y]
+set row_pitch [expr {$grid_y * int(floor(double($bank_height + [to_dbu $::env(ROW_CHANNEL)]) / $grid_y))}]
 set top_row_edge [expr {$core_bottom + 3 * $row_pitch + $bank_height}]
 set die_height [snap [expr {$top_row_edge + [to_dbu $::env(NORTH_STRIP)]}] $row_height]
 set core_top [expr {$die_height - $core_bottom}]

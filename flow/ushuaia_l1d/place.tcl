@@ -85,9 +85,90 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Find the spine between the partition columns
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set spine_low [$die xMin]
+set spine_high [$die xMax]
+set pair_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set spine_low [expr {max($spine_low, [$box xMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box xMin])}]
+  }
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+    dict set pair_rows [expr {$bank / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+
+# Fence a group of cells into the spine around a height
+# The fence spans the spine's width, and its height follows from the cells' area at the given density. The placer
+# keeps every other cell out of it.
+proc fence_spine {name insts center density spine_low spine_high} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set width [expr {$spine_high - $spine_low}]
+  set row [[lindex [$block getRows] 0] getSite]
+  set half [expr {int(ceil($area / $density / $width / 2 / [$row getHeight])) * [$row getHeight]}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $spine_low [expr {$center - $half}] $spine_high [expr {$center + $half}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "place: fence %s holds %d cells, %.0f um2, in %.1f x %.1f um at y %.1f um" $name [llength $insts] \
+    [expr {$area / 1e6}] [expr {$width / 1e3}] [expr {2 * $half / 1e3}] [expr {$center / 1e3}]]
+}
+
+# Fence the select loop at the middle of the spine
+# The loop registers, the credit counters and the logic that feeds them stand in one block of the spine at the
+# middle row channel, so that the one-cycle loop stays short and the rest of the spine is left to the buses.
+set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
+set loop_insts [lmap cell $loop_flops {sta::sta_to_db_inst $cell}]
+foreach cell [get_fanin -to [get_pins -of_objects $loop_flops -filter "direction == input"] -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+      [string match *clk* [get_full_name $cell]]} {
+    continue
+  }
+  lappend loop_insts $inst
+}
+set loop_insts [lsort -unique $loop_insts]
+set rows [lsort -integer [dict values $pair_rows]]
+set loop_center [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
+fence_spine select_loop $loop_insts $loop_center $::env(FENCE_DENSITY) $spine_low $spine_high
+
+# Fence each pair's issue registers beside its row
+# The registers drive the request pins of the pair's two partitions, which stand either side of the spine.
+dict for {pair center} $pair_rows {
+  set insts [lmap cell [get_cells [format $::env(ISSUE_FENCE_FLOPS) $pair]] {sta::sta_to_db_inst $cell}]
+  fence_spine issue_pair_$pair $insts $center $::env(FENCE_DENSITY) $spine_low $spine_high
+}
+
 # Place globally, timing driven
+# A routability-driven run spread the spine's cells further and ended with more overflow, not less.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+# Lift the fences
+# They shape the global placement only. Repair and clock buffers join no group, and the legalizer would have to
+# move every one of them out of a fence.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Sort the scan flops by clock
 # The ring node's flops take the last chain on their own, since every chain shifts on one clock.

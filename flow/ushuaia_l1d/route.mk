@@ -1,0 +1,46 @@
+# ushuaia_l1d settings after placement
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Clock tree
+# Skew and insertion count over the registers of both levels.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_OPTIONS = -obstruction_aware -distance_between_buffers 150
+export CLOCK_WIRE_LAYER = M7
+export CLOCK_GATE_CELL = ICG*
+export CLOCK_GATE_SPAN = 90
+export CLOCK_GATE_MIN_SINKS = 8
+export CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_TRIM_STEP = 20
+export CLOCK_TRIM_TOLERANCE = 10
+export CLOCK_TRIM_ROUNDS = 6
+export CLOCK_TRIM_PERCENTILE = 98
+export CLOCK_TRIM_MOST = 5
+export CLOCK_SKEW_LIMIT = 100
+export CLOCK_INSERTION_LIMIT = 600
+
+# Timing repair
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 15
+export REPAIR_TNS = 10
+export REPAIR_PASSES = 10
+
+# Global route
+# ROUTE_ENGINE is fastroute or cugr.
+export ROUTE_ENGINE = fastroute
+export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
+export ROUTE_ITERATIONS = 30
+export ROUTE_MAX_OVERFLOW = 0
+
+# Detailed route
+export ROUTE_THREADS = 4
+export ROUTE_END_ITERATION = 64
+export ROUTE_MAX_VIOLATIONS = 0
+
+# Final reports
+# The platform's RC table has no entry for the mesh layers. These are the extraction rules' values.
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3
