@@ -76,9 +76,12 @@ Sectors     Row    Pair width   Macro outlines (um)
 ==========  =====  ===========  =============================
 
 The two pairs of a row stand back to back from the west core edge, so the
-rows end at x = 166.5 um and leave a 17.4 um strip along the pin edge for the
-result flops and the port buffers. The script stops when that strip would be
-narrower than 14 um. The middle band between the rows is 75.4 um high and
+rows end at x = 166.5 um and leave a strip of about 17.4 um along the pin
+edge for the result flops and the port buffers. The script stops when that
+strip would be narrower than 14 um. The macro width of 33.25 um is no multiple
+of the 0.054 um site, so the script rounds each macro's west edge up from the
+east edge of the macro before it, and the back-to-back macros in the middle
+of a row stand 14 nm apart instead of overlapping. The middle band between the rows is 75.4 um high and
 holds the tag compare, the miss-status logic, the crossbar and the request
 flops.
 
@@ -232,13 +235,14 @@ keeps M8 and M9 for power.
 Top die size
 ~~~~~~~~~~~~
 
-The die is derived from the partition outline, which is 185.004 x 171.180 um
+The die is derived from the partition outline, which is 185.598 x 171.720 um
 in the current placed partition. A partition origin must lie on the site grid
 in x (0.054 um) and on both the row height (0.270 um) and the M4 track pitch
 (0.048 um) in y, so that the partition's M4 pins land on the top's tracks and
 its outline on the top's rows in both orientations. The y step is therefore
-2.160 um. Each width below is the planned one, moved to the nearest partition
-origin on that grid.
+2.160 um. Each strip and the spine are the planned width, moved to the nearest
+partition origin on that grid. The row channels take the widest width on the
+grid that stays within the 12 um limit.
 
 ==================  ==========  ==========  ========================================
 Region              Planned     Built       Contents
@@ -247,14 +251,24 @@ west strip          10 um       9.990 um    port buffers, IN, AG, output registe
 spine               12 um       11.988 um   LM, SEL and its issue registers, merge
 east strip          10 um       9.990 um    L2 port buffers, request and fill queues
 north strip         10 um       9.990 um    ring node, scan ports, reset synchronizers
-row channels        6 um        5.940 um    repeaters, the clock branch to the spine
+row channels        6 um        11.880 um   spine logic near the crossings, repeaters
 ==================  ==========  ==========  ========================================
 
-The width is 9.990 + 2 x 185.004 + 11.988 + 9.990 = 401.976 um. The height is
-2.160 + 4 x 171.180 + 3 x 5.940 + 9.990 = 714.690 um, so the die is
-401.976 x 714.690 um and its aspect is 1.78. No channel is wider than 12 um,
+The row channels are wider than planned because the spine cannot carry the
+vertical wiring of the logic that the plan put in it. With 5.940 um channels
+the first pass of global routing overflowed by 1.8 million, three quarters of
+it vertically in the spine, and the wider channels let that logic spread
+sideways where they cross the spine. ``runs/ushuaia_l1d_route.rst`` has the
+figures.
+
+The width is 9.990 + 2 x 185.598 + 11.988 + 9.990 = 403.164 um. The height is
+2.160 + 4 x 171.720 + 3 x 11.880 + 9.990 = 734.670 um, so the die is
+403.164 x 734.670 um and its aspect is 1.82. No channel is wider than 12 um,
 and the floorplan stage stops if one is. The stage reads the outline from the
-partition's abstract, so the die follows the partition as it changes.
+partition's abstract, so the die follows the partition as it changes. The
+channel width depends on the partition's height, because the rows stand on
+the 2.160 um grid. A partition of 162.540 um height, as the partition's flow
+had for a while, gives 10.260 um channels and a die of aspect 1.63.
 
 There is no strip along the south edge. The core stops 2.160 um inside the
 south and north edges, because the outer rails of a core that fills the die
@@ -262,8 +276,8 @@ would stand half outside it, and pdngen removes their vias. 2.160 um is the
 smallest margin that keeps the south row of partitions on the origin grid. The
 north strip of 9.990 um includes this margin.
 
-The regions give 32,200 um2 for the top's cells, against 8,946 um2 of cells
-in the synthesized netlist before scan and buffering (28%).
+The regions give 39,484 um2 for the top's cells, against 10,089 um2 of cells
+in the synthesized netlist before scan and buffering (26%).
 
 Partitions
 ~~~~~~~~~~
@@ -276,14 +290,14 @@ back and checks that every partition pin lies on an M4 track of the top.
 ======  =====  ======  ===========  ====================
 Bank    Pair   Column  Orientation  Origin (um)
 ======  =====  ======  ===========  ====================
-0       0      west    R0           (9.990, 533.520)
-1       0      east    MY           (206.982, 533.520)
-2       1      west    R0           (9.990, 356.400)
-3       1      east    MY           (206.982, 356.400)
-4       2      west    R0           (9.990, 179.280)
-5       2      east    MY           (206.982, 179.280)
+0       0      west    R0           (9.990, 552.960)
+1       0      east    MY           (207.576, 552.960)
+2       1      west    R0           (9.990, 369.360)
+3       1      east    MY           (207.576, 369.360)
+4       2      west    R0           (9.990, 185.760)
+5       2      east    MY           (207.576, 185.760)
 6       3      west    R0           (9.990, 2.160)
-7       3      east    MY           (206.982, 2.160)
+7       3      east    MY           (207.576, 2.160)
 ======  =====  ======  ===========  ====================
 
 Top pins
@@ -296,13 +310,13 @@ layer. The pin stage checks every layer against the top's routing layers.
 ======  =====  ======  ==========  ================================================
 Edge    Pins   Layers  Pitch       Order
 ======  =====  ======  ==========  ================================================
-west    1,630  M4 M6   0.432 um    north to south: lanes 15 to 8, then ``in_valid``,
+west    1,630  M4 M6   0.444 um    north to south: lanes 15 to 8, then ``in_valid``,
                                    ``in_store``, ``in_id``, ``in_base``, ``rst_n``,
                                    ``clk``, ``in_ready``, ``out_valid``, ``out_id``,
                                    then lanes 7 to 0
-east    576    M4 M6   1.230 um    north to south: ``l2_req_data``, request control,
+east    576    M4 M6   1.264 um    north to south: ``l2_req_data``, request control,
                                    fill control, ``l2_fill_data``
-north   166    M5 M7   2.383 um    west to east: ``ring_clk``, ``ring_rst_n``,
+north   166    M5 M7   2.390 um    west to east: ``ring_clk``, ``ring_rst_n``,
                                    ``ring_in_*``, ``test_mode``, ``scan_en``, then
                                    ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
                                    to 47, then ``ring_out_*``
@@ -327,21 +341,26 @@ M9                       1.6 um straps over the whole die, both rails on a
 =======================  ====================================================
 
 The rails reach M9 through stacked vias wherever they cross a strap. Over a
-partition, the M8 straps take stacked vias down to its M5 straps, about 10,300
-a rail, and vias up to M9. M8 stays off the top's regions, where its straps
+partition, the M8 straps take stacked vias down to its M5 straps, 11,500 to
+13,000 a rail, and vias up to M9. M8 stays off the top's regions, where its straps
 would block the rails' stacks to M9. Every stack through V6 and every
 connection between M8 and M9 has a cut pitch, because pdngen's default via
-arrays break the kit's cut spacing above M6. M8 and M9 have no resistance in
-the platform's RC table, so an IR analysis must first give them the extraction
-rules' values with ``set_layer_rc``.
+arrays break the kit's cut spacing above M6. The stacks from the rails and
+from M5 use a cut pitch of 0.114 or 0.34 um along the strap and 0.08 um across
+it, above the 0.078 um that V6 needs, and the vias between M8 and M9 use
+0.114 um both ways. M8 and M9 have no resistance in the platform's RC table,
+so the final stage gives them the extraction rules' values with
+``set_layer_rc`` before it checks the grid.
 
 The supply enters through 16 um pads on a 50 um pitch for each rail, the VSS
 array offset by half a pitch in both directions. A pad is centered on a strap
 of the other rail, so it covers two M9 straps of its own. The power grid stage
 writes ``power_sources.toml`` beside its database, with five source points
 along each of those two straps under every pad, in the form that the sign-off
-configuration takes under ``[power]``. The current grid has 112 VDD pads and
-91 VSS pads.
+configuration takes under ``[power]``. The current grid has 120 VDD pads and
+98 VSS pads, 2,180 source points in all. Every point lies on an M9 strap of
+its own rail, and ``signoff/ushuaia_l1d.toml`` holds them as its power
+sources, so they must be copied again when the die changes.
 
 Top scan chains
 ~~~~~~~~~~~~~~~
@@ -362,37 +381,120 @@ Chains  Clock         Flops
 ======  ============  ====================================================
 
 The reset synchronizers stay out of scan. A chain never ends on a
-synchronizer's first stage.
+synchronizer's first stage. With the current RTL the main clock has 16,847
+flops, so its fifteen chains are 1,122 or 1,123 long, over the 1,000 or so
+that the specification allows. The flow stops above 1,150. Two more scan ports
+would bring the chains under 1,000.
+
+Placement fences
+~~~~~~~~~~~~~~~~
+
+Two kinds of fence shape the global placement. Both span the spine's width,
+and their height follows from their cells' area at 35% density. They are
+lifted before legalization, because the repair buffers join no fence and the
+legalizer would have to move them all out.
+
+=================  ================================================  ====================
+Fence              Cells                                             Height, center
+=================  ================================================  ====================
+``select_loop``    the line leaders, the store picks, the credit     307 um at the middle
+                   counters and the summary registers of SEL, with   row channel
+                   the logic feeding them (9,493 cells)
+``issue_pair_k``   pair *k*'s issue registers (141 cells)            12 um at row *k*'s
+                                                                     request pins
+=================  ================================================  ====================
+
+The select loop's fence keeps the one-cycle loop short and the spine's ends
+free for the buses. Each pair's issue registers drive the request pins of the
+pair's two partitions, which face each other across the spine.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+Every register of both levels is clocked at one target, and the top's own
+registers sit at that target rather than at the partition pins. The clock
+stage builds the tree in four steps.
+
+1. Each clock gate is copied once for every 90 um band of a strip, the spine,
+   a channel or the north strip in which its registers lie, and each copy is
+   placed among its band's registers. A band with fewer than eight registers
+   joins the nearest larger one. A gate enables one stage or slot across all
+   sixteen lanes, so without the copies a gated tree spans a whole strip.
+2. The tree builder runs with SLVT buffers, a buffer every 150 um and wires
+   estimated on M7, and keeps its buffers off the partitions. It gives the
+   partition pins and the clock gates a tree of their own, ahead of the
+   registers by the view's max clock tree path.
+3. Every leaf net and every partition pin is measured at SS. The target is the
+   98th percentile of the leaves' mean arrivals, and each early leaf gets
+   delay buffers ahead of its driver until it is within 10 ps of the target.
+   A partition pin's target is the partition's mean register latency earlier,
+   taken as the middle of its view's min and max clock tree path.
+4. The constraints are read again with the tree built, so that the port
+   budgets count from the mean register arrival, and setup and hold are
+   repaired at both corners.
+
+The stages after it report the spread and insertion over the registers of both
+levels, with each partition register at its pin's arrival plus a latency
+between the view's min and max clock tree path. The ring clock gets a tree of
+its own, since it is asynchronous to the main clock.
+
+Top routing
+~~~~~~~~~~~
+
+Signals route on M2 to M7 and the clock tree on M4 to M7. M1 carries only
+rails, and M8 and M9 only the power mesh. Over the partitions only M6 and M7
+are free, because the partition's abstract blocks M1 to M5. Global routing
+derates M2 by 35%, M3 and M4 by 25%, M5 by 15% and M6 and M7 by 5%, so that
+pin access in the spine keeps its room and long nets climb to M6 and M7. The
+global route stage stops when its overflow is above ``ROUTE_MAX_OVERFLOW``
+(0), and the detailed route stage when violations are above
+``ROUTE_MAX_VIOLATIONS`` (0). Either limit can be raised on the make command
+line, for example to hand a routed layout with known violations to sign-off.
 
 Running the top flow
 ~~~~~~~~~~~~~~~~~~~~
 
 You run the stages with make from the project's root. Each target runs the
-stages before it, and a stage runs only when the content of its inputs
-changed. The flow uses four threads (``TOP_THREADS``) and writes to
-``build/topflow``. The partition views come from the partition's latest placed
-database, which ``BANK_PLACED`` can name instead.
+stages before it, and a stage runs only when the content of its inputs or its
+own command changed. The flow uses four threads (``TOP_THREADS``) and writes to
+``build/topflow``. The partition views come from the partition's routed
+database once it has one, else from its placed database. The stages after
+placement read ``flow/ushuaia_l1d/route.mk`` on top of ``config.mk``.
 
 ==================  ======================================================
 Target              Stage
 ==================  ======================================================
 ``top-views``       the partition's LEF, and a Liberty view for each of the
-                    slow, fast and typical corners, from its placed database
+                    slow, fast and typical corners
 ``top-synth``       synthesis with ``l1d_bank`` as a black box
 ``top-floorplan``   die, partitions, rows and taps
 ``top-pins``        pins
 ``top-pdn``         power grid and pad source points
 ``top-scan``        scan flops
-``top-place``       global placement, chains, repair, detailed placement,
-                    reports and a picture
+``top-place``       fences, global placement, chains, repair, detailed
+                    placement, reports and a picture
+``top-cts``         clock gate copies, the tree, trim, setup and hold repair
+``top-groute``      global route, repair on its wires, antenna check
+``top-droute``      detailed route and antenna check
+``top-gds``         fill, database, DEF, netlist, SPEF, final reports, and
+                    the GDS with the partition's layout merged in
+``top-final``       the partition's flow to its views and GDS, then
+                    ``top-gds`` in a new make
+``top-picture``     the routed layout picture for the documents
 ==================  ======================================================
+
+``make top-final`` builds the top to GDS from a clean checkout. It first runs
+the partition's flow, and then starts a new make, which finds the routed
+partition and writes the top's views from it.
 
 The views are written one corner to a session, from the partition's
 constraints without their driving cells. While the partition has no clock
 tree, the views carry no clock insertion, and both levels are timed with ideal
 clocks. The flow's constraints leave ``test_mode`` and ``scan_en`` free
 (``FLOW_FREE_TEST_PINS``), so that both are buffered like any other net, while
-sign-off holds them by case analysis in each mode.
+sign-off holds them by case analysis in each mode. The stages after placement
+hold ``test_mode`` low for their repairs, because the timer passes no clock
+through a gate whose test enable is high.
 
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
