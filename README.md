@@ -14,29 +14,38 @@ data macros in two rows, the tag macros beside the request pins on the east
 edge, and the logic between them.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size
-on their designed floorplans. Clock trees, routing, GDS and the sign-off runs
-of the layout are still to come, and the top's select loop misses its period.
-The table gives each figure with the run that made it.
+on their designed floorplans, and the partition has a clock tree. Neither
+level is routed yet. The partition's global route overflows in its middle band,
+where the lane extractors spread the 1,024 line bits, and its detailed route
+stops there. The top still misses its period by 535 ps after placement. The
+table gives each figure with the run that made it, and `signoff/pending` lists
+every failing sign-off check with its cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Load hit latency | at most 12 cycles | 9 cycles | bench `test=workload` (RTL) |
+| Load hit latency | at most 12 cycles | 10 cycles | bench `test=workload` (RTL) |
 | Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 2.00 cycles at `LANES` = 16 | bench `test=workload` (RTL) |
 | Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
 | Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
-| Partition cells | about 28,000 | 29,731 synthesized (25,472 without buffers) | partition run C |
-| Top cells | about 19,000 | 61,067 synthesized (55,273 without buffers); the plan's estimate is corrected to 61,000 | top run 5 |
-| Partition utilization | 54% | 54.0% at the floorplan, 55.8% after placement | partition run C |
-| Top channels | at most 12 um | 11.99 um spine, 9.99 um strips, 5.94 um rows | top run 5 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +5.8 ps; top -742 ps (store data build; select loop -373 ps) | partition run C, top run 5 |
-| Vt mix | SLVT at most 25% of cells | partition 7.6% after placement | partition run C |
-| Clock skew and insertion, idle power, IR drop, flat timing | see the specification | not measured yet | need clock trees and routing |
+| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` (RTL) |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
+| Coverage, top and partition | 90% of lines and branches | 100% and 99.4%; 100% and 99.1% | `signoff --only coverage` (RTL) |
+| Partition cells | about 28,000 | 31,381 synthesized | partition run E |
+| Top cells | about 19,000 | 68,253 synthesized, 61,496 without buffers and ties; the plan's estimate is corrected to about 62,000 | `signoff --only size` on the top's netlist |
+| Partition utilization | 54% | 54.0% at the floorplan, 55% after placement | partition run E |
+| Top channels | at most 12 um | spine 11.99 um, row channels 10.26 um | top run 7 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +35.8 ps (+7.9 ps after its tree); top -535 ps, TNS -451 ns | partition run E, top run R2 |
+| Clock skew and insertion | at most 100 ps and 600 ps | partition alone 87.8 ps skew, 336.6 ps mean latency at SS; not measured across both levels | partition run E (placement parasitics) |
+| Vt mix | SLVT at most 25% of cells | partition 7.6%, top 6.3% after placement | own check on partition run C; top run R2 |
+| Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL) | `make own-checks CHECKS_STAGE=place` |
+| Flat timing, IR drop, DRC, LVS | see the specification | not measured | need routed databases |
 
-The bench figures come from `signoff run signoff/l1d_bank.toml --only bench`
-on the RTL of this commit. Figures of the flow come from the runs recorded in
-`runs/`.
+The bench, mutant and coverage figures come from `signoff run` on the RTL of
+this commit. The figures of the flow come from the runs recorded in `runs/`,
+and every timing figure rests on the SRAMs' typical-only views and is an
+estimate.
 
 ## Using the repository
 
@@ -49,19 +58,24 @@ not replace or wrap.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command of this project) |
-| `make test` | reference model tests |
+| `make test` | reference model tests, and the own checks failing on bad inputs |
 | `make xcheck` | four-state reset run in Icarus: no control output unknown after reset (`make xcheck-fault` shows it failing on a gate closed in reset) |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make model` | protocol model checks with rumur (about five minutes, not in CI) |
 | `make flow-place` | partition synthesis, scan, floorplan, pins, power grid, placement |
 | `make flow-check` | the partition's floorplan and scan targets on its placed database |
+| `make flow-final` | the partition's clock tree, routing, GDS and views (stops today at its global route) |
 | `make top-place` | partition views, then the top's synthesis through placement |
+| `make top-final` | the top's clock tree, routing and GDS |
+| `make own-checks` | scan shift, flat timing, skew and insertion, idle power and layout figures (`doc/checks.rst`) |
+| `make signoff` | both levels to GDS, then `signoff` in full at each level and the own checks |
 
-`make ci` runs the reference model's tests, the four-state reset run, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels beside the partition's flow through
-placement and its floorplan check, then `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It takes about 40 minutes.
-Build output goes to `build/`, which you may make a link to a larger disk.
+`make ci` runs the reference model's tests, the four-state reset run, `signoff
+run --only lock,design,bench,coverage,mutants` at both levels beside the
+partition's flow through placement and its floorplan check, then `signoff run
+--early` on the placed partition and on the top's synthesized netlist. It
+takes about 30 minutes. Build output goes to `build/`, which you may make a
+link to a larger disk.
 
 ## Documents
 
@@ -71,28 +85,39 @@ Build output goes to `build/`, which you may make a link to a larger disk.
 | `doc/interface.rst` | ports, ring registers, resets and the outcome where requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `doc/floorplan.rst` | the partition and top floorplans and their derivation |
+| `doc/checks.rst` | the project's own sign-off checks |
 | `doc/models.rst` | the protocol models in Murphi |
 | `doc/model.rst` | the Python reference model |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 
 ## Open items
 
-- The top misses 1 ns by up to 742 ps after placement, on the store data
-  build, the credit counters, the select loop and the held instruction's
-  select. `runs/ushuaia_l1d_placement.rst` lists the RTL changes planned.
-- The top's global route estimate overflows by 1.8 million, where the
-  partitions' buses meet the 12 um spine.
-- The partition's global route overflows (55,152 after five rounds, M2 at 69%)
-  at the channel mouths between facing data macros, so it is not ready for
-  detailed routing. Its worst placed path was the read-modify-write bus, and
-  its setup slack rests on a repair at the end of placement.
-- Clock trees, routing, GDS, gate-level simulation, equivalence, flat timing
-  across both levels, idle power, IR drop and the scan shift simulation have
-  not been run.
-- Tag parity errors cannot be injected at the ports, so the bench does not test
-  `ack_parity_error`, the error count in `STATUS` or the tag rewrite after an
-  error.
-- The locked planned sizes (56,000 cells for the partition, 38,000 for the top)
-  are twice the requirements' estimates of 28,000 and 19,000. The synthesized
-  top, at 55,273 cells without buffers, is within the size check's bound of
-  57,000 with little room.
+- The partition does not route. Its global route ends with 25,169 of overflow
+  after ten rounds, half over the macro rows and half in the middle band,
+  where the sixteen lane extractors take every one of the 1,024 line bits
+  across the band, and its detailed route stops on unreachable pins
+  (`DRT-0255`). Widening the macro channels did not help.
+  `runs/l1d_bank_route.rst` gives the congestion analysis.
+- The top misses 1 ns by 535 ps after placement (2,612 endpoints, TNS -451
+  ns). After two rounds of RTL changes its worst paths lie inside SEL, whose
+  state is spread along the 715 um spine, and its logic fills 92% of the area
+  that the floorplan gives it. `runs/ushuaia_l1d_rtl_timing.rst` gives the
+  paths and the floorplan change that they call for.
+- The top's global route estimate overflows by 827,827, mostly on M3 in the
+  spine.
+- No level has a routed database, GDS, SPEF or routed views, so the layout
+  checks of `signoff`, flat timing across both levels, skew and insertion
+  across both levels, IR drop, DRC and LVS have not been run on a layout.
+  Each stands in `signoff/pending`.
+- The top's synthesized size, 61,496 cells without buffers and ties, is over
+  the size check's bound of 57,000 that the locked plan of 38,000 cells gives.
+  The storage that the specification fixes (17,134 flops) accounts for it.
+  The locked planned sizes (56,000 and 38,000) are twice the requirements'
+  estimates of 28,000 and 19,000.
+- Two mutants survive at the top in control logic: the held instruction's
+  clock-gate enable stuck at 1, which only costs power, and the reset term of a
+  partition's set enable in bank 3. Three survive at the partition, two of
+  which no legal input reaches.
+- The reference model differs from the RTL after a tag parity error in the
+  victim choice and the tag rewrite (`doc/model.rst`).
+- RTL freeze is not declared: the top's timing still calls for changes.
