@@ -8,6 +8,7 @@
     "rtl/bank_tag.sv",
     "rtl/bank_mshr.sv",
     "rtl/bank_data.sv",
+    "rtl/bank_xbar_sector.sv",
     "rtl/bank_xbar.sv",
     "rtl/l1d_bank.sv"
   ],

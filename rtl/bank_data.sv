@@ -17,8 +17,10 @@ module bank_data
   input  logic [SECTOR_BITS-1:0]              tc_wdata,
   input  logic [SECTOR_BITS/32-1:0]           tc_wmask,
 
-  // Line read at XB
-  output logic [NUM_SECTORS*SECTOR_BITS-1:0]  line
+  // Line read and fill data at XB
+  output logic [NUM_SECTORS*SECTOR_BITS-1:0]  line,
+  output logic [SECTOR_BITS-1:0]              fill_data,
+  output logic                                fill
 );
 
   localparam int DATA_GROUPS = NUM_WAYS / 2;
@@ -111,7 +113,9 @@ module bank_data
     end
   end
 
-  // Select each sector of the line from its group or the fill data
+  // Select each sector of the line from its group
+  // A filled sector reads as zero, since the crossbar takes the fill data on a path of its own. That keeps the
+  // fill data out of the channels between the macros.
   for (genvar k = 0; k < NUM_SECTORS; k++) begin : g_line
     logic line_group0;
     logic line_group1;
@@ -120,8 +124,10 @@ module bank_data
     assign line_group1 = ~da_fill[k] & da_data_group[k];
 
     assign line[k*SECTOR_BITS +: SECTOR_BITS] = ({SECTOR_BITS{line_group0}} & read_data[0][k])
-        | ({SECTOR_BITS{line_group1}} & read_data[1][k])
-        | ({SECTOR_BITS{da_fill[k]}} & da_data);
+        | ({SECTOR_BITS{line_group1}} & read_data[1][k]);
   end
+
+  assign fill_data = da_data;
+  assign fill = |da_fill;
 
 endmodule

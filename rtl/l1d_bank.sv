@@ -158,6 +158,8 @@ module l1d_bank
 
   // XB
   logic [NUM_SECTORS*SECTOR_BITS-1:0]  line;
+  logic [SECTOR_BITS-1:0]              da_fill_data;
+  logic                                da_fill;
   logic [LANES*32-1:0]                 lane_data;
   logic [PADDED_LANES-1:0]             padded_mask;
   logic [PADDED_LANES*32-1:0]          padded_data;
@@ -429,7 +431,9 @@ module l1d_bank
     .tc_sector(tc_sector),
     .tc_wdata(tc_wdata),
     .tc_wmask(tc_wmask),
-    .line(line)
+    .line(line),
+    .fill_data(da_fill_data),
+    .fill(da_fill)
   );
 
   // Register the beat for XB
@@ -462,6 +466,8 @@ module l1d_bank
   // Extract the lane words
   bank_xbar u_xbar (
     .line(line),
+    .fill_data(da_fill_data),
+    .fill(da_fill),
     .words(da_words),
     .lane_data(lane_data)
   );

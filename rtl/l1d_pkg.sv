@@ -30,6 +30,7 @@ package l1d_pkg;
   localparam int NUM_RECORDS = 8;
   localparam int SECTOR_BITS = 256;
   localparam int LANE_WORD_BITS = 5;
+  localparam int SECTOR_WORD_BITS = 3;
 
   // L2 link
   localparam int L2_REQ_CREDITS = 16;
