@@ -34,7 +34,7 @@ top       ``ushuaia_l1d``     top level: reset synchronizers and registers, ack 
 bank      ``bank_tag``        four tag macros, parity, hit compare, sector state, victim choice
 bank      ``bank_mshr``       four miss-status entries and eight miss records
 bank      ``bank_data``       eight data macros, read-modify-write, fill write
-bank      ``bank_xbar``       ``LANES`` lane extractors from the 1,024-bit line
+bank      ``bank_xbar``       ``LANES`` lane extractors, one word select per sector and fill
 bank      ``l1d_bank``        partition top: port flops, root clock gate, pipeline control
 both      wrappers            ``l1d_tag_sram``, ``l1d_data_sram``, ``l1d_clock_gate``,
                               ``l1d_sync``, ``l1d_reset_sync``
@@ -45,7 +45,23 @@ instance. It sets how many lanes a bank extracts per cycle. The accepted range
 is 8 to 16, and the ports stay sixteen lanes wide at every value. A half-warp
 takes 16/``LANES`` SEL cycles rounded up, so only 8 and 16 give a coalesced warp
 load in 32/``LANES`` cycles. Values between them cost the area of the extra
-extractors and gain no cycle.
+extractors and gain no cycle. The build uses ``LANES`` = 8, the value whose
+partition comes nearest the estimate of 28,000 cells (30,644 synthesized cells,
+against 48,345 at 16 with the crossbar below). A coalesced warp load then hits
+in 4 cycles, and a fill burst still lands 32 bytes per cycle. A coalesced miss
+stream reaches 24.1 bytes per cycle instead of 32.0, because each half-warp
+takes two lookups and a fill that shares a SEL cycle holds its hold-buffer slot
+until the merge, so the four slots fill and stop SEL. The project's goal of 30
+bytes per cycle for that stream is therefore missed and listed as open.
+
+The crossbar picks each lane's word in two steps. Each sector of the line has
+a word select of its own, which gives every lane the word it names in that
+sector, or zero when the lane's word lies in another sector. A fifth select
+does the same on the fill data during a fill, and the lane's word is the OR of
+the five. Each select is kept as a block through synthesis, so that it stands
+beside its sector's group multiplexer and only lane words cross the partition,
+not the 1,024 line bits. A fill reads its own sector of the line as zero, and
+the lanes in other sectors are masked at the response.
 
 Addresses and storage
 ---------------------

@@ -2,7 +2,7 @@
 package l1d_pkg;
 
   // Size parameter: lanes extracted by each bank per cycle (8 to 16)
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // Instruction port
   localparam int NUM_LANES = 16;

@@ -22,6 +22,11 @@ module ushuaia_l1d_tb;
   // Ring cycles that the parity error count takes to reach STATUS
   localparam int PARITY_COUNT_RING_CYCLES = 8;
 
+  // SEL cycles of a coalesced half-warp load, and the lanes of lane group 0
+  // A load confined to group 0 is one lookup at every LANES, so scenarios that count entry and record credits use it.
+  localparam int GROUP_CYCLES = (16 + LANES - 1) / LANES;
+  localparam logic [15:0] FIRST_GROUP = LANES >= 16 ? 16'hFFFF : 16'((1 << LANES) - 1);
+
   // Clocks and resets
   // Both resets start high, so that the start-up's assertion is a falling edge, as at a power-on reset.
   real period_ns = 1.0;
@@ -300,6 +305,31 @@ module ushuaia_l1d_tb;
       for (int i = 0; i < 16; i++) begin
         lanes[i] = start + 44'(stride * i);
       end
+    endfunction
+
+    // Put lane i on sector i % 4 of one line, so that every lane group of eight or more covers the whole line
+    function void lanes_over_sectors(logic [43:0] line_address, output logic [43:0] lanes [16]);
+      for (int i = 0; i < 16; i++) begin
+        lanes[i] = {line_address[43:7], 7'b0} + 44'(32 * (i % 4) + 4 * (i / 4));
+      end
+    endfunction
+
+    // Alternate two sectors every four lanes, so that lanes 0 to 7 alone need both in one lookup
+    function void lanes_over_two_sectors(logic [43:0] sector_address, output logic [43:0] lanes [16]);
+      for (int i = 0; i < 16; i++) begin
+        lanes[i] = {sector_address[43:5], 5'b0} + 44'(32 * (i / 4 % 2) + 4 * (4 * (i / 8) + i % 4));
+      end
+    endfunction
+
+    // Count the lookups of a load, one for each line and lane group that its active lanes touch
+    function int lookups_of(logic [43:0] lanes [16], logic [15:0] mask);
+      bit seen [logic [43:0]];
+      for (int i = 0; i < 16; i++) begin
+        if (mask[i]) begin
+          seen[{lanes[i][43:7], 7'(i / LANES)}] = 1'b1;
+        end
+      end
+      return seen.size();
     endfunction
 
     // L2 model counts and holds
@@ -850,7 +880,8 @@ module ushuaia_l1d_tb;
       end
       load_lanes("two lines in one bank, miss", lanes, 16'hFFFF, 2);
       load_and_check("two lines in one bank, hit", lanes, 16'hFFFF, 0, sequence_number);
-      check_count("beats of two lines in one bank", u_scoreboard.beat_count[sequence_number], 2);
+      check_count("beats of two lines in one bank", u_scoreboard.beat_count[sequence_number],
+                  lookups_of(lanes, 16'hFFFF));
 
       $display("loads: lanes that share a word");
       tag = fresh_tag();
@@ -901,15 +932,15 @@ module ushuaia_l1d_tb;
       check_count("L2 reads during the warp hit stream", u_l2.reads_total - reads_start, 0);
       beat_window(first, last, start, stop);
       cycles_per_warp = real'(stop - start + 1) / 16.0;
-      ideal = 2.0 * real'((16 + LANES - 1) / LANES);
+      ideal = 2.0 * real'(GROUP_CYCLES);
       $display("  LANES %0d: %0.2f cycles per warp load, %0.2f expected", LANES, cycles_per_warp, ideal);
       if (cycles_per_warp > ideal * 1.05 || cycles_per_warp < ideal - 0.01) begin
         fail($sformatf("warp loads take %0.2f cycles, expected %0.2f", cycles_per_warp, ideal));
       end
       for (int i = first; i <= last; i++) begin
-        if (u_scoreboard.beat_count[i] != (16 + LANES - 1) / LANES) begin
+        if (u_scoreboard.beat_count[i] != GROUP_CYCLES) begin
           fail($sformatf("half-warp hit %0d came in %0d beats, expected %0d", i, u_scoreboard.beat_count[i],
-                         (16 + LANES - 1) / LANES));
+                         GROUP_CYCLES));
         end
       end
 
@@ -1080,13 +1111,13 @@ module ushuaia_l1d_tb;
         lanes_from(line_address + 32, 4, lanes);
         numbers[0] = send(1'b0, lanes, 16'h00FF);
         wait_reads(reads_start, 1);
-        lanes_from(line_address, 4, lanes);
+        lanes_over_two_sectors(line_address, lanes);
         numbers[1] = send(1'b0, lanes, 16'hFFFF);
         lanes[0] = variant == 0 ? line_address : line_address + 32;
         numbers[2] = send(1'b1, lanes, 16'h0001);
         wait_cycles(40);
-        if (u_scoreboard.remaining_lanes[numbers[1]] != 16'hFF00) begin
-          fail($sformatf("two-sector load has lanes %h waiting, expected ff00 (sector 1 only)",
+        if (u_scoreboard.remaining_lanes[numbers[1]] != 16'hF0F0) begin
+          fail($sformatf("two-sector load has lanes %h waiting, expected f0f0 (sector 1 only)",
                          u_scoreboard.remaining_lanes[numbers[1]]));
         end else begin
           $display("  sector-0 lanes returned in the lookup beat, sector-1 lanes wait");
@@ -1112,18 +1143,19 @@ module ushuaia_l1d_tb;
       lanes_from(line_address, 4, lanes);
       numbers[0] = send(1'b0, lanes, 16'hFFFF);
       wait_reads(reads_start, 2);
-      // Make sector 0 stale with a store, then load both sectors again
+      // Make sector 0 stale with a store, then load both sectors again in one lookup
+      // A second lookup of the line would find sector 1 stale in the superseded entry and open a third entry.
       lanes[0] = line_address + 4;
       numbers[1] = send(1'b1, lanes, 16'h0001);
-      lanes_from(line_address, 4, lanes);
-      numbers[2] = send(1'b0, lanes, 16'hFFFF);
+      lanes_over_two_sectors(line_address, lanes);
+      numbers[2] = send(1'b0, lanes, 16'h00FF);
       wait_reads(reads_start, 4);
       wait_cycles(30);
       check_count("write-throughs", u_l2.writes_total - writes_start, 1);
       check_count("reads of sector 0 by two entries", reads_of(line_address), 2);
       check_count("reads of sector 1 by two entries", reads_of(line_address + 32), 2);
       reads_start = u_l2.reads_total;
-      numbers[3] = send(1'b0, lanes, 16'h0F0F);
+      numbers[3] = send(1'b0, lanes, 16'h0033);
       wait_cycles(40);
       $display("  a third load on the line while both entries wait made %0d reads", u_l2.reads_total - reads_start);
       free_line(line_address);
@@ -1299,11 +1331,11 @@ module ushuaia_l1d_tb;
       lanes[0] = line_address + 40;
       void'(send(1'b1, lanes, 16'h0001));
 
-      // Load B on Y.0 and Y.1 hits Y.0 and supersedes E0 for Y.1
-      lanes_from(line_address, 4, lanes);
-      numbers[1] = send(1'b0, lanes, 16'hFFFF);
+      // Load B on Y.0 and Y.1 hits Y.0 and supersedes E0 for Y.1, in one lookup
+      lanes_over_two_sectors(line_address, lanes);
+      numbers[1] = send(1'b0, lanes, 16'h00FF);
       wait_reads(reads_start, 3);
-      wait_remaining("load B after its lookup", numbers[1], 16'hFF00);
+      wait_remaining("load B after its lookup", numbers[1], 16'h00F0);
       check_count("reads of Y.1 by E0 and E1", reads_of(line_address + 32), 2);
 
       // Answer both reads of Y.1 and keep E0's read of Y.2
@@ -2714,7 +2746,8 @@ module ushuaia_l1d_tb;
       int orders [2][4];
       logic [15:0] miss_lanes;
 
-      // The load that takes the fourth entry comes last, since no lookup passes four pending entries
+      // The load that takes the fourth entry comes last, since no lookup passes four pending entries.
+      // Keep every load in lane group 0, because each lookup that leaves lanes waiting takes a record of its own.
       waits = '{4'b0110, 4'b1110, 4'b0100, 4'b1000, 4'b0100, 4'b1111, 4'b0100, 4'b0101};
       line_indices = '{0, 0, 0, 1, 1, 2, 2, 3};
       orders = '{'{1, 3, 0, 2}, '{2, 0, 3, 1}};
@@ -2749,7 +2782,7 @@ module ushuaia_l1d_tb;
           sector = line_index < 2 && j % 4 == 3 ? 0 : sectors[j % count];
           lanes[j] = lines[line_index] + 44'(32 * sector + 4 * ((j + k + 4 * round) % 8));
         end
-        numbers[k] = send_any(1'b0, lanes, 16'hFFFF);
+        numbers[k] = send_any(1'b0, lanes, FIRST_GROUP);
       end
       lanes_from(lines[0], 4, lanes);
       numbers[8] = send_any(1'b0, lanes, 16'h00FF);
@@ -2760,10 +2793,10 @@ module ushuaia_l1d_tb;
         fail($sformatf("bank %0d: %0d reads for eight records, expected 11", bank, u_l2.reads_total - reads_start));
       end
       for (int k = 0; k < 8; k++) begin
-        miss_lanes = line_indices[k] < 2 ? 16'h7777 : 16'hFFFF;
+        miss_lanes = line_indices[k] < 2 ? 16'h7777 & FIRST_GROUP : FIRST_GROUP;
         if (!u_scoreboard.accept_cycle.exists(numbers[k]) || u_scoreboard.remaining_lanes[numbers[k]] != miss_lanes) begin
           fail($sformatf("bank %0d: load %0d of eight waits on lanes %h, expected %h", bank, k,
-                         u_scoreboard.accept_cycle.exists(numbers[k]) ? u_scoreboard.remaining_lanes[numbers[k]] : 16'hFFFF,
+                         u_scoreboard.accept_cycle.exists(numbers[k]) ? u_scoreboard.remaining_lanes[numbers[k]] : FIRST_GROUP,
                          miss_lanes));
         end
       end
@@ -2806,10 +2839,11 @@ module ushuaia_l1d_tb;
         lines[q] = line_of(random_tag(), 16 + q, bank);
         hold_line(lines[q]);
       end
+      // Keep each load to one lookup, since a bank with four entries pending takes no further lookup
       reads_start = u_l2.reads_total;
       for (int q = 0; q < 4; q++) begin
-        lanes_from(lines[q], 8, lanes);
-        numbers[q] = send_any(1'b0, lanes, 16'hFFFF);
+        lanes_over_sectors(lines[q], lanes);
+        numbers[q] = send_any(1'b0, lanes, FIRST_GROUP);
       end
       wait_reads(reads_start, 16);
 
@@ -2855,18 +2889,20 @@ module ushuaia_l1d_tb;
       load_any("install sector 3", lanes, 16'h00FF, 1);
       hold_line(line);
       reads_start = u_l2.reads_total;
-      lanes_from(line, 4, lanes);
+
+      // Keep each load to one lookup over both sectors, so that every entry reads both at any LANES
+      lanes_over_two_sectors(line, lanes);
       for (int i = 0; i < 16; i++) begin
         store_lanes[i] = line + 12;
       end
-      numbers[0] = send_any(1'b0, lanes, 16'hFFFF);
+      numbers[0] = send_any(1'b0, lanes, 16'h00FF);
       wait_reads(reads_start, 2);
       void'(send_any(1'b1, store_lanes, 16'h0001));
-      numbers[1] = send_any(1'b0, lanes, 16'hFFFF);
+      numbers[1] = send_any(1'b0, lanes, 16'h00FF);
       wait_reads(reads_start, 4);
       store_lanes[0] = line + 52;
       void'(send_any(1'b1, store_lanes, 16'h0001));
-      numbers[2] = send_any(1'b0, lanes, 16'hFFFF);
+      numbers[2] = send_any(1'b0, lanes, 16'h00FF);
       wait_reads(reads_start, 6);
       wait_cycles(20);
       check_count($sformatf("bank %0d, reads of sector 0 by three entries", bank), reads_of(line), 3);
@@ -2900,46 +2936,60 @@ module ushuaia_l1d_tb;
       int last;
       int late;
       int overlapped;
+      int sequence_number;
       longint latency;
+      longint last_latency;
 
-      $display("fills: fills share SEL cycles with a hit stream at one instruction every other cycle");
+      $display("fills: fills share SEL cycles with a paced hit stream");
       wait_quiet();
       for (int bank = 0; bank < 4; bank++) begin
         hit_lines[bank] = line_of(random_tag(), 3, bank);
         lanes_from(hit_lines[bank], 8, lanes);
         load_any($sformatf("install a line in bank %0d", bank), lanes, 16'hFFFF, 4);
       end
+
+      // Take four entries in each of banks 4 to 7, one lookup per line
       u_l2.hold_all = 1'b1;
       reads_start = u_l2.reads_total;
       for (int k = 0; k < 16; k++) begin
-        lanes_from(line_of(random_tag(), 4 + k / 4, 4 + k % 4), 8, lanes);
-        void'(send_any(1'b0, lanes, 16'hFFFF));
+        lanes_over_sectors(line_of(random_tag(), 4 + k / 4, 4 + k % 4), lanes);
+        void'(send_any(1'b0, lanes, FIRST_GROUP));
       end
       wait_reads(reads_start, 64);
       wait_cycles(20);
 
       // Release the fills one every three cycles under the stream
+      // Offer each hit a fixed time after the one before was accepted. A hit accepted while the one before still
+      // issues its second lane group is held a cycle by stall, and that delay is not the fill's.
       log_start = u_l2.fill_log.size();
       u_l2.fill_spacing = 3;
       u_l2.hold_all = 1'b0;
       first = u_driver.pushed;
       for (int k = 0; k < 150; k++) begin
         lanes_from(hit_lines[k % 4], 8, lanes);
-        void'(send_any(1'b0, lanes, 16'hFFFF));
-        wait_cycles(2);
+        sequence_number = send_any(1'b0, lanes, 16'hFFFF);
+        while (!u_scoreboard.accept_cycle.exists(sequence_number)) begin
+          @(posedge clk);
+        end
+        wait_cycles(2 * GROUP_CYCLES - 2);
       end
       last = u_driver.pushed - 1;
       wait_quiet();
       u_l2.fill_spacing = 1;
+      $display("  %0d hits of %0d lookups each accepted in %0d cycles", last - first + 1, GROUP_CYCLES,
+               u_scoreboard.accept_cycle[last] - u_scoreboard.accept_cycle[first] + 1);
 
-      // Check that no hit lost a cycle to a fill
+      // Check that no lookup of a hit lost a cycle to a fill
+      // The pacing absorbs a delay to a later lane group, so the last beat is checked as well as the first.
       late = 0;
       for (int i = first; i <= last; i++) begin
         latency = u_scoreboard.first_beat_cycle[i] - u_scoreboard.accept_cycle[i];
-        if (latency != LOAD_HIT_LATENCY) begin
+        last_latency = u_scoreboard.last_beat_cycle[i] - u_scoreboard.accept_cycle[i];
+        if (latency != LOAD_HIT_LATENCY || last_latency != LOAD_HIT_LATENCY + GROUP_CYCLES - 1) begin
           late++;
           if (late <= 3) begin
-            $display("  hit %0d took %0d cycles", i - first, latency);
+            $display("  hit %0d, accepted at cycle %0d, took %0d cycles to its first beat and %0d to its last",
+                     i - first, u_scoreboard.accept_cycle[i], latency, last_latency);
           end
         end
       end
@@ -2954,7 +3004,8 @@ module ushuaia_l1d_tb;
       end else begin
         $display("  %0d of 64 fills arrived during the stream", overlapped);
       end
-      check_count($sformatf("hits of the stream that took other than %0d cycles", LOAD_HIT_LATENCY), late, 0);
+      check_count($sformatf("hits of the stream with beats at other than %0d to %0d cycles", LOAD_HIT_LATENCY,
+                            LOAD_HIT_LATENCY + GROUP_CYCLES - 1), late, 0);
     endtask
 
     // Invalidate-all under a stream of lookups
