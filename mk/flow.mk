@@ -1,4 +1,4 @@
-# Partition flow through placement
+# Partition flow
 
 FLOW_CONFIG := $(CURDIR)/flow/l1d_bank/config.mk
 FLOW_WORK := $(CURDIR)/build/flow
@@ -97,7 +97,12 @@ flow-clean:
 	  $(FLOW_WORK)/reports/asap7/l1d_bank $(FLOW_WORK)/objects/asap7/l1d_bank
 
 # Write the README's picture of the placed partition
-.PHONY: picture
+.PHONY: picture picture-route
 picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py \
 	  -rd source=$(FLOW_WORK)/reports/asap7/l1d_bank/base/place.png -rd target=doc/images/l1d_bank_place.png
+
+# Write the picture of the routed partition
+picture-route:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py \
+	  -rd source=$(FLOW_WORK)/reports/asap7/l1d_bank/base/final.png -rd target=doc/images/l1d_bank_route.png

@@ -164,10 +164,17 @@ def check_macros(report, block, settings):
                     orientation in DATA_ORIENTATIONS and inside and status in ("FIRM", "LOCKED"),
                     f"{orientation}, {status}, {box_text(box, block)}, "
                     f"{'inside' if inside else 'outside'} the core west of the pin strip")
+    # The tag macros stand in one row, the nearest a set distance from the pin edge
+    width = microns(tags[0].getMaster().getWidth(), block) if tags else 0.0
+    reach = float(settings["TAG_EDGE_DISTANCE"]) + len(tags) * (float(settings["TAG_GAP"]) + width) + 0.5
+    nearest = min((microns(core.xMax() - inst.getBBox().xMax(), block) for inst in tags), default=0.0)
+    rows = {inst.getBBox().yMin() for inst in tags}
+    report.item("tag row", len(rows) == 1 and nearest <= float(settings["TAG_EDGE_DISTANCE"]) + 0.5,
+                f"{len(rows)} row(s), nearest {nearest:.2f} um from the pin edge")
     for inst in tags:
         box = inst.getBBox()
         distance = microns(core.xMax() - box.xMax(), block)
-        near = distance <= float(settings["TAG_EDGE_DISTANCE"]) + 0.5
+        near = distance <= reach
         report.item(f"tag macro {inst.getName()}", inst.getOrient() in DATA_ORIENTATIONS and near,
                     f"{inst.getOrient()}, {distance:.2f} um from the pin edge")
 

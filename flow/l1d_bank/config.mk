@@ -53,6 +53,7 @@ export MACRO_HOLD_DENSITY = 40
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
 export TAG_EDGE_DISTANCE = 14.0
+export TAG_GAP = 8.64
 export PIN_STRIP = 14.0
 
 # Pins

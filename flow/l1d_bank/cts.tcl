@@ -13,8 +13,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the net
-# The tree builder gives macros a tree of their own, which arrives well before the registers. The pins go
-# back onto the register tree once it is built.
+# The tree builder would give the macros a tree of their own that arrives well before the registers. They get
+# a branch of the register tree once that is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

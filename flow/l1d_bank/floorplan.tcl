@@ -92,16 +92,14 @@ foreach pair {0 1} {
   set left [snap_up [expr {$left + $data_width}] $site_width $core_left]
 }
 
-# Check that two macro pairs leave a strip along the pin edge and the tag column fits between the rows
+# Check that two macro pairs leave a strip along the pin edge and the tag row fits between the rows
 set pair_width [expr {2 * $data_width + $channel}]
 set east_strip [expr {$core_right - $left}]
 set band_height [expr {$core_height - 2 * $data_height}]
 puts [format "floorplan: macro pairs %.2f um wide, east strip %.2f um, middle band %.2f um" \
   $pair_width $east_strip $band_height]
-set tag_gap [expr {4 * $row_height}]
-set column_height [expr {4 * $tag_height + 3 * $tag_gap}]
-if {$east_strip < $::env(PIN_STRIP) || $band_height < $column_height + 2 * $::env(MACRO_ROWS_HALO_Y)} {
-  error "floorplan: the macro rows leave no strip along the pin edge or no band for the tag column"
+if {$east_strip < $::env(PIN_STRIP) || $band_height < $tag_height + 2 * $::env(MACRO_ROWS_HALO_Y)} {
+  error "floorplan: the macro rows leave no strip along the pin edge or no band for the tag row"
 }
 
 # Place the data macros in two rows of two pairs
@@ -124,18 +122,20 @@ foreach inst $data_macros {
   place_at $inst $left $bottom $orientation
 }
 
-# Place the tag macros in a column beside the request pins
-# Their pins face west into the tag compare logic, and the column is centered on the pin edge.
-set tag_left [snap [expr {$core_right - $::env(TAG_EDGE_DISTANCE) - $tag_width}] $site_width $core_left]
-set tag_top [expr {$core_bottom + ($core_height + $column_height) / 2}]
+# Place the tag macros in a row across the middle of the band
+# Their pins face west into the tag compare logic. A column of them beside the pin strip left the band's
+# horizontal wires a quarter of its height where the band meets the strip, so they stand side by side with
+# room for hold buffers between them, the last one a fixed distance from the pin edge.
+set tag_pitch [snap_up [expr {$tag_width + $::env(TAG_GAP)}] $site_width 0]
+set tag_right [expr {$core_right - $::env(TAG_EDGE_DISTANCE)}]
+set tag_bottom [snap [expr {$core_bottom + ($core_height - $tag_height) / 2}] $row_height $core_bottom]
 foreach inst $tag_macros {
   set name [$inst getName]
   if {![regexp {g_way\\?\[(\d+)\\?\]} $name -> way]} {
     error "floorplan: cannot read the way from $name"
   }
-  set bottom [expr {$tag_top - ($way + 1) * $tag_height - $way * $tag_gap}]
-  set bottom [snap $bottom $row_height $core_bottom]
-  place_at $inst $tag_left $bottom R0
+  set left [snap [expr {$tag_right - $tag_width - $way * $tag_pitch}] $site_width $core_left]
+  place_at $inst $left $tag_bottom R0
 }
 
 # Report where the macros went

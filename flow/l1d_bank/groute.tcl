@@ -23,7 +23,7 @@ pin_access
 global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
   -congestion_report_file $reports/groute_congestion.rpt -verbose
 
-# Save a picture of the routing
+# Save a picture of the stage
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $reports/groute.png
 
@@ -31,10 +31,10 @@ save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {N
 # Detailed routing on a congested global route runs for hours and does not converge, so the stage fails here
 # and keeps its database for the congestion viewer.
 set overflow [congestion_overflow $reports/groute_congestion.rpt]
-puts "groute: total overflow $overflow"
+puts "groute: $overflow overflow in the congestion report"
 if {$overflow > 0} {
   write_db $::env(RESULTS_DIR)/groute_congested.odb
-  error "groute: global routing overflows by $overflow, see $reports/groute_congestion.rpt"
+  error "groute: global routing leaves $overflow overflow in $reports/groute_congestion.rpt"
 }
 
 # Repair slew, capacitance and fanout on the routed wires
