@@ -1,11 +1,11 @@
 l1d_bank floorplan
 ==================
 
-The partition ``l1d_bank`` is a rectangle of 185.0 x 171.2 um with all its
+The partition ``l1d_bank`` is a rectangle of 182.95 x 170.10 um with all its
 signal pins on the east edge in the R0 view. At the top it stands R0 in the
 west column and MY in the east column, so its pin edge always faces the spine.
 The eight data macros lie in two rows along the north and south edges, the four
-tag macros in a short column beside the request pins, and the logic fills the
+tag macros in a row across the middle of the band, and the logic fills the
 band between the rows and the strip along the pin edge.
 
 The flow builds the partition in stages, each reading the database of the
@@ -39,21 +39,21 @@ adds or removes buffers.
 ==============================  ================
 Item                            Value
 ==============================  ================
-standard cells, scan netlist    3,967 um2
+standard cells, scan netlist    3,675 um2
 data macros (8 x 33.25 x 46.8)  12,449 um2
 tag macros (4 x 6.08 x 11.2)    272 um2
-core area at 54%                30,904 um2
-core                            182.8 x 169.0 um
+core area at 54%                30,362 um2
+core                            180.8 x 167.9 um
 margin to the die               1.08 um
-die                             185.0 x 171.2 um
+die                             182.95 x 170.10 um
 ==============================  ================
 
 Width over height is fixed at 1.08 by the top level, whose die must be about
 1.8:1. Four rows of partitions with a 10 um strip at each end and three 6 um
-row channels give a height of 4 x 171.2 + 38 = 723 um. Two columns either side
-of a 12 um spine with 10 um strips give a width of 2 x 185.0 + 32 = 402 um,
-and 723 / 402 = 1.80. The cell area above is that of the current netlist at
-``LANES`` = 16. When it changes, the script keeps the ratio and the
+row channels give a height of 4 x 170.1 + 38 = 718 um. Two columns either side
+of a 12 um spine with 10 um strips give a width of 2 x 182.95 + 32 = 398 um,
+and 718 / 398 = 1.80. The cell area above is that of the current netlist at
+``LANES`` = 8. When it changes, the script keeps the ratio and the
 utilization and derives a new outline, and the top follows it.
 
 Data macros
@@ -62,41 +62,54 @@ Data macros
 Macro (*g*, *k*) holds sector *k* of group *g*. A lookup reads the four macros
 of one group, and the group multiplexer of sector *k* picks between (0, *k*)
 and (1, *k*). The two macros of a sector therefore face each other across a
-channel of 16.2 um: (0, *k*) stands MY with its pins on its east edge and
-(1, *k*) stands R0 with its pins on its west edge. The multiplexer and the
-hold buffers of both macros sit in that channel, and no pin edge faces another
-macro's pin edge. The channel opens into the middle band, where the line
-meets the crossbar.
+channel of 16.2 um: (0, *k*) has its pins on its east edge and (1, *k*) on
+its west edge, so no pin edge faces another macro's pin edge. The channel opens
+into the middle band, where each sector's word select stands.
+
+A macro's read pins lie along the lowest 12.3 um of its pin edge, its write
+pins from 19.5 to 31.8 um and its address and control pins at the top. The
+south row stands MY and R0, and the north row is mirrored top to bottom, R180
+and MX, so that in both rows the read pins lie at the far end of the channel
+from the band. Their 512 wires then spread along the channel before the mouth.
+With the north row unmirrored, its read pins sat at the mouth, and global
+routing overflowed there.
 
 ==========  =====  ===========  =============================
 Sectors     Row    Pair width   Macro outlines (um)
 ==========  =====  ===========  =============================
-0 and 1     north  82.7 um      y 123.1 to 169.9
+0 and 1     north  82.7 um      y 122.0 to 168.8
 2 and 3     south  82.7 um      y 1.1 to 47.9
 ==========  =====  ===========  =============================
 
 The two pairs of a row stand back to back from the west core edge, so the
-rows end at x = 166.5 um and leave a strip of about 17.4 um along the pin
-edge for the result flops and the port buffers. The script stops when that
-strip would be narrower than 14 um. The macro width of 33.25 um is no multiple
-of the 0.054 um site, so the script rounds each macro's west edge up from the
-east edge of the macro before it, and the back-to-back macros in the middle
-of a row stand 14 nm apart instead of overlapping. The middle band between the rows is 75.4 um high and
-holds the tag compare, the miss-status logic, the crossbar and the request
-flops.
+rows end at x = 166.5 um and leave a 15.3 um strip along the pin edge for the
+result flops and the port buffers. The script stops when that strip would be
+narrower than 14 um. The macro width of 33.25 um is no multiple of the
+0.054 um site, so the script rounds each macro's west edge up from the east
+edge of the macro before it, and the back-to-back macros in the middle of a
+row stand 14 nm apart instead of overlapping. The middle band between the rows
+is 74.3 um high and holds the tag macros and compare, the miss-status logic,
+the crossbar and the request flops.
 
-Macros are never turned by 90 degrees, because all their pins are on one
-vertical M4 edge. The macros sit flush with the core edges on the north,
+Macros are mirrored either way but never turned by 90 degrees, because all
+their pins are on one vertical M4 edge. The macros sit flush with the core edges on the north,
 south and west sides, so no short row without a tap is left outside them.
 
 Tag macros
 ----------
 
-The four tag macros form a column 14 um from the pin edge, centered on it, with
-1.08 um (four rows) between them. They stand R0, so their pins face west into the
-tag compare logic. The request pins are at the middle of the edge beside them,
-because the request lands in the tag macros at the same edge as in the port
-flops.
+The four tag macros stand in one row across the middle of the band, R0, with
+their pins facing west into the tag compare logic. The nearest stands 8 um from
+the pin edge and the others follow to the west at a pitch of 11.5 um, which
+leaves 5.4 um between them for the halo and the compare logic. The row's west
+end, at x = 133.3 um, lies east of the mouths of the second channels
+(x = 117.1 to 133.3 um). The request pins are at the middle of the edge, level
+with the row.
+
+A column of the four beside the pin strip, the first arrangement, cut the
+band's horizontal tracks to about a quarter of its height where the band meets
+the strip, and global routing overflowed there. A row that reached west over the
+second channels' mouths crowded the wires that run between those mouths.
 
 Keep-outs and hold room
 -----------------------
@@ -106,11 +119,12 @@ bottom (tapcell halo), which keeps the router's access to the pins clear.
 Beside each pin edge a partial blockage of 5.4 um lets the global placer fill
 at most 40% of it.
 
-Every macro input needs about 50 ps of hold at every corner, or about five
-buffers. A data macro has 264 inputs, so its hold buffers take 264 x 5 x
-0.087 um2 = 115 um2. The strip beside its pin edge is 5.4 x 46.8 um2, and 60%
-of it (152 um2) stays free. A tag macro has 53 inputs, which need 23 um2, and
-its strip leaves 36 um2.
+Every macro input needs about 50 ps of hold at every corner. The clock tree
+clocks the macros 20 to 40 ps ahead of the registers' mean, which gives them
+that margin, and in the runs since the per-sector crossbar no hold buffer
+drives a macro pin. The hold buffers go to scan inputs and flop data inputs
+instead. The strips beside the data macros' pin edges therefore hold more room
+than hold repair takes there.
 
 The detailed placer treats every hard blockage as full, so the placement stage
 makes these blockages soft after global placement. They stay in the database
@@ -140,8 +154,8 @@ Group, from north to south                                         Pins   Side o
 
 The upper lanes of the result leave at the north end and the lower lanes at
 the south end, each beside a macro row. The store and fill data is split across
-both halves, because it reaches all eight macros. The pins span 7.0 to 162.8 um
-of the 171.2 um edge.
+both halves, because it reaches all eight macros. The pins span 7.3 to 163.1 um
+of the 171.7 um edge.
 
 Power grid
 ----------
@@ -160,7 +174,7 @@ Synthesis keeps ``DFFHQx4`` out of the netlist, because it has no scan twin,
 so every flop comes out as ``DFFHQNx1``, ``x2`` or ``x3``. The scan stage
 swaps each of them for the ``SDFH`` of the same drive and Vt and ties SE to
 ``scan_en``. The partition has no reset synchronizer, since ``rst_in`` is
-synchronous, so all 3,350 flops are on scan. After global placement the flops
+synchronous, so all 3,342 flops are on scan. After global placement the flops
 are cut into four bands of equal count by height. Each chain runs west along
 the upper half of its band and back east along the lower half, in columns of
 10 um, so both of its ends lie near the pin edge. The chains invert, because
@@ -169,10 +183,10 @@ the upper half of its band and back east along the lower half, in columns of
 =======  =====  ========================
 Chain    Flops  Clock
 =======  =====  ========================
-0        837    ``clk``
-1        838    ``clk``
-2        837    ``clk``
-3        838    ``clk``
+0        835    ``clk``
+1        836    ``clk``
+2        835    ``clk``
+3        836    ``clk``
 =======  =====  ========================
 
 The check
@@ -189,36 +203,31 @@ that cover every scan flop. It fails when an item fails or cannot be read.
 Current placement
 -----------------
 
-The flow has been run at full size through placement. Timing is at the slow
-corner with ideal clocks, before the clock tree, and rests on the macros'
+The flow has been run at full size through placement, and on through the clock
+tree to global routing, which overflows (``runs/l1d_bank_route.rst``). Timing
+at placement is at the slow corner with ideal clocks and rests on the macros'
 typical-only views, so every figure below is an estimate. Congestion comes from
 five rounds of global routing, not a converged route.
 
 ==================================  ====================
 Figure                              Value
 ==================================  ====================
-setup WNS, TNS before the repair    -96 ps, -9.7 ns
-setup WNS, TNS after it             +5.8 ps, 0 ps
-hold WNS at the fast corner         -5.7 ps
-utilization with taps               55.8%
-standard cells (buffers)            32,827 (7,354)
-standard cell area                  4,407 um2
-SLVT share                          7.6%
-global routing overflow             55,152 (M2 at 69%)
+setup WNS, TNS                      +35.8 ps, 0 ps, with no repair needed
+hold WNS at the fast corner         -6.6 ps
+utilization with taps               55%
+standard cells                      33,315
+standard cell area                  4,439 um2
+global routing overflow             47,211 (M2 at 66%)
 ==================================  ====================
 
-The setup repair at this stage mostly swaps the Vt of cells on the worst
-paths. The hold figure is the first flop of a chain behind ``scan_in``, whose
-minimum input delay is 0, and is left to the hold repair after the clock tree.
+The hold figure is the first flop of a chain behind ``scan_in``, whose minimum
+input delay is 0, and is left to the hold repair after the clock tree.
 
-The worst paths start at the data group select ``da_data_group``, a single
-flop that reaches every group multiplexer of the four channels. Its buffer
-tree takes 230 ps after the setup repair and 420 ps before it, and the
-read-modify-write path then
-crosses the sector multiplexer and the shared write bus to all eight macros.
-Congestion gathers where the channels open into the middle band and over the
-inner macros of each row, where the line and the write bus of every sector
-meet the crossbar.
+Congestion lies in the middle band, where each line bit runs to the sixteen
+lane extractors, and over the macro rows, where the router sends the band's
+horizontal wires although M2 and M4 have no tracks there. Widening the
+channels between facing macros to 21.6 um narrowed the band to 66.8 um and
+raised the estimate to 61,631, so the channels stay at 16.2 um.
 
 Top level
 ---------
@@ -240,35 +249,46 @@ in the current placed partition. A partition origin must lie on the site grid
 in x (0.054 um) and on both the row height (0.270 um) and the M4 track pitch
 (0.048 um) in y, so that the partition's M4 pins land on the top's tracks and
 its outline on the top's rows in both orientations. The y step is therefore
-2.160 um. Each strip and the spine are the planned width, moved to the nearest
-partition origin on that grid. The row channels take the widest width on the
-grid that stays within the 12 um limit.
+2.160 um. Each strip and the spine are moved to the nearest partition origin
+on that grid. The row channels take the widest width on the grid that stays
+within the 12 um limit.
+
+The spine and the row channels lie between partitions, and the floorplan stage
+stops if one of them is wider than 12 um. The west, east and north strips are
+margins of the die, and each is as wide as the logic behind its ports needs.
+The top's logic is about three times the plan's estimate, so the west and east
+strips are wider than planned.
 
 ==================  ==========  ==========  ========================================
 Region              Planned     Built       Contents
 ==================  ==========  ==========  ========================================
-west strip          10 um       9.990 um    port buffers, IN, AG, output register
-spine               12 um       11.988 um   LM, SEL and its issue registers, merge
-east strip          10 um       9.990 um    L2 port buffers, request and fill queues
+west strip          10 um       17.982 um   port buffers, IN, AG, merge rows, hold
+                                            buffer, output register
+spine               12 um       11.988 um   LM, SEL and its issue registers, ack
+                                            capture, the rows' OR
+east strip          10 um       11.016 um   L2 port buffers, request queue, store
+                                            data buffer, fill queue
 north strip         10 um       9.990 um    ring node, scan ports, reset synchronizers
 row channels        6 um        11.880 um   spine logic near the crossings, repeaters
 ==================  ==========  ==========  ========================================
 
-The row channels are wider than planned because the spine cannot carry the
-vertical wiring of the logic that the plan put in it. With 5.940 um channels
-the first pass of global routing overflowed by 1.8 million, three quarters of
-it vertically in the spine, and the wider channels let that logic spread
-sideways where they cross the spine. ``runs/ushuaia_l1d_route.rst`` has the
-figures.
+The strips are sized for the storage behind their ports. The west group (the
+front stages, the merge and the logic ahead of the result ports) holds 4,346
+um2 of the synthesized cells, and the east group (the link and its ports)
+2,558 um2. The top's cell area grew by about a quarter from placement through
+the clock tree and hold repair in run 8, and with that growth the strips hold
+their groups at about 50%. The placer does not keep the groups there, however,
+and the strips stay about a fifth full (see Current top placement). The row
+channels are wider than planned because the spine cannot carry the vertical
+wiring of the logic that the plan put in it. ``runs/ushuaia_l1d_route.rst``
+has the figures.
 
-The width is 9.990 + 2 x 185.598 + 11.988 + 9.990 = 403.164 um. The height is
+The width is 17.982 + 2 x 185.598 + 11.988 + 11.016 = 412.182 um. The height is
 2.160 + 4 x 171.720 + 3 x 11.880 + 9.990 = 734.670 um, so the die is
-403.164 x 734.670 um and its aspect is 1.82. No channel is wider than 12 um,
-and the floorplan stage stops if one is. The stage reads the outline from the
-partition's abstract, so the die follows the partition as it changes. The
+412.182 x 734.670 um and its aspect is 1.78. The stage reads the outline from
+the partition's abstract, so the die follows the partition as it changes. The
 channel width depends on the partition's height, because the rows stand on
-the 2.160 um grid. A partition of 162.540 um height, as the partition's flow
-had for a while, gives 10.260 um channels and a die of aspect 1.63.
+the 2.160 um grid.
 
 There is no strip along the south edge. The core stops 2.160 um inside the
 south and north edges, because the outer rails of a core that fills the die
@@ -276,8 +296,8 @@ would stand half outside it, and pdngen removes their vias. 2.160 um is the
 smallest margin that keeps the south row of partitions on the origin grid. The
 north strip of 9.990 um includes this margin.
 
-The regions give 39,484 um2 for the top's cells, against 10,089 um2 of cells
-in the synthesized netlist before scan and buffering (26%).
+The regions give 46,070 um2 for the top's cells, against 9,984 um2 of cells in
+the synthesized netlist before scan and buffering (22%).
 
 Partitions
 ~~~~~~~~~~
@@ -290,14 +310,14 @@ back and checks that every partition pin lies on an M4 track of the top.
 ======  =====  ======  ===========  ====================
 Bank    Pair   Column  Orientation  Origin (um)
 ======  =====  ======  ===========  ====================
-0       0      west    R0           (9.990, 552.960)
-1       0      east    MY           (207.576, 552.960)
-2       1      west    R0           (9.990, 369.360)
-3       1      east    MY           (207.576, 369.360)
-4       2      west    R0           (9.990, 185.760)
-5       2      east    MY           (207.576, 185.760)
-6       3      west    R0           (9.990, 2.160)
-7       3      east    MY           (207.576, 2.160)
+0       0      west    R0           (17.982, 552.960)
+1       0      east    MY           (215.568, 552.960)
+2       1      west    R0           (17.982, 369.360)
+3       1      east    MY           (215.568, 369.360)
+4       2      west    R0           (17.982, 185.760)
+5       2      east    MY           (215.568, 185.760)
+6       3      west    R0           (17.982, 2.160)
+7       3      east    MY           (215.568, 2.160)
 ======  =====  ======  ===========  ====================
 
 Top pins
@@ -316,7 +336,7 @@ west    1,630  M4 M6   0.444 um    north to south: lanes 15 to 8, then ``in_vali
                                    then lanes 7 to 0
 east    576    M4 M6   1.264 um    north to south: ``l2_req_data``, request control,
                                    fill control, ``l2_fill_data``
-north   166    M5 M7   2.390 um    west to east: ``ring_clk``, ``ring_rst_n``,
+north   166    M5 M7   2.444 um    west to east: ``ring_clk``, ``ring_rst_n``,
                                    ``ring_in_*``, ``test_mode``, ``scan_en``, then
                                    ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
                                    to 47, then ``ring_out_*``
@@ -381,8 +401,8 @@ Chains  Clock         Flops
 ======  ============  ====================================================
 
 The reset synchronizers stay out of scan. A chain never ends on a
-synchronizer's first stage. With the current RTL the main clock has 16,847
-flops, so its fifteen chains are 1,122 or 1,123 long, over the 1,000 or so
+synchronizer's first stage. With the current RTL the main clock has 16,951
+flops, so its fifteen chains are 1,130 or 1,131 long, over the 1,000 or so
 that the specification allows. The flow stops above 1,150. Two more scan ports
 would bring the chains under 1,000.
 
@@ -399,7 +419,7 @@ Fence              Cells                                             Height, cen
 =================  ================================================  ====================
 ``select_loop``    the line leaders, the store picks, the credit     307 um at the middle
                    counters and the summary registers of SEL, with   row channel
-                   the logic feeding them (9,493 cells)
+                   the logic feeding them (9,460 cells)
 ``issue_pair_k``   pair *k*'s issue registers (141 cells)            12 um at row *k*'s
                                                                      request pins
 =================  ================================================  ====================
@@ -407,6 +427,12 @@ Fence              Cells                                             Height, cen
 The select loop's fence keeps the one-cycle loop short and the spine's ends
 free for the buses. Each pair's issue registers drive the request pins of the
 pair's two partitions, which face each other across the spine.
+
+There is no fence in the strips. Fences that held the west and east groups in
+their strips, and flops held fixed there in their place, made the global
+placer diverge in every form that was tried. The logic between a strip and
+the spine is drawn onto the partition between them, where the placer cannot
+push it off. ``runs/ushuaia_l1d_route.rst`` describes the runs.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -424,11 +450,14 @@ stage builds the tree in four steps.
    estimated on M7, and keeps its buffers off the partitions. It gives the
    partition pins and the clock gates a tree of their own, ahead of the
    registers by the view's max clock tree path.
-3. Every leaf net and every partition pin is measured at SS. The target is the
-   98th percentile of the leaves' mean arrivals, and each early leaf gets
-   delay buffers ahead of its driver until it is within 10 ps of the target.
-   A partition pin's target is the partition's mean register latency earlier,
-   taken as the middle of its view's min and max clock tree path.
+3. Every leaf net and every partition pin is measured at SS against one
+   target, the latest leaf's mean arrival. A partition pin's target is the
+   partition's mean register latency earlier, taken as the middle of its
+   view's min and max clock tree path. The trim that can follow, delay
+   buffers ahead of each early leaf's driver, is off (``CLOCK_TRIM_ROUNDS``
+   = 0). In run 8 its six rounds added 3,561 buffers and brought the spread
+   from 223 to 142 ps, still over the limit, and the buffers ahead of the
+   clock gates toggle in idle too.
 4. The constraints are read again with the tree built, so that the port
    budgets count from the mean register arrival, and setup and hold are
    repaired at both corners.
@@ -456,10 +485,18 @@ Running the top flow
 
 You run the stages with make from the project's root. Each target runs the
 stages before it, and a stage runs only when the content of its inputs or its
-own command changed. The flow uses four threads (``TOP_THREADS``) and writes to
-``build/topflow``. The partition views come from the partition's routed
-database once it has one, else from its placed database. The stages after
-placement read ``flow/ushuaia_l1d/route.mk`` on top of ``config.mk``.
+own command changed. ``TOP_ALONE=1`` runs one stage on the database that the
+stage before it left, without checking the earlier stages, which you need
+while the shared RTL or the settings change under a long run. The flow uses
+four threads (``TOP_THREADS``) and writes to ``build/topflow``. The stages
+after placement read ``flow/ushuaia_l1d/route.mk`` on top of ``config.mk``.
+
+The partition views come from the partition's routed database once it has
+one. Until then, views that exist in ``build/topflow/views`` are kept as they
+are, so that a new placement of the partition does not restart the top, and
+only a missing set is written from the partition's placed database. The GDS
+stage merges the partition's layout when it exists, and otherwise leaves
+``l1d_bank`` as an empty cell and says so, which drc and lvs then fail.
 
 ==================  ======================================================
 Target              Stage
@@ -477,7 +514,8 @@ Target              Stage
 ``top-groute``      global route, repair on its wires, antenna check
 ``top-droute``      detailed route and antenna check
 ``top-gds``         fill, database, DEF, netlist, SPEF, final reports, and
-                    the GDS with the partition's layout merged in
+                    the GDS with the partition's layout merged in once it
+                    exists
 ``top-final``       the partition's flow to its views and GDS, then
                     ``top-gds`` in a new make
 ``top-picture``     the routed layout picture for the documents
@@ -499,32 +537,45 @@ through a gate whose test enable is high.
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has been placed at full size on this floorplan. Timing is at the slow
-corner with ideal clocks at both levels, the partitions are timed by views of a
-placed partition without a clock tree, and their SRAMs have typical-only
-models, so every figure below is an estimate. Congestion comes from the first
-pass of global routing, without its overflow passes.
+The top has been placed at full size on this floorplan (run 16). Timing is at
+the slow corner with ideal clocks at both levels, the partitions are timed by
+views of a placed partition without a clock tree, and their SRAMs have
+typical-only models, so every figure below is an estimate. Congestion comes
+from the first pass of global routing, without its overflow passes. The
+netlist was synthesized with ``LANES`` = 8, the value in ``l1d_pkg`` at the
+time.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-synthesized top cells               61,067, of which 14,504 flops
-placed standard cells               80,518
-standard cell area                  12,733 um2, 40% of the regions
-SLVT share                          6.5%
-setup WNS on ``clk``, total TNS     -742 ps, -580 ns
-select loop                         -373 ps
-trip to the banks (``req_*``)       +76 ps
-trip from the banks (``rsp_*``)     -134 ps
-hold WNS at the fast corner         -0.6 ps
-global routing overflow             1,812,820 (M3 at 208%)
+synthesized top cells               67,474, of which 17,006 flops
+placed standard cells               84,610
+standard cell area                  14,363 um2, 31% of the regions
+SLVT share                          6.0%
+setup WNS on ``clk``                -695 ps
+select loop                         -93 ps
+trip to the banks (``req_*``)       +1.7 ps
+trip from the banks (``rsp_*``)     -74 ps
+hold WNS at the fast corner         -0.5 ps
+global routing overflow             802,519 (M3 at 83%)
 ==================================  ==========================================
 
-The worst paths are in SEL. The skid-full flag selects between the skid
-register and LM for some 1,500 bits of the held instruction, and its buffer
-tree alone takes 300 to 400 ps at the start of every SEL path. The store's
-sector data is then built from the served mask in the same cycle, and the
-credit counters and issue registers follow the loop. The L2 request queue in
-the east strip and the merge into ``out_data`` come next. Congestion is
-vertical and sits mostly in the spine, on M3 and M5, where the result buses
-of all eight partitions and the request buses run along the pin edges.
+=========================  ===========  ===========
+Region                     Area (um2)   Density
+=========================  ===========  ===========
+west strip                 12,992       21%
+east strip                 7,959        18%
+north strip                3,227        14%
+spine                      8,662        52%
+row channels               13,229       39%
+=========================  ===========  ===========
+
+The placer leaves the strips mostly empty and fills the spine. The merge's
+flops stand in the spine and the channels rather than in the west strip, and
+half of the link's queues stand in the channels rather than in the east
+strip, because both are drawn to the partitions' pins. Congestion is vertical
+and sits in the spine and over the partitions' pin edges, on M3, M5 and M7.
+The worst path runs from the merge's fill-hit stage register to its held-beat
+flag over about 850 ps of buffered wire, because the merge's registers are
+spread over the spine, the channels and the west strip. The select loop misses
+by 93 ps.

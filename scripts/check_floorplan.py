@@ -14,7 +14,8 @@ UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 4.0
 
 SUPPLY_TYPES = ("POWER", "GROUND")
-DATA_ORIENTATIONS = ("R0", "MY")
+# Macros may be mirrored either way, but never turned, since their pins are on one vertical edge
+DATA_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 
 
 def read_settings(path):

@@ -52,8 +52,8 @@ export MACRO_HOLD_ROOM = 5.4
 export MACRO_HOLD_DENSITY = 40
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
-export TAG_EDGE_DISTANCE = 14.0
-export TAG_GAP = 8.64
+export TAG_EDGE_DISTANCE = 8.0
+export TAG_GAP = 5.4
 export PIN_STRIP = 14.0
 
 # Pins

@@ -105,6 +105,9 @@ if {$east_strip < $::env(PIN_STRIP) || $band_height < $tag_height + 2 * $::env(M
 # Place the data macros in two rows of two pairs
 # Macro (g, k) holds sector k of group g. Groups 0 and 1 of a sector face each other across a channel that holds
 # their group multiplexer, so no pin edge faces another. Sectors 0 and 1 take the north row, 2 and 3 the south.
+# The read pins lie along the lower quarter of a macro's edge. The north row is mirrored top to bottom, so that in
+# both rows they lie at the far end of the channel from the band, and the 512 read wires of a pair spread along
+# the channel before its mouth instead of crowding it.
 foreach inst $data_macros {
   set name [$inst getName]
   if {![regexp {g_group\\?\[(\d+)\\?\].*g_sector\\?\[(\d+)\\?\]} $name -> group sector]} {
@@ -119,6 +122,9 @@ foreach inst $data_macros {
     set bottom $core_bottom
   }
   set orientation [expr {$group == 0 ? "MY" : "R0"}]
+  if {$sector < 2} {
+    set orientation [dict get {MY R180 R0 MX} $orientation]
+  }
   place_at $inst $left $bottom $orientation
 }
 

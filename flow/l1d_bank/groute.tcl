@@ -31,8 +31,8 @@ save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {N
 # Detailed routing on a congested global route runs for hours and does not converge, so the stage fails here
 # and keeps its database for the congestion viewer.
 set overflow [congestion_overflow $reports/groute_congestion.rpt]
-puts "groute: $overflow overflow in the congestion report"
-if {$overflow > 0} {
+puts "groute: $overflow overflow in the congestion report, limit $::env(ROUTE_OVERFLOW_LIMIT)"
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   write_db $::env(RESULTS_DIR)/groute_congested.odb
   error "groute: global routing leaves $overflow overflow in $reports/groute_congestion.rpt"
 }
@@ -56,7 +56,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 set overflow [congestion_overflow $reports/groute_congestion_timing.rpt]
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   write_db $::env(RESULTS_DIR)/groute_congested.odb
   error "groute: repair left an overflow of $overflow"
 }

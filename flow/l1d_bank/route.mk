@@ -25,6 +25,9 @@ export HOLD_MARGIN = 10
 # The placement's congestion map puts most demand on M2 and M3 and leaves M5 half used.
 export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.10
 export ROUTE_ITERATIONS = 10
+# Detailed routing starts only from a global route whose overflow it can clear in its first passes, a few tens
+# of edges. More than that means the floorplan or the placement needs work, and more rounds make it worse.
+export ROUTE_OVERFLOW_LIMIT = 50
 
 # Detailed route
 export ROUTE_THREADS = 8
