@@ -38,7 +38,9 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 }
 
 # Repair slew, capacitance and fanout on the routed wires
-# The repair skips nets under case analysis, so scan_en and test_mode are freed for it.
+# The repair skips nets under case analysis, so scan_en and test_mode are freed for it. The incremental route
+# after it gets the stage's rounds and may keep congestion, which the check after timing repair judges; without
+# that it went on ripping up the whole route for the overflow that the first route had left.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -46,15 +48,20 @@ repair_design -verbose
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
+  -congestion_report_file $reports/groute_congestion_design.rpt
 
 # Repair setup and hold on the routed wires
+# Setup repair works on the worst path only and for a bounded number of iterations. On the read path it reached
+# its best within about 200, and its later phases over all endpoints took the worst slack from -80 to -650 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
+  -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
+  -congestion_report_file $reports/groute_congestion_timing.rpt
 set overflow [congestion_overflow $reports/groute_congestion_timing.rpt]
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   write_db $::env(RESULTS_DIR)/groute_congested.odb

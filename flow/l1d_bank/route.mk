@@ -20,6 +20,7 @@ export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 # Flat timing reads hold inside a partition a few picoseconds worse than the partition alone.
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
+export ROUTE_REPAIR_ITERATIONS = 200
 
 # Global route
 # The placement's congestion map puts most demand on M2 and M3 and leaves M5 half used.
