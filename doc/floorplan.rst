@@ -260,7 +260,7 @@ The top's logic is about three times the plan's estimate, so the west and east
 strips are wider than planned.
 
 ==================  ==========  ==========  ========================================
-Region              Planned     Built       Contents
+Region              Planned     Built       Meant for
 ==================  ==========  ==========  ========================================
 west strip          10 um       17.982 um   port buffers, IN, AG, merge rows, hold
                                             buffer, output register
@@ -372,6 +372,16 @@ it, above the 0.078 um that V6 needs, and the vias between M8 and M9 use
 so the final stage gives them the extraction rules' values with
 ``set_layer_rc`` before it checks the grid.
 
+Each stack from a rail keeps only two columns of cuts
+(``RAIL_STACK_COLUMNS``), so that it is about 0.17 um wide on M3 to M7. A
+stack as wide as the strap stood every 0.54 um along it and blocked each
+vertical track under its 1.5 um, a quarter of the spine's on M3, M5 and M7.
+The narrow stacks raised the router's M3 and M5 capacity by a third, took
+the first pass's overflow on the same placement from 802,519 to 621,776, and
+the global route's from 211,390 to 177,302. The drop through the narrow
+stacks has not been measured yet, since no routed top exists for the ir
+check.
+
 The supply enters through 16 um pads on a 50 um pitch for each rail, the VSS
 array offset by half a pitch in both directions. A pad is centered on a strap
 of the other rail, so it covers two M9 straps of its own. The power grid stage
@@ -459,8 +469,9 @@ stage builds the tree in four steps.
    from 223 to 142 ps, still over the limit, and the buffers ahead of the
    clock gates toggle in idle too.
 4. The constraints are read again with the tree built, so that the port
-   budgets count from the mean register arrival, and setup and hold are
-   repaired at both corners.
+   budgets count from the mean register arrival. Setup is repaired at the
+   slow corner for at most 100 iterations, since longer runs left the worst
+   path as it was, and hold is repaired at both corners.
 
 The stages after it report the spread and insertion over the registers of both
 levels, with each partition register at its pin's arrival plus a latency
@@ -498,28 +509,30 @@ only a missing set is written from the partition's placed database. The GDS
 stage merges the partition's layout when it exists, and otherwise leaves
 ``l1d_bank`` as an empty cell and says so, which drc and lvs then fail.
 
-==================  ======================================================
-Target              Stage
-==================  ======================================================
-``top-views``       the partition's LEF, and a Liberty view for each of the
-                    slow, fast and typical corners
-``top-synth``       synthesis with ``l1d_bank`` as a black box
-``top-floorplan``   die, partitions, rows and taps
-``top-pins``        pins
-``top-pdn``         power grid and pad source points
-``top-scan``        scan flops
-``top-place``       fences, global placement, chains, repair, detailed
-                    placement, reports and a picture
-``top-cts``         clock gate copies, the tree, trim, setup and hold repair
-``top-groute``      global route, repair on its wires, antenna check
-``top-droute``      detailed route and antenna check
-``top-gds``         fill, database, DEF, netlist, SPEF, final reports, and
-                    the GDS with the partition's layout merged in once it
-                    exists
-``top-final``       the partition's flow to its views and GDS, then
-                    ``top-gds`` in a new make
-``top-picture``     the routed layout picture for the documents
-==================  ======================================================
+=====================  ======================================================
+Target                 Stage
+=====================  ======================================================
+``top-views``          the partition's LEF, and a Liberty view for each of the
+                       slow, fast and typical corners
+``top-synth``          synthesis with ``l1d_bank`` as a black box
+``top-floorplan``      die, partitions, rows and taps
+``top-pins``           pins
+``top-pdn``            power grid and pad source points
+``top-scan``           scan flops
+``top-place``          fences, global placement, chains, repair, detailed
+                       placement, reports and a picture
+``top-cts``            clock gate copies, the tree, leaf measurement, setup
+                       and hold repair
+``top-groute``         global route, repair on its wires, antenna check
+``top-droute``         detailed route and antenna check
+``top-gds``            fill, database, DEF, netlist, SPEF, final reports, and
+                       the GDS with the partition's layout merged in once it
+                       exists
+``top-final``          the partition's flow to its views and GDS, then
+                       ``top-gds`` in a new make
+``top-picture``        the routed layout picture for the documents
+``top-picture-place``  the placed layout picture for the documents
+=====================  ======================================================
 
 ``make top-final`` builds the top to GDS from a clean checkout. It first runs
 the partition's flow, and then starts a new make, which finds the routed
@@ -537,7 +550,8 @@ through a gate whose test enable is high.
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has been placed at full size on this floorplan (run 16). Timing is at
+The top has been placed at full size on this floorplan (runs 16 and 18, which
+differ only in the supply stacks and give the same placement). Timing is at
 the slow corner with ideal clocks at both levels, the partitions are timed by
 views of a placed partition without a clock tree, and their SRAMs have
 typical-only models, so every figure below is an estimate. Congestion comes
@@ -557,7 +571,8 @@ select loop                         -93 ps
 trip to the banks (``req_*``)       +1.7 ps
 trip from the banks (``rsp_*``)     -74 ps
 hold WNS at the fast corner         -0.5 ps
-global routing overflow             802,519 (M3 at 83%)
+global routing overflow, one pass   621,776 (M3 at 61%), 802,519 with the
+                                    full-width supply stacks
 ==================================  ==========================================
 
 =========================  ===========  ===========
@@ -579,3 +594,29 @@ The worst path runs from the merge's fill-hit stage register to its held-beat
 flag over about 850 ps of buffered wire, because the merge's registers are
 spread over the spine, the channels and the west strip. The select loop misses
 by 93 ps.
+
+Current top clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18's placement went through the clock stage in about 15 minutes and
+through global routing with CUGR in about 17. The partition's views have no
+clock tree, so its registers count as clocked at its pins.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+spread over both levels             278.8 ps at SS, 202.2 ps at FF (limit 100)
+insertion                           726.1 ps at SS, 510.9 ps at FF (limit 600)
+setup WNS at SS and FF              -937 ps, -446 ps
+setup TNS over both corners         -775.8 ns
+hold WNS at SS and FF               -135 ps, -120 ps
+hold TNS over both corners          -50.1 ns
+hold buffers                        9,940
+global route overflow               177,302
+==================================  ==========================================
+
+The timing is with placement parasitics, after the clock stage's repairs. The
+global route overflows, so the flow stops there, and the floorplan is not yet
+routable. ``runs/ushuaia_l1d_route.rst`` gives the reasons and the changes
+that the top needs.
+

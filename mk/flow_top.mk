@@ -12,6 +12,13 @@ BANK_ROUTED := $(wildcard $(FLOW_RESULTS)/final.spef)
 BANK_DATABASE ?= $(if $(BANK_ROUTED),$(FLOW_RESULTS)/final.odb,$(FLOW_RESULTS)/place.odb)
 BANK_VIEW_CLOCK ?= $(if $(BANK_ROUTED),propagated,ideal)
 
+# Keep the views of an unrouted partition once they exist, so that a new placement of the partition does not
+# restart the top. Views from a routed partition replace them.
+BANK_VIEWS_KEPT := $(if $(BANK_ROUTED),,$(wildcard $(BANK_VIEWS)/l1d_bank_typical.lib))
+
+# Stream the top with the partition's layout once it exists, else with the partition as an empty cell
+BANK_GDS_FOUND = $(wildcard $(BANK_GDS))
+
 # The placement picture needs Qt's offscreen platform, since the flow runs without a display.
 TOP_MAKE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' BANK_VIEWS=$(BANK_VIEWS) \
@@ -54,32 +61,39 @@ VIEW_COMMAND = $(call bank_view,slow,$(BANK_VIEWS)/l1d_bank.lef) && $(call bank_
 # Run one of the top's own stage scripts in the flow's environment
 top_script = $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ushuaia_l1d/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
+# Run one stage on the database that the stage before it left, without checking that stage, with TOP_ALONE=1
+top_after = $(if $(TOP_ALONE),,$(1))
+
 .PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-groute top-droute \
   top-gds top-final top-clean
 
 top: top-place
 
 top-views:
+ifneq ($(BANK_VIEWS_KEPT),)
+	@echo "top: the partition has no routed database, so the views in $(BANK_VIEWS) stay as they are"
+else
 	@test -f $(BANK_DATABASE) || { echo "top: no partition database at $(BANK_DATABASE)"; exit 1; }
 	@echo "top: partition views from $(BANK_DATABASE), clock $(BANK_VIEW_CLOCK)"
 	$(call top_stage,$(BANK_VIEWS),views,l1d_bank_typical.lib,$(VIEW_INPUTS),$(VIEW_COMMAND))
+endif
 
-top-synth: top-views
+top-synth: $(call top_after,top-views)
 	$(call top_stage,$(TOP_RESULTS),synth,1_synth.odb,$(TOP_RTL) $(TOP_SETTINGS) $(TOP_VIEWS),$(TOP_MAKE) clean_synth >/dev/null && $(TOP_MAKE) synth)
 
-top-floorplan: top-synth
+top-floorplan: $(call top_after,top-synth)
 	$(call top_stage,$(TOP_RESULTS),floorplan,floorplan.odb,$(TOP_RESULTS)/1_synth.odb flow/ushuaia_l1d/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,floorplan))
 
-top-pins: top-floorplan
+top-pins: $(call top_after,top-floorplan)
 	$(call top_stage,$(TOP_RESULTS),pins,pins.odb,$(TOP_RESULTS)/floorplan.odb flow/ushuaia_l1d/pins.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,pins))
 
-top-pdn: top-pins
+top-pdn: $(call top_after,top-pins)
 	$(call top_stage,$(TOP_RESULTS),pdn,pdn.odb,$(TOP_RESULTS)/pins.odb flow/ushuaia_l1d/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,pdn))
 
-top-scan: top-pdn
+top-scan: $(call top_after,top-pdn)
 	$(call top_stage,$(TOP_RESULTS),scan,scan.odb,$(TOP_RESULTS)/pdn.odb flow/ushuaia_l1d/scan.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,scan))
 
-top-place: top-scan
+top-place: $(call top_after,top-scan)
 	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
 
 # Stages after placement read their own settings on top of the top's, and the partition's views for the clock
@@ -92,31 +106,36 @@ TOP_FINAL_FILES := final.odb final.def final.v final.spef
 TOP_GDS_COMMAND = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_CONFIG),$(TOP_MAKE)) do-klayout_tech do-klayout \
   >/dev/null && $(call top_route_script,gds)
 
-top-cts: top-place
+top-cts: $(call top_after,top-place)
 	$(call top_stage,$(TOP_RESULTS),cts,cts.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/cts.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,cts))
 
-top-groute: top-cts
+top-groute: $(call top_after,top-cts)
 	$(call top_stage,$(TOP_RESULTS),groute,groute.odb,$(TOP_RESULTS)/cts.odb flow/ushuaia_l1d/groute.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,groute))
 
-top-droute: top-groute
+top-droute: $(call top_after,top-groute)
 	$(call top_stage,$(TOP_RESULTS),droute,droute.odb,$(TOP_RESULTS)/groute.odb flow/ushuaia_l1d/droute.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,droute))
 
 # Fill, extraction, reports and the stream with the partition's layout merged in
-top-gds: top-droute
-	@test -n "$(BANK_ROUTED)" || { echo "top: the partition has no routed database, so its views and layout are missing"; exit 1; }
+top-gds: $(call top_after,top-droute)
+	@test -n "$(BANK_ROUTED)" || echo "top: the partition has no routed database, so its views come from its placement"
+	@test -n "$(BANK_GDS_FOUND)" || echo "top: no partition layout at $(BANK_GDS), so l1d_bank stays an empty cell in final.gds"
 	$(call top_stage,$(TOP_RESULTS),final,final.spef,$(TOP_RESULTS)/droute.odb flow/ushuaia_l1d/final.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,final))
-	$(call top_stage,$(TOP_RESULTS),gds,final.gds,$(addprefix $(TOP_RESULTS)/,$(TOP_FINAL_FILES)) $(BANK_GDS) flow/ushuaia_l1d/gds.tcl $(TOP_SETTINGS),$(TOP_GDS_COMMAND))
+	$(call top_stage,$(TOP_RESULTS),gds,final.gds,$(addprefix $(TOP_RESULTS)/,$(TOP_FINAL_FILES)) $(BANK_GDS_FOUND) flow/ushuaia_l1d/gds.tcl $(TOP_SETTINGS),$(TOP_GDS_COMMAND))
 
 # Route the partition first, then build the top in a new make, which then finds the routed partition's views
 top-final:
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory top-gds
 
-# Write the layout picture of the routed top for the documents
-.PHONY: top-picture
+# Write the layout pictures of the routed and of the placed top for the documents
+.PHONY: top-picture top-picture-place
 top-picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py \
 	  -rd source=$(TOP_WORK)/reports/asap7/ushuaia_l1d/base/final.png -rd target=doc/images/ushuaia_l1d_route.png
+
+top-picture-place:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py \
+	  -rd source=$(TOP_WORK)/reports/asap7/ushuaia_l1d/base/place.png -rd target=doc/images/ushuaia_l1d_place.png
 
 top-clean:
 	rm -rf $(BANK_VIEWS) $(TOP_WORK)/results/asap7/ushuaia_l1d $(TOP_WORK)/logs/asap7/ushuaia_l1d \

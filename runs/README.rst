@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of a level's flow. Timing is setup at SS (0.63 V, 100 C)
-with OCV and uncertainty, scan flops and clock gates in, and ideal clocks,
-because no level has a clock tree yet. Overflow is the global router's total
-after five rounds, used as a congestion estimate at placement. A dash means
+with OCV and uncertainty, scan flops and clock gates in, and ideal clocks up
+to placement. Overflow at placement is the global router's total after five
+rounds, used as a congestion estimate. A dash means
 the run stopped before the figure existed. All timing rests on the
 typical-only SRAM views and is an estimate.
 
@@ -25,13 +25,14 @@ D     channels widened to 21.6 um                  placed              +76.8    
 E     macro overlap fixed, 16.2 um channels        placed              +35.8     0         -6.6       47,211    55%     \-
 ====  ===========================================  =================  ========  ========  =========  ========  ======  ==================
 
-Runs D and E are the later placements of the same netlist, D with wider
-channels and E with the floorplan fix described in ``l1d_bank_route.rst``.
-Their congestion figure is the same five-round estimate.
+Runs D and E place the data path with a merge and write bus per sector, D
+with wider channels and E with the macro overlap fixed, as
+``l1d_bank_route.rst`` describes. Their synthesized netlist has 4,076 um2 of
+cells against run C's 3,967 um2.
 
 The runs after placement carry on from a run's placed database. Timing there
-is with the built tree, propagated clocks and global route parasitics, and the
-overflow is the global router's total after all its rounds. The DRC count is
+is with the built tree and propagated clocks, and the overflow is the global
+router's total after all its rounds. The DRC count is
 the detailed router's, and the area is the standard cells' without fill.
 
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
@@ -39,13 +40,16 @@ Run   Change                                       Stage reached       WNS (ps) 
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 C1    tree on run C, macros on leaf buffers        groute (stopped)    -26       -0.13     +11.8      no end     \-     \-
 E1    tree with its own macro branch               groute (overflow)   +7.9      0         +10.6      61,747     \-     \-
+L8    trial copy at ``LANES`` = 8, not committed   groute (overflow)   +0.6      0         +6.9       17,142     \-     \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
-Run C is the current database. Before its setup repair the worst slack was
--96 ps, and the repair mostly swapped Vt on 160 cells. SLVT is 7.6% of cells.
-Its synthesized netlist has 29,731 cells (25,472 without buffers and ties)
-against the plan's estimate of 28,000 at ``LANES`` = 16, so ``LANES`` stays
-at 16.
+The timing of these runs is after the tree's repair, with placement
+parasitics, because global routing stopped before its own repair. No run has
+reached detailed routing, so there is no DRC count and no routed area yet.
+
+Run E is the current database, with its clock tree built and its global
+route congested. Run C's synthesized netlist had 29,731 cells (25,472 without
+buffers and ties) against the plan's estimate of 28,000 at ``LANES`` = 16.
 
 Top ``ushuaia_l1d``
 -------------------
@@ -61,6 +65,16 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 6    new RTL, 10.26 um channels, SEL fences         scan check (fail)    \-        \-        \-            \-         \-
 7    the same, chains up to 1,150 flops             placed, 1 GR round   -617      -581.5    -5.5          860,979    84,650
 8    partition 185.598 x 171.720, routability       placed, 1 GR round   -819      -696.4    -7.1          902,166    87,358
+9    strips 18 and 11 um, strip fences             global place (fail)  \-        \-        \-            \-         \-
+10   the same, placed by wire length               global place (fail)  \-        \-        \-            \-         \-
+11   fences on the outer strips                    legalize (stopped)   \-        \-        \-            \-         \-
+12   run 11, cells on partitions placed again      placed, 1 GR round   -10,028   -11,591   -0.7          1,610,256  97,880
+13   timing driven with strip fences               global place (fail)  \-        \-        \-            \-         \-
+14   the same without issue fences                 global place (fail)  \-        \-        \-            \-         \-
+15   the same, ``-max_phi_coef 1.03``              global place (fail)  \-        \-        \-            \-         \-
+16   strips 18 and 11 um without strip groups      placed, 1 GR round   -695      -487.0    -0.5          802,519    84,610
+17   strip flops held fixed, no fences             global place (fail)  \-        \-        \-            \-         \-
+18   run 16 with narrow supply stacks              placed, 1 GR round   -695      -487.0    -0.5          621,776    84,610
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -70,12 +84,39 @@ Runs 6 and 7 used a partition placement whose outline was 196.128 x 162.540
 um, and run 8 the current one. Run 8's routability-driven placement at 50%
 density was worse than run 7 on both counts and has been undone.
 
+Runs 9 to 17 widened the west and east strips to 17.982 and 11.016 um (die
+412.182 x 734.670 um) and tried to hold the front stages, the merge and the
+link in them. Every form of that made the global placer diverge or scrambled
+the repair, so run 16's placement, with the wide strips and no strip groups,
+stands. Run 18 repeated it from the power grid on with narrow supply stacks,
+which left the placement the same and freed vertical tracks for routing. Run 12's TNS counts every path, since its test-mode bypass
+paths were not separated. From run 10 on, the netlist has ``LANES`` = 8.
+
 The top's synthesized netlist has 61,067 cells, 55,273 without buffers and
 ties, against the plan's estimate of 19,000. The storage that the
 specification fixes accounts for most of it: 14,504 flops in the fill slots,
 the hold buffer, the store data carried through the front stages and the skid
 register, the store data buffer, the issue registers and the request queue.
 The planned size of the top is therefore about 61,000 cells.
+
+The top's runs after placement carry on from a run's placed database. Timing
+is after the clock stage's repair, with propagated clocks and placement
+parasitics. Hold is the worst over both corners, although the stage's report
+names the fast one. For run 18 the fast corner alone gives -446 ps of setup
+and -120 ps of hold. The overflow is CUGR's total after global routing.
+
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+Run   Change                                       Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+8     gate copies, tree, six trim rounds           groute (overflow)   -670      -804.1    -126.4     223,849    \-
+16    no trim, setup repair capped at 100          groute (overflow)   -937      -771.5    -134.9     211,390    \-
+18    the same on narrow supply stacks             groute (overflow)   -937      -775.8    -134.9     177,302    \-
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+
+Run 8's global route stage also reported its timing on the congested route's
+wires, -5,110 ps, -6,352 ns and -898 ps of hold. Runs 16 and 18 stopped at
+the overflow limit before that report. No top run has reached detailed
+routing.
 
 Records
 -------
@@ -85,4 +126,5 @@ Records
 * ``l1d_bank_placement.rst``: the partition's placement runs 1 to C.
 * ``l1d_bank_route.rst``: the partition's clock tree and routing, runs C to E.
 * ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths.
-* ``ushuaia_l1d_route.rst``: the top's congestion, clock tree and routing runs.
+* ``ushuaia_l1d_route.rst``: the top's congestion, floorplan, clock tree and
+  routing runs.

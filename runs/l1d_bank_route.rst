@@ -67,10 +67,11 @@ The data macros are clocked 18 to 35 ps ahead of the mean and the tag macros
 60 to 84 ps. The latest registers are ``rsp_data`` at the far ends of the
 result branch (up to +64 ps) and the earliest the request port flops
 (``tg_*``, -37 ps), so the port registers spread further than the 50 ps that
-sign-off allows them about the mean. Most hold buffers went onto scan inputs,
-where a chain passes between neighbors on different branches. The leaf
-clusters are now 20 sinks within 35 um and the hold margin 10 ps, which has
-not been run yet.
+sign-off allows them about the mean. The worst hold endpoints were scan inputs
+(-87.5 ps at ``ack_miss_tag[21]``'s ``SI``), where a chain passes between
+neighbors on different branches. The leaf clusters are now 20 sinks within
+35 um and the hold margin 10 ps. The trial at ``LANES`` = 8 below used them and
+still gave 83 ps of skew, so the spread of the port registers remains open.
 
 Global route on run C
 ---------------------
@@ -131,10 +132,12 @@ Global routing with the layer adjustments of ``route.mk`` (M2 0.35, M3 and M4
    M2              425023        319888           75.26%            11 /  1 / 34787
    M4              502936        314229           62.48%             9 /  1 / 20300
    Total          2123126       1269227           59.78%            22 / 19 / 61747
+   groute: total overflow 25169
    Error: groute.tcl, 38 groute: global routing overflows by 25169, see .../groute_congestion.rpt
 
 The stage's own figure (25,169) is the sum of the congestion report's entries,
-which counts each congested edge once; the router's total counts every layer.
+which counts each congested edge once, and the router's total counts every
+layer. The stage's messages now say so.
 Of the report's overflow, 49% lies over the macro rows and 48% in the middle
 band. The band holds the sixteen lane extractors, where each of the 1,024 line
 bits runs east to west to 16 lanes (12 to 22 sinks over about 100 um), and the
@@ -165,6 +168,108 @@ E      macro tree, floorplan fix             groute       +7.9      0         +1
 WNS and hold for C and E are after the tree's repair with placement
 parasitics. D's figures are from placement, with its five-round estimate.
 
+Trial: eight lane extractors
+----------------------------
+
+The crossbar's size is set by ``LANES``, which the specification accepts from
+8 to 16. A copy of the project with ``LANES`` = 8, built in a scratch folder
+and not committed, ran the same flow. Its cells took 3,098 um2 instead of
+4,076, so the outline at 54% shrank to 182.4 x 164.7 um, and the aspect had
+to rise to 1.11 to keep the 14 um strip along the pin edge. The overflow fell
+to a quarter but did not vanish:
+
+.. code-block:: text
+
+   Total          1938112        940582           48.53%            15 / 13 / 12549    (placement, 5 rounds)
+   Total          1918603        965063           50.30%            16 / 14 / 17142    (groute, 10 rounds)
+   cts: after repair: slow registers 2872, latency mean 300.6 ps, min 274.3, max 357.3, skew 83.0
+   [INFO RSZ-0032] Inserted 2962 hold buffers.
+
+Its overflow lies in the middle of the band, where the line reaches the
+extractors, and beside the tag column at the pin edge, where the request,
+acknowledge and result flops meet. A second global route of the same
+database, with 20 rounds and 0.25 on M2, ended at 27,822, so more rounds make
+the route worse rather than clean. Halving the extractors is therefore not
+enough on its own, and it would double the cycles of a coalesced warp load.
+
+Runs F to J: a word select per sector, eight lanes, and the macro arrangement
+-----------------------------------------------------------------------------
+
+The overflow of run E came from the crossbar's structure, which took every one
+of the 1,024 line bits across the band to every lane. The crossbar now has a
+word select beside each sector's group multiplexer, kept as a block through
+synthesis, and a fifth select for the fill data, so only lane words cross the
+band (``doc/spec.rst``, Units). At ``LANES`` = 16 that crossbar synthesizes to
+48,345 cells and at 8 to 30,644, against the estimate of 28,000, so the build
+now uses 8. The outline at 54% is 182.95 x 170.10 um.
+
+Run F placed that netlist on run E's floorplan, and its global route after
+the tree ended at 1,583, against 61,747:
+
+.. code-block:: text
+
+   Total          2060749        837336           40.67%             9 / 10 / 1251    (placement, 5 rounds)
+   cts: after repair: slow registers 2872, latency mean 302.1 ps, min 273.3, max 351.6, skew 78.3
+   [INFO RSZ-0032] Inserted 2731 hold buffers.
+   Total          2039855        868187           42.56%            11 /  8 / 1583    (groute, 10 rounds)
+
+Most of it lay in a column at x = 160 to 170 um, y = 50 to 120 um, which is the
+column of tag macros. The macro rows end at x = 165 um, so where the band
+meets the pin strip the column left its horizontal wires only about 26 of the
+band's 74 um. Run G put the four tag macros in one row across the middle of
+the band, and the route's overflow halved to 783. What remained lay at the
+mouths of the channels between facing macros, mostly in the north row.
+
+The nets there were both macros' read outputs and the merge's write data, since
+global placement had left the group multiplexers and the merge cells below the
+mouth rather than in the channel. Two ways of moving them into the channel
+failed. A fence per channel made the placer diverge in the regions' own passes
+(``GPL-0305``). Moving the 1,100 to 1,250 cells of each sector into the middle of
+its channel after global placement, at the height of the pins they serve,
+raised the placement's estimate from 1,488 to 10,335, all of it inside the
+channels. A macro's read pins lie along the lowest 12.3 um of its edge, its
+write pins from 19.5 to 31.8 um and its control pins at the top. In the south
+row the read pins are at the far end of the channel from the band, and its
+mouths carried a fifth of the north row's overflow. Run I mirrors the north
+row top to bottom (``R180`` and ``MX``, never turned), so that both rows read
+at the far end:
+
+.. code-block:: text
+
+   Total          2060873        849554           41.22%             7 /  9 / 821     (placement, 5 rounds)
+   cts: after repair: slow registers 2872, latency mean 290.8 ps, min 269.6, max 353.5, skew 83.9
+   [INFO RSZ-0032] Inserted 2512 hold buffers.
+   Total          2041725        895199           43.85%            11 / 11 / 277     (groute, 10 rounds)
+
+More rounds do not clear what is left. Run G's database routed with 40 rounds
+instead of 10 ended at 1,088 rather than 783, after 42 minutes.
+
+Run I's remaining overflow lay in a column at x = 110 to 123 um, between the
+mouths of the second channels of both rows, right beside the west end of the
+tag row, whose pins face west into the same cells. Run J moved the tag row
+east, its nearest macro 8 um from the pin edge instead of 14 and 5.4 um between
+macros instead of 8.64, so that the row starts at x = 133.3 um, east of those
+mouths. The tree also came out tighter, since the request flops no longer wrap
+around a tag column:
+
+.. code-block:: text
+
+   Total          2060307        855472           41.52%             6 /  7 / 496     (placement, 5 rounds)
+   cts: after repair: slow registers 2872, latency mean 274.3 ps, min 252.0, max 301.4, skew 49.5, farthest from mean 27.1
+   [INFO RSZ-0032] Inserted 2568 hold buffers.
+   Total          2041322        882473           43.23%             4 /  4 / 25      (groute, 10 rounds)
+
+The 25 edges left are scattered, a few at each second channel's mouth and
+beside the tag row. The groute stage now passes an overflow of up to 50 edges
+to detailed routing, which clears that many in its first passes, and still
+stops on more.
+
+None of the hold buffers of runs F to I drives a macro pin. The tree clocks the
+macros ahead of the registers, which gives the macro inputs their hold time,
+and the buffers go to scan inputs (1,233 of run F's 2,852) and to the data
+inputs of flops (413), with the rest in chains behind them. The hold room
+beside the macros' pin edges is therefore larger than it needs to be.
+
 What was checked of the later stages
 ------------------------------------
 
@@ -179,6 +284,14 @@ should:
 
    Error: gds.tcl, 38 gds: the stream lost part of the layout: Warning: Cannot determine routing layers for via: VIA23_1_3_36_36 (line=1573, cell=, file=final.def)
 
+The views were written from run E's global route database, with parasitics
+that ``estimate_parasitics -global_routing`` wrote as SPEF in place of an
+extraction, one corner a session. Each view carries the tree in its clock
+arcs (at SS, 233 to 248 ps for ``min_clock_tree_path`` and 540 to 570 ps for
+``max_clock_tree_path`` over the congested route's detours).
+
 Not run: a detailed route to the end, extraction, the final timing report,
 the views of a routed partition, and every ``signoff`` check on a routed
-layout.
+layout. The full sign-off run (``build/signoff/bank_full``) passes lock,
+design, bench, coverage, mutants and size, and every check that reads the
+layout or the final netlist stays open.

@@ -1,11 +1,12 @@
-Top clock tree and routing, runs 6 to 8
-=======================================
+Top floorplan, clock tree and routing, runs 6 to 18
+===================================================
 
 These runs took the top from placement towards a routed layout. Run 5's
 placement, at -742 ps and with a route estimate that overflowed by 1.8
 million, was the starting point. All of them use views of a partition without
 a clock tree, so the partitions' registers are taken as clocked at their pins,
-and every timing figure is an estimate on typical-only SRAM models.
+and every timing figure is an estimate on typical-only SRAM models. No run has
+reached detailed routing.
 
 Congestion in the spine
 -----------------------
@@ -112,8 +113,374 @@ buffers ahead of its driver until it lies within 10 ps of the 98th percentile
 of the leaves. A partition pin's target lies the partition's mean register
 latency earlier.
 
-Two trims failed before this one. Feeding late leaves from one level higher
+Three trims failed before this one. Feeding late leaves from one level higher
 loaded the upper tree with their drivers and made them later still (trial 7,
-1,013 ps at the worst leaf). The delay buffers for a partition pin first stood
-at the partition's origin, 200 um from its clock pin, and made the pin 350 ps
-late. They now stand at the pin.
+1,013 ps at the worst leaf). The timer counts a partition as a register,
+because its view has checks against its clock pin, so the partitions were
+trimmed twice, once as a leaf of their net and once as a pin. And the delay
+buffers for a partition pin first stood at the partition's origin, 200 um
+from its clock pin, and made the pin 350 ps late. The pins are now left out of
+the register leaves, and their buffers stand at the pin. A late leaf now loses
+the nearest balancing buffer above it instead.
+
+The copies of a gate share its enable, which then ran unbuffered across a
+whole strip, and the first repair after the tree met -1,539 ps at a copy's
+enable pin. The enables are now buffered right after the copies are placed,
+with the clock nets held untouched, because the repair otherwise buffers the
+clock port's net as a long wire ahead of the tree.
+
+Run 8's tree, with run 8's 67 gates in 290 copies:
+
+.. code-block:: text
+
+   cts: built: slow top registers   17081    477.0   580.3   700.8 ps
+   clock trim: round 1, 1748 leaves, target 617.1 ps, 313 early, 22 late, 3185 buffers, worst 102.1 ps off at clkbuf_leaf_46_clk_regs
+   clock trim: round 6, 1748 leaves, target 617.1 ps, 14 early, 19 late, 3561 buffers, worst 102.1 ps off at clkbuf_leaf_46_clk_regs
+   cts: trimmed: slow top registers   17081    581.2   618.0   723.0 ps
+   cts: trimmed: slow both levels skew 141.8 ps (limit 100), insertion 723.0 ps (limit 600)
+   cts: trimmed: fast both levels skew 123.2 ps (limit 100), insertion 505.2 ps (limit 600)
+
+================================  ==========  ==========
+Figure at SS                      Built       Trimmed
+================================  ==========  ==========
+top registers, min                477.0 ps    581.2 ps
+top registers, mean               580.3 ps    618.0 ps
+top registers, max                700.8 ps    723.0 ps
+skew over both levels             223.3 ps    141.8 ps
+trim buffers                      0           3,561
+================================  ==========  ==========
+
+The spread that is left comes from about twenty leaves of the ungated
+registers' tree, which arrive up to 102 ps after the target with no balancing
+buffer above them to take out, and from the spread of registers within one
+leaf. The insertion is 120 ps over the limit at SS before the partition's own
+tree is added. The tree needs a trunk that reaches the far ends of the
+strips in fewer stages than the tree builder's, and fewer trim buffers. Those
+that stand ahead of a clock gate toggle on every edge, also in idle, which
+counts against the idle power target.
+
+Global route of run 8
+---------------------
+
+Run 8's tree went on to global routing with CUGR, since FastRoute's overflow
+passes take five to twenty minutes each at this size. It took an hour and
+left the route congested:
+
+.. code-block:: text
+
+   Total wire overflow:   223849
+   groute: slow both levels skew 935.2 ps (limit 100), insertion 1608.5 ps (limit 600)
+   groute: setup worst slack -5110.1 ps, total -6352.4 ns at slow
+   groute: hold worst slack -897.9 ps, total -387.3 ns at fast
+
+With the congested route's wires, the spread over both levels grew from 138
+to 935 ps and the insertion from 720 to 1,608 ps, against the tree stage's
+placement estimate. Detailed routing was not started on it.
+
+A floorplan for the top's real size, runs 9 to 18
+-------------------------------------------------
+
+The top's logic is about three times the plan's estimate, and run 8 showed
+that the spine and the 10 um strips cannot carry its wiring. The strips along
+the die edges are margins, not channels, so they were widened for the storage
+that sits behind their ports. The spine and the row channels stay at 11.988
+and 11.880 um.
+
+The cells that belong in each strip were measured on run 8's placement by
+collecting each group's flops with the logic that feeds them:
+
+=====================================================  =========  ===========
+Group                                                  Flops      Area (um2)
+=====================================================  =========  ===========
+west: ``u_input``, ``u_agen``, ``u_merge`` and the     7,102      5,547
+result ports
+east: ``u_link`` and the L2 ports                      5,527      3,198
+north: ``u_ring`` and the ring ports                   68         70
+all of the top's cells                                 17,134     14,338
+=====================================================  =========  ===========
+
+Run 8 grew the cell area by about a quarter from placement through the clock
+tree and hold repair. At about 50% after that growth the west strip needs
+18 um and the east strip 11 um, and the north strip stays at 10 um. The die
+became 412.182 x 734.670 um.
+
+Strip fences
+~~~~~~~~~~~~
+
+To keep that storage out of the spine, the placement stage fenced each group
+into its strip for the global placement, as it already does for the select
+loop. The fences held 4,346 um2 in the west strip and 2,558 um2 in the east
+strip. Six placements with the groups held in their strips failed, each in a
+different way:
+
+======  ===============================================  ================================================
+Run     Setting                                          Outcome
+======  ===============================================  ================================================
+9       fences over the whole strips, timing driven      wire length from 2.7 to 20.8 million um
+10      the same, driven by wire length                  GPL-0305, divergence
+11      fences on the outer 12 and 7 um, wire length     best state at overflow 0.249, then the
+                                                         legalizer ran over 15 minutes without an end
+12      run 11, the cells on partitions placed again     placed, estimate overflow 1,610,256
+13, 14  timing driven, with and without issue fences     GPL-0307 at about iteration 310
+15      the same with ``-max_phi_coef 1.03``             GPL-0307 at iteration 510, overflow 0.44
+17      flops held FIRM in the strips, no fences         diverged at iteration 560 (HPWL 40 million um)
+======  ===============================================  ================================================
+
+Run 9 showed the first fault. Timing-driven placement buffers long nets inside
+its loop, and the buffers join no fence, so the strip groups' nets were pulled
+apart:
+
+.. code-block:: text
+
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 3179.431 um^2 (+87.76%)
+   [INFO GPL-0101]    Iter: 399, overflow: 0.194, keep resizer changes at: 1, HPWL: 20780706769
+
+Run 10 placed by wire length alone and diverged, because the cells that start
+inside a fence but belong to none had no free site within 180 um:
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Run 11 left a band along the partitions free for those cells. The placer fell
+back to its best state, at an overflow of 0.249, and the repair then put
+20,757 of its 34,631 buffers on the partitions, along the routes of nets that
+cross them. They were farther from a free site than the legalizer searches,
+and it spent over 15 minutes in ``ripUpAndReplace`` before it was stopped. Run
+12 took those cells up and placed them again incrementally. That placed the
+design, but a repaired net's buffers no longer followed its route. The wire
+length went from 2.8 to 5.0 million um, setup at placement fell to -10.0 ns,
+and the first pass of global routing overflowed by 1,610,256:
+
+.. code-block:: text
+
+   M3             1282476       1406040          109.63%             1 / 148 / 550517
+   M6             3132061       2367725           75.60%            12 /  1 / 491797
+   Total         13258478       9147236           68.99%            61 / 217 / 1610256
+
+Runs 13 to 15 went back to timing-driven placement, so that the buffers are
+placed with the cells, and diverged each time once the overflow fell to about
+0.45:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+Leaving out the issue registers' fences and slowing the growth of the density
+penalty did not change that. Run 17 replaced the fences by holding the groups'
+flops FIRM in the outer part of their strips, in the order of their height in
+a rough first placement, and diverged in the same way. The cause has not been
+proven. The likely one is the logic between a strip and the spine: a cell that
+connects to both is drawn onto the straight line between them, which runs
+over a partition, and the density force has to push it up to 90 um to a free
+site. With the groups held in the strips thousands of such cells exist.
+Without the groups they are few, and the placer converges as in run 8.
+
+Run 16: wide strips without groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 16 placed the new netlist as run 8 was placed, with the strips at 17.982
+and 11.016 um and the select loop and issue fences only. It converged at
+iteration 379 and legalized normally. The placer uses the wider strips little,
+and the spine stays the fullest region:
+
+=========================  ===========  ===========  ===========
+Region                     Area (um2)   Cells (um2)  Density
+=========================  ===========  ===========  ===========
+west strip                 12,992       2,745        21%
+east strip                 7,959        1,400        18%
+north strip                3,227        453          14%
+spine                      8,662        4,543        52%
+row channels               13,229       5,221        39%
+=========================  ===========  ===========  ===========
+
+The placement picture (``doc/images/ushuaia_l1d_place.png``) shows the spine
+and the row channels filled over their whole length, the east strip used
+mainly in its southern half beside the fill pins, and the west strip used in
+a band along the partitions. Its first pass of global routing:
+
+.. code-block:: text
+
+   M3             1282476       1068086           83.28%             1 / 77 / 435590
+   M5              949792        473993           49.90%             1 / 31 / 104902
+   M7             5338846       1312996           24.59%             1 / 36 / 145856
+   Total         13257646       4523505           34.12%            36 / 149 / 802519
+
+============================  ===========  ===========
+Figure                        Run 8        Run 16
+============================  ===========  ===========
+die                           403 x 735    412 x 735
+standard cells after placing  87,358       84,610
+overflow, one pass            902,166      802,519
+M3 overflow                   484,412      435,590
+worst vertical overflow       144          149
+setup WNS on ``clk`` at SS    -819 ps      -695 ps
+select loop                   \-           -93 ps
+trip from the banks           \-           -74 ps
+============================  ===========  ===========
+
+The report's entries put 43% of the congestion vertically in the spine and 29%
+vertically over the partitions next to it, and the west strip's share fell
+from 9% to 2%. Widening the strips therefore relieved only the strips. The
+spine's vertical wiring is what overflows, and it belongs to the logic that
+the placer keeps there or in the channels. Of the merge's flops (1,803 um2),
+1,620 um2 stand in the spine and the channels and only 79 um2 in the west
+strip, and of the link's (2,011 um2) half stand in the channels. The flops
+that the plan puts beside the ports are drawn to the partitions' pins instead,
+and the strips' extra width stays empty.
+
+Run 16's clock tree
+~~~~~~~~~~~~~~~~~~~
+
+Run 8's clock stage took about 1.5 hours. On run 16 the steps were timed from
+the log. Copying the gates, buffering their enables and building the tree took
+three minutes, and one measurement of the 1,658 leaves one more. The setup
+repair after the tree then ran 620 iterations in eight minutes with the worst
+path unchanged, at a clock gate's enable in the merge:
+
+.. code-block:: text
+
+        619+ |       0 |     252 |        0 |      0 |     8 |    +0.0% | -1158.287 |  -419170.1 |  -795864.1 |   3440 | u_merge.g_hold\[1\].u_hold_gate.u_icg_8/EN
+
+Two steps did not pay for themselves and were cut. The setup repair is capped
+at 100 iterations (``CTS_SETUP_ITERATIONS``), and the trim is off
+(``CLOCK_TRIM_ROUNDS`` = 0). In run 8 the trim's six rounds added 3,561
+buffers, each round a full timing update and an ``insert_buffer`` for every
+early leaf, and left the spread at 142 ps, still over the limit. The stage now
+takes 14.5 minutes:
+
+.. code-block:: text
+
+   cts: repaired: slow both levels skew 278.8 ps (limit 100), insertion 726.1 ps (limit 600)
+   cts: repaired: fast both levels skew 202.2 ps (limit 100), insertion 510.9 ps (limit 600)
+   cts: setup worst slack -936.5 ps, total -771.5 ns at slow
+   cts: hold worst slack -134.9 ps, total -50.1 ns at fast
+   real	14m32.050s
+
+=================================  ==============  ==============
+Figure                             Run 8           Run 16
+=================================  ==============  ==============
+stage time                         about 1.5 h     14.5 min
+trim buffers                       3,561           0
+spread over both levels, SS        137.9 ps        278.8 ps
+insertion, SS                      719.8 ps        726.1 ps
+hold buffers                       16,415          9,938
+setup WNS, TNS at SS               -670 ps, -804   -937 ps, -772
+hold WNS at FF                     -126 ps         -135 ps
+=================================  ==============  ==============
+
+Without the trim the spread doubles, and neither version meets the 100 ps
+limit. Every worst endpoint that the hold repair printed was a scan input,
+where a chain passes between flops on different leaves. The last one, in the
+front stages, the repair reports that it cannot fix within the margin
+(RSZ-0064). The timing at this stage is a first pass with placement
+parasitics.
+
+Run 16's global route
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 16 went on to global routing with CUGR, as run 8 did, so that the two
+compare. The stage stopped at its overflow limit, as it should:
+
+.. code-block:: text
+
+   Nets with overflow: 51580.        (after pattern routing with detours; run 8 58,671)
+   Total wire overflow:   211390
+   groute: total overflow 211390, limit 0
+   Error: groute.tcl, 43 groute: global routing overflows by 211390, see .../groute_congestion.rpt
+
+=============================  ==============  ==============
+Figure                         Run 8           Run 16
+=============================  ==============  ==============
+wire overflow                  223,849         211,390
+nets with overflow             69,314          63,026
+wire length (router units)     107,616,459     100,439,354
+vias                           1,453,711       1,321,303
+stage time                     about 1 h       14.6 min
+=============================  ==============  ==============
+
+CUGR writes no congestion report, and the stage keeps its database as
+``groute_congested.odb``. The wider strips took 6% off the overflow and 7% off
+the wire length. The overflow is still about two thirds of the first pass's
+estimate, so the floorplan is not routable, and detailed routing was not
+started.
+
+Run 18: narrow supply stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rails in the top's regions reach the M9 straps through stacked vias at
+every crossing. Read from the power grid's database, each stack in the spine
+was as wide as the strap on every layer from M2 to M8, and one stood every
+0.54 um along each strap:
+
+.. code-block:: text
+
+   M2-M3 dx=1.51 dy=0.028 : 37
+   M4-M5 dx=1.528 dy=0.046 : 37
+   M6-M7 dx=1.536 dy=0.054 : 37
+
+No vertical wire can pass under such a column on M3, M5 or M7, and the spine
+has one VDD and one VSS strap, so 3 of its 12 um were closed to vertical
+wiring. The stacks now keep two columns of cuts (``add_pdn_connect
+-max_columns``), 0.14 to 0.17 um wide. Run 18 repeated run 16 from the power
+grid on. Its placement is the same (2,428,592 um of wire after legalization
+in both), and the first pass of global routing changed as follows:
+
+.. code-block:: text
+
+   M3             1708230       1050391           61.49%             1 / 56 / 282966
+   M5             1264744        530626           41.96%             1 / 29 / 103692
+   Total         14248643       4506598           31.63%            36 / 115 / 621776
+
+=============================  ==============  ==============
+Figure, first pass             Run 16          Run 18
+=============================  ==============  ==============
+M3 capacity                    1,282,476       1,708,230
+M5 capacity                    949,792         1,264,744
+M3 overflow                    435,590         282,966
+total overflow                 802,519         621,776
+=============================  ==============  ==============
+
+The clock stage gave the same tree and repair as on run 16, and CUGR then
+left less overflow:
+
+.. code-block:: text
+
+   Nets with overflow: 44559.        (after pattern routing with detours; run 16 51,580)
+   Total wire overflow:   177302
+   groute: total overflow 177302, limit 0
+
+=============================  ==============  ==============  ==============
+Figure                         Run 8           Run 16          Run 18
+=============================  ==============  ==============  ==============
+wire overflow                  223,849         211,390         177,302
+nets with overflow             69,314          63,026          60,457
+vias                           1,453,711       1,321,303       1,284,578
+setup WNS, TNS after the tree  -670, -804.1    -937, -771.5    -937, -775.8
+hold WNS after the tree        -126.4          -134.9          -134.9
+=============================  ==============  ==============  ==============
+
+The narrow stacks took 16% off the global route's overflow. The drop through
+them has not been measured, because the ir check needs a routed top.
+
+Where this leaves the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine carries the vertical wiring between the select loop at its middle
+and the issue registers, merge rows and acknowledge captures beside every
+row, for the partitions on both sides. Its 12 um hold about 580 vertical
+tracks after the router's derating, and run 16's first pass put 43% of the
+congestion report's entries there and 29% over the partitions' pin edges
+next to it, where the overflow climbs to M7. Wider strips cannot change that,
+the placer would not hold the storage in them, and the narrow supply stacks
+recovered only part of it. A routable top needs less
+wiring along the spine: a select loop that does not drive all four rows from
+one place, request registers that move into the partitions, the select loop
+in a wider region such as a grown north strip, or a spine wider than the
+12 um that the requirements allow. Each is an architecture change and needs
+the plan's review first.
+
+Not run: detailed routing, antenna repair on a detailed route, fill, the final
+database, GDS, the views of a routed top and the full sign-off run, because
+no global route has been free of overflow.

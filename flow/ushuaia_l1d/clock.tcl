@@ -174,8 +174,8 @@ proc delay_input {iterm cell name} {
 # Trim the tree so that every leaf lands on one target
 # Each leaf net's registers and each partition pin are measured at the slow corner. The target is a high
 # percentile of the leaves' mean arrivals, and an early leaf gets delay buffers ahead of its driver, at most a given
-# number a round. A late leaf loses the nearest delay buffer above it, which speeds up its whole branch, and the
-# next round delays whatever of that branch is then early. A partition pin's target lies the partition's mean
+# number a round. A late leaf loses the nearest delay buffer above it, which speeds up its whole branch, and a
+# later round delays whatever of that branch is then early. A partition pin's target lies the partition's mean
 # register latency earlier. Feeding late leaves from higher up instead loaded the upper tree and made them later.
 proc trim_clock_tree {bank_latency rounds tolerance cell step percentile most} {
   set block [ord::get_db_block]
@@ -251,14 +251,13 @@ proc trim_clock_tree {bank_latency rounds tolerance cell step percentile most} {
     if {[llength $removed] > 0} {
       remove_buffers {*}$removed
       puts "clock trim: [llength $removed] delay buffers taken out above late leaves"
-      continue
     }
 
     # Delay the early leaves
     foreach leaf $leaves {
-      lassign $leaf input mean
+      lassign $leaf input mean name
       set gap [expr {$target - $mean}]
-      if {$gap > $tolerance} {
+      if {$gap > $tolerance && $name ni $removed} {
         set buffers [expr {min($most, max(1, int(round($gap / $step))))}]
         for {set index 0} {$index < $buffers} {incr index} {
           delay_input $input $cell "clock_trim_${round}_$added"

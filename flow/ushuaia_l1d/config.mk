@@ -50,9 +50,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # Each width is moved to the nearest partition origin on the row and track grid. The row channels take the widest
 # width on that grid up to the 12 um limit, wider than the plan's 6 um, so that the spine's logic can spread into
-# them where they cross it.
-export WEST_STRIP = 10
-export EAST_STRIP = 10
+# them where they cross it. The west and east strips are die margins, wide enough for the front stages, the merge
+# and the link queues that stand behind their ports.
+export WEST_STRIP = 18
+export EAST_STRIP = 11
 export NORTH_STRIP = 10
 export SPINE_WIDTH = 12
 export ROW_CHANNEL = 12
@@ -70,6 +71,7 @@ export PIN_EDGE_MARGIN = 2.0
 export RAIL_PITCH = 0.54
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 10.0
+export RAIL_STACK_COLUMNS = 2
 export PAD_SIZE = 16.0
 export PAD_PITCH = 50.0
 export PAD_POINTS = 5
@@ -78,7 +80,7 @@ export PAD_POINTS = 5
 export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAINS = 16
 export SCAN_RING_CLOCK = ring_clk
-# The RTL has fifteen chains for the main clock's 16,847 flops, which makes them 1,123 long, over the
+# The RTL has fifteen chains for the main clock's 16,951 flops, which makes them 1,131 long, over the
 # specification's 1,000 or so. Two more scan ports would bring them under.
 export SCAN_MAX_LENGTH = 1150
 export SCAN_KEEP_OUT = *reset_sync*

@@ -158,6 +158,24 @@ puts "cts: $gates clock gates, $copies copies added by region"
 global_connect
 detailed_placement
 
+# Buffer the gates' enables to their copies
+# The clock nets are held untouched meanwhile, or the repair would buffer them as long wires ahead of the tree.
+set clock_nets {}
+foreach port {clk ring_clk} {
+  lappend clock_nets [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set clock_nets [get_nets [lmap net [lsort -unique $clock_nets] {$net getName}]]
+set_dont_touch $clock_nets
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $clock_nets
+detailed_placement
+
 # Build one tree for each clock
 # With its default insertion delay, the tree builder gives the partition pins and the clock gates a tree of their
 # own, and leads the partition pins by the view's max clock tree path. The trim below brings the pins to the mean.
@@ -175,7 +193,9 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 report_clock_levels "cts: built"
 
-# Trim every leaf and partition pin to the common target
+# Measure every leaf and partition pin against the common target
+# With CLOCK_TRIM_ROUNDS above 0 the early ones also get delay buffers. Six rounds took the spread from 223 to
+# 142 ps at the cost of 3,561 buffers and a timing update a round, short of the limit, so the trim is off.
 lassign [trim_clock_tree $bank_latency $::env(CLOCK_TRIM_ROUNDS) $::env(CLOCK_TRIM_TOLERANCE) \
   $::env(CLOCK_TRIM_CELL) $::env(CLOCK_TRIM_STEP) $::env(CLOCK_TRIM_PERCENTILE) $::env(CLOCK_TRIM_MOST)] \
   target worst added
@@ -197,8 +217,10 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup at the slow corner and hold at both
+# The setup repair is capped, because on this top 600 iterations left the worst path as it was and took eight
+# minutes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-  -max_passes $::env(REPAIR_PASSES) -verbose
+  -max_passes $::env(REPAIR_PASSES) -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 optimize_mirroring

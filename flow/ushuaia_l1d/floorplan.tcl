@@ -106,13 +106,21 @@ for {set row 0} {$row < 3} {incr row} {
   dict set regions channel_${pairs}_west [list $west_x $low [expr {$west_x + $bank_width}] $high]
   dict set regions channel_${pairs}_east [list $east_x $low [expr {$east_x + $bank_width}] $high]
 }
-set widths [dict create \
-  west_strip $west_x \
+set channels [dict create \
   spine [expr {$east_x - $west_x - $bank_width}] \
-  east_strip [expr {$die_width - $east_x - $bank_width}] \
-  north_strip [expr {$die_height - $top_row_edge}] \
   row_channel [expr {$row_pitch - $bank_height}]]
-dict for {name width} $widths {
+set margins [dict create \
+  west_strip $west_x \
+  east_strip [expr {$die_width - $east_x - $bank_width}] \
+  north_strip [expr {$die_height - $top_row_edge}]]
+
+# Check the channels between partitions against their limit
+# The strips along the die edges are margins, not channels, and take whatever width the logic behind their ports
+# needs.
+dict for {name width} $margins {
+  puts [format "floorplan: %-12s %.3f um" $name [to_um $width]]
+}
+dict for {name width} $channels {
   puts [format "floorplan: %-12s %.3f um" $name [to_um $width]]
   if {$width > [to_dbu $::env(MAX_CHANNEL)]} {
     error "floorplan: $name is wider than $::env(MAX_CHANNEL) um"

@@ -25,9 +25,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 
 # Connect the rails to M9 by stacked vias
 # pdngen's default via arrays break the deck's cut spacing above M6, so every stack through V6 and every via
-# between the mesh layers gets a cut pitch.
+# between the mesh layers gets a cut pitch. A stack as wide as the 1.6 um strap blocked every vertical track
+# under it on M3, M5 and M7, a quarter of the spine's, so each stack keeps only a few columns of cuts.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.08}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.08} -max_columns $::env(RAIL_STACK_COLUMNS)
 
 # Lay M8 straps over the partitions and drop stacked vias onto their M5 straps
 # M8 stays off the top's regions, where its straps would block the rails' stacks to M9.

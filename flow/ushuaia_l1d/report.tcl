@@ -1,14 +1,14 @@
 # ushuaia_l1d stage reports
 
-# Report setup at the slow corner, hold at the fast corner, and the trips between the levels
+# Report setup and hold over both corners, the paths at the slow and fast corner, and the trips between the levels
 proc report_stage_timing {stage} {
   set reports $::env(REPORTS_DIR)
-  foreach {side corner} {max slow min fast} {
+  foreach side {max min} {
     set worst [sta::worst_slack_cmd $side]
     set total [sta::total_negative_slack_cmd $side]
-    puts [format "%s: %s worst slack %.1f ps, total %.1f ns at %s" $stage \
+    puts [format "%s: %s worst slack %.1f ps, total %.1f ns over both corners" $stage \
       [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $worst] \
-      [expr {[sta::time_sta_ui $total] / 1000.0}] $corner]
+      [expr {[sta::time_sta_ui $total] / 1000.0}]]
   }
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/${stage}_setup.rpt

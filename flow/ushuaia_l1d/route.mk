@@ -7,7 +7,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_OPTIONS = -obstruction_aware -distance_between_buffers 150
 export CLOCK_WIRE_LAYER = M7
 export CLOCK_GATE_CELL = ICG*
@@ -16,17 +16,18 @@ export CLOCK_GATE_MIN_SINKS = 8
 export CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_TRIM_STEP = 20
 export CLOCK_TRIM_TOLERANCE = 10
-export CLOCK_TRIM_ROUNDS = 6
-export CLOCK_TRIM_PERCENTILE = 98
-export CLOCK_TRIM_MOST = 5
+export CLOCK_TRIM_ROUNDS = 0
+export CLOCK_TRIM_PERCENTILE = 100
+export CLOCK_TRIM_MOST = 8
 export CLOCK_SKEW_LIMIT = 100
 export CLOCK_INSERTION_LIMIT = 600
 
 # Timing repair
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 15
-export REPAIR_TNS = 10
+export REPAIR_TNS = 0
 export REPAIR_PASSES = 10
+export CTS_SETUP_ITERATIONS = 100
 
 # Global route
 # ROUTE_ENGINE is fastroute or cugr.
