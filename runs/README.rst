@@ -23,6 +23,12 @@ B     routability-driven, density 0.50, repair     placed              +1.5     
 C     scan ports constrained in func, full rerun   placed, checked     +5.8      0         -5.7       55,152    55.8%   32,827 (7,354)
 D     channels widened to 21.6 um                  placed              +76.8     0         -10.5      61,631    55%     \-
 E     macro overlap fixed, 16.2 um channels        placed              +35.8     0         -6.6       47,211    55%     \-
+F     word select per sector, ``LANES`` = 8         placed              +49.5     0         -7.6       1,251     55%     30,644 synthesized
+G     tag macros in a row across the band          placed, checked     +21.3     0         -6.9       1,488     55.1%   \-
+H1    a fence per channel for its multiplexers     global (GPL-0305)   \-        \-        \-         \-        \-      \-
+H2    multiplexers moved into their channels       placed              +16.0     0         -6.9       10,335    55%     \-
+I     north row mirrored top to bottom             placed              +12.0     0         -7.3       821       55%     \-
+J     tag row east of the second channels          placed, checked     +25.7     0         -7.1       496       55.2%   \-
 ====  ===========================================  =================  ========  ========  =========  ========  ======  ==================
 
 Runs D and E place the data path with a merge and write bus per sector, D
@@ -41,6 +47,11 @@ Run   Change                                       Stage reached       WNS (ps) 
 C1    tree on run C, macros on leaf buffers        groute (stopped)    -26       -0.13     +11.8      no end     \-     \-
 E1    tree with its own macro branch               groute (overflow)   +7.9      0         +10.6      61,747     \-     \-
 L8    trial copy at ``LANES`` = 8, not committed   groute (overflow)   +0.6      0         +6.9       17,142     \-     \-
+F1    tree on run F                                groute (overflow)   +1.8      0         +8.1       1,583      \-     \-
+G1    tree on run G                                groute (overflow)   \-        \-        \-         783        \-     \-
+G2    run G1 with 40 rounds                        groute (overflow)   \-        \-        \-         1,088      \-     \-
+I1    tree on run I                                groute (overflow)   \-        \-        \-         277        \-     \-
+J1    tree on run J                                groute              -86.0     -1.83     +10.0      25         \-     \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 The timing of these runs is after the tree's repair, with placement

@@ -264,6 +264,55 @@ beside the tag row. The groute stage now passes an overflow of up to 50 edges
 to detailed routing, which clears that many in its first passes, and still
 stops on more.
 
+Run J through global route and into detailed routing
+----------------------------------------------------
+
+The groute stage's repair had two faults on run J. After ``repair_design``, the
+incremental route ran its congestion rounds over the whole design for the
+overflow that the first route had left, and was stopped after 25 minutes. Setup
+repair over all endpoints took the read path from -272 ps to -80 ps in about
+200 iterations and then, in its later phases, to -654.9 ps at iteration 414:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -271.742 |     -736.1 |   -39622.4 |    518 | rsp_data\[213\]$_SDFF_PP0_/D
+     200* |       0 |     114 |        5 |      1 |     3 |    +0.0% |  -79.549 |     -312.7 |   -16517.3 |    518 | rsp_data\[397\]$_SDFF_PP0_/D
+
+The incremental routes now keep the stage's rounds and may leave congestion,
+and setup repair works on the worst path for at most 200 iterations. With that,
+run J's global route ended at:
+
+.. code-block:: text
+
+   groute: 22 overflow in the congestion report, limit 50
+   worst slack max -85.99
+   tns max -1831.70
+   worst slack min 10.01
+   groute: slow registers 2872, latency mean 346.3 ps, min 321.1, max 372.0, skew 50.9, farthest from mean 25.8
+
+The worst endpoints are the result flops, on paths from the group-select
+registers and the west macros across the band. Detailed routing then stopped
+at 20% of its first pass:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_tag.g_way\[2\].u_tag.u_macro/clk and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net macro_clock_4 in worker of routeBox ( 143640 87780 ) ( 147630 91770 ).
+
+The tag macros' pins are 24 nm squares on a 48 nm pitch, and at the row's
+height (y = 79.380 um) no M4 track crossed any of them; the nearest tracks
+passed 24 nm above and below each pin's center. The south row's data macros,
+flush with the core at y = 1.080 um, were off the tracks by half a pitch too,
+which is where run E's scratch detailed route had stopped (``DRT-0255`` on a
+read pin of sector 3). Only the mirrored north row had its pins on tracks. The
+macros' clock buffer for three of the tags, placed at the mean of their clock
+pins, was legalized onto the top edge of the middle tag.
+
+Run K moves each macro by less than one track pitch, toward the middle of the
+core, so that its pins' centers lie on M4 tracks (the south row 24 nm up, the
+tag row 12 nm up), and stands a macro clock buffer whose mean position lies
+over a macro 2 um beside the nearest clock pin, on the side the pin faces.
+
 None of the hold buffers of runs F to I drives a macro pin. The tree clocks the
 macros ahead of the registers, which gives the macro inputs their hold time,
 and the buffers go to scan inputs (1,233 of run F's 2,852) and to the data

@@ -144,6 +144,41 @@ foreach inst $tag_macros {
   place_at $inst $left $tag_bottom R0
 }
 
+# Put every macro's pins on the pin layer's tracks
+# The pins are 24 nm squares on a 48 nm pitch, and a pin that no track crosses is reached only by off-track
+# access, which the router failed at a south-row read pin and at a tag macro's clock pin (DRT-0255). Each macro
+# moves by less than one pitch, toward the middle of the core.
+set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
+set track_y [[$block findTrackGrid $pin_layer] getGridY]
+set track_origin [lindex $track_y 0]
+set track_pitch [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin_y [[$iterm getBBox] yCenter]
+      break
+    }
+  }
+  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
+  if {$offset == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $core_middle} {
+    set y [expr {$y + $track_pitch - $offset}]
+  } else {
+    set y [expr {$y - $offset}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # Report where the macros went
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -63,6 +63,7 @@ proc build_macro_tree {macros pin_name root_net buffer_master reach target_lead}
       incr sum_y $y
     }
     set center [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set center [off_macros $center $members $pin_name [expr {round(2.0 * $dbu)}]]
     new_clock_buffer $master clkbuf_macro_$index $center $macro_net macro_clock_$index
     foreach inst $members {
       [$inst findITerm $pin_name] connect [$block findNet macro_clock_$index]
@@ -111,6 +112,41 @@ proc build_macro_tree {macros pin_name root_net buffer_master reach target_lead}
   sta::find_timing -full_update
   puts [format "build_macro_tree: tree from %s, macros at %.1f ps against a target of %.1f ps" \
     [$best getName] [expr {[mean_arrival $pins slow] * 1e12}] [expr {$target * 1e12}]]
+}
+
+# Move a location that lies over a macro beside the nearest of the macros' pins
+# The mean of a row of pins that all face one way lies over a macro, and a buffer legalized onto the macro's top
+# edge left the router no path down to the pin beside it (DRT-0255). The buffer then stands a gap away from the
+# nearest pin, on the side that the pin faces.
+proc off_macros {location macros pin_name gap} {
+  lassign $location x y
+  set block [ord::get_db_block]
+  set over 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $gap && $x < [$box xMax] + $gap && $y > [$box yMin] - $gap && $y < [$box yMax] + $gap} {
+        set over 1
+      }
+    }
+  }
+  if {!$over} {
+    return $location
+  }
+  set best ""
+  set best_distance 0
+  foreach inst $macros {
+    lassign [box_center [[$inst findITerm $pin_name] getBBox]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $inst $pin_x $pin_y]
+      set best_distance $distance
+    }
+  }
+  lassign $best inst pin_x pin_y
+  lassign [box_center [$inst getBBox]] box_x box_y
+  set side [expr {$pin_x < $box_x ? -1 : 1}]
+  return [list [expr {$pin_x + $side * $gap}] $pin_y]
 }
 
 # Add a clock buffer at a place, fed from a net, driving a new net of the given name
