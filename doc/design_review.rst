@@ -62,27 +62,32 @@ runs the protocol models.
      - serious
      - Every register of both levels is balanced to one target, the pin
        arrival plus the partition's mean register latency.
-     - open: needs clock trees and the flat timing and skew scripts
+     - open: the partition's tree is built and balanced alone (50.9 ps of skew
+       at SS with global-route wires, partition run J); the skew script across
+       both levels (``make own-checks``) waits for a routed top
    * - R7
      - The top grid alone drops about 3.3% under the data macros with one
        supply point per bump.
      - serious
      - 16 um pads on a 50 um pitch modeled as points along the straps, macro
        columns under pads, split 2.2% top and 0.8% partition.
-     - open: needs routed levels and ``signoff`` ir
+     - open: the pads are modeled as source points on the M9 straps
+       (``power.sources`` in the top's sign-off settings); ``signoff`` ir waits
+       for routed levels
    * - R8
      - Eight fill slots turn over in seven cycles, so a burst carries about
        28 bytes per cycle.
      - moderate
      - Twelve fill slots and credits, with the L2 turnaround stated.
      - bench ``test=workload`` (32.0 bytes per cycle), ``test=fills`` (32.0
-       with one record per sector, 18.0 with two)
+       with one record per sector, 17.96 with two)
    * - R9
      - The partition needs port budgets before the top can be routed.
      - moderate
      - Budgets from the floorplan: 300 ps in and 400 ps out against the
        partition's mean register arrival.
-     - partition SDC and ``signoff --early``; flat timing is open
+     - partition SDC and ``signoff --early``; the flat timing script
+       (``make own-checks``) waits for routed levels
    * - R10
      - With *k* entries of a bank pending, a hit stream into that bank slows to
        4 - *k* lookups in four cycles.
@@ -99,8 +104,9 @@ runs the protocol models.
      - A fill may share its cycle with lookups to the banks of other rows. Its
        beat waits in a four-entry hold buffer at the merge when it meets a
        lookup beat.
-     - bench ``test=workload`` (32.0 bytes per cycle), ``test=fills`` (hit
-       stream of 10 cycles while fill beats wait)
+     - bench ``test=workload`` (32.0 bytes per cycle at ``LANES`` = 16, 24.1 at
+       8, which misses the project's goal of 30), ``test=fills`` (hits keep
+       their latency while fill beats wait)
    * - S2
      - Software cannot tell when invalidate-all has taken effect, so a load can
        hit the old line, and a second command during the handshake is lost.

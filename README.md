@@ -9,43 +9,44 @@ copies of one hardened partition, `l1d_bank`, with 96 SRAM macros in all.
 
 ![l1d_bank after placement](doc/images/l1d_bank_place.png)
 
-The picture shows the partition after global and detailed placement: the eight
-data macros in two rows, the tag macros beside the request pins on the east
-edge, and the logic between them.
+The picture shows the partition after placement (run J): the eight data macros
+in two rows along the north and south edges, the north row mirrored so that
+every macro's read pins lie at the far end of its channel, the four tag macros
+in a row across the middle band, and the logic between them.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size
-on their designed floorplans, and the partition has a clock tree. Neither
-level is routed yet. The partition's global route overflows in its middle band,
-where the lane extractors spread the 1,024 line bits, and its detailed route
-stops there. The top still misses its period by 535 ps after placement. The
-table gives each figure with the run that made it, and `signoff/pending` lists
-every failing sign-off check with its cause.
+on their designed floorplans, with `LANES` = 8. The partition has a clock tree
+and a global route with 25 edges of overflow, but no detailed route at this
+commit. The top's global route overflows by 177,302 in its spine, and the top
+misses its period by 695 ps after placement. No level has a GDS. The table
+gives each figure with the run that made it, and `signoff/pending` lists every
+failing sign-off check with its cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Load hit latency | at most 12 cycles | 10 cycles | bench `test=workload` (RTL) |
-| Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 2.00 cycles at `LANES` = 16 | bench `test=workload` (RTL) |
-| Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
-| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
+| Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 4.00 cycles at `LANES` = 8 (ratio 1.00) | bench `test=workload` (RTL) |
+| Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=fills` (RTL) |
+| Sustained coalesced miss stream | at least 30 bytes per cycle (the project's goal) | 24.1, missed (32.0 at `LANES` = 16) | bench `test=workload` (RTL) |
 | Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
-| Coverage, top and partition | 90% of lines and branches | 100% and 99.4%; 100% and 99.1% | `signoff --only coverage` (RTL) |
-| Partition cells | about 28,000 | 31,381 synthesized | partition run E |
-| Top cells | about 19,000 | 68,253 synthesized, 61,496 without buffers and ties; the plan's estimate is corrected to about 62,000 | `signoff --only size` on the top's netlist |
-| Partition utilization | 54% | 54.0% at the floorplan, 55% after placement | partition run E |
-| Top channels | at most 12 um | spine 11.99 um, row channels 10.26 um | top run 7 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +35.8 ps (+7.9 ps after its tree); top -535 ps, TNS -451 ns | partition run E, top run R2 |
-| Clock skew and insertion | at most 100 ps and 600 ps | partition alone 87.8 ps skew, 336.6 ps mean latency at SS; not measured across both levels | partition run E (placement parasitics) |
+| Coverage, top and partition | 90% of lines and branches | 100% and 99.7%; 100% and 100% | `signoff --only coverage` (RTL) |
+| Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
+| Top cells | about 19,000 | 67,466 synthesized, 60,911 without buffers and ties; the plan's estimate is corrected to about 61,000 | `signoff --only size` on the top's netlist |
+| Partition utilization | 54% | 54.0% at the floorplan, 55.2% after placement | partition run J |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.88 um | top run 18 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +25.7 ps (+14.1 ps after its tree, -86.0 ps at global route); top -695 ps, TNS -487 ns | partition run J, top run 18 |
+| Clock skew and insertion | at most 100 ps and 600 ps | partition alone 50.9 ps skew, 346.3 ps mean latency at SS with global-route wires; across both levels 278.8 ps and 726.1 ps with partition views that have no tree | partition run J, top run 18 |
 | Vt mix | SLVT at most 25% of cells | partition 7.6%, top 6.3% after placement | own check on partition run C; top run R2 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL) | `make own-checks CHECKS_STAGE=place` |
 | Flat timing, IR drop, DRC, LVS | see the specification | not measured | need routed databases |
 
-The bench, mutant and coverage figures come from `signoff run` on the RTL of
-this commit. The figures of the flow come from the runs recorded in `runs/`,
-and every timing figure rests on the SRAMs' typical-only views and is an
-estimate.
+The bench, mutant, coverage and size figures come from `signoff run` on the
+RTL of this commit. The figures of the flow come from the runs recorded in
+`runs/`, and every timing figure rests on the SRAMs' typical-only views and is
+an estimate.
 
 ## Using the repository
 
@@ -92,32 +93,40 @@ link to a larger disk.
 
 ## Open items
 
-- The partition does not route. Its global route ends with 25,169 of overflow
-  after ten rounds, half over the macro rows and half in the middle band,
-  where the sixteen lane extractors take every one of the 1,024 line bits
-  across the band, and its detailed route stops on unreachable pins
-  (`DRT-0255`). Widening the macro channels did not help.
-  `runs/l1d_bank_route.rst` gives the congestion analysis.
-- The top misses 1 ns by 535 ps after placement (2,612 endpoints, TNS -451
-  ns). After two rounds of RTL changes its worst paths lie inside SEL, whose
-  state is spread along the 715 um spine, and its logic fills 92% of the area
-  that the floorplan gives it. `runs/ushuaia_l1d_rtl_timing.rst` gives the
-  paths and the floorplan change that they call for.
-- The top's global route estimate overflows by 827,827, mostly on M3 in the
-  spine.
-- No level has a routed database, GDS, SPEF or routed views, so the layout
-  checks of `signoff`, flat timing across both levels, skew and insertion
-  across both levels, IR drop, DRC and LVS have not been run on a layout.
-  Each stands in `signoff/pending`.
-- The top's synthesized size, 61,496 cells without buffers and ties, is over
+- The partition is not routed at this commit. Run J's global route leaves 25
+  edges of overflow, and its detailed route stopped at a tag macro's clock pin
+  (`DRT-0255`). No M4 track crossed that pin, nor any pin of the south row's
+  data macros. The floorplan now moves every macro by less than a track pitch
+  so that its pins lie on tracks, and keeps the macros' clock buffers off the
+  macros; that run (K) had not reached detailed routing at this commit.
+  `runs/l1d_bank_route.rst` gives runs F to K.
+- The partition's read path misses by 86 ps with global-route wires. It runs
+  from a sector's group select or a macro in the west pair across the band to
+  the result flops at the pin edge. After the tree the worst such path started
+  at a group-select register whose clock arrived 66 ps after the result flops'.
+- The top is not routable on its floorplan. Its global route (CUGR) leaves
+  177,302 of overflow, vertical in the 12 um spine, where the request and
+  result buses of all eight partitions meet SEL and the merge. Widening the
+  outer strips did not move the logic out of the spine. The top misses 1 ns by
+  695 ps after placement, and its tree gives 278.8 ps of skew and 726.1 ps of
+  insertion. `runs/ushuaia_l1d_route.rst` gives runs 9 to 18.
+- No level has GDS, SPEF or routed views, so the layout checks of `signoff`,
+  flat timing across both levels, skew and insertion across both levels, IR
+  drop, DRC and LVS have not been run on a layout. Each stands in
+  `signoff/pending`.
+- With `LANES` = 8 a coalesced miss stream carries 24.1 bytes per cycle, under
+  the project's goal of 30, because each half-warp takes two lookups and the
+  four hold-buffer slots of shared fills fill up.
+- The top's synthesized size, 60,911 cells without buffers and ties, is over
   the size check's bound of 57,000 that the locked plan of 38,000 cells gives.
-  The storage that the specification fixes (17,134 flops) accounts for it.
+  The storage that the specification fixes (17,006 flops) accounts for it.
   The locked planned sizes (56,000 and 38,000) are twice the requirements'
   estimates of 28,000 and 19,000.
 - Two mutants survive at the top in control logic: the held instruction's
   clock-gate enable stuck at 1, which only costs power, and the reset term of a
-  partition's set enable in bank 3. Three survive at the partition, two of
-  which no legal input reaches.
+  partition's set enable in bank 3. Three survive at the partition, and no legal
+  input makes them visible at its ports.
 - The reference model differs from the RTL after a tag parity error in the
   victim choice and the tag rewrite (`doc/model.rst`).
-- RTL freeze is not declared: the top's timing still calls for changes.
+- RTL freeze is not declared: the top's timing and the partition's read path
+  still call for changes.
