@@ -78,7 +78,7 @@ routing overflowed there.
 Sectors     Row    Pair width   Macro outlines (um)
 ==========  =====  ===========  =============================
 0 and 1     north  82.7 um      y 122.0 to 168.8
-2 and 3     south  82.7 um      y 1.104 to 47.904
+2 and 3     south  82.7 um      y 2.160 to 48.960
 ==========  =====  ===========  =============================
 
 The two pairs of a row stand back to back from the west core edge, so the
@@ -88,15 +88,17 @@ narrower than 14 um. The macro width of 33.25 um is no multiple of the
 0.054 um site, so the script rounds each macro's west edge up from the east
 edge of the macro before it, and the back-to-back macros in the middle of a
 row stand 14 nm apart instead of overlapping. The middle band between the rows
-is 74.3 um high and holds the tag macros and compare, the miss-status logic,
+is 73.1 um high and holds the tag macros and compare, the miss-status logic,
 the crossbar and the request flops.
 
 Every macro's pins are 24 nm squares on a 48 nm pitch along its edge. After
-placing them, the script moves each macro by less than one M4 track pitch,
-toward the middle of the core, so that its pins' centers lie on M4 tracks.
+placing them, the script moves each macro by whole rows toward the middle of
+the core until its pins' centers lie on M4 tracks, which happens every 2.16 um.
 Flush with the core's bottom edge, the south row's pins lay half a pitch off
 the tracks, and the router reaches such a pin only by off-track access, which
-failed there and at a tag macro's clock pin.
+failed there and at a tag macro's clock pin. The south row therefore stands
+1.08 um above the core's edge, and the tag row at y = 79.92 um. A shift of a
+few nanometres, off the row grid, made the placement's global route fail.
 
 Macros are mirrored either way but never turned by 90 degrees, because all
 their pins are on one vertical M4 edge. The macros sit flush with the core edges on the north,

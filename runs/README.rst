@@ -29,6 +29,8 @@ H1    a fence per channel for its multiplexers     global (GPL-0305)   \-       
 H2    multiplexers moved into their channels       placed              +16.0     0         -6.9       10,335    55%     \-
 I     north row mirrored top to bottom             placed              +12.0     0         -7.3       821       55%     \-
 J     tag row east of the second channels          placed, checked     +25.7     0         -7.1       496       55.2%   \-
+K     macro pins on tracks, shifts under a pitch   place (GRT-0229)    \-        \-        \-         \-        \-      \-
+L     macro pins on tracks, shifts by whole rows   placed, checked     +5.0      0         -7.5       593       55.0%   \-
 ====  ===========================================  =================  ========  ========  =========  ========  ======  ==================
 
 Runs D and E place the data path with a merge and write bus per sector, D
@@ -51,7 +53,7 @@ F1    tree on run F                                groute (overflow)   +1.8     
 G1    tree on run G                                groute (overflow)   \-        \-        \-         783        \-     \-
 G2    run G1 with 40 rounds                        groute (overflow)   \-        \-        \-         1,088      \-     \-
 I1    tree on run I                                groute (overflow)   \-        \-        \-         277        \-     \-
-J1    tree on run J                                groute              -86.0     -1.83     +10.0      25         \-     \-
+J1    tree on run J                                droute (DRT-0255)   -86.0     -1.83     +10.0      25         \-     \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 The timing of these runs is after the tree's repair, with placement

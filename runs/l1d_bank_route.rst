@@ -192,7 +192,7 @@ database, with 20 rounds and 0.25 on M2, ended at 27,822, so more rounds make
 the route worse rather than clean. Halving the extractors is therefore not
 enough on its own, and it would double the cycles of a coalesced warp load.
 
-Runs F to J: a word select per sector, eight lanes, and the macro arrangement
+Runs F to L: a word select per sector, eight lanes, and the macro arrangement
 -----------------------------------------------------------------------------
 
 The overflow of run E came from the crossbar's structure, which took every one
@@ -308,10 +308,30 @@ read pin of sector 3). Only the mirrored north row had its pins on tracks. The
 macros' clock buffer for three of the tags, placed at the mean of their clock
 pins, was legalized onto the top edge of the middle tag.
 
-Run K moves each macro by less than one track pitch, toward the middle of the
-core, so that its pins' centers lie on M4 tracks (the south row 24 nm up, the
-tag row 12 nm up), and stands a macro clock buffer whose mean position lies
+Run K moved each macro by less than one track pitch, toward the middle of the
+core, so that its pins' centers lay on M4 tracks (the south row 24 nm up, the
+tag row 12 nm up), and stood a macro clock buffer whose mean position lies
 over a macro 2 um beside the nearest clock pin, on the side the pin faces.
+Its placement stopped in the congestion estimate, at the lower edge of a tag
+macro, which now lay off the row grid:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (274, 139) usage=65535 limit=2600
+
+Run L moves the macros by whole rows instead, which puts their pins on tracks
+every 2.16 um: the south row 1.08 um up from the core's edge and the tag row
+0.54 um up. It placed and passed the floorplan check and ``signoff --early``
+(lock, placement, exceptions, constrained, sdc):
+
+.. code-block:: text
+
+   worst slack max 4.96
+   worst slack min -7.49
+   Total          2065547        845589           40.94%             6 /  9 / 593     (placement, 5 rounds)
+
+Its clock tree, global route and detailed route had not run to their end at
+this commit, so the partition has no routed database, GDS or routed views yet.
 
 None of the hold buffers of runs F to I drives a macro pin. The tree clocks the
 macros ahead of the registers, which gives the macro inputs their hold time,

@@ -147,11 +147,13 @@ foreach inst $tag_macros {
 # Put every macro's pins on the pin layer's tracks
 # The pins are 24 nm squares on a 48 nm pitch, and a pin that no track crosses is reached only by off-track
 # access, which the router failed at a south-row read pin and at a tag macro's clock pin (DRT-0255). Each macro
-# moves by less than one pitch, toward the middle of the core.
+# moves by whole rows toward the middle of the core until its pins' centers lie on M4 tracks. A macro off the
+# row grid made the placement's global route fail (GRT-0229).
 set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
 set track_y [[$block findTrackGrid $pin_layer] getGridY]
 set track_origin [lindex $track_y 0]
 set track_pitch [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
+set row_step [expr {round($row_height * $dbu)}]
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -164,19 +166,20 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
-  if {$offset == 0} {
-    continue
-  }
   lassign [$inst getLocation] x y
-  if {$y < $core_middle} {
-    set y [expr {$y + $track_pitch - $offset}]
-  } else {
-    set y [expr {$y - $offset}]
+  set direction [expr {$y < $core_middle ? 1 : -1}]
+  set rows 0
+  while {($pin_y + $direction * $rows * $row_step - $track_origin) % $track_pitch != 0} {
+    incr rows
+    if {$rows > $track_pitch} {
+      error "floorplan: no row puts the pins of [$inst getName] on a track"
+    }
   }
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+  if {$rows > 0} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $direction * $rows * $row_step}]
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # Report where the macros went

@@ -65,7 +65,7 @@ not replace or wrap.
 | `make model` | protocol model checks with rumur (about five minutes, not in CI) |
 | `make flow-place` | partition synthesis, scan, floorplan, pins, power grid, placement |
 | `make flow-check` | the partition's floorplan and scan targets on its placed database |
-| `make flow-final` | the partition's clock tree, routing, GDS and views (stops today at its global route) |
+| `make flow-final` | the partition's clock tree, routing, GDS and views (not yet run through detailed routing) |
 | `make top-place` | partition views, then the top's synthesis through placement |
 | `make top-final` | the top's clock tree, routing and GDS |
 | `make own-checks` | scan shift, flat timing, skew and insertion, idle power and layout figures (`doc/checks.rst`) |
@@ -96,10 +96,10 @@ link to a larger disk.
 - The partition is not routed at this commit. Run J's global route leaves 25
   edges of overflow, and its detailed route stopped at a tag macro's clock pin
   (`DRT-0255`). No M4 track crossed that pin, nor any pin of the south row's
-  data macros. The floorplan now moves every macro by less than a track pitch
-  so that its pins lie on tracks, and keeps the macros' clock buffers off the
-  macros; that run (K) had not reached detailed routing at this commit.
-  `runs/l1d_bank_route.rst` gives runs F to K.
+  data macros. The floorplan now moves every macro by whole rows until its
+  pins lie on tracks, and the tree keeps the macros' clock buffers off the
+  macros; that run (L) had not reached detailed routing at this commit.
+  `runs/l1d_bank_route.rst` gives runs F to L.
 - The partition's read path misses by 86 ps with global-route wires. It runs
   from a sector's group select or a macro in the west pair across the band to
   the result flops at the pin edge. After the tree the worst such path started
