@@ -150,7 +150,7 @@ its height in both columns, so one pin plan serves both positions.
 =================================================================  =====  ===========
 Group, from north to south                                         Pins   Side of clk
 =================================================================  =====  ===========
-``rsp_data[511:256]``, ``rsp_mask[15:8]``                          264    north
+``rsp_data`` and ``rsp_mask`` of lanes 7 to 4 and 15 to 12         264    north
 ``req_wdata[255:128]``                                             128    north
 ``rsp_valid``, ``rsp_id``, ``ack_*``                               52     north
 ``req_valid`` to ``req_sector`` except the lanes, and ``rst_in``   52     north
@@ -158,13 +158,17 @@ Group, from north to south                                         Pins   Side o
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``              10     south
 ``req_lanes``, ``req_words``, ``req_wmask``                        104    south
 ``req_wdata[127:0]``                                               128    south
-``rsp_mask[7:0]``, ``rsp_data[255:0]``                             264    south
+``rsp_data`` and ``rsp_mask`` of lanes 3 to 0 and 11 to 8          264    south
 =================================================================  =====  ===========
 
-The upper lanes of the result leave at the north end and the lower lanes at
-the south end, each beside a macro row. The store and fill data is split across
-both halves, because it reaches all eight macros. The pins span 7.3 to 163.1 um
-of the 171.7 um edge.
+With ``LANES`` = 8 the crossbar extracts eight words a beat, and the lane
+group steers word *j* to result lane *j* or *j* + 8. The result pins of lane
+*j* and lane *j* + 8 therefore alternate bit by bit, so that both flops of a
+word stand beside one pin pair. With the upper lanes at the north end and the
+lower at the south end, every word had crossed the partition's height to its
+second flop (partition run M, ``runs/l1d_bank_routed.rst``). The store and
+fill data is split across both halves, because it reaches all eight macros.
+The pins span 6.4 to 162.3 um of the 170.1 um edge.
 
 Power grid
 ----------
@@ -380,6 +384,12 @@ it, above the 0.078 um that V6 needs, and the vias between M8 and M9 use
 0.114 um both ways. M8 and M9 have no resistance in the platform's RC table,
 so the final stage gives them the extraction rules' values with
 ``set_layer_rc`` before it checks the grid.
+
+Each stack from the M8 straps down to a partition's M5 straps keeps four rows
+of cuts (``PARTITION_STACK_ROWS``). With a row of cuts across the M8 strap's
+whole 1.6 um, the stacks crossed a third of the M6 tracks over the
+partitions, which are the top's only horizontal layer there; with four rows
+they cross 7.7% (top run 20).
 
 Each stack from a rail keeps only two columns of cuts
 (``RAIL_STACK_COLUMNS``), so that it is about 0.17 um wide on M3 to M7. A

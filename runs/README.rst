@@ -31,6 +31,8 @@ I     north row mirrored top to bottom             placed              +12.0    
 J     tag row east of the second channels          placed, checked     +25.7     0         -7.1       496       55.2%   \-
 K     macro pins on tracks, shifts under a pitch   place (GRT-0229)    \-        \-        \-         \-        \-      \-
 L     macro pins on tracks, shifts by whole rows   placed, checked     +5.0      0         -7.5       593       55.0%   \-
+M     run L again, eight threads                   placed, checked     +5.0      0         -7.5       593       55.0%   30,632 synthesized
+N     result pins in lane pairs                    placed, checked     +63.3     0         -7.5       499       55%     \-
 ====  ===========================================  =================  ========  ========  =========  ========  ======  ==================
 
 Runs D and E place the data path with a merge and write bus per sector, D
@@ -54,10 +56,15 @@ G1    tree on run G                                groute (overflow)   \-       
 G2    run G1 with 40 rounds                        groute (overflow)   \-        \-        \-         1,088      \-     \-
 I1    tree on run I                                groute (overflow)   \-        \-        \-         277        \-     \-
 J1    tree on run J                                droute (DRT-0255)   -86.0     -1.83     +10.0      25         \-     \-
+M1    tree on run M                                droute (1 left)     -109.6    -17.58    +9.6       50         1      \-
+N1    tree on run N, resistance-aware route        signed off (fail)   -103.4    -12.96    +6.5       31         3      4,241
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 The timing of these runs is after the tree's repair, with placement
-parasitics, because global routing stopped before its own repair. No run has
+parasitics, because global routing stopped before its own repair. Run M1's
+timing is at the end of its global route, and run N1's is sign-off's on the
+extracted routed database, with its DRC count from the detailed router (sign-off's
+own checks read none). No run has
 reached detailed routing, so there is no DRC count and no routed area yet.
 
 Run E is the current database, with its clock tree built and its global
@@ -88,6 +95,8 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 16   strips 18 and 11 um without strip groups      placed, 1 GR round   -695      -487.0    -0.5          802,519    84,610
 17   strip flops held fixed, no fences             global place (fail)  \-        \-        \-            \-         \-
 18   run 16 with narrow supply stacks              placed, 1 GR round   -695      -487.0    -0.5          621,776    84,610
+19   partition outline 182.952 x 170.100 um        placed, 1 GR round   -682      \-        \-            635,364    84,250
+20   supply stacks onto partitions, four cut rows  placed, 1 GR round   -682      \-        \-            460,704    84,250
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -124,6 +133,8 @@ Run   Change                                       Stage reached       WNS (ps) 
 8     gate copies, tree, six trim rounds           groute (overflow)   -670      -804.1    -126.4     223,849    \-
 16    no trim, setup repair capped at 100          groute (overflow)   -937      -771.5    -134.9     211,390    \-
 18    the same on narrow supply stacks             groute (overflow)   -937      -775.8    -134.9     177,302    \-
+19    partition outline 182.952 x 170.100 um       groute (overflow)   -1,061    -824.6    -219.6     166,151    \-
+20    supply stacks with four rows of cuts         groute (overflow)   -1,061    -824.6    -219.6     156,398    \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
 
 Run 8's global route stage also reported its timing on the congested route's
@@ -137,7 +148,8 @@ Records
 * ``model_check.rst``: the protocol models, the fault they found in the entry
   table and the fix.
 * ``l1d_bank_placement.rst``: the partition's placement runs 1 to C.
-* ``l1d_bank_route.rst``: the partition's clock tree and routing, runs C to E.
+* ``l1d_bank_route.rst``: the partition's clock tree and global routing, runs C to L.
+* ``l1d_bank_routed.rst``: the partition's detailed routing and first full sign-off, runs M and N.
 * ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths.
 * ``ushuaia_l1d_route.rst``: the top's congestion, floorplan, clock tree and
   routing runs.

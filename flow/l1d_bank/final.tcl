@@ -32,7 +32,7 @@ read_spef -corner fast $results/final.spef
 # Report the tree and timing with the extracted wires
 report_tree "final"
 report_stage_timing final
-report_cell_usage -verbose > $reports/final_cells.rpt
+report_cell_usage -verbose -file $reports/final_cells.rpt
 
 # Save a picture of the routed partition
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -18,9 +18,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 }
 
 # Route
+# Resistance-aware layer assignment keeps the most critical tenth of the nets off M2 and M3, which have about
+# twice the resistance of M4 and M5 and carried most of the long read-path wires.
 file delete $reports/groute_congestion.rpt $reports/groute_congestion_design.rpt $reports/groute_congestion_timing.rpt
 pin_access
-global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
+global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion \
+  -congestion_iterations $::env(ROUTE_ITERATIONS) \
   -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Save a picture of the stage
@@ -48,8 +51,8 @@ repair_design -verbose
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
-  -congestion_report_file $reports/groute_congestion_design.rpt
+global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
+  -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/groute_congestion_design.rpt
 
 # Repair setup and hold on the routed wires
 # Setup repair works on the worst path only and for a bounded number of iterations. On the read path it reached
@@ -60,8 +63,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 0 -skip_last
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
-  -congestion_report_file $reports/groute_congestion_timing.rpt
+global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
+  -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/groute_congestion_timing.rpt
 set overflow [congestion_overflow $reports/groute_congestion_timing.rpt]
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   write_db $::env(RESULTS_DIR)/groute_congested.odb

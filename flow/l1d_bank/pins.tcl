@@ -26,11 +26,26 @@ proc port_bits {pattern {high 100000} {low 0}} {
   return [lmap entry [lsort -index 0 [lsort -integer -decreasing -index 1 $found]] {lindex $entry 2}]
 }
 
+# List the result bits of each lane with those of the lane eight above it, bit by bit
+# A bank extracts LANES = 8 words a beat and the lane group steers each word to lane j or lane j + 8, so both
+# registers of a word stand beside one pin pair rather than at opposite ends of the edge.
+proc lane_pair_bits {lanes} {
+  set found {}
+  foreach lane $lanes {
+    lappend found "rsp_mask\[[expr {$lane + 8}]\]" "rsp_mask\[$lane\]"
+    for {set bit 31} {$bit >= 0} {incr bit -1} {
+      lappend found "rsp_data\[[expr {($lane + 8) * 32 + $bit}]\]" "rsp_data\[[expr {$lane * 32 + $bit}]\]"
+    }
+  }
+  return $found
+}
+
 # Order the pins from north to south
-# Upper lanes of the result leave at the north end and lower lanes at the south end, each beside a macro row.
-# Store data is split across both halves, and the lookup fields sit at the middle beside the tag column.
+# Lanes 4 to 7 of the result and their upper partners leave at the north end and lanes 0 to 3 with theirs at
+# the south end, each beside a macro row. Store data is split across both halves, and the lookup fields sit at
+# the middle beside the tag column.
 set north_groups [list \
-  [concat [port_bits rsp_data 511 256] [port_bits rsp_mask 15 8]] \
+  [lane_pair_bits {7 6 5 4}] \
   [port_bits req_wdata 255 128] \
   [concat [port_bits rsp_valid] [port_bits rsp_id] [port_bits ack_*]] \
   [concat [port_bits req_valid] [port_bits req_op] [port_bits req_id] [port_bits req_set] [port_bits req_tag] \
@@ -39,7 +54,7 @@ set south_groups [list \
   [concat [port_bits test_mode] [port_bits scan_en] [port_bits scan_in] [port_bits scan_out]] \
   [concat [port_bits req_lanes] [port_bits req_words] [port_bits req_wmask]] \
   [port_bits req_wdata 127 0] \
-  [concat [port_bits rsp_mask 7 0] [port_bits rsp_data 255 0]]]
+  [lane_pair_bits {3 2 1 0}]]
 
 # Put clk at the middle of the east edge on an M4 track
 # A pin's location is its center, so it stands half its length inside the die.
