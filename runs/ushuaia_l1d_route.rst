@@ -484,3 +484,208 @@ the plan's review first.
 Not run: detailed routing, antenna repair on a detailed route, fill, the final
 database, GDS, the views of a routed top and the full sign-off run, because
 no global route has been free of overflow.
+
+Causes of the overflow, runs 19 and 20
+--------------------------------------
+
+Run 19 repeated run 18's scripts on the partition's current outline of
+182.952 x 170.100 um. The same floorplan code then gives a die of
+406.890 x 726.570 um with an 11.988 um spine and 11.340 um row channels. The
+run placed 84,250 cells, the tree and its 10,199 hold buffers brought them to
+104,906, and CUGR left about as much as in run 18:
+
+.. code-block:: text
+
+   Stage 3: Maze routing on sparsified graph.
+   Nets with overflow: 57969.
+   Total wire overflow:   166151
+   Bottleneck:            (3, 378, 626)
+
+The overflow was then traced in three sources: the first pass of global
+routing at placement, with its per-layer table and congestion report, the
+route guides that CUGR leaves in the database, and the track grid and supply
+shapes of the database itself. CUGR writes no congestion report, but its
+guides are one gcell wide, so their count on each gcell edge is the route's
+demand there. Counted against the tracks of each gcell after the adjustments,
+they give an approximate map of the overflow. It sums to 213,858 where CUGR
+reports 166,151, since it takes a plain track count as each gcell's capacity,
+so only its shares are used below.
+
+Where the overflow stands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass at placement put 38% of the overflow in its report vertically
+in the spine and 27% vertically within 10 um of it over the partitions, as
+run 16 did. CUGR moves most of that vertical excess onto M7 over the
+partitions. Its guides use 66%, 66% and 75% of the spine's M3, M5 and M7
+tracks on average, and 58% of M7 in the 10 um over each partition's pin edge.
+The overflow that it leaves lies mostly in the row channels:
+
+==============================  =============
+Region and layer                Share, run 19
+==============================  =============
+row channels, M4                39%
+row channels, M6                16%
+spine, M3, M4 and M6            18%
+over the partitions, M6 and M7  11%
+north strip, M4 and M6          6%
+other                           10%
+==============================  =============
+
+Along the whole length of every channel the demand on M4 and on M6 equals
+their capacity after the adjustments, 8 wires in each gcell row, and within
+60 um of the spine it rises to 12 to 16 on M4. The router's bottleneck, gcell
+(378, 626) on M4, is the mouth of the middle channel east of the spine, beside
+the select loop. The channels hold 6,009 um2 of cells after the tree, a density
+of 48%. Among them are flops that the plan puts in the strips: 1,160 of the
+fill queue's 3,156, 605 of the request queue's 640, 1,298 of the merge's 2,136
+hold slot flops and 208 of the 256 ``issue_wdata`` flops. Their wiring runs
+along the channel. The spine's horizontal M6 is as full as the channels',
+since every wire that leaves the spine for M7 over a partition crosses it.
+
+Supply stacks over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stack from an M8 strap down to a partition's M5 strap had 20 rows of
+cuts, as tall as the 1.6 um strap, with a 0.054 x 1.574 um pad on M6. Read from
+the grid, the stacks crossed 7,072 of the 21,256 M6 tracks over the partitions
+(33.3%), with a stack every 5.4 um along each of those tracks, and 1,088 of the
+22,864 M7 tracks (4.8%). M6 is the only horizontal layer that the top has over
+a partition. In the first pass's report, the gcell columns at the straps had a
+horizontal capacity of 1.4 to 2.9 against 4 to 7 in the columns between them,
+so the straps stood as walls every 5.4 um for the wires that leave the spine
+for M7. The share on M7 is too small to matter.
+
+The stacks now keep four rows of cuts (``PARTITION_STACK_ROWS``), which leaves
+a 0.054 x 0.294 um pad on M6, and the power grid stage reports the share:
+
+.. code-block:: text
+
+   pdn: the stacks cross 1632 of 21256 M6 tracks over the partitions, 7.7%
+   pdn: the stacks cross 1088 of 22864 M7 tracks over the partitions, 4.8%
+
+On run 19's tree, with the grid rebuilt and CUGR run without the pin access
+step in both cases, the change took 5% off the overflow:
+
+=============================  ===========  ===========
+Figure, run 19's tree          20 rows      4 rows
+=============================  ===========  ===========
+M6 tracks crossed              33.3%        7.7%
+nets with overflow             57,750       57,099
+wire overflow                  162,401      154,078
+=============================  ===========  ===========
+
+Four cuts in each of V5, V6 and V7 instead of twenty put about 7 ohm in
+series with each stack. A partition has 578 stacks on each rail, so at the
+macros' 26 mW and as much again for the cells a stack carries about 0.1 mA,
+and the added drop is about 0.7 mV, 0.1% of the supply. That is an estimate.
+The drop has not been measured, because the ir check needs a routed top.
+
+Settings and suspects that were checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate at placement used the platform's flat 0.25 on every layer, while
+the route takes 0.05 on M6 and M7, so it counted 6 wires a gcell on M7 over
+the partitions where the route counts 8. Both stages now read
+``ROUTE_LAYER_ADJUSTMENT``, so estimates from run 20 on do not compare with
+earlier ones (run 19 635,364, run 20 460,704). The adjustments themselves were
+left as they were. Their shares on M2 to M4 stand for pin access in the spine
+and the strips, which only a detailed route can measure.
+
+The repair buffers add little wire. The 8,222 nets that repair buffered hold
+20,732 buffers, and their segments span 1.167 million um vertically against
+1.060 million um for the same nets unbuffered, 10% more. They matter because
+each buffer stands in the spine or a channel and ties the route to it.
+
+The partitions' pin edges are no worse than the spine beside them. The gcell
+columns that hold the pins carry the same demand as their neighbours, since
+every request pin faces the same net on the partner partition and every
+result pin faces its partner in the row's OR.
+
+CUGR leaves M2 almost unused. Its guides hold 1.4 mm of M2 against 570 mm of
+M3 and 497 mm of M4, while FastRoute's first pass puts 392,800 of its 4.5
+million units of demand on M2. In the channels M2 is about a third of the
+horizontal tracks. The cause inside the router has not been found.
+
+A denser select loop fence failed. At a density of 0.55 instead of 0.35 the
+fence is 195 um tall instead of 307 um and leaves more of the spine to the
+merge and the issue registers, but 22 repair buffers (``wire*``) then found no
+site near the spine:
+
+.. code-block:: text
+
+   Total Placement Failures:         22
+   [ERROR DPL-0036] Detailed placement failed.
+
+The fence stays at 0.35.
+
+Keeping logic out of the channels failed too. Fixed spacer cells over 60% of
+every channel row, removed after the global placement, should have sent the
+channels' storage to the strips, as the plan has it. The cells in the channels
+fell from 4,986 to 2,049 um2, the west strip's rose from 2,687 to 4,764 um2
+and the spine's from 4,319 to 5,477 um2, and repair added 8,400 cells for the
+longer wires:
+
+=================================  ==============  ==============
+Figure at placement                Run 20          Channels held
+=================================  ==============  ==============
+standard cells                     84,250          92,694
+setup WNS on ``clk``               -682.5 ps       -983.8 ps
+setup TNS                          -497 ns         -1,763 ns
+first pass, M3 demand              901,628         1,387,692
+first pass, overflow               460,704         841,675
+=================================  ==============  ==============
+
+The wires that the channels carried horizontally became vertical wires in the
+spine and the strips, and M3 overflowed three times as much. The channels'
+logic sits between the spine and the strips, so placement alone cannot take it
+out of the channels.
+
+Run 20
+~~~~~~
+
+Run 20 ran the whole flow with the four-row stacks, the estimate's new
+adjustments and CUGR as the stage's engine (``ROUTE_ENGINE``). Its placement
+and tree are those of run 19, cell for cell, because neither stage reads the
+stacks.
+
+.. code-block:: text
+
+   Nets with overflow: 57030.
+   Total wire overflow:   156398
+   groute: total overflow 156398, limit 0
+
+=================================  ==============  ==============
+Figure                             Run 19          Run 20
+=================================  ==============  ==============
+M6 tracks crossed by stacks        33.3%           7.7%
+first pass at placement            635,364         460,704
+standard cells after the tree      104,906         104,906
+setup WNS, TNS after the tree      -1,061, -824.6  -1,061, -824.6
+hold WNS after the tree            -219.6          -219.6
+CUGR nets with overflow            57,969          57,030
+CUGR wire overflow                 166,151         156,398
+vias                               1,283,471       1,276,667
+=================================  ==============  ==============
+
+The first pass at placement is not comparable across the two runs, since its
+adjustments changed. Timing after the global route was not reported, because
+the stage stops at its overflow limit before the repairs.
+
+Where this leaves the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stacks were the one cause that a setting could remove, and they were
+worth 6%. What is left is wiring that the floorplan has no tracks for. Near
+the spine the channels' M4 carries 1.5 to 2 times its capacity and the spine's
+M3 and M6 are full, because the top's logic, about 17,000 flops, is
+three times the plan's estimate and stands in the spine and the channels
+beside the partitions' pins. Neither a denser select loop fence nor channels
+held free changed that. The remaining cures change the architecture and need
+the plan's review first: storage that leaves the spine and the channels (the
+fill queue, the request queue and the merge's hold slots as register-file
+macros in the strips), a select loop that moves into a grown north strip, or
+fewer bits crossing between the levels.
+
+Not run: detailed routing and everything after it, the ir check on the
+four-row stacks, and a per-layer table from CUGR, which prints none.

@@ -72,6 +72,7 @@ export RAIL_PITCH = 0.54
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 10.0
 export RAIL_STACK_COLUMNS = 2
+export PARTITION_STACK_ROWS = 4
 export PAD_SIZE = 16.0
 export PAD_PITCH = 50.0
 export PAD_POINTS = 5
@@ -93,6 +94,7 @@ export DETAIL_PAD = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
 export SELECT_LOOP_FLOPS = u_select.held_leaders*
 export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store_* u_select.record_* \
   u_select.entry_* u_select.summary_*

@@ -37,7 +37,7 @@ puts "final: wrote final.spef"
 set_case_analysis 0 [get_ports test_mode]
 report_clock_levels "final"
 report_stage_timing final
-report_cell_usage -verbose > $reports/final_cells.rpt
+report_cell_usage -verbose -file $reports/final_cells.rpt
 
 # Give M8 and M9 their resistance and check the grid
 # The platform's RC table has none for the mesh layers, which stops the drop analysis. The values are the

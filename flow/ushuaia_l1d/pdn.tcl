@@ -31,11 +31,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.08} -max_columns $::env(RAIL_STACK_COLUMNS)
 
 # Lay M8 straps over the partitions and drop stacked vias onto their M5 straps
-# M8 stays off the top's regions, where its straps would block the rails' stacks to M9.
+# M8 stays off the top's regions, where its straps would block the rails' stacks to M9. A stack as tall as the
+# 1.6 um strap cut a third of the M6 tracks over the partitions every 5.4 um, where the top has only M6 for its
+# east-west wiring, so each stack keeps a few rows of cuts.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BANK_MACRO) -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$mesh_pitch / 4}]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $::env(PARTITION_STACK_ROWS)
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
@@ -68,6 +70,61 @@ foreach name {VDD VSS} {
   if {$stacks == 0} {
     error "pdn: no via reaches the partitions' $name straps"
   }
+}
+
+# Report the M6 and M7 tracks over the partitions that the stacks cross
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
+    lappend bank_boxes [$inst getBBox]
+  }
+}
+foreach layer_name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set grid [$block findTrackGrid $layer]
+  set positions [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set first [lindex $positions 0]
+  set step [expr {[lindex $positions 1] - $first}]
+  set halo [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set crossed [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne $layer} {
+            continue
+          }
+          set low [expr {$horizontal ? $via_y + [$shape yMin] : $via_x + [$shape xMin]}]
+          set high [expr {$horizontal ? $via_y + [$shape yMax] : $via_x + [$shape xMax]}]
+          foreach bank $bank_boxes {
+            if {$via_x > [$bank xMin] && $via_x < [$bank xMax] && $via_y > [$bank yMin] && $via_y < [$bank yMax]} {
+              set start [expr {int(ceil(double($low - $halo - $first) / $step))}]
+              set end [expr {int(floor(double($high + $halo - $first) / $step))}]
+              for {set track $start} {$track <= $end} {incr track} {
+                dict set crossed "$bank $track" 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set tracks 0
+  foreach bank $bank_boxes {
+    set span [expr {$horizontal ? [$bank getDY] : [$bank getDX]}]
+    incr tracks [expr {$span / $step}]
+  }
+  puts [format "pdn: the stacks cross %d of %d %s tracks over the partitions, %.1f%%" [dict size $crossed] $tracks \
+    $layer_name [expr {100.0 * [dict size $crossed] / $tracks}]]
 }
 
 # Find the M9 straps of each rail

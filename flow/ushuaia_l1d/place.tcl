@@ -75,9 +75,13 @@ proc connect_chain {chain order} {
 }
 
 # Routing layers and cell choice
+# The congestion estimate at the end of this stage takes the global route's own adjustments. With the platform's
+# flat 0.25 it counted a quarter less of M6 and M7 than the route has over the partitions.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Buffer the ports

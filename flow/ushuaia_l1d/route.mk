@@ -30,9 +30,9 @@ export REPAIR_PASSES = 10
 export CTS_SETUP_ITERATIONS = 100
 
 # Global route
-# ROUTE_ENGINE is fastroute or cugr.
-export ROUTE_ENGINE = fastroute
-export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
+# ROUTE_ENGINE is fastroute or cugr. CUGR takes 6 to 15 minutes on this top, where each of FastRoute's overflow
+# passes takes 5 to 20.
+export ROUTE_ENGINE = cugr
 export ROUTE_ITERATIONS = 30
 export ROUTE_MAX_OVERFLOW = 0
 
