@@ -167,6 +167,10 @@ power, workload, TT                    42.8 mW
 routing                                495,084 um of wire, 510,196 vias, M2 to M5
 =====================================  =========================================
 
+The run ends ``SIGNOFF OPEN l1d_bank (not signed off): 24 passed; open:
+slack, clocks, electrical``, each open check with its row in
+``signoff/pending``, and its figures are recorded in ``runs/signoff.csv``.
+
 The worst setup paths all start at the group-select registers
 ``u_data.da_data_group``, which the tree clocks at 406 ps through the six
 buffers of the delay chain that balances the ungated registers, while the
