@@ -104,7 +104,8 @@ link to a larger disk.
   N), over 518 endpoints. The worst paths start at the group-select registers,
   which the tree clocks 126 ps after the result flops through the delay chain
   that balances the ungated registers. The sector valid flops (tag compare and
-  victim choice) and the miss-status flops miss by up to 62 ps. A tap for those
+  victim choice) and the miss-status flops miss by up to 62 ps, and `req_*`
+  inputs into the fourth tag macro miss their 300 ps budget by up to 17 ps. A tap for those
   registers ahead of the delay chain and a timing ECO on the routed database
   are the next fixes (`runs/l1d_bank_routed.rst`).
 - The partition's clock spread is 87 ps at SS (60.9 ps from its mean), against
