@@ -39,7 +39,7 @@ FLOW_ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/l1d_bank/route.mk flow/l1d_bank/pro
 route_script = $(subst DESIGN_CONFIG=$(FLOW_CONFIG),DESIGN_CONFIG=$(FLOW_ROUTE_CONFIG),$(call flow_script,$(1)))
 
 .PHONY: flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-global flow-place flow-check flow-clean \
-  flow-cts flow-groute flow-droute flow-final
+  flow-cts flow-groute flow-droute flow-eco flow-final
 
 flow-synth:
 	$(call flow_stage,synth,1_synth.odb,$(FLOW_RTL) $(FLOW_SETTINGS),$(FLOW_MAKE) clean_synth >/dev/null && $(FLOW_MAKE) synth)
@@ -71,6 +71,10 @@ flow-groute: flow-cts
 flow-droute: flow-groute
 	$(call flow_stage,droute,droute.odb,$(FLOW_RESULTS)/groute.odb flow/l1d_bank/droute.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,droute))
 
+# Repair the timing that extraction reads on the routed wires, then route the changed nets
+flow-eco: flow-droute
+	$(call flow_stage,eco,eco.odb,$(FLOW_RESULTS)/droute.odb flow/l1d_bank/eco.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,eco))
+
 # Fill, extraction, reports, the stream and the views for the top
 FLOW_FINAL_FILES := final.odb final.def final.v final.spef
 FLOW_VIEWS := $(FLOW_RESULTS)/views
@@ -84,8 +88,8 @@ final_view = VIEW_DATABASE=$(FLOW_RESULTS)/final.odb VIEW_SPEF=$(FLOW_RESULTS)/f
 FLOW_VIEW_COMMAND = $(call final_view,slow,$(FLOW_VIEWS)/l1d_bank.lef) && $(call final_view,fast,) && \
   $(call final_view,typical,)
 
-flow-final: flow-droute
-	$(call flow_stage,final,final.spef,$(FLOW_RESULTS)/droute.odb flow/l1d_bank/final.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,final))
+flow-final: flow-eco
+	$(call flow_stage,final,final.spef,$(FLOW_RESULTS)/eco.odb flow/l1d_bank/final.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,final))
 	$(call flow_stage,gds,final.gds,$(addprefix $(FLOW_RESULTS)/,$(FLOW_FINAL_FILES)) flow/l1d_bank/gds.tcl $(FLOW_ROUTE_SETTINGS),$(FLOW_GDS_COMMAND))
 	$(call flow_stage,views,views/l1d_bank_typical.lib,$(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.spef flow/l1d_bank/views.tcl $(FLOW_SETTINGS),$(FLOW_VIEW_COMMAND))
 

@@ -49,6 +49,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
 
+# Balance the branches around the registers' mean
+balance_tree $::env(CTS_ROOT_BUF) $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_BALANCE_BUDGET) $::env(CTS_BALANCE_ROUNDS)
+
 # Clock the macros a little ahead of the registers' mean
 # The macros need about 50 ps of hold on every input, which an early clock gives them without thousands of
 # hold buffers, and the read path out of them is the partition's longest.

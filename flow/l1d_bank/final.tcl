@@ -3,7 +3,7 @@
 source $::env(FLOW_SCRIPTS)/common/open.tcl
 source $::env(FLOW_SCRIPTS)/l1d_bank/procs.tcl
 set ::clock_tree_built 1
-open_stage droute.odb
+open_stage eco.odb
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

@@ -24,4 +24,23 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 set lengths [stitch_chains scan_in scan_out $::env(SCAN_CHAINS) $::env(SCAN_COLUMN_WIDTH) $::env(SCAN_NO_END)]
 puts "global: scan chain lengths $lengths"
 
+# Buffer the scan outputs
+# The chains reach their ports after buffer_ports has run, so each chain's last flop would drive its port.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set term [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$term getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  set pin [$term getBBox]
+  set x [expr {min([$pin xMin], [[$block getCoreArea] xMax] - 2 * $dbu)}]
+  $buffer setLocation $x [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $term disconnect
+  $term connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+}
+
 close_stage global.odb

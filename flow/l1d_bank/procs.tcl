@@ -71,6 +71,7 @@ proc build_macro_tree {macros pin_name root_net buffer_master reach target_lead}
     puts "build_macro_tree: group $index, [llength $members] macros, [join [lmap inst $members {$inst getName}] {, }]"
     incr index
   }
+  estimate_parasitics -placement
   repair_clock_nets
 
   # Find the chain nets and the latency at each
@@ -265,4 +266,178 @@ proc physical_masters {} {
     }
   }
   return $names
+}
+
+# Give the net that feeds a clock buffer or gate, or NULL at the top of the tree
+proc clock_parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  foreach name {A CLK} {
+    set input [$inst findITerm $name]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return NULL
+}
+
+# Collect the slow-corner arrival of every register below each clock net, as {net {arrival ...}}
+proc clock_net_arrivals {} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] name pins means
+  set below {}
+  set registers {}
+  dict for {pin corners} $pins {
+    set arrival [dict get $corners slow]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    dict set registers $inst [list $net $arrival]
+    while {$net ne "NULL"} {
+      dict lappend below $net $arrival
+      set net [clock_parent_net $net]
+    }
+  }
+  return [list [dict get $means slow] $below $registers]
+}
+
+# Move every load of one net onto another
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+
+# Balance the register tree around the registers' mean arrival
+# The tree builder pads whole branches with chains of delay buffers and leaves branch means up to 40 ps apart,
+# which sends the group-select registers 126 ps after the result flops they feed. Each round bypasses a chain
+# buffer above every late branch and adds a buffer at the root of every early branch, farthest first and never
+# two on one path, while no register leaves the budget around the mean.
+proc balance_tree {buffer_master tolerance budget rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set step 20e-12
+  set_propagated_clock [all_clocks]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [clock_net_arrivals] target below registers
+
+    # Find the branches to move
+    set early {}
+    dict for {net arrivals} $below {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      dict set early $net [expr {$target - $mean > $tolerance && $high + $step <= $target + $budget}]
+    }
+    set candidates {}
+    dict for {net arrivals} $below {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set offset [expr {$mean - $target}]
+      set parent [clock_parent_net $net]
+      if {$offset > $tolerance && [string match delaybuf_* [$inst getName]] && $low - $step >= $target - $budget} {
+        lappend candidates [list $offset bypass $net $inst [llength $arrivals] $mean]
+      } elseif {[dict get $early $net] && !($parent ne "NULL" && [dict exists $early $parent]
+                && [dict get $early $parent])} {
+        lappend candidates [list [expr {-$offset}] delay $net $inst [llength $arrivals] $mean]
+      }
+    }
+    if {[llength $candidates] == 0} {
+      break
+    }
+
+    # Move each branch unless one above or below it moved this round
+    set moved {}
+    set actions 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate offset action net inst count mean
+      set clash 0
+      for {set up $net} {$up ne "NULL"} {set up [clock_parent_net $up]} {
+        if {[dict exists $moved $up]} {
+          set clash 1
+        }
+      }
+      foreach other [dict keys $moved] {
+        for {set up [clock_parent_net $other]} {$up ne "NULL"} {set up [clock_parent_net $up]} {
+          if {$up eq $net} {
+            set clash 1
+          }
+        }
+      }
+      if {$clash} {
+        continue
+      }
+      puts [format "balance_tree: round %d, target %.1f ps, %s at %s, %d registers at %.1f ps" \
+        $round [expr {$target * 1e12}] $action [$inst getName] $count [expr {$mean * 1e12}]]
+      incr actions
+      if {$action eq "bypass"} {
+        set input [clock_parent_net $net]
+        dict set moved $input 1
+        move_loads $net $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      } else {
+        dict set moved $net 1
+        set name clkbal_${round}_$actions
+        set buffer [new_clock_buffer $master $name [box_center [$inst getBBox]] $net ${name}_clk]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal] && [$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect [$block findNet ${name}_clk]
+          }
+        }
+      }
+    }
+  }
+
+  # Give registers far from their leaf buffer a copy of it
+  # A register that stands tens of microns from its leaf buffer gets a slow edge and arrives late.
+  estimate_parasitics -placement
+  lassign [clock_net_arrivals] target below registers
+  set far {}
+  dict for {inst entry} $registers {
+    lassign $entry net arrival
+    set arrivals [dict get $below $net]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$arrival - $mean > $tolerance && $arrival - $target > $tolerance} {
+      dict lappend far $net $inst
+    }
+  }
+  set index 0
+  dict for {net insts} $far {
+    set parent [clock_parent_net $net]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [box_center [$inst getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    set name clkfar_$index
+    new_clock_buffer $master $name $center $parent ${name}_clk
+    foreach inst $insts {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [$block findNet ${name}_clk]
+    }
+    puts "balance_tree: $name for [llength $insts] registers far from [[[$net getFirstOutput] getInst] getName]"
+    incr index
+  }
+  estimate_parasitics -placement
 }

@@ -15,6 +15,10 @@ export CTS_MACRO_LEAD = 30e-12
 export CTS_ROOT_GATE = u_root_gate.u_icg
 export CTS_ROOT_GATE_CELL = ICGx4_ASAP7_75t_L
 export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
+# Branch means within 8 ps of the registers' mean, every register within the 25 ps budget around it
+export CTS_BALANCE_TOLERANCE = 8e-12
+export CTS_BALANCE_BUDGET = 25e-12
+export CTS_BALANCE_ROUNDS = 40
 
 # Timing repair
 # Flat timing reads hold inside a partition a few picoseconds worse than the partition alone.

@@ -1,0 +1,359 @@
+# l1d_bank timing ECO
+
+source $::env(FLOW_SCRIPTS)/common/open.tcl
+source $::env(FLOW_SCRIPTS)/l1d_bank/procs.tcl
+set ::clock_tree_built 1
+open_stage droute.odb
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(ROUTE_THREADS)
+
+# Keep new buffers and sized cells out of SLVT
+# The list holds for buffers and size changes, but setup repair's Vt swaps still pick SLVT twins. Without Vt
+# swaps the repair stopped about 40 ps short on run N's database, so they stay, and the Vt recovery after
+# routing brings the share back under the limit.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use *_ASAP7_75t_SL
+
+# Set the clocks and the routing layers as the route stages do
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract a database in a session of its own and read its parasitics at both corners
+# Extraction re-encodes the wires that it reads and drops the router's patch shapes (RECT), so the session that
+# writes eco.odb never extracts. The platform has one set of extraction rules, so both corners read one SPEF.
+proc read_extracted {database spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  puts $file "file delete $::env(DESIGN_NAME).totCap"
+  close $file
+  exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Count SLVT cells and all cells, taps, fill and decaps aside
+proc vt_counts {} {
+  set slvt 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $total]
+}
+
+# Print the stage's figures: setup at slow, hold at fast, slew and capacitance violations, Vt mix
+proc report_figures {title} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  lassign [vt_counts] slvt total
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints at slow; hold WNS %.1f ps at fast" $title \
+    [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
+    [sta::endpoint_violation_count max] [expr {[sta::worst_slack_scene $fast min] * 1e12}]]
+  puts [format "%s: %d slew and %d capacitance violations; SLVT %d of %d cells, %.2f%%" $title \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slvt $total [expr {100.0 * $slvt / $total}]]
+}
+
+# Give a cell's footprint and place
+# Vt twins share one layout, so the Vt suffix is left out of the key.
+proc cell_key {inst} {
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Give a net's pins with the footprint and place of each pin's cell
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [cell_key [$iterm getInst]]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Time the routed wires
+read_extracted $results/droute.odb $results/eco_droute.spef
+report_figures "eco: before"
+lassign [vt_counts] slvt cells_before
+
+# Note every cell and every signal net as routed
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_key $inst]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [net_key $net]
+  }
+}
+
+# Buffer each output port that a cell other than a buffer drives
+# buffer_ports leaves some ports out, so each gets an insert_buffer of its own, which moves only the port to
+# the new net. The buffer starts inside the core next to its pin, and legalization places it.
+global_route -start_incremental
+set buffer_cell BUFx4_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|TIE)} [$driver getName]]} {
+    continue
+  }
+  lassign [box_center [$bterm getBBox]] x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+    -location [list $x $y] -buffer_name port_buffer_ -net_name port_net_]
+  puts "eco: [$bterm getName] was driven by [$driver getName], now by [get_property $buffer full_name]"
+}
+
+# Repair slew, capacitance and fanout
+repair_design -verbose
+
+# Split the nets whose routed wires still break the slew limit
+# Some routes detour far outside their pins' box (one such net read 512 ps against 320), and repair_design,
+# which works from estimated wires here (EST-0027), leaves them. Each gets a buffer halfway between its
+# driver and the pins over the limit, so that both halves are routed afresh.
+report_check_types -max_slew -violators > $reports/eco_slew.rpt
+set slew_loads [dict create]
+set file [open $reports/eco_slew.rpt]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  dict lappend slew_loads [get_property [get_nets -of_objects $pin] full_name] $pin
+}
+close $file
+dict for {net_name pins} $slew_loads {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [box_center [[sta::sta_to_db_pin $driver] getBBox]] x y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [box_center [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  set x [expr {($x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+  set y [expr {($y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] -buffer_name slew_buffer_ \
+    -net_name slew_net_
+  puts "eco: $net_name split at [format {%.1f %.1f} $x $y] for [llength $pins] pins over the slew limit"
+}
+
+# Repair setup and hold
+# The changed nets carry no estimate here (EST-0027), which made the repair change about 630 cells on run N's
+# database. In a run with placement estimates it changed 66, and routed setup came out 53 ps worse.
+# Pin swaps and gate cloning are left out: the first ECO attempt stopped on RSZ-0074 after a pin swap, in a
+# global route that reached two of a net's three pins.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+report_figures "eco: after repair, changed nets without wires"
+
+# Legalize the new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq [cell_key $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "eco: [llength $locked] cells locked, the others legalized"
+
+# Remove the wires of every net whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $nets $name] && [dict get $nets $name] eq [net_key $net])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Route the changed nets globally
+file delete $reports/eco_congestion.rpt
+global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
+  -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/eco_congestion.rpt
+set overflow [congestion_overflow $reports/eco_congestion.rpt]
+puts "eco: $overflow overflow in the congestion report, limit $::env(ROUTE_OVERFLOW_LIMIT)"
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+  write_db $results/eco_congested.odb
+  error "eco: global routing leaves $overflow overflow in $reports/eco_congestion.rpt"
+}
+
+# Route them in detail
+# On a routed database the router can stop with DRT-1231 (a pin without an access point) on a net that the
+# ECO did not touch. The wires of every net on that pin's cell are then removed and the route runs again.
+set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1]
+set route_attempts 3
+for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || $attempt == $route_attempts || [llength $pins] == 0} {
+    error "eco: detailed route stopped on $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin of DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: DRT-1231 at $pin, wire of [$net getName] removed"
+      }
+    }
+  }
+}
+unset route_log
+
+# Repair antennas and route again where diodes went in
+check_antennas -report_file $reports/eco_antennas.rpt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas -iterations 3
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  check_antennas -report_file $reports/eco_antennas.rpt
+}
+
+# Stop on an unrouted net or on more violations than the detailed route stage lets through
+set violations [drt::detailed_route_num_drvs]
+set violation_limit 10
+puts "eco: $violations violations left, limit $violation_limit"
+if {![design_is_routed]} {
+  write_db $results/eco_open.odb
+  error "eco: some nets are not routed"
+}
+if {$violations > $violation_limit} {
+  write_db $results/eco_violations.odb
+  error "eco: $violations routing violations, see $reports/eco_drc.rpt"
+}
+
+# Time the new wires
+write_db $results/eco_routed.odb
+read_extracted $results/eco_routed.odb $results/eco_routed.spef
+report_figures "eco: after route"
+
+# Swap SLVT cells back to LVT where the setup slack through them is largest
+# The twins share one layout apart from the implant, so the swap needs no routing. The share goes one point
+# under the specification's limit to leave room for later repairs. Cells on clock nets keep their Vt, since a
+# swap there moves the tree's arrivals, and so do cells with no timed path, whose cost the flow cannot see.
+proc output_slack {cell} {
+  set slack inf
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+set slvt_target 24.0
+set slack_floor 50.0
+set slow [sta::find_scene slow]
+set setup_before [sta::worst_slack_scene $slow max]
+set failing_before [sta::endpoint_violation_count max]
+set slew_before [sta::max_slew_violation_count]
+lassign [vt_counts] slvt total
+set excess [expr {$slvt - int(floor($slvt_target * $total / 100.0))}]
+set candidates {}
+foreach cell [get_cells * -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  set inst [sta::sta_to_db_inst $cell]
+  set twin [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  set slack [output_slack $cell]
+  if {$twin ne "NULL" && !$clock && $slack > $slack_floor && $slack < 1e6} {
+    lappend candidates [list $slack $cell $inst $twin]
+  }
+}
+set swapped {}
+foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
+  lassign $candidate slack cell inst twin
+  lappend swapped [list $cell $inst [$inst getMaster]]
+  $inst swapMaster $twin
+}
+puts "eco: $excess SLVT cells over the target, [llength $candidates] candidates, [llength $swapped] swapped"
+report_figures "eco: after the swaps"
+
+# Read the parasitics again on the swapped cells and swap back those left under the floor
+read_spef -corner slow $results/eco_routed.spef
+read_spef -corner fast $results/eco_routed.spef
+report_figures "eco: after the swaps, parasitics read again"
+set restored 0
+foreach entry $swapped {
+  lassign $entry cell inst master
+  if {[output_slack $cell] < $slack_floor} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "eco: $restored swapped back"
+
+# Undo the recovery if it cost setup or slew anywhere
+# A swap also changes the load that the cell puts on its driver, so the worst slack may move by a fraction of
+# a picosecond on paths that do not pass through swapped cells.
+if {[sta::worst_slack_scene $slow max] < min($setup_before, 0) - 0.5e-12 \
+  || [sta::endpoint_violation_count max] > $failing_before || [sta::max_slew_violation_count] > $slew_before} {
+  foreach entry $swapped {
+    lassign $entry cell inst master
+    $inst swapMaster $master
+  }
+  puts "eco: the swaps cost setup or slew and are undone"
+}
+report_figures "eco: after Vt recovery"
+lassign [vt_counts] slvt cells_after
+puts "eco: [expr {$cells_after - $cells_before}] cells added"
+
+# Report timing and write the database
+report_stage_timing eco
+close_stage eco.odb
