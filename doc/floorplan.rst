@@ -443,19 +443,26 @@ and their height follows from their cells' area at 35% density. They are
 lifted before legalization, because the repair buffers join no fence and the
 legalizer would have to move them all out.
 
-=================  ================================================  ====================
+=================  ================================================  ======================
 Fence              Cells                                             Height, center
-=================  ================================================  ====================
-``select_loop``    the line leaders, the store picks, the credit     307 um at the middle
-                   counters and the summary registers of SEL, with   row channel
-                   the logic feeding them (9,460 cells)
-``issue_pair_k``   pair *k*'s issue registers (141 cells)            12 um at row *k*'s
-                                                                     request pins
-=================  ================================================  ====================
+=================  ================================================  ======================
+``select_loop``    the loop's state registers in SEL, the fill       113 to 132 um at the
+                   queue's slot state and the invalidate command,    middle row channel
+                   with the logic between them (about 3,400 to
+                   4,100 cells)
+``issue_pair_k``   pair *k*'s issue registers (141 cells)            12 um, halfway between
+                                                                     row *k*'s request pins
+                                                                     and the loop, at least
+                                                                     20 um clear of it
+=================  ================================================  ======================
 
 The select loop's fence keeps the one-cycle loop short and the spine's ends
-free for the buses. Each pair's issue registers drive the request pins of the
-pair's two partitions, which face each other across the spine.
+free for the buses. Up to top run 20 it also held the line-match logic that
+feeds the loop, 9,460 cells over 307 um, and paths between registers 10 to
+250 um apart then ran 700 to 1,180 um inside it. Each pair's issue registers
+drive the request pins of the pair's two partitions, which face each other
+across the spine, and take the loop's outputs, so their fence stands between
+the two.
 
 There is no fence in the strips. Fences that held the west and east groups in
 their strips, and flops held fixed there in their place, made the global

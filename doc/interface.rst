@@ -146,7 +146,8 @@ Event                    Behaviour
                          credits are lost. The L2 link partner is reset with it.
 ``rst_n`` released       ``in_ready`` rises at the third ``clk`` edge after the release, and the first
                          instruction is taken at the fourth. Request credits are 16.
-``ring_rst_n`` low       the ring node drops every word; ``CTRL`` returns to its default; no command starts
+``ring_rst_n`` low       from the first ``ring_clk`` edge after the fall the ring node drops every word;
+                         ``CTRL`` returns to its default; no command starts
 ``ring_rst_n`` released  two ``ring_clk`` edges later the node takes ring words again
 main reset alone         the ring registers keep their values; a command already requested completes after
                          the main side leaves reset

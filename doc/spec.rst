@@ -210,9 +210,11 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    later load reads the old sector.
 4. A store operation covers one sector of one line.
 5. Misses and write-throughs enter one ordered L2 request queue at the same
-   pipeline point, edge 8, from the registers that capture ``ack_*`` at edge
-   7. The link therefore carries the requests of each sector in program
-   order. SEL reserves queue room at issue,
+   pipeline point, edge 9. The registers that capture ``ack_*`` at edge 7 stand
+   beside the partitions, and a descriptor register for each pair takes the
+   miss or the write-through at edge 8, so that the wire to the queue gets a
+   cycle of its own. The link therefore carries the requests of each sector in
+   program order. SEL reserves queue room at issue,
    one descriptor for each pair that a load serves and one descriptor and one
    store data slot for a store. SEL takes back the room that TC does not use
    when it captures the lookup's miss flags, in time for the next cycle's
@@ -410,11 +412,14 @@ asserted asynchronously and released through ``l1d_reset_sync``. Reset
 synchronizer flops are the only flops without scan. The main reset reaches the
 top's regions (front stages, SEL, merge, link) and each partition through one
 register per region, so they enter and leave reset one edge after the
-synchronizer. The registers behind ``in_ready``, ``out_*``, ``l2_req_*`` and
-``l2_fill_credit`` take the synchronizer's output itself and clear at its first
-edge, so no port depends on a reset gate. The functional flops use a
-synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
-reset.
+synchronizer. The registers behind ``in_ready``, ``out_valid``,
+``l2_req_valid`` and ``l2_fill_credit`` take the synchronizer's output itself
+and clear at its first edge. The output register's fields need no reset,
+because copies of ``out_valid`` zero ``out_id``, ``out_mask`` and ``out_data``
+whenever no beat is out. The ``l2_req_*`` fields take the link's own reset, since
+``l2_req_valid`` alone marks a request. The synchronizer's output therefore
+reaches only a few registers. The functional flops use a synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset.
 
 Every clock gate, the partitions' root gates included, is enabled while reset is
 asserted, so an idle bank still clears its state. The partition's ``rst_in``

@@ -1,6 +1,9 @@
 // Lane address generation
 module l1d_agen
   import l1d_pkg::*;
+#(
+  parameter int BASE_COPIES = 2
+)
 (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -11,7 +14,8 @@ module l1d_agen
   input  logic                                 in_stage_valid,
   input  logic                                 in_stage_store,
   input  logic [ID_BITS-1:0]                   in_stage_id,
-  input  logic [ADDR_BITS-1:0]                 in_stage_base,
+  input  logic [HIGH_BITS-1:0]                 in_stage_high,
+  input  logic [BASE_COPIES-1:0][31:0]         in_stage_low,
   input  logic [NUM_LANES*32-1:0]              in_stage_offset,
   input  logic [NUM_LANES-1:0]                 in_stage_mask,
   input  logic [NUM_LANES*32-1:0]              in_stage_data,
@@ -41,6 +45,7 @@ module l1d_agen
   // carry selecting base[43:32] or base[43:32] + 1 further down the pipeline.
   // The upper half is added both ways and chosen by the lower half's carry.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    logic [31:0] base;
     logic [15:0] offset_low;
     logic [15:0] offset_high;
     // verilator lint_off UNUSEDSIGNAL
@@ -51,9 +56,10 @@ module l1d_agen
 
     assign offset_low = in_stage_offset[32*lane +: 16];
     assign offset_high = in_stage_offset[32*lane+16 +: 16];
-    assign low = {1'b0, in_stage_base[15:0]} + {1'b0, offset_low};
-    assign high = {1'b0, in_stage_base[31:16]} + {1'b0, offset_high};
-    assign high_carried = {1'b0, in_stage_base[31:16]} + {1'b0, offset_high} + 17'd1;
+    assign base = in_stage_low[lane * BASE_COPIES / NUM_LANES];
+    assign low = {1'b0, base[15:0]} + {1'b0, offset_low};
+    assign high = {1'b0, base[31:16]} + {1'b0, offset_high};
+    assign high_carried = {1'b0, base[31:16]} + {1'b0, offset_high} + 17'd1;
     assign {carry[lane], address[lane][31:16]} = low[16] ? high_carried : high;
     assign address[lane][15:WORD_LSB] = low[15:WORD_LSB];
   end
@@ -92,8 +98,8 @@ module l1d_agen
     ag_store <= in_stage_store;
     ag_id <= in_stage_id;
     ag_mask <= in_stage_mask;
-    ag_high <= in_stage_base[ADDR_BITS-1:32];
-    ag_high_next <= in_stage_base[ADDR_BITS-1:32] + 1'b1;
+    ag_high <= in_stage_high;
+    ag_high_next <= in_stage_high + 1'b1;
     ag_carry <= carry;
     ag_address <= address;
   end

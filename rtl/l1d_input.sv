@@ -1,6 +1,9 @@
 // Input stage
 module l1d_input
   import l1d_pkg::*;
+#(
+  parameter int BASE_COPIES = 2
+)
 (
   input  logic                          clk,
   input  logic                          rst,
@@ -25,7 +28,8 @@ module l1d_input
   output logic                          in_stage_valid,
   output logic                          in_stage_store,
   output logic [ID_BITS-1:0]            in_stage_id,
-  output logic [ADDR_BITS-1:0]          in_stage_base,
+  output logic [HIGH_BITS-1:0]          in_stage_high,
+  output logic [BASE_COPIES-1:0][31:0]  in_stage_low,
   output logic [NUM_LANES*32-1:0]       in_stage_offset,
   output logic [NUM_LANES-1:0]          in_stage_mask,
   output logic [NUM_LANES*32-1:0]       in_stage_data
@@ -78,9 +82,23 @@ module l1d_input
   always_ff @(posedge address_clk) begin
     in_stage_store <= in_store;
     in_stage_id <= in_id;
-    in_stage_base <= in_base;
+    in_stage_high <= in_base[ADDR_BITS-1:32];
     in_stage_offset <= in_offset;
     in_stage_mask <= in_mask;
+  end
+
+  // Copy the base's low half for each group of lane adders
+  // One copy fed all 48 adders through a buffer tree along the west strip. keep
+  // holds the copies apart, since synthesis merges equal registers.
+  for (genvar copy = 0; copy < BASE_COPIES; copy++) begin : g_base
+    logic [31:0] low;
+
+    (* keep *)
+    always_ff @(posedge address_clk) begin
+      low <= in_base[31:0];
+    end
+
+    assign in_stage_low[copy] = low;
   end
 
   // Store data, loaded for stores only

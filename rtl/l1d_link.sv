@@ -83,13 +83,19 @@ module l1d_link
   logic [NUM_PAIRS-1:0][1:0]               enter_entry;
   logic [NUM_PAIRS-1:0][1:0]               enter_rank;
   logic [NUM_PAIRS-1:0]                    entered_above;
+  logic [NUM_PAIRS-1:0]                    held_enter;
+  logic [NUM_PAIRS-1:0]                    held_write;
+  logic [NUM_PAIRS-1:0][LINE_BITS-1:0]     held_line;
+  logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]   held_sectors;
+  logic [NUM_PAIRS-1:0][1:0]               held_entry;
+  logic [NUM_PAIRS-1:0]                    descriptor_clk;
 
   // Request queue
   logic [QUEUE_DEPTH-1:0]                  queue_write;
   logic [QUEUE_DEPTH-1:0][LINE_BITS-1:0]   queue_line;
   logic [QUEUE_DEPTH-1:0][1:0]             queue_entry;
   logic [QUEUE_DEPTH-1:0][NUM_SECTORS-1:0] queue_sectors;
-  logic [QUEUE_BITS-1:0]                   queue_head;
+  logic [QUEUE_DEPTH-1:0]                  head_slot;
   logic [QUEUE_BITS:0]                     queue_count;
   logic [QUEUE_BITS-1:0]                   queue_tail;
   logic [NUM_PAIRS-1:0][1:0]               column_rank;
@@ -114,12 +120,16 @@ module l1d_link
   logic [LINE_BITS-1:0]                    head_line;
   logic [1:0]                              head_entry;
   logic                                    request_clk;
+  logic [ADDR_BITS-1:SECTOR_LSB]           request_addr;
+  logic [SOURCE_BITS-1:0]                  request_source;
 
   // Store data buffer
   logic [STORE_SLOTS-1:0][SECTOR_BITS-1:0] store_data;
   logic [STORE_SLOTS-1:0][WORDS-1:0]       store_mask;
   logic [1:0]                              store_write_pointer;
-  logic [1:0]                              store_read_pointer;
+  logic [STORE_SLOTS-1:0]                  store_read_slot;
+  logic [SECTOR_BITS-1:0]                  store_read_data;
+  logic [WORDS-1:0]                        store_read_mask;
   logic [STORE_SLOTS-1:0]                  store_clk;
 
   // Fill queue
@@ -170,10 +180,8 @@ module l1d_link
 
   // Form one descriptor per pair from its miss or its write-through
   always_comb begin
-    logic [2:0]            store_bank;
-    logic [2:0]            position;
+    logic [2:0] store_bank;
     store_bank = store_bank_stage[DEPTH-1];
-    position = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       logic column;
       logic missed;
@@ -190,8 +198,54 @@ module l1d_link
         enter_sectors[pair] = NUM_SECTORS'(1) << store_sector_stage[DEPTH-1];
         enter_entry[pair] = '0;
       end
+    end
+  end
+
+  // Hold the descriptors for one cycle before they enter the queue
+  // The captured answers stand beside their rows and the queue in the east
+  // strip, so the wire between them gets a cycle of its own. Misses and
+  // write-throughs pass the same register, which keeps their program order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_enter <= '0;
+    end else begin
+      held_enter <= enter;
+    end
+  end
+
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_descriptor
+    l1d_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(enter[pair] || rst),
+      .test_enable(test_mode),
+      .gated_clk(descriptor_clk[pair])
+    );
+
+    logic                   write;
+    logic [LINE_BITS-1:0]   line;
+    logic [NUM_SECTORS-1:0] sectors;
+    logic [1:0]             entry;
+
+    always_ff @(posedge descriptor_clk[pair]) begin
+      write <= enter_write[pair];
+      line <= enter_line[pair];
+      sectors <= enter_sectors[pair];
+      entry <= enter_entry[pair];
+    end
+
+    assign held_write[pair] = write;
+    assign held_line[pair] = line;
+    assign held_sectors[pair] = sectors;
+    assign held_entry[pair] = entry;
+  end
+
+  // Rank the held descriptors in bank order
+  always_comb begin
+    logic [2:0] position;
+    position = '0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       enter_rank[pair] = position[1:0];
-      position = position + {2'b00, enter[pair]};
+      position = position + {2'b00, held_enter[pair]};
     end
     entered = position;
     for (int rank = 0; rank < NUM_PAIRS; rank++) begin
@@ -217,11 +271,11 @@ module l1d_link
     column_entry = '0;
     for (int column = 0; column < NUM_PAIRS; column++) begin
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        if (enter[pair] && enter_rank[pair] == column_rank[column]) begin
-          column_write[column] = enter_write[pair];
-          column_line[column] = enter_line[pair];
-          column_sectors[column] = enter_sectors[pair];
-          column_entry[column] = enter_entry[pair];
+        if (held_enter[pair] && enter_rank[pair] == column_rank[column]) begin
+          column_write[column] = held_write[pair];
+          column_line[column] = held_line[pair];
+          column_sectors[column] = held_sectors[pair];
+          column_entry[column] = held_entry[pair];
         end
       end
     end
@@ -257,11 +311,24 @@ module l1d_link
   end
 
   // Send the head's sectors lowest first, one request per credit
+  // The head is read through a one-hot copy of its pointer, so that the read
+  // is one AND-OR level with no decoder in front of it.
   assign head_valid = queue_count != '0;
-  assign head_sectors = queue_sectors[queue_head];
-  assign head_write = queue_write[queue_head];
-  assign head_line = queue_line[queue_head];
-  assign head_entry = queue_entry[queue_head];
+
+  always_comb begin
+    head_sectors = '0;
+    head_write = 1'b0;
+    head_line = '0;
+    head_entry = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (head_slot[slot]) begin
+        head_sectors = head_sectors | queue_sectors[slot];
+        head_write = head_write | queue_write[slot];
+        head_line = head_line | queue_line[slot];
+        head_entry = head_entry | queue_entry[slot];
+      end
+    end
+  end
   assign send_sector = head_sectors & ~(head_sectors << 1) & ~(head_sectors << 2) & ~(head_sectors << 3);
   assign sending = head_valid && head_sectors != '0 && credit_count != '0;
 
@@ -286,19 +353,21 @@ module l1d_link
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= '0;
+      head_slot <= QUEUE_DEPTH'(1);
       queue_tail <= '0;
       queue_count <= '0;
       queue_sectors <= '0;
       credit_count <= 5'(L2_REQ_CREDITS);
     end else begin
-      queue_head <= queue_head + QUEUE_BITS'(queue_popped);
+      if (queue_popped) begin
+        head_slot <= {head_slot[QUEUE_DEPTH-2:0], head_slot[QUEUE_DEPTH-1]};
+      end
       queue_tail <= queue_tail + QUEUE_BITS'(entered);
       queue_count <= queue_count + (QUEUE_BITS+1)'(entered) - (QUEUE_BITS+1)'(queue_popped);
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (slot_load[slot]) begin
           queue_sectors[slot] <= column_sectors[slot % NUM_PAIRS];
-        end else if (sending && queue_head == QUEUE_BITS'(slot)) begin
+        end else if (sending && head_slot[slot]) begin
           queue_sectors[slot] <= head_sectors & ~send_sector;
         end
       end
@@ -306,29 +375,42 @@ module l1d_link
     end
   end
 
-  // Request register, cleared from the first edge of a reset
+  // Request valid, cleared from the first edge of a reset
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      l2_req_valid <= 1'b0;
+    end else begin
+      l2_req_valid <= sending;
+    end
+  end
+
+  // Request fields, loaded with each request
+  // The fields take the link's own reset, one edge after the synchronizer,
+  // because l2_req_valid alone marks a request. A read still loads zero data
+  // and mask.
+  assign request_addr = {head_line, send_sector_index};
+  assign request_source = {head_line[1:0], head_line[2], head_write ? 2'b00 : head_entry};
+
   l1d_clock_gate u_request_gate (
     .clk(clk),
-    .enable(sending || l2_req_valid || port_rst),
+    .enable(sending || rst),
     .test_enable(test_mode),
     .gated_clk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (port_rst || !sending) begin
-      l2_req_valid <= 1'b0;
+    if (rst) begin
       l2_req_write <= 1'b0;
       l2_req_addr <= '0;
       l2_req_source <= '0;
       l2_req_data <= '0;
       l2_req_mask <= '0;
     end else begin
-      l2_req_valid <= 1'b1;
       l2_req_write <= head_write;
-      l2_req_addr <= {head_line, send_sector_index};
-      l2_req_source <= {head_line[1:0], head_line[2], head_write ? 2'b00 : head_entry};
-      l2_req_data <= head_write ? store_data[store_read_pointer] : '0;
-      l2_req_mask <= head_write ? store_mask[store_read_pointer] : '0;
+      l2_req_addr <= request_addr;
+      l2_req_source <= request_source;
+      l2_req_data <= head_write ? store_read_data : '0;
+      l2_req_mask <= head_write ? store_read_mask : '0;
     end
   end
 
@@ -336,10 +418,23 @@ module l1d_link
   always_ff @(posedge clk) begin
     if (rst) begin
       store_write_pointer <= '0;
-      store_read_pointer <= '0;
+      store_read_slot <= STORE_SLOTS'(1);
     end else begin
       store_write_pointer <= store_write_pointer + {1'b0, summary_store_valid};
-      store_read_pointer <= store_read_pointer + {1'b0, store_slot_freed};
+      if (store_slot_freed) begin
+        store_read_slot <= {store_read_slot[STORE_SLOTS-2:0], store_read_slot[STORE_SLOTS-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    store_read_data = '0;
+    store_read_mask = '0;
+    for (int slot = 0; slot < STORE_SLOTS; slot++) begin
+      if (store_read_slot[slot]) begin
+        store_read_data = store_read_data | store_data[slot];
+        store_read_mask = store_read_mask | store_mask[slot];
+      end
     end
   end
 

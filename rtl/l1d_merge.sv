@@ -21,8 +21,8 @@ module l1d_merge
   input  logic [NUM_BANKS-1:0][NUM_LANES-1:0]      rsp_mask,
   input  logic [NUM_BANKS-1:0][NUM_LANES*32-1:0]   rsp_data,
 
-  // Hold slots taken or reserved, and a request for a cycle without lookups
-  output logic [3:0]                               hold_claimed,
+  // Hold slot room for the next cycle, and a request for a cycle without lookups
+  output logic [1:0]                               hold_room,
   output logic                                     drain_request,
 
   // Result port
@@ -51,6 +51,7 @@ module l1d_merge
   logic [NUM_PAIRS-1:0]                    row_valid_next;
   logic [NUM_PAIRS-1:0]                    row_fill_next;
   logic                                    look_next;
+  logic                                    fill_next;
   logic [NUM_PAIRS-1:0]                    row_enable;
   logic [NUM_PAIRS-1:0]                    row_clk;
   logic [NUM_PAIRS-1:0]                    row_valid;
@@ -61,11 +62,14 @@ module l1d_merge
   logic [GROUPS-1:0]                       look_copy;
   logic [GROUPS-1:0][NUM_PAIRS-1:0]        row_fill_copy;
   logic [GROUPS-1:0]                       held_copy;
+  logic [GROUPS-1:0][HOLD_SLOTS-1:0]       head_copy;
+  logic [GROUPS-1:0]                       valid_copy;
+  logic [3:0]                              claimed_next;
 
-  logic                                    look_valid;
+  (* keep *) logic                         look_valid;
+  (* keep *) logic                         fill_beat;
   logic [NUM_LANES-1:0]                    look_mask;
   logic [NUM_LANES*32-1:0]                 look_data;
-  logic                                    fill_beat;
   logic [ID_BITS-1:0]                      fill_id;
   logic [NUM_LANES-1:0]                    fill_mask;
   logic [NUM_LANES*32-1:0]                 fill_data;
@@ -85,11 +89,12 @@ module l1d_merge
 
   logic                                    next_valid;
   logic [ID_BITS-1:0]                      next_id;
-  logic [NUM_LANES-1:0]                    head_mask;
-  logic [NUM_LANES*32-1:0]                 head_data;
   logic [NUM_LANES-1:0]                    next_mask;
   logic [NUM_LANES*32-1:0]                 next_data;
   logic                                    out_clk;
+  logic [ID_BITS-1:0]                      out_id_word;
+  logic [NUM_LANES-1:0]                    out_mask_word;
+  logic [NUM_LANES*32-1:0]                 out_data_word;
 
   // Carry each cycle's fill bank and lookup id to the result cycle
   assign pipe_enable = summary_fill_valid || summary_load_valid
@@ -125,11 +130,23 @@ module l1d_merge
     end
   end
 
-  // Count hold slots in use and reserved by fills on their way
+  // Register the hold room that SEL sees in the next cycle
+  // The count covers the slots in use and the fills reserved on their way, all
+  // but the reservation that SEL makes in that cycle, which SEL adds itself
+  // from its own register. The adder then stays off the select loop.
   always_comb begin
-    hold_claimed = {1'b0, hold_count} + {3'b000, summary_fill_reserved};
-    for (int stage = 0; stage < DEPTH; stage++) begin
-      hold_claimed = hold_claimed + {3'b000, reserved_stage[stage]};
+    claimed_next = {1'b0, hold_count_next} + {3'b000, summary_fill_reserved};
+    for (int stage = 0; stage < DEPTH - 1; stage++) begin
+      claimed_next = claimed_next + {3'b000, reserved_stage[stage]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_room <= 2'b11;
+    end else begin
+      hold_room[0] <= claimed_next < 4'(HOLD_SLOTS);
+      hold_room[1] <= claimed_next < 4'(HOLD_SLOTS - 1);
     end
   end
 
@@ -139,10 +156,26 @@ module l1d_merge
   // zero without a beat, so a row register clears itself in the cycle after.
   always_comb begin
     look_next = 1'b0;
+    fill_next = 1'b0;
     for (int row = 0; row < NUM_PAIRS; row++) begin
       row_valid_next[row] = rsp_valid[2*row] || rsp_valid[2*row+1];
       row_enable[row] = row_valid_next[row] || row_valid[row] || row_rst[row];
       look_next = look_next || (row_valid_next[row] && !row_fill_next[row]);
+      fill_next = fill_next || (row_valid_next[row] && row_fill_next[row]);
+    end
+  end
+
+  // Register the beat kinds beside the hold buffer
+  // They equal the OR over the row registers in the next cycle, but come from
+  // flops of their own, so that the hold buffer's control does not wait for
+  // wires from all four rows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+      fill_beat <= 1'b0;
+    end else begin
+      look_valid <= look_next;
+      fill_beat <= fill_next;
     end
   end
 
@@ -184,9 +217,10 @@ module l1d_merge
   // in the output cycle. keep holds the copies apart, since synthesis merges
   // equal registers.
   for (genvar group = 0; group < GROUPS; group++) begin : g_copy
-    logic                 look;
-    logic [NUM_PAIRS-1:0] fill_rows;
-    logic                 held_beat;
+    logic                  look;
+    logic [NUM_PAIRS-1:0]  fill_rows;
+    logic                  held_beat;
+    logic [HOLD_SLOTS-1:0] head;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -194,26 +228,27 @@ module l1d_merge
         look <= 1'b0;
         fill_rows <= '0;
         held_beat <= 1'b0;
+        head <= HOLD_SLOTS'(1);
       end else begin
         look <= look_next;
         fill_rows <= row_fill_next;
         held_beat <= hold_count_next != '0;
+        if (pop) begin
+          head <= {head[HOLD_SLOTS-2:0], head[HOLD_SLOTS-1]};
+        end
       end
     end
 
     assign look_copy[group] = look;
     assign row_fill_copy[group] = fill_rows;
     assign held_copy[group] = held_beat;
+    assign head_copy[group] = head;
   end
 
-  // Separate the lookup beat from the fill beat by row
+  // Take the fill beat's id from its row
   always_comb begin
-    look_valid = 1'b0;
-    fill_beat = 1'b0;
     fill_id = '0;
     for (int row = 0; row < NUM_PAIRS; row++) begin
-      look_valid = look_valid || (row_valid[row] && !row_fill[row]);
-      fill_beat = fill_beat || (row_valid[row] && row_fill[row]);
       fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
     end
   end
@@ -222,11 +257,32 @@ module l1d_merge
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam int GROUP = lane / GROUP_LANES;
 
-    logic [NUM_PAIRS-1:0]       fill_rows;
-    logic [NUM_PAIRS-1:0]       row_bits;
-    logic [NUM_PAIRS-1:0][31:0] row_words;
+    logic [NUM_PAIRS-1:0]        fill_rows;
+    logic [NUM_PAIRS-1:0]        row_bits;
+    logic [NUM_PAIRS-1:0][31:0]  row_words;
+    logic [HOLD_SLOTS-1:0]       slot_bits;
+    logic [HOLD_SLOTS-1:0][31:0] slot_words;
+    logic                        head_bit;
+    logic [31:0]                 head_word;
 
     assign fill_rows = row_fill_copy[GROUP];
+
+    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
+      assign slot_bits[slot] = hold_mask[slot][lane];
+      assign slot_words[slot] = hold_data[slot][32*lane +: 32];
+    end
+
+    // Read the head slot with the group's one-hot copy of the pointer
+    always_comb begin
+      head_bit = 1'b0;
+      head_word = '0;
+      for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+        if (head_copy[GROUP][slot]) begin
+          head_bit = head_bit | slot_bits[slot];
+          head_word = head_word | slot_words[slot];
+        end
+      end
+    end
 
     for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
       assign row_bits[row] = row_mask[row][lane];
@@ -254,8 +310,8 @@ module l1d_merge
         next_mask[lane] = look_mask[lane];
         next_data[32*lane +: 32] = look_data[32*lane +: 32];
       end else if (held_copy[GROUP]) begin
-        next_mask[lane] = head_mask[lane];
-        next_data[32*lane +: 32] = head_data[32*lane +: 32];
+        next_mask[lane] = head_bit;
+        next_data[32*lane +: 32] = head_word;
       end else begin
         next_mask[lane] = fill_mask[lane];
         next_data[32*lane +: 32] = fill_data[32*lane +: 32];
@@ -269,9 +325,6 @@ module l1d_merge
   assign pop = !look_valid && held;
   assign hold_tail = hold_head + hold_count[1:0];
   assign next_valid = look_valid || held || fill_beat;
-
-  assign head_mask = hold_mask[hold_head];
-  assign head_data = hold_data[hold_head];
 
   always_comb begin
     if (look_valid) begin
@@ -337,28 +390,56 @@ module l1d_merge
     assign hold_data[slot] = data;
   end
 
-  // Output register, cleared in the cycle after the last beat
+  // Output valid, cleared from the first edge of a reset
   // It takes the reset straight from the synchronizer, so that out_valid is
-  // low from the first edge of a reset.
+  // low from the first edge of a reset. Each lane group has a copy, which
+  // zeroes the group's fields while no beat is out, so the payload registers
+  // need no reset.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= next_valid;
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_valid
+    logic valid;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (port_rst) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= next_valid;
+      end
+    end
+
+    assign valid_copy[group] = valid;
+  end
+
+  // Output payload, loaded with each beat
   l1d_clock_gate u_out_gate (
     .clk(clk),
-    .enable(next_valid || out_valid || port_rst),
+    .enable(next_valid),
     .test_enable(test_mode),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (port_rst) begin
-      out_valid <= 1'b0;
-      out_id <= '0;
-      out_mask <= '0;
-      out_data <= '0;
-    end else begin
-      out_valid <= next_valid;
-      out_id <= next_valid ? next_id : '0;
-      out_mask <= next_mask;
-      out_data <= next_data;
-    end
+    out_id_word <= next_id;
+    out_mask_word <= next_mask;
+    out_data_word <= next_data;
+  end
+
+  // Zero the fields between beats
+  assign out_id = valid_copy[0] ? out_id_word : '0;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_out
+    localparam int GROUP = lane / GROUP_LANES;
+
+    assign out_mask[lane] = valid_copy[GROUP] && out_mask_word[lane];
+    assign out_data[32*lane +: 32] = valid_copy[GROUP] ? out_data_word[32*lane +: 32] : '0;
   end
 
 endmodule

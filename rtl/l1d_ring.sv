@@ -88,6 +88,8 @@ module l1d_ring
     end
   end
 
+  // The reset asserts at once through the synchronizer, so the outgoing word
+  // drops at the first ring_clk edge of a ring reset.
   always_ff @(posedge ring_clk) begin
     if (ring_rst || !ring_in_valid) begin
       forward_valid <= 1'b0;
@@ -98,8 +100,7 @@ module l1d_ring
     end
   end
 
-  // Drop the outgoing word from the moment the ring reset is asserted
-  assign ring_out_valid = forward_valid && !ring_rst;
+  assign ring_out_valid = forward_valid;
 
   // Configuration
   always_ff @(posedge ring_clk) begin

@@ -41,8 +41,8 @@ module l1d_select
   input  logic                                                queue_popped,
   input  logic                                                store_slot_freed,
 
-  // Hold buffer
-  input  logic [3:0]                                          hold_claimed,
+  // Hold buffer room, without and with a fill reserved in this cycle
+  input  logic [1:0]                                          hold_room,
   input  logic                                                drain_request,
 
   // Fill queue
@@ -92,6 +92,7 @@ module l1d_select
   // Skid register, in front of the held register
   logic                                        arrive;
   logic                                        skid_valid;
+  logic [3:0]                                  skid_copy;
   logic                                        skid_load;
   logic                                        skid_clk;
   logic                                        skid_data_clk;
@@ -231,6 +232,7 @@ module l1d_select
   logic [NUM_LANES*LANE_WORD_BITS-1:0]         next_words;
   logic                                        shared_enable;
   logic                                        shared_clk;
+
   logic                                        summary_clk;
 
   // Bit of lanes low < high in the triangular match matrices
@@ -288,7 +290,7 @@ module l1d_select
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       credit_ok[bank] = entry_ready[bank] && record_ready[bank];
     end
-    hold_free = hold_claimed < 4'(HOLD_SLOTS);
+    hold_free = summary_fill_reserved ? hold_room[1] : hold_room[0];
   end
 
   // Capture the miss answers beside SEL
@@ -659,23 +661,43 @@ module l1d_select
     .gated_clk(held_data_clk)
   );
 
+  // Copy skid_valid for the payload's selects
+  // Each copy selects 250 to 420 bits instead of one flop selecting 1,500.
+  // keep holds the copies apart, since synthesis merges equal registers.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_skid_copy
+    logic valid;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || take) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= valid || arrive;
+      end
+    end
+
+    assign skid_copy[copy] = valid;
+  end
+
   always_ff @(posedge held_clk) begin
-    held_store <= skid_valid ? skid_store : ag_store;
-    held_id <= skid_valid ? skid_id : ag_id;
-    held_high <= skid_valid ? skid_high : ag_high;
-    held_high_next <= skid_valid ? skid_high_next : ag_high_next;
-    held_column <= skid_valid ? skid_column : match_column;
-    held_set <= skid_valid ? skid_set : match_set;
-    held_tag_low <= skid_valid ? skid_tag_low : match_tag_low;
-    held_carry <= skid_valid ? skid_carry : ag_carry;
-    held_word <= skid_valid ? skid_word : match_word;
-    held_load_match <= skid_valid ? skid_load_match : match_load;
-    held_sector_match <= skid_valid ? skid_sector_match : match_sector;
-    held_winner <= skid_valid ? skid_winner : match_winner;
+    held_store <= skid_copy[0] ? skid_store : ag_store;
+    held_id <= skid_copy[0] ? skid_id : ag_id;
+    held_high <= skid_copy[0] ? skid_high : ag_high;
+    held_high_next <= skid_copy[0] ? skid_high_next : ag_high_next;
+    held_column <= skid_copy[0] ? skid_column : match_column;
+    held_set <= skid_copy[0] ? skid_set : match_set;
+    held_tag_low <= skid_copy[0] ? skid_tag_low : match_tag_low;
+    held_carry <= skid_copy[0] ? skid_carry : ag_carry;
+    held_word <= skid_copy[1] ? skid_word : match_word;
+    held_load_match <= skid_copy[1] ? skid_load_match : match_load;
+    held_sector_match <= skid_copy[1] ? skid_sector_match : match_sector;
+    held_winner <= skid_copy[1] ? skid_winner : match_winner;
   end
 
   always_ff @(posedge held_data_clk) begin
-    held_data <= skid_valid ? skid_data : ag_data;
+    held_data[NUM_LANES*16-1:0] <= skid_copy[2] ? skid_data[NUM_LANES*16-1:0] : ag_data[NUM_LANES*16-1:0];
+    held_data[NUM_LANES*32-1:NUM_LANES*16] <= skid_copy[3] ? skid_data[NUM_LANES*32-1:NUM_LANES*16]
+        : ag_data[NUM_LANES*32-1:NUM_LANES*16];
   end
 
   // Operation of each bank
@@ -695,15 +717,6 @@ module l1d_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_valid <= '0;
-      issue_op <= '0;
-    end else begin
-      issue_valid <= next_valid;
-      issue_op <= next_op;
-    end
-  end
 
   // Pair fields, from the pair's picked lane or the store's lane
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_pair
@@ -761,6 +774,22 @@ module l1d_select
       words <= next_words;
     end
 
+    // Keep the operation of the pair's two banks with the pair's fields
+    logic [1:0]      valid;
+    logic [1:0][1:0] op;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= '0;
+        op <= '0;
+      end else begin
+        valid <= next_valid[2*pair +: 2];
+        op <= next_op[2*pair +: 2];
+      end
+    end
+
+    assign issue_valid[2*pair +: 2] = valid;
+    assign issue_op[2*pair +: 2] = op;
     assign issue_id[pair] = id;
     assign issue_set[pair] = set;
     assign issue_tag[pair] = tag;

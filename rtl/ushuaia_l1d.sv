@@ -74,7 +74,8 @@ module ushuaia_l1d
   logic                                    in_stage_valid;
   logic                                    in_stage_store;
   logic [ID_BITS-1:0]                      in_stage_id;
-  logic [ADDR_BITS-1:0]                    in_stage_base;
+  logic [HIGH_BITS-1:0]                    in_stage_high;
+  logic [1:0][31:0]                        in_stage_low;
   logic [NUM_LANES*32-1:0]                 in_stage_offset;
   logic [NUM_LANES-1:0]                    in_stage_mask;
   logic [NUM_LANES*32-1:0]                 in_stage_data;
@@ -131,7 +132,7 @@ module ushuaia_l1d
   // Select and link handshakes
   logic                                    queue_popped;
   logic                                    store_slot_freed;
-  logic [3:0]                              hold_claimed;
+  logic [1:0]                              hold_room;
   logic                                    drain_request;
   logic [NUM_BANKS-1:0]                    gap_next;
   logic [FILL_SLOTS-1:0]                   fill_ready;
@@ -260,7 +261,8 @@ module ushuaia_l1d
     .in_stage_valid(in_stage_valid),
     .in_stage_store(in_stage_store),
     .in_stage_id(in_stage_id),
-    .in_stage_base(in_stage_base),
+    .in_stage_high(in_stage_high),
+    .in_stage_low(in_stage_low),
     .in_stage_offset(in_stage_offset),
     .in_stage_mask(in_stage_mask),
     .in_stage_data(in_stage_data)
@@ -274,7 +276,8 @@ module ushuaia_l1d
     .in_stage_valid(in_stage_valid),
     .in_stage_store(in_stage_store),
     .in_stage_id(in_stage_id),
-    .in_stage_base(in_stage_base),
+    .in_stage_high(in_stage_high),
+    .in_stage_low(in_stage_low),
     .in_stage_offset(in_stage_offset),
     .in_stage_mask(in_stage_mask),
     .in_stage_data(in_stage_data),
@@ -343,7 +346,7 @@ module ushuaia_l1d
     .record_return(record_return),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
-    .hold_claimed(hold_claimed),
+    .hold_room(hold_room),
     .drain_request(drain_request),
     .gap_next(gap_next),
     .fill_ready(fill_ready),
@@ -496,7 +499,7 @@ module ushuaia_l1d
     .rsp_id(rsp_id),
     .rsp_mask(rsp_mask),
     .rsp_data(rsp_data),
-    .hold_claimed(hold_claimed),
+    .hold_room(hold_room),
     .drain_request(drain_request),
     .out_valid(out_valid),
     .out_id(out_id),
@@ -559,7 +562,7 @@ module ushuaia_l1d
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .clk(clk),
-    .rst(rst),
+    .rst(select_reset),
     .parity_enable(parity_enable),
     .invalidate_pending(invalidate_pending),
     .invalidate_issued(invalidate_issued),

@@ -96,9 +96,13 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
 export SELECT_LOOP_FLOPS = u_select.held_leaders*
-export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store_* u_select.record_* \
-  u_select.entry_* u_select.summary_*
+export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store* u_select.record_* \
+  u_select.entry_* u_select.summary_* u_select.held_pending* u_select.held_valid* u_select.held_started* \
+  u_select.queue_free* u_select.gap* u_select.store_free* u_select.skid_valid* u_ring.invalidate_pending* \
+  u_link.slot_valid* u_link.slot_waiting* u_link.slot_gap*
 export ISSUE_FENCE_FLOPS = u_select.g_pair?%d?.*
 export FENCE_DENSITY = 0.35
+# Share of the way from each row to the loop at which its issue registers' fence stands
+export ISSUE_FENCE_PULL = 0.5
 export CONGESTION_PASSES = 0
 export CONGESTION_MAX_FANOUT = 1000

@@ -132,30 +132,51 @@ proc fence_spine {name insts center density spine_low spine_high} {
   }
   puts [format "place: fence %s holds %d cells, %.0f um2, in %.1f x %.1f um at y %.1f um" $name [llength $insts] \
     [expr {$area / 1e6}] [expr {$width / 1e3}] [expr {2 * $half / 1e3}] [expr {$center / 1e3}]]
+  return $half
 }
 
 # Fence the select loop at the middle of the spine
-# The loop registers, the credit counters and the logic that feeds them stand in one block of the spine at the
+# The loop registers, the credit counters and the logic between them stand in one block of the spine at the
 # middle row channel, so that the one-cycle loop stays short and the rest of the spine is left to the buses.
+# Logic that only feeds the loop from other registers, such as the line match from AG, stays out of the fence:
+# it was two thirds of the fence's cells and stretched the loop along the spine.
 set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
 set loop_insts [lmap cell $loop_flops {sta::sta_to_db_inst $cell}]
+set downstream [dict create]
+foreach cell [get_fanout -from [get_pins -of_objects $loop_flops -filter "direction == output"] -flat -only_cells] {
+  dict set downstream [get_full_name $cell] 1
+}
+set upstream_only 0
 foreach cell [get_fanin -to [get_pins -of_objects $loop_flops -filter "direction == input"] -flat -only_cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
       [string match *clk* [get_full_name $cell]]} {
     continue
   }
+  if {![dict exists $downstream [get_full_name $cell]]} {
+    incr upstream_only
+    continue
+  }
   lappend loop_insts $inst
 }
+puts "place: $upstream_only cells that only feed the select loop stay outside its fence"
 set loop_insts [lsort -unique $loop_insts]
 set rows [lsort -integer [dict values $pair_rows]]
 set loop_center [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
-fence_spine select_loop $loop_insts $loop_center $::env(FENCE_DENSITY) $spine_low $spine_high
+set loop_half [fence_spine select_loop $loop_insts $loop_center $::env(FENCE_DENSITY) $spine_low $spine_high]
 
-# Fence each pair's issue registers beside its row
-# The registers drive the request pins of the pair's two partitions, which stand either side of the spine.
-dict for {pair center} $pair_rows {
+# Fence each pair's issue registers between the loop and its row
+# The registers drive the request pins of the pair's two partitions, which stand either side of the spine. At
+# the row itself, their trips to the partitions kept about 500 ps while their inputs from SEL missed by up to
+# 250 ps, so each fence is drawn a fraction of the way towards the loop and stops short of the loop's fence.
+set pull $::env(ISSUE_FENCE_PULL)
+dict for {pair row} $pair_rows {
   set insts [lmap cell [get_cells [format $::env(ISSUE_FENCE_FLOPS) $pair]] {sta::sta_to_db_inst $cell}]
+  set center [expr {int($row + $pull * ($loop_center - $row))}]
+  set clearance [expr {$loop_half + 20000}]
+  if {abs($center - $loop_center) < $clearance} {
+    set center [expr {$row > $loop_center ? $loop_center + $clearance : $loop_center - $clearance}]
+  }
   fence_spine issue_pair_$pair $insts $center $::env(FENCE_DENSITY) $spine_low $spine_high
 }
 
