@@ -62,10 +62,11 @@ runs the protocol models.
      - serious
      - Every register of both levels is balanced to one target, the pin
        arrival plus the partition's mean register latency.
-     - open: the routed partition spreads its registers over 87.0 ps at SS
-       around a mean of 320.3 ps (partition run N), against the 25 ps budget
-       around the mean; the skew script across both levels (``make
-       own-checks``) waits for a routed top
+     - open: the routed partition spreads its registers over 40.3 ps at SS
+       around a mean of 320.8 ps, 29.4 ps from the mean against the 25 ps
+       budget around it, after the clock stage's balancing (partition run O);
+       the skew script across both levels (``make own-checks``) waits for a
+       routed top
    * - R7
      - The top grid alone drops about 3.3% under the data macros with one
        supply point per bump.
@@ -73,7 +74,7 @@ runs the protocol models.
      - 16 um pads on a 50 um pitch modeled as points along the straps, macro
        columns under pads, split 2.2% top and 0.8% partition.
      - partly: ``signoff`` ir on the routed partition reads 0.32% on VDD and
-       0.27% on VSS against its 0.8% share (partition run N); the top's pads
+       0.27% on VSS against its 0.8% share (partition run O); the top's pads
        are modeled as source points on the M9 straps (``power.sources`` in the
        top's sign-off settings), and its ir check waits for a routed top
    * - R8
@@ -88,11 +89,11 @@ runs the protocol models.
      - moderate
      - Budgets from the floorplan: 300 ps in and 400 ps out against the
        partition's mean register arrival.
-     - partly: on the routed partition (run N) every ``rsp_*`` and ``ack_*``
-       output meets its 400 ps budget with about 390 ps to spare at SS, while
-       ``req_*`` inputs into the fourth tag macro miss their 300 ps budget by
-       up to 17 ps (part of ``signoff`` slack's open setup row); the flat
-       timing script (``make own-checks``) waits for a routed top
+     - partly: on the routed partition (run O) every ``req_*`` input meets
+       its 300 ps budget and every ``rsp_*`` and ``ack_*`` output its 400 ps
+       budget at SS, TT and FF in both modes (``signoff`` slack; its one open
+       row is internal to the partition); the flat timing script (``make
+       own-checks``) waits for a routed top
    * - R10
      - With *k* entries of a bank pending, a hit stream into that bank slows to
        4 - *k* lookups in four cycles.

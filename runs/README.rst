@@ -33,6 +33,7 @@ K     macro pins on tracks, shifts under a pitch   place (GRT-0229)    \-       
 L     macro pins on tracks, shifts by whole rows   placed, checked     +5.0      0         -7.5       593       55.0%   \-
 M     run L again, eight threads                   placed, checked     +5.0      0         -7.5       593       55.0%   30,632 synthesized
 N     result pins in lane pairs                    placed, checked     +63.3     0         -7.5       499       55%     \-
+O     scan outputs buffered                        placed, checked     +63.3     0         -7.5       549       55%     \-
 ====  ===========================================  =================  ========  ========  =========  ========  ======  ==================
 
 Runs D and E place the data path with a merge and write bus per sector, D
@@ -58,17 +59,18 @@ I1    tree on run I                                groute (overflow)   \-       
 J1    tree on run J                                droute (DRT-0255)   -86.0     -1.83     +10.0      25         \-     \-
 M1    tree on run M                                droute (1 left)     -109.6    -17.58    +9.6       50         1      \-
 N1    tree on run N, resistance-aware route        signed off (fail)   -103.4    -12.96    +6.5       31         3      4,241
+O1    balanced tree on run O, no ECO               final               -98.0     -7.36     +3.6       8          3      \-
+O2    run O1 with the timing ECO                   signed off (fail)   -4.3      -0.018    +9.6       8          1      4,275
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
-The timing of these runs is after the tree's repair, with placement
+Up to run J1 the timing is after the tree's repair, with placement
 parasitics, because global routing stopped before its own repair. Run M1's
-timing is at the end of its global route, and run N1's is sign-off's on the
-extracted routed database, with its DRC count from the detailed router (sign-off's
-own checks read none). No run has
-reached detailed routing, so there is no DRC count and no routed area yet.
+timing is at the end of its global route. Runs N1, O1 and O2 give the
+extracted routed database's timing, N1 and O2 as sign-off read it and O1 as
+the final stage did, with the DRC count from the detailed router. The area is
+the standard cells' without taps, decaps and fill.
 
-Run E is the current database, with its clock tree built and its global
-route congested. Run C's synthesized netlist had 29,731 cells (25,472 without
+Run O2 is the partition's routed database. Run C's synthesized netlist had 29,731 cells (25,472 without
 buffers and ties) against the plan's estimate of 28,000 at ``LANES`` = 16.
 
 Top ``ushuaia_l1d``
@@ -97,6 +99,13 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 18   run 16 with narrow supply stacks              placed, 1 GR round   -695      -487.0    -0.5          621,776    84,610
 19   partition outline 182.952 x 170.100 um        placed, 1 GR round   -682      \-        \-            635,364    84,250
 20   supply stacks onto partitions, four cut rows  placed, 1 GR round   -682      \-        \-            460,704    84,250
+21   partition run N, loop fence on the loop only  placed, 1 GR round   -383      \-        -5.8          512,320    82,850
+22   merge, link and ring retimed (R1 to R8)       place (script)       \-        \-        \-            \-         \-
+23   the same, issue fences toward the loop        placed, 1 GR round   -479      -207.7    -0.6          604,227    80,145
+24   fill and store halves of the issue register   scan check (fail)    \-        \-        \-            \-         \-
+25   one-hot queue pointers, loop state fenced     scan check (fail)    \-        \-        \-            \-         \-
+26   run 25 with two base copies                   placed, 1 GR round   -661      -160.1    -0.5          592,460    80,704
+27   row selects per two lanes                     legalize (DPL-0036)  \-        \-        \-            \-         \-
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -149,7 +158,7 @@ Records
   table and the fix.
 * ``l1d_bank_placement.rst``: the partition's placement runs 1 to C.
 * ``l1d_bank_route.rst``: the partition's clock tree and global routing, runs C to L.
-* ``l1d_bank_routed.rst``: the partition's detailed routing and first full sign-off, runs M and N.
+* ``l1d_bank_routed.rst``: the partition's detailed routing and full sign-off runs, runs M to O.
 * ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths.
 * ``ushuaia_l1d_route.rst``: the top's congestion, floorplan, clock tree and
   routing runs.

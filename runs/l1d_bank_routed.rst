@@ -1,5 +1,5 @@
-Partition detailed routing, runs M and N
-========================================
+Partition detailed routing, runs M to O
+=======================================
 
 Run M is run L's flow repeated from synthesis on a new build folder with eight
 threads. Its placement equals run L's (+4.96 ps of setup, -7.49 ps of hold, 593
@@ -195,5 +195,126 @@ group-select registers ahead of the delay chain at the tree stage (about
 SLVT cells, and a buffer on each scan output.
 
 Not run on run N: the top with the routed partition's views, flat timing,
+skew and insertion across both levels, idle power on final netlists with
+parasitics.
+
+Run O: a balanced tree and a timing ECO
+---------------------------------------
+
+Run N's worst paths came from the tree, not from the logic. The tree builder
+pads whole branches with chains of delay buffers and left the branch means up
+to 40 ps apart at SS, so the ungated registers on the longest chain, the
+group-select registers among them, were clocked about 126 ps after the result
+flops that they feed. Run O keeps run N's placement and changes three things:
+
+* The clock stage balances the tree after it is built (``balance_tree`` in
+  ``procs.tcl``). Each round bypasses a chain buffer above every branch whose
+  mean lies more than 8 ps after the registers' mean, and adds a buffer at the
+  root of every branch that lies more than 8 ps before it, as long as no
+  register leaves the 25 ps budget around the mean. A register that stands
+  far from its leaf buffer gets a copy of that buffer beside it.
+* The global placement stage buffers each ``scan_out`` port, since the chains
+  are stitched after ``buffer_ports`` has run.
+* A timing ECO stage (``eco.tcl``) runs between detailed routing and the final
+  stage. It times the routed database with extracted parasitics, repairs
+  slew, setup and hold, legalizes the new and resized cells around the
+  others, routes the changed nets again, and swaps SLVT cells back to LVT
+  where their slack allows, down to 24% of the cells.
+
+The balance took three rounds, with four chain buffers bypassed, 16 delay
+buffers added and three copies of a leaf buffer:
+
+.. code-block:: text
+
+   balance_tree: round 1, target 298.8 ps, bypass at delaybuf_16_clk, 172 registers at 319.3 ps
+   balance_tree: round 1, target 298.8 ps, delay at u_rsp_gate.u_icg, 535 registers at 288.6 ps
+   cts: before repair: slow registers 2872, latency mean 304.4 ps, min 295.1, max 326.2, skew 31.2, farthest from mean 21.9
+
+The ECO started from the extracted routed database and ended on it:
+
+.. code-block:: text
+
+   eco: before: setup WNS -98.0 ps, TNS -7356.4 ps, 294 failing endpoints at slow; hold WNS 3.6 ps at fast
+   eco: before: 69 slew and 1 capacitance violations; SLVT 8351 of 36137 cells, 23.11%
+   eco: 553 nets to route again
+   eco: 1 violations left, limit 10
+   eco: after route: setup WNS -4.3 ps, TNS -17.6 ps, 6 failing endpoints at slow; hold WNS 9.5 ps at fast
+   eco: after route: 1 slew and 0 capacitance violations; SLVT 8618 of 36351 cells, 23.71%
+
+=================================  ================  ================  ================
+Figure, SS setup and FF hold       Run N             Run O, no ECO     Run O
+=================================  ================  ================  ================
+skew after the tree                67.4 ps           31.4 ps           31.4 ps
+setup after the tree               -0.8 ps           +9.7 ps           +9.7 ps
+setup after global route           -43.2 ps          -2.9 ps           -2.9 ps
+TNS after global route             -2.06 ns          -0.006 ns         -0.006 ns
+Vt swaps in the global route       1,134             361               361
+setup, extracted                   -103.4 ps         -98.0 ps          -4.3 ps
+TNS, extracted                     -12.96 ns         -7.36 ns          -0.018 ns
+hold, extracted                    +6.5 ps           +3.6 ps           +9.6 ps
+clock skew, extracted              87.0 ps           40.8 ps           40.3 ps
+farthest from the mean             60.9 ps           29.9 ps           29.4 ps
+SLVT share                         25.4%             23.1%             23.7%
+router violations                  3                 3                 1
+=================================  ================  ================  ================
+
+The balanced tree took 40 ps off the global route's worst slack, and three
+quarters of the setup repair's Vt swaps with it. Extraction still read the
+routed read path about 95 ps worse than the global route's estimate, the same
+kind of loss as in run N, and the ECO recovered it to 4.3 ps. The
+worst paths still start at the group-select registers ``u_data.da_data_group``.
+Two of the four stand beside the west data macros, about 70 um from the tree's
+trunk, and their copied leaf buffer still brings them 375 ps after the clock
+edge, 55 ps after the mean. Their data inputs have about 560 ps of slack, so
+they can be clocked well ahead of the mean.
+
+A scratch clock stage tried that, with one buffer beside each of the four
+registers fed from the trunk net that should bring them 60 ps ahead of the
+mean. The buffers' long input wires loaded the trunk, which moved the mean
+by 11 ps, and the earliest of them arrived at 160 ps, 156 ps ahead of the
+mean, so the step needs its taps measured after the buffers are in place. It
+is not part of the flow.
+
+The router's last violation is a short on M4 at the pin edge of the data
+macro ``u_data.g_group[0].g_sector[2]``, like run N's, on another net.
+
+Sign-off of run O
+-----------------
+
+``signoff run signoff/l1d_bank.toml --record`` on run O's final database, in
+both modes at SS, TT and FF:
+
+=====================================  =========================================
+Check                                  Result
+=====================================  =========================================
+setup, func SS                         -4.3 ps, 6 of 8,056 endpoints, 17.6 ps
+setup, func TT and FF                  +181.5 ps and +275.3 ps
+setup, shift                           +6.72 ns at SS
+hold, both modes                       +29.8 ps SS, +17.3 ps TT, +9.5 ps FF
+port register skew                     20.9 ps at SS (limit 50)
+clock slew                             39.8 ps at TT (limit 60)
+data slew                              1 pin over 0.32 ns at SS, 0.342 ns
+port buffers                           every port buffered
+gate-level bench, final netlist        11 of 11 tests pass from four seeds
+equivalence                            580 outputs, 2,873 registers proved
+DRC                                    0 beyond the stock classes (69 of 342 windows)
+LVS (traced, no device extraction)     0 shorts, 0 of 38,873 nets open
+routing                                1 short on M4 at a data macro's pin edge
+static IR drop                         VDD 0.32%, VSS 0.27% (limit 0.8%)
+power, workload, TT                    42.8 mW
+wire                                   493,968 um, M2 to M5
+=====================================  =========================================
+
+The run ended ``SIGNOFF FAIL``, with routing failed on the router's short and
+clocks failed only because run N's pending row for the clock slew no longer
+had anything under it. With that row removed and a row added for the short,
+a second run of the open checks (``--only clocks,routing,slack,electrical``)
+passed clocks and left routing, slack and electrical open. The figures are
+recorded in ``runs/signoff.csv``. The project's scan shift simulation on the
+final netlist shifted a pattern through all four chains (2,872 flops, longest
+718), and the layout figures read 23.7% SLVT, 54.0% utilization at the
+floorplan and signals on M1 to M5 only.
+
+Not run on run O: the top with the routed partition's views, flat timing,
 skew and insertion across both levels, idle power on final netlists with
 parasitics.

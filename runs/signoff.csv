@@ -5,22 +5,22 @@ l1d_bank,bench_bank_lanes,8
 l1d_bank,bench_fill_bytes_per_cycle,32
 l1d_bank,bench_fill_bytes_per_cycle_one_record,32
 l1d_bank,bench_fill_bytes_per_cycle_two_records,17.96
-l1d_bank,bench_idle_end_ns,4874.5
-l1d_bank,bench_idle_start_ns,3874.5
-l1d_bank,bench_load_end_ns,3791.5
+l1d_bank,bench_idle_end_ns,4853.5
+l1d_bank,bench_idle_start_ns,3853.5
+l1d_bank,bench_load_end_ns,3775.5
 l1d_bank,bench_load_hit_latency,10
-l1d_bank,bench_load_start_ns,1791.5
-l1d_bank,bench_miss_stream_bytes_per_cycle,24.06
+l1d_bank,bench_load_start_ns,1775.5
+l1d_bank,bench_miss_stream_bytes_per_cycle,24.75
 l1d_bank,bench_warp_load_cycles,4
-l1d_bank,cell_area_um2,4241.41
+l1d_bank,cell_area_um2,4274.74
 l1d_bank,core_area_um2,30362.2
 l1d_bank,die_area_um2,31120.1
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
-l1d_bank,hold_slack_ns,0.006498
+l1d_bank,hold_slack_ns,0.009545
 l1d_bank,period_ns,1
-l1d_bank,power_mw,42.79
-l1d_bank,setup_slack_ns,-0.103436
+l1d_bank,power_mw,42.7639
+l1d_bank,setup_slack_ns,-0.004279
 l1d_bank,synth_cells,30632
 l1d_bank,timed_endpoints,17280
-l1d_bank,wire_length_um,495084
+l1d_bank,wire_length_um,493968
