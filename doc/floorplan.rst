@@ -187,19 +187,21 @@ Synthesis keeps ``DFFHQx4`` out of the netlist, because it has no scan twin,
 so every flop comes out as ``DFFHQNx1``, ``x2`` or ``x3``. The scan stage
 swaps each of them for the ``SDFH`` of the same drive and Vt and ties SE to
 ``scan_en``. The partition has no reset synchronizer, since ``rst_in`` is
-synchronous, so all 3,342 flops are on scan. After global placement the flops
+synchronous, so all 2,872 flops are on scan. After global placement the flops
 are cut into four bands of equal count by height. Each chain runs west along
 the upper half of its band and back east along the lower half, in columns of
 10 um, so both of its ends lie near the pin edge. The chains invert, because
-``SDFH`` has only QN.
+``SDFH`` has only QN. Each chain's last flop drives its ``scan_out`` port
+through a buffer of its own, which the placement stage adds because the
+chains are stitched after the other ports are buffered.
 
 =======  =====  ========================
 Chain    Flops  Clock
 =======  =====  ========================
-0        835    ``clk``
-1        836    ``clk``
-2        835    ``clk``
-3        836    ``clk``
+0        718    ``clk``
+1        718    ``clk``
+2        718    ``clk``
+3        718    ``clk``
 =======  =====  ========================
 
 The check
