@@ -106,6 +106,7 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 25   one-hot queue pointers, loop state fenced     scan check (fail)    \-        \-        \-            \-         \-
 26   run 25 with two base copies                   placed, 1 GR round   -661      -160.1    -0.5          592,460    80,704
 27   row selects per two lanes                     legalize (DPL-0036)  \-        \-        \-            \-         \-
+28   run 26's files, partition run O's views       placed, 1 GR round   -478      -109.1    -7.6          602,567    80,837
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -123,12 +124,14 @@ stands. Run 18 repeated it from the power grid on with narrow supply stacks,
 which left the placement the same and freed vertical tracks for routing. Run 12's TNS counts every path, since its test-mode bypass
 paths were not separated. From run 10 on, the netlist has ``LANES`` = 8.
 
-The top's synthesized netlist has 61,067 cells, 55,273 without buffers and
-ties, against the plan's estimate of 19,000. The storage that the
-specification fixes accounts for most of it: 14,504 flops in the fill slots,
-the hold buffer, the store data carried through the front stages and the skid
-register, the store data buffer, the issue registers and the request queue.
-The planned size of the top is therefore about 61,000 cells.
+The top's synthesized netlist on this commit's RTL has 62,992 cells, 57,175
+without buffers and ties and 17,249 of them flops, against the plan's estimate
+of 19,000. The storage that the specification fixes accounts for most of it:
+the fill slots, the hold buffer, the store data carried through the front
+stages and the skid register, the store data buffer, the issue registers and
+the request queue. The planned size of the top is therefore about 57,000
+cells. Earlier RTL, in the runs above, synthesized to between 61,067 and
+67,466 cells.
 
 The top's runs after placement carry on from a run's placed database. Timing
 is after the clock stage's repair, with propagated clocks and placement

@@ -206,6 +206,28 @@ length fell from 2.80 to 2.62 million um. The increase is on M3, whose
 capacity also fell with the routed partition's views (1,667,622 to 1,609,116).
 Where the added M3 demand stands has not been mapped.
 
+Run 28: the committed state
+---------------------------
+
+Run 28 places the top from this commit's files with the views of the routed
+partition run O, as ``make top-place`` builds them, each corner's view in a
+session of its own. Run O's balanced tree gives the partition views a
+smaller spread of clock-to-output, and the place stage read:
+
+.. code-block:: text
+
+   place: fence select_loop holds 4074 cells, 545 um2, in 12.0 x 130.1 um at y 359.4 um
+   worst slack max -477.99
+   tns max -109146.91
+   worst slack min -7.60
+   Total         15626088       4207722           26.93%            64 / 106 / 602567
+
+The select loop keeps +200.3 ps, the trip to the banks +60.5 ps and the trip
+from the banks +110.7 ps. The worst group is again the merge's output cycle,
+from a lane group's copy of the fill rows to the output register
+(``u_merge.g_copy[1].fill_rows[1]`` to ``u_merge.out_data_word[240]``), and
+then the fill queue's age matrix into the shared issue register (-348 ps).
+
 What failed or was not run
 --------------------------
 

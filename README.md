@@ -21,7 +21,7 @@ equivalence, clocks and the gate-level bench. Setup at SS misses by 4.3 ps on
 six endpoints, one pin is 22 ps over the slew limit, and the router left one
 short at a data macro's pin edge, which the routing check reads. The top is
 placed but not routable on its floorplan: its global route overflows by
-156,398 (run 20), and it misses its period by 661 ps after placement (run 26).
+156,398 (run 20), and it misses its period by 478 ps after placement (run 28).
 The table gives each figure with the run that made it, and `signoff/pending`
 lists every failing sign-off check with its cause.
 
@@ -37,10 +37,10 @@ lists every failing sign-off check with its cause.
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.7%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 19,000 | 67,466 synthesized, 60,911 without buffers and ties; the plan's estimate is corrected to about 61,000 | `signoff --only size` on the top's netlist |
+| Top cells | about 19,000 | 62,992 synthesized, 57,175 without buffers and ties (17,249 flops); the plan's estimate is corrected to about 57,000 | `signoff --only size` on the top's netlist |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
 | Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um | top run 20 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -661 ps (best -479 ps in run 23) | partition run O, top run 26 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -478 ps, TNS -109.1 ns | partition run O, top run 28 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone 40.3 ps skew (29.4 ps from its mean), 320.8 ps mean latency at SS (extracted); across both levels 336.9 ps and 812.0 ps with partition views that have no tree | partition run O, top run 19 |
@@ -123,12 +123,12 @@ link to a larger disk.
   (storage into register-file macros in the strips, the select loop in a
   grown north strip, or the row OR of the merge inside the partitions), which
   needs the plan's review first (`runs/ushuaia_l1d_route.rst`).
-- The top misses its period by 661 ps after placement (run 26, TNS -160 ns,
+- The top misses its period by 478 ps after placement (run 28, TNS -109 ns,
   against -682 ps and -497 ns in run 20). The retimed merge, link and ring
   paths removed the reset and ring groups and most of the long families, but
   the worst groups now follow where the placer spreads the merge's lane
-  selects and the fill queue's ready logic (-479 ps in run 23 on the same
-  kind of netlist). The main-clock scan chains stand at 1,146 or 1,147 flops,
+  selects and the fill queue's ready logic (-661 ps in run 26 on the same
+  RTL with run N's partition views). The main-clock scan chains stand at 1,146 or 1,147 flops,
   just under the flow's limit of 1,150, so two more scan ports are needed
   before any change that adds flops (`runs/ushuaia_l1d_placement.rst`).
 - With no routed top, flat timing, skew and insertion across both levels, idle
@@ -137,9 +137,9 @@ link to a larger disk.
 - With `LANES` = 8 a coalesced miss stream carries 24.75 bytes per cycle, under
   the project's goal of 30, because each half-warp takes two lookups and the
   four hold-buffer slots of shared fills fill up.
-- The top's synthesized size, 60,911 cells without buffers and ties, is over
+- The top's synthesized size, 57,175 cells without buffers and ties, is over
   the size check's bound of 57,000 that the locked plan of 38,000 cells gives.
-  The storage that the specification fixes (17,006 flops) accounts for it.
+  The storage that the specification fixes (17,249 flops) accounts for it.
   The locked planned sizes (56,000 and 38,000) are twice the requirements'
   estimates of 28,000 and 19,000.
 - Two mutants survive at the top in control logic: the held instruction's
