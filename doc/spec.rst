@@ -54,6 +54,14 @@ takes two lookups and a fill that shares a SEL cycle holds its hold-buffer slot
 until the merge, so the four slots fill and stop SEL. The project's goal of 30
 bytes per cycle for that stream is therefore missed and listed as open.
 
+The top's planned size is about 61,000 synthesized cells, not the first
+estimate of 19,000. The storage that this specification fixes at the top comes
+to about 17,000 flops: the input register and skid buffer, the held
+instruction, the AG and LM pipeline registers, the issue registers, the
+merge's hold slots and row registers, and the request and fill queues with
+their 256-bit data. Those flops and the logic that reads and writes them make
+up the size, and neither level is padded or cut to meet an estimate.
+
 The crossbar picks each lane's word in two steps. Each sector of the line has
 a word select of its own, which gives every lane the word it names in that
 sector, or zero when the lane's word lies in another sector. A fifth select
