@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 read only the requirements and the plan. A second reading of the plan against
-the requirements followed, and its cases are S1 and S2. Each row gives the
+the requirements followed, and its cases are S1 and S2. The top could not be
+placed or routed on the first floorplan, so its floorplan was revised and the
+revision read once more against the requirements by a reviewer who had no part
+in it, and those cases are F1 to F5. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs, and ``make model``
 runs the protocol models.
@@ -121,3 +124,51 @@ runs the protocol models.
        command written while busy sets ``STATUS.pending`` and runs afterwards,
        and the order against loads is specified from ``busy``.
      - bench ``test=ring`` (busy polling, second command while busy)
+   * - F1
+     - With the east column's acknowledge outputs captured in the spine, a
+       lookup's credit reaches SEL's counter at edge 8 and is used again at 9,
+       so a warp-load stream into one line takes 5 cycles a warp instead of 4.
+     - serious
+     - The credit bits go from the partition's TC register straight to SEL's
+       counters, and no added register stage may sit on that path.
+     - open: bench case with a sustained warp-load stream into one line, and
+       the credit path's timing in the placed top
+   * - F2
+     - The crossings of the revised floorplan make the fill loop about 10 to
+       12 cycles, so twelve fill credits leave no room for the L2 turnaround
+       or a second pass, and a burst with two records per sector carries about
+       22 to 26 bytes per cycle.
+     - serious
+     - The fill queue presents its oldest fill in a head register, the fill
+       loop is stated as built, and the queue is as deep as that loop and the
+       L2 turnaround need.
+     - open: ``test=fills`` and the fill rate with one and two records per
+       sector at the stated turnaround
+   * - F3
+     - A coalesced half-warp miss at ``LANES`` = 8 takes two lookups and two
+       fills. Fills that share a SEL cycle fill the merge's hold slots, so the
+       stream carries 24.75 bytes per cycle.
+     - serious
+     - The cause of the shortfall is fixed in the RTL, and the stream is a
+       goal of at least 30 bytes per cycle.
+     - open: ``test=workload`` (``FIGURE miss_stream_bytes_per_cycle``)
+   * - F4
+     - With the partition's registers at a mean of 320.8 ps and the farthest
+       partition pin about 255 to 280 ps from the clock root at SS, the latest
+       register arrives at about 600 to 626 ps against 600 ps.
+     - moderate
+     - The partition's tree is rebuilt to a mean of at most 280 ps with every
+       register within 25 ps of it, and the top's tree reaches the latest
+       partition pin within 295 ps.
+     - open: the partition's mean and spread from its routed run, and the
+       skew and insertion script across both levels at SS and FF
+   * - F5
+     - A 40 um west region holding every shared unit needs about 2,300
+       vertical tracks at its midline against about 1,350 at the 70% rule, and
+       its logic spans about 480 um of height at 55% density.
+     - serious
+     - The link moves to a 15 um east strip, vertical wires may also use M7
+       over the west column, and a south strip takes what still does not fit.
+     - open: the first placement's density and per-cut vertical demand of the
+       west region in the floorplan document, and a global route with no
+       overflow there
