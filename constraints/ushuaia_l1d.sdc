@@ -85,8 +85,8 @@ set_output_delay {*}$ring_outside -max 2200 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan chains
-# Chains 0 to 46 shift on clk. Chain 47 holds the ring node's flops and is the only one on ring_clk.
-set ring_chain 47
+# The last chain holds the ring node's flops and is the only one on ring_clk. Every other chain shifts on clk.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set main_scan_in {}
 set main_scan_out {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {

@@ -66,7 +66,7 @@ Port                        Dir    Meaning
 ``l2_fill_credit``          out    one fill credit returns to the L2 at each edge at which this is high
 ==========================  =====  ===========================================================
 
-After reset the block holds 16 request credits and the L2 holds 12 fill
+After reset the block holds 16 request credits and the L2 holds 15 fill
 credits. ``l2_req_valid`` is never high without a credit, and the L2 must never
 send a fill without one. The L2 must answer the requests of one sector in the
 order in which they arrive, and may send a fill no earlier than the cycle after
@@ -88,8 +88,9 @@ Port                       Dir    Meaning
 ``ring_out_data[31:0]``    out    the ring word
 ``test_mode``              in     0 in functional use; 1 opens every clock gate and bypasses the reset synchronizers
 ``scan_en``                in     0 in functional use; 1 shifts the scan chains
-``scan_in[47:0]``          in     chain inputs: 0 to 31 the partitions' (bank *b*, chain *c* at ``4b+c``), 32 to 47 the top's
-``scan_out[47:0]``         out    chain outputs, numbered as ``scan_in``
+``scan_in[58:0]``          in     chain inputs: 0 to 31 the partitions' (bank *b*, chain *c* at ``4b+c``), 32 to 57 the top's
+                                  ``clk`` chains, 58 the ring node's ``ring_clk`` chain
+``scan_out[58:0]``         out    chain outputs, numbered as ``scan_in``
 =========================  =====  ===========================================================
 
 In functional use tie ``test_mode`` and ``scan_en`` low.
@@ -190,8 +191,8 @@ first cycle after either reset                               accepted and served
 Partition ports
 ---------------
 
-All partition signals are on M4 on the partition's spine-facing edge, with
-``clk`` at its middle. ``req_*`` are sampled at the partition's edge TG.
+All partition signals are on M4 along one edge, east in the partition's own
+view and facing west as placed MY, with ``clk`` at its middle. ``req_*`` are sampled at the partition's edge TG.
 ``rsp_*`` and ``ack_*`` come from registers and are valid for one cycle.
 
 =========================  =====  ==============================================================

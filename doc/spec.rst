@@ -11,7 +11,8 @@ die, so its area and idle power count 144 times over.
 
 The design has two levels. The top level ``ushuaia_l1d`` holds the shared logic
 and eight instances of one hardened partition, ``l1d_bank``. Every partition is
-the same layout, placed R0 in the west column and MY in the east column.
+the same layout, placed MY in both columns, so every partition's pin edge faces
+west.
 
 Port and register tables, and the outcome of every conflict that you can see at
 the ports, are in the interface description (``doc/interface.rst``). This
@@ -26,9 +27,9 @@ Level     Module              Function
 top       ``l1d_input``       input register, ``in_ready``, stall control of the front stages
 top       ``l1d_agen``        sixteen 44-bit lane adders
 top       ``l1d_match``       line-match and sector-match matrices, per-lane fields
-top       ``l1d_select``      held and skid registers, select loop, credits, fill choice, issue registers
-top       ``l1d_merge``       row registers, lookup and fill beats into the output register, hold buffer
-top       ``l1d_link``        L2 request queue, store data buffer, fill queue, credit counters
+top       ``l1d_select``      held and skid registers, select loop, credits, issue registers
+top       ``l1d_merge``       capture registers, lookup and fill beats into the output register, hold buffer
+top       ``l1d_link``        L2 request queue, store data buffer, fill queue and head, credit counters
 top       ``l1d_ring``        configuration ring node on ``ring_clk`` and its crossings
 top       ``ushuaia_l1d``     top level: reset synchronizers and registers, ack capture, bank instances
 bank      ``bank_tag``        four tag macros, parity, hit compare, sector state, victim choice
@@ -49,18 +50,23 @@ extractors and gain no cycle. The build uses ``LANES`` = 8, the value whose
 partition comes nearest the estimate of 28,000 cells (30,644 synthesized cells,
 against 48,345 at 16 with the crossbar below). A coalesced warp load then hits
 in 4 cycles, and a fill burst still lands 32 bytes per cycle. A coalesced miss
-stream reaches 24.1 bytes per cycle instead of 32.0, because each half-warp
-takes two lookups and a fill that shares a SEL cycle holds its hold-buffer slot
-until the merge, so the four slots fill and stop SEL. The project's goal of 30
-bytes per cycle for that stream is therefore missed and listed as open.
+stream also reaches 32 bytes per cycle, against the project's goal of 30. Each
+of its half-warps takes two lookups, so nearly every SEL cycle carries a lookup
+and a fill together, and each such fill holds a slot of the hold buffer until
+the merge knows whether the lookup returned a beat (see Merge). The hold buffer
+has one slot for each cycle of that wait.
 
 The top's planned size is about 61,000 synthesized cells, not the first
 estimate of 19,000. The storage that this specification fixes at the top comes
-to about 17,000 flops: the input register and skid buffer, the held
-instruction, the AG and LM pipeline registers, the issue registers, the
-merge's hold slots and row registers, and the request and fill queues with
-their 256-bit data. Those flops and the logic that reads and writes them make
-up the size, and neither level is padded or cut to meet an estimate.
+to about 17,000 flops on the first floorplan: the input register and skid
+buffer, the held instruction, the AG and LM pipeline registers, the issue
+registers, the merge's hold slots and row registers, and the request and fill
+queues with their 256-bit data. The revised floorplan adds about 8,100 flops:
+a copy of the issue registers and a capture register for every bank instead of
+one per pair, eight hold slots instead of four, and fifteen fill slots instead
+of twelve. The top then synthesizes to 83,464 cells with 25,373 flops, within
+the size bound of 122,000. Those flops and the logic that reads and writes them
+make up the size, and neither level is padded or cut to meet an estimate.
 
 The crossbar picks each lane's word in two steps. Each sector of the line has
 a word select of its own, which gives every lane the word it names in that
@@ -121,13 +127,13 @@ Edge   Stage  Where       Work
 =====  =====  ==========  ======================================================
 1      IN     top, west   instruction accepted into the input register
 2      AG     top         lane addresses
-3      LM     top, spine  line-match matrix and per-lane pair, sector and word
-4      SEL    top, spine  select loop, issue registers for the eight banks
+3      LM     top, west   line-match matrix and per-lane pair, sector and word
+4      SEL    top, west   select loop, issue registers for the eight banks
 5      TG     bank        request lands in the port flops and the tag macros
 6      TC     bank        tag read, parity, compare, sector state, MSHR action
 7      DA     bank        data macro access from the TC register
 8      XB     bank        crossbar into the result register ``rsp_*``
-9      MR     top, spine  OR of each row's two banks into the row registers
+9      CP     top         each bank's result into its capture register
 10     MG     top         merge into the output register ``out_*``
 =====  =====  ==========  ======================================================
 
@@ -135,16 +141,31 @@ The load hit latency counts from the clock edge that accepts the instruction
 (``in_valid`` and ``in_ready`` both high) to the first edge at which the core
 can sample lane data on ``out_*``. The output register is loaded at edge 10, so
 the core samples it at edge 11 and the latency is 10 cycles, against the limit
-of 12 that the core's scheduler sets. The row registers at MR take one of the
-three spare cycles, so that the eight result buses meet in two steps. The other
-two are kept for timing fixes, and each use is recorded in ``runs/``.
+of 12 that the core's scheduler sets. The capture registers at CP take one of
+the three spare cycles. The other two are kept for timing fixes, and each use is
+recorded in ``runs/``.
 
-The trips between the levels get one cycle each. SEL's issue registers drive
-the partition ports directly, and the partition's ``rsp_*`` and ``ack_*``
-outputs come straight from its registers. The top captures ``ack_*`` in its own
-registers at edge 7 and uses them in the next cycle. SEL keeps its own copy of
-the miss flags, and its credit flags take the credit answers straight from the
-ports, so the select loop reads only registers in the spine.
+The trips between the levels get one cycle each, and every bank has its own
+registers at both ends. Each bank has its own copy of the issue registers
+(``u_select.g_port[b]``), which drives its ``req_*`` ports directly, and its own
+capture register (``u_merge.g_capture[b]``), which takes its ``rsp_*`` outputs.
+Both stand beside the bank's pins, in the west region for the west column and
+in the spine for the east column, so the partition's port budgets hold in
+either position. The long wires run between top registers with a whole cycle:
+from SEL to the east column's issue registers, and from the east column's
+capture registers to the merge, which ORs the eight banks at MG. A copy loads
+only for its own bank's operation. The lookup fields (``id``, ``set``, ``tag``,
+``sectors``, ``lanes``, ``words``) load for a lookup or a store to the bank,
+and the write fields (``entry``, ``sector``, ``wdata``, ``wmask``) for a fill
+or a store to the bank. The link's store data buffer loads from a separate copy
+of the store's data and word mask.
+
+The partition's ``ack_*`` outputs come straight from its registers. The top
+captures them in its own registers at edge 7 for the link, one set per bank.
+The credit answers are the exception: they go from the partition straight to
+SEL's credit flags without a capture register, so that a credit is used again
+four cycles after the issue that took it (rule 2). SEL keeps its own copy of
+the miss flags, so the select loop reads only registers beside it.
 
 Front stages
 ------------
@@ -233,13 +254,12 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    sector and returns one waiting record's lanes through the crossbar.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
-8. A fill may share its cycle with load lookups to the banks of other rows.
-   Its partner bank in the same row takes no lookup in that cycle, so that each
-   row register at MR carries one kind of beat. The fill's beat then may meet a
-   lookup beat at MG, where it waits in a four-entry hold buffer. SEL
-   reserves a hold slot for each fill that shares its cycle with a lookup, and
-   issues no lookup with a fill while all four slots are reserved. A store
-   never shares its cycle with a fill, because both use the write data bus.
+8. A fill may share its cycle with load lookups to the other banks. The fill's
+   beat then may meet a lookup beat at MG, where it waits in an eight-entry
+   hold buffer. SEL reserves a hold slot for each fill that shares its cycle
+   with a lookup, and issues no lookup with a fill while all eight slots are
+   reserved. A store never shares its cycle with a fill, because one select
+   feeds the write fields of every bank's issue registers.
 9. An invalidate-all goes to all eight banks in one cycle with no other
    operation. SEL issues it between instructions, and starts no new
    instruction while one is waiting.
@@ -250,12 +270,11 @@ Operation order in one cycle
 SEL decides each cycle in this order.
 
 1. A pending invalidate, if no instruction is in progress.
-2. The oldest fill in the fill queue whose bank is free (not in a store gap,
-   and with no fill pass of the same slot in flight).
+2. The fill in the link's head register, unless its bank is in a store gap.
 3. The held instruction's lookups or store, for the banks that pass their
-   checks (credits, store gap, queue room, not the fill's bank or its partner,
-   hold slot if shared). A pair whose bank fails a check issues nothing this
-   cycle, and its lanes stay in the remaining mask.
+   checks (credits, store gap, queue room, not the fill's bank, hold slot if
+   shared). A pair whose bank fails a check issues nothing this cycle, and its
+   lanes stay in the remaining mask.
 
 Bank operations
 ---------------
@@ -359,29 +378,73 @@ request per sector, lowest sector first. Sixteen descriptors cover the four
 cycles between issue and TC for a stream that uses all four pairs in every
 cycle, so a hit stream is never throttled by queue room.
 
-Fills land in a twelve-slot fill queue. A slot is freed after the fill's last
-pass, and each freed slot returns one fill credit to the L2 on
-``l2_fill_credit``. Twelve slots cover the loop from a fill's arrival through
-SEL, TC and the credit back to the L2 (seven cycles) with room for an L2
-turnaround of several cycles and a second pass.
+Fills land in a fifteen-slot fill queue in the east strip. Each cycle the
+link moves its oldest waiting fill into the fill head register, from which the
+fill's data crosses to the issue registers of its bank. SEL keeps its own copy
+of the head's valid bit and bank, loaded from the same choice at the same edge,
+so that the select loop reads a register beside it. SEL's grant is a register
+that crosses back to the link in the next cycle. A head that SEL does not issue
+(in an invalidate's cycle, or while its bank is in a store gap) returns to the
+waiting slots. Both crossings are whole-cycle paths between registers. A slot is
+freed after the fill's last pass, and each freed slot returns one fill credit
+to the L2 on ``l2_fill_credit``.
 
-The block relies on two properties of the L2, which the bench's L2 model also
+The fill loop as built runs from the edge at which a fill arrives (edge *A*)
+to the earliest edge at which the L2 can send another fill on the credit that
+the slot returns.
+
+======  ==================================================
+Edge    Step
+======  ==================================================
+A       fill written into a free slot
+A+1     fill head register, and SEL's copy of it
+A+2     SEL issues the fill into the bank's issue register
+A+3     TG in the bank
+A+4     TC, ``ack_fill_more`` from the TC register
+A+5     the top captures ``ack_fill_more``
+A+6     ``l2_fill_credit`` from its register, slot freed
+A+7     the L2 samples the credit
+A+8     earliest next fill into the slot
+======  ==================================================
+
+The loop is eight cycles, one more than with the fill choice in SEL, because
+of the head register. A fill that answers "more" waits again from edge A+6 and
+makes its second pass through edges A+7 to A+12, so a second pass keeps its
+slot six cycles longer. The queue depth is the loop (8 cycles), one more cycle
+for an L2 that sends within two cycles of sampling a credit, and six for one
+second pass: 15 slots, and 15 fill credits at the L2 after reset. A burst of
+fills with one record per sector then lands 32 bytes per cycle.
+
+The block relies on three properties of the L2, which the bench's L2 model also
 has.
 
 * The L2 answers the requests of one sector in the order in which they
   arrive, so a read that follows a write-through returns the written data.
 * The L2 sends a fill no earlier than the cycle after it samples a credit.
+* For full fill bandwidth, the L2 sends a waiting fill within two cycles of
+  sampling a credit.
 
 Merge
 -----
 
-At MR each row register takes the OR of its two banks' results. A row carries
-lookup beats or the fill beat, never both. In a cycle without a fill beat, MG
-loads the OR of the rows' lookup results into the output register. A fill beat
-goes to the output when no lookup beat and no held beat are present. Otherwise it waits in the hold buffer, whose
-oldest beat goes out in the next cycle without a lookup beat. Beats of
-different instructions may arrive in any order, and the beats of one
-instruction may arrive in any order.
+At CP each bank's result lands in its own capture register, beside the bank's
+pins. A bank's result is zero without a beat, so a capture register clears
+itself in the cycle after its beat. At MG the merge sorts the eight capture
+registers by kind: the fill's bank carries the fill beat, and the other banks
+carry their parts of that SEL cycle's lookup beat. In a cycle
+without a fill beat, MG loads the OR of the lookup results into the output
+register. A fill beat goes to the output when no lookup beat and no held beat
+are present. Otherwise it waits in the hold buffer, whose oldest beat goes out
+in the next cycle without a lookup beat. Beats of different instructions may
+arrive in any order, and the beats of one instruction may arrive in any order.
+
+SEL reserves a hold slot for every fill that it issues together with a lookup,
+because whether the lookup returns a beat is known only at the merge. A
+reservation is made at SEL and released once its fill beat has passed MG,
+which blocks seven SEL cycles (the reserving one, the summary register, four
+pipeline stages to CP, and the registered room count). One fill and one lookup
+in every cycle therefore need seven slots, and the hold buffer has eight, so
+that its pointers are binary.
 
 A held beat could wait as long as lookup beats keep coming. To bound the wait,
 MG asks SEL for a drain cycle when its oldest held beat has waited eight

@@ -14,10 +14,8 @@ module l1d_link
   input  logic [SET_BITS-1:0]                      summary_store_set,
   input  logic [1:0]                               summary_store_sector,
   input  logic                                     summary_fill_valid,
-  input  logic [SLOT_BITS-1:0]                     summary_fill_slot,
-  input  logic [2:0]                               summary_fill_bank,
 
-  // Store data from the shared issue register
+  // Store data from SEL, loaded with each store
   input  logic [SECTOR_BITS-1:0]                   store_wdata,
   input  logic [SECTOR_BITS/32-1:0]                store_wmask,
 
@@ -33,15 +31,12 @@ module l1d_link
   output logic                                     queue_popped,
   output logic                                     store_slot_freed,
 
-  // Fill queue
-  input  logic [NUM_BANKS-1:0]                     gap_next,
-  output logic [FILL_SLOTS-1:0]                    fill_ready,
-  output logic [FILL_SLOTS-1:0][2:0]               fill_bank,
-  output logic [SLOT_PAIRS-1:0]                    fill_older,
-  input  logic [FILL_SLOTS-1:0]                    fill_pick,
-  output logic [1:0]                               fill_pick_entry,
-  output logic [1:0]                               fill_pick_sector,
-  output logic [SECTOR_BITS-1:0]                   fill_pick_data,
+  // Fill head, and the choice that loads it for SEL's copy
+  output logic                                     fill_next_valid,
+  output logic [2:0]                               fill_next_bank,
+  output logic [1:0]                               fill_head_entry,
+  output logic [1:0]                               fill_head_sector,
+  output logic [SECTOR_BITS-1:0]                   fill_head_data,
 
   // L2 requests
   output logic                                     l2_req_valid,
@@ -135,19 +130,34 @@ module l1d_link
   // Fill queue
   logic [FILL_SLOTS-1:0]                   slot_valid;
   logic [FILL_SLOTS-1:0]                   slot_waiting;
-  logic [FILL_SLOTS-1:0]                   slot_gap;
+  logic [FILL_SLOTS-1:0][2:0]              slot_bank;
   logic [FILL_SLOTS-1:0][1:0]              slot_entry;
   logic [FILL_SLOTS-1:0][1:0]              slot_sector;
   logic [FILL_SLOTS-1:0][SECTOR_BITS-1:0]  slot_data;
+  logic [SLOT_PAIRS-1:0]                   fill_older;
   (* keep *) logic [FILL_SLOTS-1:0]        free_pick;
-  logic [NUM_BANKS-1:0]                    arrival_bank;
-  logic                                    arrival_gap;
   logic [FILL_SLOTS-1:0]                   arrive;
   logic [FILL_SLOTS-1:0]                   answer;
-  logic [FILL_SLOTS-1:0]                   fill_read;
+  logic [FILL_SLOTS-1:0]                   declined;
+  logic [FILL_SLOTS-1:0]                   fill_waiting;
+  logic [FILL_SLOTS-1:0]                   fill_choice;
+  logic [SLOT_BITS-1:0]                    next_slot;
+  logic [1:0]                              next_entry;
+  logic [1:0]                              next_sector;
+  logic [SECTOR_BITS-1:0]                  next_data;
   logic                                    answer_more;
   logic [FILL_SLOTS-1:0]                   fill_clk;
   logic                                    age_clk;
+
+  // Fill head, and the head that SEL saw in the last cycle
+  logic                                    head_clk;
+  logic                                    fill_head_valid;
+  logic [SLOT_BITS-1:0]                    fill_head_slot;
+  logic [2:0]                              fill_head_bank;
+  logic                                    offered_clk;
+  logic                                    offered_valid;
+  logic [SLOT_BITS-1:0]                    offered_slot;
+  logic [2:0]                              offered_bank;
 
   // Bit of slots low < high in the age matrix
   function automatic int slot_index(input int low, input int high);
@@ -155,6 +165,7 @@ module l1d_link
   endfunction
 
   // Shift the issue summary along
+  // A granted fill takes its slot and bank from the head that SEL saw.
   l1d_clock_gate u_pipe_gate (
     .clk(clk),
     .enable(summary_store_valid || summary_fill_valid || store_valid_stage != '0 || fill_valid_stage != '0 || rst),
@@ -174,8 +185,8 @@ module l1d_link
     store_tag_stage <= {store_tag_stage[DEPTH-2:0], summary_store_tag};
     store_set_stage <= {store_set_stage[DEPTH-2:0], summary_store_set};
     store_sector_stage <= {store_sector_stage[DEPTH-2:0], summary_store_sector};
-    fill_slot_stage <= {fill_slot_stage[DEPTH-2:0], summary_fill_slot};
-    fill_bank_stage <= {fill_bank_stage[DEPTH-2:0], summary_fill_bank};
+    fill_slot_stage <= {fill_slot_stage[DEPTH-2:0], offered_slot};
+    fill_bank_stage <= {fill_bank_stage[DEPTH-2:0], offered_bank};
   end
 
   // Form one descriptor per pair from its miss or its write-through
@@ -479,10 +490,14 @@ module l1d_link
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
       answer[slot] = fill_valid_stage[DEPTH-1] && fill_slot_stage[DEPTH-1] == SLOT_BITS'(slot);
+      declined[slot] = offered_valid && !summary_fill_valid && offered_slot == SLOT_BITS'(slot);
     end
   end
 
   // Slot state: waiting for a pass, or a pass in flight
+  // A slot leaves the waiting set when it moves into the head register. SEL
+  // declines the head in an invalidate's cycle or while the head's bank is in
+  // a store gap, and the slot then waits again.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
@@ -492,8 +507,10 @@ module l1d_link
         if (arrive[slot]) begin
           slot_valid[slot] <= 1'b1;
           slot_waiting[slot] <= 1'b1;
-        end else if (fill_pick[slot]) begin
+        end else if (fill_choice[slot]) begin
           slot_waiting[slot] <= 1'b0;
+        end else if (declined[slot]) begin
+          slot_waiting[slot] <= 1'b1;
         end else if (answer[slot]) begin
           slot_valid[slot] <= answer_more;
           slot_waiting[slot] <= answer_more;
@@ -554,62 +571,90 @@ module l1d_link
       data <= l2_fill_data;
     end
 
-    assign fill_bank[slot] = bank;
+    assign slot_bank[slot] = bank;
     assign slot_entry[slot] = entry;
     assign slot_sector[slot] = sector;
     assign slot_data[slot] = data;
   end
 
-  // Mark the slots whose bank is in a store gap in the next cycle
-  // SEL then finds the fills it may issue with one gate from registers.
-  assign arrival_bank = NUM_BANKS'(1) << l2_fill_source[SOURCE_BITS-1:2];
-  assign arrival_gap = (gap_next & arrival_bank) != '0;
+  // Choose the oldest waiting slot for the head register
+  assign fill_waiting = slot_valid & slot_waiting;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_gap <= '0;
-    end else begin
-      for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-        slot_gap[slot] <= arrive[slot] ? arrival_gap : gap_next[fill_bank[slot]];
-      end
-    end
-  end
-
-  assign fill_ready = slot_valid & slot_waiting & ~slot_gap;
-
-  // Find the oldest ready slot again beside the slots
-  // SEL makes the same choice, and only its own copy is blocked by an
-  // invalidate, in which cycle the issue register does not load. The data
-  // then crosses to SEL once instead of twice.
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_read[slot] = fill_ready[slot];
+      fill_choice[slot] = fill_waiting[slot];
       for (int other = 0; other < FILL_SLOTS; other++) begin
         if (other < slot) begin
-          if (fill_ready[other] && fill_older[slot_index(other, slot)]) begin
-            fill_read[slot] = 1'b0;
+          if (fill_waiting[other] && fill_older[slot_index(other, slot)]) begin
+            fill_choice[slot] = 1'b0;
           end
         end else if (other > slot) begin
-          if (fill_ready[other] && !fill_older[slot_index(slot, other)]) begin
-            fill_read[slot] = 1'b0;
+          if (fill_waiting[other] && !fill_older[slot_index(slot, other)]) begin
+            fill_choice[slot] = 1'b0;
           end
         end
       end
     end
   end
 
-  // Read the oldest slot for the issue register
   always_comb begin
-    fill_pick_entry = '0;
-    fill_pick_sector = '0;
-    fill_pick_data = '0;
+    next_slot = '0;
+    fill_next_bank = '0;
+    next_entry = '0;
+    next_sector = '0;
+    next_data = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (fill_read[slot]) begin
-        fill_pick_entry = fill_pick_entry | slot_entry[slot];
-        fill_pick_sector = fill_pick_sector | slot_sector[slot];
-        fill_pick_data = fill_pick_data | slot_data[slot];
+      if (fill_choice[slot]) begin
+        next_slot = next_slot | SLOT_BITS'(slot);
+        fill_next_bank = fill_next_bank | slot_bank[slot];
+        next_entry = next_entry | slot_entry[slot];
+        next_sector = next_sector | slot_sector[slot];
+        next_data = next_data | slot_data[slot];
       end
     end
+  end
+
+  assign fill_next_valid = fill_waiting != '0;
+
+  // Head register, a new fill every cycle while any slot waits
+  // SEL keeps its own copy of the valid bit and the bank, loaded from the same
+  // choice, so that only the data crosses to the issue registers from here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_head_valid <= 1'b0;
+      offered_valid <= 1'b0;
+    end else begin
+      fill_head_valid <= fill_next_valid;
+      offered_valid <= fill_head_valid;
+    end
+  end
+
+  l1d_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(fill_next_valid || rst),
+    .test_enable(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    fill_head_slot <= next_slot;
+    fill_head_bank <= fill_next_bank;
+    fill_head_entry <= next_entry;
+    fill_head_sector <= next_sector;
+    fill_head_data <= next_data;
+  end
+
+  // Keep the head that SEL saw, for its grant in the next cycle
+  l1d_clock_gate u_offered_gate (
+    .clk(clk),
+    .enable(fill_head_valid || rst),
+    .test_enable(test_mode),
+    .gated_clk(offered_clk)
+  );
+
+  always_ff @(posedge offered_clk) begin
+    offered_slot <= fill_head_slot;
+    offered_bank <= fill_head_bank;
   end
 
 endmodule

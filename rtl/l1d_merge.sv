@@ -4,7 +4,7 @@ module l1d_merge
 (
   input  logic                                     clk,
   input  logic                                     rst,
-  input  logic [NUM_PAIRS-1:0]                     row_rst,
+  input  logic [NUM_BANKS-1:0]                     capture_rst,
   input  logic                                     port_rst,
   input  logic                                     test_mode,
 
@@ -35,6 +35,10 @@ module l1d_merge
   // Stages from the issue summary to the output register's input
   localparam int DEPTH = 5;
 
+  // Hold slot pointers, and a claim count up to every slot plus the fills on their way
+  localparam int HOLD_BITS = $clog2(HOLD_SLOTS);
+  localparam int CLAIM_BITS = $clog2(HOLD_SLOTS + DEPTH + 1);
+
   // Lane groups, each with its own copies of the output selects
   localparam int GROUPS = 4;
   localparam int GROUP_LANES = NUM_LANES / GROUPS;
@@ -47,24 +51,20 @@ module l1d_merge
   logic                                    pipe_enable;
   logic                                    pipe_clk;
 
-  // Row registers, the OR of each pair's two banks
-  logic [NUM_PAIRS-1:0]                    row_valid_next;
-  logic [NUM_PAIRS-1:0]                    row_fill_next;
+  // Capture registers, one per bank
+  logic [NUM_BANKS-1:0]                    capture_fill_next;
   logic                                    look_next;
   logic                                    fill_next;
-  logic [NUM_PAIRS-1:0]                    row_enable;
-  logic [NUM_PAIRS-1:0]                    row_clk;
-  logic [NUM_PAIRS-1:0]                    row_valid;
-  logic [NUM_PAIRS-1:0][ID_BITS-1:0]       row_id;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     row_mask;
-  logic [NUM_PAIRS-1:0][NUM_LANES*32-1:0]  row_data;
-  logic [NUM_PAIRS-1:0]                    row_fill;
+  logic [NUM_BANKS-1:0][ID_BITS-1:0]       capture_id;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0]     capture_mask;
+  logic [NUM_BANKS-1:0][NUM_LANES*32-1:0]  capture_data;
+  logic [NUM_BANKS-1:0]                    capture_fill;
   logic [GROUPS-1:0]                       look_copy;
-  logic [GROUPS-1:0][NUM_PAIRS-1:0]        row_fill_copy;
+  logic [GROUPS-1:0][NUM_BANKS-1:0]        fill_bank_copy;
   logic [GROUPS-1:0]                       held_copy;
   logic [GROUPS-1:0][HOLD_SLOTS-1:0]       head_copy;
   logic [GROUPS-1:0]                       valid_copy;
-  logic [3:0]                              claimed_next;
+  logic [CLAIM_BITS-1:0]                   claimed_next;
 
   (* keep *) logic                         look_valid;
   (* keep *) logic                         fill_beat;
@@ -77,10 +77,10 @@ module l1d_merge
   logic [HOLD_SLOTS-1:0][ID_BITS-1:0]      hold_id;
   logic [HOLD_SLOTS-1:0][NUM_LANES-1:0]    hold_mask;
   logic [HOLD_SLOTS-1:0][NUM_LANES*32-1:0] hold_data;
-  logic [1:0]                              hold_head;
-  logic [2:0]                              hold_count;
-  logic [2:0]                              hold_count_next;
-  logic [1:0]                              hold_tail;
+  logic [HOLD_BITS-1:0]                    hold_head;
+  logic [HOLD_BITS:0]                      hold_count;
+  logic [HOLD_BITS:0]                      hold_count_next;
+  logic [HOLD_BITS-1:0]                    hold_tail;
   logic [HOLD_SLOTS-1:0][2:0]              hold_wait;
   logic                                    held;
   logic                                    push;
@@ -122,22 +122,18 @@ module l1d_merge
     load_id_stage <= {load_id_stage[DEPTH-2:0], summary_load_id};
   end
 
-  // Reduce the fill's bank to its row, at the row registers and at the output
-  always_comb begin
-    for (int row = 0; row < NUM_PAIRS; row++) begin
-      row_fill_next[row] = fill_hit_stage[DEPTH-2][2*row] || fill_hit_stage[DEPTH-2][2*row+1];
-      row_fill[row] = fill_hit_stage[DEPTH-1][2*row] || fill_hit_stage[DEPTH-1][2*row+1];
-    end
-  end
+  // Mark the fill's bank at the capture registers and at the output
+  assign capture_fill_next = fill_hit_stage[DEPTH-2];
+  assign capture_fill = fill_hit_stage[DEPTH-1];
 
   // Register the hold room that SEL sees in the next cycle
   // The count covers the slots in use and the fills reserved on their way, all
   // but the reservation that SEL makes in that cycle, which SEL adds itself
   // from its own register. The adder then stays off the select loop.
   always_comb begin
-    claimed_next = {1'b0, hold_count_next} + {3'b000, summary_fill_reserved};
+    claimed_next = CLAIM_BITS'(hold_count_next) + CLAIM_BITS'(summary_fill_reserved);
     for (int stage = 0; stage < DEPTH - 1; stage++) begin
-      claimed_next = claimed_next + {3'b000, reserved_stage[stage]};
+      claimed_next = claimed_next + CLAIM_BITS'(reserved_stage[stage]);
     end
   end
 
@@ -145,30 +141,25 @@ module l1d_merge
     if (rst) begin
       hold_room <= 2'b11;
     end else begin
-      hold_room[0] <= claimed_next < 4'(HOLD_SLOTS);
-      hold_room[1] <= claimed_next < 4'(HOLD_SLOTS - 1);
+      hold_room[0] <= claimed_next < CLAIM_BITS'(HOLD_SLOTS);
+      hold_room[1] <= claimed_next < CLAIM_BITS'(HOLD_SLOTS - 1);
     end
   end
 
-  // OR the two banks of each row into the row registers
-  // A row carries either lookup beats or the fill beat, never both, because
-  // SEL issues no lookup to the fill bank's partner. The banks' results are
-  // zero without a beat, so a row register clears itself in the cycle after.
+  // Sort the banks' beats by kind
   always_comb begin
     look_next = 1'b0;
     fill_next = 1'b0;
-    for (int row = 0; row < NUM_PAIRS; row++) begin
-      row_valid_next[row] = rsp_valid[2*row] || rsp_valid[2*row+1];
-      row_enable[row] = row_valid_next[row] || row_valid[row] || row_rst[row];
-      look_next = look_next || (row_valid_next[row] && !row_fill_next[row]);
-      fill_next = fill_next || (row_valid_next[row] && row_fill_next[row]);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      look_next = look_next || (rsp_valid[bank] && !capture_fill_next[bank]);
+      fill_next = fill_next || (rsp_valid[bank] && capture_fill_next[bank]);
     end
   end
 
   // Register the beat kinds beside the hold buffer
-  // They equal the OR over the row registers in the next cycle, but come from
+  // They equal the OR over the capture registers in the next cycle, but come from
   // flops of their own, so that the hold buffer's control does not wait for
-  // wires from all four rows.
+  // wires from all eight banks.
   always_ff @(posedge clk) begin
     if (rst) begin
       look_valid <= 1'b0;
@@ -179,37 +170,40 @@ module l1d_merge
     end
   end
 
-  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
-    l1d_clock_gate u_row_gate (
-      .clk(clk),
-      .enable(row_enable[row]),
-      .test_enable(test_mode),
-      .gated_clk(row_clk[row])
-    );
-
+  // Capture each bank's result beside the bank's pins
+  // The banks' results are zero without a beat, so a capture register clears
+  // itself in the cycle after its beat.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_capture
+    logic                    capture_clk;
     logic                    valid;
     logic [ID_BITS-1:0]      id;
     logic [NUM_LANES-1:0]    mask;
     logic [NUM_LANES*32-1:0] data;
 
-    always_ff @(posedge row_clk[row]) begin
-      if (row_rst[row]) begin
+    l1d_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(rsp_valid[bank] || valid || capture_rst[bank]),
+      .test_enable(test_mode),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      if (capture_rst[bank]) begin
         valid <= 1'b0;
         id <= '0;
         mask <= '0;
         data <= '0;
       end else begin
-        valid <= row_valid_next[row];
-        id <= (rsp_valid[2*row] ? rsp_id[2*row] : '0) | (rsp_valid[2*row+1] ? rsp_id[2*row+1] : '0);
-        mask <= (rsp_valid[2*row] ? rsp_mask[2*row] : '0) | (rsp_valid[2*row+1] ? rsp_mask[2*row+1] : '0);
-        data <= rsp_data[2*row] | rsp_data[2*row+1];
+        valid <= rsp_valid[bank];
+        id <= rsp_valid[bank] ? rsp_id[bank] : '0;
+        mask <= rsp_valid[bank] ? rsp_mask[bank] : '0;
+        data <= rsp_data[bank];
       end
     end
 
-    assign row_valid[row] = valid;
-    assign row_id[row] = id;
-    assign row_mask[row] = mask;
-    assign row_data[row] = data;
+    assign capture_id[bank] = id;
+    assign capture_mask[bank] = mask;
+    assign capture_data[bank] = data;
   end
 
   // Keep a copy of the output selects for each lane group
@@ -218,7 +212,7 @@ module l1d_merge
   // equal registers.
   for (genvar group = 0; group < GROUPS; group++) begin : g_copy
     logic                  look;
-    logic [NUM_PAIRS-1:0]  fill_rows;
+    logic [NUM_BANKS-1:0]  fill_banks;
     logic                  held_beat;
     logic [HOLD_SLOTS-1:0] head;
 
@@ -226,12 +220,12 @@ module l1d_merge
     always_ff @(posedge clk) begin
       if (rst) begin
         look <= 1'b0;
-        fill_rows <= '0;
+        fill_banks <= '0;
         held_beat <= 1'b0;
         head <= HOLD_SLOTS'(1);
       end else begin
         look <= look_next;
-        fill_rows <= row_fill_next;
+        fill_banks <= capture_fill_next;
         held_beat <= hold_count_next != '0;
         if (pop) begin
           head <= {head[HOLD_SLOTS-2:0], head[HOLD_SLOTS-1]};
@@ -240,32 +234,32 @@ module l1d_merge
     end
 
     assign look_copy[group] = look;
-    assign row_fill_copy[group] = fill_rows;
+    assign fill_bank_copy[group] = fill_banks;
     assign held_copy[group] = held_beat;
     assign head_copy[group] = head;
   end
 
-  // Take the fill beat's id from its row
+  // Take the fill beat's id from its bank
   always_comb begin
     fill_id = '0;
-    for (int row = 0; row < NUM_PAIRS; row++) begin
-      fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      fill_id = fill_id | (capture_fill[bank] ? capture_id[bank] : '0);
     end
   end
 
-  // Split each lane by row with its group's copies of the selects
+  // Split each lane by bank with its group's copies of the selects
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam int GROUP = lane / GROUP_LANES;
 
-    logic [NUM_PAIRS-1:0]        fill_rows;
-    logic [NUM_PAIRS-1:0]        row_bits;
-    logic [NUM_PAIRS-1:0][31:0]  row_words;
+    logic [NUM_BANKS-1:0]        fill_banks;
+    logic [NUM_BANKS-1:0]        bank_bits;
+    logic [NUM_BANKS-1:0][31:0]  bank_words;
     logic [HOLD_SLOTS-1:0]       slot_bits;
     logic [HOLD_SLOTS-1:0][31:0] slot_words;
     logic                        head_bit;
     logic [31:0]                 head_word;
 
-    assign fill_rows = row_fill_copy[GROUP];
+    assign fill_banks = fill_bank_copy[GROUP];
 
     for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
       assign slot_bits[slot] = hold_mask[slot][lane];
@@ -284,9 +278,9 @@ module l1d_merge
       end
     end
 
-    for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
-      assign row_bits[row] = row_mask[row][lane];
-      assign row_words[row] = row_data[row][32*lane +: 32];
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+      assign bank_bits[bank] = capture_mask[bank][lane];
+      assign bank_words[bank] = capture_data[bank][32*lane +: 32];
     end
 
     always_comb begin
@@ -294,13 +288,13 @@ module l1d_merge
       look_data[32*lane +: 32] = '0;
       fill_mask[lane] = 1'b0;
       fill_data[32*lane +: 32] = '0;
-      for (int row = 0; row < NUM_PAIRS; row++) begin
-        if (fill_rows[row]) begin
-          fill_mask[lane] = fill_mask[lane] | row_bits[row];
-          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | row_words[row];
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (fill_banks[bank]) begin
+          fill_mask[lane] = fill_mask[lane] | bank_bits[bank];
+          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | bank_words[bank];
         end else begin
-          look_mask[lane] = look_mask[lane] | row_bits[row];
-          look_data[32*lane +: 32] = look_data[32*lane +: 32] | row_words[row];
+          look_mask[lane] = look_mask[lane] | bank_bits[bank];
+          look_data[32*lane +: 32] = look_data[32*lane +: 32] | bank_words[bank];
         end
       end
     end
@@ -323,7 +317,7 @@ module l1d_merge
   assign held = hold_count != '0;
   assign push = fill_beat && (look_valid || held);
   assign pop = !look_valid && held;
-  assign hold_tail = hold_head + hold_count[1:0];
+  assign hold_tail = hold_head + hold_count[HOLD_BITS-1:0];
   assign next_valid = look_valid || held || fill_beat;
 
   always_comb begin
@@ -337,14 +331,14 @@ module l1d_merge
   end
 
   // Hold buffer pointers
-  assign hold_count_next = hold_count + {2'b00, push} - {2'b00, pop};
+  assign hold_count_next = hold_count + (HOLD_BITS+1)'(push) - (HOLD_BITS+1)'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_head <= '0;
       hold_count <= '0;
     end else begin
-      hold_head <= hold_head + {1'b0, pop};
+      hold_head <= hold_head + HOLD_BITS'(pop);
       hold_count <= hold_count_next;
     end
   end
@@ -356,7 +350,7 @@ module l1d_merge
       drain_request <= 1'b0;
     end else begin
       for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
-        if (push && hold_tail == 2'(slot)) begin
+        if (push && hold_tail == HOLD_BITS'(slot)) begin
           hold_wait[slot] <= '0;
         end else if (held) begin
           hold_wait[slot] <= hold_wait[slot] + 3'd1;
@@ -370,7 +364,7 @@ module l1d_merge
   for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold
     l1d_clock_gate u_hold_gate (
       .clk(clk),
-      .enable((push && hold_tail == 2'(slot)) || rst),
+      .enable((push && hold_tail == HOLD_BITS'(slot)) || rst),
       .test_enable(test_mode),
       .gated_clk(hold_clk[slot])
     );

@@ -34,12 +34,12 @@ package l1d_pkg;
 
   // L2 link
   localparam int L2_REQ_CREDITS = 16;
-  localparam int FILL_SLOTS = 12;
+  localparam int FILL_SLOTS = 15;
   localparam int SOURCE_BITS = 5;
 
   // Scan chains
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 27;
   localparam int SCAN_CHAINS = NUM_BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Top level
@@ -48,7 +48,7 @@ package l1d_pkg;
   localparam int LANE_PAIRS = NUM_LANES * (NUM_LANES - 1) / 2;
   localparam int QUEUE_DEPTH = 16;
   localparam int STORE_SLOTS = 4;
-  localparam int HOLD_SLOTS = 4;
+  localparam int HOLD_SLOTS = 8;
   localparam int SLOT_PAIRS = FILL_SLOTS * (FILL_SLOTS - 1) / 2;
   localparam int SLOT_BITS = $clog2(FILL_SLOTS);
   localparam int ENTRY_CREDITS = NUM_ENTRIES;

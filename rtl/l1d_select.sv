@@ -45,15 +45,12 @@ module l1d_select
   input  logic [1:0]                                          hold_room,
   input  logic                                                drain_request,
 
-  // Fill queue
-  output logic [NUM_BANKS-1:0]                                gap_next,
-  input  logic [FILL_SLOTS-1:0]                               fill_ready,
-  input  logic [FILL_SLOTS-1:0][2:0]                          fill_bank,
-  input  logic [SLOT_PAIRS-1:0]                               fill_older,
-  output logic [FILL_SLOTS-1:0]                               fill_pick,
-  input  logic [1:0]                                          fill_pick_entry,
-  input  logic [1:0]                                          fill_pick_sector,
-  input  logic [SECTOR_BITS-1:0]                              fill_pick_data,
+  // Fill head in the link, and the choice that loads it
+  input  logic                                                fill_next_valid,
+  input  logic [2:0]                                          fill_next_bank,
+  input  logic [1:0]                                          fill_head_entry,
+  input  logic [1:0]                                          fill_head_sector,
+  input  logic [SECTOR_BITS-1:0]                              fill_head_data,
 
   // Invalidate command
   input  logic                                                invalidate_pending,
@@ -62,20 +59,23 @@ module l1d_select
   // Issue registers
   output logic [NUM_BANKS-1:0]                                issue_valid,
   output logic [NUM_BANKS-1:0][1:0]                           issue_op,
-  output logic [NUM_PAIRS-1:0][ID_BITS-1:0]                   issue_id,
-  output logic [NUM_PAIRS-1:0][SET_BITS-1:0]                  issue_set,
-  output logic [NUM_PAIRS-1:0][TAG_BITS-1:0]                  issue_tag,
-  output logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]               issue_sectors,
-  output logic [NUM_PAIRS-1:0][NUM_LANES-1:0]                 issue_lanes,
-  output logic [NUM_PAIRS-1:0][NUM_LANES*LANE_WORD_BITS-1:0]  issue_words,
-  output logic [1:0]                                          issue_entry,
-  output logic [1:0]                                          issue_sector,
-  output logic [SECTOR_BITS-1:0]                              issue_wdata,
-  output logic [SECTOR_BITS/32-1:0]                           issue_wmask,
+  output logic [NUM_BANKS-1:0][ID_BITS-1:0]                   issue_id,
+  output logic [NUM_BANKS-1:0][SET_BITS-1:0]                  issue_set,
+  output logic [NUM_BANKS-1:0][TAG_BITS-1:0]                  issue_tag,
+  output logic [NUM_BANKS-1:0][NUM_SECTORS-1:0]               issue_sectors,
+  output logic [NUM_BANKS-1:0][NUM_LANES-1:0]                 issue_lanes,
+  output logic [NUM_BANKS-1:0][NUM_LANES*LANE_WORD_BITS-1:0]  issue_words,
+  output logic [NUM_BANKS-1:0][1:0]                           issue_entry,
+  output logic [NUM_BANKS-1:0][1:0]                           issue_sector,
+  output logic [NUM_BANKS-1:0][SECTOR_BITS-1:0]               issue_wdata,
+  output logic [NUM_BANKS-1:0][SECTOR_BITS/32-1:0]            issue_wmask,
+
+  // Store data for the link's store buffer
+  output logic [SECTOR_BITS-1:0]                              store_wdata,
+  output logic [SECTOR_BITS/32-1:0]                           store_wmask,
 
   // Issue summary for the merge and the link
   output logic                                                summary_fill_valid,
-  output logic [SLOT_BITS-1:0]                                summary_fill_slot,
   output logic [2:0]                                          summary_fill_bank,
   output logic                                                summary_fill_reserved,
   output logic [NUM_PAIRS-1:0]                                summary_load_pairs,
@@ -178,16 +178,15 @@ module l1d_select
   logic [NUM_PAIRS:1]                          room_for;
   logic                                        hold_free;
 
-  // Invalidate and fill choice
+  // Invalidate and fill head
   logic                                        invalidate_block;
   logic                                        invalidate_go;
-  logic [FILL_SLOTS-1:0]                       fill_oldest;
+  logic                                        head_valid;
+  logic [2:0]                                  head_bank;
   logic                                        fill_any;
   logic [NUM_BANKS-1:0]                        fill_bank_busy;
   logic                                        fill_go;
   logic [NUM_BANKS-1:0]                        fill_bank_hit;
-  logic [2:0]                                  fill_bank_index;
-  logic [SLOT_BITS-1:0]                        fill_slot_index;
 
   // Load loop
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         rest;
@@ -230,19 +229,20 @@ module l1d_select
   logic [NUM_BANKS-1:0]                        next_valid;
   logic [NUM_BANKS-1:0][1:0]                   next_op;
   logic [NUM_LANES*LANE_WORD_BITS-1:0]         next_words;
-  logic                                        shared_enable;
-  logic                                        shared_clk;
+  logic [NUM_PAIRS-1:0][SET_BITS-1:0]          next_set;
+  logic [NUM_PAIRS-1:0][TAG_BITS-1:0]          next_tag;
+  logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]       next_sectors;
+  logic [1:0]                                  next_entry;
+  logic [1:0]                                  next_sector;
+  logic [SECTOR_BITS-1:0]                      next_wdata;
+  logic [WORDS-1:0]                            next_wmask;
+  logic                                        store_copy_clk;
 
   logic                                        summary_clk;
 
   // Bit of lanes low < high in the triangular match matrices
   function automatic int pair_index(input int low, input int high);
     return low * (2 * NUM_LANES - low - 1) / 2 + high - low - 1;
-  endfunction
-
-  // Bit of slots low < high in the fill age matrix
-  function automatic int slot_index(input int low, input int high);
-    return low * (2 * FILL_SLOTS - low - 1) / 2 + high - low - 1;
   endfunction
 
   // Lowest set bit, with a logarithmic prefix OR
@@ -351,55 +351,33 @@ module l1d_select
   assign invalidate_go = invalidate_block && gap == '0;
   assign invalidate_issued = invalidate_go;
 
-  // Choose the oldest waiting fill whose bank is free
-  // The choice is made without the invalidate, which only blocks it at the end.
-  // Lookups and stores take the unblocked choice, because an invalidate stops
-  // them as well, and so the invalidate stays off their path.
-  always_comb begin
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_oldest[slot] = fill_ready[slot];
-      for (int other = 0; other < FILL_SLOTS; other++) begin
-        if (other < slot) begin
-          if (fill_ready[other] && fill_older[slot_index(other, slot)]) begin
-            fill_oldest[slot] = 1'b0;
-          end
-        end else if (other > slot) begin
-          if (fill_ready[other] && !fill_older[slot_index(slot, other)]) begin
-            fill_oldest[slot] = 1'b0;
-          end
-        end
-      end
-    end
-    fill_any = fill_ready != '0;
-    fill_bank_busy = '0;
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (fill_oldest[slot]) begin
-        fill_bank_busy[fill_bank[slot]] = 1'b1;
-      end
+  // Copy the link's fill head valid bit and bank
+  // The copy loads from the link's own choice at the edge that loads the head,
+  // so that the loop reads a register beside it. keep holds it apart from the
+  // link's equal register.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_bank <= '0;
+    end else begin
+      head_valid <= fill_next_valid;
+      head_bank <= fill_next_bank;
     end
   end
 
-  // Block the fill for an invalidate
-  assign fill_pick = invalidate_go ? '0 : fill_oldest;
+  // Take the head unless its bank is in a store gap
+  // The invalidate only blocks the fill at the end, and lookups and stores take
+  // the unblocked head, because an invalidate stops them as well. A head that is
+  // not issued goes back to the link's waiting slots.
+  assign fill_any = head_valid && !gap[head_bank];
   assign fill_go = fill_any && !invalidate_go;
-  assign fill_bank_hit = invalidate_go ? '0 : fill_bank_busy;
-
-  always_comb begin
-    fill_bank_index = '0;
-    fill_slot_index = '0;
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (fill_pick[slot]) begin
-        fill_bank_index = fill_bank_index | fill_bank[slot];
-        fill_slot_index = fill_slot_index | SLOT_BITS'(slot);
-      end
-    end
-  end
+  assign fill_bank_busy = fill_any ? NUM_BANKS'(1) << head_bank : '0;
+  assign fill_bank_hit = fill_go ? fill_bank_busy : '0;
 
   // Find the banks that can take a lookup this cycle
-  // A fill also keeps lookups from its partner bank, so that each row of the
-  // merge carries one kind of beat.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_ok
-    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_bank_busy[bank] && !fill_bank_busy[bank ^ 1];
+    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_bank_busy[bank];
   end
 
   // Issue the lowest remaining leader of each pair
@@ -724,8 +702,6 @@ module l1d_select
     logic [TAG_LOW_BITS-1:0] load_tag_low;
     logic                    load_carry;
     logic [NUM_SECTORS-1:0]  load_sectors;
-    logic                    pair_enable;
-    logic                    pair_clk;
 
     always_comb begin
       load_set = '0;
@@ -744,84 +720,109 @@ module l1d_select
       end
     end
 
-    assign pair_enable = load_issue[pair] || (store_go && store_pair_hit[pair]) || rst;
+    assign next_set[pair] = held_store ? store_set : load_set;
+    assign next_tag[pair] = held_store ? store_tag : {load_carry ? held_high_next : held_high, load_tag_low};
+    assign next_sectors[pair] = load_sectors;
+  end
 
-    l1d_clock_gate u_pair_gate (
-      .clk(clk),
-      .enable(pair_enable),
-      .test_enable(test_mode),
-      .gated_clk(pair_clk)
-    );
+  // Select the fill data by the head, since a bank's write fields load no fill
+  // in an invalidate's cycle and no store while the head can issue
+  assign next_entry = fill_any ? fill_head_entry : '0;
+  assign next_sector = fill_any ? fill_head_sector : store_sector;
+  assign next_wdata = fill_any ? fill_head_data : store_data;
+  assign next_wmask = fill_any ? '0 : store_mask;
 
+  // Issue registers of each bank, placed beside the bank's pins
+  // Every bank has its own copy of the request fields, loaded only for its own
+  // operation. keep holds the copies apart where their inputs are equal.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_port
+    localparam int PAIR = bank / 2;
+
+    logic                                lookup_clk;
+    logic                                write_clk;
+    logic                                valid;
+    logic [1:0]                          op;
     logic [ID_BITS-1:0]                  id;
     logic [SET_BITS-1:0]                 set;
     logic [TAG_BITS-1:0]                 tag;
     logic [NUM_SECTORS-1:0]              sectors;
     logic [NUM_LANES-1:0]                lanes;
     logic [NUM_LANES*LANE_WORD_BITS-1:0] words;
+    logic [1:0]                          entry;
+    logic [1:0]                          sector;
+    logic [SECTOR_BITS-1:0]              wdata;
+    logic [WORDS-1:0]                    wmask;
 
-    always_ff @(posedge pair_clk) begin
-      id <= held_id;
-      if (held_store) begin
-        set <= store_set;
-        tag <= store_tag;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        op <= '0;
       end else begin
-        set <= load_set;
-        tag <= {load_carry ? held_high_next : held_high, load_tag_low};
+        valid <= next_valid[bank];
+        op <= next_op[bank];
       end
-      sectors <= load_sectors;
-      lanes <= served[pair];
+    end
+
+    // Load the lookup fields for a lookup or a store to this bank
+    l1d_clock_gate u_lookup_gate (
+      .clk(clk),
+      .enable(load_bank_hit[bank] || (store_go && store_bank_hit[bank]) || rst),
+      .test_enable(test_mode),
+      .gated_clk(lookup_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge lookup_clk) begin
+      id <= held_id;
+      set <= next_set[PAIR];
+      tag <= next_tag[PAIR];
+      sectors <= next_sectors[PAIR];
+      lanes <= served[PAIR];
       words <= next_words;
     end
 
-    // Keep the operation of the pair's two banks with the pair's fields
-    logic [1:0]      valid;
-    logic [1:0][1:0] op;
+    // Load the write fields for a fill or a store to this bank
+    l1d_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(fill_bank_hit[bank] || (store_go && store_bank_hit[bank]) || rst),
+      .test_enable(test_mode),
+      .gated_clk(write_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        valid <= '0;
-        op <= '0;
-      end else begin
-        valid <= next_valid[2*pair +: 2];
-        op <= next_op[2*pair +: 2];
-      end
+    (* keep *)
+    always_ff @(posedge write_clk) begin
+      entry <= next_entry;
+      sector <= next_sector;
+      wdata <= next_wdata;
+      wmask <= next_wmask;
     end
 
-    assign issue_valid[2*pair +: 2] = valid;
-    assign issue_op[2*pair +: 2] = op;
-    assign issue_id[pair] = id;
-    assign issue_set[pair] = set;
-    assign issue_tag[pair] = tag;
-    assign issue_sectors[pair] = sectors;
-    assign issue_lanes[pair] = lanes;
-    assign issue_words[pair] = words;
+    assign issue_valid[bank] = valid;
+    assign issue_op[bank] = op;
+    assign issue_id[bank] = id;
+    assign issue_set[bank] = set;
+    assign issue_tag[bank] = tag;
+    assign issue_sectors[bank] = sectors;
+    assign issue_lanes[bank] = lanes;
+    assign issue_words[bank] = words;
+    assign issue_entry[bank] = entry;
+    assign issue_sector[bank] = sector;
+    assign issue_wdata[bank] = wdata;
+    assign issue_wmask[bank] = wmask;
   end
 
-  // Shared fill and store fields
-  assign shared_enable = fill_go || store_go || rst;
-
-  l1d_clock_gate u_shared_gate (
+  // Store data for the link, loaded with each store
+  l1d_clock_gate u_store_copy_gate (
     .clk(clk),
-    .enable(shared_enable),
+    .enable(store_go || rst),
     .test_enable(test_mode),
-    .gated_clk(shared_clk)
+    .gated_clk(store_copy_clk)
   );
 
-  // Select the fill data by any ready fill, since the register loads no fill
-  // in an invalidate's cycle and no store while a fill is ready
-  always_ff @(posedge shared_clk) begin
-    if (fill_any) begin
-      issue_entry <= fill_pick_entry;
-      issue_sector <= fill_pick_sector;
-      issue_wdata <= fill_pick_data;
-      issue_wmask <= '0;
-    end else begin
-      issue_entry <= '0;
-      issue_sector <= store_sector;
-      issue_wdata <= store_data;
-      issue_wmask <= store_mask;
-    end
+  always_ff @(posedge store_copy_clk) begin
+    store_wdata <= store_data;
+    store_wmask <= store_mask;
   end
 
   // Count credits both ways from registers, so that an issue only selects
@@ -840,7 +841,6 @@ module l1d_select
     store_take = store_keep - 3'd1;
   end
 
-  assign gap_next = store_go ? store_bank_hit : '0;
 
   // Entry and record credits, queue room and store data slots
   always_ff @(posedge clk) begin
@@ -870,7 +870,7 @@ module l1d_select
           record_ready[bank] <= record_keep[bank] != '0 || record_answer[bank];
         end
       end
-      gap <= gap_next;
+      gap <= store_go ? store_bank_hit : '0;
       lookup_stage <= {lookup_stage[1:0], summary_load_pairs};
       queue_free <= queue_next;
       if (store_go) begin
@@ -906,8 +906,7 @@ module l1d_select
   );
 
   always_ff @(posedge summary_clk) begin
-    summary_fill_slot <= fill_slot_index;
-    summary_fill_bank <= fill_bank_index;
+    summary_fill_bank <= head_bank;
     summary_load_id <= held_id;
     summary_store_bank <= store_bank_index;
     summary_store_tag <= store_tag;

@@ -66,7 +66,7 @@ module ushuaia_l1d
   logic                                    merge_reset;
   logic [NUM_BANKS-1:0]                    bank_reset;
   logic                                    answer_reset;
-  logic [NUM_PAIRS-1:0]                    row_reset;
+  logic [NUM_BANKS-1:0]                    capture_reset;
 
   // Front stages
   logic                                    stall;
@@ -105,20 +105,21 @@ module ushuaia_l1d
   // Issue registers
   logic [NUM_BANKS-1:0]                    issue_valid;
   logic [NUM_BANKS-1:0][1:0]               issue_op;
-  logic [NUM_PAIRS-1:0][ID_BITS-1:0]       issue_id;
-  logic [NUM_PAIRS-1:0][SET_BITS-1:0]      issue_set;
-  logic [NUM_PAIRS-1:0][TAG_BITS-1:0]      issue_tag;
-  logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]   issue_sectors;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     issue_lanes;
-  logic [NUM_PAIRS-1:0][NUM_LANES*LANE_WORD_BITS-1:0] issue_words;
-  logic [1:0]                              issue_entry;
-  logic [1:0]                              issue_sector;
-  logic [SECTOR_BITS-1:0]                  issue_wdata;
-  logic [WORDS-1:0]                        issue_wmask;
+  logic [NUM_BANKS-1:0][ID_BITS-1:0]       issue_id;
+  logic [NUM_BANKS-1:0][SET_BITS-1:0]      issue_set;
+  logic [NUM_BANKS-1:0][TAG_BITS-1:0]      issue_tag;
+  logic [NUM_BANKS-1:0][NUM_SECTORS-1:0]   issue_sectors;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0]     issue_lanes;
+  logic [NUM_BANKS-1:0][NUM_LANES*LANE_WORD_BITS-1:0] issue_words;
+  logic [NUM_BANKS-1:0][1:0]               issue_entry;
+  logic [NUM_BANKS-1:0][1:0]               issue_sector;
+  logic [NUM_BANKS-1:0][SECTOR_BITS-1:0]   issue_wdata;
+  logic [NUM_BANKS-1:0][WORDS-1:0]         issue_wmask;
+  logic [SECTOR_BITS-1:0]                  store_wdata;
+  logic [WORDS-1:0]                        store_wmask;
 
   // Issue summary
   logic                                    summary_fill_valid;
-  logic [SLOT_BITS-1:0]                    summary_fill_slot;
   logic [2:0]                              summary_fill_bank;
   logic                                    summary_fill_reserved;
   logic [NUM_PAIRS-1:0]                    summary_load_pairs;
@@ -134,14 +135,11 @@ module ushuaia_l1d
   logic                                    store_slot_freed;
   logic [1:0]                              hold_room;
   logic                                    drain_request;
-  logic [NUM_BANKS-1:0]                    gap_next;
-  logic [FILL_SLOTS-1:0]                   fill_ready;
-  logic [FILL_SLOTS-1:0][2:0]              fill_bank;
-  logic [SLOT_PAIRS-1:0]                   fill_older;
-  logic [FILL_SLOTS-1:0]                   fill_pick;
-  logic [1:0]                              fill_pick_entry;
-  logic [1:0]                              fill_pick_sector;
-  logic [SECTOR_BITS-1:0]                  fill_pick_data;
+  logic                                    fill_next_valid;
+  logic [2:0]                              fill_next_bank;
+  logic [1:0]                              fill_head_entry;
+  logic [1:0]                              fill_head_sector;
+  logic [SECTOR_BITS-1:0]                  fill_head_data;
   logic                                    invalidate_pending;
   logic                                    invalidate_issued;
   logic                                    parity_enable;
@@ -228,17 +226,18 @@ module ushuaia_l1d
   // Ignore the bank answers until the banks have cleared their pipelines
   // A bank retimes its reset once more, so after a short reset it can still
   // answer for an operation issued before it. The answer reset therefore
-  // stays high one edge longer than merge_reset. Each merge row gets a copy of
-  // its own, because the row registers hold 2,140 flops.
+  // stays high one edge longer than merge_reset. Each bank's capture register
+  // gets a copy of its own beside it, because the capture registers stand at
+  // both columns' pins and hold 4,280 flops.
   (* keep *)
   always_ff @(posedge clk) begin
     answer_reset <= rst || merge_reset;
   end
 
-  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row_reset
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_capture_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      row_reset[row] <= rst || merge_reset;
+      capture_reset[bank] <= rst || merge_reset;
     end
   end
 
@@ -348,14 +347,11 @@ module ushuaia_l1d
     .store_slot_freed(store_slot_freed),
     .hold_room(hold_room),
     .drain_request(drain_request),
-    .gap_next(gap_next),
-    .fill_ready(fill_ready),
-    .fill_bank(fill_bank),
-    .fill_older(fill_older),
-    .fill_pick(fill_pick),
-    .fill_pick_entry(fill_pick_entry),
-    .fill_pick_sector(fill_pick_sector),
-    .fill_pick_data(fill_pick_data),
+    .fill_next_valid(fill_next_valid),
+    .fill_next_bank(fill_next_bank),
+    .fill_head_entry(fill_head_entry),
+    .fill_head_sector(fill_head_sector),
+    .fill_head_data(fill_head_data),
     .invalidate_pending(invalidate_pending),
     .invalidate_issued(invalidate_issued),
     .issue_valid(issue_valid),
@@ -370,8 +366,9 @@ module ushuaia_l1d
     .issue_sector(issue_sector),
     .issue_wdata(issue_wdata),
     .issue_wmask(issue_wmask),
+    .store_wdata(store_wdata),
+    .store_wmask(store_wmask),
     .summary_fill_valid(summary_fill_valid),
-    .summary_fill_slot(summary_fill_slot),
     .summary_fill_bank(summary_fill_bank),
     .summary_fill_reserved(summary_fill_reserved),
     .summary_load_pairs(summary_load_pairs),
@@ -390,16 +387,16 @@ module ushuaia_l1d
       .rst_in(bank_reset[bank]),
       .req_valid(issue_valid[bank]),
       .req_op(issue_op[bank]),
-      .req_id(issue_id[bank/2]),
-      .req_set(issue_set[bank/2]),
-      .req_tag(issue_tag[bank/2]),
-      .req_sectors(issue_sectors[bank/2]),
-      .req_lanes(issue_lanes[bank/2]),
-      .req_words(issue_words[bank/2]),
-      .req_entry(issue_entry),
-      .req_sector(issue_sector),
-      .req_wdata(issue_wdata),
-      .req_wmask(issue_wmask),
+      .req_id(issue_id[bank]),
+      .req_set(issue_set[bank]),
+      .req_tag(issue_tag[bank]),
+      .req_sectors(issue_sectors[bank]),
+      .req_lanes(issue_lanes[bank]),
+      .req_words(issue_words[bank]),
+      .req_entry(issue_entry[bank]),
+      .req_sector(issue_sector[bank]),
+      .req_wdata(issue_wdata[bank]),
+      .req_wmask(issue_wmask[bank]),
       .rsp_valid(rsp_valid[bank]),
       .rsp_id(rsp_id[bank]),
       .rsp_mask(rsp_mask[bank]),
@@ -487,7 +484,7 @@ module ushuaia_l1d
   l1d_merge u_merge (
     .clk(clk),
     .rst(answer_reset),
-    .row_rst(row_reset),
+    .capture_rst(capture_reset),
     .port_rst(rst),
     .test_mode(test_mode),
     .summary_fill_valid(summary_fill_valid),
@@ -519,10 +516,8 @@ module ushuaia_l1d
     .summary_store_set(summary_store_set),
     .summary_store_sector(summary_store_sector),
     .summary_fill_valid(summary_fill_valid),
-    .summary_fill_slot(summary_fill_slot),
-    .summary_fill_bank(summary_fill_bank),
-    .store_wdata(issue_wdata),
-    .store_wmask(issue_wmask),
+    .store_wdata(store_wdata),
+    .store_wmask(store_wmask),
     .miss_valid(miss_valid),
     .miss_entry(miss_entry),
     .miss_tag(miss_tag),
@@ -531,14 +526,11 @@ module ushuaia_l1d
     .fill_more(fill_more),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
-    .gap_next(gap_next),
-    .fill_ready(fill_ready),
-    .fill_bank(fill_bank),
-    .fill_older(fill_older),
-    .fill_pick(fill_pick),
-    .fill_pick_entry(fill_pick_entry),
-    .fill_pick_sector(fill_pick_sector),
-    .fill_pick_data(fill_pick_data),
+    .fill_next_valid(fill_next_valid),
+    .fill_next_bank(fill_next_bank),
+    .fill_head_entry(fill_head_entry),
+    .fill_head_sector(fill_head_sector),
+    .fill_head_data(fill_head_data),
     .l2_req_valid(l2_req_valid),
     .l2_req_write(l2_req_write),
     .l2_req_addr(l2_req_addr),
