@@ -16,4 +16,5 @@ help:
 	@echo "make bench     signoff lock, design and bench at both levels"
 	@echo "make model     protocol model checks (rumur, outside CI)"
 	@echo "make flow-place partition synthesis through placement"
+	@echo "make views     hand-off views of both levels into build/views"
 	@echo "make signoff   every level to GDS, then signoff and the own checks"

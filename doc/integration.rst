@@ -1,0 +1,490 @@
+Ushuaia-L1D integration
+=======================
+
+``ushuaia_l1d`` is delivered as a hardened block, and you place it 144 times on
+the die, once beside each shader core. Inside it the top level places eight
+copies of the hardened partition ``l1d_bank``, one layout in every position,
+and routes its own logic on M1 to M7. M8 and M9 carry the supply mesh, and the
+block's supply pins are its M8 and M9 straps. Every signal pin sits on one of
+three edges, so each block abuts its operand collectors on the west, the core's
+network port on the east and the configuration ring on the north.
+
+This guide gives what you need to place and connect the block and to time it
+at the chip level. Figures that exist only as the architecture plan's values
+are marked as such, because the top has no routed layout yet.
+
+Views
+-----
+
+``make views`` writes the views of both levels from their final databases
+into ``build/views/l1d_bank`` and ``build/views/ushuaia_l1d``.
+``make views-l1d_bank`` and ``make views-ushuaia_l1d`` write one level, and the
+top's target writes the partition's views first, since its timing views read
+them. A view is written again only when the content of one of its inputs or
+its command changes, and every target ends by listing its files with their
+sizes. It fails when a file is missing or empty, and it stops at once, naming
+the make target that routes the level, when the level has no final database.
+
+==========================  ===========================================================================
+File                        Content
+==========================  ===========================================================================
+``NAME.gds``                the final stream, in which the SRAM macros are empty cells, since the kit
+                            has no layout for them
+``NAME.lef``                abstract: outline, signal pins, supply pins, and every used layer blocked
+                            over the whole outline
+``NAME.v``                  final netlist, without fill, taps and other cells that have no logic
+``NAME_CORNER.lib``         timing view at ``slow``, ``typical`` or ``fast``
+``NAME_CORNER.spef``        parasitics extracted from the final database
+``NAME_func.sdc``           constraints in functional use
+``NAME_shift.sdc``          constraints while the scan chains shift
+==========================  ===========================================================================
+
+========  =================  =======  ==========
+Corner    Libraries          Supply   Temperature
+========  =================  =======  ==========
+slow      SS                 0.63 V   100 C
+typical   TT                 0.70 V   25 C
+fast      FF                 0.77 V   0 C
+========  =================  =======  ==========
+
+Each timing view is written in an OpenROAD session that loads its own corner
+alone, because with several corners loaded ``write_timing_model`` gives every
+view the slow corner's delays. The session reads the level's functional
+constraints without their ``set_driving_cell``, because the model would count
+the driver into every arc from the port, 25 ps on the clock port, and your own
+drivers and wires stand in for it. The clocks are propagated through the built
+tree, so each view's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk`` give the earliest and latest register clock arrival from the clock pin.
+The SRAMs inside the partition have only a typical view, which every corner
+uses with twice the cells' derate, so every timing figure of either level is an
+estimate.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same values. To time the block flat rather than by its Liberty view,
+read both levels' netlists, link ``ushuaia_l1d``, and read the top's SPEF and
+each partition's SPEF with ``read_spef -path`` on its instance
+(``g_bank[b].u_bank``). Every path of both levels is then timed through its
+own cells and wires, where the top's views time each partition by its
+Liberty model.
+
+The SDC files are the level's constraints as read in that mode, written out
+by ``write_sdc``. The port delays count from the register that lies nearest
+the mean clock arrival at all three corners, which they name by its clock pin.
+They keep the driving cells and loads that the budgets below assume. Note that
+OpenSTA passes no clock through the kit's ICG cells while their SE pin is held
+at 1, as it is in ``shift`` mode, because their clock arcs carry the condition
+``ENA | SE``. The session that writes the SDC files therefore reads copies of
+the kit's sequential libraries without that condition, and you need the same
+when you time the block in ``shift`` mode, or its registers stay unclocked.
+
+The partition's views are built from its routed run O. The top has no routed
+database, so ``make views-ushuaia_l1d`` stops with this line, shortened here
+at the path, and the top's views do not exist yet::
+
+   views: ushuaia_l1d has no final.odb in .../build/topflow/results/asap7/ushuaia_l1d/base, so it has no final database to write views from (make top-final)
+
+Outline and placement
+---------------------
+
+Top level
+~~~~~~~~~
+
+The top's floorplan is being changed to the one that the architecture plan
+gives in its Floorplan section, and every figure below for the top's regions
+is the plan's until the first routed run on that floorplan replaces it. All eight
+partitions stand MY, so their pin edges face west, and the top's logic stands
+in margins of the die and in narrow channels between the partitions.
+
+==============  ====================  ==================================================================
+Region          Width (plan)          Contents
+==============  ====================  ==================================================================
+west region     about 45 um           front stages, select loop, merge and output register, the west
+                                      column's port registers, reset distribution, clock root
+west column     182.952 um            partitions 0, 2, 4 and 6, pin edge on the west region
+spine           at most 12 um         the east column's pin access and port registers, repeaters
+east column     182.952 um            partitions 1, 3, 5 and 7, pin edge on the spine
+east strip      about 15 um           the L2 link's queues, credit counters and port registers
+north strip     about 10 um           ring node, reset synchronizers, scan ports
+row channels    at most 12 um         clock branches, repeaters of vertical wires
+==============  ====================  ==================================================================
+
+The plan's die is then about 438 x 727 um, with a height over width of 1.66.
+The floorplan that the top has been placed on so far (top run 28) has the
+partitions' pins facing a central spine and a die of 406.890 x 726.570 um,
+and it does not route. If the top's logic needs more area than the plan's
+regions give, a south strip is added, so the width stays and the height grows.
+
+The block is laid out for R0. A mirrored placement keeps every layer's
+direction but moves the pin edges away from the neighbors named above, and a
+turn by 90 degrees is never possible, because poly and every routing layer
+would change direction.
+
+Partition
+~~~~~~~~~
+
+==============================  ========================================================
+Item                            Value (run O)
+==============================  ========================================================
+outline                         182.952 x 170.100 um
+signal pins                     1,003, all on M4 on the east edge in the R0 view
+supply pins                     M5 straps over the whole height
+blocked layers                  M1 to M5 over the whole outline
+free for the top over it        M6 and M7 for signals, M8 and M9 for the supply mesh
+orientations                    R0 and MY (MY in every position of the revised floorplan)
+origin grid                     0.054 um in x, 2.160 um in y
+==============================  ========================================================
+
+The origin grid is the placement site in x, and in y both the row height
+(0.270 um) and the M4 track pitch (0.048 um), so that the partition's pins land
+on the top's M4 tracks and its rows line up with the top's in either
+orientation. MY mirrors the partition about a vertical axis, so every pin keeps
+its height and one pin plan serves every position. MX and R180 would reverse
+the pin order from north to south, which the top's pin plan does not expect.
+
+Pins
+----
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every signal pin is a 0.024 x 0.216 um rectangle on M4 at the pin edge, on a
+pitch of 0.144 um (three M4 tracks), with a gap of 1.584 um between pin centers
+at six group boundaries. The pins span 7.872 to 160.848 um of the 170.100 um
+edge. The table lists the groups from north to south, with the heights of
+their first and last pins.
+
+=================================================================  =====  ====================
+Group                                                              Pins   y (um)
+=================================================================  =====  ====================
+``rsp_data`` and ``rsp_mask`` of lanes 7 to 4 and 15 to 12         264    160.824 to 122.928
+``req_wdata[255:128]``                                             128    121.344 to 103.056
+``rsp_valid``, ``rsp_id``, ``ack_*``                               52     101.472 to 94.128
+``req_valid`` to ``req_sector`` except the lanes, and ``rst_in``   52     92.544 to 85.200
+``clk``                                                            1      85.056
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``              10     84.912 to 83.616
+``req_lanes``, ``req_words``, ``req_wmask``                        104    82.032 to 67.200
+``req_wdata[127:0]``                                               128    65.616 to 47.328
+``rsp_data`` and ``rsp_mask`` of lanes 3 to 0 and 11 to 8          264    45.744 to 7.872
+=================================================================  =====  ====================
+
+The result pins of lane *j* and lane *j* + 8 alternate bit by bit, because the
+crossbar steers each extracted word to one of the two. The supply pins are
+M5 straps of 0.12 um on a 5.4 um pitch, 102 for ``VDD`` and 102 for ``VSS``,
+from the south edge to the north edge. The top reaches them with stacked vias
+from its M8 straps.
+
+Top pins
+~~~~~~~~
+
+The pin stage spreads each edge's pins evenly, on tracks of two layers taken in
+turn, so that neighbors never share a layer. These figures come from top run 28
+on the first floorplan, and the revised floorplan's runs will replace them.
+
+======  =====  ======  =========  ================================================
+Edge    Pins   Layers  Pitch      Order
+======  =====  ======  =========  ================================================
+west    1,630  M4 M6   0.439 um   north to south: lanes 15 to 8, ``in_valid``,
+                                  ``in_store``, ``in_id``, ``in_base``, ``rst_n``,
+                                  ``clk``, ``in_ready``, ``out_valid``, ``out_id``,
+                                  lanes 7 to 0
+east    576    M4 M6   1.250 um   north to south: ``l2_req_data``, request
+                                  control, fill control, ``l2_fill_data``
+north   166    M5 M7   2.413 um   west to east: ``ring_clk``, ``ring_rst_n``,
+                                  ``ring_in_*``, ``test_mode``, ``scan_en``,
+                                  ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
+                                  to 47, ``ring_out_*``
+======  =====  ======  =========  ================================================
+
+A lane group holds that lane's ``in_offset``, ``in_data``, ``in_mask``,
+``out_data`` and ``out_mask`` bits. The top's supply pins are its vertical M9 straps
+of 1.6 um on a 10 um pitch over the whole die, ``VDD`` halfway between two
+``VSS`` straps, and its horizontal M8 straps of the same width and pitch over
+the partitions.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers, not
+from the clock pin. The sign-off configurations check the constraints against
+the limits below, in both modes unless a mode is named.
+
+Top
+~~~
+
+=====================  =========  ==========  =============  ======================  ==========
+Ports                  Input max  Output max  Min, in/out    Driver assumed          Load
+=====================  =========  ==========  =============  ======================  ==========
+``in_*``               400 ps     450 ps      0              ``BUFx2_ASAP7_75t_R``   5 fF
+``out_*``                         450 ps      0              ``BUFx2_ASAP7_75t_R``   5 fF
+``l2_*``               550 ps     500 ps      0              ``BUFx2_ASAP7_75t_R``   10 fF
+``ring_in_*``          2.2 ns                 0              ``BUFx2_ASAP7_75t_R``   5 fF
+``ring_out_*``                    2.2 ns      0              ``BUFx2_ASAP7_75t_R``   5 fF
+``scan_*``, shift      3.0 ns     3.0 ns      0              ``BUFx2_ASAP7_75t_R``   5 fF
+``scan_*``, func       0.10 ns    0.10 ns     0              ``BUFx2_ASAP7_75t_R``   5 fF
+=====================  =========  ==========  =============  ======================  ==========
+
+The input budget is the time that your logic takes from its register to the
+pin, and the output budget is the time that it needs from the pin to its
+register, setup included. ``in_ready`` is the one output among ``in_*``. The clocks, ``rst_n``, ``ring_rst_n``,
+``test_mode`` and ``scan_en`` assume the same driver and a 5 fF load. In
+functional use the scan ports must sit still, and their 0.10 ns budget only
+keeps the scan flops' SI arcs timed. ``rst_n`` and ``ring_rst_n`` are bounded
+to 1,000 ps into their synchronizers and have no hold check, because the reset
+controller and the tester hold them steady around every clock edge.
+
+Partition
+~~~~~~~~~
+
+The partition's budgets are the top's side of the trips between the levels.
+They assume a top port register within about 20 um of the partition pin,
+driven or loaded through one of the top's repeaters.
+
+=====================  =========  ==========  =========  ======================  ==========
+Ports                  Input max  Output max  Min        Driver assumed          Load
+=====================  =========  ==========  =========  ======================  ==========
+``req_*``, ``rst_in``  300 ps                 0          ``BUFx4_ASAP7_75t_R``   4 fF
+``rsp_*``, ``ack_*``              400 ps      0          ``BUFx4_ASAP7_75t_R``   4 fF
+``scan_*``, func       500 ps     500 ps      0          ``BUFx4_ASAP7_75t_R``   4 fF
+``scan_*``, shift      3.0 ns     3.0 ns      0          ``BUFx4_ASAP7_75t_R``   4 fF
+=====================  =========  ==========  =========  ======================  ==========
+
+The minimum of 0 covers a top register that is clocked up to 25 ps before the
+common clock target. With these budgets the partition closes at TT and FF and
+misses setup at SS by 4.3 ps (run O, see Open items). Its port registers lie
+within 20.9 ps of the mean clock arrival at SS, against sign-off's limit of
+50 ps.
+
+Clocks
+------
+
+==============  ==============  ===============  ===============  ====================================
+Clock           Port            ``func``         ``shift``        Registers
+==============  ==============  ===============  ===============  ====================================
+``clk``         ``clk``         1.0 GHz          100 MHz          everything but the ring node
+``ring_clk``    ``ring_clk``    200 MHz          100 MHz          the ring node and its registers
+==============  ==============  ===============  ===============  ====================================
+
+Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty,
+and 5% early and late derates on cells and nets, 10% on the SRAMs. The two
+clocks are asynchronous, and only the top's ring node runs on ``ring_clk``.
+The partitions have no ring clock.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The specification's limits hold across both levels, 100 ps of skew and
+600 ps of insertion from the block's ``clk`` pin, so that the block matches
+its neighbors. The plan shares them out as the table shows, and it clocks
+every register of both levels at one target, the partition pin's arrival plus
+the partition's mean register latency.
+
+=================  ===============================================  ============================================
+Item               Top (plan)                                       Partition
+=================  ===============================================  ============================================
+insertion          at most 295 ps to the latest partition pin       mean at most 280 ps to its registers
+skew               top registers within 25 ps of the target,        registers within 25 ps of the mean
+                   partition pins within 20 ps of each other
+=================  ===============================================  ============================================
+
+The partition's routed tree gives these arrivals at its registers in
+sign-off (run O), which drives ``clk`` through the ``BUFx4_ASAP7_75t_R`` that
+the partition's budgets assume.
+
+=============================  ========  ========  ========
+Figure (run O)                 SS        TT        FF
+=============================  ========  ========  ========
+mean register arrival          320.8 ps  238.1 ps  193.7 ps
+spread over the registers      40.3 ps
+farthest from the mean         29.4 ps
+=============================  ========  ========  ========
+
+The timing views carry the same tree from the ``clk`` pin without a driver,
+which takes about 34 ps off the mean at SS. Their clock tree paths for a rising
+edge, and the mean register arrival that each view's session reports, are
+these (run O).
+
+=============================  ========  ========  ========
+View figure (run O)            slow      typical   fast
+=============================  ========  ========  ========
+``min_clock_tree_path``        222.5 ps  170.8 ps  142.2 ps
+``max_clock_tree_path``        322.3 ps  251.3 ps  210.7 ps
+mean register arrival          287.2 ps  219.8 ps  182.4 ps
+=============================  ========  ========  ========
+
+The minimum includes the SRAMs' clock pins and the early derate, and the
+maximum the late derate. Both the mean and the spread exceed the partition's
+share (see Open items).
+The SRAMs are clocked 20 to 40 ps ahead of the registers' mean, which gives
+their inputs about 50 ps of hold.
+The ``clk`` pin loads the partition's root clock gate (18.3 fF in the slow
+view). The top has no routed tree, so skew and insertion across both levels
+have not been measured. The only top tree so far (top run 19, partition views
+without a tree) read 336.9 ps of skew and 812.0 ps of insertion.
+
+Ring clock and its crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node samples ``ring_in_*`` and launches ``ring_out_*`` on
+``ring_clk``, with budgets of 2.2 ns each way. Configuration bits cross to
+``clk`` as static values through two-flop synchronizers. The invalidate
+command crosses by a four-phase request and acknowledge handshake, and the
+parity error count crosses back by a second handshake. The constraints bound
+every path between the two clocks to one ``clk`` period (1,000 ps) with
+``set_max_delay -ignore_clock_latency`` and drop its hold check, so that the
+bits of one handshake or setting settle together at their synchronizers. You
+need no constraint of your own between the two clocks, and their sources may
+have any phase and frequency relation.
+
+Resets
+------
+
+==============  ============  ==============================================================================
+Reset           Domain        Behavior at the ports
+==============  ============  ==============================================================================
+``rst_n``       ``clk``       asserted low asynchronously and released through a two-flop synchronizer.
+                              ``in_ready``, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` clear at
+                              the first ``clk`` edge after the fall. After the release ``in_ready`` rises at
+                              the third edge, and the first instruction is taken at the fourth.
+``ring_rst_n``  ``ring_clk``  asserted low asynchronously. From the first ``ring_clk`` edge the ring node drops
+                              every word and ``CTRL`` returns to its default. Two edges after the release
+                              it takes ring words again.
+==============  ============  ==============================================================================
+
+The partitions' flops and the top's functional flops have synchronous resets,
+so ``clk`` must run while ``rst_n`` is low. The testbench holds ``rst_n`` low
+for 12 to 80 ``clk`` cycles and ``ring_rst_n`` for 2 to 4 ``ring_clk``
+cycles, and shorter resets have not been tested. At power-up it asserts both,
+releases ``ring_rst_n`` after four ``ring_clk`` cycles and then ``rst_n``.
+Either reset may be applied alone. A main reset alone keeps the ring
+registers, and a ring reset alone keeps the cache's lines. The L2 link partner
+must be reset with ``rst_n``, since the reset loses every line, entry, queue
+and credit. The block then starts with 16 request credits, and the L2 with one
+fill credit for each slot of the fill queue (12 in the current RTL).
+
+Inside the top, the main reset reaches each partition's ``rst_in`` through
+one register per region, and the partition retimes it by one flop, so the
+partitions enter and leave reset two edges after the synchronizer.
+
+Modes and scan
+--------------
+
+=========  ==============  ===========  ===================================================
+Mode       ``test_mode``   ``scan_en``  Clocks
+=========  ==============  ===========  ===================================================
+``func``   0               0            ``clk`` 1.0 GHz, ``ring_clk`` 200 MHz
+``shift``  1               1            both at 100 MHz, ``rst_n`` and ``ring_rst_n`` high
+=========  ==============  ===========  ===================================================
+
+Tie ``test_mode`` and ``scan_en`` low in functional use. ``test_mode`` opens
+every clock gate and lets each reset port drive its domain's reset directly,
+bypassing the synchronizer. Every flop but the four reset synchronizer flops is
+on a scan chain, with one clock per chain. The scan flop has only an inverted
+output, so a chain with an odd number of flops returns its pattern inverted.
+
+====================  ============  =======================================  ====================
+Chains                Clock         Flops                                    Ports
+====================  ============  =======================================  ====================
+0 to 31, partitions   ``clk``       718 each, chain *c* of bank *b* at       ``scan_in[31:0]``,
+                                    4 *b* + *c*                              ``scan_out[31:0]``
+32 to 46, top         ``clk``       1,146 or 1,147 each (top run 28)         ``scan_in[46:32]``,
+                                                                             ``scan_out[46:32]``
+47, ring node         ``ring_clk``  the ring node's flops                    ``scan_in[47]``,
+                                                                             ``scan_out[47]``
+====================  ============  =======================================  ====================
+
+The partition's four chains hold all 2,872 of its flops, and the project's
+scan shift simulation moved a pattern through each of them on the final
+netlist (run O). The top's chains have not been shifted, since the top has no
+final netlist. The top's main-clock chains are over the specification's
+length of about 1,000 flops, and two more scan ports would bring them under.
+The chains shift at 100 MHz with 3.0 ns budgets at the scan ports.
+
+Power
+-----
+
+Grid
+~~~~
+
+==========  =================================================================================
+Layer       Use
+==========  =================================================================================
+M1, M2      rails on every row, inside the partitions and in the top's regions
+M4          the SRAMs' supply bars, joined to M5 by V4 vias
+M5          the partitions' straps, 0.12 um on a 5.4 um pitch, north to south
+M8          1.6 um straps east to west over the partitions on a 10 um pitch, stacked vias
+            down to M5
+M9          1.6 um straps north to south over the whole die on a 10 um pitch
+==========  =================================================================================
+
+Each stack from M8 down to a partition's M5 straps keeps four rows of cuts, so
+that the stacks cross few of the M6 tracks over the partition (7.7% in top
+run 28), since M6 is the top's only horizontal layer there. Every via above M6
+has a cut pitch, because the default via arrays break the kit's cut spacing.
+
+The supply enters through 16 um pads on a 50 um pitch for each rail, with the
+``VSS`` array offset by half a pitch both ways. Each pad covers two M9 straps
+of its rail and is modeled as five source points along each of them. The top
+grid of run 28 has 120 ``VDD`` pads and 98 ``VSS`` pads, 2,180 source points in
+all, and the sign-off configuration holds them as its power sources. If your
+bumps or pads differ from this array, the top's drop must be analyzed again
+with yours.
+
+IR drop
+~~~~~~~
+
+The static drops of the two levels add, so the specification's 3% per rail is
+shared between them.
+
+=========  ======  ==========================================================
+Level      Share   Measured
+=========  ======  ==========================================================
+top        2.2%    not measured, since the top is not routed
+partition  0.8%    ``VDD`` 0.32%, ``VSS`` 0.27% at full load (run O)
+=========  ======  ==========================================================
+
+The drop assumes 3 mW in each data macro and 0.5 mW in each tag macro. The
+macro rows draw about 1.9 W/mm2 and stand under pads.
+
+Power figures
+~~~~~~~~~~~~~
+
+=====================================  ==============  ==================================================
+Figure                                 Value           Source
+=====================================  ==============  ==================================================
+partition, full load, TT               42.8 mW         sign-off's power check on run O, workload run
+partition, SRAM macros at full load    40.7 mW         the same run
+partition, leakage, TT                 1.66 mW         the same run
+partition, standard-cell leakage, TT   0.12 mW         ``report_power`` at TT on run O's final database
+idle, as a share of full load          3.5%            estimate on placed netlists of an earlier RTL
+top, full load, idle and leakage       not measured    needs a routed top
+=====================================  ==============  ==================================================
+
+Idle power is standard-cell power with the clock running and no requests or
+fills, and the specification limits it to 15% of full load. Each partition
+has one root clock gate at its clock pin, and the top gates each stage and
+queue slot by its valid bit. Nearly all of the partition's leakage is in the
+SRAMs' views (1.55 mW). Leakage at SS is about seven times that at TT.
+
+Open items
+----------
+
+These stand against the hand-off, each with its best figure. The top's figures
+on the revised floorplan will replace the ones from the first floorplan.
+
+=================================================  =========================================================
+Item                                               Figure
+=================================================  =========================================================
+partition setup at SS                              -4.3 ps on 6 of 8,056 endpoints (run O)
+partition clock spread around its mean             29.4 ps against 25 ps, mean 320.8 ps against 280 ps
+                                                   (run O)
+partition slew                                     one pin at 0.342 ns against 0.32 ns at SS (run O)
+partition routing                                  one short on M4 at a data macro's pin edge (run O)
+top routing                                        156,398 of global route overflow on the first floorplan
+                                                   (top run 20)
+top setup after placement                          -478 ps, TNS -109 ns (top run 28)
+top chains                                         1,146 or 1,147 flops against about 1,000 (top run 28)
+top views, flat timing, skew and insertion across  not built or measured, since the top is not routed
+both levels, top IR drop, idle power on final
+netlists
+sustained coalesced miss stream                    24.75 bytes per cycle against the goal of 30
+=================================================  =========================================================

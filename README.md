@@ -76,6 +76,7 @@ not replace or wrap.
 | `make flow-final` | the partition's clock tree, routing, timing ECO, GDS and views |
 | `make top-place` | partition views, then the top's synthesis through placement |
 | `make top-final` | the top's clock tree, routing and GDS |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) into `build/views`, see `doc/integration.rst` |
 | `make own-checks` | scan shift, flat timing, skew and insertion, idle power and layout figures (`doc/checks.rst`) |
 | `make signoff` | both levels to GDS, then `signoff` in full at each level and the own checks |
 
@@ -86,6 +87,13 @@ partition's flow through placement and its floorplan check, then `signoff run
 takes about 30 minutes. Build output goes to `build/`, which you may make a
 link to a larger disk.
 
+The hand-off views in `build/views` are for chip integration, and no
+`signoff` check reads them. The sign-off settings read the partition's LEF,
+Liberty and GDS from the flow's own copies (the LEF and Liberty files are byte
+for byte the same), `signoff` extracts its own parasitics, and it reads the
+constraints from `constraints/`. The netlists, SPEF and SDC files of the views
+and every top-level view are therefore checked by no sign-off check.
+
 ## Documents
 
 | Document | Content |
@@ -93,6 +101,7 @@ link to a larger disk.
 | `doc/spec.rst` | the specification: pipeline, select loop, hazard rules, bank operations, link, ring, clocks |
 | `doc/interface.rst` | ports, ring registers, resets and the outcome where requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
+| `doc/integration.rst` | how to place, connect and time the block: views, pins, clocks, resets, scan, power |
 | `doc/floorplan.rst` | the partition and top floorplans and their derivation |
 | `doc/checks.rst` | the project's own sign-off checks |
 | `doc/models.rst` | the protocol models in Murphi |
