@@ -59,7 +59,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=parity"
+      "+test=parity",
+      "+test=rates"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_bank[0].u_bank"

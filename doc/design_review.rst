@@ -84,9 +84,11 @@ runs the protocol models.
      - Eight fill slots turn over in seven cycles, so a burst carries about
        28 bytes per cycle.
      - moderate
-     - Twelve fill slots and credits, with the L2 turnaround stated.
-     - bench ``test=workload`` (32.0 bytes per cycle), ``test=fills`` (32.0
-       with one record per sector, 17.96 with two)
+     - Twelve fill slots and credits, with the L2 turnaround stated. The
+       revised floorplan's head register lengthens the loop, and F2 takes the
+       queue to fifteen slots.
+     - bench ``test=fills`` (32.0 bytes per cycle with one record per sector),
+       ``test=rates`` (32.0 with one record, 18.29 with two)
    * - R9
      - The partition needs port budgets before the top can be routed.
      - moderate
@@ -111,11 +113,10 @@ runs the protocol models.
        per cycle against the 32 that the clock was chosen for.
      - serious
      - A fill may share its cycle with lookups to the banks of other rows. Its
-       beat waits in a four-entry hold buffer at the merge when it meets a
-       lookup beat.
-     - bench ``test=workload`` (32.0 bytes per cycle at ``LANES`` = 16, 24.1 at
-       8, which misses the project's goal of 30), ``test=fills`` (hits keep
-       their latency while fill beats wait)
+       beat waits in a hold buffer at the merge when it meets a lookup beat
+       (eight slots since F3).
+     - bench ``test=workload`` (32.0 bytes per cycle at ``LANES`` = 8),
+       ``test=fills`` (hits keep their latency while fill beats wait)
    * - S2
      - Software cannot tell when invalidate-all has taken effect, so a load can
        hit the old line, and a second command during the handshake is lost.
@@ -131,8 +132,9 @@ runs the protocol models.
      - serious
      - The credit bits go from the partition's TC register straight to SEL's
        counters, and no added register stage may sit on that path.
-     - open: bench case with a sustained warp-load stream into one line, and
-       the credit path's timing in the placed top
+     - bench ``test=rates`` (64 warp loads into one line in every bank, 4.00
+       cycles a warp against 32/``LANES`` = 4); the credit path's timing in
+       the placed top is open
    * - F2
      - The crossings of the revised floorplan make the fill loop about 10 to
        12 cycles, so twelve fill credits leave no room for the L2 turnaround
@@ -142,16 +144,21 @@ runs the protocol models.
      - The fill queue presents its oldest fill in a head register, the fill
        loop is stated as built, and the queue is as deep as that loop and the
        L2 turnaround need.
-     - open: ``test=fills`` and the fill rate with one and two records per
-       sector at the stated turnaround
+     - ``test=fills`` (32.0 bytes per cycle), ``test=rates`` (32.0 with one
+       record per sector, 18.29 with two), both with the bench's L2 at the
+       specification's turnaround; the loop is eight cycles and the queue
+       fifteen slots
    * - F3
      - A coalesced half-warp miss at ``LANES`` = 8 takes two lookups and two
        fills. Fills that share a SEL cycle fill the merge's hold slots, so the
        stream carries 24.75 bytes per cycle.
      - serious
-     - The cause of the shortfall is fixed in the RTL, and the stream is a
-       goal of at least 30 bytes per cycle.
-     - open: ``test=workload`` (``FIGURE miss_stream_bytes_per_cycle``)
+     - A fill that shares its cycle with a lookup reserves a hold slot for
+       seven SEL cycles, until the merge knows whether the lookup returned a
+       beat, so the hold buffer has eight slots. A fill no longer keeps
+       lookups off its partner bank, since every bank has its own capture
+       register.
+     - ``test=workload`` (``FIGURE miss_stream_bytes_per_cycle`` 32.0, goal 30)
    * - F4
      - With the partition's registers at a mean of 320.8 ps and the farthest
        partition pin about 255 to 280 ps from the clock root at SS, the latest

@@ -54,8 +54,10 @@ The L2 model answers a read ``read_latency`` cycles after it samples it, with
 the data of that moment, and keeps the reads of one sector in arrival order. It
 returns a request credit ``credit_delay`` cycles after each request, and uses a
 returned fill credit ``turnaround`` cycles after the earliest cycle that the
-interface allows. In a test you can hold the reads of one sector, pause every
-fill, withhold request credits, and write words as another core would.
+interface allows. The specification's L2, which sends a waiting fill within two
+cycles of sampling a credit, is therefore turnaround 0 or 1. In a test you can
+hold the reads of one sector, pause every fill, withhold request credits, and
+write words as another core would.
 
 Structure
 ---------
@@ -68,7 +70,7 @@ Class           Units                               State
 ``Bank``        ``l1d_bank``                        tags with parity, sector valid bits, data, four entries,
                                                     eight records, the victim pointer
 ``Link``        ``l1d_link``                        request queue, store data buffer, request credits, fill
-                                                    queue, ``l2_fill_credit``
+                                                    queue and its head register, ``l2_fill_credit``
 ``Merge``       ``l1d_merge``                       hold buffer and output register
 ``Ring``        ``l1d_ring``                        ring registers and both handshakes
 ``UshuaiaL1D``  ``ushuaia_l1d``                     the units above, both resets and the pipeline timing
@@ -98,12 +100,13 @@ request sampled by the L2                                           *s* + 5 or l
 ``rsp_*`` loaded                                                    *s* + 4
 ``out_*`` loaded                                                    *s* + 5
 beat sampled by the core                                            *s* + 6
-fill issued, for a fill sampled at *f*                              *f* + 1 or later
+fill in the link's head register, for a fill sampled at *f*        *f* + 1 or later
+fill issued from the head register                                  *f* + 2 or later
 ``l2_fill_credit`` sampled by the L2, after a last pass at *s*      *s* + 5
 ==================================================================  =========================
 
-A fill slot therefore turns over in seven cycles plus the L2 turnaround. A
-second pass of one fill issues four cycles after the first. A fill beat that
+A fill slot therefore turns over in eight cycles plus the L2 turnaround. A
+second pass of one fill issues six cycles after the first. A fill beat that
 meets a lookup beat at the merge waits for the first cycle without one, so a
 sustained hit stream delays it for as long as the stream lasts.
 
@@ -124,13 +127,14 @@ Figure                                 Model    Conditions
 ``warp_load_cycles``                   2.00     sustained coalesced hit stream, ``LANES`` 16
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 12, against 32/12 = 2.67
-``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 5
-``fill_bytes_per_cycle``               29.7     the same at turnaround 6
-``fill_bytes_per_cycle``               28.6     eight fill slots, turnaround 2
-``fill_bytes_per_cycle``               17.4     burst of 96 fills, two records per sector
+``warp_load_cycles``                   4.00     every lookup into one line, ``LANES`` 8 (2.00 at 16)
+``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 7
+``fill_bytes_per_cycle``               30.1     the same at turnaround 8
+``fill_bytes_per_cycle``               25.9     eight fill slots, turnaround 2
+``fill_bytes_per_cycle``               17.6     burst of 96 fills, two records per sector
 miss stream bytes per cycle            30.9     256 coalesced warp loads to new lines, L2 read latency 20
-miss stream bytes per cycle            25.4     the same at read latency 100
-miss stream bytes per cycle            25.6     read latency 20 at ``LANES`` 8
+miss stream bytes per cycle            25.2     the same at read latency 100
+miss stream bytes per cycle            30.9     read latency 20 at ``LANES`` 8
 hit lookups per cycle into one bank    0.75     one of its entries pending, 2.67 cycles a warp
 hit lookups per cycle into one bank    0        four of its entries pending
 =====================================  =======  ======================================================
@@ -160,6 +164,8 @@ hold slot                                    counted from the issue of a shared 
                                              shrinks, as shared fills in flight plus held beats
 passes of one sector                         in record number order
 invalidate meets a store gap                 it waits a cycle, fills go ahead, and no new instruction starts
+head fill that SEL does not issue            waiting again from the next edge, so it is issued three edges
+                                             later at the earliest
 store operation                              any lanes of one sector, with no lane group limit
 descriptors queued in one cycle              in bank order
 tag parity errors of one operation           one count, whatever the number of ways
@@ -175,14 +181,8 @@ mode. Synchronizers pass values after two edges of their clock, with no
 metastability, and the phase between ``clk`` and ``ring_clk`` is fixed. The
 model has no unknown values, so the four-state checks after reset stay with
 the bench. The data macros are arrays by set, way and sector, and their
-arrangement in groups serves only the access check. The L2 model has the two
-properties that the specification requires and no others.
-
-After a tag parity error the model differs from the RTL in two cases, so the
-bench's ``test=parity`` alone covers them. It takes the cleared way as the
-victim, where the RTL chooses from the valid bits read before the clear, and it
-does not write the tag again when an entry that had already written it holds
-the way with the error.
+arrangement in groups serves only the access check. The L2 model has the
+properties that the specification requires of the L2 and no others.
 
 When one of its own rules breaks, the model raises ``HazardError``. This covers
 two accesses to one data macro in one cycle, a line valid in two ways, a lookup

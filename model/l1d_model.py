@@ -24,9 +24,9 @@ FULL_MASK = 0xFFFF
 L2_REQ_CREDITS = 16
 REQUEST_QUEUE_DEPTH = 16
 STORE_DATA_SLOTS = 4
-FILL_SLOTS = 12
-L2_FILL_CREDITS = 12
-HOLD_SLOTS = 4
+FILL_SLOTS = 15
+L2_FILL_CREDITS = 15
+HOLD_SLOTS = 8
 
 # Edges after the SEL edge that issued an operation
 TC_EDGE = 2
@@ -209,6 +209,7 @@ class FillSlot:
     data: tuple
     arrival_edge: int
     in_flight: bool = False
+    waiting_from: int = 0
 
     @property
     def bank(self):
@@ -310,15 +311,21 @@ class Bank:
                    for entry in self.entries)
 
     # Check parity, find hit way
+    # The victim is chosen from the valid bits as read, before a way with an error is cleared. An entry that has
+    # written its tag into that way writes it again on its next fill.
     def _tag_check(self, set_index, tag):
         parity_error = False
+        self.valid_read = [list(sectors) for sectors in self.valid[set_index]]
         for way in range(NUM_WAYS):
-            if any(self.valid[set_index][way]) and not parity_good(self.tags[set_index][way]):
+            if any(self.valid_read[way]) and not parity_good(self.tags[set_index][way]):
                 self.valid[set_index][way] = [False] * NUM_SECTORS
                 parity_error = True
+                for entry in self.entries:
+                    if entry.busy and entry.set == set_index and entry.way == way:
+                        entry.tag_written = False
         hit_way = None
         for way in range(NUM_WAYS):
-            if not any(self.valid[set_index][way]):
+            if not any(self.valid_read[way]) or not parity_good(self.tags[set_index][way]):
                 continue
             if self.tags[set_index][way] & TAG_LIMIT != tag:
                 continue
@@ -332,7 +339,7 @@ class Bank:
     def _victim(self, set_index):
         held = {entry.way for entry in self.entries if entry.busy and entry.set == set_index}
         for way in range(NUM_WAYS):
-            if way not in held and not any(self.valid[set_index][way]):
+            if way not in held and not any(self.valid_read[way]):
                 return way
         way = self.victim_pointer
         while way in held:
@@ -556,18 +563,24 @@ class Select:
 
         # Issue a waiting invalidate
         if blocked and gap_bank is None:
+            if link.head is not None:
+                link.decline(link.head, edge)
+                link.head = None
             self.finished = False
             return [BankOperation(OP_INVALIDATE, bank, edge) for bank in range(NUM_BANKS)], True
 
-        # Take the oldest free fill
-        slot_index = link.oldest_fill(gap_bank)
+        # Issue the fill in the link's head register, unless its bank is in a store gap
         fill = None
+        slot_index = link.head
+        link.head = None
         if slot_index is not None:
             slot = link.slots[slot_index]
-            slot.in_flight = True
-            fill = BankOperation(OP_FILL, slot.bank, edge, entry=slot.entry, sector=slot.sector,
-                                 wdata=slot.data, slot=slot_index)
-            operations.append(fill)
+            if slot.bank == gap_bank:
+                link.decline(slot_index, edge)
+            else:
+                fill = BankOperation(OP_FILL, slot.bank, edge, entry=slot.entry, sector=slot.sector,
+                                     wdata=slot.data, slot=slot_index)
+                operations.append(fill)
 
         # Serve the held instruction
         if held is not None and not blocked:
@@ -604,7 +617,7 @@ class Select:
             # Check credits, gap and room
             if self.entry_credits[bank] == 0 or self.record_credits[bank] == 0:
                 continue
-            if bank == gap_bank or (fill is not None and bank // 2 == fill.bank // 2):
+            if bank == gap_bank or (fill is not None and bank == fill.bank):
                 continue
             if link.room() == 0:
                 continue
@@ -675,6 +688,8 @@ class Link:
         self.credits = L2_REQ_CREDITS
         self.output = None
         self.slots = [None] * self.fill_slot_count
+        self.head = None
+        self.next_head = None
         self.fill_credit = False
         self.freed = 0
 
@@ -684,10 +699,20 @@ class Link:
     def store_room(self):
         return STORE_DATA_SLOTS - self.store_slots - self.store_reserved
 
-    def oldest_fill(self, gap_bank):
-        ready = [(slot.arrival_edge, index) for index, slot in enumerate(self.slots)
-                 if slot is not None and not slot.in_flight and slot.bank != gap_bank]
-        return min(ready)[1] if ready else None
+    # Load the head register, and choose the oldest waiting fill for the next one
+    # SEL issues from the head that was loaded at the edge before its own.
+    def choose_head(self, edge):
+        self.head = self.next_head
+        waiting = [(slot.arrival_edge, index) for index, slot in enumerate(self.slots)
+                   if slot is not None and not slot.in_flight and slot.waiting_from <= edge]
+        self.next_head = min(waiting)[1] if waiting else None
+        if self.next_head is not None:
+            self.slots[self.next_head].in_flight = True
+
+    # Return a head that SEL did not issue, once its grant has crossed back
+    def decline(self, index, edge):
+        self.slots[index].in_flight = False
+        self.slots[index].waiting_from = edge + 1
 
     def slots_used(self):
         return sum(slot is not None for slot in self.slots)
@@ -714,7 +739,7 @@ class Link:
     def receive_fill(self, fill):
         for index, slot in enumerate(self.slots):
             if slot is None:
-                self.slots[index] = FillSlot(fill.source, fill.sector, fill.data, fill.edge)
+                self.slots[index] = FillSlot(fill.source, fill.sector, fill.data, fill.edge, waiting_from=fill.edge)
                 return
         raise HazardError(f"fill at edge {fill.edge} with the fill queue full")
 
@@ -952,6 +977,7 @@ class UshuaiaL1D:
         self.requests = []
         self.fills = []
         self.issues = []
+        self.fill_credit_edges = []
         self.max_fill_slots = 0
         self.max_hold = 0
         self.main_reset_until = 0
@@ -1074,6 +1100,7 @@ class UshuaiaL1D:
             self.l2.receive(self.link.output, edge)
         if self.link.fill_credit:
             self.l2.sample_fill_credit(edge)
+            self.fill_credit_edges.append(edge)
 
         # Load request and credit registers
         self.link.send(edge)
@@ -1100,8 +1127,9 @@ class UshuaiaL1D:
             parity_errors += ack.parity_error
         self.ring.count_parity_errors(parity_errors)
 
-        # Merge into out_*
+        # Merge into out_* and load the fill head
         self._merge(edge)
+        self.link.choose_head(edge)
         self.ring.main_edge()
 
     def _capture(self, operation, ack):
@@ -1125,6 +1153,7 @@ class UshuaiaL1D:
         elif operation.op == OP_FILL:
             slot = self.link.slots[operation.slot]
             slot.in_flight = False
+            slot.waiting_from = self.edge + 1
             if not ack.fill_more:
                 self.link.slots[operation.slot] = None
                 self.link.freed += 1
@@ -1192,9 +1221,9 @@ def load_hit_latency(lanes=16):
     return beats[0].edge - probe.accept_edge
 
 
-def warp_load_cycles(lanes=16, warps=64):
+def warp_load_cycles(lanes=16, warps=64, line_count=64):
     model = UshuaiaL1D(lanes)
-    lines = list(range(64))
+    lines = list(range(line_count))
     warm(model, lines)
     first = len(model.beats)
     for warp in range(warps):

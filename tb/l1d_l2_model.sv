@@ -17,7 +17,7 @@ module l1d_l2_model (
 );
 
   localparam int REQUEST_CREDITS = 16;
-  localparam int FILL_CREDITS = 12;
+  localparam int FILL_CREDITS = 15;
 
   typedef struct packed {
     logic [43:5]  address;
@@ -32,6 +32,7 @@ module l1d_l2_model (
   bit hold_sector [logic [43:5]];
   bit withhold_credits = 1'b0;
   int fill_spacing = 1;
+  int fill_group = 1;
   int read_latency_min = 4;
   int read_latency_max = 4;
   int credit_latency_min = 2;
@@ -44,6 +45,7 @@ module l1d_l2_model (
   longint owed_credits [$];
   longint fill_credit_ready [$];
   longint last_fill_cycle = 0;
+  int group_fills = 0;
   int block_credits = REQUEST_CREDITS;
   logic [3:0] outstanding_sectors [32];
   logic [43:7] outstanding_line [32];
@@ -57,6 +59,7 @@ module l1d_l2_model (
   int min_fill_credits = FILL_CREDITS;
   int read_count [logic [43:5]];
   longint fill_log [$];
+  longint credit_log [$];
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
   // Next outputs, driven at the falling edge
@@ -246,8 +249,12 @@ module l1d_l2_model (
     if (fill_credit_ready.size() == 0 || fill_credit_ready[0] > cycle + 1) begin
       return;
     end
-    if (cycle + 1 - last_fill_cycle < longint'(fill_spacing)) begin
-      return;
+    // Send up to fill_group fills back to back, then keep fill_spacing from the last one
+    if (cycle - last_fill_cycle != 0 || group_fills >= fill_group) begin
+      if (cycle + 1 - last_fill_cycle < longint'(fill_spacing)) begin
+        return;
+      end
+      group_fills = 0;
     end
     for (int i = 0; i < pending_reads.size(); i++) begin
       read = pending_reads[i];
@@ -265,6 +272,7 @@ module l1d_l2_model (
       end
       outstanding_sectors[read.source][read.address[6:5]] = 1'b0;
       last_fill_cycle = cycle + 1;
+      group_fills++;
       next_fill_valid = 1'b1;
       next_fill_source = read.source;
       next_fill_sector = read.address[6:5];
@@ -306,6 +314,7 @@ module l1d_l2_model (
 
       // Sample the block's credit and request
       if (l2_fill_credit) begin
+        credit_log.push_back(cycle);
         fill_credit_ready.push_back(cycle + turnaround);
         if (fill_credit_ready.size() > FILL_CREDITS) begin
           fail("fill credit returned with no fill in the block");

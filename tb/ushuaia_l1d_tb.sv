@@ -2,13 +2,14 @@
 module ushuaia_l1d_tb;
 
   import l1d_pkg::LANES;
+  import l1d_pkg::SCAN_CHAINS;
 
   // Keep every address in one 4 GB region, so that 32-bit lane offsets from one base reach them all
   localparam logic [11:0] REGION = 12'h5A3;
   localparam real RING_HALF_PERIOD_NS = 2.5;
   localparam real RING_PHASE_NS = 1.37;
   localparam int REQUEST_CREDITS = 16;
-  localparam int FILL_CREDITS = 12;
+  localparam int FILL_CREDITS = 15;
   localparam int REGISTER_ID = 8'h00;
   localparam int REGISTER_CTRL = 8'h01;
   localparam int REGISTER_CMD = 8'h02;
@@ -18,6 +19,13 @@ module ushuaia_l1d_tb;
   // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
   localparam int LOAD_HIT_LATENCY = 10;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
+
+  // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
+  localparam int FILL_LOOP_CREDIT = 7;
+
+  // L2 turnaround for the fill rates, the slowest at which the L2 still gives full fill bandwidth
+  // It counts from the edge at which the L2 samples a credit to the edge at which the block takes the fill.
+  localparam int L2_TURNAROUND = 2;
 
   // Ring cycles that the parity error count takes to reach STATUS
   localparam int PARITY_COUNT_RING_CYCLES = 8;
@@ -70,8 +78,8 @@ module ushuaia_l1d_tb;
   logic [31:0]  ring_out_data;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   logic [63:0]  busy_ids;
 
@@ -1423,19 +1431,19 @@ module ushuaia_l1d_tb;
       check_count("reads of sector 0 for four records", reads_of(line_address), 1);
       check_count("fills for four records on two sectors", u_l2.fills_delivered - fills_start, 2);
 
-      $display("fills: fill queue at twelve");
-      // Queue twelve fills of four records each, so that slots drain slower than fills arrive
+      $display("fills: fill queue full at %0d", FILL_CREDITS);
+      // Queue a fill for every slot and more, four records each, so that slots drain slower than fills arrive
       tag = fresh_tag();
       u_l2.hold_all = 1'b1;
       u_l2.min_fill_credits = FILL_CREDITS;
       reads_start = u_l2.reads_total;
-      for (int bank = 0; bank < 3; bank++) begin
+      for (int bank = 0; bank < (FILL_CREDITS + 3) / 4; bank++) begin
         lanes_from(address(tag, 21, bank, 0, 0), 8, lanes);
         for (int k = 0; k < 4; k++) begin
           void'(send(1'b0, lanes, 16'hFFFF));
         end
       end
-      wait_reads(reads_start, 12);
+      wait_reads(reads_start, 4 * ((FILL_CREDITS + 3) / 4));
       wait_cycles(40);
       u_l2.hold_all = 1'b0;
       wait_quiet();
@@ -2283,7 +2291,80 @@ module ushuaia_l1d_tb;
       check_upsets_taken("after the reset");
       load_lanes("and hits", lanes, 16'h00FF, 0);
       check_parity_count("bad parity in a way with no valid sector", 0);
+
+      upset_then_victim(3);
+      check_parity_count("upset before a victim choice", 1);
       $display("  %0d tag upsets taken", l1d_tb_faults_pkg::tag_upsets_taken);
+    endtask
+
+    // Load one sector of a line and check its L2 reads
+    task load_sector(input string label, input logic [43:0] line_address, input int reads_wanted);
+      logic [43:0] lanes [16];
+      lanes_from(line_address, 4, lanes);
+      load_lanes(label, lanes, 16'h00FF, reads_wanted);
+    endtask
+
+    // The victim after an upset is chosen from the valid bits as read, so the cleared way is not taken
+    // The victim pointer is found first in a full set of the same bank and moved to way 0, because the
+    // choice shows at the ports only once the pointer picks between the ways involved.
+    task upset_then_victim(int bank);
+      logic [43:0] full [4];
+      logic [43:0] lines [6];
+      int tag;
+      int pointer;
+      int reads_start;
+
+      $display("parity: victim choice after an upset, bank %0d", bank);
+      tag = fresh_tag(14);
+
+      // Fill a set, so that ways 0 to 3 hold lines 0 to 3, then miss once more
+      for (int k = 0; k < 4; k++) begin
+        full[k] = address(tag + k, 26, bank, 0, 0);
+        load_sector($sformatf("full set, line %0d", k), full[k], 1);
+      end
+      load_sector("full set, a fifth line", address(tag + 4, 26, bank, 0, 0), 1);
+
+      // The first line that misses was in the pointer's way, and its refetch moves the pointer on again
+      pointer = -1;
+      for (int k = 0; k < 4 && pointer < 0; k++) begin
+        reads_start = u_l2.reads_total;
+        load_sector($sformatf("full set, line %0d again", k), full[k], -1);
+        if (u_l2.reads_total != reads_start) begin
+          pointer = k;
+        end
+      end
+      if (pointer < 0) begin
+        fail("no line of the full set was evicted");
+        return;
+      end
+      $display("  victim pointer was at way %0d", pointer);
+      pointer = (pointer + 2) % 4;
+      for (int k = 0; pointer != 0; k++) begin
+        load_sector("full set, move the pointer", address(tag + 5 + k, 26, bank, 0, 0), 1);
+        pointer = (pointer + 1) % 4;
+      end
+
+      // Install lines 0 and 1 in ways 0 and 1 of a second set, and upset line 0
+      for (int k = 0; k < 6; k++) begin
+        lines[k] = address(tag + 8 + k, 27, bank, 0, 0);
+      end
+      load_sector("line 0", lines[0], 1);
+      load_sector("line 1", lines[1], 1);
+      upset_tag(lines[0], 5);
+
+      // Line 2 misses beside the upset and takes way 2, line 3 takes the cleared way 0, line 4 way 3
+      load_sector("line 2, beside the upset", lines[2], 1);
+      check_upsets_taken("victim choice");
+      load_sector("line 3", lines[3], 1);
+      load_sector("line 4", lines[4], 1);
+
+      // The pointer at way 0 then evicts line 3, not line 2
+      load_sector("line 5, on the pointer's way", lines[5], 1);
+      load_sector("line 2 still hits", lines[2], 0);
+      load_sector("line 1 still hits", lines[1], 0);
+      load_sector("line 4 still hits", lines[4], 0);
+      load_sector("line 5 hits", lines[5], 0);
+      load_sector("line 3 was evicted", lines[3], 1);
     endtask
 
     // Constrained random traffic
@@ -3140,6 +3221,232 @@ module ushuaia_l1d_tb;
       end
     endtask
 
+    // Rates of the select loop
+
+    task test_rates();
+      one_line_warp_streams();
+      fill_loop();
+      split_fill_bursts();
+      lookups_beside_fills();
+    endtask
+
+    // Send warp loads that all hit one line, so that every lookup goes to one bank
+    // The rate holds only if each credit is back at SEL four cycles after its lookup.
+    task one_line_warp_streams();
+      logic [43:0] lanes [16];
+      logic [43:0] line_address;
+      int tag;
+      int reads_start;
+      int first;
+      int last;
+      longint start;
+      longint stop;
+      real cycles_per_warp;
+      real worst;
+      real ideal;
+
+      $display("rates: warp-load stream into one line, in every bank");
+      tag = fresh_tag();
+      ideal = 2.0 * real'(GROUP_CYCLES);
+      worst = 0.0;
+      for (int bank = 0; bank < 8; bank++) begin
+        line_address = address(tag, 6, bank, 0, 0);
+        install_line(line_address);
+        wait_quiet();
+        reads_start = u_l2.reads_total;
+        first = u_driver.pushed;
+        for (int w = 0; w < 64; w++) begin
+          lanes_from(line_address, 4, lanes);
+          void'(send(1'b0, lanes, 16'hFFFF));
+          lanes_from(line_address + 64, 4, lanes);
+          void'(send(1'b0, lanes, 16'hFFFF));
+        end
+        last = u_driver.pushed - 1;
+        wait_quiet();
+        check_count($sformatf("bank %0d, L2 reads during the stream", bank), u_l2.reads_total - reads_start, 0);
+        beat_window(first, last, start, stop);
+        cycles_per_warp = real'(stop - start + 1) / 64.0;
+        $display("  bank %0d: %0.3f cycles per warp load, %0.2f expected", bank, cycles_per_warp, ideal);
+        if (cycles_per_warp > worst) begin
+          worst = cycles_per_warp;
+        end
+        for (int i = first; i <= last; i++) begin
+          if (u_scoreboard.beat_count[i] != GROUP_CYCLES) begin
+            fail($sformatf("bank %0d: half-warp %0d came in %0d beats, expected %0d", bank, i - first,
+                           u_scoreboard.beat_count[i], GROUP_CYCLES));
+            break;
+          end
+        end
+      end
+      $display("FIGURE one_line_warp_load_cycles %0.3f", worst);
+      if (worst > ideal * 1.05) begin
+        fail($sformatf("warp loads into one line take %0.3f cycles, above %0.2f by more than 5%%", worst, ideal));
+      end
+    endtask
+
+    // Measure a fill burst with one or two records on every sector
+    // The second load of a line takes the lanes that the first leaves out, so each sector gets two records with
+    // different lanes.
+    task split_fill_burst(input int records, output real bytes_per_cycle);
+      logic [43:0] lanes [16];
+      logic [15:0] masks [2];
+      int tag;
+      int reads_start;
+      int log_start;
+      int fills;
+      longint first;
+      longint last;
+
+      wait_quiet();
+      masks = records == 1 ? '{16'hFFFF, 16'h0000} : '{16'h5555, 16'hAAAA};
+      tag = fresh_tag(2);
+      u_l2.hold_all = 1'b1;
+      reads_start = u_l2.reads_total;
+      for (int k = 0; k < 16; k++) begin
+        lanes_from(address(tag + k / 8, 11, k % 8, 0, 0), 8, lanes);
+        for (int r = 0; r < records; r++) begin
+          void'(send(1'b0, lanes, masks[r]));
+        end
+      end
+      wait_reads(reads_start, 64);
+      wait_cycles(30);
+      check_count($sformatf("reads for %0d record(s) per sector", records), u_l2.reads_total - reads_start, 64);
+      log_start = u_l2.fill_log.size();
+      u_l2.hold_all = 1'b0;
+      wait_quiet();
+      fills = u_l2.fill_log.size() - log_start;
+      check_count($sformatf("fills for %0d record(s) per sector", records), fills, 64);
+      first = u_l2.fill_log[log_start];
+      last = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      bytes_per_cycle = 32.0 * real'(fills) / real'(last - first + 1);
+      $display("  %0d record(s) per sector: %0d fills in %0d cycles", records, fills, last - first + 1);
+    endtask
+
+    // Time a lone fill from its arrival to the edge at which the L2 samples its credit
+    task fill_loop();
+      logic [43:0] lanes [16];
+      int credits_start;
+      longint arrival;
+
+      $display("rates: fill loop of a lone fill with one record");
+      wait_quiet();
+      credits_start = u_l2.credit_log.size();
+      lanes_from(address(fresh_tag(), 10, 6, 2, 0), 4, lanes);
+      load_lanes("lone miss", lanes, 16'h0001, 1);
+      wait_quiet();
+      check_count("fill credits returned", u_l2.credit_log.size() - credits_start, 1);
+      arrival = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      check_count("edges from the fill to the L2's sample of its credit",
+                  int'(u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival), FILL_LOOP_CREDIT);
+    endtask
+
+    task split_fill_bursts();
+      real one_record;
+      real two_records;
+
+      $display("rates: fill bursts with one and two records per sector, L2 turnaround %0d", L2_TURNAROUND);
+      u_l2.turnaround = L2_TURNAROUND;
+      split_fill_burst(1, one_record);
+      split_fill_burst(2, two_records);
+      u_l2.turnaround = 1;
+      $display("FIGURE fill_rate_one_record %0.2f", one_record);
+      $display("FIGURE fill_rate_two_records %0.2f", two_records);
+      if (one_record < 32.0 / 1.05) begin
+        fail($sformatf("fill burst with one record per sector at %0.2f bytes per cycle, below 32 by more than 5%%",
+                       one_record));
+      end
+    endtask
+
+    // Count the lookups that SEL holds back while fills pass beside them with hold slots free
+    // Fills come in back-to-back pairs under a paced hit stream, so that at most two hold slots are ever claimed.
+    // Each hit is six lookups into bank 0, short enough that no held fill beat waits for a drain cycle.
+    task lookups_beside_fills();
+      logic [43:0] hits [16];
+      logic [43:0] lanes [16];
+      int tag;
+      int reads_start;
+      int log_start;
+      int first;
+      int last;
+      int sequence_number;
+      int held_back;
+      int pairs;
+      longint latency;
+      longint fill_cycle;
+
+      $display("rates: lookups beside pairs of fills, with hold slots free");
+      wait_quiet();
+      tag = fresh_tag();
+      for (int i = 0; i < 16; i++) begin
+        hits[i] = address(tag, 12 + i % 6, 0, 0, i / 6);
+      end
+      for (int i = 0; i < 6; i++) begin
+        install_line(hits[i]);
+      end
+
+      // Take four entries in each of banks 4 to 7, with four sector reads each
+      wait_quiet();
+      u_l2.hold_all = 1'b1;
+      reads_start = u_l2.reads_total;
+      for (int k = 0; k < 16; k++) begin
+        lanes_over_sectors(address(fresh_tag(), 12 + k / 4, 4 + k % 4, 0, 0), lanes);
+        void'(send(1'b0, lanes, FIRST_GROUP));
+      end
+      wait_reads(reads_start, 64);
+      wait_cycles(20);
+
+      // Release the fills two at a time, every eleven cycles, and pace the hits thirteen cycles apart
+      log_start = u_l2.fill_log.size();
+      u_l2.fill_group = 2;
+      u_l2.fill_spacing = 11;
+      u_l2.hold_all = 1'b0;
+      first = u_driver.pushed;
+      while (u_l2.fill_log.size() - log_start < 64) begin
+        sequence_number = send(1'b0, hits, 16'h003F);
+        while (!u_scoreboard.accept_cycle.exists(sequence_number)) begin
+          @(posedge clk);
+        end
+        wait_cycles(12);
+      end
+      last = u_driver.pushed - 1;
+      wait_quiet();
+      u_l2.fill_group = 1;
+      u_l2.fill_spacing = 1;
+
+      // Count the pairs that arrived while a hit was in flight, so that the case is known to meet them
+      pairs = 0;
+      for (int i = log_start + 1; i < u_l2.fill_log.size(); i++) begin
+        fill_cycle = u_l2.fill_log[i];
+        if (fill_cycle != u_l2.fill_log[i - 1] + 1) begin
+          continue;
+        end
+        for (int k = first; k <= last; k++) begin
+          if (fill_cycle > u_scoreboard.accept_cycle[k] && fill_cycle < u_scoreboard.accept_cycle[k] + 8) begin
+            pairs++;
+            break;
+          end
+        end
+      end
+
+      // Each cycle that SEL holds a lookup back delays the hit's last beat by one
+      held_back = 0;
+      for (int k = first; k <= last; k++) begin
+        latency = u_scoreboard.last_beat_cycle[k] - u_scoreboard.accept_cycle[k];
+        if (u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k] != LOAD_HIT_LATENCY ||
+            u_scoreboard.beat_count[k] != 6 || latency < LOAD_HIT_LATENCY + 5) begin
+          fail($sformatf("hit %0d: first beat after %0d cycles, last after %0d, %0d beats", k - first,
+                         u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k], latency,
+                         u_scoreboard.beat_count[k]));
+        end
+        held_back += int'(latency - (LOAD_HIT_LATENCY + 5));
+      end
+      $display("  %0d hits of six lookups, %0d fill pairs arrived beside them", last - first + 1, pairs);
+      if (pairs < 8) begin
+        fail($sformatf("only %0d fill pairs met the hits", pairs));
+      end
+      check_count("lookups held back beside fills with a hold slot free", held_back, 0);
+    endtask
+
   endclass
 
   // Run the test named by the plusargs
@@ -3164,6 +3471,7 @@ module ushuaia_l1d_tb;
       "random": steps.test_random();
       "workload": steps.test_workload();
       "parity": steps.test_parity();
+      "rates": steps.test_rates();
       default: steps.abort($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_quiet();

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.l1d_model import (  # noqa: E402
     L2, NUM_LANES, REG_CMD, REG_CTRL, REG_ID, REG_STATUS, HazardError, UshuaiaL1D, fill_bytes_per_cycle,
-    initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word, sector_address, store,
+    initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word, sector_address, store, tag_word,
     warp_load_cycles)
 
 
@@ -266,7 +266,7 @@ def test_two_records_on_one_sector():
     assert len(reads_of(model, target)) == 1 and len(model.fills) == 1
     fill_beats = [beat for beat in model.beats if beat.kind == "fill"]
     assert [beat.instruction for beat in fill_beats] == [first, second]
-    assert fill_beats[1].edge - fill_beats[0].edge == 4
+    assert fill_beats[1].edge - fill_beats[0].edge == 6
     assert words_of(model, second) == {6: model.l2.word(target + 20)}
 
 
@@ -409,7 +409,7 @@ def test_fill_queue_full_cannot_happen():
         for repeat in range(2):
             model.submit(load(2 * line + repeat, 0x80000 + line * 128, spread))
     model.run()
-    assert model.max_fill_slots == 12
+    assert model.max_fill_slots == 15
 
     # Ignore credits in the L2
     model = UshuaiaL1D(l2=CreditlessL2(read_latency=1, turnaround=0))
@@ -556,7 +556,7 @@ def test_hold_buffer_stops_lookups_with_fills_when_full():
     hot = address(bank=2, set_index=1, tag=3)
     warm(model, hot)
     spread = [8 * lane for lane in range(NUM_LANES)]
-    lines = [address(bank=0, set_index=index, tag=102) for index in range(2)]
+    lines = [address(bank=0, set_index=index, tag=102) for index in range(3)]
     for index, line in enumerate(lines):
         for sector in range(4):
             model.l2.hold(line + 32 * sector)
@@ -571,12 +571,12 @@ def test_hold_buffer_stops_lookups_with_fills_when_full():
     model.run()
 
     # Expect lone fills once full
-    assert model.max_hold == 4
+    assert model.max_hold == 8
     loads = {edge for edge, kind, _, _ in model.issues if kind == "load"}
     fills = [edge for edge, kind, _, _ in model.issues if kind == "fill"]
     lone = [edge for edge in fills if edge not in loads and min(loads) < edge < max(loads)]
     assert len(lone) >= 4
-    assert len(model.returned()) == 43
+    assert len(model.returned()) == 44
 
 
 # Review findings
@@ -680,11 +680,22 @@ def test_r5_invalidate_stops_an_old_fill_from_installing():
 
 
 def test_r8_fill_credits_cover_the_loop():
-    assert fill_bytes_per_cycle(turnaround=2) == 32.0
-    assert fill_bytes_per_cycle(turnaround=5) == 32.0
-    assert fill_bytes_per_cycle(turnaround=2, fill_slots=8) == pytest.approx(8 * 32 / 9, abs=0.3)
-    assert fill_bytes_per_cycle(turnaround=6) < 30.0
+    assert fill_bytes_per_cycle(turnaround=1) == 32.0
+    assert fill_bytes_per_cycle(turnaround=7) == 32.0
+    assert fill_bytes_per_cycle(turnaround=2, fill_slots=8) == pytest.approx(8 * 32 / 10, abs=0.4)
+    assert fill_bytes_per_cycle(turnaround=9) < 30.0
     assert fill_bytes_per_cycle(turnaround=2, records_per_sector=2) < 18.0
+
+
+def test_f2_fill_loop_as_built():
+    model = UshuaiaL1D(l2=L2(read_latency=4, turnaround=0))
+    target = address(bank=5, set_index=8, tag=31, sector=1)
+    model.submit(single(1, target))
+    model.run()
+    arrival = model.fills[0].edge
+    fill = next(edge for edge, kind, _, _ in model.issues if kind == "fill")
+    assert fill - arrival == 2
+    assert model.fill_credit_edges == [arrival + 7]
 
 
 def test_r10_hits_slow_down_while_entries_are_pending():
@@ -724,6 +735,13 @@ def test_figure_load_hit_latency(lanes):
 def test_figure_warp_load_cycles(lanes):
     cycles = warp_load_cycles(lanes)
     print(f"FIGURE warp_load_cycles {cycles:.2f} at LANES {lanes}")
+    assert cycles == 32 / lanes
+
+
+@pytest.mark.parametrize("lanes", [16, 8])
+def test_warp_loads_into_one_line(lanes):
+    cycles = warp_load_cycles(lanes, line_count=1)
+    print(f"one_line_warp_load_cycles {cycles:.2f} at LANES {lanes}")
     assert cycles == 32 / lanes
 
 
@@ -777,6 +795,28 @@ def test_store_gap_and_two_cycle_instructions():
     assert [instruction.sel_cycles for instruction in stream] == [2] * 8
     assert [b.first_sel_edge - a.last_sel_edge for a, b in zip(stream, stream[1:])] == [1] * 7
     assert [b.accept_edge - a.accept_edge for a, b in zip(stream, stream[1:])][3:] == [2] * 4
+
+
+def test_head_fill_declined_in_a_store_gap():
+    declined = 0
+    for offset in range(14):
+        model = UshuaiaL1D(l2=L2(read_latency=4, turnaround=0))
+        target = address(bank=3, set_index=4, tag=71)
+        gap_store = single_store(2, address(bank=3, set_index=5, tag=72), 5)
+        gap_store.offer_edge = offset
+        model.submit(single(1, target), gap_store)
+        model.run()
+
+        # A head whose SEL cycle falls in its bank's store gap issues three edges later
+        arrival = model.fills[0].edge
+        fill = next(edge for edge, kind, _, _ in model.issues if kind == "fill")
+        store_edge = next(edge for edge, kind, _, _ in model.issues if kind == "store")
+        if store_edge + 1 == arrival + 2:
+            declined += 1
+            assert fill - arrival == 5
+        else:
+            assert fill - arrival == 2
+    assert declined == 1
 
 
 def test_empty_instruction_returns_nothing():
@@ -839,6 +879,76 @@ def test_parity_error_count():
     model.run()
     model.run(50)
     assert model.ring_request(ring_word(REG_STATUS)) >> 8 & 0xFF == 1
+
+
+
+def test_parity_error_victim_from_valid_bits_as_read():
+    model = UshuaiaL1D()
+    first, second, third = (address(bank=2, set_index=5, tag=tag) for tag in (11, 12, 13))
+    warm(model, first, second)
+    bank = model.banks[2]
+    assert [bank.tags[5][way] & 0xFFFF for way in range(2)] == [11, 12]
+    bank.corrupt_tag(5, 0)
+
+    # Miss with an upset in way 0, which must not be taken as the victim
+    probe = single(1, third)
+    model.submit(probe)
+    model.run()
+    assert words_of(model, probe) == {0: model.l2.word(third)}
+    assert not any(bank.valid[5][0])
+    assert bank.tags[5][2] & 0xFFFF == 13 and bank.valid[5][2][0]
+    model.run(50)
+    assert model.ring.parity_count == 1
+
+    # The cleared way takes the next miss, and the other lines still hit
+    reads = len(model.requests)
+    model.submit(single(2, second), single(3, third))
+    model.run()
+    assert len(model.requests) == reads
+    model.submit(single(4, first))
+    model.run()
+    assert len(reads_of(model, first)) == 2 and bank.tags[5][0] & 0xFFFF == 11
+
+
+def test_parity_error_under_an_entry_rewrites_its_tag():
+    model = UshuaiaL1D()
+    target = address(bank=4, set_index=9, tag=21)
+    model.l2.hold(target + 32)
+    waiting = load(1, target)
+    model.submit(waiting)
+    model.run(40)
+    bank = model.banks[4]
+    entry = next(entry for entry in bank.entries if entry.busy)
+    assert entry.tag_written and bank.valid[9][entry.way][0]
+
+    # Upset the tag while the entry still waits on sector 1
+    bank.corrupt_tag(9, entry.way)
+    model.l2.hold(target)
+    probe = single(2, target)
+    model.submit(probe)
+    model.run(40)
+    assert not entry.tag_written and not any(bank.valid[9][entry.way])
+    assert len(reads_of(model, target)) == 2
+
+    # The fill of sector 1 writes the tag again
+    model.l2.release(target + 32)
+    model.run(30)
+    assert entry.tag_written and bank.tags[9][entry.way] == tag_word(21)
+    model.l2.release(target)
+    model.run()
+    assert words_of(model, probe) == {0: model.l2.word(target)}
+    assert words_of(model, waiting) == {lane: model.l2.word(target + 4 * lane) for lane in range(NUM_LANES)}
+    model.run(50)
+    assert model.ring.parity_count == 1
+
+    # Later lookups hit with no second error
+    reads = len(model.requests)
+    again = load(3, target)
+    model.submit(again)
+    model.run()
+    model.run(50)
+    assert len(model.requests) == reads
+    assert model.ring.parity_count == 1
 
 
 # Random sequences against program order
@@ -904,6 +1014,6 @@ def test_random_sequences_follow_program_order(seed, lanes):
                 bank.corrupt_tag(set_index, rng.choice(valid))
     model.run()
     assert model.returned() == {key: value for key, value in expected_loads(program).items() if value}
-    assert model.max_hold <= 4 and model.max_fill_slots <= 12
+    assert model.max_hold <= 8 and model.max_fill_slots <= 15
     print(f"seed {seed} LANES {lanes}: {model.edge} edges, {len(model.requests)} requests, "
           f"{len(model.fills)} fills, hold buffer peak {model.max_hold}")

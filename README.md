@@ -32,8 +32,9 @@ lists every failing sign-off check with its cause.
 | Load hit latency | at most 12 cycles | 10 cycles | bench `test=workload` (RTL) |
 | Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 4.00 cycles at `LANES` = 8 (ratio 1.00) | bench `test=workload` (RTL) |
 | Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=fills` (RTL) |
-| Sustained coalesced miss stream | at least 30 bytes per cycle | 24.75, missed (32.0 at `LANES` = 16) | bench `test=workload` (RTL) |
-| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` (RTL) |
+| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
+| Warp loads into one line (credit loop) | 32/`LANES` cycles a warp | 4.00 | bench `test=rates` (RTL) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.7%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
@@ -143,15 +144,13 @@ and every top-level view are therefore checked by no sign-off check.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
-- With `LANES` = 8 a coalesced miss stream carries 24.75 bytes per cycle, under
-  the project's goal of 30, because each half-warp takes two lookups and the
-  four hold-buffer slots of shared fills fill up.
-- Two mutants survive at the top in control logic: the held instruction's
-  clock-gate enable stuck at 1, which only costs power, and the merge's second
-  hold-room flag stuck at 0, which only makes SEL hold back a lookup beside a
-  reserved fill. No bench case counts those lookups yet. Three survive at the
+- A fill burst with two waiting records per sector lands 18.3 bytes per cycle
+  (bench `test=rates`), because each second pass keeps its slot six cycles
+  longer. The specification sets no figure for it.
+- One mutant survives at the top in control logic: the held instruction's
+  clock-gate enable stuck at 1. It changes no port and only costs clock power,
+  the bench may not reach inside the design, and mutants are drawn from the RTL
+  without its assertions, so no bench case can see it. Three survive at the
   partition, and no legal input makes them visible at its ports.
-- The reference model differs from the RTL after a tag parity error in the
-  victim choice and the tag rewrite (`doc/model.rst`).
 - RTL freeze is not declared: the top's routability calls for an architecture
   change, and the partition's timing may call for RTL changes.
