@@ -28,7 +28,7 @@ top       ``l1d_input``       input register, ``in_ready``, stall control of the
 top       ``l1d_agen``        sixteen 44-bit lane adders
 top       ``l1d_match``       line-match and sector-match matrices, per-lane fields
 top       ``l1d_select``      held and skid registers, select loop, credits, issue registers
-top       ``l1d_merge``       capture registers, lookup and fill beats into the output register, hold buffer
+top       ``l1d_merge``       capture registers, row OR, lookup and fill beats into the output register, hold buffer
 top       ``l1d_link``        L2 request queue, store data buffer, fill queue and head, credit counters
 top       ``l1d_ring``        configuration ring node on ``ring_clk`` and its crossings
 top       ``ushuaia_l1d``     top level: reset synchronizers and registers, ack capture, bank instances
@@ -152,20 +152,38 @@ capture register (``u_merge.g_capture[b]``), which takes its ``rsp_*`` outputs.
 Both stand beside the bank's pins, in the west region for the west column and
 in the spine for the east column, so the partition's port budgets hold in
 either position. The long wires run between top registers with a whole cycle:
-from SEL to the east column's issue registers, and from the east column's
-capture registers to the merge, which ORs the eight banks at MG. A copy loads
+from SEL to the east column's issue registers, and from the capture registers
+to the merge. The merge ORs a row's two capture registers beside the row and
+the four rows at MG, so 4 x 535 result wires run along the west region. A copy loads
 only for its own bank's operation. The lookup fields (``id``, ``set``, ``tag``,
 ``sectors``, ``lanes``, ``words``) load for a lookup or a store to the bank,
 and the write fields (``entry``, ``sector``, ``wdata``, ``wmask``) for a fill
 or a store to the bank. The link's store data buffer loads from a separate copy
 of the store's data and word mask.
 
-The partition's ``ack_*`` outputs come straight from its registers. The top
-captures them in its own registers at edge 7 for the link, one set per bank.
-The credit answers are the exception: they go from the partition straight to
-SEL's credit flags without a capture register, so that a credit is used again
-four cycles after the issue that took it (rule 2). SEL keeps its own copy of
-the miss flags, so the select loop reads only registers beside it.
+No partition output reaches logic at the top other than a register beside its
+pins. The partition's ``ack_*`` outputs are captured in the top's registers at
+edge 7, one set per bank. The credit answers are the exception: they go from
+the partition straight to SEL's credit flags without a capture register, so
+that a credit is used again four cycles after the issue that took it (rule 2).
+Every other signal between the west region, the spine and the east strip
+leaves a register and lands in a register, with at most a gate or two at
+either end.
+
+========================================  ======================================  =====================================
+Signal                                    From                                    To
+========================================  ======================================  =====================================
+issue fields, ``wdata`` through a 2:1     SEL, link head register                 ``g_port[b]``
+result beats                              ``g_capture[b]``, ORed by row           merge, edge 10
+miss flags                                capture registers, edge 7               SEL ``miss_seen``, edge 8
+miss descriptors                          capture registers, edge 7               link ``g_landing[b]``, edge 8
+``fill_more``, ORed over the banks        capture registers                       link slot state, ``l2_fill_credit``
+parity error flags                        capture registers                       ``parity_seen``
+store summary and store data              SEL summary and store copy              link stages and store slots
+fill grant ``summary_fill_valid``         SEL summary                             link stages
+fill pick valid and bank                  link pick register                      SEL head copy
+``queue_popped``, ``store_slot_freed``    link registers                          SEL counters, by a 2:1 select
+========================================  ======================================  =====================================
 
 Front stages
 ------------
@@ -240,21 +258,23 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
 4. A store operation covers one sector of one line.
 5. Misses and write-throughs enter one ordered L2 request queue at the same
    pipeline point, edge 9. The registers that capture ``ack_*`` at edge 7 stand
-   beside the partitions, and a descriptor register for each pair takes the
-   miss or the write-through at edge 8, so that the wire to the queue gets a
-   cycle of its own. The link therefore carries the requests of each sector in
-   program order. SEL reserves queue room at issue,
-   one descriptor for each pair that a load serves and one descriptor and one
-   store data slot for a store. SEL takes back the room that TC does not use
-   when it captures the lookup's miss flags, in time for the next cycle's
-   checks.
+   beside the partitions, and the link lands each bank's miss in a register of
+   its own at edge 8, beside the store's summary of the same SEL cycle, so that
+   the wire to the queue gets a cycle of its own. The link therefore carries
+   the requests of each sector in program order. SEL reserves queue room at
+   issue, one descriptor for each pair that a load serves and one descriptor
+   and one store data slot for a store. SEL lands the captured miss flags at
+   edge 8 and takes back the room that TC does not use in time for the checks
+   at edge 9, five cycles after the issue.
 6. Fills have priority at SEL. A fill is an operation on the bank's write data
    bus. It lands the fill data, writes the tag from its entry when that is the
    entry's first fill (fills read no tag, so the tag macro is free), writes the
    sector and returns one waiting record's lanes through the crossbar.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
-8. A fill may share its cycle with load lookups to the other banks. The fill's
+8. A fill may share its cycle with load lookups to the banks of the other
+   three pairs, never to the other bank of its own pair, so that each row of
+   the merge carries one kind of beat. The fill's
    beat then may meet a lookup beat at MG, where it waits in an eight-entry
    hold buffer. SEL reserves a hold slot for each fill that shares its cycle
    with a lookup, and issues no lookup with a fill while all eight slots are
@@ -272,7 +292,7 @@ SEL decides each cycle in this order.
 1. A pending invalidate, if no instruction is in progress.
 2. The fill in the link's head register, unless its bank is in a store gap.
 3. The held instruction's lookups or store, for the banks that pass their
-   checks (credits, store gap, queue room, not the fill's bank, hold slot if
+   checks (credits, store gap, queue room, not the fill's pair, hold slot if
    shared). A pair whose bank fails a check issues nothing this cycle, and its
    lanes stay in the remaining mask.
 
@@ -370,24 +390,32 @@ every entry stale. Records and entries stay, and their fills complete as usual.
 L2 link
 -------
 
-The request queue holds 16 descriptors in program order: a read of up to four
+The request queue holds 20 descriptors in program order: a read of up to four
 sectors of one line, or one write-through. Store data waits in a four-slot
 store data buffer beside it. The link sends one request per cycle while it
 holds an L2 request credit, and a read of several sectors goes out as one
-request per sector, lowest sector first. Sixteen descriptors cover the four
-cycles between issue and TC for a stream that uses all four pairs in every
-cycle, so a hit stream is never throttled by queue room.
+request per sector, lowest sector first. A lookup's room returns to SEL five
+cycles after its issue (rule 5), so a stream that uses all four pairs in every
+cycle holds 5 x 4 = 20 reservations, and a hit stream is never throttled by
+queue room. The queue's pops and the freed store slots reach SEL from the
+link's registers one cycle after the request that frees them.
 
 Fills land in a fifteen-slot fill queue in the east strip. Each cycle the
-link moves its oldest waiting fill into the fill head register, from which the
-fill's data crosses to the issue registers of its bank. SEL keeps its own copy
-of the head's valid bit and bank, loaded from the same choice at the same edge,
-so that the select loop reads a register beside it. SEL's grant is a register
-that crosses back to the link in the next cycle. A head that SEL does not issue
-(in an invalidate's cycle, or while its bank is in a store gap) returns to the
-waiting slots. Both crossings are whole-cycle paths between registers. A slot is
-freed after the fill's last pass, and each freed slot returns one fill credit
-to the L2 on ``l2_fill_credit``.
+link chooses its oldest waiting fill into the pick register, and a fill that
+arrives while no other slot waits goes into the pick register at the edge that
+writes its slot. At the next edge the head register loads the picked slot
+through a 15:1 multiplexer whose one-hot select comes straight from the pick
+register (eight copies, each driving 32 data bits), so the age choice and the
+spread of its select over the strip take a cycle of their own. The fill's data
+crosses from the head register to the issue registers of its bank. SEL keeps
+its own copy of the head's valid bit and bank, loaded from the pick register at
+the edge that loads the head, so that the select loop reads a register beside
+it. SEL's grant is a register that crosses back to the link in the next cycle.
+A head that SEL does not issue (in an invalidate's cycle, or while its bank is
+in a store gap) waits again one cycle after the grant would have arrived. A
+slot is freed after the fill's last pass, and each freed slot returns one fill
+credit to the L2 on ``l2_fill_credit``. Only a fill pass answers "more" and
+SEL issues one fill per cycle, so the link ORs the eight captured answers.
 
 The fill loop as built runs from the edge at which a fill arrives (edge *A*)
 to the earliest edge at which the L2 can send another fill on the credit that
@@ -396,7 +424,7 @@ the slot returns.
 ======  ==================================================
 Edge    Step
 ======  ==================================================
-A       fill written into a free slot
+A       fill written into a free slot and into the pick register
 A+1     fill head register, and SEL's copy of it
 A+2     SEL issues the fill into the bank's issue register
 A+3     TG in the bank
@@ -408,7 +436,9 @@ A+8     earliest next fill into the slot
 ======  ==================================================
 
 The loop is eight cycles, one more than with the fill choice in SEL, because
-of the head register. A fill that answers "more" waits again from edge A+6 and
+of the head register. The pick register adds no cycle to it, because an
+arriving fill enters the pick register with its slot, and a fill that waits
+behind others is chosen while they pass. A fill that answers "more" waits again from edge A+6 and
 makes its second pass through edges A+7 to A+12, so a second pass keeps its
 slot six cycles longer. The queue depth is the loop (8 cycles), one more cycle
 for an L2 that sends within two cycles of sampling a credit, and six for one
@@ -429,11 +459,15 @@ Merge
 
 At CP each bank's result lands in its own capture register, beside the bank's
 pins. A bank's result is zero without a beat, so a capture register clears
-itself in the cycle after its beat. At MG the merge sorts the eight capture
-registers by kind: the fill's bank carries the fill beat, and the other banks
-carry their parts of that SEL cycle's lookup beat. In a cycle
-without a fill beat, MG loads the OR of the lookup results into the output
-register. A fill beat goes to the output when no lookup beat and no held beat
+itself in the cycle after its beat. Because SEL keeps lookups off a fill's
+pair (rule 8), at most one of a row's two capture registers holds a beat, and
+the merge ORs them beside the row (``u_merge.g_row[r]``). At MG it sorts the
+four rows by kind: the fill's row carries the fill beat, and the other rows
+carry their parts of that SEL cycle's lookup beat. The row kinds come from the
+merge's own stage registers, and whether a beat is present comes from the
+capture registers' valid bits, never from the partitions' ``rsp_valid`` pins.
+In a cycle without a fill beat, MG loads the OR of the lookup results into the
+output register. A fill beat goes to the output when no lookup beat and no held beat
 are present. Otherwise it waits in the hold buffer, whose oldest beat goes out
 in the next cycle without a lookup beat. Beats of different instructions may
 arrive in any order, and the beats of one instruction may arrive in any order.

@@ -19,7 +19,7 @@ module l1d_link
   input  logic [SECTOR_BITS-1:0]                   store_wdata,
   input  logic [SECTOR_BITS/32-1:0]                store_wmask,
 
-  // Bank answers captured at TC plus one
+  // Bank answers captured beside the partitions at TC plus one
   input  logic [NUM_BANKS-1:0]                     miss_valid,
   input  logic [NUM_BANKS-1:0][1:0]                miss_entry,
   input  logic [NUM_BANKS-1:0][TAG_BITS-1:0]       miss_tag,
@@ -27,13 +27,13 @@ module l1d_link
   input  logic [NUM_BANKS-1:0][NUM_SECTORS-1:0]    miss_sectors,
   input  logic [NUM_BANKS-1:0]                     fill_more,
 
-  // Reservations returned to the select stage
+  // Reservations returned to the select stage, registered
   output logic                                     queue_popped,
   output logic                                     store_slot_freed,
 
-  // Fill head, and the choice that loads it for SEL's copy
-  output logic                                     fill_next_valid,
-  output logic [2:0]                               fill_next_bank,
+  // Fill pick for SEL's copy of the head, and the fill head
+  output logic                                     fill_pick_valid,
+  output logic [2:0]                               fill_pick_bank,
   output logic [1:0]                               fill_head_entry,
   output logic [1:0]                               fill_head_sector,
   output logic [SECTOR_BITS-1:0]                   fill_head_data,
@@ -56,19 +56,29 @@ module l1d_link
 );
 
   localparam int WORDS = SECTOR_BITS / 32;
-  localparam int DEPTH = 3;
+  localparam int STORE_DEPTH = 4;
+  localparam int FILL_DEPTH = 3;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int PICK_COPIES = 8;
+  localparam int COPY_BITS = SECTOR_BITS / PICK_COPIES;
 
-  // Issue summary carried to the cycle of the captured answers
-  logic [DEPTH-1:0]                        store_valid_stage;
-  logic [DEPTH-1:0][2:0]                   store_bank_stage;
-  logic [DEPTH-1:0][TAG_BITS-1:0]          store_tag_stage;
-  logic [DEPTH-1:0][SET_BITS-1:0]          store_set_stage;
-  logic [DEPTH-1:0][1:0]                   store_sector_stage;
-  logic [DEPTH-1:0]                        fill_valid_stage;
-  logic [DEPTH-1:0][SLOT_BITS-1:0]         fill_slot_stage;
-  logic [DEPTH-1:0][2:0]                   fill_bank_stage;
+  // Issue summary carried to the cycle of the landed answers
+  logic [STORE_DEPTH-1:0]                  store_valid_stage;
+  logic [STORE_DEPTH-1:0][2:0]             store_bank_stage;
+  logic [STORE_DEPTH-1:0][TAG_BITS-1:0]    store_tag_stage;
+  logic [STORE_DEPTH-1:0][SET_BITS-1:0]    store_set_stage;
+  logic [STORE_DEPTH-1:0][1:0]             store_sector_stage;
+  logic [FILL_DEPTH-1:0]                   fill_valid_stage;
+  logic [FILL_DEPTH-1:0][SLOT_BITS-1:0]    fill_slot_stage;
   logic                                    pipe_clk;
+
+  // Miss answers landed in the link, one register per bank
+  logic [NUM_BANKS-1:0]                    landed_valid;
+  logic [NUM_BANKS-1:0][1:0]               landed_entry;
+  logic [NUM_BANKS-1:0][TAG_BITS-1:0]      landed_tag;
+  logic [NUM_BANKS-1:0][SET_BITS-1:0]      landed_set;
+  logic [NUM_BANKS-1:0][NUM_SECTORS-1:0]   landed_sectors;
+  logic [NUM_BANKS-1:0]                    landing_clk;
 
   // Descriptors entering the queue, one position per pair
   logic [NUM_PAIRS-1:0]                    enter;
@@ -78,12 +88,6 @@ module l1d_link
   logic [NUM_PAIRS-1:0][1:0]               enter_entry;
   logic [NUM_PAIRS-1:0][1:0]               enter_rank;
   logic [NUM_PAIRS-1:0]                    entered_above;
-  logic [NUM_PAIRS-1:0]                    held_enter;
-  logic [NUM_PAIRS-1:0]                    held_write;
-  logic [NUM_PAIRS-1:0][LINE_BITS-1:0]     held_line;
-  logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]   held_sectors;
-  logic [NUM_PAIRS-1:0][1:0]               held_entry;
-  logic [NUM_PAIRS-1:0]                    descriptor_clk;
 
   // Request queue
   logic [QUEUE_DEPTH-1:0]                  queue_write;
@@ -93,6 +97,7 @@ module l1d_link
   logic [QUEUE_DEPTH-1:0]                  head_slot;
   logic [QUEUE_BITS:0]                     queue_count;
   logic [QUEUE_BITS-1:0]                   queue_tail;
+  logic [QUEUE_BITS:0]                     tail_sum;
   logic [NUM_PAIRS-1:0][1:0]               column_rank;
   logic [QUEUE_DEPTH-1:0]                  slot_load;
   logic [NUM_PAIRS-1:0]                    column_write;
@@ -114,6 +119,8 @@ module l1d_link
   logic                                    head_write;
   logic [LINE_BITS-1:0]                    head_line;
   logic [1:0]                              head_entry;
+  logic                                    head_popped;
+  logic                                    store_sent;
   logic                                    request_clk;
   logic [ADDR_BITS-1:SECTOR_LSB]           request_addr;
   logic [SOURCE_BITS-1:0]                  request_source;
@@ -140,35 +147,60 @@ module l1d_link
   logic [FILL_SLOTS-1:0]                   answer;
   logic [FILL_SLOTS-1:0]                   declined;
   logic [FILL_SLOTS-1:0]                   fill_waiting;
-  logic [FILL_SLOTS-1:0]                   fill_choice;
-  logic [SLOT_BITS-1:0]                    next_slot;
-  logic [1:0]                              next_entry;
-  logic [1:0]                              next_sector;
-  logic [SECTOR_BITS-1:0]                  next_data;
+  logic                                    any_waiting;
+  logic [FILL_SLOTS-1:0]                   oldest;
+  logic [FILL_SLOTS-1:0]                   pick_next;
+  logic [SLOT_BITS-1:0]                    pick_slot_next;
+  logic [2:0]                              pick_bank_next;
+  logic [1:0]                              pick_entry_next;
+  logic [1:0]                              pick_sector_next;
   logic                                    answer_more;
   logic [FILL_SLOTS-1:0]                   fill_clk;
   logic                                    age_clk;
+
+  // Pick register, the slot that moves into the head at the next edge
+  logic                                    pick_clk;
+  logic                                    pick_valid;
+  logic [SLOT_BITS-1:0]                    pick_slot;
+  logic [2:0]                              pick_bank;
+  logic [1:0]                              pick_entry;
+  logic [1:0]                              pick_sector;
 
   // Fill head, and the head that SEL saw in the last cycle
   logic                                    head_clk;
   logic                                    fill_head_valid;
   logic [SLOT_BITS-1:0]                    fill_head_slot;
-  logic [2:0]                              fill_head_bank;
   logic                                    offered_clk;
   logic                                    offered_valid;
   logic [SLOT_BITS-1:0]                    offered_slot;
-  logic [2:0]                              offered_bank;
+  logic                                    returned_valid;
 
   // Bit of slots low < high in the age matrix
   function automatic int slot_index(input int low, input int high);
     return low * (2 * FILL_SLOTS - low - 1) / 2 + high - low - 1;
   endfunction
 
+  // Distance of a queue slot from the tail, modulo the queue depth
+  function automatic logic [QUEUE_BITS-1:0] tail_distance(
+    input logic [QUEUE_BITS-1:0] slot,
+    input logic [QUEUE_BITS-1:0] tail
+  );
+    logic [QUEUE_BITS:0] wrapped;
+    wrapped = {1'b0, slot} + (QUEUE_BITS+1)'(QUEUE_DEPTH) - {1'b0, tail};
+    if (wrapped >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
+      wrapped = wrapped - (QUEUE_BITS+1)'(QUEUE_DEPTH);
+    end
+    return wrapped[QUEUE_BITS-1:0];
+  endfunction
+
   // Shift the issue summary along
-  // A granted fill takes its slot and bank from the head that SEL saw.
+  // A granted fill takes its slot from the head that SEL saw. The summary
+  // lands here from SEL's registers, and its stages clock while the head is
+  // offered too, so that the first slot stage also marks a declined head.
   l1d_clock_gate u_pipe_gate (
     .clk(clk),
-    .enable(summary_store_valid || summary_fill_valid || store_valid_stage != '0 || fill_valid_stage != '0 || rst),
+    .enable(summary_store_valid || summary_fill_valid || offered_valid || store_valid_stage != '0
+        || fill_valid_stage != '0 || rst),
     .test_enable(test_mode),
     .gated_clk(pipe_clk)
   );
@@ -178,85 +210,87 @@ module l1d_link
       store_valid_stage <= '0;
       fill_valid_stage <= '0;
     end else begin
-      store_valid_stage <= {store_valid_stage[DEPTH-2:0], summary_store_valid};
-      fill_valid_stage <= {fill_valid_stage[DEPTH-2:0], summary_fill_valid};
+      store_valid_stage <= {store_valid_stage[STORE_DEPTH-2:0], summary_store_valid};
+      fill_valid_stage <= {fill_valid_stage[FILL_DEPTH-2:0], summary_fill_valid};
     end
-    store_bank_stage <= {store_bank_stage[DEPTH-2:0], summary_store_bank};
-    store_tag_stage <= {store_tag_stage[DEPTH-2:0], summary_store_tag};
-    store_set_stage <= {store_set_stage[DEPTH-2:0], summary_store_set};
-    store_sector_stage <= {store_sector_stage[DEPTH-2:0], summary_store_sector};
-    fill_slot_stage <= {fill_slot_stage[DEPTH-2:0], offered_slot};
-    fill_bank_stage <= {fill_bank_stage[DEPTH-2:0], offered_bank};
+    store_bank_stage <= {store_bank_stage[STORE_DEPTH-2:0], summary_store_bank};
+    store_tag_stage <= {store_tag_stage[STORE_DEPTH-2:0], summary_store_tag};
+    store_set_stage <= {store_set_stage[STORE_DEPTH-2:0], summary_store_set};
+    store_sector_stage <= {store_sector_stage[STORE_DEPTH-2:0], summary_store_sector};
+    fill_slot_stage <= {fill_slot_stage[FILL_DEPTH-2:0], offered_slot};
+  end
+
+  // Land each bank's captured miss answer
+  // The capture registers stand beside the partitions, up to 440 um away, so
+  // the descriptor is formed only from these registers. The store's stage is
+  // one longer to match, which keeps misses and write-throughs in program
+  // order.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_landing
+    logic                   valid;
+    logic [1:0]             entry;
+    logic [TAG_BITS-1:0]    tag;
+    logic [SET_BITS-1:0]    set;
+    logic [NUM_SECTORS-1:0] sectors;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= miss_valid[bank];
+      end
+    end
+
+    l1d_clock_gate u_landing_gate (
+      .clk(clk),
+      .enable(miss_valid[bank] || rst),
+      .test_enable(test_mode),
+      .gated_clk(landing_clk[bank])
+    );
+
+    always_ff @(posedge landing_clk[bank]) begin
+      entry <= miss_entry[bank];
+      tag <= miss_tag[bank];
+      set <= miss_set[bank];
+      sectors <= miss_sectors[bank];
+    end
+
+    assign landed_valid[bank] = valid;
+    assign landed_entry[bank] = entry;
+    assign landed_tag[bank] = tag;
+    assign landed_set[bank] = set;
+    assign landed_sectors[bank] = sectors;
   end
 
   // Form one descriptor per pair from its miss or its write-through
   always_comb begin
     logic [2:0] store_bank;
-    store_bank = store_bank_stage[DEPTH-1];
+    store_bank = store_bank_stage[STORE_DEPTH-1];
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       logic column;
       logic missed;
-      column = miss_valid[2*pair+1];
-      missed = miss_valid[2*pair] || miss_valid[2*pair+1];
-      enter[pair] = missed || (store_valid_stage[DEPTH-1] && store_bank[2:1] == 2'(pair));
+      column = landed_valid[2*pair+1];
+      missed = landed_valid[2*pair] || landed_valid[2*pair+1];
+      enter[pair] = missed || (store_valid_stage[STORE_DEPTH-1] && store_bank[2:1] == 2'(pair));
       enter_write[pair] = !missed;
       if (missed) begin
-        enter_line[pair] = {miss_tag[2*pair+column], miss_set[2*pair+column], column, 2'(pair)};
-        enter_sectors[pair] = miss_sectors[2*pair+column];
-        enter_entry[pair] = miss_entry[2*pair+column];
+        enter_line[pair] = {landed_tag[2*pair+column], landed_set[2*pair+column], column, 2'(pair)};
+        enter_sectors[pair] = landed_sectors[2*pair+column];
+        enter_entry[pair] = landed_entry[2*pair+column];
       end else begin
-        enter_line[pair] = {store_tag_stage[DEPTH-1], store_set_stage[DEPTH-1], store_bank[0], 2'(pair)};
-        enter_sectors[pair] = NUM_SECTORS'(1) << store_sector_stage[DEPTH-1];
+        enter_line[pair] = {store_tag_stage[STORE_DEPTH-1], store_set_stage[STORE_DEPTH-1], store_bank[0], 2'(pair)};
+        enter_sectors[pair] = NUM_SECTORS'(1) << store_sector_stage[STORE_DEPTH-1];
         enter_entry[pair] = '0;
       end
     end
   end
 
-  // Hold the descriptors for one cycle before they enter the queue
-  // The captured answers stand beside their rows and the queue in the east
-  // strip, so the wire between them gets a cycle of its own. Misses and
-  // write-throughs pass the same register, which keeps their program order.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_enter <= '0;
-    end else begin
-      held_enter <= enter;
-    end
-  end
-
-  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_descriptor
-    l1d_clock_gate u_descriptor_gate (
-      .clk(clk),
-      .enable(enter[pair] || rst),
-      .test_enable(test_mode),
-      .gated_clk(descriptor_clk[pair])
-    );
-
-    logic                   write;
-    logic [LINE_BITS-1:0]   line;
-    logic [NUM_SECTORS-1:0] sectors;
-    logic [1:0]             entry;
-
-    always_ff @(posedge descriptor_clk[pair]) begin
-      write <= enter_write[pair];
-      line <= enter_line[pair];
-      sectors <= enter_sectors[pair];
-      entry <= enter_entry[pair];
-    end
-
-    assign held_write[pair] = write;
-    assign held_line[pair] = line;
-    assign held_sectors[pair] = sectors;
-    assign held_entry[pair] = entry;
-  end
-
-  // Rank the held descriptors in bank order
+  // Rank the descriptors in bank order
   always_comb begin
     logic [2:0] position;
     position = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       enter_rank[pair] = position[1:0];
-      position = position + {2'b00, held_enter[pair]};
+      position = position + {2'b00, enter[pair]};
     end
     entered = position;
     for (int rank = 0; rank < NUM_PAIRS; rank++) begin
@@ -267,8 +301,8 @@ module l1d_link
   // Steer each descriptor to its queue slot, in bank order from the tail
   // Slots are written through four columns (slot modulo 4), so that each
   // slot needs only a write enable and the steering is one 4:1 choice. The
-  // tail is a register of its own, and each column and slot knows its
-  // distance from it before the descriptors arrive.
+  // depth is a multiple of four, so a slot's column does not change when the
+  // tail wraps.
   always_comb begin
     for (int column = 0; column < NUM_PAIRS; column++) begin
       column_rank[column] = 2'(column) - queue_tail[1:0];
@@ -282,17 +316,17 @@ module l1d_link
     column_entry = '0;
     for (int column = 0; column < NUM_PAIRS; column++) begin
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        if (held_enter[pair] && enter_rank[pair] == column_rank[column]) begin
-          column_write[column] = held_write[pair];
-          column_line[column] = held_line[pair];
-          column_sectors[column] = held_sectors[pair];
-          column_entry[column] = held_entry[pair];
+        if (enter[pair] && enter_rank[pair] == column_rank[column]) begin
+          column_write[column] = enter_write[pair];
+          column_line[column] = enter_line[pair];
+          column_sectors[column] = enter_sectors[pair];
+          column_entry[column] = enter_entry[pair];
         end
       end
     end
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       logic [QUEUE_BITS-1:0] distance;
-      distance = QUEUE_BITS'(slot) - queue_tail;
+      distance = tail_distance(QUEUE_BITS'(slot), queue_tail);
       slot_load[slot] = distance < QUEUE_BITS'(NUM_PAIRS) && entered_above[distance[1:0]];
     end
   end
@@ -359,8 +393,9 @@ module l1d_link
   end
 
   // Retire the head after its last sector
-  assign queue_popped = head_valid && (head_sectors & ~send_sector) == '0 && (sending || head_sectors == '0);
-  assign store_slot_freed = sending && head_write;
+  assign head_popped = head_valid && (head_sectors & ~send_sector) == '0 && (sending || head_sectors == '0);
+  assign store_sent = sending && head_write;
+  assign tail_sum = {1'b0, queue_tail} + (QUEUE_BITS+1)'(entered);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -370,11 +405,15 @@ module l1d_link
       queue_sectors <= '0;
       credit_count <= 5'(L2_REQ_CREDITS);
     end else begin
-      if (queue_popped) begin
+      if (head_popped) begin
         head_slot <= {head_slot[QUEUE_DEPTH-2:0], head_slot[QUEUE_DEPTH-1]};
       end
-      queue_tail <= queue_tail + QUEUE_BITS'(entered);
-      queue_count <= queue_count + (QUEUE_BITS+1)'(entered) - (QUEUE_BITS+1)'(queue_popped);
+      if (tail_sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
+        queue_tail <= QUEUE_BITS'(tail_sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      end else begin
+        queue_tail <= tail_sum[QUEUE_BITS-1:0];
+      end
+      queue_count <= queue_count + (QUEUE_BITS+1)'(entered) - (QUEUE_BITS+1)'(head_popped);
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (slot_load[slot]) begin
           queue_sectors[slot] <= column_sectors[slot % NUM_PAIRS];
@@ -383,6 +422,19 @@ module l1d_link
         end
       end
       credit_count <= l2_req_credit ? credit_added : credit_kept;
+    end
+  end
+
+  // Return the queue room and the store slot from registers
+  // SEL stands at the far side of the die, so both leave the link from flops,
+  // one cycle after the request that frees them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_popped <= 1'b0;
+      store_slot_freed <= 1'b0;
+    end else begin
+      queue_popped <= head_popped;
+      store_slot_freed <= store_sent;
     end
   end
 
@@ -425,14 +477,14 @@ module l1d_link
     end
   end
 
-  // Store data buffer, written from the issue register in program order
+  // Store data buffer, written from SEL's store copy in program order
   always_ff @(posedge clk) begin
     if (rst) begin
       store_write_pointer <= '0;
       store_read_slot <= STORE_SLOTS'(1);
     end else begin
       store_write_pointer <= store_write_pointer + {1'b0, summary_store_valid};
-      if (store_slot_freed) begin
+      if (store_sent) begin
         store_read_slot <= {store_read_slot[STORE_SLOTS-2:0], store_read_slot[STORE_SLOTS-1]};
       end
     end
@@ -485,35 +537,41 @@ module l1d_link
   assign arrive = free_pick & {FILL_SLOTS{l2_fill_valid}};
 
   // Match the captured fill answer to its slot
-  assign answer_more = fill_more[fill_bank_stage[DEPTH-1]];
+  // Only a fill pass answers "more", and SEL issues one fill per cycle, so the
+  // answer is the OR of the eight banks' capture registers.
+  assign answer_more = fill_more != '0;
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      answer[slot] = fill_valid_stage[DEPTH-1] && fill_slot_stage[DEPTH-1] == SLOT_BITS'(slot);
-      declined[slot] = offered_valid && !summary_fill_valid && offered_slot == SLOT_BITS'(slot);
+      answer[slot] = fill_valid_stage[FILL_DEPTH-1] && fill_slot_stage[FILL_DEPTH-1] == SLOT_BITS'(slot);
+      declined[slot] = returned_valid && !fill_valid_stage[0] && fill_slot_stage[0] == SLOT_BITS'(slot);
     end
   end
 
   // Slot state: waiting for a pass, or a pass in flight
-  // A slot leaves the waiting set when it moves into the head register. SEL
-  // declines the head in an invalidate's cycle or while the head's bank is in
-  // a store gap, and the slot then waits again.
+  // A slot leaves the waiting set when it moves into the pick register. An
+  // arriving fill goes straight into the pick register when no other slot
+  // waits. SEL declines the head in an invalidate's cycle or while the head's
+  // bank is in a store gap, and the slot then waits again. A slot with a pass
+  // in flight neither waits nor is free, so its answer meets no other case,
+  // and the answer comes first to keep the captured "more" at the end of the
+  // logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
       slot_waiting <= '0;
     end else begin
       for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-        if (arrive[slot]) begin
+        if (answer[slot]) begin
+          slot_valid[slot] <= answer_more;
+          slot_waiting[slot] <= answer_more;
+        end else if (arrive[slot]) begin
           slot_valid[slot] <= 1'b1;
-          slot_waiting[slot] <= 1'b1;
-        end else if (fill_choice[slot]) begin
+          slot_waiting[slot] <= any_waiting;
+        end else if (oldest[slot]) begin
           slot_waiting[slot] <= 1'b0;
         end else if (declined[slot]) begin
           slot_waiting[slot] <= 1'b1;
-        end else if (answer[slot]) begin
-          slot_valid[slot] <= answer_more;
-          slot_waiting[slot] <= answer_more;
         end
       end
     end
@@ -524,7 +582,7 @@ module l1d_link
     if (port_rst) begin
       l2_fill_credit <= 1'b0;
     end else begin
-      l2_fill_credit <= fill_valid_stage[DEPTH-1] && !answer_more;
+      l2_fill_credit <= fill_valid_stage[FILL_DEPTH-1] && !answer_more;
     end
   end
 
@@ -577,20 +635,21 @@ module l1d_link
     assign slot_data[slot] = data;
   end
 
-  // Choose the oldest waiting slot for the head register
+  // Choose the oldest waiting slot, or else the slot that a fill arrives in
   assign fill_waiting = slot_valid & slot_waiting;
+  assign any_waiting = fill_waiting != '0;
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_choice[slot] = fill_waiting[slot];
+      oldest[slot] = fill_waiting[slot];
       for (int other = 0; other < FILL_SLOTS; other++) begin
         if (other < slot) begin
           if (fill_waiting[other] && fill_older[slot_index(other, slot)]) begin
-            fill_choice[slot] = 1'b0;
+            oldest[slot] = 1'b0;
           end
         end else if (other > slot) begin
           if (fill_waiting[other] && !fill_older[slot_index(slot, other)]) begin
-            fill_choice[slot] = 1'b0;
+            oldest[slot] = 1'b0;
           end
         end
       end
@@ -598,50 +657,115 @@ module l1d_link
   end
 
   always_comb begin
-    next_slot = '0;
-    fill_next_bank = '0;
-    next_entry = '0;
-    next_sector = '0;
-    next_data = '0;
+    pick_next = any_waiting ? oldest : free_pick;
+    pick_slot_next = '0;
+    pick_bank_next = '0;
+    pick_entry_next = '0;
+    pick_sector_next = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (fill_choice[slot]) begin
-        next_slot = next_slot | SLOT_BITS'(slot);
-        fill_next_bank = fill_next_bank | slot_bank[slot];
-        next_entry = next_entry | slot_entry[slot];
-        next_sector = next_sector | slot_sector[slot];
-        next_data = next_data | slot_data[slot];
+      if (pick_next[slot]) begin
+        pick_slot_next = pick_slot_next | SLOT_BITS'(slot);
       end
+      if (oldest[slot]) begin
+        pick_bank_next = pick_bank_next | slot_bank[slot];
+        pick_entry_next = pick_entry_next | slot_entry[slot];
+        pick_sector_next = pick_sector_next | slot_sector[slot];
+      end
+    end
+    if (!any_waiting) begin
+      pick_bank_next = l2_fill_source[SOURCE_BITS-1:2];
+      pick_entry_next = l2_fill_source[1:0];
+      pick_sector_next = l2_fill_sector;
     end
   end
 
-  assign fill_next_valid = fill_waiting != '0;
+  // Pick register, loaded with the choice in the cycle before the head
+  // The head then loads through a multiplexer whose select comes straight
+  // from flops (g_head), so the age choice and the select's spread over the
+  // strip get a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= any_waiting || l2_fill_valid;
+    end
+  end
 
-  // Head register, a new fill every cycle while any slot waits
-  // SEL keeps its own copy of the valid bit and the bank, loaded from the same
-  // choice, so that only the data crosses to the issue registers from here.
+  l1d_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(any_waiting || l2_fill_valid || rst),
+    .test_enable(test_mode),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_slot <= pick_slot_next;
+    pick_bank <= pick_bank_next;
+    pick_entry <= pick_entry_next;
+    pick_sector <= pick_sector_next;
+  end
+
+  assign fill_pick_valid = pick_valid;
+  assign fill_pick_bank = pick_bank;
+
+  // Head register, a new fill every cycle while the pick register holds one
+  // SEL keeps its own copy of the valid bit and the bank, loaded from the pick
+  // register at the same edge, so that only the data crosses to the issue
+  // registers from here.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_head_valid <= 1'b0;
       offered_valid <= 1'b0;
+      returned_valid <= 1'b0;
     end else begin
-      fill_head_valid <= fill_next_valid;
+      fill_head_valid <= pick_valid;
       offered_valid <= fill_head_valid;
+      returned_valid <= offered_valid;
     end
   end
 
   l1d_clock_gate u_head_gate (
     .clk(clk),
-    .enable(fill_next_valid || rst),
+    .enable(pick_valid || rst),
     .test_enable(test_mode),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    fill_head_slot <= next_slot;
-    fill_head_bank <= fill_next_bank;
-    fill_head_entry <= next_entry;
-    fill_head_sector <= next_sector;
-    fill_head_data <= next_data;
+    fill_head_slot <= pick_slot;
+    fill_head_entry <= pick_entry;
+    fill_head_sector <= pick_sector;
+  end
+
+  // Read the picked slot's data, each eighth through its own select copy
+  // Each copy of the one-hot pick drives 32 data bits. keep holds the copies
+  // apart, since synthesis merges equal registers.
+  for (genvar copy = 0; copy < PICK_COPIES; copy++) begin : g_head
+    logic [FILL_SLOTS-1:0]                select;
+    logic [FILL_SLOTS-1:0][COPY_BITS-1:0] part;
+    logic [COPY_BITS-1:0]                 data;
+
+    (* keep *)
+    always_ff @(posedge pick_clk) begin
+      select <= pick_next;
+    end
+
+    for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
+      assign part[slot] = slot_data[slot][COPY_BITS*copy +: COPY_BITS];
+    end
+
+    always_comb begin
+      data = '0;
+      for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+        if (select[slot]) begin
+          data = data | part[slot];
+        end
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      fill_head_data[COPY_BITS*copy +: COPY_BITS] <= data;
+    end
   end
 
   // Keep the head that SEL saw, for its grant in the next cycle
@@ -654,7 +778,6 @@ module l1d_link
 
   always_ff @(posedge offered_clk) begin
     offered_slot <= fill_head_slot;
-    offered_bank <= fill_head_bank;
   end
 
 endmodule

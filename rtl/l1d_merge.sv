@@ -51,23 +51,26 @@ module l1d_merge
   logic                                    pipe_enable;
   logic                                    pipe_clk;
 
-  // Capture registers, one per bank
-  logic [NUM_BANKS-1:0]                    capture_fill_next;
-  logic                                    look_next;
-  logic                                    fill_next;
+  // Capture registers, one per bank, and the OR of each row
+  logic [NUM_BANKS-1:0]                    capture_valid;
   logic [NUM_BANKS-1:0][ID_BITS-1:0]       capture_id;
   logic [NUM_BANKS-1:0][NUM_LANES-1:0]     capture_mask;
   logic [NUM_BANKS-1:0][NUM_LANES*32-1:0]  capture_data;
-  logic [NUM_BANKS-1:0]                    capture_fill;
-  logic [GROUPS-1:0]                       look_copy;
-  logic [GROUPS-1:0][NUM_BANKS-1:0]        fill_bank_copy;
+  logic [NUM_PAIRS-1:0]                    row_valid;
+  logic [NUM_PAIRS-1:0][ID_BITS-1:0]       row_id;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     row_mask;
+  logic [NUM_PAIRS-1:0][NUM_LANES*32-1:0]  row_data;
+  logic [NUM_PAIRS-1:0]                    row_fill;
+  logic [GROUPS-1:0][NUM_PAIRS-1:0]        row_fill_copy;
   logic [GROUPS-1:0]                       held_copy;
   logic [GROUPS-1:0][HOLD_SLOTS-1:0]       head_copy;
   logic [GROUPS-1:0]                       valid_copy;
-  logic [CLAIM_BITS-1:0]                   claimed_next;
+  logic [CLAIM_BITS-1:0]                   claimed_base;
+  logic [2:0][CLAIM_BITS-1:0]              claimed_next;
+  logic [2:0][1:0]                         room_next;
 
-  (* keep *) logic                         look_valid;
-  (* keep *) logic                         fill_beat;
+  logic                                    look_valid;
+  logic                                    fill_beat;
   logic [NUM_LANES-1:0]                    look_mask;
   logic [NUM_LANES*32-1:0]                 look_data;
   logic [ID_BITS-1:0]                      fill_id;
@@ -122,51 +125,45 @@ module l1d_merge
     load_id_stage <= {load_id_stage[DEPTH-2:0], summary_load_id};
   end
 
-  // Mark the fill's bank at the capture registers and at the output
-  assign capture_fill_next = fill_hit_stage[DEPTH-2];
-  assign capture_fill = fill_hit_stage[DEPTH-1];
+  // Mark the rows that carry the fill beat
+  // SEL keeps lookups off both banks of a fill's pair, so a row carries
+  // either the fill beat or its part of the lookup beat, never both.
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row_fill
+    assign row_fill[row] = fill_hit_stage[DEPTH-1][2*row] || fill_hit_stage[DEPTH-1][2*row+1];
+  end
+
+  // Room for one slot, and for one more beside a reservation of this cycle
+  function automatic logic [1:0] room_of(input logic [CLAIM_BITS-1:0] claimed);
+    return {claimed < CLAIM_BITS'(HOLD_SLOTS - 1), claimed < CLAIM_BITS'(HOLD_SLOTS)};
+  endfunction
 
   // Register the hold room that SEL sees in the next cycle
   // The count covers the slots in use and the fills reserved on their way, all
   // but the reservation that SEL makes in that cycle, which SEL adds itself
-  // from its own register. The adder then stays off the select loop.
+  // from its own register. The adder then stays off the select loop, and the
+  // beat kinds, which come late from the rows, only select among three sums.
   always_comb begin
-    claimed_next = CLAIM_BITS'(hold_count_next) + CLAIM_BITS'(summary_fill_reserved);
+    claimed_base = CLAIM_BITS'(hold_count) + CLAIM_BITS'(summary_fill_reserved);
     for (int stage = 0; stage < DEPTH - 1; stage++) begin
-      claimed_next = claimed_next + CLAIM_BITS'(reserved_stage[stage]);
+      claimed_base = claimed_base + CLAIM_BITS'(reserved_stage[stage]);
     end
+    claimed_next[0] = claimed_base - CLAIM_BITS'(1);
+    claimed_next[1] = claimed_base;
+    claimed_next[2] = claimed_base + CLAIM_BITS'(1);
+    room_next[0] = room_of(claimed_next[0]);
+    room_next[1] = room_of(claimed_next[1]);
+    room_next[2] = room_of(claimed_next[2]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_room <= 2'b11;
+    end else if (push && !pop) begin
+      hold_room <= room_next[2];
+    end else if (pop && !push) begin
+      hold_room <= room_next[0];
     end else begin
-      hold_room[0] <= claimed_next < CLAIM_BITS'(HOLD_SLOTS);
-      hold_room[1] <= claimed_next < CLAIM_BITS'(HOLD_SLOTS - 1);
-    end
-  end
-
-  // Sort the banks' beats by kind
-  always_comb begin
-    look_next = 1'b0;
-    fill_next = 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      look_next = look_next || (rsp_valid[bank] && !capture_fill_next[bank]);
-      fill_next = fill_next || (rsp_valid[bank] && capture_fill_next[bank]);
-    end
-  end
-
-  // Register the beat kinds beside the hold buffer
-  // They equal the OR over the capture registers in the next cycle, but come from
-  // flops of their own, so that the hold buffer's control does not wait for
-  // wires from all eight banks.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      look_valid <= 1'b0;
-      fill_beat <= 1'b0;
-    end else begin
-      look_valid <= look_next;
-      fill_beat <= fill_next;
+      hold_room <= room_next[1];
     end
   end
 
@@ -201,31 +198,63 @@ module l1d_merge
       end
     end
 
+    assign capture_valid[bank] = valid;
     assign capture_id[bank] = id;
     assign capture_mask[bank] = mask;
     assign capture_data[bank] = data;
   end
 
-  // Keep a copy of the output selects for each lane group
+  // OR each row's two capture registers beside the row
+  // A row's two banks never both carry a beat, and a capture register without
+  // a beat is zero, so the row sends one set of result wires to the middle.
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
+    logic                    valid;
+    logic [ID_BITS-1:0]      id;
+    logic [NUM_LANES-1:0]    mask;
+    logic [NUM_LANES*32-1:0] data;
+
+    assign valid = capture_valid[2*row] || capture_valid[2*row+1];
+    assign id = capture_id[2*row] | capture_id[2*row+1];
+    assign mask = capture_mask[2*row] | capture_mask[2*row+1];
+    assign data = capture_data[2*row] | capture_data[2*row+1];
+
+    assign row_valid[row] = valid;
+    assign row_id[row] = id;
+    assign row_mask[row] = mask;
+    assign row_data[row] = data;
+  end
+
+  // Sort the rows' beats by kind
+  // The beat kinds come from the capture registers' valid bits, since the
+  // partitions' rsp_valid pins may only reach registers beside them.
+  always_comb begin
+    look_valid = 1'b0;
+    fill_beat = 1'b0;
+    for (int row = 0; row < NUM_PAIRS; row++) begin
+      look_valid = look_valid || (row_valid[row] && !row_fill[row]);
+      fill_beat = fill_beat || (row_valid[row] && row_fill[row]);
+    end
+  end
+
+  // Keep a copy of the registered output selects for each lane group
   // Each copy drives about 130 bits, so the selects need no long buffer tree
   // in the output cycle. keep holds the copies apart, since synthesis merges
   // equal registers.
   for (genvar group = 0; group < GROUPS; group++) begin : g_copy
-    logic                  look;
-    logic [NUM_BANKS-1:0]  fill_banks;
+    logic [NUM_PAIRS-1:0]  fill_rows;
     logic                  held_beat;
     logic [HOLD_SLOTS-1:0] head;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        look <= 1'b0;
-        fill_banks <= '0;
+        fill_rows <= '0;
         held_beat <= 1'b0;
         head <= HOLD_SLOTS'(1);
       end else begin
-        look <= look_next;
-        fill_banks <= capture_fill_next;
+        for (int row = 0; row < NUM_PAIRS; row++) begin
+          fill_rows[row] <= fill_hit_stage[DEPTH-2][2*row] || fill_hit_stage[DEPTH-2][2*row+1];
+        end
         held_beat <= hold_count_next != '0;
         if (pop) begin
           head <= {head[HOLD_SLOTS-2:0], head[HOLD_SLOTS-1]};
@@ -233,33 +262,34 @@ module l1d_merge
       end
     end
 
-    assign look_copy[group] = look;
-    assign fill_bank_copy[group] = fill_banks;
+    assign row_fill_copy[group] = fill_rows;
     assign held_copy[group] = held_beat;
     assign head_copy[group] = head;
   end
 
-  // Take the fill beat's id from its bank
+  // Take the fill beat's id from its row
   always_comb begin
     fill_id = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      fill_id = fill_id | (capture_fill[bank] ? capture_id[bank] : '0);
+    for (int row = 0; row < NUM_PAIRS; row++) begin
+      fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
     end
   end
 
-  // Split each lane by bank with its group's copies of the selects
+  // Split each lane by row with its group's copies of the selects
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam int GROUP = lane / GROUP_LANES;
 
-    logic [NUM_BANKS-1:0]        fill_banks;
-    logic [NUM_BANKS-1:0]        bank_bits;
-    logic [NUM_BANKS-1:0][31:0]  bank_words;
+    logic [NUM_PAIRS-1:0]        fill_rows;
+    logic [NUM_PAIRS-1:0]        row_bits;
+    logic [NUM_PAIRS-1:0][31:0]  row_words;
     logic [HOLD_SLOTS-1:0]       slot_bits;
     logic [HOLD_SLOTS-1:0][31:0] slot_words;
     logic                        head_bit;
     logic [31:0]                 head_word;
+    logic                        alternate_bit;
+    logic [31:0]                 alternate_word;
 
-    assign fill_banks = fill_bank_copy[GROUP];
+    assign fill_rows = row_fill_copy[GROUP];
 
     for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
       assign slot_bits[slot] = hold_mask[slot][lane];
@@ -278,9 +308,9 @@ module l1d_merge
       end
     end
 
-    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-      assign bank_bits[bank] = capture_mask[bank][lane];
-      assign bank_words[bank] = capture_data[bank][32*lane +: 32];
+    for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
+      assign row_bits[row] = row_mask[row][lane];
+      assign row_words[row] = row_data[row][32*lane +: 32];
     end
 
     always_comb begin
@@ -288,29 +318,24 @@ module l1d_merge
       look_data[32*lane +: 32] = '0;
       fill_mask[lane] = 1'b0;
       fill_data[32*lane +: 32] = '0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (fill_banks[bank]) begin
-          fill_mask[lane] = fill_mask[lane] | bank_bits[bank];
-          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | bank_words[bank];
+      for (int row = 0; row < NUM_PAIRS; row++) begin
+        if (fill_rows[row]) begin
+          fill_mask[lane] = fill_mask[lane] | row_bits[row];
+          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | row_words[row];
         end else begin
-          look_mask[lane] = look_mask[lane] | bank_bits[bank];
-          look_data[32*lane +: 32] = look_data[32*lane +: 32] | bank_words[bank];
+          look_mask[lane] = look_mask[lane] | row_bits[row];
+          look_data[32*lane +: 32] = look_data[32*lane +: 32] | row_words[row];
         end
       end
     end
 
-    always_comb begin
-      if (look_copy[GROUP]) begin
-        next_mask[lane] = look_mask[lane];
-        next_data[32*lane +: 32] = look_data[32*lane +: 32];
-      end else if (held_copy[GROUP]) begin
-        next_mask[lane] = head_bit;
-        next_data[32*lane +: 32] = head_word;
-      end else begin
-        next_mask[lane] = fill_mask[lane];
-        next_data[32*lane +: 32] = fill_data[32*lane +: 32];
-      end
-    end
+    // Pass the lookup beat, or else the held or the fill beat
+    // A lookup part is zero without a lookup beat, so the late beat kind only
+    // blocks the other two, and the registered held flag picks between them.
+    assign alternate_bit = held_copy[GROUP] ? head_bit : fill_mask[lane];
+    assign alternate_word = held_copy[GROUP] ? head_word : fill_data[32*lane +: 32];
+    assign next_mask[lane] = look_mask[lane] | (alternate_bit & !look_valid);
+    assign next_data[32*lane +: 32] = look_data[32*lane +: 32] | (alternate_word & {32{!look_valid}});
   end
 
   // Send the lookup beat first, then the oldest held beat, then the fill beat
@@ -360,11 +385,16 @@ module l1d_merge
     end
   end
 
-  // Hold slots, each written only by a waiting fill beat
+  // Hold slots, the tail slot written in every cycle that expects a fill beat
+  // The enable comes from registers, not from the late beat kinds. Writing a
+  // slot that the count does not take is harmless, because the tail slot is
+  // free, or is the head slot leaving in that cycle when the buffer is full.
+  // A fill that shares its cycle with a lookup has a slot reserved, so a full
+  // buffer always pops when a fill beat is expected.
   for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold
     l1d_clock_gate u_hold_gate (
       .clk(clk),
-      .enable((push && hold_tail == HOLD_BITS'(slot)) || rst),
+      .enable((fill_valid_stage[DEPTH-1] && hold_tail == HOLD_BITS'(slot)) || rst),
       .test_enable(test_mode),
       .gated_clk(hold_clk[slot])
     );
@@ -412,10 +442,12 @@ module l1d_merge
     assign valid_copy[group] = valid;
   end
 
-  // Output payload, loaded with each beat
+  // Output payload, loaded in every cycle that may carry a beat
+  // The enable comes from registers, not from the late beat kinds, and the
+  // valid copies zero the fields of a cycle without a beat.
   l1d_clock_gate u_out_gate (
     .clk(clk),
-    .enable(next_valid),
+    .enable(load_valid_stage[DEPTH-1] || fill_valid_stage[DEPTH-1] || held),
     .test_enable(test_mode),
     .gated_clk(out_clk)
   );

@@ -46,7 +46,7 @@ package l1d_pkg;
   localparam int HIGH_BITS = ADDR_BITS - 32;
   localparam int TAG_LOW_BITS = TAG_BITS - HIGH_BITS;
   localparam int LANE_PAIRS = NUM_LANES * (NUM_LANES - 1) / 2;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 20;
   localparam int STORE_SLOTS = 4;
   localparam int HOLD_SLOTS = 8;
   localparam int SLOT_PAIRS = FILL_SLOTS * (FILL_SLOTS - 1) / 2;

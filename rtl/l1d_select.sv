@@ -30,14 +30,14 @@ module l1d_select
   input  logic [SECTOR_BITS/32-1:0][NUM_LANES-1:0]            match_store_words,
   output logic                                                stall_next,
 
-  // Bank answers, straight from the partitions and captured at the top
+  // Credit answers straight from the partitions, and the captured answers
   input  logic [NUM_BANKS-1:0]                                entry_answer,
   input  logic [NUM_BANKS-1:0]                                record_answer,
-  input  logic [NUM_BANKS-1:0]                                miss_answer,
+  input  logic [NUM_BANKS-1:0]                                miss_return,
   input  logic [NUM_BANKS-1:0]                                entry_return,
   input  logic [NUM_BANKS-1:0]                                record_return,
 
-  // Request queue and store data buffer
+  // Request queue and store data buffer, from the link's registers
   input  logic                                                queue_popped,
   input  logic                                                store_slot_freed,
 
@@ -45,9 +45,9 @@ module l1d_select
   input  logic [1:0]                                          hold_room,
   input  logic                                                drain_request,
 
-  // Fill head in the link, and the choice that loads it
-  input  logic                                                fill_next_valid,
-  input  logic [2:0]                                          fill_next_bank,
+  // Fill pick and fill head in the link
+  input  logic                                                fill_pick_valid,
+  input  logic [2:0]                                          fill_pick_bank,
   input  logic [1:0]                                          fill_head_entry,
   input  logic [1:0]                                          fill_head_sector,
   input  logic [SECTOR_BITS-1:0]                              fill_head_data,
@@ -162,18 +162,19 @@ module l1d_select
   logic [NUM_BANKS-1:0][3:0]                   record_keep;
   logic [NUM_BANKS-1:0][3:0]                   record_take;
   logic [NUM_BANKS-1:0]                        gap;
-  logic [2:0][NUM_PAIRS-1:0]                   lookup_stage;
+  logic [3:0][NUM_PAIRS-1:0]                   lookup_stage;
   logic [NUM_BANKS-1:0]                        miss_seen;
   logic [NUM_PAIRS:0]                          unused_count;
   logic [4:0]                                  queue_free;
+  logic                                        popped_seen;
   logic [2*NUM_PAIRS:0][4:0]                   queue_base;
   logic [NUM_PAIRS:0][4:0]                     queue_after;
   logic [NUM_PAIRS:0]                          issued_count;
   logic [4:0]                                  queue_next;
   logic [2:0]                                  store_free;
   logic                                        store_left;
-  logic [2:0]                                  store_keep;
-  logic [2:0]                                  store_take;
+  logic [1:0][2:0]                             store_keep;
+  logic [1:0][2:0]                             store_take;
   logic [NUM_BANKS-1:0]                        credit_ok;
   logic [NUM_PAIRS:1]                          room_for;
   logic                                        hold_free;
@@ -185,6 +186,7 @@ module l1d_select
   logic [2:0]                                  head_bank;
   logic                                        fill_any;
   logic [NUM_BANKS-1:0]                        fill_bank_busy;
+  logic [NUM_PAIRS-1:0]                        fill_pair_busy;
   logic                                        fill_go;
   logic [NUM_BANKS-1:0]                        fill_bank_hit;
 
@@ -293,15 +295,15 @@ module l1d_select
     hold_free = summary_fill_reserved ? hold_room[1] : hold_room[0];
   end
 
-  // Capture the miss answers beside SEL
-  // The top captures them again for the link. This copy is loaded straight
-  // from the partition ports and feeds nothing outside SEL, so that it can be
-  // placed in the spine.
+  // Land the captured miss flags beside SEL
+  // The capture registers stand beside the partitions, so the flags take a
+  // cycle of their own to reach the loop, and the lookup's queue room returns
+  // five cycles after its issue.
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_seen <= '0;
     end else begin
-      miss_seen <= miss_answer;
+      miss_seen <= miss_return;
     end
   end
 
@@ -310,7 +312,7 @@ module l1d_select
     int total;
     total = 0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      total = total + int'(lookup_stage[2][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
+      total = total + int'(lookup_stage[3][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
     end
     for (int count = 0; count <= NUM_PAIRS; count++) begin
       unused_count[count] = total == count;
@@ -329,9 +331,20 @@ module l1d_select
     end
   end
 
+  // Land the link's pop beside SEL
+  // The link stands at the far side of the die, and the pop feeds the free
+  // count's adders, so it takes a cycle of its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped_seen <= 1'b0;
+    end else begin
+      popped_seen <= queue_popped;
+    end
+  end
+
   // Prepare the free count after every net change from -4 to +4
   for (genvar change = 0; change <= 2 * NUM_PAIRS; change++) begin : g_base
-    assign queue_base[change] = queue_free + 5'(change) - 5'(NUM_PAIRS) + {4'b0000, queue_popped};
+    assign queue_base[change] = queue_free + 5'(change) - 5'(NUM_PAIRS) + {4'b0000, popped_seen};
   end
 
   // Select by the returned count, for every count that this cycle may reserve
@@ -352,17 +365,17 @@ module l1d_select
   assign invalidate_issued = invalidate_go;
 
   // Copy the link's fill head valid bit and bank
-  // The copy loads from the link's own choice at the edge that loads the head,
-  // so that the loop reads a register beside it. keep holds it apart from the
-  // link's equal register.
+  // The copy loads from the link's pick register at the edge that loads the
+  // head, so that the loop reads a register beside it. keep holds it apart
+  // from the link's equal register.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       head_bank <= '0;
     end else begin
-      head_valid <= fill_next_valid;
-      head_bank <= fill_next_bank;
+      head_valid <= fill_pick_valid;
+      head_bank <= fill_pick_bank;
     end
   end
 
@@ -373,11 +386,14 @@ module l1d_select
   assign fill_any = head_valid && !gap[head_bank];
   assign fill_go = fill_any && !invalidate_go;
   assign fill_bank_busy = fill_any ? NUM_BANKS'(1) << head_bank : '0;
+  assign fill_pair_busy = fill_any ? NUM_PAIRS'(1) << head_bank[2:1] : '0;
   assign fill_bank_hit = fill_go ? fill_bank_busy : '0;
 
   // Find the banks that can take a lookup this cycle
+  // A fill keeps lookups off both banks of its pair, so that each row of the
+  // merge carries one kind of beat and is ORed beside the row.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_ok
-    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_bank_busy[bank];
+    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_pair_busy[bank/2];
   end
 
   // Issue the lowest remaining leader of each pair
@@ -837,8 +853,10 @@ module l1d_select
       record_keep[bank] = record_count[bank] + {3'b000, record_return[bank]};
       record_take[bank] = record_keep[bank] - 4'd1;
     end
-    store_keep = store_free + {2'b00, store_slot_freed};
-    store_take = store_keep - 3'd1;
+    for (int freed = 0; freed < 2; freed++) begin
+      store_keep[freed] = store_free + 3'(freed);
+      store_take[freed] = store_keep[freed] - 3'd1;
+    end
   end
 
 
@@ -871,14 +889,14 @@ module l1d_select
         end
       end
       gap <= store_go ? store_bank_hit : '0;
-      lookup_stage <= {lookup_stage[1:0], summary_load_pairs};
+      lookup_stage <= {lookup_stage[2:0], summary_load_pairs};
       queue_free <= queue_next;
       if (store_go) begin
-        store_free <= store_take;
-        store_left <= store_take != '0;
+        store_free <= store_take[store_slot_freed];
+        store_left <= store_take[store_slot_freed] != '0;
       end else begin
-        store_free <= store_keep;
-        store_left <= store_keep != '0;
+        store_free <= store_keep[store_slot_freed];
+        store_left <= store_keep[store_slot_freed] != '0;
       end
     end
   end

@@ -135,8 +135,8 @@ module ushuaia_l1d
   logic                                    store_slot_freed;
   logic [1:0]                              hold_room;
   logic                                    drain_request;
-  logic                                    fill_next_valid;
-  logic [2:0]                              fill_next_bank;
+  logic                                    fill_pick_valid;
+  logic [2:0]                              fill_pick_bank;
   logic [1:0]                              fill_head_entry;
   logic [1:0]                              fill_head_sector;
   logic [SECTOR_BITS-1:0]                  fill_head_data;
@@ -169,6 +169,7 @@ module ushuaia_l1d
   logic [NUM_BANKS-1:0][SET_BITS-1:0]      miss_set;
   logic [NUM_BANKS-1:0][NUM_SECTORS-1:0]   miss_sectors;
   logic [NUM_BANKS-1:0]                    parity_error;
+  logic [NUM_BANKS-1:0]                    parity_seen;
   logic [NUM_BANKS-1:0]                    miss_clk;
 
   // Parity error count
@@ -340,15 +341,15 @@ module ushuaia_l1d
     .stall_next(stall_next),
     .entry_answer(ack_entry_credit),
     .record_answer(ack_record_credit),
-    .miss_answer(ack_miss_valid),
+    .miss_return(miss_valid),
     .entry_return(entry_return),
     .record_return(record_return),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
     .hold_room(hold_room),
     .drain_request(drain_request),
-    .fill_next_valid(fill_next_valid),
-    .fill_next_bank(fill_next_bank),
+    .fill_pick_valid(fill_pick_valid),
+    .fill_pick_bank(fill_pick_bank),
     .fill_head_entry(fill_head_entry),
     .fill_head_sector(fill_head_sector),
     .fill_head_data(fill_head_data),
@@ -464,10 +465,21 @@ module ushuaia_l1d
   end
 
   // Count tag parity errors, saturating, while enabled
+  // The flags land beside the counter first, because the capture registers
+  // stand beside the partitions and the count's adder may not sit at the end
+  // of that wire.
+  always_ff @(posedge clk) begin
+    if (merge_reset) begin
+      parity_seen <= '0;
+    end else begin
+      parity_seen <= parity_error;
+    end
+  end
+
   always_comb begin
     parity_errors = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      parity_errors = parity_errors + {3'b000, parity_error[bank]};
+      parity_errors = parity_errors + {3'b000, parity_seen[bank]};
     end
     parity_sum = {1'b0, parity_count} + {5'b00000, parity_errors};
   end
@@ -526,8 +538,8 @@ module ushuaia_l1d
     .fill_more(fill_more),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
-    .fill_next_valid(fill_next_valid),
-    .fill_next_bank(fill_next_bank),
+    .fill_pick_valid(fill_pick_valid),
+    .fill_pick_bank(fill_pick_bank),
     .fill_head_entry(fill_head_entry),
     .fill_head_sector(fill_head_sector),
     .fill_head_data(fill_head_data),
