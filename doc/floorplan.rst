@@ -248,71 +248,160 @@ Top level
 ---------
 
 The top level ``ushuaia_l1d`` places eight copies of the hardened partition
-``l1d_bank`` in four rows of two, on either side of a central spine. Each
-partition turns its pin edge toward the spine. The west column is placed R0 and
-the east column MY, so both columns see the same pin order and one partition
-layout serves every position. The top's own cells stand only in the strips
-along the die edges, in the spine and in the channels between the rows. The top
-routes on M1 to M7, runs its long buses over the partitions on M6 and M7, and
-keeps M8 and M9 for power.
+``l1d_bank`` in four rows of two. Every partition stands MY, so its pin edge
+faces west in both columns and one layout serves every position. The data
+flows from west to east. Instructions enter and lane results leave at the
+middle of the west edge, and the west region behind them holds the front
+stages, SEL and the merge. Every bank's request and result pins lie within one
+cycle of them, and only the L2 link, which tolerates latency, reaches the east
+edge. The top routes on M1 to M7 and keeps M8 and M9 for power. Over a
+partition only M6 (horizontal) and M7 (vertical) are free, because the
+partition's abstract blocks M1 to M5.
 
-Top die size
-~~~~~~~~~~~~
+===============  ============  ============================================================
+Region           Width         Contents
+===============  ============  ============================================================
+west region      63.990 um     IN, AG, LM, SEL and its bank credit counters, the west
+                               column's port registers, the merge with its hold slots and
+                               output register, reset distribution, the clock root
+west column      182.952 um    banks 0, 2, 4 and 6, pin edge abutting the west region
+spine            11.988 um     the east column's port registers, repeaters of the crossings,
+                               clock branches
+east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
+east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
+                               both L2 credit counters and the L2 port registers
+north strip      9.990 um      ring node, reset synchronizers, scan ports
+south strip      28.080 um     no assigned logic, it holds the aspect (see below)
+row channels     11.340 um     clock branches and repeaters of the vertical wires over the
+                               west column
+===============  ============  ============================================================
 
-The die is derived from the partition outline, which is 185.598 x 171.720 um
-in the current placed partition. A partition origin must lie on the site grid
-in x (0.054 um) and on both the row height (0.270 um) and the M4 track pitch
-(0.048 um) in y, so that the partition's M4 pins land on the top's tracks and
-its outline on the top's rows in both orientations. The y step is therefore
-2.160 um. Each strip and the spine are moved to the nearest partition origin
-on that grid. The row channels take the widest width on the grid that stays
-within the 12 um limit.
+Die and channels
+~~~~~~~~~~~~~~~~
 
-The spine and the row channels lie between partitions, and the floorplan stage
-stops if one of them is wider than 12 um. The west, east and north strips are
-margins of the die, and each is as wide as the logic behind its ports needs.
-The top's logic is about three times the plan's estimate, so the west and east
-strips are wider than planned.
+A partition origin lies on the site grid in x (0.054 um) and on both the row
+height (0.270 um) and the M4 track pitch (0.048 um) in y, so that the
+partition's M4 pins land on the top's tracks and its outline on the top's rows.
+The y step is therefore 2.160 um. Each margin is moved to the nearest origin on
+that grid, and the row channels take the widest width on the grid under the
+12 um limit. The floorplan stage stops when the spine or a row channel is
+wider than 12 um, or when the aspect (height over width) leaves 1.65 to 1.95,
+which is how the specification's 1.8:1 is read. Logic that does not fit the
+west region goes to a south strip, which raises the aspect, never to a wider
+die. The west region and the strips are margins of the die, not channels.
 
-==================  ==========  ==========  ========================================
-Region              Planned     Built       Meant for
-==================  ==========  ==========  ========================================
-west strip          10 um       17.982 um   port buffers, IN, AG, merge rows, hold
-                                            buffer, output register
-spine               12 um       11.988 um   LM, SEL and its issue registers, ack
-                                            capture, the rows' OR
-east strip          10 um       11.016 um   L2 port buffers, request queue, store
-                                            data buffer, fill queue
-north strip         10 um       9.990 um    ring node, scan ports, reset synchronizers
-row channels        6 um        11.880 um   spine logic near the crossings, repeaters
-==================  ==========  ==========  ========================================
+The width is 63.990 + 2 x 182.952 + 11.988 + 15.012 = 456.894 um. The height
+is 2.160 + 28.080 + 4 x 170.100 + 3 x 11.340 + 9.990 = 754.650 um, so the die
+is 456.894 x 754.650 um and its aspect is 1.652. The core stops 2.160 um
+inside the south and north edges, because the outer rails of a core that fills
+the die would stand half outside it. The north strip includes this margin.
 
-The strips are sized for the storage behind their ports. The west group (the
-front stages, the merge and the logic ahead of the result ports) holds 4,346
-um2 of the synthesized cells, and the east group (the link and its ports)
-2,558 um2. The top's cell area grew by about a quarter from placement through
-the clock tree and hold repair in run 8, and with that growth the strips hold
-their groups at about 50%. The placer does not keep the groups there, however,
-and the strips stay about a fifth full (see Current top placement). The row
-channels are wider than planned because the spine cannot carry the vertical
-wiring of the logic that the plan put in it. ``runs/ushuaia_l1d_route.rst``
-has the figures.
+Sizing the west region
+~~~~~~~~~~~~~~~~~~~~~~
 
-The width is 17.982 + 2 x 185.598 + 11.988 + 11.016 = 412.182 um. The height is
-2.160 + 4 x 171.720 + 3 x 11.880 + 9.990 = 734.670 um, so the die is
-412.182 x 734.670 um and its aspect is 1.78. The stage reads the outline from
-the partition's abstract, so the die follows the partition as it changes. The
-channel width depends on the partition's height, because the rows stand on
-the 2.160 um grid.
+Two rules size the west region, and the first placement measures both.
 
-There is no strip along the south edge. The core stops 2.160 um inside the
-south and north edges, because the outer rails of a core that fills the die
-would stand half outside it, and pdngen removes their vias. 2.160 um is the
-smallest margin that keeps the south row of partitions on the origin grid. The
-north strip of 9.990 um includes this margin.
+* Its cell density stays within 55% after the clock tree and hold repair. The
+  tree and the hold buffers added about a quarter to the top's cell area in
+  the clock runs, so the placed density must stay under about 44%.
+* The vertical demand at its busiest horizontal cut stays within 70% of the
+  vertical tracks there after the route's adjustments. The tracks are those of
+  M3, M5 and M7 in the region and of M7 over the west column, whose repeaters
+  stand in the row channels.
 
-The regions give 46,070 um2 for the top's cells, against 9,984 um2 of cells in
-the synthesized netlist before scan and buffering (22%).
+==========  ===========  ==========  ===============  ===================
+Layer       Pitch        Adjustment  Tracks per um    Where
+==========  ===========  ==========  ===============  ===================
+M3          0.036 um     0.25        20.8             west region
+M5          0.048 um     0.15        17.7             west region
+M7          0.064 um     0.05        14.8             west region and
+                                                      west column
+==========  ===========  ==========  ===============  ===================
+
+A region of width *W* therefore has 53.4 *W* tracks, and M7 over the
+182.952 um column adds 2,716. The placement stage measures the demand from the
+route guides of its congestion estimate. Each net's guides on one vertical
+layer are merged into runs, and every run that crosses a cut counts once. The
+stage writes the count for every 5.4 um cut to ``place_west_demand.txt`` and
+prints the busiest, and it prints each region's density from the cells whose
+center lies in it.
+
+===  ====================  =======  =======  ========  ============  ============  ==========
+Run  RTL                   Width    Density  Cut       In the        M7 over the   Share of
+                                                       region        column        the tracks
+===  ====================  =======  =======  ========  ============  ============  ==========
+29   row register a pair   44.982   32.8%    401.8 um  3,756         493           83%
+31   capture a bank        63.990   32.1%    375.8 um  5,539         1,514         115%
+32   the same, compact     63.990   23.8%    375.8 um  3,592         1,685         86%
+     link
+===  ====================  =======  =======  ========  ============  ============  ==========
+
+The width and the cut's height are in um, the density is the placed cells'
+over the region's area, and the share counts the wires in the region and on M7
+over the west column against the tracks of both. On the region's own tracks
+the three runs reach 156%, 162% and 105%.
+
+Run 29 placed the RTL of the time, with one row register for each pair, on a
+45 um region. Its density left ample room, but its busiest cut needed more
+tracks, and the rule gives the width: 4,249 wires at 70% of
+53.4 *W* + 2,716 tracks need a region of 62.8 um, so the region is 64 um
+(63.990 um on the grid). A 64 um region takes the aspect to 1.59, so a
+28.080 um south strip holds it at 1.652. The south strip has no logic of its
+own.
+
+The RTL of runs 31 and 32 captures each bank's result in a register of its
+own beside the bank's pins, and the merge ORs the eight capture registers at
+the middle of the region. That brings 8 x 535 result bits to the middle, where
+the row registers brought 4 x 545, and about 2,450 of the 5,277 wires at run
+32's busiest cut carry them. Run 31 also spread the link along the east strip,
+and its crossings added to the cut. At 70%, run 32's demand would need a region
+of 90 um and a south strip of about 70 um. If the two captures of a row are
+ORed beside the row, which needs SEL to keep lookups off a fill's partner bank
+again so that a row carries one kind of beat, about 1,070 wires leave the cut
+and the 64 um region meets the rule (about 69%). The region therefore stays at
+64 um, and the rule is not met with the current RTL.
+
+M6 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+M6 is the only horizontal layer that the top has over a partition. It carries
+the east column's wires across the west partition of the row, at the row's own
+height and without repeaters (about 190 um), and the L2 buses (256 bits each
+way) across both partitions in two segments, with their repeaters in the
+spine. The supply stacks from the M8 straps down to the partition's M5 straps
+also cross it. Each partition has 2,657 M6 tracks. The table counts, for each
+partition, the M6 tracks that the stacks cross and the M6 wires of the
+congestion estimate that cross the partition's vertical middle, sorted by the
+registers at their ends.
+
+=========  ======  ===========  ===========  =====  =====
+Partition  Stacks  East column  L2 buses     Other  Free
+=========  ======  ===========  ===========  =====  =====
+0          204     184          443          3      1,823
+1          204     0            27           0      2,426
+2          204     686          186          5      1,576
+3          204     1            179          0      2,273
+4          204     368          71           9      2,005
+5          204     0            34           0      2,419
+6          204     60           1            0      2,392
+7          204     0            0            0      2,453
+=========  ======  ===========  ===========  =====  =====
+
+The figures are from run 32's guides and database, counted outside the flow.
+A wire counts as the east column's when one of its end registers is an east
+bank's port or capture register, and as the L2 buses' when one end is in the
+link or at an ``l2_*`` port.
+
+The stacks take 7.7% of the tracks of every partition. Each east bank has
+about 1,000 signal pins, and with the L2 buses' 512 bits the busiest row would
+need about 1,720 of its 2,657 tracks (65%), which leaves room for the
+router's detours. The first pass routed only part of each east bank's wires on
+M6 over the west partition and sent the rest through the row channels, whose
+M4 and M6 then overflow (``runs/ushuaia_l1d_route.rst``). The stacks keep four
+rows of cuts on the 10 um M8 pitch. The static IR drop through them has not
+been measured, because the ir check needs a routed top. The grid therefore
+keeps the four-row stacks, whose estimated drop is about 0.7 mV above that of
+stacks as tall as the strap, and removes none.
 
 Partitions
 ~~~~~~~~~~
@@ -320,46 +409,58 @@ Partitions
 Bank *b* = {pair, column} is instance ``g_bank[b].u_bank``. Pair 0 is the
 northmost row and column 0 the west column. The floorplan stage finds the
 instances by master, places them with ``place_macro``, reads their outlines
-back and checks that every partition pin lies on an M4 track of the top.
+back, checks that every partition's pins face west and that every partition
+pin lies on an M4 track of the top.
 
 ======  =====  ======  ===========  ====================
 Bank    Pair   Column  Orientation  Origin (um)
 ======  =====  ======  ===========  ====================
-0       0      west    R0           (17.982, 552.960)
-1       0      east    MY           (215.568, 552.960)
-2       1      west    R0           (17.982, 369.360)
-3       1      east    MY           (215.568, 369.360)
-4       2      west    R0           (17.982, 185.760)
-5       2      east    MY           (215.568, 185.760)
-6       3      west    R0           (17.982, 2.160)
-7       3      east    MY           (215.568, 2.160)
+0       0      west    MY           (63.990, 574.560)
+1       0      east    MY           (258.930, 574.560)
+2       1      west    MY           (63.990, 393.120)
+3       1      east    MY           (258.930, 393.120)
+4       2      west    MY           (63.990, 211.680)
+5       2      east    MY           (258.930, 211.680)
+6       3      west    MY           (63.990, 30.240)
+7       3      east    MY           (258.930, 30.240)
 ======  =====  ======  ===========  ====================
 
 Top pins
 ~~~~~~~~
 
-Pins are spread evenly along each edge in the order below, each on a track of
-its layer, with the layers taken in turn so that neighbors never share a
-layer. The pin stage checks every layer against the top's routing layers.
+Pins are spread evenly along each edge, or a span of it, in the order below,
+each on a track of its layer, with the layers taken in turn so that neighbors
+never share a layer. The pin stage checks every layer against the top's
+routing layers.
 
 ======  =====  ======  ==========  ================================================
 Edge    Pins   Layers  Pitch       Order
 ======  =====  ======  ==========  ================================================
-west    1,630  M4 M6   0.444 um    north to south: lanes 15 to 8, then ``in_valid``,
-                                   ``in_store``, ``in_id``, ``in_base``, ``rst_n``,
-                                   ``clk``, ``in_ready``, ``out_valid``, ``out_id``,
-                                   then lanes 7 to 0
-east    576    M4 M6   1.264 um    north to south: ``l2_req_data``, request control,
-                                   fill control, ``l2_fill_data``
-north   166    M5 M7   2.444 um    west to east: ``ring_clk``, ``ring_rst_n``,
+west    1,630  M4 M6   0.219 um    in a 360 um span centered on the middle of the
+                                   rows, north to south: lanes 15 to 8, then
+                                   ``in_valid``, ``in_store``, ``in_id``,
+                                   ``in_base``, ``rst_n``, ``clk``, ``in_ready``,
+                                   ``out_valid``, ``out_id``, then lanes 7 to 0
+east    576    M4 M6   0.623 um    in a 360 um span centered on the middle of the
+                                   rows, north to south: ``l2_req_data``,
+                                   request control, fill control,
+                                   ``l2_fill_data``
+north   188    M5 M7   2.396 um    west to east: ``ring_clk``, ``ring_rst_n``,
                                    ``ring_in_*``, ``test_mode``, ``scan_en``, then
-                                   ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
-                                   to 47, then ``ring_out_*``
+                                   ``scan_in[k]`` beside ``scan_out[k]``, then
+                                   ``ring_out_*``
 ======  =====  ======  ==========  ================================================
 
 A lane group holds that lane's ``in_offset``, ``in_data``, ``in_mask``,
 ``out_data`` and ``out_mask`` bits. Upper lanes leave at the north end, as they
-do from the partitions.
+do from the partitions. The west pins take a span rather than the whole edge
+(``WEST_PIN_SPAN``), because the front stages and the output register that
+they serve stand at the middle of the region. Spread over the whole edge, their
+1,630 wires would run along the west region, whose vertical tracks the rows'
+result data already needs. The east pins take a span of the same length
+(``EAST_PIN_SPAN``) beside the link's fence. Spread over the whole edge, they
+drew each bit's fill slots away from its head register, and the head's
+multiplexer missed by 1.25 ns (run 31).
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -376,9 +477,9 @@ M9                       1.6 um straps over the whole die, both rails on a
 =======================  ====================================================
 
 The rails reach M9 through stacked vias wherever they cross a strap. Over a
-partition, the M8 straps take stacked vias down to its M5 straps, 11,500 to
-13,000 a rail, and vias up to M9. M8 stays off the top's regions, where its straps
-would block the rails' stacks to M9. Every stack through V6 and every
+partition, the M8 straps take stacked vias down to its M5 straps and vias up
+to M9. M8 stays off the top's regions, where its straps would block the
+rails' stacks to M9. Every stack through V6 and every
 connection between M8 and M9 has a cut pitch, because pdngen's default via
 arrays break the kit's cut spacing above M6. The stacks from the rails and
 from M5 use a cut pitch of 0.114 or 0.34 um along the strap and 0.08 um across
@@ -391,7 +492,7 @@ Each stack from the M8 straps down to a partition's M5 straps keeps four rows
 of cuts (``PARTITION_STACK_ROWS``). With a row of cuts across the M8 strap's
 whole 1.6 um, the stacks crossed a third of the M6 tracks over the
 partitions, which are the top's only horizontal layer there; with four rows
-they cross 7.7% (top run 20).
+they cross 7.7% (top run 20, and runs 29 to 33 on the revised floorplan).
 
 Each stack from a rail keeps only two columns of cuts
 (``RAIL_STACK_COLUMNS``), so that it is about 0.17 um wide on M3 to M7. A
@@ -408,10 +509,10 @@ array offset by half a pitch in both directions. A pad is centered on a strap
 of the other rail, so it covers two M9 straps of its own. The power grid stage
 writes ``power_sources.toml`` beside its database, with five source points
 along each of those two straps under every pad, in the form that the sign-off
-configuration takes under ``[power]``. The current grid has 120 VDD pads and
-98 VSS pads, 2,180 source points in all. Every point lies on an M9 strap of
-its own rail, and ``signoff/ushuaia_l1d.toml`` holds them as its power
-sources, so they must be copied again when the die changes.
+configuration takes under ``[power]``. The grid of the 456.894 x 754.650 um
+die has 135 VDD pads and 112 VSS pads, 2,470 source points in all. Every point
+lies on an M9 strap of its own rail, and ``signoff/ushuaia_l1d.toml`` holds
+them as its power sources, so they must be copied again when the die changes.
 
 Top scan chains
 ~~~~~~~~~~~~~~~
@@ -424,53 +525,85 @@ placement.
 ======  ============  ====================================================
 Chains  Clock         Flops
 ======  ============  ====================================================
-32-46   ``clk``       cut by x into fifteen slices of equal count, each
-                      chain running down the west half of its slice and
-                      back up the east half, so that both ends lie near
-                      the north edge
-47      ``ring_clk``  the ring node's flops
+32-57   ``clk``       cut by x into 26 slices of equal count, each chain
+                      running down the west half of its slice and back up
+                      the east half, so that both ends lie near the north
+                      edge
+58      ``ring_clk``  the ring node's flops
 ======  ============  ====================================================
 
-The reset synchronizers stay out of scan. A chain never ends on a
-synchronizer's first stage. With the current RTL the main clock has 16,951
-flops, so its fifteen chains are 1,130 or 1,131 long, over the 1,000 or so
-that the specification allows. The flow stops above 1,150. Two more scan ports
-would bring the chains under 1,000.
+The reset synchronizers stay out of scan, and a chain never ends on a
+synchronizer's first stage. With the current RTL the main clock has 25,318
+scan flops, so its 26 chains are 973 or 974 long. The flow stops above
+``SCAN_MAX_LENGTH`` (1,000).
 
 Placement fences
 ~~~~~~~~~~~~~~~~
 
-Two kinds of fence shape the global placement. Both span the spine's width,
-and their height follows from their cells' area at 35% density. They are
-lifted before legalization, because the repair buffers join no fence and the
-legalizer would have to move them all out.
+Fences shape the global placement. They are found by query, from register
+names and the logic around them, and each fence's height follows from its
+cells' area at a set density. They are lifted before legalization, because
+the repair buffers join no fence and the legalizer would have to move them all
+out.
 
-=================  ================================================  ======================
-Fence              Cells                                             Height, center
-=================  ================================================  ======================
-``select_loop``    the loop's state registers in SEL, the fill       113 to 132 um at the
-                   queue's slot state and the invalidate command,    middle row channel
-                   with the logic between them (about 3,400 to
-                   4,100 cells)
-``issue_pair_k``   pair *k*'s issue registers (141 cells)            12 um, halfway between
-                                                                     row *k*'s request pins
-                                                                     and the loop, at least
-                                                                     20 um clear of it
-=================  ================================================  ======================
+=================  ==============================================  ==============================
+Fence              Cells                                           Place
+=================  ==============================================  ==============================
+``select_loop``    the loop's state registers in SEL, the          the west region's width, at
+                   credit counters, SEL's copy of the fill head    the middle of the rows
+                   and the invalidate command, with the logic
+                   between them
+``port_b``         bank *b*'s issue registers                      beside bank *b*'s pins at its
+                   (``u_select.g_port[b]``)                        row's height: the west
+``capture_b``      bank *b*'s result capture registers             region's east 15 um for the
+                   (``u_merge.g_capture[b]``)                      west column, the spine for
+                                                                   the east column
+``link``           every register of ``u_link``                    the east strip, at the middle
+                                                                   of the rows
+=================  ==============================================  ==============================
 
-The select loop's fence keeps the one-cycle loop short and the spine's ends
-free for the buses. Up to top run 20 it also held the line-match logic that
-feeds the loop, 9,460 cells over 307 um, and paths between registers 10 to
-250 um apart then ran 700 to 1,180 um inside it. Each pair's issue registers
-drive the request pins of the pair's two partitions, which face each other
-across the spine, and take the loop's outputs, so their fence stands between
-the two.
+The row fences take the flops and the two levels of logic ahead of them, and
+the fences of one row and column are stacked from the row's middle outward.
+The patterns are regular expressions in ``ROW_FENCE_FLOPS``, one for each
+kind of group, and a pattern that matches nothing is skipped, so the same
+list also places the per-pair issue registers (``u_select.g_pair[p]``) and
+row registers (``u_merge.g_row[p]``) of the earlier RTL. An entry of the kind
+``spine`` places a pair's group in the spine at its row, which run 33 tried
+for the miss descriptors (``runs/ushuaia_l1d_placement.rst``). The fences stand at
+35% density, except the link's (``LINK_FENCE_DENSITY``, 55%), which at 35%
+stretched the fill queue over 553 um of the 15 um strip (run 31).
 
-There is no fence in the strips. Fences that held the west and east groups in
-their strips, and flops held fixed there in their place, made the global
-placer diverge in every form that was tried. The logic between a strip and
-the spine is drawn onto the partition between them, where the placer cannot
-push it off. ``runs/ushuaia_l1d_route.rst`` describes the runs.
+Checking the top floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-check`` runs ``scripts/check_floorplan.py`` on the database that
+the pin stage leaves, and CI runs it after the partition's own check, with
+partition views from the partition's placement. It prints one line for each
+item and fails when an item fails or cannot be read.
+
+=====================  ===========================================================
+Item                   Rule
+=====================  ===========================================================
+partitions             eight instances of ``l1d_bank``, each MY, fixed, with its
+                       pins on its west edge
+columns                the partitions of each column share one x
+spine, row channels    wider than 0 and at most 12 um, each channel measured on
+                       its own
+margins                the west region and the east, north and south strips
+                       within 2.2 um of their settings
+aspect                 height over width from 1.65 to 1.95
+pin sides              ``in_*``, ``out_*``, ``clk`` and ``rst_n`` on the west
+                       edge, ``l2_*`` on the east edge, ``ring_*``, ``scan_*``
+                       and ``test_mode`` on the north edge
+``clk``, ``rst_n``     within 5% of the die height from the middle of the rows
+routing layers         M2 to M7 in the settings, every pin on one of them
+=====================  ===========================================================
+
+The channel and aspect limits are written in the script, not read from the
+settings, so that a setting cannot widen them. A settings file with a 14 um
+spine (and a raised ``MAX_CHANNEL``, so that the floorplan stage does not
+stop first) fails with ``check_floorplan: FAIL spine: 13.986 um, limit
+12.0 um``.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -545,6 +678,7 @@ Target                 Stage
 ``top-synth``          synthesis with ``l1d_bank`` as a black box
 ``top-floorplan``      die, partitions, rows and taps
 ``top-pins``           pins
+``top-check``          the floorplan check on the pin stage's database
 ``top-pdn``            power grid and pad source points
 ``top-scan``           scan flops
 ``top-place``          fences, global placement, chains, repair, detailed
@@ -578,73 +712,51 @@ through a gate whose test enable is high.
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has been placed at full size on this floorplan (runs 16 and 18, which
-differ only in the supply stacks and give the same placement). Timing is at
-the slow corner with ideal clocks at both levels, the partitions are timed by
-views of a placed partition without a clock tree, and their SRAMs have
+The top has been placed at full size on the revised floorplan (run 32). Timing
+is at the slow corner with ideal clocks at both levels, the partitions are
+timed by the views of the routed partition run O, and their SRAMs have
 typical-only models, so every figure below is an estimate. Congestion comes
 from the first pass of global routing, without its overflow passes. The
-netlist was synthesized with ``LANES`` = 8, the value in ``l1d_pkg`` at the
-time.
+netlist has the per-bank port and capture registers, the fill head register
+and 27 top scan chains.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-synthesized top cells               67,474, of which 17,006 flops
-placed standard cells               84,610
-standard cell area                  14,363 um2, 31% of the regions
-SLVT share                          6.0%
-setup WNS on ``clk``                -695 ps
-select loop                         -93 ps
-trip to the banks (``req_*``)       +1.7 ps
-trip from the banks (``rsp_*``)     -74 ps
-hold WNS at the fast corner         -0.5 ps
-global routing overflow, one pass   621,776 (M3 at 61%), 802,519 with the
-                                    full-width supply stacks
+synthesized top cells               83,472
+placed standard cells               114,326
+SLVT share                          5.3%
+setup WNS, TNS on ``clk``           -868.9 ps, -443.1 ns (2,736 endpoints)
+select loop                         +196.1 ps
+trip to the west column, east       +217.3 ps, +163.5 ps
+trip from the west column, east     +177.3 ps, -1.8 ps
+L2 crossing, out of the link        -399.3 ps
+L2 crossing, into the link          -526.5 ps
+hold WNS at the fast corner         -7.9 ps
+global routing overflow, one pass   732,169
 ==================================  ==========================================
 
 =========================  ===========  ===========
-Region                     Area (um2)   Density
+Region                     Cells (um2)  Density
 =========================  ===========  ===========
-west strip                 12,992       21%
-east strip                 7,959        18%
-north strip                3,227        14%
-spine                      8,662        52%
-row channels               13,229       39%
+west region                11,485       23.8%
+spine                      2,635        30.8%
+east strip                 3,729        32.9%
 =========================  ===========  ===========
 
-The placer leaves the strips mostly empty and fills the spine. The merge's
-flops stand in the spine and the channels rather than in the west strip, and
-half of the link's queues stand in the channels rather than in the east
-strip, because both are drawn to the partitions' pins. Congestion is vertical
-and sits in the spine and over the partitions' pin edges, on M3, M5 and M7.
-The worst path runs from the merge's fill-hit stage register to its held-beat
-flag over about 850 ps of buffered wire, because the merge's registers are
-spread over the spine, the channels and the west strip. The select loop misses
-by 93 ps.
-
-Current top clock tree and global route
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Run 18's placement went through the clock stage in about 15 minutes and
-through global routing with CUGR in about 17. The partition's views have no
-clock tree, so its registers count as clocked at its pins.
-
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-spread over both levels             278.8 ps at SS, 202.2 ps at FF (limit 100)
-insertion                           726.1 ps at SS, 510.9 ps at FF (limit 600)
-setup WNS at SS and FF              -937 ps, -446 ps
-setup TNS over both corners         -775.8 ns
-hold WNS at SS and FF               -135 ps, -120 ps
-hold TNS over both corners          -50.1 ns
-hold buffers                        9,940
-global route overflow               177,302
-==================================  ==========================================
-
-The timing is with placement parasitics, after the clock stage's repairs. The
-global route overflows, so the flow stops there, and the floorplan is not yet
-routable. ``runs/ushuaia_l1d_route.rst`` gives the reasons and the changes
-that the top needs.
-
+The worst paths run inside the link, from a fill slot's state through the
+choice of the oldest waiting slot and the 15-way multiplexer of the fill data
+into the head register. The choice, the broadcast of its select over the
+link's 352 um and the multiplexer take a cycle and a half. The crossings into
+and out of the link miss where logic stands ahead of the register on the far
+side, such as a bank's miss descriptor into the link's descriptor register
+and the head's slot into SEL's store credits. The trips to and from the
+banks meet their cycle in both columns, but for one result flag from the east
+column that misses by 1.8 ps. Most of the total falls on the port registers of
+the southern and eastern banks, which take SEL's per-pair fields from the
+middle of the west region, up to 270 um down the region and 190 um across the
+west partition. CUGR, run on this placement without a clock
+tree, leaves a wire overflow of 197,730, most of it in the west region and the
+row channels. No clock tree or detailed route has been run on this floorplan.
+``runs/ushuaia_l1d_placement.rst`` and ``runs/ushuaia_l1d_route.rst`` give the
+runs.

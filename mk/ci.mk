@@ -24,8 +24,9 @@ ci-bench:
 	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank -j $(CI_THREADS)
 	$(SIGNOFF) run signoff/ushuaia_l1d.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(CI_THREADS)
 
-# Take the partition through placement and hold it to the floorplan and scan targets
-ci-flow: flow-check
+# Take the partition through placement and the top through its floorplan and pins, and hold both to their targets
+# The top uses views of the partition's placement here, since CI routes no partition.
+ci-flow: flow-check top-check
 
 # Judge the partition's constraints and taps on its placed database
 ci-early-bank:

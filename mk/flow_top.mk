@@ -93,8 +93,13 @@ top-pdn: $(call top_after,top-pins)
 top-scan: $(call top_after,top-pdn)
 	$(call top_stage,$(TOP_RESULTS),scan,scan.odb,$(TOP_RESULTS)/pdn.odb flow/ushuaia_l1d/scan.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,scan))
 
+# Hold the die, the partitions and the pins to the floorplan's rules
+.PHONY: top-check
+top-check: $(call top_after,top-pins)
+	python3 scripts/check_floorplan.py --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/pins.odb
+
 top-place: $(call top_after,top-scan)
-	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
+	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl flow/ushuaia_l1d/report.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
 
 # Stages after placement read their own settings on top of the top's, and the partition's views for the clock
 # target and timing

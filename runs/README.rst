@@ -107,6 +107,11 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 26   run 25 with two base copies                   placed, 1 GR round   -661      -160.1    -0.5          592,460    80,704
 27   row selects per two lanes                     legalize (DPL-0036)  \-        \-        \-            \-         \-
 28   run 26's files, partition run O's views       placed, 1 GR round   -478      -109.1    -7.6          602,567    80,837
+29   revised floorplan, all MY, 45 um west region  placed, 1 GR round   -262      -171.9    -5.6          573,879    81,359
+30   west region 64 um, 28 um south strip          place (STA-0161)     \-        \-        \-            \-         \-
+31   per-bank ports and captures, link fenced      placed, 1 GR round   -1,254    -1,951.6  -3.0          1,473,425  132,978
+32   L2 pins at the middle, denser link fence      placed, 1 GR round   -869      -443.1    -7.9          732,169    114,326
+33   run 32, miss descriptors fenced in the spine  placed, 1 GR round   -770      -1,003.3  -2.4          751,176    120,783
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths

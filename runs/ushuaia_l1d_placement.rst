@@ -243,3 +243,211 @@ four, for run 26's worst group. It stopped in legalization with one repair
 buffer left without a site (``[ERROR DPL-0036]``, ``wire57121``), and the
 change was taken out again. No clock tree, global or detailed route, or
 sign-off timing was run on these placements.
+
+The revised floorplan, runs 29 to 33
+====================================
+
+Runs 29 to 33 place the top on the revised floorplan: every partition MY with
+its pins to the west, a west region for the front stages, SEL and the merge,
+the east column's port registers in the spine and the L2 link in an east
+strip. All use the views of the routed partition run O, ideal clocks at both
+levels and the slow corner with OCV and uncertainty. Every timing figure rests
+on the SRAMs' typical-only views and is an estimate. The overflow is the
+congestion estimate's single FastRoute pass with the global route's layer
+adjustments.
+
+The place stage now reports each path group on its own: the main clock over
+its real paths, the select loop, the trips to and from each column, and the
+L2 crossing in both directions (``link_out`` from the link's registers to any
+other, ``link_in`` the reverse). It also prints the density of each region and
+the vertical demand at the west region's busiest cut, from the route guides of
+its congestion estimate.
+
+Run 29: the first placement
+---------------------------
+
+Run 29 placed the committed RTL, as synthesized for run 28, on a 45 um west
+region (die 437.886 x 726.570 um, aspect 1.659). The select loop's fence stood
+at the middle of the west region, and each pair's issue registers and row
+register stood in fences of their own at the region's east edge, level with
+their row.
+
+.. code-block:: text
+
+   place: group clk worst -262.1 ps, total -171.862 ns, 2192 failing endpoints
+   place: region west_region     10730 um2 of cells in    32683 um2, density 32.8%
+   place: region east_strip        247 um2 of cells in    10907 um2, density 2.3%
+   Total         19316202       5434422           28.13%            30 / 126 / 573879
+
+The worst paths ran from the L2 fill ports to the fill queue, which the placer
+had drawn into the west region, 400 um from its pins, because every consumer of
+the queue stood there (``l2_fill_source[3]`` to ``u_link.slot_gap[3]``,
+-262 ps). The east strip held 2.3% of its area. The link's worst internal path
+was the fill pick, from a slot's valid bit through the age choice and a pick
+tree of 370 ps into the shared write data register (-144 ps).
+
+The west region's density was 32.8%, which leaves room for the quarter that
+the clock tree and hold repair add. Its vertical tracks were not enough. At
+the busiest cut, 14 um above the middle of the rows, 3,756 wires crossed on
+M3, M5 and M7 in the region and 493 on M7 over the west column, 83% of the
+5,117 tracks of both and 156% of the region's own 2,401. Sorted by the
+registers at their ends, 971 of the wires in the region carried the result
+data of rows 0 and 1 to the merge at the middle, about 700 the lane addresses
+and data from AG to SEL's held fields, and about 400 SEL's fields to the
+issue registers. The congestion estimate left 80% of its overflow in the west
+region, 496,000 of it on M3.
+
+Run 30: the west region resized
+-------------------------------
+
+The demand rule gives the width: 4,249 wires at 70% of 53.4 *W* + 2,716
+tracks needs *W* of 62.8 um, so the region became 64 um. At that width the
+die's aspect would fall to 1.59, so a 28.080 um south strip holds it at 1.652
+(die 456.894 x 754.650 um). Run 30 stopped at the start of its place stage
+with ``[ERROR STA-0161] Usage: get_fanin``, because its script and settings
+were replaced with the next run's while the stage started, and it read a mix
+of both. It left no figures.
+
+Run 31: per-bank registers and the link in the east strip
+---------------------------------------------------------
+
+Run 31 placed the new RTL on the 64 um region: one issue register and one
+result capture register for each bank (``u_select.g_port[b]``,
+``u_merge.g_capture[b]``), eight hold slots, a fill head register in the link
+and 27 top scan chains. Its synthesis has 83,472 cells. Each bank's port and
+capture registers stood in fences beside its pins, at the west region's east
+edge for the west column and in the spine for the east column, and every
+register of the link stood in a fence in the east strip at 35% density.
+
+.. code-block:: text
+
+   place: fence link holds 11016 cells, 2904 um2, in 15.0 x 553.0 um at (449.4 387.4) um
+   place: scan chain lengths 973 974 974 974 973 974 974 974 973 974 974 974 974 973 974 974 974 973 974 974 974 973 974 974 974 974 51
+   worst slack max -1253.61
+   tns max -1952066.00
+   Total         23554935       11328906           48.10%            70 / 110 / 1473425
+
+The trips to and from both columns and the select loop met their cycle, but
+the link's head register missed by 1,254 ps. Its path from a slot's waiting
+bit through the choice of the oldest slot (550 ps), the broadcast of the
+choice (400 ps) and the 15-way multiplexer (300 ps) then ran another 900 ps of
+repeaters to the head flop. At 35% the 15 um fence was 553 um tall, the fill
+slots of each bit stood beside that bit's pin, spread over the whole east
+edge, and the head flops stood at the middle beside their eight destinations.
+The crossings missed by about 700 ps in both directions.
+
+The stage stopped with ``[ERROR STA-0341] incomplete command at end of file``
+after its congestion estimate, because its script was edited while it ran.
+The database and the timing reports had been written, and the guides were
+written again from the database in a session of their own for the demand.
+
+Run 32: a compact link
+----------------------
+
+Run 32 put the L2 pins in a 360 um span at the middle of the east edge, as on
+the west edge, and raised the link fence's density to 55%, which makes it
+352 um tall.
+
+.. code-block:: text
+
+   place: fence link holds 11016 cells, 2904 um2, in 15.0 x 352.1 um at (449.4 387.4) um
+   place: group clk worst -868.9 ps, total -443.082 ns, 2736 failing endpoints
+   place: group link_out         worst -399.3 ps, total -170.874 ns, 1230 of 2100 endpoints failing
+   place: group link_in          worst -526.5 ps, total -20.195 ns, 136 of 1826 endpoints failing
+   place: west region busiest cut at y 375.8 um, 3592 wires in the region and 1685 on M7 over the column
+   Total         23553832       7288903           30.95%            103 / 95 / 732169
+
+=================================  ==========  ==========  ==========
+Figure                             Run 29      Run 31      Run 32
+=================================  ==========  ==========  ==========
+setup WNS on ``clk`` (ps)          -262.1      -1,253.6    -868.9
+setup TNS on ``clk`` (ns)          -171.9      -1,951.6    -443.1
+failing endpoints                  2,192       8,346       2,736
+select loop (ps)                   +115.9      +103.3      +196.1
+trip to the west column (ps)       -50.9       +130.4      +217.3
+trip to the east column (ps)       -119.2      +191.4      +163.5
+trip from the west column (ps)     +176.5      -164.1      +177.3
+trip from the east column (ps)     -101.3      -248.7      -1.8
+L2 crossing, out of the link (ps)  -144.3      -706.3      -399.3
+L2 crossing, into the link (ps)    -142.6      -691.6      -526.5
+hold WNS at FF (ps)                -5.6        -3.0        -7.9
+standard cells                     81,359      132,978     114,326
+west region density                32.8%       32.1%       23.8%
+busiest cut, share of tracks       83%         115%        86%
+overflow estimate                  573,879     1,473,425   732,169
+=================================  ==========  ==========  ==========
+
+Run 29 has the earlier RTL, so the step to run 31 mixes the RTL with the
+floorplan. The per-bank registers moved the request and result trips off the
+critical list in both columns, as the plan intends. The worst paths of run 32
+are all the link's head choice into ``u_link.fill_head_data`` (-869 ps). The
+choice of the oldest of fifteen slots and the 256-bit multiplexer behind it
+take a cycle and a half even with the link compact, so the head needs a
+register stage of its own in the RTL, or a choice made one cycle ahead. The
+crossings miss where logic stands ahead of the far register:
+``miss_valid[4]`` through the descriptor's line select into
+``u_link.g_descriptor[2]`` (-527 ps), and the head's slot into SEL's store
+credits (-385 ps). The head data itself reaches bank 7's port in the spine at
+-399 ps over 470 um of a congested strip.
+
+The total is spread differently from the worst paths. Sorted by endpoint
+register, run 32's -443 ns falls mostly on the port registers of the southern
+and eastern banks and on the head register:
+
+=========================  =========  ============  ============
+Endpoints                  Run 32     Run 32 (ns)   Run 33 (ns)
+=========================  =========  ============  ============
+``u_select.g_port[7]``     383        -86.0         -144.2
+``u_select.g_port[5]``     320        -54.5         -104.8
+``u_select.g_port[6]``     295        -52.2         -94.4
+``u_select.g_port[4]``     256        -23.9         -56.5
+``u_select.g_port[3]``     264        -19.5         -61.2
+``u_link.fill_head_data``  236        -98.8         -131.1
+``u_link.l2_req_data``     242        -36.0         -6.5
+=========================  =========  ============  ============
+
+The port registers take SEL's per-pair fields (set, tag, sectors, lanes and
+words, and the store words) from logic at the middle of the west region, so
+the path runs SEL's selection and then up to 270 um down the region to row 3,
+and for the east column another 190 um across the west partition. Every port
+register stands beside its bank's pins, as the port budgets require, so the
+distance is in the path, and the farther rows and the east column lose most.
+Run 33 placed SEL's logic differently and lost more there.
+
+Run 33: the miss descriptors in the spine
+-----------------------------------------
+
+Each pair's miss descriptor register (``u_link.g_descriptor[p]``) takes the
+answers of the pair's two banks and feeds the request queue. Run 33 fenced it
+in the spine at its row, so that the west bank's answer crosses one partition
+on its way to it and the descriptor crosses the other on its way to the queue.
+
+.. code-block:: text
+
+   place: fence descriptor_2 holds 159 cells, 25 um2, in 12.0 x 6.5 um at (252.9 275.4) um
+   place: group clk worst -770.3 ps, total -1003.327 ns, 5782 failing endpoints
+   place: group link_in          worst -55.5 ps, total -0.262 ns, 31 of 1881 endpoints failing
+   place: west region busiest cut at y 375.8 um, 4732 wires in the region and 1286 on M7 over the column
+
+The crossing into the link went from -526.5 to -55.5 ps, and the worst path,
+the head choice, from -869 to -770 ps. The total grew from -443 to -1,003 ns
+and the failing endpoints from 2,736 to 5,782, most of them on SEL's pair
+fields into the east column's port registers in the spine (``held_first`` to
+``u_select.g_port[7].tag``, -653 ps), which run 32 did not list among its
+worst paths. The busiest cut rose from 86% to 98% of its tracks, and the
+estimate's overflow from 732,169 to 751,176. Why the pair fields moved has not
+been traced, so the descriptor fence stays out of the settings and run 32's
+remain the committed ones. The place stage can still take it as a ``spine``
+entry of ``ROW_FENCE_FLOPS``.
+
+What failed or was not run
+--------------------------
+
+Run 30 and run 31's end were lost to script edits during a running stage, and
+run 30 left no figures. No clock tree, global route with overflow passes,
+detailed route or sign-off timing was run on these placements. The static IR
+drop of the four-row supply stacks on the new die has not been measured. The
+goal of -50 ps is not met: the remaining misses are in the link and in the
+crossings' logic, which the RTL must change, and the west region's vertical
+demand stays above 70% until the merge ORs each row's two captures beside the
+row.

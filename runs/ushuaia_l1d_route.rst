@@ -689,3 +689,93 @@ fewer bits crossing between the levels.
 
 Not run: detailed routing and everything after it, the ir check on the
 four-row stacks, and a per-layer table from CUGR, which prints none.
+
+Congestion on the revised floorplan, runs 29 to 33
+==================================================
+
+Runs 29 to 33 place the top on the revised floorplan
+(``ushuaia_l1d_placement.rst``). Each place stage ends with a congestion
+estimate, one FastRoute pass without its overflow passes and with the global
+route's layer adjustments, and writes the route guides. The overflow by region
+below was counted from those guides outside the flow. Each layer's guides are
+counted on every gcell (0.57 um) against the gcell's tracks after the
+adjustments, with no track on M2 to M5 over a partition. That count ignores
+the supply stacks and the pin shapes, so it sums to more than the router's own
+figure, and only its shares are used. Run 33's estimate, 751,176, is left out
+of the tables, since its settings were not kept.
+
+The estimate's own table, by layer:
+
+=====  ==========  ==========  ==========
+Layer  Run 29      Run 31      Run 32
+=====  ==========  ==========  ==========
+M2     13,596      45,263      47,825
+M3     312,588     816,452     252,071
+M4     27,029      63,597      54,902
+M5     84,173      200,380     79,748
+M6     77,031      209,472     210,076
+M7     59,462      138,261     87,547
+total  573,879     1,473,425   732,169
+=====  ==========  ==========  ==========
+
+The count from the guides, by region:
+
+=================  ==========  ==========  ==========
+Region             Run 29      Run 31      Run 32
+=================  ==========  ==========  ==========
+west region        80%         80%         47%
+east strip         0%          2%          17%
+channels           4%          6%          14%
+over partitions    13%         6%          14%
+spine              3%          6%          8%
+count in all       879,091     2,223,455   1,035,186
+=================  ==========  ==========  ==========
+
+In run 29 the west region held four fifths of the overflow, most of it on M3.
+This is the cut demand of ``ushuaia_l1d_placement.rst`` as the router sees it.
+The region's vertical tracks carry the rows' result data and the front stages'
+wide transfers, and the first pass puts little of it on M7 over the west
+column. Run 31's RTL doubled the result wires that reach the middle, and its
+stretched link added crossings, so the region's count grew to 1.78 million.
+Run 32's compact link took more than half of it away, and the overflow then
+spread out. Mapped over the die, with the overflow summed over the layers, run
+32's count shows the west region hot at the capture fences of rows 0 to 2 and
+at the middle, where the captures' data meets the merge. The spine is hot at
+row 1, the east strip along the link's fence, whose 2,904 um2 at 55% fill
+most of its tracks, and the row channels near the spine on M4 and M6. Over
+the partitions the count lies at their pin edges, where the pins' access
+shapes stand.
+
+M6, the only horizontal layer over the partitions, is not full there: the
+stacks take 7.7% of its tracks and the first pass used at most 36% of the rest
+(``doc/floorplan.rst``, M6 over the partitions). Its overflow of about 210,000
+in runs 31 and 32 lies in the row channels and at the edges of the spine,
+where the east column's wires and the L2 buses turn between M6 and the
+vertical layers.
+
+CUGR, the global router of the top's route stage, was run on run 32's
+placement in a session of its own, without the clock tree (the clock nets are
+above the fan-out limit and left out) and with the route's layer adjustments.
+It took 11 minutes:
+
+.. code-block:: text
+
+   Nets with overflow: 82844.
+   Total wire overflow:   197730
+   Bottleneck:            (3, 774, 371)
+   [INFO GRT-0018] Total wirelength: 6161760 um
+
+CUGR prints no table by layer. Its guides, counted in the same way, put 52%
+of the overflow in the west region, 20% in the row channels, 16% in the east
+strip, 6% in the spine and 6% over the partitions, and by layer 39% on M3,
+35% on M4 and 16% on M6. Its guides are wider than the wires, so the count
+overstates it more than for FastRoute. The bottleneck is M4 at gcell
+(774, 371), in the east strip at the mouth of the channel between rows 2 and
+3, where the link's wires turn west. Compared with the first pass, CUGR moved
+vertical wires of the west region onto M7 over the west column and the
+crossings into the row channels' M4, which now overflow along their length.
+
+What was not run: the top's clock tree and its global route stage on these
+placements, since the route is far from zero overflow, and detailed routing. The cause of the vertical overflow in the west region is the merge's
+eight-capture OR at the middle (``ushuaia_l1d_placement.rst``), which the RTL
+must change before the region can be routed at its width.

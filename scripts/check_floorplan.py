@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed partition"""
+"""Floorplan and scan check of a placed partition, and floorplan check of the top"""
 
 import argparse
 import fnmatch
@@ -14,6 +14,18 @@ UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 4.0
 
 SUPPLY_TYPES = ("POWER", "GROUND")
+
+# The top's limits: channels between partitions from the specification, the aspect as the plan reads its 1.8:1
+CHANNEL_LIMIT = 12.0
+ASPECT_LOW = 1.65
+ASPECT_HIGH = 1.95
+# A margin may differ from its setting by the origin grid's step, to which the floorplan moves it
+MARGIN_TOLERANCE = 2.2
+# clk and rst_n lie within this share of the die height from the middle of the partition rows
+CLOCK_PIN_REACH = 0.05
+PIN_SIDES = (("west", ("in_", "out_", "clk", "rst_n")),
+             ("east", ("l2_",)),
+             ("north", ("ring_", "scan_", "test_mode")))
 # Macros may be mirrored either way, but never turned, since their pins are on one vertical edge
 DATA_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 
@@ -335,8 +347,130 @@ def driven_from_port(net, port, depth):
     return False
 
 
+def bank_number(inst):
+    match = re.search(r"g_bank\\?\[(\d+)\\?\]", inst.getName())
+    return int(match.group(1)) if match else None
+
+
+def check_partitions(report, block, settings):
+    banks = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == settings["BANK_MACRO"]:
+            banks[bank_number(inst)] = inst
+    report.item("partition count", sorted(banks) == list(range(8)),
+                f"{len(banks)} instances of {settings['BANK_MACRO']}, banks {sorted(banks)}")
+    for number in sorted(banks):
+        inst = banks[number]
+        status = inst.getPlacementStatus()
+        edge = pin_edge(inst)
+        passed = inst.getOrient() == "MY" and edge == "west" and status in ("FIRM", "LOCKED")
+        report.item(f"partition {number}", passed,
+                    f"{inst.getOrient()}, {status}, pins on the {edge} edge, {box_text(inst.getBBox(), block)}")
+    return banks
+
+
+def check_top_geometry(report, block, settings, banks):
+    die = block.getDieArea()
+    if len(banks) != 8:
+        report.item("geometry", False, "needs all eight partitions")
+        return
+    west = [banks[b].getBBox() for b in (0, 2, 4, 6)]
+    east = [banks[b].getBBox() for b in (1, 3, 5, 7)]
+    aligned = len({box.xMin() for box in west}) == 1 and len({box.xMin() for box in east}) == 1
+    report.item("columns", aligned, "each column's partitions share one x" if aligned else "columns are ragged")
+
+    # Channels between partitions
+    spine = microns(min(box.xMin() for box in east) - max(box.xMax() for box in west), block)
+    report.item("spine", 0 < spine <= CHANNEL_LIMIT, f"{spine:.3f} um, limit {CHANNEL_LIMIT} um")
+    for column, boxes in (("west", west), ("east", east)):
+        ordered = sorted(boxes, key=lambda box: box.yMin())
+        for lower, upper in zip(ordered, ordered[1:]):
+            gap = microns(upper.yMin() - lower.yMax(), block)
+            report.item(f"row channel {column} at y {microns(lower.yMax(), block):.2f}", 0 < gap <= CHANNEL_LIMIT,
+                        f"{gap:.3f} um, limit {CHANNEL_LIMIT} um")
+
+    # Margins of the die against their settings
+    margins = {
+        "WEST_REGION": microns(min(box.xMin() for box in west) - die.xMin(), block),
+        "EAST_STRIP": microns(die.xMax() - max(box.xMax() for box in east), block),
+        "NORTH_STRIP": microns(die.yMax() - max(box.yMax() for box in west + east), block),
+    }
+    south = microns(min(box.yMin() for box in west + east) - block.getCoreArea().yMin(), block)
+    margins["SOUTH_STRIP"] = south
+    for name, width in margins.items():
+        wanted = float(settings.get(name, "0"))
+        report.item(f"margin {name.lower()}", abs(width - wanted) <= MARGIN_TOLERANCE,
+                    f"{width:.3f} um against {wanted:g} um")
+
+    aspect = die.dy() / die.dx()
+    report.item("aspect", ASPECT_LOW <= aspect <= ASPECT_HIGH,
+                f"{microns(die.dx(), block):.3f} x {microns(die.dy(), block):.3f} um, height/width {aspect:.3f}, "
+                f"limits {ASPECT_LOW} to {ASPECT_HIGH}")
+
+
+def check_top_pins(report, block, settings, banks):
+    die = block.getDieArea()
+    rows = [inst.getBBox() for inst in banks.values()]
+    middle = (min(box.yMin() for box in rows) + max(box.yMax() for box in rows)) / 2 if rows else die.yCenter()
+    for side, prefixes in PIN_SIDES:
+        count = 0
+        wrong = []
+        for term in block.getBTerms():
+            name = term.getName()
+            if term.getSigType() in SUPPLY_TYPES or not any(name.startswith(prefix) for prefix in prefixes):
+                continue
+            count += 1
+            boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+            if not boxes:
+                wrong.append(f"{name} unplaced")
+                continue
+            for box in boxes:
+                on_side = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                           "north": box.yMax() == die.yMax()}[side]
+                if not on_side:
+                    wrong.append(f"{name} at {box_text(box, block)}")
+        report.item(f"{side} pins", count > 0 and not wrong,
+                    f"{count} pins, {len(wrong)} off the {side} edge" + (f" (first {wrong[0]})" if wrong else ""))
+    reach = CLOCK_PIN_REACH * die.dy()
+    for name in ("clk", "rst_n"):
+        term = block.findBTerm(name)
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()] if term else []
+        distance = min((abs((box.yMin() + box.yMax()) / 2 - middle) for box in boxes), default=None)
+        report.item(f"{name} pin", distance is not None and distance <= reach,
+                    "unplaced" if distance is None else
+                    f"{microns(distance, block):.1f} um from the middle of the rows, limit {microns(reach, block):.1f} um")
+
+
+def check_top_layers(report, block, settings):
+    low = settings["MIN_ROUTING_LAYER"]
+    high = settings["MAX_ROUTING_LAYER"]
+    report.item("routing layers", low in ("M1", "M2") and high == "M7", f"{low} to {high} in the settings")
+    tech = block.getTech()
+    highest = tech.findLayer(high).getRoutingLevel()
+    lowest = tech.findLayer(low).getRoutingLevel()
+    wrong = set()
+    for term in block.getBTerms():
+        if term.getSigType() in SUPPLY_TYPES:
+            continue
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                level = box.getTechLayer().getRoutingLevel()
+                if level < lowest or level > highest:
+                    wrong.add(f"{term.getName()} on {box.getTechLayer().getName()}")
+    report.item("pin layers", not wrong, f"{len(wrong)} pins outside {low} to {high}"
+                + (f" (first {sorted(wrong)[0]})" if wrong else ""))
+
+
+def check_top(report, block, settings):
+    banks = check_partitions(report, block, settings)
+    check_top_geometry(report, block, settings, banks)
+    check_top_pins(report, block, settings, banks)
+    check_top_layers(report, block, settings)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets, or the "
+                                     "top to its floorplan")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--odb", required=True, help="the placed database")
     arguments = parser.parse_args()
@@ -355,8 +489,11 @@ def main():
             raise FileNotFoundError(arguments.odb)
         odb.read_db(database, arguments.odb)
         block = database.getChip().getBlock()
-        for step in (check_utilization, check_keep_outs, check_pins, check_macros, check_layers, check_scan):
-            step(report, block, settings)
+        if "BANK_MACRO" in settings:
+            check_top(report, block, settings)
+        else:
+            for step in (check_utilization, check_keep_outs, check_pins, check_macros, check_layers, check_scan):
+                step(report, block, settings)
     except Exception as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
 

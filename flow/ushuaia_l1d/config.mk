@@ -48,16 +48,21 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# Each width is moved to the nearest partition origin on the row and track grid. The row channels take the widest
-# width on that grid up to the 12 um limit, wider than the plan's 6 um, so that the spine's logic can spread into
-# them where they cross it. The west and east strips are die margins, wide enough for the front stages, the merge
-# and the link queues that stand behind their ports.
-export WEST_STRIP = 18
-export EAST_STRIP = 11
+# All partitions stand MY with their pins to the west. The west region holds the front stages, SEL, the merge
+# and the west column's port registers, the spine the east column's port registers and the repeaters of the
+# crossings, and the east strip the L2 link. Each width is moved to the nearest partition origin on the row and
+# track grid. The row channels take the widest width on that grid up to the 12 um limit.
+# The west region is sized from the vertical demand at its busiest cut in the first placement (run 29), and the
+# south strip holds the aspect at 1.65 with that region.
+export WEST_REGION = 64
+export EAST_STRIP = 15
 export NORTH_STRIP = 10
+export SOUTH_STRIP = 28
 export SPINE_WIDTH = 12
 export ROW_CHANNEL = 12
 export MAX_CHANNEL = 12
+export ASPECT_MIN = 1.65
+export ASPECT_MAX = 1.95
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 
@@ -66,6 +71,8 @@ export WEST_PIN_LAYERS = M4 M6
 export EAST_PIN_LAYERS = M4 M6
 export NORTH_PIN_LAYERS = M5 M7
 export PIN_EDGE_MARGIN = 2.0
+export WEST_PIN_SPAN = 360
+export EAST_PIN_SPAN = 360
 
 # Power grid
 export RAIL_PITCH = 0.54
@@ -79,11 +86,10 @@ export PAD_POINTS = 5
 
 # Scan
 export SCAN_FIRST_CHAIN = 32
-export SCAN_CHAINS = 16
+export SCAN_CHAINS = 27
 export SCAN_RING_CLOCK = ring_clk
-# The RTL has fifteen chains for the main clock's 16,951 flops, which makes them 1,131 long, over the
-# specification's 1,000 or so. Two more scan ports would bring them under.
-export SCAN_MAX_LENGTH = 1150
+# The RTL has 26 chains for the main clock's flops and one for the ring node's.
+export SCAN_MAX_LENGTH = 1000
 export SCAN_KEEP_OUT = *reset_sync*
 export SCAN_NO_END = *u_sync*meta*
 
@@ -98,11 +104,18 @@ export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
 export SELECT_LOOP_FLOPS = u_select.held_leaders*
 export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store* u_select.record_* \
   u_select.entry_* u_select.summary_* u_select.held_pending* u_select.held_valid* u_select.held_started* \
-  u_select.queue_free* u_select.gap* u_select.store_free* u_select.skid_valid* u_ring.invalidate_pending* \
-  u_link.slot_valid* u_link.slot_waiting* u_link.slot_gap*
-export ISSUE_FENCE_FLOPS = u_select.g_pair?%d?.*
+  u_select.queue_free* u_select.gap* u_select.store_free* u_select.skid_valid* u_select.head_valid* \
+  u_select.head_bank* u_ring.invalidate_pending*
 export FENCE_DENSITY = 0.35
-# Share of the way from each row to the loop at which its issue registers' fence stands
-export ISSUE_FENCE_PULL = 0.5
+# Row groups: name, pair or bank, and a regular expression over register names with %d for the number. A dot
+# stands for each bracket, since the list is read without backslashes.
+export ROW_FENCE_FLOPS = issue pair ^u_select.g_pair.%d.[.] \
+  port bank ^u_select.g_port.%d.[.] \
+  capture bank ^u_merge.g_capture.%d.[.] \
+  row pair ^u_merge.g_row.%d.[.]
+export ROW_FENCE_DEPTH = 15
+export ROW_FENCE_LEVELS = 2
+export EAST_FENCE_FLOPS = ^u_link[.]
+export LINK_FENCE_DENSITY = 0.55
 export CONGESTION_PASSES = 0
 export CONGESTION_MAX_FANOUT = 1000

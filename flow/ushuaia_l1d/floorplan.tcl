@@ -82,26 +82,31 @@ proc snap {value pitch} {
 }
 
 # Size the die around four rows of two partitions
-# Columns from west: strip, west partition (R0), spine, east partition (MY), strip. Rows from north: strip, then
-# pair 0 to 3 with a channel between rows, as wide as the origin grid allows up to ROW_CHANNEL. The core stops one origin step short of the south and north edges,
-# so that the outer rails stand inside the die, and the south row stands on the core edge.
+# Columns from west: the west region, the west partition, the spine, the east partition and the east strip. Rows
+# from north: the north strip, then pair 0 to 3 with a channel between rows, as wide as the origin grid allows up
+# to ROW_CHANNEL, then the south strip. The core stops one origin step short of the south and north edges, so
+# that the outer rails stand inside the die.
 set core_bottom $grid_y
-set west_x [snap [to_dbu $::env(WEST_STRIP)] $grid_x]
+set south_y [expr {$core_bottom + $grid_y * int(ceil(double([to_dbu $::env(SOUTH_STRIP)]) / $grid_y))}]
+set west_x [snap [to_dbu $::env(WEST_REGION)] $grid_x]
 set east_x [snap [expr {$west_x + $bank_width + [to_dbu $::env(SPINE_WIDTH)]}] $grid_x]
 set die_width [snap [expr {$east_x + $bank_width + [to_dbu $::env(EAST_STRIP)]}] $site_width]
 set row_pitch [expr {$grid_y * int(floor(double($bank_height + [to_dbu $::env(ROW_CHANNEL)]) / $grid_y))}]
-set top_row_edge [expr {$core_bottom + 3 * $row_pitch + $bank_height}]
+set top_row_edge [expr {$south_y + 3 * $row_pitch + $bank_height}]
 set die_height [snap [expr {$top_row_edge + [to_dbu $::env(NORTH_STRIP)]}] $row_height]
 set core_top [expr {$die_height - $core_bottom}]
 
 set regions [dict create \
-  west_strip [list 0 $core_bottom $west_x $top_row_edge] \
-  spine [list [expr {$west_x + $bank_width}] $core_bottom $east_x $top_row_edge] \
-  east_strip [list [expr {$east_x + $bank_width}] $core_bottom $die_width $top_row_edge] \
-  north_strip [list 0 $top_row_edge $die_width $core_top]]
+  west_region [list 0 $core_bottom $west_x $core_top] \
+  spine [list [expr {$west_x + $bank_width}] $south_y $east_x $top_row_edge] \
+  east_strip [list [expr {$east_x + $bank_width}] $core_bottom $die_width $core_top] \
+  north_strip [list $west_x $top_row_edge [expr {$east_x + $bank_width}] $core_top]]
+if {$south_y > $core_bottom} {
+  dict set regions south_strip [list $west_x $core_bottom [expr {$east_x + $bank_width}] $south_y]
+}
 for {set row 0} {$row < 3} {incr row} {
-  set low [expr {$core_bottom + $row * $row_pitch + $bank_height}]
-  set high [expr {$core_bottom + ($row + 1) * $row_pitch}]
+  set low [expr {$south_y + $row * $row_pitch + $bank_height}]
+  set high [expr {$south_y + ($row + 1) * $row_pitch}]
   set pairs "[expr {2 - $row}]_[expr {3 - $row}]"
   dict set regions channel_${pairs}_west [list $west_x $low [expr {$west_x + $bank_width}] $high]
   dict set regions channel_${pairs}_east [list $east_x $low [expr {$east_x + $bank_width}] $high]
@@ -110,12 +115,13 @@ set channels [dict create \
   spine [expr {$east_x - $west_x - $bank_width}] \
   row_channel [expr {$row_pitch - $bank_height}]]
 set margins [dict create \
-  west_strip $west_x \
+  west_region $west_x \
   east_strip [expr {$die_width - $east_x - $bank_width}] \
-  north_strip [expr {$die_height - $top_row_edge}]]
+  north_strip [expr {$die_height - $top_row_edge}] \
+  south_strip [expr {$south_y - $core_bottom}]]
 
 # Check the channels between partitions against their limit
-# The strips along the die edges are margins, not channels, and take whatever width the logic behind their ports
+# The west region and the strips are margins of the die, not channels, and take whatever width their logic
 # needs.
 dict for {name width} $margins {
   puts [format "floorplan: %-12s %.3f um" $name [to_um $width]]
@@ -126,8 +132,14 @@ dict for {name width} $channels {
     error "floorplan: $name is wider than $::env(MAX_CHANNEL) um"
   }
 }
-puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" [to_um $die_width] [to_um $die_height] \
-  [expr {double($die_height) / $die_width}]]
+
+# Check the aspect
+# Logic that does not fit goes to a south strip, which raises the aspect, never to a wider die.
+set aspect [expr {double($die_height) / $die_width}]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" [to_um $die_width] [to_um $die_height] $aspect]
+if {$aspect < $::env(ASPECT_MIN) || $aspect > $::env(ASPECT_MAX)} {
+  error "floorplan: aspect [format %.3f $aspect] is outside $::env(ASPECT_MIN) to $::env(ASPECT_MAX)"
+}
 
 # Initialize the core
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -135,13 +147,15 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list 0 [to_um $core_bottom] [to_um $die_width] [to_um $core_top]]
 source $::env(MAKE_TRACKS)
 
-# Place the partitions with their pin edges toward the spine
+# Place every partition MY, so that its pin edge faces west
+# The west column's pins abut the west region and the east column's face the spine. One pin plan then serves
+# every position.
 dict for {bank inst} $banks {
   set pair [expr {$bank / 2}]
   set column [expr {$bank % 2}]
   set x [expr {$column == 0 ? $west_x : $east_x}]
-  set y [expr {$core_bottom + (3 - $pair) * $row_pitch}]
-  set orientation [expr {$column == 0 ? "R0" : "MY"}]
+  set y [expr {$south_y + (3 - $pair) * $row_pitch}]
+  set orientation MY
   place_macro -macro_name [$inst getName] -location [list [to_um $x] [to_um $y]] -orientation $orientation
   set box [$inst getBBox]
   if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orientation} {
@@ -151,6 +165,28 @@ dict for {bank inst} $banks {
   puts [format "floorplan: bank %d %-22s %-2s (%.3f %.3f) (%.3f %.3f)" $bank [$inst getName] $orientation \
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
+
+# Check that every partition's pins face west
+set east_facing 0
+dict for {bank inst} $banks {
+  set total 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr total [[$iterm getBBox] xCenter]
+    incr count
+  }
+  set box [$inst getBBox]
+  if {2 * $total / $count > [$box xMin] + [$box xMax]} {
+    incr east_facing
+  }
+}
+if {$east_facing > 0} {
+  error "floorplan: $east_facing partitions have their pins on the east edge"
+}
+puts "floorplan: every partition's pins face west"
 
 # Check that every partition pin lies on a track of the top
 set track_grid [$block findTrackGrid $signal_layer]

@@ -48,10 +48,10 @@ foreach name [concat $::env(WEST_PIN_LAYERS) $::env(EAST_PIN_LAYERS) $::env(NORT
   }
 }
 
-# Spread a list of pins evenly along one edge, alternating between the edge's layers
+# Spread a list of pins evenly along a span of one edge, alternating between the edge's layers
 # Each pin is snapped to a track of its own layer. A pin's location is its center, so it stands half its length
-# inside the die. Groups are separated by one empty slot.
-proc spread_pins {edge groups layers} {
+# inside the die. Groups are separated by one empty slot. A span of 0 takes the whole edge.
+proc spread_pins {edge groups layers {center 0} {span 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,6 +65,9 @@ proc spread_pins {edge groups layers} {
   if {$edge eq "north"} {
     set start [expr {[$die xMin] + $margin}]
     set length [expr {[$die dx] - 2 * $margin}]
+  } elseif {$span > 0} {
+    set start [expr {min([$die yMax] - $margin, $center + $span / 2)}]
+    set length [expr {min($span, $start - [$die yMin] - $margin)}]
   } else {
     set start [expr {[$die yMax] - $margin}]
     set length [expr {[$die dy] - 2 * $margin}]
@@ -113,6 +116,8 @@ proc spread_pins {edge groups layers} {
 # Order the west edge from north to south
 # Lanes 15 to 8 come first, as in the partitions, whose upper lanes leave at the north end. The instruction
 # fields, the result tag and clk with rst_n sit at the middle.
+# The pins take a span centered on the middle row channel, where the front stages, SEL and the output register
+# stand, so that the 1,630 wires do not run along the whole west region.
 set west_groups {}
 for {set lane 15} {$lane >= 8} {incr lane -1} {
   lappend west_groups [lane_group $lane]
@@ -125,7 +130,9 @@ for {set lane 7} {$lane >= 0} {incr lane -1} {
 }
 
 # Order the east edge from north to south
-# Requests take the north half and fills the south half, with their control bits beside the middle.
+# Requests take the north half and fills the south half, with their control bits beside the middle. The pins
+# take a span centered on the middle of the rows, beside the link's queues and head register, which must stay
+# compact for the head's choice and multiplexer to fit in one cycle.
 set east_groups [list \
   [port_bits l2_req_data] \
   [concat [port_bits l2_req_mask] [port_bits l2_req_addr] [port_bits l2_req_source] [port_bits l2_req_write] \
@@ -146,9 +153,20 @@ set north_groups [list \
   $scan_group \
   [concat [port_bits ring_out_valid] [lreverse [port_bits ring_out_data]]]]
 
+# Find the middle of the partition rows
+set low [$die yMax]
+set high [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
+    set low [expr {min($low, [[$inst getBBox] yMin])}]
+    set high [expr {max($high, [[$inst getBBox] yMax])}]
+  }
+}
+set middle [expr {($low + $high) / 2}]
+
 set placed 0
-incr placed [spread_pins west $west_groups $::env(WEST_PIN_LAYERS)]
-incr placed [spread_pins east $east_groups $::env(EAST_PIN_LAYERS)]
+incr placed [spread_pins west $west_groups $::env(WEST_PIN_LAYERS) $middle [expr {round($::env(WEST_PIN_SPAN) * $dbu)}]]
+incr placed [spread_pins east $east_groups $::env(EAST_PIN_LAYERS) $middle [expr {round($::env(EAST_PIN_SPAN) * $dbu)}]]
 incr placed [spread_pins north $north_groups $::env(NORTH_PIN_LAYERS)]
 
 # Check that every signal port has a place on the die

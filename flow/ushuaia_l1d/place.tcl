@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/common/open.tcl
 source $::env(FLOW_SCRIPTS)/common/scan.tcl
+source $::env(FLOW_SCRIPTS)/ushuaia_l1d/report.tcl
 open_stage scan.odb
 set block [ord::get_db_block]
 
@@ -89,95 +90,195 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports -inputs -outputs
 
-# Find the spine between the partition columns
+# Find the top's regions from the partitions
+# Every partition stands MY, so the west column's pins face the west region and the east column's the spine.
 set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set west_edge [$die xMax]
 set spine_low [$die xMin]
 set spine_high [$die xMax]
+set east_edge [$die xMin]
+set row_low [$die yMax]
+set row_high [$die yMin]
 set pair_rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} {
     continue
   }
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+    error "place: cannot read the bank number from [$inst getName]"
+  }
   set box [$inst getBBox]
-  if {[$box xMax] < $middle} {
+  set row_low [expr {min($row_low, [$box yMin])}]
+  set row_high [expr {max($row_high, [$box yMax])}]
+  if {$bank % 2 == 0} {
+    set west_edge [expr {min($west_edge, [$box xMin])}]
     set spine_low [expr {max($spine_low, [$box xMax])}]
   } else {
     set spine_high [expr {min($spine_high, [$box xMin])}]
+    set east_edge [expr {max($east_edge, [$box xMax])}]
   }
-  if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
-    dict set pair_rows [expr {$bank / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
+  dict set pair_rows [expr {$bank / 2}] [list [$box yMin] [$box yMax]]
 }
+set rows_middle [expr {($row_low + $row_high) / 2}]
+puts [format "place: west region to %.3f um, spine %.3f to %.3f um, rows centered at %.3f um" \
+  [expr {$west_edge / 1e3}] [expr {$spine_low / 1e3}] [expr {$spine_high / 1e3}] [expr {$rows_middle / 1e3}]]
 
-# Fence a group of cells into the spine around a height
-# The fence spans the spine's width, and its height follows from the cells' area at the given density. The placer
-# keeps every other cell out of it.
-proc fence_spine {name insts center density spine_low spine_high} {
-  set block [ord::get_db_block]
+# Fence a group of cells into a column of a region around a height
+# The fence spans the column's width, and its height follows from the cells' area at the given density. The
+# placer keeps every other cell out of it.
+proc fence_half {insts width density} {
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set width [expr {$spine_high - $spine_low}]
-  set row [[lindex [$block getRows] 0] getSite]
-  set half [expr {int(ceil($area / $density / $width / 2 / [$row getHeight])) * [$row getHeight]}]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  return [expr {int(ceil($area / $density / $width / 2 / $row_height)) * $row_height}]
+}
+
+proc fence_cells {name insts x_low x_high center half} {
+  set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $spine_low [expr {$center - $half}] $spine_high [expr {$center + $half}]
+  odb::dbBox_create $region $x_low [expr {$center - $half}] $x_high [expr {$center + $half}]
   set group [odb::dbGroup_create $region $name]
+  set area 0.0
   foreach inst $insts {
     $group addInst $inst
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  puts [format "place: fence %s holds %d cells, %.0f um2, in %.1f x %.1f um at y %.1f um" $name [llength $insts] \
-    [expr {$area / 1e6}] [expr {$width / 1e3}] [expr {2 * $half / 1e3}] [expr {$center / 1e3}]]
-  return $half
+  puts [format "place: fence %s holds %d cells, %.0f um2, in %.1f x %.1f um at (%.1f %.1f) um" $name \
+    [llength $insts] [expr {$area / 1e6}] [expr {($x_high - $x_low) / 1e3}] [expr {2 * $half / 1e3}] \
+    [expr {($x_low + $x_high) / 2e3}] [expr {$center / 1e3}]]
 }
 
-# Fence the select loop at the middle of the spine
-# The loop registers, the credit counters and the logic between them stand in one block of the spine at the
-# middle row channel, so that the one-cycle loop stays short and the rest of the spine is left to the buses.
-# Logic that only feeds the loop from other registers, such as the line match from AG, stays out of the fence:
-# it was two thirds of the fence's cells and stretched the loop along the spine.
+# Find the flops of a pattern with the logic between them and their own outputs
+# A cell joins when it lies in the fan-in of the flops and in the fan-out of the given sources, which keeps
+# logic that only feeds the group from other registers outside it.
+proc group_cells {flops sources} {
+  set insts [lmap cell $flops {sta::sta_to_db_inst $cell}]
+  if {[llength $sources] == 0} {
+    return $insts
+  }
+  set downstream [dict create]
+  foreach cell [get_fanout -from $sources -flat -only_cells] {
+    dict set downstream [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+        [string match *clk* [get_full_name $cell]] || ![dict exists $downstream [get_full_name $cell]]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return [lsort -unique $insts]
+}
+
+# Fence the select loop at the middle of the west region
+# The loop registers, the credit counters and the logic between them stand in one block beside the middle row
+# channel, so that the one-cycle loop stays short. Logic that only feeds the loop from other registers, such as
+# the line match from AG, stays out of the fence.
 set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
-set loop_insts [lmap cell $loop_flops {sta::sta_to_db_inst $cell}]
-set downstream [dict create]
-foreach cell [get_fanout -from [get_pins -of_objects $loop_flops -filter "direction == output"] -flat -only_cells] {
-  dict set downstream [get_full_name $cell] 1
-}
-set upstream_only 0
-foreach cell [get_fanin -to [get_pins -of_objects $loop_flops -filter "direction == input"] -flat -only_cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
-      [string match *clk* [get_full_name $cell]]} {
-    continue
-  }
-  if {![dict exists $downstream [get_full_name $cell]]} {
-    incr upstream_only
-    continue
-  }
-  lappend loop_insts $inst
-}
-puts "place: $upstream_only cells that only feed the select loop stay outside its fence"
-set loop_insts [lsort -unique $loop_insts]
-set rows [lsort -integer [dict values $pair_rows]]
-set loop_center [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
-set loop_half [fence_spine select_loop $loop_insts $loop_center $::env(FENCE_DENSITY) $spine_low $spine_high]
+set loop_insts [group_cells $loop_flops [get_pins -of_objects $loop_flops -filter "direction == output"]]
+fence_cells select_loop $loop_insts [$die xMin] $west_edge $rows_middle \
+  [fence_half $loop_insts [expr {$west_edge - [$die xMin]}] $::env(FENCE_DENSITY)]
 
-# Fence each pair's issue registers between the loop and its row
-# The registers drive the request pins of the pair's two partitions, which stand either side of the spine. At
-# the row itself, their trips to the partitions kept about 500 ps while their inputs from SEL missed by up to
-# 250 ps, so each fence is drawn a fraction of the way towards the loop and stops short of the loop's fence.
-set pull $::env(ISSUE_FENCE_PULL)
-dict for {pair row} $pair_rows {
-  set insts [lmap cell [get_cells [format $::env(ISSUE_FENCE_FLOPS) $pair]] {sta::sta_to_db_inst $cell}]
-  set center [expr {int($row + $pull * ($loop_center - $row))}]
-  set clearance [expr {$loop_half + 20000}]
-  if {abs($center - $loop_center) < $clearance} {
-    set center [expr {$row > $loop_center ? $loop_center + $clearance : $loop_center - $clearance}]
+# Fence each row's port registers beside the row
+# Each entry names a group, whether its pattern counts pairs, banks or pairs in the spine, and a regular
+# expression over register names in which %d stands for the pair or bank. The west column's groups stand at the
+# west region's east edge and the east column's in the spine, each at its own row's height. The last few levels
+# of logic ahead of the flops join them, unless another fence holds them already. Patterns that match nothing
+# are skipped, so that the list serves per-pair and per-bank registers alike.
+proc near_fanin {flops levels} {
+  set insts {}
+  foreach cell $flops {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getGroup] eq "NULL"} {
+      lappend insts $inst
+    }
   }
-  fence_spine issue_pair_$pair $insts $center $::env(FENCE_DENSITY) $spine_low $spine_high
+  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells \
+      -levels $levels] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+        [$inst getGroup] ne "NULL" || [string match *clk* [get_full_name $cell]]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return [lsort -unique $insts]
+}
+
+set registers {}
+foreach cell [all_registers -cells] {
+  if {[get_property $cell ref_name] ne $::env(BANK_MACRO)} {
+    lappend registers [list [string map {\\ {}} [get_full_name $cell]] $cell]
+  }
+}
+
+# Fences of one row and column are stacked from the row's middle outward, first above and then below.
+set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
+set stacks [dict create]
+foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
+  foreach index [expr {$kind eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
+    set expression [string map [list %d $index] $pattern]
+    set flops {}
+    foreach register $registers {
+      if {[regexp $expression [lindex $register 0]]} {
+        lappend flops [lindex $register 1]
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set pair [expr {$kind eq "bank" ? $index / 2 : $index}]
+    set column [expr {($kind eq "bank" && $index % 2 == 1) || $kind eq "spine" ? "spine" : "west"}]
+    if {$column eq "spine"} {
+      set x_low $spine_low
+      set x_high $spine_high
+    } else {
+      set x_low [expr {$west_edge - $depth}]
+      set x_high $west_edge
+    }
+    set insts [near_fanin $flops $::env(ROW_FENCE_LEVELS)]
+    set half [fence_half $insts [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)]
+    lassign [dict get $pair_rows $pair] low high
+    set key "$column $pair"
+    if {![dict exists $stacks $key]} {
+      set center [expr {($low + $high) / 2}]
+      dict set stacks $key [list [expr {$center - $half}] [expr {$center + $half}] 0]
+    } else {
+      lassign [dict get $stacks $key] bottom top count
+      if {$count % 2 == 0} {
+        set center [expr {$top + $half}]
+        set top [expr {$top + 2 * $half}]
+      } else {
+        set center [expr {$bottom - $half}]
+        set bottom [expr {$bottom - 2 * $half}]
+      }
+      dict set stacks $key [list $bottom $top [expr {$count + 1}]]
+    }
+    fence_cells ${name}_$index $insts $x_low $x_high $center $half
+  }
+}
+
+# Fence the L2 link into the east strip
+# The link's queues, credit counters, head register and port registers stand between the L2 pins and the
+# crossings. The fence is centered on the rows' middle beside the L2 pins. Its density is higher than the other
+# fences', because at 0.35 the 15 um strip stretched the fill queue over 553 um and its head multiplexer missed
+# by 1.25 ns (run 31).
+set link_flops {}
+foreach register $registers {
+  if {[regexp $::env(EAST_FENCE_FLOPS) [lindex $register 0]]} {
+    lappend link_flops [lindex $register 1]
+  }
+}
+if {[llength $link_flops] > 0} {
+  set link_insts [near_fanin $link_flops $::env(ROW_FENCE_LEVELS)]
+  set half [fence_half $link_insts [expr {[$die xMax] - $east_edge}] $::env(LINK_FENCE_DENSITY)]
+  set half [expr {min($half, ($row_high - $row_low) / 2)}]
+  fence_cells link $link_insts $east_edge [$die xMax] $rows_middle $half
 }
 
 # Place globally, timing driven
@@ -259,21 +360,50 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
-# Report the select loop and both trips between the levels
-set banks [get_cells -filter "ref_name == $::env(BANK_MACRO)" *]
-set bank_inputs [concat [get_pins -of_objects $banks -filter "name =~ req_*"] \
-  [get_pins -of_objects $banks -filter "name == rst_in"]]
-set bank_outputs [concat [get_pins -of_objects $banks -filter "name =~ rsp_*"] \
-  [get_pins -of_objects $banks -filter "name =~ ack_*"]]
-set loop_flops [get_cells $::env(SELECT_LOOP_FLOPS)]
-foreach {name arguments} [list \
-    select_loop [list -from $loop_flops -to $loop_flops] \
-    to_banks [list -to $bank_inputs] \
-    from_banks [list -through $bank_outputs]] {
-  report_checks -path_delay max -scenes slow {*}$arguments -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -format full_clock_expanded > $reports/place_$name.rpt
-  report_checks -path_delay max -scenes slow {*}$arguments -format end
+# Report the main clock, the select loop, the trips to and from each column and the L2 crossing
+report_path_groups place
+
+# Report the cell density of each region
+# A cell counts in the region that holds its center. The west region's density must leave room for the clock
+# tree and hold repair, which add about a quarter.
+set region_boxes [dict create \
+  west_region [list [$die xMin] [$die yMin] $west_edge [$die yMax]] \
+  spine [list $spine_low $row_low $spine_high $row_high] \
+  east_strip [list $east_edge [$die yMin] [$die xMax] [$die yMax]]]
+set region_area [dict create]
+dict for {name box} $region_boxes {
+  dict set region_area $name 0.0
 }
+set channel_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+  set placed 0
+  dict for {name region} $region_boxes {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      dict set region_area $name [expr {[dict get $region_area $name] + $area}]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    set channel_area [expr {$channel_area + $area}]
+  }
+}
+dict for {name region} $region_boxes {
+  lassign $region x0 y0 x1 y1
+  set size [expr {double($x1 - $x0) * ($y1 - $y0) / 1e6}]
+  puts [format "place: region %-12s %8.0f um2 of cells in %8.0f um2, density %.1f%%" $name \
+    [dict get $region_area $name] $size [expr {100.0 * [dict get $region_area $name] / $size}]]
+}
+puts [format "place: cells outside the west region, spine and east strip %.0f um2" $channel_area]
 
 # Report area and the Vt mix
 report_design_area
@@ -306,3 +436,89 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 # minutes at this size.
 global_route -allow_congestion -congestion_iterations $::env(CONGESTION_PASSES) \
   -skip_large_fanout_nets $::env(CONGESTION_MAX_FANOUT) -congestion_report_file $reports/place_congestion.rpt -verbose
+write_guides $reports/place.guide
+
+# Measure the vertical demand at each cut of the west region
+# Each net's guides on a vertical layer are merged into runs, and a run that crosses a horizontal cut takes one
+# track there. The cut spans the west region and the west column, over which M7 carries vertical wires too, with
+# their repeaters in the row channels. Tracks count after the route's adjustments.
+set column_edge $spine_low
+set runs [dict create]
+set guides [open $reports/place.guide]
+set net ""
+while {[gets $guides line] >= 0} {
+  if {[llength $line] == 1 && $line ni {( )}} {
+    set net $line
+    continue
+  }
+  if {[llength $line] != 5 || [lindex $line 4] ni {M3 M5 M7}} {
+    continue
+  }
+  lassign $line x0 y0 x1 y1 layer
+  if {$x0 >= $column_edge || ($x0 >= $west_edge && $layer ne "M7")} {
+    continue
+  }
+  dict lappend runs [list $net $layer $x0] [list $y0 $y1]
+}
+close $guides
+set crossings {}
+dict for {key spans} $runs {
+  set spans [lsort -integer -index 0 $spans]
+  lassign [lindex $spans 0] low high
+  foreach span [concat [lrange $spans 1 end] {{-1 -1}}] {
+    lassign $span next_low next_high
+    if {$next_low >= 0 && $next_low <= $high} {
+      set high [expr {max($high, $next_high)}]
+      continue
+    }
+    lappend crossings [list $low $high [expr {[lindex $key 2] < $west_edge}]]
+    lassign $span low high
+  }
+}
+
+# Count the tracks of the region and of M7 over the column
+set tech [ord::get_db_tech]
+set region_tracks 0.0
+set column_tracks 0.0
+foreach layer {M3 M5 M7} {
+  set grid [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
+  set step [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set share [expr {1 - [dict get $::env(ROUTE_LAYER_ADJUSTMENT) $layer]}]
+  set region_tracks [expr {$region_tracks + double($west_edge - [$die xMin]) / $step * $share}]
+  if {$layer eq "M7"} {
+    set column_tracks [expr {double($column_edge - $west_edge) / $step * $share}]
+  }
+}
+
+# Find the busiest cut
+set cut_step [expr {round(5.4 * 1e3)}]
+set worst [list 0 0 0]
+set demand_lines {}
+for {set cut [expr {$row_low + $cut_step}]} {$cut < $row_high} {incr cut $cut_step} {
+  set inside 0
+  set over 0
+  foreach crossing $crossings {
+    lassign $crossing low high in_region
+    if {$low < $cut && $high > $cut} {
+      if {$in_region} {
+        incr inside
+      } else {
+        incr over
+      }
+    }
+  }
+  lappend demand_lines [format "%.1f %d %d" [expr {$cut / 1e3}] $inside $over]
+  if {$inside + $over > [lindex $worst 1] + [lindex $worst 2]} {
+    set worst [list $cut $inside $over]
+  }
+}
+set out [open $reports/place_west_demand.txt w]
+puts $out "# cut (um), wires in the west region, wires on M7 over the west column"
+puts $out [join $demand_lines "\n"]
+close $out
+lassign $worst cut inside over
+puts [format "place: west region busiest cut at y %.1f um, %d wires in the region and %d on M7 over the column" \
+  [expr {$cut / 1e3}] $inside $over]
+puts [format "place: west region tracks %.0f, M7 over the column %.0f, demand %.0f%% of both, %.0f%% of the region's" \
+  $region_tracks $column_tracks [expr {100.0 * ($inside + $over) / ($region_tracks + $column_tracks)}] \
+  [expr {100.0 * $inside / $region_tracks}]]
