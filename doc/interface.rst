@@ -185,6 +185,8 @@ request credits at zero                                      requests wait in th
 request queue or store data buffer full                      the instruction waits at SEL; ``in_ready`` falls when LM backs up
 fill queue full                                              cannot happen: the L2 holds no credit
 fill and lookup beats in one cycle                           the lookup beat goes out; the fill beat follows within the hold buffer
+fill and a lookup into the same bank pair                    the fill issues; the lookup waits at SEL for a cycle without a fill
+                                                             in that pair, and other pairs of the instruction go on
 first cycle after either reset                               accepted and served as in any other cycle
 ===========================================================  ======================================================================
 

@@ -61,11 +61,13 @@ estimate of 19,000. The storage that this specification fixes at the top comes
 to about 17,000 flops on the first floorplan: the input register and skid
 buffer, the held instruction, the AG and LM pipeline registers, the issue
 registers, the merge's hold slots and row registers, and the request and fill
-queues with their 256-bit data. The revised floorplan adds about 8,100 flops:
+queues with their 256-bit data. The revised floorplan adds about 8,600 flops:
 a copy of the issue registers and a capture register for every bank instead of
-one per pair, eight hold slots instead of four, and fifteen fill slots instead
-of twelve. The top then synthesizes to 83,464 cells with 25,373 flops, within
-the size bound of 122,000. Those flops and the logic that reads and writes them
+one per pair, eight hold slots instead of four, fifteen fill slots instead of
+twelve, twenty request queue slots instead of sixteen, and the registers that
+land the crossings between the west region, the spine and the east strip. The
+top then synthesizes to 81,005 cells with 25,864 flops, within the size bound
+of 122,000. Those flops and the logic that reads and writes them
 make up the size, and neither level is padded or cut to meet an estimate.
 
 The crossbar picks each lane's word in two steps. Each sector of the line has
@@ -154,8 +156,8 @@ in the spine for the east column, so the partition's port budgets hold in
 either position. The long wires run between top registers with a whole cycle:
 from SEL to the east column's issue registers, and from the capture registers
 to the merge. The merge ORs a row's two capture registers beside the row and
-the four rows at MG, so 4 x 535 result wires run along the west region. A copy loads
-only for its own bank's operation. The lookup fields (``id``, ``set``, ``tag``,
+the four rows at MG, so 4 x 535 result wires run along the west region. A copy
+loads only for its own bank's operation. The lookup fields (``id``, ``set``, ``tag``,
 ``sectors``, ``lanes``, ``words``) load for a lookup or a store to the bank,
 and the write fields (``entry``, ``sector``, ``wdata``, ``wmask``) for a fill
 or a store to the bank. The link's store data buffer loads from a separate copy
@@ -167,8 +169,10 @@ edge 7, one set per bank. The credit answers are the exception: they go from
 the partition straight to SEL's credit flags without a capture register, so
 that a credit is used again four cycles after the issue that took it (rule 2).
 Every other signal between the west region, the spine and the east strip
-leaves a register and lands in a register, with at most a gate or two at
-either end.
+leaves a register and lands in a register (table below). Most land with no
+logic or one 2:1 select. Three pass more logic at the far end: the result
+beats (the merge's selects at MG), the fill's "more" answer (an OR of the
+eight banks and the slot state) and the freed store slot (SEL's 3-bit count).
 
 ========================================  ======================================  =====================================
 Signal                                    From                                    To
@@ -182,7 +186,8 @@ parity error flags                        capture registers                     
 store summary and store data              SEL summary and store copy              link stages and store slots
 fill grant ``summary_fill_valid``         SEL summary                             link stages
 fill pick valid and bank                  link pick register                      SEL head copy
-``queue_popped``, ``store_slot_freed``    link registers                          SEL counters, by a 2:1 select
+``queue_popped``                          link register                           SEL ``popped_seen``
+``store_slot_freed``                      link register                           SEL store slot count
 ========================================  ======================================  =====================================
 
 Front stages
@@ -397,13 +402,15 @@ holds an L2 request credit, and a read of several sectors goes out as one
 request per sector, lowest sector first. A lookup's room returns to SEL five
 cycles after its issue (rule 5), so a stream that uses all four pairs in every
 cycle holds 5 x 4 = 20 reservations, and a hit stream is never throttled by
-queue room. The queue's pops and the freed store slots reach SEL from the
-link's registers one cycle after the request that frees them.
+queue room. A freed store slot reaches SEL's count from a link register one
+cycle after the request that frees it, and a popped descriptor's room one cycle
+later still, through a landing register beside SEL.
 
 Fills land in a fifteen-slot fill queue in the east strip. Each cycle the
-link chooses its oldest waiting fill into the pick register, and a fill that
-arrives while no other slot waits goes into the pick register at the edge that
-writes its slot. At the next edge the head register loads the picked slot
+link loads its oldest waiting fill into the pick register. While no slot
+waits, a fill whose pass answered "more" goes into the pick register at the
+edge after its answer is captured, or else an arriving fill goes in at the edge
+that writes its slot. At the next edge the head register loads the picked slot
 through a 15:1 multiplexer whose one-hot select comes straight from the pick
 register (eight copies, each driving 32 data bits), so the age choice and the
 spread of its select over the strip take a cycle of their own. The fill's data
@@ -438,7 +445,8 @@ A+8     earliest next fill into the slot
 The loop is eight cycles, one more than with the fill choice in SEL, because
 of the head register. The pick register adds no cycle to it, because an
 arriving fill enters the pick register with its slot, and a fill that waits
-behind others is chosen while they pass. A fill that answers "more" waits again from edge A+6 and
+behind others is chosen while they pass. A fill that answers "more" enters the
+pick register again at edge A+6, or waits from there behind older fills, and
 makes its second pass through edges A+7 to A+12, so a second pass keeps its
 slot six cycles longer. The queue depth is the loop (8 cycles), one more cycle
 for an L2 that sends within two cycles of sampling a credit, and six for one
@@ -475,10 +483,11 @@ arrive in any order, and the beats of one instruction may arrive in any order.
 SEL reserves a hold slot for every fill that it issues together with a lookup,
 because whether the lookup returns a beat is known only at the merge. A
 reservation is made at SEL and released once its fill beat has passed MG,
-which blocks seven SEL cycles (the reserving one, the summary register, four
-pipeline stages to CP, and the registered room count). One fill and one lookup
-in every cycle therefore need seven slots, and the hold buffer has eight, so
-that its pointers are binary.
+which blocks eight SEL cycles: the reserving one, the summary register, four
+pipeline stages to CP, the MG cycle and the registered room count. The room
+count keeps the reservation of the fill at MG, because the beat kinds reach MG
+from the rows too late for it. One fill and one lookup in every cycle therefore
+need eight slots, which the hold buffer has.
 
 A held beat could wait as long as lookup beats keep coming. To bound the wait,
 MG asks SEL for a drain cycle when its oldest held beat has waited eight

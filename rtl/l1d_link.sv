@@ -155,6 +155,10 @@ module l1d_link
   logic [1:0]                              pick_entry_next;
   logic [1:0]                              pick_sector_next;
   logic                                    answer_more;
+  logic                                    again;
+  logic [2:0]                              answer_bank;
+  logic [1:0]                              answer_entry;
+  logic [1:0]                              answer_sector;
   logic [FILL_SLOTS-1:0]                   fill_clk;
   logic                                    age_clk;
 
@@ -540,6 +544,7 @@ module l1d_link
   // Only a fill pass answers "more", and SEL issues one fill per cycle, so the
   // answer is the OR of the eight banks' capture registers.
   assign answer_more = fill_more != '0;
+  assign again = fill_valid_stage[FILL_DEPTH-1] && answer_more;
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
@@ -549,13 +554,13 @@ module l1d_link
   end
 
   // Slot state: waiting for a pass, or a pass in flight
-  // A slot leaves the waiting set when it moves into the pick register. An
-  // arriving fill goes straight into the pick register when no other slot
-  // waits. SEL declines the head in an invalidate's cycle or while the head's
-  // bank is in a store gap, and the slot then waits again. A slot with a pass
-  // in flight neither waits nor is free, so its answer meets no other case,
-  // and the answer comes first to keep the captured "more" at the end of the
-  // logic.
+  // A slot leaves the waiting set when it moves into the pick register. A
+  // slot whose pass answers "more", or else an arriving fill, goes straight
+  // into the pick register when no other slot waits. SEL declines the head in
+  // an invalidate's cycle or while the head's bank is in a store gap, and the
+  // slot then waits again. A slot with a pass in flight neither waits nor is
+  // free, so its answer meets no other case, and the answer comes first to
+  // keep the captured "more" at the end of the logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
@@ -564,10 +569,10 @@ module l1d_link
       for (int slot = 0; slot < FILL_SLOTS; slot++) begin
         if (answer[slot]) begin
           slot_valid[slot] <= answer_more;
-          slot_waiting[slot] <= answer_more;
+          slot_waiting[slot] <= answer_more && any_waiting;
         end else if (arrive[slot]) begin
           slot_valid[slot] <= 1'b1;
-          slot_waiting[slot] <= any_waiting;
+          slot_waiting[slot] <= any_waiting || again;
         end else if (oldest[slot]) begin
           slot_waiting[slot] <= 1'b0;
         end else if (declined[slot]) begin
@@ -635,7 +640,8 @@ module l1d_link
     assign slot_data[slot] = data;
   end
 
-  // Choose the oldest waiting slot, or else the slot that a fill arrives in
+  // Choose the oldest waiting slot, else the slot that makes a second pass,
+  // else the slot that a fill arrives in
   assign fill_waiting = slot_valid & slot_waiting;
   assign any_waiting = fill_waiting != '0;
 
@@ -656,23 +662,52 @@ module l1d_link
     end
   end
 
+  // A second pass is older than any fill arriving in the same cycle.
   always_comb begin
-    pick_next = any_waiting ? oldest : free_pick;
-    pick_slot_next = '0;
-    pick_bank_next = '0;
-    pick_entry_next = '0;
-    pick_sector_next = '0;
+    logic [SLOT_BITS-1:0] oldest_slot;
+    logic [SLOT_BITS-1:0] free_slot;
+    logic [2:0]           oldest_bank;
+    logic [1:0]           oldest_entry;
+    logic [1:0]           oldest_sector;
+    oldest_slot = '0;
+    free_slot = '0;
+    oldest_bank = '0;
+    oldest_entry = '0;
+    oldest_sector = '0;
+    answer_bank = '0;
+    answer_entry = '0;
+    answer_sector = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (pick_next[slot]) begin
-        pick_slot_next = pick_slot_next | SLOT_BITS'(slot);
-      end
       if (oldest[slot]) begin
-        pick_bank_next = pick_bank_next | slot_bank[slot];
-        pick_entry_next = pick_entry_next | slot_entry[slot];
-        pick_sector_next = pick_sector_next | slot_sector[slot];
+        oldest_slot = oldest_slot | SLOT_BITS'(slot);
+        oldest_bank = oldest_bank | slot_bank[slot];
+        oldest_entry = oldest_entry | slot_entry[slot];
+        oldest_sector = oldest_sector | slot_sector[slot];
+      end
+      if (free_pick[slot]) begin
+        free_slot = free_slot | SLOT_BITS'(slot);
+      end
+      if (answer[slot]) begin
+        answer_bank = answer_bank | slot_bank[slot];
+        answer_entry = answer_entry | slot_entry[slot];
+        answer_sector = answer_sector | slot_sector[slot];
       end
     end
-    if (!any_waiting) begin
+    if (any_waiting) begin
+      pick_next = oldest;
+      pick_slot_next = oldest_slot;
+      pick_bank_next = oldest_bank;
+      pick_entry_next = oldest_entry;
+      pick_sector_next = oldest_sector;
+    end else if (again) begin
+      pick_next = answer;
+      pick_slot_next = fill_slot_stage[FILL_DEPTH-1];
+      pick_bank_next = answer_bank;
+      pick_entry_next = answer_entry;
+      pick_sector_next = answer_sector;
+    end else begin
+      pick_next = free_pick;
+      pick_slot_next = free_slot;
       pick_bank_next = l2_fill_source[SOURCE_BITS-1:2];
       pick_entry_next = l2_fill_source[1:0];
       pick_sector_next = l2_fill_sector;
@@ -687,13 +722,13 @@ module l1d_link
     if (rst) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= any_waiting || l2_fill_valid;
+      pick_valid <= any_waiting || again || l2_fill_valid;
     end
   end
 
   l1d_clock_gate u_pick_gate (
     .clk(clk),
-    .enable(any_waiting || l2_fill_valid || rst),
+    .enable(any_waiting || again || l2_fill_valid || rst),
     .test_enable(test_mode),
     .gated_clk(pick_clk)
   );

@@ -65,9 +65,7 @@ module l1d_merge
   logic [GROUPS-1:0]                       held_copy;
   logic [GROUPS-1:0][HOLD_SLOTS-1:0]       head_copy;
   logic [GROUPS-1:0]                       valid_copy;
-  logic [CLAIM_BITS-1:0]                   claimed_base;
-  logic [2:0][CLAIM_BITS-1:0]              claimed_next;
-  logic [2:0][1:0]                         room_next;
+  logic [CLAIM_BITS-1:0]                   claimed;
 
   logic                                    look_valid;
   logic                                    fill_beat;
@@ -83,6 +81,7 @@ module l1d_merge
   logic [HOLD_BITS-1:0]                    hold_head;
   logic [HOLD_BITS:0]                      hold_count;
   logic [HOLD_BITS:0]                      hold_count_next;
+  logic                                    held_next;
   logic [HOLD_BITS-1:0]                    hold_tail;
   logic [HOLD_SLOTS-1:0][2:0]              hold_wait;
   logic                                    held;
@@ -132,38 +131,26 @@ module l1d_merge
     assign row_fill[row] = fill_hit_stage[DEPTH-1][2*row] || fill_hit_stage[DEPTH-1][2*row+1];
   end
 
-  // Room for one slot, and for one more beside a reservation of this cycle
-  function automatic logic [1:0] room_of(input logic [CLAIM_BITS-1:0] claimed);
-    return {claimed < CLAIM_BITS'(HOLD_SLOTS - 1), claimed < CLAIM_BITS'(HOLD_SLOTS)};
-  endfunction
-
   // Register the hold room that SEL sees in the next cycle
   // The count covers the slots in use and the fills reserved on their way, all
   // but the reservation that SEL makes in that cycle, which SEL adds itself
-  // from its own register. The adder then stays off the select loop, and the
-  // beat kinds, which come late from the rows, only select among three sums.
+  // from its own register. The adder then stays off the select loop. It reads
+  // the slot count before this cycle's beats and keeps the reservation of the
+  // fill at MG, which counts that fill as held for one cycle more, because the
+  // beat kinds come late from the rows.
   always_comb begin
-    claimed_base = CLAIM_BITS'(hold_count) + CLAIM_BITS'(summary_fill_reserved);
-    for (int stage = 0; stage < DEPTH - 1; stage++) begin
-      claimed_base = claimed_base + CLAIM_BITS'(reserved_stage[stage]);
+    claimed = CLAIM_BITS'(hold_count) + CLAIM_BITS'(summary_fill_reserved);
+    for (int stage = 0; stage < DEPTH; stage++) begin
+      claimed = claimed + CLAIM_BITS'(reserved_stage[stage]);
     end
-    claimed_next[0] = claimed_base - CLAIM_BITS'(1);
-    claimed_next[1] = claimed_base;
-    claimed_next[2] = claimed_base + CLAIM_BITS'(1);
-    room_next[0] = room_of(claimed_next[0]);
-    room_next[1] = room_of(claimed_next[1]);
-    room_next[2] = room_of(claimed_next[2]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_room <= 2'b11;
-    end else if (push && !pop) begin
-      hold_room <= room_next[2];
-    end else if (pop && !push) begin
-      hold_room <= room_next[0];
     end else begin
-      hold_room <= room_next[1];
+      hold_room[0] <= claimed < CLAIM_BITS'(HOLD_SLOTS);
+      hold_room[1] <= claimed < CLAIM_BITS'(HOLD_SLOTS - 1);
     end
   end
 
@@ -255,7 +242,7 @@ module l1d_merge
         for (int row = 0; row < NUM_PAIRS; row++) begin
           fill_rows[row] <= fill_hit_stage[DEPTH-2][2*row] || fill_hit_stage[DEPTH-2][2*row+1];
         end
-        held_beat <= hold_count_next != '0;
+        held_beat <= held_next;
         if (pop) begin
           head <= {head[HOLD_SLOTS-2:0], head[HOLD_SLOTS-1]};
         end
@@ -356,7 +343,19 @@ module l1d_merge
   end
 
   // Hold buffer pointers
-  assign hold_count_next = hold_count + (HOLD_BITS+1)'(push) - (HOLD_BITS+1)'(pop);
+  // The late beat kinds only select among counts prepared from the register.
+  always_comb begin
+    if (push && !pop) begin
+      hold_count_next = hold_count + (HOLD_BITS+1)'(1);
+      held_next = 1'b1;
+    end else if (pop && !push) begin
+      hold_count_next = hold_count - (HOLD_BITS+1)'(1);
+      held_next = hold_count != (HOLD_BITS+1)'(1);
+    end else begin
+      hold_count_next = hold_count;
+      held_next = hold_count != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
