@@ -105,14 +105,15 @@ export SELECT_LOOP_FLOPS = u_select.held_leaders*
 export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store* u_select.record_* \
   u_select.entry_* u_select.summary_* u_select.held_pending* u_select.held_valid* u_select.held_started* \
   u_select.queue_free* u_select.gap* u_select.store_free* u_select.skid_valid* u_select.head_valid* \
-  u_select.head_bank* u_ring.invalidate_pending*
+  u_select.head_bank* u_select.miss_seen* u_select.popped_seen* u_ring.invalidate_pending*
 export FENCE_DENSITY = 0.35
-# Row groups: name, pair or bank, and a regular expression over register names with %d for the number. A dot
+# Row groups: name, kind (pair, bank, spine, or "or" for the cells that a pair's two banks' registers both drive),
+# and a regular expression over register names with %d for the number. A dot
 # stands for each bracket, since the list is read without backslashes.
 export ROW_FENCE_FLOPS = issue pair ^u_select.g_pair.%d.[.] \
   port bank ^u_select.g_port.%d.[.] \
   capture bank ^u_merge.g_capture.%d.[.] \
-  row pair ^u_merge.g_row.%d.[.]
+  row or ^u_merge.g_capture.%d.[.]
 export ROW_FENCE_DEPTH = 15
 export ROW_FENCE_LEVELS = 2
 export EAST_FENCE_FLOPS = ^u_link[.]

@@ -217,20 +217,63 @@ foreach cell [all_registers -cells] {
   }
 }
 
-# Fences of one row and column are stacked from the row's middle outward, first above and then below.
-set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
-set stacks [dict create]
-foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
-  foreach index [expr {$kind eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
-    set expression [string map [list %d $index] $pattern]
+# Find the cells that a row's two banks' registers both drive directly
+# The merge ORs each row's two capture registers, and those gates have no register or name of their own.
+proc row_or_cells {registers pattern pair} {
+  set driven {}
+  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set expression [string map [list %d $bank] $pattern]
     set flops {}
     foreach register $registers {
       if {[regexp $expression [lindex $register 0]]} {
         lappend flops [lindex $register 1]
       }
     }
-    if {[llength $flops] == 0} {
+    set names [dict create]
+    if {[llength $flops] > 0} {
+      foreach cell [get_fanout -from [get_pins -of_objects $flops -filter "direction == output"] -flat -only_cells \
+          -levels 1] {
+        dict set names [get_full_name $cell] $cell
+      }
+    }
+    lappend driven $names
+  }
+  set insts {}
+  dict for {name cell} [lindex $driven 0] {
+    if {![dict exists [lindex $driven 1] $name]} {
       continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && [$inst getGroup] eq "NULL"} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Fences of one row and column are stacked from the row's middle outward, first above and then below. A group of
+# kind "or" takes a pair's OR of its two banks' registers of the pattern, in the west column.
+set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
+set stacks [dict create]
+foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
+  foreach index [expr {$kind eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
+    if {$kind eq "or"} {
+      set insts [row_or_cells $registers $pattern $index]
+      if {[llength $insts] == 0} {
+        continue
+      }
+    } else {
+      set expression [string map [list %d $index] $pattern]
+      set flops {}
+      foreach register $registers {
+        if {[regexp $expression [lindex $register 0]]} {
+          lappend flops [lindex $register 1]
+        }
+      }
+      if {[llength $flops] == 0} {
+        continue
+      }
+      set insts [near_fanin $flops $::env(ROW_FENCE_LEVELS)]
     }
     set pair [expr {$kind eq "bank" ? $index / 2 : $index}]
     set column [expr {($kind eq "bank" && $index % 2 == 1) || $kind eq "spine" ? "spine" : "west"}]
@@ -241,7 +284,6 @@ foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
       set x_low [expr {$west_edge - $depth}]
       set x_high $west_edge
     }
-    set insts [near_fanin $flops $::env(ROW_FENCE_LEVELS)]
     set half [fence_half $insts [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)]
     lassign [dict get $pair_rows $pair] low high
     set key "$column $pair"
