@@ -112,6 +112,8 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 31   per-bank ports and captures, link fenced      placed, 1 GR round   -1,254    -1,951.6  -3.0          1,473,425  132,978
 32   L2 pins at the middle, denser link fence      placed, 1 GR round   -869      -443.1    -7.9          732,169    114,326
 33   run 32, miss descriptors fenced in the spine  placed, 1 GR round   -770      -1,003.3  -2.4          751,176    120,783
+34   reworked crossings (intermediate RTL)         placed, 1 GR round   -769      -1,532.6  -4.2          881,015    119,814
+35   committed RTL, row ORs fenced by their row    placed, 1 GR round   -752      -1,643.7  -5.4          1,103,836  117,193
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths

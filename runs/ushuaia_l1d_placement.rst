@@ -440,6 +440,51 @@ been traced, so the descriptor fence stays out of the settings and run 32's
 remain the committed ones. The place stage can still take it as a ``spine``
 entry of ``ROW_FENCE_FLOPS``.
 
+Runs 34 and 35: the reworked crossings
+--------------------------------------
+
+The RTL was reworked from run 31's paths: the merge ORs each row's two
+capture registers beside the row again (with the rule that a fill keeps
+lookups off both banks of its pair), beat kinds and miss flags come from the
+top's capture registers instead of the partition pins, the link picks its
+next fill a cycle ahead into a registered one-hot select with eight kept
+copies, and pops, store slots and miss descriptors cross between registers.
+Run 34 placed an intermediate state of that RTL with run 32's settings, and
+run 35 the committed RTL with each row's OR fenced beside the row (the gates
+that both capture registers of a row drive) and the new landing registers in
+the select loop's fence.
+
+.. code-block:: text
+
+   run 34  place: group clk worst -768.6 ps, total -1532.644 ns, 7097 failing endpoints
+   run 35  place: fence row_0 holds 1064 cells, 93 um2, in 15.0 x 17.8 um at (56.5 627.5) um
+   run 35  place: group clk worst -751.9 ps, total -1643.664 ns, 8557 failing endpoints
+   run 35  place: group select_loop      worst 101.2 ps, total 0.000 ns, 0 of 84 endpoints failing
+   run 35  place: group to_east_banks    worst 141.8 ps, total 0.000 ns, 0 of 1648 endpoints failing
+   run 35  place: group from_east_banks  worst -62.3 ps, total -0.062 ns, 1 of 2336 endpoints failing
+   run 35  place: group link_out         worst -540.7 ps, total -320.705 ns, 1532 of 2125 endpoints failing
+   run 35  place: group link_in          worst -76.3 ps, total -1.579 ns, 47 of 2168 endpoints failing
+   run 35  place: west region busiest cut at y 370.4 um, 5794 wires in the region and 793 on M7 over the column
+   run 35  place: west region tracks 3416, M7 over the column 2716, demand 107% of both, 170% of the region's
+
+The head choice is gone from the worst paths, and the link's input crossing
+went from -526.5 ps (run 32) to -76.3 ps. The select loop and both columns'
+trips pass. The worst paths are now the two long crossings into the east and
+southern banks' port registers: SEL's pair fields to ``u_select.g_port[7]``
+(-751.9 ps), and the fill head register in the east strip to the write fields
+of the port registers (``u_link.fill_head_data`` to ``u_select.g_port[3]``,
+-540.7 ps). Each of them carries SEL's or the link's selection and then up to
+about 600 um of wire in one cycle, so they are the crossings where the plan
+adds a register stage for both columns alike (load hit latency 10 to 11 of
+12) and where the fill data should travel as a pair of registered segments.
+The OR gates of a row went beside their row, but the busiest cut of the west
+region still carries 5,794 wires in the region and 793 on M7 over the column,
+107% of the tracks against the plan's 70%, and the congestion estimate rose to
+1,103,836 (run 32: 732,169). The west region's cut traffic is now mostly the
+front stages' lane fields and SEL's pair fields on their way to the rows, so
+the next runs need those trips registered or the region widened with a deeper
+south strip.
+
 What failed or was not run
 --------------------------
 

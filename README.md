@@ -19,11 +19,13 @@ edge.
 `signoff` runs on run O pass 24 checks, among them DRC, LVS, IR drop,
 equivalence, clocks and the gate-level bench. Setup at SS misses by 4.3 ps on
 six endpoints, one pin is 22 ps over the slew limit, and the router left one
-short at a data macro's pin edge, which the routing check reads. The top is
-placed but not routable on its floorplan: its global route overflows by
-156,398 (run 20), and it misses its period by 478 ps after placement (run 28).
-The table gives each figure with the run that made it, and `signoff/pending`
-lists every failing sign-off check with its cause.
+short at a data macro's pin edge, which the routing check reads. The top has
+moved to the revised floorplan (every partition MY with its pins facing west,
+a 64 um west region, the link in an east strip) with RTL reworked for it, and
+its placement misses the period by 752 ps on two long crossings into the port
+registers (top run 35, `doc/images/ushuaia_l1d_place.png`). The table gives
+each figure with the run that made it, and `signoff/pending` lists every
+failing sign-off check with its cause.
 
 ## Targets and results
 
@@ -36,19 +38,19 @@ lists every failing sign-off check with its cause.
 | Warp loads into one line (credit loop) | 32/`LANES` cycles a warp | 4.00 | bench `test=rates` (RTL) |
 | Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
-| Coverage, top and partition | 90% of lines and branches | 100% and 99.7%; 100% and 100% | `signoff --only coverage` (RTL) |
+| Coverage, top and partition | 90% of lines and branches | 100% and 99.75%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 62,992 synthesized, 57,175 without buffers and ties (17,249 flops) | `signoff --only size` on the top's netlist |
+| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 81,005 synthesized (25,864 flops) | `signoff --only size` on the top's netlist |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
-| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um | top run 20 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -478 ps, TNS -109.1 ns | partition run O, top run 28 |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 63.99 um, east strip 15.01 um (margins, not channels); aspect 1.652 | top run 35 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -752 ps, TNS -1,644 ns (select loop +101 ps, to the banks +139 and +142 ps, from the banks +144 and -62 ps, L2 crossing -541 and -76 ps) | partition run O, top run 35 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone 40.3 ps skew (29.4 ps from its mean), 320.8 ps mean latency at SS (extracted); across both levels 336.9 ps and 812.0 ps with partition views that have no tree | partition run O, top run 19 |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 6.3% after placement | own check on partition run O; top run R2 |
+| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 4.8% after placement | own check on partition run O; top run 35 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 42.8 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run O |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
@@ -125,22 +127,21 @@ and every top-level view are therefore checked by no sign-off check.
   Its cleanup rounds and the ECO's route moved it without clearing it, and
   sign-off's routing check lists it. The DRC deck, which takes the macros as
   their LEF pins, reads none there.
-- The top is not routable on its floorplan. CUGR leaves 156,398 of overflow
-  (run 20), about half of it horizontal on M4 and M6 in the row channels,
-  where the link queues and the merge's hold slots sit, and the rest in the
-  spine and beside it. Narrower supply stacks onto the partitions freed M6
-  over them, which took 6% off. Further progress needs an architecture change
-  (storage into register-file macros in the strips, the select loop in a
-  grown north strip, or the row OR of the merge inside the partitions), which
-  needs the plan's review first (`runs/ushuaia_l1d_route.rst`).
-- The top misses its period by 478 ps after placement (run 28, TNS -109 ns,
-  against -682 ps and -497 ns in run 20). The retimed merge, link and ring
-  paths removed the reset and ring groups and most of the long families, but
-  the worst groups now follow where the placer spreads the merge's lane
-  selects and the fill queue's ready logic (-661 ps in run 26 on the same
-  RTL with run N's partition views). The main-clock scan chains stand at 1,146 or 1,147 flops,
-  just under the flow's limit of 1,150, so two more scan ports are needed
-  before any change that adds flops (`runs/ushuaia_l1d_placement.rst`).
+- The top misses its period by 752 ps after placement on the revised
+  floorplan (run 35, TNS -1,644 ns). The select loop and the trips to and
+  from both columns pass; the misses are SEL's pair fields into the far port
+  registers (to bank 7, -752 ps) and the fill head register's data into the
+  port registers' write fields (-541 ps), each a selection plus up to about
+  600 um of wire in one cycle. The plan adds a register stage on such a
+  crossing for both columns alike (load hit latency 10 to 11 of 12), which is
+  the next change (`runs/ushuaia_l1d_placement.rst`).
+- The west region's busiest cut needs 107% of its vertical tracks (M3, M5 and
+  M7 in the region and M7 over the west column) against the plan's 70%, and
+  the congestion estimate after placement is 1,103,836 (run 35). The row ORs
+  stand beside their rows now, and the cut's traffic is mostly the front
+  stages' lane fields and SEL's pair fields on their way to the rows. No
+  clock tree, global route stage or detailed route has been run on the
+  revised floorplan.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
@@ -152,5 +153,12 @@ and every top-level view are therefore checked by no sign-off check.
   the bench may not reach inside the design, and mutants are drawn from the RTL
   without its assertions, so no bench case can see it. Three survive at the
   partition, and no legal input makes them visible at its ports.
-- RTL freeze is not declared: the top's routability calls for an architecture
-  change, and the partition's timing may call for RTL changes.
+- The top's longest main-clock scan chain holds 993 flops against the flow's
+  limit of 1,000 (26 chains and the ring chain, top run 35), so a change that
+  adds flops needs another scan port.
+- The reference model follows the RTL's function but not its cycle timing
+  since the crossings were reworked (queue room back five cycles after issue,
+  the fill pick register, the pair rule for fills); its tests do not compare
+  cycle timing.
+- RTL freeze is not declared: the top's placed timing calls for a register
+  stage on the issue and fill crossings.
