@@ -2,8 +2,8 @@ l1d_bank floorplan
 ==================
 
 The partition ``l1d_bank`` is a rectangle of 182.95 x 170.10 um with all its
-signal pins on the east edge in the R0 view. At the top it stands R0 in the
-west column and MY in the east column, so its pin edge always faces the spine.
+signal pins on the east edge in the R0 view. At the top it stands MY in both
+columns, so its pin edge faces west in every position.
 The eight data macros lie in two rows along the north and south edges, the four
 tag macros in a row across the middle of the band, and the logic fills the
 band between the rows and the strip along the pin edge.
@@ -48,11 +48,12 @@ margin to the die               1.08 um
 die                             182.95 x 170.10 um
 ==============================  ================
 
-Width over height is fixed at 1.08 by the top level, whose die must be about
-1.8:1. Four rows of partitions with a 10 um strip at each end and three 6 um
-row channels give a height of 4 x 170.1 + 38 = 718 um. Two columns either side
-of a 12 um spine with 10 um strips give a width of 2 x 182.95 + 32 = 398 um,
-and 718 / 398 = 1.80. The cell area above is that of the current netlist at
+Width over height was fixed at 1.08 by the top level of the first floorplan,
+whose die had to be about 1.8:1. Four rows of partitions with a 10 um strip at
+each end and three 6 um row channels gave a height of 4 x 170.1 + 38 = 718 um,
+and two columns either side of a 12 um spine with 10 um strips a width of
+2 x 182.95 + 32 = 398 um, so 718 / 398 = 1.80. The revised top keeps the
+partition's outline, and its own die is derived in the top's section below. The cell area above is that of the current netlist at
 ``LANES`` = 8. When it changes, the script keeps the ratio and the
 utilization and derives a new outline, and the top follows it.
 
@@ -558,6 +559,8 @@ Fence              Cells                                           Place
 ``capture_b``      bank *b*'s result capture registers             region's east 15 um for the
                    (``u_merge.g_capture[b]``)                      west column, the spine for
                                                                    the east column
+``row_p``          the gates that both capture registers of pair   beside the west column's
+                   *p* drive, the OR of the row's two banks        registers of the row
 ``link``           every register of ``u_link``                    the east strip, at the middle
                                                                    of the rows
 =================  ==============================================  ==============================
@@ -566,8 +569,10 @@ The row fences take the flops and the two levels of logic ahead of them, and
 the fences of one row and column are stacked from the row's middle outward.
 The patterns are regular expressions in ``ROW_FENCE_FLOPS``, one for each
 kind of group, and a pattern that matches nothing is skipped, so the same
-list also places the per-pair issue registers (``u_select.g_pair[p]``) and
-row registers (``u_merge.g_row[p]``) of the earlier RTL. An entry of the kind
+list also places the per-pair issue registers (``u_select.g_pair[p]``) of
+the earlier RTL. An entry of the kind ``or`` takes the gates that a pair's two
+banks' registers of its pattern both drive directly, which finds the merge's
+row OR without a name of its own. An entry of the kind
 ``spine`` places a pair's group in the spine at its row, which run 33 tried
 for the miss descriptors (``runs/ushuaia_l1d_placement.rst``). The fences stand at
 35% density, except the link's (``LINK_FENCE_DENSITY``, 55%), which at 35%

@@ -386,17 +386,17 @@ Chains                Clock         Flops                                    Por
 ====================  ============  =======================================  ====================
 0 to 31, partitions   ``clk``       718 each, chain *c* of bank *b* at       ``scan_in[31:0]``,
                                     4 *b* + *c*                              ``scan_out[31:0]``
-32 to 46, top         ``clk``       1,146 or 1,147 each (top run 28)         ``scan_in[46:32]``,
-                                                                             ``scan_out[46:32]``
-47, ring node         ``ring_clk``  the ring node's flops                    ``scan_in[47]``,
-                                                                             ``scan_out[47]``
+32 to 57, top         ``clk``       992 or 993 each (top run 35)             ``scan_in[57:32]``,
+                                                                             ``scan_out[57:32]``
+58, ring node         ``ring_clk``  the ring node's 51 flops (top run 35)    ``scan_in[58]``,
+                                                                             ``scan_out[58]``
 ====================  ============  =======================================  ====================
 
 The partition's four chains hold all 2,872 of its flops, and the project's
 scan shift simulation moved a pattern through each of them on the final
 netlist (run O). The top's chains have not been shifted, since the top has no
-final netlist. The top's main-clock chains are over the specification's
-length of about 1,000 flops, and two more scan ports would bring them under.
+final netlist. The top's main-clock chains stay under the flow's limit of
+1,000 flops.
 The chains shift at 100 MHz with 3.0 ns budgets at the scan ports.
 
 Power
@@ -482,7 +482,7 @@ partition routing                                  one short on M4 at a data mac
 top routing                                        156,398 of global route overflow on the first floorplan
                                                    (top run 20)
 top setup after placement                          -478 ps, TNS -109 ns (top run 28)
-top chains                                         1,146 or 1,147 flops against about 1,000 (top run 28)
+top chains                                         992 or 993 flops against the limit of 1,000 (top run 35)
 top views, flat timing, skew and insertion across  not built or measured, since the top is not routed
 both levels, top IR drop, idle power on final
 netlists
