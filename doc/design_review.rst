@@ -133,8 +133,9 @@ runs the protocol models.
      - The credit bits go from the partition's TC register straight to SEL's
        counters, and no added register stage may sit on that path.
      - bench ``test=rates`` (64 warp loads into one line in every bank, 4.00
-       cycles a warp against 32/``LANES`` = 4); the credit path's timing in
-       the placed top is open
+       cycles a warp against 32/``LANES`` = 4); in the placed top the credit
+       answer of the farthest bank (bank 7) reaches SEL's ready flag with
+       +293 ps of setup slack at SS with ideal clocks (top run 35)
    * - F2
      - The crossings of the revised floorplan make the fill loop about 10 to
        12 cycles, so twelve fill credits leave no room for the L2 turnaround
@@ -176,6 +177,8 @@ runs the protocol models.
      - serious
      - The link moves to a 15 um east strip, vertical wires may also use M7
        over the west column, and a south strip takes what still does not fit.
-     - open: the first placement's density and per-cut vertical demand of the
-       west region in the floorplan document, and a global route with no
-       overflow there
+     - partly: the floorplan document records the west region's density
+       (24% to 33% after placement) and its busiest cut's vertical demand
+       (83% in top run 29, 107% in run 35 with the per-bank registers,
+       against 70%), so the region was widened to 64 um with a 28 um south
+       strip; a global route with no overflow there is open
