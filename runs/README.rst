@@ -61,6 +61,8 @@ M1    tree on run M                                droute (1 left)     -109.6   
 N1    tree on run N, resistance-aware route        signed off (fail)   -103.4    -12.96    +6.5       31         3      4,241
 O1    balanced tree on run O, no ECO               final               -98.0     -7.36     +3.6       8          3      \-
 O2    run O1 with the timing ECO                   signed off (fail)   -4.3      -0.018    +9.6       8          1      4,275
+P1    root gate at the pin, gates over 140 cloned  cts                 +4.5      0         +5.2       \-         \-     \-
+P     SLVT tree, clones over 60, tapped selects    eco (stopped)       -56.5     -3.64     +4.2       11         10     \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement
@@ -68,7 +70,9 @@ parasitics, because global routing stopped before its own repair. Run M1's
 timing is at the end of its global route. Runs N1, O1 and O2 give the
 extracted routed database's timing, N1 and O2 as sign-off read it and O1 as
 the final stage did, with the DRC count from the detailed router. The area is
-the standard cells' without taps, decaps and fill.
+the standard cells' without taps, decaps and fill. Run P1's timing is after
+the tree's repair. Run P's is the extracted routed database's before the
+ECO, whose route was stopped at 87 violations.
 
 Run O2 is the partition's routed database. Run C's synthesized netlist had 29,731 cells (25,472 without
 buffers and ties) against the plan's estimate of 28,000 at ``LANES`` = 16.

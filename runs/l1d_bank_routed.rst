@@ -318,3 +318,134 @@ floorplan and signals on M1 to M5 only.
 Not run on run O: the top with the routed partition's views, flat timing,
 skew and insertion across both levels, idle power on final netlists with
 parasitics.
+
+Run P: a shallower tree in SLVT
+-------------------------------
+
+Run P keeps run O's placement and rebuilds the tree for the budget of a
+280 ps mean, every register within 25 ps of it. Traced stage by stage
+over every register, run O's tree spent its latency as follows:
+
+=======================================  ==========  ==========  ==========  ==========
+Per register, SS (ps)                    O, CTS      O, final    P, CTS      P, routed
+=======================================  ==========  ==========  ==========  ==========
+clock port to the root gate              34.6        41.8        34.6        48.0
+root gate                                40.0        42.9        33.8        37.6
+delay buffers of the tree builder        39.9        40.2        8.3         8.5
+balance buffers                          10.1        10.2        2.7         2.7
+first buffer of each tree                49.4        50.2        42.8        45.0
+middle buffers                           50.3        51.1        42.7        43.5
+leaf buffers                             36.6        37.4        27.1        26.4
+second-level gates                       21.2        21.7        18.2        18.8
+wires below the port                     20.2        24.3        22.1        32.9
+mean                                     303.4       320.8       233.2       264.2
+=======================================  ==========  ==========  ==========  ==========
+
+The tree builder pads every branch to the slowest one, and the slowest were
+the gates with the most registers: ``u_rsp_gate`` with 535, the two data
+gates with 264 each and the hold gate with 256. Each needed a third buffer
+level below the gate, about 288 ps at the CTS estimate against about 240 ps
+for the 16-register tag set gates, which then carried two or three delay
+buffers each. Every stage was an LVT cell of about 20 ps.
+
+Run P changes the clock stage in three ways:
+
+* Every second-level gate with more than 60 registers is cloned
+  (``clone_clock_gates``), its registers split in halves along the wider
+  side of their spread until each part has at most 60. Six gates became 46,
+  each clone at the center of its part with the original's enable and scan
+  pins, and the tree builder's delay buffers fell from 17 to 7.
+* The tree is built from SLVT buffers and gates. This took 45 ps off the
+  estimate on the same structure (300.3 to 255.1 ps), and its 500 or so cells
+  count against the SLVT share, which the ECO brings back under 24%.
+* The four group-select registers ``u_data.da_data_group`` are each clocked
+  from a buffer of their own (``tap_registers``). The buffer stands beside
+  the driver of a net on the register's own path and is tried on each such
+  net with the timing updated, and the tap nearest 15 ps ahead of the mean
+  is kept whose register lands within 17 ps of it. A first version with the
+  buffers beside the registers loaded the trunk with their input wires, which
+  took the latest register from 253.4 to 264.7 ps.
+
+Moving the root gate beside the clock pin changed nothing in the estimate,
+because the port net's wire is not part of it, and was not kept. Neither was
+driving the first level below each gate from the gate itself: an ICGx2 on
+the long wires came out 30 to 50 ps slower. The tree builder's
+``-delay_buffer_derate 0`` still inserted its delay buffers, and the sink
+cluster size and diameter had no effect on the tree.
+
+The estimate reads low against extraction. In run O the CTS stage read
+303.4 ps, global route 324.0 ps and the extracted database 320.8 ps. Of the
+17.4 ps between CTS and extraction, 7.3 ps is the clock port's net, whose wire
+the estimate leaves out, and most of the rest is clock wire.
+
+The tree and the route read as follows, at SS:
+
+.. code-block:: text
+
+   tap_registers: clktap_0 for 1 registers from clknet_1_0_0_root_clock_regs at 243.0 ps, mean 233.1 ps
+   cts: after repair: slow registers 2872, latency mean 233.2 ps, min 223.9, max 252.6, skew 28.6, farthest from mean 19.4
+   groute: slow registers 2872, latency mean 260.7 ps, min 245.2, max 276.9, skew 31.6, farthest from mean 16.1
+   droute extracted: slow registers 2872, latency mean 264.2 ps, min 249.3, max 283.5, skew 34.2, farthest from mean 19.3
+   droute extracted: fast registers 2872, latency mean 172.7 ps, min 158.2, max 193.7, skew 35.4, farthest from mean 20.9
+
+=================================  ================  ================
+Figure, SS setup and FF hold       Run O             Run P
+=================================  ================  ================
+clock mean, farthest, after tree   303.4, 21.9 ps    233.2, 19.4 ps
+setup after the tree               +9.7 ps           +14.5 ps
+hold buffers after the tree        3,142             2,391
+clock mean, farthest, groute       324.0, 22.6 ps    260.7, 16.1 ps
+setup after global route           -2.9 ps           +11.7 ps
+Vt swaps in the global route       361               239
+router violations after cleanup    1                 10
+clock mean, farthest, extracted    320.8, 29.4 ps    264.2, 19.3 ps
+setup, extracted, before the ECO   -98.0 ps          -56.5 ps
+TNS, extracted, before the ECO     -7.36 ns          -3.64 ns
+hold, extracted, before the ECO    +3.6 ps           +4.2 ps
+slew violations before the ECO     69                113
+SLVT share before the ECO          23.1%             25.0%
+=================================  ================  ================
+
+The extracted figures of run P are read on the routed database
+(``droute.odb`` with the SPEF that the ECO extracts first), since run P
+did not reach the final stage. The group-select registers arrive at 249.8
+to 260.6 ps there, 3.6 to 14.4 ps ahead of the mean, where run O had them
+55 ps after it. The worst setup paths still start at them and end at result
+flops, with 56.5 ps missing before the ECO against run O's 98.0 ps. Their
+tap buffers stand beside the trunk and drive the long wire to the register,
+which gives ``u_data.da_data_group[2]`` a clock slew of 93 ps at SS. Sign-off
+judges clock slew at TT against 60 ps, and was not run.
+
+The router short of run O came from a via on the M5 track at 34.284 um, which
+runs inside the mirrored macro 10 nm from its pins (34.294 to 34.330 um), so
+the via's M4 enclosure lay across the pin's inner edge on the macro's
+obstruction. Run P blocked, on M5 over each macro's pin column, the tracks
+within the via's M4 reach of the pins' inner edge (``block_offgrid_pin_vias``,
+ten tracks). The router then dropped the via one track further inside, at
+116.988 um on ``u_data.g_group[0].g_sector[1]``, and bridged to the pin on
+M4 over the obstruction:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: inst:u_data.g_group\[0\].g_sector\[1\].u_data.u_macro net:u_data.g_group\[0\].g_sector\[1\].u_data.write_data\[137\]
+     bbox = (116.9650, 142.7040) - (117.0220, 142.7280) on Layer M4
+   droute: 10 violations left, limit 10
+
+The two cleanup rounds took the four violations after 64 iterations to ten,
+on the same three nets. The blockage is not part of the flow. A via
+obstruction over the whole pin column, ending 10 nm short of the pins' inner
+edge, would stop every such drop and keep the cut spacing to a via on the
+first track outside the macro.
+
+The ECO then stopped. Its repairs left setup at +0.6 ps with 6 slew
+violations on unrouted nets, but its detailed route met DRT-1231 on two scan
+enable pins (``u_tag.g_set[21].sector_valid[2]``, ``da_id[5]``), and after the
+wires of their cells' nets were removed the router stayed at 87 violations
+for six iterations. It was stopped there, with its limit of ten out of reach,
+and run P has no final database. The second ``repair_design`` on placement
+estimates that this ECO tried for the 0.342 ns slew pin of run O is not part
+of the flow, since its route never finished.
+
+Not run on run P: the final stage, the views and ``signoff run``. The
+project's own checks were not run either.

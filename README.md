@@ -119,14 +119,23 @@ and every top-level view are therefore checked by no sign-off check.
   them about 55 ps after the registers' mean, while their inputs have about
   560 ps to spare. A tap that clocks them ahead of the mean, measured after
   its buffers are placed, is the next fix (`runs/l1d_bank_routed.rst`).
-- The partition's clock spread is 40.3 ps at SS, 29.4 ps from its mean against
-  the budget of 25 ps around the mean, after the clock stage's balancing
-  (87.0 ps and 60.9 ps before it, run N).
+- The partition's clock tree at this commit is run P's: SLVT buffers and
+  gates, clock gates over 60 registers cloned, and the group-select registers
+  tapped a little ahead of the mean. On run P's extracted routed database the
+  registers' mean is 264.2 ps at SS with every register within 19.3 ps of it
+  (run O 320.8 and 29.4 ps), inside the plan's 280 ps and 25 ps, and setup
+  before the ECO misses by 56.5 ps (run O 98.0 ps). Run P's ECO route stopped
+  at 87 violations, so run P has no final database and the partition's
+  sign-off figures stay those of run O, built by the flow of commit 52dc700
+  (`runs/l1d_bank_routed.rst`).
 - One partition pin is 22 ps over the 0.32 ns slew limit at SS after the ECO.
 - The detailed router left one short on M4 at the pin edge of a data macro.
-  Its cleanup rounds and the ECO's route moved it without clearing it, and
-  sign-off's routing check lists it. The DRC deck, which takes the macros as
-  their LEF pins, reads none there.
+  The mirrored data macros' pins lie between two M5 tracks, so a via on the
+  track just inside the macro puts its M4 enclosure over the macro's
+  obstruction. Blocking the nearest M5 tracks (run P) only moved the via one
+  track further in, and an obstruction over the whole pin column is the next
+  fix. Sign-off's routing check lists it; the DRC deck, which takes the
+  macros as their LEF pins, reads none there.
 - The top misses its period by 752 ps after placement on the revised
   floorplan (run 35, TNS -1,644 ns). The select loop and the trips to and
   from both columns pass; the misses are SEL's pair fields into the far port
