@@ -65,11 +65,10 @@ runs the protocol models.
      - serious
      - Every register of both levels is balanced to one target, the pin
        arrival plus the partition's mean register latency.
-     - open: the routed partition spreads its registers over 40.3 ps at SS
-       around a mean of 320.8 ps, 29.4 ps from the mean against the 25 ps
-       budget around it, after the clock stage's balancing (partition run O);
-       the skew script across both levels (``make own-checks``) waits for a
-       routed top
+     - open: partition run P's tree holds every register within 19.3 ps of
+       its 264.2 ps mean at SS on the extracted routed database, inside the
+       25 ps budget around it (run O 29.4 ps around 320.8 ps); the skew
+       script across both levels (``make own-checks``) waits for a routed top
    * - R7
      - The top grid alone drops about 3.3% under the data macros with one
        supply point per bump.
@@ -168,8 +167,10 @@ runs the protocol models.
      - The partition's tree is rebuilt to a mean of at most 280 ps with every
        register within 25 ps of it, and the top's tree reaches the latest
        partition pin within 295 ps.
-     - open: the partition's mean and spread from its routed run, and the
-       skew and insertion script across both levels at SS and FF
+     - partly: on partition run P's extracted routed database the
+       registers' mean is 264.2 ps at SS and every register lies within
+       19.3 ps of it (run O 320.8 and 29.4 ps); the skew and insertion script
+       across both levels at SS and FF waits for a routed top
    * - F5
      - A 40 um west region holding every shared unit needs about 2,300
        vertical tracks at its midline against about 1,350 at the 70% rule, and
