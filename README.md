@@ -46,7 +46,7 @@ failing sign-off check with its cause.
 | Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -752 ps, TNS -1,644 ns (select loop +101 ps, to the banks +139 and +142 ps, from the banks +144 and -62 ps, L2 crossing -541 and -76 ps) | partition run O, top run 35 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone 40.3 ps skew (29.4 ps from its mean), 320.8 ps mean latency at SS (extracted); across both levels 336.9 ps and 812.0 ps with partition views that have no tree | partition run O, top run 19 |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 264.2 ps at SS, every register within 19.3 ps of it, on run P's extracted routed database (run O, the database of record: 320.8 ps and 29.4 ps); across both levels not measured on the revised floorplan | partition runs P and O |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
