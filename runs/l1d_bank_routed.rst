@@ -443,9 +443,14 @@ violations on unrouted nets, but its detailed route met DRT-1231 on two scan
 enable pins (``u_tag.g_set[21].sector_valid[2]``, ``da_id[5]``), and after the
 wires of their cells' nets were removed the router stayed at 87 violations
 for six iterations. It was stopped there, with its limit of ten out of reach,
-and run P has no final database. The second ``repair_design`` on placement
-estimates that this ECO tried for the 0.342 ns slew pin of run O is not part
-of the flow, since its route never finished.
+and run P has no final database. The committed ECO, run on the same routed
+database, met the same DRT-1231 on the same two pins and stayed at 105
+violations, so the stop comes from run P's database and not from the ECO's
+change. That change, a second ``repair_design`` on placement estimates for
+the nets that the first one makes, cut the slew violators before the route
+from run O's 71 to 6. It is aimed at run O's 0.342 ns pin, whose BUFx2 the
+first repair had sized for a net without parasitics, and it is not part of
+the flow, since its route never finished.
 
 Not run on run P: the final stage, the views and ``signoff run``. The
 project's own checks were not run either.
