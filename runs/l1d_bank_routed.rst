@@ -452,5 +452,10 @@ from run O's 71 to 6. It is aimed at run O's 0.342 ns pin, whose BUFx2 the
 first repair had sized for a net without parasitics, and it is not part of
 the flow, since its route never finished.
 
+Run P's tree was built by the flow of commit 2049e5b. Because its ECO route
+does not finish, the flow goes back to run O's tree in the next commit, so
+that the committed flow rebuilds the partition's database of record, and run
+P's scripts wait for the cause of the two pins without an access point.
+
 Not run on run P: the final stage, the views and ``signoff run``. The
 project's own checks were not run either.

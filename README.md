@@ -46,7 +46,7 @@ failing sign-off check with its cause.
 | Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -752 ps, TNS -1,644 ns (select loop +101 ps, to the banks +139 and +142 ps, from the banks +144 and -62 ps, L2 crossing -541 and -76 ps) | partition run O, top run 35 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 264.2 ps at SS, every register within 19.3 ps of it, on run P's extracted routed database (run O, the database of record: 320.8 ps and 29.4 ps); across both levels not measured on the revised floorplan | partition runs P and O |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 320.8 ps at SS with every register within 29.4 ps of it on run O, the database of record; 264.2 ps and 19.3 ps on run P's extracted routed database, which has no final database; across both levels not measured on the revised floorplan | partition runs O and P |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
@@ -119,15 +119,16 @@ and every top-level view are therefore checked by no sign-off check.
   them about 55 ps after the registers' mean, while their inputs have about
   560 ps to spare. A tap that clocks them ahead of the mean, measured after
   its buffers are placed, is the next fix (`runs/l1d_bank_routed.rst`).
-- The partition's clock tree at this commit is run P's: SLVT buffers and
-  gates, clock gates over 60 registers cloned, and the group-select registers
-  tapped a little ahead of the mean. On run P's extracted routed database the
-  registers' mean is 264.2 ps at SS with every register within 19.3 ps of it
-  (run O 320.8 and 29.4 ps), inside the plan's 280 ps and 25 ps, and setup
-  before the ECO misses by 56.5 ps (run O 98.0 ps). Run P's ECO route stopped
-  at 87 violations, so run P has no final database and the partition's
-  sign-off figures stay those of run O, built by the flow of commit 52dc700
-  (`runs/l1d_bank_routed.rst`).
+- Run P's clock tree (SLVT buffers and gates, clock gates over 60 registers
+  cloned, the group-select registers tapped a little ahead of the mean, built
+  by the flow of commit 2049e5b) reads on its extracted routed database a
+  mean of 264.2 ps at SS with every register within 19.3 ps of it (run O
+  320.8 and 29.4 ps), inside the plan's 280 ps and 25 ps, and setup before
+  the ECO misses by 56.5 ps (run O 98.0 ps). The ECO's route stops on two
+  scan-enable pins without an access point in run P's database, with the
+  project's ECO and with a changed one alike, so run P has no final database.
+  The flow at this commit therefore keeps run O's tree, and the partition's
+  sign-off figures are those of run O (`runs/l1d_bank_routed.rst`).
 - One partition pin is 22 ps over the 0.32 ns slew limit at SS after the ECO.
 - The detailed router left one short on M4 at the pin edge of a data macro.
   The mirrored data macros' pins lie between two M5 tracks, so a via on the
