@@ -6,7 +6,10 @@ read only the requirements and the plan. A second reading of the plan against
 the requirements followed, and its cases are S1 and S2. The top could not be
 placed or routed on the first floorplan, so its floorplan was revised and the
 revision read once more against the requirements by a reviewer who had no part
-in it, and those cases are F1 to F5. Each row gives the
+in it, and those cases are F1 to F5. The top's placements on that floorplan
+then missed the period wherever a selection and 500 to 600 um of wire shared a
+cycle, so the plan added the port-register stage PT, and its reading by a
+reviewer who had no part in the change gave G1 to G4. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs, and ``make model``
 runs the protocol models.
@@ -183,3 +186,50 @@ runs the protocol models.
        (83% in top run 29, 107% in run 35 with the per-bank registers,
        against 70%), so the region was widened to 64 um with a 28 um south
        strip; a global route with no overflow there is open
+   * - G1
+     - The late credit answer drives the held instruction's wide load enable
+       through the pair's bank select, the check, the all-issued AND and
+       about six levels of enable buffering, so it misses the cycle after
+       the tree. A partition held only to the 400 ps output budget could
+       also drive the credit after the cycle has ended.
+     - serious
+     - The credit outputs leave flops beside the partition's pins with a
+       budget of their own (850 ps outside, 150 ps inside), and the late
+       credit steers only the issue valid bits, the remaining masks, the
+       counters and the pointer of a two-entry held-instruction buffer.
+     - open: bench ``test=rates`` (one-line warp loads at 32/``LANES``
+       cycles), the credit path groups at placement, and flat timing with
+       propagated clocks at SS
+   * - G2
+     - A fill for instruction A to a bank in row 0 and a lookup hit of
+       instruction B in row 1 leave SEL in one cycle. ORed at row 1, both
+       beats reach MG as one with id A | B, and neither instruction
+       completes.
+     - serious
+     - Rows are never ORed with each other before MG, where the hold buffer
+       tells the fill row from the lookup rows.
+     - open: bench ``test=fills`` (its row-beat case, a fill and a hit of
+       another instruction in adjacent rows at SEL offsets from -2 to +2,
+       checked at ``out_*``)
+   * - G3
+     - In a fill burst the head advances at the edge at which SEL issues its
+       fill. Row copies loaded with the head hold the next fill when PT
+       samples them, so a bank installs the next fill's data in its sector.
+     - serious
+     - Each row's copy takes the head's data at the edge at which SEL's issue
+       register takes the fill's operation, one cycle behind the head and
+       with wire only.
+     - open: bench ``test=fills`` (its fill-row case, back-to-back fills to
+       banks in different rows, every word of every filled sector loaded
+       and checked without an L2 read), ``FIGURE fill_bytes_per_cycle``
+   * - G4
+     - Two top registers 500 um apart share only the clock root, so after the
+       tree up to 50 ps of skew and about 50 ps of OCV come off a slack read
+       with ideal clocks, and a crossing with less than about +100 ps at
+       placement fails.
+     - serious
+     - Every trip between registers in different regions must show at least
+       +100 ps at placement with ideal clocks. If the capture-to-merge trip
+       cannot, a row register beside each row takes the last spare cycle.
+     - open: placement path groups for each crossing against +100 ps, then
+       flat timing with propagated clocks at SS and FF

@@ -66,7 +66,7 @@ Port                        Dir    Meaning
 ``l2_fill_credit``          out    one fill credit returns to the L2 at each edge at which this is high
 ==========================  =====  ===========================================================
 
-After reset the block holds 16 request credits and the L2 holds 15 fill
+After reset the block holds 16 request credits and the L2 holds 17 fill
 credits. ``l2_req_valid`` is never high without a credit, and the L2 must never
 send a fill without one. The L2 must answer the requests of one sector in the
 order in which they arrive, and may send a fill no earlier than the cycle after
@@ -88,9 +88,9 @@ Port                       Dir    Meaning
 ``ring_out_data[31:0]``    out    the ring word
 ``test_mode``              in     0 in functional use; 1 opens every clock gate and bypasses the reset synchronizers
 ``scan_en``                in     0 in functional use; 1 shifts the scan chains
-``scan_in[58:0]``          in     chain inputs: 0 to 31 the partitions' (bank *b*, chain *c* at ``4b+c``), 32 to 57 the top's
-                                  ``clk`` chains, 58 the ring node's ``ring_clk`` chain
-``scan_out[58:0]``         out    chain outputs, numbered as ``scan_in``
+``scan_in[61:0]``          in     chain inputs: 0 to 31 the partitions' (bank *b*, chain *c* at ``4b+c``), 32 to 60 the top's
+                                  ``clk`` chains, 61 the ring node's ``ring_clk`` chain
+``scan_out[61:0]``         out    chain outputs, numbered as ``scan_in``
 =========================  =====  ===========================================================
 
 In functional use tie ``test_mode`` and ``scan_en`` low.
@@ -233,6 +233,9 @@ Port                       Dir    Meaning
 ``scan_out[3:0]``          out    chain outputs
 =========================  =====  ==============================================================
 
-The ``ack_*`` pulses of an operation issued at SEL edge *s* are high between
-edges *s*\ +2 and *s*\ +3, and its ``rsp_*`` beat between edges *s*\ +4 and
-*s*\ +5.
+An operation that SEL issues at edge *s* reaches the ``req_*`` ports from the
+port registers at edge *s*\ +1 and is sampled at TG, edge *s*\ +2. Its
+``ack_*`` pulses are high between edges *s*\ +3 and *s*\ +4, and its ``rsp_*``
+beat between edges *s*\ +5 and *s*\ +6. A credit returned on
+``ack_entry_credit`` or ``ack_record_credit`` counts in the SEL decision that
+loads the issue registers at edge *s*\ +4.

@@ -65,8 +65,8 @@ Structure
 ==============  ==================================  ==========================================================
 Class           Units                               State
 ==============  ==================================  ==========================================================
-``Select``      ``l1d_input`` to ``l1d_select``     IN, AG and LM, the skid register and ``stall``, credits
-                                                    of each bank, the store gap, hold slots
+``Select``      ``l1d_input`` to ``l1d_select``     IN and AG, the two-entry instruction buffer, ``stall``,
+                                                    credits of each bank, the store gap, hold slots
 ``Bank``        ``l1d_bank``                        tags with parity, sector valid bits, data, four entries,
                                                     eight records, the victim pointer
 ``Link``        ``l1d_link``                        request queue, store data buffer, request credits, fill
@@ -85,30 +85,44 @@ macro access in its own cycle, as a check of the issue rules.
 Timing
 ------
 
-The model steps one ``clk`` edge at a time. For an instruction accepted at edge
-*a* and a bank operation issued at SEL edge *s*, the events fall as follows.
+The model steps one ``clk`` edge at a time and follows the pipeline with the
+port-register stage PT. For an instruction accepted at edge *a* and a bank
+operation issued at SEL edge *s*, the events fall as follows.
 
 ==================================================================  =========================
 Event                                                               Edge
 ==================================================================  =========================
 instruction accepted                                                *a*
 its first SEL cycle ends                                            *a* + 3
-bank TC                                                             *s* + 2
-``ack_*`` captured, descriptor queued, credits usable at SEL        *s* + 3
-request register loaded from the queue head                         *s* + 4 or later
-request sampled by the L2                                           *s* + 5 or later
-``rsp_*`` loaded                                                    *s* + 4
-``out_*`` loaded                                                    *s* + 5
-beat sampled by the core                                            *s* + 6
-fill in the link's head register, for a fill sampled at *f*        *f* + 1 or later
+port registers (PT)                                                 *s* + 1
+bank TC                                                             *s* + 3
+entry and record credits count in the SEL decision                  *s* + 4
+``ack_*`` captured at the top                                       *s* + 4
+room that TC did not use counts in the SEL decision                 *s* + 6
+miss descriptor or write-through enters the request queue           *s* + 6
+request register loaded from the queue head                         *s* + 7 or later
+request sampled by the L2                                           *s* + 8 or later
+``out_*`` loaded                                                    *s* + 7
+beat sampled by the core                                            *s* + 8
+fill in the link's pick register, for a fill sampled at *f*         *f*
+fill in the head register                                           *f* + 1 or later
 fill issued from the head register                                  *f* + 2 or later
-``l2_fill_credit`` sampled by the L2, after a last pass at *s*      *s* + 5
+``l2_fill_credit`` sampled by the L2, after a last pass at *s*      *s* + 6
 ==================================================================  =========================
 
-A fill slot therefore turns over in eight cycles plus the L2 turnaround. A
-second pass of one fill issues six cycles after the first. A fill beat that
-meets a lookup beat at the merge waits for the first cycle without one, so a
-sustained hit stream delays it for as long as the stream lasts.
+The load hit latency is therefore 11 cycles, and a lone fill returns its credit
+eight edges after it arrives. A second pass of one fill issues seven cycles
+after the first. A fill beat that meets a lookup beat at the merge waits for
+the first cycle without one.
+
+The credits leave TC and count in the next SEL decision, so a bank with no
+entry pending takes one lookup per cycle, and a bank with *k* entries pending
+takes 4 - *k* lookups in any four cycles. A hold slot that SEL reserves for a
+shared fill counts in every SEL decision up to the one after the fill's MG
+cycle, because the merge registers the room that SEL reads.
+
+LM writes each instruction into the two-entry instruction buffer, and
+``in_ready`` falls only for the cycles in which both entries are full.
 
 After ``main_reset(n)`` at edge *e*, ``rst_n`` is low for the next *n* edges and
 the first instruction is accepted at edge *e* + *n* + 4. The ring node steps on
@@ -123,18 +137,18 @@ with the default L2 (read latency 8, turnaround 2, credit delay 1).
 =====================================  =======  ======================================================
 Figure                                 Model    Conditions
 =====================================  =======  ======================================================
-``load_hit_latency``                   10       lone hit, ``LANES`` 16 and 8
+``load_hit_latency``                   11       lone hit, ``LANES`` 16 and 8
 ``warp_load_cycles``                   2.00     sustained coalesced hit stream, ``LANES`` 16
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 12, against 32/12 = 2.67
 ``warp_load_cycles``                   4.00     every lookup into one line, ``LANES`` 8 (2.00 at 16)
-``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 7
-``fill_bytes_per_cycle``               30.1     the same at turnaround 8
-``fill_bytes_per_cycle``               25.9     eight fill slots, turnaround 2
-``fill_bytes_per_cycle``               17.6     burst of 96 fills, two records per sector
-miss stream bytes per cycle            30.9     256 coalesced warp loads to new lines, L2 read latency 20
-miss stream bytes per cycle            25.2     the same at read latency 100
-miss stream bytes per cycle            30.9     read latency 20 at ``LANES`` 8
+``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 8
+``fill_bytes_per_cycle``               30.3     the same at turnaround 9
+``fill_bytes_per_cycle``               17.7     burst of 96 fills, two records per sector
+miss stream bytes per cycle            30.8     256 coalesced warp loads to consecutive lines, L2 read latency 20
+miss stream bytes per cycle            24.6     the same at read latency 100
+miss stream bytes per cycle            29.1     read latency 20 at ``LANES`` 8
+miss stream bytes per cycle            27.9     read latency 4 at ``LANES`` 8
 hit lookups per cycle into one bank    0.75     one of its entries pending, 2.67 cycles a warp
 hit lookups per cycle into one bank    0        four of its entries pending
 =====================================  =======  ======================================================
@@ -144,6 +158,13 @@ settles at 16 bytes per cycle. Measure the bench's ``fill_bytes_per_cycle`` on
 a burst with one record per sector. A bank with four entries pending takes no
 lookup at all, not even one that would only merge into a pending entry, so a
 burst that you build from half-warp loads must keep to three lines per bank.
+
+At ``LANES`` 8 a coalesced miss stream over consecutive lines stays below 30
+bytes per cycle in the model. Each half-warp needs two lookups into one bank,
+and a fill keeps lookups off both banks of its pair (rule 8), so the lookups of
+line *n* often wait behind the fills of line *n* - 4, which uses the same pair.
+The bench measures the same stream on the RTL as
+``miss_stream_consecutive_bytes_per_cycle``.
 
 Choices the model makes
 -----------------------
@@ -160,8 +181,6 @@ stale sector in any entry of the line        a new entry, including when only a 
                                              stale sector
 victim pointer names a held way              the next way above it that no entry holds, and the pointer moves
                                              past the victim
-hold slot                                    counted from the issue of a shared fill until the hold buffer
-                                             shrinks, as shared fills in flight plus held beats
 passes of one sector                         in record number order
 invalidate meets a store gap                 it waits a cycle, fills go ahead, and no new instruction starts
 head fill that SEL does not issue            waiting again from the next edge, so it is issued three edges
@@ -173,6 +192,19 @@ tag parity errors of one operation           one count, whatever the number of w
 
 What the model leaves out
 -------------------------
+
+The model follows every edge of the timing table above, the pair rule for
+fills and the hold room as the merge registers it. Two cycle details of the
+specification are simpler in the model, and neither changes a result, only the
+cycle in which it appears.
+
+* MG asks SEL for a drain cycle when a held fill beat has waited eight cycles.
+  The model has no drain cycle, so a held beat waits for the first cycle
+  without a lookup beat, however long a hit stream lasts.
+* A freed store slot reaches SEL's count one cycle after the request that frees
+  it, and a popped descriptor's room one cycle later still. The model frees
+  both at the edge that loads the request register, so it can start a store or
+  a lookup one or two cycles earlier than the block when the queue is full.
 
 The model has no notion of time within a cycle, so it says nothing about
 timing paths, clock skew, power, IR drop or port budgets. Scan, ``test_mode``

@@ -27,11 +27,11 @@ Level     Module              Function
 top       ``l1d_input``       input register, ``in_ready``, stall control of the front stages
 top       ``l1d_agen``        sixteen 44-bit lane adders
 top       ``l1d_match``       line-match and sector-match matrices, per-lane fields
-top       ``l1d_select``      held and skid registers, select loop, credits, issue registers
+top       ``l1d_select``      instruction buffer, select loop, credits, issue and port registers
 top       ``l1d_merge``       capture registers, row OR, lookup and fill beats into the output register, hold buffer
-top       ``l1d_link``        L2 request queue, store data buffer, fill queue and head, credit counters
+top       ``l1d_link``        L2 request queue, store data buffer, fill queue, head and row copies, credit counters
 top       ``l1d_ring``        configuration ring node on ``ring_clk`` and its crossings
-top       ``ushuaia_l1d``     top level: reset synchronizers and registers, ack capture, bank instances
+top       ``ushuaia_l1d``     top level: reset synchronizers and registers, capture of ``ack_*`` but the credits, bank instances
 bank      ``bank_tag``        four tag macros, parity, hit compare, sector state, victim choice
 bank      ``bank_mshr``       four miss-status entries and eight miss records
 bank      ``bank_data``       eight data macros, read-modify-write, fill write
@@ -66,9 +66,13 @@ a copy of the issue registers and a capture register for every bank instead of
 one per pair, eight hold slots instead of four, fifteen fill slots instead of
 twelve, twenty request queue slots instead of sixteen, and the registers that
 land the crossings between the west region, the spine and the east strip. The
-top then synthesizes to 81,005 cells with 25,864 flops, within the size bound
-of 122,000. Those flops and the logic that reads and writes them
-make up the size, and neither level is padded or cut to meet an estimate.
+PT stage adds about 2,800 flops more: SEL's issue registers at the middle
+(about 380 net, because the store operation also serves as the link's store
+data copy), the fill row copies (1,040), a ninth hold slot, two more fill slots
+and four more request queue slots. The top then synthesizes to about
+91,300 cells with 28,641 flops, within the size bound of 122,000. Those flops
+and the logic that reads and writes them make up the size, and neither level
+is padded or cut to meet an estimate.
 
 The crossbar picks each lane's word in two steps. Each sector of the line has
 a word select of its own, which gives every lane the word it names in that
@@ -124,97 +128,136 @@ whole line.
 Pipeline and latency
 --------------------
 
-=====  =====  ==========  ======================================================
-Edge   Stage  Where       Work
-=====  =====  ==========  ======================================================
-1      IN     top, west   instruction accepted into the input register
-2      AG     top         lane addresses
-3      LM     top, west   line-match matrix and per-lane pair, sector and word
-4      SEL    top, west   select loop, issue registers for the eight banks
-5      TG     bank        request lands in the port flops and the tag macros
-6      TC     bank        tag read, parity, compare, sector state, MSHR action
-7      DA     bank        data macro access from the TC register
-8      XB     bank        crossbar into the result register ``rsp_*``
-9      CP     top         each bank's result into its capture register
-10     MG     top         merge into the output register ``out_*``
-=====  =====  ==========  ======================================================
+=====  =====  =====================  ======================================================
+Edge   Stage  Where                  Work
+=====  =====  =====================  ======================================================
+1      IN     top, west              instruction accepted into the input register
+2      AG     top                    lane addresses
+3      LM     top, west              line-match matrix and per-lane pair, sector and word
+4      SEL    top, west, middle      select loop into the issue registers
+5      PT     top, beside each bank  the bank's port registers take its pair's descriptor
+6      TG     bank                   request lands in the port flops and the tag macros
+7      TC     bank                   tag read, parity, compare, sector state, MSHR action
+8      DA     bank                   data macro access from the TC register
+9      XB     bank                   crossbar into the result register ``rsp_*``
+10     CP     top, beside each bank  each bank's result into its capture register
+11     MG     top, west, middle      merge into the output register ``out_*``
+=====  =====  =====================  ======================================================
 
 The load hit latency counts from the clock edge that accepts the instruction
 (``in_valid`` and ``in_ready`` both high) to the first edge at which the core
-can sample lane data on ``out_*``. The output register is loaded at edge 10, so
-the core samples it at edge 11 and the latency is 10 cycles, against the limit
-of 12 that the core's scheduler sets. The capture registers at CP take one of
-the three spare cycles. The other two are kept for timing fixes, and each use is
-recorded in ``runs/``.
+can sample lane data on ``out_*``. The output register is loaded at edge 11, so
+the core samples it at edge 12 and the latency is 11 cycles, against the limit
+of 12 that the core's scheduler sets. PT and CP each take one of the three
+spare cycles, because the top's placements showed that neither SEL's decision
+nor a bank's result can cross 500 to 600 um of the die and do work in the same
+cycle. The last spare cycle is kept for timing fixes, and any use of it is
+recorded in ``runs/``. Every bank has the same latency.
 
-The trips between the levels get one cycle each, and every bank has its own
-registers at both ends. Each bank has its own copy of the issue registers
-(``u_select.g_port[b]``), which drives its ``req_*`` ports directly, and its own
-capture register (``u_merge.g_capture[b]``), which takes its ``rsp_*`` outputs.
-Both stand beside the bank's pins, in the west region for the west column and
-in the spine for the east column, so the partition's port budgets hold in
-either position. The long wires run between top registers with a whole cycle:
-from SEL to the east column's issue registers, and from the capture registers
-to the merge. The merge ORs a row's two capture registers beside the row and
-the four rows at MG, so 4 x 535 result wires run along the west region. A copy
-loads only for its own bank's operation. The lookup fields (``id``, ``set``, ``tag``,
-``sectors``, ``lanes``, ``words``) load for a lookup or a store to the bank,
-and the write fields (``entry``, ``sector``, ``wdata``, ``wmask``) for a fill
-or a store to the bank. The link's store data buffer loads from a separate copy
-of the store's data and word mask.
+Issue and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+SEL's issue registers stand with the select loop in the middle of the west
+region. They hold one lookup descriptor for each pair, the lookup fields that
+every pair shares, one store operation and a few decoded bits for each bank.
+At PT each bank's port registers, which drive its ``req_*`` ports, take their
+pair's descriptor and the bank's operation. The port registers stand beside the
+bank's pins, in the west region for the west column and in the spine for the
+east column, so the partition's port budgets hold in either position.
+
+===========================  ===================================================  ======  =====================================================
+Register                     Instance                                             Bits    Loaded
+===========================  ===================================================  ======  =====================================================
+pair descriptor              ``u_select.g_pair_issue[p]`` (set, tag, sectors,     54      while pair *p* may issue a lookup, or the store
+                             lanes)                                                       issues in pair *p*
+shared lookup fields         ``u_select.lookup_id``, ``u_select.lookup_words``    86      while any lookup or a store may issue
+store operation              ``u_select.store_wsector``, ``store_wdata``,         266     when a store issues
+                             ``store_wmask``
+bank bits                    ``u_select.g_bank_issue[b]`` (valid, op, lookup,     9       every cycle
+                             write, four copies of the fill select)
+fill row copy                ``u_link.g_fill_row[r]`` (entry, sector, data)       260     while the fill head holds a fill for row *r*
+port registers               ``u_select.g_port[b]``                               411     valid and op every cycle, the lookup fields on the
+                                                                                          bank's lookup bit, the write fields on its write bit
+===========================  ===================================================  ======  =====================================================
+
+A descriptor loads in every cycle in which its pair may issue, whether or not
+its bank has the credits, so that its enable does not wait on a credit answer
+(rule 2). A port register's write fields take the store operation or the fill
+copy of the bank's row through one 2:1 select, steered by the bank's fill bit.
+Nothing else stands between the issue registers and the port registers.
+
+The fill head register stands in the east strip. Each row has a copy of the
+head's entry, sector and data in the spine at the row's height, loaded while the
+head holds a fill for that row. The head's row is a one-hot register of its
+own, so the copies take their enables straight from a flop. A copy therefore
+loads at the edge at which SEL's issue register takes the fill, one cycle behind
+the head, and the port registers take the fill's operation and its data together
+at the next edge. The head holds the next fill by then, which is why no port
+register reads the head itself. A head that SEL declines still loads its row
+copy, which no port register then reads.
+
+Crossings
+~~~~~~~~~
 
 No partition output reaches logic at the top other than a register beside its
-pins. The partition's ``ack_*`` outputs are captured in the top's registers at
-edge 7, one set per bank. The credit answers are the exception: they go from
-the partition straight to SEL's credit flags without a capture register, so
-that a credit is used again four cycles after the issue that took it (rule 2).
-Every other signal between the west region, the spine and the east strip
-leaves a register and lands in a register (table below). Most land with no
-logic or one 2:1 select. Three pass more logic at the far end: the result
-beats (the merge's selects at MG), the fill's "more" answer (an OR of the
-eight banks and the slot state) and the freed store slot (SEL's 3-bit count).
+pins, except the credit answers, which go from the partition's TC register
+straight into SEL's credit checks (rule 2). Every other signal between the west
+region, the spine and the east strip leaves a register and lands in a register
+a whole cycle later, with at most the logic in the last column at the far end.
 
-========================================  ======================================  =====================================
-Signal                                    From                                    To
-========================================  ======================================  =====================================
-issue fields, ``wdata`` through a 2:1     SEL, link head register                 ``g_port[b]``
-result beats                              ``g_capture[b]``, ORed by row           merge, edge 10
-miss flags                                capture registers, edge 7               SEL ``miss_seen``, edge 8
-miss descriptors                          capture registers, edge 7               link ``g_landing[b]``, edge 8
-``fill_more``, ORed over the banks        capture registers                       link slot state, ``l2_fill_credit``
-parity error flags                        capture registers                       ``parity_seen``
-store summary and store data              SEL summary and store copy              link stages and store slots
-fill grant ``summary_fill_valid``         SEL summary                             link stages
-fill pick valid and bank                  link pick register                      SEL head copy
-``queue_popped``                          link register                           SEL ``popped_seen``
-``store_slot_freed``                      link register                           SEL store slot count
-========================================  ======================================  =====================================
+=====================================  ================================  ==================================  ==================================
+Signal                                 From                              To                                  Logic at the far end
+=====================================  ================================  ==================================  ==================================
+pair descriptors, shared fields        SEL issue registers, edge 4       ``g_port[b]``, edge 5               none
+bank bits                              ``g_bank_issue[b]``               ``g_port[b]``                       clock gate enables, the write select
+store operation                        ``store_w*``                      ``g_port[b]`` write fields          2:1 select
+fill row copy                          ``g_fill_row[r]``                 ``g_port[2r]``, ``g_port[2r+1]``    2:1 select
+fill head entry, sector and data       link fill head register           ``g_fill_row[r]``                   none
+result beats                           ``g_capture[b]``, edge 10         output register, edge 11            row OR beside the row, the merge's
+                                                                                                             selects at MG
+credit answers                         partition TC register             SEL counters and issue registers    rule 2
+miss flags                             ``miss_valid``, edge 8            SEL ``miss_seen``, edge 9           none
+miss descriptors                       ``g_miss[b]``, edge 8             link ``g_landing[b]``, edge 9       none
+``fill_more``                          top capture register              link slot state                     OR of the eight banks, slot state
+parity error flags                     top capture register              ``parity_seen``                     none
+store summary and store data           SEL summary, store operation      link stages and store slots         none
+fill grant ``summary_fill_valid``      SEL summary                       link stages                         none
+fill pick valid and bank               link pick register                SEL head copy                       none
+``queue_popped``                       link register                     SEL ``popped_seen``                 none
+``store_slot_freed``                   link register                     SEL store slot count                3-bit count
+=====================================  ================================  ==================================  ==================================
 
 Front stages
 ------------
 
-IN and AG advance together, and LM forms the instruction for SEL's held
-register. They hold when the registered signal ``stall`` is high, and
+IN and AG advance together, and LM forms the instruction for SEL's
+instruction buffer. They hold when the registered signal ``stall`` is high, and
 ``in_ready`` comes from a register loaded with the inverse of the same value.
-The held register takes a new instruction at the edge at which its instruction
-finishes, or while it is empty. When the held instruction needs another SEL
-cycle, ``stall`` rises at the next edge, and the instruction that LM formed in
-that cycle waits in the skid register in front of the held register. The held
-register takes it from there when its instruction finishes, and ``stall`` falls
-at that edge. The only path from the select loop to the front stages therefore
-goes through the ``stall`` register, and an instruction that needs several SEL
-cycles costs no extra cycle. SEL reads only the held register, so the choice
-between the skid register and LM is made before the register and stays off
-every SEL path.
 
-An instruction with no active lane is accepted, issues nothing and returns no
-beat.
+The instruction buffer has two entries and a one-bit read pointer. SEL works
+on the entry that the pointer names. An instruction from LM is written into
+that entry when it is empty, and into the other entry otherwise, so the write
+target comes from registers alone. When SEL issues the last lanes of the
+instruction, the entry is marked empty and the pointer flips, so the next
+instruction is read in the next cycle without being moved. ``stall`` rises when
+both entries will be full after the current edge, and falls at the edge at
+which the entry being read finishes. An instruction that needs several SEL
+cycles therefore costs no extra cycle, and the only path from the select loop
+to the front stages goes through the ``stall`` register.
+
+The pointer is kept in eight copies, and each copy selects one group of 120
+to 272 bits of the two entries. The pointer, the entries' valid bits and
+the remaining masks are registers that the late credit answers may reach (rule
+2). The wide payload of an entry loads only when an instruction arrives in it.
+
+An instruction with no active lane is accepted, takes one SEL cycle, issues
+nothing and returns no beat.
 
 Select loop
 -----------
 
-SEL holds one instruction in its held register until all its active lanes are
-issued. A load and a store behave differently.
+SEL works on one instruction, the buffer entry that the read pointer names,
+until all its active lanes are issued. A load and a store behave differently.
 
 Load
   Each cycle SEL picks, for every pair, the lowest remaining lane in that pair.
@@ -256,21 +299,27 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    its entry or record is freed. A credit is usable at SEL four cycles after
    the issue that took it, so four free entries sustain one lookup per cycle
    into one bank. With *k* entries of a bank pending, that bank takes at most
-   4 - *k* lookups in any four cycles.
+   4 - *k* lookups in any four cycles. The loop is issue at edge 4, TC at edge
+   7, and the returned credit counts in the decision that loads the issue
+   registers at edge 8. The credit answers therefore leave the partition from
+   its TC register and enter SEL's checks in the same cycle, with no register
+   between, as late inputs. They meet checks prepared from registers and steer
+   only the registers in the table below, so that no wide load enable waits on
+   them.
 3. After a store to bank *b*, SEL issues nothing to *b* in the next cycle. The
-   store's write (edge 8 for a read-modify-write) then meets no read, and no
+   store's write (edge 9 for a read-modify-write) then meets no read, and no
    later load reads the old sector.
 4. A store operation covers one sector of one line.
 5. Misses and write-throughs enter one ordered L2 request queue at the same
-   pipeline point, edge 9. The registers that capture ``ack_*`` at edge 7 stand
-   beside the partitions, and the link lands each bank's miss in a register of
-   its own at edge 8, beside the store's summary of the same SEL cycle, so that
-   the wire to the queue gets a cycle of its own. The link therefore carries
-   the requests of each sector in program order. SEL reserves queue room at
-   issue, one descriptor for each pair that a load serves and one descriptor
-   and one store data slot for a store. SEL lands the captured miss flags at
-   edge 8 and takes back the room that TC does not use in time for the checks
-   at edge 9, five cycles after the issue.
+   pipeline point, edge 10. The registers that capture ``ack_*`` at edge 8
+   stand beside the partitions, and the link lands each bank's miss in a
+   register of its own at edge 9, beside the store's summary of the same SEL
+   cycle, so that the wire to the queue gets a cycle of its own. The link
+   therefore carries the requests of each sector in program order. SEL
+   reserves queue room at issue, one descriptor for each pair that a load
+   serves and one descriptor and one store data slot for a store. SEL lands the
+   captured miss flags at edge 9 and takes back the room that TC does not use
+   in time for the checks at edge 10, six cycles after the issue.
 6. Fills have priority at SEL. A fill is an operation on the bank's write data
    bus. It lands the fill data, writes the tag from its entry when that is the
    entry's first fill (fills read no tag, so the tag macro is free), writes the
@@ -279,15 +328,33 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    register. ``in_ready`` is a flop.
 8. A fill may share its cycle with load lookups to the banks of the other
    three pairs, never to the other bank of its own pair, so that each row of
-   the merge carries one kind of beat. The fill's
-   beat then may meet a lookup beat at MG, where it waits in an eight-entry
-   hold buffer. SEL reserves a hold slot for each fill that shares its cycle
-   with a lookup, and issues no lookup with a fill while all eight slots are
-   reserved. A store never shares its cycle with a fill, because one select
-   feeds the write fields of every bank's issue registers.
+   the merge carries one kind of beat. The fill's beat then may meet a lookup
+   beat at MG, where it waits in a nine-entry hold buffer. SEL reserves a hold
+   slot for each fill that shares its cycle with a lookup, and issues no lookup
+   with a fill while all nine slots are reserved. A store never shares its
+   cycle with a fill.
 9. An invalidate-all goes to all eight banks in one cycle with no other
    operation. SEL issues it between instructions, and starts no new
    instruction while one is waiting.
+
+===================================  =========================================================
+Register reached by a credit answer  Instance
+===================================  =========================================================
+issue valid and lookup bits          ``u_select.g_bank_issue[b]``
+remaining masks of both entries      ``u_select.g_entry[e]`` (leaders, first, first_column,
+                                     pending)
+entry and record credit counters     ``u_select.entry_count``, ``record_count``,
+                                     ``entry_ready``, ``record_ready``
+request queue room                   ``u_select.queue_free``
+buffer pointer and valid bits        ``u_select.g_read_copy[*]``, ``u_select.g_entry[e]`` valid,
+                                     ``u_select.started``
+issue summary valid bits             ``u_select.summary_load_pairs``, ``summary_fill_reserved``
+stall and ``in_ready``               ``u_input.stall``, ``u_input.in_ready``
+===================================  =========================================================
+
+The credit counters take the reset that outlasts the banks' pipelines
+(``answer_reset``), because a bank can still answer for an operation issued
+just before a short reset.
 
 Operation order in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,9 +428,9 @@ Store
 
 A store carries one sector's data and word mask. If the sector is valid in the
 hit way, the bank writes it: a full sector at DA, a partial one by reading at DA
-and writing the merged sector at edge 8. The merge takes the old words from the
+and writing the merged sector at edge 9. The merge takes the old words from the
 sector's group multiplexer, and the store's address, data and mask from the TC
-register. That register still holds them until edge 8, because SEL issues
+register. That register still holds them until edge 9, because SEL issues
 nothing to the bank in the cycle after a store (rule 3). Every entry that has
 the sector pending marks it stale. A store allocates nothing and returns no
 beat. Every store is written through to the L2.
@@ -395,63 +462,68 @@ every entry stale. Records and entries stay, and their fills complete as usual.
 L2 link
 -------
 
-The request queue holds 20 descriptors in program order: a read of up to four
+The request queue holds 24 descriptors in program order: a read of up to four
 sectors of one line, or one write-through. Store data waits in a four-slot
 store data buffer beside it. The link sends one request per cycle while it
 holds an L2 request credit, and a read of several sectors goes out as one
-request per sector, lowest sector first. A lookup's room returns to SEL five
+request per sector, lowest sector first. A lookup's room returns to SEL six
 cycles after its issue (rule 5), so a stream that uses all four pairs in every
-cycle holds 5 x 4 = 20 reservations, and a hit stream is never throttled by
+cycle holds 6 x 4 = 24 reservations, and a hit stream is never throttled by
 queue room. A freed store slot reaches SEL's count from a link register one
 cycle after the request that frees it, and a popped descriptor's room one cycle
 later still, through a landing register beside SEL.
 
-Fills land in a fifteen-slot fill queue in the east strip. Each cycle the
+Fills land in a seventeen-slot fill queue in the east strip. Each cycle the
 link loads its oldest waiting fill into the pick register. While no slot
 waits, a fill whose pass answered "more" goes into the pick register at the
 edge after its answer is captured, or else an arriving fill goes in at the edge
 that writes its slot. At the next edge the head register loads the picked slot
-through a 15:1 multiplexer whose one-hot select comes straight from the pick
+through a 17:1 multiplexer whose one-hot select comes straight from the pick
 register (eight copies, each driving 32 data bits), so the age choice and the
-spread of its select over the strip take a cycle of their own. The fill's data
-crosses from the head register to the issue registers of its bank. SEL keeps
-its own copy of the head's valid bit and bank, loaded from the pick register at
-the edge that loads the head, so that the select loop reads a register beside
-it. SEL's grant is a register that crosses back to the link in the next cycle.
-A head that SEL does not issue (in an invalidate's cycle, or while its bank is
-in a store gap) waits again one cycle after the grant would have arrived. A
-slot is freed after the fill's last pass, and each freed slot returns one fill
-credit to the L2 on ``l2_fill_credit``. Only a fill pass answers "more" and
-SEL issues one fill per cycle, so the link ORs the eight captured answers.
+spread of its select over the strip take a cycle of their own. The head's data
+crosses to the row copy of its bank's row (see Issue and port registers). SEL
+keeps its own copy of the head's valid bit and bank, loaded from the pick
+register at the edge that loads the head, so that the select loop reads a
+register beside it. SEL's grant is a register that crosses back to the link in
+the next cycle. A head that SEL does not issue (in an invalidate's cycle, or
+while its bank is in a store gap) waits again one cycle after the grant would
+have arrived. A slot is freed after the fill's last pass, and each freed slot
+returns one fill credit to the L2 on ``l2_fill_credit``. Only a fill pass
+answers "more" and SEL issues one fill per cycle, so the link ORs the eight
+captured answers.
 
 The fill loop as built runs from the edge at which a fill arrives (edge *A*)
 to the earliest edge at which the L2 can send another fill on the credit that
 the slot returns.
 
-======  ==================================================
+======  ==================================================================
 Edge    Step
-======  ==================================================
+======  ==================================================================
 A       fill written into a free slot and into the pick register
-A+1     fill head register, and SEL's copy of it
-A+2     SEL issues the fill into the bank's issue register
-A+3     TG in the bank
-A+4     TC, ``ack_fill_more`` from the TC register
-A+5     the top captures ``ack_fill_more``
-A+6     ``l2_fill_credit`` from its register, slot freed
-A+7     the L2 samples the credit
-A+8     earliest next fill into the slot
-======  ==================================================
+A+1     fill head register, and SEL's copy of its valid bit and bank
+A+2     SEL's issue register takes the fill, and its row copy the data
+A+3     PT, the bank's port registers
+A+4     TG in the bank
+A+5     TC, ``ack_fill_more`` from the TC register
+A+6     the top captures ``ack_fill_more``
+A+7     ``l2_fill_credit`` from its register, slot freed
+A+8     the L2 samples the credit
+A+9     earliest next fill into the slot
+======  ==================================================================
 
-The loop is eight cycles, one more than with the fill choice in SEL, because
-of the head register. The pick register adds no cycle to it, because an
-arriving fill enters the pick register with its slot, and a fill that waits
-behind others is chosen while they pass. A fill that answers "more" enters the
-pick register again at edge A+6, or waits from there behind older fills, and
-makes its second pass through edges A+7 to A+12, so a second pass keeps its
-slot six cycles longer. The queue depth is the loop (8 cycles), one more cycle
-for an L2 that sends within two cycles of sampling a credit, and six for one
-second pass: 15 slots, and 15 fill credits at the L2 after reset. A burst of
-fills with one record per sector then lands 32 bytes per cycle.
+The loop is nine cycles, one more than before PT. The pick register adds no
+cycle to it, because an arriving fill enters the pick register with its slot,
+and a fill that waits behind others is chosen while they pass. The row copy
+adds none either, because it loads at the edge at which SEL issues the fill. A
+fill that answers "more" enters the pick register again at edge A+7, or waits
+from there behind older fills, and makes its second pass through edges A+8 to
+A+14, so a second pass keeps its slot seven cycles longer. The queue depth is
+the loop (9 cycles), one more cycle for an L2 that sends within two cycles of
+sampling a credit, and seven for one second pass: 17 slots, and 17 fill credits
+at the L2 after reset. Fifteen slots, the depth before PT, would still cover
+the loop and the L2 turnaround, so a burst with one record per sector would
+keep 32 bytes per cycle, but they would leave five cycles for a second pass
+instead of seven.
 
 The block relies on three properties of the L2, which the bench's L2 model also
 has.
@@ -465,34 +537,42 @@ has.
 Merge
 -----
 
-At CP each bank's result lands in its own capture register, beside the bank's
-pins. A bank's result is zero without a beat, so a capture register clears
-itself in the cycle after its beat. Because SEL keeps lookups off a fill's
-pair (rule 8), at most one of a row's two capture registers holds a beat, and
-the merge ORs them beside the row (``u_merge.g_row[r]``). At MG it sorts the
-four rows by kind: the fill's row carries the fill beat, and the other rows
-carry their parts of that SEL cycle's lookup beat. The row kinds come from the
-merge's own stage registers, and whether a beat is present comes from the
-capture registers' valid bits, never from the partitions' ``rsp_valid`` pins.
-In a cycle without a fill beat, MG loads the OR of the lookup results into the
-output register. A fill beat goes to the output when no lookup beat and no held beat
-are present. Otherwise it waits in the hold buffer, whose oldest beat goes out
-in the next cycle without a lookup beat. Beats of different instructions may
-arrive in any order, and the beats of one instruction may arrive in any order.
+At CP each bank's result lands in its own capture register
+(``u_merge.g_capture[b]``), beside the bank's pins. A bank's result is zero
+without a beat, so a capture register clears itself in the cycle after its
+beat. Because SEL keeps lookups off a fill's pair (rule 8), at most one of a
+row's two capture registers holds a beat, and the merge ORs them beside the row
+(``u_merge.g_row[r]``). The four row buses run to MG apart. Rows are never ORed
+with each other before MG, because a fill beat and a lookup beat of one SEL
+cycle can sit in two rows. At MG the merge sorts the four rows by kind: the
+fill's row carries the fill beat, and the other rows carry their parts of that
+SEL cycle's lookup beat. The row kinds come from the merge's own stage
+registers, and whether a beat is present comes from the capture registers'
+valid bits, never from the partitions' ``rsp_valid`` pins. In a cycle without a
+fill beat, MG loads the OR of the lookup rows into the output register. A fill
+beat goes to the output when no lookup beat and no held beat are present.
+Otherwise it waits in the hold buffer, whose oldest beat goes out in the next
+cycle without a lookup beat. Beats of different instructions may arrive in any
+order, and the beats of one instruction may arrive in any order.
 
 SEL reserves a hold slot for every fill that it issues together with a lookup,
 because whether the lookup returns a beat is known only at the merge. A
 reservation is made at SEL and released once its fill beat has passed MG,
-which blocks eight SEL cycles: the reserving one, the summary register, four
-pipeline stages to CP, the MG cycle and the registered room count. The room
-count keeps the reservation of the fill at MG, because the beat kinds reach MG
-from the rows too late for it. One fill and one lookup in every cycle therefore
-need eight slots, which the hold buffer has.
+which blocks nine SEL cycles: the reserving one, the summary register, five
+pipeline stages to CP (PT, TG, TC, DA, XB), the MG cycle and the registered
+room count. The room count keeps the reservation of the fill at MG, because
+the beat kinds reach MG from the rows too late for it. One fill and one lookup
+in every cycle therefore need nine slots, which the hold buffer has.
 
 A held beat could wait as long as lookup beats keep coming. To bound the wait,
 MG asks SEL for a drain cycle when its oldest held beat has waited eight
 cycles, and again every eight cycles after that. SEL then issues no lookup in
-the next cycle, so the held beat leaves within about fifteen cycles.
+the next cycle, which reaches MG seven cycles later, so the held beat leaves
+within about sixteen cycles. Each held beat counts its wait from its own
+arrival, and beats held in consecutive cycles count one cycle apart, so under
+a lookup beat in every cycle the held beats leave one every nine cycles. The
+first leaves sixteen cycles after it was held, and a full buffer of nine is
+empty about 88 cycles after its first beat was held.
 
 Configuration ring
 ------------------

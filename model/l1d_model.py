@@ -22,19 +22,22 @@ FULL_MASK = 0xFFFF
 
 # L2 link
 L2_REQ_CREDITS = 16
-REQUEST_QUEUE_DEPTH = 16
+REQUEST_QUEUE_DEPTH = 24
 STORE_DATA_SLOTS = 4
-FILL_SLOTS = 15
-L2_FILL_CREDITS = 15
-HOLD_SLOTS = 8
+FILL_SLOTS = 17
+L2_FILL_CREDITS = 17
+HOLD_SLOTS = 9
 
 # Edges after the SEL edge that issued an operation
-TC_EDGE = 2
-CAPTURE_EDGE = 3
-DA_EDGE = 3
-WRITE_EDGE = 4
-MERGE_EDGE = 6
-SAMPLE_EDGE = 7
+# PT takes edge 1 and TG edge 2. The credits leave TC and count in the next SEL decision.
+TC_EDGE = 3
+CAPTURE_EDGE = 4
+DA_EDGE = 4
+WRITE_EDGE = 5
+ROOM_EDGE = 6
+QUEUE_EDGE = 6
+MERGE_EDGE = 7
+SAMPLE_EDGE = 8
 
 # Bank operation codes
 OP_LOAD = 0
@@ -528,8 +531,7 @@ class Select:
     def reset(self):
         self.input_stage = None
         self.address_stage = None
-        self.match_stage = None
-        self.skid = None
+        self.buffer = []
         self.stall = False
         self.ready = False
         self.entry_credits = [NUM_ENTRIES] * NUM_BANKS
@@ -538,17 +540,18 @@ class Select:
         self.shared_fills = deque()
         self.finished = False
 
+    # SEL reads the buffer entry that the pointer names, here the first
     def held(self):
-        return self.skid if self.stall else self.match_stage
+        return self.buffer[0] if self.buffer else None
 
     def empty(self):
-        return (self.input_stage is None and self.address_stage is None
-                and self.match_stage is None and self.skid is None)
+        return self.input_stage is None and self.address_stage is None and not self.buffer
 
+    # Count the room as MG registered it in the cycle before, with the fill at MG still reserved
     def hold_in_use(self, edge, merge):
-        while self.shared_fills and self.shared_fills[0] + MERGE_EDGE < edge:
+        while self.shared_fills and self.shared_fills[0] + MERGE_EDGE + 1 < edge:
             self.shared_fills.popleft()
-        return len(self.shared_fills) + len(merge.hold)
+        return len(self.shared_fills) + merge.held_before
 
     # Decide one SEL cycle
     def decide(self, edge, link, merge, invalidate_waiting):
@@ -617,7 +620,7 @@ class Select:
             # Check credits, gap and room
             if self.entry_credits[bank] == 0 or self.record_credits[bank] == 0:
                 continue
-            if bank == gap_bank or (fill is not None and bank == fill.bank):
+            if bank == gap_bank or (fill is not None and bank // 2 == fill.bank // 2):
                 continue
             if link.room() == 0:
                 continue
@@ -655,22 +658,18 @@ class Select:
                               set=picked.set, tag=picked.tag, sector=picked.sector,
                               wdata=tuple(words), wmask=wmask)]
 
-    # Advance or hold front stages
+    # Advance or hold the front stages, with LM writing into the two-entry instruction buffer
     def advance(self, offered):
-        held = self.held()
-        if self.stall:
-            if self.finished:
-                self.skid = None
-                self.stall = False
-            accepted = None
-        else:
-            if held is not None and not self.finished:
-                self.skid = held
-                self.stall = True
-            self.match_stage = self.address_stage
+        if self.finished:
+            self.buffer.pop(0)
+        accepted = None
+        if not self.stall:
+            if self.address_stage is not None:
+                self.buffer.append(self.address_stage)
             self.address_stage = self.input_stage
             self.input_stage = offered
             accepted = offered
+        self.stall = len(self.buffer) == 2
         self.ready = not self.stall
         return accepted
 
@@ -750,10 +749,12 @@ class Merge:
 
     def reset(self):
         self.hold = deque()
+        self.held_before = 0
         self.out = None
 
     # Merge lookup and fill beats
     def step(self, lookup_beat, fill_beat):
+        self.held_before = len(self.hold)
         if lookup_beat is not None:
             self.out = lookup_beat
             if fill_beat is not None:
@@ -989,6 +990,8 @@ class UshuaiaL1D:
     def _clear_pipeline(self):
         self.tc_due = {}
         self.capture_due = {}
+        self.room_due = {}
+        self.queue_due = {}
         self.merge_due = {}
 
     def submit(self, *instructions):
@@ -1017,7 +1020,7 @@ class UshuaiaL1D:
 
     def idle(self):
         return (not self.program and self.select.empty() and not self.tc_due and not self.capture_due
-                and not self.merge_due and not self.link.queue and self.link.output is None
+                and not self.room_due and not self.queue_due and not self.merge_due and not self.link.queue and self.link.output is None
                 and self.link.slots_used() == 0 and not self.merge.hold and self.l2.idle()
                 and all(bank.free_entries() == NUM_ENTRIES for bank in self.banks)
                 and not self.ring.busy and not self.ring.pending and not self.ring.input)
@@ -1088,9 +1091,10 @@ class UshuaiaL1D:
             self.tc_due.setdefault(edge + TC_EDGE, []).append(operation)
             self.issues.append((edge, OP_NAMES[operation.op], operation.bank, operation.in_id))
 
-        # Bank TC
+        # Bank TC, with the credits straight back to SEL
         for operation in sorted(self.tc_due.pop(edge, []), key=lambda operation: operation.bank):
             ack = self.banks[operation.bank].operate(operation, edge)
+            self._return_credits(operation.bank, ack)
             self.capture_due.setdefault(edge + CAPTURE_EDGE - TC_EDGE, []).append((operation, ack))
             self.merge_due.setdefault(edge + MERGE_EDGE - TC_EDGE, []).append((operation, ack))
 
@@ -1120,36 +1124,34 @@ class UshuaiaL1D:
             self.link.receive_fill(fill)
             self.max_fill_slots = max(self.max_fill_slots, self.link.slots_used())
 
-        # Capture ack_* from the banks
+        # Capture ack_* from the banks, queue descriptors and hand back unused room
         parity_errors = 0
         for operation, ack in self.capture_due.pop(edge, []):
             self._capture(operation, ack)
             parity_errors += ack.parity_error
         self.ring.count_parity_errors(parity_errors)
+        for operation, ack in self.queue_due.pop(edge, []):
+            self._enqueue(operation, ack)
+        self.link.reserved -= self.room_due.pop(edge, 0)
 
         # Merge into out_* and load the fill head
         self._merge(edge)
         self.link.choose_head(edge)
         self.ring.main_edge()
 
-    def _capture(self, operation, ack):
-        bank = operation.bank
+    def _return_credits(self, bank, ack):
         self.select.entry_credits[bank] += ack.entry_credit
         self.select.record_credits[bank] += ack.record_credit
         if self.select.entry_credits[bank] > NUM_ENTRIES or self.select.record_credits[bank] > NUM_RECORDS:
             raise HazardError(f"bank {bank} credit overflow")
-        if operation.op == OP_LOAD:
-            self.link.reserved -= 1
-            if ack.miss_entry is not None:
-                sectors = [k for k in range(NUM_SECTORS) if ack.miss_sectors >> k & 1]
-                self.link.queue.append(Descriptor(False, bank, operation.set, operation.tag, sectors,
-                                                  entry=ack.miss_entry))
-        elif operation.op == OP_STORE:
-            self.link.reserved -= 1
-            self.link.store_reserved -= 1
-            self.link.store_slots += 1
-            self.link.queue.append(Descriptor(True, bank, operation.set, operation.tag, [operation.sector],
-                                              data=operation.wdata, mask=operation.wmask))
+
+    # Room that a lookup does not use counts again in the SEL decision at ROOM_EDGE
+    def _capture(self, operation, ack):
+        issue = operation.issue_edge
+        if operation.op == OP_LOAD and ack.miss_entry is None:
+            self.room_due[issue + ROOM_EDGE - 1] = self.room_due.get(issue + ROOM_EDGE - 1, 0) + 1
+        elif operation.op in (OP_LOAD, OP_STORE):
+            self.queue_due.setdefault(issue + QUEUE_EDGE, []).append((operation, ack))
         elif operation.op == OP_FILL:
             slot = self.link.slots[operation.slot]
             slot.in_flight = False
@@ -1157,6 +1159,20 @@ class UshuaiaL1D:
             if not ack.fill_more:
                 self.link.slots[operation.slot] = None
                 self.link.freed += 1
+
+    # Turn a reservation into a queued descriptor
+    def _enqueue(self, operation, ack):
+        bank = operation.bank
+        self.link.reserved -= 1
+        if operation.op == OP_LOAD:
+            sectors = [k for k in range(NUM_SECTORS) if ack.miss_sectors >> k & 1]
+            self.link.queue.append(Descriptor(False, bank, operation.set, operation.tag, sectors,
+                                              entry=ack.miss_entry))
+        else:
+            self.link.store_reserved -= 1
+            self.link.store_slots += 1
+            self.link.queue.append(Descriptor(True, bank, operation.set, operation.tag, [operation.sector],
+                                              data=operation.wdata, mask=operation.wmask))
         if len(self.link.queue) > REQUEST_QUEUE_DEPTH:
             raise HazardError("request queue overflow")
 

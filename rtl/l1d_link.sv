@@ -31,12 +31,12 @@ module l1d_link
   output logic                                     queue_popped,
   output logic                                     store_slot_freed,
 
-  // Fill pick for SEL's copy of the head, and the fill head
+  // Fill pick for SEL's copy of the head, and the head's copy in each row
   output logic                                     fill_pick_valid,
   output logic [2:0]                               fill_pick_bank,
-  output logic [1:0]                               fill_head_entry,
-  output logic [1:0]                               fill_head_sector,
-  output logic [SECTOR_BITS-1:0]                   fill_head_data,
+  output logic [NUM_PAIRS-1:0][1:0]                fill_row_entry,
+  output logic [NUM_PAIRS-1:0][1:0]                fill_row_sector,
+  output logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]    fill_row_data,
 
   // L2 requests
   output logic                                     l2_req_valid,
@@ -56,8 +56,8 @@ module l1d_link
 );
 
   localparam int WORDS = SECTOR_BITS / 32;
-  localparam int STORE_DEPTH = 4;
-  localparam int FILL_DEPTH = 3;
+  localparam int STORE_DEPTH = 5;
+  localparam int FILL_DEPTH = 4;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int PICK_COPIES = 8;
   localparam int COPY_BITS = SECTOR_BITS / PICK_COPIES;
@@ -174,6 +174,10 @@ module l1d_link
   logic                                    head_clk;
   logic                                    fill_head_valid;
   logic [SLOT_BITS-1:0]                    fill_head_slot;
+  logic [1:0]                              fill_head_entry;
+  logic [1:0]                              fill_head_sector;
+  logic [SECTOR_BITS-1:0]                  fill_head_data;
+  logic [NUM_PAIRS-1:0]                    fill_head_row;
   logic                                    offered_clk;
   logic                                    offered_valid;
   logic [SLOT_BITS-1:0]                    offered_slot;
@@ -745,15 +749,18 @@ module l1d_link
 
   // Head register, a new fill every cycle while the pick register holds one
   // SEL keeps its own copy of the valid bit and the bank, loaded from the pick
-  // register at the same edge, so that only the data crosses to the issue
-  // registers from here.
+  // register at the same edge, so that only the data crosses to the row
+  // copies from here. The head's row is kept one-hot, so that each row copy
+  // takes its enable straight from a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_head_valid <= 1'b0;
+      fill_head_row <= '0;
       offered_valid <= 1'b0;
       returned_valid <= 1'b0;
     end else begin
       fill_head_valid <= pick_valid;
+      fill_head_row <= pick_valid ? NUM_PAIRS'(1) << pick_bank[2:1] : '0;
       offered_valid <= fill_head_valid;
       returned_valid <= offered_valid;
     end
@@ -801,6 +808,35 @@ module l1d_link
     always_ff @(posedge head_clk) begin
       fill_head_data[COPY_BITS*copy +: COPY_BITS] <= data;
     end
+  end
+
+  // Copy the head into its row, one cycle behind the head
+  // A copy loads at the edge at which SEL's issue register takes the head's
+  // fill, and the port registers take it one edge later, while the head
+  // already holds the next fill. A head that SEL declines still loads its
+  // row copy, which no port register then reads.
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_fill_row
+    logic                   row_clk;
+    logic [1:0]             entry;
+    logic [1:0]             sector;
+    logic [SECTOR_BITS-1:0] data;
+
+    l1d_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(fill_head_row[row] || rst),
+      .test_enable(test_mode),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      entry <= fill_head_entry;
+      sector <= fill_head_sector;
+      data <= fill_head_data;
+    end
+
+    assign fill_row_entry[row] = entry;
+    assign fill_row_sector[row] = sector;
+    assign fill_row_data[row] = data;
   end
 
   // Keep the head that SEL saw, for its grant in the next cycle

@@ -32,12 +32,12 @@ module l1d_merge
   output logic [NUM_LANES*32-1:0]                  out_data
 );
 
-  // Stages from the issue summary to the output register's input
-  localparam int DEPTH = 5;
+  // Stages from the issue summary to the capture registers' cycle
+  localparam int DEPTH = 6;
 
   // Hold slot pointers, and a claim count up to every slot plus the fills on their way
   localparam int HOLD_BITS = $clog2(HOLD_SLOTS);
-  localparam int CLAIM_BITS = $clog2(HOLD_SLOTS + DEPTH + 1);
+  localparam int CLAIM_BITS = $clog2(HOLD_SLOTS + DEPTH + 2);
 
   // Lane groups, each with its own copies of the output selects
   localparam int GROUPS = 4;
@@ -83,6 +83,7 @@ module l1d_merge
   logic [HOLD_BITS:0]                      hold_count_next;
   logic                                    held_next;
   logic [HOLD_BITS-1:0]                    hold_tail;
+  logic [HOLD_BITS:0]                      tail_sum;
   logic [HOLD_SLOTS-1:0][2:0]              hold_wait;
   logic                                    held;
   logic                                    push;
@@ -329,7 +330,9 @@ module l1d_merge
   assign held = hold_count != '0;
   assign push = fill_beat && (look_valid || held);
   assign pop = !look_valid && held;
-  assign hold_tail = hold_head + hold_count[HOLD_BITS-1:0];
+  assign tail_sum = {1'b0, hold_head} + hold_count;
+  assign hold_tail = tail_sum >= (HOLD_BITS+1)'(HOLD_SLOTS) ? HOLD_BITS'(tail_sum - (HOLD_BITS+1)'(HOLD_SLOTS))
+      : tail_sum[HOLD_BITS-1:0];
   assign next_valid = look_valid || held || fill_beat;
 
   always_comb begin
@@ -362,7 +365,9 @@ module l1d_merge
       hold_head <= '0;
       hold_count <= '0;
     end else begin
-      hold_head <= hold_head + HOLD_BITS'(pop);
+      if (pop) begin
+        hold_head <= hold_head == HOLD_BITS'(HOLD_SLOTS - 1) ? '0 : hold_head + HOLD_BITS'(1);
+      end
       hold_count <= hold_count_next;
     end
   end

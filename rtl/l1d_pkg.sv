@@ -34,21 +34,21 @@ package l1d_pkg;
 
   // L2 link
   localparam int L2_REQ_CREDITS = 16;
-  localparam int FILL_SLOTS = 15;
+  localparam int FILL_SLOTS = 17;
   localparam int SOURCE_BITS = 5;
 
   // Scan chains
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 27;
+  localparam int TOP_SCAN_CHAINS = 30;
   localparam int SCAN_CHAINS = NUM_BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Top level
   localparam int HIGH_BITS = ADDR_BITS - 32;
   localparam int TAG_LOW_BITS = TAG_BITS - HIGH_BITS;
   localparam int LANE_PAIRS = NUM_LANES * (NUM_LANES - 1) / 2;
-  localparam int QUEUE_DEPTH = 20;
+  localparam int QUEUE_DEPTH = 24;
   localparam int STORE_SLOTS = 4;
-  localparam int HOLD_SLOTS = 8;
+  localparam int HOLD_SLOTS = 9;
   localparam int SLOT_PAIRS = FILL_SLOTS * (FILL_SLOTS - 1) / 2;
   localparam int SLOT_BITS = $clog2(FILL_SLOTS);
   localparam int ENTRY_CREDITS = NUM_ENTRIES;

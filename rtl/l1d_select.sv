@@ -4,6 +4,7 @@ module l1d_select
 (
   input  logic                                                clk,
   input  logic                                                rst,
+  input  logic                                                credit_rst,
   input  logic                                                test_mode,
 
   // AG register and the line-match stage
@@ -30,12 +31,12 @@ module l1d_select
   input  logic [SECTOR_BITS/32-1:0][NUM_LANES-1:0]            match_store_words,
   output logic                                                stall_next,
 
-  // Credit answers straight from the partitions, and the captured answers
+  // Credit answers straight from the partitions' TC registers
   input  logic [NUM_BANKS-1:0]                                entry_answer,
   input  logic [NUM_BANKS-1:0]                                record_answer,
+
+  // Miss flags from the capture registers
   input  logic [NUM_BANKS-1:0]                                miss_return,
-  input  logic [NUM_BANKS-1:0]                                entry_return,
-  input  logic [NUM_BANKS-1:0]                                record_return,
 
   // Request queue and store data buffer, from the link's registers
   input  logic                                                queue_popped,
@@ -45,18 +46,18 @@ module l1d_select
   input  logic [1:0]                                          hold_room,
   input  logic                                                drain_request,
 
-  // Fill pick and fill head in the link
+  // Fill pick in the link, and the fill head's row copies
   input  logic                                                fill_pick_valid,
   input  logic [2:0]                                          fill_pick_bank,
-  input  logic [1:0]                                          fill_head_entry,
-  input  logic [1:0]                                          fill_head_sector,
-  input  logic [SECTOR_BITS-1:0]                              fill_head_data,
+  input  logic [NUM_PAIRS-1:0][1:0]                           fill_row_entry,
+  input  logic [NUM_PAIRS-1:0][1:0]                           fill_row_sector,
+  input  logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]               fill_row_data,
 
   // Invalidate command
   input  logic                                                invalidate_pending,
   output logic                                                invalidate_issued,
 
-  // Issue registers
+  // Port registers, driving each bank's requests
   output logic [NUM_BANKS-1:0]                                issue_valid,
   output logic [NUM_BANKS-1:0][1:0]                           issue_op,
   output logic [NUM_BANKS-1:0][ID_BITS-1:0]                   issue_id,
@@ -70,7 +71,7 @@ module l1d_select
   output logic [NUM_BANKS-1:0][SECTOR_BITS-1:0]               issue_wdata,
   output logic [NUM_BANKS-1:0][SECTOR_BITS/32-1:0]            issue_wmask,
 
-  // Store data for the link's store buffer
+  // Store operation register, also the link's store data
   output logic [SECTOR_BITS-1:0]                              store_wdata,
   output logic [SECTOR_BITS/32-1:0]                           store_wmask,
 
@@ -89,47 +90,49 @@ module l1d_select
 
   localparam int WORDS = SECTOR_BITS / 32;
 
-  // Skid register, in front of the held register
-  logic                                        arrive;
-  logic                                        skid_valid;
-  logic [3:0]                                  skid_copy;
-  logic                                        skid_load;
-  logic                                        skid_clk;
-  logic                                        skid_data_clk;
-  logic                                        skid_store;
-  logic [ID_BITS-1:0]                          skid_id;
-  logic [HIGH_BITS-1:0]                        skid_high;
-  logic [HIGH_BITS-1:0]                        skid_high_next;
-  logic [NUM_LANES-1:0]                        skid_column;
-  logic [NUM_LANES-1:0][SET_BITS-1:0]          skid_set;
-  logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]      skid_tag_low;
-  logic [NUM_LANES-1:0]                        skid_carry;
-  logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0]    skid_word;
-  logic [LANE_PAIRS-1:0]                       skid_load_match;
-  logic [LANE_PAIRS-1:0]                       skid_sector_match;
-  logic [NUM_LANES-1:0]                        skid_winner;
-  logic [NUM_LANES*32-1:0]                     skid_data;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         skid_leaders;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         skid_first;
-  logic [NUM_PAIRS-1:0]                        skid_first_column;
-  logic [NUM_PAIRS-1:0]                        skid_pending;
-  logic [NUM_LANES-1:0]                        skid_store_pick;
-  logic [WORDS-1:0][NUM_LANES-1:0]             skid_store_words;
+  // Copies of the read pointer, each selecting one group of fields
+  localparam int READ_COPIES = 8;
 
-  // Held register, the instruction in SEL
-  logic                                        take;
-  logic                                        fresh_valid;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         fresh_leaders;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         fresh_first;
-  logic [NUM_PAIRS-1:0]                        fresh_first_column;
-  logic [NUM_PAIRS-1:0]                        fresh_pending;
-  logic [NUM_LANES-1:0]                        fresh_store_pick;
-  logic [WORDS-1:0][NUM_LANES-1:0]             fresh_store_words;
-  logic                                        held_load;
-  logic                                        held_clk;
-  logic                                        held_data_clk;
+  // Copies of each bank's fill select, each driving a quarter of the write fields
+  localparam int FILL_COPIES = 4;
+  localparam int QUARTER_BITS = SECTOR_BITS / FILL_COPIES;
+
+  // Cycles from a lookup's issue to the SEL cycle that sees its miss flags
+  localparam int ROOM_STAGES = 5;
+
+  // Instruction buffer, two entries and a read pointer
+  logic                                        arrive;
+  logic [READ_COPIES-1:0]                      read_copy;
+  logic [1:0]                                  entry_valid;
+  logic [1:0]                                  entry_write;
+  logic                                        other_valid;
+  logic                                        target;
+  logic                                        finish;
+  logic                                        started;
+
+  // Entry payloads and loop state
+  logic [1:0]                                  entry_store;
+  logic [1:0][ID_BITS-1:0]                     entry_id;
+  logic [1:0][HIGH_BITS-1:0]                   entry_high;
+  logic [1:0][HIGH_BITS-1:0]                   entry_high_next;
+  logic [1:0][NUM_LANES-1:0]                   entry_column;
+  logic [1:0][NUM_LANES-1:0][SET_BITS-1:0]     entry_set;
+  logic [1:0][NUM_LANES-1:0][TAG_LOW_BITS-1:0] entry_tag_low;
+  logic [1:0][NUM_LANES-1:0]                   entry_carry;
+  logic [1:0][NUM_LANES-1:0][LANE_WORD_BITS-1:0] entry_word;
+  logic [1:0][LANE_PAIRS-1:0]                  entry_load_match;
+  logic [1:0][LANE_PAIRS-1:0]                  entry_sector_match;
+  logic [1:0][NUM_LANES-1:0]                   entry_winner;
+  logic [1:0][NUM_LANES*32-1:0]                entry_data;
+  logic [1:0][NUM_PAIRS-1:0][NUM_LANES-1:0]    entry_leaders;
+  logic [1:0][NUM_PAIRS-1:0][NUM_LANES-1:0]    entry_first;
+  logic [1:0][NUM_PAIRS-1:0]                   entry_first_column;
+  logic [1:0][NUM_PAIRS-1:0]                   entry_pending;
+  logic [1:0][NUM_LANES-1:0]                   entry_store_pick;
+  logic [1:0][WORDS-1:0][NUM_LANES-1:0]        entry_store_words;
+
+  // Instruction in SEL, read through the pointer
   logic                                        held_valid;
-  logic                                        held_started;
   logic                                        held_store;
   logic [ID_BITS-1:0]                          held_id;
   logic [HIGH_BITS-1:0]                        held_high;
@@ -157,12 +160,14 @@ module l1d_select
   logic [NUM_BANKS-1:0][3:0]                   record_count;
   logic [NUM_BANKS-1:0]                        entry_ready;
   logic [NUM_BANKS-1:0]                        record_ready;
-  logic [NUM_BANKS-1:0][2:0]                   entry_keep;
-  logic [NUM_BANKS-1:0][2:0]                   entry_take;
-  logic [NUM_BANKS-1:0][3:0]                   record_keep;
-  logic [NUM_BANKS-1:0][3:0]                   record_take;
+  logic [NUM_BANKS-1:0][2:0]                   entry_up;
+  logic [NUM_BANKS-1:0][2:0]                   entry_down;
+  logic [NUM_BANKS-1:0][3:0]                   record_up;
+  logic [NUM_BANKS-1:0][3:0]                   record_down;
+  logic [NUM_BANKS-1:0]                        entry_ok;
+  logic [NUM_BANKS-1:0]                        record_ok;
   logic [NUM_BANKS-1:0]                        gap;
-  logic [3:0][NUM_PAIRS-1:0]                   lookup_stage;
+  logic [ROOM_STAGES-1:0][NUM_PAIRS-1:0]       lookup_stage;
   logic [NUM_BANKS-1:0]                        miss_seen;
   logic [NUM_PAIRS:0]                          unused_count;
   logic [4:0]                                  queue_free;
@@ -175,7 +180,6 @@ module l1d_select
   logic                                        store_left;
   logic [1:0][2:0]                             store_keep;
   logic [1:0][2:0]                             store_take;
-  logic [NUM_BANKS-1:0]                        credit_ok;
   logic [NUM_PAIRS:1]                          room_for;
   logic                                        hold_free;
 
@@ -197,8 +201,7 @@ module l1d_select
   logic [NUM_PAIRS-1:0]                        second_column;
   logic                                        load_room;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         served;
-  logic [NUM_BANKS-1:0]                        bank_ok;
-  logic [NUM_PAIRS-1:0]                        pair_ok;
+  logic [NUM_BANKS-1:0]                        bank_open;
   logic                                        load_go;
   logic [NUM_PAIRS-1:0]                        load_issue;
   logic [NUM_BANKS-1:0]                        load_bank_hit;
@@ -221,24 +224,31 @@ module l1d_select
 
   // Loop result
   logic [NUM_PAIRS-1:0]                        pair_issue;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         next_remaining;
-  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         next_first;
-  logic [NUM_PAIRS-1:0]                        next_column;
-  logic [NUM_PAIRS-1:0]                        next_pending;
   logic                                        done;
 
   // Issue register inputs
   logic [NUM_BANKS-1:0]                        next_valid;
   logic [NUM_BANKS-1:0][1:0]                   next_op;
-  logic [NUM_LANES*LANE_WORD_BITS-1:0]         next_words;
   logic [NUM_PAIRS-1:0][SET_BITS-1:0]          next_set;
   logic [NUM_PAIRS-1:0][TAG_BITS-1:0]          next_tag;
   logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]       next_sectors;
-  logic [1:0]                                  next_entry;
-  logic [1:0]                                  next_sector;
-  logic [SECTOR_BITS-1:0]                      next_wdata;
-  logic [WORDS-1:0]                            next_wmask;
-  logic                                        store_copy_clk;
+  logic [NUM_PAIRS-1:0]                        descriptor_load;
+
+  // Issue registers at the middle
+  logic [NUM_BANKS-1:0]                        bank_valid;
+  logic [NUM_BANKS-1:0][1:0]                   bank_op;
+  logic [NUM_BANKS-1:0]                        bank_lookup;
+  logic [NUM_BANKS-1:0]                        bank_write;
+  logic [NUM_BANKS-1:0][FILL_COPIES-1:0]       bank_fill;
+  logic [NUM_PAIRS-1:0][SET_BITS-1:0]          pair_set;
+  logic [NUM_PAIRS-1:0][TAG_BITS-1:0]          pair_tag;
+  logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]       pair_sectors;
+  logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         pair_lanes;
+  logic                                        shared_clk;
+  logic [ID_BITS-1:0]                          lookup_id;
+  logic [NUM_LANES*LANE_WORD_BITS-1:0]         lookup_words;
+  logic                                        store_clk;
+  logic [1:0]                                  store_wsector;
 
   logic                                        summary_clk;
 
@@ -275,30 +285,245 @@ module l1d_select
     return row;
   endfunction
 
-  // Take a new instruction when the held one finishes
-  // The skid register is full only while AG is stalled, so an arriving
-  // instruction never meets a full skid register.
+  // Take an arriving instruction into the free entry
+  // The write target comes from registers, so no wide enable waits on the
+  // late credit answers. An instruction arrives only while an entry is free.
   assign arrive = ag_valid && !stall;
-  assign take = done;
+  assign held_valid = read_copy[0] ? entry_valid[1] : entry_valid[0];
+  assign other_valid = read_copy[0] ? entry_valid[0] : entry_valid[1];
+  assign target = read_copy[0] ^ held_valid;
+  assign entry_write[0] = arrive && !target;
+  assign entry_write[1] = arrive && target;
+
+  // Read the instruction in SEL through the pointer copies
+  assign held_leaders = read_copy[0] ? entry_leaders[1] : entry_leaders[0];
+  assign held_first = read_copy[0] ? entry_first[1] : entry_first[0];
+  assign held_first_column = read_copy[0] ? entry_first_column[1] : entry_first_column[0];
+  assign held_pending = read_copy[0] ? entry_pending[1] : entry_pending[0];
+  assign held_store_pick = read_copy[1] ? entry_store_pick[1] : entry_store_pick[0];
+  assign held_store_words = read_copy[1] ? entry_store_words[1] : entry_store_words[0];
+  assign held_store = read_copy[1] ? entry_store[1] : entry_store[0];
+  assign held_id = read_copy[1] ? entry_id[1] : entry_id[0];
+  assign held_column = read_copy[2] ? entry_column[1] : entry_column[0];
+  assign held_set = read_copy[2] ? entry_set[1] : entry_set[0];
+  assign held_carry = read_copy[2] ? entry_carry[1] : entry_carry[0];
+  assign held_high = read_copy[2] ? entry_high[1] : entry_high[0];
+  assign held_high_next = read_copy[2] ? entry_high_next[1] : entry_high_next[0];
+  assign held_word = read_copy[2] ? entry_word[1] : entry_word[0];
+  assign held_tag_low = read_copy[3] ? entry_tag_low[1] : entry_tag_low[0];
+  assign held_load_match = read_copy[4] ? entry_load_match[1] : entry_load_match[0];
+  assign held_winner = read_copy[4] ? entry_winner[1] : entry_winner[0];
+  assign held_sector_match = read_copy[5] ? entry_sector_match[1] : entry_sector_match[0];
+  assign held_data[NUM_LANES*16-1:0] = read_copy[6] ? entry_data[1][NUM_LANES*16-1:0] : entry_data[0][NUM_LANES*16-1:0];
+  assign held_data[NUM_LANES*32-1:NUM_LANES*16] = read_copy[7] ? entry_data[1][NUM_LANES*32-1:NUM_LANES*16]
+      : entry_data[0][NUM_LANES*32-1:NUM_LANES*16];
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     assign held_sector[lane] = held_word[lane][LANE_WORD_BITS-1:3];
     assign held_word_index[lane] = held_word[lane][2:0];
-    assign next_words[LANE_WORD_BITS*lane +: LANE_WORD_BITS] = held_word[lane];
   end
 
-  // Check credits and hold slots from registers
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      credit_ok[bank] = entry_ready[bank] && record_ready[bank];
+  // Flip the pointer at the end of each instruction
+  // The late credit answers reach the pointer, the stall and the counters,
+  // which are narrow registers, and never a wide load enable. keep holds the
+  // copies apart, since synthesis merges equal registers.
+  assign finish = held_valid && done;
+  assign stall_next = held_valid && !done && (other_valid || arrive);
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_copy
+    logic pointer;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer <= 1'b0;
+      end else begin
+        pointer <= pointer ^ finish;
+      end
     end
-    hold_free = summary_fill_reserved ? hold_room[1] : hold_room[0];
+
+    assign read_copy[copy] = pointer;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || finish) begin
+      started <= 1'b0;
+    end else begin
+      started <= started || pair_issue != '0;
+    end
+  end
+
+  // Instruction buffer entries
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic                                     reading;
+    logic                                     payload_clk;
+    logic                                     data_clk;
+    logic                                     state_clk;
+    logic                                     valid;
+    logic                                     store;
+    logic [ID_BITS-1:0]                       id;
+    logic [HIGH_BITS-1:0]                     high;
+    logic [HIGH_BITS-1:0]                     high_next;
+    logic [NUM_LANES-1:0]                     column;
+    logic [NUM_LANES-1:0][SET_BITS-1:0]       set;
+    logic [NUM_LANES-1:0][TAG_LOW_BITS-1:0]   tag_low;
+    logic [NUM_LANES-1:0]                     carry;
+    logic [NUM_LANES-1:0][LANE_WORD_BITS-1:0] word;
+    logic [LANE_PAIRS-1:0]                    load_match;
+    logic [LANE_PAIRS-1:0]                    sector_match;
+    logic [NUM_LANES-1:0]                     winner;
+    logic [NUM_LANES*32-1:0]                  data;
+    logic [NUM_PAIRS-1:0][NUM_LANES-1:0]      leaders;
+    logic [NUM_PAIRS-1:0][NUM_LANES-1:0]      first;
+    logic [NUM_PAIRS-1:0]                     first_column;
+    logic [NUM_PAIRS-1:0]                     pending;
+    logic [NUM_LANES-1:0]                     store_pick;
+    logic [WORDS-1:0][NUM_LANES-1:0]          store_words;
+    logic [NUM_BANKS-1:0]                     open;
+    logic [NUM_PAIRS-1:0]                     issue;
+    logic [NUM_PAIRS-1:0][NUM_LANES-1:0]      leaders_base;
+    logic [NUM_PAIRS-1:0][NUM_LANES-1:0]      first_base;
+    logic [NUM_PAIRS-1:0]                     first_column_base;
+    logic [NUM_PAIRS-1:0]                     pending_base;
+
+    assign reading = read_copy[0] == 1'(index);
+
+    // Load the payload when an instruction arrives in this entry
+    l1d_clock_gate u_payload_gate (
+      .clk(clk),
+      .enable(entry_write[index] || rst),
+      .test_enable(test_mode),
+      .gated_clk(payload_clk)
+    );
+
+    l1d_clock_gate u_data_gate (
+      .clk(clk),
+      .enable((entry_write[index] && ag_store) || rst),
+      .test_enable(test_mode),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      store <= ag_store;
+      id <= ag_id;
+      high <= ag_high;
+      high_next <= ag_high_next;
+      column <= match_column;
+      set <= match_set;
+      tag_low <= match_tag_low;
+      carry <= ag_carry;
+      word <= match_word;
+      load_match <= match_load;
+      sector_match <= match_sector;
+      winner <= match_winner;
+    end
+
+    always_ff @(posedge data_clk) begin
+      data <= ag_data;
+    end
+
+    // Prepare the loop state of each pair without a lookup issue
+    always_comb begin
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        if (rst) begin
+          leaders_base[pair] = '0;
+          first_base[pair] = '0;
+          first_column_base[pair] = 1'b0;
+          pending_base[pair] = 1'b0;
+        end else if (reading && store_go && store_pair_hit[pair]) begin
+          leaders_base[pair] = rest[pair];
+          first_base[pair] = second[pair];
+          first_column_base[pair] = second_column[pair];
+          pending_base[pair] = pair_several[pair];
+        end else if (entry_write[index]) begin
+          leaders_base[pair] = match_leaders[pair];
+          first_base[pair] = match_first[pair];
+          first_column_base[pair] = match_first_column[pair];
+          pending_base[pair] = match_pending[pair];
+        end else begin
+          leaders_base[pair] = leaders[pair];
+          first_base[pair] = first[pair];
+          first_column_base[pair] = first_column[pair];
+          pending_base[pair] = pending[pair];
+        end
+      end
+    end
+
+    // Issue this entry's lookups on the credits, the answers of this cycle included
+    // The banks that a lookup may reach are prepared for this entry alone, so
+    // that the late answers pass two gates before the select of the state.
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_open
+      assign open[bank] = reading && bank_open[bank] && !rst;
+    end
+
+    for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_issue
+      assign issue[pair] = (open[2*pair] && entry_ok[2*pair] && record_ok[2*pair])
+          || (open[2*pair+1] && entry_ok[2*pair+1] && record_ok[2*pair+1]);
+    end
+
+    // Update the loop state while SEL reads this entry
+    l1d_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(entry_write[index] || (reading && valid) || rst),
+      .test_enable(test_mode),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        leaders[pair] <= issue[pair] ? rest[pair] : leaders_base[pair];
+        first[pair] <= issue[pair] ? second[pair] : first_base[pair];
+        first_column[pair] <= issue[pair] ? second_column[pair] : first_column_base[pair];
+        pending[pair] <= issue[pair] ? pair_several[pair] : pending_base[pair];
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        store_pick <= '0;
+        store_words <= '0;
+      end else begin
+        valid <= entry_write[index] || (valid && !(reading && finish));
+        if (entry_write[index]) begin
+          store_pick <= match_store_pick;
+          store_words <= match_store_words;
+        end else if (reading && store_go) begin
+          store_pick <= store_next_pick;
+          store_words <= store_next_words;
+        end
+      end
+    end
+
+    assign entry_valid[index] = valid;
+    assign entry_store[index] = store;
+    assign entry_id[index] = id;
+    assign entry_high[index] = high;
+    assign entry_high_next[index] = high_next;
+    assign entry_column[index] = column;
+    assign entry_set[index] = set;
+    assign entry_tag_low[index] = tag_low;
+    assign entry_carry[index] = carry;
+    assign entry_word[index] = word;
+    assign entry_load_match[index] = load_match;
+    assign entry_sector_match[index] = sector_match;
+    assign entry_winner[index] = winner;
+    assign entry_data[index] = data;
+    assign entry_leaders[index] = leaders;
+    assign entry_first[index] = first;
+    assign entry_first_column[index] = first_column;
+    assign entry_pending[index] = pending;
+    assign entry_store_pick[index] = store_pick;
+    assign entry_store_words[index] = store_words;
+  end
+
+  // Check the hold slots from registers
+  assign hold_free = summary_fill_reserved ? hold_room[1] : hold_room[0];
 
   // Land the captured miss flags beside SEL
   // The capture registers stand beside the partitions, so the flags take a
   // cycle of their own to reach the loop, and the lookup's queue room returns
-  // five cycles after its issue.
+  // six cycles after its issue.
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_seen <= '0;
@@ -312,13 +537,12 @@ module l1d_select
     int total;
     total = 0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      total = total + int'(lookup_stage[3][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
+      total = total + int'(lookup_stage[ROOM_STAGES-1][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
     end
     for (int count = 0; count <= NUM_PAIRS; count++) begin
       unused_count[count] = total == count;
     end
   end
-
   // Check queue room for one to four descriptors
   // The returned count only selects among compares of the free count.
   always_comb begin
@@ -360,7 +584,7 @@ module l1d_select
   end
 
   // Issue a waiting invalidate between instructions
-  assign invalidate_block = invalidate_pending && !held_started;
+  assign invalidate_block = invalidate_pending && !started;
   assign invalidate_go = invalidate_block && gap == '0;
   assign invalidate_issued = invalidate_go;
 
@@ -389,11 +613,24 @@ module l1d_select
   assign fill_pair_busy = fill_any ? NUM_PAIRS'(1) << head_bank[2:1] : '0;
   assign fill_bank_hit = fill_go ? fill_bank_busy : '0;
 
-  // Find the banks that can take a lookup this cycle
+  // Find the banks that a lookup may reach this cycle, from registers
   // A fill keeps lookups off both banks of its pair, so that each row of the
   // merge carries one kind of beat and is ORed beside the row.
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_ok
-    assign bank_ok[bank] = credit_ok[bank] && !gap[bank] && !fill_pair_busy[bank/2];
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_open
+    localparam int PAIR = bank / 2;
+    localparam logic COLUMN = 1'(bank % 2);
+
+    assign bank_open[bank] = load_go && held_pending[PAIR] && held_first_column[PAIR] == COLUMN
+        && !gap[bank] && !fill_pair_busy[PAIR];
+  end
+
+  // Issue each open bank's lookup on its credits, the answers of this cycle included
+  // The answers come straight from the partitions' TC registers and arrive
+  // late, so they meet the prepared checks in the last gates.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_credit
+    assign entry_ok[bank] = entry_ready[bank] || entry_answer[bank];
+    assign record_ok[bank] = record_ready[bank] || record_answer[bank];
+    assign load_bank_hit[bank] = bank_open[bank] && entry_ok[bank] && record_ok[bank];
   end
 
   // Issue the lowest remaining leader of each pair
@@ -405,10 +642,7 @@ module l1d_select
     assign pair_several[pair] = rest[pair] != '0;
     assign second[pair] = lowest_lane(rest[pair]);
     assign second_column[pair] = (second[pair] & held_column) != '0;
-    assign pair_ok[pair] = held_first_column[pair] ? bank_ok[2*pair+1] : bank_ok[2*pair];
-    assign load_issue[pair] = held_pending[pair] && pair_ok[pair] && load_go;
-    assign load_bank_hit[2*pair] = load_issue[pair] && !held_first_column[pair];
-    assign load_bank_hit[2*pair+1] = load_issue[pair] && held_first_column[pair];
+    assign load_issue[pair] = load_bank_hit[2*pair] || load_bank_hit[2*pair+1];
   end
 
   // Serve the lanes of each picked leader's line
@@ -533,172 +767,29 @@ module l1d_select
   // A store issues in one pair, and its lane is that pair's lowest leader.
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_next
     assign pair_issue[pair] = load_issue[pair] || (store_go && store_pair_hit[pair]);
-    assign next_remaining[pair] = pair_issue[pair] ? rest[pair] : held_leaders[pair];
-    assign next_first[pair] = pair_issue[pair] ? second[pair] : held_first[pair];
-    assign next_column[pair] = pair_issue[pair] ? second_column[pair] : held_first_column[pair];
-    assign next_pending[pair] = pair_issue[pair] ? pair_several[pair] : held_pending[pair];
   end
 
-  // Finish when no pair keeps a leader, formed beside the update
+  // Finish when no pair keeps a leader
+  // Each pair's part is prepared from registers, and its lookup issue, which
+  // carries the late credit answers, only completes it.
   always_comb begin
+    logic settled;
+    logic closing;
     done = 1'b1;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      if (held_pending[pair] && !(pair_issue[pair] && !pair_several[pair])) begin
+      settled = !held_pending[pair] || (!pair_several[pair] && store_go && store_pair_hit[pair]);
+      closing = held_pending[pair] && !pair_several[pair];
+      if (!(settled || (closing && load_issue[pair]))) begin
         done = 1'b0;
       end
     end
   end
 
-  assign stall_next = held_valid && !done;
-  assign skid_load = arrive && !done;
-  assign held_load = take && (skid_valid || arrive);
-
-  // Choose the held register's next instruction, from the skid register first
-  assign fresh_valid = skid_valid || arrive;
-  assign fresh_leaders = skid_valid ? skid_leaders : (arrive ? match_leaders : '0);
-  assign fresh_first = skid_valid ? skid_first : (arrive ? match_first : '0);
-  assign fresh_first_column = skid_valid ? skid_first_column : (arrive ? match_first_column : '0);
-  assign fresh_pending = skid_valid ? skid_pending : (arrive ? match_pending : '0);
-  assign fresh_store_pick = skid_valid ? skid_store_pick : (arrive ? match_store_pick : '0);
-  assign fresh_store_words = skid_valid ? skid_store_words : (arrive ? match_store_words : '0);
-
-  // Loop state of the held instruction
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-      held_valid <= 1'b0;
-      held_started <= 1'b0;
-      held_leaders <= '0;
-      held_first <= '0;
-      held_first_column <= '0;
-      held_pending <= '0;
-      held_store_pick <= '0;
-      held_store_words <= '0;
-    end else if (take) begin
-      skid_valid <= 1'b0;
-      held_valid <= fresh_valid;
-      held_started <= 1'b0;
-      held_leaders <= fresh_leaders;
-      held_first <= fresh_first;
-      held_first_column <= fresh_first_column;
-      held_pending <= fresh_pending;
-      held_store_pick <= fresh_store_pick;
-      held_store_words <= fresh_store_words;
-    end else begin
-      skid_valid <= skid_valid || arrive;
-      held_started <= held_started || pair_issue != '0;
-      held_leaders <= next_remaining;
-      held_first <= next_first;
-      held_first_column <= next_column;
-      held_pending <= next_pending;
-      if (store_go) begin
-        held_store_pick <= store_next_pick;
-        held_store_words <= store_next_words;
-      end
-    end
-  end
-
-  // Skid payload, loaded when an instruction arrives behind an unfinished one
-  l1d_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load || rst),
-    .test_enable(test_mode),
-    .gated_clk(skid_clk)
-  );
-
-  l1d_clock_gate u_skid_data_gate (
-    .clk(clk),
-    .enable((skid_load && ag_store) || rst),
-    .test_enable(test_mode),
-    .gated_clk(skid_data_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_store <= ag_store;
-    skid_id <= ag_id;
-    skid_high <= ag_high;
-    skid_high_next <= ag_high_next;
-    skid_column <= match_column;
-    skid_set <= match_set;
-    skid_tag_low <= match_tag_low;
-    skid_carry <= ag_carry;
-    skid_word <= match_word;
-    skid_load_match <= match_load;
-    skid_sector_match <= match_sector;
-    skid_winner <= match_winner;
-    skid_leaders <= match_leaders;
-    skid_first <= match_first;
-    skid_first_column <= match_first_column;
-    skid_pending <= match_pending;
-    skid_store_pick <= match_store_pick;
-    skid_store_words <= match_store_words;
-  end
-
-  always_ff @(posedge skid_data_clk) begin
-    skid_data <= ag_data;
-  end
-
-  // Held payload, from the skid register or straight from the match stage
-  // The skid_valid select sits before the register, so its fan-out is off
-  // every SEL path.
-  l1d_clock_gate u_held_gate (
-    .clk(clk),
-    .enable(held_load || rst),
-    .test_enable(test_mode),
-    .gated_clk(held_clk)
-  );
-
-  l1d_clock_gate u_held_data_gate (
-    .clk(clk),
-    .enable((held_load && (skid_valid ? skid_store : ag_store)) || rst),
-    .test_enable(test_mode),
-    .gated_clk(held_data_clk)
-  );
-
-  // Copy skid_valid for the payload's selects
-  // Each copy selects 250 to 420 bits instead of one flop selecting 1,500.
-  // keep holds the copies apart, since synthesis merges equal registers.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_skid_copy
-    logic valid;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst || take) begin
-        valid <= 1'b0;
-      end else begin
-        valid <= valid || arrive;
-      end
-    end
-
-    assign skid_copy[copy] = valid;
-  end
-
-  always_ff @(posedge held_clk) begin
-    held_store <= skid_copy[0] ? skid_store : ag_store;
-    held_id <= skid_copy[0] ? skid_id : ag_id;
-    held_high <= skid_copy[0] ? skid_high : ag_high;
-    held_high_next <= skid_copy[0] ? skid_high_next : ag_high_next;
-    held_column <= skid_copy[0] ? skid_column : match_column;
-    held_set <= skid_copy[0] ? skid_set : match_set;
-    held_tag_low <= skid_copy[0] ? skid_tag_low : match_tag_low;
-    held_carry <= skid_copy[0] ? skid_carry : ag_carry;
-    held_word <= skid_copy[1] ? skid_word : match_word;
-    held_load_match <= skid_copy[1] ? skid_load_match : match_load;
-    held_sector_match <= skid_copy[1] ? skid_sector_match : match_sector;
-    held_winner <= skid_copy[1] ? skid_winner : match_winner;
-  end
-
-  always_ff @(posedge held_data_clk) begin
-    held_data[NUM_LANES*16-1:0] <= skid_copy[2] ? skid_data[NUM_LANES*16-1:0] : ag_data[NUM_LANES*16-1:0];
-    held_data[NUM_LANES*32-1:NUM_LANES*16] <= skid_copy[3] ? skid_data[NUM_LANES*32-1:NUM_LANES*16]
-        : ag_data[NUM_LANES*32-1:NUM_LANES*16];
-  end
-
   // Operation of each bank
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      next_valid[bank] = invalidate_go || fill_bank_hit[bank] || load_bank_hit[bank]
-          || (store_go && store_bank_hit[bank]);
+      next_valid[bank] = invalidate_go || fill_bank_hit[bank] || (store_go && store_bank_hit[bank])
+          || load_bank_hit[bank];
       if (invalidate_go) begin
         next_op[bank] = OP_INVALIDATE;
       end else if (fill_bank_hit[bank]) begin
@@ -711,8 +802,9 @@ module l1d_select
     end
   end
 
-
-  // Pair fields, from the pair's picked lane or the store's lane
+  // Lookup descriptor of each pair, from the pair's picked lane or the store's lane
+  // It loads whenever the pair may issue, whether or not its bank has a
+  // credit, so that its enable waits on no credit answer.
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_pair
     logic [SET_BITS-1:0]     load_set;
     logic [TAG_LOW_BITS-1:0] load_tag_low;
@@ -739,18 +831,113 @@ module l1d_select
     assign next_set[pair] = held_store ? store_set : load_set;
     assign next_tag[pair] = held_store ? store_tag : {load_carry ? held_high_next : held_high, load_tag_low};
     assign next_sectors[pair] = load_sectors;
+    assign descriptor_load[pair] = (load_go && held_pending[pair]) || (store_go && store_pair_hit[pair]);
   end
 
-  // Select the fill data by the head, since a bank's write fields load no fill
-  // in an invalidate's cycle and no store while the head can issue
-  assign next_entry = fill_any ? fill_head_entry : '0;
-  assign next_sector = fill_any ? fill_head_sector : store_sector;
-  assign next_wdata = fill_any ? fill_head_data : store_data;
-  assign next_wmask = fill_any ? '0 : store_mask;
+  // Issue registers at the middle of the west region
+  // Each bank's operation bits are decoded here, so that a port register
+  // takes its enables and its write select straight from a flop. keep holds
+  // the fill select copies apart.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_issue
+    logic       valid;
+    logic [1:0] op;
+    logic       lookup;
+    logic       write;
 
-  // Issue registers of each bank, placed beside the bank's pins
-  // Every bank has its own copy of the request fields, loaded only for its own
-  // operation. keep holds the copies apart where their inputs are equal.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        op <= '0;
+        lookup <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        valid <= next_valid[bank];
+        op <= next_op[bank];
+        lookup <= load_bank_hit[bank] || (store_go && store_bank_hit[bank]);
+        write <= fill_bank_hit[bank] || (store_go && store_bank_hit[bank]);
+      end
+    end
+
+    for (genvar copy = 0; copy < FILL_COPIES; copy++) begin : g_fill_copy
+      logic fill;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          fill <= 1'b0;
+        end else begin
+          fill <= fill_bank_hit[bank];
+        end
+      end
+
+      assign bank_fill[bank][copy] = fill;
+    end
+
+    assign bank_valid[bank] = valid;
+    assign bank_op[bank] = op;
+    assign bank_lookup[bank] = lookup;
+    assign bank_write[bank] = write;
+  end
+
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_pair_issue
+    logic                   descriptor_clk;
+    logic [SET_BITS-1:0]    set;
+    logic [TAG_BITS-1:0]    tag;
+    logic [NUM_SECTORS-1:0] sectors;
+    logic [NUM_LANES-1:0]   lanes;
+
+    l1d_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(descriptor_load[pair] || rst),
+      .test_enable(test_mode),
+      .gated_clk(descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      set <= next_set[pair];
+      tag <= next_tag[pair];
+      sectors <= next_sectors[pair];
+      lanes <= served[pair];
+    end
+
+    assign pair_set[pair] = set;
+    assign pair_tag[pair] = tag;
+    assign pair_sectors[pair] = sectors;
+    assign pair_lanes[pair] = lanes;
+  end
+
+  // Instruction fields that every pair's descriptor shares
+  l1d_clock_gate u_shared_gate (
+    .clk(clk),
+    .enable(load_go || store_go || rst),
+    .test_enable(test_mode),
+    .gated_clk(shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
+    lookup_id <= held_id;
+    lookup_words <= held_word;
+  end
+
+  // Store operation, also the link's store data
+  l1d_clock_gate u_store_gate (
+    .clk(clk),
+    .enable(store_go || rst),
+    .test_enable(test_mode),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_wsector <= store_sector;
+    store_wdata <= store_data;
+    store_wmask <= store_mask;
+  end
+
+  // Port registers of each bank, placed beside the bank's pins (PT)
+  // They take their pair's descriptor and, for a fill, the fill head's copy
+  // in their row. Nothing but the enables and the write select stands between
+  // the issue registers and these flops. keep holds the copies apart where
+  // their inputs are equal.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_port
     localparam int PAIR = bank / 2;
 
@@ -775,43 +962,47 @@ module l1d_select
         valid <= 1'b0;
         op <= '0;
       end else begin
-        valid <= next_valid[bank];
-        op <= next_op[bank];
+        valid <= bank_valid[bank];
+        op <= bank_op[bank];
       end
     end
 
     // Load the lookup fields for a lookup or a store to this bank
     l1d_clock_gate u_lookup_gate (
       .clk(clk),
-      .enable(load_bank_hit[bank] || (store_go && store_bank_hit[bank]) || rst),
+      .enable(bank_lookup[bank] || rst),
       .test_enable(test_mode),
       .gated_clk(lookup_clk)
     );
 
     (* keep *)
     always_ff @(posedge lookup_clk) begin
-      id <= held_id;
-      set <= next_set[PAIR];
-      tag <= next_tag[PAIR];
-      sectors <= next_sectors[PAIR];
-      lanes <= served[PAIR];
-      words <= next_words;
+      id <= lookup_id;
+      set <= pair_set[PAIR];
+      tag <= pair_tag[PAIR];
+      sectors <= pair_sectors[PAIR];
+      lanes <= pair_lanes[PAIR];
+      words <= lookup_words;
     end
 
     // Load the write fields for a fill or a store to this bank
     l1d_clock_gate u_write_gate (
       .clk(clk),
-      .enable(fill_bank_hit[bank] || (store_go && store_bank_hit[bank]) || rst),
+      .enable(bank_write[bank] || rst),
       .test_enable(test_mode),
       .gated_clk(write_clk)
     );
 
     (* keep *)
     always_ff @(posedge write_clk) begin
-      entry <= next_entry;
-      sector <= next_sector;
-      wdata <= next_wdata;
-      wmask <= next_wmask;
+      entry <= bank_fill[bank][0] ? fill_row_entry[PAIR] : 2'b00;
+      sector <= bank_fill[bank][0] ? fill_row_sector[PAIR] : store_wsector;
+      wmask <= bank_fill[bank][0] ? '0 : store_wmask;
+      for (int quarter = 0; quarter < FILL_COPIES; quarter++) begin
+        wdata[QUARTER_BITS*quarter +: QUARTER_BITS] <= bank_fill[bank][quarter]
+            ? fill_row_data[PAIR][QUARTER_BITS*quarter +: QUARTER_BITS]
+            : store_wdata[QUARTER_BITS*quarter +: QUARTER_BITS];
+      end
     end
 
     assign issue_valid[bank] = valid;
@@ -828,30 +1019,15 @@ module l1d_select
     assign issue_wmask[bank] = wmask;
   end
 
-  // Store data for the link, loaded with each store
-  l1d_clock_gate u_store_copy_gate (
-    .clk(clk),
-    .enable(store_go || rst),
-    .test_enable(test_mode),
-    .gated_clk(store_copy_clk)
-  );
-
-  always_ff @(posedge store_copy_clk) begin
-    store_wdata <= store_data;
-    store_wmask <= store_mask;
-  end
-
-  // Count credits both ways from registers, so that an issue only selects
-  // The ready flags record a nonzero count or a credit that the bank returns
-  // in this cycle. They take the raw answer, which the count sees one cycle
-  // later through the top's capture, so that no capture register reaches the
-  // loop.
+  // Count entry and record credits
+  // The answers of this cycle and the issue select among counts prepared
+  // from the registers, so that no adder follows the late answers.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      entry_keep[bank] = entry_count[bank] + {2'b00, entry_return[bank]};
-      entry_take[bank] = entry_keep[bank] - 3'd1;
-      record_keep[bank] = record_count[bank] + {3'b000, record_return[bank]};
-      record_take[bank] = record_keep[bank] - 4'd1;
+      entry_up[bank] = entry_count[bank] + 3'd1;
+      entry_down[bank] = entry_count[bank] - 3'd1;
+      record_up[bank] = record_count[bank] + 4'd1;
+      record_down[bank] = record_count[bank] - 4'd1;
     end
     for (int freed = 0; freed < 2; freed++) begin
       store_keep[freed] = store_free + 3'(freed);
@@ -859,37 +1035,48 @@ module l1d_select
     end
   end
 
-
-  // Entry and record credits, queue room and store data slots
+  // The counters take the answer reset, which outlasts the banks' pipelines,
+  // because a bank can still answer for an operation issued before a short
+  // reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (credit_rst) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         entry_count[bank] <= 3'(ENTRY_CREDITS);
         record_count[bank] <= 4'(RECORD_CREDITS);
       end
       entry_ready <= '1;
       record_ready <= '1;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (entry_answer[bank] && !load_bank_hit[bank]) begin
+          entry_count[bank] <= entry_up[bank];
+          entry_ready[bank] <= 1'b1;
+        end else if (!entry_answer[bank] && load_bank_hit[bank]) begin
+          entry_count[bank] <= entry_down[bank];
+          entry_ready[bank] <= entry_down[bank] != '0;
+        end
+        if (record_answer[bank] && !load_bank_hit[bank]) begin
+          record_count[bank] <= record_up[bank];
+          record_ready[bank] <= 1'b1;
+        end else if (!record_answer[bank] && load_bank_hit[bank]) begin
+          record_count[bank] <= record_down[bank];
+          record_ready[bank] <= record_down[bank] != '0;
+        end
+      end
+    end
+  end
+
+  // Store gap, queue room and store data slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
       gap <= '0;
       lookup_stage <= '0;
       queue_free <= 5'(QUEUE_DEPTH);
       store_free <= 3'(STORE_SLOTS);
       store_left <= 1'b1;
     end else begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (load_bank_hit[bank]) begin
-          entry_count[bank] <= entry_take[bank];
-          entry_ready[bank] <= entry_take[bank] != '0 || entry_answer[bank];
-          record_count[bank] <= record_take[bank];
-          record_ready[bank] <= record_take[bank] != '0 || record_answer[bank];
-        end else begin
-          entry_count[bank] <= entry_keep[bank];
-          entry_ready[bank] <= entry_keep[bank] != '0 || entry_answer[bank];
-          record_count[bank] <= record_keep[bank];
-          record_ready[bank] <= record_keep[bank] != '0 || record_answer[bank];
-        end
-      end
       gap <= store_go ? store_bank_hit : '0;
-      lookup_stage <= {lookup_stage[2:0], summary_load_pairs};
+      lookup_stage <= {lookup_stage[ROOM_STAGES-2:0], summary_load_pairs};
       queue_free <= queue_next;
       if (store_go) begin
         store_free <= store_take[store_slot_freed];
@@ -918,7 +1105,7 @@ module l1d_select
 
   l1d_clock_gate u_summary_gate (
     .clk(clk),
-    .enable(fill_go || store_go || load_issue != '0 || rst),
+    .enable(fill_go || store_go || load_go || rst),
     .test_enable(test_mode),
     .gated_clk(summary_clk)
   );

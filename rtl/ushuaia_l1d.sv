@@ -102,7 +102,7 @@ module ushuaia_l1d
   logic [NUM_LANES-1:0]                    match_store_pick;
   logic [WORDS-1:0][NUM_LANES-1:0]         match_store_words;
 
-  // Issue registers
+  // Port registers
   logic [NUM_BANKS-1:0]                    issue_valid;
   logic [NUM_BANKS-1:0][1:0]               issue_op;
   logic [NUM_BANKS-1:0][ID_BITS-1:0]       issue_id;
@@ -137,9 +137,9 @@ module ushuaia_l1d
   logic                                    drain_request;
   logic                                    fill_pick_valid;
   logic [2:0]                              fill_pick_bank;
-  logic [1:0]                              fill_head_entry;
-  logic [1:0]                              fill_head_sector;
-  logic [SECTOR_BITS-1:0]                  fill_head_data;
+  logic [NUM_PAIRS-1:0][1:0]               fill_row_entry;
+  logic [NUM_PAIRS-1:0][1:0]               fill_row_sector;
+  logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]   fill_row_data;
   logic                                    invalidate_pending;
   logic                                    invalidate_issued;
   logic                                    parity_enable;
@@ -160,8 +160,6 @@ module ushuaia_l1d
   logic [NUM_BANKS-1:0]                    ack_parity_error;
 
   // Captured bank answers
-  logic [NUM_BANKS-1:0]                    entry_return;
-  logic [NUM_BANKS-1:0]                    record_return;
   logic [NUM_BANKS-1:0]                    fill_more;
   logic [NUM_BANKS-1:0]                    miss_valid;
   logic [NUM_BANKS-1:0][1:0]               miss_entry;
@@ -316,6 +314,7 @@ module ushuaia_l1d
   l1d_select u_select (
     .clk(clk),
     .rst(select_reset),
+    .credit_rst(answer_reset),
     .test_mode(test_mode),
     .stall(stall),
     .ag_valid(ag_valid),
@@ -342,17 +341,15 @@ module ushuaia_l1d
     .entry_answer(ack_entry_credit),
     .record_answer(ack_record_credit),
     .miss_return(miss_valid),
-    .entry_return(entry_return),
-    .record_return(record_return),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
     .hold_room(hold_room),
     .drain_request(drain_request),
     .fill_pick_valid(fill_pick_valid),
     .fill_pick_bank(fill_pick_bank),
-    .fill_head_entry(fill_head_entry),
-    .fill_head_sector(fill_head_sector),
-    .fill_head_data(fill_head_data),
+    .fill_row_entry(fill_row_entry),
+    .fill_row_sector(fill_row_sector),
+    .fill_row_data(fill_row_data),
     .invalidate_pending(invalidate_pending),
     .invalidate_issued(invalidate_issued),
     .issue_valid(issue_valid),
@@ -422,16 +419,14 @@ module ushuaia_l1d
   assign scan_out[SCAN_CHAINS-1:BANK_CHAIN_BITS] = '0;
 
   // Capture the bank answers at TC plus one
+  // The credit answers are not captured, because SEL counts them in the
+  // cycle in which they leave the partitions.
   always_ff @(posedge clk) begin
     if (answer_reset) begin
-      entry_return <= '0;
-      record_return <= '0;
       fill_more <= '0;
       miss_valid <= '0;
       parity_error <= '0;
     end else begin
-      entry_return <= ack_entry_credit;
-      record_return <= ack_record_credit;
       fill_more <= ack_fill_more;
       miss_valid <= ack_miss_valid;
       parity_error <= ack_parity_error;
@@ -540,9 +535,9 @@ module ushuaia_l1d
     .store_slot_freed(store_slot_freed),
     .fill_pick_valid(fill_pick_valid),
     .fill_pick_bank(fill_pick_bank),
-    .fill_head_entry(fill_head_entry),
-    .fill_head_sector(fill_head_sector),
-    .fill_head_data(fill_head_data),
+    .fill_row_entry(fill_row_entry),
+    .fill_row_sector(fill_row_sector),
+    .fill_row_data(fill_row_data),
     .l2_req_valid(l2_req_valid),
     .l2_req_write(l2_req_write),
     .l2_req_addr(l2_req_addr),

@@ -17,7 +17,7 @@ module l1d_l2_model (
 );
 
   localparam int REQUEST_CREDITS = 16;
-  localparam int FILL_CREDITS = 15;
+  localparam int FILL_CREDITS = 17;
 
   typedef struct packed {
     logic [43:5]  address;

@@ -9,7 +9,9 @@ module ushuaia_l1d_tb;
   localparam real RING_HALF_PERIOD_NS = 2.5;
   localparam real RING_PHASE_NS = 1.37;
   localparam int REQUEST_CREDITS = 16;
-  localparam int FILL_CREDITS = 15;
+  localparam int REQUEST_QUEUE_DEPTH = 24;
+  localparam int FILL_CREDITS = 17;
+  localparam int HOLD_SLOTS = 9;
   localparam int REGISTER_ID = 8'h00;
   localparam int REGISTER_CTRL = 8'h01;
   localparam int REGISTER_CMD = 8'h02;
@@ -17,11 +19,15 @@ module ushuaia_l1d_tb;
   localparam logic [15:0] ID_VALUE = 16'h4C31;
 
   // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
-  localparam int LOAD_HIT_LATENCY = 10;
+  localparam int LOAD_HIT_LATENCY = 11;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
 
+  // Edges from an instruction's acceptance, and from a fill's arrival, to the SEL edge that issues it
+  localparam int LOOKUP_ISSUE_EDGES = 3;
+  localparam int FILL_ISSUE_EDGES = 2;
+
   // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
-  localparam int FILL_LOOP_CREDIT = 7;
+  localparam int FILL_LOOP_CREDIT = 8;
 
   // L2 turnaround for the fill rates, the slowest at which the L2 still gives full fill bandwidth
   // It counts from the edge at which the L2 samples a credit to the edge at which the block takes the fill.
@@ -952,6 +958,7 @@ module ushuaia_l1d_tb;
         end
       end
 
+      consecutive_miss_stream();
       test_every_way();
       test_address_range();
     endtask
@@ -1470,11 +1477,12 @@ module ushuaia_l1d_tb;
       wait_quiet();
 
       $display("fills: request queue full");
-      tag = fresh_tag(3);
+      // Send whole-line misses, four on the request credits and one for every queue slot
+      tag = fresh_tag(4);
       u_l2.withhold_credits = 1'b1;
       reads_start = u_l2.reads_total;
       stalls_start = u_driver.stalled_cycles;
-      for (int k = 0; k < 24; k++) begin
+      for (int k = 0; k < REQUEST_CREDITS / 4 + REQUEST_QUEUE_DEPTH; k++) begin
         lanes_from(address(tag + k / 8, 23, k % 8, 0, 0), 8, lanes);
         void'(send(1'b0, lanes, 16'hFFFF));
       end
@@ -1567,8 +1575,9 @@ module ushuaia_l1d_tb;
         fail("hit stream ended before the fill beats could be starved");
       end
 
-      // Allow four held beats, each drained eight cycles after the one before
-      if (fed_stop > last_fill + 80) begin
+      // Allow the last fill's own latency, then a full hold buffer that drains one beat every nine cycles
+      // The first drain cycle comes within sixteen cycles, because the oldest beat waits eight before MG asks for it.
+      if (fed_stop > last_fill + LOAD_HIT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
         fail($sformatf("fill beats left %0d cycles after the last fill, while the hit stream ran to cycle %0d",
                        fed_stop - last_fill, stream_stop));
       end
@@ -1580,6 +1589,8 @@ module ushuaia_l1d_tb;
       $display("FIGURE fill_bytes_per_cycle_two_records %0.2f", two_records);
 
       test_shared_fill_cycles();
+      test_fill_rows();
+      test_row_beats();
     endtask
 
     task wait_quiet_loads(int limit = 4000);
@@ -3089,6 +3100,183 @@ module ushuaia_l1d_tb;
                             LOAD_HIT_LATENCY + GROUP_CYCLES - 1), late, 0);
     endtask
 
+    // Fills back to back into banks of different rows
+
+    // Each fill feeds a one-lane record, so that the hits that follow are the only reads of most of its words
+    task fill_row_burst(input string label, input int banks [8], input int bank_count, input int sectors,
+                        input int set, output real bytes_per_cycle);
+      logic [43:0] lanes [16];
+      int tag;
+      int reads_start;
+      int log_start;
+      int fills;
+      int gaps;
+      longint first;
+      longint last;
+
+      wait_quiet();
+      tag = fresh_tag();
+      u_l2.hold_all = 1'b1;
+      reads_start = u_l2.reads_total;
+      for (int s = 0; s < sectors; s++) begin
+        for (int i = 0; i < bank_count; i++) begin
+          lanes_from(address(tag, set, banks[i], s, (i + s) % 8), 4, lanes);
+          void'(send(1'b0, lanes, 16'h0001));
+        end
+      end
+      wait_reads(reads_start, bank_count * sectors);
+      wait_cycles(30);
+      log_start = u_l2.fill_log.size();
+      u_l2.hold_all = 1'b0;
+      wait_quiet();
+
+      // Check that the fills came back to back
+      fills = u_l2.fill_log.size() - log_start;
+      check_count($sformatf("%s, fills", label), fills, bank_count * sectors);
+      gaps = 0;
+      for (int i = log_start + 1; i < u_l2.fill_log.size(); i++) begin
+        if (u_l2.fill_log[i] != u_l2.fill_log[i - 1] + 1) begin
+          gaps++;
+        end
+      end
+      check_count($sformatf("%s, gaps between fills", label), gaps, 0);
+      first = u_l2.fill_log[log_start];
+      last = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      bytes_per_cycle = 32.0 * real'(fills) / real'(last - first + 1);
+
+      // Read every word of every filled sector, which must all hit
+      reads_start = u_l2.reads_total;
+      for (int i = 0; i < bank_count; i++) begin
+        for (int s = 0; s < sectors; s += 2) begin
+          lanes_from(address(tag, set, banks[i], s, 0), 4, lanes);
+          void'(send(1'b0, lanes, sectors - s >= 2 ? 16'hFFFF : 16'h00FF));
+        end
+      end
+      wait_quiet();
+      check_count($sformatf("%s, L2 reads while every installed word is loaded", label),
+                  u_l2.reads_total - reads_start, 0);
+    endtask
+
+    task test_fill_rows();
+      int banks [8];
+      real rate;
+
+      $display("fills: fills for banks 2 and 5 on consecutive cycles");
+      banks = '{2, 5, 0, 0, 0, 0, 0, 0};
+      fill_row_burst("banks 2 and 5", banks, 2, 1, 13, rate);
+
+      $display("fills: fills for banks 4 and 5, in one row, on consecutive cycles");
+      banks = '{4, 5, 0, 0, 0, 0, 0, 0};
+      fill_row_burst("banks 4 and 5", banks, 2, 1, 13, rate);
+
+      $display("fills: 32 back-to-back fills, each into another row than the one before");
+      banks = '{0, 2, 4, 6, 1, 3, 5, 7};
+      fill_row_burst("all rows", banks, 8, 4, 14, rate);
+      $display("FIGURE fill_rows_bytes_per_cycle %0.2f", rate);
+      if (rate < 32.0 / 1.05) begin
+        fail($sformatf("fill burst over all rows at %0.2f bytes per cycle, below 32 by more than 5%%", rate));
+      end
+    endtask
+
+    // A fill and another instruction's hit in adjacent rows
+
+    // Release the held fill at a given offset from the hit's acceptance, and check both beats at out_*
+    task row_beat_round(input int fill_bank, input logic [43:0] hit_line, input int offset, inout int shared_rounds,
+                        inout string offsets);
+      logic [43:0] lanes [16];
+      logic [43:0] miss_line;
+      int reads_start;
+      int waiting;
+      int hit;
+      int sel_offset;
+      longint arrival;
+      longint accepted;
+      longint hit_beat;
+      longint fill_beat;
+      longint fill_beat_wanted;
+
+      miss_line = address(fresh_tag(), 16, fill_bank, 0, 0);
+      hold_line(miss_line);
+      reads_start = u_l2.reads_total;
+      lanes_from(miss_line, 4, lanes);
+      waiting = send(1'b0, lanes, 16'h00FF);
+      wait_reads(reads_start, 1);
+      wait_cycles(20);
+
+      // Free the fill at a falling edge, so that it arrives two edges later, and offer the hit after a rising edge
+      lanes_from(hit_line, 4, lanes);
+      for (int c = 0; c < 5; c++) begin
+        @(negedge clk);
+        if (c == offset + 1) begin
+          free_line(miss_line);
+        end
+        @(posedge clk);
+        if (c == 1) begin
+          hit = send(1'b0, lanes, 16'h00FF);
+        end
+      end
+      wait_done(waiting, 200);
+      wait_done(hit, 200);
+
+      arrival = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      accepted = u_scoreboard.accept_cycle[hit];
+      hit_beat = u_scoreboard.first_beat_cycle[hit];
+      fill_beat = u_scoreboard.first_beat_cycle[waiting];
+      sel_offset = int'(arrival + FILL_ISSUE_EDGES - (accepted + LOOKUP_ISSUE_EDGES));
+      offsets = $sformatf("%s %0d", offsets, sel_offset);
+
+      // Expect the lookup beat on time, and the fill beat one cycle behind it when both left SEL together
+      fill_beat_wanted = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      if (sel_offset == 0) begin
+        fill_beat_wanted = hit_beat + 1;
+        shared_rounds++;
+      end
+      if (u_scoreboard.beat_count[hit] != 1 || u_scoreboard.beat_count[waiting] != 1) begin
+        fail($sformatf("bank %0d fill at SEL offset %0d: hit in %0d beats, fill in %0d, one each expected", fill_bank,
+                       sel_offset, u_scoreboard.beat_count[hit], u_scoreboard.beat_count[waiting]));
+      end
+      if (hit_beat - accepted != LOAD_HIT_LATENCY || fill_beat != fill_beat_wanted) begin
+        fail($sformatf("bank %0d fill at SEL offset %0d: hit beat after %0d cycles, fill beat at %0d, expected %0d",
+                       fill_bank, sel_offset, hit_beat - accepted, fill_beat - accepted, fill_beat_wanted - accepted));
+      end
+    endtask
+
+    task test_row_beats();
+      logic [43:0] hit_lines [8];
+      int fill_banks [6];
+      int hit_banks [6];
+      int tag;
+      int shared_rounds;
+      string offsets;
+
+      $display("fills: a fill and another instruction's hit from adjacent rows");
+      wait_quiet();
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        hit_lines[bank] = address(tag, 15, bank, 0, 0);
+        install_line(hit_lines[bank]);
+      end
+      wait_quiet();
+
+      // Pair rows 0 and 1, 1 and 2, 2 and 3 both ways, over both columns
+      fill_banks = '{0, 2, 3, 5, 4, 7};
+      hit_banks = '{2, 0, 5, 3, 7, 4};
+      for (int p = 0; p < 6; p++) begin
+        shared_rounds = 0;
+        offsets = "";
+        for (int offset = -1; offset <= 3; offset++) begin
+          row_beat_round(fill_banks[p], hit_lines[hit_banks[p]], offset, shared_rounds, offsets);
+        end
+        if (shared_rounds == 0) begin
+          fail($sformatf("fill to bank %0d and hit in bank %0d never left SEL in one cycle", fill_banks[p],
+                         hit_banks[p]));
+        end else begin
+          $display("  fill to bank %0d (row %0d), hit in bank %0d (row %0d), fill issued at SEL offsets%s: beats checked",
+                   fill_banks[p], fill_banks[p] / 2, hit_banks[p], hit_banks[p] / 2, offsets);
+        end
+      end
+    endtask
+
     // Invalidate-all under a stream of lookups
 
     task stream_hits(logic [28:0] tag, int column);
@@ -3284,6 +3472,40 @@ module ushuaia_l1d_tb;
       end
     endtask
 
+    // Walk consecutive lines with warp loads that miss
+    // Pair p's fills then return while lookups go to pair p again four lines on, and rule 8 keeps those lookups back.
+    task consecutive_miss_stream();
+      logic [43:0] lanes [16];
+      logic [43:0] line_address;
+      int tag;
+      int first;
+      int last;
+      longint start;
+      longint stop;
+      real miss_rate;
+
+      $display("loads: coalesced miss stream over consecutive lines");
+      wait_quiet();
+      tag = fresh_tag();
+      first = u_driver.pushed;
+      for (int w = 0; w < 128; w++) begin
+        line_address = address(tag, 16 + w / 8, 2 * (w % 4) + (w / 4) % 2, 0, 0);
+        lanes_from(line_address, 4, lanes);
+        void'(send(1'b0, lanes, 16'hFFFF));
+        lanes_from(line_address + 64, 4, lanes);
+        void'(send(1'b0, lanes, 16'hFFFF));
+      end
+      last = u_driver.pushed - 1;
+      wait_quiet();
+      beat_window(first, last, start, stop);
+      miss_rate = 64.0 * real'(last - first + 1) / real'(stop - start + 1);
+      $display("  %0d half-warps returned in %0d cycles", last - first + 1, stop - start + 1);
+      $display("FIGURE miss_stream_consecutive_bytes_per_cycle %0.2f", miss_rate);
+      if (miss_rate < 30.0) begin
+        fail($sformatf("coalesced miss stream over consecutive lines at %0.2f bytes per cycle, below 30", miss_rate));
+      end
+    endtask
+
     // Measure a fill burst with one or two records on every sector
     // The second load of a line takes the lanes that the first leaves out, so each sector gets two records with
     // different lanes.
@@ -3472,6 +3694,8 @@ module ushuaia_l1d_tb;
       "workload": steps.test_workload();
       "parity": steps.test_parity();
       "rates": steps.test_rates();
+      "fill_rows": steps.test_fill_rows();
+      "row_beats": steps.test_row_beats();
       default: steps.abort($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_quiet();

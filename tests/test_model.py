@@ -9,9 +9,14 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.l1d_model import (  # noqa: E402
-    L2, NUM_LANES, REG_CMD, REG_CTRL, REG_ID, REG_STATUS, HazardError, UshuaiaL1D, fill_bytes_per_cycle,
-    initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word, sector_address, store, tag_word,
-    warp_load_cycles)
+    FILL_SLOTS, HOLD_SLOTS, L2, NUM_LANES, REG_CMD, REG_CTRL, REG_ID, REG_STATUS, REQUEST_QUEUE_DEPTH, HazardError,
+    UshuaiaL1D, fill_bytes_per_cycle, initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word,
+    sector_address, store, tag_word, warp_load_cycles)
+
+# Load hit latency, SEL edge to the core's sample of a fill beat, and fill arrival to the L2's sample of its credit
+HIT_LATENCY = 11
+FILL_BEAT_EDGES = 8
+FILL_LOOP_CREDIT = 8
 
 
 def address(bank, set_index=0, tag=1, sector=0, word=0):
@@ -169,7 +174,7 @@ def test_store_to_valid_sector():
     expected = {word: model.l2.word(target + 4 * word) for word in range(8)}
     assert expected[2] == 0x5555AAAA
     assert words_of(model, probe) == expected
-    assert beats_of(model, probe)[0].edge - probe.accept_edge == 10
+    assert beats_of(model, probe)[0].edge - probe.accept_edge == HIT_LATENCY
     assert [request.write for request in model.requests[reads_before:]] == [True]
 
 
@@ -205,7 +210,7 @@ def test_load_of_line_with_sectors_valid_and_pending():
     model.run(40)
     beats = beats_of(model, probe)
     assert len(beats) == 1 and beats[0].mask == 0x00FF
-    assert beats[0].edge - probe.accept_edge == 10
+    assert beats[0].edge - probe.accept_edge == HIT_LATENCY
     model.l2.release(base + 32)
     model.run()
     beats = beats_of(model, probe)
@@ -266,7 +271,7 @@ def test_two_records_on_one_sector():
     assert len(reads_of(model, target)) == 1 and len(model.fills) == 1
     fill_beats = [beat for beat in model.beats if beat.kind == "fill"]
     assert [beat.instruction for beat in fill_beats] == [first, second]
-    assert fill_beats[1].edge - fill_beats[0].edge == 6
+    assert fill_beats[1].edge - fill_beats[0].edge == 7
     assert words_of(model, second) == {6: model.l2.word(target + 20)}
 
 
@@ -351,7 +356,7 @@ def test_request_credits_at_zero():
     hit = load(40, resident)
     model.submit(hit)
     model.run(20)
-    assert beats_of(model, hit)[0].edge - hit.accept_edge == 10
+    assert beats_of(model, hit)[0].edge - hit.accept_edge == HIT_LATENCY
     model.l2.withhold_credits = False
     model.run()
     order = [request.address for request in model.requests[sent_before:]]
@@ -361,15 +366,19 @@ def test_request_credits_at_zero():
 def test_request_queue_or_store_data_buffer_full():
     model = UshuaiaL1D()
     model.l2.withhold_credits = True
-    misses = [single(index, address(bank=index % 8, set_index=index // 8, tag=31)) for index in range(32)]
+
+    # Send four whole-line misses on the request credits and queue one for every slot behind them
+    spread = [8 * lane for lane in range(NUM_LANES)]
+    misses = [load(index, address(bank=index % 8, set_index=index // 8, tag=31), spread)
+              for index in range(4 + REQUEST_QUEUE_DEPTH)]
     model.submit(*misses)
-    follower = single(50, address(bank=3, set_index=20, tag=31))
-    model.submit(follower, single(51, address(bank=3, set_index=21, tag=31)))
+    follower = single(50, address(bank=5, set_index=20, tag=31))
+    model.submit(follower, single(51, address(bank=5, set_index=21, tag=31)))
     ready = []
     for _ in range(80):
         model.step()
         ready.append(model.in_ready)
-    assert len(model.link.queue) == 16 and model.link.room() == 0
+    assert len(model.link.queue) == REQUEST_QUEUE_DEPTH and model.link.room() == 0
     assert follower.first_sel_edge is not None and follower.remaining == 1
     assert not ready[-1]
     model.l2.withhold_credits = False
@@ -384,7 +393,12 @@ def test_request_queue_or_store_data_buffer_full():
               for index in range(5)]
     model.submit(*stores)
     model.run(80)
-    assert model.link.store_slots == 4 and model.link.room() == 12
+    assert model.link.store_slots == 4 and model.link.room() == REQUEST_QUEUE_DEPTH - 4
+    assert stores[4].remaining == 1 and model.in_ready
+
+    # Fill the second buffer entry behind the waiting store
+    model.submit(single(30, address(bank=6, set_index=3, tag=32)))
+    model.run(10)
     assert stores[4].remaining == 1 and not model.in_ready
     model.l2.withhold_credits = False
     model.run()
@@ -409,7 +423,7 @@ def test_fill_queue_full_cannot_happen():
         for repeat in range(2):
             model.submit(load(2 * line + repeat, 0x80000 + line * 128, spread))
     model.run()
-    assert model.max_fill_slots == 15
+    assert model.max_fill_slots == FILL_SLOTS
 
     # Ignore credits in the L2
     model = UshuaiaL1D(l2=CreditlessL2(read_latency=1, turnaround=0))
@@ -442,10 +456,56 @@ def test_fill_and_lookup_beats_in_one_cycle():
     assert len(edges) == len(set(edges))
     lookup_edges = {beat.edge for beat in model.beats if beat.kind == "lookup"}
     fill_beat = beats_of(model, waiting)[0]
-    expected = fill_edge + 7
+    expected = fill_edge + FILL_BEAT_EDGES
     while expected in lookup_edges:
         expected += 1
-    assert fill_beat.edge == expected > fill_edge + 7
+    assert fill_beat.edge == expected > fill_edge + FILL_BEAT_EDGES
+
+
+def test_fill_and_a_lookup_into_the_same_bank_pair():
+    model = UshuaiaL1D()
+    column_mate = address(bank=1, set_index=1, tag=5)
+    other_pair = address(bank=2, set_index=1, tag=5)
+    warm(model, column_mate, other_pair)
+    target = address(bank=0, set_index=5, tag=6)
+    model.l2.hold(target)
+    waiting = single(1, target)
+    model.submit(waiting)
+    model.run(40)
+    stream = [scattered(10 + index, [column_mate, other_pair]) for index in range(20)]
+    model.submit(*stream)
+    model.run(6)
+    model.l2.release(target)
+    model.run()
+
+    # Expect bank 2 beside the fill and bank 1 held back
+    fill_edge = [edge for edge, kind, _, _ in model.issues if kind == "fill"][-1]
+    beside = {bank for edge, kind, bank, _ in model.issues if edge == fill_edge and kind == "load"}
+    assert beside == {2}
+    assert all(words_of(model, instruction) == {0: model.l2.word(column_mate), 1: model.l2.word(other_pair)}
+               for instruction in stream)
+
+
+def test_back_to_back_fills_into_different_rows_install_their_own_data():
+    model = UshuaiaL1D(l2=L2(read_latency=4, turnaround=0))
+    model.l2.paused = True
+    targets = [address(bank=bank, set_index=13, tag=7, sector=sector)
+               for sector in range(4) for bank in (0, 2, 4, 6, 1, 3, 5, 7)]
+    model.submit(*[single(index, target) for index, target in enumerate(targets)])
+    model.run(80)
+    model.l2.paused = False
+    model.run()
+    assert [fill.edge - model.fills[0].edge for fill in model.fills] == list(range(len(targets)))
+
+    # Read every installed word as a hit
+    reads = len(model.requests)
+    probes = [load(40 + index, target) for index, target in enumerate(targets[:8])]
+    probes += [load(50 + index, target + 64) for index, target in enumerate(targets[:8])]
+    model.submit(*probes)
+    model.run()
+    assert len(model.requests) == reads
+    for probe in probes:
+        assert words_of(model, probe) == {lane: model.l2.word(probe.address(lane)) for lane in range(NUM_LANES)}
 
 
 def test_first_cycle_after_either_reset():
@@ -471,7 +531,7 @@ def test_first_cycle_after_either_reset():
     second = single(2, target)
     model.submit(second)
     model.run()
-    assert beats_of(model, second)[0].edge - second.accept_edge == 10
+    assert beats_of(model, second)[0].edge - second.accept_edge == HIT_LATENCY
     assert model.ring_request(ring_word(REG_ID)) == ring_word(REG_ID, data=0x4C31) | 1 << 24
 
 
@@ -507,7 +567,7 @@ def test_line_with_only_superseded_entries_keeps_their_way():
     assert words_of(model, second) == {0: 0xA0000001}
     assert words_of(model, third) == {0: initial_word(line + 32)}
     assert words_of(model, fourth) == {0: initial_word(line + 32), 1: initial_word(line + 36)}
-    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == 10
+    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == HIT_LATENCY
     assert [any(model.banks[3].valid[10][way]) for way in range(4)].count(True) == 1
 
 
@@ -571,7 +631,7 @@ def test_hold_buffer_stops_lookups_with_fills_when_full():
     model.run()
 
     # Expect lone fills once full
-    assert model.max_hold == 8
+    assert model.max_hold == HOLD_SLOTS
     loads = {edge for edge, kind, _, _ in model.issues if kind == "load"}
     fills = [edge for edge, kind, _, _ in model.issues if kind == "fill"]
     lone = [edge for edge in fills if edge not in loads and min(loads) < edge < max(loads)]
@@ -680,10 +740,12 @@ def test_r5_invalidate_stops_an_old_fill_from_installing():
 
 
 def test_r8_fill_credits_cover_the_loop():
+    # A slot turns over one edge after the L2 samples its credit, plus the turnaround
+    longest = FILL_SLOTS - FILL_LOOP_CREDIT - 1
     assert fill_bytes_per_cycle(turnaround=1) == 32.0
-    assert fill_bytes_per_cycle(turnaround=7) == 32.0
-    assert fill_bytes_per_cycle(turnaround=2, fill_slots=8) == pytest.approx(8 * 32 / 10, abs=0.4)
-    assert fill_bytes_per_cycle(turnaround=9) < 30.0
+    assert fill_bytes_per_cycle(turnaround=longest) == 32.0
+    assert fill_bytes_per_cycle(turnaround=longest + 1) == pytest.approx(32 * FILL_SLOTS / (FILL_SLOTS + 1), abs=0.4)
+    assert fill_bytes_per_cycle(turnaround=2, fill_slots=8) == pytest.approx(8 * 32 / (FILL_LOOP_CREDIT + 3), abs=0.5)
     assert fill_bytes_per_cycle(turnaround=2, records_per_sector=2) < 18.0
 
 
@@ -695,7 +757,7 @@ def test_f2_fill_loop_as_built():
     arrival = model.fills[0].edge
     fill = next(edge for edge, kind, _, _ in model.issues if kind == "fill")
     assert fill - arrival == 2
-    assert model.fill_credit_edges == [arrival + 7]
+    assert model.fill_credit_edges == [arrival + FILL_LOOP_CREDIT]
 
 
 def test_r10_hits_slow_down_while_entries_are_pending():
@@ -728,7 +790,7 @@ def test_r10_hits_slow_down_while_entries_are_pending():
 def test_figure_load_hit_latency(lanes):
     latency = load_hit_latency(lanes)
     print(f"FIGURE load_hit_latency {latency} at LANES {lanes}")
-    assert latency == 10
+    assert latency == HIT_LATENCY
 
 
 @pytest.mark.parametrize("lanes", [16, 8])
@@ -799,7 +861,7 @@ def test_store_gap_and_two_cycle_instructions():
 
 def test_head_fill_declined_in_a_store_gap():
     declined = 0
-    for offset in range(14):
+    for offset in range(20):
         model = UshuaiaL1D(l2=L2(read_latency=4, turnaround=0))
         target = address(bank=3, set_index=4, tag=71)
         gap_store = single_store(2, address(bank=3, set_index=5, tag=72), 5)
