@@ -9,7 +9,11 @@ revision read once more against the requirements by a reviewer who had no part
 in it, and those cases are F1 to F5. The top's placements on that floorplan
 then missed the period wherever a selection and 500 to 600 um of wire shared a
 cycle, so the plan added the port-register stage PT, and its reading by a
-reviewer who had no part in the change gave G1 to G4. Each row gives the
+reviewer who had no part in the change gave G1 to G4. With PT, a coalesced
+miss stream over consecutive lines fell to 28.54 bytes per cycle, because the
+fills of line *n* - 4 returned onto the pair of line *n*'s lookups, so a fill
+now yields once to a load into the other bank of its pair. That rule was read
+by a reviewer who had no part in it, and its cases are H1 to H3. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs, and ``make model``
 runs the protocol models.
@@ -233,3 +237,29 @@ runs the protocol models.
        cannot, a row register beside each row takes the last spare cycle.
      - open: placement path groups for each crossing against +100 ps, then
        flat timing with propagated clocks at SS and FF
+   * - H1
+     - A fill that SEL declines leaves the head and comes back some cycles
+       later, so a bound counted in consecutive waiting cycles never fires.
+       A hit stream into the fill's pair then holds the fill back for as long
+       as the stream lasts.
+     - serious
+     - Each pair's first yield starts a period of nine SEL cycles, in which
+       its fills may yield only in the first four. A declined fill returns
+       to the head five cycles later and then has priority, so a pass yields
+       at most once.
+     - open
+   * - H2
+     - A fill declined for a store gap comes back in step with a store stream
+       into its bank (a store every second or every fifth cycle), which
+       renews the gap each time. This was possible before the yield too.
+     - moderate
+     - A bank whose fill was declined for a store gap takes no store until
+       that fill issues.
+     - open
+   * - H3
+     - A yield to a lookup into the fill's own bank turns what would have been
+       a hit into a merge into the entry, which needs a second fill pass.
+     - moderate
+     - A fill yields only to a load whose remaining lanes need the other bank
+       of its pair.
+     - open

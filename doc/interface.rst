@@ -186,7 +186,10 @@ request queue or store data buffer full                      the instruction wai
 fill queue full                                              cannot happen: the L2 holds no credit
 fill and lookup beats in one cycle                           the lookup beat goes out; the fill beat follows within the hold buffer
 fill and a lookup into the same bank pair                    the fill issues; the lookup waits at SEL for a cycle without a fill
-                                                             in that pair, and other pairs of the instruction go on
+                                                             in that pair, and other pairs of the instruction go on. When the
+                                                             load needs only the other bank of the fill's pair, the lookup may go
+                                                             first, and the fill comes back 5 cycles later with priority
+store into a bank whose fill SEL declined                    the store waits at SEL until a fill to that bank issues
 first cycle after either reset                               accepted and served as in any other cycle
 ===========================================================  ======================================================================
 

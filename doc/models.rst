@@ -160,6 +160,12 @@ oldest ready fill issues first, and a younger fill may pass an older one whose
 pass is still in flight. The bank has no bypass. A state written at TC is seen
 by the next operation's TC.
 
+The model gives a ready fill priority in every cycle. The bounded yield of
+hazard rule 6, in which a fill waits one turn for a load into the other bank
+of its pair, and the store hold that keeps stores off a bank while its fill
+waits, are left out, because they change only when a fill or a store issues
+and not what either does to the bank's tables. Their bounds are bench cases.
+
 The tables are those of the specification:
 
 * entries with line, way, superseded and tag written bits, and pending, stale

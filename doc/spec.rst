@@ -320,10 +320,91 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    serves and one descriptor and one store data slot for a store. SEL lands the
    captured miss flags at edge 9 and takes back the room that TC does not use
    in time for the checks at edge 10, six cycles after the issue.
-6. Fills have priority at SEL. A fill is an operation on the bank's write data
-   bus. It lands the fill data, writes the tag from its entry when that is the
-   entry's first fill (fills read no tag, so the tag macro is free), writes the
-   sector and returns one waiting record's lanes through the crossbar.
+6. Fills have priority at SEL, except when a fill yields. A fill is an
+   operation on the bank's write data bus. It lands the fill data, writes the
+   tag from its entry when that is the entry's first fill (fills read no tag,
+   so the tag macro is free), writes the sector and returns one waiting
+   record's lanes through the crossbar.
+
+   The fill in SEL's head copy (``u_select.head_valid``, ``head_bank``) yields
+   to the held load in a cycle in which all of the following hold. All of them
+   are read from registers, so the credit answers of the cycle do not reach the
+   decision, and a load that takes the yield always issues.
+
+   * The held instruction is a load that passes the instruction checks: no
+     invalidate and no drain cycle waits, and the request queue has room for
+     its remaining pairs.
+   * Its remaining pairs (``held_pending``) are the fill's pair *p* alone.
+   * None of its remaining leaders in *p* is in the fill's bank *b*, so the
+     load needs only the other bank *o* of the pair.
+   * Bank *o* holds an entry credit and a record credit in the registered
+     flags (``entry_ready``, ``record_ready``).
+   * Neither *b* nor *o* is in a store gap.
+   * The yield period of *p* is open (below).
+
+   SEL then declines the head and issues the load's lookup into *o*. Without
+   the yield, rule 8 would keep the lookup back for the cycle. A load that
+   still needs bank *b* never takes the yield, because its lookup would find
+   the sector pending, join the entry as a second record and cost a second
+   fill pass. In a stream of consecutive lines, the lookups of line *n* meet
+   the fills of line *n* - 4, which differs from *n* in address bit 9 and is
+   therefore in the other bank of the same pair.
+
+   A declined pass goes back to the link's waiting slots and is in SEL's head
+   copy again exactly R = 5 SEL cycles after the cycle that declined it,
+   provided that no slot older than it waits in the link at that time. The
+   five edges load ``summary_fill_valid``, the link's first fill stage and
+   ``returned_valid``, ``slot_waiting``, the pick register and then the head
+   with SEL's copy. An older waiting slot, such as an older fill waiting for
+   its second pass, is picked first and delays the return by one cycle each.
+
+   Each pair *p* keeps a phase counter (``u_select.g_yield[p].phase``, four
+   bits at ``LANES`` = 8, reset to 0). A yield of one of *p*'s fills while the
+   phase is 0 starts a period of 32/``LANES`` + R SEL cycles (nine at
+   ``LANES`` = 8). The phase counts the period's cycles from 0 and returns to
+   0 after the last. The period is open while the phase is below 32/``LANES``
+   (the four cycles in which a coalesced warp load keeps one pair busy), and
+   *p*'s fills have priority in the other five. A pass declined for a yield
+   in phase *k* returns in phase *k* + 5, which lies in the closed part, and
+   only a store gap or an invalidate can decline it there. A pass is
+   therefore declined for a yield at most once, unless an older slot delays
+   its return past the end of the period or a store gap or an invalidate
+   declines it at its return. In either case it can yield again in a later
+   period.
+
+   Each bank *b* keeps a store hold bit (``u_select.store_hold[b]``, reset to
+   0). It is set at the end of every cycle in which SEL's head copy holds a
+   fill for *b* that does not issue, whether for a store gap, a yield or an
+   invalidate. It is cleared at the end of the cycle in which a fill to *b*
+   issues. While it is set, SEL issues no store to *b*. No store to *b* issues
+   in the declining cycle either, because *b* is then in its gap or the held
+   instruction is a load. A declined fill therefore meets no store gap when
+   it returns, unless another fill to *b* issued while it was away and
+   cleared the bit. A store stream into *b* cannot decline the fill again, and
+   a store to *b* waits at SEL until one of *b*'s fills issues. The bit reads
+   no credit answer.
+
+   Take a lone pass, the only valid fill slot in the link from the fill's
+   arrival until the pass issues, in a run without an invalidate. Its returns
+   then take exactly R cycles. It can be declined at its first presentation,
+   for a store gap or for a yield. At its second presentation, R cycles later, its
+   bank is held free of stores, and it can yield only if the first decline was
+   for a store gap. At its third presentation it is in the closed part of the
+   period that its yield started. The pass therefore issues at its first,
+   second or third presentation, at the latest 2R = 10 SEL cycles after the
+   first. It is declined for a yield at most once and for a store gap at most
+   once, and the gap decline comes first. For a fill that arrives on
+   ``l2_fill_*`` at edge *A* (see L2 link), the bank's ``req_valid`` with
+   ``req_op`` = 2 for that pass comes from the port register at edge *A* + 3,
+   *A* + 8 or *A* + 13. Every invalidate cycle that meets the pass at SEL
+   declines it as well and adds R.
+
+   A cycle with a yield carries no fill, so it reserves no hold slot, and the
+   nine hold slots of rule 8 still cover every shared cycle. In each period a
+   pair's fills yield in at most four cycles. While a load stream meets the
+   yield condition in every cycle, a burst of fills into that pair therefore
+   still issues in at least five SEL cycles of every nine, which is 5/9 x 32 =
+   17.8 bytes per cycle, and the other cycles carry the loads.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
 8. A fill may share its cycle with load lookups to the banks of the other
@@ -362,11 +443,12 @@ Operation order in one cycle
 SEL decides each cycle in this order.
 
 1. A pending invalidate, if no instruction is in progress.
-2. The fill in the link's head register, unless its bank is in a store gap.
+2. The fill in the link's head register, unless its bank is in a store gap or
+   it yields to the held load (rule 6).
 3. The held instruction's lookups or store, for the banks that pass their
    checks (credits, store gap, queue room, not the fill's pair, hold slot if
-   shared). A pair whose bank fails a check issues nothing this cycle, and its
-   lanes stay in the remaining mask.
+   shared, and for a store the bank's store hold bit). A pair whose bank fails
+   a check issues nothing this cycle, and its lanes stay in the remaining mask.
 
 Bank operations
 ---------------
@@ -474,10 +556,10 @@ cycle after the request that frees it, and a popped descriptor's room one cycle
 later still, through a landing register beside SEL.
 
 Fills land in a seventeen-slot fill queue in the east strip. Each cycle the
-link loads its oldest waiting fill into the pick register. While no slot
-waits, a fill whose pass answered "more" goes into the pick register at the
-edge after its answer is captured, or else an arriving fill goes in at the edge
-that writes its slot. At the next edge the head register loads the picked slot
+link loads its oldest waiting fill into the pick register. While no slot waits,
+a fill whose pass answered "more" goes into the pick register at the edge after
+its answer is captured, or else an arriving fill goes in at the edge that
+writes its slot. At the next edge the head register loads the picked slot
 through a 17:1 multiplexer whose one-hot select comes straight from the pick
 register (eight copies, each driving 32 data bits), so the age choice and the
 spread of its select over the strip take a cycle of their own. The head's data
@@ -485,12 +567,13 @@ crosses to the row copy of its bank's row (see Issue and port registers). SEL
 keeps its own copy of the head's valid bit and bank, loaded from the pick
 register at the edge that loads the head, so that the select loop reads a
 register beside it. SEL's grant is a register that crosses back to the link in
-the next cycle. A head that SEL does not issue (in an invalidate's cycle, or
-while its bank is in a store gap) waits again one cycle after the grant would
-have arrived. A slot is freed after the fill's last pass, and each freed slot
-returns one fill credit to the L2 on ``l2_fill_credit``. Only a fill pass
-answers "more" and SEL issues one fill per cycle, so the link ORs the eight
-captured answers.
+the next cycle. A head that SEL does not issue (in an invalidate's cycle, while
+its bank is in a store gap, or when it yields under rule 6) waits again from
+the third cycle after SEL declined it and is back in the head R = 5 cycles
+after the decline, unless an older slot waits then (rule 6). A slot is freed
+after the fill's last pass, and each freed slot returns one fill credit to the
+L2 on ``l2_fill_credit``. Only a fill pass answers "more" and SEL issues one
+fill per cycle, so the link ORs the eight captured answers.
 
 The fill loop as built runs from the edge at which a fill arrives (edge *A*)
 to the earliest edge at which the L2 can send another fill on the credit that
@@ -524,6 +607,17 @@ at the L2 after reset. Fifteen slots, the depth before PT, would still cover
 the loop and the L2 turnaround, so a burst with one record per sector would
 keep 32 bytes per cycle, but they would leave five cycles for a second pass
 instead of seven.
+
+A pass that yields at SEL (rule 6) holds its slot R = 5 cycles longer, and its
+credit returns that much later. A yield happens only in a cycle in which a
+load issues into the fill's pair, so a fill burst without loads, for which the
+depth above is derived, sees no yield and keeps the nine-cycle loop. A pass
+that yields once holds its slot for the loop, the L2 turnaround and R, 15
+cycles in all, which the 17 slots cover, so a burst with one record per sector
+is limited only by the yields themselves (rule 6). A pass that yields and also
+needs a second pass takes 22 cycles of queue depth, more than the 17 slots, so
+a burst with two records per sector slows further while loads take yields. The
+17 slots and the 17 fill credits stand.
 
 The block relies on three properties of the L2, which the bench's L2 model also
 has.

@@ -561,10 +561,12 @@ module l1d_link
   // A slot leaves the waiting set when it moves into the pick register. A
   // slot whose pass answers "more", or else an arriving fill, goes straight
   // into the pick register when no other slot waits. SEL declines the head in
-  // an invalidate's cycle or while the head's bank is in a store gap, and the
-  // slot then waits again. A slot with a pass in flight neither waits nor is
-  // free, so its answer meets no other case, and the answer comes first to
-  // keep the captured "more" at the end of the logic.
+  // an invalidate's cycle, while the head's bank is in a store gap, or when it
+  // yields to a load, and the slot then waits again. SEL's yield period
+  // relies on the slot being back in the head five cycles after the decline,
+  // which holds unless an older slot waits at that time. A slot with a pass in
+  // flight neither waits nor is free, so its answer meets no other case, and
+  // the answer comes first to keep the captured "more" at the end of the logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;

@@ -100,6 +100,14 @@ module l1d_select
   // Cycles from a lookup's issue to the SEL cycle that sees its miss flags
   localparam int ROOM_STAGES = 5;
 
+  // Fill yield period of a pair
+  // It is the cycles of a coalesced warp load in one pair, then the five
+  // cycles that a declined head takes to come back through the link.
+  localparam int YIELD_CYCLES = 32 / LANES;
+  localparam int RETURN_CYCLES = 5;
+  localparam int YIELD_PERIOD = YIELD_CYCLES + RETURN_CYCLES;
+  localparam int PHASE_BITS = $clog2(YIELD_PERIOD);
+
   // Instruction buffer, two entries and a read pointer
   logic                                        arrive;
   logic [READ_COPIES-1:0]                      read_copy;
@@ -167,6 +175,7 @@ module l1d_select
   logic [NUM_BANKS-1:0]                        entry_ok;
   logic [NUM_BANKS-1:0]                        record_ok;
   logic [NUM_BANKS-1:0]                        gap;
+  logic [NUM_BANKS-1:0]                        store_hold;
   logic [ROOM_STAGES-1:0][NUM_PAIRS-1:0]       lookup_stage;
   logic [NUM_BANKS-1:0]                        miss_seen;
   logic [NUM_PAIRS:0]                          unused_count;
@@ -189,6 +198,12 @@ module l1d_select
   logic                                        head_valid;
   logic [2:0]                                  head_bank;
   logic                                        fill_any;
+  logic [1:0]                                  head_pair;
+  logic [2:0]                                  yield_bank;
+  logic [NUM_LANES-1:0]                        head_column_lanes;
+  logic                                        yield_other_bank;
+  logic [NUM_PAIRS-1:0]                        yield_open;
+  logic                                        fill_yield;
   logic [NUM_BANKS-1:0]                        fill_bank_busy;
   logic [NUM_PAIRS-1:0]                        fill_pair_busy;
   logic                                        fill_go;
@@ -202,6 +217,7 @@ module l1d_select
   logic                                        load_room;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         served;
   logic [NUM_BANKS-1:0]                        bank_open;
+  logic                                        load_ready;
   logic                                        load_go;
   logic [NUM_PAIRS-1:0]                        load_issue;
   logic [NUM_BANKS-1:0]                        load_bank_hit;
@@ -603,11 +619,54 @@ module l1d_select
     end
   end
 
-  // Take the head unless its bank is in a store gap
+  // Yield the head to the held load
+  // Only a load that needs just the other bank of the fill's pair takes the
+  // yield, because a lookup into the fill's own bank would find the sector
+  // pending and cost a second fill pass. The yield reads the registered credit
+  // flags, so the late answers stay off it, and a load that takes the head's
+  // cycle always issues its lookup.
+  assign head_pair = head_bank[2:1];
+  assign yield_bank = head_bank ^ 3'b001;
+  assign head_column_lanes = head_bank[0] ? held_column : ~held_column;
+  assign yield_other_bank = (held_leaders[head_pair] & head_column_lanes) == '0;
+  assign fill_yield = head_valid && !gap[head_bank] && yield_open[head_pair] && load_ready
+      && held_pending == (NUM_PAIRS'(1) << head_pair) && yield_other_bank
+      && entry_ready[yield_bank] && record_ready[yield_bank] && !gap[yield_bank];
+
+  // Count each pair's yield period from its first yield
+  // A declined head comes back five cycles later, in the part of the period
+  // where the pair's fills have priority, so a load stream alone cannot
+  // decline a fill twice.
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_yield
+    logic                  phase_clk;
+    logic                  start;
+    logic [PHASE_BITS-1:0] phase;
+
+    assign start = fill_yield && head_pair == 2'(pair);
+
+    l1d_clock_gate u_phase_gate (
+      .clk(clk),
+      .enable(start || phase != '0 || rst),
+      .test_enable(test_mode),
+      .gated_clk(phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      if (rst || phase == PHASE_BITS'(YIELD_PERIOD - 1)) begin
+        phase <= '0;
+      end else begin
+        phase <= phase + PHASE_BITS'(1);
+      end
+    end
+
+    assign yield_open[pair] = phase < PHASE_BITS'(YIELD_CYCLES);
+  end
+
+  // Take the head unless its bank is in a store gap or it yields
   // The invalidate only blocks the fill at the end, and lookups and stores take
   // the unblocked head, because an invalidate stops them as well. A head that is
   // not issued goes back to the link's waiting slots.
-  assign fill_any = head_valid && !gap[head_bank];
+  assign fill_any = head_valid && !gap[head_bank] && !fill_yield;
   assign fill_go = fill_any && !invalidate_go;
   assign fill_bank_busy = fill_any ? NUM_BANKS'(1) << head_bank : '0;
   assign fill_pair_busy = fill_any ? NUM_PAIRS'(1) << head_bank[2:1] : '0;
@@ -686,8 +745,8 @@ module l1d_select
   end
 
   // Gate every lookup by the instruction checks
-  assign load_go = held_valid && !held_store && !invalidate_block && !drain_request && load_room
-      && (!fill_any || hold_free);
+  assign load_ready = held_valid && !held_store && !invalidate_block && !drain_request && load_room;
+  assign load_go = load_ready && (!fill_any || hold_free);
 
   // Find the pair of the store's picked leader
   // The pick is the lowest remaining leader, so it is its pair's first one.
@@ -695,7 +754,9 @@ module l1d_select
     assign store_pair_hit[pair] = (held_store_pick & held_first[pair]) != '0;
     assign store_bank_hit[2*pair] = store_pair_hit[pair] && !held_first_column[pair];
     assign store_bank_hit[2*pair+1] = store_pair_hit[pair] && held_first_column[pair];
-    assign store_gap_free[pair] = store_pair_hit[pair] && !(held_first_column[pair] ? gap[2*pair+1] : gap[2*pair]);
+    assign store_gap_free[pair] = store_pair_hit[pair] && (held_first_column[pair]
+        ? !gap[2*pair+1] && !store_hold[2*pair+1]
+        : !gap[2*pair] && !store_hold[2*pair]);
   end
 
   assign store_go = held_valid && held_store && store_gap_free != '0 && !invalidate_block && !fill_any
@@ -1084,6 +1145,24 @@ module l1d_select
       end else begin
         store_free <= store_keep[store_slot_freed];
         store_left <= store_keep[store_slot_freed] != '0;
+      end
+    end
+  end
+
+  // Hold stores behind a declined fill
+  // A store stream can renew the bank's gap at the period of the fill's
+  // return and decline it every time, so no store issues to the bank until
+  // one of its fills issues, and the returning fill finds no gap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_hold <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (fill_bank_hit[bank]) begin
+          store_hold[bank] <= 1'b0;
+        end else if (head_valid && !fill_go && head_bank == 3'(bank)) begin
+          store_hold[bank] <= 1'b1;
+        end
       end
     end
   end

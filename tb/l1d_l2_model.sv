@@ -60,6 +60,7 @@ module l1d_l2_model (
   int read_count [logic [43:5]];
   longint fill_log [$];
   longint credit_log [$];
+  longint write_log [$];
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
   // Next outputs, driven at the falling edge
@@ -171,6 +172,7 @@ module l1d_l2_model (
     // Apply a write-through
     if (l2_req_write) begin
       writes_total++;
+      write_log.push_back(cycle);
       if (source != {bank, 2'b00}) begin
         fail($sformatf("write to %h has source %h, expected %h", {l2_req_addr, 5'b0}, source, {bank, 2'b00}));
       end

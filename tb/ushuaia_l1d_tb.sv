@@ -29,6 +29,12 @@ module ushuaia_l1d_tb;
   // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
   localparam int FILL_LOOP_CREDIT = 8;
 
+  // SEL cycles from a declined offer of a fill to its next offer, with no older fill waiting
+  localparam int FILL_RETURN_CYCLES = 5;
+
+  // Cycles of a hit stream that a held fill must survive after its release
+  localparam int YIELD_STREAM_CYCLES = 1000;
+
   // L2 turnaround for the fill rates, the slowest at which the L2 still gives full fill bandwidth
   // It counts from the edge at which the L2 samples a credit to the edge at which the block takes the fill.
   localparam int L2_TURNAROUND = 2;
@@ -1093,6 +1099,8 @@ module ushuaia_l1d_tb;
       store_lanes("four active lanes, the rest elsewhere", lanes, 16'h00F0, 1);
       lanes_from(line_address, 4, lanes);
       load_lanes("sector after the masked store", lanes, 16'h00FF, 0);
+
+      test_fill_store_gap();
     endtask
 
     // Stale sectors
@@ -1591,6 +1599,8 @@ module ushuaia_l1d_tb;
       test_shared_fill_cycles();
       test_fill_rows();
       test_row_beats();
+      test_fill_same_sector();
+      test_fill_yield();
     endtask
 
     task wait_quiet_loads(int limit = 4000);
@@ -3277,6 +3287,395 @@ module ushuaia_l1d_tb;
       end
     endtask
 
+    // Fills that a load or a store keeps waiting at SEL
+
+    int stream_count = 0;
+    int declined_fills = 0;
+
+    // Keep the driver fed with coalesced half-warp hits on one line while traffic_on
+    // Each half-warp is followed by a number of instructions with no active lane, one SEL cycle each.
+    task stream_half_warps(logic [43:0] line_address, int idle);
+      logic [43:0] lanes [16];
+      while (traffic_on) begin
+        if (u_driver.waiting() < 4) begin
+          lanes_from(line_address + 44'(64 * (stream_count % 2)), 4, lanes);
+          void'(send(1'b0, lanes, 16'hFFFF));
+          for (int k = 0; k < idle; k++) begin
+            void'(send(1'b0, lanes, 16'h0000));
+          end
+          stream_count++;
+        end else begin
+          @(posedge clk);
+        end
+      end
+    endtask
+
+    // Keep the driver fed with stores that renew the store gap of one bank every period cycles while traffic_on
+    // Period 2 is a half-warp store with lanes 1 KB apart, so that each lane is one sector of the bank in the next
+    // set. Period 5 is a sector store followed by four instructions with no active lane, one SEL cycle each.
+    task stream_stores(int period, logic [43:0] store_line);
+      logic [43:0] lanes [16];
+      while (traffic_on) begin
+        if (u_driver.waiting() < 4) begin
+          if (period == 2) begin
+            lanes_from(store_line + 44'(4 * (stream_count % 8)), 1024, lanes);
+            void'(send(1'b1, lanes, 16'hFFFF));
+          end else begin
+            lanes_from(store_line + 44'(32 * (stream_count % 4)), 4, lanes);
+            void'(send(1'b1, lanes, 16'h00FF));
+            for (int k = 0; k < period - 1; k++) begin
+              void'(send(1'b0, lanes, 16'h0000));
+            end
+          end
+          stream_count++;
+        end else begin
+          @(posedge clk);
+        end
+      end
+    endtask
+
+    // Check the beat of a load that waits on one fill, and count the fill if it was declined first
+    // A lone pass issues at its first offer or exactly one return later. A pass with older fills beside it may
+    // lose one more cycle to each of them on its return.
+    function void check_fill_beat(string label, int waiting, longint arrival, int older_fills);
+      longint beat;
+      longint direct;
+      longint latest;
+      if (!u_scoreboard.first_beat_cycle.exists(waiting)) begin
+        fail($sformatf("%s: the load on the fill never returned", label));
+        return;
+      end
+      beat = u_scoreboard.first_beat_cycle[waiting];
+      direct = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      latest = direct + FILL_RETURN_CYCLES + older_fills;
+      if (u_scoreboard.beat_count[waiting] != 1) begin
+        fail($sformatf("%s: the load on the fill returned in %0d beats, one expected", label,
+                       u_scoreboard.beat_count[waiting]));
+      end
+      if (beat < direct || beat > latest || (older_fills == 0 && beat != direct && beat != latest)) begin
+        fail($sformatf("%s: the load's beat came %0d cycles after its fill, expected %0d or at most %0d", label,
+                       beat - arrival, direct - arrival, latest - arrival));
+      end else begin
+        $display("  %s: beat %0d cycles after the fill (%0s)", label, beat - arrival,
+                 beat == direct ? "issued at its first offer" : "declined first");
+      end
+      if (beat > direct) begin
+        declined_fills++;
+      end
+    endfunction
+
+    // Hold misses of one bank, run a hit stream into the other bank of its pair, and release the fills into it
+    task yield_round(int fill_bank, int fills, int idle, int phase);
+      logic [43:0] lanes [16];
+      logic [43:0] miss_lines [3];
+      logic [43:0] hit_line;
+      int waiting [3];
+      int tag;
+      int reads_start;
+      int log_start;
+      int stream_start;
+      longint stream_cycles;
+      longint released;
+      string label;
+
+      wait_quiet();
+      tag = fresh_tag(2);
+      hit_line = address(tag, 19, fill_bank ^ 1, 0, 0);
+      install_line(hit_line);
+      reads_start = u_l2.reads_total;
+      for (int m = 0; m < fills; m++) begin
+        miss_lines[m] = address(tag + 1, 20 + m, fill_bank, m, 0);
+        hold_line(miss_lines[m]);
+        lanes_from(miss_lines[m], 4, lanes);
+        waiting[m] = send(1'b0, lanes, 16'h00FF);
+      end
+      wait_reads(reads_start, fills);
+      wait_cycles(20);
+
+      // Start the stream, release the fills into it and keep it up for the whole stream time
+      stream_start = stream_count;
+      stream_cycles = cycle;
+      traffic_on = 1'b1;
+      fork
+        stream_half_warps(hit_line, idle);
+      join_none
+      wait_cycles(40 + phase);
+      log_start = u_l2.fill_log.size();
+      @(negedge clk);
+      for (int m = 0; m < fills; m++) begin
+        free_line(miss_lines[m]);
+      end
+      released = cycle;
+      wait_cycles(YIELD_STREAM_CYCLES);
+      traffic_on = 1'b0;
+      stream_cycles = cycle - stream_cycles;
+      wait_quiet();
+
+      // Check that the stream kept one half-warp in SEL all the time
+      label = $sformatf("bank %0d, %0d fill(s), %0d idle after each half-warp, release phase %0d", fill_bank, fills,
+                        idle, phase);
+      $display("  %s: %0d half-warp hits into bank %0d in %0d cycles", label, stream_count - stream_start,
+               fill_bank ^ 1, stream_cycles);
+      if ((stream_count - stream_start) * (GROUP_CYCLES + idle) < int'(stream_cycles) * 9 / 10) begin
+        fail($sformatf("%s: the hit stream fell below one half-warp every %0d cycles", label, GROUP_CYCLES + idle));
+      end
+
+      // Check each record's beat against its own fill, then load the filled sectors again, which must hit
+      check_count($sformatf("%s, fills", label), u_l2.fill_log.size() - log_start, fills);
+      for (int m = 0; m < fills && log_start + m < u_l2.fill_log.size(); m++) begin
+        if (u_l2.fill_log[log_start + m] < released) begin
+          fail($sformatf("%s: fill %0d arrived before its release", label, m));
+        end
+        check_fill_beat($sformatf("%s, fill %0d", label, m), waiting[m], u_l2.fill_log[log_start + m], m);
+      end
+      reads_start = u_l2.reads_total;
+      for (int m = 0; m < fills; m++) begin
+        lanes_from(miss_lines[m], 4, lanes);
+        void'(send(1'b0, lanes, 16'h00FF));
+      end
+      wait_quiet();
+      check_count($sformatf("%s, L2 reads when the filled sectors are loaded again", label),
+                  u_l2.reads_total - reads_start, 0);
+    endtask
+
+    // Run each stream at full rate and with one idle SEL cycle after each half-warp
+    // At full rate the bank's registered credits can be short in the fill's cycle, and then the fill does not yield.
+    task test_fill_yield();
+      int declines;
+
+      declines = declined_fills;
+      for (int idle = 0; idle < 2; idle++) begin
+        $display("fills: a held fill released into a hit stream on the other bank of its pair, %0d idle", idle);
+        for (int round = 0; round < 2 * (GROUP_CYCLES + idle); round++) begin
+          yield_round(round % 2 == 0 ? 2 : 5, 1, idle, round / 2);
+        end
+      end
+      if (declined_fills == declines) begin
+        fail("no lone fill was declined for the hit stream, so the bound was never tested");
+      end
+
+      declines = declined_fills;
+      for (int idle = 0; idle < 2; idle++) begin
+        $display("fills: three held fills of one bank released into a hit stream on the other bank, %0d idle", idle);
+        for (int round = 0; round < 2; round++) begin
+          yield_round(round == 0 ? 2 : 5, 3, idle, round);
+        end
+      end
+      if (declined_fills == declines) begin
+        fail("no fill of three was declined for the hit stream, so the bound was never tested");
+      end
+    endtask
+
+    // Hold a miss of bank 2, run a store stream into bank 2, and release the fill at one phase of the stream
+    task store_gap_round(int period, int phase);
+      logic [43:0] lanes [16];
+      logic [43:0] fill_line;
+      logic [43:0] store_line;
+      int waiting;
+      int tag;
+      int reads_start;
+      int log_start;
+      int writes_start;
+      int spacing;
+      int widest;
+      string spacings;
+      longint released;
+      string label;
+
+      wait_quiet();
+      tag = fresh_tag(2);
+      fill_line = address(tag, 30, 2, 1, 0);
+      store_line = address(tag + 1, 0, 2, 0, 0);
+      if (period == 2) begin
+        for (int i = 0; i < 16; i++) begin
+          install_line(store_line + 44'(1024 * i));
+        end
+      end else begin
+        install_line(store_line);
+      end
+      hold_line(fill_line);
+      reads_start = u_l2.reads_total;
+      lanes_from(fill_line, 4, lanes);
+      waiting = send(1'b0, lanes, 16'h00FF);
+      wait_reads(reads_start, 1);
+      wait_cycles(20);
+
+      // Start the stream and release the fill into it
+      writes_start = u_l2.write_log.size();
+      traffic_on = 1'b1;
+      fork
+        stream_stores(period, store_line);
+      join_none
+      wait_cycles(60 + phase);
+      log_start = u_l2.fill_log.size();
+      @(negedge clk);
+      free_line(fill_line);
+      released = cycle;
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      wait_quiet();
+
+      // Check that the write-throughs before the release kept to the stream's period
+      // At period 2 the four store data slots add a cycle after every fourth store.
+      label = $sformatf("stores every %0d cycles into bank 2, release phase %0d", period, phase);
+      spacings = "";
+      widest = 0;
+      spacing = 0;
+      for (int i = u_l2.write_log.size() - 1; i > writes_start && spacing < 8; i--) begin
+        if (u_l2.write_log[i] < released) begin
+          spacings = $sformatf(" %0d%s", u_l2.write_log[i] - u_l2.write_log[i - 1], spacings);
+          if (u_l2.write_log[i] - u_l2.write_log[i - 1] > longint'(widest)) begin
+            widest = int'(u_l2.write_log[i] - u_l2.write_log[i - 1]);
+          end
+          spacing++;
+        end
+      end
+      $display("  %s: write-throughs before the release%s cycles apart", label, spacings);
+      if (spacing < 8 || widest > period + 1) begin
+        fail($sformatf("%s: the store stream did not keep its period before the release", label));
+      end
+
+      // Check the fill's record, then load every stored word, which must hit
+      check_count($sformatf("%s, fills", label), u_l2.fill_log.size() - log_start, 1);
+      if (u_l2.fill_log.size() > log_start) begin
+        check_fill_beat(label, waiting, u_l2.fill_log[log_start], 0);
+      end
+      reads_start = u_l2.reads_total;
+      if (period == 2) begin
+        for (int w = 0; w < 8; w++) begin
+          lanes_from(store_line + 44'(4 * w), 1024, lanes);
+          void'(send(1'b0, lanes, 16'hFFFF));
+        end
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          lanes_from(store_line + 44'(64 * half), 4, lanes);
+          void'(send(1'b0, lanes, 16'hFFFF));
+        end
+      end
+      lanes_from(fill_line, 4, lanes);
+      void'(send(1'b0, lanes, 16'h00FF));
+      wait_quiet();
+      check_count($sformatf("%s, L2 reads when the stored and filled words are loaded", label),
+                  u_l2.reads_total - reads_start, 0);
+    endtask
+
+    task test_fill_store_gap();
+      int periods [2];
+      int declines;
+
+      periods = '{2, 5};
+      foreach (periods[p]) begin
+        $display("stores: a held fill of bank 2 released into stores that renew its store gap every %0d cycles",
+                 periods[p]);
+        declines = declined_fills;
+        for (int phase = 0; phase < (periods[p] == 2 ? 4 : periods[p]); phase++) begin
+          store_gap_round(periods[p], phase);
+        end
+        if (declined_fills == declines) begin
+          fail($sformatf("no fill met the store gap of the %0d-cycle stream, so the bound was never tested", periods[p]));
+        end
+      end
+    endtask
+
+    // A second load of a sector reaches SEL in the cycle that the sector's fill is offered
+    task same_sector_round(input int bank, input int offset, inout int shared_rounds, inout string offsets);
+      logic [43:0] lanes [16];
+      logic [43:0] miss_line;
+      int reads_start;
+      int credits_start;
+      int first;
+      int second;
+      int sel_offset;
+      int latency_wanted;
+      longint arrival;
+      longint accepted;
+      string label;
+
+      wait_quiet();
+      miss_line = address(fresh_tag(), 17, bank, 0, 0);
+      hold_line(miss_line);
+      reads_start = u_l2.reads_total;
+      credits_start = u_l2.credit_log.size();
+      lanes_from(miss_line, 4, lanes);
+      first = send(1'b0, lanes, 16'h00FF);
+      wait_reads(reads_start, 1);
+      wait_cycles(20);
+
+      // Free the fill at a falling edge, so that it arrives two edges later, and offer the second load after a rising edge
+      lanes_from(miss_line + 28, -4, lanes);
+      for (int c = 0; c < 5; c++) begin
+        @(negedge clk);
+        if (c == offset + 1) begin
+          free_line(miss_line);
+        end
+        @(posedge clk);
+        if (c == 1) begin
+          second = send(1'b0, lanes, 16'h00FF);
+        end
+      end
+      wait_done(first, 200);
+      wait_done(second, 200);
+      wait_quiet();
+
+      arrival = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      accepted = u_scoreboard.accept_cycle[second];
+      sel_offset = int'(arrival + FILL_ISSUE_EDGES - (accepted + LOOKUP_ISSUE_EDGES));
+      offsets = $sformatf("%s %0d", offsets, sel_offset);
+      label = $sformatf("bank %0d, fill at SEL offset %0d from the second load", bank, sel_offset);
+      check_count($sformatf("%s, L2 reads of the sector", label), reads_of(miss_line), 1);
+      check_count($sformatf("%s, fill credits returned", label), u_l2.credit_log.size() - credits_start, 1);
+
+      // Expect one pass of the fill when it reaches SEL first or together with the second load
+      // Together, the fill issues and the second load follows in the next cycle and hits.
+      if (sel_offset <= 0) begin
+        latency_wanted = LOAD_HIT_LATENCY + (sel_offset == 0 ? 1 : 0);
+        if (sel_offset == 0) begin
+          shared_rounds++;
+        end
+        if (u_scoreboard.beat_count[second] != 1 ||
+            u_scoreboard.first_beat_cycle[second] - accepted != longint'(latency_wanted)) begin
+          fail($sformatf("%s: second load in %0d beat(s) after %0d cycles, one beat after %0d expected", label,
+                         u_scoreboard.beat_count[second], u_scoreboard.first_beat_cycle[second] - accepted,
+                         latency_wanted));
+        end
+        if (u_scoreboard.first_beat_cycle[first] !=
+            arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES) begin
+          fail($sformatf("%s: first load's beat %0d cycles after its fill, %0d expected", label,
+                         u_scoreboard.first_beat_cycle[first] - arrival,
+                         FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES));
+        end
+        if (u_l2.credit_log.size() > credits_start &&
+            u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival != longint'(FILL_LOOP_CREDIT)) begin
+          fail($sformatf("%s: fill credit sampled %0d edges after the fill, %0d expected for one pass", label,
+                         u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival, FILL_LOOP_CREDIT));
+        end
+        $display("  %s: second load after %0d cycles, first load's beat %0d and credit %0d cycles after the fill",
+                 label, u_scoreboard.first_beat_cycle[second] - accepted, u_scoreboard.first_beat_cycle[first] - arrival,
+                 u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival);
+      end
+    endtask
+
+    task test_fill_same_sector();
+      int banks [2];
+      int shared_rounds;
+      string offsets;
+
+      $display("fills: a second load of a sector at SEL together with the sector's fill");
+      banks = '{2, 5};
+      foreach (banks[b]) begin
+        shared_rounds = 0;
+        offsets = "";
+        for (int offset = -1; offset <= 3; offset++) begin
+          same_sector_round(banks[b], offset, shared_rounds, offsets);
+        end
+        if (shared_rounds == 0) begin
+          fail($sformatf("bank %0d: the fill and the second load never reached SEL together", banks[b]));
+        end else begin
+          $display("  bank %0d: fill at SEL offsets%s from the second load, beats and credits checked", banks[b], offsets);
+        end
+      end
+    endtask
+
     // Invalidate-all under a stream of lookups
 
     task stream_hits(logic [28:0] tag, int column);
@@ -3696,6 +4095,9 @@ module ushuaia_l1d_tb;
       "rates": steps.test_rates();
       "fill_rows": steps.test_fill_rows();
       "row_beats": steps.test_row_beats();
+      "fill_yield": steps.test_fill_yield();
+      "fill_store_gap": steps.test_fill_store_gap();
+      "fill_same_sector": steps.test_fill_same_sector();
       default: steps.abort($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_quiet();
