@@ -195,21 +195,19 @@ module l1d_merge
   // OR each row's two capture registers beside the row
   // A row's two banks never both carry a beat, and a capture register without
   // a beat is zero, so the row sends one set of result wires to the middle.
+  // The OR is a module that synthesis keeps, because flattened, MG's row
+  // selects fold into the row's gates and every bit goes to the middle twice.
   for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
-    logic                    valid;
-    logic [ID_BITS-1:0]      id;
-    logic [NUM_LANES-1:0]    mask;
-    logic [NUM_LANES*32-1:0] data;
-
-    assign valid = capture_valid[2*row] || capture_valid[2*row+1];
-    assign id = capture_id[2*row] | capture_id[2*row+1];
-    assign mask = capture_mask[2*row] | capture_mask[2*row+1];
-    assign data = capture_data[2*row] | capture_data[2*row+1];
-
-    assign row_valid[row] = valid;
-    assign row_id[row] = id;
-    assign row_mask[row] = mask;
-    assign row_data[row] = data;
+    l1d_row_or u_or (
+      .capture_valid(capture_valid[2*row+1:2*row]),
+      .capture_id(capture_id[2*row+1:2*row]),
+      .capture_mask(capture_mask[2*row+1:2*row]),
+      .capture_data(capture_data[2*row+1:2*row]),
+      .row_valid(row_valid[row]),
+      .row_id(row_id[row]),
+      .row_mask(row_mask[row]),
+      .row_data(row_data[row])
+    );
   end
 
   // Sort the rows' beats by kind
