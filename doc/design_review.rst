@@ -247,19 +247,29 @@ runs the protocol models.
        its fills may yield only in the first four. A declined fill returns
        to the head five cycles later and then has priority, so a pass yields
        at most once.
-     - open
+     - bench ``test=fills`` (its yield case: a held fill released at every
+       phase of three hit streams into the other bank of its pair, with one
+       fill and with three, each load's lanes at ``out_*`` exactly 10 or 15
+       cycles after its fill); with the period never closing, the lanes
+       came 1,020 cycles late
    * - H2
      - A fill declined for a store gap comes back in step with a store stream
        into its bank (a store every second or every fifth cycle), which
        renews the gap each time. This was possible before the yield too.
      - moderate
-     - A bank whose fill was declined for a store gap takes no store until
-       that fill issues.
-     - open
+     - A bank whose fill was declined takes no store until that fill
+       issues.
+     - bench ``test=stores`` (its store-gap case: a held fill released into
+       stores that renew its gap every second and every fifth cycle, at every
+       phase, with the bound and a read-back of every stored word); without
+       the store hold the fill waited 315 cycles
    * - H3
      - A yield to a lookup into the fill's own bank turns what would have been
        a hit into a merge into the entry, which needs a second fill pass.
      - moderate
      - A fill yields only to a load whose remaining lanes need the other bank
        of its pair.
-     - open
+     - bench ``test=fills`` (its same-sector case: a second load of the
+       sector meets the fill at SEL offsets -2 to +2 and returns in 11 or 12
+       cycles, with one fill pass); with a yield into the fill's own bank it
+       took 23 cycles and a second pass

@@ -3293,17 +3293,19 @@ module ushuaia_l1d_tb;
     int declined_fills = 0;
 
     // Keep the driver fed with coalesced half-warp hits on one line while traffic_on
-    // Each half-warp is followed by a number of instructions with no active lane, one SEL cycle each.
-    task stream_half_warps(logic [43:0] line_address, int idle);
+    // Every group of half-warps is followed by idle instructions with no active lane, one SEL cycle each.
+    task stream_half_warps(logic [43:0] line_address, int group, int idle);
       logic [43:0] lanes [16];
       while (traffic_on) begin
         if (u_driver.waiting() < 4) begin
-          lanes_from(line_address + 44'(64 * (stream_count % 2)), 4, lanes);
-          void'(send(1'b0, lanes, 16'hFFFF));
+          for (int k = 0; k < group; k++) begin
+            lanes_from(line_address + 44'(64 * (k % 2)), 4, lanes);
+            void'(send(1'b0, lanes, 16'hFFFF));
+          end
           for (int k = 0; k < idle; k++) begin
             void'(send(1'b0, lanes, 16'h0000));
           end
-          stream_count++;
+          stream_count += group;
         end else begin
           @(posedge clk);
         end
@@ -3365,7 +3367,7 @@ module ushuaia_l1d_tb;
     endfunction
 
     // Hold misses of one bank, run a hit stream into the other bank of its pair, and release the fills into it
-    task yield_round(int fill_bank, int fills, int idle, int phase);
+    task yield_round(int fill_bank, int fills, int group, int idle, int phase);
       logic [43:0] lanes [16];
       logic [43:0] miss_lines [3];
       logic [43:0] hit_line;
@@ -3397,7 +3399,7 @@ module ushuaia_l1d_tb;
       stream_cycles = cycle;
       traffic_on = 1'b1;
       fork
-        stream_half_warps(hit_line, idle);
+        stream_half_warps(hit_line, group, idle);
       join_none
       wait_cycles(40 + phase);
       log_start = u_l2.fill_log.size();
@@ -3411,13 +3413,14 @@ module ushuaia_l1d_tb;
       stream_cycles = cycle - stream_cycles;
       wait_quiet();
 
-      // Check that the stream kept one half-warp in SEL all the time
-      label = $sformatf("bank %0d, %0d fill(s), %0d idle after each half-warp, release phase %0d", fill_bank, fills,
-                        idle, phase);
+      // Check that the stream kept its rate
+      label = $sformatf("bank %0d, %0d fill(s), %0d idle after %0d half-warp(s), release phase %0d", fill_bank, fills,
+                        idle, group, phase);
       $display("  %s: %0d half-warp hits into bank %0d in %0d cycles", label, stream_count - stream_start,
                fill_bank ^ 1, stream_cycles);
-      if ((stream_count - stream_start) * (GROUP_CYCLES + idle) < int'(stream_cycles) * 9 / 10) begin
-        fail($sformatf("%s: the hit stream fell below one half-warp every %0d cycles", label, GROUP_CYCLES + idle));
+      if ((stream_count - stream_start) * (group * GROUP_CYCLES + idle) < int'(stream_cycles) * group * 9 / 10) begin
+        fail($sformatf("%s: the hit stream fell below %0d half-warp(s) every %0d cycles", label, group,
+                       group * GROUP_CYCLES + idle));
       end
 
       // Check each record's beat against its own fill, then load the filled sectors again, which must hit
@@ -3438,16 +3441,24 @@ module ushuaia_l1d_tb;
                   u_l2.reads_total - reads_start, 0);
     endtask
 
-    // Run each stream at full rate and with one idle SEL cycle after each half-warp
+    // Run three hit streams: at full rate, with an idle SEL cycle after each half-warp, and with a pattern as long
+    // as a fill's return, which meets every return of a declined fill at the same point of the pattern
     // At full rate the bank's registered credits can be short in the fill's cycle, and then the fill does not yield.
     task test_fill_yield();
+      int groups [3];
+      int idles [3];
+      int pattern;
       int declines;
 
+      groups = '{1, 1, (FILL_RETURN_CYCLES - 1) / GROUP_CYCLES};
+      idles = '{0, 1, FILL_RETURN_CYCLES - (FILL_RETURN_CYCLES - 1) / GROUP_CYCLES * GROUP_CYCLES};
       declines = declined_fills;
-      for (int idle = 0; idle < 2; idle++) begin
-        $display("fills: a held fill released into a hit stream on the other bank of its pair, %0d idle", idle);
-        for (int round = 0; round < 2 * (GROUP_CYCLES + idle); round++) begin
-          yield_round(round % 2 == 0 ? 2 : 5, 1, idle, round / 2);
+      foreach (groups[s]) begin
+        pattern = groups[s] * GROUP_CYCLES + idles[s];
+        $display("fills: a held fill released into a hit stream on the other bank of its pair, %0d-cycle pattern",
+                 pattern);
+        for (int phase = 0; phase < pattern; phase++) begin
+          yield_round(phase % 2 == 0 ? 2 : 5, 1, groups[s], idles[s], phase);
         end
       end
       if (declined_fills == declines) begin
@@ -3455,10 +3466,11 @@ module ushuaia_l1d_tb;
       end
 
       declines = declined_fills;
-      for (int idle = 0; idle < 2; idle++) begin
-        $display("fills: three held fills of one bank released into a hit stream on the other bank, %0d idle", idle);
+      foreach (groups[s]) begin
+        $display("fills: three held fills of one bank released into a hit stream on the other bank, %0d-cycle pattern",
+                 groups[s] * GROUP_CYCLES + idles[s]);
         for (int round = 0; round < 2; round++) begin
-          yield_round(round == 0 ? 2 : 5, 3, idle, round);
+          yield_round(round == 0 ? 2 : 5, 3, groups[s], idles[s], round);
         end
       end
       if (declined_fills == declines) begin
@@ -3572,7 +3584,8 @@ module ushuaia_l1d_tb;
           store_gap_round(periods[p], phase);
         end
         if (declined_fills == declines) begin
-          fail($sformatf("no fill met the store gap of the %0d-cycle stream, so the bound was never tested", periods[p]));
+          fail($sformatf("no fill met the store gap of the %0d-cycle stream, so the bound was never tested",
+                         periods[p]));
         end
       end
     endtask
@@ -3601,7 +3614,8 @@ module ushuaia_l1d_tb;
       wait_reads(reads_start, 1);
       wait_cycles(20);
 
-      // Free the fill at a falling edge, so that it arrives two edges later, and offer the second load after a rising edge
+      // Free the fill at a falling edge, so that it arrives two edges later, and offer the second load after a
+      // rising edge
       lanes_from(miss_line + 28, -4, lanes);
       for (int c = 0; c < 5; c++) begin
         @(negedge clk);
@@ -3650,7 +3664,8 @@ module ushuaia_l1d_tb;
                          u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival, FILL_LOOP_CREDIT));
         end
         $display("  %s: second load after %0d cycles, first load's beat %0d and credit %0d cycles after the fill",
-                 label, u_scoreboard.first_beat_cycle[second] - accepted, u_scoreboard.first_beat_cycle[first] - arrival,
+                 label, u_scoreboard.first_beat_cycle[second] - accepted,
+                 u_scoreboard.first_beat_cycle[first] - arrival,
                  u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival);
       end
     endtask
@@ -3671,7 +3686,8 @@ module ushuaia_l1d_tb;
         if (shared_rounds == 0) begin
           fail($sformatf("bank %0d: the fill and the second load never reached SEL together", banks[b]));
         end else begin
-          $display("  bank %0d: fill at SEL offsets%s from the second load, beats and credits checked", banks[b], offsets);
+          $display("  bank %0d: fill at SEL offsets%s from the second load, beats and credits checked", banks[b],
+                   offsets);
         end
       end
     endtask
