@@ -201,9 +201,10 @@ runs the protocol models.
        budget of their own (850 ps outside, 150 ps inside), and the late
        credit steers only the issue valid bits, the remaining masks, the
        counters and the pointer of a two-entry held-instruction buffer.
-     - open: bench ``test=rates`` (one-line warp loads at 32/``LANES``
-       cycles), the credit path groups at placement, and flat timing with
-       propagated clocks at SS
+     - partly: bench ``test=rates`` (one-line warp loads 4.00 cycles a warp
+       in every bank at ``LANES`` = 8); the credit path groups at placement
+       are in ``runs/ushuaia_l1d_placement.rst``; flat timing with
+       propagated clocks waits for a routed top
    * - G2
      - A fill for instruction A to a bank in row 0 and a lookup hit of
        instruction B in row 1 leave SEL in one cycle. ORed at row 1, both
@@ -212,9 +213,10 @@ runs the protocol models.
      - serious
      - Rows are never ORed with each other before MG, where the hold buffer
        tells the fill row from the lookup rows.
-     - open: bench ``test=fills`` (its row-beat case, a fill and a hit of
-       another instruction in adjacent rows at SEL offsets from -2 to +2,
-       checked at ``out_*``)
+     - bench ``test=fills`` (its row-beat case, a fill and a hit of another
+       instruction in adjacent rows of both columns at SEL offsets from -2 to
+       +2, checked at ``out_*``); with rows 0 and 1 ORed before MG it saw a
+       beat with id A | B and an instruction that never completed
    * - G3
      - In a fill burst the head advances at the edge at which SEL issues its
        fill. Row copies loaded with the head hold the next fill when PT
@@ -223,9 +225,10 @@ runs the protocol models.
      - Each row's copy takes the head's data at the edge at which SEL's issue
        register takes the fill's operation, one cycle behind the head and
        with wire only.
-     - open: bench ``test=fills`` (its fill-row case, back-to-back fills to
+     - bench ``test=fills`` (its fill-row case, 36 back-to-back fills to
        banks in different rows, every word of every filled sector loaded
-       and checked without an L2 read), ``FIGURE fill_bytes_per_cycle``
+       and checked without an L2 read, 32.0 bytes per cycle); with the row
+       copies loaded at the head's edge, bank 2 returned bank 5's words
    * - G4
      - Two top registers 500 um apart share only the clock root, so after the
        tree up to 50 ps of skew and about 50 ps of OCV come off a slack read
