@@ -69,8 +69,10 @@ land the crossings between the west region, the spine and the east strip. The
 PT stage adds about 2,800 flops more: SEL's issue registers at the middle
 (about 380 net, because the store operation also serves as the link's store
 data copy), the fill row copies (1,040), a ninth hold slot, two more fill slots
-and four more request queue slots. The top then synthesizes to about
-91,300 cells with 28,641 flops, within the size bound of 122,000. Those flops
+and four more request queue slots. The fill yield's period counters add 16
+flops, and the row ORs, which synthesis keeps as modules of their own, take an
+inverter on every capture bit. The top then synthesizes to 96,008 cells with
+28,667 flops, within the size bound of 122,000. Those flops
 and the logic that reads and writes them make up the size, and neither level
 is padded or cut to meet an estimate.
 

@@ -31,16 +31,16 @@ failing sign-off check with its cause.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Load hit latency | at most 12 cycles | 10 cycles | bench `test=workload` (RTL) |
+| Load hit latency | at most 12 cycles | 11 cycles | bench `test=workload` (RTL) |
 | Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 4.00 cycles at `LANES` = 8 (ratio 1.00) | bench `test=workload` (RTL) |
 | Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=fills` (RTL) |
-| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 | bench `test=workload` (RTL) |
+| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 in bank order; 31.57 over consecutive lines | bench `test=workload` and `test=loads` (RTL) |
 | Warp loads into one line (credit loop) | 32/`LANES` cycles a warp | 4.00 | bench `test=rates` (RTL) |
-| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` (RTL) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
-| Coverage, top and partition | 90% of lines and branches | 100% and 99.75%; 100% and 100% | `signoff --only coverage` (RTL) |
+| Coverage, top and partition | 90% of lines and branches | 100% and 99.77%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 81,005 synthesized (25,864 flops) | `signoff --only size` on the top's netlist |
+| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 96,008 synthesized (28,667 flops, 127 clock gates) | `make top-synth` on this commit's RTL |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
 | Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 63.99 um, east strip 15.01 um (margins, not channels); aspect 1.652 | top run 35 |
 | Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -752 ps, TNS -1,644 ns (select loop +101 ps, to the banks +139 and +142 ps, from the banks +144 and -62 ps, L2 crossing -541 and -76 ps) | partition run O, top run 35 |
