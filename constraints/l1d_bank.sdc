@@ -54,6 +54,14 @@ set response_ports [get_ports {rsp_* ack_*}]
 set_output_delay {*}$outside -max 400 $response_ports
 set_output_delay {*}$outside -min 0 $response_ports
 
+# Credit returns to the select stage
+# The top uses the entry and record credits in its select checks in the cycle they leave, so they get 850 ps
+# outside and the partition keeps 150 ps from its mean register clock to the pins. These two delays replace
+# the acknowledge budget above.
+set credit_ports [get_ports {ack_entry_credit ack_record_credit}]
+set_output_delay {*}$outside -max 850 $credit_ports
+set_output_delay {*}$outside -min 0 $credit_ports
+
 # Scan chains
 # The scan flops' SI arcs are timed in functional use too, where the scan ports sit still. They get a
 # functional budget there, 500 ps to match the top's wire from the north edge, and the top's 3 ns while

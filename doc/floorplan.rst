@@ -262,12 +262,16 @@ partition's abstract blocks M1 to M5.
 ===============  ============  ============================================================
 Region           Width         Contents
 ===============  ============  ============================================================
-west region      63.990 um     IN, AG, LM, SEL and its bank credit counters, the west
-                               column's port registers, the merge with its hold slots and
-                               output register, reset distribution, the clock root
+west region      63.990 um     IN, AG and LM beside the instruction pins north of the
+                               middle, SEL's loop and issue registers at the middle, the
+                               merge with its hold slots and output register beside the
+                               result pins south of it, the west column's port and capture
+                               registers and each row's OR, the reset synchronizer at
+                               ``rst_n``, reset distribution, the clock root
 west column      182.952 um    banks 0, 2, 4 and 6, pin edge abutting the west region
-spine            11.988 um     the east column's port registers, repeaters of the crossings,
-                               clock branches
+spine            11.988 um     the east column's port and capture registers, each row's
+                               copy of the fill head, repeaters of the crossings, clock
+                               branches
 east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
 east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
                                both L2 credit counters and the L2 port registers
@@ -327,21 +331,6 @@ stage writes the count for every 5.4 um cut to ``place_west_demand.txt`` and
 prints the busiest, and it prints each region's density from the cells whose
 center lies in it.
 
-===  ====================  =======  =======  ========  ============  ============  ==========
-Run  RTL                   Width    Density  Cut       In the        M7 over the   Share of
-                                                       region        column        the tracks
-===  ====================  =======  =======  ========  ============  ============  ==========
-29   row register a pair   44.982   32.8%    401.8 um  3,756         493           83%
-31   capture a bank        63.990   32.1%    375.8 um  5,539         1,514         115%
-32   the same, compact     63.990   23.8%    375.8 um  3,592         1,685         86%
-     link
-===  ====================  =======  =======  ========  ============  ============  ==========
-
-The width and the cut's height are in um, the density is the placed cells'
-over the region's area, and the share counts the wires in the region and on M7
-over the west column against the tracks of both. On the region's own tracks
-the three runs reach 156%, 162% and 105%.
-
 Run 29 placed the RTL of the time, with one row register for each pair, on a
 45 um region. Its density left ample room, but its busiest cut needed more
 tracks, and the rule gives the width: 4,249 wires at 70% of
@@ -353,14 +342,50 @@ own.
 The RTL of runs 31 and 32 captures each bank's result in a register of its
 own beside the bank's pins, and the merge ORs the eight capture registers at
 the middle of the region. That brings 8 x 535 result bits to the middle, where
-the row registers brought 4 x 545, and about 2,450 of the 5,277 wires at run
-32's busiest cut carry them. Run 31 also spread the link along the east strip,
-and its crossings added to the cut. At 70%, run 32's demand would need a region
-of 90 um and a south strip of about 70 um. If the two captures of a row are
-ORed beside the row, which needs SEL to keep lookups off a fill's partner bank
-again so that a row carries one kind of beat, about 1,070 wires leave the cut
-and the 64 um region meets the rule (about 69%). The region therefore stays at
-64 um, and the rule is not met with the current RTL.
+the row registers brought 4 x 535, and about 2,450 of the 5,277 wires at run
+32's busiest cut carry them. From run 34 on, each row's two capture registers
+are ORed beside the row.
+
+Run 35's busiest cut was traced to the registers at the wires' ends
+(``runs/ushuaia_l1d_placement.rst``). Row results into the merge made 45% of
+it, the front stages' lane fields 21% and SEL's per-bank fields 14%, because
+both the merge and the front stages were spread along the whole 360 um span of
+the west pins. From run 36 on, the result pins and the merge stand south of
+the middle and the instruction pins and the front stages north of it, the
+merge is cut into lane slices, and PT sends one descriptor a pair from the
+middle. Run 37 showed that each row still drove two 535-bit buses, since
+synthesis folded the merge's selects into the row's OR, so the row OR is now
+a module that synthesis keeps.
+
+===  ====================  =======  =======  ========  ============  ============  ==========
+Run  RTL                   Width    Density  Cut       In the        M7 over the   Share of
+                                                       region        column        the tracks
+===  ====================  =======  =======  ========  ============  ============  ==========
+29   row register a pair   44.982   32.8%    401.8 um  3,756         493           83%
+31   capture a bank        63.990   32.1%    375.8 um  5,539         1,514         115%
+32   the same, compact     63.990   23.8%    375.8 um  3,592         1,685         86%
+     link
+35   row OR by the row     63.990   27.1%    370.4 um  5,794         793           107%
+36   run 35's, pins split  63.990   23.3%    284.0 um  5,751         475           102%
+37   the same, merge       63.990   23.0%    446.0 um  4,954         566           90%
+     slices
+38   PT                    63.990   24.9%    429.8 um  6,253         1,203         122%
+40   PT, issue fence       63.990   35.4%    273.2 um  11,351        639           196%
+42   PT, row OR kept       63.990   24.3%    429.8 um  5,207         1,605         111%
+===  ====================  =======  =======  ========  ============  ============  ==========
+
+The width and the cut's height are in um, the density is the placed cells'
+over the region's area, and the share counts the wires in the region and on M7
+over the west column against the tracks of both.
+
+The arrangement and PT brought the share from 107% (run 35) to 90% on the
+earlier RTL (run 37), but the PT RTL reads 111% (run 42). Its busiest cut,
+42 um north of the middle, carries rows 0 and 1's results to the merge (1,728
+wires), the instruction buffer's store data into SEL's store operation and on
+to the link (about 1,100), and row 1's fill copy on its way to
+``g_port[2]`` (553). At 70% that demand would need a region of 131 um and a
+south strip of about 140 um, so the region stays at 64 um, and the rule is not
+met with the current placement.
 
 M6 over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -437,31 +462,39 @@ routing layers.
 ======  =====  ======  ==========  ================================================
 Edge    Pins   Layers  Pitch       Order
 ======  =====  ======  ==========  ================================================
-west    1,630  M4 M6   0.219 um    in a 360 um span centered on the middle of the
-                                   rows, north to south: lanes 15 to 8, then
-                                   ``in_valid``, ``in_store``, ``in_id``,
-                                   ``in_base``, ``rst_n``, ``clk``, ``in_ready``,
-                                   ``out_valid``, ``out_id``, then lanes 7 to 0
+west    1,095  M4 M6   0.225 um    instruction pins in a 250 um span that starts
+                                   1 um north of the middle of the rows, north to
+                                   south: lanes 15 to 0, then ``in_valid``,
+                                   ``in_store``, ``in_id``, ``in_base``,
+                                   ``in_ready``, then ``rst_n`` and ``clk``
+west    535    M4 M6   0.218 um    result pins in a 120 um span that starts 1 um
+                                   south of the middle, north to south:
+                                   ``out_valid``, ``out_id``, then lanes 15 to 0
 east    576    M4 M6   0.623 um    in a 360 um span centered on the middle of the
                                    rows, north to south: ``l2_req_data``,
                                    request control, fill control,
                                    ``l2_fill_data``
-north   188    M5 M7   2.396 um    west to east: ``ring_clk``, ``ring_rst_n``,
+north   194    M5 M7   2.323 um    west to east: ``ring_clk``, ``ring_rst_n``,
                                    ``ring_in_*``, ``test_mode``, ``scan_en``, then
                                    ``scan_in[k]`` beside ``scan_out[k]``, then
                                    ``ring_out_*``
 ======  =====  ======  ==========  ================================================
 
-A lane group holds that lane's ``in_offset``, ``in_data``, ``in_mask``,
-``out_data`` and ``out_mask`` bits. Upper lanes leave at the north end, as they
-do from the partitions. The west pins take a span rather than the whole edge
-(``WEST_PIN_SPAN``), because the front stages and the output register that
-they serve stand at the middle of the region. Spread over the whole edge, their
-1,630 wires would run along the west region, whose vertical tracks the rows'
-result data already needs. The east pins take a span of the same length
-(``EAST_PIN_SPAN``) beside the link's fence. Spread over the whole edge, they
-drew each bit's fill slots away from its head register, and the head's
-multiplexer missed by 1.25 ns (run 31).
+An instruction lane group holds that lane's ``in_offset``, ``in_data`` and
+``in_mask`` bits, and a result lane group its ``out_data`` and ``out_mask``
+bits. Upper lanes come first, as they leave the partitions at the north end.
+The instruction pins (``WEST_INSTRUCTION_SPAN``) and the result pins
+(``WEST_RESULT_SPAN``) take spans of their own on either side of the middle,
+2 um apart (``WEST_PIN_GAP``). The front stages then stand beside their lanes
+north of the middle, and the merge and output register beside the result pins
+south of it, so that the rows' result buses run straight into the merge and
+do not share the region's vertical tracks with the front stages' lane fields
+on both sides of the middle. With both kinds of pin mixed by lane over one
+360 um span (runs 29 to 35), the merge and the front stages spread over the
+whole span, and every row bus crossed most of the region's cuts. The east
+pins take a 360 um span (``EAST_PIN_SPAN``) beside the link's fence. Spread
+over the whole edge, they drew each bit's fill slots away from its head
+register, and the head's multiplexer missed by 1.25 ns (run 31).
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -526,16 +559,16 @@ placement.
 ======  ============  ====================================================
 Chains  Clock         Flops
 ======  ============  ====================================================
-32-57   ``clk``       cut by x into 26 slices of equal count, each chain
+32-60   ``clk``       cut by x into 29 slices of equal count, each chain
                       running down the west half of its slice and back up
                       the east half, so that both ends lie near the north
                       edge
-58      ``ring_clk``  the ring node's flops
+61      ``ring_clk``  the ring node's flops
 ======  ============  ====================================================
 
 The reset synchronizers stay out of scan, and a chain never ends on a
-synchronizer's first stage. With the current RTL the main clock has 25,318
-scan flops, so its 26 chains are 973 or 974 long. The flow stops above
+synchronizer's first stage. With the current RTL the main clock has 28,590
+scan flops, so its 29 chains are 985 or 986 long. The flow stops above
 ``SCAN_MAX_LENGTH`` (1,000).
 
 Placement fences
@@ -550,33 +583,60 @@ out.
 =================  ==============================================  ==============================
 Fence              Cells                                           Place
 =================  ==============================================  ==============================
-``select_loop``    the loop's state registers in SEL, the          the west region's width, at
-                   credit counters, SEL's copy of the fill head    the middle of the rows
-                   and the invalidate command, with the logic
-                   between them
-``port_b``         bank *b*'s issue registers                      beside bank *b*'s pins at its
-                   (``u_select.g_port[b]``)                        row's height: the west
-``capture_b``      bank *b*'s result capture registers             region's east 15 um for the
-                   (``u_merge.g_capture[b]``)                      west column, the spine for
-                                                                   the east column
-``row_p``          the gates that both capture registers of pair   beside the west column's
-                   *p* drive, the OR of the row's two banks        registers of the row
-``link``           every register of ``u_link``                    the east strip, at the middle
+``select_loop``    SEL's loop state (remaining masks, pending      the west region's width less
+                   flags, read pointer copies), the credit         the reset strip, at the middle
+                   counters, SEL's copy of the fill head, the      of the rows
+                   invalidate command and SEL's issue registers
+                   (one descriptor a pair, the bank bits, the
+                   shared lookup fields and the store
+                   operation), with the logic between them
+``reset``          the reset synchronizer and its test-mode        a 6 um strip along the west
+                   bypass                                          edge at ``rst_n``
+``port_b``         bank *b*'s port registers                       beside bank *b*'s pins at its
+                   (``u_select.g_port[b]``) and ``bank_reset``     row's height: the west
+``capture_b``      bank *b*'s capture registers                    region's east 15 um for the
+                   (``u_merge.g_capture[b]``) and                  west column, the spine for
+                   ``capture_reset``                               the east column
+``row_p``          the cells of row *p*'s OR                       beside the west column's
+                   (``u_merge.g_row[p].u_or``)                     registers of the row, on the
+                                                                   side toward the merge
+``fill_p``         row *p*'s copy of the fill head                 the spine, at the row's height
+                   (``u_link.g_fill_row[p]``)
+``merge_l``        lane *l*'s hold slot bits and output register   one slice a lane, stacked in
+                   bits, with the merge's control in a slice       the order of the result pins
+                   between lanes 8 and 7                           and centered on them, west of
+                                                                   the row fences' column and
+                                                                   south of the loop
+``link``           every other register of ``u_link``              the east strip, at the middle
                                                                    of the rows
 =================  ==============================================  ==============================
 
 The row fences take the flops and the two levels of logic ahead of them, and
-the fences of one row and column are stacked from the row's middle outward.
-The patterns are regular expressions in ``ROW_FENCE_FLOPS``, one for each
-kind of group, and a pattern that matches nothing is skipped, so the same
-list also places the per-pair issue registers (``u_select.g_pair[p]``) of
-the earlier RTL. An entry of the kind ``or`` takes the gates that a pair's two
-banks' registers of its pattern both drive directly, which finds the merge's
-row OR without a name of its own. An entry of the kind
-``spine`` places a pair's group in the spine at its row, which run 33 tried
-for the miss descriptors (``runs/ushuaia_l1d_placement.rst``). The fences stand at
-35% density, except the link's (``LINK_FENCE_DENSITY``, 55%), which at 35%
-stretched the fill queue over 553 um of the 15 um strip (run 31).
+the fences of one row and column are stacked from the row's middle outward,
+first away from the middle of the rows, so that the row OR ends up between
+the capture registers and the merge. The patterns are regular expressions in
+``ROW_FENCE_FLOPS``, one for each kind of group, and a pattern that matches
+nothing is skipped. An entry of the kind ``cells`` takes cells by name, which
+finds the row OR because synthesis keeps ``l1d_row_or`` as a module of its
+own. Flattened, synthesis folded the merge's lookup and fill selects into the
+row's gates, and every row sent two 535-bit buses to the merge (run 37). An
+entry of the kind ``or`` takes the gates that a pair's two banks' registers
+both drive directly, which found the OR of the flattened netlist. An entry of
+the kind ``spine`` places a pair's group in the spine at its row.
+
+The merge is cut into slices because each bit of a row bus reaches every hold
+slot and the output register. In one block its registers mixed their bits,
+and every row bus crossed the block several times (run 36). In slices ordered
+like the ``out_*`` pins, each bit runs to one height. ``MERGE_LANE_FLOPS``
+reads a register's bit index from its name and gives the bits per lane.
+
+SEL's issue registers stand in the loop's fence, which makes it 88 um tall.
+A fence of their own north of the loop left no free room in the west region
+from the merge to the issue fence, and global placement then left about
+13,000 nets over their slew limit (runs 40 and 41). The select copies
+``u_merge.g_copy`` stay outside the merge's fence. The fences stand at 35% density, the merge's slices at 50%
+(``MERGE_FENCE_DENSITY``) and the link's at 55% (``LINK_FENCE_DENSITY``),
+which at 35% stretched the fill queue over 553 um of the 15 um strip (run 31).
 
 Checking the top floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,51 +777,48 @@ through a gate whose test enable is high.
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has been placed at full size on the revised floorplan (run 32). Timing
-is at the slow corner with ideal clocks at both levels, the partitions are
-timed by the views of the routed partition run O, and their SRAMs have
-typical-only models, so every figure below is an estimate. Congestion comes
-from the first pass of global routing, without its overflow passes. The
-netlist has the per-bank port and capture registers, the fill head register
-and 27 top scan chains.
+The top has been placed at full size with the issue stage (run 42). Timing is
+at the slow corner with ideal clocks at both levels, the partitions are timed
+by the views of the routed partition run O, and their SRAMs have typical-only
+models, so every figure below is an estimate. No setup repair runs before the
+clock tree, so long wires are timed through the place stage's slew repair.
+Congestion comes from the first pass of global routing, without its overflow
+passes, and from CUGR run on the placed database.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-synthesized top cells               83,472
-placed standard cells               114,326
-SLVT share                          5.3%
-setup WNS, TNS on ``clk``           -868.9 ps, -443.1 ns (2,736 endpoints)
-select loop                         +196.1 ps
-trip to the west column, east       +217.3 ps, +163.5 ps
-trip from the west column, east     +177.3 ps, -1.8 ps
-L2 crossing, out of the link        -399.3 ps
-L2 crossing, into the link          -526.5 ps
-hold WNS at the fast corner         -7.9 ps
-global routing overflow, one pass   732,169
+synthesized top cells               96,008
+placed standard cells               118,862
+SLVT share                          7.4%
+setup WNS, TNS on ``clk``           -234.8 ps, -72.0 ns (985 endpoints)
+select loop                         +261.8 ps
+PT, west and east column            +33.5 ps, -129.0 ps
+fill head to the row copies         +67.6 ps
+row copies to the port registers    -34.7 ps
+capture to the merge, west, east    -14.2 ps, -141.5 ps
+credit answers, west, east          +109.3 ps, 0.0 ps
+L2 crossing, out of and into link   +354.4 ps, -10.1 ps
+``rst_n`` to the reset registers    +57.2 ps against the 1.0 ns bound
+hold WNS at the fast corner         -8.0 ps
+busiest cut of the west region      6,812 wires, 111% of its tracks
+global routing overflow, one pass   898,579
+CUGR, without the clock nets        512,309
 ==================================  ==========================================
 
 =========================  ===========  ===========
 Region                     Cells (um2)  Density
 =========================  ===========  ===========
-west region                11,485       23.8%
-spine                      2,635        30.8%
-east strip                 3,729        32.9%
+west region                11,722       24.3%
+spine                      3,092        36.1%
+east strip                 4,158        36.7%
 =========================  ===========  ===========
 
-The worst paths run inside the link, from a fill slot's state through the
-choice of the oldest waiting slot and the 15-way multiplexer of the fill data
-into the head register. The choice, the broadcast of its select over the
-link's 352 um and the multiplexer take a cycle and a half. The crossings into
-and out of the link miss where logic stands ahead of the register on the far
-side, such as a bank's miss descriptor into the link's descriptor register
-and the head's slot into SEL's store credits. The trips to and from the
-banks meet their cycle in both columns, but for one result flag from the east
-column that misses by 1.8 ps. Most of the total falls on the port registers of
-the southern and eastern banks, which take SEL's per-pair fields from the
-middle of the west region, up to 270 um down the region and 190 um across the
-west partition. CUGR, run on this placement without a clock
-tree, leaves a wire overflow of 197,730, most of it in the west region and the
-row channels. No clock tree or detailed route has been run on this floorplan.
-``runs/ushuaia_l1d_placement.rst`` and ``runs/ushuaia_l1d_route.rst`` give the
-runs.
+The worst path is the link's next pick, ten levels from a fill slot's waiting
+bit into ``u_link.g_head[4].select``. The crossings that miss are long wires
+whose repeaters only the slew repair has sized, and the east column's capture
+trip also carries the merge's select after the wire. The plan asks for
+-50 ps on the main clock and +100 ps on every crossing, so none of them is
+met yet. No clock tree, detailed route or sign-off timing has been run with
+the issue stage. ``runs/ushuaia_l1d_placement.rst`` and
+``runs/ushuaia_l1d_route.rst`` give the runs.

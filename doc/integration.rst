@@ -239,20 +239,46 @@ The partition's budgets are the top's side of the trips between the levels.
 They assume a top port register within about 20 um of the partition pin,
 driven or loaded through one of the top's repeaters.
 
-=====================  =========  ==========  =========  ======================  ==========
-Ports                  Input max  Output max  Min        Driver assumed          Load
-=====================  =========  ==========  =========  ======================  ==========
-``req_*``, ``rst_in``  300 ps                 0          ``BUFx4_ASAP7_75t_R``   4 fF
-``rsp_*``, ``ack_*``              400 ps      0          ``BUFx4_ASAP7_75t_R``   4 fF
-``scan_*``, func       500 ps     500 ps      0          ``BUFx4_ASAP7_75t_R``   4 fF
-``scan_*``, shift      3.0 ns     3.0 ns      0          ``BUFx4_ASAP7_75t_R``   4 fF
-=====================  =========  ==========  =========  ======================  ==========
+===============================================  =========  ==========  ====  =====================  ====
+Ports                                            Input max  Output max  Min   Driver assumed         Load
+===============================================  =========  ==========  ====  =====================  ====
+``req_*``, ``rst_in``                            300 ps                 0     ``BUFx4_ASAP7_75t_R``  4 fF
+``rsp_*``, ``ack_*`` but the credits                        400 ps      0     ``BUFx4_ASAP7_75t_R``  4 fF
+``ack_entry_credit``, ``ack_record_credit``                 850 ps      0     ``BUFx4_ASAP7_75t_R``  4 fF
+``scan_*``, func                                 500 ps     500 ps      0     ``BUFx4_ASAP7_75t_R``  4 fF
+``scan_*``, shift                                3.0 ns     3.0 ns      0     ``BUFx4_ASAP7_75t_R``  4 fF
+===============================================  =========  ==========  ====  =====================  ====
 
 The minimum of 0 covers a top register that is clocked up to 25 ps before the
 common clock target. With these budgets the partition closes at TT and FF and
 misses setup at SS by 4.3 ps (run O, see Open items). Its port registers lie
 within 20.9 ps of the mean clock arrival at SS, against sign-off's limit of
-50 ps.
+50 ps. Run O was signed off before the credits had a budget of their own.
+
+Credit outputs
+^^^^^^^^^^^^^^
+
+The entry and record credits enter SEL's checks in the cycle they leave the
+partition, so they have 850 ps outside, and the partition must deliver them
+within 150 ps of its mean register clock. After the 30 ps of setup uncertainty
+and the late derate on the clock, a credit must reach its pin within about
+133 ps of the mean at SS. The top's timing rests on these delays.
+
+The table gives the delay from the mean register arrival to each pin, with
+``clk`` driven through ``BUFx4_ASAP7_75t_R`` and 4 fF on the pin, read in one
+session a corner on run P's extracted routed database before its ECO. There the
+credit registers still stood where global placement had put them, the record
+credit's 30 um from its pin. The flow now places each credit register, the
+inverter on its output and its port buffer beside the pin, and no final
+database with that placement exists yet, so these are the figures to close
+against, not the hand-off's.
+
+=========================  ==========  ==========  ==========  ==================
+Output (run P, routed)     SS, latest  FF, latest  FF, early   Slack at SS
+=========================  ==========  ==========  ==========  ==================
+``ack_entry_credit``       136.1 ps    67.4 ps     36.0 ps     -2.9 ps
+``ack_record_credit``      181.5 ps    85.5 ps     52.9 ps     -48.2 ps
+=========================  ==========  ==========  ==========  ==================
 
 Clocks
 ------
@@ -479,6 +505,8 @@ partition clock spread around its mean             29.4 ps against 25 ps, mean 3
                                                    (run O)
 partition slew                                     one pin at 0.342 ns against 0.32 ns at SS (run O)
 partition routing                                  one short on M4 at a data macro's pin edge (run O)
+partition credit outputs                           136.1 and 181.5 ps from the mean register clock at SS
+                                                   against about 133 ps (run P, routed)
 top routing                                        156,398 of global route overflow on the first floorplan
                                                    (top run 20)
 top setup after placement                          -478 ps, TNS -109 ns (top run 28)

@@ -63,6 +63,9 @@ O1    balanced tree on run O, no ECO               final               -98.0    
 O2    run O1 with the timing ECO                   signed off (fail)   -4.3      -0.018    +9.6       8          1      4,275
 P1    root gate at the pin, gates over 140 cloned  cts                 +4.5      0         +5.2       \-         \-     \-
 P     SLVT tree, clones over 60, tapped selects    eco (stopped)       -56.5     -3.64     +4.2       11         10     \-
+Q     credit registers at pins, tap leaves         droute (stopped)    -2.9      -0.004    +10.1      22         188    \-
+Q1    run Q's tree, narrower via obstruction       droute (stopped)    -2.9      -0.004    +10.1      22         158    \-
+P2    run P's route, ECO with long-pin nets        final               -28.6     -0.64     +9.9       11         3      \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement
@@ -118,6 +121,13 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 33   run 32, miss descriptors fenced in the spine  placed, 1 GR round   -770      -1,003.3  -2.4          751,176    120,783
 34   reworked crossings (intermediate RTL)         placed, 1 GR round   -769      -1,532.6  -4.2          881,015    119,814
 35   committed RTL, row ORs fenced by their row    placed, 1 GR round   -752      -1,643.7  -5.4          1,103,836  117,193
+36   run 35's RTL, pins split, merge fenced        placed, 1 GR round   -376      -275.3    -7.8          1,267,471  105,805
+37   run 36 with the merge in lane slices          placed, 1 GR round   -351      -265.9    -7.9          1,111,909  105,126
+38   PT RTL, issue registers in the loop fence     placed, 1 GR round   -317      -71.3     -7.9          1,534,376  119,324
+39   issue fence, setup repair at placement        place (stopped)      \-        \-        \-            \-         \-
+40   run 39 without repair, head copies fenced     placed, 1 GR round   -886      -1,639.3  -1.3          3,627,515  154,034
+41   run 40, select copies not fenced              placed, 1 GR round   -1,070    -1,552.6  -2.6          3,718,360  155,503
+42   row OR kept as a module, run 38's fences      placed, 1 GR round   -235      -72.0     -8.0          898,579    118,862
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths

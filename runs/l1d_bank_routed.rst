@@ -1,5 +1,5 @@
-Partition detailed routing, runs M to O
-=======================================
+Partition detailed routing, runs M to Q1
+========================================
 
 Run M is run L's flow repeated from synthesis on a new build folder with eight
 threads. Its placement equals run L's (+4.96 ps of setup, -7.49 ps of hold, 593
@@ -459,3 +459,230 @@ P's scripts wait for the cause of the two pins without an access point.
 
 Not run on run P: the final stage, the views and ``signoff run``. The
 project's own checks were not run either.
+
+Runs Q, Q1 and P2: run P's tree through the ECO
+-----------------------------------------------
+
+Run Q takes run P's tree into the full flow with the fixes for the causes
+that stopped or marred runs O and P, and with the credit outputs' own port
+budget. It ran global placement afresh, since the credit registers now move
+to their pins there, and was stopped in detailed routing. Run Q1 carries on
+from run Q's clock tree database with a narrower via obstruction, and was
+stopped there too. Run P2 takes run P's routed database through the new ECO,
+the final stage and sign-off.
+
+The two pins without an access point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing new stands beside or over the two cells in run P's database. No tap
+buffer, gate copy or balance buffer lies within 2 um of them, the ten M5
+obstructions of run P lie over the macros' pin columns, and no placement
+blockage reaches them. The ECO's legalizer puts no new cell next to them either,
+and pin access on the routed database and on the ECO's legalized database
+gives both SE pins their access points. The cause is in the wires. SDFHx1's
+SE pin is a 1.018 um M2 bar with its M1 and V1 at both ends, and the router
+may join the bar anywhere. In both cells the scan-enable wire reaches the bar
+through a stub that ends exactly on a gcell line (0.570 um grid), a few
+nanometers from the access point on the other side:
+
+.. code-block:: text
+
+   u_tag.g_set[21].sector_valid[2] (MX at 140.562 117.450), net8381, gcell line x = 140.790, access point 140.787
+     NEW M2 ( 140157 117675 0 ) ( 140790 * )
+     NEW M2 ( 140790 117675 0 ) ( 140805 * 0 )
+   da_id[5] (R0 at 175.500 79.920), net8349, gcell line x = 176.700, access point 176.715
+     NEW M2 ( 176697 79965 0 ) ( 176700 * )
+
+A search-and-repair worker keeps only the access points inside its box and
+stops with DRT-1231 when a pin that it found through the net's wires has none
+there. The ECO's second iteration had a worker with markers near each cell
+whose edge lay on that gcell line, so it held the stub and not the access
+point. The main route made its stubs in its own passes and never stopped, but
+the ECO starts with every stub in place and repeats the same worker grid.
+
+The ECO now routes again, with the nets whose pins changed, every net that
+reaches a pin shape above M1 longer than a gcell: the SE bars of SDFHx1 and
+the A pins of NOR3x2 and NAND3x2, 144 nets in run P's database. Their new wires
+start from the pins' access points. The rescue that removes a stopped pin's
+cell wires stays behind it.
+
+The router short
+~~~~~~~~~~~~~~~~
+
+Run Q put a V4 obstruction over each east-facing data macro's pin column, from
+0.25 um inside the pins' inner edge to 10 nm short of it. From its detailed
+route's third iteration on, the router kept 16 V4 spacing violations, 8 V4
+shorts and 24 violations on M5, where run P had none on either layer:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      8      0     16      0
+   Short                9     11      0     29      8      4
+   eolKeepOut           6     12      0     37      0     12
+
+At 188 violations after eight iterations, against run P's 11, run Q was
+stopped. On the two macros at x 83.8 to 117.1 um the M5 track at 117.036 um
+crosses the pins, and a via on it stood 12 nm from the obstruction. The router
+does not write its markers before it ends, so that cause is read from the
+layers and the geometry, not from the markers. Run Q1 puts the obstruction only
+where no M5 track crosses the pins, over the two macros at x 1.1 to 34.3 um
+(x 34.044 to 34.274 um), which still covers 2 nm of a via on the track at
+34.284 um and leaves 46 nm to one on the track at 34.332 um. That took 35
+violations off at the seventh iteration, but not enough:
+
+==========  ====================================================  =========
+Run         violations after iterations 0 to 7                    V4, M5
+==========  ====================================================  =========
+P           15797, 2831, 2385, 116, 18, 13, 13, 11                0, 0
+Q           15961, 2902, 2465, 298, 206, 199, 195, 193            24, 24
+Q1          15954, 2881, 2409, 233, 168, 163, 160, 158            11, 25
+==========  ====================================================  =========
+
+Runs Q and Q1 also differ from run P in their placement, which had 22 edges of
+overflow after the first global route against run P's 11, so the rest of the
+difference may come from there. Run Q1 was stopped after its seventh
+iteration, since at the machine's load it could not have reached sign-off in
+the time left. The via obstruction is therefore not proven, and which part of
+the remaining violations it causes is open. It is not part of the flow, whose
+global route stage keeps run O's access to the macro pins.
+
+The slew pin and the clock slew at the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's second ``repair_design``, on placement estimates, is part of the
+flow now. On run P's extracted routed database the tap buffers left these
+clock slews at the group-select registers, against sign-off's 60 ps at TT
+(run O's check read 39.8 ps):
+
+=====================================  ========  ========  ========
+Clock pin slew, run P                  SS        TT        FF
+=====================================  ========  ========  ========
+``u_data.da_data_group[0]``            106.3 ps  103.1 ps  101.6 ps
+``u_data.da_data_group[2]``            93.1 ps   89.9 ps   88.4 ps
+``u_data.da_data_group[1]``, ``[3]``   14.0 ps   11.2 ps   10.3 ps
+=====================================  ========  ========  ========
+
+Each tap's long wire now ends in a leaf buffer (``BUFx4_ASAP7_75t_SL``) beside
+its group, and the tap is chosen with both buffers in the path. In run Q each
+tap hangs one level higher in the tree than in run P:
+
+.. code-block:: text
+
+   tap_registers: clktap_0 for 1 registers from clknet_0_root_clock_regs at 225.4 ps, mean 235.9 ps
+   tap_registers: clktap_1 for 1 registers from clknet_1_0_0_root_clock_regs at 237.0 ps, mean 235.9 ps
+   tap_registers: clktap_2 for 1 registers from clknet_0_root_clock_regs at 228.1 ps, mean 236.0 ps
+   tap_registers: clktap_3 for 1 registers from clknet_1_1_0_root_clock_regs at 233.9 ps, mean 236.0 ps
+
+One far register
+~~~~~~~~~~~~~~~~
+
+At run Q's global route one register stood 28.2 ps after the mean, where every
+other was within 14.4 ps of it. ``u_data.da_merge[2]`` hangs on ``clkfar_1``,
+the copy of its leaf buffer that ``balance_tree`` gives a far register, and
+that copy is fed from a net whose driver stands 80 um away. The tree stage's
+estimate had it inside the budget:
+
+.. code-block:: text
+
+   cts: after repair: slow registers 2872, latency mean 235.7 ps, min 226.2, max 254.7, skew 28.5, farthest from mean 19.0
+   groute: slow registers 2872, latency mean 255.0 ps, min 245.0, max 283.2, skew 38.2, farthest from mean 28.2
+
+The ECO now moves a register later than the budget less the balance tolerance
+(17 ps) to the nearest leaf net of its own clock gate whose registers arrive
+within 8 ps of the mean, if that leaf's driver stands within 30 um. On run Q's
+global route this moved ``u_data.da_merge[2]`` to ``clktap_2_leaf_clk``
+(22.5 um) and took the farthest register to 14.4 ps.
+
+The credit outputs
+~~~~~~~~~~~~~~~~~~
+
+``ack_entry_credit`` and ``ack_record_credit`` have an output delay of 850 ps,
+so they leave within 150 ps of the mean register clock, and sign-off holds
+them to it ahead of the other acknowledges. Global placement now moves each
+one's register, the inverter on its QN and its port buffer to the pin before
+the chains are stitched. With the new budget, run P's extracted routed
+database read 136.1 ps from the mean register clock to ``ack_entry_credit`` at
+SS (-2.9 ps of slack), whose register stood 7 um from its pin, and 181.5 ps
+(-48.2 ps) to ``ack_record_credit``, whose register stood 30 um away and whose
+port buffer stood 18 um from the pin. In run Q both registers
+were legalized at x 180.09 um, beside their pins.
+
+Run P2: the ECO on run P's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P2 runs the new ECO on run P's routed database, with the credit budget in
+the constraints. Its repairs and legalization matched the earlier attempts,
+and the route then took 666 nets, 144 of them the long-pin nets:
+
+.. code-block:: text
+
+   eco: before: setup WNS -56.5 ps, TNS -3695.9 ps, 185 failing endpoints at slow; hold WNS 4.2 ps at fast
+   eco: before: slow registers 2872, latency mean 264.2 ps, min 249.3, max 283.5, skew 34.2, farthest from mean 19.3
+   eco: after repair, changed nets without wires: setup WNS -3.1 ps, TNS -3.1 ps, 1 failing endpoints at slow; hold WNS 10.0 ps at fast
+   eco: after repair, changed nets without wires: 6 slew and 0 capacitance violations; SLVT 8946 of 36066 cells, 24.80%
+   eco: 144 nets reach pins longer than a gcell (0.57 um) above M1
+   eco: 666 nets to route again
+
+No pin lost its access point. The route passed the second iteration, where
+both earlier attempts had stopped, and ended with three violations:
+
+=================================  ================  ================  ================
+ECO route                          Run P             Committed ECO     Run P2
+=================================  ================  ================  ================
+violations after iteration 0       2,764             2,850             3,967
+violations after iteration 1       114               138               265
+violations after iteration 2       DRT-1231          DRT-1231          140
+violations after iteration 3                                           25
+violations at the end                                                 3
+=================================  ================  ================  ================
+
+The late-register step found nine registers 17 to 19.3 ps after the mean on
+run P's database, none with a leaf within reach, and moved none.
+
+Figures
+~~~~~~~
+
+=================================  ================  ================  ================
+Figure, SS setup and FF hold       Run P             Run Q             Run P2
+=================================  ================  ================  ================
+clock mean, farthest, after tree   233.2, 19.4 ps    235.7, 19.0 ps    233.2, 19.4 ps
+setup after the tree               +14.5 ps          +2.9 ps           +14.5 ps
+hold buffers after the tree        2,391             2,463             2,391
+clock mean, farthest, groute       260.7, 16.1 ps    255.0, 28.2 ps    260.7, 16.1 ps
+setup after global route           +11.7 ps          -2.9 ps           +11.7 ps
+Vt swaps in the global route       239               511               239
+router violations                  10                188 (stopped)     10
+clock mean, farthest, extracted    264.2, 19.3 ps    \-                264.2, 19.3 ps
+setup after the ECO's repairs      +0.6 ps           \-                -3.1 ps
+setup, hold after the ECO route    \-                \-                -28.6, +9.9 ps
+clock mean, farthest, final        \-                \-                264.0, 19.4 ps
+ECO route                          DRT-1231          \-                3, finished
+=================================  ================  ================  ================
+
+Run P2's setup after the repairs includes the credit budget, which run P's
+did not.
+
+Run P2 then reached the final stage and the flow's views. After the route its
+setup at SS was worse than after the repairs, on the newly routed nets:
+
+.. code-block:: text
+
+   eco: 3 violations left, limit 10
+   eco: after route: setup WNS -28.6 ps, TNS -641.3 ps, 55 failing endpoints at slow; hold WNS 9.9 ps at fast
+   eco: after Vt recovery: 0 slew and 0 capacitance violations; SLVT 8655 of 36066 cells, 24.00%
+   final: slow registers 2872, latency mean 264.0 ps, min 249.1, max 283.5, skew 34.3, farthest from mean 19.4
+   final: fast registers 2872, latency mean 172.6 ps, min 158.1, max 193.6, skew 35.6, farthest from mean 21.1
+
+Not run
+~~~~~~~
+
+``signoff run`` and ``make views`` were not run on run P2's final database, and
+its worst setup paths were not read. Runs Q and Q1 have no final database. Not
+measured: the clock slew at the tap leaf buffers after routing, the credit
+outputs with their registers beside their pins, and the router's markers for
+runs Q and Q1. The partition's database of record stays run O, and the
+committed flow keeps run O's tree scripts. It takes from these runs only what
+ran: the credit registers placed beside their pins at global placement, and
+the ECO's reroute of the nets on long pin shapes, which took run P2's ECO
+route past the DRT-1231 stop to a final database.

@@ -496,3 +496,265 @@ goal of -50 ps is not met: the remaining misses are in the link and in the
 crossings' logic, which the RTL must change, and the west region's vertical
 demand stays above 70% until the merge ORs each row's two captures beside the
 row.
+
+The issue stage, runs 36 onward
+===============================
+
+The plan adds the port register stage PT ahead of every bank, a per-row copy
+of the fill head in the spine and credit answers that enter SEL's checks in
+the cycle they leave the partition. Runs 36 and 37 place run 35's netlist
+with a new arrangement of the west region, and runs 38 onward place the PT
+RTL. All use the views of the routed partition run O, ideal clocks at both
+levels and the slow corner with OCV and uncertainty, so every timing figure
+is an estimate on the SRAMs' typical-only views. The overflow is the
+congestion estimate's single FastRoute pass. No setup repair runs before the
+clock tree, so long wires are timed through the repair buffers that fix only
+slew and capacitance.
+
+The place stage now reports the trips between the regions as groups of their
+own, from ``PATH_GROUPS`` in the settings: the select loop, SEL's issue
+registers to each column's port registers (``pt_west``, ``pt_east``), the
+fill head to the row copies and the copies to the port registers, each
+column's capture registers to the merge, the credit answers from each
+column's partition pins, and the L2 crossing in both directions. It also
+reports the reset's bounded paths from ``rst_n``.
+
+Traffic at the busiest cut of run 35
+------------------------------------
+
+The nets that cross run 35's busiest cut, 17 um below the middle of the
+rows, were traced through their logic to the registers at both ends.
+
+=====================================================================  =====  =====
+Traffic, from source to sink registers                                 Wires  Share
+=====================================================================  =====  =====
+row results to the merge (capture or row OR to hold slots, output)     2,958  45%
+front-stage lane fields (``in_*`` to IN, AG and SEL's held fields)     1,374  21%
+SEL's pair fields to the per-bank port registers                       944    14%
+fill head data to the port registers' write fields                     382    6%
+SEL's held and skid fields among themselves                            369    6%
+other (clock gate enables, port buffers, miss descriptors)             362    5%
+store data, output register to ``out_*``, link, bank pins              198    3%
+=====================================================================  =====  =====
+
+The merge stood along the whole 360 um span of the ``out_*`` pins (hold slots
+from y = 134 to 482 um), so every row bus reached sinks over 350 um, and the
+front stages followed the ``in_*`` pins over the same span. PT removes the
+per-bank pair fields and the fill head's path through the region. The rest
+needs the region arranged differently: the result pins south of the middle
+with the merge beside them, the instruction pins north of it with the front
+stages beside them, and each row's OR on the side toward the merge.
+
+The reset paths
+---------------
+
+Run 35's ``rst_n`` paths missed their 1.0 ns bound by up to 406 ps, because
+the reset synchronizer stood in the middle row channel beside the spine,
+245 um from ``rst_n``:
+
+.. code-block:: text
+
+   Endpoint: capture_reset[3]$_DFF_P_
+        1    6.59   42.91   22.60   22.60 v rst_n (in)
+        1   29.56   24.31   84.73  315.28 v wire112639/Y (BUFx16f_ASAP7_75t_R)
+        2    7.39   52.73  152.52  467.80 v _123333_/Y (OA21x2_ASAP7_75t_R)
+        1   15.15  186.27  216.26 1017.99 ^ _123335_/Y (NAND2x2_ASAP7_75t_R)
+                    15.45    0.10 1376.99 ^ capture_reset[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                  -405.51   slack (VIOLATED)
+
+From run 36 on, a fence holds the synchronizer and its bypass gate at the
+pin, each bank's reset register joins its port fence and each capture reset
+register its capture fence. The worst ``rst_n`` path then read -16.8 ps (run
+36, ``bank_reset[7]`` in the spine at row 3), +17.1 ps (run 37) and +66.3 ps
+(run 38).
+
+Runs 36 and 37: the arrangement on run 35's netlist
+---------------------------------------------------
+
+Run 36 put the instruction pins in a 250 um span north of the middle of the
+rows and the result pins in a 120 um span south of it, with ``clk`` and
+``rst_n`` between them, and fenced the merge (hold slots, output register and
+their control) west of the row fences' column by the result pins. Run 37 cut
+the merge into a slice for each lane, stacked in the order of the result pins,
+and turned each row's fence stack so that the OR faces the merge. Run 37
+placed run 36's scan database again with only the place stage changed.
+
+.. code-block:: text
+
+   run 36  place: fence merge holds 7782 cells, 2055 um2, in 49.0 x 84.2 um at (24.5 326.4) um
+   run 36  place: group clk worst -375.5 ps, total -275.300 ns, 2209 failing endpoints
+   run 36  place: west region busiest cut at y 284.0 um, 5751 wires in the region and 475 on M7 over the column
+   run 37  place: fence merge_0 holds 463 cells, 123 um2, in 49.0 x 5.4 um at (24.5 284.0) um
+   run 37  place: group capture_east     worst -146.0 ps, total -27.837 ns, 596 of 4906 endpoints failing
+   run 37  place: west region busiest cut at y 446.0 um, 4954 wires in the region and 566 on M7 over the column
+   run 37  place: west region tracks 3416, M7 over the column 2716, demand 90% of both, 145% of the region's
+
+The compact merge halved the total and brought the capture registers'
+trips from -330 and -573 ps to +128 and -146 ps. In one block the merge's
+registers mixed their bits, and its bottom edge carried 3,770 row-result
+wires. The slices moved the busiest cut into the front zone, 59 um north of
+the middle, where rows 0 and 1 send their results south past the front stages.
+There, 1,069 distinct nets of row 0 cross the cut for its 535 result bits:
+synthesis folds the merge's lookup and fill selects into each row's OR gates,
+so every row drives a lookup part and a fill part to the merge, two buses
+instead of one.
+
+Run 38: the PT RTL
+------------------
+
+Run 38 placed the RTL with the issue stage (91,319 synthesized cells, 28,641
+flops, 29 main-clock scan chains of 985 or 986 flops). SEL's issue registers
+stood in the loop's fence and each row's fill copy in the spine.
+
+.. code-block:: text
+
+   place: fence select_loop holds 13297 cells, 1783 um2, in 58.0 x 88.0 um at (35.0 387.4) um
+   place: group clk worst -316.9 ps, total -71.307 ns, 876 failing endpoints
+   place: group pt_west          worst 32.1 ps, total 0.000 ns, 0 of 1652 endpoints failing
+   place: group pt_east          worst -71.2 ps, total -1.715 ns, 66 of 1644 endpoints failing
+   place: group capture_east     worst -217.3 ps, total -56.269 ns, 605 of 5461 endpoints failing
+   place: group credit_east      worst 11.0 ps, total 0.000 ns, 0 of 331 endpoints failing
+   place: west region busiest cut at y 429.8 um, 6253 wires in the region and 1203 on M7 over the column
+
+PT took the total from -1,644 to -71 ns. The worst path is now inside the
+link, from a fill slot's waiting bit through ten levels of the next pick into
+``u_link.g_head[0].select``, with x1 gates driving 15 to 20 fF at slews up to
+332 ps. The issue registers and their selects made the loop's fence 88 um
+tall, which pushed the merge south of most result pins and drew the
+instruction buffer's payload (``g_entry[*].data`` to ``store_wdata``, 685
+wires) across the cut. The merge's head select copies (``u_merge.g_copy``)
+stood outside every fence, 50 to 120 um south of the merge, so the hold slots'
+data ran south to the select and back.
+
+Run 39 gave the issue registers a fence of their own north of the loop, put
+``g_copy`` into the merge's control slice and added setup repair to the place
+stage. The repair found 10,187 failing endpoints and worked through about 80
+a minute, so it was stopped and the repair taken out again. Before it, the
+row selects ``g_copy[g].fill_rows`` had been fenced at the merge although
+their loads are the rows' folded OR gates: every row select then travelled to
+the row and back in one cycle (-2,019 ps before repair, on the global
+placement).
+
+Runs 40 and 41: the issue fence
+-------------------------------
+
+Run 40 kept the issue registers' fence without the repair, and fenced the
+head copies but not the row selects at the merge. Run 41 left every select
+copy out of the merge's fence again. Both fell apart in the same way:
+
+.. code-block:: text
+
+   run 40  [INFO RSZ-0034] Found 12969 slew violations.
+   run 40  [INFO RSZ-0038] Inserted 36258 buffers in 12922 nets.
+   run 40  place: group clk worst -885.6 ps, total -1639.336 ns, 6632 failing endpoints
+   run 40  place: west region busiest cut at y 273.2 um, 11351 wires in the region and 639 on M7 over the column
+   run 41  place: group clk worst -1070.1 ps, total -1552.560 ns, 7618 failing endpoints
+   run 41  place: west region tracks 3416, M7 over the column 2716, demand 188% of both, 317% of the region's
+
+Run 38's repair after global placement met 184 slew violations and added 593
+buffers. With the issue fence north of the loop, the merge's slices, the loop
+and the issue registers closed the west region west of the row fences from
+y = 279 to 436 um to every other cell, the nets across that band were left
+long, and the repair after the fences were lifted added 36,000 buffers (cells
+154,034 against run 38's 119,324). The issue registers therefore stay in the
+loop's fence. Run 40 also showed that part of the merge's output select, a
+nine-way choice per bit, stands outside the two levels of logic that each
+lane slice takes, south of the stack.
+
+Run 42: the row OR kept as a module
+-----------------------------------
+
+Run 42 placed the current RTL, in which the row OR is the module
+``l1d_row_or`` that synthesis keeps (96,008 synthesized cells), with run 38's
+fences and each row's OR fenced by its cells' names (535 cells a row). Its
+floorplan, pins, grid and scan stages ran with one thread while run 41's place
+stage ran, and its place stage with four.
+
+.. code-block:: text
+
+   place: fence row_0 holds 535 cells, 47 um2, in 15.0 x 9.2 um at (56.5 634.2) um
+   place: group clk worst -234.8 ps, total -72.007 ns, 985 failing endpoints
+   place: group pt_west          worst 33.5 ps, total 0.000 ns, 0 of 1648 endpoints failing
+   place: group pt_east          worst -129.0 ps, total -2.224 ns, 85 of 1644 endpoints failing
+   place: group fill_row_in      worst 67.6 ps, total 0.000 ns, 0 of 1041 endpoints failing
+   place: group fill_row_out     worst -34.7 ps, total -0.035 ns, 1 of 2109 endpoints failing
+   place: group capture_west     worst -14.2 ps, total -0.111 ns, 28 of 5456 endpoints failing
+   place: group capture_east     worst -141.5 ps, total -58.313 ns, 736 of 5473 endpoints failing
+   place: group credit_west      worst 109.3 ps, total 0.000 ns, 0 of 331 endpoints failing
+   place: group credit_east      worst 0.0 ps, total 0.000 ns, 0 of 331 endpoints failing
+   place: group link_in          worst -10.1 ps, total -0.116 ns, 20 of 2222 endpoints failing
+   place: reset from rst_n    worst 57.2 ps, 0 of 31 endpoints failing
+   place: west region busiest cut at y 429.8 um, 5207 wires in the region and 1605 on M7 over the column
+   place: west region tracks 3416, M7 over the column 2716, demand 111% of both, 152% of the region's
+   Total         23536376       8258687           35.09%            50 / 116 / 898579
+
+The worst path is still the link's next pick, ``u_link.slot_waiting[8]`` to
+``u_link.g_head[4].select[7]`` (-234.8 ps). The trips that miss are read
+through the place stage's slew repair alone. The east column's PT trip,
+``u_select.lookup_id[3]`` to ``u_select.g_port[7].id[3]`` (-129.0 ps), is
+about 520 um of BUFx6f and BUFx3 repeaters at 60 to 160 ps each. The east
+capture trip runs from ``u_merge.g_capture[1].data[120]`` in the spine through
+an INVx2 (214 ps at 272 ps of slew) across the west partition to row 0's OR,
+then 290 ps of repeaters to the merge and four levels of its select into
+``u_merge.out_data_word[120]`` (-141.5 ps). The credit answers reach SEL with
+0.0 ps to spare from the east column and +109.3 ps from the west.
+
+The busiest cut, 42 um north of the middle, carries 6,812 wires, 111% of its
+tracks. Traced to their registers, 1,728 are rows 0 and 1's results on their
+way to the merge, 668 the instruction buffer's data into the store operation
+register (``g_entry[0].data`` to ``store_wdata``), 433 the store operation on
+to the link's store slots, 553 row 1's fill copy reaching ``g_port[2]``
+through the west region instead of straight across its partition, and 1,310
+the instruction buffer's own fields. At 70% the region would have to be
+131 um wide, with a south strip of about 140 um to keep the aspect, so it was
+not resized.
+
+Before and after
+----------------
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 35      Run 37      Run 38      Run 42
+=================================  ==========  ==========  ==========  ==========
+RTL                                before PT   before PT   PT          PT, row OR
+                                                                       kept
+setup WNS on ``clk`` (ps)          -751.9      -351.2      -316.9      -234.8
+setup TNS on ``clk`` (ns)          -1,643.7    -265.9      -71.3       -72.0
+failing endpoints                  8,557       2,328       876         985
+select loop (ps)                   +101.2      +230.8      +284.1      +261.8
+PT, west column (ps)               -534.0      -240.2      +32.1       +33.5
+PT, east column (ps)               -751.9      -351.2      -71.2       -129.0
+fill head to row copies (ps)       \-          \-          +49.6       +67.6
+row copies to PT (ps)              \-          \-          -7.6        -34.7
+capture to MG, west (ps)           -329.8      +127.5      -24.0       -14.2
+capture to MG, east (ps)           -573.4      -146.0      -217.3      -141.5
+credit answers, west (ps)          +447.5      +492.6      +133.4      +109.3
+credit answers, east (ps)          +293.1      +310.8      +11.0       0.0
+L2 crossing, out of the link (ps)  -540.7      +299.0      +341.6      +354.4
+L2 crossing, into the link (ps)    -76.3       -8.6        -71.7       -10.1
+reset from ``rst_n`` (ps)          -405.5      +17.1       +66.3       +57.2
+hold WNS at FF (ps)                -5.4        -7.9        -7.9        -8.0
+standard cells                     117,193     105,126     119,324     118,862
+west region density                27.1%       23.0%       24.9%       24.3%
+busiest cut, share of tracks       107%        90%         122%        111%
+overflow estimate                  1,103,836   1,111,909   1,534,376   898,579
+=================================  ==========  ==========  ==========  ==========
+
+Run 35's group figures other than the main clock, the select loop and the
+link come from the new groups applied to its database in a session of their
+own. Runs 35 and 37 have no fill copies, so their PT groups include the fill
+and store selects ahead of the port registers.
+
+What failed or was not run
+--------------------------
+
+None of the issue's goals is met at placement: the main clock misses by
+235 ps against -50 ps, and of the crossings only the select loop, the west
+column's credit answers, the fill head's copies and the link's way out show
++100 ps. The busiest cut stays at 111% of its tracks against 70%, so the
+region was not resized and no clock tree was built. Run 39's setup repair
+in the place stage was stopped after about twenty minutes, and runs 40 and
+41 placed worse than run 38. The row register beside each row that the plan
+keeps in reserve for the capture trips has not been added. The global route
+with overflow passes is reported in ``ushuaia_l1d_route.rst``. No timing
+after repair, clock tree, detailed route or sign-off timing exists for these
+placements, and the partition views are those of run O.

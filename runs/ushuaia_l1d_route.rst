@@ -779,3 +779,57 @@ What was not run: the top's clock tree and its global route stage on these
 placements, since the route is far from zero overflow, and detailed routing. The cause of the vertical overflow in the west region is the merge's
 eight-capture OR at the middle (``ushuaia_l1d_placement.rst``), which the RTL
 must change before the region can be routed at its width.
+
+Congestion of the issue-stage placements, runs 35 to 42
+=======================================================
+
+Runs 36 onward give only the congestion estimate of their place stage, one
+FastRoute pass with the route's layer adjustments and no overflow passes. The
+table splits it by region from the guides, counted per 0.57 um gcell against
+each layer's adjusted capacity, which sums higher than the router's own
+total. It is approximate and serves only to compare the runs.
+
+=====  ==========  ===========  ===========  ===========  ========  ========  ========
+Run    Estimate    West region  of it M3     Over the     East      Spine     Row
+                                             partitions   strip               channels
+=====  ==========  ===========  ===========  ===========  ========  ========  ========
+35     1,103,836   1,249,898    835,836      153,811      178,899   69,254    77,279
+36     1,267,471   1,344,646    878,300      209,799      62,113    48,762    27,282
+37     1,111,909   1,182,599    779,504      201,691      52,586    48,995    31,586
+38     1,534,376   1,369,460    901,547      356,622      85,678    98,756    45,943
+40     3,627,515   \-           \-           \-           \-        \-        \-
+41     3,718,360   \-           \-           \-           \-        \-        \-
+42     898,579     786,043      469,040      245,779      84,210    106,724   63,485
+=====  ==========  ===========  ===========  ===========  ========  ========  ========
+
+Most of the overflow lies in the west region, most of that on M3, and it
+follows the cut demand of ``ushuaia_l1d_placement.rst``. Run 42 has the
+lowest estimate of all the top's placements on the revised floorplan. Over
+the partitions the overflow sits on M4 at their pin edges, where PT's port
+registers and the row copies added wires from run 38 on.
+
+CUGR on run 42
+--------------
+
+CUGR ran on run 42's placed database in a session of its own, with the
+route's layer adjustments, four threads and the clock nets left out, since
+they have no tree yet. It took 10 minutes.
+
+.. code-block:: text
+
+   Nets with overflow: 96910.
+   Total wire overflow:   512309
+   Bottleneck:            (2, 105, 489)
+   [INFO GRT-0018] Total wirelength: 7459726 um
+
+Run 32's placement had left 197,730. The bottleneck is M3 at about x = 60 um,
+y = 279 um, in the column of row 2's fences beside the bottom of the merge.
+Its guides, counted as above, put 58% of the overflow in the west region
+(M3 402,831 and M4 342,815), 16% in the row channels (mostly M4), 12% over
+the partitions (M6 100,100), 8% in the spine and 7% in the east strip. CUGR
+moves the west region's vertical excess from M3 onto the horizontal layers
+and the row channels, which then overflow along their length.
+
+What was not run: the top's clock tree and its global route stage, since
+neither the cut demand nor the overflow is near its limit, and detailed
+routing.

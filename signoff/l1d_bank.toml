@@ -37,6 +37,19 @@ input_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The credit returns come first, so that their own budget binds ahead of the acknowledges'
+[[timing.port]]
+name = "ack_entry_credit"
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ack_record_credit"
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "rsp_*"
 output_ns = [0.0, 0.40]

@@ -91,6 +91,7 @@ proc net_key {net} {
 # Time the routed wires
 read_extracted $results/droute.odb $results/eco_droute.spef
 report_figures "eco: before"
+report_tree "eco: before"
 lassign [vt_counts] slvt cells_before
 
 # Note every cell and every signal net as routed
@@ -102,6 +103,71 @@ set nets [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set nets [$net getName] [net_key $net]
+  }
+}
+
+# Move late registers to the nearest leaf of their own clock gate
+# balance_tree hangs a register far from its leaf on a copy of the leaf buffer, fed from the leaf's parent net.
+# In run Q that net's driver stood 80 um from u_data.da_merge[2], and the routed wire put the register 28 ps
+# after the mean at global route, where the tree stage's estimate had it inside the budget. A register later
+# than the budget less the balance tolerance moves to the nearest leaf net under the same gate whose registers
+# arrive within the tolerance of the mean, if that leaf's driver stands within the tap reach. Its old buffer
+# goes if it is left without loads.
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set late_limit [expr {$::env(CTS_BALANCE_BUDGET) - $tolerance}]
+set dbu [$block getDbUnitsPerMicron]
+lassign [clock_net_arrivals] mean below registers
+set gates [dict create]
+dict for {inst entry} $registers {
+  set net [lindex $entry 0]
+  if {![dict exists $gates $net]} {
+    set gate ""
+    for {set up $net} {$up ne "NULL" && $gate eq ""} {set up [clock_parent_net $up]} {
+      set driver [$up getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [[$driver getInst] getName]
+      }
+    }
+    dict set gates $net $gate
+  }
+}
+dict for {inst entry} $registers {
+  lassign $entry net arrival
+  if {$arrival - $mean <= $late_limit} {
+    continue
+  }
+  lassign [box_center [$inst getBBox]] x y
+  set best ""
+  set best_distance ""
+  dict for {leaf gate} $gates {
+    set leaf_arrivals [dict get $below $leaf]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+    if {$leaf eq $net || $gate ne [dict get $gates $net] || abs($leaf_mean - $mean) > $tolerance} {
+      continue
+    }
+    lassign [box_center [[[$leaf getFirstOutput] getInst] getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $::env(CTS_MACRO_REACH) * $dbu} {
+    puts [format "eco: %s at %.1f ps, mean %.1f ps, has no leaf within reach" [$inst getName] \
+      [expr {$arrival * 1e12}] [expr {$mean * 1e12}]]
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "eco: %s at %.1f ps, mean %.1f ps, moved from %s to %s, %.1f um from its driver" [$inst getName] \
+    [expr {$arrival * 1e12}] [expr {$mean * 1e12}] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [string match clk* [[$driver getInst] getName]]} {
+    puts "eco: [[$driver getInst] getName] left without loads, removed"
+    odb::dbInst_destroy [$driver getInst]
+    dict unset gates $net
+    odb::dbNet_destroy $net
   }
 }
 
@@ -177,6 +243,15 @@ dict for {net_name pins} $slew_loads {
   puts "eco: $net_name split at [format {%.1f %.1f} $x $y] for [llength $pins] pins over the slew limit"
 }
 
+# Repair slew again on placement estimates, then go back to the extracted wires
+# The nets that the repairs above made carry no parasitics (EST-0027) and look unloaded, so run O kept a BUFx2
+# that its repair_design had put on 200 um of wire (342 ps against 320 once routed). With every net estimated
+# from the placement, the second pass sees those wires and sizes or buffers them.
+estimate_parasitics -placement
+repair_design -verbose
+read_spef -corner slow $results/eco_droute.spef
+read_spef -corner fast $results/eco_droute.spef
+
 # Repair setup and hold
 # The changed nets carry no estimate here (EST-0027), which made the repair change about 630 cells on run N's
 # database. In a run with placement estimates it changed 66, and routed setup came out 53 ps worse.
@@ -204,11 +279,51 @@ check_placement -verbose
 global_connect
 puts "eco: [llength $locked] cells locked, the others legalized"
 
-# Remove the wires of every net whose pins changed or moved
+# Find the nets on pins that reach across a gcell line above M1
+# SDFHx1's SE pin has a 1 um M2 bar, which the router reaches anywhere along it. In run P's routed database
+# the scan-enable wires of u_tag.g_set[21].sector_valid[2] and da_id[5] end on a gcell line a few nm from the
+# pin's access point on the other side, so the ECO route's worker that stops at that line held wire on the pin
+# but no access point, and stopped with DRT-1231. These nets are routed again from their access points.
+set gcell_lines [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $gcell_lines 1] - [lindex $gcell_lines 0]}]
+set long_terms [dict create]
+set long_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {![dict exists $long_terms [$master getName]]} {
+    set terms {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {[$layer getRoutingLevel] > 1 && max([$shape getDX], [$shape getDY]) > $gcell} {
+            lappend terms [$mterm getName]
+          }
+        }
+      }
+    }
+    dict set long_terms [$master getName] [lsort -unique $terms]
+  }
+  foreach term_name [dict get $long_terms [$master getName]] {
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set long_nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $long_nets] nets reach pins longer than a gcell ([expr {$gcell / double($dbu)}] um) above M1"
+
+# Remove the wires of every net whose pins changed or moved, and of those nets
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $nets $name] && [dict get $nets $name] eq [net_key $net])} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $long_nets $name] && [dict exists $nets $name] && [dict get $nets $name] eq [net_key $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {

@@ -72,7 +72,9 @@ export WEST_PIN_LAYERS = M4 M6
 export EAST_PIN_LAYERS = M4 M6
 export NORTH_PIN_LAYERS = M5 M7
 export PIN_EDGE_MARGIN = 2.0
-export WEST_PIN_SPAN = 360
+export WEST_INSTRUCTION_SPAN = 250
+export WEST_RESULT_SPAN = 120
+export WEST_PIN_GAP = 2
 export EAST_PIN_SPAN = 360
 
 # Power grid
@@ -87,9 +89,9 @@ export PAD_POINTS = 5
 
 # Scan
 export SCAN_FIRST_CHAIN = 32
-export SCAN_CHAINS = 27
+export SCAN_CHAINS = 30
 export SCAN_RING_CLOCK = ring_clk
-# The RTL has 26 chains for the main clock's flops and one for the ring node's.
+# The RTL has 29 chains for the main clock's flops and one for the ring node's.
 export SCAN_MAX_LENGTH = 1000
 export SCAN_KEEP_OUT = *reset_sync*
 export SCAN_NO_END = *u_sync*meta*
@@ -102,22 +104,46 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.05
-export SELECT_LOOP_FLOPS = u_select.held_leaders*
-export SELECT_FENCE_FLOPS = u_select.held_leaders* u_select.held_first* u_select.held_store* u_select.record_* \
-  u_select.entry_* u_select.summary_* u_select.held_pending* u_select.held_valid* u_select.held_started* \
-  u_select.queue_free* u_select.gap* u_select.store_free* u_select.skid_valid* u_select.head_valid* \
-  u_select.head_bank* u_select.miss_seen* u_select.popped_seen* u_ring.invalidate_pending*
+export SELECT_FENCE_FLOPS = u_select.entry_leaders* u_select.entry_first* u_select.entry_store_words* \
+  u_select.entry_count* u_select.entry_ready* u_select.g_entry*pending* u_select.g_entry*first_column* \
+  u_select.g_entry*valid* u_select.g_entry*store_pick* u_select.g_read_copy* u_select.started* u_select.record_* \
+  u_select.queue_free* u_select.gap* u_select.store_free* u_select.store_left* u_select.head_valid* \
+  u_select.head_bank* u_select.miss_seen* u_select.popped_seen* u_select.summary_* u_select.g_pair_issue* \
+  u_select.g_bank_issue* u_select.lookup_id* u_select.lookup_words* u_select.store_w* u_ring.invalidate_pending*
 export FENCE_DENSITY = 0.35
-# Row groups: name, kind (pair, bank, spine, or "or" for the cells that a pair's two banks' registers both drive),
-# and a regular expression over register names with %d for the number. A dot
-# stands for each bracket, since the list is read without backslashes.
-export ROW_FENCE_FLOPS = issue pair ^u_select.g_pair.%d.[.] \
-  port bank ^u_select.g_port.%d.[.] \
-  capture bank ^u_merge.g_capture.%d.[.] \
-  row or ^u_merge.g_capture.%d.[.]
+# Row groups: name, kind (pair, bank, spine, "or" for the cells that a pair's two banks' registers both drive, or
+# "cells" for cells by name), and a regular expression over register or cell names with %d for the number. A dot
+# stands for each bracket, since the list is read without backslashes. The row OR is a module that synthesis keeps,
+# so its cells carry the instance's name.
+export ROW_FENCE_FLOPS = port bank ^(u_select.g_port.%d.[.]|bank_reset.%d.) \
+  capture bank ^(u_merge.g_capture.%d.[.]|capture_reset.%d.) \
+  row cells ^u_merge.g_row.%d.[.]u_or/ \
+  fill spine ^u_link.g_fill_row.%d.[.]
 export ROW_FENCE_DEPTH = 15
 export ROW_FENCE_LEVELS = 2
+export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)
+# Lane slices of the merge: a regular expression whose group is a register's bit index, and the bits per lane
+export MERGE_LANE_FLOPS = ^u_merge[.](?:g_hold.[0-9]+.[.]data|out_data_word).([0-9]+). 32 \
+  ^u_merge[.](?:g_hold.[0-9]+.[.]mask|out_mask_word).([0-9]+). 1
+export MERGE_FENCE_DENSITY = 0.50
+export RESET_SYNC_FLOPS = u_reset_sync.stages*
+export RESET_FENCE_WIDTH = 6
 export EAST_FENCE_FLOPS = ^u_link[.]
 export LINK_FENCE_DENSITY = 0.55
+# Path groups: name, start registers, end registers (regular expressions over register names) and the partition
+# pins that the paths pass (a regular expression over instance/pin names), "-" where a field does not apply
+export PATH_GROUPS = \
+  select_loop ^u_select[.](entry_leaders|entry_first|g_entry.[01].[.]pending) \
+    ^u_select[.](entry_leaders|entry_first|g_entry.[01].[.]pending) - \
+  pt_west ^u_select[.](g_bank_issue|g_pair_issue|lookup_id|lookup_words|store_w) ^u_select[.]g_port.[0246]. - \
+  pt_east ^u_select[.](g_bank_issue|g_pair_issue|lookup_id|lookup_words|store_w) ^u_select[.]g_port.[1357]. - \
+  fill_row_in ^u_link[.](?!g_fill_row) ^u_link[.]g_fill_row - \
+  fill_row_out ^u_link[.]g_fill_row ^(?!u_link[.]) - \
+  capture_west ^u_merge[.]g_capture.[0246]. ^(?!u_merge[.]g_capture) - \
+  capture_east ^u_merge[.]g_capture.[1357]. ^(?!u_merge[.]g_capture) - \
+  credit_west - ^ ^g_bank.[0246].[.]u_bank/ack_(entry|record)_credit \
+  credit_east - ^ ^g_bank.[1357].[.]u_bank/ack_(entry|record)_credit \
+  link_out ^u_link[.](?!g_fill_row) ^(?!u_link[.]) - \
+  link_in ^(?!u_link[.]|u_merge[.]g_capture) ^u_link[.](?!g_fill_row) -
 export CONGESTION_PASSES = 0
 export CONGESTION_MAX_FANOUT = 1000

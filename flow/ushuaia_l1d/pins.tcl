@@ -30,12 +30,17 @@ proc port_bits {base {high 100000} {low 0}} {
   return [lmap entry [lsort -integer -decreasing -index 0 $found] {lindex $entry 1}]
 }
 
-# Give each lane its offset, store data, result and mask bits
-proc lane_group {lane} {
+# Give each lane its instruction bits, and each lane its result bits
+proc lane_inputs {lane} {
   set low [expr {32 * $lane}]
   set high [expr {$low + 31}]
-  return [concat [port_bits in_offset $high $low] [port_bits in_data $high $low] [port_bits in_mask $lane $lane] \
-    [port_bits out_data $high $low] [port_bits out_mask $lane $lane]]
+  return [concat [port_bits in_offset $high $low] [port_bits in_data $high $low] [port_bits in_mask $lane $lane]]
+}
+
+proc lane_results {lane} {
+  set low [expr {32 * $lane}]
+  set high [expr {$low + 31}]
+  return [concat [port_bits out_data $high $low] [port_bits out_mask $lane $lane]]
 }
 
 # Check the pin layers against the top's routing layers
@@ -114,19 +119,19 @@ proc spread_pins {edge groups layers {center 0} {span 0}} {
 }
 
 # Order the west edge from north to south
-# Lanes 15 to 8 come first, as in the partitions, whose upper lanes leave at the north end. The instruction
-# fields, the result tag and clk with rst_n sit at the middle.
-# The pins take a span centered on the middle row channel, where the front stages, SEL and the output register
-# stand, so that the 1,630 wires do not run along the whole west region.
-set west_groups {}
-for {set lane 15} {$lane >= 8} {incr lane -1} {
-  lappend west_groups [lane_group $lane]
+# The instruction pins take a span north of the middle of the rows and the result pins a span south of it, so
+# that the front stages stand beside their lanes off the midline and the merge and output register stand by
+# their pins. Lanes 15 to 8 come first in each span, as in the partitions. clk and rst_n sit between the spans.
+set instruction_groups {}
+for {set lane 15} {$lane >= 0} {incr lane -1} {
+  lappend instruction_groups [lane_inputs $lane]
 }
-lappend west_groups [concat [port_bits in_valid] [port_bits in_store] [port_bits in_id] [port_bits in_base 43 22]]
-lappend west_groups [concat [port_bits rst_n] [port_bits clk]]
-lappend west_groups [concat [port_bits in_base 21 0] [port_bits in_ready] [port_bits out_valid] [port_bits out_id]]
-for {set lane 7} {$lane >= 0} {incr lane -1} {
-  lappend west_groups [lane_group $lane]
+lappend instruction_groups [concat [port_bits in_valid] [port_bits in_store] [port_bits in_id] [port_bits in_base] \
+  [port_bits in_ready]]
+lappend instruction_groups [concat [port_bits rst_n] [port_bits clk]]
+set result_groups [list [concat [port_bits out_valid] [port_bits out_id]]]
+for {set lane 15} {$lane >= 0} {incr lane -1} {
+  lappend result_groups [lane_results $lane]
 }
 
 # Order the east edge from north to south
@@ -165,7 +170,13 @@ foreach inst [$block getInsts] {
 set middle [expr {($low + $high) / 2}]
 
 set placed 0
-incr placed [spread_pins west $west_groups $::env(WEST_PIN_LAYERS) $middle [expr {round($::env(WEST_PIN_SPAN) * $dbu)}]]
+set gap [expr {round($::env(WEST_PIN_GAP) * $dbu)}]
+set instruction_span [expr {round($::env(WEST_INSTRUCTION_SPAN) * $dbu)}]
+set result_span [expr {round($::env(WEST_RESULT_SPAN) * $dbu)}]
+incr placed [spread_pins west $instruction_groups $::env(WEST_PIN_LAYERS) \
+  [expr {$middle + $gap / 2 + $instruction_span / 2}] $instruction_span]
+incr placed [spread_pins west $result_groups $::env(WEST_PIN_LAYERS) \
+  [expr {$middle - $gap / 2 - $result_span / 2}] $result_span]
 incr placed [spread_pins east $east_groups $::env(EAST_PIN_LAYERS) $middle [expr {round($::env(EAST_PIN_SPAN) * $dbu)}]]
 incr placed [spread_pins north $north_groups $::env(NORTH_PIN_LAYERS)]
 

@@ -178,11 +178,37 @@ proc group_cells {flops sources} {
 # Fence the select loop at the middle of the west region
 # The loop registers, the credit counters and the logic between them stand in one block beside the middle row
 # channel, so that the one-cycle loop stays short. Logic that only feeds the loop from other registers, such as
-# the line match from AG, stays out of the fence.
+# the line match from AG, stays out of the fence. The strip along the west edge stays free for the reset fence
+# and the port buffers.
+set reset_width [expr {round($::env(RESET_FENCE_WIDTH) * 1e3)}]
 set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
 set loop_insts [group_cells $loop_flops [get_pins -of_objects $loop_flops -filter "direction == output"]]
-fence_cells select_loop $loop_insts [$die xMin] $west_edge $rows_middle \
-  [fence_half $loop_insts [expr {$west_edge - [$die xMin]}] $::env(FENCE_DENSITY)]
+set loop_half [fence_half $loop_insts [expr {$west_edge - [$die xMin] - $reset_width}] $::env(FENCE_DENSITY)]
+fence_cells select_loop $loop_insts [expr {[$die xMin] + $reset_width}] $west_edge $rows_middle $loop_half
+
+# Fence the reset synchronizer at the rst_n pin
+# The reset's max delay runs from rst_n through the synchronizer's test-mode bypass to the reset registers of
+# every region, so the synchronizer and its bypass stand at the pin and only the synchronized reset travels.
+proc pin_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set reset_flops [get_cells $::env(RESET_SYNC_FLOPS)]
+set reset_insts [lmap cell $reset_flops {sta::sta_to_db_inst $cell}]
+set from_pin [dict create]
+foreach cell [get_fanout -from [get_ports rst_n] -flat -only_cells -levels 4] {
+  dict set from_pin [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from [get_pins -of_objects $reset_flops -filter "direction == output"] -flat -only_cells \
+    -levels 2] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $from_pin [get_full_name $cell]] && $inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+    lappend reset_insts $inst
+  }
+}
+fence_cells reset $reset_insts [$die xMin] [expr {[$die xMin] + $reset_width}] [lindex [pin_center rst_n] 1] \
+  [fence_half $reset_insts $reset_width $::env(FENCE_DENSITY)]
 
 # Fence each row's port registers beside the row
 # Each entry names a group, whether its pattern counts pairs, banks or pairs in the spine, and a regular
@@ -251,14 +277,27 @@ proc row_or_cells {registers pattern pair} {
   return $insts
 }
 
-# Fences of one row and column are stacked from the row's middle outward, first above and then below. A group of
-# kind "or" takes a pair's OR of its two banks' registers of the pattern, in the west column.
+# Fences of one row and column are stacked from the row's middle outward, first away from the rows' middle and
+# then toward it, so that the last group of a row, the OR of its two banks, faces the merge. A group of kind "or"
+# takes a pair's OR of its two banks' registers of the pattern, and one of kind "cells" the cells whose names match,
+# both in the west column.
 set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
 set stacks [dict create]
 foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
   foreach index [expr {$kind eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
     if {$kind eq "or"} {
       set insts [row_or_cells $registers $pattern $index]
+      if {[llength $insts] == 0} {
+        continue
+      }
+    } elseif {$kind eq "cells"} {
+      set expression [string map [list %d $index] $pattern]
+      set insts {}
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && [regexp $expression [string map {\\ {}} [$inst getName]]]} {
+          lappend insts $inst
+        }
+      }
       if {[llength $insts] == 0} {
         continue
       }
@@ -287,12 +326,13 @@ foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
     set half [fence_half $insts [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)]
     lassign [dict get $pair_rows $pair] low high
     set key "$column $pair"
+    set north [expr {$low + $high >= 2 * $rows_middle}]
     if {![dict exists $stacks $key]} {
       set center [expr {($low + $high) / 2}]
       dict set stacks $key [list [expr {$center - $half}] [expr {$center + $half}] 0]
     } else {
       lassign [dict get $stacks $key] bottom top count
-      if {$count % 2 == 0} {
+      if {($count % 2 == 0) == $north} {
         set center [expr {$top + $half}]
         set top [expr {$top + 2 * $half}]
       } else {
@@ -302,6 +342,58 @@ foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
       dict set stacks $key [list $bottom $top [expr {$count + 1}]]
     }
     fence_cells ${name}_$index $insts $x_low $x_high $center $half
+  }
+}
+
+# Fence the merge by the result pins, one slice a lane
+# Each lane's hold slot bits and output register bits stand in a slice of their own, stacked in the order of the
+# out_* pins, so that each bit of a row bus runs to one height. In one block the merge's registers mixed their
+# bits, and every row bus crossed the block several times (run 36). Registers of no lane, the merge's control,
+# stand between lanes 8 and 7. The stack is centered on the out_* pins, west of the row fences' column and below
+# the select loop's fence.
+set slice_flops [dict create]
+foreach register $registers {
+  set name [lindex $register 0]
+  if {![regexp $::env(MERGE_FENCE_FLOPS) $name]} {
+    continue
+  }
+  set slice control
+  foreach {pattern bits} $::env(MERGE_LANE_FLOPS) {
+    if {[regexp $pattern $name -> index]} {
+      set slice [expr {$index / $bits}]
+      break
+    }
+  }
+  dict lappend slice_flops $slice [lindex $register 1]
+}
+if {[dict size $slice_flops] > 0} {
+  set lanes [lsort -integer -decreasing [dict keys [dict remove $slice_flops control]]]
+  set order [concat [lrange $lanes 0 [expr {[llength $lanes] / 2 - 1}]] control \
+    [lrange $lanes [expr {[llength $lanes] / 2}] end]]
+  set merge_width [expr {$west_edge - $depth - [$die xMin]}]
+  set slices {}
+  set height 0
+  foreach slice $order {
+    if {![dict exists $slice_flops $slice]} {
+      continue
+    }
+    set insts [near_fanin [dict get $slice_flops $slice] $::env(ROW_FENCE_LEVELS)]
+    set half [fence_half $insts $merge_width $::env(MERGE_FENCE_DENSITY)]
+    lappend slices [list $slice $insts $half]
+    incr height [expr {2 * $half}]
+  }
+  set result_y {}
+  foreach term [$block getBTerms] {
+    if {[string match out_* [$term getName]]} {
+      lappend result_y [lindex [pin_center [$term getName]] 1]
+    }
+  }
+  set top [expr {[tcl::mathop::+ {*}$result_y] / [llength $result_y] + $height / 2}]
+  set top [expr {min($top, $rows_middle - $loop_half)}]
+  foreach entry $slices {
+    lassign $entry slice insts half
+    fence_cells merge_$slice $insts [$die xMin] [expr {$west_edge - $depth}] [expr {$top - $half}] $half
+    set top [expr {$top - 2 * $half}]
   }
 }
 

@@ -22,10 +22,37 @@ proc report_stage_timing {stage} {
   report_design_area
 }
 
-# Report the select loop, the trips to and from each column and the L2 crossing
-# A path's slack property is in the timer's user unit, ps. Bank b stands in column b % 2, 0 the west column. The L2 crossing is every path between the link and a register
-# outside it, in either direction. The groups are defined once a session, and the main clock's own figure is taken
-# before they take their endpoints.
+# Report the select loop and every trip between the top's regions as groups of their own
+# PATH_GROUPS lists each group's name, its start and end registers as regular expressions over register names,
+# and the partition pins that its paths pass as a regular expression over instance/pin names, or "-" for none.
+# A path's slack property is in the timer's user unit, ps. The groups are defined once a session, and the main
+# clock's own figure is taken before they take their endpoints.
+proc matching_registers {expression} {
+  if {$expression eq "-"} {
+    return {}
+  }
+  set cells {}
+  foreach register $::report_registers {
+    if {[regexp $expression [lindex $register 0]]} {
+      lappend cells [lindex $register 1]
+    }
+  }
+  return $cells
+}
+
+proc matching_bank_pins {expression} {
+  if {$expression eq "-"} {
+    return {}
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_MACRO)" *]] {
+    if {[regexp $expression [string map {\\ {}} [get_full_name $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc report_path_groups {stage} {
   set reports $::env(REPORTS_DIR)
   if {![info exists ::report_groups]} {
@@ -39,36 +66,31 @@ proc report_path_groups {stage} {
     puts [format "%s: group clk worst %.1f ps, total %.3f ns, %d failing endpoints" $stage $worst \
       [expr {$total / 1000.0}] [llength $paths]]
 
-    set columns {west {} east {}}
-    foreach bank [get_cells -filter "ref_name == $::env(BANK_MACRO)" *] {
-      regexp {g_bank\[(\d+)\]} [get_full_name $bank] -> number
-      dict lappend columns [expr {$number % 2 ? "east" : "west"}] $bank
-    }
-    set loop_flops [get_cells $::env(SELECT_LOOP_FLOPS)]
-    set link_flops {}
-    set other_flops {}
+    set ::report_registers {}
     foreach cell [all_registers -cells] {
-      if {[string match u_link.* [get_full_name $cell]]} {
-        lappend link_flops $cell
-      } elseif {[get_property $cell ref_name] ne $::env(BANK_MACRO)} {
-        lappend other_flops $cell
+      if {[get_property $cell ref_name] ne $::env(BANK_MACRO)} {
+        lappend ::report_registers [list [string map {\\ {}} [get_full_name $cell]] $cell]
       }
     }
-    set ::report_groups [list select_loop [list -from $loop_flops -to $loop_flops]]
-    foreach column {west east} {
-      set members [dict get $columns $column]
-      lappend ::report_groups to_${column}_banks [list -to [concat \
-        [get_pins -of_objects $members -filter "name =~ req_*"] [get_pins -of_objects $members -filter "name == rst_in"]]]
-      lappend ::report_groups from_${column}_banks [list -through [concat \
-        [get_pins -of_objects $members -filter "name =~ rsp_*"] [get_pins -of_objects $members -filter "name =~ ack_*"]]]
-    }
-    lappend ::report_groups link_out [list -from $link_flops -to $other_flops] \
-      link_in [list -from $other_flops -to $link_flops]
-    foreach {name arguments} $::report_groups {
+    set ::report_groups {}
+    foreach {name from to through} $::env(PATH_GROUPS) {
+      set arguments {}
+      foreach {option objects} [list -from [matching_registers $from] -through [matching_bank_pins $through] \
+          -to [matching_registers $to]] {
+        if {[llength $objects] > 0} {
+          lappend arguments $option $objects
+        }
+      }
+      if {($from ne "-" && "-from" ni $arguments) || ($to ne "-" && "-to" ni $arguments) ||
+          ($through ne "-" && "-through" ni $arguments)} {
+        puts "$stage: group $name matches no register or pin, so it is not reported"
+        continue
+      }
       group_path -name $name {*}$arguments
+      lappend ::report_groups $name
     }
   }
-  foreach {name arguments} $::report_groups {
+  foreach name $::report_groups {
     set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 -endpoint_path_count 1 \
       -sort_by_slack]
     set total 0.0
@@ -86,6 +108,18 @@ proc report_path_groups {stage} {
     report_checks -path_delay max -scenes slow -path_group $name -group_path_count 5 -endpoint_path_count 1 \
       -fields {slew cap fanout} -format full_clock_expanded > $reports/${stage}_$name.rpt
   }
+
+  # Report the reset's bounded paths from rst_n
+  set paths [find_timing_paths -path_delay max -from [get_ports rst_n] -group_path_count 1000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  set failing 0
+  foreach path $paths {
+    if {[get_property $path slack] < 0} {
+      incr failing
+    }
+  }
+  set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  puts [format "%s: reset from rst_n    worst %s ps, %d of %d endpoints failing" $stage $worst $failing [llength $paths]]
 }
 
 # Read the overflow that global routing left from its own report lines

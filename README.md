@@ -19,11 +19,11 @@ edge.
 `signoff` runs on run O pass 24 checks, among them DRC, LVS, IR drop,
 equivalence, clocks and the gate-level bench. Setup at SS misses by 4.3 ps on
 six endpoints, one pin is 22 ps over the slew limit, and the router left one
-short at a data macro's pin edge, which the routing check reads. The top has
-moved to the revised floorplan (every partition MY with its pins facing west,
-a 64 um west region, the link in an east strip) with RTL reworked for it, and
-its placement misses the period by 752 ps on two long crossings into the port
-registers (top run 35, `doc/images/ushuaia_l1d_place.png`). The table gives
+short at a data macro's pin edge, which the routing check reads. The top now
+has the port-register stage PT (load hit latency 11), and its placement on the
+revised floorplan misses the period by 234.8 ps (top run 42,
+`doc/images/ushuaia_l1d_place.png`), with the west region's busiest cut at
+111% of its tracks against 70%, so the top has no clock tree or route yet. The table gives
 each figure with the run that made it, and `signoff/pending` lists every
 failing sign-off check with its cause.
 
@@ -42,15 +42,15 @@ failing sign-off check with its cause.
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
 | Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 96,008 synthesized (28,667 flops, 127 clock gates) | `make top-synth` on this commit's RTL |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
-| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 63.99 um, east strip 15.01 um (margins, not channels); aspect 1.652 | top run 35 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -752 ps, TNS -1,644 ns (select loop +101 ps, to the banks +139 and +142 ps, from the banks +144 and -62 ps, L2 crossing -541 and -76 ps) | partition run O, top run 35 |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 63.99 um, east strip 15.01 um (margins, not channels); aspect 1.652 | top run 42 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -234.8 ps, TNS -72.0 ns (select loop +261.8 ps; PT west and east +33.5 and -129.0 ps; capture to MG west and east -14.2 and -141.5 ps; credit answers west and east +109.3 and 0.0 ps; fill head to row copies +67.6 ps, row copies to ports -34.7 ps; link out and in +354.4 and -10.1 ps; every crossing's goal +100 ps) | partition run O, top run 42 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 320.8 ps at SS with every register within 29.4 ps of it on run O, the database of record; 264.2 ps and 19.3 ps on run P's extracted routed database, which has no final database; across both levels not measured on the revised floorplan | partition runs O and P |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 4.8% after placement | own check on partition run O; top run 35 |
+| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 7.4% after placement | own check on partition run O; top run 42 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 42.8 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run O |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
@@ -137,38 +137,48 @@ and every top-level view are therefore checked by no sign-off check.
   track further in, and an obstruction over the whole pin column is the next
   fix. Sign-off's routing check lists it; the DRC deck, which takes the
   macros as their LEF pins, reads none there.
-- The top misses its period by 752 ps after placement on the revised
-  floorplan (run 35, TNS -1,644 ns). The select loop and the trips to and
-  from both columns pass; the misses are SEL's pair fields into the far port
-  registers (to bank 7, -752 ps) and the fill head register's data into the
-  port registers' write fields (-541 ps), each a selection plus up to about
-  600 um of wire in one cycle. The plan adds a register stage on such a
-  crossing for both columns alike (load hit latency 10 to 11 of 12), which is
-  the next change (`runs/ushuaia_l1d_placement.rst`).
-- The west region's busiest cut needs 107% of its vertical tracks (M3, M5 and
-  M7 in the region and M7 over the west column) against the plan's 70%, and
-  the congestion estimate after placement is 1,103,836 (run 35). The row ORs
-  stand beside their rows now, and the cut's traffic is mostly the front
-  stages' lane fields and SEL's pair fields on their way to the rows. No
-  clock tree, global route stage or detailed route has been run on the
-  revised floorplan.
+- The top misses its period by 234.8 ps after placement with the PT stage
+  (run 42, TNS -72.0 ns). The worst path is the link's next-fill pick (ten
+  levels of logic), and PT east, capture to MG in both columns, the credit
+  answers from the east column, the fill row copies and the link's inbound
+  trip stay under the +100 ps that every crossing needs at placement. They
+  are read through repeaters that only the slew repair has sized; capture to
+  MG also carries the merge's select after about 600 um of wire, and the row
+  register beside each row (load hit latency 12) is the plan's fallback if it
+  stays short (`runs/ushuaia_l1d_placement.rst`).
+- The west region's busiest cut needs 111% of its vertical tracks against 70%
+  (run 42), and a CUGR global route of run 42 leaves 512,309 overflow, 58% of
+  it in the west region. The store data path from the instruction buffer to
+  the link and row 1's fill copy cross the cut, and the region has not been
+  resized from that demand. No clock tree, global route stage or detailed
+  route has been run on the revised floorplan.
+- The partition's run P tree (mean 264.0 ps, farthest register 19.4 ps at SS
+  on run P2's final database) meets the plan's budget, and the ECO now gets
+  past the router's DRT-1231 stop, but run P2 reads -28.6 ps of setup after
+  its ECO route and its tap buffers leave about 103 ps of clock slew at TT
+  against 60 ps, so the flow at this commit keeps run O's tree and no sign-off
+  was run on run P2 (`runs/l1d_bank_routed.rst`). The credit outputs' 850 ps
+  budget is in the constraints, and on run P's database the record credit
+  misses it by 48.2 ps at SS, before its register stood beside its pin.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
-- A fill burst with two waiting records per sector lands 18.3 bytes per cycle
-  (bench `test=rates`), because each second pass keeps its slot six cycles
+- A fill burst with two waiting records per sector lands 19.5 bytes per cycle
+  (bench `test=rates`), because each second pass keeps its slot seven cycles
   longer. The specification sets no figure for it.
-- One mutant survives at the top in control logic: the held instruction's
-  clock-gate enable stuck at 1. It changes no port and only costs clock power,
-  the bench may not reach inside the design, and mutants are drawn from the RTL
-  without its assertions, so no bench case can see it. Three survive at the
-  partition, and no legal input makes them visible at its ports.
-- The top's longest main-clock scan chain holds 993 flops against the flow's
-  limit of 1,000 (26 chains and the ring chain, top run 35), so a change that
-  adds flops needs another scan port.
-- The reference model follows the RTL's function but not its cycle timing
-  since the crossings were reworked (queue room back five cycles after issue,
-  the fill pick register, the pair rule for fills); its tests do not compare
-  cycle timing.
-- RTL freeze is not declared: the top's placed timing calls for a register
-  stage on the issue and fill crossings.
+- Three mutants survive at the partition, and no legal input makes them
+  visible at its ports. At the top every drawn mutant is caught (30 of 30, 20
+  of 20 in control); none of the draws fell in the fill yield or the store
+  hold, whose bench cases were each seen failing on a patched copy instead.
+- The top's main-clock scan chains hold 986 or 987 flops against the flow's
+  limit of 1,000 (29 chains and the ring chain of 51, top run 42).
+- The reference model follows the PT pipeline (latency 11, credits back from
+  TC into the next SEL decision, queue room six cycles after issue, the pair
+  rule for fills, the two-entry instruction buffer), but not the merge's drain
+  cycle, the delays before a freed store slot and freed queue room count at
+  SEL, the fill yield or the store hold (`doc/model.rst`).
+- A fill burst that meets a load stream into the other bank of its pair keeps
+  at least five SEL cycles in nine for fills (17.8 bytes per cycle), as the
+  specification states; no bench case measures that rate.
+- RTL freeze is not declared: the top's placed crossings may still call for
+  the row register beside each row.
