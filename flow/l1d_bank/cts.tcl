@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split the largest gated branches
+clone_clock_gates $::env(CTS_ROOT_GATE) $::env(CTS_GATE_SINKS)
+
 # Build the tree below the root clock gate
 # The second-level clock gates are sinks of the root's tree, clustered by their own size and diameter. The tree
 # gets no wide-spacing rule, because the global router restarts its rounds each time it has to drop one.
@@ -51,6 +54,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 
 # Balance the branches around the registers' mean
 balance_tree $::env(CTS_ROOT_BUF) $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_BALANCE_BUDGET) $::env(CTS_BALANCE_ROUNDS)
+
+# Clock the group-select registers from a measured tap
+# The tapped registers keep the balance tolerance inside the budget. A tap has about half the tree's stages
+# and one long wire, so extraction moves it differently from the mean, in run O by 7.5 ps.
+tap_registers $::env(CTS_EARLY_REGISTERS) $::env(CTS_ROOT_BUF) [lindex $::env(CTS_BUF_LIST) 0] \
+  $::env(CTS_EARLY_LEAD) $::env(CTS_MACRO_REACH) \
+  [expr {$::env(CTS_BALANCE_BUDGET) - $::env(CTS_BALANCE_TOLERANCE)}] $::env(CTS_BALANCE_BUDGET)
 
 # Clock the macros a little ahead of the registers' mean
 # The macros need about 50 ps of hold on every input, which an early clock gives them without thousands of

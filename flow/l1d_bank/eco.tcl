@@ -397,6 +397,13 @@ write_db $results/eco_routed.odb
 read_extracted $results/eco_routed.odb $results/eco_routed.spef
 report_figures "eco: after route"
 
+# Repair setup on the routed wires by Vt swaps alone
+# In run P2 the nets routed afresh read setup 25 ps worse than the repair's estimate for them. A swap keeps the
+# cell's layout and pins, so no wire changes, and the recovery below takes the SLVT share back to its target.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+report_figures "eco: after Vt swaps on the routed wires"
+
 # Swap SLVT cells back to LVT where the setup slack through them is largest
 # The twins share one layout apart from the implant, so the swap needs no routing. The share goes one point
 # under the specification's limit to leave room for later repairs. Cells on clock nets keep their Vt, since a

@@ -441,3 +441,194 @@ proc balance_tree {buffer_master tolerance budget rounds} {
   }
   estimate_parasitics -placement
 }
+
+# Split a list of {iterm x y} in halves along the wider side until no part holds more than a count
+proc bisect_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Give the mean location of a list of {iterm x y}
+proc sinks_center {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Clone every second-level clock gate that drives more than a count of registers
+# A gate with 264 or 535 registers needs a third buffer level below it, and the whole tree is padded to that
+# branch. Each clone takes one part of the registers, split along the wider side of their spread, and
+# stands at that part's center with the enable and scan pins of the original.
+proc clone_clock_gates {root_gate limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne $root_gate} {
+      lappend gates $inst
+    }
+  }
+  set index 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks [list $iterm {*}[box_center [[$iterm getInst] getBBox]]]
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set parts [bisect_sinks $sinks $limit]
+    $gate setLocation {*}[sinks_center [lindex $parts 0]]
+    foreach part [lrange $parts 1 end] {
+      set clone [odb::dbInst_create $block [$gate getMaster] clkgate_clone_$index]
+      $clone setLocation {*}[sinks_center $part]
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block clkgate_clone_${index}_clk]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr index
+    }
+    puts "clone_clock_gates: [$gate getName], [llength $sinks] registers in [llength $parts] parts of at most $limit"
+  }
+}
+
+# Clock a set of registers from the tap on their own path that brings them closest to a lead on the mean
+# The group-select registers stand beside the west data macros, far from their leaf buffer, and arrived 55 ps
+# after the mean in run O, which took that from the crossbar paths they launch. Each group of them within a
+# reach gets a buffer of its own, and the buffer is tried beside the driver of every net above them in the
+# tree, so that the long wire hangs on the buffer and not on the tap. The group must land within its own
+# budget of the mean, and a tap that moves any register out of the tree's budget is refused. The long wire ends
+# in a leaf buffer beside the group, because on its own it left 103 ps of clock slew at TT in run P.
+proc tap_registers {pattern buffer_master leaf_master lead reach group_budget budget} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set leaf_cell [[ord::get_db] findMaster $leaf_master]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+
+  # Group the registers by place
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    lassign [box_center [$inst getBBox]] x y
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) < $reach * $dbu} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y [list $inst]]
+    } else {
+      lassign [lindex $groups $found] group_x group_y members
+      lset groups $found [list $group_x $group_y [concat $members [list $inst]]]
+    }
+  }
+
+  set index 0
+  foreach group $groups {
+    lassign $group first_x first_y members
+    set pins [lmap inst $members {format "%s/CLK" [$inst getName]}]
+
+    # List the nets above the group in the tree
+    set taps {}
+    for {set net [[[lindex $members 0] findITerm CLK] getNet]} {$net ne "NULL"} {set net [clock_parent_net $net]} {
+      lappend taps $net
+    }
+    set old_nets [lsort -unique [lmap inst $members {[$inst findITerm CLK] getNet}]]
+
+    # Drive the group from a buffer of its own through a leaf buffer at the group's center
+    set name clktap_$index
+    set center [sinks_center [lmap inst $members {list $inst {*}[box_center [$inst getBBox]]}]]
+    set buffer [new_clock_buffer $master $name $center [lindex $taps end] ${name}_wire]
+    new_clock_buffer $leaf_cell ${name}_leaf $center [$block findNet ${name}_wire] ${name}_clk
+    foreach inst $members {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [$block findNet ${name}_clk]
+    }
+
+    # Try the buffer beside each tap's driver and keep the nearest to the target within the budget
+    set input [$buffer findITerm A]
+    set best ""
+    set best_miss 1
+    foreach tap $taps {
+      if {[$tap getFirstOutput] eq "NULL"} {
+        continue
+      }
+      $input disconnect
+      $input connect $tap
+      $buffer setLocation {*}[box_center [[[$tap getFirstOutput] getInst] getBBox]]
+      estimate_parasitics -placement
+      sta::find_timing -full_update
+      lassign [::clock_arrival::measure clk] clock_name all_pins means
+      set mean [dict get $means slow]
+      set arrival [mean_arrival $pins slow]
+      set spread 0
+      dict for {pin corners} $all_pins {
+        set spread [expr {max($spread, abs([dict get $corners slow] - $mean))}]
+      }
+      set group_spread 0
+      foreach pin $pins {
+        set group_spread [expr {max($group_spread, abs([pin_arrival $pin slow] - $mean))}]
+      }
+      set miss [expr {abs($arrival - ($mean - $lead))}]
+      if {$group_spread <= $group_budget && $spread <= $budget && $miss < $best_miss} {
+        set best $tap
+        set best_miss $miss
+        set best_arrival $arrival
+        set best_mean $mean
+      }
+    }
+    if {$best eq ""} {
+      error "tap_registers: no tap keeps the registers within the budget for $name"
+    }
+    $input disconnect
+    $input connect $best
+    $buffer setLocation {*}[box_center [[[$best getFirstOutput] getInst] getBBox]]
+    puts [format "tap_registers: %s for %d registers from %s at %.1f ps, mean %.1f ps" $name \
+      [llength $members] [$best getName] [expr {$best_arrival * 1e12}] [expr {$best_mean * 1e12}]]
+
+    # Remove a buffer that the move left without loads
+    foreach net $old_nets {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      set driver [$net getFirstOutput]
+      if {[llength $loads] == 0 && $driver ne "NULL" && [string match clk* [[$driver getInst] getName]]} {
+        puts "tap_registers: [[$driver getInst] getName] left without loads, removed"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+}

@@ -3,9 +3,10 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # Clock tree
-# The first Vt is LVT, so the tree is built from LVT buffers.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+# The tree is built from SLVT buffers and gates, which take about 45 ps off the mean latency against LVT.
+# Its 500 or so cells count against the SLVT share, which the timing ECO brings back under its target.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 35
 export CTS_GATE_CLUSTER_SIZE = 16
@@ -13,8 +14,13 @@ export CTS_GATE_CLUSTER_DIAMETER = 50
 export CTS_MACRO_REACH = 30
 export CTS_MACRO_LEAD = 30e-12
 export CTS_ROOT_GATE = u_root_gate.u_icg
-export CTS_ROOT_GATE_CELL = ICGx4_ASAP7_75t_L
-export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
+export CTS_ROOT_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_GATE_CELL = ICGx2_ASAP7_75t_SL
+# Gates with more registers than this are cloned, so that every gated branch needs two buffer levels
+export CTS_GATE_SINKS = 60
+# The group-select registers, clocked a little ahead of the mean and within the budget around it
+export CTS_EARLY_REGISTERS = u_data.da_data_group*
+export CTS_EARLY_LEAD = 15e-12
 # Branch means within 8 ps of the registers' mean, every register within the 25 ps budget around it
 export CTS_BALANCE_TOLERANCE = 8e-12
 export CTS_BALANCE_BUDGET = 25e-12
