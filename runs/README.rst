@@ -66,6 +66,7 @@ P     SLVT tree, clones over 60, tapped selects    eco (stopped)       -56.5    
 Q     credit registers at pins, tap leaves         droute (stopped)    -2.9      -0.004    +10.1      22         188    \-
 Q1    run Q's tree, narrower via obstruction       droute (stopped)    -2.9      -0.004    +10.1      22         158    \-
 P2    run P's route, ECO with long-pin nets        final               -28.6     -0.64     +9.9       11         3      \-
+R     run P's tree in the flow, tap leaf buffers   droute (running)    -2.9      -0.004    +10.1      22         6      \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement
@@ -75,7 +76,9 @@ extracted routed database's timing, N1 and O2 as sign-off read it and O1 as
 the final stage did, with the DRC count from the detailed router. The area is
 the standard cells' without taps, decaps and fill. Run P1's timing is after
 the tree's repair. Run P's is the extracted routed database's before the
-ECO, whose route was stopped at 87 violations.
+ECO, whose route was stopped at 87 violations. Run R's timing is at its global route, and its
+DRC count is the detailed router's at iteration 53 of 64, where the route
+was when it was recorded.
 
 Run O2 is the partition's routed database. Run C's synthesized netlist had 29,731 cells (25,472 without
 buffers and ties) against the plan's estimate of 28,000 at ``LANES`` = 16.

@@ -686,3 +686,93 @@ committed flow keeps run O's tree scripts. It takes from these runs only what
 ran: the credit registers placed beside their pins at global placement, and
 the ECO's reroute of the nets on long pin shapes, which took run P2's ECO
 route past the DRT-1231 stop to a final database.
+
+Run R: run P's tree back in the flow
+------------------------------------
+
+Run R is the first full run of the committed flow with run P's tree (SLVT
+buffers and gates, gates over 60 registers cloned, the group-select registers
+tapped a little ahead of the mean), the credit registers beside their pins,
+the ECO's reroute of the nets on long pin shapes, and two changes of its own:
+
+* Each tap's long wire now ends in a leaf buffer (``BUFx4_ASAP7_75t_SL``) at
+  the center of its registers, so that the wire hangs on the tap buffer and
+  the registers see the leaf's edge. On run P's extracted database the long
+  wire alone left 103.1 ps of clock slew at TT on ``u_data.da_data_group[0]``
+  against sign-off's 60 ps.
+* After the ECO's route, setup is repaired on the extracted wires by Vt swaps
+  alone (``repair_timing -sequence vt_swap``). In run P2 the nets routed
+  afresh read 25 ps worse than the repair's estimate for them, and a swap
+  changes no wire.
+
+Run R starts from the placed database that CI builds from the same files, so
+its placement is that of runs Q and Q1, and its tree and global route repeat
+run Q's figures to the tenth of a picosecond:
+
+.. code-block:: text
+
+   tap_registers: clktap_0 for 1 registers from clknet_0_root_clock_regs at 225.4 ps, mean 235.9 ps
+   cts: after repair: slow registers 2872, latency mean 235.7 ps, min 226.2, max 254.7, skew 28.5, farthest from mean 19.0
+   cts: after repair: fast registers 2872, latency mean 150.2 ps, min 143.6, max 167.6, skew 24.0, farthest from mean 17.4
+   groute: 22 overflow in the congestion report, limit 50
+   groute: slow registers 2872, latency mean 255.0 ps, min 245.0, max 283.2, skew 38.2, farthest from mean 28.2
+
+After the tree, setup at SS read +2.9 ps and hold +8.1 ps, with 2,463 hold
+buffers. The global route's repair made 511 Vt swaps and left setup at
+-2.9 ps (TNS -4.4 ps), hold +10.1 ps. The one register 28.2 ps after the
+mean is ``u_data.da_merge[2]``, which the ECO's late-register step moves to a
+nearer leaf (run Q's record above).
+
+The detailed route
+~~~~~~~~~~~~~~~~~~
+
+Without run Q's via obstruction the route converges on the same placement.
+Runs Q and Q1 were stopped after eight iterations at 188 and 158 violations,
+and run R passed through the same count and then went on falling:
+
+==========  ============================================================
+Run         violations after iterations 0 to 3, 7, 11, 18, 21 and 28 to 52
+==========  ============================================================
+Q           15961, 2902, 2465, 298, 193 (stopped)
+R           15951, 2878, 2392, 230, 155, 94, 32, 13, 6
+==========  ============================================================
+
+The six that stay from iteration 28 on (11 at iteration 33) are all on M4 (four metal spacing, one
+end of line, one short), the layer of the data macros' pins. The stopped runs Q
+and Q1 therefore say nothing about the via obstruction: they ended where run R
+still had 155 violations, which the placement, and not the obstruction, left.
+
+The via beside the macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data macros' pins are M4 bars 36 nm long at the macro's edge, and the
+M4 enclosure of the M4-to-M5 via is 46 nm long, so a via on an M5 track over
+a pin can stick out past the pin's inner end onto the macro's M4 obstruction,
+which covers the whole macro. Read from run R's placed database (M5 tracks at
+12 nm plus multiples of 48 nm), every data macro column has such a track:
+
+===========================  ===================  ================  ==============================
+Macros (orientation)         Pin span, x (um)     Track inside      Enclosure past the inner end
+===========================  ===================  ================  ==============================
+group 0, sectors 0 and 2     34.294 to 34.330     34.284            33 nm
+group 0, sectors 1 and 3     117.022 to 117.058   117.036           9 nm
+group 1, sectors 0 and 2     50.544 to 50.580     50.568            11 nm
+group 1, sectors 1 and 3     133.272 to 133.308   133.308           23 nm
+===========================  ===================  ================  ==============================
+
+The track on the other side of each pin lies outside the macro, and its via
+either lands on the pin or ends 1 to 3 nm short of it. A via obstruction that
+ends short of the pins' inner end, as in runs Q and Q1, cannot stop the via on
+track 117.036 or 50.568, which stands on the pin itself. An obstruction that
+stops the overhang must reach 23 nm past the inner end, onto the pin, so that
+only the outside track is left for the via.
+
+Not run yet
+~~~~~~~~~~~
+
+This record was written while run R's detailed route was in its stubborn-tile
+iterations (iteration 53 of 64, six violations). Its cleanup rounds, the ECO
+with the Vt-only repair, the final stage, the views and ``signoff run`` have
+not run, so neither the leaf buffers' clock slew nor the credit outputs'
+clock-to-pin delays are measured. The committed flow now builds run R, and the
+sign-off figures of record stay those of run O.

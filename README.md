@@ -119,16 +119,15 @@ and every top-level view are therefore checked by no sign-off check.
   them about 55 ps after the registers' mean, while their inputs have about
   560 ps to spare. A tap that clocks them ahead of the mean, measured after
   its buffers are placed, is the next fix (`runs/l1d_bank_routed.rst`).
-- Run P's clock tree (SLVT buffers and gates, clock gates over 60 registers
-  cloned, the group-select registers tapped a little ahead of the mean, built
-  by the flow of commit 2049e5b) reads on its extracted routed database a
-  mean of 264.2 ps at SS with every register within 19.3 ps of it (run O
-  320.8 and 29.4 ps), inside the plan's 280 ps and 25 ps, and setup before
-  the ECO misses by 56.5 ps (run O 98.0 ps). The ECO's route stops on two
-  scan-enable pins without an access point in run P's database, with the
-  project's ECO and with a changed one alike, so run P has no final database.
-  The flow at this commit therefore keeps run O's tree, and the partition's
-  sign-off figures are those of run O (`runs/l1d_bank_routed.rst`).
+- The committed flow builds the partition with run P's clock tree, a leaf
+  buffer at the end of each tap's long wire and a Vt-only setup repair on the
+  ECO's routed wires (run R). Its tree reads a mean of 235.7 ps at SS with
+  every register within 19.0 ps of it after the clock stage, and 255.0 and
+  28.2 ps at global route, where one register hangs on a far leaf that the ECO
+  moves. Its detailed route converges (six violations on M4 at iteration 53),
+  but the ECO, the final stage and `signoff` had not run on it when this
+  commit was made, so the partition's sign-off figures are still run O's
+  (`runs/l1d_bank_routed.rst`).
 - One partition pin is 22 ps over the 0.32 ns slew limit at SS after the ECO.
 - The detailed router left one short on M4 at the pin edge of a data macro.
   The mirrored data macros' pins lie between two M5 tracks, so a via on the
@@ -152,14 +151,13 @@ and every top-level view are therefore checked by no sign-off check.
   the link and row 1's fill copy cross the cut, and the region has not been
   resized from that demand. No clock tree, global route stage or detailed
   route has been run on the revised floorplan.
-- The partition's run P tree (mean 264.0 ps, farthest register 19.4 ps at SS
-  on run P2's final database) meets the plan's budget, and the ECO now gets
-  past the router's DRT-1231 stop, but run P2 reads -28.6 ps of setup after
-  its ECO route and its tap buffers leave about 103 ps of clock slew at TT
-  against 60 ps, so the flow at this commit keeps run O's tree and no sign-off
-  was run on run P2 (`runs/l1d_bank_routed.rst`). The credit outputs' 850 ps
-  budget is in the constraints, and on run P's database the record credit
-  misses it by 48.2 ps at SS, before its register stood beside its pin.
+- On run P2's final database run P's tree read a mean of 264.0 ps at SS with
+  the farthest register 19.4 ps from it, inside the plan's budget, but -28.6 ps
+  of setup after its ECO route and about 103 ps of clock slew at TT on the tap
+  buffers' registers against 60 ps. Run R carries the fixes for both, which are
+  not measured yet. The credit outputs' 850 ps budget is in the constraints,
+  and on run P's database the record credit missed it by 48.2 ps at SS, before
+  its register stood beside its pin.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
