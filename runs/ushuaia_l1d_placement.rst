@@ -758,3 +758,31 @@ keeps in reserve for the capture trips has not been added. The global route
 with overflow passes is reported in ``ushuaia_l1d_route.rst``. No timing
 after repair, clock tree, detailed route or sign-off timing exists for these
 placements, and the partition views are those of run O.
+
+Run 43: the store register fenced north of the loop
+===================================================
+
+Run 43 places the scan database of run 42's netlist with three changes to the
+place stage. The store operation register (``u_select.store_w*``) and its word
+select leave the loop's fence and get their own fence north of it, west of
+the row fences' column. The select reads both entries of the instruction
+buffer, so the loop's fence had drawn their data across the busiest cut
+(668 wires in run 42). The merge's lane slices take four levels of fan-in, so
+that the nine-way output select joins them (run 40). A setup repair, capped
+at 300 iterations, runs before legalization.
+
+.. code-block:: text
+
+   place: fence select_loop holds 9198 cells, 1223 um2, in 58.0 x 60.5 um at (35.0 387.4) um
+   place: fence store holds 4488 cells, 586 um2, in 43.0 x 39.4 um at (27.5 437.4) um
+   place: fence merge_15 holds 899 cells, 166 um2, in 49.0 x 7.0 um at (24.5 353.7) um
+   [INFO RSZ-0038] Inserted 417 buffers in 141 nets.
+   [INFO RSZ-0094] Found 5430 endpoints with setup violations.
+
+The loop's fence shrank from 88 to 60.5 um, and the store fence took 4,488
+cells. The slew repair after global placement added 417 buffers, which is
+close to run 38's 593 and far below run 40's 36,258, so the added fence did not
+close the region. The run was still in the capped setup repair when work
+stopped, so its timing, cut demand and congestion were not measured. Run 42
+stays the best placement. The region was not resized, and no clock tree or
+global route was run.
