@@ -109,12 +109,8 @@ export SELECT_FENCE_FLOPS = u_select.entry_leaders* u_select.entry_first* u_sele
   u_select.g_entry*valid* u_select.g_entry*store_pick* u_select.g_read_copy* u_select.started* u_select.record_* \
   u_select.queue_free* u_select.gap* u_select.store_free* u_select.store_left* u_select.head_valid* \
   u_select.head_bank* u_select.miss_seen* u_select.popped_seen* u_select.summary_* u_select.g_pair_issue* \
-  u_select.g_bank_issue* u_select.lookup_id* u_select.lookup_words* u_ring.invalidate_pending*
+  u_select.g_bank_issue* u_select.lookup_id* u_select.lookup_words* u_select.store_w* u_ring.invalidate_pending*
 export FENCE_DENSITY = 0.35
-# The store operation register stands north of the loop with its word select, beside the instruction buffer's data
-# that it reads. In the loop's fence it drew both entries' data across the busiest cut (668 wires in run 42).
-export STORE_FENCE_FLOPS = u_select.store_w*
-export STORE_FENCE_LEVELS = 12
 # Row groups: name, kind (pair, bank, spine, "or" for the cells that a pair's two banks' registers both drive, or
 # "cells" for cells by name), and a regular expression over register or cell names with %d for the number. A dot
 # stands for each bracket, since the list is read without backslashes. The row OR is a module that synthesis keeps,
@@ -130,8 +126,6 @@ export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)
 export MERGE_LANE_FLOPS = ^u_merge[.](?:g_hold.[0-9]+.[.]data|out_data_word).([0-9]+). 32 \
   ^u_merge[.](?:g_hold.[0-9]+.[.]mask|out_mask_word).([0-9]+). 1
 export MERGE_FENCE_DENSITY = 0.50
-# Four levels take the merge's nine-way output select into each lane's slice (run 40).
-export MERGE_FENCE_LEVELS = 4
 export RESET_SYNC_FLOPS = u_reset_sync.stages*
 export RESET_FENCE_WIDTH = 6
 export EAST_FENCE_FLOPS = ^u_link[.]
@@ -151,9 +145,5 @@ export PATH_GROUPS = \
   credit_east - ^ ^g_bank.[1357].[.]u_bank/ack_(entry|record)_credit \
   link_out ^u_link[.](?!g_fill_row) ^(?!u_link[.]) - \
   link_in ^(?!u_link[.]|u_merge[.]g_capture) ^u_link[.](?!g_fill_row) -
-# Setup repair before legalization, capped because run 39's uncapped repair worked through about 80 endpoints a
-# minute
-export PLACE_SETUP_PASSES = 10
-export PLACE_SETUP_ITERATIONS = 300
 export CONGESTION_PASSES = 0
 export CONGESTION_MAX_FANOUT = 1000

@@ -236,16 +236,6 @@ proc near_fanin {flops levels} {
   return [lsort -unique $insts]
 }
 
-# Fence the store operation register north of the loop
-# Its word select reads both entries of the instruction buffer, which follow the in_* pins north of the middle,
-# so only the sector's data and mask run south to the ports and the link. The fence stops short of the row
-# fences' column, where row 1's stack reaches down to the loop.
-set store_insts [near_fanin [get_cells $::env(STORE_FENCE_FLOPS)] $::env(STORE_FENCE_LEVELS)]
-set store_east [expr {$west_edge - round($::env(ROW_FENCE_DEPTH) * 1e3)}]
-set store_half [fence_half $store_insts [expr {$store_east - [$die xMin] - $reset_width}] $::env(FENCE_DENSITY)]
-fence_cells store $store_insts [expr {[$die xMin] + $reset_width}] $store_east \
-  [expr {$rows_middle + $loop_half + $store_half}] $store_half
-
 set registers {}
 foreach cell [all_registers -cells] {
   if {[get_property $cell ref_name] ne $::env(BANK_MACRO)} {
@@ -387,7 +377,7 @@ if {[dict size $slice_flops] > 0} {
     if {![dict exists $slice_flops $slice]} {
       continue
     }
-    set insts [near_fanin [dict get $slice_flops $slice] $::env(MERGE_FENCE_LEVELS)]
+    set insts [near_fanin [dict get $slice_flops $slice] $::env(ROW_FENCE_LEVELS)]
     set half [fence_half $insts $merge_width $::env(MERGE_FENCE_DENSITY)]
     lappend slices [list $slice $insts $half]
     incr height [expr {2 * $half}]
@@ -482,10 +472,6 @@ write_db $::env(RESULTS_DIR)/place_global.odb
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -verbose
-
-# Repair setup on the worst paths, capped
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(PLACE_SETUP_PASSES) \
-  -max_iterations $::env(PLACE_SETUP_ITERATIONS) -verbose
 
 # Legalize
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
