@@ -131,6 +131,7 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 40   run 39 without repair, head copies fenced     placed, 1 GR round   -886      -1,639.3  -1.3          3,627,515  154,034
 41   run 40, select copies not fenced              placed, 1 GR round   -1,070    -1,552.6  -2.6          3,718,360  155,503
 42   row OR kept as a module, run 38's fences      placed, 1 GR round   -235      -72.0     -8.0          898,579    118,862
+43   store register fenced north of the loop      placed, 1 GR round   -417      -1,146.9  \-            2,358,599  \-
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths

@@ -780,9 +780,43 @@ at 300 iterations, runs before legalization.
    [INFO RSZ-0094] Found 5430 endpoints with setup violations.
 
 The loop's fence shrank from 88 to 60.5 um, and the store fence took 4,488
-cells. The slew repair after global placement added 417 buffers, which is
-close to run 38's 593 and far below run 40's 36,258, so the added fence did not
-close the region. The run was still in the capped setup repair when work
-stopped, so its timing, cut demand and congestion were not measured. Run 42
-stays the best placement. The region was not resized, and no clock tree or
-global route was run.
+cells. The timing-driven step of global placement then added 59,107 buffers
+(118% more cell area) after 12,636 slew violations, the blow-up of run 40:
+with a second fence stacked north of the loop, the band of the west region is
+closed to other cells and the nets across it stay long. The 417 buffers of
+the slew repair came after those. The capped setup repair stopped at
+-342.9 ps with 5,374 endpoints failing. At the end of the stage, at SS with
+ideal clocks:
+
+=================================  ==========  ==========
+Figure                             Run 42      Run 43
+=================================  ==========  ==========
+setup WNS on ``clk`` (ps)          -234.8      -416.6
+setup TNS on ``clk`` (ns)          -72.0       -1,146.9
+failing endpoints                  985         5,717
+select loop (ps)                   +261.8      +246.4
+PT, west column (ps)               +33.5       -0.7
+PT, east column (ps)               -129.0      -100.8
+fill head to row copies (ps)       +67.6       -38.7
+row copies to PT (ps)              -34.7       -35.4
+capture to MG, west (ps)           -14.2       -250.8
+capture to MG, east (ps)           -141.5      -416.6
+credit answers, west (ps)          +109.3      +117.8
+credit answers, east (ps)          0.0         +28.5
+L2 crossing, out of the link (ps)  +354.4      +333.6
+L2 crossing, into the link (ps)    -10.1       -301.5
+reset from ``rst_n`` (ps)          +57.2       -230.7
+west region density                24.3%       27.0%
+busiest cut, share of tracks       111%        158%
+overflow estimate                  898,579     2,358,599
+=================================  ==========  ==========
+
+The busiest cut moved to y 446.0 um, with 7,818 wires in the region and 1,874
+on M7 over the west column. The store fence is the likely cause of the
+blow-up, since run 40 failed in the same way with a fence in the same band.
+The four-level merge slices and the capped repair were not tried on their
+own, so their effect is not known. Run 43's scripts (commit 735fc58) were
+taken back out of the flow, which places as run 42 did. Run 43 ran only the
+place stage, on a scan database rebuilt from run 42's files. The region was
+not resized, and no clock tree or global route was run. The next run takes
+the store fence out and judges the merge slices and the capped repair alone.
