@@ -770,8 +770,13 @@ only the outside track is left for the via.
 Not run yet
 ~~~~~~~~~~~
 
-This record was written while run R's detailed route was in its stubborn-tile
-iterations (iteration 53 of 64, six violations). Its cleanup rounds, the ECO
+The main route ended its 64 iterations at six violations on five nets. The
+first cleanup round removed those nets' wires and routed them again, and its
+route stood at 11 violations from iteration 21 on (17 at iteration 33), so the
+cleanup made the count worse, as in run O (four to ten).
+
+This record was completed while run R's first cleanup round was in its last
+iterations (iteration 59 of 64). Its second cleanup round, the ECO
 with the Vt-only repair, the final stage, the views and ``signoff run`` have
 not run, so neither the leaf buffers' clock slew nor the credit outputs'
 clock-to-pin delays are measured. The committed flow now builds run R, and the
