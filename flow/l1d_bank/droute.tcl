@@ -8,6 +8,63 @@ if {![grt::have_routes]} {
   error "droute: groute.odb has no global route"
 }
 
+# Keep vias off the data macros' pin ends
+# The macros' M4 pins are shorter than the M4 enclosure of VIA45, so a via on an M5 track within half an enclosure
+# of a pin's inner end reaches over the macro's M4 obstruction and shorts to it. The pins are reached by planar M4
+# access, so a cut obstruction from inside the macro to half an enclosure past the pins' inner end moves each via
+# to a track outside the macro and costs no access point.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set cut_layer [$tech findLayer V4]
+set enclosure_half 0
+foreach box [[$tech findVia VIA45] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M4"} {
+    set enclosure_half [expr {max([$box xMax], -[$box xMin])}]
+  }
+}
+if {$enclosure_half == 0} {
+  error "droute: VIA45 has no M4 enclosure"
+}
+set macro_depth [expr {4 * $enclosure_half}]
+set pin_columns 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(DATA_MACRO)} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set left {}
+  set right {}
+  set bottom {}
+  set top {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend left [$pin xMin]
+    lappend right [$pin xMax]
+    lappend bottom [$pin yMin]
+    lappend top [$pin yMax]
+  }
+  set pins_left [tcl::mathfunc::min {*}$left]
+  set pins_right [tcl::mathfunc::max {*}$right]
+  if {$pins_right == [$outline xMax]} {
+    set from [expr {$pins_left - $macro_depth}]
+    set to [expr {$pins_left + $enclosure_half}]
+  } elseif {$pins_left == [$outline xMin]} {
+    set from [expr {$pins_right - $enclosure_half}]
+    set to [expr {$pins_right + $macro_depth}]
+  } else {
+    error "droute: [$inst getName] has no pin column on its east or west edge"
+  }
+  odb::dbObstruction_create $block $cut_layer $from [tcl::mathfunc::min {*}$bottom] $to [tcl::mathfunc::max {*}$top]
+  incr pin_columns
+}
+puts "droute: V4 obstructions over $pin_columns data macro pin columns, [expr {1000.0 * $enclosure_half / [$block getDbUnitsPerMicron]}] nm past the pins' inner ends"
+if {$pin_columns != 8} {
+  error "droute: expected 8 data macro pin columns"
+}
+
 # Route with a fixed thread count
 # The router's result depends on how its work is split, so the count is pinned for repeatable runs.
 set_thread_count $::env(ROUTE_THREADS)

@@ -13,6 +13,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Remove the route's cut obstructions
+# They only steer the router off the data macros' pin ends and have no layout of their own.
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "final: removed $removed cut obstructions"
+
 # Write the database, the DEF and the netlist
 # The DEF stays beside the KLayout technology file, whose LEF paths count from the DEF's folder.
 write_db $results/final.odb
