@@ -46,6 +46,16 @@ report_tree "final"
 report_stage_timing final
 report_cell_usage -verbose -file $reports/final_cells.rpt
 
+# Report the credit outputs' paths at both corners
+# Their budget leaves the partition 150 ps from the mean register clock to the pin.
+set credit_report $reports/final_credit.rpt
+file delete $credit_report
+foreach port {ack_entry_credit ack_record_credit} {
+  foreach scene {slow fast} {
+    report_checks -to [get_ports $port] -path_delay max -scenes $scene -format full_clock_expanded >> $credit_report
+  }
+}
+
 # Save a picture of the routed partition
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $reports/final.png
