@@ -11,8 +11,9 @@ if {![grt::have_routes]} {
 # Keep vias off the data macros' pin ends
 # The macros' M4 pins are shorter than the M4 enclosure of VIA45, so a via on an M5 track within half an enclosure
 # of a pin's inner end reaches over the macro's M4 obstruction and shorts to it. The pins are reached by planar M4
-# access, so a cut obstruction from inside the macro to half an enclosure past the pins' inner end moves each via
-# to a track outside the macro and costs no access point.
+# access, so a cut obstruction from the macro's far edge to half an enclosure past the pins' inner end moves each
+# via to a track outside the macro and costs no access point. It covers the whole macro, because with a narrow one
+# the router ran a boxed-in pin's M4 inward past it and dropped the via over the macro's supply pins.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set cut_layer [$tech findLayer V4]
@@ -25,7 +26,6 @@ foreach box [[$tech findVia VIA45] getBoxes] {
 if {$enclosure_half == 0} {
   error "droute: VIA45 has no M4 enclosure"
 }
-set macro_depth [expr {4 * $enclosure_half}]
 set pin_columns 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(DATA_MACRO)} {
@@ -34,8 +34,6 @@ foreach inst [$block getInsts] {
   set outline [$inst getBBox]
   set left {}
   set right {}
-  set bottom {}
-  set top {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -43,26 +41,24 @@ foreach inst [$block getInsts] {
     set pin [$iterm getBBox]
     lappend left [$pin xMin]
     lappend right [$pin xMax]
-    lappend bottom [$pin yMin]
-    lappend top [$pin yMax]
   }
   set pins_left [tcl::mathfunc::min {*}$left]
   set pins_right [tcl::mathfunc::max {*}$right]
   if {$pins_right == [$outline xMax]} {
-    set from [expr {$pins_left - $macro_depth}]
+    set from [$outline xMin]
     set to [expr {$pins_left + $enclosure_half}]
   } elseif {$pins_left == [$outline xMin]} {
     set from [expr {$pins_right - $enclosure_half}]
-    set to [expr {$pins_right + $macro_depth}]
+    set to [$outline xMax]
   } else {
     error "droute: [$inst getName] has no pin column on its east or west edge"
   }
-  odb::dbObstruction_create $block $cut_layer $from [tcl::mathfunc::min {*}$bottom] $to [tcl::mathfunc::max {*}$top]
+  odb::dbObstruction_create $block $cut_layer $from [$outline yMin] $to [$outline yMax]
   incr pin_columns
 }
-puts "droute: V4 obstructions over $pin_columns data macro pin columns, [expr {1000.0 * $enclosure_half / [$block getDbUnitsPerMicron]}] nm past the pins' inner ends"
+puts "droute: V4 obstructions over $pin_columns data macros, [expr {1000.0 * $enclosure_half / [$block getDbUnitsPerMicron]}] nm past the pins' inner ends"
 if {$pin_columns != 8} {
-  error "droute: expected 8 data macro pin columns"
+  error "droute: expected 8 data macros"
 }
 
 # Route with a fixed thread count
@@ -80,38 +76,10 @@ if {[ant::antenna_violation_count] > 0} {
   check_antennas -report_file $reports/droute_antennas.rpt
 }
 
-# Reroute the nets of the last violations
-# The router can stop with a few violations that its later iterations keep moving around, such as an M3 end at
-# a macro's edge. Their wires are removed and routed again from the global route, a round at a time.
-set block [ord::get_db_block]
-set cleanup_rounds 2
-for {set round 1} {$round <= $cleanup_rounds && [drt::detailed_route_num_drvs] > 0} {incr round} {
-  set nets {}
-  set report [open $reports/droute_drc.rpt]
-  while {[gets $report line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  close $report
-  puts "droute: cleanup round $round, [drt::detailed_route_num_drvs] violations on [llength $nets] nets"
-  if {[llength $nets] == 0} {
-    break
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-}
-
-# Stop on an unrouted net or on more violations than the cleanup can be expected to leave
-# The few that survive the cleanup rounds go on to the layout, where the sign-off DRC check lists them,
-# and their database is also kept under its own name for the router's viewer.
+# Stop on an unrouted net or on more violations than the ECO can be expected to clear
+# A second detailed_route in the same session reported the first one's violations again on top of its own
+# (run S: 3, then 6 and 9, all on one net), so the last violations are left to the ECO stage, which reads the
+# wires afresh and routes those nets and their neighbours again.
 set violations [drt::detailed_route_num_drvs]
 set violation_limit 10
 puts "droute: $violations violations left, limit $violation_limit"

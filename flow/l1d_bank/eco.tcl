@@ -316,6 +316,54 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $long_nets] nets reach pins longer than a gcell ([expr {$gcell / double($dbu)}] um) above M1"
 
+# Find the nets around the route's last violations
+# The router can stop with a few violations at a pin escape that its neighbours' wires box in. The violating
+# nets and every signal net with a pin within two microns of a violation are routed again here, in a session
+# that reads the wires afresh.
+set drc_report $reports/droute_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: no detailed route report at $drc_report"
+}
+set reach [expr {2 * $dbu}]
+set windows {}
+set violation_nets [dict create]
+set report [open $drc_report]
+while {[gets $report line] >= 0} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set violation_nets $name 1
+    }
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+    lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+}
+close $report
+set violating [dict size $violation_nets]
+foreach inst [$block getInsts] {
+  set outline [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$outline xMax] < $x0 || [$outline xMin] > $x1 || [$outline yMax] < $y0 || [$outline yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} {
+        continue
+      }
+      dict set violation_nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [llength $windows] route violations on $violating nets, [dict size $violation_nets] nets around them"
+
 # Remove the wires of every net whose pins changed or moved, and of those nets
 set changed 0
 foreach net [$block getNets] {
@@ -323,7 +371,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {![dict exists $long_nets $name] && [dict exists $nets $name] && [dict get $nets $name] eq [net_key $net]} {
+  if {![dict exists $long_nets $name] && ![dict exists $violation_nets $name] && [dict exists $nets $name] \
+      && [dict get $nets $name] eq [net_key $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
