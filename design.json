@@ -17,6 +17,7 @@
     "rtl/l1d_agen.sv",
     "rtl/l1d_match.sv",
     "rtl/l1d_select.sv",
+    "rtl/l1d_beat_fold.sv",
     "rtl/l1d_row_or.sv",
     "rtl/l1d_merge.sv",
     "rtl/l1d_link.sv",

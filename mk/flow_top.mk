@@ -25,8 +25,8 @@ TOP_MAKE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C
   BANK_GDS=$(BANK_GDS)
 
 TOP_RTL := rtl/l1d_pkg.sv rtl/l1d_clock_gate.sv rtl/l1d_sync.sv rtl/l1d_reset_sync.sv rtl/l1d_input.sv \
-  rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_row_or.sv rtl/l1d_merge.sv rtl/l1d_link.sv rtl/l1d_ring.sv \
-  rtl/ushuaia_l1d.sv
+  rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_beat_fold.sv rtl/l1d_row_or.sv rtl/l1d_merge.sv \
+  rtl/l1d_link.sv rtl/l1d_ring.sv rtl/ushuaia_l1d.sv
 TOP_SETTINGS := flow/ushuaia_l1d/config.mk constraints/ushuaia_l1d.sdc
 TOP_VIEWS := $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank_slow.lib $(BANK_VIEWS)/l1d_bank_fast.lib \
   $(BANK_VIEWS)/l1d_bank_typical.lib

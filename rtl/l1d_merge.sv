@@ -39,9 +39,9 @@ module l1d_merge
   localparam int HOLD_BITS = $clog2(HOLD_SLOTS);
   localparam int CLAIM_BITS = $clog2(HOLD_SLOTS + DEPTH + 2);
 
-  // Lane groups, each with its own copies of the output selects
-  localparam int GROUPS = 4;
-  localparam int GROUP_LANES = NUM_LANES / GROUPS;
+  // Output slices of four lanes, each with its own copies of the selects
+  localparam int COPIES = 4;
+  localparam int COPY_LANES = NUM_LANES / COPIES;
 
   logic [DEPTH-1:0]                        fill_valid_stage;
   logic [DEPTH-1:0][NUM_BANKS-1:0]         fill_hit_stage;
@@ -51,20 +51,22 @@ module l1d_merge
   logic                                    pipe_enable;
   logic                                    pipe_clk;
 
-  // Capture registers, one per bank, and the OR of each row
+  // Capture registers, one per bank, and the OR of each row, all folded
   logic [NUM_BANKS-1:0]                    capture_valid;
   logic [NUM_BANKS-1:0][ID_BITS-1:0]       capture_id;
   logic [NUM_BANKS-1:0][NUM_LANES-1:0]     capture_mask;
-  logic [NUM_BANKS-1:0][NUM_LANES*32-1:0]  capture_data;
+  logic [NUM_BANKS-1:0][GROUP_BITS-1:0]    capture_group;
+  logic [NUM_BANKS-1:0][LANES*32-1:0]      capture_data;
   logic [NUM_PAIRS-1:0]                    row_valid;
   logic [NUM_PAIRS-1:0][ID_BITS-1:0]       row_id;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     row_mask;
-  logic [NUM_PAIRS-1:0][NUM_LANES*32-1:0]  row_data;
+  logic [NUM_PAIRS-1:0][GROUP_BITS-1:0]    row_group;
+  logic [NUM_PAIRS-1:0][LANES*32-1:0]      row_data;
   logic [NUM_PAIRS-1:0]                    row_fill;
-  logic [GROUPS-1:0][NUM_PAIRS-1:0]        row_fill_copy;
-  logic [GROUPS-1:0]                       held_copy;
-  logic [GROUPS-1:0][HOLD_SLOTS-1:0]       head_copy;
-  logic [GROUPS-1:0]                       valid_copy;
+  logic [COPIES-1:0][NUM_PAIRS-1:0]        row_fill_copy;
+  logic [COPIES-1:0]                       held_copy;
+  logic [COPIES-1:0][HOLD_SLOTS-1:0]       head_copy;
+  logic [COPIES-1:0]                       valid_copy;
   logic [CLAIM_BITS-1:0]                   claimed;
 
   logic                                    look_valid;
@@ -74,10 +76,14 @@ module l1d_merge
   logic [ID_BITS-1:0]                      fill_id;
   logic [NUM_LANES-1:0]                    fill_mask;
   logic [NUM_LANES*32-1:0]                 fill_data;
+  logic [GROUP_BITS-1:0]                   fill_group;
+  logic [LANES*32-1:0]                     fill_words;
+  logic [LANES*32-1:0]                     head_words;
 
   logic [HOLD_SLOTS-1:0][ID_BITS-1:0]      hold_id;
   logic [HOLD_SLOTS-1:0][NUM_LANES-1:0]    hold_mask;
-  logic [HOLD_SLOTS-1:0][NUM_LANES*32-1:0] hold_data;
+  logic [HOLD_SLOTS-1:0][GROUP_BITS-1:0]   hold_group;
+  logic [HOLD_SLOTS-1:0][LANES*32-1:0]     hold_data;
   logic [HOLD_BITS-1:0]                    hold_head;
   logic [HOLD_BITS:0]                      hold_count;
   logic [HOLD_BITS:0]                      hold_count_next;
@@ -155,15 +161,28 @@ module l1d_merge
     end
   end
 
-  // Capture each bank's result beside the bank's pins
+  // Capture each bank's folded result beside the bank's pins
   // The banks' results are zero without a beat, so a capture register clears
-  // itself in the cycle after its beat.
+  // itself in the cycle after its beat. A beat holds the lanes of one lane
+  // group, so only that group's words are kept, with the group's index. The
+  // fold is a module that synthesis keeps, so that its gates can stand at the
+  // bank's result pins and only the folded beat crosses to the register.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_capture
-    logic                    capture_clk;
-    logic                    valid;
-    logic [ID_BITS-1:0]      id;
-    logic [NUM_LANES-1:0]    mask;
-    logic [NUM_LANES*32-1:0] data;
+    logic                  capture_clk;
+    logic                  valid;
+    logic [ID_BITS-1:0]    id;
+    logic [NUM_LANES-1:0]  mask;
+    logic [GROUP_BITS-1:0] group;
+    logic [LANES*32-1:0]   data;
+    logic [GROUP_BITS-1:0] fold_group;
+    logic [LANES*32-1:0]   fold_words;
+
+    l1d_beat_fold u_fold (
+      .rsp_mask(rsp_mask[bank]),
+      .rsp_data(rsp_data[bank]),
+      .group(fold_group),
+      .words(fold_words)
+    );
 
     l1d_clock_gate u_capture_gate (
       .clk(clk),
@@ -177,18 +196,21 @@ module l1d_merge
         valid <= 1'b0;
         id <= '0;
         mask <= '0;
+        group <= '0;
         data <= '0;
       end else begin
         valid <= rsp_valid[bank];
         id <= rsp_valid[bank] ? rsp_id[bank] : '0;
         mask <= rsp_valid[bank] ? rsp_mask[bank] : '0;
-        data <= rsp_data[bank];
+        group <= rsp_valid[bank] ? fold_group : '0;
+        data <= fold_words;
       end
     end
 
     assign capture_valid[bank] = valid;
     assign capture_id[bank] = id;
     assign capture_mask[bank] = mask;
+    assign capture_group[bank] = group;
     assign capture_data[bank] = data;
   end
 
@@ -202,10 +224,12 @@ module l1d_merge
       .capture_valid(capture_valid[2*row+1:2*row]),
       .capture_id(capture_id[2*row+1:2*row]),
       .capture_mask(capture_mask[2*row+1:2*row]),
+      .capture_group(capture_group[2*row+1:2*row]),
       .capture_data(capture_data[2*row+1:2*row]),
       .row_valid(row_valid[row]),
       .row_id(row_id[row]),
       .row_mask(row_mask[row]),
+      .row_group(row_group[row]),
       .row_data(row_data[row])
     );
   end
@@ -222,11 +246,11 @@ module l1d_merge
     end
   end
 
-  // Keep a copy of the registered output selects for each lane group
+  // Keep a copy of the registered output selects for each slice of four lanes
   // Each copy drives about 130 bits, so the selects need no long buffer tree
   // in the output cycle. keep holds the copies apart, since synthesis merges
   // equal registers.
-  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     logic [NUM_PAIRS-1:0]  fill_rows;
     logic                  held_beat;
     logic [HOLD_SLOTS-1:0] head;
@@ -248,55 +272,89 @@ module l1d_merge
       end
     end
 
-    assign row_fill_copy[group] = fill_rows;
-    assign held_copy[group] = held_beat;
-    assign head_copy[group] = head;
+    assign row_fill_copy[copy] = fill_rows;
+    assign held_copy[copy] = held_beat;
+    assign head_copy[copy] = head;
   end
 
-  // Take the fill beat's id from its row
+  // Take the fill beat's id and lane group from its row
   always_comb begin
     fill_id = '0;
+    fill_group = '0;
     for (int row = 0; row < NUM_PAIRS; row++) begin
       fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
+      fill_group = fill_group | (row_fill[row] ? row_group[row] : '0);
     end
   end
 
-  // Split each lane by row with its group's copies of the selects
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    localparam int GROUP = lane / GROUP_LANES;
+  // Fold the fill beat again for the hold slots, and read the head's words
+  for (genvar word = 0; word < LANES; word++) begin : g_word
+    localparam int COPY = word * COPIES / LANES;
 
-    logic [NUM_PAIRS-1:0]        fill_rows;
-    logic [NUM_PAIRS-1:0]        row_bits;
-    logic [NUM_PAIRS-1:0][31:0]  row_words;
-    logic [HOLD_SLOTS-1:0]       slot_bits;
-    logic [HOLD_SLOTS-1:0][31:0] slot_words;
-    logic                        head_bit;
-    logic [31:0]                 head_word;
-    logic                        alternate_bit;
-    logic [31:0]                 alternate_word;
-
-    assign fill_rows = row_fill_copy[GROUP];
-
-    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
-      assign slot_bits[slot] = hold_mask[slot][lane];
-      assign slot_words[slot] = hold_data[slot][32*lane +: 32];
-    end
-
-    // Read the head slot with the group's one-hot copy of the pointer
     always_comb begin
-      head_bit = 1'b0;
-      head_word = '0;
-      for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
-        if (head_copy[GROUP][slot]) begin
-          head_bit = head_bit | slot_bits[slot];
-          head_word = head_word | slot_words[slot];
+      fill_words[32*word +: 32] = '0;
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        if (group * LANES + word < NUM_LANES) begin
+          fill_words[32*word +: 32] = fill_words[32*word +: 32] | fill_data[32*(group*LANES+word) +: 32];
         end
       end
     end
 
+    always_comb begin
+      head_words[32*word +: 32] = '0;
+      for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+        if (head_copy[COPY][slot]) begin
+          head_words[32*word +: 32] = head_words[32*word +: 32] | hold_data[slot][32*word +: 32];
+        end
+      end
+    end
+  end
+
+  // Place each row's words into their lanes by the row's own lane group
+  // One SEL cycle's lookup beat can come from two rows in different lane
+  // groups, so the words are placed before the lookup rows are ORed.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    localparam int COPY = lane / COPY_LANES;
+    localparam int GROUP = lane / LANES;
+    localparam int WORD = lane % LANES;
+
+    logic [NUM_PAIRS-1:0]        fill_rows;
+    logic [NUM_PAIRS-1:0]        in_group;
+    logic [NUM_PAIRS-1:0]        row_bits;
+    logic [NUM_PAIRS-1:0][31:0]  row_words;
+    logic [HOLD_SLOTS-1:0]       slot_bits;
+    logic [HOLD_SLOTS-1:0]       slot_in_group;
+    logic                        head_bit;
+    logic                        head_in_group;
+    logic [31:0]                 head_word;
+    logic                        alternate_bit;
+    logic [31:0]                 alternate_word;
+
+    assign fill_rows = row_fill_copy[COPY];
+
+    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
+      assign slot_bits[slot] = hold_mask[slot][lane];
+      assign slot_in_group[slot] = hold_group[slot] == GROUP_BITS'(GROUP);
+    end
+
+    // Read the head slot with the slice's one-hot copy of the pointer
+    always_comb begin
+      head_bit = 1'b0;
+      head_in_group = 1'b0;
+      for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+        if (head_copy[COPY][slot]) begin
+          head_bit = head_bit | slot_bits[slot];
+          head_in_group = head_in_group | slot_in_group[slot];
+        end
+      end
+    end
+
+    assign head_word = head_in_group ? head_words[32*WORD +: 32] : '0;
+
     for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
+      assign in_group[row] = row_group[row] == GROUP_BITS'(GROUP);
       assign row_bits[row] = row_mask[row][lane];
-      assign row_words[row] = row_data[row][32*lane +: 32];
+      assign row_words[row] = row_data[row][32*WORD +: 32];
     end
 
     always_comb begin
@@ -307,10 +365,14 @@ module l1d_merge
       for (int row = 0; row < NUM_PAIRS; row++) begin
         if (fill_rows[row]) begin
           fill_mask[lane] = fill_mask[lane] | row_bits[row];
-          fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | row_words[row];
+          if (in_group[row]) begin
+            fill_data[32*lane +: 32] = fill_data[32*lane +: 32] | row_words[row];
+          end
         end else begin
           look_mask[lane] = look_mask[lane] | row_bits[row];
-          look_data[32*lane +: 32] = look_data[32*lane +: 32] | row_words[row];
+          if (in_group[row]) begin
+            look_data[32*lane +: 32] = look_data[32*lane +: 32] | row_words[row];
+          end
         end
       end
     end
@@ -318,8 +380,8 @@ module l1d_merge
     // Pass the lookup beat, or else the held or the fill beat
     // A lookup part is zero without a lookup beat, so the late beat kind only
     // blocks the other two, and the registered held flag picks between them.
-    assign alternate_bit = held_copy[GROUP] ? head_bit : fill_mask[lane];
-    assign alternate_word = held_copy[GROUP] ? head_word : fill_data[32*lane +: 32];
+    assign alternate_bit = held_copy[COPY] ? head_bit : fill_mask[lane];
+    assign alternate_word = held_copy[COPY] ? head_word : fill_data[32*lane +: 32];
     assign next_mask[lane] = look_mask[lane] | (alternate_bit & !look_valid);
     assign next_data[32*lane +: 32] = look_data[32*lane +: 32] | (alternate_word & {32{!look_valid}});
   end
@@ -401,26 +463,29 @@ module l1d_merge
       .gated_clk(hold_clk[slot])
     );
 
-    logic [ID_BITS-1:0]      id;
-    logic [NUM_LANES-1:0]    mask;
-    logic [NUM_LANES*32-1:0] data;
+    logic [ID_BITS-1:0]    id;
+    logic [NUM_LANES-1:0]  mask;
+    logic [GROUP_BITS-1:0] group;
+    logic [LANES*32-1:0]   data;
 
     always_ff @(posedge hold_clk[slot]) begin
       id <= fill_id;
       mask <= fill_mask;
-      data <= fill_data;
+      group <= fill_group;
+      data <= fill_words;
     end
 
     assign hold_id[slot] = id;
     assign hold_mask[slot] = mask;
+    assign hold_group[slot] = group;
     assign hold_data[slot] = data;
   end
 
   // Output valid, cleared from the first edge of a reset
   // It takes the reset straight from the synchronizer, so that out_valid is
-  // low from the first edge of a reset. Each lane group has a copy, which
-  // zeroes the group's fields while no beat is out, so the payload registers
-  // need no reset.
+  // low from the first edge of a reset. Each slice of four lanes has a copy,
+  // which zeroes the slice's fields while no beat is out, so the payload
+  // registers need no reset.
   always_ff @(posedge clk) begin
     if (port_rst) begin
       out_valid <= 1'b0;
@@ -429,7 +494,7 @@ module l1d_merge
     end
   end
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_valid
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_valid
     logic valid;
 
     (* keep *)
@@ -441,7 +506,7 @@ module l1d_merge
       end
     end
 
-    assign valid_copy[group] = valid;
+    assign valid_copy[copy] = valid;
   end
 
   // Output payload, loaded in every cycle that may carry a beat
@@ -464,10 +529,10 @@ module l1d_merge
   assign out_id = valid_copy[0] ? out_id_word : '0;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_out
-    localparam int GROUP = lane / GROUP_LANES;
+    localparam int COPY = lane / COPY_LANES;
 
-    assign out_mask[lane] = valid_copy[GROUP] && out_mask_word[lane];
-    assign out_data[32*lane +: 32] = valid_copy[GROUP] ? out_data_word[32*lane +: 32] : '0;
+    assign out_mask[lane] = valid_copy[COPY] && out_mask_word[lane];
+    assign out_data[32*lane +: 32] = valid_copy[COPY] ? out_data_word[32*lane +: 32] : '0;
   end
 
 endmodule

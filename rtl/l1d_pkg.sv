@@ -6,6 +6,10 @@ package l1d_pkg;
 
   // Instruction port
   localparam int NUM_LANES = 16;
+
+  // Lane groups of a bank's beat
+  localparam int LANE_GROUPS = (NUM_LANES + LANES - 1) / LANES;
+  localparam int GROUP_BITS = LANE_GROUPS > 1 ? $clog2(LANE_GROUPS) : 1;
   localparam int ADDR_BITS = 44;
   localparam int ID_BITS = 6;
 

@@ -415,6 +415,36 @@ module ushuaia_l1d
     );
   end
 
+  // Check that every beat stays within one lane group
+  // The merge keeps only one group's words of a beat, so a beat with lanes of
+  // two groups, or with a word outside its mask, would corrupt another lane.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_beat_check
+    logic [LANE_GROUPS-1:0] groups;
+    logic [NUM_LANES-1:0]   stray;
+
+    always_comb begin
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        groups[group] = '0;
+        for (int lane = group * LANES; lane < NUM_LANES && lane < group * LANES + LANES; lane++) begin
+          groups[group] = groups[group] | rsp_mask[bank][lane];
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign stray[lane] = !rsp_mask[bank][lane] && rsp_data[bank][32*lane +: 32] != '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && !answer_reset) begin
+        assert (!rsp_valid[bank] || (groups & (groups - 1'b1)) == '0)
+          else $error("bank %0d beat mask %h spans lane groups", bank, rsp_mask[bank]);
+        assert (stray == '0)
+          else $error("bank %0d word outside the beat's mask %h", bank, rsp_mask[bank]);
+      end
+    end
+  end
+
   // Top chains are stitched after synthesis
   assign scan_out[SCAN_CHAINS-1:BANK_CHAIN_BITS] = '0;
 

@@ -17,6 +17,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/l1d_pkg.sv \
                        $(PROJECT_ROOT)/rtl/l1d_agen.sv \
                        $(PROJECT_ROOT)/rtl/l1d_match.sv \
                        $(PROJECT_ROOT)/rtl/l1d_select.sv \
+                       $(PROJECT_ROOT)/rtl/l1d_beat_fold.sv \
                        $(PROJECT_ROOT)/rtl/l1d_row_or.sv \
                        $(PROJECT_ROOT)/rtl/l1d_merge.sv \
                        $(PROJECT_ROOT)/rtl/l1d_link.sv \
