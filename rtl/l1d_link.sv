@@ -142,13 +142,22 @@ module l1d_link
   logic [FILL_SLOTS-1:0][1:0]              slot_sector;
   logic [FILL_SLOTS-1:0][SECTOR_BITS-1:0]  slot_data;
   logic [SLOT_PAIRS-1:0]                   fill_older;
-  (* keep *) logic [FILL_SLOTS-1:0]        free_pick;
+  logic [FILL_SLOTS-1:0]                   free_pick;
   logic [FILL_SLOTS-1:0]                   arrive;
   logic [FILL_SLOTS-1:0]                   answer;
   logic [FILL_SLOTS-1:0]                   declined;
   logic [FILL_SLOTS-1:0]                   fill_waiting;
   logic                                    any_waiting;
   logic [FILL_SLOTS-1:0]                   oldest;
+  logic [FILL_SLOTS-1:0]                   staying;
+  logic                                    answer_joins;
+  logic                                    arrival_waits;
+  logic [FILL_SLOTS-1:0]                   oldest_kept;
+  logic                                    any_kept;
+  logic [FILL_SLOTS-1:0]                   oldest_next;
+  logic                                    any_next;
+  logic [FILL_SLOTS-1:0]                   valid_freed;
+  logic [FILL_SLOTS-1:0]                   free_next;
   logic [FILL_SLOTS-1:0]                   pick_next;
   logic [SLOT_BITS-1:0]                    pick_slot_next;
   logic [2:0]                              pick_bank_next;
@@ -186,6 +195,36 @@ module l1d_link
   // Bit of slots low < high in the age matrix
   function automatic int slot_index(input int low, input int high);
     return low * (2 * FILL_SLOTS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  // Oldest of a set of fill slots, as a one-hot vector
+  function automatic logic [FILL_SLOTS-1:0] oldest_of(
+    input logic [FILL_SLOTS-1:0] slots,
+    input logic [SLOT_PAIRS-1:0] older
+  );
+    logic [FILL_SLOTS-1:0] result;
+    result = slots;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      for (int other = 0; other < FILL_SLOTS; other++) begin
+        if (other < slot && slots[other] && older[slot_index(other, slot)]) begin
+          result[slot] = 1'b0;
+        end
+        if (other > slot && slots[other] && !older[slot_index(slot, other)]) begin
+          result[slot] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Lowest slot that a set leaves free, as a one-hot vector
+  function automatic logic [FILL_SLOTS-1:0] lowest_free(input logic [FILL_SLOTS-1:0] used);
+    logic [FILL_SLOTS-1:0] below;
+    below = ~used << 1;
+    for (int shift = 1; shift < FILL_SLOTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return ~used & ~below;
   endfunction
 
   // Distance of a queue slot from the tail, modulo the queue depth
@@ -530,18 +569,8 @@ module l1d_link
   end
 
   // Take an arriving fill into the lowest free slot
-  // The slot is found from registers alone, and keep holds that logic apart,
-  // so that the fill's valid bit, which arrives late from the east edge, is
-  // one gate. Synthesis otherwise folds it into a chain through every slot.
-  always_comb begin
-    logic [FILL_SLOTS-1:0] below;
-    below = ~slot_valid << 1;
-    for (int shift = 1; shift < FILL_SLOTS; shift = shift * 2) begin
-      below = below | (below << shift);
-    end
-    free_pick = ~slot_valid & ~below;
-  end
-
+  // The slot comes from a register (free_pick, below), so the fill's valid
+  // bit, which arrives late from the east edge, is one gate.
   assign arrive = free_pick & {FILL_SLOTS{l2_fill_valid}};
 
   // Match the captured fill answer to its slot
@@ -646,28 +675,55 @@ module l1d_link
     assign slot_data[slot] = data;
   end
 
-  // Choose the oldest waiting slot, else the slot that makes a second pass,
-  // else the slot that a fill arrives in
+  // Prepare the oldest waiting slot and the lowest free slot a cycle ahead
+  // Both are registers, so the next pick is a short select of registers and
+  // the age choice stays off the path into the head's select copies. The
+  // next state is formed from registers first, and the late inputs (the
+  // captured "more" and the fill's valid bit) only choose among the results.
+  // An arriving fill is younger than every other slot, so it is the oldest
+  // only when no other slot waits.
   assign fill_waiting = slot_valid & slot_waiting;
-  assign any_waiting = fill_waiting != '0;
+  assign answer_joins = again && any_waiting;
+  assign arrival_waits = any_waiting || again;
+  assign staying = ~answer & ((fill_waiting & ~oldest) | (declined & slot_valid));
 
   always_comb begin
-    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      oldest[slot] = fill_waiting[slot];
-      for (int other = 0; other < FILL_SLOTS; other++) begin
-        if (other < slot) begin
-          if (fill_waiting[other] && fill_older[slot_index(other, slot)]) begin
-            oldest[slot] = 1'b0;
-          end
-        end else if (other > slot) begin
-          if (fill_waiting[other] && !fill_older[slot_index(slot, other)]) begin
-            oldest[slot] = 1'b0;
-          end
-        end
-      end
+    if (answer_joins) begin
+      oldest_kept = oldest_of(staying | answer, fill_older);
+    end else begin
+      oldest_kept = oldest_of(staying, fill_older);
     end
   end
 
+  assign any_kept = staying != '0 || answer_joins;
+  assign oldest_next = any_kept ? oldest_kept : (l2_fill_valid && arrival_waits ? free_pick : '0);
+  assign any_next = any_kept || (l2_fill_valid && arrival_waits);
+
+  // Find the next free slot for each outcome of the answer and the arrival
+  assign valid_freed = slot_valid & ~answer;
+
+  always_comb begin
+    if (l2_fill_valid) begin
+      free_next = answer_more ? lowest_free(slot_valid | free_pick) : lowest_free(valid_freed | free_pick);
+    end else begin
+      free_next = answer_more ? free_pick : lowest_free(valid_freed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest <= '0;
+      any_waiting <= 1'b0;
+      free_pick <= FILL_SLOTS'(1);
+    end else begin
+      oldest <= oldest_next;
+      any_waiting <= any_next;
+      free_pick <= free_next;
+    end
+  end
+
+  // Choose the oldest waiting slot, else the slot that makes a second pass,
+  // else the slot that a fill arrives in
   // A second pass is older than any fill arriving in the same cycle.
   always_comb begin
     logic [SLOT_BITS-1:0] oldest_slot;
