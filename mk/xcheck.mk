@@ -3,8 +3,8 @@
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_RTL := rtl/l1d_pkg.sv rtl/l1d_clock_gate.sv rtl/l1d_sync.sv rtl/l1d_reset_sync.sv rtl/l1d_tag_sram.sv \
   rtl/l1d_data_sram.sv rtl/bank_tag.sv rtl/bank_mshr.sv rtl/bank_data.sv rtl/bank_xbar_sector.sv rtl/bank_xbar.sv rtl/l1d_bank.sv \
-  rtl/l1d_input.sv rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_row_or.sv rtl/l1d_merge.sv rtl/l1d_link.sv \
-  rtl/l1d_ring.sv rtl/ushuaia_l1d.sv
+  rtl/l1d_input.sv rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_beat_fold.sv rtl/l1d_row_or.sv \
+  rtl/l1d_merge.sv rtl/l1d_link.sv rtl/l1d_ring.sv rtl/ushuaia_l1d.sv
 XCHECK_BENCH := tb/l1d_tb_faults_pkg.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_32x46.sv tests/xcheck/icg_model.sv \
   tests/xcheck/ushuaia_l1d_xcheck.sv
 

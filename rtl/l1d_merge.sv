@@ -291,6 +291,12 @@ module l1d_merge
   for (genvar word = 0; word < LANES; word++) begin : g_word
     localparam int COPY = word * COPIES / LANES;
 
+    logic [HOLD_SLOTS-1:0][31:0] slot_words;
+
+    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
+      assign slot_words[slot] = hold_data[slot][32*word +: 32];
+    end
+
     always_comb begin
       fill_words[32*word +: 32] = '0;
       for (int group = 0; group < LANE_GROUPS; group++) begin
@@ -304,7 +310,7 @@ module l1d_merge
       head_words[32*word +: 32] = '0;
       for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
         if (head_copy[COPY][slot]) begin
-          head_words[32*word +: 32] = head_words[32*word +: 32] | hold_data[slot][32*word +: 32];
+          head_words[32*word +: 32] = head_words[32*word +: 32] | slot_words[slot];
         end
       end
     end

@@ -423,11 +423,9 @@ module ushuaia_l1d
     logic [NUM_LANES-1:0]   stray;
 
     always_comb begin
-      for (int group = 0; group < LANE_GROUPS; group++) begin
-        groups[group] = '0;
-        for (int lane = group * LANES; lane < NUM_LANES && lane < group * LANES + LANES; lane++) begin
-          groups[group] = groups[group] | rsp_mask[bank][lane];
-        end
+      groups = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        groups[lane / LANES] = groups[lane / LANES] | rsp_mask[bank][lane];
       end
     end
 
