@@ -46,6 +46,21 @@ lane exactly once, in one or more beats, and it is complete when the
 ``out_mask`` of its beats add up to its ``in_mask``. ``out_mask`` and
 ``out_data`` are zero while ``out_valid`` is low.
 
+The load hit latency is counted from the edge that accepts the instruction to
+the first edge at which you can sample the last lane of a lone coalesced
+half-warp load hit. Such a load returns one beat for each lane group
+(``LANES`` lanes) in consecutive cycles, without contention.
+
+=========  =================  ==================  ============
+``LANES``  Beats of the load  First beat sampled  Last lane
+=========  =================  ==================  ============
+8          2                  11 cycles           12 cycles
+16         1                  11 cycles           11 cycles
+=========  =================  ==================  ============
+
+The build uses ``LANES`` = 8, so the load hit latency is 12 cycles, the
+limit.
+
 East edge: L2 link
 ~~~~~~~~~~~~~~~~~~
 
@@ -219,7 +234,7 @@ Port                       Dir    Meaning
 ``req_wmask[7:0]``         in     store: words written
 ``rsp_valid``              out    a beat, one cycle after the operation's DA edge
 ``rsp_id[5:0]``            out    ``in_id`` of the beat
-``rsp_mask[15:0]``         out    lanes in the beat
+``rsp_mask[15:0]``         out    lanes in the beat, all within one lane group
 ``rsp_data[511:0]``        out    lane words, zero outside ``rsp_mask``; all zero without a beat
 ``ack_entry_credit``       out    one entry credit returns
 ``ack_record_credit``      out    one record credit returns
@@ -239,6 +254,12 @@ Port                       Dir    Meaning
 An operation that SEL issues at edge *s* reaches the ``req_*`` ports from the
 port registers at edge *s*\ +1 and is sampled at TG, edge *s*\ +2. Its
 ``ack_*`` pulses are high between edges *s*\ +3 and *s*\ +4, and its ``rsp_*``
-beat between edges *s*\ +5 and *s*\ +6. A credit returned on
+beat between edges *s*\ +5 and *s*\ +6.
+
+A beat holds the lanes of one lane group only, lanes ``g*LANES`` to
+``g*LANES+LANES-1`` of group *g*, and its ``rsp_data`` is zero outside
+``rsp_mask``. The top keeps only the beat's group of words, so it relies on
+both rules. It asserts them at every bank's ``rsp_*`` port in simulation and
+stops with an error naming the bank when a beat breaks either. A credit returned on
 ``ack_entry_credit`` or ``ack_record_credit`` counts in the SEL decision that
 loads the issue registers at edge *s*\ +4.

@@ -29,6 +29,8 @@ top       ``l1d_agen``        sixteen 44-bit lane adders
 top       ``l1d_match``       line-match and sector-match matrices, per-lane fields
 top       ``l1d_select``      instruction buffer, select loop, credits, issue and port registers
 top       ``l1d_merge``       capture registers, row OR, lookup and fill beats into the output register, hold buffer
+top       ``l1d_beat_fold``   a bank's beat folded to its lane group's words, ahead of the capture register
+top       ``l1d_row_or``      OR of a row's two capture registers
 top       ``l1d_link``        L2 request queue, store data buffer, fill queue, head and row copies, credit counters
 top       ``l1d_ring``        configuration ring node on ``ring_clk`` and its crossings
 top       ``ushuaia_l1d``     top level: reset synchronizers and registers, capture of ``ack_*`` but the credits, bank instances
@@ -71,10 +73,14 @@ PT stage adds about 2,800 flops more: SEL's issue registers at the middle
 data copy), the fill row copies (1,040), a ninth hold slot, two more fill slots
 and four more request queue slots. The fill yield's period counters add 16
 flops, and the row ORs, which synthesis keeps as modules of their own, take an
-inverter on every capture bit. The top then synthesizes to 96,008 cells with
-28,667 flops, within the size bound of 122,000. Those flops
-and the logic that reads and writes them make up the size, and neither level
-is padded or cut to meet an estimate.
+inverter on every capture bit. The top then synthesized to 96,008 cells with
+28,667 flops, within the size bound of 122,000. Folding each beat to one lane
+group (see Merge) takes 4,300 flops out of the capture registers and hold
+slots at ``LANES`` = 8, and the top's RTL now synthesizes to 24,367 flops.
+With the partition as a black box instead of its views, the same synthesis
+gives 75,643 cells for the folded RTL against 81,759 for the unfolded one.
+Those flops and the logic that reads and writes them make up the size, and
+neither level is padded or cut to meet an estimate.
 
 The crossbar picks each lane's word in two steps. Each sector of the line has
 a word select of its own, which gives every lane the word it names in that
@@ -137,24 +143,32 @@ Edge   Stage  Where                  Work
 2      AG     top                    lane addresses
 3      LM     top, west              line-match matrix and per-lane pair, sector and word
 4      SEL    top, west, middle      select loop into the issue registers
-5      PT     top, beside each bank  the bank's port registers take its pair's descriptor
+5      PT     top, west, bank row    the bank's port registers take its pair's descriptor
 6      TG     bank                   request lands in the port flops and the tag macros
 7      TC     bank                   tag read, parity, compare, sector state, MSHR action
 8      DA     bank                   data macro access from the TC register
 9      XB     bank                   crossbar into the result register ``rsp_*``
-10     CP     top, beside each bank  each bank's result into its capture register
+10     CP     top, west, bank row    each bank's folded result into its capture register
 11     MG     top, west, middle      merge into the output register ``out_*``
 =====  =====  =====================  ======================================================
 
 The load hit latency counts from the clock edge that accepts the instruction
 (``in_valid`` and ``in_ready`` both high) to the first edge at which the core
-can sample lane data on ``out_*``. The output register is loaded at edge 11, so
-the core samples it at edge 12 and the latency is 11 cycles, against the limit
-of 12 that the core's scheduler sets. PT and CP each take one of the three
-spare cycles, because the top's placements showed that neither SEL's decision
-nor a bank's result can cross 500 to 600 um of the die and do work in the same
-cycle. The last spare cycle is kept for timing fixes, and any use of it is
-recorded in ``runs/``. Every bank has the same latency.
+can sample the last lane of a lone coalesced half-warp load hit on ``out_*``.
+At ``LANES`` = 8 such a load is two lookups into one bank in consecutive SEL
+cycles, one for each lane group. The output register takes the first beat at
+edge 11 and the second at edge 12, so the core samples the first lane group
+11 cycles and the last lane 12 cycles after acceptance. The latency is
+therefore 12 cycles, exactly the limit that the core's scheduler sets. At
+``LANES`` = 16 the half-warp is one lookup and the latency is 11.
+
+PT and CP each took one of the three spare cycles of the first plan, because
+the top's placements showed that neither SEL's decision nor a bank's result
+can cross 500 to 600 um of the die and do work in the same cycle. The third is
+spent on the second lane group, so no spare cycle remains. A register stage
+between the capture registers and MG would make the latency 13, so the trip
+from the capture registers through the row OR to MG must close in its cycle.
+Every bank has the same latency.
 
 Issue and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,9 +177,11 @@ SEL's issue registers stand with the select loop in the middle of the west
 region. They hold one lookup descriptor for each pair, the lookup fields that
 every pair shares, one store operation and a few decoded bits for each bank.
 At PT each bank's port registers, which drive its ``req_*`` ports, take their
-pair's descriptor and the bank's operation. The port registers stand beside the
-bank's pins, in the west region for the west column and in the spine for the
-east column, so the partition's port budgets hold in either position.
+pair's descriptor and the bank's operation. Both columns' port registers stand
+in the west region at their row's height, the west column's within about 20 um
+of the bank's pins and the east column's about 200 um from them. The east
+column's wires cross the west partition on M6, and that crossing is paid from
+the partition's port budgets, so the budgets hold in either position.
 
 ===========================  ===================================================  ======  =====================================================
 Register                     Instance                                             Bits    Loaded
@@ -201,9 +217,10 @@ copy, which no port register then reads.
 Crossings
 ~~~~~~~~~
 
-No partition output reaches logic at the top other than a register beside its
-pins, except the credit answers, which go from the partition's TC register
-straight into SEL's credit checks (rule 2). Every other signal between the west
+No partition output reaches logic at the top other than a register at its
+row's height, except the credit answers, which go from the partition's TC
+register straight into SEL's credit checks (rule 2), and the result beats,
+which pass the fold's OR gates at the bank's pins first (see Merge). Every other signal between the west
 region, the spine and the east strip leaves a register and lands in a register
 a whole cycle later, with at most the logic in the last column at the far end.
 
@@ -215,7 +232,8 @@ bank bits                              ``g_bank_issue[b]``               ``g_por
 store operation                        ``store_w*``                      ``g_port[b]`` write fields          2:1 select
 fill row copy                          ``g_fill_row[r]``                 ``g_port[2r]``, ``g_port[2r+1]``    2:1 select
 fill head entry, sector and data       link fill head register           ``g_fill_row[r]``                   none
-result beats                           ``g_capture[b]``, edge 10         output register, edge 11            row OR beside the row, the merge's
+result beats, folded                   ``g_capture[b]``, edge 10         output register, edge 11            row OR beside the row, placement
+                                                                                                             by lane group and the merge's
                                                                                                              selects at MG
 credit answers                         partition TC register             SEL counters and issue registers    rule 2
 miss flags                             ``miss_valid``, edge 8            SEL ``miss_seen``, edge 9           none
@@ -563,9 +581,9 @@ a fill whose pass answered "more" goes into the pick register at the edge after
 its answer is captured, or else an arriving fill goes in at the edge that
 writes its slot. At the next edge the head register loads the picked slot
 through a 17:1 multiplexer whose one-hot select comes straight from the pick
-register (eight copies, each driving 32 data bits), so the age choice and the
-spread of its select over the strip take a cycle of their own. The head's data
-crosses to the row copy of its bank's row (see Issue and port registers). SEL
+register (eight copies, each driving 32 data bits), so the spread of its select
+over the strip takes a cycle of its own. The head's data crosses to the row
+copy of its bank's row (see Issue and port registers). SEL
 keeps its own copy of the head's valid bit and bank, loaded from the pick
 register at the edge that loads the head, so that the select loop reads a
 register beside it. SEL's grant is a register that crosses back to the link in
@@ -576,6 +594,18 @@ after the decline, unless an older slot waits then (rule 6). A slot is freed
 after the fill's last pass, and each freed slot returns one fill credit to the
 L2 on ``l2_fill_credit``. Only a fill pass answers "more" and SEL issues one
 fill per cycle, so the link ORs the eight captured answers.
+
+The age choice is prepared a cycle ahead. The oldest waiting slot, whether any
+slot waits, and the lowest free slot are registers of their own
+(``u_link.oldest``, ``any_waiting``, ``free_pick``), each formed from the slot
+state that the same edge writes. The pick register's input is then a select of
+registers: the prepared oldest slot, else the slot whose pass answered "more",
+else the prepared free slot. The late inputs (the captured "more" and
+``l2_fill_valid``) only choose among results prepared from registers. A fill
+that arrives is younger than every other slot, so it becomes the prepared
+oldest slot only when no other slot waits. The prepared registers hold exactly
+what the choice would compute from the slot state in the next cycle, so they
+change no cycle of the link.
 
 The fill loop as built runs from the edge at which a fill arrives (edge *A*)
 to the earliest edge at which the L2 can send another fill on the credit that
@@ -598,7 +628,10 @@ A+9     earliest next fill into the slot
 
 The loop is nine cycles, one more than before PT. The pick register adds no
 cycle to it, because an arriving fill enters the pick register with its slot,
-and a fill that waits behind others is chosen while they pass. The row copy
+and a fill that waits behind others is chosen while they pass. The prepared
+oldest and free slots add none either, because they are formed in the cycle
+in which the slot state changes and read in the next, as the slot state itself
+would be. The row copy
 adds none either, because it loads at the edge at which SEL issues the fill. A
 fill that answers "more" enters the pick register again at edge A+7, or waits
 from there behind older fills, and makes its second pass through edges A+8 to
@@ -633,22 +666,41 @@ has.
 Merge
 -----
 
-At CP each bank's result lands in its own capture register
-(``u_merge.g_capture[b]``), beside the bank's pins. A bank's result is zero
-without a beat, so a capture register clears itself in the cycle after its
-beat. Because SEL keeps lookups off a fill's pair (rule 8), at most one of a
-row's two capture registers holds a beat, and the merge ORs them beside the row
-(``u_merge.g_row[r]``). The four row buses run to MG apart. Rows are never ORed
+A bank's beat holds the lanes of one lane group only, because SEL serves one
+group per lookup and a fill pass returns one record, whose lanes came from one
+lookup. The ``rsp_*`` port is zero outside ``rsp_mask``, so the top folds each
+beat on its way to the capture register: the beat's words are the OR of the
+port's lane groups, ``LANES`` words in all, and the group index names the group
+that holds ``rsp_mask``. The fold (``u_merge.g_capture[b].u_fold``) is a module
+that synthesis keeps, so that its OR gates stand at the bank's result pins and
+only the folded beat crosses to the capture register. The top asserts at every
+bank's ``rsp_*`` port that a beat's mask lies in one lane group and that no word
+outside the mask is set.
+
+At CP each bank's folded result lands in its own capture register
+(``u_merge.g_capture[b]``) at the row's height in the west region. The register
+holds the valid bit, the id, the 16-bit lane mask, the group index and the
+``LANES`` words. A bank's result is zero without a beat, so a capture register
+clears itself in the cycle after its beat. Because SEL keeps lookups off a
+fill's pair (rule 8), at most one of a row's two capture registers holds a
+beat, and the merge ORs them beside the row (``u_merge.g_row[r].u_or``). The
+four row buses run to MG apart, each about 280 bits wide at ``LANES`` = 8. Rows are never ORed
 with each other before MG, because a fill beat and a lookup beat of one SEL
 cycle can sit in two rows. At MG the merge sorts the four rows by kind: the
 fill's row carries the fill beat, and the other rows carry their parts of that
 SEL cycle's lookup beat. The row kinds come from the merge's own stage
 registers, and whether a beat is present comes from the capture registers'
-valid bits, never from the partitions' ``rsp_valid`` pins. In a cycle without a
-fill beat, MG loads the OR of the lookup rows into the output register. A fill
+valid bits, never from the partitions' ``rsp_valid`` pins. MG places each row's
+words into their lanes by that row's own group index (word *k* of group *g*
+goes to lane ``g*LANES+k``) before it ORs the lookup rows, because one SEL
+cycle's lookup beat can come from two rows in different lane groups: an
+unaligned half-warp can put its two groups in two pairs that issue together.
+In a cycle without a fill beat, MG loads the OR of the placed lookup rows into
+the output register. A fill
 beat goes to the output when no lookup beat and no held beat are present.
 Otherwise it waits in the hold buffer, whose oldest beat goes out in the next
-cycle without a lookup beat. Beats of different instructions may arrive in any
+cycle without a lookup beat. The hold slots keep the fill beat folded, with its
+group index, and MG places the words of the beat that it sends. Beats of different instructions may arrive in any
 order, and the beats of one instruction may arrive in any order.
 
 SEL reserves a hold slot for every fill that it issues together with a lookup,
@@ -662,9 +714,20 @@ in every cycle therefore need nine slots, which the hold buffer has.
 
 A held beat could wait as long as lookup beats keep coming. To bound the wait,
 MG asks SEL for a drain cycle when its oldest held beat has waited eight
-cycles, and again every eight cycles after that. SEL then issues no lookup in
-the next cycle, which reaches MG seven cycles later, so the held beat leaves
-within about sixteen cycles. Each held beat counts its wait from its own
+cycles, and again every eight cycles after that. The request is registered, SEL
+issues no lookup in the cycle in which it sees the request, and that cycle
+reaches MG seven edges later, so the held beat leaves sixteen cycles after it
+was held.
+
+The re-request period must equal the drain loop as built. The loop from the
+cycle in which the wait counter reads 7 to the cycle in which the drain cycle
+reaches MG is eight cycles: the request register, the SEL cycle and the six
+further stages to MG (PT, TG, TC, DA, XB, CP). The counter therefore reads 7
+again in exactly the cycle in which the held beat leaves, and the pop in that
+cycle suppresses the second request. A stage added anywhere between SEL and MG
+lengthens the loop past the period, so a lone held beat would then request a
+second drain cycle and cost a second lookup cycle. Such a stage must change the
+period with it. Each held beat counts its wait from its own
 arrival, and beats held in consecutive cycles count one cycle apart, so under
 a lookup beat in every cycle the held beats leave one every nine cycles. The
 first leaves sixteen cycles after it was held, and a full buffer of nine is

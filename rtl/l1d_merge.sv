@@ -161,7 +161,7 @@ module l1d_merge
     end
   end
 
-  // Capture each bank's folded result beside the bank's pins
+  // Capture each bank's folded result at the bank's row
   // The banks' results are zero without a beat, so a capture register clears
   // itself in the cycle after its beat. A beat holds the lanes of one lane
   // group, so only that group's words are kept, with the group's index. The

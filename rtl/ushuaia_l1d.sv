@@ -227,7 +227,7 @@ module ushuaia_l1d
   // answer for an operation issued before it. The answer reset therefore
   // stays high one edge longer than merge_reset. Each bank's capture register
   // gets a copy of its own beside it, because the capture registers stand at
-  // both columns' pins and hold 4,280 flops.
+  // every row and hold about 2,240 flops.
   (* keep *)
   always_ff @(posedge clk) begin
     answer_reset <= rst || merge_reset;

@@ -13,19 +13,19 @@ not move. The timing below is the worst arrival at a register's D pin in the
 synthesized netlist at SS, from OpenSTA without wires, so it shows logic depth
 only. The same RTL varies by about 30 ps between synthesis runs.
 
-=============================================  ==========  ==========
+=============================================  ===========  ===========
 Path                                           Before (ps)  After (ps)
-=============================================  ==========  ==========
-store data build (``issue_wdata``)             636         486 to 512
-credit counters                                633 to 640  578 to 588
-``g_pair`` issue registers                     621         402
-``out_valid``, ``l2_fill_credit`` from reset   279, 351    104, 129
-request queue                                  612         575 to 586
-select loop                                    628         580 to 598
-AG adders                                      636         583 to 619
-``rsp_*`` to the output register               614         443, then 432
-``l2_fill_*`` inputs (550 ps input delay)      967         832
-=============================================  ==========  ==========
+=============================================  ===========  ===========
+store data build (``issue_wdata``)             636          486 to 512
+credit counters                                633 to 640   578 to 588
+``g_pair`` issue registers                     621          402
+``out_valid``, ``l2_fill_credit`` from reset   279, 351     104, 129
+request queue                                  612          575 to 586
+select loop                                    628          580 to 598
+AG adders                                      636          583 to 619
+``rsp_*`` to the output register               614          443, then 432
+``l2_fill_*`` inputs (550 ps input delay)      967          832
+=============================================  ===========  ===========
 
 The changes:
 
@@ -104,3 +104,131 @@ next step is therefore the floorplan rather than the RTL: wider outer strips
 (they are die margins, not channels between partitions, so the 12 um limit does
 not bind them), a region that keeps SEL compact beside the middle rows, and the
 long buses on M6 and M7 over the partitions.
+
+Folded beats and the prepared fill pick
+---------------------------------------
+
+Top run 42 left the west region's busiest cut at 111% of its tracks, 1,728 of
+its wires the result buses of rows 0 and 1, and its worst path ran ten levels
+of logic from a fill slot's waiting bit into the head's select copies
+(``u_link.slot_waiting[8]`` to ``u_link.g_head[4].select[7]``, -234.8 ps). The
+RTL was changed for both.
+
+* Each bank's beat is folded ahead of its capture register by
+  ``l1d_beat_fold`` (``u_merge.g_capture[b].u_fold``, kept as a module): the
+  lane group's ``LANES`` words, the 16-bit mask, the group index and the id.
+  Capture registers, row ORs and hold slots carry the folded beat, and MG
+  places each row's words by the row's own group. A row bus is 280 bits
+  instead of 535 at ``LANES`` = 8.
+* The link prepares the oldest waiting slot, whether any slot waits, and the
+  lowest free slot in registers a cycle ahead (``u_link.oldest``,
+  ``any_waiting``, ``free_pick``), so the next pick is a select of registers.
+  A cycle-by-cycle comparison of the new link against the previous one, over
+  three seeds of 200,000 cycles of random fills, grants, declines and "more"
+  answers, matched in every output and in the pick. The same comparison
+  failed from cycle 15 on a copy without the declined slots in the prepared
+  set, so it sees a wrong pick.
+
+The instance names of the placement's settings are kept. The fold adds
+``u_merge.g_capture[b].u_fold``, each capture register and hold slot gains a
+``group`` field, and a hold slot's ``data`` holds ``LANES`` words, so its bit
+*i* belongs to lanes *i*/32 and *i*/32 + ``LANES``.
+
+The arrivals below are the worst at a register's D pin in the synthesized
+netlist at SS, from OpenSTA with ideal clocks and without wires, so they show
+logic depth only. Both netlists come from the same synthesis, the flow's own
+with the partition as a black box, because this build has no partition views
+for ``make top-synth``.
+
+================================================  ==============  ==============
+Figure                                            Before (ps)     After (ps)
+================================================  ==============  ==============
+into ``u_link.g_head[*].select``, worst           429.3           322.4
+into ``g_head[*].select`` from the slot state     429.3           284.5
+into the prepared ``u_link.oldest``               \-              510.1
+into the prepared ``u_link.free_pick``            \-              499.7
+synthesized cells                                 81,759          75,643
+flops                                             28,667          24,367
+================================================  ==============  ==============
+
+The path from the slot state into the select copies is now one gate and the
+buffering of ``any_waiting`` over 136 select flops. The worst path into them
+starts at the captured ``ack_fill_more`` registers in the west region and runs
+through their OR and a buffer tree, which a placement adds its crossing wire
+to. The age choice moved into the prepared registers, which stand beside the
+slots in the east strip. The fold took 4,300 flops out of the capture
+registers and hold slots. ``make top-synth`` reported
+96,008 cells for the unfolded RTL, and the synthesis here reads 81,759 for the
+same RTL, so only the difference between its two columns is comparable.
+
+The benches gave the same figures before and after (``signoff run ... --only
+lock,design,bench`` at the top, ``--out build/signoff/rtl_top``, and the
+partition's own run, ``--out build/signoff/rtl_bank``).
+
+===========================================  ==========  ==========
+Bench figure                                 Before      After
+===========================================  ==========  ==========
+``load_hit_latency`` (to the first beat)     11          11
+``warp_load_cycles``                         4.000       4.000
+``fill_bytes_per_cycle``                     32.00       32.00
+``miss_stream_bytes_per_cycle``              32.00       32.00
+``one_line_warp_load_cycles``                4.000       4.000
+``bank_lanes``                               8           8
+===========================================  ==========  ==========
+
+Coverage at the top reads 100% of lines and 99.78% of branches, and the
+mutants 29 of 30 and 20 of 20 in control (``--only coverage,mutants``,
+``--out build/signoff/rtl_top_cm``). The survivor is in the prepared pick:
+``again`` stuck at 0 in ``arrival_waits`` (mutant 3 in
+``build/signoff/rtl_top_cm/mutants/mutants.csv``, ``rtl/l1d_link.sv`` line 687,
+``assign arrival_waits = any_waiting || again;``). It shows only when a fill
+arrives in the cycle in which another fill's "more" answer is captured while
+no slot waits. The arriving fill then waits one cycle longer, and no bench
+case checks the cycle of that fill's pass. The partition reads 100% and 100%,
+and 27 of 30 and 20 of 20, with the three survivors it had before
+(``--out build/signoff/rtl_bank_cm``).
+
+The assertion at the ``rsp_*`` ports was seen failing on a scratch copy
+outside the repository whose banks set mask bits in both lane groups
+(``rsp_mask[i] <= da_beat & (padded_mask[i] | padded_mask[(i + LANES) %
+NUM_LANES])`` in ``rtl/l1d_bank.sv``):
+
+.. code-block:: text
+
+   fail run/test=loads: %Error: ushuaia_l1d.sv:439: Assertion failed in
+   ushuaia_l1d_tb.dut.g_beat_check[0]: bank 0 beat mask ffff spans lane groups
+
+A copy whose banks let words outside the mask through failed at line 441
+(``bank 3 word outside the beat's mask 000f``). A copy whose merge placed every
+lookup row by the OR of the rows' groups, the fault of one SEL cycle's beat
+spanning both groups, failed seven of the twelve bench runs in the
+scoreboard.
+
+The build at LANES = 16
+-----------------------
+
+A scratch copy of this commit with ``LANES`` = 16 in ``l1d_pkg`` has no fold:
+the fold module passes the port's 16 words and a constant group. Its bench ran
+with ``signoff run signoff/ushuaia_l1d.toml --only design,bench --out
+build/signoff/lanes16_top -j 3`` in the copy, and its RTL was synthesized once
+in the same way as above.
+
+===========================================  ===============  ===============
+Figure                                       ``LANES`` = 8    ``LANES`` = 16
+===========================================  ===============  ===============
+synthesized cells                            75,643           86,807
+flops                                        24,367           28,843
+clock gates                                  127              127
+``load_hit_latency`` (to the first beat)     11               11
+``warp_load_cycles``                         4.000            2.000
+``fill_bytes_per_cycle``                     32.00            32.00
+``miss_stream_bytes_per_cycle``              32.00            25.92
+===========================================  ===============  ===============
+
+At ``LANES`` = 16 the coalesced miss stream lands 25.92 bytes per cycle, below
+the 30 that the goals ask at the built value. The unfolded RTL of the commit
+before the fold reads the same 25.92 at 16, so the fold does not cause it. The
+goals hold at ``LANES`` = 8, the built value, and the stream at 16 has not been
+looked into.
+
+No placement of the folded RTL has been run.
