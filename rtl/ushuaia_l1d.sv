@@ -227,7 +227,7 @@ module ushuaia_l1d
   // answer for an operation issued before it. The answer reset therefore
   // stays high one edge longer than merge_reset. Each bank's capture register
   // gets a copy of its own beside it, because the capture registers stand at
-  // both columns' pins and hold 4,280 flops.
+  // every row and hold about 2,240 flops.
   (* keep *)
   always_ff @(posedge clk) begin
     answer_reset <= rst || merge_reset;
@@ -413,6 +413,34 @@ module ushuaia_l1d
       .scan_in(scan_in[BANK_SCAN_CHAINS*bank +: BANK_SCAN_CHAINS]),
       .scan_out(scan_out[BANK_SCAN_CHAINS*bank +: BANK_SCAN_CHAINS])
     );
+  end
+
+  // Check that every beat stays within one lane group
+  // The merge keeps only one group's words of a beat, so a beat with lanes of
+  // two groups, or with a word outside its mask, would corrupt another lane.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_beat_check
+    logic [LANE_GROUPS-1:0] groups;
+    logic [NUM_LANES-1:0]   stray;
+
+    always_comb begin
+      groups = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        groups[lane / LANES] = groups[lane / LANES] | rsp_mask[bank][lane];
+      end
+    end
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign stray[lane] = !rsp_mask[bank][lane] && rsp_data[bank][32*lane +: 32] != '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && !answer_reset) begin
+        assert (!rsp_valid[bank] || (groups & (groups - 1'b1)) == '0)
+          else $error("bank %0d beat mask %h spans lane groups", bank, rsp_mask[bank]);
+        assert (stray == '0)
+          else $error("bank %0d word outside the beat's mask %h", bank, rsp_mask[bank]);
+      end
+    end
   end
 
   // Top chains are stitched after synthesis
