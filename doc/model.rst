@@ -110,10 +110,13 @@ fill issued from the head register                                  *f* + 2 or l
 ``l2_fill_credit`` sampled by the L2, after a last pass at *s*      *s* + 6
 ==================================================================  =========================
 
-The load hit latency is therefore 11 cycles, and a lone fill returns its credit
-eight edges after it arrives. A second pass of one fill issues seven cycles
-after the first. A fill beat that meets a lookup beat at the merge waits for
-the first cycle without one.
+A lone hit's first beat is therefore sampled 11 cycles after acceptance. The
+load hit latency counts to the last lane of a lone coalesced half-warp hit. At
+``LANES`` 8 its two lane groups issue in consecutive SEL cycles, so its second
+beat follows one cycle later and the latency is 12 cycles (11 at ``LANES`` 16).
+A lone fill returns its credit eight edges after it arrives. A second pass of
+one fill issues seven cycles after the first. A fill beat that meets a lookup
+beat at the merge waits for the first cycle without one.
 
 The credits leave TC and count in the next SEL decision, so a bank with no
 entry pending takes one lookup per cycle, and a bank with *k* entries pending
@@ -137,7 +140,9 @@ with the default L2 (read latency 8, turnaround 2, credit delay 1).
 =====================================  =======  ======================================================
 Figure                                 Model    Conditions
 =====================================  =======  ======================================================
-``load_hit_latency``                   11       lone hit, ``LANES`` 16 and 8
+``load_hit_latency``                   12       lone coalesced half-warp hit to its last lane, ``LANES`` 8
+``load_hit_latency``                   11       the same at ``LANES`` 16
+first beat of a lone hit               11       ``LANES`` 16 and 8
 ``warp_load_cycles``                   2.00     sustained coalesced hit stream, ``LANES`` 16
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 12, against 32/12 = 2.67

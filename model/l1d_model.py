@@ -1227,14 +1227,19 @@ def warm(model, lines, first_id=0):
     model.run()
 
 
-def load_hit_latency(lanes=16):
+# Count a lone coalesced half-warp hit to its first beat and to its last lane
+def hit_beat_latencies(lanes=16):
     model = UshuaiaL1D(lanes)
     warm(model, [5])
     probe = load(9, 5 * 128)
     model.submit(probe)
     model.run()
     beats = [beat for beat in model.beats if beat.instruction is probe]
-    return beats[0].edge - probe.accept_edge
+    return beats[0].edge - probe.accept_edge, beats[-1].edge - probe.accept_edge
+
+
+def load_hit_latency(lanes=16):
+    return hit_beat_latencies(lanes)[1]
 
 
 def warp_load_cycles(lanes=16, warps=64, line_count=64):
@@ -1292,7 +1297,9 @@ def miss_stream_bytes_per_cycle(read_latency=20, warps=256, lanes=16):
 
 def main():
     print("running the figure workloads")
-    print(f"FIGURE load_hit_latency {load_hit_latency()}")
+    for lanes in (8, 16):
+        first, last = hit_beat_latencies(lanes)
+        print(f"FIGURE load_hit_latency {last} at LANES {lanes}, first beat after {first}")
     for lanes in (16, 8):
         print(f"FIGURE warp_load_cycles {warp_load_cycles(lanes):.2f} at LANES {lanes}")
     for records, label in ((1, "one record"), (2, "two records")):

@@ -18,8 +18,8 @@ module ushuaia_l1d_tb;
   localparam int REGISTER_STATUS = 8'h03;
   localparam logic [15:0] ID_VALUE = 16'h4C31;
 
-  // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
-  localparam int LOAD_HIT_LATENCY = 11;
+  // Cycles from acceptance to the first beat of a lone hit, and the scheduler's limit
+  localparam int FIRST_BEAT_LATENCY = 11;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
 
   // Edges from an instruction's acceptance, and from a fill's arrival, to the SEL edge that issues it
@@ -46,6 +46,10 @@ module ushuaia_l1d_tb;
   // A load confined to group 0 is one lookup at every LANES, so scenarios that count entry and record credits use it.
   localparam int GROUP_CYCLES = (16 + LANES - 1) / LANES;
   localparam logic [15:0] FIRST_GROUP = LANES >= 16 ? 16'hFFFF : 16'((1 << LANES) - 1);
+
+  // Load hit latency, counted to the last lane of a lone coalesced half-warp hit
+  // Its lane groups issue in consecutive SEL cycles, so the last beat trails the first by a cycle a group.
+  localparam int LOAD_HIT_LATENCY = FIRST_BEAT_LATENCY + GROUP_CYCLES - 1;
 
   // Clocks and resets
   // Both resets start high, so that the start-up's assertion is a falling edge, as at a power-on reset.
@@ -813,8 +817,11 @@ module ushuaia_l1d_tb;
       load_lanes("miss on sectors 0 and 1", lanes, 16'hFFFF, 2);
       wait_cycles(20);
       load_and_check("hit on sectors 0 and 1", lanes, 16'hFFFF, 0, sequence_number);
-      check_count("lone hit latency in cycles",
+      check_count("lone hit, cycles to its first beat",
                   int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]),
+                  FIRST_BEAT_LATENCY);
+      check_count("lone hit, cycles to its last lane",
+                  int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]),
                   LOAD_HIT_LATENCY);
       lanes_from(line_address + 64, 4, lanes);
       load_lanes("resident line, sectors 2 and 3 absent", lanes, 16'hFFFF, 2);
@@ -1388,7 +1395,7 @@ module ushuaia_l1d_tb;
       wait_done(numbers[3]);
       latency = int'(u_scoreboard.first_beat_cycle[numbers[3]] - u_scoreboard.accept_cycle[numbers[3]]);
       check_count("load D of Y.2, reads", u_l2.reads_total - reads_start, 0);
-      check_count("load D of Y.2, cycles to its beat", latency, LOAD_HIT_LATENCY);
+      check_count("load D of Y.2, cycles to its beat", latency, FIRST_BEAT_LATENCY);
       if (u_scoreboard.done(numbers[2])) begin
         fail("load C completed before its late fill, so load D may not have been a hit");
       end
@@ -1585,7 +1592,7 @@ module ushuaia_l1d_tb;
 
       // Allow the last fill's own latency, then a full hold buffer that drains one beat every nine cycles
       // The first drain cycle comes within sixteen cycles, because the oldest beat waits eight before MG asks for it.
-      if (fed_stop > last_fill + LOAD_HIT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
+      if (fed_stop > last_fill + FIRST_BEAT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
         fail($sformatf("fill beats left %0d cycles after the last fill, while the hit stream ran to cycle %0d",
                        fed_stop - last_fill, stream_stop));
       end
@@ -2481,6 +2488,7 @@ module ushuaia_l1d_tb;
       int first;
       int last;
       int sequence_number;
+      int first_latency;
       int latency;
       longint start;
       longint stop;
@@ -2507,12 +2515,21 @@ module ushuaia_l1d_tb;
       wait_cycles(30);
       lanes_from(address(tag, 0, 0, 0, 0), 4, lanes);
       load_and_check("lone hit", lanes, 16'hFFFF, 0, sequence_number);
-      latency = int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      first_latency = int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      latency = int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      check_count("beats of the lone hit", u_scoreboard.beat_count[sequence_number], GROUP_CYCLES);
       if (latency > LOAD_HIT_LATENCY_LIMIT) begin
-        fail($sformatf("load hit latency %0d cycles, above the limit of %0d", latency, LOAD_HIT_LATENCY_LIMIT));
+        fail($sformatf("load hit latency %0d cycles to the last lane, above the limit of %0d", latency,
+                       LOAD_HIT_LATENCY_LIMIT));
       end else if (latency != LOAD_HIT_LATENCY) begin
-        fail($sformatf("load hit latency %0d cycles, the pipeline table gives %0d", latency, LOAD_HIT_LATENCY));
+        fail($sformatf("load hit latency %0d cycles to the last lane, the pipeline gives %0d", latency,
+                       LOAD_HIT_LATENCY));
       end
+      if (first_latency != FIRST_BEAT_LATENCY) begin
+        fail($sformatf("lone hit's first beat after %0d cycles, the pipeline gives %0d", first_latency,
+                       FIRST_BEAT_LATENCY));
+      end
+      $display("FIGURE load_hit_first_beat_latency %0d", first_latency);
       $display("FIGURE load_hit_latency %0d", latency);
 
       $display("workload: sustained warp hit stream");
@@ -3087,7 +3104,7 @@ module ushuaia_l1d_tb;
       for (int i = first; i <= last; i++) begin
         latency = u_scoreboard.first_beat_cycle[i] - u_scoreboard.accept_cycle[i];
         last_latency = u_scoreboard.last_beat_cycle[i] - u_scoreboard.accept_cycle[i];
-        if (latency != LOAD_HIT_LATENCY || last_latency != LOAD_HIT_LATENCY + GROUP_CYCLES - 1) begin
+        if (latency != FIRST_BEAT_LATENCY || last_latency != FIRST_BEAT_LATENCY + GROUP_CYCLES - 1) begin
           late++;
           if (late <= 3) begin
             $display("  hit %0d, accepted at cycle %0d, took %0d cycles to its first beat and %0d to its last",
@@ -3106,8 +3123,8 @@ module ushuaia_l1d_tb;
       end else begin
         $display("  %0d of 64 fills arrived during the stream", overlapped);
       end
-      check_count($sformatf("hits of the stream with beats at other than %0d to %0d cycles", LOAD_HIT_LATENCY,
-                            LOAD_HIT_LATENCY + GROUP_CYCLES - 1), late, 0);
+      check_count($sformatf("hits of the stream with beats at other than %0d to %0d cycles", FIRST_BEAT_LATENCY,
+                            FIRST_BEAT_LATENCY + GROUP_CYCLES - 1), late, 0);
     endtask
 
     // Fills back to back into banks of different rows
@@ -3236,7 +3253,7 @@ module ushuaia_l1d_tb;
       offsets = $sformatf("%s %0d", offsets, sel_offset);
 
       // Expect the lookup beat on time, and the fill beat one cycle behind it when both left SEL together
-      fill_beat_wanted = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      fill_beat_wanted = arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
       if (sel_offset == 0) begin
         fill_beat_wanted = hit_beat + 1;
         shared_rounds++;
@@ -3245,7 +3262,7 @@ module ushuaia_l1d_tb;
         fail($sformatf("bank %0d fill at SEL offset %0d: hit in %0d beats, fill in %0d, one each expected", fill_bank,
                        sel_offset, u_scoreboard.beat_count[hit], u_scoreboard.beat_count[waiting]));
       end
-      if (hit_beat - accepted != LOAD_HIT_LATENCY || fill_beat != fill_beat_wanted) begin
+      if (hit_beat - accepted != FIRST_BEAT_LATENCY || fill_beat != fill_beat_wanted) begin
         fail($sformatf("bank %0d fill at SEL offset %0d: hit beat after %0d cycles, fill beat at %0d, expected %0d",
                        fill_bank, sel_offset, hit_beat - accepted, fill_beat - accepted, fill_beat_wanted - accepted));
       end
@@ -3348,7 +3365,7 @@ module ushuaia_l1d_tb;
         return;
       end
       beat = u_scoreboard.first_beat_cycle[waiting];
-      direct = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      direct = arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
       latest = direct + FILL_RETURN_CYCLES + older_fills;
       if (u_scoreboard.beat_count[waiting] != 1) begin
         fail($sformatf("%s: the load on the fill returned in %0d beats, one expected", label,
@@ -3642,7 +3659,7 @@ module ushuaia_l1d_tb;
       // Expect one pass of the fill when it reaches SEL first or together with the second load
       // Together, the fill issues and the second load follows in the next cycle and hits.
       if (sel_offset <= 0) begin
-        latency_wanted = LOAD_HIT_LATENCY + (sel_offset == 0 ? 1 : 0);
+        latency_wanted = FIRST_BEAT_LATENCY + (sel_offset == 0 ? 1 : 0);
         if (sel_offset == 0) begin
           shared_rounds++;
         end
@@ -3653,10 +3670,10 @@ module ushuaia_l1d_tb;
                          latency_wanted));
         end
         if (u_scoreboard.first_beat_cycle[first] !=
-            arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES) begin
+            arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES) begin
           fail($sformatf("%s: first load's beat %0d cycles after its fill, %0d expected", label,
                          u_scoreboard.first_beat_cycle[first] - arrival,
-                         FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES));
+                         FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES));
         end
         if (u_l2.credit_log.size() > credits_start &&
             u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival != longint'(FILL_LOOP_CREDIT)) begin
@@ -4069,13 +4086,13 @@ module ushuaia_l1d_tb;
       held_back = 0;
       for (int k = first; k <= last; k++) begin
         latency = u_scoreboard.last_beat_cycle[k] - u_scoreboard.accept_cycle[k];
-        if (u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k] != LOAD_HIT_LATENCY ||
-            u_scoreboard.beat_count[k] != 6 || latency < LOAD_HIT_LATENCY + 5) begin
+        if (u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k] != FIRST_BEAT_LATENCY ||
+            u_scoreboard.beat_count[k] != 6 || latency < FIRST_BEAT_LATENCY + 5) begin
           fail($sformatf("hit %0d: first beat after %0d cycles, last after %0d, %0d beats", k - first,
                          u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k], latency,
                          u_scoreboard.beat_count[k]));
         end
-        held_back += int'(latency - (LOAD_HIT_LATENCY + 5));
+        held_back += int'(latency - (FIRST_BEAT_LATENCY + 5));
       end
       $display("  %0d hits of six lookups, %0d fill pairs arrived beside them", last - first + 1, pairs);
       if (pairs < 8) begin

@@ -10,11 +10,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.l1d_model import (  # noqa: E402
     FILL_SLOTS, HOLD_SLOTS, L2, NUM_LANES, REG_CMD, REG_CTRL, REG_ID, REG_STATUS, REQUEST_QUEUE_DEPTH, HazardError,
-    UshuaiaL1D, fill_bytes_per_cycle, initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word,
+    UshuaiaL1D, fill_bytes_per_cycle, hit_beat_latencies, initial_word, load, load_hit_latency, miss_stream_bytes_per_cycle, ring_word,
     sector_address, store, tag_word, warp_load_cycles)
 
-# Load hit latency, SEL edge to the core's sample of a fill beat, and fill arrival to the L2's sample of its credit
-HIT_LATENCY = 11
+# First beat of a lone hit, SEL edge to the core's sample of a fill beat, and fill arrival to the L2's sample of its
+# credit
+FIRST_BEAT_LATENCY = 11
 FILL_BEAT_EDGES = 8
 FILL_LOOP_CREDIT = 8
 
@@ -174,7 +175,7 @@ def test_store_to_valid_sector():
     expected = {word: model.l2.word(target + 4 * word) for word in range(8)}
     assert expected[2] == 0x5555AAAA
     assert words_of(model, probe) == expected
-    assert beats_of(model, probe)[0].edge - probe.accept_edge == HIT_LATENCY
+    assert beats_of(model, probe)[0].edge - probe.accept_edge == FIRST_BEAT_LATENCY
     assert [request.write for request in model.requests[reads_before:]] == [True]
 
 
@@ -210,7 +211,7 @@ def test_load_of_line_with_sectors_valid_and_pending():
     model.run(40)
     beats = beats_of(model, probe)
     assert len(beats) == 1 and beats[0].mask == 0x00FF
-    assert beats[0].edge - probe.accept_edge == HIT_LATENCY
+    assert beats[0].edge - probe.accept_edge == FIRST_BEAT_LATENCY
     model.l2.release(base + 32)
     model.run()
     beats = beats_of(model, probe)
@@ -356,7 +357,7 @@ def test_request_credits_at_zero():
     hit = load(40, resident)
     model.submit(hit)
     model.run(20)
-    assert beats_of(model, hit)[0].edge - hit.accept_edge == HIT_LATENCY
+    assert beats_of(model, hit)[0].edge - hit.accept_edge == FIRST_BEAT_LATENCY
     model.l2.withhold_credits = False
     model.run()
     order = [request.address for request in model.requests[sent_before:]]
@@ -531,7 +532,7 @@ def test_first_cycle_after_either_reset():
     second = single(2, target)
     model.submit(second)
     model.run()
-    assert beats_of(model, second)[0].edge - second.accept_edge == HIT_LATENCY
+    assert beats_of(model, second)[0].edge - second.accept_edge == FIRST_BEAT_LATENCY
     assert model.ring_request(ring_word(REG_ID)) == ring_word(REG_ID, data=0x4C31) | 1 << 24
 
 
@@ -567,7 +568,7 @@ def test_line_with_only_superseded_entries_keeps_their_way():
     assert words_of(model, second) == {0: 0xA0000001}
     assert words_of(model, third) == {0: initial_word(line + 32)}
     assert words_of(model, fourth) == {0: initial_word(line + 32), 1: initial_word(line + 36)}
-    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == HIT_LATENCY
+    assert beats_of(model, fourth)[0].edge - fourth.accept_edge == FIRST_BEAT_LATENCY
     assert [any(model.banks[3].valid[10][way]) for way in range(4)].count(True) == 1
 
 
@@ -789,8 +790,11 @@ def test_r10_hits_slow_down_while_entries_are_pending():
 @pytest.mark.parametrize("lanes", [16, 8])
 def test_figure_load_hit_latency(lanes):
     latency = load_hit_latency(lanes)
-    print(f"FIGURE load_hit_latency {latency} at LANES {lanes}")
-    assert latency == HIT_LATENCY
+    first, last = hit_beat_latencies(lanes)
+    print(f"FIGURE load_hit_latency {latency} at LANES {lanes}, first beat after {first}")
+    assert first == FIRST_BEAT_LATENCY
+    assert latency == last == FIRST_BEAT_LATENCY + 16 // lanes - 1
+    assert latency <= 12
 
 
 @pytest.mark.parametrize("lanes", [16, 8])
