@@ -827,6 +827,7 @@ module ushuaia_l1d_tb;
       load_lanes("resident line, sectors 2 and 3 absent", lanes, 16'hFFFF, 2);
       lanes_from(line_address, 8, lanes);
       load_lanes("hit on the whole line", lanes, 16'hFFFF, 0);
+      split_half_warps();
 
       $display("loads: merges into a pending entry");
       tag = fresh_tag();
@@ -974,6 +975,72 @@ module ushuaia_l1d_tb;
       consecutive_miss_stream();
       test_every_way();
       test_address_range();
+    endtask
+
+    // Send half-warps whose two lane groups fall in two pairs and so share one SEL cycle
+    // From byte 96 of a line, lanes 0 to 7 read its last sector and lanes 8 to 15 the first sector of the next line,
+    // one pair further on. Each beat then holds both groups from two rows, and a merge that ORs the rows before it
+    // places their words returns lane j OR lane j+8 in both lanes.
+    task split_half_warps();
+      logic [43:0] lanes [16];
+      logic [43:0] line_address;
+      logic [31:0] low_word;
+      logic [31:0] high_word;
+      string place;
+      string label;
+      int tag;
+      int sequence_number;
+      int blind;
+      int beats;
+      int first_latency;
+      int last_latency;
+
+      $display("loads: unaligned half-warps over two pairs in one SEL cycle");
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        line_address = address(tag, 26, bank, 0, 0);
+        install_line(line_address);
+        install_line(line_address + 128);
+
+        for (int order = 0; order < 2; order++) begin
+          // Place group 0 at the end of the first line, or at the start of the second
+          for (int i = 0; i < 16; i++) begin
+            if (order == 0) begin
+              lanes[i] = line_address + 44'(96 + 4 * i);
+            end else begin
+              lanes[i] = i < 8 ? line_address + 44'(128 + 4 * i) : line_address + 44'(96 + 4 * (i - 8));
+            end
+          end
+          place = order == 0 ? "first" : "second";
+          label = $sformatf("bank %0d and the next pair, group 0 in the %s line", bank, place);
+
+          // Count the lanes that their partner lane's bits would leave unchanged
+          blind = 0;
+          for (int j = 0; j < 8; j++) begin
+            low_word = u_scoreboard.predicted(lanes[j][43:2]);
+            high_word = u_scoreboard.predicted(lanes[j + 8][43:2]);
+            if ((low_word | high_word) == low_word || (low_word | high_word) == high_word) begin
+              blind++;
+            end
+          end
+          if (blind != 0) begin
+            fail($sformatf("%s: %0d lane pairs would hide an OR of their words", label, blind));
+          end
+
+          // Load it and check that both groups came in one beat
+          load_and_check(label, lanes, 16'hFFFF, 0, sequence_number);
+          first_latency = int'(u_scoreboard.first_beat_cycle[sequence_number] -
+                               u_scoreboard.accept_cycle[sequence_number]);
+          last_latency = int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+          beats = u_scoreboard.beat_count[sequence_number];
+          if (beats != 1 || first_latency != FIRST_BEAT_LATENCY || last_latency != FIRST_BEAT_LATENCY) begin
+            fail($sformatf("%s: %0d beats after %0d to %0d cycles, one beat after %0d expected", label, beats,
+                           first_latency, last_latency, FIRST_BEAT_LATENCY));
+          end else begin
+            $display("  %s: one beat after %0d cycles", label, first_latency);
+          end
+        end
+      end
     endtask
 
     // Stores

@@ -487,6 +487,28 @@ def test_fill_and_a_lookup_into_the_same_bank_pair():
                for instruction in stream)
 
 
+@pytest.mark.parametrize("bank", range(8))
+def test_h2_unaligned_half_warp_over_two_pairs_in_one_sel_cycle(bank):
+    model = UshuaiaL1D(lanes=8)
+    line = address(bank=bank, set_index=26, tag=7)
+    warm(model, line, line + 64, line + 128, line + 192)
+
+    # Put lanes 0 to 7 in the last sector of one line and lanes 8 to 15 in the next line
+    probe = load(9, line + 96)
+    issued = len(model.issues)
+    model.submit(probe)
+    model.run()
+    lookups = [(edge, lookup_bank) for edge, kind, lookup_bank, in_id in model.issues[issued:] if in_id == 9]
+    assert len(lookups) == 2 and lookups[0][0] == lookups[1][0]
+    assert lookups[0][1] // 2 != lookups[1][1] // 2
+    beats = beats_of(model, probe)
+    assert len(beats) == 1 and beats[0].mask == 0xFFFF
+    assert beats[0].edge - probe.accept_edge == FIRST_BEAT_LATENCY
+    assert words_of(model, probe) == {lane: model.l2.word(line + 96 + 4 * lane) for lane in range(NUM_LANES)}
+    assert not [request for request in model.requests if request.address >> 7 in (line >> 7, (line >> 7) + 1)
+                and request.edge > probe.accept_edge]
+
+
 def test_back_to_back_fills_into_different_rows_install_their_own_data():
     model = UshuaiaL1D(l2=L2(read_latency=4, turnaround=0))
     model.l2.paused = True
