@@ -233,7 +233,7 @@ module ushuaia_l1d_tb;
     if (cycle == watchdog_cycles) begin
       stop_run($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
     end
-    if (total_errors() == 41) begin
+    if (total_errors() >= 41) begin
       stop_run("too many errors");
     end
   end
@@ -1487,16 +1487,6 @@ module ushuaia_l1d_tb;
       longint stalls_start;
       real one_record;
       real two_records;
-      int first;
-      int last;
-      int stream_first;
-      int stream_last;
-      int log_start;
-      longint fed_start;
-      longint fed_stop;
-      longint stream_start;
-      longint stream_stop;
-      longint last_fill;
 
       $display("fills: several records on one sector");
       tag = fresh_tag();
@@ -1619,22 +1609,60 @@ module ushuaia_l1d_tb;
         load_lanes($sformatf("sector of store %0d", k), lanes, 16'h0003, 1);
       end
 
-      $display("fills: fill beats meet a long lookup stream");
+      fills_under_stream(8, 1);
+      fills_under_stream(4, 20);
+
+      $display("fills: R8 burst bandwidth");
+      fill_burst(1'b0, one_record);
+      fill_burst(1'b1, two_records);
+      $display("FIGURE fill_bytes_per_cycle_one_record %0.2f", one_record);
+      $display("FIGURE fill_bytes_per_cycle_two_records %0.2f", two_records);
+
+      test_shared_fill_cycles();
+      test_fill_rows();
+      test_row_beats();
+      test_fill_same_sector();
+      test_fill_yield();
+    endtask
+
+    // Release held fills under a hit stream into the other rows and time both
+    // Every fill beat meets a lookup beat at MG and waits in the hold buffer. Fills spaced wider than the drain
+    // wait leave each held beat alone in the buffer, where a drain request that fires twice costs a second cycle.
+    task fills_under_stream(int loads, int spacing);
+      logic [43:0] lanes [16];
+      int tag;
+      int reads_start;
+      int first;
+      int last;
+      int fills;
+      int stream_first;
+      int stream_last;
+      int log_start;
+      int lost;
+      longint fed_start;
+      longint fed_stop;
+      longint stream_start;
+      longint stream_stop;
+      longint last_fill;
+
+      fills = 4 * loads;
+      $display("fills: %0d fill beats meet a long lookup stream, a fill every %0d cycle(s)", fills, spacing);
+      wait_quiet();
       tag = fresh_tag(2);
       for (int k = 0; k < 4; k++) begin
         install_line(address(tag, 25, k, 0, 0));
       end
 
-      // Hold 32 fills for banks 4 to 7, then release them under a hit stream into banks 0 to 3
+      // Hold four fills for each load into banks 4 to 7, then release them under a hit stream into banks 0 to 3
       u_l2.hold_all = 1'b1;
       reads_start = u_l2.reads_total;
       first = u_driver.pushed;
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < loads; k++) begin
         lanes_from(address(tag + 1, 25 + k / 4, 4 + k % 4, 0, 0), 8, lanes);
         void'(send(1'b0, lanes, 16'hFFFF));
       end
       last = u_driver.pushed - 1;
-      wait_reads(reads_start, 32);
+      wait_reads(reads_start, fills);
       wait_cycles(20);
       stream_first = u_driver.pushed;
       for (int k = 0; k < 240; k++) begin
@@ -1644,8 +1672,10 @@ module ushuaia_l1d_tb;
       stream_last = u_driver.pushed - 1;
       wait_cycles(30);
       log_start = u_l2.fill_log.size();
+      u_l2.fill_spacing = spacing;
       u_l2.hold_all = 1'b0;
       wait_quiet();
+      u_l2.fill_spacing = 1;
 
       // Check that held fill beats leave while the stream still runs
       beat_window(first, last, fed_start, fed_stop);
@@ -1664,17 +1694,13 @@ module ushuaia_l1d_tb;
                        fed_stop - last_fill, stream_stop));
       end
 
-      $display("fills: R8 burst bandwidth");
-      fill_burst(1'b0, one_record);
-      fill_burst(1'b1, two_records);
-      $display("FIGURE fill_bytes_per_cycle_one_record %0.2f", one_record);
-      $display("FIGURE fill_bytes_per_cycle_two_records %0.2f", two_records);
-
-      test_shared_fill_cycles();
-      test_fill_rows();
-      test_row_beats();
-      test_fill_same_sector();
-      test_fill_yield();
+      // Check that each held beat cost the stream one drain cycle at most
+      lost = int'(stream_stop - stream_start + 1) - 240 * GROUP_CYCLES;
+      $display("  hit stream of %0d lookups in %0d cycles, %0d given to %0d fill beats", 240 * GROUP_CYCLES,
+               stream_stop - stream_start + 1, lost, fills);
+      if (lost > fills) begin
+        fail($sformatf("the hit stream lost %0d lookup cycles to %0d fill beats", lost, fills));
+      end
     endtask
 
     task wait_quiet_loads(int limit = 4000);
