@@ -13,10 +13,17 @@ reviewer who had no part in the change gave G1 to G4. With PT, a coalesced
 miss stream over consecutive lines fell to 28.54 bytes per cycle, because the
 fills of line *n* - 4 returned onto the pair of line *n*'s lookups, so a fill
 now yields once to a load into the other bank of its pair. That rule was read
-by a reviewer who had no part in it, and its cases are H1 to H3. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs, and ``make model``
-runs the protocol models.
+by a reviewer who had no part in it, and its cases are Y1 to Y3. The top's
+placements with PT then left the west region's busiest cut over its tracks and
+the capture-to-merge trip short of its margin, so the plan folded each beat to
+one lane group at ``LANES`` below 16 and widened the west region. That revision
+was read by a reviewer who had no part in it, and its cases are H1 to H4.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs, and
+``make model`` runs the protocol models. Where a row says what a check caught,
+the check was run on a patched copy of the RTL that carries the fault, and the
+copy was then discarded.
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +243,12 @@ runs the protocol models.
        placement fails.
      - serious
      - Every trip between registers in different regions must show at least
-       +100 ps at placement with ideal clocks. If the capture-to-merge trip
-       cannot, a row register beside each row takes the last spare cycle.
+       +100 ps at placement with ideal clocks. A row register beside each row
+       was the fallback for the capture-to-merge trip, and H1 rules it out, so
+       that trip must close in its cycle.
      - open: placement path groups for each crossing against +100 ps, then
        flat timing with propagated clocks at SS and FF
-   * - H1
+   * - Y1
      - A fill that SEL declines leaves the head and comes back some cycles
        later, so a bound counted in consecutive waiting cycles never fires.
        A hit stream into the fill's pair then holds the fill back for as long
@@ -255,7 +263,7 @@ runs the protocol models.
        fill and with three, each load's lanes at ``out_*`` exactly 10 or 15
        cycles after its fill); with the period never closing, the lanes
        came 1,020 cycles late
-   * - H2
+   * - Y2
      - A fill declined for a store gap comes back in step with a store stream
        into its bank (a store every second or every fifth cycle), which
        renews the gap each time. This was possible before the yield too.
@@ -266,7 +274,7 @@ runs the protocol models.
        stores that renew its gap every second and every fifth cycle, at every
        phase, with the bound and a read-back of every stored word); without
        the store hold the fill waited 315 cycles
-   * - H3
+   * - Y3
      - A yield to a lookup into the fill's own bank turns what would have been
        a hit into a merge into the entry, which needs a second fill pass.
      - moderate
@@ -276,3 +284,63 @@ runs the protocol models.
        sector meets the fill at SEL offsets -2 to +2 and returns in 11 or 12
        cycles, with one fill pass); with a yield into the fill's own bank it
        took 23 cycles and a second pass
+   * - H1
+     - With a row register beside each row, a lone coalesced half-warp hit
+       at ``LANES`` = 8 (mask 0xFFFF, one resident line) returns its lanes 8
+       to 15 only 13 cycles after acceptance, because its second lane group
+       issues one SEL cycle after the first. A latency counted to the first
+       beat still reads 12.
+     - serious
+     - The latency counts to the last lane of a lone coalesced half-warp
+       hit, 11 cycles to the first beat and 12 to the last as built. The row
+       register is not taken, and the capture-to-merge trip closes in its
+       cycle through the fold, the wider region, M6 and M7 for the crossings
+       and both columns' registers in the west region.
+     - bench ``test=workload`` (``FIGURE load_hit_latency`` 12 to the last
+       lane, first beat 11) and ``test=loads`` (both edges of a lone hit),
+       model test ``test_figure_load_hit_latency``; with a register added
+       behind the merge's output the workload run failed with "load hit
+       latency 13 cycles to the last lane, above the limit of 12" while its
+       first beat read 12. The capture and PT path groups of each column at
+       global route against +100 ps have not run.
+   * - H2
+     - A half-warp load from byte 96 of line X puts lanes 0 to 7 in pair *p*
+       and lanes 8 to 15 in pair *p* + 1, both served in one SEL cycle under
+       one ``in_id``. If MG ORs the two rows' folded words before placing
+       them, word *j* becomes lane *j* OR lane *j* + 8.
+     - moderate
+     - MG places each row's words into their lanes by that row's own group
+       index before it ORs the lookup rows.
+     - bench ``test=loads`` (its split half-warp case: from every bank into
+       the next pair with both group orders, lines resident, each load one
+       beat at 11 cycles and checked lane by lane at ``out_*``), model test
+       ``test_h2_unaligned_half_warp_over_two_pairs_in_one_sel_cycle``; with
+       the merge ORing the lookup rows' words folded to one group before
+       placing them, the first such load returned lane 0 as ``aff5d7de``
+       against ``af95d7da``
+   * - H3
+     - Partition run R at global route has a mean register latency of
+       255.0 ps and its latest register at 283.2 ps. With 320 ps of top
+       insertion to the latest partition pin, the latest register arrives at
+       about 603 to 610 ps against 600 ps.
+     - moderate
+     - The top's insertion to the latest partition pin is at most 600 ps
+       less the partition's latest register latency on its extracted routed
+       database (about 310 ps with run R), and the partition keeps every
+       register within 25 ps of its mean.
+     - open: the skew and insertion script across both levels at SS and FF
+       has not run, because the top has no clock tree
+   * - H4
+     - With a stage between SEL and MG, a lone held beat's wait counter
+       reads 7 a second time before the skipped lookup cycle reaches MG, so
+       a second drain request skips a second lookup. A hit stream with
+       shared fills then loses two lookup cycles per held beat.
+     - moderate
+     - No row register is taken (H1), so the drain loop keeps its length.
+       Any later stage between SEL and MG must derive the re-request period
+       again.
+     - bench ``test=fills`` (fills released under a long hit stream, back to
+       back and one every 20 cycles, the stream's lost cycles at most one per
+       fill beat: 32 for 32 and 16 for 16); with the drain request repeated
+       in the cycle after the first when nothing was popped, the spaced
+       round lost 32 cycles to 16 fill beats
