@@ -314,10 +314,11 @@ copy was then discarded.
      - bench ``test=loads`` (its split half-warp case: from every bank into
        the next pair with both group orders, lines resident, each load one
        beat at 11 cycles and checked lane by lane at ``out_*``), model test
-       ``test_h2_unaligned_half_warp_over_two_pairs_in_one_sel_cycle``; with
-       the merge ORing the lookup rows' words folded to one group before
-       placing them, the first such load returned lane 0 as ``aff5d7de``
-       against ``af95d7da``
+       ``test_h2_unaligned_half_warp_over_two_pairs_in_one_sel_cycle``; on
+       the folded merge with the lookup rows' folded words ORed before they
+       are placed, the first such load returned lane 0 as ``aff5d7de``
+       against ``af95d7da`` (its lane 8 ORed in), and the same fault emulated
+       on the unfolded merge failed at the same load
    * - H3
      - Partition run R at global route has a mean register latency of
        255.0 ps and its latest register at 283.2 ps. With 320 ps of top

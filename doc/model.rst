@@ -211,6 +211,11 @@ cycle in which it appears.
   both at the edge that loads the request register, so it can start a store or
   a lookup one or two cycles earlier than the block when the queue is full.
 
+The model keeps every beat by lane number, so the top's folding of a bank's
+beat to one lane group is not modelled. The model only states the outcome at
+``out_*``, for example that an unaligned half-warp whose lane groups fall in two
+pairs returns in one beat with every lane's own word.
+
 The model has no notion of time within a cycle, so it says nothing about
 timing paths, clock skew, power, IR drop or port budgets. Scan, ``test_mode``
 and clock gating are left out, because they change no function in ``func``
