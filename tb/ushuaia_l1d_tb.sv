@@ -29,6 +29,9 @@ module ushuaia_l1d_tb;
   // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
   localparam int FILL_LOOP_CREDIT = 8;
 
+  // Cycles from a fill's first pass to its second, for a sector with two records
+  localparam int SECOND_PASS_CYCLES = 7;
+
   // SEL cycles from a declined offer of a fill to its next offer, with no older fill waiting
   localparam int FILL_RETURN_CYCLES = 5;
 
@@ -1623,6 +1626,85 @@ module ushuaia_l1d_tb;
       test_row_beats();
       test_fill_same_sector();
       test_fill_yield();
+      second_pass_meets_arrival();
+    endtask
+
+    // Release a fill at every offset from one whose sector has two records
+    // A fill that arrives in the cycle in which the other's "more" answer is captured must wait one cycle behind
+    // its second pass, and at no other offset.
+    task second_pass_meets_arrival();
+      logic [43:0] lanes [16];
+      logic [43:0] two_records;
+      logic [43:0] one_record;
+      int tag;
+      int reads_start;
+      int first;
+      int second;
+      int other;
+      int behind;
+      longint first_fill;
+      longint other_fill;
+      longint first_beat;
+      longint second_beat;
+      longint other_beat;
+      longint wanted;
+
+      $display("fills: a fill arrives at every offset from a fill that makes a second pass");
+      behind = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        wait_quiet();
+        tag = fresh_tag();
+        two_records = address(tag, 17, 0, 1, 0);
+        one_record = address(tag, 17, 5, 2, 0);
+        hold_line(two_records);
+        hold_line(one_record);
+
+        // Put two records on one sector of bank 0 and one record on a sector of bank 5
+        reads_start = u_l2.reads_total;
+        lanes_from(two_records, 4, lanes);
+        first = send(1'b0, lanes, 16'h0001);
+        wait_reads(reads_start, 1);
+        lanes_from(two_records + 4, 4, lanes);
+        second = send(1'b0, lanes, 16'h0001);
+        lanes_from(one_record, 4, lanes);
+        other = send(1'b0, lanes, 16'h0001);
+        wait_reads(reads_start, 2);
+        wait_cycles(20);
+
+        // Release both fills the given number of cycles apart
+        free_line(two_records);
+        wait_cycles(offset);
+        free_line(one_record);
+        wait_done(first);
+        wait_done(second);
+        wait_done(other);
+        first_fill = u_l2.fill_log[u_l2.fill_log.size() - 2];
+        other_fill = u_l2.fill_log[u_l2.fill_log.size() - 1];
+        first_beat = u_scoreboard.first_beat_cycle[first];
+        second_beat = u_scoreboard.first_beat_cycle[second];
+        other_beat = u_scoreboard.first_beat_cycle[other];
+
+        // Check the two passes, then the other fill against the second pass
+        wanted = first_fill + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
+        if (first_beat != wanted || second_beat != wanted + SECOND_PASS_CYCLES) begin
+          fail($sformatf("offset %0d: passes' beats %0d and %0d cycles after their fill, %0d and %0d expected", offset,
+                         first_beat - first_fill, second_beat - first_fill, wanted - first_fill,
+                         wanted + SECOND_PASS_CYCLES - first_fill));
+        end
+        wanted = other_fill + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
+        if (wanted == second_beat) begin
+          wanted++;
+          behind++;
+        end
+        if (other_beat != wanted) begin
+          fail($sformatf("second fill at +%0d: its beat %0d cycles after it, %0d expected",
+                         other_fill - first_fill, other_beat - other_fill, wanted - other_fill));
+        end else begin
+          $display("  second fill at +%0d: its beat %0d cycles after it", other_fill - first_fill,
+                   other_beat - other_fill);
+        end
+      end
+      check_count("fills that met a second pass in the pick register", behind, 1);
     endtask
 
     // Release held fills under a hit stream into the other rows and time both
