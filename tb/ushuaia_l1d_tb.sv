@@ -18,8 +18,8 @@ module ushuaia_l1d_tb;
   localparam int REGISTER_STATUS = 8'h03;
   localparam logic [15:0] ID_VALUE = 16'h4C31;
 
-  // Load hit latency in cycles, as the pipeline table gives it, and the scheduler's limit
-  localparam int LOAD_HIT_LATENCY = 11;
+  // Cycles from acceptance to the first beat of a lone hit, and the scheduler's limit
+  localparam int FIRST_BEAT_LATENCY = 11;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
 
   // Edges from an instruction's acceptance, and from a fill's arrival, to the SEL edge that issues it
@@ -28,6 +28,9 @@ module ushuaia_l1d_tb;
 
   // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
   localparam int FILL_LOOP_CREDIT = 8;
+
+  // Cycles from a fill's first pass to its second, for a sector with two records
+  localparam int SECOND_PASS_CYCLES = 7;
 
   // SEL cycles from a declined offer of a fill to its next offer, with no older fill waiting
   localparam int FILL_RETURN_CYCLES = 5;
@@ -46,6 +49,10 @@ module ushuaia_l1d_tb;
   // A load confined to group 0 is one lookup at every LANES, so scenarios that count entry and record credits use it.
   localparam int GROUP_CYCLES = (16 + LANES - 1) / LANES;
   localparam logic [15:0] FIRST_GROUP = LANES >= 16 ? 16'hFFFF : 16'((1 << LANES) - 1);
+
+  // Load hit latency, counted to the last lane of a lone coalesced half-warp hit
+  // Its lane groups issue in consecutive SEL cycles, so the last beat trails the first by a cycle a group.
+  localparam int LOAD_HIT_LATENCY = FIRST_BEAT_LATENCY + GROUP_CYCLES - 1;
 
   // Clocks and resets
   // Both resets start high, so that the start-up's assertion is a falling edge, as at a power-on reset.
@@ -229,7 +236,7 @@ module ushuaia_l1d_tb;
     if (cycle == watchdog_cycles) begin
       stop_run($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
     end
-    if (total_errors() == 41) begin
+    if (total_errors() >= 41) begin
       stop_run("too many errors");
     end
   end
@@ -813,13 +820,17 @@ module ushuaia_l1d_tb;
       load_lanes("miss on sectors 0 and 1", lanes, 16'hFFFF, 2);
       wait_cycles(20);
       load_and_check("hit on sectors 0 and 1", lanes, 16'hFFFF, 0, sequence_number);
-      check_count("lone hit latency in cycles",
+      check_count("lone hit, cycles to its first beat",
                   int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]),
+                  FIRST_BEAT_LATENCY);
+      check_count("lone hit, cycles to its last lane",
+                  int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]),
                   LOAD_HIT_LATENCY);
       lanes_from(line_address + 64, 4, lanes);
       load_lanes("resident line, sectors 2 and 3 absent", lanes, 16'hFFFF, 2);
       lanes_from(line_address, 8, lanes);
       load_lanes("hit on the whole line", lanes, 16'hFFFF, 0);
+      split_half_warps();
 
       $display("loads: merges into a pending entry");
       tag = fresh_tag();
@@ -967,6 +978,72 @@ module ushuaia_l1d_tb;
       consecutive_miss_stream();
       test_every_way();
       test_address_range();
+    endtask
+
+    // Send half-warps whose two lane groups fall in two pairs and so share one SEL cycle
+    // From byte 96 of a line, lanes 0 to 7 read its last sector and lanes 8 to 15 the first sector of the next line,
+    // one pair further on. Each beat then holds both groups from two rows, and a merge that ORs the rows before it
+    // places their words returns lane j OR lane j+8 in both lanes.
+    task split_half_warps();
+      logic [43:0] lanes [16];
+      logic [43:0] line_address;
+      logic [31:0] low_word;
+      logic [31:0] high_word;
+      string place;
+      string label;
+      int tag;
+      int sequence_number;
+      int blind;
+      int beats;
+      int first_latency;
+      int last_latency;
+
+      $display("loads: unaligned half-warps over two pairs in one SEL cycle");
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        line_address = address(tag, 26, bank, 0, 0);
+        install_line(line_address);
+        install_line(line_address + 128);
+
+        for (int order = 0; order < 2; order++) begin
+          // Place group 0 at the end of the first line, or at the start of the second
+          for (int i = 0; i < 16; i++) begin
+            if (order == 0) begin
+              lanes[i] = line_address + 44'(96 + 4 * i);
+            end else begin
+              lanes[i] = i < 8 ? line_address + 44'(128 + 4 * i) : line_address + 44'(96 + 4 * (i - 8));
+            end
+          end
+          place = order == 0 ? "first" : "second";
+          label = $sformatf("bank %0d and the next pair, group 0 in the %s line", bank, place);
+
+          // Count the lanes that their partner lane's bits would leave unchanged
+          blind = 0;
+          for (int j = 0; j < 8; j++) begin
+            low_word = u_scoreboard.predicted(lanes[j][43:2]);
+            high_word = u_scoreboard.predicted(lanes[j + 8][43:2]);
+            if ((low_word | high_word) == low_word || (low_word | high_word) == high_word) begin
+              blind++;
+            end
+          end
+          if (blind != 0) begin
+            fail($sformatf("%s: %0d lane pairs would hide an OR of their words", label, blind));
+          end
+
+          // Load it and check that both groups came in one beat
+          load_and_check(label, lanes, 16'hFFFF, 0, sequence_number);
+          first_latency = int'(u_scoreboard.first_beat_cycle[sequence_number] -
+                               u_scoreboard.accept_cycle[sequence_number]);
+          last_latency = int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+          beats = u_scoreboard.beat_count[sequence_number];
+          if (beats != 1 || first_latency != FIRST_BEAT_LATENCY || last_latency != FIRST_BEAT_LATENCY) begin
+            fail($sformatf("%s: %0d beats after %0d to %0d cycles, one beat after %0d expected", label, beats,
+                           first_latency, last_latency, FIRST_BEAT_LATENCY));
+          end else begin
+            $display("  %s: one beat after %0d cycles", label, first_latency);
+          end
+        end
+      end
     endtask
 
     // Stores
@@ -1388,7 +1465,7 @@ module ushuaia_l1d_tb;
       wait_done(numbers[3]);
       latency = int'(u_scoreboard.first_beat_cycle[numbers[3]] - u_scoreboard.accept_cycle[numbers[3]]);
       check_count("load D of Y.2, reads", u_l2.reads_total - reads_start, 0);
-      check_count("load D of Y.2, cycles to its beat", latency, LOAD_HIT_LATENCY);
+      check_count("load D of Y.2, cycles to its beat", latency, FIRST_BEAT_LATENCY);
       if (u_scoreboard.done(numbers[2])) begin
         fail("load C completed before its late fill, so load D may not have been a hit");
       end
@@ -1413,16 +1490,6 @@ module ushuaia_l1d_tb;
       longint stalls_start;
       real one_record;
       real two_records;
-      int first;
-      int last;
-      int stream_first;
-      int stream_last;
-      int log_start;
-      longint fed_start;
-      longint fed_stop;
-      longint stream_start;
-      longint stream_stop;
-      longint last_fill;
 
       $display("fills: several records on one sector");
       tag = fresh_tag();
@@ -1545,22 +1612,139 @@ module ushuaia_l1d_tb;
         load_lanes($sformatf("sector of store %0d", k), lanes, 16'h0003, 1);
       end
 
-      $display("fills: fill beats meet a long lookup stream");
+      fills_under_stream(8, 1);
+      fills_under_stream(4, 20);
+
+      $display("fills: R8 burst bandwidth");
+      fill_burst(1'b0, one_record);
+      fill_burst(1'b1, two_records);
+      $display("FIGURE fill_bytes_per_cycle_one_record %0.2f", one_record);
+      $display("FIGURE fill_bytes_per_cycle_two_records %0.2f", two_records);
+
+      test_shared_fill_cycles();
+      test_fill_rows();
+      test_row_beats();
+      test_fill_same_sector();
+      test_fill_yield();
+      second_pass_meets_arrival();
+    endtask
+
+    // Release a fill at every offset from one whose sector has two records
+    // A fill that arrives in the cycle in which the other's "more" answer is captured must wait one cycle behind
+    // its second pass, and at no other offset.
+    task second_pass_meets_arrival();
+      logic [43:0] lanes [16];
+      logic [43:0] two_records;
+      logic [43:0] one_record;
+      int tag;
+      int reads_start;
+      int first;
+      int second;
+      int other;
+      int behind;
+      longint first_fill;
+      longint other_fill;
+      longint first_beat;
+      longint second_beat;
+      longint other_beat;
+      longint wanted;
+
+      $display("fills: a fill arrives at every offset from a fill that makes a second pass");
+      behind = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        wait_quiet();
+        tag = fresh_tag();
+        two_records = address(tag, 17, 0, 1, 0);
+        one_record = address(tag, 17, 5, 2, 0);
+        hold_line(two_records);
+        hold_line(one_record);
+
+        // Put two records on one sector of bank 0 and one record on a sector of bank 5
+        reads_start = u_l2.reads_total;
+        lanes_from(two_records, 4, lanes);
+        first = send(1'b0, lanes, 16'h0001);
+        wait_reads(reads_start, 1);
+        lanes_from(two_records + 4, 4, lanes);
+        second = send(1'b0, lanes, 16'h0001);
+        lanes_from(one_record, 4, lanes);
+        other = send(1'b0, lanes, 16'h0001);
+        wait_reads(reads_start, 2);
+        wait_cycles(20);
+
+        // Release both fills the given number of cycles apart
+        free_line(two_records);
+        wait_cycles(offset);
+        free_line(one_record);
+        wait_done(first);
+        wait_done(second);
+        wait_done(other);
+        first_fill = u_l2.fill_log[u_l2.fill_log.size() - 2];
+        other_fill = u_l2.fill_log[u_l2.fill_log.size() - 1];
+        first_beat = u_scoreboard.first_beat_cycle[first];
+        second_beat = u_scoreboard.first_beat_cycle[second];
+        other_beat = u_scoreboard.first_beat_cycle[other];
+
+        // Check the two passes, then the other fill against the second pass
+        wanted = first_fill + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
+        if (first_beat != wanted || second_beat != wanted + SECOND_PASS_CYCLES) begin
+          fail($sformatf("offset %0d: passes' beats %0d and %0d cycles after their fill, %0d and %0d expected", offset,
+                         first_beat - first_fill, second_beat - first_fill, wanted - first_fill,
+                         wanted + SECOND_PASS_CYCLES - first_fill));
+        end
+        wanted = other_fill + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
+        if (wanted == second_beat) begin
+          wanted++;
+          behind++;
+        end
+        if (other_beat != wanted) begin
+          fail($sformatf("second fill at +%0d: its beat %0d cycles after it, %0d expected",
+                         other_fill - first_fill, other_beat - other_fill, wanted - other_fill));
+        end else begin
+          $display("  second fill at +%0d: its beat %0d cycles after it", other_fill - first_fill,
+                   other_beat - other_fill);
+        end
+      end
+      check_count("fills that met a second pass in the pick register", behind, 1);
+    endtask
+
+    // Release held fills under a hit stream into the other rows and time both
+    // Every fill beat meets a lookup beat at MG and waits in the hold buffer. Fills spaced wider than the drain
+    // wait leave each held beat alone in the buffer, where a drain request that fires twice costs a second cycle.
+    task fills_under_stream(int loads, int spacing);
+      logic [43:0] lanes [16];
+      int tag;
+      int reads_start;
+      int first;
+      int last;
+      int fills;
+      int stream_first;
+      int stream_last;
+      int log_start;
+      int lost;
+      longint fed_start;
+      longint fed_stop;
+      longint stream_start;
+      longint stream_stop;
+      longint last_fill;
+
+      fills = 4 * loads;
+      $display("fills: %0d fill beats meet a long lookup stream, a fill every %0d cycle(s)", fills, spacing);
+      wait_quiet();
       tag = fresh_tag(2);
       for (int k = 0; k < 4; k++) begin
         install_line(address(tag, 25, k, 0, 0));
       end
 
-      // Hold 32 fills for banks 4 to 7, then release them under a hit stream into banks 0 to 3
+      // Hold four fills for each load into banks 4 to 7, then release them under a hit stream into banks 0 to 3
       u_l2.hold_all = 1'b1;
       reads_start = u_l2.reads_total;
       first = u_driver.pushed;
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < loads; k++) begin
         lanes_from(address(tag + 1, 25 + k / 4, 4 + k % 4, 0, 0), 8, lanes);
         void'(send(1'b0, lanes, 16'hFFFF));
       end
       last = u_driver.pushed - 1;
-      wait_reads(reads_start, 32);
+      wait_reads(reads_start, fills);
       wait_cycles(20);
       stream_first = u_driver.pushed;
       for (int k = 0; k < 240; k++) begin
@@ -1570,8 +1754,10 @@ module ushuaia_l1d_tb;
       stream_last = u_driver.pushed - 1;
       wait_cycles(30);
       log_start = u_l2.fill_log.size();
+      u_l2.fill_spacing = spacing;
       u_l2.hold_all = 1'b0;
       wait_quiet();
+      u_l2.fill_spacing = 1;
 
       // Check that held fill beats leave while the stream still runs
       beat_window(first, last, fed_start, fed_stop);
@@ -1585,22 +1771,18 @@ module ushuaia_l1d_tb;
 
       // Allow the last fill's own latency, then a full hold buffer that drains one beat every nine cycles
       // The first drain cycle comes within sixteen cycles, because the oldest beat waits eight before MG asks for it.
-      if (fed_stop > last_fill + LOAD_HIT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
+      if (fed_stop > last_fill + FIRST_BEAT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
         fail($sformatf("fill beats left %0d cycles after the last fill, while the hit stream ran to cycle %0d",
                        fed_stop - last_fill, stream_stop));
       end
 
-      $display("fills: R8 burst bandwidth");
-      fill_burst(1'b0, one_record);
-      fill_burst(1'b1, two_records);
-      $display("FIGURE fill_bytes_per_cycle_one_record %0.2f", one_record);
-      $display("FIGURE fill_bytes_per_cycle_two_records %0.2f", two_records);
-
-      test_shared_fill_cycles();
-      test_fill_rows();
-      test_row_beats();
-      test_fill_same_sector();
-      test_fill_yield();
+      // Check that each held beat cost the stream one drain cycle at most
+      lost = int'(stream_stop - stream_start + 1) - 240 * GROUP_CYCLES;
+      $display("  hit stream of %0d lookups in %0d cycles, %0d given to %0d fill beats", 240 * GROUP_CYCLES,
+               stream_stop - stream_start + 1, lost, fills);
+      if (lost > fills) begin
+        fail($sformatf("the hit stream lost %0d lookup cycles to %0d fill beats", lost, fills));
+      end
     endtask
 
     task wait_quiet_loads(int limit = 4000);
@@ -2481,6 +2663,7 @@ module ushuaia_l1d_tb;
       int first;
       int last;
       int sequence_number;
+      int first_latency;
       int latency;
       longint start;
       longint stop;
@@ -2507,12 +2690,21 @@ module ushuaia_l1d_tb;
       wait_cycles(30);
       lanes_from(address(tag, 0, 0, 0, 0), 4, lanes);
       load_and_check("lone hit", lanes, 16'hFFFF, 0, sequence_number);
-      latency = int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      first_latency = int'(u_scoreboard.first_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      latency = int'(u_scoreboard.last_beat_cycle[sequence_number] - u_scoreboard.accept_cycle[sequence_number]);
+      check_count("beats of the lone hit", u_scoreboard.beat_count[sequence_number], GROUP_CYCLES);
       if (latency > LOAD_HIT_LATENCY_LIMIT) begin
-        fail($sformatf("load hit latency %0d cycles, above the limit of %0d", latency, LOAD_HIT_LATENCY_LIMIT));
+        fail($sformatf("load hit latency %0d cycles to the last lane, above the limit of %0d", latency,
+                       LOAD_HIT_LATENCY_LIMIT));
       end else if (latency != LOAD_HIT_LATENCY) begin
-        fail($sformatf("load hit latency %0d cycles, the pipeline table gives %0d", latency, LOAD_HIT_LATENCY));
+        fail($sformatf("load hit latency %0d cycles to the last lane, the pipeline gives %0d", latency,
+                       LOAD_HIT_LATENCY));
       end
+      if (first_latency != FIRST_BEAT_LATENCY) begin
+        fail($sformatf("lone hit's first beat after %0d cycles, the pipeline gives %0d", first_latency,
+                       FIRST_BEAT_LATENCY));
+      end
+      $display("FIGURE load_hit_first_beat_latency %0d", first_latency);
       $display("FIGURE load_hit_latency %0d", latency);
 
       $display("workload: sustained warp hit stream");
@@ -3087,7 +3279,7 @@ module ushuaia_l1d_tb;
       for (int i = first; i <= last; i++) begin
         latency = u_scoreboard.first_beat_cycle[i] - u_scoreboard.accept_cycle[i];
         last_latency = u_scoreboard.last_beat_cycle[i] - u_scoreboard.accept_cycle[i];
-        if (latency != LOAD_HIT_LATENCY || last_latency != LOAD_HIT_LATENCY + GROUP_CYCLES - 1) begin
+        if (latency != FIRST_BEAT_LATENCY || last_latency != FIRST_BEAT_LATENCY + GROUP_CYCLES - 1) begin
           late++;
           if (late <= 3) begin
             $display("  hit %0d, accepted at cycle %0d, took %0d cycles to its first beat and %0d to its last",
@@ -3106,8 +3298,8 @@ module ushuaia_l1d_tb;
       end else begin
         $display("  %0d of 64 fills arrived during the stream", overlapped);
       end
-      check_count($sformatf("hits of the stream with beats at other than %0d to %0d cycles", LOAD_HIT_LATENCY,
-                            LOAD_HIT_LATENCY + GROUP_CYCLES - 1), late, 0);
+      check_count($sformatf("hits of the stream with beats at other than %0d to %0d cycles", FIRST_BEAT_LATENCY,
+                            FIRST_BEAT_LATENCY + GROUP_CYCLES - 1), late, 0);
     endtask
 
     // Fills back to back into banks of different rows
@@ -3236,7 +3428,7 @@ module ushuaia_l1d_tb;
       offsets = $sformatf("%s %0d", offsets, sel_offset);
 
       // Expect the lookup beat on time, and the fill beat one cycle behind it when both left SEL together
-      fill_beat_wanted = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      fill_beat_wanted = arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
       if (sel_offset == 0) begin
         fill_beat_wanted = hit_beat + 1;
         shared_rounds++;
@@ -3245,7 +3437,7 @@ module ushuaia_l1d_tb;
         fail($sformatf("bank %0d fill at SEL offset %0d: hit in %0d beats, fill in %0d, one each expected", fill_bank,
                        sel_offset, u_scoreboard.beat_count[hit], u_scoreboard.beat_count[waiting]));
       end
-      if (hit_beat - accepted != LOAD_HIT_LATENCY || fill_beat != fill_beat_wanted) begin
+      if (hit_beat - accepted != FIRST_BEAT_LATENCY || fill_beat != fill_beat_wanted) begin
         fail($sformatf("bank %0d fill at SEL offset %0d: hit beat after %0d cycles, fill beat at %0d, expected %0d",
                        fill_bank, sel_offset, hit_beat - accepted, fill_beat - accepted, fill_beat_wanted - accepted));
       end
@@ -3348,7 +3540,7 @@ module ushuaia_l1d_tb;
         return;
       end
       beat = u_scoreboard.first_beat_cycle[waiting];
-      direct = arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES;
+      direct = arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
       latest = direct + FILL_RETURN_CYCLES + older_fills;
       if (u_scoreboard.beat_count[waiting] != 1) begin
         fail($sformatf("%s: the load on the fill returned in %0d beats, one expected", label,
@@ -3642,7 +3834,7 @@ module ushuaia_l1d_tb;
       // Expect one pass of the fill when it reaches SEL first or together with the second load
       // Together, the fill issues and the second load follows in the next cycle and hits.
       if (sel_offset <= 0) begin
-        latency_wanted = LOAD_HIT_LATENCY + (sel_offset == 0 ? 1 : 0);
+        latency_wanted = FIRST_BEAT_LATENCY + (sel_offset == 0 ? 1 : 0);
         if (sel_offset == 0) begin
           shared_rounds++;
         end
@@ -3653,10 +3845,10 @@ module ushuaia_l1d_tb;
                          latency_wanted));
         end
         if (u_scoreboard.first_beat_cycle[first] !=
-            arrival + FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES) begin
+            arrival + FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES) begin
           fail($sformatf("%s: first load's beat %0d cycles after its fill, %0d expected", label,
                          u_scoreboard.first_beat_cycle[first] - arrival,
-                         FILL_ISSUE_EDGES + LOAD_HIT_LATENCY - LOOKUP_ISSUE_EDGES));
+                         FILL_ISSUE_EDGES + FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES));
         end
         if (u_l2.credit_log.size() > credits_start &&
             u_l2.credit_log[u_l2.credit_log.size() - 1] - arrival != longint'(FILL_LOOP_CREDIT)) begin
@@ -4069,13 +4261,13 @@ module ushuaia_l1d_tb;
       held_back = 0;
       for (int k = first; k <= last; k++) begin
         latency = u_scoreboard.last_beat_cycle[k] - u_scoreboard.accept_cycle[k];
-        if (u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k] != LOAD_HIT_LATENCY ||
-            u_scoreboard.beat_count[k] != 6 || latency < LOAD_HIT_LATENCY + 5) begin
+        if (u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k] != FIRST_BEAT_LATENCY ||
+            u_scoreboard.beat_count[k] != 6 || latency < FIRST_BEAT_LATENCY + 5) begin
           fail($sformatf("hit %0d: first beat after %0d cycles, last after %0d, %0d beats", k - first,
                          u_scoreboard.first_beat_cycle[k] - u_scoreboard.accept_cycle[k], latency,
                          u_scoreboard.beat_count[k]));
         end
-        held_back += int'(latency - (LOAD_HIT_LATENCY + 5));
+        held_back += int'(latency - (FIRST_BEAT_LATENCY + 5));
       end
       $display("  %0d hits of six lookups, %0d fill pairs arrived beside them", last - first + 1, pairs);
       if (pairs < 8) begin
