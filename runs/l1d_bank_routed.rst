@@ -781,3 +781,61 @@ with the Vt-only repair, the final stage, the views and ``signoff run`` have
 not run, so neither the leaf buffers' clock slew nor the credit outputs'
 clock-to-pin delays are measured. The committed flow now builds run R, and the
 sign-off figures of record stay those of run O.
+
+Run S: a cut obstruction at the data macros' pin ends
+-----------------------------------------------------
+
+Run S is the committed flow of run R with a V4 obstruction over each data
+macro's pin column, from 92 nm inside the macro to 23 nm past the pins' inner
+end (half of VIA45's M4 enclosure, read from the technology). A pin access
+pass on the placed database showed that the router reaches every macro pin by
+planar M4 access (8,736 planar access points, no via access point, with and
+without the obstruction), so the obstruction costs no access point and only
+moves the first via outward. Synthesis, placement, the tree and the global
+route repeated run R's figures exactly (22 overflow, clock mean 255.0 ps at
+SS with the farthest register 28.2 ps from it).
+
+The detailed route converged a little more slowly than run R's and ended its
+64 iterations with three violations, all on one net:
+
+==========  ============================================================
+Run         violations after iterations 0 to 3, 7, 11, 18, 28 and 64
+==========  ============================================================
+R           15951, 2878, 2392, 230, 155, 94, 32, 6, 6
+S           15963, 2902, 2462, 300, 194, 96, 19, 7, 3
+==========  ============================================================
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: inst:u_data.g_group\[0\].g_sector\[1\].u_data.u_macro net:u_data.g_group\[0\].g_sector\[1\].u_data.write_data\[138\]
+     bbox = (116.8690, 142.6560) - (117.0220, 142.6800) on Layer M4
+   violation type: Short
+     srcs: net:u_data.g_group\[0\].g_sector\[1\].u_data.write_data\[138\] net:VSS
+   violation type: Lef58CutSpacingTable
+     srcs: obstruction:  net:u_data.g_group\[0\].g_sector\[1\].u_data.write_data\[138\]
+     bbox = (116.9040, 142.6560) - (116.9300, 142.6800) on Layer V4
+
+The data macros' pins stand on every M4 track of the pin edge, 48 nm apart,
+so every pin escapes east on its own track. The router boxed in ``wd_in[138]``
+of one macro and ran its M4 153 nm inward from the pin, past the narrow
+obstruction, over the macro's VSS pin, with a via just beside the obstruction.
+The two cleanup rounds of the droute stage then reported the same three
+violations again on top of the first ones (6, then 9, all on the one net), so
+a second ``detailed_route`` in the same session does not reroute them.
+
+The ECO stage reported the same three violations after its route, since it
+did not reroute that net. Its session then stopped with a Tcl error at line
+391 of ``eco.tcl``, because the script was edited while the stage was
+running: OpenROAD reads its script as it goes, not at the start. Run S
+therefore has no final database.
+
+The next run (T) takes three fixes:
+
+* The V4 obstruction covers each whole data macro, from its far edge to 23 nm
+  past the pins' inner end, so an inward M4 path has nowhere to change layer.
+* The droute stage runs no cleanup rounds.
+* The ECO stage reads the droute stage's violations and removes the wires of
+  the violating nets and of every signal net with a pin within 2 um of a
+  violation (85 nets for run S's three), so that its route, in a session of
+  its own, takes them again with their neighbours.
