@@ -64,8 +64,8 @@ top_script = $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ushuaia_l1d/$(1).tcl RUN_
 # Run one stage on the database that the stage before it left, without checking that stage, with TOP_ALONE=1
 top_after = $(if $(TOP_ALONE),,$(1))
 
-.PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-groute top-droute \
-  top-gds top-final top-clean
+.PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-place-groute top-cts top-groute \
+  top-droute top-gds top-final top-clean
 
 top: top-place
 
@@ -111,7 +111,11 @@ TOP_FINAL_FILES := final.odb final.def final.v final.spef
 TOP_GDS_COMMAND = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_CONFIG),$(TOP_MAKE)) do-klayout_tech do-klayout \
   >/dev/null && $(call top_route_script,gds)
 
-top-cts: $(call top_after,top-place)
+# Route the placement globally with ideal clocks, the crossings on the upper layers, as the gate for the clock tree
+top-place-groute: $(call top_after,top-place)
+	$(call top_stage,$(TOP_RESULTS),place_groute,place_groute.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/place_groute.tcl $(TOP_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/report.tcl,$(call top_route_script,place_groute))
+
+top-cts: $(call top_after,top-place-groute)
 	$(call top_stage,$(TOP_RESULTS),cts,cts.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/cts.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,cts))
 
 top-groute: $(call top_after,top-cts)

@@ -26,6 +26,8 @@ CLOCK_PIN_REACH = 0.05
 PIN_SIDES = (("west", ("in_", "out_", "clk", "rst_n")),
              ("east", ("l2_",)),
              ("north", ("ring_", "scan_", "test_mode")))
+# Cells that may stand in the top's south strip besides decoupling cells
+SOUTH_STRIP_TYPES = ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER")
 # Macros may be mirrored either way, but never turned, since their pins are on one vertical edge
 DATA_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 
@@ -401,6 +403,26 @@ def check_top_geometry(report, block, settings, banks):
         wanted = float(settings.get(name, "0"))
         report.item(f"margin {name.lower()}", abs(width - wanted) <= MARGIN_TOLERANCE,
                     f"{width:.3f} um against {wanted:g} um")
+
+    # The south strip keeps the aspect and takes only decoupling and spare cells
+    strip = (min(box.xMin() for box in west), block.getCoreArea().yMin(), max(box.xMax() for box in east),
+             min(box.yMin() for box in west + east))
+    if strip[3] > strip[1]:
+        blocked = any(b.getBBox().xMin() <= strip[0] and b.getBBox().yMin() <= strip[1]
+                      and b.getBBox().xMax() >= strip[2] and b.getBBox().yMax() >= strip[3]
+                      for b in block.getBlockages() if b.getMaxDensity() in (0, 100))
+        logic = []
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or master.getType() in SOUTH_STRIP_TYPES or "DECAP" in master.getName() \
+                    or inst.getName().startswith("spare"):
+                continue
+            box = inst.getBBox()
+            if strip[0] <= box.xCenter() < strip[2] and strip[1] <= box.yCenter() < strip[3]:
+                logic.append(inst.getName())
+        report.item("south strip", blocked and not logic,
+                    f"{'blocked' if blocked else 'not blocked'} for placement, {len(logic)} logic cells in it"
+                    + (f" (first {logic[0]})" if logic else ""))
 
     aspect = die.dy() / die.dx()
     report.item("aspect", ASPECT_LOW <= aspect <= ASPECT_HIGH,

@@ -50,15 +50,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 # All partitions stand MY with their pins to the west. The west region holds the front stages, SEL, the merge
-# and the west column's port registers, the spine the east column's port registers and the repeaters of the
-# crossings, and the east strip the L2 link. Each width is moved to the nearest partition origin on the row and
-# track grid. The row channels take the widest width on that grid up to the 12 um limit.
-# The west region is sized from the vertical demand at its busiest cut in the first placement (run 29), and the
-# south strip holds the aspect at 1.65 with that region.
-export WEST_REGION = 64
+# and both columns' port and capture registers, the spine the east column's fold gates, the fill copies and the
+# repeaters of the crossings, and the east strip the L2 link. Each width is moved to the nearest partition origin on
+# the row and track grid. The row channels take the widest width on that grid up to the 12 um limit.
+# The west region is sized from the vertical demand at run 42's busiest cut with the beats folded, and the south
+# strip holds the aspect at 1.65 with that region.
+export WEST_REGION = 110
 export EAST_STRIP = 15
 export NORTH_STRIP = 10
-export SOUTH_STRIP = 28
+export SOUTH_STRIP = 103
 export SPINE_WIDTH = 12
 export ROW_CHANNEL = 12
 export MAX_CHANNEL = 12
@@ -111,18 +111,27 @@ export SELECT_FENCE_FLOPS = u_select.entry_leaders* u_select.entry_first* u_sele
   u_select.head_bank* u_select.miss_seen* u_select.popped_seen* u_select.summary_* u_select.g_pair_issue* \
   u_select.g_bank_issue* u_select.lookup_id* u_select.lookup_words* u_select.store_w* u_ring.invalidate_pending*
 export FENCE_DENSITY = 0.35
-# Row groups: name, kind (pair, bank, spine, "or" for the cells that a pair's two banks' registers both drive, or
-# "cells" for cells by name), and a regular expression over register or cell names with %d for the number. A dot
-# stands for each bracket, since the list is read without backslashes. The row OR is a module that synthesis keeps,
-# so its cells carry the instance's name.
-export ROW_FENCE_FLOPS = port bank ^(u_select.g_port.%d.[.]|bank_reset.%d.) \
-  capture bank ^(u_merge.g_capture.%d.[.]|capture_reset.%d.) \
-  row cells ^u_merge.g_row.%d.[.]u_or/ \
-  fill spine ^u_link.g_fill_row.%d.[.]
-export ROW_FENCE_DEPTH = 15
+# Row groups: name, what the number counts (bank or pair), how the cells are found ("flops" for registers with the
+# levels of logic ahead of them, "cells" by name), where they stand ("region" in the west region's column along the
+# partitions' pins, "pins" beside the bank's pins, "spine"), and a regular expression over register or cell names
+# with %d for the number. A dot stands for each bracket, since the list is read without backslashes. The groups of
+# one row and column are stacked in this order, the last nearest the merge. Both columns' port and capture
+# registers stand in the west region at their row's height, and the east column's fold gates at its result pins.
+# The fold and the row OR are modules that synthesis keeps, so their cells carry the instance's name.
+export ROW_FENCE_FLOPS = \
+  port bank flops region ^(u_select.g_port.%d.[.]|bank_reset.%d.) \
+  fold bank cells pins ^u_merge.g_capture.%d.[.]u_fold/ \
+  capture bank flops region ^(u_merge.g_capture.%d.[.]|capture_reset.%d.) \
+  row pair cells region ^u_merge.g_row.%d.[.]u_or/ \
+  fill pair flops spine ^u_link.g_fill_row.%d.[.]
+export ROW_FENCE_DEPTH = 20
 export ROW_FENCE_LEVELS = 2
+# Every fence leaves a lane of this share of the west region's width free at its height.
+export FENCE_LANE_SHARE = 0.34
 export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)
-# Lane slices of the merge: a regular expression whose group is a register's bit index, and the bits per lane
+# Slices of the merge: a regular expression whose group is a register's bit index, and the bits per lane. Lanes j
+# and j + 8 share slice j, since both take their words from word j of the folded beat.
+export MERGE_SLICES = 8
 export MERGE_LANE_FLOPS = ^u_merge[.](?:g_hold.[0-9]+.[.]data|out_data_word).([0-9]+). 32 \
   ^u_merge[.](?:g_hold.[0-9]+.[.]mask|out_mask_word).([0-9]+). 1
 export MERGE_FENCE_DENSITY = 0.50
@@ -144,6 +153,12 @@ export PATH_GROUPS = \
   credit_west - ^ ^g_bank.[0246].[.]u_bank/ack_(entry|record)_credit \
   credit_east - ^ ^g_bank.[1357].[.]u_bank/ack_(entry|record)_credit \
   link_out ^u_link[.](?!g_fill_row) ^(?!u_link[.]) - \
-  link_in ^(?!u_link[.]|u_merge[.]g_capture) ^u_link[.](?!g_fill_row) -
+  link_in ^(?!u_link[.]|u_merge[.]g_capture) ^u_link[.](?!g_fill_row) - \
+  req_west ^(u_select[.]g_port.[0246].|bank_reset.[0246].) - ^g_bank.[0246].[.]u_bank/(req_|rst_in) \
+  req_east ^(u_select[.]g_port.[1357].|bank_reset.[1357].) - ^g_bank.[1357].[.]u_bank/(req_|rst_in) \
+  rsp_west - ^u_merge[.]g_capture.[0246]. ^g_bank.[0246].[.]u_bank/rsp_ \
+  rsp_east - ^u_merge[.]g_capture.[1357]. ^g_bank.[1357].[.]u_bank/rsp_
+# Budgets outside the partition of the groups that pass its pins, in ps
+export PORT_BUDGETS = req_west 300 req_east 300 rsp_west 400 rsp_east 400
 export CONGESTION_PASSES = 0
 export CONGESTION_MAX_FANOUT = 1000

@@ -233,4 +233,14 @@ puts [format "floorplan: top cells %.0f um2 in %.0f um2 of regions, %.1f%%" $cel
 # Cut the rows around the partitions and insert taps
 source $::env(TAPCELL_TCL)
 
+# Keep logic out of the south strip
+# The strip holds the aspect and is kept for decoupling and spare cells, so a placement blockage keeps the placer's
+# and the repairs' cells out of it.
+if {[dict exists $regions south_strip]} {
+  lassign [dict get $regions south_strip] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "floorplan: south strip blocked for placement, %.3f x %.3f um" [to_um [expr {$x1 - $x0}]] \
+    [to_um [expr {$y1 - $y0}]]]
+}
+
 close_stage floorplan.odb

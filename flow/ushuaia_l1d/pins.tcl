@@ -121,7 +121,8 @@ proc spread_pins {edge groups layers {center 0} {span 0}} {
 # Order the west edge from north to south
 # The instruction pins take a span north of the middle of the rows and the result pins a span south of it, so
 # that the front stages stand beside their lanes off the midline and the merge and output register stand by
-# their pins. Lanes 15 to 8 come first in each span, as in the partitions. clk and rst_n sit between the spans.
+# their pins. Instruction lanes 15 to 0 come in order. The result bits of lanes j + 8 and j alternate, since both
+# lanes take their words from word j of the folded beat. clk and rst_n sit between the spans.
 set instruction_groups {}
 for {set lane 15} {$lane >= 0} {incr lane -1} {
   lappend instruction_groups [lane_inputs $lane]
@@ -130,8 +131,12 @@ lappend instruction_groups [concat [port_bits in_valid] [port_bits in_store] [po
   [port_bits in_ready]]
 lappend instruction_groups [concat [port_bits rst_n] [port_bits clk]]
 set result_groups [list [concat [port_bits out_valid] [port_bits out_id]]]
-for {set lane 15} {$lane >= 0} {incr lane -1} {
-  lappend result_groups [lane_results $lane]
+for {set word 7} {$word >= 0} {incr word -1} {
+  set pair {}
+  foreach upper [lane_results [expr {$word + 8}]] lower [lane_results $word] {
+    lappend pair $upper $lower
+  }
+  lappend result_groups $pair
 }
 
 # Order the east edge from north to south

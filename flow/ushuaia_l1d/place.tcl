@@ -91,37 +91,21 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # Find the top's regions from the partitions
-# Every partition stands MY, so the west column's pins face the west region and the east column's the spine.
 set die [$block getDieArea]
-set west_edge [$die xMax]
-set spine_low [$die xMin]
-set spine_high [$die xMax]
-set east_edge [$die xMin]
-set row_low [$die yMax]
-set row_high [$die yMin]
-set pair_rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} {
-    continue
-  }
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
-    error "place: cannot read the bank number from [$inst getName]"
-  }
-  set box [$inst getBBox]
-  set row_low [expr {min($row_low, [$box yMin])}]
-  set row_high [expr {max($row_high, [$box yMax])}]
-  if {$bank % 2 == 0} {
-    set west_edge [expr {min($west_edge, [$box xMin])}]
-    set spine_low [expr {max($spine_low, [$box xMax])}]
-  } else {
-    set spine_high [expr {min($spine_high, [$box xMin])}]
-    set east_edge [expr {max($east_edge, [$box xMax])}]
-  }
-  dict set pair_rows [expr {$bank / 2}] [list [$box yMin] [$box yMax]]
-}
-set rows_middle [expr {($row_low + $row_high) / 2}]
+dict with [top_regions] {}
 puts [format "place: west region to %.3f um, spine %.3f to %.3f um, rows centered at %.3f um" \
   [expr {$west_edge / 1e3}] [expr {$spine_low / 1e3}] [expr {$spine_high / 1e3}] [expr {$rows_middle / 1e3}]]
+
+# Divide the west region's width
+# The row fences take a column along the partitions' pins, the loop and the merge a column along the west pins,
+# and a lane between them stays free at every height. Runs 40, 41 and 43 closed a band of the region with fences,
+# the nets across the band stayed long, and the repair then added 36,000 to 59,000 buffers.
+set reset_width [expr {round($::env(RESET_FENCE_WIDTH) * 1e3)}]
+set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
+set lane [expr {round($::env(FENCE_LANE_SHARE) * ($west_edge - [$die xMin]))}]
+set west_fences_edge [expr {$west_edge - $depth - $lane}]
+puts [format "place: west fences to %.3f um, free lane %.3f um, row fences from %.3f um" \
+  [expr {$west_fences_edge / 1e3}] [expr {$lane / 1e3}] [expr {($west_edge - $depth) / 1e3}]]
 
 # Fence a group of cells into a column of a region around a height
 # The fence spans the column's width, and its height follows from the cells' area at the given density. The
@@ -180,11 +164,10 @@ proc group_cells {flops sources} {
 # channel, so that the one-cycle loop stays short. Logic that only feeds the loop from other registers, such as
 # the line match from AG, stays out of the fence. The strip along the west edge stays free for the reset fence
 # and the port buffers.
-set reset_width [expr {round($::env(RESET_FENCE_WIDTH) * 1e3)}]
 set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
 set loop_insts [group_cells $loop_flops [get_pins -of_objects $loop_flops -filter "direction == output"]]
-set loop_half [fence_half $loop_insts [expr {$west_edge - [$die xMin] - $reset_width}] $::env(FENCE_DENSITY)]
-fence_cells select_loop $loop_insts [expr {[$die xMin] + $reset_width}] $west_edge $rows_middle $loop_half
+set loop_half [fence_half $loop_insts [expr {$west_fences_edge - [$die xMin] - $reset_width}] $::env(FENCE_DENSITY)]
+fence_cells select_loop $loop_insts [expr {[$die xMin] + $reset_width}] $west_fences_edge $rows_middle $loop_half
 
 # Fence the reset synchronizer at the rst_n pin
 # The reset's max delay runs from rst_n through the synchronizer's test-mode bypass to the reset registers of
@@ -210,12 +193,12 @@ foreach cell [get_fanout -from [get_pins -of_objects $reset_flops -filter "direc
 fence_cells reset $reset_insts [$die xMin] [expr {[$die xMin] + $reset_width}] [lindex [pin_center rst_n] 1] \
   [fence_half $reset_insts $reset_width $::env(FENCE_DENSITY)]
 
-# Fence each row's port registers beside the row
-# Each entry names a group, whether its pattern counts pairs, banks or pairs in the spine, and a regular
-# expression over register names in which %d stands for the pair or bank. The west column's groups stand at the
-# west region's east edge and the east column's in the spine, each at its own row's height. The last few levels
-# of logic ahead of the flops join them, unless another fence holds them already. Patterns that match nothing
-# are skipped, so that the list serves per-pair and per-bank registers alike.
+# Fence each row's registers at the row's height
+# Each entry of ROW_FENCE_FLOPS names a group, whether its number counts banks or pairs, whether it takes
+# registers with the last few levels of logic ahead of them ("flops") or cells by name ("cells"), where it stands,
+# and a regular expression in which %d stands for the number. A group stands in the west region's column along
+# the partitions' pins ("region"), beside its bank's pins ("pins", the spine for the east column), or in the spine
+# ("spine"). Cells that an earlier group took stay in it, and patterns that match nothing are skipped.
 proc near_fanin {flops levels} {
   set insts {}
   foreach cell $flops {
@@ -243,114 +226,72 @@ foreach cell [all_registers -cells] {
   }
 }
 
-# Find the cells that a row's two banks' registers both drive directly
-# The merge ORs each row's two capture registers, and those gates have no register or name of their own.
-proc row_or_cells {registers pattern pair} {
-  set driven {}
-  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set expression [string map [list %d $bank] $pattern]
-    set flops {}
-    foreach register $registers {
-      if {[regexp $expression [lindex $register 0]]} {
-        lappend flops [lindex $register 1]
-      }
-    }
-    set names [dict create]
-    if {[llength $flops] > 0} {
-      foreach cell [get_fanout -from [get_pins -of_objects $flops -filter "direction == output"] -flat -only_cells \
-          -levels 1] {
-        dict set names [get_full_name $cell] $cell
-      }
-    }
-    lappend driven $names
-  }
-  set insts {}
-  dict for {name cell} [lindex $driven 0] {
-    if {![dict exists [lindex $driven 1] $name]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && [$inst getGroup] eq "NULL"} {
-      lappend insts $inst
-    }
-  }
-  return $insts
-}
-
-# Fences of one row and column are stacked from the row's middle outward, first away from the rows' middle and
-# then toward it, so that the last group of a row, the OR of its two banks, faces the merge. A group of kind "or"
-# takes a pair's OR of its two banks' registers of the pattern, and one of kind "cells" the cells whose names match,
-# both in the west column.
-set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
-set stacks [dict create]
-foreach {name kind pattern} $::env(ROW_FENCE_FLOPS) {
-  foreach index [expr {$kind eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
-    if {$kind eq "or"} {
-      set insts [row_or_cells $registers $pattern $index]
-      if {[llength $insts] == 0} {
-        continue
-      }
-    } elseif {$kind eq "cells"} {
-      set expression [string map [list %d $index] $pattern]
+# Stack each row's groups of a column from the merge's side outward
+# The groups stand in the order of ROW_FENCE_FLOPS, the first farthest from the rows' middle, so that the last,
+# the row's OR, faces the merge.
+set groups [dict create]
+foreach {name count select place pattern} $::env(ROW_FENCE_FLOPS) {
+  foreach index [expr {$count eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
+    set expression [string map [list %d $index] $pattern]
+    if {$select eq "cells"} {
       set insts {}
       foreach inst [$block getInsts] {
         if {[$inst getGroup] eq "NULL" && [regexp $expression [string map {\\ {}} [$inst getName]]]} {
           lappend insts $inst
         }
       }
-      if {[llength $insts] == 0} {
-        continue
-      }
     } else {
-      set expression [string map [list %d $index] $pattern]
       set flops {}
       foreach register $registers {
         if {[regexp $expression [lindex $register 0]]} {
           lappend flops [lindex $register 1]
         }
       }
-      if {[llength $flops] == 0} {
-        continue
-      }
-      set insts [near_fanin $flops $::env(ROW_FENCE_LEVELS)]
+      set insts [expr {[llength $flops] ? [near_fanin $flops $::env(ROW_FENCE_LEVELS)] : {}}]
     }
-    set pair [expr {$kind eq "bank" ? $index / 2 : $index}]
-    set column [expr {($kind eq "bank" && $index % 2 == 1) || $kind eq "spine" ? "spine" : "west"}]
-    if {$column eq "spine"} {
-      set x_low $spine_low
-      set x_high $spine_high
-    } else {
-      set x_low [expr {$west_edge - $depth}]
-      set x_high $west_edge
+    if {[llength $insts] == 0} {
+      continue
     }
-    set half [fence_half $insts [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)]
-    lassign [dict get $pair_rows $pair] low high
-    set key "$column $pair"
-    set north [expr {$low + $high >= 2 * $rows_middle}]
-    if {![dict exists $stacks $key]} {
-      set center [expr {($low + $high) / 2}]
-      dict set stacks $key [list [expr {$center - $half}] [expr {$center + $half}] 0]
-    } else {
-      lassign [dict get $stacks $key] bottom top count
-      if {($count % 2 == 0) == $north} {
-        set center [expr {$top + $half}]
-        set top [expr {$top + 2 * $half}]
-      } else {
-        set center [expr {$bottom - $half}]
-        set bottom [expr {$bottom - 2 * $half}]
-      }
-      dict set stacks $key [list $bottom $top [expr {$count + 1}]]
+    set pair [expr {$count eq "bank" ? $index / 2 : $index}]
+    set east [expr {$count eq "bank" && $index % 2 == 1}]
+    set column [expr {$place eq "spine" || ($place eq "pins" && $east) ? "spine" : "region"}]
+    set group [odb::dbGroup_create $block ${name}_$index]
+    foreach inst $insts {
+      $group addInst $inst
     }
-    fence_cells ${name}_$index $insts $x_low $x_high $center $half
+    dict lappend groups "$column $pair" [list ${name}_$index $insts]
   }
 }
 
-# Fence the merge by the result pins, one slice a lane
-# Each lane's hold slot bits and output register bits stand in a slice of their own, stacked in the order of the
-# out_* pins, so that each bit of a row bus runs to one height. In one block the merge's registers mixed their
-# bits, and every row bus crossed the block several times (run 36). Registers of no lane, the merge's control,
-# stand between lanes 8 and 7. The stack is centered on the out_* pins, west of the row fences' column and below
-# the select loop's fence.
+dict for {key members} $groups {
+  lassign $key column pair
+  if {$column eq "spine"} {
+    set x_low $spine_low
+    set x_high $spine_high
+  } else {
+    set x_low [expr {$west_edge - $depth}]
+    set x_high $west_edge
+  }
+  set halves [lmap member $members {fence_half [lindex $member 1] [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)}]
+  set height [expr {2 * [tcl::mathop::+ {*}$halves]}]
+  lassign [dict get $pair_rows $pair] low high
+  set north [expr {$low + $high >= 2 * $rows_middle}]
+  set edge [expr {($low + $high) / 2 + ($north ? $height / 2 : -$height / 2)}]
+  foreach member $members half $halves {
+    lassign $member name insts
+    odb::dbGroup_destroy [$block findGroup $name]
+    set center [expr {$north ? $edge - $half : $edge + $half}]
+    set edge [expr {$north ? $edge - 2 * $half : $edge + 2 * $half}]
+    fence_cells $name $insts $x_low $x_high $center $half
+  }
+}
+
+# Fence the merge by the result pins, one slice a word
+# Each slice holds one word of the folded hold slots and the two output lanes that the word can fill (lanes j and
+# j + 8 at LANES = 8), stacked in the order of the out_* pins, so that each bit of a row bus runs to one height.
+# In one block the merge's registers mixed their bits, and every row bus crossed the block several times (run 36).
+# Registers of no slice, the merge's control, stand in the middle of the stack. The stack is centered on the out_*
+# pins, in the column of the west fences, below the select loop's fence.
 set slice_flops [dict create]
 foreach register $registers {
   set name [lindex $register 0]
@@ -360,7 +301,7 @@ foreach register $registers {
   set slice control
   foreach {pattern bits} $::env(MERGE_LANE_FLOPS) {
     if {[regexp $pattern $name -> index]} {
-      set slice [expr {$index / $bits}]
+      set slice [expr {($index / $bits) % $::env(MERGE_SLICES)}]
       break
     }
   }
@@ -370,7 +311,7 @@ if {[dict size $slice_flops] > 0} {
   set lanes [lsort -integer -decreasing [dict keys [dict remove $slice_flops control]]]
   set order [concat [lrange $lanes 0 [expr {[llength $lanes] / 2 - 1}]] control \
     [lrange $lanes [expr {[llength $lanes] / 2}] end]]
-  set merge_width [expr {$west_edge - $depth - [$die xMin]}]
+  set merge_width [expr {$west_fences_edge - [$die xMin]}]
   set slices {}
   set height 0
   foreach slice $order {
@@ -392,7 +333,7 @@ if {[dict size $slice_flops] > 0} {
   set top [expr {min($top, $rows_middle - $loop_half)}]
   foreach entry $slices {
     lassign $entry slice insts half
-    fence_cells merge_$slice $insts [$die xMin] [expr {$west_edge - $depth}] [expr {$top - $half}] $half
+    fence_cells merge_$slice $insts [$die xMin] $west_fences_edge [expr {$top - $half}] $half
     set top [expr {$top - 2 * $half}]
   }
 }
@@ -413,6 +354,46 @@ if {[llength $link_flops] > 0} {
   set half [fence_half $link_insts [expr {[$die xMax] - $east_edge}] $::env(LINK_FENCE_DENSITY)]
   set half [expr {min($half, ($row_high - $row_low) / 2)}]
   fence_cells link $link_insts $east_edge [$die xMax] $rows_middle $half
+}
+
+# Check the free lane beside the fences
+# At every height of the west region, the widest span that no fence covers must be at least FENCE_LANE_SHARE of
+# the region's width.
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box xMin] < $west_edge} {
+      lappend fence_boxes [list [$box xMin] [$box yMin] [expr {min([$box xMax], $west_edge)}] [$box yMax]]
+    }
+  }
+}
+set heights [lsort -integer -unique [concat {*}[lmap box $fence_boxes {list [lindex $box 1] [lindex $box 3]}]]]
+set narrowest [list [expr {$west_edge - [$die xMin]}] 0]
+foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+  set y [expr {($low + $high) / 2}]
+  set spans {}
+  foreach box $fence_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 < $y && $y1 > $y} {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set free 0
+  set x [$die xMin]
+  foreach span [concat $spans [list [list $west_edge $west_edge]]] {
+    set free [expr {max($free, [lindex $span 0] - $x)}]
+    set x [expr {max($x, [lindex $span 1])}]
+  }
+  if {$free < [lindex $narrowest 0]} {
+    set narrowest [list $free $y]
+  }
+}
+lassign $narrowest free y
+puts [format "place: narrowest free lane of the west region %.3f um at y %.1f um, %.0f%% of its width" \
+  [expr {$free / 1e3}] [expr {$y / 1e3}] [expr {100.0 * $free / ($west_edge - [$die xMin])}]]
+if {$free < $::env(FENCE_LANE_SHARE) * ($west_edge - [$die xMin]) - 1} {
+  error "place: the fences leave a lane of [expr {$free / 1e3}] um free at y [expr {$y / 1e3}] um"
 }
 
 # Place globally, timing driven
@@ -572,87 +553,4 @@ global_route -allow_congestion -congestion_iterations $::env(CONGESTION_PASSES) 
   -skip_large_fanout_nets $::env(CONGESTION_MAX_FANOUT) -congestion_report_file $reports/place_congestion.rpt -verbose
 write_guides $reports/place.guide
 
-# Measure the vertical demand at each cut of the west region
-# Each net's guides on a vertical layer are merged into runs, and a run that crosses a horizontal cut takes one
-# track there. The cut spans the west region and the west column, over which M7 carries vertical wires too, with
-# their repeaters in the row channels. Tracks count after the route's adjustments.
-set column_edge $spine_low
-set runs [dict create]
-set guides [open $reports/place.guide]
-set net ""
-while {[gets $guides line] >= 0} {
-  if {[llength $line] == 1 && $line ni {( )}} {
-    set net $line
-    continue
-  }
-  if {[llength $line] != 5 || [lindex $line 4] ni {M3 M5 M7}} {
-    continue
-  }
-  lassign $line x0 y0 x1 y1 layer
-  if {$x0 >= $column_edge || ($x0 >= $west_edge && $layer ne "M7")} {
-    continue
-  }
-  dict lappend runs [list $net $layer $x0] [list $y0 $y1]
-}
-close $guides
-set crossings {}
-dict for {key spans} $runs {
-  set spans [lsort -integer -index 0 $spans]
-  lassign [lindex $spans 0] low high
-  foreach span [concat [lrange $spans 1 end] {{-1 -1}}] {
-    lassign $span next_low next_high
-    if {$next_low >= 0 && $next_low <= $high} {
-      set high [expr {max($high, $next_high)}]
-      continue
-    }
-    lappend crossings [list $low $high [expr {[lindex $key 2] < $west_edge}]]
-    lassign $span low high
-  }
-}
-
-# Count the tracks of the region and of M7 over the column
-set tech [ord::get_db_tech]
-set region_tracks 0.0
-set column_tracks 0.0
-foreach layer {M3 M5 M7} {
-  set grid [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
-  set step [expr {[lindex $grid 1] - [lindex $grid 0]}]
-  set share [expr {1 - [dict get $::env(ROUTE_LAYER_ADJUSTMENT) $layer]}]
-  set region_tracks [expr {$region_tracks + double($west_edge - [$die xMin]) / $step * $share}]
-  if {$layer eq "M7"} {
-    set column_tracks [expr {double($column_edge - $west_edge) / $step * $share}]
-  }
-}
-
-# Find the busiest cut
-set cut_step [expr {round(5.4 * 1e3)}]
-set worst [list 0 0 0]
-set demand_lines {}
-for {set cut [expr {$row_low + $cut_step}]} {$cut < $row_high} {incr cut $cut_step} {
-  set inside 0
-  set over 0
-  foreach crossing $crossings {
-    lassign $crossing low high in_region
-    if {$low < $cut && $high > $cut} {
-      if {$in_region} {
-        incr inside
-      } else {
-        incr over
-      }
-    }
-  }
-  lappend demand_lines [format "%.1f %d %d" [expr {$cut / 1e3}] $inside $over]
-  if {$inside + $over > [lindex $worst 1] + [lindex $worst 2]} {
-    set worst [list $cut $inside $over]
-  }
-}
-set out [open $reports/place_west_demand.txt w]
-puts $out "# cut (um), wires in the west region, wires on M7 over the west column"
-puts $out [join $demand_lines "\n"]
-close $out
-lassign $worst cut inside over
-puts [format "place: west region busiest cut at y %.1f um, %d wires in the region and %d on M7 over the column" \
-  [expr {$cut / 1e3}] $inside $over]
-puts [format "place: west region tracks %.0f, M7 over the column %.0f, demand %.0f%% of both, %.0f%% of the region's" \
-  $region_tracks $column_tracks [expr {100.0 * ($inside + $over) / ($region_tracks + $column_tracks)}] \
-  [expr {100.0 * $inside / $region_tracks}]]
+report_west_demand place $reports/place.guide
