@@ -418,7 +418,9 @@ def check_top_geometry(report, block, settings, banks):
                     or inst.getName().startswith("spare"):
                 continue
             box = inst.getBBox()
-            if strip[0] <= box.xCenter() < strip[2] and strip[1] <= box.yCenter() < strip[3]:
+            x = (box.xMin() + box.xMax()) / 2
+            y = (box.yMin() + box.yMax()) / 2
+            if strip[0] <= x < strip[2] and strip[1] <= y < strip[3]:
                 logic.append(inst.getName())
         report.item("south strip", blocked and not logic,
                     f"{'blocked' if blocked else 'not blocked'} for placement, {len(logic)} logic cells in it"
