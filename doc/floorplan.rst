@@ -262,21 +262,22 @@ partition's abstract blocks M1 to M5.
 ===============  ============  ============================================================
 Region           Width         Contents
 ===============  ============  ============================================================
-west region      63.990 um     IN, AG and LM beside the instruction pins north of the
+west region      109.998 um    IN, AG and LM beside the instruction pins north of the
                                middle, SEL's loop and issue registers at the middle, the
                                merge with its hold slots and output register beside the
-                               result pins south of it, the west column's port and capture
-                               registers and each row's OR, the reset synchronizer at
-                               ``rst_n``, reset distribution, the clock root
+                               result pins south of it, both columns' port and capture
+                               registers and each row's OR at the row's height, the reset
+                               synchronizer at ``rst_n``, reset distribution, the clock root
 west column      182.952 um    banks 0, 2, 4 and 6, pin edge abutting the west region
-spine            11.988 um     the east column's port and capture registers, each row's
+spine            11.988 um     the east column's fold gates at its result pins, each row's
                                copy of the fill head, repeaters of the crossings, clock
                                branches
 east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
 east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
                                both L2 credit counters and the L2 port registers
 north strip      9.990 um      ring node, reset synchronizers, scan ports
-south strip      28.080 um     no assigned logic, it holds the aspect (see below)
+south strip      103.680 um    decoupling and spare cells only, blocked for placement; it
+                               holds the aspect (see below)
 row channels     11.340 um     clock branches and repeaters of the vertical wires over the
                                west column
 ===============  ============  ============================================================
@@ -295,16 +296,25 @@ which is how the specification's 1.8:1 is read. Logic that does not fit the
 west region goes to a south strip, which raises the aspect, never to a wider
 die. The west region and the strips are margins of the die, not channels.
 
-The width is 63.990 + 2 x 182.952 + 11.988 + 15.012 = 456.894 um. The height
-is 2.160 + 28.080 + 4 x 170.100 + 3 x 11.340 + 9.990 = 754.650 um, so the die
-is 456.894 x 754.650 um and its aspect is 1.652. The core stops 2.160 um
-inside the south and north edges, because the outer rails of a core that fills
-the die would stand half outside it. The north strip includes this margin.
+The width is 109.998 + 2 x 182.952 + 11.988 + 15.012 = 502.902 um. Without a
+south strip the height would be 2.160 + 4 x 170.100 + 3 x 11.340 + 9.990 =
+726.570 um, an aspect of 1.445. An aspect of 1.65 needs 829.788 um, so the
+south strip takes the next step of the origin grid above 103.218 um, 48 steps
+or 103.680 um. The height is then 830.250 um after the north strip is rounded
+to the row height, the die is 502.902 x 830.250 um and its aspect is 1.651.
+One step less (101.520 um) gives 1.647. The core stops 2.160 um inside the
+south and north edges, because the outer rails of a core that fills the die
+would stand half outside it. The north strip includes this margin.
+
+The south strip holds no logic. The floorplan stage puts a placement blockage
+over it, so that neither the placer nor the repairs put cells there, and it is
+kept for the decoupling cells and spare cells that a production block carries
+for metal ECOs.
 
 Sizing the west region
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two rules size the west region, and the first placement measures both.
+Two rules size the west region, and every placement measures both.
 
 * Its cell density stays within 55% after the clock tree and hold repair. The
   tree and the hold buffers added about a quarter to the top's cell area in
@@ -325,11 +335,46 @@ M7          0.064 um     0.05        14.8             west region and
 
 A region of width *W* therefore has 53.4 *W* tracks, and M7 over the
 182.952 um column adds 2,716. The placement stage measures the demand from the
-route guides of its congestion estimate. Each net's guides on one vertical
-layer are merged into runs, and every run that crosses a cut counts once. The
-stage writes the count for every 5.4 um cut to ``place_west_demand.txt`` and
-prints the busiest, and it prints each region's density from the cells whose
-center lies in it.
+route guides of its congestion estimate, and the global route of the
+placement from its own guides. Each net's guides on one vertical layer are
+merged into runs, and every run that crosses a cut counts once. Each stage
+writes the count for every 5.4 um cut to ``*_west_demand.txt`` and the nets
+across the busiest cut to ``*_busiest_cut_nets.txt``, and prints the busiest
+cut. The placement stage also prints each region's density from the cells
+whose center lies in it.
+
+The current width comes from run 42's busiest cut, 42 um north of the middle,
+whose wires were traced to the registers at their ends
+(``runs/ushuaia_l1d_placement.rst``). Folding each bank's beat to its lane
+group halves every row bus, from 535 to 279 bits, and the row results shrink
+in that ratio. The rest of the cut's traffic does not depend on the beat.
+
+=======================================================  ========  ===========
+Traffic at run 42's busiest cut                          Run 42    Folded
+=======================================================  ========  ===========
+rows 0 and 1's results to the merge                      1,728     901
+instruction buffer data into the store operation         668       668
+store operation on to the link's store slots             433       433
+row 1's fill copy on its way to ``g_port[2]``            553       553
+the instruction buffer's own fields                      1,310     1,310
+other                                                    2,120     2,120
+all, in the region and on M7 over the column             6,812     5,985
+=======================================================  ========  ===========
+
+At 70% the folded demand needs 5,985 / 0.70 = 8,550 tracks, so 53.4 *W* +
+2,716 >= 8,550 gives *W* >= 109.3 um. The region is 110 um, 109.998 um on the
+site grid, with 5,873 tracks of its own and 8,589 in all, so the folded
+demand would take 69.7% of them. The east column's port and capture registers
+join the region at their row's height, and their wires run east and west, so
+they add little to a horizontal cut. The region's 90,851 um2 hold run 42's
+11,722 um2 of cells at 12.9%, far under 44%, before the east column's
+registers move in and the fold removes about 4,000 flops.
+
+The first placement of the folded RTL measures the cut demand and density at
+this width, and that measurement fixes the final width.
+
+Earlier widths
+~~~~~~~~~~~~~~
 
 Run 29 placed the RTL of the time, with one row register for each pair, on a
 45 um region. Its density left ample room, but its busiest cut needed more
@@ -383,9 +428,9 @@ earlier RTL (run 37), but the PT RTL reads 111% (run 42). Its busiest cut,
 42 um north of the middle, carries rows 0 and 1's results to the merge (1,728
 wires), the instruction buffer's store data into SEL's store operation and on
 to the link (about 1,100), and row 1's fill copy on its way to
-``g_port[2]`` (553). At 70% that demand would need a region of 131 um and a
-south strip of about 140 um, so the region stays at 64 um, and the rule is not
-met with the current placement.
+``g_port[2]`` (553). At 70% that demand would have needed a region of 131 um
+and a south strip of about 140 um, so the region stayed at 64 um until the
+beats were folded, which sizes it now (see above).
 
 M6 over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -441,14 +486,14 @@ pin lies on an M4 track of the top.
 ======  =====  ======  ===========  ====================
 Bank    Pair   Column  Orientation  Origin (um)
 ======  =====  ======  ===========  ====================
-0       0      west    MY           (63.990, 574.560)
-1       0      east    MY           (258.930, 574.560)
-2       1      west    MY           (63.990, 393.120)
-3       1      east    MY           (258.930, 393.120)
-4       2      west    MY           (63.990, 211.680)
-5       2      east    MY           (258.930, 211.680)
-6       3      west    MY           (63.990, 30.240)
-7       3      east    MY           (258.930, 30.240)
+0       0      west    MY           (109.998, 650.160)
+1       0      east    MY           (304.938, 650.160)
+2       1      west    MY           (109.998, 468.720)
+3       1      east    MY           (304.938, 468.720)
+4       2      west    MY           (109.998, 287.280)
+5       2      east    MY           (304.938, 287.280)
+6       3      west    MY           (109.998, 105.840)
+7       3      east    MY           (304.938, 105.840)
 ======  =====  ======  ===========  ====================
 
 Top pins
@@ -467,9 +512,11 @@ west    1,095  M4 M6   0.225 um    instruction pins in a 250 um span that starts
                                    south: lanes 15 to 0, then ``in_valid``,
                                    ``in_store``, ``in_id``, ``in_base``,
                                    ``in_ready``, then ``rst_n`` and ``clk``
-west    535    M4 M6   0.218 um    result pins in a 120 um span that starts 1 um
+west    535    M4 M6   0.221 um    result pins in a 120 um span that starts 1 um
                                    south of the middle, north to south:
-                                   ``out_valid``, ``out_id``, then lanes 15 to 0
+                                   ``out_valid``, ``out_id``, then lanes 15 and
+                                   7, 14 and 6, down to 8 and 0, the two lanes'
+                                   bits alternating
 east    576    M4 M6   0.623 um    in a 360 um span centered on the middle of the
                                    rows, north to south: ``l2_req_data``,
                                    request control, fill control,
@@ -481,8 +528,10 @@ north   194    M5 M7   2.323 um    west to east: ``ring_clk``, ``ring_rst_n``,
 ======  =====  ======  ==========  ================================================
 
 An instruction lane group holds that lane's ``in_offset``, ``in_data`` and
-``in_mask`` bits, and a result lane group its ``out_data`` and ``out_mask``
-bits. Upper lanes come first, as they leave the partitions at the north end.
+``in_mask`` bits. A result group holds the ``out_data`` and ``out_mask`` bits
+of lanes *j* + 8 and *j*, alternating bit by bit, because both lanes take their
+words from word *j* of a folded beat. The merge's slice for word *j* then
+stands beside all of its pins.
 The instruction pins (``WEST_INSTRUCTION_SPAN``) and the result pins
 (``WEST_RESULT_SPAN``) take spans of their own on either side of the middle,
 2 um apart (``WEST_PIN_GAP``). The front stages then stand beside their lanes
@@ -543,8 +592,8 @@ array offset by half a pitch in both directions. A pad is centered on a strap
 of the other rail, so it covers two M9 straps of its own. The power grid stage
 writes ``power_sources.toml`` beside its database, with five source points
 along each of those two straps under every pad, in the form that the sign-off
-configuration takes under ``[power]``. The grid of the 456.894 x 754.650 um
-die has 135 VDD pads and 112 VSS pads, 2,470 source points in all. Every point
+configuration takes under ``[power]``. The grid of the 502.902 x 830.250 um
+die has 170 VDD pads and 144 VSS pads, 3,140 source points in all. Every point
 lies on an M9 strap of its own rail, and ``signoff/ushuaia_l1d.toml`` holds
 them as its power sources, so they must be copied again when the die changes.
 
@@ -580,10 +629,19 @@ cells' area at a set density. They are lifted before legalization, because
 the repair buffers join no fence and the legalizer would have to move them all
 out.
 
+The west region's width is divided into three columns. The row fences take
+the 20 um along the partitions' pins (``ROW_FENCE_DEPTH``), the loop and the
+merge take a column along the west pins, and a lane of 34% of the region's
+width (``FENCE_LANE_SHARE``) stays free between them at every height. The
+place stage measures the widest span that no fence covers at every height and
+stops when it is narrower than that share. In runs 40, 41 and 43 the fences
+closed a band of the region to every other cell, the nets across the band
+stayed long, and the repair added 36,000 to 59,000 buffers.
+
 =================  ==============================================  ==============================
 Fence              Cells                                           Place
 =================  ==============================================  ==============================
-``select_loop``    SEL's loop state (remaining masks, pending      the west region's width less
+``select_loop``    SEL's loop state (remaining masks, pending      the west fences' column less
                    flags, read pointer copies), the credit         the reset strip, at the middle
                    counters, SEL's copy of the fill head, the      of the rows
                    invalidate command and SEL's issue registers
@@ -592,49 +650,60 @@ Fence              Cells                                           Place
                    operation), with the logic between them
 ``reset``          the reset synchronizer and its test-mode        a 6 um strip along the west
                    bypass                                          edge at ``rst_n``
-``port_b``         bank *b*'s port registers                       beside bank *b*'s pins at its
-                   (``u_select.g_port[b]``) and ``bank_reset``     row's height: the west
-``capture_b``      bank *b*'s capture registers                    region's east 15 um for the
-                   (``u_merge.g_capture[b]``) and                  west column, the spine for
-                   ``capture_reset``                               the east column
-``row_p``          the cells of row *p*'s OR                       beside the west column's
-                   (``u_merge.g_row[p].u_or``)                     registers of the row, on the
-                                                                   side toward the merge
+``port_b``         bank *b*'s port registers                       the row fences' column at the
+                   (``u_select.g_port[b]``) and ``bank_reset``     row's height, both columns
+``fold_b``         bank *b*'s fold gates                           beside bank *b*'s result pins:
+                   (``u_merge.g_capture[b].u_fold``)               the row fences' column for the
+                                                                   west column, the spine for the
+                                                                   east column
+``capture_b``      bank *b*'s capture registers                    the row fences' column at the
+                   (``u_merge.g_capture[b]``) and                  row's height, both columns
+                   ``capture_reset``
+``row_p``          the cells of row *p*'s OR                       the row fences' column, on the
+                   (``u_merge.g_row[p].u_or``)                     side toward the merge
 ``fill_p``         row *p*'s copy of the fill head                 the spine, at the row's height
                    (``u_link.g_fill_row[p]``)
-``merge_l``        lane *l*'s hold slot bits and output register   one slice a lane, stacked in
-                   bits, with the merge's control in a slice       the order of the result pins
-                   between lanes 8 and 7                           and centered on them, west of
-                                                                   the row fences' column and
-                                                                   south of the loop
+``merge_w``        word *w*'s hold slot bits and the output        one slice a word, stacked in
+                   register bits of lanes *w* and *w* + 8, with    the order of the result pins
+                   the merge's control in a slice between words    and centered on them, in the
+                   4 and 3                                         west fences' column, south of
+                                                                   the loop
 ``link``           every other register of ``u_link``              the east strip, at the middle
                                                                    of the rows
 =================  ==============================================  ==============================
 
-The row fences take the flops and the two levels of logic ahead of them, and
-the fences of one row and column are stacked from the row's middle outward,
-first away from the middle of the rows, so that the row OR ends up between
-the capture registers and the merge. The patterns are regular expressions in
-``ROW_FENCE_FLOPS``, one for each kind of group, and a pattern that matches
-nothing is skipped. An entry of the kind ``cells`` takes cells by name, which
-finds the row OR because synthesis keeps ``l1d_row_or`` as a module of its
-own. Flattened, synthesis folded the merge's lookup and fill selects into the
-row's gates, and every row sent two 535-bit buses to the merge (run 37). An
-entry of the kind ``or`` takes the gates that a pair's two banks' registers
-both drive directly, which found the OR of the flattened netlist. An entry of
-the kind ``spine`` places a pair's group in the spine at its row.
+The ``flops`` entries of ``ROW_FENCE_FLOPS`` take the registers and the two
+levels of logic ahead of them, and the ``cells`` entries take cells by name,
+which finds the fold and the row OR because synthesis keeps ``l1d_beat_fold``
+and ``l1d_row_or`` as modules of their own. A cell that an earlier entry took
+stays in that fence, so the fold comes before the capture registers and the
+capture fence does not draw the east column's fold gates out of the spine. The
+groups of one row and column are stacked in the order of the list, the first
+farthest from the rows' middle, so that the row OR ends up between the
+capture registers and the merge. Flattened, synthesis folded the merge's
+selects into the row's gates, and every row sent two buses to the merge
+(run 37).
+
+Both columns' port and capture registers stand in the west region. The east
+column's registers are then about 200 um from their pins, and that crossing
+of the west partition on M6 is paid from the partition's port budgets (300 ps
+in, 400 ps out), not from PT and the capture trip. In runs 35 to 42 the east
+column's registers stood in the spine, the crossing sat inside those two
+trips, and they were the east column's worst groups. Only the folded beat
+crosses, since the fold's gates stand at the east column's result pins.
 
 The merge is cut into slices because each bit of a row bus reaches every hold
 slot and the output register. In one block its registers mixed their bits,
 and every row bus crossed the block several times (run 36). In slices ordered
 like the ``out_*`` pins, each bit runs to one height. ``MERGE_LANE_FLOPS``
-reads a register's bit index from its name and gives the bits per lane.
+reads a register's bit index from its name and gives the bits per lane, and
+lanes *w* and *w* + 8 share slice *w* (``MERGE_SLICES``).
 
-SEL's issue registers stand in the loop's fence, which makes it 88 um tall.
-A fence of their own north of the loop left no free room in the west region
-from the merge to the issue fence, and global placement then left about
-13,000 nets over their slew limit (runs 40 and 41). The select copies
-``u_merge.g_copy`` stay outside the merge's fence. The fences stand at 35% density, the merge's slices at 50%
+SEL's issue registers stand in the loop's fence. A fence of their own north
+of the loop closed the region's band from the merge to the issue fence, and
+global placement then left about 13,000 nets over their slew limit (runs 40
+and 41). The select copies ``u_merge.g_copy`` stay outside the merge's fence.
+The fences stand at 35% density, the merge's slices at 50%
 (``MERGE_FENCE_DENSITY``) and the link's at 55% (``LINK_FENCE_DENSITY``),
 which at 35% stretched the fill queue over 553 um of the 15 um strip (run 31).
 
@@ -656,6 +725,8 @@ spine, row channels    wider than 0 and at most 12 um, each channel measured on
                        its own
 margins                the west region and the east, north and south strips
                        within 2.2 um of their settings
+south strip            covered by a placement blockage, and holding no cell but
+                       taps, decoupling cells and spare cells
 aspect                 height over width from 1.65 to 1.95
 pin sides              ``in_*``, ``out_*``, ``clk`` and ``rst_n`` on the west
                        edge, ``l2_*`` on the east edge, ``ring_*``, ``scan_*``
@@ -668,7 +739,14 @@ The channel and aspect limits are written in the script, not read from the
 settings, so that a setting cannot widen them. A settings file with a 14 um
 spine (and a raised ``MAX_CHANNEL``, so that the floorplan stage does not
 stop first) fails with ``check_floorplan: FAIL spine: 13.986 um, limit
-12.0 um``.
+12.0 um``. The settings of the 64 um region, read against the database of the
+110 um one, fail with these lines:
+
+.. code-block:: text
+
+   check_floorplan: FAIL margin west_region: 109.998 um against 64 um
+   check_floorplan: FAIL margin south_strip: 103.680 um against 28 um
+   check_floorplan: FAILED, 2 items
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -717,6 +795,45 @@ global route stage stops when its overflow is above ``ROUTE_MAX_OVERFLOW``
 ``ROUTE_MAX_VIOLATIONS`` (0). Either limit can be raised on the make command
 line, for example to hand a routed layout with known violations to sign-off.
 
+Global route of the placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built only on a placement whose global route fits, and the
+trips between the regions are judged on the global route's parasitics, since
+the placement estimate takes one wire resistance close to M3's (about 32 ohm
+per um against about 12 on M6 and M7) and overstates a repeated 500 um trip.
+``make top-place-groute`` routes the placed database with CUGR, the route
+stage's router, with the route stage's layer adjustments and the clocks still
+ideal.
+
+The crossings go on M6 and M7 as critical nets. The stage reads the worst
+path to each endpoint of every group in ``CROSSING_GROUPS`` with placement
+parasitics, and takes every net on such a path whose pins span at least
+40 um (``CROSSING_MIN_SPAN``), which leaves out the registers' own wiring.
+CUGR gives a layer range of its own only to clock nets, so the stage marks
+these nets as clock nets for the route, with the clock layer range set to
+``CROSSING_LAYERS``, and sets them back afterwards. It then reports the
+overflow, the share of the crossings' guides on M6 and M7, the west region's
+cut demand on the route's guides, WNS and TNS on ``clk`` and on each group,
+and the port budgets below. It fails when the overflow is above
+``ROUTE_MAX_OVERFLOW``, after it has written its database and reports, and
+``top-cts`` runs only after it passes.
+
+==========================  ===============================================  ======
+Budget                      Measured on the paths of                         Limit
+==========================  ===============================================  ======
+``req_west``, ``req_east``  each column's port registers and ``bank_reset``  300 ps
+                            to the partition's ``req_*`` and ``rst_in``
+                            pins, as the arrival at the pin
+``rsp_west``, ``rsp_east``  each column's ``rsp_*`` pins to its capture      400 ps
+                            registers, as the period less the slack and
+                            the arrival at the pin, which counts setup and
+                            uncertainty
+==========================  ===============================================  ======
+
+The groups ``req_*`` and ``rsp_*`` are path groups of their own from
+placement on, so both stages report the same groups.
+
 Running the top flow
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -748,6 +865,9 @@ Target                 Stage
 ``top-scan``           scan flops
 ``top-place``          fences, global placement, chains, repair, detailed
                        placement, reports and a picture
+``top-place-groute``   global route of the placement with ideal clocks, the
+                       crossings on M6 and M7, the cut demand, the groups and
+                       the port budgets on the route's parasitics
 ``top-cts``            clock gate copies, the tree, leaf measurement, setup
                        and hold repair
 ``top-groute``         global route, repair on its wires, antenna check

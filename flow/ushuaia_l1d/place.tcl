@@ -92,7 +92,8 @@ buffer_ports -inputs -outputs
 
 # Find the top's regions from the partitions
 set die [$block getDieArea]
-dict with [top_regions] {}
+set regions [top_regions]
+dict with regions {}
 puts [format "place: west region to %.3f um, spine %.3f to %.3f um, rows centered at %.3f um" \
   [expr {$west_edge / 1e3}] [expr {$spine_low / 1e3}] [expr {$spine_high / 1e3}] [expr {$rows_middle / 1e3}]]
 

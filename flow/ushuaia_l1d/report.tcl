@@ -191,7 +191,8 @@ proc top_regions {} {
 proc report_west_demand {stage guide_file} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  dict with [top_regions] {}
+  set regions [top_regions]
+  dict with regions {}
   set column_edge $spine_low
   set runs [dict create]
   set guides [open $guide_file]
