@@ -177,26 +177,30 @@ Top pins
 ~~~~~~~~
 
 The pin stage spreads each edge's pins evenly, on tracks of two layers taken in
-turn, so that neighbors never share a layer. These figures come from top run 28
-on the first floorplan, and the revised floorplan's runs will replace them.
+turn, so that neighbors never share a layer. These figures come from top run 44
+on the 502.902 x 830.250 um die.
 
 ======  =====  ======  =========  ================================================
 Edge    Pins   Layers  Pitch      Order
 ======  =====  ======  =========  ================================================
-west    1,630  M4 M6   0.439 um   north to south: lanes 15 to 8, ``in_valid``,
-                                  ``in_store``, ``in_id``, ``in_base``, ``rst_n``,
-                                  ``clk``, ``in_ready``, ``out_valid``, ``out_id``,
-                                  lanes 7 to 0
-east    576    M4 M6   1.250 um   north to south: ``l2_req_data``, request
-                                  control, fill control, ``l2_fill_data``
-north   166    M5 M7   2.413 um   west to east: ``ring_clk``, ``ring_rst_n``,
+west    1,095  M4 M6   0.225 um   from 714.06 down to 464.08 um: lanes 15 to 0,
+                                  ``in_valid``, ``in_store``, ``in_id``,
+                                  ``in_base``, ``in_ready``, ``rst_n``, ``clk``
+west    535    M4 M6   0.221 um   from 462.06 down to 342.06 um: ``out_valid``,
+                                  ``out_id``, then lanes 15 and 7, 14 and 6, down
+                                  to 8 and 0, the bits of each two lanes
+                                  alternating
+east    576    M4 M6   0.623 um   from 643.07 down to 283.07 um:
+                                  ``l2_req_data``, request control, fill control,
+                                  ``l2_fill_data``
+north   194    M5 M7   2.558 um   west to east: ``ring_clk``, ``ring_rst_n``,
                                   ``ring_in_*``, ``test_mode``, ``scan_en``,
-                                  ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
-                                  to 47, ``ring_out_*``
+                                  ``scan_in[k]`` beside ``scan_out[k]``,
+                                  ``ring_out_*``
 ======  =====  ======  =========  ================================================
 
-A lane group holds that lane's ``in_offset``, ``in_data``, ``in_mask``,
-``out_data`` and ``out_mask`` bits. The top's supply pins are its vertical M9 straps
+An instruction lane group holds that lane's ``in_offset``, ``in_data`` and
+``in_mask`` bits. The top's supply pins are its vertical M9 straps
 of 1.6 um on a 10 um pitch over the whole die, ``VDD`` halfway between two
 ``VSS`` straps, and its horizontal M8 straps of the same width and pitch over
 the partitions.
