@@ -276,8 +276,8 @@ east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
 east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
                                both L2 credit counters and the L2 port registers
 north strip      9.990 um      ring node, reset synchronizers, scan ports
-south strip      103.680 um    decoupling and spare cells only, blocked for placement; it
-                               holds the aspect (see below)
+south strip      103.680 um    no rows, kept for decoupling and spare cells; it holds the
+                               aspect (see below)
 row channels     11.340 um     clock branches and repeaters of the vertical wires over the
                                west column
 ===============  ============  ============================================================
@@ -306,10 +306,12 @@ One step less (101.520 um) gives 1.647. The core stops 2.160 um inside the
 south and north edges, because the outer rails of a core that fills the die
 would stand half outside it. The north strip includes this margin.
 
-The south strip holds no logic. The floorplan stage puts a placement blockage
-over it, so that neither the placer nor the repairs put cells there, and it is
-kept for the decoupling cells and spare cells that a production block carries
-for metal ECOs.
+The south strip holds no logic. The floorplan stage cuts the rows out of it,
+so that neither the placer nor the repairs can put cells there, and it is kept
+for the decoupling cells and spare cells that a production block carries for
+metal ECOs. A placement blockage over it served the placer too, but the
+global placer counted it against the free area of every fence and diverged
+(GPL-0304), and the placement check failed the taps under it (run 44).
 
 Sizing the west region
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -725,8 +727,8 @@ spine, row channels    wider than 0 and at most 12 um, each channel measured on
                        its own
 margins                the west region and the east, north and south strips
                        within 2.2 um of their settings
-south strip            covered by a placement blockage, and holding no cell but
-                       taps, decoupling cells and spare cells
+south strip            no row, and no cell but taps, decoupling cells and spare
+                       cells
 aspect                 height over width from 1.65 to 1.95
 pin sides              ``in_*``, ``out_*``, ``clk`` and ``rst_n`` on the west
                        edge, ``l2_*`` on the east edge, ``ring_*``, ``scan_*``

@@ -408,9 +408,9 @@ def check_top_geometry(report, block, settings, banks):
     strip = (min(box.xMin() for box in west), block.getCoreArea().yMin(), max(box.xMax() for box in east),
              min(box.yMin() for box in west + east))
     if strip[3] > strip[1]:
-        blocked = any(b.getBBox().xMin() <= strip[0] and b.getBBox().yMin() <= strip[1]
-                      and b.getBBox().xMax() >= strip[2] and b.getBBox().yMax() >= strip[3]
-                      for b in block.getBlockages() if b.getMaxDensity() in (0, 100))
+        rows = [row.getName() for row in block.getRows()
+                if row.getBBox().xMax() > strip[0] and row.getBBox().xMin() < strip[2]
+                and row.getBBox().yMax() > strip[1] and row.getBBox().yMin() < strip[3]]
         logic = []
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -422,9 +422,9 @@ def check_top_geometry(report, block, settings, banks):
             y = (box.yMin() + box.yMax()) / 2
             if strip[0] <= x < strip[2] and strip[1] <= y < strip[3]:
                 logic.append(inst.getName())
-        report.item("south strip", blocked and not logic,
-                    f"{'blocked' if blocked else 'not blocked'} for placement, {len(logic)} logic cells in it"
-                    + (f" (first {logic[0]})" if logic else ""))
+        report.item("south strip", not rows and not logic,
+                    f"{len(rows)} rows and {len(logic)} logic cells in it"
+                    + (f" (first {(rows + logic)[0]})" if rows or logic else ""))
 
     aspect = die.dy() / die.dx()
     report.item("aspect", ASPECT_LOW <= aspect <= ASPECT_HIGH,

@@ -230,17 +230,30 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: top cells %.0f um2 in %.0f um2 of regions, %.1f%%" $cell_area $region_area \
   [expr {100.0 * $cell_area / $region_area}]]
 
-# Cut the rows around the partitions and insert taps
-source $::env(TAPCELL_TCL)
-
-# Keep logic out of the south strip
-# The strip holds the aspect and is kept for decoupling and spare cells, so a placement blockage keeps the placer's
-# and the repairs' cells out of it.
+# Cut the rows out of the south strip
+# The strip holds the aspect and is kept for decoupling and spare cells, so it gets no rows, and neither the placer
+# nor the repairs can put logic there. A placement blockage did the same for the placer, but the global placer
+# counted it against every fence's free area (GPL-0304, run 44) and the placement check failed the taps under it.
 if {[dict exists $regions south_strip]} {
   lassign [dict get $regions south_strip] x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-  puts [format "floorplan: south strip blocked for placement, %.3f x %.3f um" [to_um [expr {$x1 - $x0}]] \
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMin] >= $x0 || [$box xMax] <= $x1} {
+      continue
+    }
+    lassign [list [$row getName] [$row getSite] [$row getOrient] [$row getSpacing]] name site orient spacing
+    lassign [list [$box xMin] [$box yMin] [$box xMax]] low y high
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $low $y $orient HORIZONTAL [expr {($x0 - $low) / $spacing}] $spacing
+    odb::dbRow_create $block ${name}_east $site $x1 $y $orient HORIZONTAL [expr {($high - $x1) / $spacing}] $spacing
+    incr cut
+  }
+  puts [format "floorplan: %d rows cut out of the south strip, %.3f x %.3f um" $cut [to_um [expr {$x1 - $x0}]] \
     [to_um [expr {$y1 - $y0}]]]
 }
+
+# Cut the rows around the partitions and insert taps
+source $::env(TAPCELL_TCL)
 
 close_stage floorplan.odb

@@ -397,16 +397,6 @@ if {$free < $::env(FENCE_LANE_SHARE) * ($west_edge - [$die xMin]) - 1} {
   error "place: the fences leave a lane of [expr {$free / 1e3}] um free at y [expr {$y / 1e3}] um"
 }
 
-# Lift the south strip's blockage while the fences stand
-# The global placer counts a placement blockage against the free area of every fence, which then has none
-# (GPL-0304 in run 44), so the blockage is taken out here and put back for legalization.
-set blockages {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy $blockage
-}
-
 # Place globally, timing driven
 # A routability-driven run spread the spine's cells further and ended with more overflow, not less.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
@@ -420,9 +410,6 @@ foreach region [$block getRegions] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
-}
-foreach box $blockages {
-  odb::dbBlockage_create $block {*}$box
 }
 
 # Sort the scan flops by clock
