@@ -117,7 +117,7 @@ export FENCE_DENSITY = 0.35
 # partitions' pins, "pins" beside the bank's pins, "spine"), and a regular expression over register or cell names
 # with %d for the number. A dot stands for each bracket, since the list is read without backslashes. The groups of
 # one row and column are stacked in this order, the last nearest the merge. Both columns' port and capture
-# registers stand in the west region at their row's height, and the east column's fold gates at its result pins.
+# registers stand in the west region at their row's height, and each bank's fold gates beside its result pins.
 # The fold and the row OR are modules that synthesis keeps, so their cells carry the instance's name.
 export ROW_FENCE_FLOPS = \
   port bank flops region ^(u_select.g_port.%d.[.]|bank_reset.%d.) \
@@ -126,7 +126,12 @@ export ROW_FENCE_FLOPS = \
   row pair cells region ^u_merge.g_row.%d.[.]u_or/ \
   fill pair flops spine ^u_link.g_fill_row.%d.[.]
 export ROW_FENCE_DEPTH = 20
+# Groups that stand at their bank's pins take a strip of this width along the pin edge, over the pins they use.
+export PIN_FENCE_WIDTH = 3
 export ROW_FENCE_LEVELS = 2
+# Each row's stack spreads over most of the row's height. At the loop's 35% the stacks were 116 um tall, and the
+# global route overflowed in them and in the spine (run 44).
+export ROW_FENCE_DENSITY = 0.25
 # Every fence leaves a lane of this share of the west region's width free at its height.
 export FENCE_LANE_SHARE = 0.34
 export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)

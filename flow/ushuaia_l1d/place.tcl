@@ -227,9 +227,65 @@ foreach cell [all_registers -cells] {
   }
 }
 
+# Find the spans of a partition's pins that a group's cells connect to
+# Pins closer than the gap join one span.
+proc connected_pin_spans {insts bank gap} {
+  set heights {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $bank} {
+          set box [$other getBBox]
+          lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set spans {}
+  foreach y [lsort -integer -unique $heights] {
+    if {[llength $spans] > 0 && $y - [lindex $spans end 1] <= $gap} {
+      lset spans end 1 $y
+    } else {
+      lappend spans [list $y $y]
+    }
+  }
+  return $spans
+}
+
+# Fence a group of cells into boxes along a column
+proc fence_spans {name insts x_low x_high spans} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set margin [expr {round(1.08 * 1e3)}]
+  foreach span $spans {
+    odb::dbBox_create $region $x_low [expr {[lindex $span 0] - $margin}] $x_high [expr {[lindex $span 1] + $margin}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "place: fence %s holds %d cells in %d boxes %.1f um wide along the pins, %s um" $name [llength $insts] \
+    [llength $spans] [expr {($x_high - $x_low) / 1e3}] [lmap span $spans {format "%.1f to %.1f" \
+    [expr {[lindex $span 0] / 1e3}] [expr {[lindex $span 1] / 1e3}]}]]
+}
+
+set bank_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO) && [regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+    dict set bank_insts $bank $inst
+  }
+}
+set strip [expr {round($::env(PIN_FENCE_WIDTH) * 1e3)}]
+
 # Stack each row's groups of a column from the merge's side outward
 # The groups stand in the order of ROW_FENCE_FLOPS, the first farthest from the rows' middle, so that the last,
-# the row's OR, faces the merge.
+# the row's OR, faces the merge. A group that stands at its bank's pins takes a strip along the pin edge instead,
+# with a box over each span of the pins that its cells connect to, and the stacks keep clear of that strip.
 set groups [dict create]
 foreach {name count select place pattern} $::env(ROW_FENCE_FLOPS) {
   foreach index [expr {$count eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
@@ -256,6 +312,12 @@ foreach {name count select place pattern} $::env(ROW_FENCE_FLOPS) {
     set pair [expr {$count eq "bank" ? $index / 2 : $index}]
     set east [expr {$count eq "bank" && $index % 2 == 1}]
     set column [expr {$place eq "spine" || ($place eq "pins" && $east) ? "spine" : "region"}]
+    if {$place eq "pins"} {
+      set edge [expr {$east ? $spine_high : $west_edge}]
+      set spans [connected_pin_spans $insts [dict get $bank_insts $index] [expr {round(10 * 1e3)}]]
+      fence_spans ${name}_$index $insts [expr {$edge - $strip}] $edge $spans
+      continue
+    }
     set group [odb::dbGroup_create $block ${name}_$index]
     foreach inst $insts {
       $group addInst $inst
@@ -268,12 +330,12 @@ dict for {key members} $groups {
   lassign $key column pair
   if {$column eq "spine"} {
     set x_low $spine_low
-    set x_high $spine_high
+    set x_high [expr {$spine_high - $strip}]
   } else {
     set x_low [expr {$west_edge - $depth}]
-    set x_high $west_edge
+    set x_high [expr {$west_edge - $strip}]
   }
-  set halves [lmap member $members {fence_half [lindex $member 1] [expr {$x_high - $x_low}] $::env(FENCE_DENSITY)}]
+  set halves [lmap member $members {fence_half [lindex $member 1] [expr {$x_high - $x_low}] $::env(ROW_FENCE_DENSITY)}]
   set height [expr {2 * [tcl::mathop::+ {*}$halves]}]
   lassign [dict get $pair_rows $pair] low high
   set north [expr {$low + $high >= 2 * $rows_middle}]
