@@ -7,9 +7,11 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the crossings' nets
+# Find the nets that cross a partition
 # The worst path to each endpoint of every crossing group is read with placement parasitics, and each net on it
-# whose pins span at least CROSSING_MIN_SPAN is a crossing net. Shorter nets are the registers' own wiring.
+# whose pins span at least CROSSING_MIN_SPAN from west to east crosses a partition, where only M6 and M7 are free.
+# Held to M6 and M7 everywhere, the trips inside the west region and their ends in the spine overflowed those
+# layers by 952,386 (run 44), so the other nets of the trips are routed as critical nets instead.
 estimate_parasitics -placement
 set crossing_nets [dict create]
 foreach {name from to through} $::env(PATH_GROUPS) {
@@ -30,7 +32,7 @@ foreach {name from to through} $::env(PATH_GROUPS) {
       }
       set db_net [sta::sta_to_db_net $net]
       set box [$db_net getTermBBox]
-      if {[$db_net getSigType] eq "SIGNAL" && [$box dx] + [$box dy] >= $::env(CROSSING_MIN_SPAN) * $dbu} {
+      if {[$db_net getSigType] eq "SIGNAL" && [$box dx] >= $::env(CROSSING_MIN_SPAN) * $dbu} {
         dict set crossing_nets [get_full_name $net] $db_net
         incr found
       }
@@ -52,9 +54,11 @@ dict for {name db_net} $crossing_nets {
 }
 
 # Route
-# The clock nets have no tree yet and are left out by their fan-out.
+# The worst nets by slack are critical nets, which the resistance-aware cost draws onto the upper layers. The clock
+# nets have no tree yet and are left out by their fan-out.
 utl::teeStringBegin
-global_route -use_cugr -allow_congestion -skip_large_fanout_nets $::env(CONGESTION_MAX_FANOUT) \
+global_route -use_cugr -critical_nets_percentage $::env(CRITICAL_NETS_PERCENTAGE) -resistance_aware -allow_congestion \
+  -skip_large_fanout_nets $::env(CONGESTION_MAX_FANOUT) \
   -congestion_report_file $reports/place_groute_congestion.rpt -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "place_groute: total overflow $overflow, limit $::env(ROUTE_MAX_OVERFLOW)"

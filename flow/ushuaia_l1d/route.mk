@@ -31,11 +31,14 @@ export CTS_SETUP_ITERATIONS = 100
 
 # Global route of the placement
 # The crossings between the regions route on the upper layers, as the route stage will give them, and are judged
-# on these parasitics with ideal clocks. CROSSING_GROUPS names groups of PATH_GROUPS.
+# on these parasitics with ideal clocks. CROSSING_GROUPS names groups of PATH_GROUPS. Their nets that cross a
+# partition, CROSSING_MIN_SPAN or more from west to east, are held to CROSSING_LAYERS, and the worst nets by slack
+# are the router's critical nets.
 export CROSSING_GROUPS = pt_west pt_east fill_row_in fill_row_out capture_west capture_east credit_west credit_east \
   link_out link_in req_west req_east rsp_west rsp_east
 export CROSSING_LAYERS = M6-M7
-export CROSSING_MIN_SPAN = 40
+export CROSSING_MIN_SPAN = 150
+export CRITICAL_NETS_PERCENTAGE = 10
 
 # Global route
 # ROUTE_ENGINE is fastroute or cugr. CUGR takes 6 to 15 minutes on this top, where each of FastRoute's overflow
