@@ -372,8 +372,12 @@ they add little to a horizontal cut. The region's 90,851 um2 hold run 42's
 11,722 um2 of cells at 12.9%, far under 44%, before the east column's
 registers move in and the fold removes about 4,000 flops.
 
-The first placement of the folded RTL measures the cut demand and density at
-this width, and that measurement fixes the final width.
+The first placement of the folded RTL (run 44) measured 4,581 wires at the
+busiest cut, 53% of the tracks, and 5,130 on its global route, 60%, with the
+region at 12.7% density. At 70% the route's demand would fit a region of
+about 87 um. The width stays at 110 um, because the global route overflows in
+the region's row fence column and by the merge, not at a horizontal cut, and
+a narrower region would crowd exactly those places.
 
 Earlier widths
 ~~~~~~~~~~~~~~
@@ -808,18 +812,24 @@ per um against about 12 on M6 and M7) and overstates a repeated 500 um trip.
 stage's router, with the route stage's layer adjustments and the clocks still
 ideal.
 
-The crossings go on M6 and M7 as critical nets. The stage reads the worst
+The crossings go on the upper layers in two ways. The stage reads the worst
 path to each endpoint of every group in ``CROSSING_GROUPS`` with placement
-parasitics, and takes every net on such a path whose pins span at least
-40 um (``CROSSING_MIN_SPAN``), which leaves out the registers' own wiring.
-CUGR gives a layer range of its own only to clock nets, so the stage marks
-these nets as clock nets for the route, with the clock layer range set to
-``CROSSING_LAYERS``, and sets them back afterwards. It then reports the
-overflow, the share of the crossings' guides on M6 and M7, the west region's
-cut demand on the route's guides, WNS and TNS on ``clk`` and on each group,
-and the port budgets below. It fails when the overflow is above
-``ROUTE_MAX_OVERFLOW``, after it has written its database and reports, and
-``top-cts`` runs only after it passes.
+parasitics, and every net on such a path whose pins span 150 um or more from
+west to east (``CROSSING_MIN_SPAN``) crosses a partition, where only M6 and M7
+are free. Those nets are held to ``CROSSING_LAYERS``: CUGR gives a layer range
+of its own only to clock nets, so the stage marks them as clock nets for the
+route, with the clock layer range set to M6 and M7, and sets them back
+afterwards. The worst 10% of all nets by slack (``CRITICAL_NETS_PERCENTAGE``)
+are the router's critical nets, which its resistance-aware cost draws onto
+the upper layers. Run 44 held every crossing net over 40 um to M6 and M7, and
+the route overflowed by 952,386, mostly in the spine, the row channels and the
+west region where those nets end, against 65,887 with no net held.
+
+The stage then reports the overflow, the share of the held nets' guides on M6
+and M7, the west region's cut demand on the route's guides, WNS and TNS on
+``clk`` and on each group, and the port budgets below. It fails when the
+overflow is above ``ROUTE_MAX_OVERFLOW``, after it has written its database
+and reports, and ``top-cts`` runs only after it passes.
 
 ==========================  ===============================================  ======
 Budget                      Measured on the paths of                         Limit
@@ -899,48 +909,32 @@ through a gate whose test enable is high.
 Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has been placed at full size with the issue stage (run 42). Timing is
-at the slow corner with ideal clocks at both levels, the partitions are timed
-by the views of the routed partition run O, and their SRAMs have typical-only
-models, so every figure below is an estimate. No setup repair runs before the
-clock tree, so long wires are timed through the place stage's slew repair.
-Congestion comes from the first pass of global routing, without its overflow
-passes, and from CUGR run on the placed database.
+The top has been placed at full size with folded beats on the 110 um region
+(runs 44 and 45). Timing is at the slow corner with ideal clocks at both
+levels, the partitions are timed by views of the partition's placed database,
+and their SRAMs have typical-only models, so every figure below is an
+estimate. ``runs/ushuaia_l1d_placement.rst`` gives both runs, the global
+routes of their placements and the groups of each.
 
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-synthesized top cells               96,008
-placed standard cells               118,862
-SLVT share                          7.4%
-setup WNS, TNS on ``clk``           -234.8 ps, -72.0 ns (985 endpoints)
-select loop                         +261.8 ps
-PT, west and east column            +33.5 ps, -129.0 ps
-fill head to the row copies         +67.6 ps
-row copies to the port registers    -34.7 ps
-capture to the merge, west, east    -14.2 ps, -141.5 ps
-credit answers, west, east          +109.3 ps, 0.0 ps
-L2 crossing, out of and into link   +354.4 ps, -10.1 ps
-``rst_n`` to the reset registers    +57.2 ps against the 1.0 ns bound
-hold WNS at the fast corner         -8.0 ps
-busiest cut of the west region      6,812 wires, 111% of its tracks
-global routing overflow, one pass   898,579
-CUGR, without the clock nets        512,309
-==================================  ==========================================
+==================================  ===============  ===============
+Figure                              Run 44           Run 45
+==================================  ===============  ===============
+placed standard cells               106,365          114,743
+setup WNS, TNS on ``clk``           -292.4 ps,       -587.7 ps,
+                                    -39.2 ns         -402.5 ns
+capture to the merge, west, east    +43.7, +25.7 ps  +38.8, +53.5 ps
+the same on the global route        +122.8, +81.9    -9.7, +11.1 ps
+                                    ps
+west region density                 12.7%            13.3%
+busiest cut, placement and route    53%, 60%         55%, 62%
+overflow, placement estimate        346,438          463,801
+overflow, global route              952,386          326,307
+==================================  ===============  ===============
 
-=========================  ===========  ===========
-Region                     Cells (um2)  Density
-=========================  ===========  ===========
-west region                11,722       24.3%
-spine                      3,092        36.1%
-east strip                 4,158        36.7%
-=========================  ===========  ===========
-
-The worst path is the link's next pick, ten levels from a fill slot's waiting
-bit into ``u_link.g_head[4].select``. The crossings that miss are long wires
-whose repeaters only the slew repair has sized, and the east column's capture
-trip also carries the merge's select after the wire. The plan asks for
--50 ps on the main clock and +100 ps on every crossing, so none of them is
-met yet. No clock tree, detailed route or sign-off timing has been run with
-the issue stage. ``runs/ushuaia_l1d_placement.rst`` and
-``runs/ushuaia_l1d_route.rst`` give the runs.
+The folded beats brought the busiest cut from 111% (run 42) to 53% of its
+tracks, so the region's width is no longer set by its cut. The global route
+of neither placement fits, and the overflow lies at the ends of the
+crossings: the row fences' column, the spine and the row channels in run 44,
+and the east strip along the link's fence, the west region by the merge and
+the partitions' pin edges in run 45. No clock tree has been built on these
+placements.

@@ -131,7 +131,10 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 40   run 39 without repair, head copies fenced     placed, 1 GR round   -886      -1,639.3  -1.3          3,627,515  154,034
 41   run 40, select copies not fenced              placed, 1 GR round   -1,070    -1,552.6  -2.6          3,718,360  155,503
 42   row OR kept as a module, run 38's fences      placed, 1 GR round   -235      -72.0     -8.0          898,579    118,862
-43   store register fenced north of the loop      placed, 1 GR round   -417      -1,146.9  \-            2,358,599  \-
+43   store register fenced north of the loop       placed, 1 GR round   -417      -1,146.9  \-            2,358,599  \-
+44   folded beats, 110 um region, 103.68 um        placed, 1 GR round   -292      -39.2     -0.2          346,438    106,365
+     south strip, all registers west
+45   fold gates at their pins, rows at 25%         placed, 1 GR round   -588      -402.5    -0.7          463,801    114,743
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -174,6 +177,24 @@ Run   Change                                       Stage reached       WNS (ps) 
 20    supply stacks with four rows of cuts         groute (overflow)   -1,061    -824.6    -219.6     156,398    \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
 
+Runs 44 and 45 place the RTL with folded beats on the 502.902 x 830.250 um die
+with the views of the partition's placed database, so both levels have ideal
+clocks. Run 44's place stage stopped twice on a placement blockage over the
+south strip (GPL-0304, then DPL-0033) before the strip lost its rows.
+
+The global route of a placement (``top-place-groute``) keeps the clocks
+ideal, so its timing is read with ideal clocks on the route's parasitics. The
+overflow is CUGR's total.
+
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+Run   Change                                       Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+44    15,271 crossing nets held to M6 and M7       place_groute        -3,697    -808.2    \-         952,386    \-
+                                                   (overflow)
+45    2,385 nets across a partition held, 10%      place_groute        -18,596   -3,694.2  \-         326,307    \-
+      critical nets                                (overflow)
+====  ===========================================  ==================  ========  ========  =========  =========  =====
+
 Run 8's global route stage also reported its timing on the congested route's
 wires, -5,110 ps, -6,352 ns and -898 ps of hold. Runs 16 and 18 stopped at
 the overflow limit before that report. No top run has reached detailed
@@ -187,6 +208,7 @@ Records
 * ``l1d_bank_placement.rst``: the partition's placement runs 1 to C.
 * ``l1d_bank_route.rst``: the partition's clock tree and global routing, runs C to L.
 * ``l1d_bank_routed.rst``: the partition's detailed routing and full sign-off runs, runs M to O.
-* ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths.
+* ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths,
+  and from run 44 on the global route of each placement.
 * ``ushuaia_l1d_route.rst``: the top's congestion, floorplan, clock tree and
   routing runs.

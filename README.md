@@ -20,12 +20,13 @@ edge.
 equivalence, clocks and the gate-level bench. Setup at SS misses by 4.3 ps on
 six endpoints, one pin is 22 ps over the slew limit, and the router left one
 short at a data macro's pin edge, which the routing check reads. The top now
-has the port-register stage PT (load hit latency 11), and its placement on the
-revised floorplan misses the period by 234.8 ps (top run 42,
-`doc/images/ushuaia_l1d_place.png`), with the west region's busiest cut at
-111% of its tracks against 70%, so the top has no clock tree or route yet. The table gives
-each figure with the run that made it, and `signoff/pending` lists every
-failing sign-off check with its cause.
+folds each bank's beat to its lane group and stands on a 502.902 x 830.250 um
+die with a 110 um west region. Its placement misses the period by 292.4 ps
+(top run 44), the west region's busiest cut takes 53% of its tracks, and the
+global route of the placement still overflows (326,307 in top run 45,
+`doc/images/ushuaia_l1d_place.png`), so the top has no clock tree or route
+yet. The table gives each figure with the run that made it, and
+`signoff/pending` lists every failing sign-off check with its cause.
 
 ## Targets and results
 
@@ -40,17 +41,17 @@ failing sign-off check with its cause.
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.77%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 96,008 synthesized (28,667 flops, 127 clock gates) | `make top-synth` on this commit's RTL |
+| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 86,966 synthesized (24,367 flops) | `make top-synth` on this commit's RTL |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
-| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 63.99 um, east strip 15.01 um (margins, not channels); aspect 1.652 | top run 42 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -234.8 ps, TNS -72.0 ns (select loop +261.8 ps; PT west and east +33.5 and -129.0 ps; capture to MG west and east -14.2 and -141.5 ps; credit answers west and east +109.3 and 0.0 ps; fill head to row copies +67.6 ps, row copies to ports -34.7 ps; link out and in +354.4 and -10.1 ps; every crossing's goal +100 ps) | partition run O, top run 42 |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top run 44 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -292.4 ps, TNS -39.2 ns (select loop +214.1 ps; PT west and east -41.2 and -40.0 ps; capture to MG west and east +43.7 and +25.7 ps, on the global route +122.8 and +81.9 ps; credit answers west and east +33.0 and -146.3 ps; fill head to row copies +2.4 ps, row copies to ports +184.1 ps; link out and in +258.3 and -244.9 ps; every crossing's goal +100 ps) | partition run O, top run 44 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 320.8 ps at SS with every register within 29.4 ps of it on run O, the database of record; 264.2 ps and 19.3 ps on run P's extracted routed database, which has no final database; across both levels not measured on the revised floorplan | partition runs O and P |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 7.4% after placement | own check on partition run O; top run 42 |
+| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 9.4% after placement | own check on partition run O; top run 44 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 42.8 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run O |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
@@ -136,21 +137,24 @@ and every top-level view are therefore checked by no sign-off check.
   track further in, and an obstruction over the whole pin column is the next
   fix. Sign-off's routing check lists it; the DRC deck, which takes the
   macros as their LEF pins, reads none there.
-- The top misses its period by 234.8 ps after placement with the PT stage
-  (run 42, TNS -72.0 ns). The worst path is the link's next-fill pick (ten
-  levels of logic), and PT east, capture to MG in both columns, the credit
-  answers from the east column, the fill row copies and the link's inbound
-  trip stay under the +100 ps that every crossing needs at placement. They
-  are read through repeaters that only the slew repair has sized; capture to
-  MG also carries the merge's select after about 600 um of wire, and the row
-  register beside each row (load hit latency 12) is the plan's fallback if it
-  stays short (`runs/ushuaia_l1d_placement.rst`).
-- The west region's busiest cut needs 111% of its vertical tracks against 70%
-  (run 42), and a CUGR global route of run 42 leaves 512,309 overflow, 58% of
-  it in the west region. The store data path from the instruction buffer to
-  the link and row 1's fill copy cross the cut, and the region has not been
-  resized from that demand. No clock tree, global route stage or detailed
-  route has been run on the revised floorplan.
+- The top misses its period by 292.4 ps after placement with folded beats
+  on the 110 um region (top run 44), where the worst path is a miss
+  descriptor flag outside every fence. Of the crossings only the select loop,
+  the row copies to the ports and the link's way out show +100 ps at
+  placement, and the capture-to-merge trip reads +122.8 and +81.9 ps on the
+  global route of that placement, with the nets that cross a partition held
+  to M6 and M7 (`runs/ushuaia_l1d_placement.rst`).
+- The global route of the placement overflows: 952,386 with every crossing
+  net over 40 um held to M6 and M7 (run 44), and 326,307 with only the nets
+  that cross a partition held and the worst 10% as critical nets (run 45).
+  Held nets detour around the congested ends of the crossings, so the east
+  column's `req_*` and `rsp_*` paths exceed their 300 and 400 ps budgets
+  (1,747.7 and 1,547.5 ps in run 45). In run 45 the overflow lies in the
+  east strip along the link's fence, by the merge and at the partitions' pin
+  edges. The west region's cut (53% at placement) would allow about 87 um,
+  and the width was kept. No clock tree, detailed route or sign-off timing
+  has been run on this floorplan, and the south strip holds no decoupling or
+  spare cells yet.
 - On run P2's final database run P's tree read a mean of 264.0 ps at SS with
   the farthest register 19.4 ps from it, inside the plan's budget, but -28.6 ps
   of setup after its ECO route and about 103 ps of clock slew at TT on the tap
@@ -168,8 +172,8 @@ and every top-level view are therefore checked by no sign-off check.
   visible at its ports. At the top every drawn mutant is caught (30 of 30, 20
   of 20 in control); none of the draws fell in the fill yield or the store
   hold, whose bench cases were each seen failing on a patched copy instead.
-- The top's main-clock scan chains hold 986 or 987 flops against the flow's
-  limit of 1,000 (29 chains and the ring chain of 51, top run 42).
+- The top's main-clock scan chains hold 838 or 839 flops against the flow's
+  limit of 1,000 (29 chains and the ring chain of 51, top run 44).
 - The reference model follows the PT pipeline (latency 11, credits back from
   TC into the next SEL decision, queue room six cycles after issue, the pair
   rule for fills, the two-entry instruction buffer), but not the merge's drain
