@@ -658,10 +658,11 @@ Fence              Cells                                           Place
                    bypass                                          edge at ``rst_n``
 ``port_b``         bank *b*'s port registers                       the row fences' column at the
                    (``u_select.g_port[b]``) and ``bank_reset``     row's height, both columns
-``fold_b``         bank *b*'s fold gates                           beside bank *b*'s result pins:
-                   (``u_merge.g_capture[b].u_fold``)               the row fences' column for the
-                                                                   west column, the spine for the
-                                                                   east column
+``fold_b``         bank *b*'s fold gates                           a 3 um strip along bank *b*'s
+                   (``u_merge.g_capture[b].u_fold``)               pin edge, a box over each span
+                                                                   of the result pins that they
+                                                                   use, in the west region or the
+                                                                   spine
 ``capture_b``      bank *b*'s capture registers                    the row fences' column at the
                    (``u_merge.g_capture[b]``) and                  row's height, both columns
                    ``capture_reset``
@@ -683,7 +684,11 @@ levels of logic ahead of them, and the ``cells`` entries take cells by name,
 which finds the fold and the row OR because synthesis keeps ``l1d_beat_fold``
 and ``l1d_row_or`` as modules of their own. A cell that an earlier entry took
 stays in that fence, so the fold comes before the capture registers and the
-capture fence does not draw the east column's fold gates out of the spine. The
+capture fence does not draw the east column's fold gates out of the spine.
+The fold's strip (``PIN_FENCE_WIDTH``) is found from the fold's nets to the
+partition's pins, and the row stacks keep clear of it. In run 44 each fold
+stood in a 5.4 um fence at its row's middle, and its 528 input wires ran up
+to 80 um along the spine and the row fences' column. The
 groups of one row and column are stacked in the order of the list, the first
 farthest from the rows' middle, so that the row OR ends up between the
 capture registers and the merge. Flattened, synthesis folded the merge's
@@ -709,7 +714,8 @@ SEL's issue registers stand in the loop's fence. A fence of their own north
 of the loop closed the region's band from the merge to the issue fence, and
 global placement then left about 13,000 nets over their slew limit (runs 40
 and 41). The select copies ``u_merge.g_copy`` stay outside the merge's fence.
-The fences stand at 35% density, the merge's slices at 50%
+The row fences stand at 25% density (``ROW_FENCE_DENSITY``), so that each
+row's stack spans most of the row, the other fences at 35%, the merge's slices at 50%
 (``MERGE_FENCE_DENSITY``) and the link's at 55% (``LINK_FENCE_DENSITY``),
 which at 35% stretched the fill queue over 553 um of the 15 um strip (run 31).
 
