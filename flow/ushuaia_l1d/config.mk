@@ -129,9 +129,9 @@ export ROW_FENCE_DEPTH = 20
 # Groups that stand at their bank's pins take a strip of this width along the pin edge, over the pins they use.
 export PIN_FENCE_WIDTH = 3
 export ROW_FENCE_LEVELS = 2
-# Each row's stack spreads over most of the row's height. At the loop's 35% the stacks were 116 um tall, and the
-# global route overflowed in them and in the spine (run 44).
-export ROW_FENCE_DENSITY = 0.25
+# Spread over the whole row at 25%, the stacks drew long nets that the slew repair buffered 9,727 times, against
+# 1,649 at 35%, and the placement lost 295 ps (run 45 against run 44).
+export ROW_FENCE_DENSITY = 0.35
 # Every fence leaves a lane of this share of the west region's width free at its height.
 export FENCE_LANE_SHARE = 0.34
 export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)
