@@ -66,14 +66,14 @@ flow-cts: flow-place
 	$(call flow_stage,cts,cts.odb,$(FLOW_RESULTS)/place.odb flow/l1d_bank/cts.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,cts))
 
 flow-groute: flow-cts
-	$(call flow_stage,groute,groute.odb,$(FLOW_RESULTS)/cts.odb flow/l1d_bank/groute.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,groute))
+	$(call flow_stage,groute,groute.odb,$(FLOW_RESULTS)/cts.odb flow/l1d_bank/groute.tcl flow/l1d_bank/pin_edges.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,groute))
 
 flow-droute: flow-groute
-	$(call flow_stage,droute,droute.odb,$(FLOW_RESULTS)/groute.odb flow/l1d_bank/droute.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,droute))
+	$(call flow_stage,droute,droute.odb,$(FLOW_RESULTS)/groute.odb flow/l1d_bank/droute.tcl flow/l1d_bank/pin_edges.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,droute))
 
 # Repair the timing that extraction reads on the routed wires, then route the changed nets
 flow-eco: flow-droute
-	$(call flow_stage,eco,eco.odb,$(FLOW_RESULTS)/droute.odb flow/l1d_bank/eco.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,eco))
+	$(call flow_stage,eco,eco.odb,$(FLOW_RESULTS)/droute.odb flow/l1d_bank/eco.tcl flow/l1d_bank/pin_edges.tcl $(FLOW_ROUTE_SETTINGS) $(FLOW_COMMON),$(call route_script,eco))
 
 # Fill, extraction, reports, the stream and the views for the top
 FLOW_FINAL_FILES := final.odb final.def final.v final.spef

@@ -1,6 +1,7 @@
 # l1d_bank detailed route
 
 source $::env(FLOW_SCRIPTS)/common/open.tcl
+source $::env(FLOW_SCRIPTS)/l1d_bank/pin_edges.tcl
 set ::clock_tree_built 1
 open_stage groute.odb
 set reports $::env(REPORTS_DIR)
@@ -26,24 +27,9 @@ foreach box [[$tech findVia VIA45] getBoxes] {
 if {$enclosure_half == 0} {
   error "droute: VIA45 has no M4 enclosure"
 }
-set pin_columns 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(DATA_MACRO)} {
-    continue
-  }
+foreach column [data_pin_columns] {
+  lassign $column inst pins_left pins_right
   set outline [$inst getBBox]
-  set left {}
-  set right {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    lappend left [$pin xMin]
-    lappend right [$pin xMax]
-  }
-  set pins_left [tcl::mathfunc::min {*}$left]
-  set pins_right [tcl::mathfunc::max {*}$right]
   if {$pins_right == [$outline xMax]} {
     set from [$outline xMin]
     set to [expr {$pins_left + $enclosure_half}]
@@ -54,12 +40,8 @@ foreach inst [$block getInsts] {
     error "droute: [$inst getName] has no pin column on its east or west edge"
   }
   odb::dbObstruction_create $block $cut_layer $from [$outline yMin] $to [$outline yMax]
-  incr pin_columns
 }
-puts "droute: V4 obstructions over $pin_columns data macros, [expr {1000.0 * $enclosure_half / [$block getDbUnitsPerMicron]}] nm past the pins' inner ends"
-if {$pin_columns != 8} {
-  error "droute: expected 8 data macros"
-}
+puts "droute: V4 obstructions over 8 data macros, [expr {1000.0 * $enclosure_half / [$block getDbUnitsPerMicron]}] nm past the pins' inner ends"
 
 # Route with a fixed thread count
 # The router's result depends on how its work is split, so the count is pinned for repeatable runs.

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/common/open.tcl
 source $::env(FLOW_SCRIPTS)/l1d_bank/procs.tcl
+source $::env(FLOW_SCRIPTS)/l1d_bank/pin_edges.tcl
 set ::clock_tree_built 1
 open_stage droute.odb
 set block [ord::get_db_block]
@@ -174,6 +175,7 @@ dict for {inst entry} $registers {
 # Buffer each output port that a cell other than a buffer drives
 # buffer_ports leaves some ports out, so each gets an insert_buffer of its own, which moves only the port to
 # the new net. The buffer starts inside the core next to its pin, and legalization places it.
+set edge_obstructions [block_pin_edges]
 global_route -start_incremental
 set buffer_cell BUFx4_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
@@ -386,6 +388,7 @@ puts "eco: $changed nets to route again"
 file delete $reports/eco_congestion.rpt
 global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
   -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/eco_congestion.rpt
+unblock_pin_edges $edge_obstructions
 set overflow [congestion_overflow $reports/eco_congestion.rpt]
 puts "eco: $overflow overflow in the congestion report, limit $::env(ROUTE_OVERFLOW_LIMIT)"
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {

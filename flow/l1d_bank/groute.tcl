@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/common/open.tcl
 source $::env(FLOW_SCRIPTS)/l1d_bank/procs.tcl
+source $::env(FLOW_SCRIPTS)/l1d_bank/pin_edges.tcl
 set ::clock_tree_built 1
 open_stage cts.odb
 set block [ord::get_db_block]
@@ -22,6 +23,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 # twice the resistance of M4 and M5 and carried most of the long read-path wires.
 file delete $reports/groute_congestion.rpt $reports/groute_congestion_design.rpt $reports/groute_congestion_timing.rpt
 pin_access
+set edge_obstructions [block_pin_edges]
 global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion \
   -congestion_iterations $::env(ROUTE_ITERATIONS) \
   -congestion_report_file $reports/groute_congestion.rpt -verbose
@@ -83,5 +85,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_tree "groute"
 report_stage_timing groute
+unblock_pin_edges $edge_obstructions
 
 close_stage groute.odb

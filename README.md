@@ -32,14 +32,14 @@ yet. The table gives each figure with the run that made it, and
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Load hit latency | at most 12 cycles | 11 cycles | bench `test=workload` (RTL) |
+| Load hit latency | at most 12 cycles | 12 cycles to the last lane of a lone coalesced half-warp hit, 11 to the first beat | bench `test=workload` (RTL) |
 | Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 4.00 cycles at `LANES` = 8 (ratio 1.00) | bench `test=workload` (RTL) |
 | Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=fills` (RTL) |
 | Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 in bank order; 31.57 over consecutive lines | bench `test=workload` and `test=loads` (RTL) |
 | Warp loads into one line (credit loop) | 32/`LANES` cycles a warp | 4.00 | bench `test=rates` (RTL) |
 | Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
-| Coverage, top and partition | 90% of lines and branches | 100% and 99.77%; 100% and 100% | `signoff --only coverage` (RTL) |
+| Coverage, top and partition | 90% of lines and branches | 100% and 99.78%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
 | Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 86,966 synthesized (24,367 flops) | `make top-synth` on this commit's RTL |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
