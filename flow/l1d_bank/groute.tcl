@@ -45,14 +45,16 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 # Repair slew, capacitance and fanout on the routed wires
 # The repair skips nets under case analysis, so scan_en and test_mode are freed for it. The incremental route
 # after it gets the stage's rounds and may keep congestion, which the check after timing repair judges; without
-# that it went on ripping up the whole route for the overflow that the first route had left.
+# that it went on ripping up the whole route for the overflow that the first route had left. The repair puts
+# buffers along the routed wires, some of them over a macro and further from a row than the placer's default reach
+# of 27 um (run U: one buffer left unplaced), so legalization may move a cell 60 um.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
   -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/groute_congestion_design.rpt
 
@@ -64,7 +66,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 0 -skip_last
   -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -resistance_aware -critical_nets_percentage 10 -allow_congestion \
   -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/groute_congestion_timing.rpt
 set overflow [congestion_overflow $reports/groute_congestion_timing.rpt]
