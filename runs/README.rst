@@ -66,7 +66,9 @@ P     SLVT tree, clones over 60, tapped selects    eco (stopped)       -56.5    
 Q     credit registers at pins, tap leaves         droute (stopped)    -2.9      -0.004    +10.1      22         188    \-
 Q1    run Q's tree, narrower via obstruction       droute (stopped)    -2.9      -0.004    +10.1      22         158    \-
 P2    run P's route, ECO with long-pin nets        final               -28.6     -0.64     +9.9       11         3      \-
-R     run P's tree in the flow, tap leaf buffers   droute (running)    -2.9      -0.004    +10.1      22         6      \-
+R     run P's tree in the flow, tap leaf buffers   droute (ended)      -2.9      -0.004    +10.1      22         6      \-
+S     V4 obstruction over the pin columns          eco (stopped)       -64.3     -1.43     +2.9       22         3      \-
+T     V4 obstruction over each whole data macro    eco (ended)         \-        \-        \-         22         3      \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement
