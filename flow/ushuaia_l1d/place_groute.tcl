@@ -9,7 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Find the nets that cross a partition
 # The worst path to each endpoint of every crossing group is read with placement parasitics, and each net on it
-# whose pins span at least CROSSING_MIN_SPAN from west to east crosses a partition, where only M6 and M7 are free.
+# whose pins span at least CROSSING_MIN_SPAN from west to east crosses a partition, where only M6 and M7 are free,
+# since the partition's abstract blocks M1 to M5.
 # Held to M6 and M7 everywhere, the trips inside the west region and their ends in the spine overflowed those
 # layers by 952,386 (run 44), so the other nets of the trips are routed as critical nets instead.
 estimate_parasitics -placement
@@ -75,14 +76,20 @@ dict for {name db_net} $crossing_nets {
   }
 }
 set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+set tech [ord::get_db_tech]
+lassign [lmap name [split $::env(CROSSING_LAYERS) -] {[$tech findLayer $name] getRoutingLevel}] lowest highest
 set upper 0
-foreach layer [split $::env(CROSSING_LAYERS) -] {
-  if {[dict exists $lengths $layer]} {
-    incr upper [dict get $lengths $layer]
+dict for {layer length} $lengths {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level >= $lowest && $level <= $highest} {
+    incr upper $length
   }
 }
-puts [format "place_groute: crossing guides %.0f um, %.1f%% on %s" [expr {double($total) / $dbu}] \
-  [expr {$total > 0 ? 100.0 * $upper / $total : 0.0}] $::env(CROSSING_LAYERS)]
+set top_pair [expr {[dict exists $lengths M6] ? [dict get $lengths M6] : 0}]
+incr top_pair [expr {[dict exists $lengths M7] ? [dict get $lengths M7] : 0}]
+puts [format "place_groute: crossing guides %.0f um, %.1f%% on %s, %.1f%% on M6-M7" [expr {double($total) / $dbu}] \
+  [expr {$total > 0 ? 100.0 * $upper / $total : 0.0}] $::env(CROSSING_LAYERS) \
+  [expr {$total > 0 ? 100.0 * $top_pair / $total : 0.0}]]
 
 # Measure the west region's cut demand on the route's guides
 write_guides $reports/place_groute.guide
