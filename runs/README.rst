@@ -135,6 +135,7 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 44   folded beats, 110 um region, 103.68 um        placed, 1 GR round   -292      -39.2     -0.2          346,438    106,365
      south strip, all registers west
 45   fold gates at their pins, rows at 25%         placed, 1 GR round   -588      -402.5    -0.7          463,801    114,743
+46   run 45 with the row fences at 35%             placed, 1 GR round   -264      -39.1     +0.1          253,644    107,321
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -193,7 +194,17 @@ Run   Change                                       Stage reached       WNS (ps) 
                                                    (overflow)
 45    2,385 nets across a partition held, 10%      place_groute        -18,596   -3,694.2  \-         326,307    \-
       critical nets                                (overflow)
+46    run 45's route on run 46's placement         place_groute        -4,887    -666.8    \-         237,086    \-
+                                                   (overflow)
+47    run 46's placement, held nets also on M5     place_groute        -4,305    -573.1    \-         153,728    \-
+                                                   (overflow)
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
+
+Run 46 builds the top from synthesis on in a clean build directory, with
+87,320 synthesized cells (8 of them partitions) and 24,371 flops. Run 47 routes run
+46's placed database again. Both routes still overflow, and the east
+column's crossings detour around the spine and the row fences' column
+(``ushuaia_l1d_placement.rst``).
 
 Run 8's global route stage also reported its timing on the congested route's
 wires, -5,110 ps, -6,352 ns and -898 ps of hold. Runs 16 and 18 stopped at
