@@ -34,12 +34,14 @@ export CTS_SETUP_ITERATIONS = 100
 # on these parasitics with ideal clocks. CROSSING_GROUPS names groups of PATH_GROUPS. Their nets that cross a
 # partition, CROSSING_MIN_SPAN or more from west to east, are held to CROSSING_LAYERS, and the worst nets by slack
 # are the router's critical nets.
-# M5 joins the held layers for the vertical runs at the crossings' ends, since the partitions' abstract blocks it
+# M4 and M5 join the held layers for the runs at the crossings' ends, since the partitions' abstract blocks both
 # over them. Held to M6 and M7, the nets that end at the east column's pins needed M7 in the 12 um spine (101% of
-# its tracks over row 1) and detoured up to 2 mm through the south and east strips (run 46).
+# its tracks over row 1) and detoured up to 2 mm through the south and east strips (run 46). With M5 the spine
+# cleared, but an east port stack's request bits still had to leave it on M6, which the fence column used to 76%,
+# and they detoured on M6 through the strips and the row channels (run 47).
 export CROSSING_GROUPS = pt_west pt_east fill_row_in fill_row_out capture_west capture_east credit_west credit_east \
   link_out link_in req_west req_east rsp_west rsp_east
-export CROSSING_LAYERS = M5-M7
+export CROSSING_LAYERS = M4-M7
 export CROSSING_MIN_SPAN = 150
 export CRITICAL_NETS_PERCENTAGE = 10
 
