@@ -824,11 +824,12 @@ parasitics, and every net on such a path whose pins span 150 um or more from
 west to east (``CROSSING_MIN_SPAN``) crosses a partition, where only M6 and M7
 are free. Those nets are held to ``CROSSING_LAYERS``: CUGR gives a layer range
 of its own only to clock nets, so the stage marks them as clock nets for the
-route, with the clock layer range set to M5 to M7, and sets them back
-afterwards. M5 is blocked over the partitions, so a held net crosses them on
-M6 and M7 and can still climb to its pin on M5 at either end. Held to M6 and
+route, with the clock layer range set to M4 to M7, and sets them back
+afterwards. M4 and M5 are blocked over the partitions, so a held net crosses
+them on M6 and M7 and can still use M4 and M5 at either end. Held to M6 and
 M7 alone, the nets that end at the east column's pins filled M7 in the spine
-and detoured through the south and east strips (run 46). The worst 10% of all nets by slack (``CRITICAL_NETS_PERCENTAGE``)
+and detoured through the south and east strips (run 46). With M5 they still
+had to leave the row fences' column on M6 (run 47). The worst 10% of all nets by slack (``CRITICAL_NETS_PERCENTAGE``)
 are the router's critical nets, which its resistance-aware cost draws onto
 the upper layers. Run 44 held every crossing net over 40 um to M6 and M7, and
 the route overflowed by 952,386, mostly in the spine, the row channels and the
@@ -887,7 +888,7 @@ Target                 Stage
 ``top-place``          fences, global placement, chains, repair, detailed
                        placement, reports and a picture
 ``top-place-groute``   global route of the placement with ideal clocks, the
-                       crossings on M5 to M7, the cut demand, the groups and
+                       crossings on M4 to M7, the cut demand, the groups and
                        the port budgets on the route's parasitics
 ``top-cts``            clock gate copies, the tree, leaf measurement, setup
                        and hold repair
@@ -919,27 +920,27 @@ Current top placement
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top has been placed at full size with folded beats on the 110 um region
-(runs 44 to 46), and run 47 routes run 46's placement again with the held
-crossings allowed onto M5. Timing is at the slow corner with ideal clocks at
+(runs 44 to 46), and runs 47 and 48 route run 46's placement again with the
+held crossings allowed onto M5, then onto M4 and M5. Timing is at the slow corner with ideal clocks at
 both levels, the partitions are timed by views of the partition's placed
 database, and their SRAMs have typical-only models, so every figure below is
 an estimate. ``runs/ushuaia_l1d_placement.rst`` gives the runs, the global
 routes of their placements and the groups of each.
 
 ==================================  ===============  ===============  ===============
-Figure                              Run 44           Run 45           Run 46 (47)
+Figure                              Run 44           Run 45           Run 46 (48)
 ==================================  ===============  ===============  ===============
 placed standard cells               106,365          114,743          107,321
 setup WNS, TNS on ``clk``           -292.4 ps,       -587.7 ps,       -263.9 ps,
                                     -39.2 ns         -402.5 ns        -39.1 ns
 capture to the merge, west, east    +43.7, +25.7 ps  +38.8, +53.5 ps  +70.7, +106.4 ps
 the same on the global route        +122.8, +81.9    -9.7, +11.1 ps   +46.8, +76.7 ps
-                                    ps                                (+39.5, +70.5)
+                                    ps                                (+52.2, +83.2)
 west region density                 12.7%            13.3%            13.0%
-busiest cut, placement and route    53%, 60%         55%, 62%         50%, 56% (55%)
+busiest cut, placement and route    53%, 60%         55%, 62%         50%, 56% (56%)
 overflow, placement estimate        346,438          463,801          253,644
 overflow, global route              952,386          326,307          237,086
-                                                                      (153,728)
+                                                                      (51,753)
 ==================================  ===============  ===============  ===============
 
 The folded beats brought the busiest cut from 111% (run 42) to 50 to 56% of
@@ -948,8 +949,10 @@ route of no placement fits. The overflow lies at the ends of the east
 column's crossings and in the detours that those nets take around them: the
 row fences' column, where both columns' port and capture registers use most
 of M6 and M4, and the spine, whose M7 the held nets filled in run 46. With M5
-open to them (run 47) the spine cleared, but the nets still leave the fence
-column through the south and north strips and the row channels on M6. The
+open to them (run 47) the spine cleared, and with M4 as well (run 48) the
+overflow fell to 51,753, mostly on M4 and M6 in the row channels, the west
+region and the north strip. A few hundred east crossings still detour
+around the die within the strips' capacity. The
 capture-to-merge trip misses +100 ps on every route, on row 0's group index,
 which crosses about 300 um of the region to the merge. No clock tree has been
 built on these placements.

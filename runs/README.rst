@@ -198,11 +198,13 @@ Run   Change                                       Stage reached       WNS (ps) 
                                                    (overflow)
 47    run 46's placement, held nets also on M5     place_groute        -4,305    -573.1    \-         153,728    \-
                                                    (overflow)
+48    run 46's placement, held nets also on M4     place_groute        -5,139    -688.7    \-         51,753     \-
+      and M5                                       (overflow)
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
 
 Run 46 builds the top from synthesis on in a clean build directory, with
-87,320 synthesized cells (8 of them partitions) and 24,371 flops. Run 47 routes run
-46's placed database again. Both routes still overflow, and the east
+87,320 synthesized cells (8 of them partitions) and 24,371 flops. Runs 47 and 48
+route run 46's placed database again. Every route still overflows, and the east
 column's crossings detour around the spine and the row fences' column
 (``ushuaia_l1d_placement.rst``).
 
