@@ -48,13 +48,18 @@ puts "droute: V4 obstructions over 8 data macros, [expr {1000.0 * $enclosure_hal
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+# Stop after 40 iterations
+# Run U held seven violations from iteration 36 on, and its stubborn-tile iterations from 43 on took over ten
+# minutes each, against half a minute before. What is left goes to the ECO stage.
+set route_iterations [expr {min($::env(ROUTE_END_ITERATION), 40)}]
+detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Repair antennas and route again where diodes went in
 check_antennas -report_file $reports/droute_antennas.rpt
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $reports/droute_antennas.rpt
 }
 

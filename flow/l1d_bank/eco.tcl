@@ -318,15 +318,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $long_nets] nets reach pins longer than a gcell ([expr {$gcell / double($dbu)}] um) above M1"
 
-# Find the nets around the route's last violations
+# Find the nets of the route's last violations
 # The router can stop with a few violations at a pin escape that its neighbours' wires box in. The violating
-# nets and every signal net with a pin within two microns of a violation are routed again here, in a session
-# that reads the wires afresh.
+# nets and the signal nets with a pin inside a violation's box are routed again here, in a session that reads the
+# wires afresh. With every net that had a pin within 2 um (85 nets in run T) this route took about five minutes
+# an iteration late in its run and did not finish in the session.
 set drc_report $reports/droute_drc.rpt
 if {![file exists $drc_report]} {
   error "eco: no detailed route report at $drc_report"
 }
-set reach [expr {2 * $dbu}]
+set reach 0
 set windows {}
 set violation_nets [dict create]
 set report [open $drc_report]
@@ -399,7 +400,9 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 # Route them in detail
 # On a routed database the router can stop with DRT-1231 (a pin without an access point) on a net that the
 # ECO did not touch. The wires of every net on that pin's cell are then removed and the route runs again.
-set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+# It stops after 40 iterations, as the detailed route stage does.
+set route_iterations [expr {min($::env(ROUTE_END_ITERATION), 40)}]
+set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
   -verbose 1]
 set route_attempts 3
 for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
@@ -427,7 +430,7 @@ unset route_log
 check_antennas -report_file $reports/eco_antennas.rpt
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $reports/eco_antennas.rpt
 }
 
