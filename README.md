@@ -41,10 +41,10 @@ yet. The table gives each figure with the run that made it, and
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.78%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 86,966 synthesized (24,367 flops) | `make top-synth` on this commit's RTL |
+| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 87,320 synthesized with the 8 partitions (24,371 flops, 127 clock gates) | `make top-synth` on this commit's RTL (top run 46) |
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
 | Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top run 44 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -292.4 ps, TNS -39.2 ns (select loop +214.1 ps; PT west and east -41.2 and -40.0 ps; capture to MG west and east +43.7 and +25.7 ps, on the global route +122.8 and +81.9 ps; credit answers west and east +33.0 and -146.3 ps; fill head to row copies +2.4 ps, row copies to ports +184.1 ps; link out and in +258.3 and -244.9 ps; every crossing's goal +100 ps) | partition run O, top run 44 |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -263.9 ps, TNS -39.1 ns, capture to MG west and east +70.7 and +106.4 ps; on the global route of that placement capture to MG +46.8 and +76.7 ps, PT -228.1 and -227.2 ps, select loop +188.8 ps, credit answers +111.3 and -1,560.8 ps, fill head to row copies +43.8 ps, row copies to PT -2,518.7 ps, link out and in +271.6 and -1,229.7 ps (every crossing's goal +100 ps) | partition run O, top run 46 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 320.8 ps at SS with every register within 29.4 ps of it on run O, the database of record; 264.2 ps and 19.3 ps on run P's extracted routed database, which has no final database; across both levels not measured on the revised floorplan | partition runs O and P |
@@ -137,24 +137,29 @@ and every top-level view are therefore checked by no sign-off check.
   track further in, and an obstruction over the whole pin column is the next
   fix. Sign-off's routing check lists it; the DRC deck, which takes the
   macros as their LEF pins, reads none there.
-- The top misses its period by 292.4 ps after placement with folded beats
-  on the 110 um region (top run 44), where the worst path is a miss
-  descriptor flag outside every fence. Of the crossings only the select loop,
-  the row copies to the ports and the link's way out show +100 ps at
-  placement, and the capture-to-merge trip reads +122.8 and +81.9 ps on the
-  global route of that placement, with the nets that cross a partition held
-  to M6 and M7 (`runs/ushuaia_l1d_placement.rst`).
-- The global route of the placement overflows: 952,386 with every crossing
-  net over 40 um held to M6 and M7 (run 44), and 326,307 with only the nets
-  that cross a partition held and the worst 10% as critical nets (run 45).
-  Held nets detour around the congested ends of the crossings, so the east
-  column's `req_*` and `rsp_*` paths exceed their 300 and 400 ps budgets
-  (1,747.7 and 1,547.5 ps in run 45). In run 45 the overflow lies in the
-  east strip along the link's fence, by the merge and at the partitions' pin
-  edges. The west region's cut (53% at placement) would allow about 87 um,
-  and the width was kept. No clock tree, detailed route or sign-off timing
-  has been run on this floorplan, and the south strip holds no decoupling or
-  spare cells yet.
+- The top misses its period by 263.9 ps after placement with folded beats
+  on the 110 um region (top run 46), on the reset from its synchronizer
+  across the die into the link. On the global route of that placement the
+  capture-to-merge trip reads +46.8 and +76.7 ps against +100 ps, limited by
+  each row's group-index bit, which fans out to all 512 output bits of the
+  merge, and PT reads -228.1 and -227.2 ps from the one issue register that
+  drives all four pairs' port registers (`runs/ushuaia_l1d_placement.rst`).
+- The global route of the placement overflows by 237,086 with the nets that
+  cross a partition held to M6 and M7 (top run 46), 153,728 with M5 allowed
+  as well (run 47) and 51,753 with M4 (run 48). Almost all of the detouring
+  nets are the east column's crossings: its port registers to the east pins,
+  the fill row copies to its port registers and its result pins to the
+  capture registers. Some of them run about 2 mm around the die where the
+  straight crossing has free M6 tracks, which no run has explained, and the
+  east column's `req_*` and `rsp_*` paths read several nanoseconds against
+  their 300 and 400 ps budgets. The west region's busiest cut takes 50% of
+  its tracks at placement and 56% on the route, so the region's width is not
+  what fails. No clock tree, detailed route or sign-off timing has been run
+  on this floorplan, and the south strip holds no decoupling or spare cells
+  yet. Closing the top needs a decision on the plan's floorplan and
+  pipeline: whether the east column's registers stay in the fence column,
+  and whether the group index and the issue descriptor get a copy per merge
+  slice and per pair.
 - On run P2's final database run P's tree read a mean of 264.0 ps at SS with
   the farthest register 19.4 ps from it, inside the plan's budget, but -28.6 ps
   of setup after its ECO route and about 103 ps of clock slew at TT on the tap
@@ -173,7 +178,8 @@ and every top-level view are therefore checked by no sign-off check.
   of 20 in control); none of the draws fell in the fill yield or the store
   hold, whose bench cases were each seen failing on a patched copy instead.
 - The top's main-clock scan chains hold 838 or 839 flops against the flow's
-  limit of 1,000 (29 chains and the ring chain of 51, top run 44).
+  limit of 1,000 (29 chains and the ring chain of 51, top run 44, not read
+  again on run 46).
 - The reference model follows the PT pipeline (latency 11, credits back from
   TC into the next SEL decision, queue room six cycles after issue, the pair
   rule for fills, the two-entry instruction buffer), but not the merge's drain
