@@ -79,10 +79,11 @@ copy was then discarded.
      - serious
      - Every register of both levels is balanced to one target, the pin
        arrival plus the partition's mean register latency.
-     - open: partition run P's tree holds every register within 19.3 ps of
-       its 264.2 ps mean at SS on the extracted routed database, inside the
-       25 ps budget around it (run O 29.4 ps around 320.8 ps); the skew
-       script across both levels (``make own-checks``) waits for a routed top
+     - open: partition run U's final database holds every register within
+       16.1 ps of its 259.2 ps mean at SS and within 13.2 ps of 167.4 ps at
+       FF, read by its final stage on the extracted routed wires, inside the
+       25 ps budget around the mean; the skew script across both levels
+       (``make own-checks``) waits for a routed top
    * - R7
      - The top grid alone drops about 3.3% under the data macros with one
        supply point per bump.
@@ -181,10 +182,12 @@ copy was then discarded.
      - The partition's tree is rebuilt to a mean of at most 280 ps with every
        register within 25 ps of it, and the top's tree reaches the latest
        partition pin within 295 ps.
-     - partly: on partition run P's extracted routed database the
-       registers' mean is 264.2 ps at SS and every register lies within
-       19.3 ps of it (run O 320.8 and 29.4 ps); the skew and insertion script
-       across both levels at SS and FF waits for a routed top
+     - partly: on partition run U's final database the registers' mean is
+       259.2 ps at SS with every register within 16.1 ps of it and the latest
+       at 275.3 ps (FF 167.4, 13.2 and 180.6 ps), so the top's insertion to
+       the partition pins may be up to about 325 ps at SS; the skew and
+       insertion script across both levels at SS and FF waits for a routed
+       top
    * - F5
      - A 40 um west region holding every shared unit needs about 2,300
        vertical tracks at its midline against about 1,350 at the 70% rule, and

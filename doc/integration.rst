@@ -269,20 +269,19 @@ and the late derate on the clock, a credit must reach its pin within about
 133 ps of the mean at SS. The top's timing rests on these delays.
 
 The table gives the delay from the mean register arrival to each pin, with
-``clk`` driven through ``BUFx4_ASAP7_75t_R`` and 4 fF on the pin, read in one
-session a corner on run P's extracted routed database before its ECO. There the
-credit registers still stood where global placement had put them, the record
-credit's 30 um from its pin. The flow now places each credit register, the
-inverter on its output and its port buffer beside the pin, and no final
-database with that placement exists yet, so these are the figures to close
-against, not the hand-off's.
+``clk`` driven through ``BUFx4_ASAP7_75t_R`` and 4 fF on the pin, read by the
+final stage of partition run U on its extracted routed database, one corner at
+a time. Each credit register, the inverter on its output and its port buffer
+stand beside the pin. The latest register of the partition arrives 275.3 ps
+after the clock pin at SS and 180.6 ps at FF, which is what the top's
+insertion to the partition pins must leave room for.
 
-=========================  ==========  ==========  ==========  ==================
-Output (run P, routed)     SS, latest  FF, latest  FF, early   Slack at SS
-=========================  ==========  ==========  ==========  ==================
-``ack_entry_credit``       136.1 ps    67.4 ps     36.0 ps     -2.9 ps
-``ack_record_credit``      181.5 ps    85.5 ps     52.9 ps     -48.2 ps
-=========================  ==========  ==========  ==========  ==================
+=========================  ==========  ==========  ===========  ===========
+Output (run U, routed)     SS          FF          Slack at SS  Slack at FF
+=========================  ==========  ==========  ===========  ===========
+``ack_entry_credit``       123.5 ps    68.4 ps     +14.5 ps     +62.1 ps
+``ack_record_credit``      126.1 ps    69.4 ps     +11.9 ps     +61.0 ps
+=========================  ==========  ==========  ===========  ===========
 
 Clocks
 ------
@@ -505,12 +504,13 @@ on the revised floorplan will replace the ones from the first floorplan.
 Item                                               Figure
 =================================================  =========================================================
 partition setup at SS                              -4.3 ps on 6 of 8,056 endpoints (run O)
-partition clock spread around its mean             29.4 ps against 25 ps, mean 320.8 ps against 280 ps
-                                                   (run O)
+partition clock spread around its mean             16.1 ps against 25 ps, mean 259.2 ps against 280 ps,
+                                                   met (run U, final stage)
 partition slew                                     one pin at 0.342 ns against 0.32 ns at SS (run O)
-partition routing                                  one short on M4 at a data macro's pin edge (run O)
-partition credit outputs                           136.1 and 181.5 ps from the mean register clock at SS
-                                                   against about 133 ps (run P, routed)
+partition routing                                  eight router violations at one data macro's south-east
+                                                   corner (run U)
+partition credit outputs                           123.5 and 126.1 ps from the mean register clock at SS
+                                                   against about 133 ps, met (run U, routed)
 top routing                                        156,398 of global route overflow on the first floorplan
                                                    (top run 20)
 top setup after placement                          -478 ps, TNS -109 ns (top run 28)

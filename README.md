@@ -122,21 +122,15 @@ and every top-level view are therefore checked by no sign-off check.
   its buffers are placed, is the next fix (`runs/l1d_bank_routed.rst`).
 - The committed flow builds the partition with run P's clock tree, a leaf
   buffer at the end of each tap's long wire and a Vt-only setup repair on the
-  ECO's routed wires (run R). Its tree reads a mean of 235.7 ps at SS with
-  every register within 19.0 ps of it after the clock stage, and 255.0 and
-  28.2 ps at global route, where one register hangs on a far leaf that the ECO
-  moves. Its detailed route converges (six violations on M4 at iteration 53),
-  but the ECO, the final stage and `signoff` had not run on it when this
-  commit was made, so the partition's sign-off figures are still run O's
-  (`runs/l1d_bank_routed.rst`).
+  ECO's routed wires. In run U its global route keeps M5 out of the data
+  macros' pin edge gcell columns, which the global router had counted over
+  the macro and where run S's and run T's guides sent a pin's net. Its tree
+  reads a mean of 262.4 ps at SS at global route with the farthest register
+  36.8 ps from it, which the ECO's late-register step takes back into the
+  budget, and its detailed route ends with seven violations at the south-east
+  corner of one data macro, which the ECO routes again
+  (`runs/l1d_bank_routed.rst`). Its final stage reads +1.15 ps of setup at SS and +4.07 ps of hold at FF, a clock mean of 259.2 ps at SS with every register within 16.1 ps of it, and eight router violations left at that corner.
 - One partition pin is 22 ps over the 0.32 ns slew limit at SS after the ECO.
-- The detailed router left one short on M4 at the pin edge of a data macro.
-  The mirrored data macros' pins lie between two M5 tracks, so a via on the
-  track just inside the macro puts its M4 enclosure over the macro's
-  obstruction. Blocking the nearest M5 tracks (run P) only moved the via one
-  track further in, and an obstruction over the whole pin column is the next
-  fix. Sign-off's routing check lists it; the DRC deck, which takes the
-  macros as their LEF pins, reads none there.
 - The top misses its period by 263.9 ps after placement with folded beats
   on the 110 um region (top run 46), on the reset from its synchronizer
   across the die into the link. On the global route of that placement the
