@@ -9,24 +9,27 @@ copies of one hardened partition, `l1d_bank`, with 96 SRAM macros in all.
 
 ![l1d_bank after routing](doc/images/l1d_bank_route.png)
 
-The picture shows the routed partition (run O): the eight data macros in two
+The picture shows the routed partition (run U): the eight data macros in two
 rows along the north and south edges, the north row mirrored so that every
 macro's read pins lie at the far end of its channel, the four tag macros in a
 row across the middle band, the logic between them and the pins on the east
 edge.
 
-**Status: not signed off.** The partition is routed and streamed, and its
-`signoff` runs on run O pass 24 checks, among them DRC, LVS, IR drop,
-equivalence, clocks and the gate-level bench. Setup at SS misses by 4.3 ps on
-six endpoints, one pin is 22 ps over the slew limit, and the router left one
-short at a data macro's pin edge, which the routing check reads. The top now
-folds each bank's beat to its lane group and stands on a 502.902 x 830.250 um
-die with a 110 um west region. Its placement misses the period by 292.4 ps
-(top run 44), the west region's busiest cut takes 53% of its tracks, and the
-global route of the placement still overflows (326,307 in top run 45,
-`doc/images/ushuaia_l1d_place.png`), so the top has no clock tree or route
-yet. The table gives each figure with the run that made it, and
-`signoff/pending` lists every failing sign-off check with its cause.
+**Status: not signed off.** The partition's latest run (U) reaches its
+final database, GDS and views with setup met at SS (+1.15 ps) and hold at FF
+(+4.07 ps) on the final stage's extraction, and a clock mean of 259.2 ps at
+SS with every register within 16.1 ps of it. Its `signoff` run fails
+parasitics and LVS, since the ECO's Vt swaps on the routed wires left 117
+nets without wires, and the routing check, since the router left eight
+violations at one data macro's corner. Slack, clocks, electrical, equivalence
+and the gate-level bench pass there. The top folds each bank's beat to its
+lane group on a 502.902 x 830.250 um die with a 110 um west region. Its
+placement misses the period by 263.9 ps (top run 46), and the global route
+of the placement overflows (237,086 in top run 46, 51,753 with the
+crossings allowed M4 to M7 in run 48, `doc/images/ushuaia_l1d_place.png`),
+so the top has no clock tree or route yet. The table gives each figure with
+the run that made it, and `signoff/pending` lists every failing sign-off
+check with its cause.
 
 ## Targets and results
 
@@ -45,9 +48,9 @@ yet. The table gives each figure with the run that made it, and
 | Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
 | Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top run 44 |
 | Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -263.9 ps, TNS -39.1 ns, capture to MG west and east +70.7 and +106.4 ps; on the global route of that placement capture to MG +46.8 and +76.7 ps, PT -228.1 and -227.2 ps, select loop +188.8 ps, credit answers +111.3 and -1,560.8 ps, fill head to row copies +43.8 ps, row copies to PT -2,518.7 ps, link out and in +271.6 and -1,229.7 ps (every crossing's goal +100 ps) | partition run O, top run 46 |
-| Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF; hold +9.5 ps at FF | `signoff` on partition run O |
+| Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | run U: setup +1.15 ps at SS and hold +4.07 ps at FF on the final stage's extraction, and `signoff`'s slack check passes, on a database with 117 nets left unwired by the ECO; run O, the last database with every net routed: setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF, hold +9.5 ps at FF | final stage and `signoff` on partition run U; `signoff` on partition run O |
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 320.8 ps at SS with every register within 29.4 ps of it on run O, the database of record; 264.2 ps and 19.3 ps on run P's extracted routed database, which has no final database; across both levels not measured on the revised floorplan | partition runs O and P |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 259.2 ps at SS with every register within 16.1 ps of it and the latest at 275.3 ps (FF 167.4, 13.2 and 180.6 ps), and `signoff`'s clock check passes; across both levels not measured, since the top has no tree | final stage and `signoff` on partition run U |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
@@ -114,23 +117,23 @@ and every top-level view are therefore checked by no sign-off check.
 
 ## Open items
 
-- The partition misses setup at SS by 4.3 ps on its routed database (run O),
-  on six result flops fed by the group-select registers. Two of those four
-  registers stand beside the west data macros, and their leaf buffer clocks
-  them about 55 ps after the registers' mean, while their inputs have about
-  560 ps to spare. A tap that clocks them ahead of the mean, measured after
-  its buffers are placed, is the next fix (`runs/l1d_bank_routed.rst`).
+- Run O's setup miss at SS (-4.3 ps on six result flops behind the
+  group-select registers) is closed in run U (+1.15 ps), whose `signoff`
+  slack check passes, but that database lacks the wires of 117 nets, so the
+  figure is not final.
 - The committed flow builds the partition with run P's clock tree, a leaf
-  buffer at the end of each tap's long wire and a Vt-only setup repair on the
-  ECO's routed wires. In run U its global route keeps M5 out of the data
+  buffer at the end of each tap's long wire and a Vt-only setup repair on
+  the ECO's routed wires. In run U its global route keeps M5 out of the data
   macros' pin edge gcell columns, which the global router had counted over
   the macro and where run S's and run T's guides sent a pin's net. Its tree
   reads a mean of 262.4 ps at SS at global route with the farthest register
   36.8 ps from it, which the ECO's late-register step takes back into the
-  budget, and its detailed route ends with seven violations at the south-east
-  corner of one data macro, which the ECO routes again
-  (`runs/l1d_bank_routed.rst`). Its final stage reads +1.15 ps of setup at SS and +4.07 ps of hold at FF, a clock mean of 259.2 ps at SS with every register within 16.1 ps of it, and eight router violations left at that corner.
-- One partition pin is 22 ps over the 0.32 ns slew limit at SS after the ECO.
+  budget, and its detailed route ends with seven violations at the south-
+  east corner of one data macro, which the ECO routes again
+  (`runs/l1d_bank_routed.rst`). Its final stage reads +1.15 ps of setup at
+  SS and +4.07 ps of hold at FF, a clock mean of 259.2 ps at SS with every
+  register within 16.1 ps of it, and eight router violations left at that
+  corner.
 - The top misses its period by 263.9 ps after placement with folded beats
   on the 110 um region (top run 46), on the reset from its synchronizer
   across the die into the link. On the global route of that placement the
