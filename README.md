@@ -52,7 +52,7 @@ check with its cause.
 | Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
 | Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 259.2 ps at SS with every register within 16.1 ps of it and the latest at 275.3 ps (FF 167.4, 13.2 and 180.6 ps), and `signoff`'s clock check passes; across both levels not measured, since the top has no tree | final stage and `signoff` on partition run U |
 | Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
-| DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the stock classes (69 of 342 windows), LVS traced clean (0 shorts, 0 of 38,873 nets open); 1 router short at one macro's pin edge | `signoff` on partition run O |
+| DRC and LVS, partition | no error beyond a stock block's | run U: DRC 0 beyond the stock classes (69 of 342 windows); LVS fails on 117 open nets that the ECO left unwired and on the router's shorts at one macro corner; run O: LVS traced clean | `signoff` on partition runs U and O |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
 | Vt mix | SLVT at most 25% of cells | partition 23.7%; top 9.4% after placement | own check on partition run O; top run 44 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 42.8 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run O |
