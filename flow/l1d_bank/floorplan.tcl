@@ -225,6 +225,54 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength [$block getBlockages]] hold room blockages"
 
+# Keep cells out of the channel mouths beside the pin edges
+# Where a pin edge meets the band between the macro rows, the channel's vertical wires turn into the horizontal
+# wires under the macro's row halo. In run U, 69 of the global route's 73 overflow units lay at the two mouths on
+# the pin edges of group 0's sector 1 and sector 3, and the detailed route and its ECO both ended with their last
+# seven or eight violations at one of them (M2 and M3 shorts at the corner of the halo). A hard blockage below the
+# halo at each mouth corner, reaching along the macro edge and past the pin halo, frees the rows' M1 and M2 there
+# from pin access, so that the turning wires can spread. It costs about 12 um2 of rows at each of the eight mouths.
+set reach $::env(MACRO_MOUTH_REACH)
+set depth $::env(MACRO_MOUTH_DEPTH)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set core_box [$block getCoreArea]
+set mouths 0
+foreach inst $data_macros {
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin_x [expr {$pin_x + [[$iterm getBBox] xCenter]}]
+      incr pins
+    }
+  }
+  if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
+    set edge [expr {double([$box xMin]) / $dbu}]
+    set x0 [expr {$edge - $halo - $reach}]
+    set x1 [expr {$edge + $reach}]
+  } else {
+    set edge [expr {double([$box xMax]) / $dbu}]
+    set x0 [expr {$edge - $reach}]
+    set x1 [expr {$edge + $halo + $reach}]
+  }
+  set low [expr {double([$box yMin]) / $dbu}]
+  set high [expr {double([$box yMax]) / $dbu}]
+  if {[$box yMin] - [$core_box yMin] > [$core_box yMax] - [$box yMax]} {
+    set y1 [expr {$low - $halo_y}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {$high + $halo_y}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+  puts [format "floorplan: mouth keep-out of %s at (%.3f %.3f) (%.3f %.3f)" [$inst getName] $x0 $y0 $x1 $y1]
+  incr mouths
+}
+if {$mouths != 8} {
+  error "floorplan: expected 8 channel mouth keep-outs, made $mouths"
+}
+
 # Cut the rows around the macros and insert taps
 source $::env(TAPCELL_TCL)
 
