@@ -320,9 +320,11 @@ puts "eco: [dict size $long_nets] nets reach pins longer than a gcell ([expr {$g
 
 # Find the nets of the route's last violations
 # The router can stop with a few violations at a pin escape that its neighbours' wires box in. The violating
-# nets and the signal nets with a pin inside a violation's box are routed again here, in a session that reads the
-# wires afresh. With every net that had a pin within 2 um (85 nets in run T) this route took about five minutes
-# an iteration late in its run and did not finish in the session.
+# nets, the signal nets whose global route guides cross a violation's box and those with a pin inside it are
+# routed again here, in a session that reads the wires afresh. In run U the violating nets and those with a pin in
+# the box (8 nets) came back with the same violations at the same corner, so the nets through the box go too. With
+# every net that had a pin within 2 um (85 nets in run T) this route took about five minutes an iteration late in
+# its run and did not finish in the session.
 set drc_report $reports/droute_drc.rpt
 if {![file exists $drc_report]} {
   error "eco: no detailed route report at $drc_report"
@@ -345,6 +347,26 @@ while {[gets $report line] >= 0} {
 }
 close $report
 set violating [dict size $violation_nets]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set hit 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set violation_nets [$net getName] 1
+      break
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set outline [$inst getBBox]
   foreach window $windows {
@@ -453,11 +475,83 @@ read_extracted $results/eco_routed.odb $results/eco_routed.spef
 report_figures "eco: after route"
 
 # Repair setup on the routed wires by Vt swaps alone
-# In run P2 the nets routed afresh read setup 25 ps worse than the repair's estimate for them. A swap keeps the
-# cell's layout and pins, so no wire changes, and the recovery below takes the SLVT share back to its target.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-report_figures "eco: after Vt swaps on the routed wires"
+# In run P2 the nets routed afresh read setup 25 ps worse than the repair's estimate for them. repair_timing on
+# the routed database took the wires off every net of each cell that it resized, Vt swaps included: in run U its
+# 26 changed cells left 117 nets without wires, which the final stage extracted as bare pins and LVS read as
+# opens. The swaps here go through dbInst swapMaster, which keeps the wires, since the twins share one layout
+# and one set of pins. On each failing path the cell with the largest delay that has a faster twin (RVT to LVT,
+# LVT to SLVT while the share stays under the specification's 25%) changes, cells on clock nets aside. A swap
+# drops the routed parasitics at the cell's pins, so they are read again after every round.
+proc faster_twin {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set slow [sta::find_scene slow]
+set slvt_limit 25.0
+set swap_rounds 10
+set swap_paths 1000
+set swapped_up 0
+for {set round 1} {$round <= $swap_rounds && [sta::worst_slack_scene $slow max] < 0} {incr round} {
+  lassign [vt_counts] slvt total
+  set picked [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $swap_paths \
+      -endpoint_path_count 1 -slack_max 0] {
+    set best ""
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set twin [faster_twin [$inst getMaster]]
+        set delay [expr {$arrival - $previous}]
+        if {$twin ne "NULL" && ![dict exists $picked [$inst getName]] && ![on_clock_net $inst] \
+            && $delay > $best_delay} {
+          set best [list $inst $twin]
+          set best_delay $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best inst twin
+    if {[string match *_SL [$twin getName]]} {
+      if {100.0 * ($slvt + 1) / $total >= $slvt_limit} {
+        continue
+      }
+      incr slvt
+    }
+    dict set picked [$inst getName] $twin
+  }
+  if {[dict size $picked] == 0} {
+    puts "eco: Vt swap round $round finds no cell to swap"
+    break
+  }
+  dict for {name twin} $picked {
+    [$block findInst $name] swapMaster $twin
+  }
+  incr swapped_up [dict size $picked]
+  read_spef -corner slow $results/eco_routed.spef
+  read_spef -corner fast $results/eco_routed.spef
+  report_figures "eco: Vt swap round $round, [dict size $picked] cells"
+}
+report_figures "eco: after $swapped_up Vt swaps on the routed wires"
 
 # Swap SLVT cells back to LVT where the setup slack through them is largest
 # The twins share one layout apart from the implant, so the swap needs no routing. The share goes one point
@@ -530,6 +624,23 @@ if {[sta::worst_slack_scene $slow max] < min($setup_before, 0) - 0.5e-12 \
 report_figures "eco: after Vt recovery"
 lassign [vt_counts] slvt cells_after
 puts "eco: [expr {$cells_after - $cells_before}] cells added"
+
+# Stop on a net left without wires
+# Every signal net with two or more pins has wires here; run U's eco.odb lost them on 117 nets.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired] > 0} {
+  write_db $results/eco_unwired.odb
+  error "eco: [llength $unwired] nets without wires, the first [lrange $unwired 0 9]"
+}
+puts "eco: every signal net with two or more pins has wires"
 
 # Report timing and write the database
 report_stage_timing eco
