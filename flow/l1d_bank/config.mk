@@ -52,8 +52,8 @@ export MACRO_HOLD_ROOM = 5.4
 export MACRO_HOLD_DENSITY = 40
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
-# Hard placement blockage at each channel mouth, below the row halo: along the macro edge from the pin edge and
-# past the pin halo (reach), and into the band (depth, six rows)
+# Rows cut at each channel mouth, below the row halo: along the macro edge from the pin edge and past the pin halo
+# (reach), and into the band (depth, six rows)
 export MACRO_MOUTH_REACH = 3.0
 export MACRO_MOUTH_DEPTH = 1.62
 export TAG_EDGE_DISTANCE = 8.0

@@ -229,9 +229,39 @@ puts "floorplan: [llength [$block getBlockages]] hold room blockages"
 # Where a pin edge meets the band between the macro rows, the channel's vertical wires turn into the horizontal
 # wires under the macro's row halo. In run U, 69 of the global route's 73 overflow units lay at the two mouths on
 # the pin edges of group 0's sector 1 and sector 3, and the detailed route and its ECO both ended with their last
-# seven or eight violations at one of them (M2 and M3 shorts at the corner of the halo). A hard blockage below the
-# halo at each mouth corner, reaching along the macro edge and past the pin halo, frees the rows' M1 and M2 there
-# from pin access, so that the turning wires can spread. It costs about 12 um2 of rows at each of the eight mouths.
+# seven or eight violations at one of them (M2 and M3 shorts at the corner of the halo). The rows are cut below the
+# halo at each mouth corner, along the macro edge from the pin edge and past the pin halo, which frees M1 and M2
+# there from pin access, so that the turning wires can spread. A hard blockage instead left the taps that the tap
+# cell pass puts there outside the placer's rows (DPL-0033), while cut rows get end caps from that pass like the
+# halo's. It costs about 12 um2 of rows at each of the eight mouths.
+proc cut_rows_across {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set direction [$row getDirection]
+    set west_sites [expr {max(0, ($x0 - $origin_x) / $pitch)}]
+    set east_x [expr {$origin_x + $pitch * int(ceil(double($x1 - $origin_x) / $pitch))}]
+    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orientation $direction $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orientation $direction $east_sites $pitch
+    }
+    incr cut
+  }
+  return $cut
+}
 set reach $::env(MACRO_MOUTH_REACH)
 set depth $::env(MACRO_MOUTH_DEPTH)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
@@ -265,8 +295,13 @@ foreach inst $data_macros {
     set y0 [expr {$high + $halo_y}]
     set y1 [expr {$y0 + $depth}]
   }
-  create_blockage -region [list $x0 $y0 $x1 $y1]
-  puts [format "floorplan: mouth keep-out of %s at (%.3f %.3f) (%.3f %.3f)" [$inst getName] $x0 $y0 $x1 $y1]
+  set rows [cut_rows_across [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]]
+  puts [format "floorplan: mouth keep-out of %s at (%.3f %.3f) (%.3f %.3f), %d rows cut" [$inst getName] \
+    $x0 $y0 $x1 $y1 $rows]
+  if {$rows == 0} {
+    error "floorplan: the mouth keep-out of [$inst getName] cuts no row"
+  }
   incr mouths
 }
 if {$mouths != 8} {
