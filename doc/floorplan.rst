@@ -129,6 +129,18 @@ bottom (tapcell halo), which keeps the router's access to the pins clear.
 Beside each pin edge a partial blockage of 5.4 um lets the global placer fill
 at most 40% of it.
 
+At each channel mouth, where a pin edge meets the band, the rows are also cut
+for six rows (1.62 um) below the halo, from 3 um inside the macro's edge to
+3 um past the pin halo (``MACRO_MOUTH_REACH`` and ``MACRO_MOUTH_DEPTH``). The
+channel's vertical wires turn there into the horizontal wires under the
+macro's halo. In partition run U, 69 of the global route's 73 overflow units
+lay at the two mouths on the pin edges of group 0's sectors 1 and 3, and its
+detailed route and ECO both ended with their last violations (M2 and M3
+shorts) at the corner of one of them. Without rows the cells' pin access leaves
+M1 and M2 there to the turning wires. The cut costs about 12 um2 of rows at
+each of the eight mouths. A hard placement blockage in their place failed the
+placer's row check, since the tap cell pass had put taps inside it.
+
 Every macro input needs about 50 ps of hold at every corner. The clock tree
 clocks the macros 20 to 40 ps ahead of the registers' mean, which gives them
 that margin, and in the runs since the per-sector crossbar no hold buffer
@@ -211,10 +223,12 @@ The check
 ``scripts/check_floorplan.py`` reads the placed database and ``config.mk`` and
 prints one line for each item: utilization within -1 and +4 points of 54%,
 rows clear of each macro's halo with a hold room blockage beside every pin
-edge, every signal pin on M4 on the east edge and the supply pins on M5, data
+edge, rows and cells clear of each data macro's channel mouth keep-out, every signal pin on M4 on the east edge and the supply pins on M5, data
 macros R0 or MY inside the core and clear of the 14 um pin strip, routing
 layers M2 to M5, and four chains of at most 1,000 flops from ``scan_in`` to ``scan_out``
-that cover every scan flop. It fails when an item fails or cannot be read.
+that cover every scan flop. It fails when an item fails or cannot be read. The mouth items fail on run U's
+placed database, which predates the mouth keep-outs (6 or 7 rows and up to 57
+cells in each box), and pass on run W's.
 
 Current placement
 -----------------

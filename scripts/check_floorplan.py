@@ -134,6 +134,44 @@ def check_keep_outs(report, block, settings):
                     f"{microns(halo, block):.2f} um halo, {len(reserve)} hold room blockages")
 
 
+def check_mouths(report, block, settings):
+    """Rows cut below the row halo at each data macro's channel mouth, on the side that faces the band"""
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
+    reach = round(float(settings["MACRO_MOUTH_REACH"]) * dbu)
+    depth = round(float(settings["MACRO_MOUTH_DEPTH"]) * dbu)
+    core = block.getCoreArea()
+    rows = [row.getBBox() for row in block.getRows()]
+    cells = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == settings["DATA_MACRO"]]
+    if len(macros) != 8:
+        report.item("mouth keep-outs", False, f"{len(macros)} data macros found, 8 expected")
+        return
+    for inst in macros:
+        box = inst.getBBox()
+        edge = pin_edge(inst)
+        if edge == "west":
+            x0, x1 = box.xMin() - halo - reach, box.xMin() + reach
+        else:
+            x0, x1 = box.xMax() - reach, box.xMax() + halo + reach
+        if box.yMin() - core.yMin() > core.yMax() - box.yMax():
+            y1 = box.yMin() - halo_y
+            y0 = y1 - depth
+        else:
+            y0 = box.yMax() + halo_y
+            y1 = y0 + depth
+
+        def inside(other):
+            return other.xMax() > x0 and other.xMin() < x1 and other.yMax() > y0 and other.yMin() < y1
+
+        crossing_rows = sum(1 for row in rows if inside(row))
+        intruders = sum(1 for cell in cells if inside(cell))
+        report.item(f"mouth keep-out {inst.getName()}", edge is not None and crossing_rows == 0 and intruders == 0,
+                    f"{crossing_rows} rows and {intruders} cells in ({microns(x0, block):.2f} {microns(y0, block):.2f}) "
+                    f"({microns(x1, block):.2f} {microns(y1, block):.2f})")
+
+
 def check_pins(report, block, settings):
     layer = settings["PIN_LAYER"]
     die = block.getDieArea()
@@ -516,7 +554,7 @@ def main():
         if "BANK_MACRO" in settings:
             check_top(report, block, settings)
         else:
-            for step in (check_utilization, check_keep_outs, check_pins, check_macros, check_layers, check_scan):
+            for step in (check_utilization, check_keep_outs, check_mouths, check_pins, check_macros, check_layers, check_scan):
                 step(report, block, settings)
     except Exception as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
