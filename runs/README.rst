@@ -70,6 +70,7 @@ R     run P's tree in the flow, tap leaf buffers   droute (ended)      -2.9     
 S     V4 obstruction over the pin columns          eco (stopped)       -64.3     -1.43     +2.9       22         3      \-
 T     V4 obstruction over each whole data macro    eco (ended)         \-        \-        \-         22         3      \-
 U     M5 kept out of the pin edge columns          final               +1.2      0         +4.1       44         8      \-
+V     run U's route, ECO swaps Vt by swapMaster    final               +0.2      0         +4.0       44         8      \-
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement
