@@ -622,6 +622,57 @@ if {[sta::worst_slack_scene $slow max] < min($setup_before, 0) - 0.5e-12 \
   puts "eco: the swaps cost setup or slew and are undone"
 }
 report_figures "eco: after Vt recovery"
+
+# Swap the drivers of the nets still over the slew limit to their faster twins
+# Run W's ECO route left one input 0.23 ps over the 320 ps limit (_16218_/B), which repair_design, working
+# before the route on estimates, could not see. A faster twin drives harder with the same layout and pins, so
+# the swap keeps the wires, as the setup swaps above do.
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  report_check_types -max_slew -violators > $reports/eco_slew_routed.rpt
+  lassign [vt_counts] slvt total
+  set drivers [dict create]
+  set file [open $reports/eco_slew_routed.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set twin [faster_twin [$inst getMaster]]
+      if {$twin eq "NULL" || [on_clock_net $inst] || [dict exists $drivers [$inst getName]]} {
+        puts "eco: $pin_name over the slew limit, its driver [$inst getName] has no faster twin to take"
+        continue
+      }
+      if {[string match *_SL [$twin getName]]} {
+        if {100.0 * ($slvt + 1) / $total >= $slvt_limit} {
+          puts "eco: $pin_name over the slew limit, its driver [$inst getName] would pass the SLVT limit"
+          continue
+        }
+        incr slvt
+      }
+      dict set drivers [$inst getName] $twin
+      puts "eco: $pin_name over the slew limit, its driver [$inst getName] becomes [$twin getName]"
+    }
+  }
+  close $file
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name twin} $drivers {
+    [$block findInst $name] swapMaster $twin
+  }
+  read_spef -corner slow $results/eco_routed.spef
+  read_spef -corner fast $results/eco_routed.spef
+  report_figures "eco: slew swap round $round, [dict size $drivers] drivers"
+}
 lassign [vt_counts] slvt cells_after
 puts "eco: [expr {$cells_after - $cells_before}] cells added"
 
