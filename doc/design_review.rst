@@ -79,11 +79,12 @@ copy was then discarded.
      - serious
      - Every register of both levels is balanced to one target, the pin
        arrival plus the partition's mean register latency.
-     - open: partition run U's final database holds every register within
-       16.1 ps of its 259.2 ps mean at SS and within 13.2 ps of 167.4 ps at
+     - open: partition run X's final database holds every register within
+       19.0 ps of its 254.6 ps mean at SS and within 16.3 ps of 164.6 ps at
        FF, read by its final stage on the extracted routed wires, inside the
-       25 ps budget around the mean; the skew script across both levels
-       (``make own-checks``) waits for a routed top
+       25 ps budget around the mean, and ``signoff`` passes the partition in
+       full on it; the skew script across both levels (``make own-checks``)
+       waits for a routed top
    * - R7
      - The top grid alone drops about 3.3% under the data macros with one
        supply point per bump.
@@ -182,10 +183,10 @@ copy was then discarded.
      - The partition's tree is rebuilt to a mean of at most 280 ps with every
        register within 25 ps of it, and the top's tree reaches the latest
        partition pin within 295 ps.
-     - partly: on partition run U's final database the registers' mean is
-       259.2 ps at SS with every register within 16.1 ps of it and the latest
-       at 275.3 ps (FF 167.4, 13.2 and 180.6 ps), so the top's insertion to
-       the partition pins may be up to about 325 ps at SS; the skew and
+     - partly: on partition run X's final database the registers' mean is
+       254.6 ps at SS with every register within 19.0 ps of it and the latest
+       at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), so the top's insertion to
+       the partition pins may be up to about 328 ps at SS; the skew and
        insertion script across both levels at SS and FF waits for a routed
        top
    * - F5

@@ -77,7 +77,8 @@ at 1, as it is in ``shift`` mode, because their clock arcs carry the condition
 the kit's sequential libraries without that condition, and you need the same
 when you time the block in ``shift`` mode, or its registers stay unclocked.
 
-The partition's views are built from its routed run O. The top has no routed
+The partition's views are built from its routed run X by ``make flow-final``
+(run O's views were the last that a top run read). The top has no routed
 database, so ``make views-ushuaia_l1d`` stops with this line, shortened here
 at the path, and the top's views do not exist yet::
 
@@ -254,10 +255,10 @@ Ports                                            Input max  Output max  Min   Dr
 ===============================================  =========  ==========  ====  =====================  ====
 
 The minimum of 0 covers a top register that is clocked up to 25 ps before the
-common clock target. With these budgets the partition closes at TT and FF and
-misses setup at SS by 4.3 ps (run O, see Open items). Its port registers lie
-within 20.9 ps of the mean clock arrival at SS, against sign-off's limit of
-50 ps. Run O was signed off before the credits had a budget of their own.
+common clock target. With these budgets the partition closes at SS, TT and FF in both modes
+(run X: setup +1.4 ps at SS, hold +9.7 ps at FF, ``signoff``). Its port
+registers lie within 14.9 ps of the mean clock arrival at SS (13.1 ps at TT,
+12.6 ps at FF), against sign-off's limit of 50 ps (run X).
 
 Credit outputs
 ^^^^^^^^^^^^^^
@@ -270,17 +271,19 @@ and the late derate on the clock, a credit must reach its pin within about
 
 The table gives the delay from the mean register arrival to each pin, with
 ``clk`` driven through ``BUFx4_ASAP7_75t_R`` and 4 fF on the pin, read by the
-final stage of partition run U on its extracted routed database, one corner at
+final stage of partition run X on its extracted routed database, one corner at
 a time. Each credit register, the inverter on its output and its port buffer
-stand beside the pin. The latest register of the partition arrives 275.3 ps
-after the clock pin at SS and 180.6 ps at FF, which is what the top's
-insertion to the partition pins must leave room for.
+stand beside the pin. The latest register of the partition arrives 271.6 ps
+after the clock pin at SS and 178.7 ps at FF, which is what the top's
+insertion to the partition pins must leave room for. ``signoff``'s own
+extraction reads the record credit's output slack as +9.9 ps at SS, +40.5 ps
+at TT and +55.8 ps at FF on the same database.
 
 =========================  ==========  ==========  ===========  ===========
-Output (run U, routed)     SS          FF          Slack at SS  Slack at FF
+Output (run X, routed)     SS          FF          Slack at SS  Slack at FF
 =========================  ==========  ==========  ===========  ===========
-``ack_entry_credit``       123.5 ps    68.4 ps     +14.5 ps     +62.1 ps
-``ack_record_credit``      126.1 ps    69.4 ps     +11.9 ps     +61.0 ps
+``ack_entry_credit``       123.4 ps    71.8 ps     +6.7 ps      +51.6 ps
+``ack_record_credit``      130.1 ps    77.0 ps     +0.1 ps      +46.4 ps
 =========================  ==========  ==========  ===========  ===========
 
 Clocks
@@ -315,22 +318,25 @@ skew               top registers within 25 ps of the target,        registers wi
                    partition pins within 20 ps of each other
 =================  ===============================================  ============================================
 
-The partition's routed tree gives these arrivals at its registers in
-sign-off (run O), which drives ``clk`` through the ``BUFx4_ASAP7_75t_R`` that
-the partition's budgets assume.
+The partition's routed tree gives these arrivals at its registers, read by
+the final stage of run X on its extracted routed database, one corner at a
+time, with ``clk`` driven through the ``BUFx4_ASAP7_75t_R`` that the
+partition's budgets assume. ``signoff``'s port register check reads the same
+mean at SS and 194.5 ps at TT.
 
-=============================  ========  ========  ========
-Figure (run O)                 SS        TT        FF
-=============================  ========  ========  ========
-mean register arrival          320.8 ps  238.1 ps  193.7 ps
-spread over the registers      40.3 ps
-farthest from the mean         29.4 ps
-=============================  ========  ========  ========
+=============================  ========  ========
+Figure (run X)                 SS        FF
+=============================  ========  ========
+mean register arrival          254.6 ps  164.6 ps
+spread over the registers      36.1 ps   30.4 ps
+farthest from the mean         19.0 ps   16.3 ps
+latest register                271.6 ps  178.7 ps
+=============================  ========  ========
 
 The timing views carry the same tree from the ``clk`` pin without a driver,
 which takes about 34 ps off the mean at SS. Their clock tree paths for a rising
 edge, and the mean register arrival that each view's session reports, are
-these (run O).
+these for run O; run X's views have not been read for these figures.
 
 =============================  ========  ========  ========
 View figure (run O)            slow      typical   fast
@@ -468,7 +474,7 @@ shared between them.
 Level      Share   Measured
 =========  ======  ==========================================================
 top        2.2%    not measured, since the top is not routed
-partition  0.8%    ``VDD`` 0.32%, ``VSS`` 0.27% at full load (run O)
+partition  0.8%    ``VDD`` 0.32%, ``VSS`` 0.27% at full load (run X)
 =========  ======  ==========================================================
 
 The drop assumes 3 mW in each data macro and 0.5 mW in each tag macro. The
@@ -480,9 +486,9 @@ Power figures
 =====================================  ==============  ==================================================
 Figure                                 Value           Source
 =====================================  ==============  ==================================================
-partition, full load, TT               42.8 mW         sign-off's power check on run O, workload run
-partition, SRAM macros at full load    40.7 mW         the same run
-partition, leakage, TT                 1.66 mW         the same run
+partition, full load, TT               43.2 mW         sign-off's power check on run X, workload run
+partition, SRAM macros at full load    40.7 mW         sign-off's power check on run O
+partition, leakage, TT                 1.66 mW         sign-off's power check on run O
 partition, standard-cell leakage, TT   0.12 mW         ``report_power`` at TT on run O's final database
 idle, as a share of full load          3.5%            estimate on placed netlists of an earlier RTL
 top, full load, idle and leakage       not measured    needs a routed top
@@ -503,14 +509,12 @@ on the revised floorplan will replace the ones from the first floorplan.
 =================================================  =========================================================
 Item                                               Figure
 =================================================  =========================================================
-partition setup at SS                              -4.3 ps on 6 of 8,056 endpoints (run O)
-partition clock spread around its mean             16.1 ps against 25 ps, mean 259.2 ps against 280 ps,
-                                                   met (run U, final stage)
-partition slew                                     one pin at 0.342 ns against 0.32 ns at SS (run O)
-partition routing                                  eight router violations at one data macro's south-east
-                                                   corner (run U)
-partition credit outputs                           123.5 and 126.1 ps from the mean register clock at SS
-                                                   against about 133 ps, met (run U, routed)
+partition sign-off                                 SIGNOFF PASS, 27 checks (run X)
+partition setup and hold                           +1.4 ps setup at SS, +9.7 ps hold at FF (run X, signoff)
+partition clock spread around its mean             19.0 ps against 25 ps, mean 254.6 ps against 280 ps,
+                                                   met (run X, final stage)
+partition credit outputs                           123.4 and 130.1 ps from the mean register clock at SS
+                                                   against about 133 ps, met (run X, routed)
 top routing                                        156,398 of global route overflow on the first floorplan
                                                    (top run 20)
 top setup after placement                          -478 ps, TNS -109 ns (top run 28)

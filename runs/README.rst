@@ -71,6 +71,8 @@ S     V4 obstruction over the pin columns          eco (stopped)       -64.3    
 T     V4 obstruction over each whole data macro    eco (ended)         \-        \-        \-         22         3      \-
 U     M5 kept out of the pin edge columns          final               +1.2      0         +4.1       44         8      \-
 V     run U's route, ECO swaps Vt by swapMaster    final               +0.2      0         +4.0       44         8      \-
+W     channel mouths' rows cut, full rerun         signed off (fail)   +1.4      0         +9.7       26         0      4,321
+X     run W's route, slew driver swapped in ECO    signed off (pass)   +1.4      0         +9.7       26         0      4,321
 ====  ===========================================  ==================  ========  ========  =========  =========  =====  ==========
 
 Up to run J1 the timing is after the tree's repair, with placement

@@ -9,20 +9,18 @@ copies of one hardened partition, `l1d_bank`, with 96 SRAM macros in all.
 
 ![l1d_bank after routing](doc/images/l1d_bank_route.png)
 
-The picture shows the routed partition (run U): the eight data macros in two
+The picture shows the routed partition (run X): the eight data macros in two
 rows along the north and south edges, the north row mirrored so that every
 macro's read pins lie at the far end of its channel, the four tag macros in a
 row across the middle band, the logic between them and the pins on the east
 edge.
 
-**Status: not signed off.** The partition's latest run (U) reaches its
-final database, GDS and views with setup met at SS (+1.15 ps) and hold at FF
-(+4.07 ps) on the final stage's extraction, and a clock mean of 259.2 ps at
-SS with every register within 16.1 ps of it. Its `signoff` run fails
-parasitics and LVS, since the ECO's Vt swaps on the routed wires left 117
-nets without wires, and the routing check, since the router left eight
-violations at one data macro's corner. Slack, clocks, electrical, equivalence
-and the gate-level bench pass there. The top folds each bank's beat to its
+**Status: not signed off.** The partition `l1d_bank` is signed off:
+`signoff run signoff/l1d_bank.toml` gives SIGNOFF PASS on partition run X
+(27 checks, LVS and DRC clean, setup +1.4 ps at SS and hold +9.7 ps at FF in
+sign-off's extraction, a clock mean of 254.6 ps at SS with every register
+within 19.0 ps of it), and its views are rebuilt from that database. The
+whole block is not signed off, since the top is not routed. The top folds each bank's beat to its
 lane group on a 502.902 x 830.250 um die with a 110 um west region. Its
 placement misses the period by 263.9 ps (top run 46), and the global route
 of the placement overflows (237,086 in top run 46, 51,753 with the
@@ -45,17 +43,17 @@ check with its cause.
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.78%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
 | Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 87,320 synthesized with the 8 partitions (24,371 flops, 127 clock gates) | `make top-synth` on this commit's RTL (top run 46) |
-| Partition utilization | 54% | 54.0% at the floorplan, 56% routed with the tree and repair | partition run O |
+| Partition utilization | 54% | 54.0% at the floorplan (run O), 57% routed with the tree and repair (run X) | partition runs O and X |
 | Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top run 44 |
 | Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -263.9 ps, TNS -39.1 ns, capture to MG west and east +70.7 and +106.4 ps; on the global route of that placement capture to MG +46.8 and +76.7 ps, PT -228.1 and -227.2 ps, select loop +188.8 ps, credit answers +111.3 and -1,560.8 ps, fill head to row copies +43.8 ps, row copies to PT -2,518.7 ps, link out and in +271.6 and -1,229.7 ps (every crossing's goal +100 ps) | partition run O, top run 46 |
-| Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | run U: setup +1.15 ps at SS and hold +4.07 ps at FF on the final stage's extraction, and `signoff`'s slack check passes, on a database with 117 nets left unwired by the ECO; run O, the last database with every net routed: setup -4.3 ps at SS (6 endpoints), +181.5 ps at TT, +275.3 ps at FF, hold +9.5 ps at FF | final stage and `signoff` on partition run U; `signoff` on partition run O |
-| Partition port register skew | at most 50 ps | 20.9 ps at SS | `signoff` on partition run O |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 259.2 ps at SS with every register within 16.1 ps of it and the latest at 275.3 ps (FF 167.4, 13.2 and 180.6 ps), and `signoff`'s clock check passes; across both levels not measured, since the top has no tree | final stage and `signoff` on partition run U |
-| Static IR drop, partition | at most 0.8% | VDD 0.32%, VSS 0.27% | `signoff` on partition run O |
-| DRC and LVS, partition | no error beyond a stock block's | run U: DRC 0 beyond the stock classes (69 of 342 windows); LVS fails on 117 open nets that the ECO left unwired and on the router's shorts at one macro corner; run O: LVS traced clean | `signoff` on partition runs U and O |
+| Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | run X: setup +1.4 ps at SS, +191.8 ps at TT, +282.9 ps at FF; hold +32.4 ps at SS, +18.2 ps at TT, +9.7 ps at FF; `shift` setup +6.75 ns at SS; credit outputs +9.9 ps at SS | `signoff` on partition run X (SIGNOFF PASS) |
+| Partition port register skew | at most 50 ps | 14.9 ps at SS, 13.1 ps at TT, 12.6 ps at FF | `signoff` on partition run X |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 254.6 ps at SS with every register within 19.0 ps of it and the latest at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), and `signoff`'s clock check passes (clock slew 32.9 ps at TT against 60 ps); across both levels not measured, since the top has no tree | final stage and `signoff` on partition run X |
+| Static IR drop, partition | at most 0.8% | VDD 0.318%, VSS 0.273% | `signoff` on partition run X |
+| DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the 12 stock rule classes (69 of 342 windows); LVS 0 shorts and 0 of 38,453 nets open (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` on partition run X |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 23.7%; top 9.4% after placement | own check on partition run O; top run 44 |
-| Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 42.8 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run O |
+| Vt mix | SLVT at most 25% of cells | partition 24.00% of 36,041 cells; top 9.4% after placement | ECO stage of partition run X; top run 44 |
+| Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 43.2 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run X |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
 The bench, mutant, coverage and size figures come from `signoff run` on the
@@ -117,23 +115,16 @@ and every top-level view are therefore checked by no sign-off check.
 
 ## Open items
 
-- Run O's setup miss at SS (-4.3 ps on six result flops behind the
-  group-select registers) is closed in run U (+1.15 ps), whose `signoff`
-  slack check passes, but that database lacks the wires of 117 nets, so the
-  figure is not final.
-- The committed flow builds the partition with run P's clock tree, a leaf
-  buffer at the end of each tap's long wire and a Vt-only setup repair on
-  the ECO's routed wires. In run U its global route keeps M5 out of the data
-  macros' pin edge gcell columns, which the global router had counted over
-  the macro and where run S's and run T's guides sent a pin's net. Its tree
-  reads a mean of 262.4 ps at SS at global route with the farthest register
-  36.8 ps from it, which the ECO's late-register step takes back into the
-  budget, and its detailed route ends with seven violations at the south-
-  east corner of one data macro, which the ECO routes again
-  (`runs/l1d_bank_routed.rst`). Its final stage reads +1.15 ps of setup at
-  SS and +4.07 ps of hold at FF, a clock mean of 259.2 ps at SS with every
-  register within 16.1 ps of it, and eight router violations left at that
-  corner.
+- The partition (run X) passes `signoff` in full. The committed flow builds
+  it with run P's clock tree, tap leaf buffers, M5 kept out of the data
+  macros' pin edge gcell columns at global route, the rows cut at the eight
+  channel mouths (global route overflow 26, detailed route clean at
+  iteration 8), and an ECO whose setup and slew repair on the routed wires
+  swaps cells to their faster Vt twins in place, so every wire stays
+  (`runs/l1d_bank_routed.rst`, runs V to X). Its thinnest margins are the
+  record credit output (+0.08 ps in the final stage, +9.9 ps in sign-off's
+  extraction) and setup at SS (+1.4 ps), and SLVT stands at 24.00% against
+  25%.
 - The top misses its period by 263.9 ps after placement with folded beats
   on the 110 um region (top run 46), on the reset from its synchronizer
   across the die into the link. On the global route of that placement the
@@ -157,13 +148,6 @@ and every top-level view are therefore checked by no sign-off check.
   pipeline: whether the east column's registers stay in the fence column,
   and whether the group index and the issue descriptor get a copy per merge
   slice and per pair.
-- On run P2's final database run P's tree read a mean of 264.0 ps at SS with
-  the farthest register 19.4 ps from it, inside the plan's budget, but -28.6 ps
-  of setup after its ECO route and about 103 ps of clock slew at TT on the tap
-  buffers' registers against 60 ps. Run R carries the fixes for both, which are
-  not measured yet. The credit outputs' 850 ps budget is in the constraints,
-  and on run P's database the record credit missed it by 48.2 ps at SS, before
-  its register stood beside its pin.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
