@@ -81,7 +81,7 @@ Port                        Dir    Meaning
 ``l2_fill_credit``          out    one fill credit returns to the L2 at each edge at which this is high
 ==========================  =====  ===========================================================
 
-After reset the block holds 16 request credits and the L2 holds 17 fill
+After reset the block holds 16 request credits and the L2 holds 19 fill
 credits. ``l2_req_valid`` is never high without a credit, and the L2 must never
 send a fill without one. The L2 must answer the requests of one sector in the
 order in which they arrive, and may send a fill no earlier than the cycle after
@@ -157,11 +157,13 @@ Resets
 Event                    Behaviour
 =======================  ===================================================================================
 ``rst_n`` low            ``in_ready``, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` come from registers
-                         that clear at the first ``clk`` edge after the fall and stay low. An instruction
-                         taken at that edge is lost with the reset. Lines, entries, records, queues and
-                         credits are lost. The L2 link partner is reset with it.
-``rst_n`` released       ``in_ready`` rises at the third ``clk`` edge after the release, and the first
-                         instruction is taken at the fourth. Request credits are 16.
+                         that clear at the second ``clk`` edge after the fall and stay low. An instruction
+                         taken at the first or second edge is lost with the reset. Lines, entries, records,
+                         queues and credits are lost. The L2 link partner is reset with it.
+``rst_n`` released       ``in_ready`` rises at the fourth ``clk`` edge after the release, and the first
+                         instruction is taken at the fifth. Request credits are 16, and the L2 holds 19
+                         fill credits. ``l2_fill_credit`` and ``l2_req_valid`` stay low until the
+                         fourth edge.
 ``ring_rst_n`` low       from the first ``ring_clk`` edge after the fall the ring node drops every word;
                          ``CTRL`` returns to its default; no command starts
 ``ring_rst_n`` released  two ``ring_clk`` edges later the node takes ring words again
@@ -203,7 +205,7 @@ fill and lookup beats in one cycle                           the lookup beat goe
 fill and a lookup into the same bank pair                    the fill issues; the lookup waits at SEL for a cycle without a fill
                                                              in that pair, and other pairs of the instruction go on. When the
                                                              load needs only the other bank of the fill's pair, the lookup may go
-                                                             first, and the fill comes back 5 cycles later with priority
+                                                             first, and the fill comes back 6 cycles later with priority
 store into a bank whose fill SEL declined                    the store waits at SEL until a fill to that bank issues
 first cycle after either reset                               accepted and served as in any other cycle
 ===========================================================  ======================================================================

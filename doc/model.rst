@@ -106,7 +106,8 @@ request sampled by the L2                                           *s* + 8 or l
 beat sampled by the core                                            *s* + 8
 fill in the link's pick register, for a fill sampled at *f*         *f*
 fill in the head register                                           *f* + 1 or later
-fill issued from the head register                                  *f* + 2 or later
+fill in the landing register                                        *f* + 2 or later
+fill issued from the landing register                               *f* + 3 or later
 ``l2_fill_credit`` sampled by the L2, after a last pass at *s*      *s* + 6
 ==================================================================  =========================
 
@@ -147,13 +148,13 @@ first beat of a lone hit               11       ``LANES`` 16 and 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 8
 ``warp_load_cycles``                   4.00     the same at ``LANES`` 12, against 32/12 = 2.67
 ``warp_load_cycles``                   4.00     every lookup into one line, ``LANES`` 8 (2.00 at 16)
-``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 8
-``fill_bytes_per_cycle``               30.3     the same at turnaround 9
-``fill_bytes_per_cycle``               17.7     burst of 96 fills, two records per sector
+``fill_bytes_per_cycle``               32.0     burst of 128 fills, one record per sector, turnaround 0 to 9
+``fill_bytes_per_cycle``               30.6     the same at turnaround 10
+``fill_bytes_per_cycle``               18.2     burst of 96 fills, two records per sector
 miss stream bytes per cycle            30.8     256 coalesced warp loads to consecutive lines, L2 read latency 20
-miss stream bytes per cycle            24.6     the same at read latency 100
-miss stream bytes per cycle            29.1     read latency 20 at ``LANES`` 8
-miss stream bytes per cycle            27.9     read latency 4 at ``LANES`` 8
+miss stream bytes per cycle            24.4     the same at read latency 100
+miss stream bytes per cycle            28.3     read latency 20 at ``LANES`` 8
+miss stream bytes per cycle            26.5     read latency 4 at ``LANES`` 8
 hit lookups per cycle into one bank    0.75     one of its entries pending, 2.67 cycles a warp
 hit lookups per cycle into one bank    0        four of its entries pending
 =====================================  =======  ======================================================
@@ -188,7 +189,7 @@ victim pointer names a held way              the next way above it that no entry
                                              past the victim
 passes of one sector                         in record number order
 invalidate meets a store gap                 it waits a cycle, fills go ahead, and no new instruction starts
-head fill that SEL does not issue            waiting again from the next edge, so it is issued three edges
+fill that SEL does not issue                 waiting again from the next edge, so it is issued four edges
                                              later at the earliest
 store operation                              any lanes of one sector, with no lane group limit
 descriptors queued in one cycle              in bank order

@@ -174,8 +174,12 @@ Issue and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 SEL's issue registers stand with the select loop in the middle of the west
-region. They hold one lookup descriptor for each pair, the lookup fields that
-every pair shares, one store operation and a few decoded bits for each bank.
+region. They hold one lookup descriptor and one copy of the store's write
+fields for each pair, the link's own copy of the write fields and a few decoded
+bits for each bank. Each pair's copies stand at the side of the loop that
+faces the pair's row, so that a register bit drives only its own row's two port
+registers. With one register for all pairs, one bit of the lane words drove
+all eight banks' port registers through about 960 ps of buffers (top run 46).
 At PT each bank's port registers, which drive its ``req_*`` ports, take their
 pair's descriptor and the bank's operation. Both columns' port registers stand
 in the west region at their row's height, the west column's within about 20 um
@@ -186,33 +190,43 @@ the partition's port budgets, so the budgets hold in either position.
 ===========================  ===================================================  ======  =====================================================
 Register                     Instance                                             Bits    Loaded
 ===========================  ===================================================  ======  =====================================================
-pair descriptor              ``u_select.g_pair_issue[p]`` (set, tag, sectors,     54      while pair *p* may issue a lookup, or the store
-                             lanes)                                                       issues in pair *p*
-shared lookup fields         ``u_select.lookup_id``, ``u_select.lookup_words``    86      while any lookup or a store may issue
-store operation              ``u_select.store_wsector``, ``store_wdata``,         266     when a store issues
-                             ``store_wmask``
+pair descriptor              ``u_select.g_pair_issue[p]`` (set, tag, sectors,     140     while pair *p* may issue a lookup, or the store
+                             lanes, id, words)                                            issues in pair *p*
+pair write fields            ``u_select.g_pair_issue[p]`` (wsector, wdata,        266     when the store issues in pair *p*
+                             wmask)
+link write fields            ``u_select.link_store_wdata``, ``link_store_wmask``  264     when a store issues
 bank bits                    ``u_select.g_bank_issue[b]`` (valid, op, lookup,     9       every cycle
                              write, four copies of the fill select)
-fill row copy                ``u_link.g_fill_row[r]`` (entry, sector, data)       260     while the fill head holds a fill for row *r*
+fill landing register        ``u_link.landing_*`` (valid, slot, row, entry,       269     every cycle, the data while the fill head holds a
+                             sector, data)                                                fill
+fill row copy                ``u_link.g_fill_row[r]`` (entry, sector, data)       260     while the landing register holds a fill for row *r*
 port registers               ``u_select.g_port[b]``                               411     valid and op every cycle, the lookup fields on the
                                                                                           bank's lookup bit, the write fields on its write bit
 ===========================  ===================================================  ======  =====================================================
 
 A descriptor loads in every cycle in which its pair may issue, whether or not
 its bank has the credits, so that its enable does not wait on a credit answer
-(rule 2). A port register's write fields take the store operation or the fill
-copy of the bank's row through one 2:1 select, steered by the bank's fill bit.
-Nothing else stands between the issue registers and the port registers.
+(rule 2). A port register's write fields take its pair's write fields or the
+fill copy of the bank's row through one 2:1 select, steered by the bank's fill
+bit. Nothing else stands between the issue registers and the port registers.
+Synthesis keeps every copy, and the synthesized netlist's count of them is
+recorded with each top run.
 
-The fill head register stands in the east strip. Each row has a copy of the
-head's entry, sector and data in the spine at the row's height, loaded while the
-head holds a fill for that row. The head's row is a one-hot register of its
-own, so the copies take their enables straight from a flop. A copy therefore
-loads at the edge at which SEL's issue register takes the fill, one cycle behind
-the head, and the port registers take the fill's operation and its data together
-at the next edge. The head holds the next fill by then, which is why no port
-register reads the head itself. A head that SEL declines still loads its row
-copy, which no port register then reads.
+The fill head register stands in the east strip. Its entry, sector and data
+cross both columns, with repeaters only in the spine, into the fill landing
+register at the middle of the west region's east side, one edge after the head.
+Each row has a copy of the landing register's entry, sector and data in the
+row's register column, each bit beside the port registers' write data bits that
+it feeds, loaded while the landing register holds a fill for that row. The
+row is a one-hot register of its own, so the copies take their enables straight
+from a flop. SEL's copy of the head's valid bit and bank loads from the head at
+the edge that loads the landing register, so a copy loads at the edge at which
+SEL's issue register takes the fill, and the port registers take the fill's
+operation and its data together at the next edge. The landing register holds
+the next fill by then, which is why no port register reads it. A fill that SEL
+declines still loads its row copy, which no port register then reads. The head,
+the landing register, the copies and SEL's view of the head form a pipeline, so
+a burst still moves one fill a cycle.
 
 Crossings
 ~~~~~~~~~
@@ -227,11 +241,12 @@ a whole cycle later, with at most the logic in the last column at the far end.
 =====================================  ================================  ==================================  ==================================
 Signal                                 From                              To                                  Logic at the far end
 =====================================  ================================  ==================================  ==================================
-pair descriptors, shared fields        SEL issue registers, edge 4       ``g_port[b]``, edge 5               none
+pair descriptors                       ``g_pair_issue[p]``, edge 4       ``g_port[2p]``, ``g_port[2p+1]``    none
 bank bits                              ``g_bank_issue[b]``               ``g_port[b]``                       clock gate enables, the write select
-store operation                        ``store_w*``                      ``g_port[b]`` write fields          2:1 select
+pair write fields                      ``g_pair_issue[p]``               ``g_port[2p]``, ``g_port[2p+1]``    2:1 select
 fill row copy                          ``g_fill_row[r]``                 ``g_port[2r]``, ``g_port[2r+1]``    2:1 select
-fill head entry, sector and data       link fill head register           ``g_fill_row[r]``                   none
+fill head entry, sector and data       link fill head register           ``landing_*``                       none
+fill landing register                  ``landing_*``                     ``g_fill_row[r]``                   none
 result beats, folded                   ``g_capture[b]``, edge 10         output register, edge 11            row OR beside the row, placement
                                                                                                              by lane group and the merge's
                                                                                                              selects at MG
@@ -240,9 +255,10 @@ miss flags                             ``miss_valid``, edge 8            SEL ``m
 miss descriptors                       ``g_miss[b]``, edge 8             link ``g_landing[b]``, edge 9       none
 ``fill_more``                          top capture register              link slot state                     OR of the eight banks, slot state
 parity error flags                     top capture register              ``parity_seen``                     none
-store summary and store data           SEL summary, store operation      link stages and store slots         none
+store summary and store data           SEL summary, ``link_store_*``     link stages and store slots         none
 fill grant ``summary_fill_valid``      SEL summary                       link stages                         none
-fill pick valid and bank               link pick register                SEL head copy                       none
+fill head valid and bank               link head register                SEL head copy                       none
+main reset, retimed                    ``reset_retime``                  each region's reset registers       none
 ``queue_popped``                       link register                     SEL ``popped_seen``                 none
 ``store_slot_freed``                   link register                     SEL store slot count                3-bit count
 =====================================  ================================  ==================================  ==================================
@@ -311,7 +327,8 @@ These rules keep the banks and the link consistent. The bench has a case for
 each, and rules 2, 3, 5 and 6 are also in the protocol models.
 
 1. SEL issues at most one operation per bank per cycle. A cycle carries at most
-   one load lookup beat (one ``in_id``) and at most one fill beat.
+   one load lookup beat (one ``in_id``) and at most one fill beat. A fill
+   shares its cycle only with lookups to other pairs (rule 8).
 2. A load lookup to bank *b* needs one entry credit and one record credit of
    *b*. At TC the bank returns the entry credit for every outcome that
    allocates no entry (hit, merge into an entry, sectors added to an entry),
@@ -336,10 +353,19 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    register of its own at edge 9, beside the store's summary of the same SEL
    cycle, so that the wire to the queue gets a cycle of its own. The link
    therefore carries the requests of each sector in program order. SEL
-   reserves queue room at issue, one descriptor for each pair that a load
-   serves and one descriptor and one store data slot for a store. SEL lands the
-   captured miss flags at edge 9 and takes back the room that TC does not use
-   in time for the checks at edge 10, six cycles after the issue.
+   reserves queue room in every cycle for each pair that is open for a lookup
+   (``held_pending``, the instruction checks, the store gap and the fill's
+   pair, all registers), and one descriptor and one store data slot for a
+   store. The credit answers of the cycle therefore do not reach the room
+   count. The room of an open pair whose credits refused its lookup returns one
+   cycle later from a register (``u_select.refused``), and counts in the room
+   check of that next cycle, while ``u_select.queue_free`` reads it one cycle
+   later still. SEL lands the captured
+   miss flags at edge 9 and takes back the room that TC does not use in time
+   for the checks at edge 10, six cycles after the issue. With the credit
+   answers in the room count, the east credits ran through the issue count into
+   ``u_select.queue_free`` and read -105.8 and -178.2 ps on the routes of top
+   runs 47 and 48.
 6. Fills have priority at SEL, except when a fill yields. A fill is an
    operation on the bank's write data bus. It lands the fill data, writes the
    tag from its entry when that is the entry's first fill (fills read no tag,
@@ -371,21 +397,22 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    therefore in the other bank of the same pair.
 
    A declined pass goes back to the link's waiting slots and is in SEL's head
-   copy again exactly R = 5 SEL cycles after the cycle that declined it,
+   copy again exactly R = 6 SEL cycles after the cycle that declined it,
    provided that no slot older than it waits in the link at that time. The
-   five edges load ``summary_fill_valid``, the link's first fill stage and
-   ``returned_valid``, ``slot_waiting``, the pick register and then the head
-   with SEL's copy. An older waiting slot, such as an older fill waiting for
-   its second pass, is picked first and delays the return by one cycle each.
+   six edges load ``summary_fill_valid``, the link's first fill stage and
+   ``returned_valid``, ``slot_waiting``, the pick register, the head, and then
+   the landing register with SEL's copy. An older waiting slot, such as an
+   older fill waiting for its second pass, is picked first and delays the
+   return by one cycle each.
 
    Each pair *p* keeps a phase counter (``u_select.g_yield[p].phase``, four
    bits at ``LANES`` = 8, reset to 0). A yield of one of *p*'s fills while the
-   phase is 0 starts a period of 32/``LANES`` + R SEL cycles (nine at
+   phase is 0 starts a period of 32/``LANES`` + R SEL cycles (ten at
    ``LANES`` = 8). The phase counts the period's cycles from 0 and returns to
    0 after the last. The period is open while the phase is below 32/``LANES``
    (the four cycles in which a coalesced warp load keeps one pair busy), and
-   *p*'s fills have priority in the other five. A pass declined for a yield
-   in phase *k* returns in phase *k* + 5, which lies in the closed part, and
+   *p*'s fills have priority in the other six. A pass declined for a yield
+   in phase *k* returns in phase *k* + 6, which lies in the closed part, and
    only a store gap or an invalidate can decline it there. A pass is
    therefore declined for a yield at most once, unless an older slot delays
    its return past the end of the period or a store gap or an invalidate
@@ -411,20 +438,20 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    bank is held free of stores, and it can yield only if the first decline was
    for a store gap. At its third presentation it is in the closed part of the
    period that its yield started. The pass therefore issues at its first,
-   second or third presentation, at the latest 2R = 10 SEL cycles after the
+   second or third presentation, at the latest 2R = 12 SEL cycles after the
    first. It is declined for a yield at most once and for a store gap at most
    once, and the gap decline comes first. For a fill that arrives on
    ``l2_fill_*`` at edge *A* (see L2 link), the bank's ``req_valid`` with
-   ``req_op`` = 2 for that pass comes from the port register at edge *A* + 3,
-   *A* + 8 or *A* + 13. Every invalidate cycle that meets the pass at SEL
+   ``req_op`` = 2 for that pass comes from the port register at edge *A* + 4,
+   *A* + 10 or *A* + 16. Every invalidate cycle that meets the pass at SEL
    declines it as well and adds R.
 
    A cycle with a yield carries no fill, so it reserves no hold slot, and the
    nine hold slots of rule 8 still cover every shared cycle. In each period a
    pair's fills yield in at most four cycles. While a load stream meets the
    yield condition in every cycle, a burst of fills into that pair therefore
-   still issues in at least five SEL cycles of every nine, which is 5/9 x 32 =
-   17.8 bytes per cycle, and the other cycles carry the loads.
+   still issues in at least six SEL cycles of every ten, which is 6/10 x 32 =
+   19.2 bytes per cycle, and the other cycles carry the loads.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
 8. A fill may share its cycle with load lookups to the banks of the other
@@ -446,7 +473,7 @@ remaining masks of both entries      ``u_select.g_entry[e]`` (leaders, first, fi
                                      pending)
 entry and record credit counters     ``u_select.entry_count``, ``record_count``,
                                      ``entry_ready``, ``record_ready``
-request queue room                   ``u_select.queue_free``
+refused pairs                        ``u_select.refused``
 buffer pointer and valid bits        ``u_select.g_read_copy[*]``, ``u_select.g_entry[e]`` valid,
                                      ``u_select.started``
 issue summary valid bits             ``u_select.summary_load_pairs``, ``summary_fill_reserved``
@@ -564,33 +591,35 @@ every entry stale. Records and entries stay, and their fills complete as usual.
 L2 link
 -------
 
-The request queue holds 24 descriptors in program order: a read of up to four
+The request queue holds 28 descriptors in program order: a read of up to four
 sectors of one line, or one write-through. Store data waits in a four-slot
 store data buffer beside it. The link sends one request per cycle while it
 holds an L2 request credit, and a read of several sectors goes out as one
 request per sector, lowest sector first. A lookup's room returns to SEL six
 cycles after its issue (rule 5), so a stream that uses all four pairs in every
-cycle holds 6 x 4 = 24 reservations, and a hit stream is never throttled by
-queue room. A freed store slot reaches SEL's count from a link register one
+cycle holds 6 x 4 = 24 reservations. The room of pairs refused by their credits
+stays reserved one cycle more, up to four descriptors, which the last four
+slots cover, so a hit stream is never throttled by queue room. A freed store slot reaches SEL's count from a link register one
 cycle after the request that frees it, and a popped descriptor's room one cycle
 later still, through a landing register beside SEL.
 
-Fills land in a seventeen-slot fill queue in the east strip. Each cycle the
+Fills land in a nineteen-slot fill queue in the east strip. Each cycle the
 link loads its oldest waiting fill into the pick register. While no slot waits,
 a fill whose pass answered "more" goes into the pick register at the edge after
 its answer is captured, or else an arriving fill goes in at the edge that
 writes its slot. At the next edge the head register loads the picked slot
-through a 17:1 multiplexer whose one-hot select comes straight from the pick
+through a 19:1 multiplexer whose one-hot select comes straight from the pick
 register (eight copies, each driving 32 data bits), so the spread of its select
-over the strip takes a cycle of its own. The head's data crosses to the row
-copy of its bank's row (see Issue and port registers). SEL
-keeps its own copy of the head's valid bit and bank, loaded from the pick
-register at the edge that loads the head, so that the select loop reads a
-register beside it. SEL's grant is a register that crosses back to the link in
-the next cycle. A head that SEL does not issue (in an invalidate's cycle, while
-its bank is in a store gap, or when it yields under rule 6) waits again from
-the third cycle after SEL declined it and is back in the head R = 5 cycles
-after the decline, unless an older slot waits then (rule 6). A slot is freed
+over the strip takes a cycle of its own. The head's data crosses to the
+landing register and from there to the row copy of its bank's row (see Issue
+and port registers). SEL keeps its own copy of the head's valid bit and bank,
+loaded from the head at the edge that loads the landing register, so that the
+select loop reads a register beside it. SEL's grant is a register that crosses
+back to the link in the next cycle. A fill that SEL does not issue (in an
+invalidate's cycle, while its bank is in a store gap, or when it yields under
+rule 6) waits again from the third cycle after SEL declined it and is back in
+SEL's copy R = 6 cycles after the decline, unless an older slot waits then
+(rule 6). A slot is freed
 after the fill's last pass, and each freed slot returns one fill credit to the
 L2 on ``l2_fill_credit``. Only a fill pass answers "more" and SEL issues one
 fill per cycle, so the link ORs the eight captured answers.
@@ -615,44 +644,44 @@ the slot returns.
 Edge    Step
 ======  ==================================================================
 A       fill written into a free slot and into the pick register
-A+1     fill head register, and SEL's copy of its valid bit and bank
-A+2     SEL's issue register takes the fill, and its row copy the data
-A+3     PT, the bank's port registers
-A+4     TG in the bank
-A+5     TC, ``ack_fill_more`` from the TC register
-A+6     the top captures ``ack_fill_more``
-A+7     ``l2_fill_credit`` from its register, slot freed
-A+8     the L2 samples the credit
-A+9     earliest next fill into the slot
+A+1     fill head register in the east strip
+A+2     fill landing register, and SEL's copy of the head's valid bit and bank
+A+3     SEL's issue register takes the fill, and its row copy the data
+A+4     PT, the bank's port registers
+A+5     TG in the bank
+A+6     TC, ``ack_fill_more`` from the TC register
+A+7     the top captures ``ack_fill_more``
+A+8     ``l2_fill_credit`` from its register, slot freed
+A+9     the L2 samples the credit
+A+10    earliest next fill into the slot
 ======  ==================================================================
 
-The loop is nine cycles, one more than before PT. The pick register adds no
-cycle to it, because an arriving fill enters the pick register with its slot,
-and a fill that waits behind others is chosen while they pass. The prepared
-oldest and free slots add none either, because they are formed in the cycle
-in which the slot state changes and read in the next, as the slot state itself
-would be. The row copy
+The loop is ten cycles, one more than with the row copies loaded from the
+head, because the head's data needs a cycle of its own to cross both columns
+into the landing register. The pick register adds no cycle to it, because an
+arriving fill enters the pick register with its slot, and a fill that waits
+behind others is chosen while they pass. The prepared oldest and free slots
+add none either, because they are formed in the cycle in which the slot state
+changes and read in the next, as the slot state itself would be. The row copy
 adds none either, because it loads at the edge at which SEL issues the fill. A
-fill that answers "more" enters the pick register again at edge A+7, or waits
-from there behind older fills, and makes its second pass through edges A+8 to
-A+14, so a second pass keeps its slot seven cycles longer. The queue depth is
-the loop (9 cycles), one more cycle for an L2 that sends within two cycles of
-sampling a credit, and seven for one second pass: 17 slots, and 17 fill credits
-at the L2 after reset. Fifteen slots, the depth before PT, would still cover
-the loop and the L2 turnaround, so a burst with one record per sector would
-keep 32 bytes per cycle, but they would leave five cycles for a second pass
-instead of seven.
+fill that answers "more" enters the pick register again at edge A+8, or waits
+from there behind older fills, and makes its second pass through edges A+9 to
+A+16, so a second pass keeps its slot eight cycles longer. The queue depth is
+the loop (10 cycles), one more cycle for an L2 that sends within two cycles of
+sampling a credit, and eight for one second pass: 19 slots, and 19 fill credits
+at the L2 after reset. The landing register therefore adds two slots, one for
+the loop and one for the second pass.
 
-A pass that yields at SEL (rule 6) holds its slot R = 5 cycles longer, and its
+A pass that yields at SEL (rule 6) holds its slot R = 6 cycles longer, and its
 credit returns that much later. A yield happens only in a cycle in which a
 load issues into the fill's pair, so a fill burst without loads, for which the
-depth above is derived, sees no yield and keeps the nine-cycle loop. A pass
-that yields once holds its slot for the loop, the L2 turnaround and R, 15
-cycles in all, which the 17 slots cover, so a burst with one record per sector
+depth above is derived, sees no yield and keeps the ten-cycle loop. A pass
+that yields once holds its slot for the loop, the L2 turnaround and R, 17
+cycles in all, which the 19 slots cover, so a burst with one record per sector
 is limited only by the yields themselves (rule 6). A pass that yields and also
-needs a second pass takes 22 cycles of queue depth, more than the 17 slots, so
+needs a second pass takes 25 cycles of queue depth, more than the 19 slots, so
 a burst with two records per sector slows further while loads take yields. The
-17 slots and the 17 fill credits stand.
+19 slots and the 19 fill credits stand.
 
 The block relies on three properties of the L2, which the bench's L2 model also
 has.
@@ -680,7 +709,11 @@ outside the mask is set.
 At CP each bank's folded result lands in its own capture register
 (``u_merge.g_capture[b]``) at the row's height in the west region. The register
 holds the valid bit, the id, the 16-bit lane mask, the group index and the
-``LANES`` words. A bank's result is zero without a beat, so a capture register
+``LANES`` words. The group index is kept four times, once for each slice of
+four output lanes of MG (``group_copy``), loaded from the same pins, and each
+slice places its words by its own copy. With one copy, row 0's group bit
+fanned out to all 512 output bits about 400 ps after it reached MG (top run
+46). A bank's result is zero without a beat, so a capture register
 clears itself in the cycle after its beat. Because SEL keeps lookups off a
 fill's pair (rule 8), at most one of a row's two capture registers holds a
 beat, and the merge ORs them beside the row (``u_merge.g_row[r].u_or``). The
@@ -762,17 +795,31 @@ Clock         Port          Period                                Domain
 
 The clocks are asynchronous to each other. Each domain has its own reset,
 asserted asynchronously and released through ``l1d_reset_sync``. Reset
-synchronizer flops are the only flops without scan. The main reset reaches the
-top's regions (front stages, SEL, merge, link) and each partition through one
-register per region, so they enter and leave reset one edge after the
-synchronizer. The registers behind ``in_ready``, ``out_valid``,
-``l2_req_valid`` and ``l2_fill_credit`` take the synchronizer's output itself
-and clear at its first edge. The output register's fields need no reset,
-because copies of ``out_valid`` zero ``out_id``, ``out_mask`` and ``out_data``
-whenever no beat is out. The ``l2_req_*`` fields take the link's own reset, since
-``l2_req_valid`` alone marks a request. The synchronizer's output therefore
-reaches only a few registers. The functional flops use a synchronous reset or
-none, because ASAP7 has no scan flop with an asynchronous reset.
+synchronizer flops are the only flops without scan. The main reset leaves its
+synchronizer on the north edge and reaches every region through two retiming
+registers. The first (``reset_retime``) stands at the middle of the west
+region. The second is one register for each region and stands in it: the
+front stages (``front_reset``), SEL (``select_reset``), the merge
+(``merge_reset``), the link in the east strip (``link_reset``) and each bank's
+row (``bank_reset[b]`` beside the bank's port registers). Every region
+therefore enters and leaves reset two edges after the synchronizer, and no
+reset path crosses the die in one cycle. In top run 46 the synchronizer's
+output reached the link's request valid in 1,192 ps.
+
+The registers behind ``in_ready``, ``out_valid``, ``l2_req_valid`` and
+``l2_fill_credit`` take ``reset_retime`` itself, one edge ahead of their
+regions, so a port stops accepting at the edge at which the logic behind it
+enters reset and accepts again only from the edge at which that logic has left
+it. The answer reset (``answer_reset``, beside SEL and the
+merge, for the credit counters and the merge) and each capture register's
+reset (``capture_reset[b]``, in the bank's row) stay high one edge longer than
+the region's reset, because a bank retimes its reset once more and can still
+answer for an operation issued just before a short reset. The output
+register's fields need no reset, because copies of ``out_valid`` zero
+``out_id``, ``out_mask`` and ``out_data`` whenever no beat is out. The
+``l2_req_*`` fields take the link's reset, since ``l2_req_valid`` alone marks a
+request. The functional flops use a synchronous reset or none, because ASAP7
+has no scan flop with an asynchronous reset.
 
 Every clock gate, the partitions' root gates included, is enabled while reset is
 asserted, so an idle bank still clears its state. The partition's ``rst_in``

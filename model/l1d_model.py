@@ -22,10 +22,10 @@ FULL_MASK = 0xFFFF
 
 # L2 link
 L2_REQ_CREDITS = 16
-REQUEST_QUEUE_DEPTH = 24
+REQUEST_QUEUE_DEPTH = 28
 STORE_DATA_SLOTS = 4
-FILL_SLOTS = 17
-L2_FILL_CREDITS = 17
+FILL_SLOTS = 19
+L2_FILL_CREDITS = 19
 HOLD_SLOTS = 9
 
 # Edges after the SEL edge that issued an operation
@@ -617,16 +617,18 @@ class Select:
                       if held.lanes[lane].line == picked.line and lane // self.lanes == group]
             bank = picked.bank
 
-            # Check credits, gap and room
-            if self.entry_credits[bank] == 0 or self.record_credits[bank] == 0:
-                continue
+            # Check gap and room, reserve the room, then check credits
+            # A pair that its credits refuse has its room back for the next decision.
             if bank == gap_bank or (fill is not None and bank // 2 == fill.bank // 2):
                 continue
             if link.room() == 0:
                 continue
+            link.reserved += 1
+            if self.entry_credits[bank] == 0 or self.record_credits[bank] == 0:
+                link.refused += 1
+                continue
             self.entry_credits[bank] -= 1
             self.record_credits[bank] -= 1
-            link.reserved += 1
             for lane in served:
                 held.remaining &= ~(1 << lane)
             operations.append(BankOperation(
@@ -688,9 +690,11 @@ class Link:
         self.output = None
         self.slots = [None] * self.fill_slot_count
         self.head = None
+        self.landing = None
         self.next_head = None
         self.fill_credit = False
         self.freed = 0
+        self.refused = 0
 
     def room(self):
         return REQUEST_QUEUE_DEPTH - len(self.queue) - self.reserved
@@ -698,10 +702,11 @@ class Link:
     def store_room(self):
         return STORE_DATA_SLOTS - self.store_slots - self.store_reserved
 
-    # Load the head register, and choose the oldest waiting fill for the next one
-    # SEL issues from the head that was loaded at the edge before its own.
+    # Load the head and landing registers, and choose the oldest waiting fill for the next one
+    # SEL issues from the landing register that was loaded at the edge before its own.
     def choose_head(self, edge):
-        self.head = self.next_head
+        self.head = self.landing
+        self.landing = self.next_head
         waiting = [(slot.arrival_edge, index) for index, slot in enumerate(self.slots)
                    if slot is not None and not slot.in_flight and slot.waiting_from <= edge]
         self.next_head = min(waiting)[1] if waiting else None
@@ -1132,7 +1137,8 @@ class UshuaiaL1D:
         self.ring.count_parity_errors(parity_errors)
         for operation, ack in self.queue_due.pop(edge, []):
             self._enqueue(operation, ack)
-        self.link.reserved -= self.room_due.pop(edge, 0)
+        self.link.reserved -= self.room_due.pop(edge, 0) + self.link.refused
+        self.link.refused = 0
 
         # Merge into out_* and load the fill head
         self._merge(edge)

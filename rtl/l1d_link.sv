@@ -31,9 +31,9 @@ module l1d_link
   output logic                                     queue_popped,
   output logic                                     store_slot_freed,
 
-  // Fill pick for SEL's copy of the head, and the head's copy in each row
-  output logic                                     fill_pick_valid,
-  output logic [2:0]                               fill_pick_bank,
+  // Fill head for SEL's copy, and the landing register's copy in each row
+  output logic                                     fill_head_valid,
+  output logic [2:0]                               fill_head_bank,
   output logic [NUM_PAIRS-1:0][1:0]                fill_row_entry,
   output logic [NUM_PAIRS-1:0][1:0]                fill_row_sector,
   output logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]    fill_row_data,
@@ -179,14 +179,20 @@ module l1d_link
   logic [1:0]                              pick_entry;
   logic [1:0]                              pick_sector;
 
-  // Fill head, and the head that SEL saw in the last cycle
+  // Fill head, the landing register, and the fill that SEL saw in the last cycle
   logic                                    head_clk;
-  logic                                    fill_head_valid;
   logic [SLOT_BITS-1:0]                    fill_head_slot;
   logic [1:0]                              fill_head_entry;
   logic [1:0]                              fill_head_sector;
   logic [SECTOR_BITS-1:0]                  fill_head_data;
   logic [NUM_PAIRS-1:0]                    fill_head_row;
+  logic                                    fill_landing_clk;
+  logic                                    landing_valid;
+  logic [NUM_PAIRS-1:0]                    landing_row;
+  logic [SLOT_BITS-1:0]                    landing_slot;
+  logic [1:0]                              landing_entry;
+  logic [1:0]                              landing_sector;
+  logic [SECTOR_BITS-1:0]                  landing_data;
   logic                                    offered_clk;
   logic                                    offered_valid;
   logic [SLOT_BITS-1:0]                    offered_slot;
@@ -485,7 +491,7 @@ module l1d_link
     end
   end
 
-  // Request valid, cleared from the first edge of a reset
+  // Request valid, cleared at the edge at which the link enters reset
   always_ff @(posedge clk) begin
     if (port_rst) begin
       l2_req_valid <= 1'b0;
@@ -495,7 +501,7 @@ module l1d_link
   end
 
   // Request fields, loaded with each request
-  // The fields take the link's own reset, one edge after the synchronizer,
+  // The fields take the link's own reset, one edge after the request valid,
   // because l2_req_valid alone marks a request. A read still loads zero data
   // and mask.
   assign request_addr = {head_line, send_sector_index};
@@ -592,7 +598,7 @@ module l1d_link
   // into the pick register when no other slot waits. SEL declines the head in
   // an invalidate's cycle, while the head's bank is in a store gap, or when it
   // yields to a load, and the slot then waits again. SEL's yield period
-  // relies on the slot being back in the head five cycles after the decline,
+  // relies on the slot being back in SEL's copy six cycles after the decline,
   // which holds unless an older slot waits at that time. A slot with a pass in
   // flight neither waits nor is free, so its answer meets no other case, and
   // the answer comes first to keep the captured "more" at the end of the logic.
@@ -617,7 +623,7 @@ module l1d_link
     end
   end
 
-  // Return a fill credit for each freed slot, never from the first edge of a reset
+  // Return a fill credit for each freed slot, never once the link enters reset
   always_ff @(posedge clk) begin
     if (port_rst) begin
       l2_fill_credit <= 1'b0;
@@ -802,24 +808,25 @@ module l1d_link
     pick_sector <= pick_sector_next;
   end
 
-  assign fill_pick_valid = pick_valid;
-  assign fill_pick_bank = pick_bank;
-
   // Head register, a new fill every cycle while the pick register holds one
-  // SEL keeps its own copy of the valid bit and the bank, loaded from the pick
-  // register at the same edge, so that only the data crosses to the row
-  // copies from here. The head's row is kept one-hot, so that each row copy
-  // takes its enable straight from a flop.
+  // SEL keeps its own copy of the valid bit and the bank, loaded from the
+  // head at the edge that loads the landing register. The head's row is kept
+  // one-hot, so that the landing register's row bits and then each row copy
+  // take their enables straight from a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_head_valid <= 1'b0;
       fill_head_row <= '0;
+      landing_valid <= 1'b0;
+      landing_row <= '0;
       offered_valid <= 1'b0;
       returned_valid <= 1'b0;
     end else begin
       fill_head_valid <= pick_valid;
       fill_head_row <= pick_valid ? NUM_PAIRS'(1) << pick_bank[2:1] : '0;
-      offered_valid <= fill_head_valid;
+      landing_valid <= fill_head_valid;
+      landing_row <= fill_head_row;
+      offered_valid <= landing_valid;
       returned_valid <= offered_valid;
     end
   end
@@ -833,6 +840,7 @@ module l1d_link
 
   always_ff @(posedge head_clk) begin
     fill_head_slot <= pick_slot;
+    fill_head_bank <= pick_bank;
     fill_head_entry <= pick_entry;
     fill_head_sector <= pick_sector;
   end
@@ -868,11 +876,28 @@ module l1d_link
     end
   end
 
-  // Copy the head into its row, one cycle behind the head
-  // A copy loads at the edge at which SEL's issue register takes the head's
-  // fill, and the port registers take it one edge later, while the head
-  // already holds the next fill. A head that SEL declines still loads its
-  // row copy, which no port register then reads.
+  // Land the head in the west region, one cycle behind the head
+  // The data crosses both partition columns with wire only, so the landing
+  // register takes no logic in front of it.
+  l1d_clock_gate u_landing_fill_gate (
+    .clk(clk),
+    .enable(fill_head_valid || rst),
+    .test_enable(test_mode),
+    .gated_clk(fill_landing_clk)
+  );
+
+  always_ff @(posedge fill_landing_clk) begin
+    landing_slot <= fill_head_slot;
+    landing_entry <= fill_head_entry;
+    landing_sector <= fill_head_sector;
+    landing_data <= fill_head_data;
+  end
+
+  // Copy the landing register into its row, one cycle behind it
+  // A copy loads at the edge at which SEL's issue register takes the fill,
+  // and the port registers take it one edge later, while the landing
+  // register already holds the next fill. A fill that SEL declines still
+  // loads its row copy, which no port register then reads.
   for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_fill_row
     logic                   row_clk;
     logic [1:0]             entry;
@@ -881,15 +906,15 @@ module l1d_link
 
     l1d_clock_gate u_row_gate (
       .clk(clk),
-      .enable(fill_head_row[row] || rst),
+      .enable(landing_row[row] || rst),
       .test_enable(test_mode),
       .gated_clk(row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      entry <= fill_head_entry;
-      sector <= fill_head_sector;
-      data <= fill_head_data;
+      entry <= landing_entry;
+      sector <= landing_sector;
+      data <= landing_data;
     end
 
     assign fill_row_entry[row] = entry;
@@ -897,16 +922,16 @@ module l1d_link
     assign fill_row_data[row] = data;
   end
 
-  // Keep the head that SEL saw, for its grant in the next cycle
+  // Keep the fill that SEL saw, for its grant in the next cycle
   l1d_clock_gate u_offered_gate (
     .clk(clk),
-    .enable(fill_head_valid || rst),
+    .enable(landing_valid || rst),
     .test_enable(test_mode),
     .gated_clk(offered_clk)
   );
 
   always_ff @(posedge offered_clk) begin
-    offered_slot <= fill_head_slot;
+    offered_slot <= landing_slot;
   end
 
 endmodule

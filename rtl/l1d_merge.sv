@@ -55,12 +55,13 @@ module l1d_merge
   logic [NUM_BANKS-1:0]                    capture_valid;
   logic [NUM_BANKS-1:0][ID_BITS-1:0]       capture_id;
   logic [NUM_BANKS-1:0][NUM_LANES-1:0]     capture_mask;
-  logic [NUM_BANKS-1:0][GROUP_BITS-1:0]    capture_group;
+  logic [NUM_BANKS-1:0][COPIES-1:0][GROUP_BITS-1:0] capture_group;
   logic [NUM_BANKS-1:0][LANES*32-1:0]      capture_data;
   logic [NUM_PAIRS-1:0]                    row_valid;
   logic [NUM_PAIRS-1:0][ID_BITS-1:0]       row_id;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]     row_mask;
-  logic [NUM_PAIRS-1:0][GROUP_BITS-1:0]    row_group;
+  logic [NUM_PAIRS-1:0][COPIES-1:0][GROUP_BITS-1:0] row_group;
+  logic [NUM_PAIRS-1:0][GROUP_BITS-1:0]    row_fill_group;
   logic [NUM_PAIRS-1:0][LANES*32-1:0]      row_data;
   logic [NUM_PAIRS-1:0]                    row_fill;
   logic [COPIES-1:0][NUM_PAIRS-1:0]        row_fill_copy;
@@ -131,6 +132,11 @@ module l1d_merge
     load_id_stage <= {load_id_stage[DEPTH-2:0], summary_load_id};
   end
 
+  // Take the first group copy of each row for the fill beat's hold slot
+  for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row_fill_group
+    assign row_fill_group[row] = row_group[row][0];
+  end
+
   // Mark the rows that carry the fill beat
   // SEL keeps lookups off both banks of a fill's pair, so a row carries
   // either the fill beat or its part of the lookup beat, never both.
@@ -166,13 +172,14 @@ module l1d_merge
   // itself in the cycle after its beat. A beat holds the lanes of one lane
   // group, so only that group's words are kept, with the group's index. The
   // fold is a module that synthesis keeps, so that its gates can stand at the
-  // bank's result pins and only the folded beat crosses to the register.
+  // bank's result pins and only the folded beat crosses to the register. The
+  // group index is kept once for each output slice, because each slice
+  // places its lanes by it.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_capture
     logic                  capture_clk;
     logic                  valid;
     logic [ID_BITS-1:0]    id;
     logic [NUM_LANES-1:0]  mask;
-    logic [GROUP_BITS-1:0] group;
     logic [LANES*32-1:0]   data;
     logic [GROUP_BITS-1:0] fold_group;
     logic [LANES*32-1:0]   fold_words;
@@ -196,21 +203,34 @@ module l1d_merge
         valid <= 1'b0;
         id <= '0;
         mask <= '0;
-        group <= '0;
         data <= '0;
       end else begin
         valid <= rsp_valid[bank];
         id <= rsp_valid[bank] ? rsp_id[bank] : '0;
         mask <= rsp_valid[bank] ? rsp_mask[bank] : '0;
-        group <= rsp_valid[bank] ? fold_group : '0;
         data <= fold_words;
       end
+    end
+
+    // keep holds the copies apart, since synthesis merges equal registers
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_group_copy
+      logic [GROUP_BITS-1:0] group_copy;
+
+      (* keep *)
+      always_ff @(posedge capture_clk) begin
+        if (capture_rst[bank]) begin
+          group_copy <= '0;
+        end else begin
+          group_copy <= rsp_valid[bank] ? fold_group : '0;
+        end
+      end
+
+      assign capture_group[bank][copy] = group_copy;
     end
 
     assign capture_valid[bank] = valid;
     assign capture_id[bank] = id;
     assign capture_mask[bank] = mask;
-    assign capture_group[bank] = group;
     assign capture_data[bank] = data;
   end
 
@@ -220,7 +240,9 @@ module l1d_merge
   // The OR is a module that synthesis keeps, because flattened, MG's row
   // selects fold into the row's gates and every bit goes to the middle twice.
   for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
-    l1d_row_or u_or (
+    l1d_row_or #(
+      .COPIES(COPIES)
+    ) u_or (
       .capture_valid(capture_valid[2*row+1:2*row]),
       .capture_id(capture_id[2*row+1:2*row]),
       .capture_mask(capture_mask[2*row+1:2*row]),
@@ -283,7 +305,7 @@ module l1d_merge
     fill_group = '0;
     for (int row = 0; row < NUM_PAIRS; row++) begin
       fill_id = fill_id | (row_fill[row] ? row_id[row] : '0);
-      fill_group = fill_group | (row_fill[row] ? row_group[row] : '0);
+      fill_group = fill_group | (row_fill[row] ? row_fill_group[row] : '0);
     end
   end
 
@@ -358,7 +380,7 @@ module l1d_merge
     assign head_word = head_in_group ? head_words[32*WORD +: 32] : '0;
 
     for (genvar row = 0; row < NUM_PAIRS; row++) begin : g_row
-      assign in_group[row] = row_group[row] == GROUP_BITS'(GROUP);
+      assign in_group[row] = row_group[row][COPY] == GROUP_BITS'(GROUP);
       assign row_bits[row] = row_mask[row][lane];
       assign row_words[row] = row_data[row][32*WORD +: 32];
     end
@@ -487,11 +509,11 @@ module l1d_merge
     assign hold_data[slot] = data;
   end
 
-  // Output valid, cleared from the first edge of a reset
-  // It takes the reset straight from the synchronizer, so that out_valid is
-  // low from the first edge of a reset. Each slice of four lanes has a copy,
-  // which zeroes the slice's fields while no beat is out, so the payload
-  // registers need no reset.
+  // Output valid, cleared one edge ahead of the merge's reset
+  // It takes the first retiming register of the reset, so that out_valid is
+  // low from the edge at which the merge enters reset. Each slice of four
+  // lanes has a copy, which zeroes the slice's fields while no beat is out,
+  // so the payload registers need no reset.
   always_ff @(posedge clk) begin
     if (port_rst) begin
       out_valid <= 1'b0;

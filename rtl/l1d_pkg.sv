@@ -38,7 +38,7 @@ package l1d_pkg;
 
   // L2 link
   localparam int L2_REQ_CREDITS = 16;
-  localparam int FILL_SLOTS = 17;
+  localparam int FILL_SLOTS = 19;
   localparam int SOURCE_BITS = 5;
 
   // Scan chains
@@ -50,7 +50,7 @@ package l1d_pkg;
   localparam int HIGH_BITS = ADDR_BITS - 32;
   localparam int TAG_LOW_BITS = TAG_BITS - HIGH_BITS;
   localparam int LANE_PAIRS = NUM_LANES * (NUM_LANES - 1) / 2;
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 28;
   localparam int STORE_SLOTS = 4;
   localparam int HOLD_SLOTS = 9;
   localparam int SLOT_PAIRS = FILL_SLOTS * (FILL_SLOTS - 1) / 2;

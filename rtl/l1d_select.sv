@@ -46,9 +46,9 @@ module l1d_select
   input  logic [1:0]                                          hold_room,
   input  logic                                                drain_request,
 
-  // Fill pick in the link, and the fill head's row copies
-  input  logic                                                fill_pick_valid,
-  input  logic [2:0]                                          fill_pick_bank,
+  // Fill head in the link, and the landing register's row copies
+  input  logic                                                fill_head_valid,
+  input  logic [2:0]                                          fill_head_bank,
   input  logic [NUM_PAIRS-1:0][1:0]                           fill_row_entry,
   input  logic [NUM_PAIRS-1:0][1:0]                           fill_row_sector,
   input  logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]               fill_row_data,
@@ -71,7 +71,7 @@ module l1d_select
   output logic [NUM_BANKS-1:0][SECTOR_BITS-1:0]               issue_wdata,
   output logic [NUM_BANKS-1:0][SECTOR_BITS/32-1:0]            issue_wmask,
 
-  // Store operation register, also the link's store data
+  // Link's copy of the store's write fields
   output logic [SECTOR_BITS-1:0]                              store_wdata,
   output logic [SECTOR_BITS/32-1:0]                           store_wmask,
 
@@ -101,10 +101,11 @@ module l1d_select
   localparam int ROOM_STAGES = 5;
 
   // Fill yield period of a pair
-  // It is the cycles of a coalesced warp load in one pair, then the five
-  // cycles that a declined head takes to come back through the link.
+  // It is the cycles of a coalesced warp load in one pair, then the six
+  // cycles that a declined head takes to come back through the link and the
+  // landing register.
   localparam int YIELD_CYCLES = 32 / LANES;
-  localparam int RETURN_CYCLES = 5;
+  localparam int RETURN_CYCLES = 6;
   localparam int YIELD_PERIOD = YIELD_CYCLES + RETURN_CYCLES;
   localparam int PHASE_BITS = $clog2(YIELD_PERIOD);
 
@@ -178,12 +179,12 @@ module l1d_select
   logic [NUM_BANKS-1:0]                        store_hold;
   logic [ROOM_STAGES-1:0][NUM_PAIRS-1:0]       lookup_stage;
   logic [NUM_BANKS-1:0]                        miss_seen;
-  logic [NUM_PAIRS:0]                          unused_count;
+  logic [NUM_PAIRS-1:0]                        refused;
+  logic [3:0]                                  returned;
   logic [4:0]                                  queue_free;
   logic                                        popped_seen;
-  logic [2*NUM_PAIRS:0][4:0]                   queue_base;
-  logic [NUM_PAIRS:0][4:0]                     queue_after;
-  logic [NUM_PAIRS:0]                          issued_count;
+  logic [NUM_PAIRS-1:0]                        pair_open;
+  logic [2:0]                                  reserved;
   logic [4:0]                                  queue_next;
   logic [2:0]                                  store_free;
   logic                                        store_left;
@@ -260,11 +261,14 @@ module l1d_select
   logic [NUM_PAIRS-1:0][TAG_BITS-1:0]          pair_tag;
   logic [NUM_PAIRS-1:0][NUM_SECTORS-1:0]       pair_sectors;
   logic [NUM_PAIRS-1:0][NUM_LANES-1:0]         pair_lanes;
-  logic                                        shared_clk;
-  logic [ID_BITS-1:0]                          lookup_id;
-  logic [NUM_LANES*LANE_WORD_BITS-1:0]         lookup_words;
-  logic                                        store_clk;
-  logic [1:0]                                  store_wsector;
+  logic [NUM_PAIRS-1:0][ID_BITS-1:0]          pair_id;
+  logic [NUM_PAIRS-1:0][NUM_LANES*LANE_WORD_BITS-1:0] pair_words;
+  logic [NUM_PAIRS-1:0][1:0]                   pair_wsector;
+  logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]       pair_wdata;
+  logic [NUM_PAIRS-1:0][WORDS-1:0]             pair_wmask;
+  logic                                        link_store_clk;
+  logic [SECTOR_BITS-1:0]                      link_store_wdata;
+  logic [WORDS-1:0]                            link_store_wmask;
 
   logic                                        summary_clk;
 
@@ -548,26 +552,22 @@ module l1d_select
     end
   end
 
-  // Count the lookups that missed nowhere, whose queue room returns now
+  // Count the room that returns now, all from registers
+  // It is the room of the lookups that missed nowhere, six cycles after their
+  // issue, and the room of the pairs that their credits refused in the last
+  // cycle.
   always_comb begin
-    int total;
-    total = 0;
+    returned = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      total = total + int'(lookup_stage[ROOM_STAGES-1][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
-    end
-    for (int count = 0; count <= NUM_PAIRS; count++) begin
-      unused_count[count] = total == count;
+      returned = returned + 4'(lookup_stage[ROOM_STAGES-1][pair] && !miss_seen[2*pair] && !miss_seen[2*pair+1]);
+      returned = returned + 4'(refused[pair]);
     end
   end
+
   // Check queue room for one to four descriptors
-  // The returned count only selects among compares of the free count.
   always_comb begin
-    room_for = '0;
-    for (int unused = 0; unused <= NUM_PAIRS; unused++) begin
-      for (int need = 1; need <= NUM_PAIRS; need++) begin
-        room_for[need] = room_for[need]
-            | (unused_count[unused] && {1'b0, queue_free} + 6'(unused) >= 6'(need));
-      end
+    for (int need = 1; need <= NUM_PAIRS; need++) begin
+      room_for[need] = {1'b0, queue_free} + 6'(returned) >= 6'(need);
     end
   end
 
@@ -582,22 +582,6 @@ module l1d_select
     end
   end
 
-  // Prepare the free count after every net change from -4 to +4
-  for (genvar change = 0; change <= 2 * NUM_PAIRS; change++) begin : g_base
-    assign queue_base[change] = queue_free + 5'(change) - 5'(NUM_PAIRS) + {4'b0000, popped_seen};
-  end
-
-  // Select by the returned count, for every count that this cycle may reserve
-  always_comb begin
-    queue_after = '0;
-    for (int count = 0; count <= NUM_PAIRS; count++) begin
-      for (int unused = 0; unused <= NUM_PAIRS; unused++) begin
-        if (unused_count[unused]) begin
-          queue_after[count] = queue_after[count] | queue_base[NUM_PAIRS + unused - count];
-        end
-      end
-    end
-  end
 
   // Issue a waiting invalidate between instructions
   assign invalidate_block = invalidate_pending && !started;
@@ -605,17 +589,19 @@ module l1d_select
   assign invalidate_issued = invalidate_go;
 
   // Copy the link's fill head valid bit and bank
-  // The copy loads from the link's pick register at the edge that loads the
-  // head, so that the loop reads a register beside it. keep holds it apart
-  // from the link's equal register.
+  // The copy loads from the link's head register at the edge at which the
+  // head's data reaches the landing register, so that the loop reads a
+  // register beside it and the row copies take the data when the issue
+  // register takes the fill. keep holds it apart from the link's landing
+  // register.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       head_bank <= '0;
     end else begin
-      head_valid <= fill_pick_valid;
-      head_bank <= fill_pick_bank;
+      head_valid <= fill_head_valid;
+      head_bank <= fill_head_bank;
     end
   end
 
@@ -709,24 +695,20 @@ module l1d_select
     assign served[pair] = match_row(held_first[pair], held_load_match);
   end
 
-  // Count the descriptors that this cycle reserves, as a one-hot number
-  // The count selects one of the free counts prepared beside the loop, so
-  // that the adder stays out of it.
+  // Reserve room for every pair open for a lookup, before its credits
+  // The open pairs come from registers, so the late credit answers stay off
+  // the room count. A pair that its credits refuse gets its room back one
+  // cycle later through the refused register.
+  for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_open_pair
+    assign pair_open[pair] = bank_open[2*pair] || bank_open[2*pair+1];
+  end
+
   always_comb begin
-    int total;
-    total = int'(store_go);
+    reserved = 3'(store_go);
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      total = total + int'(load_issue[pair]);
+      reserved = reserved + 3'(pair_open[pair]);
     end
-    for (int count = 0; count <= NUM_PAIRS; count++) begin
-      issued_count[count] = total == count;
-    end
-    queue_next = '0;
-    for (int count = 0; count <= NUM_PAIRS; count++) begin
-      if (issued_count[count]) begin
-        queue_next = queue_next | queue_after[count];
-      end
-    end
+    queue_next = queue_free + 5'(returned) + 5'(popped_seen) - 5'(reserved);
   end
 
   // Check queue room for every pair with lanes left, without an adder in the loop
@@ -940,12 +922,22 @@ module l1d_select
     assign bank_write[bank] = write;
   end
 
+  // Descriptor and write fields of each pair
+  // Every pair keeps its own copy, placed toward its row, so that one bit
+  // drives only the two port registers of its row. keep holds the copies
+  // apart, since their inputs are equal.
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : g_pair_issue
-    logic                   descriptor_clk;
-    logic [SET_BITS-1:0]    set;
-    logic [TAG_BITS-1:0]    tag;
-    logic [NUM_SECTORS-1:0] sectors;
-    logic [NUM_LANES-1:0]   lanes;
+    logic                                descriptor_clk;
+    logic                                write_clk;
+    logic [SET_BITS-1:0]                 set;
+    logic [TAG_BITS-1:0]                 tag;
+    logic [NUM_SECTORS-1:0]              sectors;
+    logic [NUM_LANES-1:0]                lanes;
+    logic [ID_BITS-1:0]                  id;
+    logic [NUM_LANES*LANE_WORD_BITS-1:0] words;
+    logic [1:0]                          wsector;
+    logic [SECTOR_BITS-1:0]              wdata;
+    logic [WORDS-1:0]                    wmask;
 
     l1d_clock_gate u_descriptor_gate (
       .clk(clk),
@@ -954,49 +946,62 @@ module l1d_select
       .gated_clk(descriptor_clk)
     );
 
+    (* keep *)
     always_ff @(posedge descriptor_clk) begin
       set <= next_set[pair];
       tag <= next_tag[pair];
       sectors <= next_sectors[pair];
       lanes <= served[pair];
+      id <= held_id;
+      words <= held_word;
+    end
+
+    // Load the write fields when the store issues in this pair
+    l1d_clock_gate u_write_gate (
+      .clk(clk),
+      .enable((store_go && store_pair_hit[pair]) || rst),
+      .test_enable(test_mode),
+      .gated_clk(write_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge write_clk) begin
+      wsector <= store_sector;
+      wdata <= store_data;
+      wmask <= store_mask;
     end
 
     assign pair_set[pair] = set;
     assign pair_tag[pair] = tag;
     assign pair_sectors[pair] = sectors;
     assign pair_lanes[pair] = lanes;
+    assign pair_id[pair] = id;
+    assign pair_words[pair] = words;
+    assign pair_wsector[pair] = wsector;
+    assign pair_wdata[pair] = wdata;
+    assign pair_wmask[pair] = wmask;
   end
 
-  // Instruction fields that every pair's descriptor shares
-  l1d_clock_gate u_shared_gate (
-    .clk(clk),
-    .enable(load_go || store_go || rst),
-    .test_enable(test_mode),
-    .gated_clk(shared_clk)
-  );
-
-  always_ff @(posedge shared_clk) begin
-    lookup_id <= held_id;
-    lookup_words <= held_word;
-  end
-
-  // Store operation, also the link's store data
-  l1d_clock_gate u_store_gate (
+  // Link's copy of the write fields, loaded with every store
+  l1d_clock_gate u_link_store_gate (
     .clk(clk),
     .enable(store_go || rst),
     .test_enable(test_mode),
-    .gated_clk(store_clk)
+    .gated_clk(link_store_clk)
   );
 
-  always_ff @(posedge store_clk) begin
-    store_wsector <= store_sector;
-    store_wdata <= store_data;
-    store_wmask <= store_mask;
+  (* keep *)
+  always_ff @(posedge link_store_clk) begin
+    link_store_wdata <= store_data;
+    link_store_wmask <= store_mask;
   end
 
+  assign store_wdata = link_store_wdata;
+  assign store_wmask = link_store_wmask;
+
   // Port registers of each bank, placed beside the bank's pins (PT)
-  // They take their pair's descriptor and, for a fill, the fill head's copy
-  // in their row. Nothing but the enables and the write select stands between
+  // They take their pair's descriptor and write fields and, for a fill, the
+  // landing register's copy in their row. Nothing but the enables and the write select stands between
   // the issue registers and these flops. keep holds the copies apart where
   // their inputs are equal.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_port
@@ -1038,12 +1043,12 @@ module l1d_select
 
     (* keep *)
     always_ff @(posedge lookup_clk) begin
-      id <= lookup_id;
+      id <= pair_id[PAIR];
       set <= pair_set[PAIR];
       tag <= pair_tag[PAIR];
       sectors <= pair_sectors[PAIR];
       lanes <= pair_lanes[PAIR];
-      words <= lookup_words;
+      words <= pair_words[PAIR];
     end
 
     // Load the write fields for a fill or a store to this bank
@@ -1057,12 +1062,12 @@ module l1d_select
     (* keep *)
     always_ff @(posedge write_clk) begin
       entry <= bank_fill[bank][0] ? fill_row_entry[PAIR] : 2'b00;
-      sector <= bank_fill[bank][0] ? fill_row_sector[PAIR] : store_wsector;
-      wmask <= bank_fill[bank][0] ? '0 : store_wmask;
+      sector <= bank_fill[bank][0] ? fill_row_sector[PAIR] : pair_wsector[PAIR];
+      wmask <= bank_fill[bank][0] ? '0 : pair_wmask[PAIR];
       for (int quarter = 0; quarter < FILL_COPIES; quarter++) begin
         wdata[QUARTER_BITS*quarter +: QUARTER_BITS] <= bank_fill[bank][quarter]
             ? fill_row_data[PAIR][QUARTER_BITS*quarter +: QUARTER_BITS]
-            : store_wdata[QUARTER_BITS*quarter +: QUARTER_BITS];
+            : pair_wdata[PAIR][QUARTER_BITS*quarter +: QUARTER_BITS];
       end
     end
 
@@ -1132,12 +1137,14 @@ module l1d_select
     if (rst) begin
       gap <= '0;
       lookup_stage <= '0;
+      refused <= '0;
       queue_free <= 5'(QUEUE_DEPTH);
       store_free <= 3'(STORE_SLOTS);
       store_left <= 1'b1;
     end else begin
       gap <= store_go ? store_bank_hit : '0;
       lookup_stage <= {lookup_stage[ROOM_STAGES-2:0], summary_load_pairs};
+      refused <= pair_open & ~load_issue;
       queue_free <= queue_next;
       if (store_go) begin
         store_free <= store_take[store_slot_freed];

@@ -60,6 +60,7 @@ module ushuaia_l1d
   // Resets
   logic                                    rst;
   logic                                    ring_rst;
+  logic                                    reset_retime;
   logic                                    front_reset;
   logic                                    select_reset;
   logic                                    link_reset;
@@ -135,8 +136,8 @@ module ushuaia_l1d
   logic                                    store_slot_freed;
   logic [1:0]                              hold_room;
   logic                                    drain_request;
-  logic                                    fill_pick_valid;
-  logic [2:0]                              fill_pick_bank;
+  logic                                    fill_head_valid;
+  logic [2:0]                              fill_head_bank;
   logic [NUM_PAIRS-1:0][1:0]               fill_row_entry;
   logic [NUM_PAIRS-1:0][1:0]               fill_row_sector;
   logic [NUM_PAIRS-1:0][SECTOR_BITS-1:0]   fill_row_data;
@@ -190,35 +191,43 @@ module ushuaia_l1d
     .rst(ring_rst)
   );
 
+  // Retime the reset at the middle of the west region
+  // The synchronizer stands on the north edge, so the reset takes a cycle to
+  // the middle and another to each region, where one register per region
+  // drives its flops. Every region then enters and leaves reset two edges
+  // after the synchronizer. The port registers take this first register, one
+  // edge ahead of their regions, so that a port stops and starts with the
+  // logic behind it.
+  always_ff @(posedge clk) begin
+    reset_retime <= rst;
+  end
+
   // Distribute the reset through one register per region
-  // The regions enter and leave reset one edge after the synchronizer. The
-  // port registers take the synchronizer's output itself, so that the ports
-  // stop at its first edge. keep holds the copies apart, since synthesis
-  // merges equal registers.
+  // keep holds the copies apart, since synthesis merges equal registers.
   (* keep *)
   always_ff @(posedge clk) begin
-    front_reset <= rst;
+    front_reset <= reset_retime;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    select_reset <= rst;
+    select_reset <= reset_retime;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    link_reset <= rst;
+    link_reset <= reset_retime;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    merge_reset <= rst;
+    merge_reset <= reset_retime;
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      bank_reset[bank] <= rst;
+      bank_reset[bank] <= reset_retime;
     end
   end
 
@@ -226,17 +235,17 @@ module ushuaia_l1d
   // A bank retimes its reset once more, so after a short reset it can still
   // answer for an operation issued before it. The answer reset therefore
   // stays high one edge longer than merge_reset. Each bank's capture register
-  // gets a copy of its own beside it, because the capture registers stand at
-  // every row and hold about 2,240 flops.
+  // gets a copy of its own in the bank's row, stretched by the row's own
+  // reset register, because the capture registers hold about 2,240 flops.
   (* keep *)
   always_ff @(posedge clk) begin
-    answer_reset <= rst || merge_reset;
+    answer_reset <= reset_retime || merge_reset;
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_capture_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      capture_reset[bank] <= rst || merge_reset;
+      capture_reset[bank] <= reset_retime || bank_reset[bank];
     end
   end
 
@@ -244,7 +253,7 @@ module ushuaia_l1d
   l1d_input u_input (
     .clk(clk),
     .rst(front_reset),
-    .port_rst(rst),
+    .port_rst(reset_retime),
     .test_mode(test_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -345,8 +354,8 @@ module ushuaia_l1d
     .store_slot_freed(store_slot_freed),
     .hold_room(hold_room),
     .drain_request(drain_request),
-    .fill_pick_valid(fill_pick_valid),
-    .fill_pick_bank(fill_pick_bank),
+    .fill_head_valid(fill_head_valid),
+    .fill_head_bank(fill_head_bank),
     .fill_row_entry(fill_row_entry),
     .fill_row_sector(fill_row_sector),
     .fill_row_data(fill_row_data),
@@ -520,7 +529,7 @@ module ushuaia_l1d
     .clk(clk),
     .rst(answer_reset),
     .capture_rst(capture_reset),
-    .port_rst(rst),
+    .port_rst(reset_retime),
     .test_mode(test_mode),
     .summary_fill_valid(summary_fill_valid),
     .summary_fill_bank(summary_fill_bank),
@@ -543,7 +552,7 @@ module ushuaia_l1d
   l1d_link u_link (
     .clk(clk),
     .rst(link_reset),
-    .port_rst(rst),
+    .port_rst(reset_retime),
     .test_mode(test_mode),
     .summary_store_valid(summary_store_valid),
     .summary_store_bank(summary_store_bank),
@@ -561,8 +570,8 @@ module ushuaia_l1d
     .fill_more(fill_more),
     .queue_popped(queue_popped),
     .store_slot_freed(store_slot_freed),
-    .fill_pick_valid(fill_pick_valid),
-    .fill_pick_bank(fill_pick_bank),
+    .fill_head_valid(fill_head_valid),
+    .fill_head_bank(fill_head_bank),
     .fill_row_entry(fill_row_entry),
     .fill_row_sector(fill_row_sector),
     .fill_row_data(fill_row_data),

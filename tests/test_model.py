@@ -17,7 +17,7 @@ from model.l1d_model import (  # noqa: E402
 # credit
 FIRST_BEAT_LATENCY = 11
 FILL_BEAT_EDGES = 8
-FILL_LOOP_CREDIT = 8
+FILL_LOOP_CREDIT = 9
 
 
 def address(bank, set_index=0, tag=1, sector=0, word=0):
@@ -272,7 +272,8 @@ def test_two_records_on_one_sector():
     assert len(reads_of(model, target)) == 1 and len(model.fills) == 1
     fill_beats = [beat for beat in model.beats if beat.kind == "fill"]
     assert [beat.instruction for beat in fill_beats] == [first, second]
-    assert fill_beats[1].edge - fill_beats[0].edge == 7
+    # The second pass goes back through the pick, head and landing registers to SEL: eight cycles
+    assert fill_beats[1].edge - fill_beats[0].edge == 8
     assert words_of(model, second) == {6: model.l2.word(target + 20)}
 
 
@@ -769,7 +770,7 @@ def test_r8_fill_credits_cover_the_loop():
     assert fill_bytes_per_cycle(turnaround=longest) == 32.0
     assert fill_bytes_per_cycle(turnaround=longest + 1) == pytest.approx(32 * FILL_SLOTS / (FILL_SLOTS + 1), abs=0.4)
     assert fill_bytes_per_cycle(turnaround=2, fill_slots=8) == pytest.approx(8 * 32 / (FILL_LOOP_CREDIT + 3), abs=0.5)
-    assert fill_bytes_per_cycle(turnaround=2, records_per_sector=2) < 18.0
+    assert fill_bytes_per_cycle(turnaround=2, records_per_sector=2) < 19.0
 
 
 def test_f2_fill_loop_as_built():
@@ -779,7 +780,7 @@ def test_f2_fill_loop_as_built():
     model.run()
     arrival = model.fills[0].edge
     fill = next(edge for edge, kind, _, _ in model.issues if kind == "fill")
-    assert fill - arrival == 2
+    assert fill - arrival == 3
     assert model.fill_credit_edges == [arrival + FILL_LOOP_CREDIT]
 
 
@@ -895,15 +896,15 @@ def test_head_fill_declined_in_a_store_gap():
         model.submit(single(1, target), gap_store)
         model.run()
 
-        # A head whose SEL cycle falls in its bank's store gap issues three edges later
+        # A fill whose SEL cycle falls in its bank's store gap issues four edges later
         arrival = model.fills[0].edge
         fill = next(edge for edge, kind, _, _ in model.issues if kind == "fill")
         store_edge = next(edge for edge, kind, _, _ in model.issues if kind == "store")
-        if store_edge + 1 == arrival + 2:
+        if store_edge + 1 == arrival + 3:
             declined += 1
-            assert fill - arrival == 5
+            assert fill - arrival == 7
         else:
-            assert fill - arrival == 2
+            assert fill - arrival == 3
     assert declined == 1
 
 
