@@ -18,6 +18,13 @@ placements with PT then left the west region's busiest cut over its tracks and
 the capture-to-merge trip short of its margin, so the plan folded each beat to
 one lane group at ``LANES`` below 16 and widened the west region. That revision
 was read by a reviewer who had no part in it, and its cases are H1 to H4.
+The top's placements on the widened region then overflowed the global route at
+both ends of the east crossings, because each row's registers stood in a fence
+far shorter than the span of their pins. The plan placed every register of a
+row's column at its pin's height, landed the fill head in the west region,
+kept SEL's descriptor and write fields once per pair and each capture group
+index once per merge slice, and retimed the reset per region. That revision
+was read by a reviewer who had no part in it, and its cases are J1 to J5.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs, and
@@ -349,3 +356,64 @@ copy was then discarded.
        fill beat: 32 for 32 and 16 for 16); with the drain request repeated
        in the cycle after the first when nothing was popped, the spaced
        round lost 32 cycles to 16 fill beats
+   * - J1
+     - A store to bank 7 loads the 266 write-field bits from one SEL register,
+       and each bit drives eight port registers' write selects over all four
+       rows and the link's store slots. One lookup word bit with eight sinks
+       read -228.1 ps on top run 46's route through about 960 ps of buffers.
+     - serious
+     - SEL keeps the lookup descriptor (with the id and lane words) and the
+       write fields once per pair, each copy loaded with its pair, and the
+       link's store slots take their own copy.
+     - bench ``test=stores`` and ``test=workload`` through the copies; the
+       synthesized netlist's count of the copies and the PT groups for
+       lookups and stores from each pair's copy at global route
+       (``runs/ushuaia_l1d_placement.rst``)
+   * - J2
+     - The east credit answers ran through the issue count and a 5-way select
+       into ``u_select.queue_free``: -84.8 ps at top run 46's placement, -105.8
+       and -178.2 ps on runs 47 and 48's routes.
+     - serious
+     - SEL reserves room for every open pair from registers and returns a
+       refused pair's room one cycle later from ``u_select.refused``. The
+       request queue is 28 deep, four more than the 24 that a hit stream
+       holds, to cover that cycle.
+     - bench ``test=credits`` (a lookup refused for about 30 cycles beside a
+       nearly full queue issues in the first SEL cycle that counts its
+       returned credit, and 28 descriptors queue and send); it failed on the
+       RTL before the change and on a copy that returned the room a cycle
+       late; the credit groups of each column at placement and global route
+   * - J3
+     - With each capture bit at its own pin's height, row 0's far result
+       group starts about 431 um from the merge's middle instead of 298 um,
+       which costs about 70 to 95 ps on the one trip without a spare cycle.
+     - moderate
+     - A row's capture registers and row OR bits stand at the near result
+       group's height, the far group's beside them, and each far group is
+       timed as its own path group.
+     - the floorplan check's column item on the placed top, and the far
+       groups at placement and global route (``runs/ushuaia_l1d_placement.rst``)
+   * - J4
+     - With the row copies in the west region, the head-to-copy trip must
+       also cross the west column, about 183 um of M6 without repeaters, and
+       it read only +43.8 to +63.6 ps without that crossing (runs 46 to 48).
+     - moderate
+     - The head's data lands in one register at the middle of the west
+       region's east side, the row copies load from it a cycle later, SEL's
+       view of the head moves a cycle later, and the fill loop and queue grow
+       to 10 cycles and 19 slots.
+     - bench ``test=fills`` (bursts of 32 fills into every row in three
+       orders, each beat and credit timed from the fill's arrival, every
+       installed word read back, the rate at least 30 bytes per cycle) and
+       ``FIGURE fill_bytes_per_cycle``; the fill head and landing groups at
+       global route
+   * - J5
+     - A fill to bank 1 and a lookup hitting bank 0 were both legal in one
+       SEL cycle under rule 1 as written, and both beats would meet in row
+       0's OR.
+     - moderate
+     - Rule 1 reads "lookups to other pairs". The RTL already kept lookups
+       off a fill's pair.
+     - bench ``test=fills`` (a fill to bank 1 beside a hit to bank 0 at SEL
+       offsets -1 to 1, and bank 6 beside 7: the lookup waits a cycle or
+       takes the yield, every beat and installed sector checked)

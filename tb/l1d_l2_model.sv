@@ -17,7 +17,7 @@ module l1d_l2_model (
 );
 
   localparam int REQUEST_CREDITS = 16;
-  localparam int FILL_CREDITS = 17;
+  localparam int FILL_CREDITS = 19;
 
   typedef struct packed {
     logic [43:5]  address;
@@ -59,6 +59,7 @@ module l1d_l2_model (
   int min_fill_credits = FILL_CREDITS;
   int read_count [logic [43:5]];
   longint fill_log [$];
+  logic [43:5] fill_address_log [$];
   longint credit_log [$];
   longint write_log [$];
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -69,6 +70,8 @@ module l1d_l2_model (
   logic [4:0]   next_fill_source = '0;
   logic [1:0]   next_fill_sector = '0;
   logic [255:0] next_fill_data = '0;
+  logic [43:5]  next_fill_address = '0;
+  logic [43:5]  fill_address = '0;
 
   initial begin
     l2_req_credit = 1'b0;
@@ -279,6 +282,7 @@ module l1d_l2_model (
       next_fill_source = read.source;
       next_fill_sector = read.address[6:5];
       next_fill_data = read.data;
+      next_fill_address = read.address;
       return;
     end
   endfunction
@@ -312,6 +316,7 @@ module l1d_l2_model (
       if (l2_fill_valid) begin
         fills_delivered++;
         fill_log.push_back(cycle);
+        fill_address_log.push_back(fill_address);
       end
 
       // Sample the block's credit and request
@@ -340,6 +345,7 @@ module l1d_l2_model (
     l2_fill_source = next_fill_source;
     l2_fill_sector = next_fill_sector;
     l2_fill_data = next_fill_data;
+    fill_address = next_fill_address;
   end
 
 endmodule

@@ -26,6 +26,11 @@ module l1d_scoreboard (
   // Keep the id of a store or an empty load out of use for a while, so that a stray beat with it is caught
   localparam int ID_HOLD_CYCLES = 24;
 
+  // Edges at which the port registers clear after the fall of rst_n, and at which in_ready rises after its release
+  // The first instruction after a reset is taken at the edge after in_ready rises.
+  localparam int PORT_CLEAR_EDGE = 2;
+  localparam int READY_RISE_EDGE = 4;
+
   typedef struct packed {
     logic [43:5]  address;
     logic [7:0]   mask;
@@ -56,6 +61,11 @@ module l1d_scoreboard (
   int     beat_count [int];
   logic [15:0] remaining_lanes [int];
 
+  // Every beat in order, read by the test
+  longint      beat_log_cycle [$];
+  int          beat_log_sequence [$];
+  logic [15:0] beat_log_mask [$];
+
   // Counters
   longint cycle = 0;
   int errors = 0;
@@ -69,7 +79,7 @@ module l1d_scoreboard (
   int reset_edges = 0;
   int run_edges = 0;
   bit reset_seen = 1'b0;
-  bit strict_release = 1'b0;
+  bit strict_release = 1'b1;
   int release_failures = 0;
 
   initial begin
@@ -207,6 +217,9 @@ module l1d_scoreboard (
     end
     last_beat_cycle[sequence_number] = cycle;
     beat_count[sequence_number]++;
+    beat_log_cycle.push_back(cycle);
+    beat_log_sequence.push_back(sequence_number);
+    beat_log_mask.push_back(out_mask);
     flight_remaining[id] &= ~out_mask;
     remaining_lanes[sequence_number] = flight_remaining[id];
     if (flight_remaining[id] == 0) begin
@@ -298,6 +311,24 @@ module l1d_scoreboard (
     end
   endfunction
 
+  // Check that no port of the retimed reset offers or takes a transfer
+  // Each value seen at an edge was launched at the edge before, so a register that clears at edge n of the
+  // reset reads low from edge n + 1, and one that rises at edge n of the release reads low up to edge n.
+  function automatic void check_ports_low(string when);
+    if (in_ready) begin
+      fail($sformatf("in_ready high %s", when));
+    end
+    if (out_valid) begin
+      fail($sformatf("out_valid high %s", when));
+    end
+    if (l2_req_valid) begin
+      fail($sformatf("l2_req_valid high %s", when));
+    end
+    if (l2_fill_credit) begin
+      fail($sformatf("l2_fill_credit high %s", when));
+    end
+  endfunction
+
   // Check a write-through against the oldest store of its sector
   function automatic void take_write();
     int found;
@@ -367,38 +398,30 @@ module l1d_scoreboard (
   always @(posedge clk) begin
     cycle++;
 
-    // Check outputs while reset holds, from its second edge
+    // Check the ports that the retimed reset clears, from the edge after they clear
+    // Until then the block may still accept, and an instruction taken then is lost with the reset.
     if (!rst_n) begin
+      if (run_edges != 0) begin
+        reset_edges = 0;
+      end
       reset_edges++;
       run_edges = 0;
       if (reset_edges == 1) begin
         main_reset();
         reset_seen = 1'b1;
       end
-      if (reset_edges >= 2) begin
-        if (in_ready) begin
-          fail("in_ready high during reset");
-        end
-        if (out_valid) begin
-          fail("out_valid high during reset");
-        end
-        if (l2_req_valid) begin
-          fail("l2_req_valid high during reset");
-        end
-        if (l2_fill_credit) begin
-          fail("l2_fill_credit high during reset");
-        end
+      if (reset_edges > PORT_CLEAR_EDGE) begin
+        check_ports_low($sformatf("at edge %0d after the fall of rst_n", reset_edges));
       end
     end else if (reset_seen) begin
-      reset_edges = 0;
       run_edges++;
 
       // Check the release sequence
-      if (run_edges <= 3 && in_ready) begin
-        fail($sformatf("in_ready high at edge %0d after the release of rst_n", run_edges));
+      if (run_edges <= READY_RISE_EDGE && reset_edges + run_edges > PORT_CLEAR_EDGE) begin
+        check_ports_low($sformatf("at edge %0d after the release of rst_n", run_edges));
       end
-      if (strict_release && run_edges == 4 && !in_ready) begin
-        fail("in_ready low at the fourth edge after the release of rst_n");
+      if (strict_release && run_edges == READY_RISE_EDGE + 1 && !in_ready) begin
+        fail($sformatf("in_ready low at edge %0d after the release of rst_n", READY_RISE_EDGE + 1));
         release_failures++;
       end
 

@@ -9,8 +9,8 @@ module ushuaia_l1d_tb;
   localparam real RING_HALF_PERIOD_NS = 2.5;
   localparam real RING_PHASE_NS = 1.37;
   localparam int REQUEST_CREDITS = 16;
-  localparam int REQUEST_QUEUE_DEPTH = 24;
-  localparam int FILL_CREDITS = 17;
+  localparam int REQUEST_QUEUE_DEPTH = 28;
+  localparam int FILL_CREDITS = 19;
   localparam int HOLD_SLOTS = 9;
   localparam int REGISTER_ID = 8'h00;
   localparam int REGISTER_CTRL = 8'h01;
@@ -23,17 +23,24 @@ module ushuaia_l1d_tb;
   localparam int LOAD_HIT_LATENCY_LIMIT = 12;
 
   // Edges from an instruction's acceptance, and from a fill's arrival, to the SEL edge that issues it
+  // A fill passes the head and then the landing register before SEL's copy of the head sees it.
   localparam int LOOKUP_ISSUE_EDGES = 3;
-  localparam int FILL_ISSUE_EDGES = 2;
+  localparam int FILL_ISSUE_EDGES = 3;
 
   // Fill loop as built, from the edge at which a fill arrives to the edge at which the L2 samples its credit
-  localparam int FILL_LOOP_CREDIT = 8;
+  localparam int FILL_LOOP_CREDIT = 9;
 
   // Cycles from a fill's first pass to its second, for a sector with two records
-  localparam int SECOND_PASS_CYCLES = 7;
+  localparam int SECOND_PASS_CYCLES = 8;
 
   // SEL cycles from a declined offer of a fill to its next offer, with no older fill waiting
-  localparam int FILL_RETURN_CYCLES = 5;
+  localparam int FILL_RETURN_CYCLES = 6;
+
+  // SEL cycles from an issue to the decision that counts the credits its TC returns
+  localparam int CREDIT_RETURN_CYCLES = 4;
+
+  // Edges from an operation's SEL edge to its result beat as the bench sees it at out_*
+  localparam int ISSUE_TO_BEAT = FIRST_BEAT_LATENCY - LOOKUP_ISSUE_EDGES;
 
   // Cycles of a hit stream that a held fill must survive after its release
   localparam int YIELD_STREAM_CYCLES = 1000;
@@ -613,7 +620,12 @@ module ushuaia_l1d_tb;
 
     // Resets
 
+    // Keep rst_n low for at least two edges, so that the driver and the scoreboard drop together whatever the
+    // block takes at the first two edges after the fall
     task main_reset(int cycles);
+      if (cycles < 2) begin
+        abort("main reset shorter than two edges");
+      end
       @(negedge clk);
       rst_n = 1'b0;
       wait_cycles(cycles);
@@ -1624,6 +1636,7 @@ module ushuaia_l1d_tb;
       test_shared_fill_cycles();
       test_fill_rows();
       test_row_beats();
+      test_pair_fills();
       test_fill_same_sector();
       test_fill_yield();
       second_pass_meets_arrival();
@@ -1771,7 +1784,7 @@ module ushuaia_l1d_tb;
 
       // Allow the last fill's own latency, then a full hold buffer that drains one beat every nine cycles
       // The first drain cycle comes within sixteen cycles, because the oldest beat waits eight before MG asks for it.
-      if (fed_stop > last_fill + FIRST_BEAT_LATENCY - 1 + 16 + 9 * (HOLD_SLOTS - 1)) begin
+      if (fed_stop > last_fill + FILL_ISSUE_EDGES + ISSUE_TO_BEAT + 16 + 9 * (HOLD_SLOTS - 1)) begin
         fail($sformatf("fill beats left %0d cycles after the last fill, while the hit stream ran to cycle %0d",
                        fed_stop - last_fill, stream_stop));
       end
@@ -1971,7 +1984,185 @@ module ushuaia_l1d_tb;
       wait_done(sequence_number);
       wait_quiet();
 
+      test_refused_room();
       test_record_limits();
+    endtask
+
+    // Queue room of a pair that its bank's credits refuse
+
+    // Find the first beat of a load that returns the given lanes
+    function longint beat_with(int sequence_number, logic [15:0] mask);
+      for (int i = u_scoreboard.beat_log_cycle.size() - 1; i >= 0; i--) begin
+        if (u_scoreboard.beat_log_sequence[i] == sequence_number && u_scoreboard.beat_log_mask[i] == mask) begin
+          return u_scoreboard.beat_log_cycle[i];
+        end
+      end
+      return -1;
+    endfunction
+
+    // Fill the request queue to all but free_rooms descriptors with request credits withheld, then keep a lookup
+    // of bank 0 refused by its entry credits until a fill frees one of its entries
+    // SEL reserves the pair's room in every cycle in which the pair is open, and the refused register hands it
+    // back in the next cycle. The pair is then open in every cycle even with one descriptor free, so the lookup
+    // issues in the first SEL cycle that counts the returned credit. A room that came back a cycle later would
+    // leave the pair open only every other cycle, and one that never came back would leave it closed.
+    task refused_room(input int free_rooms, input int offset);
+      logic [43:0] lanes [16];
+      logic [43:0] resident;
+      logic [43:0] hit_line;
+      logic [43:0] held [4];
+      logic [43:0] others [6][2];
+      int other_banks [6];
+      int tag;
+      int queued;
+      int reads_start;
+      int fills_start;
+      int hit;
+      int refused;
+      int numbers [$];
+      int waited;
+      longint arrival;
+      longint beat;
+      longint wanted;
+      string label;
+
+      lanes_from({REGION, 32'b0}, 4, lanes);
+      label = $sformatf("%0d descriptor(s) of room, fill %0d cycles into the refusals", free_rooms, 30 + offset);
+      wait_quiet();
+      tag = fresh_tag(4);
+      other_banks = '{1, 2, 3, 4, 5, 7};
+      queued = REQUEST_QUEUE_DEPTH - free_rooms;
+
+      // Install sector 0 of the line that the refused lookup hits, and a line of bank 6 for hits
+      resident = address(tag, 30, 0, 0, 0);
+      hit_line = address(tag, 30, 6, 0, 0);
+      lanes_from(resident, 4, lanes);
+      load_lanes("install sector 0 of the refused line", lanes, 16'h00FF, 1);
+      lanes_from(hit_line, 4, lanes);
+      load_lanes("install sector 0 of the hit line", lanes, 16'h00FF, 1);
+      wait_quiet();
+
+      // Spend the sixteen request credits on four misses that take every entry of bank 0, and twelve more
+      u_l2.withhold_credits = 1'b1;
+      reads_start = u_l2.reads_total;
+      for (int q = 0; q < 4; q++) begin
+        held[q] = address(tag + 1 + q, 24 + q, 0, 0, 0);
+        hold_line(held[q]);
+        lanes[0] = held[q];
+        numbers.push_back(send(1'b0, lanes, 16'h0001));
+      end
+      foreach (other_banks[i]) begin
+        for (int k = 0; k < 2; k++) begin
+          others[i][k] = address(tag + 1, 28 + k, other_banks[i], 0, 0);
+          hold_line(others[i][k]);
+        end
+      end
+      for (int n = 0; n < 12; n++) begin
+        lanes[0] = others[n % 6][n / 6] + 44'(4 * (n % 8));
+        numbers.push_back(send(1'b0, lanes, 16'h0001));
+      end
+      wait_reads(reads_start, REQUEST_CREDITS);
+
+      // Queue one descriptor for each further sector of those twelve lines, up to the room wanted
+      for (int s = 1; s < 4 && numbers.size() < REQUEST_CREDITS + queued; s++) begin
+        for (int n = 0; n < 12 && numbers.size() < REQUEST_CREDITS + queued; n++) begin
+          lanes[0] = others[n % 6][n / 6] + 44'(32 * s + 4 * (n % 8));
+          numbers.push_back(send(1'b0, lanes, 16'h0001));
+        end
+      end
+      wait_quiet_driver();
+      wait_cycles(40);
+      check_count($sformatf("%s, reads while the queue fills", label), u_l2.reads_total - reads_start,
+                  REQUEST_CREDITS);
+      check_count($sformatf("%s, descriptors queued", label), numbers.size() - REQUEST_CREDITS, queued);
+
+      // Check that a hit still finds room
+      lanes_from(hit_line, 4, lanes);
+      hit = send(1'b0, lanes, 16'h00FF);
+      wait_done(hit, 60);
+      wait_cycles(20);
+
+      // Offer the lookup that bank 0 refuses: lanes 0 to 3 hit sector 0 and lanes 4 to 7 miss on sector 1
+      for (int i = 0; i < 8; i++) begin
+        lanes[i] = resident + 44'(32 * (i / 4) + 4 * (i % 4));
+      end
+      refused = send(1'b0, lanes, 16'h00FF);
+      waited = 0;
+      while (!u_scoreboard.accept_cycle.exists(refused) && waited < 50) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(30 + offset);
+      if (u_scoreboard.beat_count[refused] != 0) begin
+        fail($sformatf("%s: bank 0 took a lookup with its four entries pending", label));
+      end
+
+      // Free one entry of bank 0 through its fill and time the lookup's beat
+      fills_start = u_l2.fill_log.size();
+      @(negedge clk);
+      free_line(held[0]);
+      waited = 0;
+      while ((u_l2.fill_log.size() == fills_start || u_scoreboard.beat_count[refused] == 0) && waited < 60) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_l2.fill_log.size() == fills_start) begin
+        abort($sformatf("%s: the released fill never came", label));
+      end
+      arrival = u_l2.fill_log[fills_start];
+      beat = beat_with(refused, 16'h000F);
+      wanted = arrival + FILL_ISSUE_EDGES + CREDIT_RETURN_CYCLES + ISSUE_TO_BEAT;
+      if (beat != wanted) begin
+        fail($sformatf("%s: the refused lookup's beat came %0d cycles after the fill that freed its entry, %0d expected",
+                       label, beat < 0 ? -1 : beat - arrival, wanted - arrival));
+      end else begin
+        $display("  %s: the refused lookup issued %0d SEL cycles after the fill that freed its entry", label,
+                 wanted - arrival - ISSUE_TO_BEAT);
+      end
+
+      // Check that with the queue full no lookup finds room, and that no descriptor was lost
+      wait_cycles(20);
+      lanes_from(hit_line, 4, lanes);
+      hit = send(1'b0, lanes, 16'h00FF);
+      wait_cycles(100);
+      if (queued + 1 == REQUEST_QUEUE_DEPTH && u_scoreboard.beat_count[hit] != 0) begin
+        fail($sformatf("%s: a hit issued with %0d descriptors queued", label, REQUEST_QUEUE_DEPTH));
+      end
+      if (queued + 1 < REQUEST_QUEUE_DEPTH && u_scoreboard.beat_count[hit] == 0) begin
+        fail($sformatf("%s: a hit found no room with %0d descriptors queued", label, queued + 1));
+      end
+      check_count($sformatf("%s, reads while the credits are withheld", label), u_l2.reads_total - reads_start,
+                  REQUEST_CREDITS);
+      reads_start = u_l2.reads_total;
+      u_l2.withhold_credits = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        free_line(held[q]);
+      end
+      foreach (others[i, k]) begin
+        free_line(others[i][k]);
+      end
+      wait_quiet();
+      check_count($sformatf("%s, reads of the queued descriptors", label), u_l2.reads_total - reads_start,
+                  queued + 1);
+    endtask
+
+    task wait_quiet_driver(int limit = 400);
+      int waited;
+      waited = 0;
+      while (u_driver.waiting() != 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          abort("driver still holds instructions");
+        end
+      end
+    endtask
+
+    task test_refused_room();
+      $display("credits: lookups refused by their credits with the request queue nearly full");
+      refused_room(1, 0);
+      refused_room(1, 1);
+      refused_room(2, 0);
     endtask
 
     // Configuration ring and invalidate-all
@@ -2150,7 +2341,6 @@ module ushuaia_l1d_tb;
       int sequence_number;
       int polls;
 
-      u_scoreboard.strict_release = 1'b1;
       ring_write(REGISTER_CTRL, 16'h0000);
 
       $display("resets: main reset alone in mid-traffic");
@@ -2165,11 +2355,30 @@ module ushuaia_l1d_tb;
       traffic_on = 1'b0;
       wait_quiet();
       if (u_scoreboard.release_failures != 0) begin
-        fail("the first instruction after the main reset was not taken at the fourth edge");
+        fail("the first instruction after the main reset was not taken at the fifth edge");
       end else begin
-        $display("  the first instruction after the reset was taken at the fourth edge");
+        $display("  the first instruction after the reset was taken at the fifth edge");
       end
       check_register(REGISTER_CTRL, 16'h0000, "CTRL kept across the main reset");
+
+      $display("resets: main reset of two edges in mid-traffic");
+      traffic_on = 1'b1;
+      fork
+        background_traffic(fresh_tag(5), 8, 30);
+      join_none
+      wait_cycles(200);
+      main_reset(2);
+      $display("  main reset released at cycle %0d", cycle);
+      wait_cycles(200);
+      traffic_on = 1'b0;
+      wait_quiet();
+      if (u_scoreboard.release_failures != 0) begin
+        fail("the first instruction after the short main reset was not taken at the fifth edge");
+      end else begin
+        $display("  the first instruction after the short reset was taken at the fifth edge");
+      end
+
+      main_reset_in_fills();
 
       $display("resets: command written as the main reset starts");
       u_ring.send(u_ring.ring_word(0, 1'b1, 1'b0, REGISTER_CMD, 16'h0001));
@@ -2269,13 +2478,64 @@ module ushuaia_l1d_tb;
       sequence_number = send(1'b0, lanes, 16'h00FF);
       wait_done(sequence_number);
       if (u_scoreboard.release_failures != 0) begin
-        fail("the load offered during the reset was not taken at the fourth edge after it");
+        fail("the load offered during the reset was not taken at the fifth edge after it");
       end
       check_count("bank 0 read again after the reset", u_l2.reads_total - reads_start, 1);
       for (int bank = 1; bank < 8; bank++) begin
         lanes_from(lines[bank], 4, lanes);
         load_lanes($sformatf("bank %0d misses after the reset", bank), lanes, 16'h00FF, 1);
       end
+    endtask
+
+    // Reset the block three fills into a burst of 32, with a load offered through the reset
+    // The L2 sends a fill in every cycle until the reset, and the fills and reads in flight are lost with it.
+    task main_reset_in_fills();
+      logic [43:0] lanes [16];
+      logic [43:0] lines [8];
+      int tag;
+      int reads_start;
+      int fills_start;
+      int sequence_number;
+      int waited;
+
+      $display("resets: main reset while a fill burst arrives");
+      wait_quiet();
+      tag = fresh_tag();
+      u_l2.hold_all = 1'b1;
+      reads_start = u_l2.reads_total;
+      for (int bank = 0; bank < 8; bank++) begin
+        lines[bank] = address(tag, 21, bank, 0, 0);
+        lanes_from(lines[bank], 8, lanes);
+        void'(send(1'b0, lanes, 16'hFFFF));
+      end
+      wait_reads(reads_start, 32);
+      wait_cycles(20);
+      fills_start = u_l2.fill_log.size();
+      u_l2.hold_all = 1'b0;
+      waited = 0;
+      while (u_l2.fill_log.size() - fills_start < 3 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      fork
+        main_reset(6);
+      join_none
+      wait_cycles(2);
+      lanes_from(lines[0], 8, lanes);
+      reads_start = u_l2.reads_total;
+      sequence_number = send(1'b0, lanes, 16'hFFFF);
+      wait_done(sequence_number);
+      if (u_scoreboard.release_failures != 0) begin
+        fail("the load offered during the reset in a fill burst was not taken at the fifth edge after it");
+      end
+      check_count("bank 0 line read again after the reset in a fill burst", u_l2.reads_total - reads_start, 4);
+      reads_start = u_l2.reads_total;
+      for (int bank = 1; bank < 8; bank++) begin
+        lanes_from(lines[bank], 8, lanes);
+        void'(send(1'b0, lanes, 16'hFFFF));
+      end
+      wait_quiet();
+      check_count("lines of the cut burst read again", u_l2.reads_total - reads_start, 28);
     endtask
 
     // Tag parity errors
@@ -3305,14 +3565,25 @@ module ushuaia_l1d_tb;
     // Fills back to back into banks of different rows
 
     // Each fill feeds a one-lane record, so that the hits that follow are the only reads of most of its words
+    // The fills come in the order of their reads: sector by sector over the banks, or bank by bank.
     task fill_row_burst(input string label, input int banks [8], input int bank_count, input int sectors,
-                        input int set, output real bytes_per_cycle);
+                        input int set, input bit bank_major, output real bytes_per_cycle);
       logic [43:0] lanes [16];
+      logic [43:0] sector_address;
+      int record_of [logic [43:5]];
       int tag;
+      int bank;
+      int sector;
       int reads_start;
       int log_start;
+      int credits_start;
       int fills;
       int gaps;
+      int late_beats;
+      int late_credits;
+      longint arrival;
+      longint beat;
+      longint credit;
       longint first;
       longint last;
 
@@ -3320,15 +3591,17 @@ module ushuaia_l1d_tb;
       tag = fresh_tag();
       u_l2.hold_all = 1'b1;
       reads_start = u_l2.reads_total;
-      for (int s = 0; s < sectors; s++) begin
-        for (int i = 0; i < bank_count; i++) begin
-          lanes_from(address(tag, set, banks[i], s, (i + s) % 8), 4, lanes);
-          void'(send(1'b0, lanes, 16'h0001));
-        end
+      for (int k = 0; k < sectors * bank_count; k++) begin
+        bank = bank_major ? banks[k / sectors] : banks[k % bank_count];
+        sector = bank_major ? k % sectors : k / bank_count;
+        sector_address = address(tag, set, bank, sector, (k + sector) % 8);
+        lanes_from(sector_address, 4, lanes);
+        record_of[sector_address[43:5]] = send(1'b0, lanes, 16'h0001);
       end
       wait_reads(reads_start, bank_count * sectors);
       wait_cycles(30);
       log_start = u_l2.fill_log.size();
+      credits_start = u_l2.credit_log.size();
       u_l2.hold_all = 1'b0;
       wait_quiet();
 
@@ -3346,6 +3619,38 @@ module ushuaia_l1d_tb;
       last = u_l2.fill_log[u_l2.fill_log.size() - 1];
       bytes_per_cycle = 32.0 * real'(fills) / real'(last - first + 1);
 
+      // Time each fill's record beat and slot credit from the fill's own arrival
+      // With no slot waiting, SEL issues each pass at A+3 and the bank's port registers present it at A+4, so its
+      // beat follows ISSUE_TO_BEAT edges after the SEL edge, and its slot's credit reaches the L2 at A+9. A row
+      // copy that took a neighbour's fill would also put that fill's word in this record's lane.
+      late_beats = 0;
+      late_credits = 0;
+      for (int j = 0; j < fills; j++) begin
+        arrival = u_l2.fill_log[log_start + j];
+        beat = -1;
+        if (record_of.exists(u_l2.fill_address_log[log_start + j])) begin
+          beat = u_scoreboard.first_beat_cycle[record_of[u_l2.fill_address_log[log_start + j]]];
+        end
+        credit = credits_start + j < u_l2.credit_log.size() ? u_l2.credit_log[credits_start + j] : -1;
+        if (beat != arrival + FILL_ISSUE_EDGES + ISSUE_TO_BEAT) begin
+          late_beats++;
+          if (late_beats <= 3) begin
+            $display("  %s: fill %0d at %h, record beat %0d cycles after it", label, j,
+                     {u_l2.fill_address_log[log_start + j], 5'b0}, beat - arrival);
+          end
+        end
+        if (credit != arrival + FILL_LOOP_CREDIT) begin
+          late_credits++;
+          if (late_credits <= 3) begin
+            $display("  %s: fill %0d, its credit sampled %0d edges after it", label, j, credit - arrival);
+          end
+        end
+      end
+      check_count($sformatf("%s, record beats not %0d cycles after their fill", label,
+                            FILL_ISSUE_EDGES + ISSUE_TO_BEAT), late_beats, 0);
+      check_count($sformatf("%s, credits not sampled %0d edges after their fill", label, FILL_LOOP_CREDIT),
+                  late_credits, 0);
+
       // Read every word of every filled sector, which must all hit
       reads_start = u_l2.reads_total;
       for (int i = 0; i < bank_count; i++) begin
@@ -3362,21 +3667,32 @@ module ushuaia_l1d_tb;
     task test_fill_rows();
       int banks [8];
       real rate;
+      real worst;
 
       $display("fills: fills for banks 2 and 5 on consecutive cycles");
       banks = '{2, 5, 0, 0, 0, 0, 0, 0};
-      fill_row_burst("banks 2 and 5", banks, 2, 1, 13, rate);
+      fill_row_burst("banks 2 and 5", banks, 2, 1, 13, 1'b0, rate);
 
       $display("fills: fills for banks 4 and 5, in one row, on consecutive cycles");
       banks = '{4, 5, 0, 0, 0, 0, 0, 0};
-      fill_row_burst("banks 4 and 5", banks, 2, 1, 13, rate);
+      fill_row_burst("banks 4 and 5", banks, 2, 1, 13, 1'b0, rate);
 
+      // Burst into every bank of every row in three orders, each fill timed through the landing register
       $display("fills: 32 back-to-back fills, each into another row than the one before");
       banks = '{0, 2, 4, 6, 1, 3, 5, 7};
-      fill_row_burst("all rows", banks, 8, 4, 14, rate);
-      $display("FIGURE fill_rows_bytes_per_cycle %0.2f", rate);
-      if (rate < 32.0 / 1.05) begin
-        fail($sformatf("fill burst over all rows at %0.2f bytes per cycle, below 32 by more than 5%%", rate));
+      fill_row_burst("all rows", banks, 8, 4, 14, 1'b0, rate);
+      worst = rate;
+      $display("fills: 32 back-to-back fills, the two banks of each row in turn");
+      banks = '{0, 1, 2, 3, 4, 5, 6, 7};
+      fill_row_burst("row by row", banks, 8, 4, 18, 1'b0, rate);
+      worst = rate < worst ? rate : worst;
+      $display("fills: 32 back-to-back fills, four into each bank in turn");
+      banks = '{0, 2, 4, 6, 1, 3, 5, 7};
+      fill_row_burst("bank by bank", banks, 8, 4, 19, 1'b1, rate);
+      worst = rate < worst ? rate : worst;
+      $display("FIGURE fill_rows_bytes_per_cycle %0.2f", worst);
+      if (worst < 32.0 / 1.05) begin
+        fail($sformatf("fill bursts over all rows at %0.2f bytes per cycle, below 32 by more than 5%%", worst));
       end
     endtask
 
@@ -3407,13 +3723,13 @@ module ushuaia_l1d_tb;
 
       // Free the fill at a falling edge, so that it arrives two edges later, and offer the hit after a rising edge
       lanes_from(hit_line, 4, lanes);
-      for (int c = 0; c < 5; c++) begin
+      for (int c = 0; c < 6; c++) begin
         @(negedge clk);
-        if (c == offset + 1) begin
+        if (c == offset + 2) begin
           free_line(miss_line);
         end
         @(posedge clk);
-        if (c == 1) begin
+        if (c == 2) begin
           hit = send(1'b0, lanes, 16'h00FF);
         end
       end
@@ -3466,7 +3782,7 @@ module ushuaia_l1d_tb;
       for (int p = 0; p < 6; p++) begin
         shared_rounds = 0;
         offsets = "";
-        for (int offset = -1; offset <= 3; offset++) begin
+        for (int offset = -2; offset <= 3; offset++) begin
           row_beat_round(fill_banks[p], hit_lines[hit_banks[p]], offset, shared_rounds, offsets);
         end
         if (shared_rounds == 0) begin
@@ -3477,6 +3793,156 @@ module ushuaia_l1d_tb;
                    fill_banks[p], fill_banks[p] / 2, hit_banks[p], hit_banks[p] / 2, offsets);
         end
       end
+    endtask
+
+    // A fill and another instruction's hit in the other bank of the fill's pair
+
+    // Release the held fill at a given offset from the hit's acceptance and check every beat at out_*
+    // Rule 8 keeps the two out of one SEL cycle, because both beats would meet in the row's OR. A load that also
+    // needs another pair issues there beside the fill and takes the fill's pair a cycle later, and the fill beat
+    // waits at MG behind both lookup beats. A load that needs only the other bank takes the yield instead, and
+    // the fill comes back R cycles later.
+    task pair_fill_round(input int fill_bank, input int second_bank, input logic [43:0] hit_lines [8],
+                         input int offset, input int set, inout int shared_rounds, inout logic [43:0] filled [$]);
+      logic [43:0] lanes [16];
+      logic [43:0] miss_line;
+      logic [15:0] masks [2];
+      longint cycles [2];
+      int lookup_bank;
+      int reads_start;
+      int waiting;
+      int hit;
+      int sel_offset;
+      int beats;
+      longint arrival;
+      longint accepted;
+      longint fill_wanted;
+      string label;
+
+      lookup_bank = fill_bank ^ 1;
+      miss_line = address(fresh_tag(), set, fill_bank, 0, 0);
+      filled.push_back(miss_line);
+      hold_line(miss_line);
+      reads_start = u_l2.reads_total;
+      lanes_from(miss_line, 4, lanes);
+      waiting = send(1'b0, lanes, 16'h00FF);
+      wait_reads(reads_start, 1);
+      wait_cycles(20);
+
+      // Put lanes 0 to 7 in the other bank of the pair, or lanes 4 to 7 in the second bank
+      for (int i = 0; i < 8; i++) begin
+        if (second_bank >= 0 && i >= 4) begin
+          lanes[i] = hit_lines[second_bank] + 44'(4 * (i - 4));
+        end else begin
+          lanes[i] = hit_lines[lookup_bank] + 44'(4 * i);
+        end
+      end
+
+      // Free the fill at a falling edge, so that it arrives two edges later, and offer the hit after a rising edge
+      for (int c = 0; c < 6; c++) begin
+        @(negedge clk);
+        if (c == offset + 2) begin
+          free_line(miss_line);
+        end
+        @(posedge clk);
+        if (c == 2) begin
+          hit = send(1'b0, lanes, 16'h00FF);
+        end
+      end
+      wait_done(waiting, 200);
+      wait_done(hit, 200);
+
+      // Work out the beats that the SEL offset gives
+      arrival = u_l2.fill_log[u_l2.fill_log.size() - 1];
+      accepted = u_scoreboard.accept_cycle[hit];
+      sel_offset = int'(arrival + FILL_ISSUE_EDGES - (accepted + LOOKUP_ISSUE_EDGES));
+      label = $sformatf("fill to bank %0d, hit in bank %0d%s, fill at SEL offset %0d", fill_bank, lookup_bank,
+                        second_bank >= 0 ? $sformatf(" and bank %0d", second_bank) : "", sel_offset);
+      fill_wanted = arrival + FILL_ISSUE_EDGES + ISSUE_TO_BEAT;
+      beats = 1;
+      masks[0] = 16'h00FF;
+      cycles[0] = accepted + FIRST_BEAT_LATENCY;
+      if (sel_offset == 0) begin
+        shared_rounds++;
+        if (second_bank >= 0) begin
+          beats = 2;
+          masks = '{16'h00F0, 16'h000F};
+          cycles[1] = cycles[0] + 1;
+          fill_wanted = cycles[1] + 1;
+        end else begin
+          fill_wanted += FILL_RETURN_CYCLES;
+        end
+      end
+
+      // Check the hit's beats in order, then the fill's
+      if (u_scoreboard.beat_count[hit] != beats) begin
+        fail($sformatf("%s: hit in %0d beats, %0d expected", label, u_scoreboard.beat_count[hit], beats));
+      end else begin
+        for (int b = 0; b < beats; b++) begin
+          if (beat_with(hit, masks[b]) != cycles[b]) begin
+            fail($sformatf("%s: hit beat with lanes %h after %0d cycles, %0d expected", label, masks[b],
+                           beat_with(hit, masks[b]) - accepted, cycles[b] - accepted));
+          end
+        end
+      end
+      if (u_scoreboard.beat_count[waiting] != 1 || u_scoreboard.first_beat_cycle[waiting] != fill_wanted) begin
+        fail($sformatf("%s: fill beat %0d cycles after the fill in %0d beat(s), one after %0d expected", label,
+                       u_scoreboard.first_beat_cycle[waiting] - arrival, u_scoreboard.beat_count[waiting],
+                       fill_wanted - arrival));
+      end
+    endtask
+
+    task test_pair_fills();
+      logic [43:0] hit_lines [8];
+      logic [43:0] lanes [16];
+      logic [43:0] filled [$];
+      int fill_banks [3];
+      int second_banks [3];
+      int tag;
+      int reads_start;
+      int shared_rounds;
+
+      $display("fills: R8, a fill beside another instruction's hit in the other bank of its pair");
+      wait_quiet();
+      tag = fresh_tag();
+      for (int bank = 0; bank < 8; bank++) begin
+        hit_lines[bank] = address(tag, 15, bank, 0, 0);
+        install_line(hit_lines[bank]);
+      end
+      wait_quiet();
+
+      // Pair 0 both ways and pair 3, each with a load that needs another pair too and with one that does not
+      fill_banks = '{1, 0, 6};
+      second_banks = '{2, 3, 4};
+      foreach (fill_banks[p]) begin
+        for (int alone = 0; alone < 2; alone++) begin
+          shared_rounds = 0;
+          for (int offset = -1; offset <= 1; offset++) begin
+            pair_fill_round(fill_banks[p], alone == 1 ? -1 : second_banks[p], hit_lines, offset,
+                            9 + 3 * alone + offset, shared_rounds, filled);
+          end
+          if (shared_rounds == 0) begin
+            fail($sformatf("fill to bank %0d never met the hit at SEL", fill_banks[p]));
+          end else begin
+            $display("  fill to bank %0d, hit in bank %0d%s: beats checked at SEL offsets -1 to 1", fill_banks[p],
+                     fill_banks[p] ^ 1, alone == 1 ? " alone" : $sformatf(" and bank %0d", second_banks[p]));
+          end
+        end
+      end
+
+      // Load every filled sector and every hit line again, which must all hit with the data they hold
+      wait_quiet();
+      reads_start = u_l2.reads_total;
+      foreach (filled[i]) begin
+        lanes_from(filled[i], 4, lanes);
+        void'(send(1'b0, lanes, 16'h00FF));
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        lanes_from(hit_lines[bank], 8, lanes);
+        void'(send(1'b0, lanes, 16'hFFFF));
+      end
+      wait_quiet();
+      check_count("L2 reads when the filled sectors and hit lines are loaded again", u_l2.reads_total - reads_start, 0);
     endtask
 
     // Fills that a load or a store keeps waiting at SEL
@@ -3668,6 +4134,109 @@ module ushuaia_l1d_tb;
       if (declined_fills == declines) begin
         fail("no fill of three was declined for the hit stream, so the bound was never tested");
       end
+      test_yield_period();
+    endtask
+
+    // Two lone fills of bank 2, each reaching SEL with a one-lookup hit of bank 3, k SEL cycles apart
+    // The first yields and starts the pair's period. The second yields only while the period is open (phase
+    // below 32/LANES) or after the period has ended, and otherwise issues at once while its hit waits a cycle.
+    task yield_period_round(input int spacing);
+      logic [43:0] lanes [16];
+      logic [43:0] hit_line;
+      logic [43:0] miss_lines [2];
+      int waiting [2];
+      int hits [2];
+      int tag;
+      int reads_start;
+      int log_start;
+      int period;
+      int delay;
+      int hit_wait;
+      bit yields;
+      longint arrival [2];
+      longint accepted [2];
+      longint wanted;
+      string label;
+
+      wait_quiet();
+      period = 32 / LANES + FILL_RETURN_CYCLES;
+      tag = fresh_tag(3);
+      hit_line = address(tag, 19, 3, 0, 0);
+      install_line(hit_line);
+      reads_start = u_l2.reads_total;
+      for (int m = 0; m < 2; m++) begin
+        miss_lines[m] = address(tag + 1 + m, 20 + m, 2, m, 0);
+        hold_line(miss_lines[m]);
+        lanes_from(miss_lines[m], 4, lanes);
+        waiting[m] = send(1'b0, lanes, 16'h00FF);
+      end
+      wait_reads(reads_start, 2);
+      wait_cycles(30);
+
+      // Free each fill at a falling edge and offer its hit after a rising edge, so that the two meet at SEL
+      log_start = u_l2.fill_log.size();
+      lanes_from(hit_line, 4, lanes);
+      delay = LOOKUP_ISSUE_EDGES - FILL_ISSUE_EDGES;
+      for (int c = 0; c <= spacing + delay; c++) begin
+        @(negedge clk);
+        if (c == delay || c == spacing + delay) begin
+          free_line(miss_lines[c == delay ? 0 : 1]);
+        end
+        @(posedge clk);
+        if (c == 0 || c == spacing) begin
+          hits[c == 0 ? 0 : 1] = send(1'b0, lanes, 16'h00FF);
+        end
+      end
+      wait_done(waiting[0], 200);
+      wait_done(waiting[1], 200);
+      wait_done(hits[1], 200);
+      for (int m = 0; m < 2; m++) begin
+        arrival[m] = u_l2.fill_log[log_start + m];
+        accepted[m] = u_scoreboard.accept_cycle[hits[m]];
+      end
+      label = $sformatf("second fill %0d SEL cycles after the first", spacing);
+      if (arrival[0] - accepted[0] != delay || arrival[1] - accepted[1] != delay || arrival[1] - arrival[0] != spacing)
+          begin
+        fail($sformatf("%s: fills at %0d and %0d, hits accepted at %0d and %0d, so the case was not set up", label,
+                       arrival[0], arrival[1], accepted[0], accepted[1]));
+        return;
+      end
+
+      // Check the first pair, then the second against the phase at which it meets SEL
+      if (u_scoreboard.first_beat_cycle[hits[0]] != accepted[0] + FIRST_BEAT_LATENCY ||
+          u_scoreboard.first_beat_cycle[waiting[0]] != arrival[0] + FILL_ISSUE_EDGES + FILL_RETURN_CYCLES + ISSUE_TO_BEAT)
+          begin
+        fail($sformatf("%s: first hit's beat after %0d cycles and first fill's beat %0d cycles after the fill, %0d and %0d expected",
+                       label, u_scoreboard.first_beat_cycle[hits[0]] - accepted[0],
+                       u_scoreboard.first_beat_cycle[waiting[0]] - arrival[0], FIRST_BEAT_LATENCY,
+                       FILL_ISSUE_EDGES + FILL_RETURN_CYCLES + ISSUE_TO_BEAT));
+      end
+      // A hit kept back by the second fill also waits out the first fill's return if that comes next
+      yields = spacing % period < 32 / LANES;
+      wanted = arrival[1] + FILL_ISSUE_EDGES + (yields ? FILL_RETURN_CYCLES : 0) + ISSUE_TO_BEAT;
+      hit_wait = yields ? 0 : spacing + 1 == FILL_RETURN_CYCLES ? 2 : 1;
+      if (u_scoreboard.first_beat_cycle[waiting[1]] != wanted ||
+          u_scoreboard.first_beat_cycle[hits[1]] != accepted[1] + FIRST_BEAT_LATENCY + hit_wait) begin
+        fail($sformatf("%s: second fill's beat %0d cycles after it and its hit's beat after %0d, %0d and %0d expected",
+                       label, u_scoreboard.first_beat_cycle[waiting[1]] - arrival[1],
+                       u_scoreboard.first_beat_cycle[hits[1]] - accepted[1], wanted - arrival[1],
+                       FIRST_BEAT_LATENCY + hit_wait));
+      end else if (yields) begin
+        $display("  %s: it yields too", label);
+      end else begin
+        $display("  %s: it issues at once and its hit waits %0d cycle(s)", label, hit_wait);
+      end
+    endtask
+
+    task test_yield_period();
+      int spacings [6];
+
+      $display("fills: R6, the yield period of %0d SEL cycles, open for the first %0d", 32 / LANES + FILL_RETURN_CYCLES,
+               32 / LANES);
+      spacings = '{3, 4, 8, 9, 10, 11};
+      foreach (spacings[i]) begin
+        yield_period_round(spacings[i]);
+      end
     endtask
 
     // Hold a miss of bank 2, run a store stream into bank 2, and release the fill at one phase of the stream
@@ -3809,13 +4378,13 @@ module ushuaia_l1d_tb;
       // Free the fill at a falling edge, so that it arrives two edges later, and offer the second load after a
       // rising edge
       lanes_from(miss_line + 28, -4, lanes);
-      for (int c = 0; c < 5; c++) begin
+      for (int c = 0; c < 6; c++) begin
         @(negedge clk);
-        if (c == offset + 1) begin
+        if (c == offset + 2) begin
           free_line(miss_line);
         end
         @(posedge clk);
-        if (c == 1) begin
+        if (c == 2) begin
           second = send(1'b0, lanes, 16'h00FF);
         end
       end
@@ -3872,7 +4441,7 @@ module ushuaia_l1d_tb;
       foreach (banks[b]) begin
         shared_rounds = 0;
         offsets = "";
-        for (int offset = -1; offset <= 3; offset++) begin
+        for (int offset = -2; offset <= 3; offset++) begin
           same_sector_round(banks[b], offset, shared_rounds, offsets);
         end
         if (shared_rounds == 0) begin
