@@ -279,13 +279,14 @@ Region           Width         Contents
 west region      109.998 um    IN, AG and LM beside the instruction pins north of the
                                middle, SEL's loop and issue registers at the middle, the
                                merge with its hold slots and output register beside the
-                               result pins south of it, both columns' port and capture
-                               registers and each row's OR at the row's height, the reset
+                               result pins south of it, each row's register column (both
+                               columns' port and capture registers, the row OR and the
+                               row's fill copy) in pin order along the partitions' pins,
+                               the fill landing register at the middle, the reset
                                synchronizer at ``rst_n``, reset distribution, the clock root
 west column      182.952 um    banks 0, 2, 4 and 6, pin edge abutting the west region
-spine            11.988 um     the east column's fold gates at its result pins, each row's
-                               copy of the fill head, repeaters of the crossings, clock
-                               branches
+spine            11.988 um     the east column's fold gates at its result pins, repeaters
+                               of the crossings, clock branches
 east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
 east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
                                both L2 credit counters and the L2 port registers
@@ -647,99 +648,171 @@ Fences shape the global placement. They are found by query, from register
 names and the logic around them, and each fence's height follows from its
 cells' area at a set density. They are lifted before legalization, because
 the repair buffers join no fence and the legalizer would have to move them all
-out.
+out. Each row's registers along the partitions' pins are not fenced but placed
+one by one in a column (Register columns, below).
 
-The west region's width is divided into three columns. The row fences take
-the 20 um along the partitions' pins (``ROW_FENCE_DEPTH``), the loop and the
-merge take a column along the west pins, and a lane of 34% of the region's
-width (``FENCE_LANE_SHARE``) stays free between them at every height. The
-place stage measures the widest span that no fence covers at every height and
-stops when it is narrower than that share. In runs 40, 41 and 43 the fences
-closed a band of the region to every other cell, the nets across the band
-stayed long, and the repair added 36,000 to 59,000 buffers.
+The west region's width is divided into three columns. The register columns
+and the fold strips take the 20 um along the partitions' pins
+(``COLUMN_DEPTH``), the loop and the merge take a column along the west pins,
+and a lane of 34% of the region's width (``FENCE_LANE_SHARE``) stays free
+between them at every height. The place stage measures the widest span that
+no fence and no register column covers at every height and stops when it is
+narrower than that share. A column counts from its west side to the
+partitions over the height that its cells use, like a fence. In runs 40, 41
+and 43 the fences closed a band of the region to every other cell, the nets
+across the band stayed long, and the repair added 36,000 to 59,000 buffers.
 
-=================  ==============================================  ==============================
-Fence              Cells                                           Place
-=================  ==============================================  ==============================
-``select_loop``    SEL's loop state (remaining masks, pending      the west fences' column less
-                   flags, read pointer copies), the credit         the reset strip, at the middle
-                   counters, SEL's copy of the fill head, the      of the rows
-                   invalidate command and SEL's issue registers
-                   (one descriptor a pair, the bank bits, the
-                   shared lookup fields and the store
-                   operation), with the logic between them
-``reset``          the reset synchronizer and its test-mode        a 6 um strip along the west
-                   bypass                                          edge at ``rst_n``
-``port_b``         bank *b*'s port registers                       the row fences' column at the
-                   (``u_select.g_port[b]``) and ``bank_reset``     row's height, both columns
-``fold_b``         bank *b*'s fold gates                           a 3 um strip along bank *b*'s
-                   (``u_merge.g_capture[b].u_fold``)               pin edge, a box over each span
-                                                                   of the result pins that they
-                                                                   use, in the west region or the
-                                                                   spine
-``capture_b``      bank *b*'s capture registers                    the row fences' column at the
-                   (``u_merge.g_capture[b]``) and                  row's height, both columns
-                   ``capture_reset``
-``row_p``          the cells of row *p*'s OR                       the row fences' column, on the
-                   (``u_merge.g_row[p].u_or``)                     side toward the merge
-``fill_p``         row *p*'s copy of the fill head                 the spine, at the row's height
-                   (``u_link.g_fill_row[p]``)
-``merge_w``        word *w*'s hold slot bits and the output        one slice a word, stacked in
-                   register bits of lanes *w* and *w* + 8, with    the order of the result pins
-                   the merge's control in a slice between words    and centered on them, in the
-                   4 and 3                                         west fences' column, south of
-                                                                   the loop
-``link``           every other register of ``u_link``              the east strip, at the middle
-                                                                   of the rows
-=================  ==============================================  ==============================
+===================  ==============================================  ==============================
+Fence                Cells                                           Place
+===================  ==============================================  ==============================
+``select_loop``      SEL's loop state (remaining masks, pending      the west fences' column less
+                     flags, read pointer copies), the credit         the reset strip, at the middle
+                     counters, SEL's copy of the fill head, the      of the rows
+                     invalidate command, the bank bits and shared
+                     fields of SEL's issue registers, and the
+                     reset registers of the middle
+                     (``reset_retime``, ``front_reset``,
+                     ``select_reset``, ``merge_reset``,
+                     ``answer_reset``), with the logic between
+                     them
+``pair_issue_p``     pair *p*'s issue registers                      the loop's column, stacked on
+                     (``u_select.g_pair_issue[p]``: the lookup       the end of the loop's fence
+                     descriptor and the store's write fields)        that faces the pair's row, the
+                                                                     pair nearer the middle next to
+                                                                     the loop
+``reset``            the reset synchronizer and its test-mode        a 6 um strip along the west
+                     bypass                                          edge at ``rst_n``
+``fold_b``           bank *b*'s fold gates                           a 3 um strip along bank *b*'s
+                     (``u_merge.g_capture[b].u_fold``)               pin edge, a box over each span
+                                                                     of the result pins that they
+                                                                     use, in the west region or the
+                                                                     spine
+``landing``          the fill landing register                       the register columns' width,
+                     (``u_link.landing_*``)                          at the middle of the rows
+``merge_w``          word *w*'s hold slot bits and the output        one slice a word, stacked in
+                     register bits of lanes *w* and *w* + 8, with    the order of the result pins
+                     the merge's control in a slice between words    and centered on them, in the
+                     4 and 3                                         west fences' column, south of
+                                                                     the select stack
+``link``             every other register of ``u_link`` and          the east strip, at the middle
+                     ``link_reset``                                  of the rows
+===================  ==============================================  ==============================
 
-The ``flops`` entries of ``ROW_FENCE_FLOPS`` take the registers and the two
-levels of logic ahead of them, and the ``cells`` entries take cells by name,
-which finds the fold and the row OR because synthesis keeps ``l1d_beat_fold``
-and ``l1d_row_or`` as modules of their own. A cell that an earlier entry took
-stays in that fence, so the fold comes before the capture registers and the
-capture fence does not draw the east column's fold gates out of the spine.
-The fold's strip (``PIN_FENCE_WIDTH``) is found from the fold's nets to the
-partition's pins, and the row stacks keep clear of it. In run 44 each fold
-stood in a 5.4 um fence at its row's middle, and its 528 input wires ran up
-to 80 um along the spine and the row fences' column. The
-groups of one row and column are stacked in the order of the list, the first
-farthest from the rows' middle, so that the row OR ends up between the
-capture registers and the merge. Flattened, synthesis folded the merge's
-selects into the row's gates, and every row sent two buses to the merge
-(run 37).
+The fences other than the loop's take their registers and the two levels of
+logic ahead of them (``FENCE_LEVELS``). The fold gates are found by name,
+because synthesis keeps ``l1d_beat_fold`` as a module of its own, and the
+fold's strip (``PIN_FENCE_WIDTH``) is found from the fold's nets to the
+partition's pins. In run 44 each fold stood in a 5.4 um fence at its row's
+middle, and its 528 input wires ran up to 80 um along the spine and the row
+fences' column.
 
-Both columns' port and capture registers stand in the west region. The east
-column's registers are then about 200 um from their pins, and that crossing
-of the west partition on M6 is paid from the partition's port budgets (300 ps
-in, 400 ps out), not from PT and the capture trip. In runs 35 to 42 the east
-column's registers stood in the spine, the crossing sat inside those two
-trips, and they were the east column's worst groups. Only the folded beat
-crosses, since the fold's gates stand at the east column's result pins.
+SEL's issue registers stand in one stack with the loop, each pair's at the end
+that faces its row, so that the descriptor and the write fields leave toward
+the row that they serve. A fence of their own north of the loop with the
+merge south of it closed the region's band between them, and global placement
+then left about 13,000 nets over their slew limit (runs 40 and 41). The stack
+keeps the loop's width, so the free lane beside it stays as it was. SEL's
+copy of the store's write fields for the link (``u_select.link_store_*``) and
+the select copies ``u_merge.g_copy`` stay outside every fence.
 
 The merge is cut into slices because each bit of a row bus reaches every hold
 slot and the output register. In one block its registers mixed their bits,
 and every row bus crossed the block several times (run 36). In slices ordered
 like the ``out_*`` pins, each bit runs to one height. ``MERGE_LANE_FLOPS``
 reads a register's bit index from its name and gives the bits per lane, and
-lanes *w* and *w* + 8 share slice *w* (``MERGE_SLICES``).
-
-SEL's issue registers stand in the loop's fence. A fence of their own north
-of the loop closed the region's band from the merge to the issue fence, and
-global placement then left about 13,000 nets over their slew limit (runs 40
-and 41). The select copies ``u_merge.g_copy`` stay outside the merge's fence.
-The row fences stand at 25% density (``ROW_FENCE_DENSITY``), so that each
-row's stack spans most of the row, the other fences at 35%, the merge's slices at 50%
+lanes *w* and *w* + 8 share slice *w* (``MERGE_SLICES``). The fences stand at
+35% density (``FENCE_DENSITY``), the merge's slices at 50%
 (``MERGE_FENCE_DENSITY``) and the link's at 55% (``LINK_FENCE_DENSITY``),
 which at 35% stretched the fill queue over 553 um of the 15 um strip (run 31).
+
+Register columns
+~~~~~~~~~~~~~~~~
+
+Each row's registers stand in a column along the west column's pin edge, in
+the order of the partition's pins. Both columns keep one pin order, so the
+west and east banks' pins of one port bit lie at the same height, and each
+register stands in the placement row nearest its pin. The east bank's wires
+then run straight east on M6 at their pin's track, and the west bank's run a
+few um. In runs 44 to 48 each row's registers stood in a fence 17 um wide and
+about 36 um high while their pins spanned 170 um. About 700 east crossings a
+row had to leave 36 um of height eastward and climb to their pins on M7 in
+the spine, and the global route overflowed at both ends. A fence over the
+whole row instead let the placer scatter the row's logic, and the repair added
+9,727 buffers (run 45), so the columns are placed by the script.
+
+``COLUMN_GROUPS`` lists the column's groups in the order in which they are
+placed.
+
+=============  ===================================================  ==========================================
+Group          Cells                                                Height
+=============  ===================================================  ==========================================
+``port``       both banks' port registers (``u_select.g_port[b]``)  the ``req_*`` or ``rst_in`` pin that it
+               and ``bank_reset[b]``                                drives
+``fill``       the row's fill copy (``u_link.g_fill_row[p]``:       the pins of the port registers that it
+               data, entry, sector)                                 feeds, so each data bit stands beside
+                                                                    both banks' ``wdata`` bit
+``capture``    both banks' capture registers, group index copies    the ``rsp_*`` pins that it takes, moved
+               (``u_merge.g_capture[b]``) and ``capture_reset[b]``  from the far result group onto the near
+                                                                    one
+``row``        the row OR (``u_merge.g_row[p].u_or``)               the capture registers that it takes
+=============  ===================================================  ==========================================
+
+The script follows each register's nets through at most three levels of
+logic (``COLUMN_LEVELS``), not counting buffers and inverters, to the
+partition pins that it drives, or else to those that it takes, and takes the
+median pin height. A register that reaches no pin, such as a fill copy, takes
+the median height of the column registers that it reaches. The result pins
+form two groups, 7.9 to 45.8 um and 122.9 to 160.8 um above the partition's
+south edge. A capture register of the far group stands at the height of its
+counterpart in the near group, the group nearer the ``out_*`` pins (the lower
+one in rows 0 and 1, the upper one in rows 2 and 3), so the far group's climb
+of about 115 um lies in the ``rsp_*`` budget and not in the capture-to-merge
+trip. The valid and id pins between the groups count only for a register
+without other pins, and such a register is clamped to the edge of the near
+group.
+
+Each cell takes its width over ``COLUMN_SHARE`` (50%) of a row, and the rest
+is left to the logic around it. A row fills from the pin edge westward, and a
+cell whose row is full takes the nearest row with room, a capture register or
+row OR cell within a row of the near group. The cells stay fixed through
+global placement, so that the placer puts the logic around them, and are
+released for repair and legalization. During global placement the
+placer's own repair leaves the columns' nets alone, because it tried to put
+buffers ahead of their fixed pins and failed.
+
+The width follows from the cells that want each row. The pins stand on a
+0.144 um pitch, 1.875 to a placement row of 0.270 um. A flop
+(``SDFHx1``, 1.350 um) takes 2.700 um at 50%, and an OR cell (``OR2x6``,
+0.648 um) 1.296 um. The place stage takes the busiest 15 rows (about 4 um) on
+average, since the few registers clamped to a group's edge spread to the rows
+beside it. The figures below are from a probe placement of run 46's netlist.
+
+=========================================  ==========================  ==========
+Stretch of the pins                        Cells a row                 Width
+=========================================  ==========================  ==========
+write data (``req_wdata``)                 5.6 flops (two port bits    15.2 um
+                                           and a fill copy a pin)
+lookup fields (``req_words`` to            3.75 flops                  10.1 um
+``req_op``)
+near result group                          3.75 flops, 1.9 OR cells    12.5 um
+busiest 15 rows, measured                                              16.524 um
+=========================================  ==========================  ==========
+
+A row's column holds 1,926 cells: 824 port registers, 260 fill copies, 562
+capture registers and 280 OR cells, 649 um2 in all. It stands from 90.474 to
+106.998 um, and the fold strip from there to the partitions, so it fits the
+20 um that the west fences leave. The lane between the west fences (to
+52.599 um) and the columns is 37.875 um, 34% of the region's width.
 
 Checking the top floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make top-check`` runs ``scripts/check_floorplan.py`` on the database that
 the pin stage leaves, and CI runs it after the partition's own check, with
-partition views from the partition's placement. It prints one line for each
-item and fails when an item fails or cannot be read.
+partition views from the partition's placement. ``make top-check-place``
+runs it on the place stage's database with ``--placed``, which adds the
+register columns' items. It prints one line for each item and fails when an
+item fails or cannot be read.
 
 =====================  ===========================================================
 Item                   Rule
@@ -759,6 +832,11 @@ pin sides              ``in_*``, ``out_*``, ``clk`` and ``rst_n`` on the west
                        and ``test_mode`` on the north edge
 ``clk``, ``rst_n``     within 5% of the die height from the middle of the rows
 routing layers         M2 to M7 in the settings, every pin on one of them
+column pin heights     on a placed top, each row's port registers and fill
+                       copies within two placement rows (0.54 um) of their
+                       pin's height
+column capture band    on a placed top, each row's capture registers at most
+                       two placement rows outside the row's near result group
 =====================  ===========================================================
 
 The channel and aspect limits are written in the script, not read from the
@@ -773,6 +851,20 @@ stop first) fails with ``check_floorplan: FAIL spine: 13.986 um, limit
    check_floorplan: FAIL margin west_region: 109.998 um against 64 um
    check_floorplan: FAIL margin south_strip: 103.680 um against 28 um
    check_floorplan: FAILED, 2 items
+
+The column items find each register's pin height from its nets in the same
+way as the place stage, following buffers and inverters that the repair
+added. Two placement rows cover the rounding to the nearest row (at most half
+a row) and the rows beside it that a register takes when its own is full.
+Run 46's placement, with each row's registers in fences about 36 um high,
+fails every column item:
+
+.. code-block:: text
+
+   check_floorplan: FAIL column 0 pin heights: 1084 port registers and fill copies, 1070 more than 0.54 um from their pin's height, worst 79.80 um (u_select.g_port\[0\].wdata\[3\]$_DFF_P_), 0 without a pin, 0 unplaced
+   check_floorplan: FAIL column 0 capture band: 562 capture registers, 363 more than 0.54 um outside the near result group 658.0 to 695.9 um, worst 28.90 um (u_merge.g_capture\[0\].data\[203\]$_SDFF_PP0_)
+
+PROBE_PASS_LINES
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -897,6 +989,8 @@ Target                 Stage
 ``top-floorplan``      die, partitions, rows and taps
 ``top-pins``           pins
 ``top-check``          the floorplan check on the pin stage's database
+``top-check-place``    the floorplan check with the register columns on the
+                       place stage's database
 ``top-pdn``            power grid and pad source points
 ``top-scan``           scan flops
 ``top-place``          fences, global placement, chains, repair, detailed

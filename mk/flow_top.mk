@@ -28,6 +28,7 @@ TOP_RTL := rtl/l1d_pkg.sv rtl/l1d_clock_gate.sv rtl/l1d_sync.sv rtl/l1d_reset_sy
   rtl/l1d_agen.sv rtl/l1d_match.sv rtl/l1d_select.sv rtl/l1d_beat_fold.sv rtl/l1d_row_or.sv rtl/l1d_merge.sv \
   rtl/l1d_link.sv rtl/l1d_ring.sv rtl/ushuaia_l1d.sv
 TOP_SETTINGS := flow/ushuaia_l1d/config.mk constraints/ushuaia_l1d.sdc
+TOP_PLACE_SETTINGS := flow/ushuaia_l1d/place.mk
 TOP_VIEWS := $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank_slow.lib $(BANK_VIEWS)/l1d_bank_fast.lib \
   $(BANK_VIEWS)/l1d_bank_typical.lib
 
@@ -98,13 +99,18 @@ top-scan: $(call top_after,top-pdn)
 top-check: $(call top_after,top-pins)
 	python3 scripts/check_floorplan.py --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/pins.odb
 
+# Hold the placed top's register columns to their pins as well
+.PHONY: top-check-place
+top-check-place: $(call top_after,top-place)
+	python3 scripts/check_floorplan.py --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/place.odb --placed
+
 top-place: $(call top_after,top-scan)
-	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl flow/ushuaia_l1d/report.tcl $(TOP_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
+	$(call top_stage,$(TOP_RESULTS),place,place.odb,$(TOP_RESULTS)/scan.odb flow/ushuaia_l1d/place.tcl flow/ushuaia_l1d/report.tcl $(TOP_SETTINGS) $(TOP_PLACE_SETTINGS) $(FLOW_COMMON),$(call top_script,place))
 
 # Stages after placement read their own settings on top of the top's, and the partition's views for the clock
 # target and timing
 TOP_ROUTE_CONFIG := $(CURDIR)/flow/ushuaia_l1d/route.mk
-TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/clock.tcl \
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_PLACE_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/clock.tcl \
   flow/ushuaia_l1d/report.tcl
 top_route_script = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_CONFIG),$(call top_script,$(1)))
 TOP_FINAL_FILES := final.odb final.def final.v final.spef
@@ -113,7 +119,7 @@ TOP_GDS_COMMAND = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_ROUTE_
 
 # Route the placement globally with ideal clocks, the crossings on the upper layers, as the gate for the clock tree
 top-place-groute: $(call top_after,top-place)
-	$(call top_stage,$(TOP_RESULTS),place_groute,place_groute.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/place_groute.tcl $(TOP_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/report.tcl,$(call top_route_script,place_groute))
+	$(call top_stage,$(TOP_RESULTS),place_groute,place_groute.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/place_groute.tcl $(TOP_SETTINGS) $(TOP_PLACE_SETTINGS) flow/ushuaia_l1d/route.mk $(FLOW_COMMON) $(TOP_VIEWS) flow/ushuaia_l1d/report.tcl,$(call top_route_script,place_groute))
 
 top-cts: $(call top_after,top-place-groute)
 	$(call top_stage,$(TOP_RESULTS),cts,cts.odb,$(TOP_RESULTS)/place.odb flow/ushuaia_l1d/cts.tcl $(TOP_ROUTE_SETTINGS),$(call top_route_script,cts))

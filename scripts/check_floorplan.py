@@ -26,6 +26,10 @@ CLOCK_PIN_REACH = 0.05
 PIN_SIDES = (("west", ("in_", "out_", "clk", "rst_n")),
              ("east", ("l2_",)),
              ("north", ("ring_", "scan_", "test_mode")))
+# A column register may stand this many placement rows from its pin's height, or outside its near result group
+COLUMN_REACH_ROWS = 2
+# Pins further apart than this start a new result group
+RESULT_GROUP_GAP = 10.0
 # Cells that may stand in the top's south strip besides decoupling cells
 SOUTH_STRIP_TYPES = ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER")
 # Macros may be mirrored either way, but never turned, since their pins are on one vertical edge
@@ -34,11 +38,16 @@ DATA_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 
 def read_settings(path):
     settings = {}
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(path))))
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", handle.read())
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+        included = re.match(r"\s*include\s+\$\(PROJECT_ROOT\)/(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(root, included.group(1))))
     return settings
 
 
@@ -523,11 +532,162 @@ def check_top_layers(report, block, settings):
                 + (f" (first {sorted(wrong)[0]})" if wrong else ""))
 
 
-def check_top(report, block, settings):
+def reached(inst, levels):
+    """Partition pins that a cell drives and takes, and the registers it reaches, through a few levels of logic
+
+    Buffers and inverters, which repair adds, do not count as a level.
+    """
+    driven, taken, registers = [], [], set()
+    seen = set()
+    work = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL" or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+            continue
+        work.append((net, iterm.isOutputSignal(), 0))
+    while work:
+        net, forward, level = work.pop()
+        if (net.getId(), forward) in seen or net.getITermCount() > 64:
+            continue
+        seen.add((net.getId(), forward))
+        for other in net.getITerms():
+            if not (other.isInputSignal() if forward else other.isOutputSignal()):
+                continue
+            cell = other.getInst()
+            master = cell.getMaster()
+            if cell.getId() == inst.getId() or other.getMTerm().getName() in ("CLK", "SE", "SI"):
+                continue
+            if master.isBlock():
+                (driven if forward else taken).append(other)
+                continue
+            if master.isSequential():
+                registers.add(cell.getName())
+                continue
+            ends = [far for far in cell.getITerms()
+                    if far.getNet() is not None and far.getNet().getSigType() == "SIGNAL"
+                    and (far.isOutputSignal() if forward else far.isInputSignal())]
+            inputs = [far for far in cell.getITerms() if far.isInputSignal() and far.getNet() is not None
+                      and far.getNet().getSigType() == "SIGNAL"]
+            step = 0 if len(inputs) == 1 else 1
+            if level + step <= levels:
+                work.extend((far.getNet(), forward, level + step) for far in ends)
+    return driven, taken, registers
+
+
+def pin_height(iterm):
+    box = iterm.getBBox()
+    return (box.yMin() + box.yMax()) / 2
+
+
+def median(values):
+    return sorted(values)[len(values) // 2]
+
+
+def result_groups(heights, gap, merge_y):
+    """The near and far result groups, the two largest spans of the pins' heights"""
+    spans = []
+    for y in sorted(heights):
+        if spans and y - spans[-1][1] <= gap:
+            spans[-1][1] = y
+            spans[-1][2] += 1
+        else:
+            spans.append([y, y, 1])
+    spans = sorted(spans, key=lambda span: -span[2])[:2]
+    spans.sort(key=lambda span: abs((span[0] + span[1]) / 2 - merge_y))
+    return spans
+
+
+def check_columns(report, block, settings, banks):
+    """Each row's port registers and fill copies at their pins' heights, its capture registers in the near group"""
+    dbu = block.getDbUnitsPerMicron()
+    row_height = block.getRows()[0].getSite().getHeight() if block.getRows() else 0
+    reach = COLUMN_REACH_ROWS * row_height
+    levels = int(settings["COLUMN_LEVELS"])
+    fields = settings["COLUMN_GROUPS"].split()
+    groups = [fields[i:i + 5] for i in range(0, len(fields), 5)]
+    if not groups or len(fields) % 5 or len(banks) != 8:
+        report.item("columns", False, "COLUMN_GROUPS unreadable or partitions missing")
+        return
+    outputs = [(box.yMin() + box.yMax()) / 2 for term in block.getBTerms() if term.getName().startswith("out_")
+               for pin in term.getBPins() for box in [pin.getBBox()]]
+    if not outputs:
+        report.item("columns", False, "no out_* pins to find the merge")
+        return
+    merge_y = sum(outputs) / len(outputs)
+    named = [(inst.getName().replace("\\", ""), inst) for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    pin_heights = {}
+    for pair in range(4):
+        near_distance = []
+        band_distance = []
+        missing = []
+        unplaced = 0
+        for name, count, select, height, pattern in groups:
+            numbers = [2 * pair, 2 * pair + 1] if count == "bank" else [pair]
+            for number in numbers:
+                expression = re.compile(pattern.replace("%d", str(number)))
+                cells = []
+                for cell_name, inst in named:
+                    master = inst.getMaster()
+                    if not expression.search(cell_name):
+                        continue
+                    if select == "flops" and master.isSequential() and master.findMTerm("D") is not None:
+                        cells.append(inst)
+                if not cells:
+                    continue
+                found = {}
+                links = {}
+                for inst in cells:
+                    driven, taken, linked = reached(inst, levels)
+                    pins = driven or taken
+                    if pins:
+                        found[inst.getName()] = [pin_height(pin) for pin in pins]
+                    links[inst.getName()] = linked
+                    if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
+                        unplaced += 1
+                if height == "near":
+                    spans = result_groups({y for ys in found.values() for y in ys}, RESULT_GROUP_GAP * dbu, merge_y)
+                    if not spans:
+                        missing.append(f"{name}_{number} takes no result pin")
+                        continue
+                    low, high = spans[0][0], spans[0][1]
+                    for inst in cells:
+                        box = inst.getBBox()
+                        y = (box.yMin() + box.yMax()) / 2
+                        band_distance.append((max(low - y, y - high, 0), inst.getName(), low, high))
+                    continue
+                for inst in cells:
+                    ys = found.get(inst.getName())
+                    if ys is None:
+                        ys = [pin_heights[other] for other in links[inst.getName()] if other in pin_heights]
+                    if not ys:
+                        missing.append(inst.getName())
+                        continue
+                    pin_heights[inst.getName()] = median(ys)
+                    box = inst.getBBox()
+                    y = (box.yMin() + box.yMax()) / 2
+                    near_distance.append((abs(y - pin_heights[inst.getName()]), inst.getName()))
+        far = [entry for entry in near_distance if entry[0] > reach]
+        worst = max(near_distance, default=(0, "none"))
+        report.item(f"column {pair} pin heights", bool(near_distance) and not far and not missing and not unplaced,
+                    f"{len(near_distance)} port registers and fill copies, {len(far)} more than "
+                    f"{microns(reach, block):.2f} um from their pin's height, worst {microns(worst[0], block):.2f} um "
+                    f"({worst[1]}), {len(missing)} without a pin, {unplaced} unplaced"
+                    + (f" (first {missing[0]})" if missing else ""))
+        outside = [entry for entry in band_distance if entry[0] > reach]
+        worst = max(band_distance, default=(0, "none", 0, 0))
+        report.item(f"column {pair} capture band", bool(band_distance) and not outside and not unplaced,
+                    f"{len(band_distance)} capture registers, {len(outside)} more than {microns(reach, block):.2f} um "
+                    f"outside the near result group {microns(worst[2], block):.1f} to {microns(worst[3], block):.1f} um, "
+                    f"worst {microns(worst[0], block):.2f} um ({worst[1]})")
+
+
+def check_top(report, block, settings, placed):
     banks = check_partitions(report, block, settings)
     check_top_geometry(report, block, settings, banks)
     check_top_pins(report, block, settings, banks)
     check_top_layers(report, block, settings)
+    if placed:
+        check_columns(report, block, settings, banks)
 
 
 def main():
@@ -535,6 +695,8 @@ def main():
                                      "top to its floorplan")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--odb", required=True, help="the placed database")
+    parser.add_argument("--placed", action="store_true",
+                        help="also hold the top's register columns to their pins (a placed top database)")
     arguments = parser.parse_args()
 
     try:
@@ -552,7 +714,7 @@ def main():
         odb.read_db(database, arguments.odb)
         block = database.getChip().getBlock()
         if "BANK_MACRO" in settings:
-            check_top(report, block, settings)
+            check_top(report, block, settings, arguments.placed)
         else:
             for step in (check_utilization, check_keep_outs, check_mouths, check_pins, check_macros, check_layers, check_scan):
                 step(report, block, settings)

@@ -98,14 +98,15 @@ puts [format "place: west region to %.3f um, spine %.3f to %.3f um, rows centere
   [expr {$west_edge / 1e3}] [expr {$spine_low / 1e3}] [expr {$spine_high / 1e3}] [expr {$rows_middle / 1e3}]]
 
 # Divide the west region's width
-# The row fences take a column along the partitions' pins, the loop and the merge a column along the west pins,
-# and a lane between them stays free at every height. Runs 40, 41 and 43 closed a band of the region with fences,
-# the nets across the band stayed long, and the repair then added 36,000 to 59,000 buffers.
+# The register columns take a strip along the partitions' pins, the loop and the merge a column along the west
+# pins, and a lane between them stays free at every height. Runs 40, 41 and 43 closed a band of the region with
+# fences, the nets across the band stayed long, and the repair then added 36,000 to 59,000 buffers.
 set reset_width [expr {round($::env(RESET_FENCE_WIDTH) * 1e3)}]
-set depth [expr {round($::env(ROW_FENCE_DEPTH) * 1e3)}]
+set depth [expr {round($::env(COLUMN_DEPTH) * 1e3)}]
 set lane [expr {round($::env(FENCE_LANE_SHARE) * ($west_edge - [$die xMin]))}]
 set west_fences_edge [expr {$west_edge - $depth - $lane}]
-puts [format "place: west fences to %.3f um, free lane %.3f um, row fences from %.3f um" \
+set strip [expr {round($::env(PIN_FENCE_WIDTH) * 1e3)}]
+puts [format "place: west fences to %.3f um, free lane %.3f um, columns from %.3f um" \
   [expr {$west_fences_edge / 1e3}] [expr {$lane / 1e3}] [expr {($west_edge - $depth) / 1e3}]]
 
 # Fence a group of cells into a column of a region around a height
@@ -139,7 +140,7 @@ proc fence_cells {name insts x_low x_high center half} {
 
 # Find the flops of a pattern with the logic between them and their own outputs
 # A cell joins when it lies in the fan-in of the flops and in the fan-out of the given sources, which keeps
-# logic that only feeds the group from other registers outside it.
+# logic that only feeds the group from other registers outside it. Cells that the columns fixed stay out.
 proc group_cells {flops sources} {
   set insts [lmap cell $flops {sta::sta_to_db_inst $cell}]
   if {[llength $sources] == 0} {
@@ -151,7 +152,7 @@ proc group_cells {flops sources} {
   }
   foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst isFixed] ||
         [string match *clk* [get_full_name $cell]] || ![dict exists $downstream [get_full_name $cell]]} {
       continue
     }
@@ -160,51 +161,13 @@ proc group_cells {flops sources} {
   return [lsort -unique $insts]
 }
 
-# Fence the select loop at the middle of the west region
-# The loop registers, the credit counters and the logic between them stand in one block beside the middle row
-# channel, so that the one-cycle loop stays short. Logic that only feeds the loop from other registers, such as
-# the line match from AG, stays out of the fence. The strip along the west edge stays free for the reset fence
-# and the port buffers.
-set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
-set loop_insts [group_cells $loop_flops [get_pins -of_objects $loop_flops -filter "direction == output"]]
-set loop_half [fence_half $loop_insts [expr {$west_fences_edge - [$die xMin] - $reset_width}] $::env(FENCE_DENSITY)]
-fence_cells select_loop $loop_insts [expr {[$die xMin] + $reset_width}] $west_fences_edge $rows_middle $loop_half
-
-# Fence the reset synchronizer at the rst_n pin
-# The reset's max delay runs from rst_n through the synchronizer's test-mode bypass to the reset registers of
-# every region, so the synchronizer and its bypass stand at the pin and only the synchronized reset travels.
-proc pin_center {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set reset_flops [get_cells $::env(RESET_SYNC_FLOPS)]
-set reset_insts [lmap cell $reset_flops {sta::sta_to_db_inst $cell}]
-set from_pin [dict create]
-foreach cell [get_fanout -from [get_ports rst_n] -flat -only_cells -levels 4] {
-  dict set from_pin [get_full_name $cell] 1
-}
-foreach cell [get_fanout -from [get_pins -of_objects $reset_flops -filter "direction == output"] -flat -only_cells \
-    -levels 2] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[dict exists $from_pin [get_full_name $cell]] && $inst ne "NULL" && ![[$inst getMaster] isSequential]} {
-    lappend reset_insts $inst
-  }
-}
-fence_cells reset $reset_insts [$die xMin] [expr {[$die xMin] + $reset_width}] [lindex [pin_center rst_n] 1] \
-  [fence_half $reset_insts $reset_width $::env(FENCE_DENSITY)]
-
-# Fence each row's registers at the row's height
-# Each entry of ROW_FENCE_FLOPS names a group, whether its number counts banks or pairs, whether it takes
-# registers with the last few levels of logic ahead of them ("flops") or cells by name ("cells"), where it stands,
-# and a regular expression in which %d stands for the number. A group stands in the west region's column along
-# the partitions' pins ("region"), beside its bank's pins ("pins", the spine for the east column), or in the spine
-# ("spine"). Cells that an earlier group took stay in it, and patterns that match nothing are skipped.
+# Find registers with the last few levels of logic ahead of them
+# Cells that an earlier fence took or that the columns fixed stay where they are.
 proc near_fanin {flops levels} {
   set insts {}
   foreach cell $flops {
     set inst [sta::sta_to_db_inst $cell]
-    if {[$inst getGroup] eq "NULL"} {
+    if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
       lappend insts $inst
     }
   }
@@ -212,7 +175,7 @@ proc near_fanin {flops levels} {
       -levels $levels] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
-        [$inst getGroup] ne "NULL" || [string match *clk* [get_full_name $cell]]} {
+        [$inst getGroup] ne "NULL" || [$inst isFixed] || [string match *clk* [get_full_name $cell]]} {
       continue
     }
     lappend insts $inst
@@ -227,8 +190,450 @@ foreach cell [all_registers -cells] {
   }
 }
 
-# Find the spans of a partition's pins that a group's cells connect to
-# Pins closer than the gap join one span.
+proc matching_flops {expression} {
+  set flops {}
+  foreach register $::registers {
+    if {[regexp $expression [lindex $register 0]]} {
+      lappend flops [lindex $register 1]
+    }
+  }
+  return $flops
+}
+
+proc pin_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the merge's height from the out_* pins
+set result_y {}
+foreach term [$block getBTerms] {
+  if {[string match out_* [$term getName]]} {
+    lappend result_y [lindex [pin_center [$term getName]] 1]
+  }
+}
+set merge_y [expr {[tcl::mathop::+ {*}$result_y] / [llength $result_y]}]
+
+# Find the partition pins and the registers that a cell reaches
+# The search runs forward from the cell's outputs and backward from its data inputs through at most the given
+# levels of logic, not counting buffers and inverters. It stops at registers, partitions and nets of more than 64
+# pins, and never follows a clock, scan or enable pin, so the scan chain and the reset and clock trees are not
+# taken for data.
+proc reached {inst levels} {
+  set driven {}
+  set taken {}
+  set registers {}
+  set seen [dict create]
+  set work {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    lappend work [list $net [expr {[$iterm isOutputSignal] ? "forward" : "backward"}] 0]
+  }
+  while {[llength $work] > 0} {
+    set work [lassign $work step]
+    lassign $step net direction level
+    if {[dict exists $seen "$net $direction"] || [$net getITermCount] > 64} {
+      continue
+    }
+    dict set seen "$net $direction" 1
+    foreach other [$net getITerms] {
+      if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+        continue
+      }
+      set cell [$other getInst]
+      set master [$cell getMaster]
+      if {$cell eq $inst || [[$other getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      if {[$master isBlock]} {
+        lappend [expr {$direction eq "forward" ? "driven" : "taken"}] $other
+      } elseif {[$master isSequential]} {
+        lappend registers $cell
+      } else {
+        set ends {}
+        set inputs 0
+        foreach far [$cell getITerms] {
+          set far_net [$far getNet]
+          if {$far_net eq "NULL" || [$far_net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {[$far isInputSignal]} {
+            incr inputs
+          }
+          if {$direction eq "forward" ? [$far isOutputSignal] : [$far isInputSignal]} {
+            lappend ends $far_net
+          }
+        }
+        set cost [expr {$inputs == 1 ? 0 : 1}]
+        if {$level + $cost <= $levels} {
+          foreach far_net $ends {
+            lappend work [list $far_net $direction [expr {$level + $cost}]]
+          }
+        }
+      }
+    }
+  }
+  return [list $driven $taken [lsort -unique $registers]]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc pin_height {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Find each column cell's height from the partition pins
+# A cell stands at the median height of the pins that it drives, or else of the pins that it takes. For a "near"
+# group the pins are first cut into spans 10 um apart, the two spans with the most pins are the result groups,
+# and the height of a pin in the group farther from the merge is moved by the distance between the groups, so
+# that the far group's registers stand beside the near group's. Pins outside both groups, such as the valid and
+# id pins, count only for a cell without other pins, and their heights are clamped into the near group. A cell that reaches no pin takes the median height of the column cells that it reaches, and a cell that
+# reaches neither, such as a reset register whose net is too wide to follow, the median of its own group.
+set named {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    lappend named [list [string map {\\ {}} [$inst getName]] $inst]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set column_target [dict create]
+set column_cells [dict create]
+set column_bands [dict create]
+foreach pair [dict keys $pair_rows] {
+  foreach {name count select height pattern} $::env(COLUMN_GROUPS) {
+    foreach index [expr {$count eq "bank" ? [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] : [list $pair]}] {
+      set expression [string map [list %d $index] $pattern]
+      set insts {}
+      foreach entry $named {
+        lassign $entry instance_name inst
+        if {![regexp $expression $instance_name]} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {$select eq "flops" ? [$master isSequential] && [$master findMTerm D] ne "NULL" :
+            ![$master isSequential]} {
+          lappend insts $inst
+        }
+      }
+      if {[llength $insts] == 0} {
+        continue
+      }
+      set heights [dict create]
+      set links [dict create]
+      foreach inst $insts {
+        lassign [reached $inst $::env(COLUMN_LEVELS)] driven taken linked
+        set pins [expr {[llength $driven] ? $driven : $taken}]
+        if {[llength $pins]} {
+          dict set heights $inst [lmap iterm $pins {pin_height $iterm}]
+        }
+        dict set links $inst $linked
+      }
+      if {$height eq "near" && [dict size $heights] > 0} {
+        set spans {}
+        foreach y [lsort -integer [concat {*}[dict values $heights]]] {
+          if {[llength $spans] > 0 && $y - [lindex $spans end 1] <= round(10 * 1e3)} {
+            lset spans end 1 $y
+            lset spans end 2 [expr {[lindex $spans end 2] + 1}]
+          } else {
+            lappend spans [list $y $y 1]
+          }
+        }
+        set spans [lrange [lsort -integer -decreasing -index 2 $spans] 0 1]
+        set spans [lsort -command {apply {{one two} {
+          upvar merge_y merge_y
+          expr {abs(([lindex $one 0] + [lindex $one 1]) / 2 - $merge_y) -
+                abs(([lindex $two 0] + [lindex $two 1]) / 2 - $merge_y)}
+        }}} $spans]
+        lassign [lindex $spans 0] near_low near_high
+        lassign [expr {[llength $spans] > 1 ? [lindex $spans 1] : [lindex $spans 0]}] far_low far_high
+        foreach inst $insts {
+          dict set column_bands $inst [list $near_low $near_high]
+        }
+        dict for {inst ys} $heights {
+          set inside [lmap y $ys {expr {($y >= $near_low && $y <= $near_high) || ($y >= $far_low && $y <= $far_high) ?
+            $y : [continue]}}]
+          if {[llength $inside]} {
+            set ys $inside
+          }
+          dict set heights $inst [lmap y $ys {expr {$y >= $far_low && $y <= $far_high && $far_low != $near_low ?
+            $y - $far_low + $near_low : min(max($y, $near_low), $near_high)}}]
+        }
+      }
+      foreach inst $insts {
+        if {[dict exists $heights $inst]} {
+          dict set column_target $inst [median [dict get $heights $inst]]
+        }
+      }
+      set alone 0
+      foreach inst $insts {
+        if {[dict exists $column_target $inst]} {
+          continue
+        }
+        set ys {}
+        foreach other [dict get $links $inst] {
+          if {[dict exists $column_target $other]} {
+            lappend ys [dict get $column_target $other]
+          }
+        }
+        if {[llength $ys] == 0} {
+          foreach other $insts {
+            if {[dict exists $column_target $other]} {
+              lappend ys [dict get $column_target $other]
+            }
+          }
+          incr alone
+        }
+        if {[llength $ys] == 0} {
+          error "place: column group ${name}_$index reaches no partition pin"
+        }
+        dict set column_target $inst [median $ys]
+      }
+      dict lappend column_cells $pair {*}$insts
+      puts [format "place: column group %s_%d has %d cells, %d placed from pins, %d at the group's middle" $name \
+        $index [llength $insts] [dict size $heights] $alone]
+    }
+  }
+}
+
+# Size the columns from the cells that want each placement row
+# Each cell takes its width over COLUMN_SHARE, and the columns are as wide as the busiest 15 rows (4 um) need on
+# average. A few registers clamped to the edge of a result group want more in one row, and they spread to the
+# rows beside it.
+set share $::env(COLUMN_SHARE)
+set demand [dict create]
+dict for {inst y} $column_target {
+  set width [[$inst getMaster] getWidth]
+  set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+  dict incr demand [expr {int(floor(double($y) / $row_height))}] $pitch
+}
+set widest 0
+dict for {row width} $demand {
+  set sum 0
+  for {set offset -7} {$offset <= 7} {incr offset} {
+    if {[dict exists $demand [expr {$row + $offset}]]} {
+      incr sum [dict get $demand [expr {$row + $offset}]]
+    }
+  }
+  set widest [expr {max($widest, $sum / 15)}]
+}
+set column_width [expr {int(ceil(double($widest) / $site_width)) * $site_width}]
+set column_high [expr {$west_edge - $strip}]
+set column_low [expr {$column_high - $column_width}]
+puts [format "place: columns %.3f um wide from %.3f to %.3f um, %d cells" [expr {$column_width / 1e3}] \
+  [expr {$column_low / 1e3}] [expr {$column_high / 1e3}] [dict size $column_target]]
+if {$column_low < $west_edge - $depth} {
+  error "place: the columns need [expr {$column_width / 1e3}] um, more than COLUMN_DEPTH less the fold strip"
+}
+
+# Fence the fill landing register at the middle of the rows in the columns' width
+set landing_flops [matching_flops $::env(LANDING_FENCE_FLOPS)]
+if {[llength $landing_flops] > 0} {
+  set landing_insts [near_fanin $landing_flops $::env(FENCE_LEVELS)]
+  fence_cells landing $landing_insts $column_low $column_high $rows_middle \
+    [fence_half $landing_insts $column_width $::env(FENCE_DENSITY)]
+}
+
+# Place the column cells in the rows nearest their heights
+# Cells fill each row from the pin edge westward, one pitch each, and a cell whose row is full takes the nearest
+# row with room, a cell of a "near" group within a row of the near result group. Taps and fences are kept clear.
+# The cells stay fixed through global placement, so that the placer puts the logic around them.
+proc free_rows {x_low x_high} {
+  set block [ord::get_db_block]
+  upvar row_height row_height site_width site_width
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+      set right [expr {[$box xMin] + ($x_high - [$box xMin]) / $site_width * $site_width}]
+      dict set rows [expr {[$box yMin] / $row_height}] [list [$box yMin] [$row getOrient] $right {}]
+    }
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend blocked [$inst getBBox]
+    }
+  }
+  foreach region [$block getRegions] {
+    lappend blocked {*}[$region getBoundaries]
+  }
+  foreach box $blocked {
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+      continue
+    }
+    for {set key [expr {[$box yMin] / $row_height}]} {$key * $row_height < [$box yMax]} {incr key} {
+      if {[dict exists $rows $key]} {
+        set entry [dict get $rows $key]
+        lset entry 3 [concat [lindex $entry 3] [list [list [$box xMin] [$box xMax]]]]
+        dict set rows $key $entry
+      }
+    }
+  }
+  return $rows
+}
+
+proc row_slot {rows_name low key width} {
+  upvar $rows_name rows site_width site_width
+  if {![dict exists $rows $key]} {
+    return ""
+  }
+  lassign [dict get $rows $key] y orient right blocked
+  while {$right - $width >= $low} {
+    set clear 1
+    foreach span $blocked {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $right - $width} {
+        set right [expr {$right - (($right - [lindex $span 0] + $site_width - 1) / $site_width) * $site_width}]
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [list [expr {$right - $width}] $y $orient]
+    }
+  }
+  return ""
+}
+
+# Take a slot, fix the cell in it and leave the pitch free behind it
+proc fix_in_slot {rows_name inst slot pitch} {
+  upvar $rows_name rows row_height row_height
+  lassign $slot x row_y orient
+  set key [expr {$row_y / $row_height}]
+  set entry [dict get $rows $key]
+  lset entry 2 [expr {$x + [[$inst getMaster] getWidth] - $pitch}]
+  dict set rows $key $entry
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+
+set column_rows [free_rows $column_low $column_high]
+set column_spans [dict create]
+set fixed_insts [dict keys $column_target]
+dict for {pair insts} $column_cells {
+  set moved 0
+  set farthest 0
+  foreach inst $insts {
+    set y [dict get $column_target $inst]
+    set width [[$inst getMaster] getWidth]
+    set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+    set nearest [expr {$y / $row_height}]
+    set band [expr {[dict exists $column_bands $inst] ? [dict get $column_bands $inst] : {}}]
+    set slot ""
+    for {set step 0} {$step < 200 && $slot eq ""} {incr step} {
+      set key [expr {$nearest + ($step + 1) / 2 * ($step % 2 ? 1 : -1)}]
+      if {[llength $band] == 0 || ($key * $row_height >= [lindex $band 0] - $row_height &&
+          ($key + 1) * $row_height <= [lindex $band 1] + $row_height)} {
+        set slot [row_slot column_rows $column_low $key $width]
+      }
+    }
+    if {$slot eq ""} {
+      error "place: no room in the column for [$inst getName] near y [expr {$y / 1e3}] um"
+    }
+    fix_in_slot column_rows $inst $slot $pitch
+    set row_y [lindex $slot 1]
+    set key [expr {$row_y / $row_height}]
+    set distance [expr {abs($row_y + $row_height / 2 - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$key != $nearest} {
+      incr moved
+    }
+    if {![dict exists $column_spans $pair]} {
+      dict set column_spans $pair [list $row_y [expr {$row_y + $row_height}]]
+    }
+    lassign [dict get $column_spans $pair] low high
+    dict set column_spans $pair [list [expr {min($low, $row_y)}] [expr {max($high, $row_y + $row_height)}]]
+  }
+  lassign [dict get $column_spans $pair] low high
+  puts [format "place: column %d holds %d cells from %.1f to %.1f um, %d off their nearest row, farthest %.2f um" \
+    $pair [llength $insts] [expr {$low / 1e3}] [expr {$high / 1e3}] $moved [expr {$farthest / 1e3}]]
+}
+
+# Fence the select loop at the middle of the west region
+# The loop registers, the credit counters, the middle regions' reset registers and the logic between them stand
+# in one block beside the middle row channel, so that the one-cycle loop stays short. Logic that only feeds the
+# loop from other registers, such as the line match from AG, stays out of the fence. The strip along the west
+# edge stays free for the reset fence and the port buffers.
+set loop_flops [get_cells $::env(SELECT_FENCE_FLOPS)]
+set loop_insts [group_cells $loop_flops [get_pins -of_objects $loop_flops -filter "direction == output"]]
+set loop_x_low [expr {[$die xMin] + $reset_width}]
+set loop_half [fence_half $loop_insts [expr {$west_fences_edge - $loop_x_low}] $::env(FENCE_DENSITY)]
+fence_cells select_loop $loop_insts $loop_x_low $west_fences_edge $rows_middle $loop_half
+
+# Fence each pair's issue registers at the end of the loop's fence that faces the pair's row
+# The pairs nearest the middle stand next to the loop, so the stack stays one block and the lane beside it free.
+set stack_high [expr {$rows_middle + $loop_half}]
+set stack_low [expr {$rows_middle - $loop_half}]
+set pairs [lsort -command {apply {{one two} {
+  upvar pair_rows pair_rows rows_middle rows_middle
+  set first [expr {abs([tcl::mathop::+ {*}[dict get $pair_rows $one]] / 2 - $rows_middle)}]
+  set second [expr {abs([tcl::mathop::+ {*}[dict get $pair_rows $two]] / 2 - $rows_middle)}]
+  expr {$first < $second ? -1 : $first > $second}
+}}} [dict keys $pair_rows]]
+foreach pair $pairs {
+  set flops [matching_flops [string map [list %d $pair] $::env(PAIR_FENCE_FLOPS)]]
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set insts [near_fanin $flops $::env(FENCE_LEVELS)]
+  set half [fence_half $insts [expr {$west_fences_edge - $loop_x_low}] $::env(FENCE_DENSITY)]
+  if {[tcl::mathop::+ {*}[dict get $pair_rows $pair]] / 2 > $rows_middle} {
+    fence_cells pair_issue_$pair $insts $loop_x_low $west_fences_edge [expr {$stack_high + $half}] $half
+    set stack_high [expr {$stack_high + 2 * $half}]
+  } else {
+    fence_cells pair_issue_$pair $insts $loop_x_low $west_fences_edge [expr {$stack_low - $half}] $half
+    set stack_low [expr {$stack_low - 2 * $half}]
+  }
+}
+
+# Fix the reset synchronizer at the rst_n pin
+# The reset's max delay runs from rst_n through the synchronizer's test-mode bypass to the reset registers of
+# every region, so the synchronizer and its bypass stand at the pin and only the synchronized reset travels. A
+# fence of these three cells made the global placer stop on divergence in its own region (GPL-0307).
+set reset_flops [get_cells $::env(RESET_SYNC_FLOPS)]
+set reset_insts [lmap cell $reset_flops {sta::sta_to_db_inst $cell}]
+set from_pin [dict create]
+foreach cell [get_fanout -from [get_ports rst_n] -flat -only_cells -levels 4] {
+  dict set from_pin [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from [get_pins -of_objects $reset_flops -filter "direction == output"] -flat -only_cells \
+    -levels 2] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $from_pin [get_full_name $cell]] && $inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+    lappend reset_insts $inst
+  }
+}
+lassign [pin_center rst_n] pin_x pin_y
+set reset_low [expr {max([$die xMin], $pin_x - $reset_width)}]
+set reset_rows [free_rows $reset_low [expr {$reset_low + $reset_width}]]
+set nearest [expr {min($pin_y, [$die yMax] - $row_height) / $row_height}]
+foreach inst $reset_insts {
+  set slot ""
+  for {set step 0} {$step < 40 && $slot eq ""} {incr step} {
+    set slot [row_slot reset_rows $reset_low [expr {$nearest + ($step + 1) / 2 * ($step % 2 ? 1 : -1)}] \
+      [[$inst getMaster] getWidth]]
+  }
+  if {$slot eq ""} {
+    error "place: no room for [$inst getName] at the rst_n pin"
+  }
+  fix_in_slot reset_rows $inst $slot [[$inst getMaster] getWidth]
+  lappend fixed_insts $inst
+}
+puts [format "place: %d reset synchronizer cells fixed at the rst_n pin, (%.1f %.1f) um" [llength $reset_insts] \
+  [expr {$pin_x / 1e3}] [expr {$pin_y / 1e3}]]
+
+# Fence each bank's fold gates beside its result pins
+# The gates take a strip along the bank's pin edge, in the west region or the spine, with a box over each span
+# of the pins that they connect to. In run 44 each fold stood in a 5.4 um fence at its row's middle, and its 528
+# input wires ran up to 80 um along the spine and the row fences' column.
 proc connected_pin_spans {insts bank gap} {
   set heights {}
   foreach inst $insts {
@@ -239,8 +644,7 @@ proc connected_pin_spans {insts bank gap} {
       }
       foreach other [$net getITerms] {
         if {[$other getInst] eq $bank} {
-          set box [$other getBBox]
-          lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend heights [pin_height $other]
         }
       }
     }
@@ -256,7 +660,6 @@ proc connected_pin_spans {insts bank gap} {
   return $spans
 }
 
-# Fence a group of cells into boxes along a column
 proc fence_spans {name insts x_low x_high spans} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -280,73 +683,20 @@ foreach inst [$block getInsts] {
     dict set bank_insts $bank $inst
   }
 }
-set strip [expr {round($::env(PIN_FENCE_WIDTH) * 1e3)}]
-
-# Stack each row's groups of a column from the merge's side outward
-# The groups stand in the order of ROW_FENCE_FLOPS, the first farthest from the rows' middle, so that the last,
-# the row's OR, faces the merge. A group that stands at its bank's pins takes a strip along the pin edge instead,
-# with a box over each span of the pins that its cells connect to, and the stacks keep clear of that strip.
-set groups [dict create]
-foreach {name count select place pattern} $::env(ROW_FENCE_FLOPS) {
-  foreach index [expr {$count eq "bank" ? {0 1 2 3 4 5 6 7} : {0 1 2 3}}] {
-    set expression [string map [list %d $index] $pattern]
-    if {$select eq "cells"} {
-      set insts {}
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq "NULL" && [regexp $expression [string map {\\ {}} [$inst getName]]]} {
-          lappend insts $inst
-        }
-      }
-    } else {
-      set flops {}
-      foreach register $registers {
-        if {[regexp $expression [lindex $register 0]]} {
-          lappend flops [lindex $register 1]
-        }
-      }
-      set insts [expr {[llength $flops] ? [near_fanin $flops $::env(ROW_FENCE_LEVELS)] : {}}]
+dict for {bank bank_inst} $bank_insts {
+  set expression [string map [list %d $bank] $::env(FOLD_FENCE_CELLS)]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [regexp $expression [string map {\\ {}} [$inst getName]]]} {
+      lappend insts $inst
     }
-    if {[llength $insts] == 0} {
-      continue
-    }
-    set pair [expr {$count eq "bank" ? $index / 2 : $index}]
-    set east [expr {$count eq "bank" && $index % 2 == 1}]
-    set column [expr {$place eq "spine" || ($place eq "pins" && $east) ? "spine" : "region"}]
-    if {$place eq "pins"} {
-      set edge [expr {$east ? $spine_high : $west_edge}]
-      set spans [connected_pin_spans $insts [dict get $bank_insts $index] [expr {round(10 * 1e3)}]]
-      fence_spans ${name}_$index $insts [expr {$edge - $strip}] $edge $spans
-      continue
-    }
-    set group [odb::dbGroup_create $block ${name}_$index]
-    foreach inst $insts {
-      $group addInst $inst
-    }
-    dict lappend groups "$column $pair" [list ${name}_$index $insts]
   }
-}
-
-dict for {key members} $groups {
-  lassign $key column pair
-  if {$column eq "spine"} {
-    set x_low $spine_low
-    set x_high [expr {$spine_high - $strip}]
-  } else {
-    set x_low [expr {$west_edge - $depth}]
-    set x_high [expr {$west_edge - $strip}]
+  if {[llength $insts] == 0} {
+    continue
   }
-  set halves [lmap member $members {fence_half [lindex $member 1] [expr {$x_high - $x_low}] $::env(ROW_FENCE_DENSITY)}]
-  set height [expr {2 * [tcl::mathop::+ {*}$halves]}]
-  lassign [dict get $pair_rows $pair] low high
-  set north [expr {$low + $high >= 2 * $rows_middle}]
-  set edge [expr {($low + $high) / 2 + ($north ? $height / 2 : -$height / 2)}]
-  foreach member $members half $halves {
-    lassign $member name insts
-    odb::dbGroup_destroy [$block findGroup $name]
-    set center [expr {$north ? $edge - $half : $edge + $half}]
-    set edge [expr {$north ? $edge - 2 * $half : $edge + 2 * $half}]
-    fence_cells $name $insts $x_low $x_high $center $half
-  }
+  set edge [expr {$bank % 2 ? $spine_high : $west_edge}]
+  fence_spans fold_$bank $insts [expr {$edge - $strip}] $edge \
+    [connected_pin_spans $insts $bank_inst [expr {round(10 * 1e3)}]]
 }
 
 # Fence the merge by the result pins, one slice a word
@@ -354,7 +704,7 @@ dict for {key members} $groups {
 # j + 8 at LANES = 8), stacked in the order of the out_* pins, so that each bit of a row bus runs to one height.
 # In one block the merge's registers mixed their bits, and every row bus crossed the block several times (run 36).
 # Registers of no slice, the merge's control, stand in the middle of the stack. The stack is centered on the out_*
-# pins, in the column of the west fences, below the select loop's fence.
+# pins, in the column of the west fences, below the select stack.
 set slice_flops [dict create]
 foreach register $registers {
   set name [lindex $register 0]
@@ -381,19 +731,12 @@ if {[dict size $slice_flops] > 0} {
     if {![dict exists $slice_flops $slice]} {
       continue
     }
-    set insts [near_fanin [dict get $slice_flops $slice] $::env(ROW_FENCE_LEVELS)]
+    set insts [near_fanin [dict get $slice_flops $slice] $::env(FENCE_LEVELS)]
     set half [fence_half $insts $merge_width $::env(MERGE_FENCE_DENSITY)]
     lappend slices [list $slice $insts $half]
     incr height [expr {2 * $half}]
   }
-  set result_y {}
-  foreach term [$block getBTerms] {
-    if {[string match out_* [$term getName]]} {
-      lappend result_y [lindex [pin_center [$term getName]] 1]
-    }
-  }
-  set top [expr {[tcl::mathop::+ {*}$result_y] / [llength $result_y] + $height / 2}]
-  set top [expr {min($top, $rows_middle - $loop_half)}]
+  set top [expr {min($merge_y + $height / 2, $stack_low)}]
   foreach entry $slices {
     lassign $entry slice insts half
     fence_cells merge_$slice $insts [$die xMin] $west_fences_edge [expr {$top - $half}] $half
@@ -406,22 +749,18 @@ if {[dict size $slice_flops] > 0} {
 # crossings. The fence is centered on the rows' middle beside the L2 pins. Its density is higher than the other
 # fences', because at 0.35 the 15 um strip stretched the fill queue over 553 um and its head multiplexer missed
 # by 1.25 ns (run 31).
-set link_flops {}
-foreach register $registers {
-  if {[regexp $::env(EAST_FENCE_FLOPS) [lindex $register 0]]} {
-    lappend link_flops [lindex $register 1]
-  }
-}
+set link_flops [matching_flops $::env(EAST_FENCE_FLOPS)]
 if {[llength $link_flops] > 0} {
-  set link_insts [near_fanin $link_flops $::env(ROW_FENCE_LEVELS)]
+  set link_insts [near_fanin $link_flops $::env(FENCE_LEVELS)]
   set half [fence_half $link_insts [expr {[$die xMax] - $east_edge}] $::env(LINK_FENCE_DENSITY)]
   set half [expr {min($half, ($row_high - $row_low) / 2)}]
   fence_cells link $link_insts $east_edge [$die xMax] $rows_middle $half
 }
 
-# Check the free lane beside the fences
-# At every height of the west region, the widest span that no fence covers must be at least FENCE_LANE_SHARE of
-# the region's width.
+# Check the free lane beside the fences and the columns
+# At every height of the west region, the widest span that no fence or column covers must be at least
+# FENCE_LANE_SHARE of the region's width. A column counts from its west side to the partitions over the height
+# that its cells use.
 set fence_boxes {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -429,6 +768,9 @@ foreach region [$block getRegions] {
       lappend fence_boxes [list [$box xMin] [$box yMin] [expr {min([$box xMax], $west_edge)}] [$box yMax]]
     }
   }
+}
+dict for {pair span} $column_spans {
+  lappend fence_boxes [list $column_low [lindex $span 0] $west_edge [lindex $span 1]]
 }
 set heights [lsort -integer -unique [concat {*}[lmap box $fence_boxes {list [lindex $box 1] [lindex $box 3]}]]]
 set narrowest [list [expr {$west_edge - [$die xMin]}] 0]
@@ -460,18 +802,36 @@ if {$free < $::env(FENCE_LANE_SHARE) * ($west_edge - [$die xMin]) - 1} {
 }
 
 # Place globally, timing driven
-# A routability-driven run spread the spine's cells further and ended with more overflow, not less.
+# A routability-driven run spread the spine's cells further and ended with more overflow, not less. The nets of
+# the column cells are held from the placer's own repair, because it tried to put buffers ahead of their fixed
+# pins and failed (RSZ-3006, or a crash). The repair after the placement buffers them.
+set held {}
+foreach inst $fixed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
-# Lift the fences
+# Lift the fences and release the columns
 # They shape the global placement only. Repair and clock buffers join no group, and the legalizer would have to
-# move every one of them out of a fence.
+# move every one of them out of a fence. The column cells may move a few sites to make room for repair buffers.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+foreach inst $fixed_insts {
+  $inst setPlacementStatus PLACED
 }
 
 # Sort the scan flops by clock
@@ -582,6 +942,28 @@ dict for {name region} $region_boxes {
     [dict get $region_area $name] $size [expr {100.0 * [dict get $region_area $name] / $size}]]
 }
 puts [format "place: cells outside the west region, spine and east strip %.0f um2" $channel_area]
+
+# Report each column's density and how far its cells stand from their pins' heights
+dict for {pair span} $column_spans {
+  lassign $span low high
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![[$inst getMaster] isBlock] && $x >= $column_low && $x < $column_high && $y >= $low && $y < $high} {
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / 1e6}]
+    }
+  }
+  set farthest 0
+  foreach inst [dict get $column_cells $pair] {
+    set box [$inst getBBox]
+    set farthest [expr {max($farthest, abs(([$box yMin] + [$box yMax]) / 2 - [dict get $column_target $inst]))}]
+  }
+  set size [expr {double($column_high - $column_low) * ($high - $low) / 1e6}]
+  puts [format "place: column %d %6.0f um2 of cells in %6.0f um2, density %.1f%%, farthest cell %.2f um from its height" \
+    $pair $area $size [expr {100.0 * $area / $size}] [expr {$farthest / 1e3}]]
+}
 
 # Report area and the Vt mix
 report_design_area

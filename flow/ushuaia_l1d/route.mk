@@ -39,8 +39,9 @@ export CTS_SETUP_ITERATIONS = 100
 # its tracks over row 1) and detoured up to 2 mm through the south and east strips (run 46). With M5 the spine
 # cleared, but an east port stack's request bits still had to leave it on M6, which the fence column used to 76%,
 # and they detoured on M6 through the strips and the row channels (run 47).
-export CROSSING_GROUPS = pt_west pt_east fill_row_in fill_row_out capture_west capture_east credit_west credit_east \
-  link_out link_in req_west req_east rsp_west rsp_east
+export CROSSING_GROUPS = pt_lookup_west pt_lookup_east pt_store_west pt_store_east fill_head fill_row_in fill_row_out \
+  capture_west capture_east credit_west credit_east link_out link_in req_west req_east rsp_west rsp_east \
+  capture_far_west capture_far_east
 export CROSSING_LAYERS = M4-M7
 export CROSSING_MIN_SPAN = 150
 export CRITICAL_NETS_PERCENTAGE = 10
