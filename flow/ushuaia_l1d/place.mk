@@ -33,7 +33,7 @@ export COLUMN_GROUPS = \
   row pair cells near ^u_merge.g_row.%d.[.]u_or/
 export COLUMN_LEVELS = 3
 # The columns' cells take this share of each placement row that they use, and the logic around them the rest.
-export COLUMN_SHARE = 0.5
+export COLUMN_SHARE = 0.55
 # The west fences leave this width along the partitions' pins for the columns and the fold strip.
 export COLUMN_DEPTH = 20
 # Every fence or column leaves a lane of this share of the west region's width free at its height.

@@ -424,6 +424,31 @@ dict for {row width} $demand {
   }
   set widest [expr {max($widest, $sum / 15)}]
 }
+
+# Size for each near result group too
+# A row's capture registers and its row OR stand within a row of the group's span, beside the port and fill
+# registers whose pins lie at those heights, so the span must hold all of them. Sized from the 15-row windows
+# alone, row 0's span ran out of room for its capture registers (run 49's first attempt).
+set band_demand [dict create]
+dict for {inst band} $column_bands {
+  set width [[$inst getMaster] getWidth]
+  dict incr band_demand $band [expr {int(ceil($width / $share / $site_width)) * $site_width}]
+}
+dict for {band width} $band_demand {
+  lassign $band low high
+  dict for {inst y} $column_target {
+    if {![dict exists $column_bands $inst] && $y >= $low && $y < $high} {
+      dict incr band_demand $band [expr {int(ceil([[$inst getMaster] getWidth] / $share / $site_width)) * $site_width}]
+    }
+  }
+}
+dict for {band width} $band_demand {
+  lassign $band low high
+  set rows [expr {($high - $low) / $row_height + 2}]
+  set widest [expr {max($widest, $width / $rows)}]
+  puts [format "place: near result group %.1f to %.1f um needs %.3f um of column" [expr {$low / 1e3}] \
+    [expr {$high / 1e3}] [expr {double($width) / $rows / 1e3}]]
+}
 set column_width [expr {int(ceil(double($widest) / $site_width)) * $site_width}]
 set column_high [expr {$west_edge - $strip}]
 set column_low [expr {$column_high - $column_width}]
@@ -527,6 +552,9 @@ dict for {pair insts} $column_cells {
     set pitch [expr {int(ceil($width / $share / $site_width)) * $site_width}]
     set nearest [expr {$y / $row_height}]
     set band [expr {[dict exists $column_bands $inst] ? [dict get $column_bands $inst] : {}}]
+    if {[llength $band] > 0} {
+      set nearest [expr {max([lindex $band 0] / $row_height, min(([lindex $band 1] - 1) / $row_height, $nearest))}]
+    }
     set slot ""
     for {set step 0} {$step < 200 && $slot eq ""} {incr step} {
       set key [expr {$nearest + ($step + 1) / 2 * ($step % 2 ? 1 : -1)}]
@@ -821,17 +849,14 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
-# Lift the fences and release the columns
+# Lift the fences
 # They shape the global placement only. Repair and clock buffers join no group, and the legalizer would have to
-# move every one of them out of a fence. The column cells may move a few sites to make room for repair buffers.
+# move every one of them out of a fence.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
-}
-foreach inst $fixed_insts {
-  $inst setPlacementStatus PLACED
 }
 
 # Sort the scan flops by clock
@@ -882,6 +907,14 @@ set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Release the columns
+# They stay fixed through repair and legalization, which put repair buffers into the pitch left beside each
+# cell. Released before repair, the legalizer moved 101 of them more than two rows off their pins (a probe on run
+# 46's netlist). The clock tree's legalization may move them again.
+foreach inst $fixed_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # Report timing at the slow corner and hold at the fast corner
 # With test_mode free, the reset ports reach the outputs through the reset bypass, which only the shift mode
