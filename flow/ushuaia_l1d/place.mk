@@ -1,6 +1,8 @@
 # ushuaia_l1d placement settings
 
-export PLACE_DENSITY = 0.60
+# The middle's logic stood at 40 to 70% in a band 60 um wide and 250 um tall at 0.60, beside an empty lane, and
+# its global route overflowed there on every layer from M3 to M6 (run 49). At 0.45 it spreads into the lane.
+export PLACE_DENSITY = 0.45
 export PLACE_PAD = 1
 export DETAIL_PAD = 0
 # SEL's loop state and the reset registers of the middle regions. Each pair's issue registers stand in a fence of
@@ -46,7 +48,8 @@ export MERGE_FENCE_FLOPS = ^u_merge[.](?!g_capture|g_copy)
 export MERGE_SLICES = 8
 export MERGE_LANE_FLOPS = ^u_merge[.](?:g_hold.[0-9]+.[.]data|out_data_word).([0-9]+). 32 \
   ^u_merge[.](?:g_hold.[0-9]+.[.]mask|out_mask_word).([0-9]+). 1
-export MERGE_FENCE_DENSITY = 0.50
+# The merge's slices reached 69% with their repair buffers at 0.50 (run 49), so they take the other fences' 0.35.
+export MERGE_FENCE_DENSITY = 0.35
 export RESET_SYNC_FLOPS = u_reset_sync.stages*
 export RESET_FENCE_WIDTH = 6
 export EAST_FENCE_FLOPS = ^(u_link[.](?!g_fill_row|landing_)|link_reset)
