@@ -721,9 +721,16 @@ and every row bus crossed the block several times (run 36). In slices ordered
 like the ``out_*`` pins, each bit runs to one height. ``MERGE_LANE_FLOPS``
 reads a register's bit index from its name and gives the bits per lane, and
 lanes *w* and *w* + 8 share slice *w* (``MERGE_SLICES``). The fences stand at
-35% density (``FENCE_DENSITY``), the merge's slices at 50%
-(``MERGE_FENCE_DENSITY``) and the link's at 55% (``LINK_FENCE_DENSITY``),
-which at 35% stretched the fill queue over 553 um of the 15 um strip (run 31).
+35% density (``FENCE_DENSITY``), the merge's slices too (``MERGE_FENCE_DENSITY``),
+which at 50% reached 69% with their repair buffers (run 49), and the link's at
+55% (``LINK_FENCE_DENSITY``), which at 35% stretched the fill queue over 553
+um of the 15 um strip (run 31). The rest of the region's logic is placed at
+a target density of 45% (``PLACE_DENSITY``). At 60% the middle's logic stood
+at 40 to 70% in a band about 60 um wide and 250 um tall beside an empty lane,
+and run 49's global route overflowed there on M3 to M6. At 45% the band's
+peak fell to 55% and placed setup improved from -740 to -284 ps, but the
+global route's overflow rose from 31,842 to 35,519 (run 50), so the density
+alone is not the cause.
 
 Register columns
 ~~~~~~~~~~~~~~~~
@@ -771,21 +778,28 @@ trip. The valid and id pins between the groups count only for a register
 without other pins, and such a register is clamped to the edge of the near
 group.
 
-Each cell takes its width over ``COLUMN_SHARE`` (50%) of a row, and the rest
+Each cell takes its width over ``COLUMN_SHARE`` (55%) of a row, and the rest
 is left to the logic around it. A row fills from the pin edge westward, and a
 cell whose row is full takes the nearest row with room, a capture register or
 row OR cell within a row of the near group. The cells stay fixed through
-global placement, so that the placer puts the logic around them, and are
-released for repair and legalization. During global placement the
-placer's own repair leaves the columns' nets alone, because it tried to put
-buffers ahead of their fixed pins and failed.
+global placement, repair and legalization, so that the placer puts the logic
+around them and the repair buffers go into the room beside them, and are
+released after legalization. Released before repair, the legalizer moved 101
+of them more than two rows off their pins in a probe placement of run 46's
+netlist. During global placement the placer's own repair leaves the columns'
+nets alone, because it tried to put buffers ahead of their fixed pins and
+failed.
 
 The width follows from the cells that want each row. The pins stand on a
 0.144 um pitch, 1.875 to a placement row of 0.270 um. A flop
 (``SDFHx1``, 1.350 um) takes 2.700 um at 50%, and an OR cell (``OR2x6``,
-0.648 um) 1.296 um. The place stage takes the busiest 15 rows (about 4 um) on
-average, since the few registers clamped to a group's edge spread to the rows
-beside it. The figures below are from a probe placement of run 46's netlist.
+0.648 um) 1.296 um at 50%. The place stage takes the busiest 15 rows (about 4
+um) on average, since the few registers clamped to a group's edge spread to
+the rows beside it, and each near result group's span on its own, since its
+capture registers and row OR share it with the port registers whose pins lie
+there. Sized from the 15-row windows alone at 50%, row 0's near group had no
+room left for its capture reset register (run 49's first attempt). The
+figures below are from a probe placement of run 46's netlist at 50%.
 
 =========================================  ==========================  ==========
 Stretch of the pins                        Cells a row                 Width

@@ -378,8 +378,8 @@ Reset           Domain        Behavior at the ports
 ==============  ============  ==============================================================================
 ``rst_n``       ``clk``       asserted low asynchronously and released through a two-flop synchronizer.
                               ``in_ready``, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` clear at
-                              the first ``clk`` edge after the fall. After the release ``in_ready`` rises at
-                              the third edge, and the first instruction is taken at the fourth.
+                              the second ``clk`` edge after the fall. After the release ``in_ready`` rises at
+                              the fourth edge, and the first instruction is taken at the fifth.
 ``ring_rst_n``  ``ring_clk``  asserted low asynchronously. From the first ``ring_clk`` edge the ring node drops
                               every word and ``CTRL`` returns to its default. Two edges after the release
                               it takes ring words again.
@@ -387,18 +387,20 @@ Reset           Domain        Behavior at the ports
 
 The partitions' flops and the top's functional flops have synchronous resets,
 so ``clk`` must run while ``rst_n`` is low. The testbench holds ``rst_n`` low
-for 12 to 80 ``clk`` cycles and ``ring_rst_n`` for 2 to 4 ``ring_clk``
+for 2 to 80 ``clk`` cycles and ``ring_rst_n`` for 2 to 4 ``ring_clk``
 cycles, and shorter resets have not been tested. At power-up it asserts both,
 releases ``ring_rst_n`` after four ``ring_clk`` cycles and then ``rst_n``.
 Either reset may be applied alone. A main reset alone keeps the ring
 registers, and a ring reset alone keeps the cache's lines. The L2 link partner
 must be reset with ``rst_n``, since the reset loses every line, entry, queue
 and credit. The block then starts with 16 request credits, and the L2 with one
-fill credit for each slot of the fill queue (12 in the current RTL).
+fill credit for each slot of the fill queue (19 in the current RTL).
 
-Inside the top, the main reset reaches each partition's ``rst_in`` through
-one register per region, and the partition retimes it by one flop, so the
-partitions enter and leave reset two edges after the synchronizer.
+Inside the top, the main reset reaches each region through two retiming
+registers, one at the middle of the west region and one in the region, and
+each partition retimes its ``rst_in`` by one more flop, so the top's regions
+enter and leave reset two edges after the synchronizer and the partitions
+three.
 
 Modes and scan
 --------------

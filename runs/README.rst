@@ -142,6 +142,8 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
      south strip, all registers west
 45   fold gates at their pins, rows at 25%         placed, 1 GR round   -588      -402.5    -0.7          463,801    114,743
 46   run 45 with the row fences at 35%             placed, 1 GR round   -264      -39.1     +0.1          253,644    107,321
+49   register columns by pin, J1 to J5 RTL         placed, 1 GR round   -740      -135.0    +0.3          88,431     108,761
+50   run 49 at 45% target density                  placed, 1 GR round   -284      -148.0    +0.1          87,627     111,325
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -206,7 +208,18 @@ Run   Change                                       Stage reached       WNS (ps) 
                                                    (overflow)
 48    run 46's placement, held nets also on M4     place_groute        -5,139    -688.7    \-         51,753     \-
       and M5                                       (overflow)
+49    register columns by pin, J1 to J5 RTL        place_groute        -3,764    -1,646.1  \-         31,842     \-
+                                                   (overflow)
+50    run 49 at 45% target density                 place_groute        -3,337    -2,144.2  \-         35,519     \-
+                                                   (report stop)
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
+
+Runs 49 and 50 place the RTL with the pin-ordered register columns, built
+from synthesis on at commit 379e2c7 with 90,105 synthesized cells (8 of them
+partitions) and 26,758 flops. Their global routes overflow in the middle of
+the west region, no longer at the east crossings' ends
+(``ushuaia_l1d_columns.rst``). Run 49's placement also got a clock tree
+outside the gate (skew 340.8 ps, insertion 960.5 ps at SS).
 
 Run 46 builds the top from synthesis on in a clean build directory, with
 87,320 synthesized cells (8 of them partitions) and 24,371 flops. Runs 47 and 48
@@ -229,5 +242,7 @@ Records
 * ``l1d_bank_routed.rst``: the partition's detailed routing and full sign-off runs, runs M to O.
 * ``ushuaia_l1d_placement.rst``: the top's placements and their worst paths,
   and from run 44 on the global route of each placement.
+* ``ushuaia_l1d_columns.rst``: the top's runs 49 and 50 with the register
+  columns in pin order, their global routes and the clock tree on run 49.
 * ``ushuaia_l1d_route.rst``: the top's congestion, floorplan, clock tree and
   routing runs.

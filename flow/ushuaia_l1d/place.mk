@@ -1,7 +1,8 @@
 # ushuaia_l1d placement settings
 
 # The middle's logic stood at 40 to 70% in a band 60 um wide and 250 um tall at 0.60, beside an empty lane, and
-# its global route overflowed there on every layer from M3 to M6 (run 49). At 0.45 it spreads into the lane.
+# its global route overflowed there on every layer from M3 to M6 (run 49). At 0.45 the band's peak fell to 55%
+# and placed setup from -740 to -284 ps, but the global route's overflow rose from 31,842 to 35,519 (run 50).
 export PLACE_DENSITY = 0.45
 export PLACE_PAD = 1
 export DETAIL_PAD = 0

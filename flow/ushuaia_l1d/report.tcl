@@ -305,8 +305,10 @@ proc report_port_budgets {stage} {
       set last [lindex $points end]
       set used ""
       foreach point $points {
+        # A point at a top-level port has no cell, and such a path counts only at its partition pin
         set pin [get_property $point pin]
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(BANK_MACRO)} {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $cell ref_name] ne $::env(BANK_MACRO)} {
           continue
         }
         if {$point eq $last} {

@@ -21,11 +21,15 @@ edge.
 sign-off's extraction, a clock mean of 254.6 ps at SS with every register
 within 19.0 ps of it), and its views are rebuilt from that database. The
 whole block is not signed off, since the top is not routed. The top folds each bank's beat to its
-lane group on a 502.902 x 830.250 um die with a 110 um west region. Its
-placement misses the period by 263.9 ps (top run 46), and the global route
-of the placement overflows (237,086 in top run 46, 51,753 with the
-crossings allowed M4 to M7 in run 48, `doc/images/ushuaia_l1d_place.png`),
-so the top has no clock tree or route yet. The table gives each figure with
+lane group on a 502.902 x 830.250 um die with a 110 um west region, and
+places each row's port, fill copy and capture registers by script at the
+heights of the partition pins that they serve. Its placement misses the
+period by 284.0 ps (top run 50), and the global route of the placement
+overflows by 35,519 (31,842 in run 49), now in the middle of the west region
+rather than at the east crossings' ends (`doc/images/ushuaia_l1d_place.png`),
+so the top has no detailed route yet. A clock tree built on run 49's
+placement outside that gate gives 340.8 ps of skew and 960.5 ps of insertion
+at SS across both levels. The table gives each figure with
 the run that made it, and `signoff/pending` lists every failing sign-off
 check with its cause.
 
@@ -42,17 +46,17 @@ check with its cause.
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.78%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 61,000 synthesized (the plan's corrected size; bound 122,000) | 87,320 synthesized with the 8 partitions (24,371 flops, 127 clock gates) | `make top-synth` on this commit's RTL (top run 46) |
+| Top cells | about 90,000 synthesized (the plan's corrected size) | 90,105 synthesized with the 8 partitions (26,758 flops), 111,325 standard cells placed | `make top-synth` on this commit's RTL (top runs 49 and 50) |
 | Partition utilization | 54% | 54.0% at the floorplan (run O), 57% routed with the tree and repair (run X) | partition runs O and X |
-| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top run 44 |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -263.9 ps, TNS -39.1 ns, capture to MG west and east +70.7 and +106.4 ps; on the global route of that placement capture to MG +46.8 and +76.7 ps, PT -228.1 and -227.2 ps, select loop +188.8 ps, credit answers +111.3 and -1,560.8 ps, fill head to row copies +43.8 ps, row copies to PT -2,518.7 ps, link out and in +271.6 and -1,229.7 ps (every crossing's goal +100 ps) | partition run O, top run 46 |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top runs 44 and 49 (`make top-check-place`) |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -284.0 ps, TNS -148.0 ns (run 50), capture to MG west and east +12.8 and -18.1 ps, PT lookups +284.5 and +318.2 ps, select loop +59.3 ps, credit answers +124.0 and +19.4 ps, link in -174.4 ps; on the global route of run 49's placement (overflow 31,842) capture to MG -1,977.8 and -1,978.7 ps, credit answers -2,739.1 and +33.7 ps, fill head to landing -658.1 ps (every crossing's goal +100 ps) | partition run O, top runs 49 and 50 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | run X: setup +1.4 ps at SS, +191.8 ps at TT, +282.9 ps at FF; hold +32.4 ps at SS, +18.2 ps at TT, +9.7 ps at FF; `shift` setup +6.75 ns at SS; credit outputs +9.9 ps at SS | `signoff` on partition run X (SIGNOFF PASS) |
 | Partition port register skew | at most 50 ps | 14.9 ps at SS, 13.1 ps at TT, 12.6 ps at FF | `signoff` on partition run X |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 254.6 ps at SS with every register within 19.0 ps of it and the latest at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), and `signoff`'s clock check passes (clock slew 32.9 ps at TT against 60 ps); across both levels not measured, since the top has no tree | final stage and `signoff` on partition run X |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 254.6 ps at SS with every register within 19.0 ps of it and the latest at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), and `signoff`'s clock check passes (clock slew 32.9 ps at TT against 60 ps); across both levels 340.8 ps of skew and 960.5 ps of insertion at SS (251.5 and 693.5 ps at FF) with a top tree on run 49's placement, which does not route | final stage and `signoff` on partition run X; clock stage on top run 49 |
 | Static IR drop, partition | at most 0.8% | VDD 0.318%, VSS 0.273% | `signoff` on partition run X |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the 12 stock rule classes (69 of 342 windows); LVS 0 shorts and 0 of 38,453 nets open (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` on partition run X |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 24.00% of 36,041 cells; top 9.4% after placement | ECO stage of partition run X; top run 44 |
+| Vt mix | SLVT at most 25% of cells | partition 24.00% of 36,041 cells; top 8.5% after placement | ECO stage of partition run X; top run 50 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 43.2 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run X |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
@@ -125,49 +129,47 @@ and every top-level view are therefore checked by no sign-off check.
   record credit output (+0.08 ps in the final stage, +9.9 ps in sign-off's
   extraction) and setup at SS (+1.4 ps), and SLVT stands at 24.00% against
   25%.
-- The top misses its period by 263.9 ps after placement with folded beats
-  on the 110 um region (top run 46), on the reset from its synchronizer
-  across the die into the link. On the global route of that placement the
-  capture-to-merge trip reads +46.8 and +76.7 ps against +100 ps, limited by
-  each row's group-index bit, which fans out to all 512 output bits of the
-  merge, and PT reads -228.1 and -227.2 ps from the one issue register that
-  drives all four pairs' port registers (`runs/ushuaia_l1d_placement.rst`).
-- The global route of the placement overflows by 237,086 with the nets that
-  cross a partition held to M6 and M7 (top run 46), 153,728 with M5 allowed
-  as well (run 47) and 51,753 with M4 (run 48). Almost all of the detouring
-  nets are the east column's crossings: its port registers to the east pins,
-  the fill row copies to its port registers and its result pins to the
-  capture registers. Some of them run about 2 mm around the die where the
-  straight crossing has free M6 tracks, which no run has explained, and the
-  east column's `req_*` and `rsp_*` paths read several nanoseconds against
-  their 300 and 400 ps budgets. The west region's busiest cut takes 50% of
-  its tracks at placement and 56% on the route, so the region's width is not
-  what fails. No clock tree, detailed route or sign-off timing has been run
-  on this floorplan, and the south strip holds no decoupling or spare cells
-  yet. Closing the top needs a decision on the plan's floorplan and
-  pipeline: whether the east column's registers stay in the fence column,
-  and whether the group index and the issue descriptor get a copy per merge
-  slice and per pair.
+- The top places the RTL with SEL's descriptor and write fields once per pair
+  (J1), the room reserved for every open pair (J2), the fill landing register
+  (J4) and the group index once per merge slice, and each row's registers in
+  a column at their pins' heights (top runs 49 and 50,
+  `runs/ushuaia_l1d_columns.rst`). Every port and fill register stands within
+  0.14 um of its pin's height. The east crossings no longer overflow at their
+  ends, but the global route still overflows, by 31,842 (run 49) and 35,519
+  (run 50), in the middle of the west region at x 10 to 60 um and y 350 to
+  600 um on M3 to M6. The nets there have not been traced through their logic
+  to their registers, and lowering the placement density did not help. About
+  120 port-register nets still route over 1.5 times their pins' distance, and
+  the east column's `req_*` and `rsp_*` budgets are exceeded on the routes.
+- Placed setup is -284.0 ps (run 50), led by the link's fill age choice
+  (`u_link.oldest`) and the east `req_*` paths. A clock tree built on run 49's
+  placement outside the route gate gives 340.8 ps of skew and 960.5 ps of
+  insertion at SS across both levels, against 100 and 600 ps: the top's
+  registers arrive about 250 ps after the partition pins.
+- No detailed route, GDS or full `signoff` run exists for the top, and the
+  south strip holds no decoupling or spare cells yet.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
-- A fill burst with two waiting records per sector lands 19.5 bytes per cycle
-  (bench `test=rates`), because each second pass keeps its slot seven cycles
+- A fill burst with two waiting records per sector lands 20.1 bytes per cycle
+  (bench `test=rates`), because each second pass keeps its slot eight cycles
   longer. The specification sets no figure for it.
 - Three mutants survive at the partition, and no legal input makes them
   visible at its ports. At the top every drawn mutant is caught (30 of 30, 20
   of 20 in control); none of the draws fell in the fill yield or the store
   hold, whose bench cases were each seen failing on a patched copy instead.
-- The top's main-clock scan chains hold 838 or 839 flops against the flow's
-  limit of 1,000 (29 chains and the ring chain of 51, top run 44, not read
-  again on run 46).
+- The top's main-clock scan chains hold 920 or 921 flops against the flow's
+  limit of 1,000 (29 chains and the ring chain of 51, top run 49).
 - The reference model follows the PT pipeline (latency 11, credits back from
   TC into the next SEL decision, queue room six cycles after issue, the pair
   rule for fills, the two-entry instruction buffer), but not the merge's drain
   cycle, the delays before a freed store slot and freed queue room count at
   SEL, the fill yield or the store hold (`doc/model.rst`).
 - A fill burst that meets a load stream into the other bank of its pair keeps
-  at least five SEL cycles in nine for fills (17.8 bytes per cycle), as the
+  at least six SEL cycles in ten for fills (19.2 bytes per cycle), as the
   specification states; no bench case measures that rate.
-- RTL freeze is not declared: the top's placed crossings may still call for
-  the row register beside each row.
+- The bench reads the J2 case (a refused pair's room back one cycle later)
+  from the ports' timing only, since the sign-off rules keep the bench out of
+  the design's registers.
+- RTL freeze is not declared: the top has not reached a global route without
+  overflow, so its crossings are not yet judged on route parasitics.
