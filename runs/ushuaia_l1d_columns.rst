@@ -183,9 +183,11 @@ on both routes (run 49: ``req_*`` 2,041.4 of 300 ps, ``rsp_*`` 1,565.0 of 400
 ps) by the nets that detour.
 
 Run 50's route stage stopped in the port budget report after the group
-figures, on a path point at a top-level port, which had no cell
-(STA-2201), so it wrote no database and no east budget figures. The report
-now skips such points. The lower density did not cure the overflow, so the
+figures and the west ``req_*`` budget (227.9 of 300 ps), with STA-2201 from
+a ``get_property`` call, so it wrote no database and no other budget
+figures. A guard for path points without a cell did not cure it: the stage
+run again on run 50's placement stopped at the same place, and the call
+that fails was not found. The lower density did not cure the overflow, so the
 middle's density is not its cause. Of the nets whose guides cross the
 hottest box of run 49's route (x 10 to 60 um, y 350 to 600 um, M3 to M6),
 38,982 in all, 9,500 leave named registers: the merge's hold slots 1,744,
