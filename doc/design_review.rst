@@ -207,7 +207,8 @@ copy was then discarded.
        (24% to 33% after placement) and its busiest cut's vertical demand
        (83% in top run 29, 107% in run 35 with the per-bank registers,
        against 70%), so the region was widened to 64 um with a 28 um south
-       strip; a global route with no overflow there is open
+       strip; a global route with no overflow there is open. The east strip
+       is 30 um wide since top run 65, where the link's wiring needed it
    * - G1
      - The late credit answer drives the held instruction's wide load enable
        through the pair's bank select, the check, the all-issued AND and

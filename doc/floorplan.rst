@@ -288,10 +288,10 @@ west column      182.952 um    banks 0, 2, 4 and 6, pin edge abutting the west r
 spine            11.988 um     the east column's fold gates at its result pins, repeaters
                                of the crossings, clock branches
 east column      182.952 um    banks 1, 3, 5 and 7, pin edge facing the spine
-east strip       15.012 um     the L2 link: request and fill queues, the fill head register,
+east strip       30.024 um     the L2 link: request and fill queues, the fill head register,
                                both L2 credit counters and the L2 port registers
 north strip      9.990 um      ring node, reset synchronizers, scan ports
-south strip      103.680 um    no rows, kept for decoupling and spare cells; it holds the
+south strip      129.600 um    no rows, kept for decoupling and spare cells; it holds the
                                aspect (see below)
 row channels     11.340 um     clock branches and repeaters of the vertical wires over the
                                west column
@@ -311,13 +311,22 @@ which is how the specification's 1.8:1 is read. Logic that does not fit the
 west region goes to a south strip, which raises the aspect, never to a wider
 die. The west region and the strips are margins of the die, not channels.
 
-The width is 109.998 + 2 x 182.952 + 11.988 + 15.012 = 502.902 um. Without a
+The width is 109.998 + 2 x 182.952 + 11.988 + 30.024 = 517.914 um. Without a
 south strip the height would be 2.160 + 4 x 170.100 + 3 x 11.340 + 9.990 =
-726.570 um, an aspect of 1.445. An aspect of 1.65 needs 829.788 um, so the
-south strip takes the next step of the origin grid above 103.218 um, 48 steps
-or 103.680 um. The height is then 830.250 um after the north strip is rounded
-to the row height, the die is 502.902 x 830.250 um and its aspect is 1.651.
-One step less (101.520 um) gives 1.647. The core stops 2.160 um inside the
+726.570 um, an aspect of 1.403. An aspect of 1.65 needs 854.558 um, so the
+south strip takes the next step of the origin grid above 127.988 um, 60 steps
+or 129.600 um. The height is then 856.170 um after the north strip is rounded
+to the row height, the die is 517.914 x 856.170 um and its aspect is 1.653.
+One step less (127.440 um) gives 1.649.
+
+The east strip holds the L2 link's fence at the other fences' density. At
+15 um the fence held 13,125 cells at 55% in 443 um of the strip, and on the
+global route the strip's M3 carried 0.94 of its tracks averaged over the
+whole fence, with tiles up to 1.52 (top run 62). A strip's wiring per area
+follows the density of its logic rather than its width, so the strip was
+doubled and the density lowered to 35% together. The fence now takes 18,442
+cells in 30.0 x 410.4 um, and no tile of the strip is over its tracks (top
+run 65). The core stops 2.160 um inside the
 south and north edges, because the outer rails of a core that fills the die
 would stand half outside it. The north strip includes this margin.
 
@@ -613,8 +622,8 @@ array offset by half a pitch in both directions. A pad is centered on a strap
 of the other rail, so it covers two M9 straps of its own. The power grid stage
 writes ``power_sources.toml`` beside its database, with five source points
 along each of those two straps under every pad, in the form that the sign-off
-configuration takes under ``[power]``. The grid of the 502.902 x 830.250 um
-die has 170 VDD pads and 144 VSS pads, 3,140 source points in all. Every point
+configuration takes under ``[power]``. The grid of the 517.914 x 856.170 um
+die has 170 VDD pads and 160 VSS pads, 3,300 source points in all. Every point
 lies on an M9 strap of its own rail, and ``signoff/ushuaia_l1d.toml`` holds
 them as its power sources, so they must be copied again when the die changes.
 
@@ -699,7 +708,8 @@ Fence                Cells                                           Place
                      4 and 3                                         west fences' column, south of
                                                                      the select stack
 ``link``             every other register of ``u_link`` and          the east strip, at the middle
-                     ``link_reset``                                  of the rows
+                     ``link_reset``, with every cell between two     of the rows
+                     of them
 ===================  ==============================================  ==============================
 
 The fences other than the loop's take their registers and the two levels of
@@ -742,19 +752,22 @@ like the ``out_*`` pins, each bit runs to one height. ``MERGE_LANE_FLOPS``
 reads a register's bit index from its name and gives the bits per lane, and
 lanes *w* and *w* + 8 share slice *w* (``MERGE_SLICES``). The fences stand at
 35% density (``FENCE_DENSITY``), the merge's slices too (``MERGE_FENCE_DENSITY``),
-which at 50% reached 69% with their repair buffers (run 49), and the link's at
-55% (``LINK_FENCE_DENSITY``), which at 35% stretched the fill queue over 553
-um of the 15 um strip (run 31). The rest of the region's logic is placed at
+which at 50% reached 69% with their repair buffers (run 49), and the link's
+too (``LINK_FENCE_DENSITY``), in the 30 um strip. In the 15 um strip the
+link's fence stood at 55%, because at 35% it stretched the fill queue over
+553 um (run 31). The rest of the region's logic is placed at
 a target density of 45% (``PLACE_DENSITY``). At 60% the middle's logic stood
 at 40 to 70% in a band about 60 um wide and 250 um tall beside an empty lane,
 and run 49's global route overflowed there on M3 to M6. At 45% the band's
 peak fell to 55% and placed setup improved from -740 to -284 ps, but the
 global route's overflow rose from 31,842 to 35,519 (run 50), so the density
 alone is not the cause. The cause was the crossbar's place (above), and the
-global route's overflow with the crossbar fenced is 23,714 to 29,558 (runs
-53, 58, 61 and 62), now at the crossbar fence's north edge, the merge
-slices' east edge, the link's strip and the middle row channel east of the
-spine.
+global route's overflow with the crossbar fenced was 23,714 to 29,558 (runs
+53, 58, 61 and 62), at the crossbar fence's north edge, the merge slices'
+east edge, the link's strip and the middle row channel east of the spine.
+With the link in the 30 um strip it is 8,947 (run 65), all of it in the west
+region: the merge slices' east edge, the crossbar fence's north edge and the
+lane beside the stack.
 
 Register columns
 ~~~~~~~~~~~~~~~~

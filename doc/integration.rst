@@ -179,7 +179,9 @@ Top pins
 
 The pin stage spreads each edge's pins evenly, on tracks of two layers taken in
 turn, so that neighbors never share a layer. These figures come from top run 44
-on the 502.902 x 830.250 um die.
+on the 502.902 x 830.250 um die. The 517.914 x 856.170 um die of top run 65
+keeps every count, layer and pitch, and its pins stand 25.92 um higher with the
+rows.
 
 ======  =====  ======  =========  ================================================
 Edge    Pins   Layers  Pitch      Order

@@ -159,6 +159,17 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 61   run 58, setup repair after placement          placed, 1 GR round   -430      -18.0     -0.0          70,312     112,862
 62   run 61, crossbar fence at 15%                 placed, 1 GR round   -350      -2.0      -0.5          65,482     113,606
 63   run 62, merge slices at 25%                   placed, 1 GR round   -401      -66.1     -0.0          72,711     111,751
+64   run 62's placement, long vertical nets held   (route only)         \-        \-        \-            \-         \-
+65   east strip 30 um, link fence with its inner   placed, 1 GR round   -285      -1.5      +0.0          57,671     111,019
+     logic at 35%
+66   run 65, west region 135 um                    placed, 1 GR round   -74       -1.0      -0.7          61,224     115,889
+67   run 62's placement, clock stage               cts                  \-        \-        \-            \-         \-
+68   run 65, row channels without rows             placed, 1 GR round   -34       -0.9      +0.3          206,796    112,160
+69   run 68, west region 135 um                    place (DPL-0036)     \-        \-        \-            \-         \-
+70   run 68, merge slices 36 um wide               place (DPL-0036)     \-        \-        \-            \-         \-
+71   run 68, wire estimate on M5                   place (DPL-0036)     \-        \-        \-            \-         \-
+72   run 71, legalizer search 200 um               place (stopped)      \-        \-        \-            \-         \-
+73   run 65, wire estimate on M5, search 200 um    place (RSZ abort)    \-        \-        \-            \-         \-
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -237,7 +248,20 @@ Run   Change                                       Stage reached       WNS (ps) 
                                                    (overflow)
 63    run 62, merge slices at 25%                  place_groute        -3,290    -681.1    \-         33,982     \-
                                                    (overflow)
+64    run 62's placement, 6,008 long vertical      place_groute        \-        \-        \-         30,221     \-
+      nets of the west region held to M4 to M7     (overflow)
+65    east strip 30 um, link fence with its inner  place_groute        -1,306    -77.0     \-         8,947      \-
+      logic at 35%                                 (overflow)
+66    run 65, west region 135 um                   place_groute        -1,326    -48.8     \-         18,679     \-
+                                                   (overflow)
+68    run 65, row channels without rows            place_groute        -1,654    -742.2    \-         13,179     \-
+                                                   (overflow)
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
+
+Runs 64 to 73 widen the east strip for the link and try the row channels
+without rows, a wider west region, narrower merge slices and the placement's
+wire estimate on M5 (``ushuaia_l1d_strips.rst``). The committed flow is run
+65's.
 
 Runs 51 to 63 trace the middle's overflow through its logic to the store's
 word crossbar, which the loop's fence held, and give the crossbar a fence of

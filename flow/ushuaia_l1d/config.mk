@@ -54,12 +54,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # and each row's register column, the spine the east column's fold gates and the repeaters of the crossings, and
 # the east strip the L2 link. Each width is moved to the nearest partition origin on
 # the row and track grid. The row channels take the widest width on that grid up to the 12 um limit.
-# The west region is sized from the vertical demand at run 42's busiest cut with the beats folded, and the south
-# strip holds the aspect at 1.65 with that region.
+# The west region is sized from the vertical demand at run 42's busiest cut with the beats folded. The east strip
+# holds the link's fence at the other fences' density: at 15 um and 55% its M3 ran at 0.94 of its tracks over
+# the whole fence on the route (run 62). The south strip holds the aspect at 1.65 with both.
 export WEST_REGION = 110
-export EAST_STRIP = 15
+export EAST_STRIP = 30
 export NORTH_STRIP = 10
-export SOUTH_STRIP = 103
+export SOUTH_STRIP = 128
 export SPINE_WIDTH = 12
 export ROW_CHANNEL = 12
 export MAX_CHANNEL = 12

@@ -64,7 +64,10 @@ export MERGE_FENCE_DENSITY = 0.35
 export RESET_SYNC_FLOPS = u_reset_sync.stages*
 export RESET_FENCE_WIDTH = 6
 export EAST_FENCE_FLOPS = ^(u_link[.](?!g_fill_row|landing_)|link_reset)
-export LINK_FENCE_DENSITY = 0.55
+# At 35% in the 15 um strip the fill queue stretched over 553 um and its head multiplexer missed by 1.25 ns (run
+# 31), and at 55% the strip's M3 ran at 0.94 of its tracks over the whole fence (run 62). In the 30 um strip the
+# fence stands 410 um high at 35%.
+export LINK_FENCE_DENSITY = 0.35
 # Path groups: name, start registers, end registers (regular expressions over register names) and the partition
 # pins that the paths pass (a regular expression over instance/pin names), "-" where a field does not apply.
 # Each row's far result group is timed on its own. Rows 0 and 1 stand north of the merge, so their far group is

@@ -807,12 +807,18 @@ if {[dict size $slice_flops] > 0} {
 
 # Fence the L2 link into the east strip
 # The link's queues, credit counters, head register and port registers stand between the L2 pins and the
-# crossings. The fence is centered on the rows' middle beside the L2 pins. Its density is higher than the other
-# fences', because at 0.35 the 15 um strip stretched the fill queue over 553 um and its head multiplexer missed
-# by 1.25 ns (run 31).
+# crossings. The fence is centered on the rows' middle beside the L2 pins. It takes every cell between two of the
+# link's registers besides the last levels ahead of them, since the fill queue's age choice lies deeper and spilled
+# into the middle row channel (run 62).
 set link_flops [matching_flops $::env(EAST_FENCE_FLOPS)]
 if {[llength $link_flops] > 0} {
   set link_insts [near_fanin $link_flops $::env(FENCE_LEVELS)]
+  foreach inst [group_cells $link_flops [get_pins -of_objects $link_flops -filter "direction == output"]] {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend link_insts $inst
+    }
+  }
+  set link_insts [lsort -unique $link_insts]
   set half [fence_half $link_insts [expr {[$die xMax] - $east_edge}] $::env(LINK_FENCE_DENSITY)]
   set half [expr {min($half, ($row_high - $row_low) / 2)}]
   fence_cells link $link_insts $east_edge [$die xMax] $rows_middle $half

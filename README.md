@@ -21,18 +21,19 @@ edge.
 sign-off's extraction, a clock mean of 254.6 ps at SS with every register
 within 19.0 ps of it), and its views are rebuilt from that database. The
 whole block is not signed off, since the top is not routed. The top folds each bank's beat to its
-lane group on a 502.902 x 830.250 um die with a 110 um west region,
+lane group on a 517.914 x 856.170 um die with a 110 um west region and a
+30 um east strip for the L2 link,
 places each row's port, fill copy and capture registers by script at the
 heights of the partition pins that they serve, and gives the store's word
 crossbar a fence of its own beside SEL's entries. After a capped setup
-repair its placement misses the period by 350.1 ps on three east `req_*`
-paths (top run 62), and the global route of the placement overflows by
-27,701 (35,519 in run 50 before the crossbar moved), now at the merge
-slices' edge, the link's strip, the middle row channel and the crossbar
-fence's edge (`doc/images/ushuaia_l1d_place.png`), so the top has no
+repair its placement misses the period by 285.2 ps on east `req_*`
+paths (top run 65), and the global route of the placement overflows by
+8,947 (27,701 in run 62 with the link in a 15 um strip), all of it in the
+west region and worst at the merge slices' east edge
+(`doc/images/ushuaia_l1d_place.png`), so the top has no
 detailed route yet.
-A clock tree built on run 49's
-placement outside that gate gives 340.8 ps of skew and 960.5 ps of insertion
+A clock tree built on run 62's
+placement outside that gate gives 306.8 ps of skew and 888.4 ps of insertion
 at SS across both levels. The table gives each figure with
 the run that made it, and `signoff/pending` lists every failing sign-off
 check with its cause.
@@ -50,17 +51,17 @@ check with its cause.
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Coverage, top and partition | 90% of lines and branches | 100% and 99.78%; 100% and 100% | `signoff --only coverage` (RTL) |
 | Partition cells | about 28,000 | 30,632 synthesized, 27,817 without buffers and ties | `signoff --only size` on the partition's netlist |
-| Top cells | about 90,000 synthesized (the plan's corrected size) | 89,985 synthesized with the 8 partitions and the routed partition's views (90,105 and 26,758 flops with its placed views), 113,606 standard cells placed | `make top-synth` on this commit's RTL (top runs 58, 62 and 49) |
+| Top cells | about 90,000 synthesized (the plan's corrected size) | 89,985 synthesized with the 8 partitions and the routed partition's views (90,105 and 26,758 flops with its placed views), 111,019 standard cells placed | `make top-synth` on this commit's RTL (top runs 58, 65 and 49) |
 | Partition utilization | 54% | 54.0% at the floorplan (run O), 57% routed with the tree and repair (run X) | partition runs O and X |
-| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 15.01 um, south strip 103.68 um (margins, not channels); aspect 1.651 | top runs 44 and 49 (`make top-check-place`) |
-| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -350.1 ps, TNS -2.0 ns, 74 endpoints (run 62, after a capped repair), capture to MG west and east +28.8 and +36.6 ps, PT lookups +269.3 and +298.7 ps, select loop +130.3 ps, credit answers +137.0 and +23.3 ps, link in -23.3 ps; on the global route of run 62's placement (overflow 27,701) WNS -3,768.1 ps, capture to MG +39.1 and +49.6 ps, credit answers +163.6 and +62.8 ps, PT lookups +239.4 and +281.2 ps, fill head to landing -692.7 ps, link in -1,232.2 ps (every crossing's goal +100 ps) | partition run O, top run 62 |
+| Top channels | at most 12 um | spine 11.99 um, row channels 11.34 um; west region 110.00 um, east strip 30.02 um, south strip 129.60 um (margins, not channels); aspect 1.653 | top run 65 (`make top-check-place`) |
+| Placed setup WNS at SS, ideal clocks | no worse than -50 ps | partition +63.3 ps; top -285.2 ps, TNS -1.5 ns, 96 endpoints (run 65, after a capped repair), capture to MG west and east +31.7 and +17.2 ps, PT lookups +260.0 and +271.1 ps, select loop +139.7 ps, credit answers +113.4 and +13.8 ps, link in -9.3 ps; on the global route of run 65's placement (overflow 8,947) WNS -1,306.4 ps, capture to MG +16.1 and +10.2 ps, credit answers +105.7 and -494.2 ps, PT lookups +172.7 and +221.5 ps, fill head to landing +332.2 ps, link in and out +15.1 and +205.4 ps (every crossing's goal +100 ps) | partition run O, top run 65 |
 | Partition setup and hold, routed | slack at least 0 in both modes at SS, TT and FF | run X: setup +1.4 ps at SS, +191.8 ps at TT, +282.9 ps at FF; hold +32.4 ps at SS, +18.2 ps at TT, +9.7 ps at FF; `shift` setup +6.75 ns at SS; credit outputs +9.9 ps at SS | `signoff` on partition run X (SIGNOFF PASS) |
 | Partition port register skew | at most 50 ps | 14.9 ps at SS, 13.1 ps at TT, 12.6 ps at FF | `signoff` on partition run X |
-| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 254.6 ps at SS with every register within 19.0 ps of it and the latest at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), and `signoff`'s clock check passes (clock slew 32.9 ps at TT against 60 ps); across both levels 340.8 ps of skew and 960.5 ps of insertion at SS (251.5 and 693.5 ps at FF) with a top tree on run 49's placement, which does not route | final stage and `signoff` on partition run X; clock stage on top run 49 |
+| Clock skew and insertion | at most 100 ps and 600 ps across both levels | partition alone: mean 254.6 ps at SS with every register within 19.0 ps of it and the latest at 271.6 ps (FF 164.6, 16.3 and 178.7 ps), and `signoff`'s clock check passes (clock slew 32.9 ps at TT against 60 ps); across both levels 306.8 ps of skew and 888.4 ps of insertion at SS with a top tree on run 62's placement, which does not route (partition pins at 419.5 to 452.9 ps, top registers at 601.9 to 888.4 ps) | final stage and `signoff` on partition run X; clock stage on top run 67 |
 | Static IR drop, partition | at most 0.8% | VDD 0.318%, VSS 0.273% | `signoff` on partition run X |
 | DRC and LVS, partition | no error beyond a stock block's | DRC 0 beyond the 12 stock rule classes (69 of 342 windows); LVS 0 shorts and 0 of 38,453 nets open (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` on partition run X |
 | Scan shift, partition | every chain shifts | 4 chains, 2,872 flops, longest 718 | own check on partition run O |
-| Vt mix | SLVT at most 25% of cells | partition 24.00% of 36,041 cells; top 9.5% of 113,606 cells after placement | ECO stage of partition run X; top run 62 |
+| Vt mix | SLVT at most 25% of cells | partition 24.00% of 36,041 cells; top 8.9% of 111,019 cells after placement | ECO stage of partition run X; top run 65 |
 | Idle power | at most 15% of full load | 3.5% (estimate, placed netlists of an older RTL); partition full load 43.2 mW at TT | `make own-checks CHECKS_STAGE=place`; `signoff` on partition run X |
 | Flat timing, top IR drop, DRC and LVS | see the specification | not measured | need a routed top |
 
@@ -142,23 +143,31 @@ and every top-level view are therefore checked by no sign-off check.
   because the loop's fence held the store's word crossbar, a third of the
   vertical wiring there (traced through its logic in top run 51); in a fence
   of its own the west region's busiest cut fell from 106% to 77 to 91% of its
-  tracks (runs 53 to 62, `runs/ushuaia_l1d_crossbar.rst`). The global route
-  still overflows, by 23,714 to 29,558 on the same settings (runs 53, 58, 61
-  and 62; 27,701 in run 62), at the merge slices' east edge, the link's 15 um
-  strip, the middle row channel east of the spine (the fill head's 256 bits
-  converging on the landing register, and the link's age choice logic
-  spilled out of its fence) and the crossbar fence's north edge, and the east
-  column's `req_*` and `rsp_*` budgets are exceeded by crossing nets that
-  detour (2,199.5 and 2,981.2 ps against 300 and 400 ps in run 62).
-- Placed setup is -350.1 ps (run 62) after a capped setup repair, on three
-  east `req_*` paths; before the repair it was -568.9 ps inside the link
-  (run 58). On the route the link's paths fail by up to 1,232.2 ps and the
-  fill head's crossing by 692.7 ps; the link's reset still reaches its
-  registers through a buffer chain along the 443 um fence, since gain-based
-  fan-out buffering crashed the resizer (runs 59 and 60). A clock tree built on run 49's
-  placement outside the route gate gives 340.8 ps of skew and 960.5 ps of
-  insertion at SS across both levels, against 100 and 600 ps: the top's
-  registers arrive about 250 ps after the partition pins.
+  tracks (runs 53 to 62, `runs/ushuaia_l1d_crossbar.rst`). The link's strip
+  and the middle row channel overflowed because the link's fence held 13,125
+  cells at 55% in 15 um and left its fill age choice outside; with a 30 um
+  strip and the fence taking the link's inner logic at 35% the global route's
+  overflow fell from 27,701 to 8,947 (run 65, `runs/ushuaia_l1d_strips.rst`).
+  What is left lies in the west region, at the merge slices' east edge, the
+  crossbar fence's north edge and the lane beside the stack, and the east
+  column's `req_*` and `rsp_*` budgets are still exceeded by crossing nets
+  that detour through the row channels, where the repair puts their buffers
+  (2,170.8 and 1,385.6 ps against 300 and 400 ps). Cutting the channels'
+  rows moved those buffers beside the register columns and broke the capture
+  trips (run 68), a 135 um west region raised the overflow to 18,679 (run 66),
+  and holding long vertical nets to M4 to M7 did not draw them onto M7 over
+  the west column (run 64).
+- Placed setup is -285.2 ps (run 65) after a capped setup repair, on east
+  `req_*` paths. On the route the link's groups and the fill head's crossing
+  now meet their cycle, but the capture trips read only +16.1 and +10.2 ps
+  against the plan's +100 ps and the east credit answers fail by 494.2 ps on
+  detoured nets. A clock tree built on run 62's placement outside the route
+  gate gives 306.8 ps of skew and 888.4 ps of insertion at SS across both
+  levels, against 100 and 600 ps: the tree builder leads the partition pins
+  by the view's latest register path, so the pins (about 437 ps, the plan
+  needs about 328) follow the top registers' tree, which takes 640 to 710 ps
+  for most of them and up to 888 ps for a few groups beside the columns. The
+  top's tree still has to be built to the plan.
 - No detailed route, GDS or full `signoff` run exists for the top, and the
   south strip holds no decoupling or spare cells yet.
 - With no routed top, flat timing, skew and insertion across both levels, idle
