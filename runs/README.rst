@@ -170,6 +170,8 @@ Run  Partition views from, or change               Stage reached        WNS (ps)
 71   run 68, wire estimate on M5                   place (DPL-0036)     \-        \-        \-            \-         \-
 72   run 71, legalizer search 200 um               place (stopped)      \-        \-        \-            \-         \-
 73   run 65, wire estimate on M5, search 200 um    place (RSZ abort)    \-        \-        \-            \-         \-
+74   run 65, crossings held out of the repairs     place (ODB-0372)     \-        \-        \-            \-         \-
+75   run 65, crossings held out of slew repair     placed, 1 GR round   -284      -1.9      \-            75,584     108,716
 ===  ============================================  ===================  ========  ========  ============  =========  ======
 
 WNS and TNS are over the main clock's real paths in functional use. Paths
@@ -256,9 +258,11 @@ Run   Change                                       Stage reached       WNS (ps) 
                                                    (overflow)
 68    run 65, row channels without rows            place_groute        -1,654    -742.2    \-         13,179     \-
                                                    (overflow)
+75    run 65, crossings held out of the slew       place_groute        -1,620    -98.2     \-         7,509      \-
+      repair                                       (overflow)
 ====  ===========================================  ==================  ========  ========  =========  =========  =====
 
-Runs 64 to 73 widen the east strip for the link and try the row channels
+Runs 64 to 75 widen the east strip for the link and try the row channels
 without rows, a wider west region, narrower merge slices and the placement's
 wire estimate on M5 (``ushuaia_l1d_strips.rst``). The committed flow is run
 65's.

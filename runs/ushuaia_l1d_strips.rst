@@ -1,10 +1,10 @@
-Top runs 64 to 73: the link's strip, the row channels and the placement's wire estimate
-========================================================================================
+Top runs 64 to 75: the link's strip, the row channels and the crossings' repair
+=================================================================================
 
 Run 62 (``ushuaia_l1d_crossbar.rst``) left the global route of the placement
 overflowing by 27,701 in four places: the merge slices' east edge, the east
 strip, the middle row channel east of the spine and the crossbar fence's north
-edge. Runs 64 to 73 take them in turn. Every run used the routed partition's
+edge. Runs 64 to 75 take them in turn. Every run used the routed partition's
 views (partition run X) and ran its place and route stages with
 ``TOP_ALONE=1`` at 4 to 6 threads. Runs 64 and 67 started from run 62's
 placement, the others from run 58's synthesis with their floorplan changes.
@@ -134,9 +134,9 @@ through placement on run 68's floorplan, and its repair put 6,283 buffers on
 2,334 nets before the legalizer stopped. Runs 72 and 73 add a legalizer search
 of 200 um:
 
-* Run 72 (run 68's floorplan) was still legalizing after 20 minutes, on one
-  thread, when this record was written; a search that wide is too slow for a
-  stage that runs on every placement.
+* Run 72 (run 68's floorplan) was still legalizing after 40 minutes on one
+  thread and was stopped; a search that wide is too slow for a stage that runs
+  on every placement.
 * Run 73 (run 65's floorplan) ended its global placement at an overflow of
   0.195, as run 70 did, and its repair then added 52,038 buffers on 14,622
   nets for 15,693 slew violations; the setup repair after it aborted in the
@@ -187,6 +187,29 @@ register columns instead. The next runs must give the crossings no repair
 buffer between their ends (the plan has them unrepeated over a partition) and
 relieve the merge's east edge without the slices' global placement failing as
 in run 70.
+
+Run 74: the crossings held out of the repairs
+---------------------------------------------
+
+Run 74 is run 65 with the east column's crossings (987 nets whose pins span
+at least 150 um from the west region to the spine) marked do-not-touch through
+the slew and setup repairs after placement, so that they keep no buffer over
+the partition, as the plan has them. The slew repair then put 5,213 buffers on
+2,035 nets (7,523 on 2,846 in run 65), but the setup repair stopped the stage:
+``[ERROR ODB-0372] Attempt to disconnect iterm _115506_/B of dont_touch net
+_025077_``. The resizer moves a pin of a held net instead of passing it by, so
+the nets can be held through the slew repair only.
+
+Run 75 holds them through the slew repair only. It placed at -283.9 ps (TNS
+-1.9 ns, 120 endpoints, 108,716 cells, SLVT 9.1%), and its global route
+overflowed by 7,509, within the spread of run 65's 8,947. The crossings did
+not route straighter: the east ``req_*`` paths used up to 2,477.3 of their
+300 ps (1,057 endpoints over, against 455 in run 65), the east credit answers
+read -792.1 ps and link in -885.4 ps, while the capture trips stayed at +18.2
+and +11.2 ps. Without buffers the crossings still leave the register columns
+through the congested west edge, so the hold is not taken. The crossings'
+detours start in the west region, beside the columns, and that is where the
+next runs must look.
 
 What was not run
 ----------------
