@@ -88,21 +88,27 @@ their rising arc, since OpenSTA passes no rising edge through a gate that
 worst setup and hold slack, and the reports of the worst paths are kept under
 ``build/checks/STAGE/flat/MODE_CORNER/``.
 
-The port budgets are measured against each copy's own mean register arrival,
-as the partition's constraints count them. An input's arrival is read at its
-first load inside the partition, and an output's requirement at its driver
-there, so the short wire between the pin and that cell counts against the
-budget.
+The port budgets are read from the port entries of the partition's sign-off
+configuration (``signoff/l1d_bank.toml``), which state the same figures as its
+constraints, and each pin is held to the first entry whose name matches it.
+The credit answers therefore keep their own 850 ps ahead of the other
+acknowledges' 400 ps. The scan ports are not judged here. The budgets are
+measured against each copy's own mean register arrival, as the partition's
+constraints count them. An input's arrival is read at its first load inside
+the partition, and an output's requirement at its driver there, so the short
+wire between the pin and that cell counts against the budget.
 
-==================================  ============================================================
-Item                                Limit
-==================================  ============================================================
-setup and hold slack                at least 0 ps in both modes at both corners
-``req_*`` and ``rst_in`` arrival    at most 300 ps after the mean register arrival, and not before it
-``rsp_*`` and ``ack_*``             at most 400 ps of the cycle used by the top, setup margin aside,
-                                    and no later hold requirement than the mean arrival
-every driver                        its net has parasitics, across the boundary too
-==================================  ============================================================
+==================================================  ============================================================
+Item                                                Limit
+==================================================  ============================================================
+setup and hold slack                                at least 0 ps in both modes at both corners
+``req_*`` and ``rst_in`` arrival                    at most 300 ps after the mean register arrival, and not before it
+``ack_entry_credit`` and ``ack_record_credit``      at most 850 ps of the cycle used by the top, setup margin aside,
+                                                    and no later hold requirement than the mean arrival
+``rsp_*`` and the other ``ack_*``                   at most 400 ps of the cycle used by the top, setup margin aside,
+                                                    and no later hold requirement than the mean arrival
+every driver                                        its net has parasitics, across the boundary too
+==================================================  ============================================================
 
 Clock skew and insertion
 ------------------------

@@ -115,12 +115,12 @@ copy was then discarded.
      - The partition needs port budgets before the top can be routed.
      - moderate
      - Budgets from the floorplan: 300 ps in and 400 ps out against the
-       partition's mean register arrival.
-     - partly: on the routed partition (run O) every ``req_*`` input meets
-       its 300 ps budget and every ``rsp_*`` and ``ack_*`` output its 400 ps
-       budget at SS, TT and FF in both modes (``signoff`` slack; its one open
-       row is internal to the partition); the flat timing script (``make
-       own-checks``) waits for a routed top
+       partition's mean register arrival, and 850 ps out for the two credit
+       answers, which SEL uses in the cycle they leave.
+     - partly: the routed partition (run X, SIGNOFF PASS) meets every
+       budget at SS, TT and FF in both modes; the flat timing script
+       (``make own-checks``) holds each pin to the same entries of the
+       partition's sign-off configuration and waits for a routed top
    * - R10
      - With *k* entries of a bank pending, a hit stream into that bank slows to
        4 - *k* lookups in four cycles.

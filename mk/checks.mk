@@ -89,7 +89,7 @@ checks-scan: checks-views
 
 # Time both levels flat, one session for each mode and corner, and judge setup, hold and the port budgets
 CHECKS_FLAT := $(CHECKS_VIEWS)/flat
-CHECKS_FLAT_INPUTS = $(CHECKS_BANK_NETLIST) $(CHECKS_TOP_NETLIST) constraints/ushuaia_l1d.sdc \
+CHECKS_FLAT_INPUTS = $(CHECKS_BANK_NETLIST) $(CHECKS_TOP_NETLIST) constraints/ushuaia_l1d.sdc signoff/l1d_bank.toml \
   $(CHECKS_SCRIPTS)/flat_timing.tcl $(CHECKS_SCRIPTS)/flat_timing.py
 checks-flat-timing: checks-views
 	@rm -f $(CHECKS_FLAT)/sessions.done

@@ -79,6 +79,43 @@ def test_clock_skew_fails_on_late_partition_clock(flat_case):
     assert summary.startswith("clock skew: skew 1") and "; skew" in summary and summary.endswith("FAIL")
 
 
+@pytest.fixture(scope="module")
+def credit_case():
+    work = fresh("flat_credit")
+    code, _, _ = run("flat_timing.py", "run", "--work", work, "--modes", "func", "--corners", "SS",
+                     "--top", "credit_case", "--top-netlist", CASES / "credit_top.v",
+                     "--bank-netlist", CASES / "credit_block.v", "--parasitics", "none",
+                     "--sdc", CASES / "credit_case.sdc", "--jobs", 1)
+    assert code == 0
+    return work
+
+
+def test_flat_timing_holds_credits_to_their_own_budget(credit_case):
+    code, output, summary = run("flat_timing.py", "timing", "--work", credit_case, "--modes", "func",
+                                "--corners", "SS")
+    assert code == 1
+    used = {}
+    for part in summary.split(", "):
+        words = part.split()
+        if len(words) == 5 and words[2] == "of" and words[4] == "ps":
+            used[words[0]] = (float(words[1]), float(words[3]))
+    print(used)
+
+    # Check the entry credit passes between 400 and 850 ps
+    assert used["ack_entry_credit"][1] == 850 and 400 < used["ack_entry_credit"][0] < 850
+    assert "ack_entry_credit over budget" not in summary
+
+    # Check the record credit fails over 850 ps
+    assert used["ack_record_credit"][1] == 850 and used["ack_record_credit"][0] > 850
+    assert "ack_record_credit over budget" in summary
+
+    # Check the miss descriptor still fails over 400 ps
+    assert used["ack_*"][1] == 400 and 400 < used["ack_*"][0] < 850
+    assert "ack_* over budget" in summary and "leave the top up to" in output
+    assert "rsp_* over budget" not in summary and "req_* over budget" not in summary
+    assert summary.endswith("FAIL")
+
+
 def test_flat_timing_fails_without_sessions():
     work = fresh("flat_missing")
     for check in ("timing", "skew"):

@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -20,7 +21,6 @@ MACROS = ("fakeram7_64x256", "fakeram_32x46")
 # Limits, in ps
 SETUP_UNCERTAINTY_PS = 30
 HOLD_UNCERTAINTY_PS = 8
-BUDGETS_PS = {"req": 300, "rsp": 400, "ack": 400}
 SKEW_LIMIT_PS = 100
 INSERTION_LIMIT_PS = 600
 
@@ -31,6 +31,30 @@ GATE_CONDITION = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA 
 
 def say(text):
     print(f"flat: {text}", flush=True)
+
+
+def port_budgets(path, mode):
+    """The partition's port budgets in one mode, in the order in which they bind, as (name, direction, early, late) in ps
+
+    The sign-off configuration binds the first entry whose name matches a pin, so the credit answers' own 850 ps comes
+    ahead of the other acknowledges' 400 ps. The scan ports are left out: their chains are stitched after placement
+    and this check judges only the functional ports.
+    """
+    entries = tomllib.loads(Path(path).read_text()).get("timing", {}).get("port", [])
+    budgets = []
+    for entry in entries:
+        if entry["name"].startswith("scan_") or mode not in entry.get("modes", [mode]):
+            continue
+        sides = [side for side in ("input", "output") if f"{side}_ns" in entry]
+        if not sides:
+            continue
+        if len(sides) > 1:
+            raise ValueError(f"{path}: {entry['name']} has both an input and an output budget")
+        early, late = (round(figure * 1000.0, 1) for figure in entry[f"{sides[0]}_ns"])
+        budgets.append((entry["name"], sides[0], early, late))
+    if not budgets:
+        raise ValueError(f"{path}: no port budget for mode {mode}")
+    return budgets
 
 
 def corner_libs(corner, work):
@@ -68,6 +92,8 @@ def run_session(arguments, mode, corner):
         "CHECKS_SDC": arguments.sdc,
         "CHECKS_SETUP_UNCERTAINTY_PS": str(SETUP_UNCERTAINTY_PS),
         "CHECKS_HOLD_UNCERTAINTY_PS": str(HOLD_UNCERTAINTY_PS),
+        "CHECKS_PORT_BUDGETS": " ".join(f"{name} {direction}"
+                                        for name, direction, _, _ in port_budgets(arguments.budgets, mode)),
     })
     log = out / "session.log"
     say(f"{mode} {corner}: starting, log in {log}")
@@ -81,7 +107,7 @@ def run_session(arguments, mode, corner):
 
 
 def run(arguments):
-    for path in (arguments.top_netlist, arguments.bank_netlist, arguments.sdc):
+    for path in (arguments.top_netlist, arguments.bank_netlist, arguments.sdc, arguments.budgets):
         if not Path(path).is_file():
             say(f"{path} does not exist")
             return 1
@@ -140,6 +166,7 @@ def judge_timing(arguments):
         (Path(arguments.work) / "settings.txt").is_file() else "unknown settings"
     faults = [f"session {name} did not finish" for name in missing]
     worst = {}
+    ports = {}
     parasitics = "parasitics none" not in settings
 
     def keep(name, figure, where, low_is_bad=True):
@@ -162,22 +189,27 @@ def judge_timing(arguments):
             if words[0] != "0" or value(words, "partial") != "0":
                 faults.append(f"{words[0]} drivers without parasitics and {value(words, 'partial')} partly without "
                               f"in {mode} {corner}")
-        for group, budget in BUDGETS_PS.items():
-            words = entries.get(f"port {group}", ["none"])
+        for name, direction, early_budget, late_budget in port_budgets(arguments.budgets, mode):
+            words = entries.get(f"port {name}", ["none"])
             if words[0] == "none":
-                faults.append(f"no {group}_* port timed in {mode} {corner}")
+                faults.append(f"no {name} port timed in {mode} {corner}")
                 continue
             late, early = float(value(words, "late_ps")), float(value(words, "early_ps"))
             pins = [words[index + 1] for index, word in enumerate(words) if word == "at"]
-            if group == "req":
-                say(f"{mode} {corner}: req_* arrive up to {late:.1f} ps after the copy's mean register clock "
-                    f"({pins[0]}), budget {budget} ps, and the earliest {early:+.1f} ps from it ({pins[1]}), "
-                    f"budget 0 ps or later")
+            if direction == "input":
+                say(f"{mode} {corner}: {name} arrive up to {late:.1f} ps after the copy's mean register clock "
+                    f"({pins[0]}), budget {late_budget:g} ps, and the earliest {early:+.1f} ps from it ({pins[1]}), "
+                    f"budget {early_budget:g} ps or later")
             else:
-                say(f"{mode} {corner}: {group}_* leave the top up to {late:.1f} ps of the cycle ({pins[0]}), "
-                    f"budget {budget} ps, and a hold margin of {early:+.1f} ps ({pins[1]}), budget 0 ps or more")
-            keep(f"{group} late", late, f"{mode} {corner}", low_is_bad=False)
-            keep(f"{group} early", early, f"{mode} {corner}")
+                say(f"{mode} {corner}: {name} leave the top up to {late:.1f} ps of the cycle ({pins[0]}), "
+                    f"budget {late_budget:g} ps, and a hold margin of {early:+.1f} ps ({pins[1]}), "
+                    f"budget {early_budget:g} ps or more")
+            if late > late_budget:
+                faults.append(f"{name} over budget")
+            if early < early_budget:
+                faults.append(f"{name} earlier than the budget's minimum")
+            if name not in ports or late - late_budget > ports[name][0] - ports[name][1]:
+                ports[name] = (late, late_budget)
 
     if not worst:
         print(f"flat timing: no session finished ({'; '.join(faults)}) FAIL", flush=True)
@@ -188,19 +220,12 @@ def judge_timing(arguments):
         faults.append("setup")
     if worst["hold"][0] < 0:
         faults.append("hold")
-    for group, budget in BUDGETS_PS.items():
-        if f"{group} late" not in worst:
-            continue
-        late, early = worst[f"{group} late"][0], worst[f"{group} early"][0]
-        parts.append(f"{group}_* {late:.0f} of {budget} ps")
-        if late > budget:
-            faults.append(f"{group}_* over budget")
-        if early < 0:
-            faults.append(f"{group}_* earlier than the budget's minimum")
+    for name, (late, late_budget) in ports.items():
+        parts.append(f"{name} {late:.0f} of {late_budget:g} ps")
     if re.search(r"estimated|none|ideal", settings):
         faults.append(f"no sign-off data ({settings})")
     verdict = "FAIL" if faults else "PASS"
-    detail = f"; {'; '.join(faults)}" if faults else ""
+    detail = f"; {'; '.join(dict.fromkeys(faults))}" if faults else ""
     print(f"flat timing: {', '.join(parts)}, limits 0 ps slack and the port budgets{detail} {verdict}", flush=True)
     return 1 if faults else 0
 
@@ -258,6 +283,8 @@ def main():
     parser.add_argument("--parasitics", choices=("extracted", "estimated", "none"), default="extracted")
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
     parser.add_argument("--sdc", default="constraints/ushuaia_l1d.sdc")
+    parser.add_argument("--budgets", default="signoff/l1d_bank.toml",
+                        help="the partition's sign-off configuration, whose port entries give the budgets")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 

@@ -197,38 +197,42 @@ proc pin_times {pin} {
 }
 
 # Partition port budgets
-# An input's arrival is taken at its first loads inside the partition, an output's requirement at its driver
-# there, both against the copy's mean register arrival, as the partition's own constraints count them.
+# Each pin joins the first budget whose name matches it, as the partition's sign-off configuration binds them. An
+# input's arrival is taken at its first loads inside the partition, an output's requirement at its driver there,
+# both against the copy's mean register arrival, as the partition's own constraints count them.
 set period [ps [[sta::find_clock clk] period]]
 set setup_margin $::env(CHECKS_SETUP_UNCERTAINTY_PS)
 set hold_margin $::env(CHECKS_HOLD_UNCERTAINTY_PS)
-foreach group {req rsp ack} {
-  set worst($group) ""
-  set worst_early($group) ""
+set budgets $::env(CHECKS_PORT_BUDGETS)
+foreach {pattern direction} $budgets {
+  set worst($pattern) ""
+  set worst_early($pattern) ""
 }
 foreach bank $banks {
   set mean [ps [bank_mean $bank $arrivals]]
   foreach pin [get_pins -of_objects $bank] {
     set name [get_property $pin name]
-    if {![regexp {^(req|rsp|ack)_} $name -> group] && $name ne "rst_in"} {
+    set group ""
+    foreach {pattern direction} $budgets {
+      if {[string match $pattern $name]} {
+        set group $pattern
+        break
+      }
+    }
+    if {$group eq ""} {
       continue
     }
-    if {$name eq "rst_in"} {
-      set group req
-    }
-    if {$group eq "req"} {
+    if {$direction eq "input"} {
       set leaves [sta::find_fanout_pins [list $pin] 1 0 0 1 0 0]
-      set wanted input
     } else {
       set leaves [sta::find_fanin_pins [list $pin] 1 0 0 1 0 0]
-      set wanted output
     }
     foreach leaf $leaves {
-      if {[get_property $leaf direction] ne $wanted} {
+      if {[get_property $leaf direction] ne $direction} {
         continue
       }
       lassign [pin_times $leaf] late early need_late need_early
-      if {$group eq "req"} {
+      if {$direction eq "input"} {
         if {$late eq ""} {
           continue
         }
@@ -250,13 +254,13 @@ foreach bank $banks {
     }
   }
 }
-foreach group {req rsp ack} {
-  if {$worst($group) eq ""} {
-    result port $group none
+foreach {pattern direction} $budgets {
+  if {$worst($pattern) eq ""} {
+    result port $pattern none
     continue
   }
-  result port $group late_ps [format %.1f [lindex $worst($group) 0]] at [lindex $worst($group) 1] \
-    early_ps [format %.1f [lindex $worst_early($group) 0]] at [lindex $worst_early($group) 1]
+  result port $pattern late_ps [format %.1f [lindex $worst($pattern) 0]] at [lindex $worst($pattern) 1] \
+    early_ps [format %.1f [lindex $worst_early($pattern) 0]] at [lindex $worst_early($pattern) 1]
 }
 progress "partition ports measured"
 result done 1
