@@ -110,7 +110,7 @@ copy was then discarded.
        revised floorplan's head register lengthens the loop, and F2 takes the
        queue to fifteen slots.
      - bench ``test=fills`` (32.0 bytes per cycle with one record per sector),
-       ``test=rates`` (32.0 with one record, 18.29 with two)
+       ``test=rates`` (32.0 with one record, 20.08 with two)
    * - R9
      - The partition needs port budgets before the top can be routed.
      - moderate
@@ -168,9 +168,9 @@ copy was then discarded.
        loop is stated as built, and the queue is as deep as that loop and the
        L2 turnaround need.
      - ``test=fills`` (32.0 bytes per cycle), ``test=rates`` (32.0 with one
-       record per sector, 18.29 with two), both with the bench's L2 at the
-       specification's turnaround; the loop is eight cycles and the queue
-       fifteen slots
+       record per sector, 20.08 with two), both with the bench's L2 at the
+       specification's turnaround; the specification gives the loop (ten
+       cycles) and the queue (19 slots) as built
    * - F3
      - A coalesced half-warp miss at ``LANES`` = 8 takes two lookups and two
        fills. Fills that share a SEL cycle fill the merge's hold slots, so the

@@ -383,8 +383,8 @@ Reset           Domain        Behavior at the ports
                               the second ``clk`` edge after the fall. After the release ``in_ready`` rises at
                               the fourth edge, and the first instruction is taken at the fifth.
 ``ring_rst_n``  ``ring_clk``  asserted low asynchronously. From the first ``ring_clk`` edge the ring node drops
-                              every word and ``CTRL`` returns to its default. Two edges after the release
-                              it takes ring words again.
+                              every word and ``CTRL`` returns to its default. It drops the words at the
+                              first two edges after the release and takes them from the third.
 ==============  ============  ==============================================================================
 
 The partitions' flops and the top's functional flops have synchronous resets,
@@ -395,7 +395,8 @@ releases ``ring_rst_n`` after four ``ring_clk`` cycles and then ``rst_n``.
 Either reset may be applied alone. A main reset alone keeps the ring
 registers, and a ring reset alone keeps the cache's lines. The L2 link partner
 must be reset with ``rst_n``, since the reset loses every line, entry, queue
-and credit. The block then starts with 16 request credits, and the L2 with one
+and credit. The L2 drops every request and fill credit that it samples from the
+fall of ``rst_n`` on. The block then starts with 16 request credits, and the L2 with one
 fill credit for each slot of the fill queue (19 in the current RTL).
 
 Inside the top, the main reset reaches each region through two retiming

@@ -137,15 +137,20 @@ Reg     Name        Reset      Fields
 ======  ==========  =========  ====================================================================
 0x00    ``ID``      0x4C31     read only
 0x01    ``CTRL``    0x0001     bit 0 ``parity_en``: count tag parity errors in ``STATUS``
-0x02    ``CMD``     0x0000     write bit 0 = 1 to start invalidate-all; reads 0
-0x03    ``STATUS``  0x0000     bit 0 ``busy``, bit 1 ``pending``, bits 15:8 parity error count
+0x02    ``CMD``     0x0000     write bit 0 = 1 to start invalidate-all, a write with bit 0 clear does
+                               nothing; reads 0
+0x03    ``STATUS``  0x0000     read only; bit 0 ``busy``, bit 1 ``pending``, bits 15:8 parity error
+                               count
 ======  ==========  =========  ====================================================================
 
-``STATUS.busy`` is 1 from the cycle after a write of ``CMD`` until its
-invalidate has been issued to every bank and the handshake has closed. Every
-load accepted on the west edge after you read ``busy`` as 0 misses on every line
-that was valid when the command was written. A ``CMD`` write while ``busy`` is 1
-sets ``pending``, and the second invalidate starts when the first completes.
+Bits that the table does not list read 0 and ignore writes.
+
+``STATUS.busy`` is 1 from the cycle after a write of ``CMD`` with bit 0 set
+until its invalidate has been issued to every bank and the handshake has
+closed. Every load accepted on the west edge after you read ``busy`` as 0
+misses on every line that was valid when the command was written. Such a write
+while ``busy`` is 1 sets ``pending``, and the second invalidate starts when the
+first completes.
 Loads accepted while ``busy`` is 1 may hit on old lines. The parity error count
 saturates at 255 and clears at the main reset. It reaches the ring node within
 about eight ``ring_clk`` cycles of the error.
@@ -159,18 +164,21 @@ Event                    Behaviour
 ``rst_n`` low            ``in_ready``, ``out_valid``, ``l2_req_valid`` and ``l2_fill_credit`` come from registers
                          that clear at the second ``clk`` edge after the fall and stay low. An instruction
                          taken at the first or second edge is lost with the reset. Lines, entries, records,
-                         queues and credits are lost. The L2 link partner is reset with it.
+                         queues and credits are lost. The L2 drops every request and fill credit that it
+                         samples from the fall on, since it is reset with the block.
 ``rst_n`` released       ``in_ready`` rises at the fourth ``clk`` edge after the release, and the first
                          instruction is taken at the fifth. Request credits are 16, and the L2 holds 19
                          fill credits. ``l2_fill_credit`` and ``l2_req_valid`` stay low until the
                          fourth edge.
 ``ring_rst_n`` low       from the first ``ring_clk`` edge after the fall the ring node drops every word;
                          ``CTRL`` returns to its default; no command starts
-``ring_rst_n`` released  two ``ring_clk`` edges later the node takes ring words again
+``ring_rst_n`` released  the node drops the words at the first two ``ring_clk`` edges after the release and
+                         takes them from the third
 main reset alone         the ring registers keep their values; a command already requested completes after
                          the main side leaves reset
 ring reset alone         the cache keeps its lines; an invalidate already issued to the banks completes, and
-                         ``busy`` may read 1 until its handshake closes
+                         ``busy`` may read 1 until its handshake closes. A command that has not yet been
+                         issued to the banks may be dropped, so write ``CMD`` again after a ring reset.
 =======================  ===================================================================================
 
 Outcomes where requests meet

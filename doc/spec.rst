@@ -778,9 +778,9 @@ synchronizers. The invalidate command crosses by a four-phase request and
 acknowledge handshake. The main side raises the acknowledge once SEL has issued
 the invalidate to all eight banks, so every load that SEL issues after that
 point misses on every line that was valid before it. ``STATUS.busy`` reads 1
-from the write of the command until the handshake is complete. A command that
-is written while the block is busy sets ``STATUS.pending`` and runs when the
-first one completes. The parity error count crosses from ``clk`` to
+from the write of the command (``CMD`` with bit 0 set) until the handshake is
+complete. A command that is written while the block is busy sets
+``STATUS.pending`` and runs when the first one completes. The parity error count crosses from ``clk`` to
 ``ring_clk`` by a second handshake that the ring node repeats continuously.
 
 Clocks, resets and modes

@@ -173,9 +173,11 @@ and every top-level view are therefore checked by no sign-off check.
 - With no routed top, flat timing, skew and insertion across both levels, idle
   power on final netlists, and the top's IR drop, DRC and LVS have not been
   run. Each stands in `signoff/pending`.
-- A fill burst with two waiting records per sector lands 20.1 bytes per cycle
-  (bench `test=rates`), because each second pass keeps its slot eight cycles
-  longer. The specification sets no figure for it.
+- A fill burst with two waiting records per sector runs at 16 bytes per cycle
+  once its passes start, because each pass takes a SEL cycle of its own. At
+  the L2 port it lands 20.1 bytes per cycle over 64 sectors (bench
+  `test=rates`) and 18.2 over 96 in the reference model. The specification
+  sets no figure for it.
 - Three mutants survive at the partition, and no legal input makes them
   visible at its ports. At the top every drawn mutant is caught (30 of 30, 20
   of 20 in control); none of the draws fell in the fill yield or the store
