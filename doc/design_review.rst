@@ -266,9 +266,9 @@ copy was then discarded.
        A hit stream into the fill's pair then holds the fill back for as long
        as the stream lasts.
      - serious
-     - Each pair's first yield starts a period of nine SEL cycles, in which
+     - Each pair's first yield starts a period of ten SEL cycles, in which
        its fills may yield only in the first four. A declined fill returns
-       to the head five cycles later and then has priority, so a pass yields
+       to the head six cycles later and then has priority, so a pass yields
        at most once.
      - bench ``test=fills`` (its yield case: a held fill released at every
        phase of three hit streams into the other bank of its pair, with one

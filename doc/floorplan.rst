@@ -646,9 +646,8 @@ Chains  Clock         Flops
 ======  ============  ====================================================
 
 The reset synchronizers stay out of scan, and a chain never ends on a
-synchronizer's first stage. With the current RTL the main clock has 28,590
-scan flops, so its 29 chains are 985 or 986 long. The flow stops above
-``SCAN_MAX_LENGTH`` (1,000).
+synchronizer's first stage. The main clock's 29 chains hold 920 or 921 flops
+each (top runs 49 and 58). The flow stops above ``SCAN_MAX_LENGTH`` (1,000).
 
 Placement fences
 ~~~~~~~~~~~~~~~~

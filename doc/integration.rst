@@ -90,30 +90,30 @@ Outline and placement
 Top level
 ~~~~~~~~~
 
-The top's floorplan is being changed to the one that the architecture plan
-gives in its Floorplan section, and every figure below for the top's regions
-is the plan's until the first routed run on that floorplan replaces it. All eight
-partitions stand MY, so their pin edges face west, and the top's logic stands
-in margins of the die and in narrow channels between the partitions.
+All eight partitions stand MY, so their pin edges face west, and the top's
+logic stands in margins of the die and in narrow channels between the
+partitions. The figures are those of top run 65, the top's latest placement,
+which does not route yet (see Open items).
 
-==============  ====================  ==================================================================
-Region          Width (plan)          Contents
-==============  ====================  ==================================================================
-west region     about 45 um           front stages, select loop, merge and output register, the west
-                                      column's port registers, reset distribution, clock root
-west column     182.952 um            partitions 0, 2, 4 and 6, pin edge on the west region
-spine           at most 12 um         the east column's pin access and port registers, repeaters
-east column     182.952 um            partitions 1, 3, 5 and 7, pin edge on the spine
-east strip      about 15 um           the L2 link's queues, credit counters and port registers
-north strip     about 10 um           ring node, reset synchronizers, scan ports
-row channels    at most 12 um         clock branches, repeaters of vertical wires
-==============  ====================  ==================================================================
+==============  ===========  ==================================================================
+Region          Width        Contents
+==============  ===========  ==================================================================
+west region     109.998 um   front stages, select loop, merge and output register, each row's
+                             port, fill copy and capture registers at their pins' heights,
+                             the fill landing register, reset distribution, clock root
+west column     182.952 um   partitions 0, 2, 4 and 6, pin edge on the west region
+spine           11.988 um    the east column's fold gates at its result pins, repeaters of the
+                             crossings, clock branches
+east column     182.952 um   partitions 1, 3, 5 and 7, pin edge on the spine
+east strip      30.024 um    the L2 link's queues, fill head, credit counters and port
+                             registers
+north strip     9.990 um     ring node, reset synchronizers, scan ports
+south strip     129.600 um   no rows, kept for decoupling and spare cells
+row channels    11.340 um    clock branches, repeaters of vertical wires
+==============  ===========  ==================================================================
 
-The plan's die is then about 438 x 727 um, with a height over width of 1.66.
-The floorplan that the top has been placed on so far (top run 28) has the
-partitions' pins facing a central spine and a die of 406.890 x 726.570 um,
-and it does not route. If the top's logic needs more area than the plan's
-regions give, a south strip is added, so the width stays and the height grows.
+The die is 517.914 x 856.170 um, with a height over width of 1.653. The south
+strip sets that aspect, and it holds no decoupling or spare cells yet.
 
 The block is laid out for R0. A mirrored placement keeps every layer's
 direction but moves the pin edges away from the neighbors named above, and a
@@ -355,8 +355,11 @@ The SRAMs are clocked 20 to 40 ps ahead of the registers' mean, which gives
 their inputs about 50 ps of hold.
 The ``clk`` pin loads the partition's root clock gate (18.3 fF in the slow
 view). The top has no routed tree, so skew and insertion across both levels
-have not been measured. The only top tree so far (top run 19, partition views
-without a tree) read 336.9 ps of skew and 812.0 ps of insertion.
+have not been measured on a route. The clock stage of top run 67, built on the
+placement of top run 62 outside the route gate, gives 306.8 ps of skew and
+888.4 ps of insertion at SS across both levels, against 100 and 600 ps. Its
+partition pins stand at 419.5 to 452.9 ps and its top registers at 601.9 to
+888.4 ps.
 
 Ring clock and its crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,10 +429,10 @@ Chains                Clock         Flops                                    Por
 ====================  ============  =======================================  ====================
 0 to 31, partitions   ``clk``       718 each, chain *c* of bank *b* at       ``scan_in[31:0]``,
                                     4 *b* + *c*                              ``scan_out[31:0]``
-32 to 57, top         ``clk``       992 or 993 each (top run 35)             ``scan_in[57:32]``,
-                                                                             ``scan_out[57:32]``
-58, ring node         ``ring_clk``  the ring node's 51 flops (top run 35)    ``scan_in[58]``,
-                                                                             ``scan_out[58]``
+32 to 60, top         ``clk``       920 or 921 each (top runs 49 and 58)     ``scan_in[60:32]``,
+                                                                             ``scan_out[60:32]``
+61, ring node         ``ring_clk``  the ring node's 51 flops (top runs 49    ``scan_in[61]``,
+                                    and 58)                                  ``scan_out[61]``
 ====================  ============  =======================================  ====================
 
 The partition's four chains hold all 2,872 of its flops, and the project's
@@ -463,9 +466,10 @@ has a cut pitch, because the default via arrays break the kit's cut spacing.
 
 The supply enters through 16 um pads on a 50 um pitch for each rail, with the
 ``VSS`` array offset by half a pitch both ways. Each pad covers two M9 straps
-of its rail and is modeled as five source points along each of them. The top
-grid of run 28 has 120 ``VDD`` pads and 98 ``VSS`` pads, 2,180 source points in
-all, and the sign-off configuration holds them as its power sources. If your
+of its rail and is modeled as five source points along each of them. The
+grid of top run 65's die has 170 ``VDD`` pads and 160 ``VSS`` pads, 3,300
+source points in all, and the sign-off configuration holds them as its power
+sources. If your
 bumps or pads differ from this array, the top's drop must be analyzed again
 with yours.
 
@@ -508,8 +512,7 @@ SRAMs' views (1.55 mW). Leakage at SS is about seven times that at TT.
 Open items
 ----------
 
-These stand against the hand-off, each with its best figure. The top's figures
-on the revised floorplan will replace the ones from the first floorplan.
+These stand against the hand-off, each with its best figure.
 
 =================================================  =========================================================
 Item                                               Figure
@@ -520,12 +523,12 @@ partition clock spread around its mean             19.0 ps against 25 ps, mean 2
                                                    met (run X, final stage)
 partition credit outputs                           123.4 and 130.1 ps from the mean register clock at SS
                                                    against about 133 ps, met (run X, routed)
-top routing                                        156,398 of global route overflow on the first floorplan
-                                                   (top run 20)
-top setup after placement                          -478 ps, TNS -109 ns (top run 28)
-top chains                                         992 or 993 flops against the limit of 1,000 (top run 35)
-top views, flat timing, skew and insertion across  not built or measured, since the top is not routed
-both levels, top IR drop, idle power on final
-netlists
-sustained coalesced miss stream                    24.75 bytes per cycle against the goal of 30
+top routing                                        global route overflow of 8,947, all in the west region,
+                                                   and setup WNS -1,306.4 ps on that route (top run 65)
+top setup after placement                          -285.2 ps, TNS -1.5 ns (top run 65)
+skew and insertion across both levels              above their limits with a top tree on an unrouted
+                                                   placement (see Insertion and skew)
+top scan shift                                     not run, since the top has no final netlist
+top views, flat timing, top IR drop, idle power    not built or measured, since the top is not routed
+on final netlists
 =================================================  =========================================================

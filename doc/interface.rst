@@ -13,15 +13,16 @@ Top-level ports
 West edge: instructions and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  =====  ===========================================================
+=====================  =====  ===========================================================================
 Port                   Dir    Meaning
-=====================  =====  ===========================================================
+=====================  =====  ===========================================================================
 ``clk``                in     main clock, 1.0 GHz
 ``rst_n``              in     main reset, asserted low asynchronously, released synchronously
 ``in_valid``           in     an instruction is offered
 ``in_ready``           out    the block takes the instruction at this edge if ``in_valid``
 ``in_store``           in     1 for a store, 0 for a load
-``in_id[5:0]``         in     tag that returns with the instruction's beats
+``in_id[5:0]``         in     tag that returns with the instruction's beats, which must differ from the
+                              ``in_id`` of every load with lanes still to return
 ``in_base[43:0]``      in     base byte address
 ``in_offset[511:0]``   in     lane *i*'s 32-bit unsigned offset in bits ``32i+31:32i``
 ``in_mask[15:0]``      in     active lanes
@@ -30,7 +31,7 @@ Port                   Dir    Meaning
 ``out_id[5:0]``        out    ``in_id`` of the instruction that the beat belongs to
 ``out_mask[15:0]``     out    lanes that this beat returns
 ``out_data[511:0]``    out    lane *i*'s word in bits ``32i+31:32i``, zero outside ``out_mask``
-=====================  =====  ===========================================================
+=====================  =====  ===========================================================================
 
 An instruction transfers at a rising edge of ``clk`` at which both ``in_valid``
 and ``in_ready`` are high. ``in_ready`` comes straight from a flop and does not
@@ -43,8 +44,9 @@ Lane *i*'s address is ``in_base + in_offset[32i+31:32i]`` in 44 bits, with bits
 
 Results have no back-pressure. Stores return nothing. A load returns each active
 lane exactly once, in one or more beats, and it is complete when the
-``out_mask`` of its beats add up to its ``in_mask``. ``out_mask`` and
-``out_data`` are zero while ``out_valid`` is low.
+``out_mask`` of its beats add up to its ``in_mask``. ``out_mask`` is never zero
+while ``out_valid`` is high. ``out_mask`` and ``out_data`` are zero while
+``out_valid`` is low.
 
 The load hit latency is counted from the edge that accepts the instruction to
 the first edge at which you can sample the last lane of a lone coalesced

@@ -52,11 +52,18 @@ extractors and gain no cycle. The build uses ``LANES`` = 8, the value whose
 partition comes nearest the estimate of 28,000 cells (30,644 synthesized cells,
 against 48,345 at 16 with the crossbar below). A coalesced warp load then hits
 in 4 cycles, and a fill burst still lands 32 bytes per cycle. A coalesced miss
-stream also reaches 32 bytes per cycle, against the project's goal of 30. Each
-of its half-warps takes two lookups, so nearly every SEL cycle carries a lookup
-and a fill together, and each such fill holds a slot of the hold buffer until
-the merge knows whether the lookup returned a beat (see Merge). The hold buffer
-has one slot for each cycle of that wait.
+stream also reaches 32 bytes per cycle with an L2 that returns a read's fill
+within 10 cycles, against the project's goal of 30. Each of its half-warps
+takes two lookups, so nearly every SEL cycle carries a lookup and a fill
+together, and each such fill holds a slot of the hold buffer until the merge
+knows whether the lookup returned a beat (see Merge). The hold buffer has one
+slot for each cycle of that wait. With a slower L2 the records limit the
+stream, because at ``LANES`` = 8 a coalesced line takes four of a bank's eight
+records, so only two lines of each bank are in flight. The stream over
+consecutive lines then falls to 20.6 bytes per cycle when each fill returns 40
+cycles after its read and to 10.1 at 200 cycles
+(bench ``+test=loads +l2_read_latency=40`` and ``=200``, whose check of 30
+bytes per cycle fails there).
 
 The top's planned size is about 61,000 synthesized cells, not the first
 estimate of 19,000. The storage that this specification fixes at the top comes
@@ -110,7 +117,8 @@ Bits     Field
 
 The bank number is ``{pair, column}``, so banks 0 and 1 form pair 0 and sit in
 the northmost row. Four consecutive lines fall in four different pairs, so a
-512-byte aligned span needs only one lookup cycle.
+512-byte aligned span needs only one lookup cycle at ``LANES`` = 16, and at
+``LANES`` = 8 when each pair's lanes lie in one lane group.
 
 Each bank holds 32 sets of four ways of 128-byte lines, 16 KB in all.
 
@@ -450,8 +458,9 @@ each, and rules 2, 3, 5 and 6 are also in the protocol models.
    nine hold slots of rule 8 still cover every shared cycle. In each period a
    pair's fills yield in at most four cycles. While a load stream meets the
    yield condition in every cycle, a burst of fills into that pair therefore
-   still issues in at least six SEL cycles of every ten, which is 6/10 x 32 =
-   19.2 bytes per cycle, and the other cycles carry the loads.
+   still issues in at least six of the ten SEL cycles of each yield period,
+   which is 6/10 x 32 = 19.2 bytes per cycle, and the other cycles carry the
+   loads.
 7. Back-pressure from SEL reaches the front stages only through the ``stall``
    register. ``in_ready`` is a flop.
 8. A fill may share its cycle with load lookups to the banks of the other
@@ -540,8 +549,9 @@ line absent                                    a new entry on a victim way, with
 
 The victim is a way that no entry holds in this set. Of those, the lowest way
 with no valid sector wins, otherwise the first such way at or after the bank's
-victim pointer, and the pointer then moves past it. Four entries and four ways mean that a
-free entry always finds a free way.
+victim pointer, and the pointer then moves past it. The pointer is 0 after
+reset and moves only when it chose the victim. Four entries and four ways mean
+that a free entry always finds a free way.
 
 Between allocation and the first fill the entry stands in for the tag, and a
 tag match on a way that an entry holds for another line is a miss.

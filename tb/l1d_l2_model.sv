@@ -39,6 +39,13 @@ module l1d_l2_model (
   int credit_latency_max = 2;
   int turnaround = 1;
 
+  // Set a fixed read latency from +l2_read_latency, for runs against a slower L2
+  initial begin
+    if ($value$plusargs("l2_read_latency=%d", read_latency_min)) begin
+      read_latency_max = read_latency_min;
+    end
+  end
+
   // Memory and link state
   logic [31:0] memory [logic [41:0]];
   read_t pending_reads [$];

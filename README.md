@@ -45,7 +45,7 @@ check with its cause.
 | Load hit latency | at most 12 cycles | 12 cycles to the last lane of a lone coalesced half-warp hit, 11 to the first beat | bench `test=workload` (RTL) |
 | Coalesced warp load | 32/`LANES` cycles (ratio at most 1.05) | 4.00 cycles at `LANES` = 8 (ratio 1.00) | bench `test=workload` (RTL) |
 | Fill bandwidth over a burst | at least 30 bytes per cycle | 32.0 | bench `test=fills` (RTL) |
-| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 in bank order; 31.57 over consecutive lines | bench `test=workload` and `test=loads` (RTL) |
+| Sustained coalesced miss stream | at least 30 bytes per cycle | 32.0 in bank order; 31.69 over consecutive lines; both with an L2 that returns a read's fill within 10 cycles (the bench's L2 takes 4) | bench `test=workload` and `test=loads` (RTL) |
 | Warp loads into one line (credit loop) | 32/`LANES` cycles a warp | 4.00 | bench `test=rates` (RTL) |
 | Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` (RTL) |
@@ -190,8 +190,11 @@ and every top-level view are therefore checked by no sign-off check.
   cycle, the delays before a freed store slot and freed queue room count at
   SEL, the fill yield or the store hold (`doc/model.rst`).
 - A fill burst that meets a load stream into the other bank of its pair keeps
-  at least six SEL cycles in ten for fills (19.2 bytes per cycle), as the
-  specification states; no bench case measures that rate.
+  at least six of the ten SEL cycles of each yield period for fills, as the
+  specification states. A long burst then lands 19.2 bytes per cycle, and a
+  16-sector burst into one pair 17.1 (16 fills in 30 SEL cycles), because its
+  last declined passes return after the other fills have gone. No bench case
+  measures either rate.
 - The bench reads the J2 case (a refused pair's room back one cycle later)
   from the ports' timing only, since the sign-off rules keep the bench out of
   the design's registers.
